@@ -35,7 +35,7 @@ VARIANT_b := 2
 TOOL_VERSIONS := $(subst ",,$(shell yosys -V 2>&1 | head -n 1; nextpnr-ecp5 --version 2>&1 | head -n 1; \
                    verilator --version 2>&1 | head -n 1; iverilog -V 2>/dev/null | head -n 1))
 
-.PHONY: all lint synth pack test fourstate fourstate-A fourstate-B fourstate-G fourstate-planted units selftest mutate model ci release floorplan constraints pins clean FORCE
+.PHONY: all lint synth pack pnr test fourstate fourstate-A fourstate-B fourstate-G fourstate-planted units selftest mutate model ci release floorplan constraints pins clean FORCE
 all: synth
 
 FORCE:
@@ -173,6 +173,35 @@ ci:
 	-$(MAKE) -k lint synth pack test fourstate units selftest constraints pins floorplan mutate
 	$(PYTHON) scripts/ci_summary.py --results $(BUILD)/results --expect "$(CI_CHECKS)" \
 	    --mutants mutation/table.csv --known tests/known_misses.txt --logs $(BUILD)/logs
+
+# full-size place and route of each variant once, on the committed seed and
+# the static placer, with the shell regions and nothing bound; timing is
+# recorded, not required (runs/pnr_*.md are written from these runs)
+PNR := $(BUILD)/pnr
+PNR_VARIANTS := a b
+PNR_THREADS := 4
+PNR_ROUTER := router2
+
+pnr: $(PNR_VARIANTS:%=$(PNR)/%/record.md)
+
+$(PNR)/%/pnr.hash: $(BUILD)/synth/top_%.json FORCE
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(PNR_FLAGS) $(PLACER) $(PNR_ROUTER) $(SEED)" $(LPF) \
+	    flow/constant_inputs.py flow/regions.py flow/floorplan.py $<
+
+$(PNR)/%/routed.json: $(PNR)/%/pnr.hash
+	@mkdir -p $(@D)
+	@git describe --always --dirty > $(@D)/commit
+	-start=$$(date +%s); nextpnr-ecp5 $(PNR_FLAGS) --placer $(PLACER) --router $(PNR_ROUTER) --threads $(PNR_THREADS) \
+	    --seed $(SEED) --json $(BUILD)/synth/top_$*.json --pre-place flow/floorplan.py --timing-allow-fail \
+	    --write $@.tmp --textcfg $(@D)/routed.config --report $(@D)/report.json --detailed-timing-report \
+	    -l $(@D)/pnr.log > $(@D)/pnr.out 2>&1; echo $$? > $(@D)/pnr.status; echo $$(( $$(date +%s) - start )) > $(@D)/seconds
+	@test -s $@.tmp || { echo "no routed netlist for $*, see $(@D)/pnr.log"; exit 1; }
+	@mv $@.tmp $@
+
+$(PNR)/%/record.md: $(PNR)/%/routed.json scripts/pnr_record.py scripts/placement_png.py
+	-ecppack --compress $(@D)/routed.config $(@D)/image.bit > $(@D)/ecppack.log 2>&1; echo $$? > $(@D)/ecppack.status
+	$(PYTHON) scripts/placement_png.py $< $(@D)/placement.png
+	$(PYTHON) scripts/pnr_record.py --image $* --lpf $(LPF) --commit "$$(cat $(@D)/commit)" $(@D) > $@
 
 # release
 RELEASE := $(BUILD)/release
