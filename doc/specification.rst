@@ -811,6 +811,16 @@ while the logic behind it is in reset, and the caches take no row while their
 walker erases the lines. A transfer offered in the first cycle after a reset is
 held by back-pressure and completes once the port is ready.
 
+Each unit takes its reset from a register of its own (``reset_copy``), which
+is placed among the unit's flip-flops and follows the source one cycle later.
+Without it the core reset would drive about 3,700 flip-flops across the die,
+and the register and transmit resets of the shell about 2,700 and 1,700. The
+copies of one domain all lag by exactly one cycle, so the order in which units
+enter and leave reset is unchanged, and the lag lies well inside the 16 cycles
+for which the group is held. Only the reset sequencer, the spill FIFO between
+core_clk and sdram_clk and the gate that holds SDRAM read data off the core's
+port take the source.
+
 A crossing whose two ends lie in different reset domains restarts from a reset of
 either end. Every small FIFO is the common asynchronous FIFO, whose sides reset
 jointly. Each side asks the other to reset until it has seen it in reset, and

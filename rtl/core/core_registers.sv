@@ -35,6 +35,14 @@ module core_registers
   input  logic [31:0]                 ring_peak_blocks
 );
 
+  // reset copies, one per counter group
+  logic port_counter_reset, hit_reset, miss_reset, guard_reset;
+
+  reset_copy port_counter_copy (.clk(clk), .reset_in(reset), .reset_out(port_counter_reset));
+  reset_copy hit_copy (.clk(clk), .reset_in(reset), .reset_out(hit_reset));
+  reset_copy miss_copy (.clk(clk), .reset_in(reset), .reset_out(miss_reset));
+  reset_copy guard_copy (.clk(clk), .reset_in(reset), .reset_out(guard_reset));
+
   // event counters
   logic [PORTS-1:0]             row_seen, discard_seen;
   logic [PARTITIONS-1:0]        hit_seen, miss_seen, guard_seen;
@@ -42,32 +50,48 @@ module core_registers
   logic [PARTITIONS-1:0][31:0]  hits, misses, guards;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (port_counter_reset) begin
       row_seen <= '0;
       discard_seen <= '0;
-      hit_seen <= '0;
-      miss_seen <= '0;
-      guard_seen <= '0;
       rows <= '0;
       discards <= '0;
-      hits <= '0;
-      misses <= '0;
-      guards <= '0;
     end else begin
       row_seen <= row_event;
       discard_seen <= discard_event;
-      hit_seen <= hit_event;
-      miss_seen <= miss_event;
-      guard_seen <= guard_event;
       for (int p = 0; p < PORTS; p++) begin
         if (row_seen[p]) rows[p] <= rows[p] + 32'd1;
         if (discard_seen[p]) discards[p] <= discards[p] + 32'd1;
       end
-      for (int q = 0; q < PARTITIONS; q++) begin
-        if (hit_seen[q]) hits[q] <= hits[q] + 32'd1;
-        if (miss_seen[q]) misses[q] <= misses[q] + 32'd1;
-        if (guard_seen[q]) guards[q] <= guards[q] + 32'd1;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hit_reset) begin
+      hit_seen <= '0;
+      hits <= '0;
+    end else begin
+      hit_seen <= hit_event;
+      for (int q = 0; q < PARTITIONS; q++) if (hit_seen[q]) hits[q] <= hits[q] + 32'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (miss_reset) begin
+      miss_seen <= '0;
+      misses <= '0;
+    end else begin
+      miss_seen <= miss_event;
+      for (int q = 0; q < PARTITIONS; q++) if (miss_seen[q]) misses[q] <= misses[q] + 32'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (guard_reset) begin
+      guard_seen <= '0;
+      guards <= '0;
+    end else begin
+      guard_seen <= guard_event;
+      for (int q = 0; q < PARTITIONS; q++) if (guard_seen[q]) guards[q] <= guards[q] + 32'd1;
     end
   end
 
@@ -78,8 +102,16 @@ module core_registers
   end
 
   // read, first stage
-  logic        pick_valid, pick_write, pick_known, pick_counter;
-  logic [31:0] pick_word, pick_count, pick_data;
+  // The counter number is registered once for each of the three partition
+  // groups and kept apart, so that each copy drives only the select logic of
+  // its own sixteen counters.
+  logic        pick_valid, pick_write, pick_known;
+  logic [1:0]  pick_group;
+  logic [31:0] pick_word, pick_data;
+  logic [2:0][3:0] counter_number;
+
+  (* keep *)
+  always_ff @(posedge clk) for (int g = 0; g < 3; g++) counter_number[g] <= reg_address[3:0];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -90,13 +122,7 @@ module core_registers
 
     pick_write <= reg_write;
     pick_data <= reg_write_data;
-    pick_counter <= reg_address[9:6] == 4'h1 && reg_address[5:4] != 2'd3;
-
-    case (reg_address[5:4])
-      2'd0: pick_count <= hits[reg_address[3:0]];
-      2'd1: pick_count <= misses[reg_address[3:0]];
-      default: pick_count <= guards[reg_address[3:0]];
-    endcase
+    pick_group <= reg_address[9:6] == 4'h1 ? reg_address[5:4] : 2'd3;
 
     pick_known <= 1'b1;
     pick_word <= '0;
@@ -119,6 +145,29 @@ module core_registers
     endcase
   end
 
+  // read, second stage
+  logic        select_valid, select_write, select_known;
+  logic [1:0]  select_group;
+  logic [31:0] select_word, select_data;
+  logic [2:0][31:0] select_count;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      select_valid <= 1'b0;
+    end else begin
+      select_valid <= pick_valid;
+    end
+
+    select_write <= pick_write;
+    select_known <= pick_known;
+    select_group <= pick_group;
+    select_word <= pick_word;
+    select_data <= pick_data;
+    select_count[0] <= hits[counter_number[0]];
+    select_count[1] <= misses[counter_number[1]];
+    select_count[2] <= guards[counter_number[2]];
+  end
+
   // response
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -126,12 +175,12 @@ module core_registers
       reg_read_data <= '0;
       reg_error <= 1'b0;
     end else begin
-      reg_response <= pick_valid;
-      reg_error <= pick_valid && !pick_known;
-      if (!pick_valid || !pick_known) reg_read_data <= '0;
-      else if (pick_write) reg_read_data <= pick_data;
-      else if (pick_counter) reg_read_data <= pick_count;
-      else reg_read_data <= pick_word;
+      reg_response <= select_valid;
+      reg_error <= select_valid && !select_known;
+      if (!select_valid || !select_known) reg_read_data <= '0;
+      else if (select_write) reg_read_data <= select_data;
+      else if (select_group != 2'd3) reg_read_data <= select_count[select_group];
+      else reg_read_data <= select_word;
     end
   end
 

@@ -52,6 +52,21 @@ module preagg_core
 
   assign variant_id = 2'(VARIANT);
 
+  // local reset copies
+  // Each unit takes its own registered copy of its domain's reset, one cycle
+  // after the source, so that no reset net spans the die. Crossing cells
+  // inside spill_drain keep the direct resets.
+  logic boundary_reset, boundary_sdram_reset, boundary_tx_reset;
+  logic switch_reset, arbiter_reset, flush_reset, registers_reset;
+
+  reset_copy boundary_copy (.clk(core_clk), .reset_in(core_reset), .reset_out(boundary_reset));
+  reset_copy boundary_sdram_copy (.clk(sdram_clk), .reset_in(core_sdram_reset), .reset_out(boundary_sdram_reset));
+  reset_copy boundary_tx_copy (.clk(tx_clk), .reset_in(core_tx_reset), .reset_out(boundary_tx_reset));
+  reset_copy switch_copy (.clk(core_clk), .reset_in(core_reset), .reset_out(switch_reset));
+  reset_copy arbiter_copy (.clk(core_clk), .reset_in(core_reset), .reset_out(arbiter_reset));
+  reset_copy flush_copy (.clk(core_clk), .reset_in(core_reset), .reset_out(flush_reset));
+  reset_copy registers_copy (.clk(core_clk), .reset_in(core_reset), .reset_out(registers_reset));
+
   // boundary registers, core_clk
   logic        request_q, write_q;
   logic [9:0]  address_q;
@@ -59,7 +74,7 @@ module preagg_core
   logic [15:0] epoch_q;
 
   always_ff @(posedge core_clk) begin
-    if (core_reset) request_q <= 1'b0;
+    if (boundary_reset) request_q <= 1'b0;
     else request_q <= reg_request;
     write_q <= reg_write;
     address_q <= reg_address;
@@ -73,7 +88,7 @@ module preagg_core
   logic [63:0] read_data_q;
 
   always_ff @(posedge sdram_clk) begin
-    if (core_sdram_reset) begin
+    if (boundary_sdram_reset) begin
       port_up_q <= '0;
       port_paused_q <= '0;
       read_data_valid_q <= 1'b0;
@@ -94,7 +109,7 @@ module preagg_core
 
   skid_buffer #(.WIDTH(89)) mem_write_slice (
     .clk(sdram_clk),
-    .reset(core_sdram_reset),
+    .reset(boundary_sdram_reset),
     .in_valid(write_valid),
     .in_ready(write_ready),
     .in_data({write_address, write_data, write_last}),
@@ -105,7 +120,7 @@ module preagg_core
 
   skid_buffer #(.WIDTH(24)) mem_read_slice (
     .clk(sdram_clk),
-    .reset(core_sdram_reset),
+    .reset(boundary_sdram_reset),
     .in_valid(read_valid),
     .in_ready(read_ready),
     .in_data(read_address),
@@ -121,14 +136,14 @@ module preagg_core
   logic [3:0][10:0] frame_length;
 
   always_ff @(posedge tx_clk) begin
-    if (core_tx_reset) port_up_tx_q <= '0;
+    if (boundary_tx_reset) port_up_tx_q <= '0;
     else port_up_tx_q <= port_up_tx;
   end
 
   for (genvar p = 0; p < PORTS; p++) begin : g_drain_slice
     skid_buffer #(.WIDTH(20)) drain_slice (
       .clk(tx_clk),
-      .reset(core_tx_reset),
+      .reset(boundary_tx_reset),
       .in_valid(frame_valid[p]),
       .in_ready(frame_ready[p]),
       .in_data({frame_data[p], frame_last[p], frame_length[p]}),
@@ -146,13 +161,16 @@ module preagg_core
   logic [PORTS-1:0]        row_event, discard_event;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
+    logic        port_reset;
     logic        word_valid, word_ready, word_last;
     logic [31:0] word_data;
     logic [10:0] word_length;
 
+    reset_copy port_copy (.clk(core_clk), .reset_in(core_reset), .reset_out(port_reset));
+
     skid_buffer #(.WIDTH(44)) rx_slice (
       .clk(core_clk),
-      .reset(core_reset),
+      .reset(port_reset),
       .in_valid(rx_valid[p]),
       .in_ready(rx_ready[p]),
       .in_data({rx_data[p], rx_last[p], rx_length[p]}),
@@ -163,7 +181,7 @@ module preagg_core
 
     row_parser parser (
       .clk(core_clk),
-      .reset(core_reset),
+      .reset(port_reset),
       .rx_valid(word_valid),
       .rx_ready(word_ready),
       .rx_data(word_data),
@@ -186,7 +204,7 @@ module preagg_core
 
   crossbar switch (
     .clk(core_clk),
-    .reset(core_reset),
+    .reset(switch_reset),
     .hold(hold),
     .in_valid(port_valid),
     .in_ready(port_ready),
@@ -205,12 +223,15 @@ module preagg_core
   logic [PARTITIONS-1:0]    hit_event, miss_event, guard_event;
 
   for (genvar q = 0; q < PARTITIONS; q++) begin : g_partition
+    logic partition_reset;
     logic cache_valid, cache_ready;
     row_t cache_row;
 
+    reset_copy partition_copy (.clk(core_clk), .reset_in(core_reset), .reset_out(partition_reset));
+
     partition_buffer buffer (
       .clk(core_clk),
-      .reset(core_reset),
+      .reset(partition_reset),
       .in_valid(buffer_valid[q]),
       .in_ready(buffer_ready[q]),
       .in_row(buffer_row[q]),
@@ -222,7 +243,7 @@ module preagg_core
 
     combining_cache #(.VARIANT(VARIANT), .COUNT_LIMIT(COUNT_LIMIT)) cache (
       .clk(core_clk),
-      .reset(core_reset),
+      .reset(partition_reset),
       .row_valid(cache_valid),
       .row_ready(cache_ready),
       .row(cache_row),
@@ -245,7 +266,7 @@ module preagg_core
 
   evict_arbiter arbiter (
     .clk(core_clk),
-    .reset(core_reset),
+    .reset(arbiter_reset),
     .in_valid(victim_valid),
     .in_ready(victim_ready),
     .in_victim(victim),
@@ -303,7 +324,7 @@ module preagg_core
 
   flush_control flush (
     .clk(core_clk),
-    .reset(core_reset),
+    .reset(flush_reset),
     .start(flush_start),
     .busy(flush_busy),
     .done(flush_done),
@@ -321,7 +342,7 @@ module preagg_core
 
   core_registers #(.VARIANT(VARIANT), .COUNT_LIMIT(COUNT_LIMIT)) registers (
     .clk(core_clk),
-    .reset(core_reset),
+    .reset(registers_reset),
     .reg_request(request_q),
     .reg_write(write_q),
     .reg_address(address_q),

@@ -46,13 +46,23 @@ module spill_drain
   output logic [3:0][10:0]      drain_length
 );
 
+  // local reset copies, the spill fifo keeps the direct resets of its joint reset
+  logic unhash_reset, count_reset, stage_reset, rings_reset, scheduler_reset, tx_count_reset;
+
+  reset_copy unhash_copy (.clk(core_clk), .reset_in(core_reset), .reset_out(unhash_reset));
+  reset_copy count_copy (.clk(core_clk), .reset_in(core_reset), .reset_out(count_reset));
+  reset_copy stage_copy (.clk(sdram_clk), .reset_in(core_sdram_reset), .reset_out(stage_reset));
+  reset_copy rings_copy (.clk(sdram_clk), .reset_in(core_sdram_reset), .reset_out(rings_reset));
+  reset_copy scheduler_copy (.clk(sdram_clk), .reset_in(core_sdram_reset), .reset_out(scheduler_reset));
+  reset_copy tx_count_copy (.clk(tx_clk), .reset_in(core_tx_reset), .reset_out(tx_count_reset));
+
   // core_clk: keys restored, partials and the flush token into sdram_clk
   logic        spill_valid, spill_ready;
   logic [68:0] spill_data;
 
   spill_unhash unhash (
     .clk(core_clk),
-    .reset(core_reset),
+    .reset(unhash_reset),
     .victim_valid(victim_valid),
     .victim_ready(victim_ready),
     .victim(victim),
@@ -82,7 +92,7 @@ module spill_drain
   // keeps the staging decision out of the fifo pointer logic
   skid_buffer #(.WIDTH(69)) spill_slice (
     .clk(sdram_clk),
-    .reset(core_sdram_reset),
+    .reset(stage_reset),
     .in_valid(fifo_valid),
     .in_ready(fifo_ready),
     .in_data(fifo_data),
@@ -99,7 +109,7 @@ module spill_drain
 
   spill_stage stage (
     .clk(sdram_clk),
-    .reset(core_sdram_reset),
+    .reset(stage_reset),
     .word_valid(stage_valid),
     .word_ready(stage_ready),
     .word_data(stage_data),
@@ -125,7 +135,7 @@ module spill_drain
 
   ring_pointers rings (
     .clk(sdram_clk),
-    .reset(core_sdram_reset),
+    .reset(rings_reset),
     .write_partition(ring_partition),
     .write_slot(ring_slot),
     .write_full(ring_full),
@@ -158,12 +168,12 @@ module spill_drain
   logic                  drained_increment;
 
   sync_bits #(.WIDTH(8)) release_sync (
-    .clk(sdram_clk), .reset(core_sdram_reset), .d(release_toggle), .q(release_toggle_sdram)
+    .clk(sdram_clk), .reset(scheduler_reset), .d(release_toggle), .q(release_toggle_sdram)
   );
 
   drain_scheduler #(.VARIANT(VARIANT)) scheduler (
     .clk(sdram_clk),
-    .reset(core_sdram_reset),
+    .reset(scheduler_reset),
     .port_up(port_up),
     .port_paused(port_paused),
     .epoch(epoch_sdram),
@@ -203,6 +213,7 @@ module spill_drain
   logic [3:0] frame_started, resend_started;
 
   for (genvar p = 0; p < PORTS; p++) begin : ports
+    logic        port_reset;
     logic        read_enable;
     logic [8:0]  read_address;
     logic [63:0] read_data;
@@ -218,9 +229,11 @@ module spill_drain
       .read_data(read_data)
     );
 
+    reset_copy port_copy (.clk(tx_clk), .reset_in(core_tx_reset), .reset_out(port_reset));
+
     drain_port port (
       .clk(tx_clk),
-      .reset(core_tx_reset),
+      .reset(port_reset),
       .port_up(port_up_tx[p]),
       .handover_toggle(handover_toggle[2*p +: 2]),
       .handover_length(handover_length[2*p +: 2]),
@@ -249,7 +262,7 @@ module spill_drain
   assign resends_served = resends_pending & -resends_pending;
 
   always_ff @(posedge tx_clk) begin
-    if (core_tx_reset) begin
+    if (tx_count_reset) begin
       frames_pending <= '0;
       resends_pending <= '0;
     end else begin
@@ -260,34 +273,34 @@ module spill_drain
 
   // counters into core_clk
   drain_count_sync drained_count (
-    .source_clk(sdram_clk), .source_reset(core_sdram_reset), .increment(drained_increment),
-    .destination_clk(core_clk), .destination_reset(core_reset), .count(partials_drained)
+    .source_clk(sdram_clk), .source_reset(scheduler_reset), .increment(drained_increment),
+    .destination_clk(core_clk), .destination_reset(count_reset), .count(partials_drained)
   );
 
   drain_count_sync peak_count (
-    .source_clk(sdram_clk), .source_reset(core_sdram_reset), .increment(peak_increment),
-    .destination_clk(core_clk), .destination_reset(core_reset), .count(ring_peak_blocks)
+    .source_clk(sdram_clk), .source_reset(rings_reset), .increment(peak_increment),
+    .destination_clk(core_clk), .destination_reset(count_reset), .count(ring_peak_blocks)
   );
 
   drain_count_sync frame_count (
-    .source_clk(tx_clk), .source_reset(core_tx_reset), .increment(frames_served != '0),
-    .destination_clk(core_clk), .destination_reset(core_reset), .count(drain_frames)
+    .source_clk(tx_clk), .source_reset(tx_count_reset), .increment(frames_served != '0),
+    .destination_clk(core_clk), .destination_reset(count_reset), .count(drain_frames)
   );
 
   drain_count_sync resend_count (
-    .source_clk(tx_clk), .source_reset(core_tx_reset), .increment(resends_served != '0),
-    .destination_clk(core_clk), .destination_reset(core_reset), .count(drain_resends)
+    .source_clk(tx_clk), .source_reset(tx_count_reset), .increment(resends_served != '0),
+    .destination_clk(core_clk), .destination_reset(count_reset), .count(drain_resends)
   );
 
   // flush_done
   logic flush_done_synced, flush_done_seen;
 
   sync_bits #(.WIDTH(1)) flush_done_sync (
-    .clk(core_clk), .reset(core_reset), .d(flush_done_toggle), .q(flush_done_synced)
+    .clk(core_clk), .reset(unhash_reset), .d(flush_done_toggle), .q(flush_done_synced)
   );
 
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
+    if (unhash_reset) begin
       flush_done_seen <= 1'b0;
       flush_done <= 1'b0;
     end else begin

@@ -136,6 +136,12 @@ module shell
   logic [3:0]         port_up_core, paused_tx, port_up_tx_mac;
 
   for (genvar p = 0; p < 4; p++) begin : port
+    logic port_tx_reset, port_register_reset;
+
+    // local copies of the two resets with the largest fanout in a port
+    reset_copy u_tx_reset_copy (.clk(tx_clk), .reset_in(tx_reset), .reset_out(port_tx_reset));
+    reset_copy u_register_reset_copy (.clk(core_clk), .reset_in(register_reset), .reset_out(port_register_reset));
+
     mac_port #(.PORT_INDEX(p)) u_mac_port (
       .phy_rxc(phy_rxc[p]),
       .phy_rx_ctl(phy_rx_ctl[p]),
@@ -145,11 +151,11 @@ module shell
       .phy_txd(phy_txd[p]),
       .rx_reset_request(rx_reset[p]),
       .tx_clk(tx_clk),
-      .tx_reset(tx_reset),
+      .tx_reset(port_tx_reset),
       .core_tx_reset(core_tx_reset),
       .core_clk(core_clk),
       .core_reset(core_reset),
-      .register_reset(register_reset),
+      .register_reset(port_register_reset),
       .rx_valid(mac_rx_valid[p]),
       .rx_ready(mac_rx_ready[p]),
       .rx_data(mac_rx_data[p]),
@@ -288,10 +294,19 @@ module shell
   logic        read_data_valid, read_data_last;
   logic [63:0] read_data;
   logic        sdram_running;
+  logic        memory_reset, controller_reset;
+
+  // The controller and the core's memory ports sit at the far edge of the die
+  // from the reset sequencer, so each takes a local copy of its reset. The
+  // sdram_clk logic of the shell and the core sees the core reset through such
+  // copies, one cycle after the source. Only the sequencer, the spill FIFO's
+  // joint reset and the read data gate below take the source itself.
+  reset_copy u_memory_reset_copy (.clk(sdram_clk), .reset_in(core_sdram_reset), .reset_out(memory_reset));
+  reset_copy u_controller_reset_copy (.clk(sdram_clk), .reset_in(sdram_reset), .reset_out(controller_reset));
 
   skid_buffer #(.WIDTH(89)) u_write_skid (
     .clk(sdram_clk),
-    .reset(core_sdram_reset),
+    .reset(memory_reset),
     .in_valid(mem_write_valid),
     .in_ready(mem_write_ready),
     .in_data({mem_write_address, mem_write_data, mem_write_last}),
@@ -302,7 +317,7 @@ module shell
 
   skid_buffer #(.WIDTH(24)) u_read_skid (
     .clk(sdram_clk),
-    .reset(core_sdram_reset),
+    .reset(memory_reset),
     .in_valid(mem_read_valid),
     .in_ready(mem_read_ready),
     .in_data(mem_read_address),
@@ -313,9 +328,9 @@ module shell
 
   sdram_lockstep u_sdram (
     .clk(sdram_clk),
-    .reset(sdram_reset),
+    .reset(controller_reset),
     .clock_shifted(sdram_clock_shifted),
-    .core_reset(core_sdram_reset),
+    .core_reset(memory_reset),
     .mem_write_valid(write_valid_q),
     .mem_write_ready(write_ready_q),
     .mem_write_address(write_address_q),
@@ -354,12 +369,13 @@ module shell
   assign unused_running = sdram_running;
 
   // Read data has no back-pressure, so one register replaces the skid buffer.
-  // The valid is gated after the flop so that no beat is offered in the
-  // first cycle of a core reset either.
+  // The valid is gated after the flop, by the source as well as the copy, so
+  // that no beat is offered at the core's port in the first cycle of a core
+  // reset either.
   logic read_return_valid;
 
   always_ff @(posedge sdram_clk) begin
-    if (core_sdram_reset) begin
+    if (memory_reset) begin
       read_return_valid <= 1'b0;
       mem_read_data_last <= 1'b0;
     end else begin
@@ -369,12 +385,12 @@ module shell
     mem_read_data <= read_data;
   end
 
-  assign mem_read_data_valid = read_return_valid && !core_sdram_reset;
+  assign mem_read_data_valid = read_return_valid && !memory_reset && !core_sdram_reset;
 
   // port levels for the drain
   sync_bits #(.WIDTH(8)) u_port_sync (
     .clk(sdram_clk),
-    .reset(core_sdram_reset),
+    .reset(memory_reset),
     .d({paused_tx, port_up_core}),
     .q({port_paused, port_up})
   );
