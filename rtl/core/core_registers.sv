@@ -35,19 +35,12 @@ module core_registers
   input  logic [31:0]                 ring_peak_blocks
 );
 
-  // reset copies, one per counter group
-  logic port_counter_reset, hit_reset, miss_reset, guard_reset;
+  // port counters
+  logic                   port_counter_reset;
+  logic [PORTS-1:0]       row_seen, discard_seen;
+  logic [PORTS-1:0][31:0] rows, discards;
 
   reset_copy port_counter_copy (.clk(clk), .reset_in(reset), .reset_out(port_counter_reset));
-  reset_copy hit_copy (.clk(clk), .reset_in(reset), .reset_out(hit_reset));
-  reset_copy miss_copy (.clk(clk), .reset_in(reset), .reset_out(miss_reset));
-  reset_copy guard_copy (.clk(clk), .reset_in(reset), .reset_out(guard_reset));
-
-  // event counters
-  logic [PORTS-1:0]             row_seen, discard_seen;
-  logic [PARTITIONS-1:0]        hit_seen, miss_seen, guard_seen;
-  logic [PORTS-1:0][31:0]       rows, discards;
-  logic [PARTITIONS-1:0][31:0]  hits, misses, guards;
 
   always_ff @(posedge clk) begin
     if (port_counter_reset) begin
@@ -65,34 +58,31 @@ module core_registers
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (hit_reset) begin
-      hit_seen <= '0;
-      hits <= '0;
-    end else begin
-      hit_seen <= hit_event;
-      for (int q = 0; q < PARTITIONS; q++) if (hit_seen[q]) hits[q] <= hits[q] + 32'd1;
-    end
-  end
+  // partition counters: hits, misses, guards
+  logic [2:0][PARTITIONS-1:0]       partition_event;
+  logic [2:0][PARTITIONS-1:0][31:0] partition_count;
+  logic [2:0][3:0]                  counter_number;
+  logic [2:0][31:0]                 select_count;
 
-  always_ff @(posedge clk) begin
-    if (miss_reset) begin
-      miss_seen <= '0;
-      misses <= '0;
-    end else begin
-      miss_seen <= miss_event;
-      for (int q = 0; q < PARTITIONS; q++) if (miss_seen[q]) misses[q] <= misses[q] + 32'd1;
-    end
-  end
+  assign partition_event = {guard_event, miss_event, hit_event};
 
-  always_ff @(posedge clk) begin
-    if (guard_reset) begin
-      guard_seen <= '0;
-      guards <= '0;
-    end else begin
-      guard_seen <= guard_event;
-      for (int q = 0; q < PARTITIONS; q++) if (guard_seen[q]) guards[q] <= guards[q] + 32'd1;
+  for (genvar g = 0; g < 3; g++) begin : g_counters
+    logic                  group_reset;
+    logic [PARTITIONS-1:0] seen;
+
+    reset_copy group_copy (.clk(clk), .reset_in(reset), .reset_out(group_reset));
+
+    always_ff @(posedge clk) begin
+      if (group_reset) begin
+        seen <= '0;
+        partition_count[g] <= '0;
+      end else begin
+        seen <= partition_event[g];
+        for (int q = 0; q < PARTITIONS; q++) if (seen[q]) partition_count[g][q] <= partition_count[g][q] + 32'd1;
+      end
     end
+
+    always_ff @(posedge clk) select_count[g] <= partition_count[g][counter_number[g]];
   end
 
   // writes
@@ -108,7 +98,6 @@ module core_registers
   logic        pick_valid, pick_write, pick_known;
   logic [1:0]  pick_group;
   logic [31:0] pick_word, pick_data;
-  logic [2:0][3:0] counter_number;
 
   (* keep *)
   always_ff @(posedge clk) for (int g = 0; g < 3; g++) counter_number[g] <= reg_address[3:0];
@@ -149,7 +138,6 @@ module core_registers
   logic        select_valid, select_write, select_known;
   logic [1:0]  select_group;
   logic [31:0] select_word, select_data;
-  logic [2:0][31:0] select_count;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -163,9 +151,6 @@ module core_registers
     select_group <= pick_group;
     select_word <= pick_word;
     select_data <= pick_data;
-    select_count[0] <= hits[counter_number[0]];
-    select_count[1] <= misses[counter_number[1]];
-    select_count[2] <= guards[counter_number[2]];
   end
 
   // response
