@@ -137,6 +137,8 @@ module clock_reset (
   logic       request_seen, request_before;
   logic       answer_toggle;
   logic [6:0] hit;
+  logic       group_busy;
+  logic       group_busy_seen;
 
   always_ff @(posedge core_clk) begin
     if (register_reset) begin
@@ -152,7 +154,7 @@ module clock_reset (
         request_busy <= 1'b1;
       end else begin
         request_pending <= request_pending | soft_reset;
-        if (request_busy && answer_seen == request_toggle) request_busy <= 1'b0;
+        if (request_busy && answer_seen == request_toggle && group_busy_seen) request_busy <= 1'b0;
       end
     end
   end
@@ -241,6 +243,16 @@ module clock_reset (
     end
   end
 
+  // group_busy rises in the edge that answers a request and falls only once
+  // the group is idle with nothing pending, so the handshake in core_clk can
+  // hand the busy indication over to it without a gap.
+  always_ff @(posedge ref_clk) begin
+    if (system_reset) group_busy <= 1'b1;
+    else group_busy <= request_seen != request_before || hit != 7'd0 || group_pending || group_state != GROUP_IDLE;
+  end
+
+  sync_bits #(.WIDTH(1)) group_busy_sync (.clk(core_clk), .reset(register_reset), .d(group_busy), .q(group_busy_seen));
+
   // Each clock takes the request through two stages and reports after it has
   // seen its own reset for 16 cycles.
   logic       group_core, group_sdram, group_tx;
@@ -273,17 +285,13 @@ module clock_reset (
 
   // epoch and busy, core_clk
   logic core_reset_before;
-  logic busy_pending;
 
   always_ff @(posedge core_clk) begin
     core_reset_before <= core_reset;
     if (register_reset) epoch <= 16'd0;
     else if (core_reset && !core_reset_before) epoch <= epoch + 16'd1;
 
-    if (register_reset) busy_pending <= 1'b0;
-    else if (soft_reset != 7'd0) busy_pending <= 1'b1;
-    else if (core_reset) busy_pending <= 1'b0;
-    core_busy <= core_reset || busy_pending || soft_reset != 7'd0;
+    core_busy <= core_reset || soft_reset != 7'd0 || request_pending != 7'd0 || request_busy || group_busy_seen;
   end
 
 endmodule

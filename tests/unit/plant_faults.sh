@@ -39,6 +39,8 @@ drain_no_end_of_run|spill_drain|core/drain_scheduler.sv|s#candidate_end_of_run <
 drain_marker_port_0|spill_drain|core/drain_scheduler.sv|s#marker_due <= port_up;#marker_due <= 4'"'"'b0001;#
 drain_no_resend|spill_drain|core/drain_port.sv|s#if ((sending\[s\] || waiting\[s\]) \&\& !port_up) lost\[s\] <= 1'"'"'b1;#if (1'"'"'b0) lost[s] <= 1'"'"'b1;#
 drain_short_window|spill_drain|core/drain_port.sv|s#parameter int WINDOW = 504#parameter int WINDOW = 100#
+reset_busy_without_group|clock_reset|shell/clock_reset.sv|s#request_busy || group_busy_seen;#request_busy;#
+reset_epoch_per_cycle|clock_reset|shell/clock_reset.sv|s#else if (core_reset \&\& !core_reset_before) epoch#else if (core_reset) epoch#
 '
 
 # error messages with numbers and hex values taken out, in order of appearance

@@ -23,6 +23,7 @@ cache_b_limit|cache_tb|core/combining_cache.sv|-GVARIANT=2 -GCOUNT_LIMIT=40
 crossbar|crossbar_tb|core/crossbar.sv|
 row_parser|parser_tb|core/row_parser.sv|
 spill_drain|spill_drain_tb|core/spill_drain.sv|
+clock_reset|clock_reset_tb|shell/clock_reset.sv|
 "
 
 run_one() {
@@ -41,7 +42,7 @@ run_one() {
         -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module "$top" $parameters \
         -Mdir "$dir/obj" -o "$top" \
         "$rtl/common/preagg_pkg.sv" tests/unit/unit_check.sv tests/unit/stream_check.sv \
-        "$rtl/$dut" "tests/unit/$top.sv" -y "$rtl/common" -y "$rtl/core" \
+        "$rtl/$dut" "tests/unit/$top.sv" -y "$rtl/common" -y "$rtl/core" -y "$rtl/shell" -y tb/ecp5_sim \
         > "$dir/build.log" 2>&1; then
     echo "FAIL $name: build failed ($(grep -m 1 '%Error' "$dir/build.log" || tail -n 1 "$dir/build.log"))" \
       > "$dir/result"

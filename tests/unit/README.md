@@ -43,6 +43,7 @@ fault whose pattern no longer matches the RTL counts as missed.
 | `crossbar` | `crossbar` | |
 | `row_parser` | `row_parser` | DR-10, DR-15 |
 | `spill_drain` | `spill_drain` with a block memory model | DR-04, DR-13, DR-14, DR-17 |
+| `clock_reset` | `clock_reset` with the PLL model of `tb/ecp5_sim` | |
 
 ### async_fifo
 
@@ -147,6 +148,22 @@ offered on it after 700 cycles), four pulled cables (DR-13), two while a frame i
 on the wire and two at 250 and 470 cycles into the window after a frame, and a
 core reset in mid-traffic followed by a clean run.
 
+### clock_reset
+
+The bench writes `SOFT_RESET` twice, as one-cycle pulses in core_clk like those
+of the register block, with the second write 1 to 190 core_clk cycles (up to
+2 µs) after the first, and then waits until `core_busy` has been low for 400
+cycles. The first write resets the core alone, or a random set of domains that
+includes tx_clk or sdram_clk. One hundred further trials write three times at
+random gaps. From the cycle after a write until the last core reset has ended,
+`core_busy` must stay high, and no core reset may begin after `core_busy` has
+fallen. `EPOCH` may change only while `core_reset` is asserted and must rise
+once per core reset. Every domain named in a write must see its own reset.
+Two writes less than 330 ns apart must give one core reset and two writes more
+than 430 ns apart must give two. When the first write includes a domain reset
+the limits are 1,250 ns and 1,350 ns. The bench prints the largest gap that
+joined and the smallest that did not.
+
 ## Faults shown to be caught
 
 Each fault below was planted in a copy of the RTL by `plant_faults.sh`, and the
@@ -183,6 +200,8 @@ give.
 | marker on port 0 only | spill_drain | port sent 0 markers |
 | lost frames never marked | spill_drain | offset never delivered after a pulled cable |
 | confirmation window of 100 cycles | spill_drain | offset never delivered after a pulled cable |
+| busy without the reset block's own busy level | clock_reset | busy low during a core reset |
+| `EPOCH` raised in every cycle of a core reset | clock_reset | `EPOCH` changed outside a core reset |
 
 ## Limits
 
