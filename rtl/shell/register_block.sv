@@ -28,6 +28,8 @@ module register_block
   input  logic [15:0]        epoch,
   output port_config_t [3:0] port_config,
   input  port_status_t [3:0] port_status,
+  input  logic               sdram_calibrated,
+  input  logic [9:0]         sdram_calibration,
   output logic [6:0]         soft_reset,
   output logic               reboot
 );
@@ -227,6 +229,26 @@ module register_block
     .read_data(reply_read_word)
   );
 
+  // SDRAM calibration result from sdram_clk
+  // The result is held there from the edge that raises sdram_calibrated, so
+  // it is taken once, after sdram_calibrated has passed two stages.
+  logic        calibrated_seen;
+  logic        calibrated_before;
+  logic [31:0] sdram_status;
+
+  sync_bits #(.WIDTH(1)) calibrated_sync (.clk(clk), .reset(reset), .d(sdram_calibrated), .q(calibrated_seen));
+
+  always_ff @(posedge clk) begin
+    if (reset || !calibrated_seen) begin
+      calibrated_before <= 1'b0;
+      sdram_status <= 32'd0;
+    end else begin
+      calibrated_before <= 1'b1;
+      if (!calibrated_before)
+        sdram_status <= {16'd0, sdram_calibration[9:6], sdram_calibration[5:2], 5'd0, sdram_calibration[1:0], 1'b1};
+    end
+  end
+
   // shell register decode, registered in the cycle after the operation is loaded
   always_comb begin
     logic [1:0]   p;
@@ -260,6 +282,7 @@ module register_block
       10'h00F: global_value = {24'd0, xon_frames};
       10'h010: global_value = {16'd0, pause_quanta};
       10'h011: global_value = scratch;
+      10'h012: global_value = sdram_status;
       default: begin
         global_value = 32'd0;
         global_known = 1'b0;
@@ -293,7 +316,8 @@ module register_block
     shell_known <= op_address[15:10] == 6'd0 && (global_known || port_known);
     shell_value <= port_known ? port_value : global_value;
     shell_writable <= op_address[15:10] == 6'd0
-                   && (global_known && (op_address[4:0] == 5'h02 || op_address[4:0] == 5'h04 || op_address[4:0] >= 5'h06)
+                   && (global_known && (op_address[4:0] == 5'h02 || op_address[4:0] == 5'h04
+                                        || op_address[4:0] >= 5'h06 && op_address[4:0] <= 5'h11)
                        || port_known && op_address[4:0] <= 5'h03);
   end
 

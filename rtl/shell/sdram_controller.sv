@@ -11,6 +11,8 @@ module sdram_controller (
   input  logic [3:0]  block_column,
 
   output logic        running,
+  output logic        calibration_failed,
+  output logic [3:0]  capture_clock,
   output logic        write_data_request,
   input  logic [31:0] write_data,
   output logic        read_data_valid,
@@ -330,6 +332,7 @@ module sdram_controller (
       search_count <= 4'd0;
       search_hit <= 1'b0;
       capture_delay <= 4'(CAPTURE_DEFAULT);
+      calibration_failed <= 1'b0;
       head <= '0;
       second <= '0;
       bank_open <= 4'b0000;
@@ -413,6 +416,7 @@ module sdram_controller (
             capture_delay <= search_count - 4'd1;
             phase <= RUN;
           end else if (search_count == 4'(CAPTURE_LAST + 2)) begin
+            calibration_failed <= 1'b1;
             phase <= RUN;
           end
         end
@@ -442,6 +446,7 @@ module sdram_controller (
   end
 
   assign running = phase == RUN;
+  assign capture_clock = capture_delay;
 
   // command pipeline, matched to the write data latency
   always_ff @(posedge clk) begin

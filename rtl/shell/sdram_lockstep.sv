@@ -17,6 +17,8 @@ module sdram_lockstep (
   output logic        mem_read_data_last,
 
   output logic        running,
+  output logic        calibrated,
+  output logic [9:0]  calibration,
 
   output logic        sdram0_clk,
   output logic        sdram0_cke,
@@ -103,6 +105,8 @@ module sdram_lockstep (
   // controllers
   logic [1:0]  block_ready;
   logic [1:0]  channel_running;
+  logic [1:0]  calibration_failed;
+  logic [1:0][3:0] capture_clock;
   logic [1:0]  write_request;
   logic [1:0]  read_valid;
   logic [31:0] read_word [2];
@@ -336,6 +340,8 @@ module sdram_lockstep (
     .block_row(offer_address[18:6]),
     .block_column(offer_address[5:2]),
     .running(channel_running[0]),
+    .calibration_failed(calibration_failed[0]),
+    .capture_clock(capture_clock[0]),
     .write_data_request(write_request[0]),
     .write_data(write_word[31:0]),
     .read_data_valid(read_valid[0]),
@@ -363,6 +369,8 @@ module sdram_lockstep (
     .block_row(offer_address[18:6]),
     .block_column(offer_address[5:2]),
     .running(channel_running[1]),
+    .calibration_failed(calibration_failed[1]),
+    .capture_clock(capture_clock[1]),
     .write_data_request(write_request[1]),
     .write_data(write_word[63:32]),
     .read_data_valid(read_valid[1]),
@@ -380,6 +388,19 @@ module sdram_lockstep (
   );
 
   assign running = both_running;
+
+  // calibration result for the register block
+  // The result has no reset and loads only in the edge that raises
+  // calibrated, so it stays still while calibrated crosses into core_clk and
+  // through a later reset of sdram_clk.
+  always_ff @(posedge clk) begin
+    if (reset) calibrated <= 1'b0;
+    else if (both_running) calibrated <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (both_running && !calibrated) calibration <= {capture_clock[1], capture_clock[0], calibration_failed};
+  end
 
   // read returns
   // Beats of reads issued before a core reset are counted and dropped.

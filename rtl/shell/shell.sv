@@ -208,6 +208,8 @@ module shell
   logic [1:0] variant_q;
   logic [3:0] request_reset;
   logic       reply_reset;
+  logic       sdram_calibrated;
+  logic [9:0] sdram_calibration;
 
   // receive and transmit resets empty the control queues of the ports
   sync_bits #(.WIDTH(5)) u_control_reset_sync (
@@ -242,6 +244,8 @@ module shell
     .epoch(epoch_source),
     .port_config(port_config),
     .port_status(port_status),
+    .sdram_calibrated(sdram_calibrated),
+    .sdram_calibration(sdram_calibration),
     .soft_reset(soft_reset),
     .reboot(reboot)
   );
@@ -328,6 +332,8 @@ module shell
     .mem_read_data(read_data),
     .mem_read_data_last(read_data_last),
     .running(sdram_running),
+    .calibrated(sdram_calibrated),
+    .calibration(sdram_calibration),
     .sdram0_clk(sdram0_clk),
     .sdram0_cke(sdram0_cke),
     .sdram0_cs_n(sdram0_cs_n),
