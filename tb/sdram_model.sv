@@ -4,6 +4,7 @@ module sdram_model
   import tb_report::*;
 #(
   parameter NAME = "sdram",
+  parameter integer CHANNEL = 0,
   parameter integer CAS_LATENCY = 3,
   parameter real T_RCD = 18.0,
   parameter real T_RP = 18.0,
@@ -95,6 +96,7 @@ module sdram_model
 
   // read output pipeline, index k holds the word for the edge k ahead
   reg        pipe_valid [0:PIPE-1];
+  reg        pipe_inverted [0:PIPE-1];
   reg [23:0] pipe_address [0:PIPE-1];
   reg [3:0]  dqm_history [0:3];
 
@@ -103,6 +105,15 @@ module sdram_model
   reg [31:0] next_word;
   reg [3:0]  next_bytes;
   reg        next_valid;
+
+  // +SDRAM_FAIL_CALIBRATION=<mask> inverts the data of the first READ after each initialisation
+  // on the channels whose bit is set, so the controller finds no capture clock;
+  // +SDRAM_FAIL_CALIBRATION_COUNT=<n> limits this to the first n initialisations
+  integer fail_mask;
+  integer fail_count;
+  integer initialisations;
+  reg     calibration_read_due;
+  reg     read_inverted;
 
   // pin timing
   real last_control_change;
@@ -173,8 +184,16 @@ module sdram_model
     end
     for (i = 0; i < PIPE; i = i + 1) begin
       pipe_valid[i] = 1'b0;
+      pipe_inverted[i] = 1'b0;
       pipe_address[i] = 24'd0;
     end
+    if (!$value$plusargs("SDRAM_FAIL_CALIBRATION=%d", fail_mask)) fail_mask = 0;
+    if (!$value$plusargs("SDRAM_FAIL_CALIBRATION_COUNT=%d", fail_count)) fail_count = -1;
+    if (fail_mask[CHANNEL]) $display("%s: calibration reads inverted%s", NAME,
+                                     fail_count < 0 ? "" : $sformatf(" for %0d initialisations", fail_count));
+    initialisations = 0;
+    calibration_read_due = 1'b0;
+    read_inverted = 1'b0;
 `ifdef SDRAM_DENSE_BITS
     for (i = 0; i < (1 << `SDRAM_DENSE_BITS); i = i + 1) memory_used[i] = 1'b0;
 `endif
@@ -311,9 +330,11 @@ module sdram_model
     // advance the output pipeline
     for (i = 0; i < PIPE - 1; i = i + 1) begin
       pipe_valid[i] = pipe_valid[i + 1];
+      pipe_inverted[i] = pipe_inverted[i + 1];
       pipe_address[i] = pipe_address[i + 1];
     end
     pipe_valid[PIPE - 1] = 1'b0;
+    pipe_inverted[PIPE - 1] = 1'b0;
 
     if (commands_seen > 0 && cke !== 1'b1 && !reinit_allowed) violation("CKE low after initialisation (power down is not modelled)");
     if (cke === 1'b1 && !cs_n && command[2:0] != 3'b111) begin
@@ -376,6 +397,8 @@ module sdram_model
           read_column = a[8:0];
           read_remaining = burst_full_page ? -1 : burst_length;
           bank_auto_precharge[bank] = a[10];
+          read_inverted = calibration_read_due;
+          calibration_read_due = 1'b0;
         end
 
         // write
@@ -472,6 +495,8 @@ module sdram_model
     if (init_state == 1 && init_mode_set && init_refreshes >= INIT_REFRESHES) begin
       init_state = 3;
       ready_time = $realtime;
+      initialisations = initialisations + 1;
+      calibration_read_due = fail_mask[CHANNEL] && (fail_count < 0 || initialisations <= fail_count);
     end
 
     // write data of this edge
@@ -494,6 +519,7 @@ module sdram_model
     // column read of this edge
     if (read_active) begin
       pipe_valid[CAS_LATENCY] = 1'b1;
+      pipe_inverted[CAS_LATENCY] = read_inverted;
       data_beats = data_beats + 1;
       pipe_address[CAS_LATENCY] = word_address(read_bank, bank_row[read_bank], read_column);
       read_column = next_column(read_start_column, read_column);
@@ -523,6 +549,7 @@ module sdram_model
     next_valid = pipe_valid[1];
     next_bytes = pipe_valid[1] ? ~dqm_history[1] : 4'd0;
     if (pipe_valid[1]) memory_read(pipe_address[1], next_word, 1'b1);
+    if (pipe_valid[1] && pipe_inverted[1]) next_word = ~next_word;
     fork
       drive_later(next_valid, next_word, next_bytes);
     join_none

@@ -82,7 +82,7 @@ module tb_top;
     .dq(sdram0_dq), .dqm(sdram_dqm[0])
   );
 
-  sdram_model #(.NAME("sdram1"), .BOARD_DELAY(4.75)) sdram1 (
+  sdram_model #(.NAME("sdram1"), .CHANNEL(1), .BOARD_DELAY(4.75)) sdram1 (
     .clk(sdram_clk[1]), .cke(sdram_cke[1]), .cs_n(sdram_cs_n[1]), .ras_n(sdram_ras_n[1]),
     .cas_n(sdram_cas_n[1]), .we_n(sdram_we_n[1]), .ba(sdram_ba[1]), .a(sdram_a[1]),
     .dq(sdram1_dq), .dqm(sdram_dqm[1])
