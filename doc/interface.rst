@@ -82,6 +82,7 @@ Addr   Name                  Access  Reset       Meaning
 0x00F  ``XON_FRAMES``        RW      8           [7:0] descriptor fill below which PAUSE with quanta 0 is sent
 0x010  ``PAUSE_QUANTA``      RW      0xFFFF      [15:0] quanta of every PAUSE sent for XOFF
 0x011  ``SCRATCH``           RW      0           [31:0] no function
+0x012  ``SDRAM_STATUS``      RO      0           read capture calibration of the SDRAM channels (see `SDRAM status`_)
 =====  ====================  ======  ==========  ============================================================================================================
 
 
@@ -118,6 +119,42 @@ PAUSE and control frames included, and counts it in ``RX_DROPPED``. It still
 sends the drain frames handed to it. A disabled port can therefore be enabled
 again only through another port, and with every port disabled only a board reset
 restores access.
+
+SDRAM status
+------------
+
+Each SDRAM channel calibrates its read capture clock after every sdram_clk
+reset (power-on, the pin, PLL lock and ``SOFT_RESET`` bit 5). It writes a known
+pattern and searches capture clocks 6 to 11 for it, and a channel that does not
+find it uses capture clock 9. ``SDRAM_STATUS`` shows the outcome once both
+channels have finished, about 200 µs after the reset ends. Until then, and from
+the start of the next sdram_clk reset, the register reads 0. Its fields change
+together, so a read never returns a mix of two calibrations.
+
+=======  ================  =====  ==========================================================================
+Bits     Field             Reset  Meaning
+=======  ================  =====  ==========================================================================
+0        ``CALIBRATED``    0      both channels have finished calibration since the last sdram_clk reset
+1        ``FAILED_0``      0      channel 0 did not find the pattern and uses capture clock 9
+2        ``FAILED_1``      0      channel 1 did not find the pattern and uses capture clock 9
+7:3                        0      reads 0
+11:8     ``CAPTURE_0``     0      capture clock of channel 0 (6 to 11)
+15:12    ``CAPTURE_1``     0      capture clock of channel 1 (6 to 11)
+31:16                      0      reads 0
+=======  ================  =====  ==========================================================================
+
+A calibrated card with both channels found reads 0x0000_9901 when the pattern
+appears at capture clock 9 on both.
+
+A host should read ``SDRAM_STATUS`` after power-on and after every reset that
+includes sdram_clk, and wait for ``CALIBRATED`` before it relies on the drain.
+Rows may be sent earlier, because evictions are held until the SDRAM runs. When
+``FAILED_0`` or ``FAILED_1`` is set, partials read back from that channel may
+be corrupt, so the host must discard every drain frame of the current epoch and
+write ``SOFT_RESET`` bit 5 to calibrate again. This is a core reset, so the rows
+and partials of the epoch are lost and ``EPOCH`` rises. If a channel fails again,
+the card must not be used for data, because the fault lies in the SDRAM, its
+clock or the board.
 
 Core registers
 --------------
@@ -289,7 +326,9 @@ control request during a core reset              core registers answer status 2 
 control request during a reset of its own port   a request that the receive side has not yet passed to the register block is dropped without reply and counted in ``RX_DROPPED``
 control request while tx_clk is in reset         the reply waits until the transmit side leaves reset and is then sent, and a reply queued when the reset asserted is lost
 request that writes ``SOFT_RESET``               the reply can be lost when the reset includes tx_clk or the request's own receive port, and the host confirms the reset by reading ``EPOCH``
-two ``SOFT_RESET`` writes within about 200 ns    their bits merge into one reset, and ``EPOCH`` rises once
+two ``SOFT_RESET`` writes under 330 ns apart     their bits join one core reset and ``EPOCH`` rises once (the limit is 1,250 ns when the first write names any of bits 5:0)
+``SOFT_RESET`` write over 430 ns after another   it gets a core reset of its own, after the first if that still runs, and ``EPOCH`` rises twice (1,350 ns when the first write names any of bits 5:0). Between the limits either can occur
+``SOFT_RESET`` written during a core reset       core registers answer status 2 from the write until every requested core reset has ended, with no gap between two resets
 read of a counter whose source clock is stopped  returns the last value received and never waits
 read while a counter crosses clocks              returns the old or the new value, never a mix
 partials of one key in several runs or frames    each partial is exact for its own rows, and the host adds every partial of the key

@@ -120,7 +120,7 @@ word and then the second appear in the input register. Five of those clocks are
 the command pipeline and its I/O register, so the budget above gives 9. Read
 data then always leaves the controller 12 clocks after the READ decision, which
 keeps both channels aligned even if their boards differ by a clock. If the
-pattern is not found, 9 is used.
+pattern is not found, 9 is used and ``SDRAM_STATUS`` marks the channel as failed.
 
 Bus turnaround
 ~~~~~~~~~~~~~~

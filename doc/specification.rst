@@ -752,6 +752,8 @@ sdram_clk          tx_clk             frame length, resend flag                 
 tx_clk             sdram_clk          slot released, frame lost, frame started  release toggle per slot, flags held beside it
 sdram_clk, tx_clk  core_clk           drain counters                            Gray counters
 core_clk           ref_clk            soft reset request                        held bits with toggle handshake, close requests merge
+ref_clk            core_clk           reset group busy                          level synchronizer
+sdram_clk          core_clk           SDRAM calibration result                  held beside the calibrated level, taken once after its synchronizer
 every domain       core_clk           other status and counters                 toggle events, Gray counters or level synchronizers
 =================  =================  ========================================  =============================================================================
 
@@ -760,10 +762,11 @@ crossing, and the skew within every Gray bus, is bounded by the shorter of the
 two clock periods. A value held beside a toggle is registered in the edge that
 flips the toggle and does not change until the other side has answered, and the
 reader takes it only after the toggle has passed two synchronizer stages, so the
-bound keeps it stable when read. The epoch is held for the whole core reset,
-which outlasts its synchronizer. The configuration handshake restarts by itself,
-so a destination that leaves reset has a fresh copy within about 10 of its
-cycles.
+bound keeps it stable when read. The SDRAM calibration result is held in the
+same way, loaded in the edge that raises its level and kept until the next
+calibration ends. The epoch is held for the whole core reset, which outlasts its
+synchronizer. The configuration handshake restarts by itself, so a destination
+that leaves reset has a fresh copy within about 10 of its cycles.
 
 Resets
 ======
@@ -1042,7 +1045,8 @@ At exactly 70% SDRAM efficiency, the figure of the requirements, the traffic of
 eight whole blocks for 7.5 blocks of records. Line rate at 70% hits therefore
 rests on the controller reaching its design efficiency.
 
-The SDRAM read capture calibration falls back to capture clock 9 when its
-pattern is not found, and no register reports the failure.
+A channel whose read capture calibration does not find its pattern runs on
+capture clock 9. ``SDRAM_STATUS`` reports it, but the card keeps running, and
+the host must act on it (see *sabalan-preagg interface*, "SDRAM status").
 
 Fallback to the golden image after a failed load cannot be tried without a board.

@@ -99,6 +99,14 @@ clock (3.5 to 5 ns assumed) plus 0.5 ns of trace back, because the simulated pin
 have no I/O delay. After a soft reset of sdram_clk the model accepts a second
 initialisation that follows the full power-up wait, and its contents are lost.
 
+The plusarg ``+SDRAM_FAIL_CALIBRATION=<mask>`` makes the read capture
+calibration fail on the channels whose bit is set (bit 0 for channel 0, bit 1
+for channel 1). The model then inverts the data of the first READ after each
+initialisation, which is the calibration read. With
+``+SDRAM_FAIL_CALIBRATION_COUNT=<n>`` only the first n initialisations fail, so
+a retry through ``SOFT_RESET`` bit 5 can pass. The read window of the testbench
+matches capture clock 9, so data still reads back correctly after the fallback.
+
 Host
 ----
 
