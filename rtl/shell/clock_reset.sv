@@ -218,17 +218,23 @@ module clock_reset (
     .d({seen_tx_done, seen_sdram_done, seen_core_done}), .q(seen_ref)
   );
 
+  // group_busy rises in the edge that answers a request, so the handshake in
+  // core_clk can hand the busy indication over to it without a gap. It falls
+  // with group_request when nothing is pending, so that core_busy ends with
+  // the last core reset.
   always_ff @(posedge ref_clk) begin
     if (system_reset) begin
       group_state <= GROUP_ASSERT;
       group_request <= 1'b1;
       group_pending <= 1'b0;
+      group_busy <= 1'b1;
     end else begin
       if (hit != 7'd0 && group_state != GROUP_ASSERT) group_pending <= 1'b1;
       case (group_state)
         GROUP_ASSERT:
           if (seen_ref == 3'b111 && stretching == 6'd0 && hit == 7'd0) begin
             group_request <= 1'b0;
+            group_busy <= 1'b0;
             group_state <= GROUP_RELEASE;
           end
         GROUP_RELEASE:
@@ -240,15 +246,8 @@ module clock_reset (
             group_state <= GROUP_ASSERT;
           end
       endcase
+      if (request_seen != request_before) group_busy <= 1'b1;
     end
-  end
-
-  // group_busy rises in the edge that answers a request and falls only once
-  // the group is idle with nothing pending, so the handshake in core_clk can
-  // hand the busy indication over to it without a gap.
-  always_ff @(posedge ref_clk) begin
-    if (system_reset) group_busy <= 1'b1;
-    else group_busy <= request_seen != request_before || hit != 7'd0 || group_pending || group_state != GROUP_IDLE;
   end
 
   sync_bits #(.WIDTH(1)) group_busy_sync (.clk(core_clk), .reset(register_reset), .d(group_busy), .q(group_busy_seen));

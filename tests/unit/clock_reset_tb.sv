@@ -36,6 +36,7 @@ module clock_reset_tb;
   bit     trial_open = 1'b0;
   bit     busy_fell = 1'b0;
   int     resets_in_trial = 0;
+  longint release_cycle = 0;
   int     epoch_steps_in_trial = 0;
   bit     core_reset_before = 1'b0;
   logic [15:0] epoch_before = 16'd0;
@@ -59,8 +60,13 @@ module clock_reset_tb;
         epoch_steps_in_trial += int'(16'(epoch - epoch_before));
         if (!core_reset) fail("EPOCH changed outside a core reset");
       end
+      if (!core_reset && core_reset_before) release_cycle = cycle;
       if (core_reset && !core_busy) fail("busy low during a core reset");
-      if (trial_open && cycle > last_write_cycle && !core_busy) busy_fell = 1'b1;
+      if (trial_open && cycle > last_write_cycle && !core_busy && !busy_fell) begin
+        busy_fell = 1'b1;
+        if (cycle - release_cycle > 2)
+          fail($sformatf("busy fell %0d cycles after the core reset ended", cycle - release_cycle));
+      end
       if (trial_open && busy_fell && core_busy && cycle > last_write_cycle) begin
         fail($sformatf("busy rose again %0d cycles after the last write", cycle - last_write_cycle));
         busy_fell = 1'b0;
@@ -119,7 +125,7 @@ module clock_reset_tb;
     int expected_high;
 
     trial_open = 1'b1;
-    busy_fell = 1'b0;
+    busy_fell = 1'b1;
     resets_in_trial = 0;
     epoch_steps_in_trial = 0;
     domains_due = 7'd0;

@@ -157,7 +157,9 @@ cycles. The first write resets the core alone, or a random set of domains that
 includes tx_clk or sdram_clk. One hundred further trials write three times at
 random gaps. From the cycle after a write until the last core reset has ended,
 `core_busy` must stay high, and no core reset may begin after `core_busy` has
-fallen. `EPOCH` may change only while `core_reset` is asserted and must rise
+fallen. `core_busy` must fall within two cycles after the last core reset ends,
+so that a register access waiting in the register block reaches the core
+promptly. `EPOCH` may change only while `core_reset` is asserted and must rise
 once per core reset. Every domain named in a write must see its own reset.
 Two writes less than 330 ns apart must give one core reset and two writes more
 than 430 ns apart must give two. When the first write includes a domain reset
