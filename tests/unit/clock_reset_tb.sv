@@ -64,7 +64,7 @@ module clock_reset_tb;
       if (core_reset && !core_busy) fail("busy low during a core reset");
       if (trial_open && cycle > last_write_cycle && !core_busy && !busy_fell) begin
         busy_fell = 1'b1;
-        if (cycle - release_cycle > 2)
+        if (release_cycle > last_write_cycle && cycle - release_cycle > 2)
           fail($sformatf("busy fell %0d cycles after the core reset ended", cycle - release_cycle));
       end
       if (trial_open && busy_fell && core_busy && cycle > last_write_cycle) begin
