@@ -137,6 +137,8 @@ module clock_reset (
   logic       request_seen, request_before;
   logic       answer_toggle;
   logic [6:0] hit;
+  logic       group_busy;
+  logic       group_busy_seen;
 
   always_ff @(posedge core_clk) begin
     if (register_reset) begin
@@ -152,7 +154,7 @@ module clock_reset (
         request_busy <= 1'b1;
       end else begin
         request_pending <= request_pending | soft_reset;
-        if (request_busy && answer_seen == request_toggle) request_busy <= 1'b0;
+        if (request_busy && answer_seen == request_toggle && group_busy_seen) request_busy <= 1'b0;
       end
     end
   end
@@ -216,17 +218,23 @@ module clock_reset (
     .d({seen_tx_done, seen_sdram_done, seen_core_done}), .q(seen_ref)
   );
 
+  // group_busy rises in the edge that answers a request, so the handshake in
+  // core_clk can hand the busy indication over to it without a gap. It falls
+  // with group_request when nothing is pending, so that core_busy ends with
+  // the last core reset.
   always_ff @(posedge ref_clk) begin
     if (system_reset) begin
       group_state <= GROUP_ASSERT;
       group_request <= 1'b1;
       group_pending <= 1'b0;
+      group_busy <= 1'b1;
     end else begin
       if (hit != 7'd0 && group_state != GROUP_ASSERT) group_pending <= 1'b1;
       case (group_state)
         GROUP_ASSERT:
           if (seen_ref == 3'b111 && stretching == 6'd0 && hit == 7'd0) begin
             group_request <= 1'b0;
+            group_busy <= 1'b0;
             group_state <= GROUP_RELEASE;
           end
         GROUP_RELEASE:
@@ -238,8 +246,11 @@ module clock_reset (
             group_state <= GROUP_ASSERT;
           end
       endcase
+      if (request_seen != request_before) group_busy <= 1'b1;
     end
   end
+
+  sync_bits #(.WIDTH(1)) group_busy_sync (.clk(core_clk), .reset(register_reset), .d(group_busy), .q(group_busy_seen));
 
   // Each clock takes the request through two stages and reports after it has
   // seen its own reset for 16 cycles.
@@ -273,17 +284,13 @@ module clock_reset (
 
   // epoch and busy, core_clk
   logic core_reset_before;
-  logic busy_pending;
 
   always_ff @(posedge core_clk) begin
     core_reset_before <= core_reset;
     if (register_reset) epoch <= 16'd0;
     else if (core_reset && !core_reset_before) epoch <= epoch + 16'd1;
 
-    if (register_reset) busy_pending <= 1'b0;
-    else if (soft_reset != 7'd0) busy_pending <= 1'b1;
-    else if (core_reset) busy_pending <= 1'b0;
-    core_busy <= core_reset || busy_pending || soft_reset != 7'd0;
+    core_busy <= core_reset || soft_reset != 7'd0 || request_pending != 7'd0 || request_busy || group_busy_seen;
   end
 
 endmodule
