@@ -159,6 +159,17 @@ units:
 selftest:
 	$(CHECK) selftest $(MAKE) -C tb selftest
 
+# the smoke test of each image on its synthesized netlist, one image at a time
+# because each build takes three cores
+NETLIST_CHECKS := $(IMAGES:%=netlist-smoke-%)
+.PHONY: netlist-smoke $(NETLIST_CHECKS)
+netlist-smoke:
+	@status=0; for image in $(IMAGES); do $(MAKE) --no-print-directory netlist-smoke-$$image || status=1; done; \
+	exit $$status
+
+$(NETLIST_CHECKS): netlist-smoke-%: $(BUILD)/synth/top_%.json
+	$(CHECK) netlist-smoke-$* tb/netlist/run_netlist.sh $*
+
 # mutation
 mutate:
 	$(PYTHON) scripts/mutate.py run --table mutation/table.csv --work $(BUILD)/mutate
