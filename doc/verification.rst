@@ -261,6 +261,70 @@ output except DQ) is sampled each nanosecond and must never be unknown, and the
 reply must carry ``ID``. The plusarg ``+FORCE_UNKNOWN`` forces one LED unknown to
 show that the check fails.
 
+Netlist run
+===========
+
+``make netlist-smoke`` runs one test of the top-level testbench on the
+synthesized board top of each image (``build/flow/synth/top_<image>.json`` from
+``make synth``, which it makes first if needed). Yosys writes the netlist as
+Verilog with its top renamed ``sabalan_netlist``, and ``tb/netlist/sabalan_top.sv``
+places it behind the ports and parameters that ``tb_top`` instantiates. The PHY,
+SDRAM and host models, the reference and every check of the host are those of
+the RTL run. ``tb/monitor_binds.sv`` is left out because the modules it binds to
+do not exist in a flat netlist, so no stream monitor or reset probe runs.
+
+=====================================  ====================================================================
+Cells                                  Model
+=====================================  ====================================================================
+LUT4, CCU2C, TRELLIS_FF,               yosys, ``common_sim.vh`` and ``ccu2c_sim.vh`` in the ``ecp5``
+TRELLIS_DPR16X4                        folder of ``yosys-config --datdir``
+EHXPLLL, IDDRX1F, ODDRX1F, DELAYG, BB  ``tb/ecp5_sim/``, as in the RTL run
+DP16KD                                 ``tb/netlist/DP16KD.sv``
+MULT18X18D                             ``tb/netlist/MULT18X18D.sv``
+=====================================  ====================================================================
+
+Yosys ships DP16KD and MULT18X18D as black boxes only. The two models cover the
+settings that synthesis produces here: block RAM with both ports 9 bits wide
+and read before write, or 36 bits written on port A and read on port B, without
+output registers, and the multiplier without registers. Any other setting,
+initial contents or a shift input stops the simulation. ``cells_sim.v`` itself
+is not read, because it declares DP16KD as an empty module and brings its own
+BB through ``cells_io.vh``. The define ``NO_INCLUDES`` keeps ``common_sim.vh``
+from including ``cells_ff.vh`` and ``cells_io.vh``. Synthesis turns the BB cells
+of the SDRAM data pins into TRELLIS_IO, which are changed back to BB when the
+netlist is written, because Verilator rejects the tristate test inside the
+yosys model of TRELLIS_IO. The script fails if a pad is not bidirectional or if
+a generic yosys cell is left.
+
+The netlists carry the parameters of the products, so variant A runs with the
+default ``COUNT_LIMIT`` and no count eviction occurs. Flip-flops start at their
+set or reset value (``REGSET``), as after configuration, and not at 0. The tests
+are listed in ``tests/cases/netlist_tests.txt``.
+
+======  =================  ===================================  ==========  =======  =====
+Image   Test               Plusargs                             Simulated   Build    Run
+======  =================  ===================================  ==========  =======  =====
+golden  test_golden_smoke  ``+SEED=301``                        238 µs      6 min    2 min
+A       mixed_70           ``+SEED=110 +PPM=-100,100,-60,80``   394 µs      23 min   7 min
+                           ``+FRAMES=1``
+B       mixed_70           as A                                 400 µs      30 min   9 min
+======  =================  ===================================  ==========  =======  =====
+
+The hot-key test is shorter, but with the default ``COUNT_LIMIT`` it leaves a
+single partial to drain, so mixed_70 with one frame per port is used. It drains
+some 140 partials and checks the hit ratio and the merge against the reference.
+Most of the build time is Verilator's conversion of the flat netlist, which runs
+on one thread (4 min for the golden image, 16 to 17 min for A and B). The C++ is
+compiled at ``-O0``, because at the default ``-Os`` the golden build was still
+compiling after nine minutes. The golden image was built with three C++ jobs, A
+with two and B with one.
+
+A run fails when the netlist is missing, when yosys or Verilator fails, on the
+wall-clock limit (``NETLIST_TIME_LIMIT``, 3,600 s by default) and on any result
+other than ``PASS``. The three images take about an hour one after another, so
+the run is part of ``make release`` and not of CI. The logs are under
+``build/tb/netlist/<image>/``.
+
 Coverage
 ========
 
@@ -281,6 +345,7 @@ Command                                            Result
 ``make -C tb selftest``                            the checker self-tests
 ``make -C tb fourstate``                           the Icarus runs of A, B and the golden image
 ``make -C tb VARIANT=A coverage``                  coverage data of a variant
+``make netlist-smoke``                             the netlist runs of the three images, one after another
 =================================================  =======================================================
 
 Logs are kept under ``build/tb/logs/``. The suite prints one line per test and
