@@ -274,6 +274,7 @@ release: $(RUNS:%=$(RELEASE)/%/image.bit) $(RELEASE)/flash.bin
 	        $(FIGURES)/placement_$$image.png || status=1; \
 	done; \
 	$(PYTHON) scripts/pin_table.py --check-only || status=1; \
+	$(MAKE) --no-print-directory netlist-smoke || status=1; \
 	exit $$status
 
 clean:
