@@ -1,0 +1,66 @@
+# make netlist-smoke at commit c7eabb9
+
+The smoke tests of the three images were run on the netlists from `make synth` at commit c7eabb9, each built in
+Verilator 5.046 with the C++ at `-O0`. A and B were built side by side (two and one C++ jobs) while other jobs
+loaded the machine, and the golden image was built after them with three jobs through `make netlist-smoke-golden`.
+An earlier golden build at the default `-Os` was stopped after nine minutes of C++ compilation.
+A and B were built from the working files shortly before that commit, which differ from it only in the wording
+of one comment in `tb/netlist/DP16KD.sv`.
+
+```
+JOBS=2 make netlist-smoke-a
+JOBS=1 make netlist-smoke-b
+make netlist-smoke-golden
+```
+
+| Image | Cells in the netlist | Test | Simulated | Verilator (elaboration and conversion) | C++ build (jobs) | Run | Result |
+|---|---|---|---|---|---|---|---|
+| golden | 14,296 LUT4, 1,790 CCU2C, 17,619 TRELLIS_FF, 28 DP16KD | test_golden_smoke | 238 µs | 274 s | 88 s (3) | 100 s | PASS |
+| A | 42,219 LUT4, 5,601 CCU2C, 51,898 TRELLIS_FF, 166 DP16KD | mixed_70, one frame per port | 394 µs | 974 s | 371 s (2) | 436 s | PASS |
+| B | 42,506 LUT4, 6,257 CCU2C, 55,498 TRELLIS_FF, 166 DP16KD, 80 MULT18X18D | mixed_70, one frame per port | 400 µs | 1,007 s | 738 s (1) | 542 s | PASS |
+
+Lines from the logs of A and B:
+
+```
+246.6 us: flush 0 merged 142 partials into 139 keys, reference 588 rows in 139 keys
+mixed: 446 hits, 142 misses, 75.9% combined
+PASS mixed_70
+```
+
+```
+252.6 us: flush 0 merged 189 partials into 139 keys, reference 588 rows in 139 keys
+mixed: 399 hits, 189 misses, 67.9% combined
+PASS mixed_70
+```
+
+Each image took 8 (golden), 31 (A) and 39 (B) minutes from the netlist to the result, most of it in Verilator's
+own conversion of the flat netlist, which runs on one thread. With three C++ jobs for every build the three
+images one after another should take about an hour. That is far above the five minutes of a CI check, so the
+run is part of `make release` only.
+
+## Failing input
+
+One LUT of the receive CRC of port 2 in the golden netlist
+(`u_shell.port[2].u_mac_port.u_receive.crc_TRELLIS_FF_Q_1_DI_LUT4_Z`) had its INIT inverted by a script in the
+build folder, and `make netlist-smoke-golden` was run on that netlist. It failed, and the good netlist was put
+back afterwards.
+
+```
+u_shell.port[2].u_mac_port.u_receive.crc_TRELLIS_FF_Q_1_DI_LUT4_Z: INIT 1111000010010110 -> 0000111101101001
+ERROR at 80600.000 ns: ARP request not answered on every port
+FAIL test_golden_smoke: ARP request not answered on every port
+check netlist-smoke-golden FAILED (exit 1) after 531s, log build/flow/logs/netlist-smoke-golden.log
+```
+
+With the netlist file moved away, `tb/netlist/run_netlist.sh golden` stops at once with
+`FAIL netlist_golden: no synthesized netlist`.
+
+## Not checked
+
+- No stream monitor or reset probe runs on a netlist (`0 stream monitors` in every log), because the modules
+  they bind to are flattened away. The host's checks and the reference are the only checks.
+- Variant A runs with the default `COUNT_LIMIT` of the product, so count evictions are not reached, and the
+  multipliers of B are checked only through the merge of one frame per port.
+- The block RAM and multiplier models cover only the settings in these netlists. They are written for this
+  run and are not compared against a vendor model.
+- The netlists have no delays, so the run says nothing about timing.
