@@ -4,6 +4,7 @@ module drain_port #(
 ) (
   input  logic             clk,
   input  logic             reset,
+  input  logic             stream_reset,
   input  logic             port_up,
 
   // slots handed over from sdram_clk, length and flag held while the slot is full
@@ -48,29 +49,30 @@ module drain_port #(
   // current word as the last byte of that one is taken. The buffer output
   // is slow, so no logic sits between it and a register.
   logic [10:0] bytes_loaded;
+  logic [10:0] last_position;
+  logic        loaded_all;
+  logic        in_header;
   logic [7:0]  next_word;
   logic [63:0] current;
   logic        primed;
   logic [2:0]  byte_select;
-  logic        load, start, frame_end, advance;
+  logic        load, start, start_ready, frame_end, advance;
   logic [7:0]  next_byte;
 
-  assign start = !active && full[send_slot] && !sending[send_slot] && !waiting[send_slot];
-  assign load = active && primed && bytes_loaded != drain_length && (!drain_valid || drain_ready);
+  // A frame starts from a registered check, which misses the cycle after a
+  // start so that the check of the old slot is not taken twice.
+  assign start = start_ready;
+  assign load = active && primed && !loaded_all && (!drain_valid || drain_ready);
   assign advance = (active && !primed) || (load && byte_select == 3'd7);
   assign buffer_read_enable = (start && port_up) || advance;
   assign buffer_read_address = start ? {send_slot, 8'd0} : {active_slot, next_word};
   assign frame_end = drain_valid && drain_ready && drain_last;
 
-  always_comb begin
-    case (bytes_loaded)
-      11'd0: next_byte = sequence_count[31:24];
-      11'd1: next_byte = sequence_count[23:16];
-      11'd2: next_byte = sequence_count[15:8];
-      11'd3: next_byte = sequence_count[7:0];
-      default: next_byte = current[8 * (7 - byte_select) +: 8];
-    endcase
-  end
+  // the first four bytes are the sequence count
+  logic [1:0] header_index;
+
+  assign header_index = 2'd3 - byte_select[1:0];
+  assign next_byte = in_header ? sequence_count[8 * header_index +: 8] : current[8 * (7 - byte_select) +: 8];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -80,6 +82,7 @@ module drain_port #(
       lost <= '0;
       window_count <= '0;
       send_slot <= 1'b0;
+      start_ready <= 1'b0;
       active <= 1'b0;
       active_slot <= 1'b0;
       sequence_count <= '0;
@@ -87,6 +90,9 @@ module drain_port #(
       release_lost <= '0;
       release_started <= '0;
       bytes_loaded <= '0;
+      last_position <= '0;
+      loaded_all <= 1'b0;
+      in_header <= 1'b0;
       next_word <= '0;
       current <= '0;
       primed <= 1'b0;
@@ -100,6 +106,7 @@ module drain_port #(
     end else begin
       frame_started <= 1'b0;
       resend_started <= 1'b0;
+      start_ready <= !start && !active && full[send_slot] && !sending[send_slot] && !waiting[send_slot];
 
       // a frame whose port is down when its turn comes is given back unsent
       if (start) begin
@@ -116,6 +123,9 @@ module drain_port #(
           lost[send_slot] <= 1'b0;
           drain_length <= handover_length[send_slot];
           bytes_loaded <= '0;
+          last_position <= handover_length[send_slot] - 11'd1;
+          loaded_all <= 1'b0;
+          in_header <= 1'b1;
           next_word <= 8'd1;
           primed <= 1'b0;
           byte_select <= '0;
@@ -136,7 +146,9 @@ module drain_port #(
       if (load) begin
         drain_valid <= 1'b1;
         drain_data <= next_byte;
-        drain_last <= bytes_loaded == drain_length - 11'd1;
+        drain_last <= bytes_loaded == last_position;
+        loaded_all <= bytes_loaded == last_position;
+        if (byte_select == 3'd3) in_header <= 1'b0;
         bytes_loaded <= bytes_loaded + 11'd1;
         byte_select <= byte_select + 3'd1;
       end
@@ -163,6 +175,10 @@ module drain_port #(
         end
       end
     end
+
+    // The valid follows the source reset itself, so that it is low from the
+    // second edge of a reset as at every other stream port.
+    if (stream_reset) drain_valid <= 1'b0;
   end
 
 endmodule

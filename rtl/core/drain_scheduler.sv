@@ -5,6 +5,7 @@ module drain_scheduler
 ) (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  stream_reset,
 
   input  logic [3:0]            port_up,
   input  logic [3:0]            port_paused,
@@ -104,7 +105,7 @@ module drain_scheduler
   logic [3:0]  job_partition;
   logic [15:0] job_block;
   logic [2:0]  job_index;
-  logic [6:0]  job_slots;
+  logic [6:0]  job_end;
   logic [31:0] job_offset;
   logic        job_end_of_run;
   logic        job_marker;
@@ -120,11 +121,13 @@ module drain_scheduler
   logic        job_keep;
   logic [7:0]  job_write_word;
 
-  // Candidate partition, two cycles behind the scan. A job lasts at least
-  // three cycles, so a candidate seen in IDLE was read after the pointer
-  // update of the job before.
+  // Candidate partition, three cycles behind the scan. A new job starts at
+  // the earliest five cycles after the one before, so a candidate seen then
+  // was read after the pointer update of that job.
   logic [18:0] unscheduled;
-  logic [3:0]  scanned_partition;
+  logic [3:0]  scanned_partition, counted_partition;
+  logic [15:0] counted_block;
+  logic [2:0]  counted_index;
   logic        candidate_valid;
   logic [3:0]  candidate_partition;
   logic [15:0] candidate_block;
@@ -132,12 +135,14 @@ module drain_scheduler
   logic [6:0]  candidate_slots;
   logic        candidate_end_of_run;
 
-  assign unscheduled = {scan_blocks, 3'd0} - 19'(scan_index);
-
   always_ff @(posedge clk) begin
     if (reset) begin
       scan_partition <= '0;
       scanned_partition <= '0;
+      counted_partition <= '0;
+      counted_block <= '0;
+      counted_index <= '0;
+      unscheduled <= '0;
       candidate_valid <= 1'b0;
       candidate_partition <= '0;
       candidate_block <= '0;
@@ -147,15 +152,19 @@ module drain_scheduler
     end else begin
       scan_partition <= scan_partition + 4'd1;
       scanned_partition <= scan_partition;
-      candidate_partition <= scanned_partition;
-      candidate_block <= scan_block;
-      candidate_index <= scan_index;
-      if (phase == DRAINING && !finished[scanned_partition]) begin
+      counted_partition <= scanned_partition;
+      counted_block <= scan_block;
+      counted_index <= scan_index;
+      unscheduled <= {scan_blocks, 3'd0} - 19'(scan_index);
+      candidate_partition <= counted_partition;
+      candidate_block <= counted_block;
+      candidate_index <= counted_index;
+      if (phase == DRAINING && !finished[counted_partition]) begin
         candidate_valid <= 1'b1;
         candidate_end_of_run <= unscheduled <= 19'(FRAME_SLOTS);
         candidate_slots <= unscheduled <= 19'(FRAME_SLOTS) ? unscheduled[6:0] : FRAME_SLOTS;
       end else begin
-        candidate_valid <= phase != MARKING && unscheduled >= 19'(FRAME_SLOTS);
+        candidate_valid <= phase == NORMAL && unscheduled >= 19'(FRAME_SLOTS);
         candidate_end_of_run <= 1'b0;
         candidate_slots <= FRAME_SLOTS;
       end
@@ -222,10 +231,14 @@ module drain_scheduler
     end
   end
 
-  // release of a slot, one per cycle, chosen a cycle before it is applied
+  // Release of a slot, one per cycle. It is chosen a cycle before the slot
+  // is freed, and its frame table entry is updated a cycle after that.
   logic       release_any, release_pick_any;
   logic [2:0] release_index, release_pick;
   logic [7:0] release_pending;
+  logic       applied_valid, applied_lost, applied_started;
+  logic [1:0] applied_port;
+  logic [3:0] applied_descriptor;
 
   assign release_pending = (release_toggle ^ release_seen) & ~(8'(release_any) << release_index);
 
@@ -248,6 +261,15 @@ module drain_scheduler
       release_any <= release_pick_any;
       release_index <= release_pick;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    applied_lost <= release_lost[release_index];
+    applied_started <= release_started[release_index];
+    applied_port <= release_index[2:1];
+    applied_descriptor <= slot_descriptor[release_index];
+    if (reset) applied_valid <= 1'b0;
+    else applied_valid <= release_any && !slot_marker[release_index];
   end
 
   // Port choices are registered, and a job starts only in the second cycle
@@ -291,46 +313,66 @@ module drain_scheduler
   assign candidate_offset = run_offset_valid[candidate_partition] ? run_offset[candidate_partition] : 32'd0;
   assign new_end = 7'(candidate_index) + candidate_slots;
 
-  assign start_resend = job_state == IDLE && settled && resend_port_valid;
-  assign start_marker = job_state == IDLE && settled && !start_resend && phase == MARKING && marker_port_valid;
-  assign start_new = job_state == IDLE && settled && !start_resend && !start_marker && candidate_valid &&
-                     new_port_valid && table_count != 5'(TABLE) &&
-                     !(phase == DRAINING && finished[candidate_partition]);
+  // Settled implies IDLE. A candidate of a finished partition is never
+  // valid, because the next job starts after the scan has seen the flag.
+  assign start_resend = settled && resend_port_valid;
+  assign start_marker = settled && !resend_port_valid && phase == MARKING && marker_port_valid;
+  assign start_new = settled && !resend_port_valid && !(phase == MARKING && marker_port_valid) && candidate_valid &&
+                     new_port_valid && table_count != 5'(TABLE);
   assign retire = table_count != '0 && frame_state[table_head] == CONFIRMED;
   assign marking_done = phase == MARKING && marker_due == '0 && job_state == IDLE;
   assign flush_clear = marking_done;
 
-  assign mem_read_valid = job_state == READ && job_issued != job_blocks;
+  assign mem_read_valid = job_state == READ && job_issued != job_blocks && !stream_reset;
   assign mem_read_address = {job_partition, 15'(job_block + 16'(job_issued)), 5'd0};
 
   // frame writes into the buffer of the port
   logic        keep_now;
   logic [7:0]  flags;
-  assign keep_now = job_position >= 7'(job_index) && job_position < 7'(job_index) + job_slots &&
-                    mem_read_data[31:0] != 32'd0;
+  logic [3:0]  write_enable;
+  logic [8:0]  write_address;
+  logic [63:0] write_data;
+
+  assign keep_now = job_position >= 7'(job_index) && job_position < job_end && mem_read_data[31:0] != 32'd0;
   assign flags = {job_end_of_run, job_marker, 4'd0, 2'(VARIANT)};
 
   always_comb begin
-    buffer_write_enable = '0;
-    buffer_write_address = {job_slot, job_write_word};
-    buffer_write_data = mem_read_data;
+    write_enable = '0;
+    write_address = {job_slot, job_write_word};
+    write_data = mem_read_data;
     case (job_state)
       READ: begin
         if (mem_read_data_valid && (job_word == 2'd0 ? keep_now : job_keep))
-          buffer_write_enable[job_port] = 1'b1;
+          write_enable[job_port] = 1'b1;
       end
       HEADER0: begin
-        buffer_write_enable[job_port] = 1'b1;
-        buffer_write_address = {job_slot, 8'd0};
-        buffer_write_data = {32'd0, epoch, flags, 4'd0, job_partition};
+        write_enable[job_port] = 1'b1;
+        write_address = {job_slot, 8'd0};
+        write_data = {32'd0, epoch, flags, 4'd0, job_partition};
       end
       HEADER1: begin
-        buffer_write_enable[job_port] = 1'b1;
-        buffer_write_address = {job_slot, 8'd1};
-        buffer_write_data = {9'd0, job_records, flush_number, job_offset};
+        write_enable[job_port] = 1'b1;
+        write_address = {job_slot, 8'd1};
+        write_data = {9'd0, job_records, flush_number, job_offset};
       end
       default: ;
     endcase
+  end
+
+  // Buffer writes land a cycle late, and the slot toggles that announce a
+  // frame follow their internal copy a cycle later to stay behind them.
+  logic [7:0] handover_internal;
+
+  always_ff @(posedge clk) begin
+    buffer_write_address <= write_address;
+    buffer_write_data <= write_data;
+    if (reset) begin
+      buffer_write_enable <= '0;
+      handover_toggle <= '0;
+    end else begin
+      buffer_write_enable <= write_enable;
+      handover_toggle <= handover_internal;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -360,7 +402,7 @@ module drain_scheduler
       slot_descriptor <= '0;
       fill_slot <= '0;
       release_seen <= '0;
-      handover_toggle <= '0;
+      handover_internal <= '0;
       handover_length <= '0;
       handover_resend <= '0;
       run_offset_valid <= '0;
@@ -371,7 +413,7 @@ module drain_scheduler
       job_partition <= '0;
       job_block <= '0;
       job_index <= '0;
-      job_slots <= '0;
+      job_end <= '0;
       job_offset <= '0;
       job_end_of_run <= 1'b0;
       job_marker <= 1'b0;
@@ -424,12 +466,11 @@ module drain_scheduler
       if (release_any) begin
         release_seen[release_index] <= !release_seen[release_index];
         busy[release_index] <= 1'b0;
-        if (!slot_marker[release_index]) begin
-          if (release_lost[release_index]) frame_state[slot_descriptor[release_index]] <= LOST;
-          else frame_state[slot_descriptor[release_index]] <= CONFIRMED;
-          if (release_lost[release_index]) lost_port[slot_descriptor[release_index]] <= release_index[2:1];
-          if (release_started[release_index]) sent_once[slot_descriptor[release_index]] <= 1'b1;
-        end
+      end
+      if (applied_valid) begin
+        frame_state[applied_descriptor] <= applied_lost ? LOST : CONFIRMED;
+        if (applied_lost && applied_started) lost_port[applied_descriptor] <= applied_port;
+        if (applied_started) sent_once[applied_descriptor] <= 1'b1;
       end
 
       // retire in table order, a block shared with the next frame stays held
@@ -461,7 +502,7 @@ module drain_scheduler
         job_partition <= resend_frame.partition;
         job_block <= resend_frame.block;
         job_index <= resend_frame.index;
-        job_slots <= resend_frame.slots;
+        job_end <= 7'(resend_frame.index) + resend_frame.slots;
         job_offset <= resend_frame.offset;
         job_end_of_run <= resend_frame.end_of_run;
         job_marker <= 1'b0;
@@ -477,7 +518,7 @@ module drain_scheduler
         job_partition <= '0;
         job_block <= '0;
         job_index <= '0;
-        job_slots <= '0;
+        job_end <= '0;
         job_offset <= '0;
         job_end_of_run <= 1'b0;
         job_marker <= 1'b1;
@@ -495,7 +536,7 @@ module drain_scheduler
         job_partition <= candidate_partition;
         job_block <= candidate_block;
         job_index <= candidate_index;
-        job_slots <= candidate_slots;
+        job_end <= new_end;
         job_offset <= candidate_offset;
         job_end_of_run <= candidate_end_of_run;
         job_marker <= 1'b0;
@@ -544,7 +585,7 @@ module drain_scheduler
         slot_descriptor[{job_port, job_slot}] <= job_descriptor;
         handover_length[{job_port, job_slot}] <= 11'd16 + {job_records, 4'd0} + {1'b0, job_records, 3'd0};
         handover_resend[{job_port, job_slot}] <= job_resend;
-        handover_toggle[{job_port, job_slot}] <= !handover_toggle[{job_port, job_slot}];
+        handover_internal[{job_port, job_slot}] <= !handover_internal[{job_port, job_slot}];
         fill_slot[job_port] <= !fill_slot[job_port];
         if (job_new) run_offset_valid[job_partition] <= 1'b1;
       end

@@ -46,7 +46,8 @@ module spill_drain
   output logic [3:0][10:0]      drain_length
 );
 
-  // local reset copies, the spill fifo keeps the direct resets of its joint reset
+  // Local reset copies. The spill fifo keeps the direct resets of its joint
+  // reset, and the valid of every outgoing stream clears on the direct reset.
   logic unhash_reset, count_reset, stage_reset, rings_reset, scheduler_reset, tx_count_reset;
 
   reset_copy unhash_copy (.clk(core_clk), .reset_in(core_reset), .reset_out(unhash_reset));
@@ -110,6 +111,7 @@ module spill_drain
   spill_stage stage (
     .clk(sdram_clk),
     .reset(stage_reset),
+    .stream_reset(core_sdram_reset),
     .word_valid(stage_valid),
     .word_ready(stage_ready),
     .word_data(stage_data),
@@ -174,6 +176,7 @@ module spill_drain
   drain_scheduler #(.VARIANT(VARIANT)) scheduler (
     .clk(sdram_clk),
     .reset(scheduler_reset),
+    .stream_reset(core_sdram_reset),
     .port_up(port_up),
     .port_paused(port_paused),
     .epoch(epoch_sdram),
@@ -234,6 +237,7 @@ module spill_drain
     drain_port port (
       .clk(tx_clk),
       .reset(port_reset),
+      .stream_reset(core_tx_reset),
       .port_up(port_up_tx[p]),
       .handover_toggle(handover_toggle[2*p +: 2]),
       .handover_length(handover_length[2*p +: 2]),

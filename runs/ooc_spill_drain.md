@@ -10,7 +10,23 @@ nextpnr-ecp5 --threads 1 --out-of-context --85k --package CABGA756 --speed 8 --f
              --json spill_drain.json --seed 1
 ```
 
-## Result
+From run 9 on, synthesis also reads reset_copy.sv and uses -nowidelut as the project's synthesis does, and
+both variants are run:
+
+```
+src="rtl/common/preagg_pkg.sv rtl/common/sync_bits.sv rtl/common/async_fifo.sv rtl/common/sdp_ram.sv \
+     rtl/common/skid_buffer.sv rtl/common/reset_copy.sv rtl/core/spill_*.sv rtl/core/ring_*.sv rtl/core/drain_*.sv"
+yosys -p "read_slang $src --top spill_drain -G VARIANT=2; \
+          synth_ecp5 -nowidelut -top spill_drain -json spill_drain.json; tee -o stat.txt stat"
+nextpnr-ecp5 --threads 1 --out-of-context --85k --package CABGA756 --speed 8 --freq 125 \
+             --json spill_drain.json --seed 2
+```
+
+A unit timed alone must reach about a third above its clock, because the full device takes that margin back.
+The targets out of context are therefore 166 MHz for sdram_clk and tx_clk and 125 MHz for core_clk. The runs
+still constrain every clock at 125 MHz, and the figures below are the maximum frequencies that nextpnr reports.
+
+## Result of run 8
 
 | Clock | Target | Seed 1 | Seed 2 |
 |---|---|---|---|
@@ -66,8 +82,88 @@ Run 8 met timing, but its registered resend port was chosen for the lost entry o
 testbench saw a frame resent on the port that had lost it. The entry is now registered together with its port,
 and the result table above is from that version.
 
+## Retiming for 166 MHz
+
+Run 9 repeats run 8 on the current source, which now has the local reset copies, with -nowidelut. sdram_clk
+fell to 108.70 MHz (VARIANT 1) and 110.88 MHz (VARIANT 2), and its worst paths were in the spill staging and not
+in the drain. From there each run names the worst sdram_clk path of seed 1, VARIANT 1 unless marked B, and the
+tx_clk path where that was the one changed.
+
+| Run | sdram_clk | tx_clk | core_clk | Worst path | Change |
+|---|---|---|---|---|---|
+| 9 | 108.70 | 145.67 | 168.38 | partition of the incoming word, staging decision, writer lead adder into the caught-up flag (9.20 ns) | caught-up flag from the old lead, lead by one step, per-partition fill counters, staging writes registered |
+| 9 B | 110.88 | 144.80 | 150.17 | fill counters through the 16-deep round-robin chain into the writer partition | round-robin choice in two levels of four and registered, with one idle cycle after a full ring |
+| 9 | | | | tx_clk: drain_length compare, load and advance into the frame buffer read enable (6.86 ns) | loaded-all flag kept in a register |
+| 10 | 128.01 | 162.76 | 162.68 | scan count minus index through the frame-size compares into the candidate | count subtracted one stage ahead of the compares |
+| 10 B | 129.70 | 159.62 | 156.45 | released slot, its descriptor and the frame table entry | table entry updated a cycle after the slot is freed |
+| 10 | | | | tx_clk: slot state through start into the frame buffer read enable | start taken from a registered check |
+| 11 | 136.67 | 187.76 | 170.21 | full flag of the word's partition and the ready into the enables of the 69-bit slice ahead of the stage | two-entry queue with a read pointer in the stage |
+| 11 B | 137.53 | 179.02 | 152.63 | candidate partition, finished flag and start into the job registers | finished flag folded into the candidate, start conditions from registers only |
+| 12 | 132.89 | 178.48 | 158.18 | queue head partition, full flag, caught-up flag and the write into the lead and fill counters (7.53 ns) | none, see below |
+| 12 B | 135.12 | 165.54 | 174.28 | tx_clk: byte count through the header byte select into the output byte | header flag and last byte position in registers |
+| 13 | 140.19 | 186.88 | 177.15 | as run 12 (7.13 ns) | |
+| 13 B | 135.12 | 186.36 | 162.10 | as run 12 (7.40 ns) | |
+
+The cycles added inside the unit are these. A spill word waits one more cycle in the queue ahead of the stage,
+and its staging RAM write lands one cycle after it is taken, which is still behind the writer's read of the same
+address. The writer waits one idle cycle after a check that found the ring full. A drain candidate is three
+cycles behind the scan instead of two, which stays below the five cycles between two job starts, so a candidate
+is never read before the pointer update of the job before it. A frame buffer write and its slot toggle each move
+one sdram_clk cycle later, together, and the frame table takes a release one cycle after the slot is freed. A
+port starts a frame one tx_clk cycle later. None of these changes the frames, the confirmation window or the
+counters at the ports.
+
+Two behaviours at the ports were corrected on the way, because the unit testbench failed on the source before
+run 9. A resend is now kept off the last port that actually sent the frame, and a frame given back unsent no
+longer moves that port. The valid of every outgoing stream (mem_write, mem_read and the four drain ports) also
+clears on the direct reset, because behind the reset copies it still showed at the second edge of a reset.
+
+Run 13 on both seeds and variants:
+
+| Variant | Seed | sdram_clk | tx_clk | core_clk |
+|---|---|---|---|---|
+| 1 | 1 | 140.19 MHz | 186.88 MHz | 177.15 MHz |
+| 1 | 2 | 137.10 MHz | 181.65 MHz | 162.36 MHz |
+| 2 | 1 | 135.12 MHz | 186.36 MHz | 162.10 MHz |
+| 2 | 2 | 138.58 MHz | 190.80 MHz | 165.78 MHz |
+
+tx_clk and core_clk meet their targets of 166 MHz and 125 MHz on both seeds and both variants. sdram_clk does
+not meet 166 MHz on any of them. Its worst path is now always the staging decision, as in this excerpt of
+VARIANT 1 seed 1:
+
+```
+clk-to-q  0.40  0.40 Source stage.queue_data_TRELLIS_FF_Q_65.Q
+logic     0.18  1.19 Source stage.in_partition_LUT4_Z_2.F
+logic     0.18  4.90 Source stage.caught_up_LUT4_A.F
+logic     0.18  7.01 Source stage.rotate_TRELLIS_FF_Q_1_DI_..._LUT4_Z_53.F
+setup     0.00  7.13 Source stage.filled_TRELLIS_FF_Q_11.DI
+2.02 ns logic, 5.12 ns routing
+```
+
+The head word's partition selects its full flag, which with the caught-up flag decides whether the word is
+taken, and that decision then enables the fill counter, the occupied flag and the lead of its partition. A fix
+must decide on the head word a cycle ahead, with the fill state of its partition forwarded from the word before
+it, or take the fill counters off the decision.
+
+| Resource, VARIANT 1 | Run 9 | Run 13 |
+|---|---|---|
+| Logic cells (TRELLIS_COMB) | 5,219 | 5,429 |
+| LUT4 | 3,315 | 3,365 |
+| CCU2C | 491 | 539 |
+| Distributed RAM (TRELLIS_DPR16X4) | 110 | 110 |
+| Flip-flops | 2,318 | 2,749 |
+| DP16KD | 10 | 10 |
+
 ## Not checked
 
-Only seeds 1 and 2 were run, and only out of context. The LUT figure is above the 4,300 LUTs that the budget
-gives to the spill writer, the eviction arbiter and the drain together, mostly because of the frame scheduler and
-the restored key (the inverse hash takes about 400 LUTs in carry-save adders).
+Only seeds 1 and 2 were run, and only out of context. sdram_clk reaches 135 to 140 MHz and misses its
+166 MHz target on every seed and variant. The LUT figure is above the 4,300 LUTs that the budget gives to the
+spill writer, the eviction arbiter and the drain together, mostly because of the frame scheduler and the
+restored key (the inverse hash takes about 400 LUTs in carry-save adders).
+
+With the source of run 13 the spill_drain unit testbench passes on seeds 1 and 2, and the top-level suite of
+variant A passes 24 of 24. The suite of variant B passes 23 of 24 and fails test_reset_tx, because no register
+probe reached the core while it was in reset. That test also failed once on variant A during the work (the
+first access after the release came 171 cycles late) and passed on the next source, so the probes depend on
+where the drain frames fall against the reset. Whether the source before run 9 passes it on variant B was not
+known when this record was written.
