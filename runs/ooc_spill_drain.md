@@ -165,5 +165,5 @@ With the source of run 13 the spill_drain unit testbench passes on seeds 1 and 2
 variant A passes 24 of 24. The suite of variant B passes 23 of 24 and fails test_reset_tx, because no register
 probe reached the core while it was in reset. That test also failed once on variant A during the work (the
 first access after the release came 171 cycles late) and passed on the next source, so the probes depend on
-where the drain frames fall against the reset. Whether the source before run 9 passes it on variant B was not
-known when this record was written.
+where the drain frames fall against the reset. The source before run 9 passes it on variant B
+(SEED 107), so this failure is open against the retimed drain.
