@@ -186,8 +186,10 @@ ci:
 	    --mutants mutation/table.csv --known tests/known_misses.txt --logs $(BUILD)/logs
 
 # full-size place and route of each variant once, on the committed seed and
-# the static placer, with the shell regions and nothing bound; timing is
-# recorded, not required (runs/pnr_*.md are written from these runs)
+# the static placer, nothing bound and no regions; timing is recorded, not
+# required (runs/pnr_*.md are written from these runs). With the shell regions
+# the static placer's legaliser had not finished after 35 minutes at full size,
+# so they are left to the release flow.
 PNR := $(BUILD)/pnr
 PNR_VARIANTS := a b
 PNR_THREADS := 4
@@ -196,14 +198,14 @@ PNR_ROUTER := router2
 pnr: $(PNR_VARIANTS:%=$(PNR)/%/record.md)
 
 $(PNR)/%/pnr.hash: $(BUILD)/synth/top_%.json FORCE
-	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(PNR_FLAGS) $(PLACER) $(PNR_ROUTER) $(SEED)" $(LPF) \
-	    flow/constant_inputs.py flow/regions.py flow/floorplan.py $<
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(PNR_FLAGS) $(PLACER) parallel-refine $(PNR_ROUTER) $(SEED)" $(LPF) \
+	    flow/constant_inputs.py $<
 
 $(PNR)/%/routed.json: $(PNR)/%/pnr.hash
 	@mkdir -p $(@D)
 	@git describe --always --dirty > $(@D)/commit
-	-start=$$(date +%s); nextpnr-ecp5 $(PNR_FLAGS) --placer $(PLACER) --router $(PNR_ROUTER) --threads $(PNR_THREADS) \
-	    --seed $(SEED) --json $(BUILD)/synth/top_$*.json --pre-place flow/floorplan.py --timing-allow-fail \
+	-start=$$(date +%s); nextpnr-ecp5 $(PNR_FLAGS) --placer $(PLACER) --parallel-refine --router $(PNR_ROUTER) \
+	    --threads $(PNR_THREADS) --seed $(SEED) --json $(BUILD)/synth/top_$*.json --timing-allow-fail \
 	    --write $@.tmp --textcfg $(@D)/routed.config --report $(@D)/report.json --detailed-timing-report \
 	    -l $(@D)/pnr.log > $(@D)/pnr.out 2>&1; echo $$? > $(@D)/pnr.status; echo $$(( $$(date +%s) - start )) > $(@D)/seconds
 	@test -s $@.tmp || { echo "no routed netlist for $*, see $(@D)/pnr.log"; exit 1; }

@@ -820,9 +820,10 @@ Without it the core reset would drive about 3,700 flip-flops across the die,
 and the register and transmit resets of the shell about 2,700 and 1,700. The
 copies of one domain all lag by exactly one cycle, so the order in which units
 enter and leave reset is unchanged, and the lag lies well inside the 16 cycles
-for which the group is held. Only the reset sequencer, the spill FIFO between
-core_clk and sdram_clk and the gate that holds SDRAM read data off the core's
-port take the source.
+for which the group is held. The reset sequencer and the spill FIFO between
+core_clk and sdram_clk take the source. So do the valids of the streams that
+leave the spill and drain logic and the gate that holds SDRAM read data off the
+core's port, so that none of them is offered in the first cycle of a reset.
 
 A crossing whose two ends lie in different reset domains restarts from a reset of
 either end. Every small FIFO is the common asynchronous FIFO, whose sides reset
