@@ -208,20 +208,26 @@ test_golden_smoke               golden image              registers, ARP, data f
 
 The reset tests run the same sequence. A query is sent (for tx_clk and sdram_clk
 the card is also flushing it), further frames are in flight on every port, and
-the soft reset is written. Control frames of 8 core register reads follow one
-another on every port whose receive side stays up, four in flight per port, from
-before the reset until well after it, so that a read reaches the core within a
-few cycles of the release. Within each reply the statuses must run 0, then 2
-while the core is in reset, then 0 with correct data, at least one read must
-answer 2, no reply may be lost unless the reset includes tx_clk, and the first
-access after the release must reach the core within 8 core_clk cycles. The
-plusarg ``+PROBE_DIAGNOSTIC`` prints these register-path failures instead of
-failing, so that the rest of a reset test can be seen while that path is being
-fixed. The suite never sets it. ``EPOCH`` must advance by
-one, every port must come back configured, ``FLUSH_COUNT`` must read 0, drain
-sequence counts restart at 0 and no frame of the old epoch may arrive after the
-reset. The rows that arrived after the release are settled as described under
-Reference, and the query is sent again and must merge equal.
+the soft reset is written. The register port sends its control frames back to
+back while the other ports send none: a lead of 32 core register reads, the
+``SOFT_RESET`` write, and four probes of seven core register reads and one read
+of ``EPOCH``. The register block serves one request at a time, so the reset
+request and the first probes arrive before the lead is done, and from the reset
+until after its release a probe read is always waiting for the core. Requests
+that arrive as each port's traffic allows can all be answered before the reset,
+which then goes unseen. Once the probes are answered, every port whose receive side
+stayed up sends one more probe. The lead must answer 0 throughout. Within each
+probe the statuses must run 0, then 2 while the core is in reset, then 0 with
+correct data, at least one read must answer 2, ``EPOCH`` must answer 0, no reply
+may be lost unless the reset includes tx_clk, and the first access after the
+release must reach the core within 8 core_clk cycles. The plusarg
+``+PROBE_DIAGNOSTIC`` prints these register-path failures instead of failing, so
+that the rest of a reset test can be seen while that path is being fixed. The
+suite never sets it. ``EPOCH`` must advance by one, every port must come back
+configured, ``FLUSH_COUNT`` must read 0, drain sequence counts restart at 0 and
+no frame of the old epoch may arrive after the reset. The rows that arrived after
+the release are settled as described under Reference, and the query is sent again
+and must merge equal.
 
 Full-rate runs
 --------------

@@ -22,11 +22,12 @@
     for (int p = 0; p < 4; p++) send_rows(p, query_rows[p], per_frame);
   endtask
 
-  // Control frames of 8 core register reads follow one another on every probe port, four in flight
-  // per port, from before the reset until after it, so that a read reaches the core within a few
-  // cycles of the release even while drain frames delay the replies. Each reply's statuses must run
-  // ok, busy, ok, and busy must be seen.
+  // The register port sends a lead of 32 core reads, the SOFT_RESET write and four probes of 8 reads
+  // back to back while the other ports are quiet. The lead holds the register block until the rest
+  // has arrived, so the probes run without a gap through the reset and its release. Requests that
+  // come as each port's traffic allows can all be answered before the reset, which then goes unseen.
   register_op_t probe_ops[$];
+  register_op_t lead_ops[$];
   bit           probe_busy_seen;
   int           probe_lost;
   string        probe_pattern;
@@ -39,66 +40,87 @@
   endfunction
 
   task probe_reset(input logic [3:0] ports, input logic [6:0] bits, input int register_port);
+    register_op_t reset_ops[$];
+    register_result_t answer[$];
+    logic [15:0] lead_id;
+    logic [15:0] reset_id;
+    logic [15:0] probe_ids[$];
+    bit got;
+
     probe_ops = {};
     for (int i = 0; i < 8; i++) probe_ops.push_back('{1'b0, (i == 7) ? REG_EPOCH : REG_CORE_VARIANT, 32'd0});
+    lead_ops = {};
+    for (int i = 0; i < 32; i++) lead_ops.push_back('{1'b0, REG_CORE_VARIANT, 32'd0});
+    reset_ops.push_back('{1'b1, REG_SOFT_RESET, {25'd0, bits}});
     probe_busy_seen = 1'b0;
     probe_lost = 0;
     probe_pattern = "";
+
+    // train ahead of the data frames, queued from its end
+    for (int k = 0; k < 4; k++) begin
+      logic [15:0] id;
+      host.send_request(register_port, probe_ops, id);
+      probe_ids.push_front(id);
+    end
+    host.send_request(register_port, reset_ops, reset_id);
+    host.send_request(register_port, lead_ops, lead_id);
+
+    check_probe(register_port, lead_id, lead_ops, 1'b1);
+    host.collect_reply(register_port, reset_id, reset_ops, answer, got, 20000.0);
+    foreach (probe_ids[k]) check_probe(register_port, probe_ids[k], probe_ops, 1'b0);
+
+    // every port that kept its receive side answers afterwards
     fork
-      probe_port(0, ports[0], bits, register_port);
-      probe_port(1, ports[1], bits, register_port);
-      probe_port(2, ports[2], bits, register_port);
-      probe_port(3, ports[3], bits, register_port);
+      if (ports[0]) check_after(0);
+      if (ports[1]) check_after(1);
+      if (ports[2]) check_after(2);
+      if (ports[3]) check_after(3);
     join
+
     if (verbose_reset) $display("%0.1f us: %0d core resets seen, the last %0d core_clk cycles long; probe statuses%s",
                                 $realtime / 1000.0, core_resets_seen, core_reset_cycles, probe_pattern);
     if (!probe_busy_seen) probe_error($sformatf("no core register answered busy during the reset:%s", probe_pattern));
     if (probe_lost > 0 && !(bits & RESET_TX)) probe_error($sformatf("%0d probe replies lost in a reset without tx_clk", probe_lost));
   endtask
 
-  task probe_port(input int port, input bit active, input logic [6:0] bits, input int register_port);
-    register_op_t reset_ops[$];
-    logic [15:0] ids[$];
-    logic [15:0] reset_id;
+  task check_after(input int port);
+    logic [15:0] id;
+    host.send_request(port, probe_ops, id);
+    check_probe(port, id, probe_ops, 1'b0);
+  endtask
+
+  // Statuses of core reads in one reply run ok, busy, ok. The lead is served before the reset
+  // request and must be all ok. EPOCH is a shell register and answers ok throughout.
+  task check_probe(input int port, input logic [15:0] id, input register_op_t ops[$], input bit before_reset);
     register_result_t answer[$];
     bit got;
-    if (!active) return;
-    reset_ops.push_back('{1'b1, REG_SOFT_RESET, {25'd0, bits}});
-    for (int k = 0; k < 48; k++) begin
-      logic [15:0] id;
-      int phase;
-      host.send_request(port, probe_ops, id);
-      ids.push_back(id);
-      if (port == register_port && k == 6) host.send_request(register_port, reset_ops, reset_id);
-      if (ids.size() < 4) continue;
-      host.collect_reply(port, ids.pop_front(), probe_ops, answer, got, 60000.0);
-      if (!got) begin
-        probe_lost++;
-        probe_pattern = {probe_pattern, $sformatf(" %0d:-", port)};
+    int phase;
+    host.collect_reply(port, id, ops, answer, got, 60000.0);
+    if (!got) begin
+      probe_lost++;
+      probe_pattern = {probe_pattern, $sformatf(" %0d:-", port)};
+      return;
+    end
+    phase = 0;
+    probe_pattern = {probe_pattern, $sformatf(" %0d:", port)};
+    foreach (answer[i]) begin
+      if (ops[i].address == REG_EPOCH) begin
+        if (answer[i].status != 0) error($sformatf("EPOCH read status %0d during a core reset", answer[i].status));
         continue;
       end
-      phase = 0;
-      probe_pattern = {probe_pattern, $sformatf(" %0d:", port)};
-      foreach (answer[i]) begin
-        if (probe_ops[i].address == REG_EPOCH) begin
-          if (answer[i].status != 0) error($sformatf("EPOCH read status %0d during a core reset", answer[i].status));
-          continue;
-        end
-        probe_pattern = {probe_pattern, $sformatf("%0d", answer[i].status)};
-        if (answer[i].status == 2) begin
-          if (phase == 2) error($sformatf("port %0d: core register busy again within one request", port));
-          phase = 1;
-          probe_busy_seen = 1'b1;
-        end else if (answer[i].status == 0) begin
-          if (phase == 1) phase = 2;
-          if (answer[i].data != variant) error($sformatf("CORE_VARIANT reads %h around a reset", answer[i].data));
-        end else begin
-          error($sformatf("status %0d from CORE_VARIANT", answer[i].status));
-        end
+      probe_pattern = {probe_pattern, $sformatf("%0d", answer[i].status)};
+      if (answer[i].status == 2) begin
+        if (before_reset) probe_error($sformatf("port %0d: core register busy before the reset request was served", port));
+        if (phase == 2) error($sformatf("port %0d: core register busy again within one request", port));
+        phase = 1;
+        probe_busy_seen = 1'b1;
+      end else if (answer[i].status == 0) begin
+        if (phase == 1) phase = 2;
+        if (answer[i].data != variant) error($sformatf("CORE_VARIANT reads %h around a reset", answer[i].data));
+      end else begin
+        error($sformatf("status %0d from CORE_VARIANT", answer[i].status));
       end
     end
-    foreach (ids[i]) host.collect_reply(port, ids[i], probe_ops, answer, got, 60000.0);
-    if (port == register_port) host.collect_reply(register_port, reset_id, reset_ops, answer, got, 20000.0);
   endtask
 
   // After a reset the rows of frames that arrived after the release count in the new epoch. They are a
