@@ -197,7 +197,7 @@ test_dr06_commit_loss           DR-06                     clock stops 0 to 399 c
 test_dr07_drain_clock_loss      DR-07                     port 2's receive clock stopped right after a drain frame and in mid-frame, transmit side up; duplicates ignored, ``DRAIN_RESENDS`` ≥ 2, merge equal
 test_dr08_core_reset_lines      DR-08                     lines filled, core reset in mid-traffic, the same keys sent again; merge equal to the new epoch only
 test_dr09_config_resend         DR-09                     ``PORT_IP`` of port 2 and ``HOST_UDP_PORT`` written once, then twice, each followed by rx_clk[2] and tx_clk resets; traffic to the new address and drain to the new port
-test_dr10_lengths               DR-10                     payloads of 0, 1, 11, 13 and 1,475 bytes, UDP lengths off by −10, −1, 2 and 10, and IPv4 and UDP lengths shorter than the frame; no row from a malformed frame, each one counted, padding ignored
+test_dr10_lengths               DR-10, DR-21              payloads of 0, 1, 11, 13 and 1,475 bytes, UDP lengths off by −10, −1, 2 and 10, and IPv4 and UDP lengths shorter than the frame; no row from a malformed frame, each one counted, padding ignored. Then IPv4 packets of 9,000 bytes between good frames, 897 rows on port 1 and 1,121 ``SCRATCH`` writes on port 3; each counts once in ``RX_FORMAT_ERRORS`` and nowhere else, at most one XOFF and XON pair, no reply, ``SCRATCH`` unchanged, later frames taken, merge equal
 test_dr13_drain_resend          DR-13                     as DR-07 with the cable pulled, so the frames are lost and must come again on another port
 test_dr14_epoch_reset           DR-14                     rows in the caches, then rx_clk[3], tx_clk and sdram_clk resets in turn, each followed by a flush that must drain nothing
 test_dr15_end_frame             DR-15                     port 1's last data frame and port 3's first end frame cut; end frames repeated until ``SEQUENCE[p]`` shows them

@@ -416,6 +416,87 @@
                                                           p, value, discards, refused[p]));
       expect_port_counter(p, RX_DATA_FRAMES, host.data_frames_sent[p], "RX_DATA_FRAMES");
     end
+    if (errors != 0) return;
+    jumbo_frames();
+  endtask
+
+  // IPv4 packets of 9,000 bytes, rows on port 1 and SCRATCH writes on port 3, each between good frames.
+  // Both payloads have the right form but too many rows or ops, so each must count as one format error.
+  task jumbo_frames();
+    int jumbo_ports [2] = '{1, 3};
+    logic [15:0] counters [7] = '{RX_DATA_FRAMES, RX_CONTROL_FRAMES, RX_FCS_ERRORS, RX_FORMAT_ERRORS, RX_CUT_FRAMES,
+                                  RX_DROPPED, TX_PAUSE_FRAMES};
+    string names [7] = '{"RX_DATA_FRAMES", "RX_CONTROL_FRAMES", "RX_FCS_ERRORS", "RX_FORMAT_ERRORS", "RX_CUT_FRAMES",
+                         "RX_DROPPED", "TX_PAUSE_FRAMES"};
+    int expected [2][7] = '{'{3, 0, 0, 1, 0, 0, 0}, '{2, 0, 0, 1, 0, 0, 0}};
+    logic [15:0] addresses[$];
+    logic [31:0] counts_before[$];
+    logic [31:0] counts_after[$];
+    logic [31:0] status;
+    logic [15:0] jumbo_id;
+    int payload_bytes;
+    udp_options_t options;
+    bytes_t payload;
+    host_row_t rows[$];
+
+    payload_bytes = 9000 - 20 - 8;
+    host.write_register(REG_SCRATCH, 32'h0921_5A5A);
+    foreach (jumbo_ports[i]) foreach (counters[c]) addresses.push_back(port_register(jumbo_ports[i], counters[c]));
+    host.read_registers(addresses, counts_before);
+
+    // 897 rows, 750 over the limit
+    for (int i = 0; i < (payload_bytes - 2) / 10; i++) rows.push_back(random_row(32'h2100_0000 + 32'(i)));
+    payload = data_payload(16'h7200, rows);
+    options = host_to_card(1, DATA_PORT);
+    good_frame(1, 147);
+    host.send_refused(1, udp_frame(options, payload));
+    good_frame(1, 147);
+    good_frame(1, 1);
+
+    // 1,121 ops, 1,057 over the limit
+    jumbo_id = host.next_request_id++;
+    payload = {};
+    put16(payload, jumbo_id);
+    put16(payload, 16'((payload_bytes - 4) / 8));
+    while (payload.size() < payload_bytes) begin
+      put8(payload, 8'd1);
+      put8(payload, 8'd0);
+      put16(payload, REG_SCRATCH);
+      put32(payload, 32'hBAD0_0000 + 32'(payload.size()));
+    end
+    options = host_to_card(3, CONTROL_PORT);
+    options.source_port = 16'h6003;
+    good_frame(3, 147);
+    host.send_refused(3, udp_frame(options, payload));
+    good_frame(3, 147);
+
+    for (int p = 0; p < 4; p++) if (p != 1 && p != 3) good_frame(p, 147);
+    host.wait_all_sent();
+    #20000;
+
+    // one format error each, later frames taken, and any XOFF ended by an XON
+    host.read_registers(addresses, counts_after);
+    if (errors != 0) return;
+    foreach (jumbo_ports[i]) foreach (counters[c]) begin
+      int delta;
+      delta = counts_after[7 * i + c] - counts_before[7 * i + c];
+      if (counters[c] == TX_PAUSE_FRAMES) begin
+        if (delta != 0 && delta != 2)
+          error($sformatf("port %0d sent %0d PAUSE frames over a jumbo frame", jumbo_ports[i], delta));
+      end else if (delta != expected[i][c]) begin
+        error($sformatf("port %0d %s rose by %0d over a jumbo frame, expected %0d", jumbo_ports[i], names[c], delta,
+                        expected[i][c]));
+      end
+    end
+    host.read_register(REG_PORT_STATUS, status);
+    if (status[11:8] != 4'd0 || paused_until[1] > $realtime || paused_until[3] > $realtime)
+      error($sformatf("PAUSE still held after the jumbo frames (PORT_STATUS %h)", status));
+    foreach (host.replies[i]) if (host.replies[i].id == jumbo_id) error("the jumbo control frame was answered");
+    host.expect_register(REG_SCRATCH, 32'h0921_5A5A, "SCRATCH after the jumbo control frame");
+
+    // port 3 still answers
+    host.read_register(REG_EPOCH, status, 3);
+    finish_query();
   endtask
 
   task good_frame(input int port, input int rows_in_frame);
