@@ -208,7 +208,8 @@ test_golden_smoke               golden image              registers, ARP, data f
 
 The reset tests run the same sequence. A query is sent (for tx_clk and sdram_clk
 the card is also flushing it), further frames are in flight on every port, and
-the soft reset is written. The register port sends its control frames back to
+the soft reset is written. For tx_clk and sdram_clk no marker may have arrived
+before the reset, so the reset falls inside the drain. The register port sends its control frames back to
 back while the other ports send none: a lead of 32 core register reads, the
 ``SOFT_RESET`` write, and four probes of seven core register reads and one read
 of ``EPOCH``. The register block serves one request at a time, so the reset

@@ -202,6 +202,12 @@
     probe_reset(~bits[3:0], bits, register_port);
     if (errors != 0) return;
 
+    // a marker means the drain was over before the reset
+    if (during_drain) foreach (host.drains[i]) if (host.drains[i].flags[6]) begin
+      error($sformatf("port %0d sent its marker before the reset", host.drains[i].port));
+      return;
+    end
+
     // the card comes back with one more epoch and every port configured
     start = $realtime;
     forever begin
