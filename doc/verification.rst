@@ -205,7 +205,7 @@ test_dr06_commit_loss           DR-06                     clock stops 0 to 399 c
 test_dr07_drain_clock_loss      DR-07                     port 2's receive clock stopped right after a drain frame and in mid-frame, transmit side up; duplicates ignored, ``DRAIN_RESENDS`` ≥ 2, merge equal
 test_dr08_core_reset_lines      DR-08                     lines filled, core reset in mid-traffic, the same keys sent again; merge equal to the new epoch only
 test_dr09_config_resend         DR-09                     ``PORT_IP`` of port 2 and ``HOST_UDP_PORT`` written once, then twice, each followed by rx_clk[2] and tx_clk resets; traffic to the new address and drain to the new port
-test_dr10_lengths               DR-10                     payloads of 0, 1, 11, 13 and 1,475 bytes, UDP lengths off by −10, −1, 2 and 10, and IPv4 and UDP lengths shorter than the frame; no row from a malformed frame, each one counted, padding ignored
+test_dr10_lengths               DR-10, DR-21              payloads of 0, 1, 11, 13 and 1,475 bytes, UDP lengths off by −10, −1, 2 and 10, and IPv4 and UDP lengths shorter than the frame; no row from a malformed frame, each one counted, padding ignored. Then IPv4 packets of 9,000 bytes between good frames, 897 rows on port 1 and 1,121 ``SCRATCH`` writes on port 3; each counts once in ``RX_FORMAT_ERRORS`` and nowhere else, at most one XOFF and XON pair, no reply, ``SCRATCH`` unchanged, later frames taken, merge equal
 test_dr13_drain_resend          DR-13                     as DR-07 with the cable pulled, so the frames are lost and must come again on another port
 test_dr14_epoch_reset           DR-14                     rows in the caches, then rx_clk[3], tx_clk and sdram_clk resets in turn, each followed by a flush that must drain nothing
 test_dr15_end_frame             DR-15                     port 1's last data frame and port 3's first end frame cut; end frames repeated until ``SEQUENCE[p]`` shows them
@@ -216,20 +216,27 @@ test_golden_smoke               golden image              registers, ARP, data f
 
 The reset tests run the same sequence. A query is sent (for tx_clk and sdram_clk
 the card is also flushing it), further frames are in flight on every port, and
-the soft reset is written. Control frames of 8 core register reads follow one
-another on every port whose receive side stays up, four in flight per port, from
-before the reset until well after it, so that a read reaches the core within a
-few cycles of the release. Within each reply the statuses must run 0, then 2
-while the core is in reset, then 0 with correct data, at least one read must
-answer 2, no reply may be lost unless the reset includes tx_clk, and the first
-access after the release must reach the core within 8 core_clk cycles. The
-plusarg ``+PROBE_DIAGNOSTIC`` prints these register-path failures instead of
-failing, so that the rest of a reset test can be seen while that path is being
-fixed. The suite never sets it. ``EPOCH`` must advance by
-one, every port must come back configured, ``FLUSH_COUNT`` must read 0, drain
-sequence counts restart at 0 and no frame of the old epoch may arrive after the
-reset. The rows that arrived after the release are settled as described under
-Reference, and the query is sent again and must merge equal.
+the soft reset is written. For tx_clk and sdram_clk no marker may have arrived
+before the reset, so the reset falls inside the drain. The register port sends its control frames back to
+back while the other ports send none: a lead of 32 core register reads, the
+``SOFT_RESET`` write, and four probes of seven core register reads and one read
+of ``EPOCH``. The register block serves one request at a time, so the reset
+request and the first probes arrive before the lead is done, and from the reset
+until after its release a probe read is always waiting for the core. Requests
+that arrive as each port's traffic allows can all be answered before the reset,
+which then goes unseen. Once the probes are answered, every port whose receive side
+stayed up sends one more probe. The lead must answer 0 throughout. Within each
+probe the statuses must run 0, then 2 while the core is in reset, then 0 with
+correct data, at least one read must answer 2, ``EPOCH`` must answer 0, no reply
+may be lost unless the reset includes tx_clk, and the first access after the
+release must reach the core within 8 core_clk cycles. The plusarg
+``+PROBE_DIAGNOSTIC`` prints these register-path failures instead of failing, so
+that the rest of a reset test can be seen while that path is being fixed. The
+suite never sets it. ``EPOCH`` must advance by one, every port must come back
+configured, ``FLUSH_COUNT`` must read 0, drain sequence counts restart at 0 and
+no frame of the old epoch may arrive after the reset. The rows that arrived after
+the release are settled as described under Reference, and the query is sent again
+and must merge equal.
 
 Full-rate runs
 --------------
