@@ -5,6 +5,7 @@ package tests_pkg;
   import net_pkg::*;
   import tb_report::*;
   import host_pkg::*;
+  import reset_watch_pkg::*;
 
   class test_suite;
     host_model   host;
@@ -118,6 +119,7 @@ package tests_pkg;
     `include "tests/resets.svh"
     `include "tests/review.svh"
     `include "tests/fullrate.svh"
+    `include "tests/status.svh"
 
     task run_test(input string name);
       case (name)
@@ -131,6 +133,8 @@ package tests_pkg;
         "test_reset_sdram": test_reset_sdram();
         "test_reset_core": test_reset_core();
         "mixed_70": mixed_70();
+        "test_sdram_status": test_sdram_status();
+        "test_sdram_calibration_fail": test_sdram_calibration_fail();
         "test_golden_smoke": test_golden_smoke();
         "test_dr01_forwarding": test_dr01_forwarding();
         "test_dr03_evict_credit": test_dr03_evict_credit();
