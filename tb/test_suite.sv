@@ -135,6 +135,8 @@ package tests_pkg;
         "mixed_70": mixed_70();
         "test_sdram_status": test_sdram_status();
         "test_sdram_calibration_fail": test_sdram_calibration_fail();
+        "test_soft_reset_core_pair": test_soft_reset_core_pair();
+        "test_soft_reset_domain_pair": test_soft_reset_domain_pair();
         "test_golden_smoke": test_golden_smoke();
         "test_dr01_forwarding": test_dr01_forwarding();
         "test_dr03_evict_credit": test_dr03_evict_credit();
