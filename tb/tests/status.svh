@@ -344,15 +344,11 @@
           error($sformatf("%s: a register request reached the core %0.1f ns after write %0d, before its core reset ended at %0.1f ns",
                           case_name, core_request_times[i] - soft_reset_times[w], w + 1, serving_end[w] - soft_reset_times[w]));
     // core_busy follows the write pulse by one core_clk cycle
-    foreach (core_idle_starts[i]) begin
-      realtime idle_end;
-      idle_end = core_idle_ends[i];
+    foreach (core_idle_starts[i])
       for (int w = 0; w < 2; w++)
-        if (core_idle_starts[i] <= serving_end[w] && idle_end - 10.0 > soft_reset_times[w] + 5.0)
-          error($sformatf("%s: the core was not busy from %0.1f to %0.1f ns after write %0d, before its core reset ended at %0.1f ns",
-                          case_name, core_idle_starts[i] - soft_reset_times[w], idle_end - soft_reset_times[w], w + 1,
-                          serving_end[w] - soft_reset_times[w]));
-    end
+        if (core_idle_starts[i] <= serving_end[w] && core_idle_ends[i] - 10.0 > soft_reset_times[w] + 5.0)
+          error($sformatf("%s: core_busy low up to %0.1f ns after write %0d, whose core reset ended at %0.1f ns",
+                          case_name, core_idle_ends[i] - soft_reset_times[w], w + 1, serving_end[w] - soft_reset_times[w]));
     if (busy_visible && !pair_busy_seen) error($sformatf("%s: no probe answered busy", case_name));
     if (errors != 0) return;
 
