@@ -22,6 +22,7 @@ Host                   ``tb/host.sv``               frames, register access, dra
 Reference              ``tb/reference.sv``          exact GROUP BY with 128-bit sums
 Stream monitor         ``tb/axis_monitor.sv``       AXI4-Stream rules on one stream
 Monitor binding        ``tb/monitor_binds.sv``      ``bind`` of monitors and reset probes to the core and shell modules
+Reset watch            ``tb/reset_watch.sv``        times of soft resets, core resets, ``core_busy``, core register requests and SDRAM initialisations
 Tests                  ``tb/test_suite.sv``,        test sequences, chosen by ``+TEST=``
                        ``tb/tests/*.svh``
 Top                    ``tb/tb_top.sv``,            board top, models and the test runner
@@ -176,6 +177,13 @@ core reset to the first register access. The other counts block reads in flight
 and fails on read data that arrives with none outstanding, during
 ``core_sdram_reset`` or after a reset that dropped the read.
 
+A reset watch is bound to the shell and to each SDRAM model. It records the
+time and bits of every ``soft_reset`` pulse that the register block sends to the
+reset block, the edges of ``core_reset`` and ``core_busy``, every register
+request to the core and the end of every SDRAM initialisation. It checks nothing
+itself, and the tests of ``SDRAM_STATUS`` and of ``SOFT_RESET`` pairs judge its
+records.
+
 Tests
 =====
 
@@ -197,6 +205,10 @@ test_reset_rx                   resets, DR-14             soft reset of rx_clk[2
 test_reset_tx                   resets, DR-14             soft reset of tx_clk while drain frames are on the wire
 test_reset_sdram                resets, DR-14             soft reset of sdram_clk while drain frames are on the wire
 test_reset_core                 resets, DR-14             soft reset of the core in mid-traffic
+test_sdram_status               SDRAM status              ``SDRAM_STATUS`` from card ready, read only, unchanged by a query (see below)
+test_sdram_calibration_fail     SDRAM status, resets      failed calibration of channel 0 (A) or 1 (B), then recovery through ``SOFT_RESET`` bit 5 (see below)
+test_soft_reset_core_pair       resets                    two writes of ``SOFT_RESET`` bit 6 that merge or split (see below)
+test_soft_reset_domain_pair     resets                    two writes that start with bit 3, merging or splitting at the longer limits (see below)
 test_dr01_forwarding            DR-01                     hits on one line with 0 to 3 rows between them, K1 K2 K1 patterns, behind a full partition buffer, then an immediate flush; ``HITS`` exact, merge equal
 test_dr03_evict_credit          DR-03                     128 lines filled in every partition, the drain held by PAUSE from the host during the walk; merge equal, monitors
 test_dr04_reorder_loss          DR-04                     port 1's frames held back until the other ports have finished and its last one dropped; the host must name the partition, offsets and sequence gap
@@ -230,6 +242,71 @@ one, every port must come back configured, ``FLUSH_COUNT`` must read 0, drain
 sequence counts restart at 0 and no frame of the old epoch may arrive after the
 reset. The rows that arrived after the release are settled as described under
 Reference, and the query is sent again and must merge equal.
+
+SDRAM status
+------------
+
+Both SDRAM tests poll ``SDRAM_STATUS`` every 2 µs until a calibration shows.
+Before that the register must read 0, and a non-zero value is taken as a new
+calibration only once both SDRAM models have finished an initialisation since
+the reset. A new value must have ``CALIBRATED`` set, the expected failure bits,
+capture clocks from 6 to 11, capture clock 9 on a failed channel and 0 in bits
+7:3 and 31:16, and it must read the same three more times. Across a reset the
+previous value may be read only before the first 0, and never once the models
+have been initialised again.
+
+test_sdram_status starts at card ready, about 28 µs after the board reset, and
+must read 0 at least once before the calibration. Writes of 0xFFFF_FFFF, 0 and
+0x0000_6606 must answer status 0 with the written data and leave the value as it
+was, and a query must merge equal without changing it.
+
+test_sdram_calibration_fail runs with ``+SDRAM_FAIL_CALIBRATION=1`` in variant A
+and ``=2`` in variant B, each with ``+SDRAM_FAIL_CALIBRATION_COUNT=1``, and expects
+the failure bit of exactly the named channel. A query is then sent, and
+``SOFT_RESET`` bit 5 is written while its frames are in flight. The register must
+return to 0, show a calibration without failure, and ``EPOCH`` must rise by one.
+The rows are settled as described under Reference, and the query sent again must
+merge equal.
+
+SOFT_RESET pairs
+----------------
+
+Each case sends a query in full, then two ``SOFT_RESET`` writes, each in a
+request of its own, on ports that carry no other frame at that moment. The
+spacing of the writes is taken from the register block's reset output. A case
+whose spacing misses its range, or whose second write must land during the first
+core reset and does not, fails as a fault of the stimulus. The ranges are the
+limits of the concurrent-requests table in the *sabalan-preagg interface*.
+
+===========================  =========  ========================================================================  ================================  ===========
+Test                         Bits       Sent                                                                      Spacing                           Core resets
+===========================  =========  ========================================================================  ================================  ===========
+test_soft_reset_core_pair    6, then 6  ports 0 and 1 at once                                                     267 ns                            1
+test_soft_reset_core_pair    6, then 6  ports 0 and 1 at once, a ``CORE_VARIANT`` read ahead of the second write  491 ns, during the first reset    2
+test_soft_reset_core_pair    6, then 6  port 0, one frame after the other                                         about 1,070 ns                    2
+test_soft_reset_domain_pair  3, then 6  port 0, one frame after the other                                         672 ns                            1
+test_soft_reset_domain_pair  3, then 3  port 0, 88 idle bytes more between the frames                             1,376 ns, during the first reset  2
+test_soft_reset_domain_pair  3, then 3  port 0, 200 idle bytes more between the frames                            about 2,020 ns                    2
+===========================  =========  ========================================================================  ================================  ===========
+
+Probe requests of one ``CORE_VARIANT`` read, four in flight, run on the other
+ports (2 and 3, or 1 to 3 when both writes share port 0, or 1 and 2 when rx_clk[3]
+is reset). A request of one op is the shortest that the register block takes in,
+so a probe can follow the second write within about 260 ns. In the cases where
+the writes must stay close, the probes start late enough not to come between
+them.
+
+``EPOCH`` must rise by the number of core resets in the table, and the core must
+see exactly that many. A write is served by its own core reset, or by the only
+one when the writes merge. ``core_busy`` must stay high from one core_clk cycle
+after each write until the core reset that serves it has ended, and no register
+request may reach the core in that time. Every request must be answered, a busy
+read must carry data 0, an answered read must carry the variant, and at least
+one read must answer busy, except in the merged core case. A read ahead of a second write that lands during the
+first reset must answer busy. Once both writes have been answered, a probe port
+must not answer busy after it has answered ok, and must end with ok. The rows are
+then settled as described under Reference, and the query sent again must merge
+equal.
 
 Full-rate runs
 --------------
@@ -310,6 +387,13 @@ Not covered
   and the setup and hold checks at the SDRAM pins see zero output delay.
 * The SDRAM cannot stall, so DR-03 holds the drain with PAUSE from the host
   rather than stopping the memory.
+* In the merged case of two core writes no probe can answer busy. The second
+  write and a probe behind it each take 24 core_clk cycles to come in, and the
+  probe then waits 8 cycles for busy to end, which is longer than the merged
+  reset lasts (about 555 ns from the first write). ``core_busy`` is checked there
+  instead.
+* The failed calibration is tried on one channel per variant, and a failure of
+  both channels at once is not in the suite.
 * MDIO, ``REBOOT`` and the golden fallback are not exercised; ``programn`` must
   stay high in every test.
 * The Verilator runs start every flip-flop at 0, as configuration does on the
