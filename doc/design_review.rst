@@ -226,8 +226,8 @@ specification, found DR-18 to DR-25.
      - A data frame for which the FIFO has no room is dropped whole and counted
        in ``RX_DROPPED``. A jumbo data frame also fails the payload form (at
        most 1,472 bytes) and is rolled back.
-     - the MAC's own testbench (FIFO overflow), test_dr10_lengths. A
-       9,000-byte frame is not yet in the suite.
+     - the MAC's own testbench (FIFO overflow), test_dr10_lengths with a
+       9,000-byte data frame and a 9,000-byte control frame
    * - DR-22
      - Markers and the end of the flush follow once every frame of the flush is
        scheduled. A cable pulled inside the window of the last data frame sends
