@@ -5,7 +5,6 @@ FREQUENCY PORT "ref_clk" 25 MHZ;
 FREQUENCY NET "tx_clk" 125 MHZ;
 FREQUENCY NET "sdram_clk" 125 MHZ;
 FREQUENCY NET "core_clk" 93.75 MHZ;
-FREQUENCY NET "u_shell.sdram_clock_shifted" 125 MHZ;
 
 # reset, reboot and LEDs, bank 0
 LOCATE COMP "reset_n" SITE "A2";

@@ -35,7 +35,7 @@ phyP_txd[3:0]    out    4      RGMII transmit data, both edges
 mdc              out    1      management clock for the four PHYs
 mdio             inout  1      management data
 phy_reset_n      out    1      PHY reset, low while the shell is in reset
-sdramC_clk       out    1      clock of SDRAM channel C (C = 0, 1), 125 MHz from PLL CLKOS3
+sdramC_clk       out    1      clock of SDRAM channel C (C = 0, 1), 125 MHz, sdram_clk inverted
 sdramC_cke       out    1      clock enable
 sdramC_cs_n      out    1      chip select
 sdramC_ras_n     out    1      row address strobe

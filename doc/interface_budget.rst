@@ -8,9 +8,8 @@ The two SDRAM channels run in lockstep at 125 MHz from ``sdram_clk`` (EHXPLLL
 CLKOS). Every command, address, mask and data output leaves from an I/O
 register, and so does the data output enable. Read data enters through the
 input register of each DQ pin. The SDRAM clock is forwarded through an
-ODDRX1F clocked by CLKOS3, which has the same divider as CLKOS and trails it by
-φ = 3.83 ns (2 7/8 VCO periods at 750 MHz, CLKOS3_CPHASE 7 and CLKOS3_FPHASE 7
-against 5 and 0 for CLKOS). Because the clock and the signals it samples leave
+ODDRX1F clocked by sdram_clk with D0 low and D1 high, so its rising edge trails
+the internal edge by φ = T/2 = 4.0 ns. Because the clock and the signals it samples leave
 through the same kind of I/O cell, their output delays cancel, and only the
 skew between balls enters the budget.
 
@@ -89,8 +88,8 @@ Command and write data at the SDRAM
 A command launched at internal edge k reaches the SDRAM balls at k + d_o ± s,
 and the clock edge that samples it arrives at k + φ + d_o. The margins are
 
-* setup: φ − s − tIS = 3.83 − 1.0 − 1.5 = 1.33 ns,
-* hold: T − φ − s − tIH = 8.0 − 3.83 − 1.0 − 0.8 = 2.37 ns.
+* setup: φ − s − tIS = 4.0 − 1.0 − 1.5 = 1.5 ns,
+* hold: T − φ − s − tIH = 8.0 − 4.0 − 1.0 − 0.8 = 2.2 ns.
 
 Write data leaves with its command, so it has the same margins. The command
 path alone would accept any φ from 2.5 ns to 6.2 ns.
@@ -102,16 +101,16 @@ For a READ launched at edge k, the SDRAM samples it at E_k = k + φ + d_o and
 drives the first beat from E_(k+2) + tAC until E_(k+3) + tOH. At the FPGA ball
 that beat is valid from
 
-    k + 2T + φ + d_o,max + tAC + t_b = k + 4T − 1.27 ns
+    k + 2T + φ + d_o,max + tAC + t_b = k + 4T − 1.10 ns
 
 until
 
-    k + 3T + φ + d_o,min + tOH + t_b = k + 4T + 2.33 ns,
+    k + 3T + φ + d_o,min + tOH + t_b = k + 4T + 2.50 ns,
 
-so the input register captures it at edge k + 4 with 0.77 ns of setup margin
-and 0.83 ns of hold margin. The read path bounds the phase to 3.0 ns ≤ φ ≤ 4.6 ns,
-which is tighter than the command path, and φ = 3.83 ns lies near its
-centre.
+so the input register captures it at edge k + 4 with 0.60 ns of setup margin
+and 1.00 ns of hold margin. The read path bounds the phase to 3.0 ns ≤ φ ≤ 4.6 ns,
+which is tighter than the command path, and φ = 4.0 ns lies inside it, 0.6 ns
+from its upper end.
 
 The capture edge is not fixed in the design. After the mode register is set,
 each channel writes eight known words to bank 0, row 0 and reads them back, and
@@ -126,9 +125,9 @@ Bus turnaround
 ~~~~~~~~~~~~~~
 
 After a READ at edge k the SDRAM releases DQ by E_(k+10) + tHZ, which is
-k + 11T + 6.23 ns at the latest. A WRITE 12 clocks after the READ drives DQ
-from k + 12T + d_o,min = k + 11T + 11.5 ns, which leaves 5.27 ns. With 11
-clocks the two drivers would overlap by up to 2.7 ns, so the data bus idles
+k + 11T + 6.40 ns at the latest. A WRITE 12 clocks after the READ drives DQ
+from k + 12T + d_o,min = k + 11T + 11.5 ns, which leaves 5.10 ns. With 11
+clocks the two drivers would overlap by up to 2.9 ns, so the data bus idles
 for one clock between a read and a write. A READ may follow a WRITE after 8
 clocks: the FPGA turns DQ off at k + 8T + d_o,max and the SDRAM drives no
 earlier than E_(k+10) + tLZ, and the bus idles for the three clocks of CAS

@@ -43,7 +43,7 @@ ref_clk                        25 MHz             board oscillator, PLL referenc
 rx_clk[0..3]                   125 MHz ±100 ppm   PHY receive clocks, timed at 125.0125 MHz
 tx_clk                         125 MHz            PLL CLKOP
 sdram_clk                      125 MHz            PLL CLKOS
-Forwarded SDRAM clock          125 MHz            PLL CLKOS3, phase from the SDRAM timing budget
+Forwarded SDRAM clock          125 MHz            sdram_clk inverted in an ODDRX1F, phase from the SDRAM budget
 core_clk                       93.75 MHz          PLL CLKOS2
 Row rate without PAUSE         47.8 M rows/s      four ports of full frames, whenever at least 70% of rows hit
 SDRAM efficiency               at least 75%       on the traffic of 70% hits (see `SDRAM efficiency`_)
@@ -716,17 +716,21 @@ ref_clk          25 MHz            oscillator on ball B3 (ULC_GPLL1T_IN, bank 0)
 rx_clk[0..3]     125 MHz ±100 ppm  PHY RXC on PCLKT7_0, PCLKT7_1, PCLKT6_0, PCLKT6_1  receive MAC, FIFO write side
 tx_clk           125 MHz           EHXPLLL CLKOP                                      transmit MACs, drain frame buffers
 sdram_clk        125 MHz           EHXPLLL CLKOS                                      SDRAM controllers, spill staging, rings, drain scheduler
-SDRAM clock out  125 MHz           EHXPLLL CLKOS3                                     forwarded to both SDRAM channels
+SDRAM clock out  125 MHz           sdram_clk inverted in the ODDRX1F of its pin       forwarded to both SDRAM channels
 core_clk         93.75 MHz         EHXPLLL CLKOS2                                     parsers, crossbar, caches, eviction, registers, control
 ===============  ================  =================================================  ========================================================
 
 The PLL runs its VCO at 750 MHz: 25 MHz × 5 (feedback from CLKOP) × 6 (CLKOP
-divider). The dividers are 6 for CLKOP, CLKOS and CLKOS3 and 8 for CLKOS2. The
+divider). The dividers are 6 for CLKOP and CLKOS and 8 for CLKOS2. The
 core clock of 93.75 MHz gives one partition 1.96 cycles per row at full line
 rate, so a partition can take every row of the four ports with up to 96% misses,
 and it is loaded 66% at 70% hits.
 There is no fabric-divided clock, and slow interfaces such as MDC run on clock
-enables. Every domain is asynchronous to every other, the PLL outputs included.
+enables. Each of the eight clocks above except the forwarded one drives block
+RAM or PLL inputs as well as flip-flops, so it needs one of the eight global
+networks of the LFE5U-85F that reach fabric inputs. A ninth PLL output for the
+SDRAM clock would take one of them first and leave core_clk on general routing,
+which is why the SDRAM clock is formed from sdram_clk in the pin's ODDRX1F. Every domain is asynchronous to every other, the PLL outputs included.
 
 =================  =================  ========================================  =============================================================================
 From               To                 What                                      Method

@@ -5,7 +5,6 @@ module clock_reset (
   output logic        tx_clk,
   output logic        sdram_clk,
   output logic        core_clk,
-  output logic        sdram_clock_shifted,
   output logic        pll_locked,
 
   input  logic [6:0]  soft_reset,
@@ -28,10 +27,9 @@ module clock_reset (
   localparam int PHY_RESET_CYCLES = 250_000;
 
   // PLL: 25 MHz in, VCO 750 MHz, feedback from CLKOP
-  // CLKOS3 trails CLKOS by 2 7/8 VCO periods (3.83 ns) for the SDRAM clock.
   logic pll_lock;
   logic unused_pll;
-  logic pll_intlock, pll_refclk, pll_clkintfb;
+  logic pll_intlock, pll_refclk, pll_clkintfb, pll_clkos3;
 
   (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *) (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
@@ -58,10 +56,7 @@ module clock_reset (
     .CLKOS2_DIV(8),
     .CLKOS2_CPHASE(7),
     .CLKOS2_FPHASE(0),
-    .CLKOS3_ENABLE("ENABLED"),
-    .CLKOS3_DIV(6),
-    .CLKOS3_CPHASE(7),
-    .CLKOS3_FPHASE(7)
+    .CLKOS3_ENABLE("DISABLED")
   ) pll (
     .CLKI(ref_clk),
     .CLKFB(tx_clk),
@@ -80,14 +75,14 @@ module clock_reset (
     .CLKOP(tx_clk),
     .CLKOS(sdram_clk),
     .CLKOS2(core_clk),
-    .CLKOS3(sdram_clock_shifted),
+    .CLKOS3(pll_clkos3),
     .LOCK(pll_lock),
     .INTLOCK(pll_intlock),
     .REFCLK(pll_refclk),
     .CLKINTFB(pll_clkintfb)
   );
 
-  assign unused_pll = ^{pll_intlock, pll_refclk, pll_clkintfb};
+  assign unused_pll = ^{pll_intlock, pll_refclk, pll_clkintfb, pll_clkos3};
 
   // pin reset and lock in ref_clk
   logic pin_reset;

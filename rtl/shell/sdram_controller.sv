@@ -1,7 +1,6 @@
 module sdram_controller (
   input  logic        clk,
   input  logic        reset,
-  input  logic        clock_shifted,
 
   input  logic        block_valid,
   output logic        block_ready,
@@ -156,11 +155,15 @@ module sdram_controller (
   logic [2:0]               history_tap;
 
   // forwarded clock
+  // The SDRAM clock is sdram_clk inverted, so its rising edge trails every
+  // command and data output by half a period (4.0 ns). Taking it from the
+  // controller's own clock keeps the number of global clocks at eight, the
+  // number that can reach fabric inputs such as block RAM clocks.
   ODDRX1F forward_clock (
-    .SCLK(clock_shifted),
+    .SCLK(clk),
     .RST(1'b0),
-    .D0(1'b1),
-    .D1(1'b0),
+    .D0(1'b0),
+    .D1(1'b1),
     .Q(sdram_clk)
   );
 

@@ -1,7 +1,6 @@
 module sdram_lockstep (
   input  logic        clk,
   input  logic        reset,
-  input  logic        clock_shifted,
   input  logic        core_reset,
 
   input  logic        mem_write_valid,
@@ -332,7 +331,6 @@ module sdram_lockstep (
   sdram_controller channel0 (
     .clk(clk),
     .reset(reset),
-    .clock_shifted(clock_shifted),
     .block_valid(offer && !core_reset && block_ready[1]),
     .block_ready(block_ready[0]),
     .block_write(offer_write),
@@ -361,7 +359,6 @@ module sdram_lockstep (
   sdram_controller channel1 (
     .clk(clk),
     .reset(reset),
-    .clock_shifted(clock_shifted),
     .block_valid(offer && !core_reset && block_ready[0]),
     .block_ready(block_ready[1]),
     .block_write(offer_write),

@@ -84,7 +84,6 @@ module shell
 );
 
   // clocks and resets
-  logic        sdram_clock_shifted;
   logic        pll_locked;
   logic [6:0]  soft_reset;
   logic        register_reset;
@@ -100,7 +99,6 @@ module shell
     .tx_clk(tx_clk),
     .sdram_clk(sdram_clk),
     .core_clk(core_clk),
-    .sdram_clock_shifted(sdram_clock_shifted),
     .pll_locked(pll_locked),
     .soft_reset(soft_reset),
     .register_reset(register_reset),
@@ -333,7 +331,6 @@ module shell
   sdram_lockstep u_sdram (
     .clk(sdram_clk),
     .reset(controller_reset),
-    .clock_shifted(sdram_clock_shifted),
     .core_reset(memory_reset),
     .mem_write_valid(write_valid_q),
     .mem_write_ready(write_ready_q),

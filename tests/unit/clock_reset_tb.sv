@@ -18,7 +18,7 @@ module clock_reset_tb;
 
   logic        ref_clk = 1'b0;
   logic        reset_n = 1'b0;
-  logic        tx_clk, sdram_clk, core_clk, sdram_clock_shifted, pll_locked;
+  logic        tx_clk, sdram_clk, core_clk, pll_locked;
   logic [6:0]  soft_reset = 7'd0;
   logic        register_reset, tx_reset, sdram_reset;
   logic [3:0]  rx_reset;
