@@ -20,6 +20,7 @@ DERIVED = re.compile(r"Derived frequency constraint of ([\d.]+) MHz for net (\S+
 UTILISATION = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "ALU54B", "TRELLIS_IO")
 HOLD_COUNT = re.compile(r"^Info: (\d+) Hold/min time violations")
 HOLD_PATH = re.compile(r"^(ERROR|Warning): Hold/min time violation for (clock|path) (.*):\s*$")
+GLOBAL_ROUTE = re.compile(r"routing clock net (\S+) using global (\d+)")
 LPF_FREQUENCY = re.compile(r'^\s*FREQUENCY\s+(NET|PORT)\s+"([^"]+)"\s+([\d.]+)\s*MHZ\s*;', re.IGNORECASE)
 
 
@@ -61,6 +62,15 @@ def check_run(directory, lpf_clocks):
     for net, frequency in (lpf_clocks or {}).items():
         if net not in constrained:
             problems.append(f"constraint on {net} ({frequency} MHz) was not applied")
+
+    # nextpnr leaves a clock on general routing, with no message, when the
+    # eight global networks that reach fabric inputs are taken
+    on_global = {clock_key(match.group(1)) for match in map(GLOBAL_ROUTE.search, log) if match}
+    if not on_global:
+        problems.append("no clock was routed on a global network")
+    for net in (lpf_clocks or {}):
+        if net not in on_global:
+            problems.append(f"clock {net} is not routed on a global network")
 
     fmax = report.get("fmax")
     if not isinstance(fmax, dict) or not fmax:

@@ -53,6 +53,44 @@ utilisation without regions, from long boundary and reset nets (the golden image
 crossing the die with 5.46 ns of routing), and from the SDRAM and MAC logic being pulled away from their pins.
 These are estimates before routing, and no routed figure exists for either variant.
 
+## Second series: regions, parallel refinement and the missing core_clk global
+
+These runs used the netlists named in each row, all with seed 1 and `--timing-allow-fail`.
+
+| Run | Netlist | Placer and options | Result |
+|---|---|---|---|
+| A and B, regions (`make pnr` as first written) | commit 214961b | static, router2 | legalised, then simulated annealing printed no step after its first iteration in 40 min; stopped |
+| A and B, regions | commit bdad3cf (local reset copies) | static, router2 | strict legaliser still running after 35 min; stopped |
+| A and B, regions | commit bdad3cf | static, `--parallel-refine`, router2 | same, still legalising after 35 min; stopped |
+| A and B, no regions | commit bdad3cf | static, `--parallel-refine`, router2 on 3 threads | placed in 33 min; estimate core_clk 44.6 (A) and 48.0 (B), sdram_clk 63.7 and 75.0, tx_clk 81.0 and 92.6 MHz; router2 overuse 116,015, 67,736, 47,460, 38,995 ... 37,585 wires after 9 iterations (96 min, A) and rising again; stopped |
+| A and B, no regions (`make pnr`) | commit f4ef37a | static, `--parallel-refine`, router2 on 5 threads | router2 overuse 41,047 after 3 iterations, the same course; stopped |
+| A, HeAP; A, HeAP with `--placer-heap-beta 0.75` and router1; A and B, static with router1 | commit f4ef37a | as named | stopped during placement once the cause below was found |
+
+The regions are therefore left out of `make pnr`, and `--parallel-refine` is used (the simulated annealing of the
+static placer's refinement takes about 20 minutes without it at this size).
+
+The cause of the low estimates and of the router stalling was in the global clocks. nextpnr routes every
+global clock that drives anything other than a flip-flop clock pin (block RAM clocks, PLL inputs) on one of the
+eight global networks that reach fabric inputs, and it routes the clocks in the reverse of their promotion
+order, so the clock with the fewest loads comes first. The board top had nine global clocks, eight of them
+driving block RAM or PLL inputs. The ninth, the SDRAM clock from CLKOS3, which drives only two ODDRX1F, was
+routed first and took global 0, and core_clk, promoted first and routed last, found no fabric global left:
+
+```
+Info:     promoting clock net core_clk to global network
+...
+Info:     routing clock net $glbnet$u_shell.sdram_clock_shifted using global 0
+Info:     routing clock net $glbnet$ref_clk$TRELLIS_IO_IN using global 1
+...
+Info:     routing clock net $glbnet$tx_clk using global 7
+Info: Running router2...
+```
+
+core_clk, with about 39,000 flip-flops and 146 block RAMs, was then routed on general routing. The golden
+image had the same fault, which its small core hid. Commit 585e6aa forwards the SDRAM clock from sdram_clk
+through the pin's ODDRX1F (inverted, 4.0 ns behind the outputs, inside the 3.0 to 4.6 ns window of the read
+budget in the interface timing budgets) and turns CLKOS3 off, so eight globals serve the eight clocks.
+
 ## Still to do
 
 - Route both variants with the shell locked (HeAP) and take the four seeds of the release.
