@@ -187,3 +187,8 @@ bind spill_drain axis_monitor #(.WIDTH(24), .NAME("spill mem_read")) monitor_mem
 bind spill_drain stream_lanes_monitor #(.LANES(4), .WIDTH_A(8), .WIDTH_B(1), .WIDTH_C(11), .NAME("spill drain")) monitor_drain (
   .clk(tx_clk), .reset(core_tx_reset), .sink_reset(1'b0),
   .valid(drain_valid), .ready(drain_ready), .data_a(drain_data), .data_b(drain_last), .data_c(drain_length));
+
+// reset and SDRAM initialisation watch
+bind shell reset_watch watch (.core_clk(core_clk), .soft_reset(soft_reset), .core_reset(core_reset),
+  .core_busy(core_busy), .reg_request(reg_request));
+bind sdram_model sdram_init_watch #(.CHANNEL(CHANNEL)) init_watch (.init_state(init_state));

@@ -71,7 +71,3 @@ module sdram_init_watch
   always @(init_state) if (init_state == 3) sdram_initialised[CHANNEL].push_back($realtime);
 
 endmodule
-
-bind shell reset_watch watch (.core_clk(core_clk), .soft_reset(soft_reset), .core_reset(core_reset),
-  .core_busy(core_busy), .reg_request(reg_request));
-bind sdram_model sdram_init_watch #(.CHANNEL(CHANNEL)) init_watch (.init_state(init_state));

@@ -91,6 +91,8 @@ changes, not their dates.
 | `make constraints` | checks the clock constraints, the I/O standards by bank and the device settings |
 | `make fourstate` | four-state (Icarus) run of the board top after reset |
 | `make model` | runs the Murphi models with rumur (outside CI) |
+| `make pnr` | places and routes variants A and B once at full size (seed 1, static placer, router2), packs the bitstreams and writes a record of use, clock frequencies, hold and worst paths with a placement picture to `build/flow/pnr/*/record.md` (outside CI, about 1 h 30 min on 4 threads each) |
+| `make netlist-smoke` | runs the testbench's smoke test on the synthesized netlist of each image in Verilator (outside CI, about an hour) |
 | `make release` | places and routes all images on four seeds, checks shell placement, timing, hold and clock crossings, builds the bitstreams and the flash image, and writes the figures to `runs/release` |
 
 Device, seeds and flash layout are set in `flow/settings.mk`.
