@@ -189,11 +189,13 @@ ci:
 # the static placer, nothing bound and no regions; timing is recorded, not
 # required (runs/pnr_*.md are written from these runs). With the shell regions
 # the static placer's legaliser had not finished after 35 minutes at full size,
-# so they are left to the release flow.
+# so they are left to the release flow. router2 stalled near 25,000 overused
+# wires on both variants and still had 9,000 on the golden image at a quarter
+# of the device, which router1 routes, so router1 is used.
 PNR := $(BUILD)/pnr
 PNR_VARIANTS := a b
 PNR_THREADS := 4
-PNR_ROUTER := router2
+PNR_ROUTER := router1
 
 pnr: $(PNR_VARIANTS:%=$(PNR)/%/record.md)
 
