@@ -33,7 +33,7 @@ crossbar_fixed_priority|crossbar|core/crossbar.sv|s#round_robin(request, last_gr
 crossbar_hold_ignored|crossbar|core/crossbar.sv|s#assign in_ready\[p\] = !hold \&\& #assign in_ready[p] = #
 crossbar_lost_pop|crossbar|core/crossbar.sv|s# | grant\[4\*g+3\]\[p\];#;#
 drain_unhash_step_skipped|spill_drain|core/spill_unhash.sv|s#stage_value\[1\] <= hash_unstep_b(stage_value\[0\]);#stage_value[1] <= stage_value[0];#
-drain_staging_skip|spill_drain|core/spill_stage.sv|s#filled\[in_partition\] <= in_address + 5'"'"'d1;#filled[in_partition] <= in_address + 5'"'"'d2;#
+drain_staging_skip|spill_drain|core/spill_stage.sv|s#filled\[p\] <= filled\[p\] + 5'"'"'d1;#filled[p] <= filled[p] + 5'"'"'d2;#
 drain_offsets_kept|spill_drain|core/drain_scheduler.sv|s#^            run_offset_valid <= '"'"'0;#            run_offset_valid <= run_offset_valid;#
 drain_no_end_of_run|spill_drain|core/drain_scheduler.sv|s#candidate_end_of_run <= unscheduled <= 19'"'"'(FRAME_SLOTS);#candidate_end_of_run <= 1'"'"'b0;#
 drain_marker_port_0|spill_drain|core/drain_scheduler.sv|s#marker_due <= port_up;#marker_due <= 4'"'"'b0001;#

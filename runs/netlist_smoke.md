@@ -64,3 +64,21 @@ With the netlist file moved away, `tb/netlist/run_netlist.sh golden` stops at on
 - The block RAM and multiplier models cover only the settings in these netlists. They are written for this
   run and are not compared against a vendor model.
 - The netlists have no delays, so the run says nothing about timing.
+
+## Rerun on the RTL of commit 585e6aa
+
+The RTL changed after the run above (local reset copies, the retimed spill and drain, the SDRAM status register,
+the reset sequencer and the SDRAM clock taken from sdram_clk). The three images were run again on the netlists of
+`make synth` at commit 585e6aa with the testbench of commit 4b855dc, side by side with place and route jobs, and
+all three passed.
+
+| Image | Test | Check time (netlist to result) | Result |
+|---|---|---|---|
+| golden | test_golden_smoke | 467 s (3 C++ jobs) | PASS |
+| A | mixed_70, one frame per port | 1,477 s (2 C++ jobs) | PASS, 142 partials into 139 keys, 75.9% combined |
+| B | mixed_70, one frame per port | 1,948 s (1 C++ job) | PASS, 189 partials into 139 keys, 67.9% combined |
+
+The first attempt at this rerun stopped at the Verilator build of A and B (`Import package not found:
+'reset_watch_pkg'`), because the testbench had gained a package that the netlist script did not read. The
+package's binds moved to `tb/monitor_binds.sv`, which the netlist run leaves out, and the script now reads the
+package.
