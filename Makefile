@@ -216,6 +216,7 @@ $(PNR)/%/routed.json: $(PNR)/%/pnr.hash
 $(PNR)/%/record.md: $(PNR)/%/routed.json scripts/pnr_record.py scripts/placement_png.py
 	-ecppack --compress $(@D)/routed.config $(@D)/image.bit > $(@D)/ecppack.log 2>&1; echo $$? > $(@D)/ecppack.status
 	$(PYTHON) scripts/placement_png.py $< $(@D)/placement.png
+	$(PYTHON) scripts/path_report.py $< $(@D)/report.json $(LPF) --groups 8 > $(@D)/paths.txt
 	$(PYTHON) scripts/pnr_record.py --image $* --lpf $(LPF) --commit "$$(cat $(@D)/commit)" $(@D) > $@
 
 # release

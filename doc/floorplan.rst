@@ -25,7 +25,9 @@ shell_mac         x 0 to 36, every row except 10, 34, 46, 58 and 82         ``po
 shell_registers   x 37 to 44, y 14 to 69, except rows 22, 34 and 58         everything else in the shell: clocks and
                                                                             resets, register block, port skid buffers
 shell_sdram       x 120 to 126 except rows 10, 34 and 58, and x 94 to 119,  ``u_sdram``, ``u_write_skid``,
-                  y 84 to 95                                                ``u_read_skid``
+                  y 84 to 95                                                ``u_read_skid``, the two SDRAM reset
+                                                                            copies and the shell's sdram_clk
+                                                                            registers of the memory ports
 ================  ========================================================  ==========================================
 
 A cell belongs to the shell when its name starts with ``u_shell.``, and the

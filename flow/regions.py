@@ -22,6 +22,8 @@ RULES = [
     (r"^port\[\d+\]\.u_mac_port\.", "shell_mac"),
     (r"^u_sdram\.", "shell_sdram"),
     (r"^u_(write|read)_skid\.", "shell_sdram"),
+    (r"^u_(memory|controller)_reset_copy\.", "shell_sdram"),
+    (r"^(mem_|read_return|u_port_sync\.)", "shell_sdram"),
     (r"", "shell_registers"),
 ]
 
