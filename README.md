@@ -32,9 +32,8 @@ faults), `runs/` (run records).
 
 ## Status
 
-The test and CI results below come from clean-clone runs of `.ci/run` at commit b256f5e; the packing and
-placement figures come from the netlists of commit f2a949c, and each unit figure from the run record it cites.
-Every run that decided something has a record in `runs/`.
+Figures come from the commits and runs named in each row. The clean-clone CI figure is from commit
+cf3eff5, and every run that decided something has a record in `runs/`.
 
 ### Met
 
@@ -44,34 +43,38 @@ Every run that decided something has a record in `runs/`.
 | Both variants and the golden image synthesize and pack for the LFE5U-85F | `make synth pack`, in CI |
 | Combining cache alone at 125 MHz or better (a third above 93.75 MHz), both variants, three seeds | `runs/ooc_combining_cache.md` |
 | Crossbar and row parser alone above 125 MHz | `runs/ooc_crossbar.md` |
-| MAC port, SDRAM lockstep, register block, spill and drain alone above their targets | `runs/ooc_mac_port.md`, `runs/ooc_shell.md`, `runs/ooc_spill_drain.md` |
+| MAC port (rx and tx above 181 MHz), SDRAM lockstep (169 MHz) and register block (151 MHz) alone a third above their clocks | `runs/ooc_mac_port.md`, `runs/ooc_shell.md` |
+| Spill and drain alone: tx_clk 181.65 to 190.80 MHz and core_clk 162.10 MHz or more, both variants, seeds 1 and 2 (sdram_clk is a known issue below) | `runs/ooc_spill_drain.md` |
 | Protocol models of the drain messages and of the cache pipeline, each under five minutes, every planted fault caught; guard proof at full width | `make model`, `runs/model_make_model.md` |
-| Top-level tests of both variants against the reference model, stream monitors on every internal stream (hot key, distinct keys with PAUSE, overflow, clock loss, bad FCS, each domain reset, mixed 70%, one test per review finding) | `make test`, in CI |
-| Unit benches written from the specification, 28 planted faults caught | `tests/unit/`, in CI |
+| Top-level tests of both variants against the reference model, stream monitors on every internal stream: 28 tests per variant pass at commit 585e6aa (hot key, distinct keys with PAUSE, overflow, clock loss, bad FCS, each domain reset, mixed 70%, 9,000-byte data and control frames, SDRAM_STATUS with a failed calibration, SOFT_RESET pairs, one test per review finding) | `make test`, in CI |
+| Unit benches written from the specification (10 benches) and their planted faults caught | `tests/unit/`, in CI; 30 planted faults caught, run on commit 4b0afbc |
+| Smoke test on the synthesized netlist: golden, A and B pass on the netlists of commit 585e6aa | `make netlist-smoke`, `runs/netlist_smoke.md` |
+| Every constrained clock on a global network, checked in every routed run | `scripts/check_timing.py` |
 | Four-state Icarus run: no unknown control output after reset, and the check fails on a forced unknown | `make fourstate`, in CI |
 | Planted faults of `mutation/table.csv` (RTL and constraints or flow settings) all caught | `make mutate`, in CI |
 | Pin plan: 173 pins with ball, bank and I/O standard checked against the Trellis database | `scripts/pin_table.py`, `doc/pins.rst` |
-| CI on a clean clone with an empty HOME: 81 passed, 0 failed in 8 min 20 s (17 min 44 s on an earlier commit while other jobs loaded the machine) | `.ci/run` |
+| CI on a clean clone with an empty HOME: 89 passed, 0 failed in 9 min 9 s at commit cf3eff5 | `.ci/run` |
 
 ### Known issues
 
 | Item | State and reason |
 |---|---|
-| Full-size place and route of variants A and B | Not completed. Both images pack (62,082 and 63,809 LUT cells of 83,640). The placer's estimate for an unlocked placement of A is core_clk 51.0, sdram_clk 59.0 and tx_clk 79.4 MHz against 93.75, 125 and 125 MHz; routing with router1 still had 218,000 of 284,596 arcs left after 9 minutes and was stopped. Runs of both variants on the netlists of commit f2a949c were still placing when the session closed (`runs/pnr_full_size.md`). No routed figure, hold report, placement picture or bitstream exists for either variant. |
-| Timing closure of the full images | Not met. The golden image (shell with the stand-in core, regions, static placer, seed 1) routed with every clock met except sdram_clk at 60.07 MHz against 125 MHz (`runs/flow_golden_regions.md`). Its worst path is `core_sdram_reset`, which crosses the die from the register region to the SDRAM controller at the right edge (5.46 ns of routing) and needs a local register stage in the controller. The variants have no routed figure (row above). |
-| Shell placement lock | nextpnr 0.11.1 aborts in the refinement of the static placer when shell cells are bound to sites before placement (`Assertion failure: index < length`, relptr.h), with either binding method and with or without regions (`runs/flow_shell_lock.md`). Locked runs therefore use HeAP (`flow/settings.mk`); a locked HeAP run of variant A passed 40 refinement iterations without an abort but was not completed. The shell placement check has passed only on a reduced design. |
-| Release checks | Not run on the full images: four seeds, hold, the routed crossing check, placement pictures, bitstreams and the flash image with the golden fallback. The release chain (`make release`) ran end to end on a reduced design only. Fallback cannot be tried without a board. |
-| Netlist smoke test | The smoke test on the synthesized netlist is not built. |
-| Full-rate runs | DR-02 (variant A, 45.7 M rows/s, 69.7% hits, no PAUSE, four ports draining at once) and DR-12 (variant B full-scale hot key, PAUSE sent, merge equal) passed on a tree before commit 6d73ef1; they were not repeated on the final commit. |
+| Full-size place and route of variants A and B | Placed, not routed. `make pnr` at commit 1e83b9a (static placer with parallel refinement, seed 1, router1) placed both variants; router1 still had 163,135 arcs left on A after 30 minutes and 219,166 on B after 23 minutes when the session's runs had to stop, about an hour short of the end. After packing A uses 62,205 LUT cells (74%), 52,319 flip-flops (62%) and 166 of 208 block RAMs, and B 63,953 (76%), 55,919 (66%), 166 and 80 of 156 multipliers. The placement estimates are core_clk 57.6 and 48.0, sdram_clk 80.6 and 71.7, tx_clk 73.6 and 75.0 MHz (A and B), which the golden image shows to be pessimistic. No routed figure, hold report, placement picture or bitstream exists for either variant (`runs/pnr_full_size.md`). Earlier runs had core_clk on general routing, because the SDRAM clock took one of the eight fabric globals; commit 585e6aa fixed that, and the timing check now fails any run with a clock off the globals. router2 stalls near 25,000 overused wires at full size and is not used. |
+| Timing closure of the full images | Not shown for A or B (row above). The golden image (shell with the stand-in core, regions, router1, commit 585e6aa) routed with every clock met and no hold violation except sdram_clk at 78.36 MHz against 125 MHz, because the memory ports' reset copy was placed in the register region; commit 19ec059 moves it and the shell's memory port registers into the SDRAM region, and its rerun had not finished (`runs/flow_golden_regions.md`). |
+| Shell regions at full size | With the shell regions of `flow/regions.py`, the static placer's strict legaliser had not finished after 30 minutes on variant A, also after the global clock fix, and an earlier run that got past it made no progress in refinement for 40 minutes. `make pnr` therefore places without regions (`runs/pnr_full_size.md`). The golden image places with them. |
+| Shell placement lock | nextpnr 0.11.1 aborts in the refinement of the static placer when shell cells are bound to sites before placement (`Assertion failure: index < length`, relptr.h), with either binding method and with or without regions (`runs/flow_shell_lock.md`). Locked runs therefore use HeAP (`flow/settings.mk`), which took about five minutes per global iteration at full size. The shell placement check has passed only on a reduced design. |
+| Release checks | Not run on the full images: four seeds, hold on every seed, the routed crossing check, the shell placement check and the flash image with the golden fallback. Fallback cannot be tried without a board. |
+| Spill and drain sdram_clk alone | 135.12 to 140.19 MHz out of context (both variants, seeds 1 and 2) against the 166 MHz that a third above 125 MHz asks. The worst path is the staging decision: the head word's partition selects its full flag, which with the caught-up flag enables the fill counter, occupied flag and lead (7.1 to 7.4 ns, about 5.2 ns of it routing). |
+| Full-rate runs | DR-02 (variant A, 45.7 M rows/s, 69.7% hits, no PAUSE, four ports draining at once) and DR-12 (variant B full-scale hot key, PAUSE sent, merge equal) passed on a tree before commit 6d73ef1; they were not repeated on the current RTL, which has since changed in its resets, spill and drain. |
 | Line coverage | 96.9% of 2,556 RTL lines in variant A, from the 15 tests that passed on an earlier tree. Variant B and the merged report were not run. |
-| Resources above the estimates | After packing, A uses 61,762 and B 63,521 LUT cells (TRELLIS_COMB) of 83,640 against the 51,300 estimate, 165 of 208 block RAMs against 148, and B 80 of 156 multipliers (five per cache rather than six). The MACs are about 3,600 cells each against 2,600, and six RAMs each because a control request is held until its FCS is known and a reply is stored whole. |
+| Netlist runs | No stream monitor runs on a netlist (the modules they bind to are flattened away), variant A runs with the product's `COUNT_LIMIT` so count evictions are not reached, and the block RAM and multiplier models were written for this run and not compared with a vendor model. |
+| Resources above the estimates | After packing, A uses 62,009 and B 63,761 LUT cells (TRELLIS_COMB) of 83,640 against the 51,300 estimate (runs of commit bdad3cf), 166 of 208 block RAMs against 148, and B 80 of 156 multipliers (five per cache rather than six). The MACs are about 3,700 LUTs each against 2,600, and use six RAMs each because a control request is held until its FCS is known and a reply is stored whole. |
 | SDRAM traffic at 70% combining | 711 MB/s, because a 60-record frame reads the block it shares with the next frame twice. That is 1.6% above the 700 MB/s that 70% efficiency gives. The controller is designed for 75% (750 MB/s) and its own bench measured 91 to 93%, but the requirement's figure is not met at exactly 70% (DR-20). |
+| SDRAM clock phase | The forwarded SDRAM clock is now sdram_clk inverted (4.0 ns behind the outputs, 3.83 ns before), which leaves 0.60 ns of setup margin for read data at the FPGA (0.77 ns before) on assumed board and SDRAM figures (`doc/interface_budget.rst`). |
 | Drain confirmation window | Assumes a PHY stops RXC within 1 µs of losing the link (assumed). A PHY that keeps RXC running for more than about 2.3 µs can lose up to a frame's partials, which the host sees as a sequence gap (DR-19). No test covers this. |
+| Resend port | A resend goes to a port other than the last one that actually sent the frame, and a frame given back unsent does not change that port. The specification says "another up port" for a frame whose port lost its clock; the reading for a frame that was never sent is the implementation's. |
+| SOFT_RESET merge limits | Two writes merge below about 330 ns (core bit) or 1,250 ns (a domain bit) and give two resets above 430 ns or 1,350 ns. The limits were measured in simulation, where all clocks are phase-locked. |
 | Variant B SUM(measure × weight) guard | Proved by k-induction with the multiplier outputs replaced by free values in range; it needs more than 32,768 rows on one line and is not reached in simulation. |
-| test_reset_tx, other seeds | Fails on seed 17 (39 of 40 reset-test runs on seeds 11 to 18 passed): the register block was idle while the tx reset ran, so the probe saw no busy status. The probe in the testbench should have requests queued when the reset starts. |
-| Jumbo data frame | The 9,000-byte case of DR-21 is not in the suite. |
-| SDRAM calibration | A failed read-capture calibration falls back to capture clock 9 silently; no register reports it. |
-| Second SOFT_RESET during a core reset | Clears the busy flag early; an untested edge of `clock_reset.sv`. |
 | Key-range filter | Not built. It is planned after the first release. |
 | Interface timing | RGMII and SDRAM budgets rest on assumed figures (`doc/interface_budget.rst`); nextpnr does not time I/O paths. |
 
@@ -91,7 +94,7 @@ changes, not their dates.
 | `make constraints` | checks the clock constraints, the I/O standards by bank and the device settings |
 | `make fourstate` | four-state (Icarus) run of the board top after reset |
 | `make model` | runs the Murphi models with rumur (outside CI) |
-| `make pnr` | places and routes variants A and B once at full size (seed 1, static placer, router2), packs the bitstreams and writes a record of use, clock frequencies, hold and worst paths with a placement picture to `build/flow/pnr/*/record.md` (outside CI, about 1 h 30 min on 4 threads each) |
+| `make pnr` | places and routes variants A and B once at full size (seed 1, static placer, router1), packs the bitstreams and writes a record of use, clock frequencies, hold and worst paths with a placement picture to `build/flow/pnr/*/record.md` (outside CI, more than two hours) |
 | `make netlist-smoke` | runs the testbench's smoke test on the synthesized netlist of each image in Verilator (outside CI, about an hour) |
 | `make release` | places and routes all images on four seeds, checks shell placement, timing, hold and clock crossings, builds the bitstreams and the flash image, and writes the figures to `runs/release` |
 

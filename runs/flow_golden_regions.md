@@ -61,3 +61,35 @@ controller needs a local register stage on it. Without regions the same clock re
 21 of the 37,446 steered shell cells (flip-flops of the register bus boundary) ended one or two columns right
 of the register region. Which step of the static flow moved them out was not found. The shell is still placed
 once and locked, so this does not affect the check of shell placement, but the region is not a hard bound.
+
+## After the global clock fix, with router1
+
+The golden image of commit 585e6aa (local reset copies, SDRAM clock from sdram_clk, so core_clk on global 7)
+was placed with the regions and the static placer and routed with router1 on seed 1. It took 37 min 25 s on a
+machine shared with the full-size runs. Every clock met its target except sdram_clk, no hold violation was
+reported, and the bitstream packs. The placement is in `placement_golden.png`.
+
+| Clock | Before (earlier tree) | Commit 585e6aa | Target |
+|---|---|---|---|
+| core_clk | 103.30 | 110.79 | 93.75 |
+| tx_clk | 144.05 | 154.61 | 125 |
+| sdram_clk | 60.07 | 78.36 | 125 |
+| phy0_rxc to phy3_rxc | 152.70 to 166.53 | 148.83 to 170.97 | 125 |
+
+The core reset no longer crosses the die, but its copy for the memory ports did: the catch-all rule of the
+regions put `u_shell.u_memory_reset_copy` in the register region at x 43, and the shell's own sdram_clk
+registers of the memory ports had no region, so the write skid's load enable crossed the die twice.
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_shell.u_memory_reset_copy.reset_out_TRELLIS_FF_Q.Q
+Info:    routing  3.91  4.31 Net u_shell.mem_read_valid_LUT4_C_Z[0] (43,32) -> (122,43)
+Info:    routing  3.28  8.28 Net u_shell.mem_write_valid_LUT4_C_Z[2] (122,43) -> (51,49)
+Info:    routing  4.30  12.76 Net u_shell.mem_write_valid_LUT4_B_Z (51,49) -> (120,78)
+Info: 0.94 ns logic, 11.83 ns routing
+```
+
+Commit 19ec059 adds rules that put both SDRAM reset copies and the shell's memory port registers in the SDRAM
+region (175 more cells there, `make floorplan` passes). A run of the same netlist with these rules was still
+routing (24,275 arcs left after 19 minutes of router1) when the session's runs had to stop, so the fix is not
+yet shown.
+

@@ -91,8 +91,43 @@ image had the same fault, which its small core hid. Commit 585e6aa forwards the 
 through the pin's ODDRX1F (inverted, 4.0 ns behind the outputs, inside the 3.0 to 4.6 ns window of the read
 budget in the interface timing budgets) and turns CLKOS3 off, so eight globals serve the eight clocks.
 
+## Third series: router1 after the global clock fix
+
+`make pnr` at commit 1e83b9a (netlists of the RTL of commit 585e6aa, static placer with `--parallel-refine`,
+seed 1, no regions, router1). Both variants now have every clock on a global network:
+
+```
+Info:     routing clock net $glbnet$ref_clk$TRELLIS_IO_IN using global 0
+...
+Info:     routing clock net $glbnet$core_clk using global 7
+```
+
+router2 was tried first on the same netlists (`make pnr` at commit 3821e25). With core_clk on a global its
+overuse on A fell faster than before (116,414, 65,331, ... 24,686 wires after 8 iterations) but then rose again
+(26,211 after 10), and on the golden image, at a quarter of the device, it still had 9,168 overused wires after
+5 iterations. router1 routes the golden image, so `make pnr` uses router1.
+
+| | Variant A | Variant B |
+|---|---|---|
+| LUT cells (TRELLIS_COMB) | 62,205 of 83,640 (74%) | 63,953 (76%) |
+| Flip-flops | 52,319 (62%) | 55,919 (66%) |
+| Block RAM (DP16KD) | 166 of 208 (79%) | 166 (79%) |
+| LUT RAM write ports | 995 | 995 |
+| Multipliers | 0 | 80 of 156 (51%) |
+| Placement estimate, core_clk / sdram_clk / tx_clk (MHz) | 57.63 / 80.55 / 73.61 | 48.03 / 71.66 / 74.96 |
+| router1 at the stop | 163,135 arcs left after 30 min 28 s | 219,166 arcs left after 22 min 48 s |
+
+Neither variant finished routing before the session's runs had to stop: router1 was still taking about 400
+arcs off its queue for every 1,000 it routed, so both would have needed about another hour. No routed figure,
+hold report, placement picture or bitstream exists for either variant. The placement estimates are pessimistic
+(the golden image estimated core_clk at 88.10 MHz and routed at 110.79 MHz), so they do not show whether the
+clocks close.
+
 ## Still to do
 
-- Route both variants with the shell locked (HeAP) and take the four seeds of the release.
-- Register `core_sdram_reset` locally in the SDRAM controller and time the boundary again.
+- Let `make pnr` finish for both variants (about two hours on a free machine) and read the failing endpoints
+  with `scripts/path_report.py`.
+- Show the golden image with the SDRAM region rules of commit 19ec059.
+- Route both variants with the shell locked (HeAP) and take the four seeds of the release, once the regions
+  legalise at full size.
 - Hold, crossing check, placement pictures, bitstreams and the flash image follow the routed runs.
