@@ -33,7 +33,7 @@ faults), `runs/` (run records).
 ## Status
 
 Figures come from the commits and runs named in each row. The clean-clone CI figure is from commit
-cf3eff5, and every run that decided something has a record in `runs/`.
+fe48b58, and every run that decided something has a record in `runs/`.
 
 ### Met
 
@@ -53,7 +53,7 @@ cf3eff5, and every run that decided something has a record in `runs/`.
 | Four-state Icarus run: no unknown control output after reset, and the check fails on a forced unknown | `make fourstate`, in CI |
 | Planted faults of `mutation/table.csv` (RTL and constraints or flow settings) all caught | `make mutate`, in CI |
 | Pin plan: 173 pins with ball, bank and I/O standard checked against the Trellis database | `scripts/pin_table.py`, `doc/pins.rst` |
-| CI on a clean clone with an empty HOME: 89 passed, 0 failed in 9 min 9 s at commit cf3eff5 | `.ci/run` |
+| CI on a clean clone with an empty HOME: 89 passed, 0 failed in 11 min 16 s at commit fe48b58, with place and route jobs on the same machine (9 min 9 s at commit cf3eff5) | `.ci/run` |
 
 ### Known issues
 
