@@ -60,7 +60,7 @@ fe48b58, and every run that decided something has a record in `runs/`.
 | Item | State and reason |
 |---|---|
 | Full-size place and route of variants A and B | Placed, not routed. `make pnr` at commit 1e83b9a (static placer with parallel refinement, seed 1, router1) placed both variants; router1 still had 163,135 arcs left on A after 30 minutes and 219,166 on B after 23 minutes when the session's runs had to stop, about an hour short of the end. After packing A uses 62,205 LUT cells (74%), 52,319 flip-flops (62%) and 166 of 208 block RAMs, and B 63,953 (76%), 55,919 (66%), 166 and 80 of 156 multipliers. The placement estimates are core_clk 57.6 and 48.0, sdram_clk 80.6 and 71.7, tx_clk 73.6 and 75.0 MHz (A and B), which the golden image shows to be pessimistic. No routed figure, hold report, placement picture or bitstream exists for either variant (`runs/pnr_full_size.md`). Earlier runs had core_clk on general routing, because the SDRAM clock took one of the eight fabric globals; commit 585e6aa fixed that, and the timing check now fails any run with a clock off the globals. router2 stalls near 25,000 overused wires at full size and is not used. |
-| Timing closure of the full images | Not shown for A or B (row above). The golden image (shell with the stand-in core, regions, router1, commit 585e6aa) routed with every clock met and no hold violation except sdram_clk at 78.36 MHz against 125 MHz, because the memory ports' reset copy was placed in the register region; commit 19ec059 moves it and the shell's memory port registers into the SDRAM region, and its rerun had not finished (`runs/flow_golden_regions.md`). |
+| Timing closure of the full images | Not shown for A or B (row above). The golden image (shell with the stand-in core, netlist of commit 585e6aa, regions of commit 19ec059, router1, seed 1) meets every clock with no hold violation and packs: core_clk 108.80, sdram_clk 131.41, tx_clk 168.12, rx clocks 139.26 to 168.61 MHz (`runs/flow_golden_regions.md`, `runs/placement_golden.png`). Only this one seed was run. |
 | Shell regions at full size | With the shell regions of `flow/regions.py`, the static placer's strict legaliser had not finished after 30 minutes on variant A, also after the global clock fix, and an earlier run that got past it made no progress in refinement for 40 minutes. `make pnr` therefore places without regions (`runs/pnr_full_size.md`). The golden image places with them. |
 | Shell placement lock | nextpnr 0.11.1 aborts in the refinement of the static placer when shell cells are bound to sites before placement (`Assertion failure: index < length`, relptr.h), with either binding method and with or without regions (`runs/flow_shell_lock.md`). Locked runs therefore use HeAP (`flow/settings.mk`), which took about five minutes per global iteration at full size. The shell placement check has passed only on a reduced design. |
 | Release checks | Not run on the full images: four seeds, hold on every seed, the routed crossing check, the shell placement check and the flash image with the golden fallback. Fallback cannot be tried without a board. |

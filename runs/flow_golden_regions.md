@@ -67,7 +67,7 @@ once and locked, so this does not affect the check of shell placement, but the r
 The golden image of commit 585e6aa (local reset copies, SDRAM clock from sdram_clk, so core_clk on global 7)
 was placed with the regions and the static placer and routed with router1 on seed 1. It took 37 min 25 s on a
 machine shared with the full-size runs. Every clock met its target except sdram_clk, no hold violation was
-reported, and the bitstream packs. The placement is in `placement_golden.png`.
+reported, and the bitstream packs.
 
 | Clock | Before (earlier tree) | Commit 585e6aa | Target |
 |---|---|---|---|
@@ -89,7 +89,15 @@ Info: 0.94 ns logic, 11.83 ns routing
 ```
 
 Commit 19ec059 adds rules that put both SDRAM reset copies and the shell's memory port registers in the SDRAM
-region (175 more cells there, `make floorplan` passes). A run of the same netlist with these rules was still
-routing (24,275 arcs left after 19 minutes of router1) when the session's runs had to stop, so the fix is not
-yet shown.
+region (175 more cells there, `make floorplan` passes). The same netlist placed with these rules and routed with
+router1 (48 min 47 s on the shared machine) meets every clock, reports no hold violation and packs, and the
+timing check, the global clock check included, finds no problem. `placement_golden.png` is this run.
+
+| Clock | Commit 585e6aa, regions as before | With the SDRAM region rules | Target |
+|---|---|---|---|
+| core_clk | 110.79 | 108.80 | 93.75 |
+| tx_clk | 154.61 | 168.12 | 125 |
+| sdram_clk | 78.36 | 131.41 | 125 |
+| phy0_rxc to phy3_rxc | 148.83 to 170.97 | 139.26 to 168.61 | 125 |
+| ref_clk | 214.13 | 239.87 | 25 |
 
