@@ -592,4 +592,13 @@ module drain_scheduler
     end
   end
 
+`ifndef SYNTHESIS
+  // the two conditions that the job start relies on without testing them
+  always_ff @(posedge clk) begin
+    if (!reset && settled && job_state != IDLE) $error("drain_scheduler: settled outside IDLE");
+    if (!reset && start_new && phase == DRAINING && finished[candidate_partition])
+      $error("drain_scheduler: new job for a finished partition");
+  end
+`endif
+
 endmodule
