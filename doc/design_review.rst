@@ -214,11 +214,12 @@ specification, found DR-18 to DR-25.
        shared by two frames is read twice, and at 70% hits the SDRAM traffic
        exceeds what 70% efficiency gives.
      - medium
-     - Kept. The controller is designed for 75% efficiency, which covers the
-       traffic, and its own testbench measured well above it. The arithmetic is
-       in the specification, and the shortfall at exactly 70% is listed as a
-       known limitation.
-     - test_dr02_drain_rate (full-rate), the controller's own testbench
+     - Frames hold at most 56 records, seven whole blocks, so every block is
+       read once and 70% hits cost 688 MB/s, within the 700 MB/s of 70%
+       efficiency. Drain capacity on three ports falls from 3.1% to 2.7% above
+       the partials of 70% hits.
+     - test_dr02_drain_rate (full-rate), the drain block-read check of the
+       testbench, the controller's own testbench
    * - DR-21
      - A jumbo frame of 9,000 bytes meets no length cut-off in the receive MAC
        and runs into the end of the receive FIFO.

@@ -261,7 +261,7 @@ Frames sent
 =============  =========================  ====================================================================  =====================================================================
 Frame          Destination MAC            Type and addressing                                                   Payload
 =============  =========================  ====================================================================  =====================================================================
-drain          ``HOST_MAC``               IPv4 to ``HOST_IP``, UDP from ``DATA_UDP_PORT`` to ``HOST_UDP_PORT``  16-byte header and 0 to 60 partials, at most 1,456 bytes
+drain          ``HOST_MAC``               IPv4 to ``HOST_IP``, UDP from ``DATA_UDP_PORT`` to ``HOST_UDP_PORT``  16-byte header and 0 to 56 partials, at most 1,360 bytes
 marker         ``HOST_MAC``               as drain                                                              16-byte header, R = 0, flag bit 6, partition 0, run offset 0
 control reply  source MAC of the request  IPv4 and UDP from ``CONTROL_UDP_PORT`` back to the request's source   request id, N and N answered ops, 4 + 8N bytes
 ARP reply      sender MAC of the request  type 0x0806                                                           oper 2, sender the port MAC and IP, target the requester's MAC and IP

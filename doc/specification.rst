@@ -243,9 +243,10 @@ Drain frame
 A drain frame is UDP from the port's own MAC and IP address and from source port
 ``DATA_UDP_PORT``, to ``HOST_MAC``, ``HOST_IP`` and ``HOST_UDP_PORT``, with UDP
 checksum 0. The payload is a 16-byte header followed by R partials, with
-0 ≤ R ≤ 60, so at most 16 + 60 × 24 = 1,456 bytes. Sixty-one partials would take
-1,464 bytes and leave 8 bytes of the 1,472-byte UDP payload, which cannot hold
-the header, so R stops at 60.
+0 ≤ R ≤ 56, so at most 16 + 56 × 24 = 1,360 bytes. Fifty-six partials are seven
+whole blocks of eight. The 1,472-byte UDP payload would hold 60, but a frame of
+60 covers 7.5 blocks, and the block it shares with the next frame would be read
+from SDRAM twice.
 
 ========  ============  =======================================================================================================
 Bytes     Field         Content
@@ -388,20 +389,19 @@ offered, so it follows every partial of its run.
 Drain
 -----
 
-The drain scheduler in sdram_clk builds frames of exactly 60 records from a
-partition that holds at least 60 partials. During a flush it also takes the
-remainder of every ring, which ends the partition's run. A frame of 60 records
-covers 7.5 blocks, so the scheduler reads the eight whole blocks it touches and
-skips the four partials that belong to the neighbouring frame. A block shared by
-two frames is therefore read twice, and the SDRAM traffic in `Rates`_ includes
-it. Empty slots are skipped, so every record sent has a count of at least 1.
+The drain scheduler in sdram_clk builds frames of exactly 56 records (seven
+blocks) from a partition that holds at least 56 partials. During a flush it also
+takes the remainder of every ring, which ends the partition's run. A run starts
+on a block boundary, because the flush pads the last block, so every block is
+read from SDRAM exactly once. Empty slots are skipped, so every record sent has
+a count of at least 1.
 
 Each port has a frame buffer of two slots (two RAMs of 512 × 36, used as
 512 × 64 bits, 4,096 bytes), written in sdram_clk and read in tx_clk. A frame
 goes to a port whose receive clock is alive, which is not held by received PAUSE
 and whose next slot is free, and the slots of a port are filled and sent strictly
-in turn. The 192 words of a frame's blocks arrive at one word per sdram_clk
-cycle, so a frame is in place 1.54 µs after its reads begin. The port starts a
+in turn. The 168 words of a frame's blocks arrive at one word per sdram_clk
+cycle, so a frame is in place 1.34 µs after its reads begin. The port starts a
 frame only when its whole payload is in the slot, so a frame never underruns,
 and all four ports send at once. The transmit MAC serves PAUSE first, then ARP
 replies, control replies and drain frames.
@@ -431,9 +431,9 @@ receive clock edge, and the level reaches tx_clk within three more cycles
 (24 ns). The loss is therefore seen by 2.74 µs after the frame, which leaves
 1.26 µs of the window. A receive clock that runs on for more than 2.26 µs after
 the pull lets the window close (see `Known limitations`_). The window costs no
-rate, because a full frame lasts 1,522 bytes of wire time (12.18 µs). While one
+rate, because a full frame lasts 1,426 bytes of wire time (11.41 µs). While one
 slot waits out its window, the other is sending, and the first is free and
-refilled 5.54 µs after its frame ends, long before the second frame ends.
+refilled 5.34 µs after its frame ends, long before the second frame ends.
 
 The host merges records by (epoch, flush number, partition, run offset) and
 ignores a frame whose (flush number, partition, run offset) it has already
@@ -460,19 +460,18 @@ Highest miss fraction one partition absorbs at full rate              93.75 ÷ 4
 Eviction arbiter, one victim every two core_clk cycles                46.9 M victims/s
 Spill writer, one victim every three core_clk cycles                  31.25 M partials/s
 Partials at 70% hits, written to SDRAM                                0.3 × 47.79 = 14.34 M/s, 344 MB/s
-Drain reads, eight blocks (64 partials) per frame of 60 records       344 × 64 ÷ 60 = 367 MB/s (+6.7%)
-SDRAM traffic at 70% hits                                             711 MB/s of 1,000 MB/s peak, 49.6 bytes per partial
-SDRAM at 70% efficiency (the requirements' figure)                    700 MB/s, exceeded by 1.6%
-SDRAM at 75% efficiency (the controller's design target)              750 MB/s, margin (750 − 711) ÷ 750 = 5.2%
-Drain frame on the wire (1,456 + 8 + 20 + 14 + 4 + 20)                1,522 bytes, 82,129 frames/s per port
-Drain capacity, four ports                                            4 × 82,129 × 60 = 19.71 M partials/s
-Drain capacity, three ports                                           14.78 M partials/s (3.1% above 14.34 M)
+Drain reads, seven blocks per frame of 56 records, each block once   344 MB/s
+SDRAM traffic at 70% hits                                             688 MB/s of 1,000 MB/s peak, 48 bytes per partial
+SDRAM at 70% efficiency (the requirements' figure)                    700 MB/s, margin (700 − 688) ÷ 700 = 1.7%
+SDRAM at 75% efficiency (the controller's design target)              750 MB/s, margin (750 − 688) ÷ 750 = 8.3%
+Drain frame on the wire (1,360 + 8 + 20 + 14 + 4 + 20)                1,426 bytes, 87,658 frames/s per port
+Drain capacity, four ports                                            4 × 87,658 × 56 = 19.64 M partials/s
+Drain capacity, three ports                                           14.73 M partials/s (2.7% above 14.34 M)
 ====================================================================  ==========================================================
 
-The SDRAM is the limit that binds first. The traffic of 70% hits is met at the
-controller's design efficiency of 75% but not at exactly 70% (see
-`Known limitations`_), so line rate at 70% hits needs an efficiency of at least
-71.1%.
+The SDRAM is the limit that binds first. The traffic of 70% hits needs an
+efficiency of 68.8%, which is within the requirements' 70% and the controller's
+design target of 75%.
 
 Flow control
 ------------
@@ -484,7 +483,7 @@ bounds the bytes that can still arrive once the decision is taken.
 ========================================================================================  ==================
 Contribution                                                                              Bytes of wire time
 ========================================================================================  ==================
-Own transmit frame in progress (largest standard frame, the card's own largest is 1,522)  1,538
+Own transmit frame in progress (largest standard frame, the card's own largest is 1,426)  1,538
 PAUSE frame with preamble and gap                                                         84
 PHY, cable and PHY latency both ways (assumed 1 µs each way)                              250
 Partner reaction, 1,024 bit times (IEEE 802.3, Annex 31B)                                 128
@@ -525,7 +524,7 @@ dropped for lack of space.
 SDRAM efficiency
 ----------------
 
-The traffic of 70% hits needs 71.1% of the SDRAM's peak data rate (see
+The traffic of 70% hits needs 68.8% of the SDRAM's peak data rate (see
 `Rates`_), and the controller is designed for at least 75%. Its timing, the
 assumed part and its efficiency estimate are derived in *Interface timing
 budgets*, section "Data-bus efficiency". Blocks are opened and closed with
@@ -634,28 +633,28 @@ at 70% hits is at most 0.3 + 0.7 ÷ L. A line is evicted by whichever guard trip
 first, and the acc0 guard needs more than 2^62 ÷ (2^31 × 65,535) = 32,768 rows,
 so within the range below both guards allow at least L rows per line.
 
-Each partial costs 49.6 bytes of SDRAM traffic (see `Rates`_). At 75%
-efficiency the SDRAM carries 750 ÷ 49.6 = 15.12 M partials/s against 47.79 M
-rows/s, a miss fraction of 0.3164. Hence 0.7 ÷ L ≤ 0.0164, L ≥ 43 and
-M² < 2^63 ÷ 42. At 91% efficiency, the lower figure of the controller's own
-testbench, the same steps give L ≥ 9 and M < 2^30. At exactly 70% efficiency no
-measure range holds line rate, because the misses of 70% hits alone exceed it.
+Each partial costs 48 bytes of SDRAM traffic (see `Rates`_). At 75%
+efficiency the SDRAM carries 750 ÷ 48 = 15.63 M partials/s against 47.79 M
+rows/s, a miss fraction of 0.3270. Hence 0.7 ÷ L ≤ 0.0270, L ≥ 26 and
+M² < 2^63 ÷ 25. The same steps give L ≥ 136 at exactly 70% efficiency and L ≥ 8
+at 91%, the lower figure of the controller's own testbench.
 
 =======================  ====  ==================  ===========================
 \|measure\|              L     Misses at 70% hits  Result
 =======================  ====  ==================  ===========================
-≤ 468,619,350 (2^28.80)  ≥ 43  ≤ 0.3163            line rate at 75% efficiency
-≤ 2^30 − 1               ≥ 9   ≤ 0.378             line rate at 91% efficiency
+≤ 261,383,385 (2^27.96)  ≥ 136 ≤ 0.3052            line rate at 70% efficiency
+≤ 607,400,099 (2^29.18)  ≥ 26  ≤ 0.3270            line rate at 75% efficiency
+≤ 1,147,878,293          ≥ 8   ≤ 0.3875            line rate at 91% efficiency
 2^31 − 1                 3     0.533               PAUSE
 2^31 (measure −2^31)     2     0.65                PAUSE
 =======================  ====  ==================  ===========================
 
 Variant B therefore holds line rate at 70% hits at the design efficiency for
-every \|measure\| within the first row, whatever the weights. A single hot key
+every \|measure\| up to 607,400,099, whatever the weights. A single hot key
 with measure −2^31 gives 2^62 per row, so its line holds two rows and every
-second row is a guard miss: 23.9 M partials/s and 1,185 MB/s of SDRAM traffic,
+second row is a guard miss: 23.9 M partials/s and 1,147 MB/s of SDRAM traffic,
 which must raise PAUSE and lose nothing. (With measure −2^31 + 1 the line holds
-three rows, 15.9 M partials/s and 790 MB/s.) Variant A has no accumulator guard,
+three rows, 15.9 M partials/s and 765 MB/s.) Variant A has no accumulator guard,
 and its count guard acts once in 2^32 − 3 rows.
 
 Flush
@@ -909,7 +908,8 @@ Every process is an explicit state machine, and a message that arrives in a
 state that does not expect it is an error. The model has the smallest size at
 which requests collide. It has two partitions, two ports of two frame slots
 each, blocks of two partials, rings of two blocks and frames of three partials,
-so that two frames share a block as 60 partials do on blocks of eight. It runs
+so that two frames share a block, a harder case than the product's frames of
+seven whole blocks. It runs
 two flushes, one receive clock loss, a core reset and one more flush. One
 partition ends its first run with a full ring and its second run empty.
 
@@ -1054,11 +1054,6 @@ RXC within 1 µs of the loss of link. A PHY that keeps RXC running for longer
 than the window's margin (see `Drain`_) lets the window of a frame in flight
 close, and the ring frees its partials. The host then sees the loss as a gap in
 the port's sequence count and as missing run offsets of the partition.
-
-At exactly 70% SDRAM efficiency, the figure of the requirements, the traffic of
-70% hits exceeds the budget (see `Rates`_), because every drain frame reads
-eight whole blocks for 7.5 blocks of records. Line rate at 70% hits therefore
-rests on the controller reaching its design efficiency.
 
 A channel whose read capture calibration does not find its pattern runs on
 capture clock 9. ``SDRAM_STATUS`` reports it, but the card keeps running, and
