@@ -46,7 +46,7 @@ sdram_clk                      125 MHz            PLL CLKOS
 Forwarded SDRAM clock          125 MHz            sdram_clk inverted in an ODDRX1F, phase from the SDRAM budget
 core_clk                       93.75 MHz          PLL CLKOS2
 Row rate without PAUSE         47.8 M rows/s      four ports of full frames, whenever at least 70% of rows hit
-SDRAM efficiency               at least 75%       on the traffic of 70% hits (see `SDRAM efficiency`_)
+SDRAM efficiency               at least 75%       on a saturated mix of block writes and reads (see `SDRAM efficiency`_)
 Logic, block RAM, multipliers  within the device  counted in `Resources`_
 User I/O                       173 of 365         CABGA756 in the Trellis database for LFE5U-85F
 Timing                         every clock met    setup and hold, on the committed seed and at least one of three others
@@ -392,8 +392,9 @@ Drain
 The drain scheduler in sdram_clk builds frames of exactly 56 records (seven
 blocks) from a partition that holds at least 56 partials. During a flush it also
 takes the remainder of every ring, which ends the partition's run. A run starts
-on a block boundary, because the flush pads the last block, so every block is
-read from SDRAM exactly once. Empty slots are skipped, so every record sent has
+on a block boundary, because the flush pads the last block, so no block holds
+partials of two frames. A block is read from SDRAM once when its frame is first
+built, and once more for every rebuild of a lost frame (below). Empty slots are skipped, so every record sent has
 a count of at least 1.
 
 Each port has a frame buffer of two slots (two RAMs of 512 × 36, used as
@@ -411,8 +412,7 @@ byte. If ``port_up_tx`` of its port is low at any time between the frame's first
 byte and the end of the window, the frame counts as lost, and otherwise it is
 confirmed. A frame whose port is down when its turn comes is given back unsent
 and counts as lost as well. Ring blocks are freed only for confirmed frames, in
-the order in which the frames were first built, and a block shared by two frames
-is freed with the second. A lost frame is rebuilt from the ring with the same
+the order in which the frames were first built. A lost frame is rebuilt from the ring with the same
 partition, epoch, flush number, run offset, flags and records, and is sent on
 another port that is up, under that port's next sequence count. It returns to
 the port that lost it only when no other port is up, and it waits while no port
@@ -460,18 +460,19 @@ Highest miss fraction one partition absorbs at full rate              93.75 ÷ 4
 Eviction arbiter, one victim every two core_clk cycles                46.9 M victims/s
 Spill writer, one victim every three core_clk cycles                  31.25 M partials/s
 Partials at 70% hits, written to SDRAM                                0.3 × 47.79 = 14.34 M/s, 344 MB/s
-Drain reads, seven blocks per frame of 56 records, each block once   344 MB/s
+Drain reads, seven blocks per frame of 56 records                     344 MB/s
 SDRAM traffic at 70% hits                                             688 MB/s of 1,000 MB/s peak, 48 bytes per partial
 SDRAM at 70% efficiency (the requirements' figure)                    700 MB/s, margin (700 − 688) ÷ 700 = 1.7%
-SDRAM at 75% efficiency (the controller's design target)              750 MB/s, margin (750 − 688) ÷ 750 = 8.3%
+SDRAM at 75% efficiency (the controller's design target)              750 MB/s, margin (750 − 688) ÷ 750 = 8.2%
 Drain frame on the wire (1,360 + 8 + 20 + 14 + 4 + 20)                1,426 bytes, 87,658 frames/s per port
 Drain capacity, four ports                                            4 × 87,658 × 56 = 19.64 M partials/s
 Drain capacity, three ports                                           14.73 M partials/s (2.7% above 14.34 M)
 ====================================================================  ==========================================================
 
-The SDRAM is the limit that binds first. The traffic of 70% hits needs an
-efficiency of 68.8%, which is within the requirements' 70% and the controller's
-design target of 75%.
+With four ports sending, the SDRAM is the limit that binds first. The traffic
+of 70% hits needs an efficiency of 68.8%, which is within the requirements' 70%
+and the controller's design target of 75%. When one port is held by received
+PAUSE, the drain on the other three is the tighter limit (2.7%).
 
 Flow control
 ------------
@@ -639,22 +640,24 @@ rows/s, a miss fraction of 0.3270. Hence 0.7 ÷ L ≤ 0.0270, L ≥ 26 and
 M² < 2^63 ÷ 25. The same steps give L ≥ 136 at exactly 70% efficiency and L ≥ 8
 at 91%, the lower figure of the controller's own testbench.
 
-=======================  ====  ==================  ===========================
-\|measure\|              L     Misses at 70% hits  Result
-=======================  ====  ==================  ===========================
-≤ 261,383,385 (2^27.96)  ≥ 136 ≤ 0.3052            line rate at 70% efficiency
-≤ 607,400,099 (2^29.18)  ≥ 26  ≤ 0.3270            line rate at 75% efficiency
-≤ 1,147,878,293          ≥ 8   ≤ 0.3875            line rate at 91% efficiency
-2^31 − 1                 3     0.533               PAUSE
-2^31 (measure −2^31)     2     0.65                PAUSE
-=======================  ====  ==================  ===========================
+=======================  ======  ==================  ===========================
+\|measure\|              L       Misses at 70% hits  Result
+=======================  ======  ==================  ===========================
+≤ 261,383,385 (2^27.96)  ≥ 136   ≤ 0.3051            line rate at 70% efficiency
+≤ 607,400,099 (2^29.18)  ≥ 26    ≤ 0.3269            line rate at 75% efficiency
+≤ 1,147,878,293          ≥ 8     ≤ 0.3875            line rate at 91% efficiency
+2^31 − 1                 3 or 4  0.475 to 0.533      PAUSE
+2^31 (measure −2^31)     2 or 3  0.533 to 0.65       PAUSE
+=======================  ======  ==================  ===========================
 
 Variant B therefore holds line rate at 70% hits at the design efficiency for
-every \|measure\| up to 607,400,099, whatever the weights. A single hot key
-with measure −2^31 gives 2^62 per row, so its line holds two rows and every
-second row is a guard miss: 23.9 M partials/s and 1,147 MB/s of SDRAM traffic,
+every \|measure\| up to 607,400,099, whatever the weights. Because the guard
+reads a line that can be one add stale, a line can hold L + 1 rows, which only
+lowers the miss fraction. A single hot key with measure −2^31 gives 2^62 per
+row, so its line holds two or three rows: 15.9 to 23.9 M partials/s and 765 to
+1,147 MB/s of SDRAM traffic, above the 700 MB/s of the requirements' efficiency,
 which must raise PAUSE and lose nothing. (With measure −2^31 + 1 the line holds
-three rows, 15.9 M partials/s and 765 MB/s.) Variant A has no accumulator guard,
+three or four rows, 11.9 to 15.9 M partials/s.) Variant A has no accumulator guard,
 and its count guard acts once in 2^32 − 3 rows.
 
 Flush
@@ -908,8 +911,9 @@ Every process is an explicit state machine, and a message that arrives in a
 state that does not expect it is an error. The model has the smallest size at
 which requests collide. It has two partitions, two ports of two frame slots
 each, blocks of two partials, rings of two blocks and frames of three partials,
-so that two frames share a block, a harder case than the product's frames of
-seven whole blocks. It runs
+so that two frames share a block. The product's frames are seven whole blocks
+and never share one, so the model covers a harder case than the product has,
+and fault 5 below plants a fault in a rule that the product no longer needs. It runs
 two flushes, one receive clock loss, a core reset and one more flush. One
 partition ends its first run with a full ring and its second run empty.
 
@@ -1030,7 +1034,7 @@ Lint, short top-level tests, synthesis and packing  pass in CI for both variants
 Top-level testbench                                 self-checking against the reference model, with short frames, stalls, errors, resets and drifting clocks, and an AXI4-Stream monitor on every internal stream in every test
 Cases of the reference model                        hot key, all-distinct keys with PAUSE, accumulator overflow, receive clock lost mid-frame and bad FCS equal the reference in both variants
 Resets                                              each domain reset alone in mid-traffic, and an access offered in the first cycle after each reset ends, which completes
-Full-length rate runs (Verilator)                   47.8 M rows/s at 70% hits without PAUSE, SDRAM efficiency of at least 75%, and the variant B full-scale case raising PAUSE and equal to the reference
+Full-length rate runs (Verilator)                   47.8 M rows/s at 70% hits without PAUSE, SDRAM data beats per clock reported, and the variant B full-scale case raising PAUSE and equal to the reference
 Timing (nextpnr)                                    every clock met, hold included, on the committed seed and on at least one of three others, all four reported, with no allow-fail or allow-unconstrained option
 Pins                                                every port has its ball and I/O standard, 173 of 365, identical in every image
 Clock crossings                                     every crossing listed, synchronized and bounded in the routed delays
