@@ -4,7 +4,7 @@ package preagg_pkg;
   localparam int PARTITIONS = 16;
   localparam int LINES = 512;
   localparam int MAX_ROWS = 147;
-  localparam int DRAIN_RECORDS = 60;
+  localparam int DRAIN_RECORDS = 56;
   localparam int BLOCK_PARTIALS = 8;
   localparam int BLOCK_WORDS = 24;
   localparam int RING_SLOTS = 32768;

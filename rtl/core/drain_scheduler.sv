@@ -18,12 +18,10 @@ module drain_scheduler
   // ring pointers
   output logic [3:0]            scan_partition,
   input  logic [15:0]           scan_block,
-  input  logic [2:0]            scan_index,
   input  logic [15:0]           scan_blocks,
   output logic                  schedule_valid,
   output logic [3:0]            schedule_partition,
   output logic [3:0]            schedule_blocks,
-  output logic [2:0]            schedule_index,
   output logic                  free_valid,
   output logic [3:0]            free_partition,
   output logic [3:0]            free_blocks,
@@ -53,7 +51,13 @@ module drain_scheduler
 );
 
   localparam int TABLE = 16;
-  localparam logic [6:0] FRAME_SLOTS = 7'(DRAIN_RECORDS);
+  localparam int FRAME_BLOCKS = DRAIN_RECORDS / BLOCK_PARTIALS;
+
+  // Frames start and end on block boundaries, so a block is read and freed
+  // with one frame only and no read position inside a block is kept.
+  if (DRAIN_RECORDS % BLOCK_PARTIALS != 0) begin : whole_blocks
+    $error("drain_scheduler: DRAIN_RECORDS must be a multiple of BLOCK_PARTIALS");
+  end
 
   localparam logic [1:0] FREE = 2'd0;
   localparam logic [1:0] SENT = 2'd1;
@@ -65,8 +69,7 @@ module drain_scheduler
   typedef struct packed {
     logic [3:0]  partition;
     logic [15:0] block;
-    logic [2:0]  index;
-    logic [6:0]  slots;
+    logic [3:0]  blocks;
     logic [31:0] offset;
     logic        end_of_run;
   } frame_t;
@@ -104,8 +107,6 @@ module drain_scheduler
   logic        job_slot;
   logic [3:0]  job_partition;
   logic [15:0] job_block;
-  logic [2:0]  job_index;
-  logic [6:0]  job_end;
   logic [31:0] job_offset;
   logic        job_end_of_run;
   logic        job_marker;
@@ -116,7 +117,6 @@ module drain_scheduler
   logic [3:0]  job_issued;
   logic [3:0]  job_received;
   logic [6:0]  job_records;
-  logic [6:0]  job_position;
   logic [1:0]  job_word;
   logic        job_keep;
   logic [7:0]  job_write_word;
@@ -124,15 +124,14 @@ module drain_scheduler
   // Candidate partition, three cycles behind the scan. A new job starts at
   // the earliest five cycles after the one before, so a candidate seen then
   // was read after the pointer update of that job.
-  logic [18:0] unscheduled;
   logic [3:0]  scanned_partition, counted_partition;
   logic [15:0] counted_block;
-  logic [2:0]  counted_index;
+  logic        counted_frame, counted_last;
+  logic [3:0]  counted_blocks;
   logic        candidate_valid;
   logic [3:0]  candidate_partition;
   logic [15:0] candidate_block;
-  logic [2:0]  candidate_index;
-  logic [6:0]  candidate_slots;
+  logic [3:0]  candidate_blocks;
   logic        candidate_end_of_run;
 
   always_ff @(posedge clk) begin
@@ -141,32 +140,32 @@ module drain_scheduler
       scanned_partition <= '0;
       counted_partition <= '0;
       counted_block <= '0;
-      counted_index <= '0;
-      unscheduled <= '0;
+      counted_frame <= 1'b0;
+      counted_last <= 1'b0;
+      counted_blocks <= '0;
       candidate_valid <= 1'b0;
       candidate_partition <= '0;
       candidate_block <= '0;
-      candidate_index <= '0;
-      candidate_slots <= '0;
+      candidate_blocks <= '0;
       candidate_end_of_run <= 1'b0;
     end else begin
       scan_partition <= scan_partition + 4'd1;
       scanned_partition <= scan_partition;
       counted_partition <= scanned_partition;
       counted_block <= scan_block;
-      counted_index <= scan_index;
-      unscheduled <= {scan_blocks, 3'd0} - 19'(scan_index);
+      counted_frame <= scan_blocks >= 16'(FRAME_BLOCKS);
+      counted_last <= scan_blocks <= 16'(FRAME_BLOCKS);
+      counted_blocks <= scan_blocks[3:0];
       candidate_partition <= counted_partition;
       candidate_block <= counted_block;
-      candidate_index <= counted_index;
       if (phase == DRAINING && !finished[counted_partition]) begin
         candidate_valid <= 1'b1;
-        candidate_end_of_run <= unscheduled <= 19'(FRAME_SLOTS);
-        candidate_slots <= unscheduled <= 19'(FRAME_SLOTS) ? unscheduled[6:0] : FRAME_SLOTS;
+        candidate_end_of_run <= counted_last;
+        candidate_blocks <= counted_last ? counted_blocks : 4'(FRAME_BLOCKS);
       end else begin
-        candidate_valid <= phase == NORMAL && unscheduled >= 19'(FRAME_SLOTS);
+        candidate_valid <= phase == NORMAL && counted_frame;
         candidate_end_of_run <= 1'b0;
-        candidate_slots <= FRAME_SLOTS;
+        candidate_blocks <= 4'(FRAME_BLOCKS);
       end
     end
   end
@@ -306,12 +305,10 @@ module drain_scheduler
   logic marking_done;
   frame_t resend_frame;
   logic [31:0] candidate_offset;
-  logic [6:0]  new_end;
 
   assign table_tail = table_head + table_count[3:0];
   assign resend_frame = frames[resend_descriptor];
   assign candidate_offset = run_offset_valid[candidate_partition] ? run_offset[candidate_partition] : 32'd0;
-  assign new_end = 7'(candidate_index) + candidate_slots;
 
   // Settled implies IDLE. A candidate of a finished partition is never
   // valid, because the next job starts after the scan has seen the flag.
@@ -333,7 +330,7 @@ module drain_scheduler
   logic [8:0]  write_address;
   logic [63:0] write_data;
 
-  assign keep_now = job_position >= 7'(job_index) && job_position < job_end && mem_read_data[31:0] != 32'd0;
+  assign keep_now = mem_read_data[31:0] != 32'd0;
   assign flags = {job_end_of_run, job_marker, 4'd0, 2'(VARIANT)};
 
   always_comb begin
@@ -377,10 +374,10 @@ module drain_scheduler
 
   always_ff @(posedge clk) begin
     if (start_new) begin
-      frames[table_tail] <= {candidate_partition, candidate_block, candidate_index, candidate_slots,
-                             candidate_offset, candidate_end_of_run};
+      frames[table_tail] <= {candidate_partition, candidate_block, candidate_blocks, candidate_offset,
+                             candidate_end_of_run};
       retire_partition[table_tail] <= candidate_partition;
-      retire_blocks[table_tail] <= 4'(new_end >> 3);
+      retire_blocks[table_tail] <= candidate_blocks;
     end
     if (job_state == HEADER1 && job_new) run_offset[job_partition] <= job_offset + 32'(job_records);
   end
@@ -412,8 +409,6 @@ module drain_scheduler
       job_slot <= 1'b0;
       job_partition <= '0;
       job_block <= '0;
-      job_index <= '0;
-      job_end <= '0;
       job_offset <= '0;
       job_end_of_run <= 1'b0;
       job_marker <= 1'b0;
@@ -424,14 +419,12 @@ module drain_scheduler
       job_issued <= '0;
       job_received <= '0;
       job_records <= '0;
-      job_position <= '0;
       job_word <= '0;
       job_keep <= 1'b0;
       job_write_word <= '0;
       schedule_valid <= 1'b0;
       schedule_partition <= '0;
       schedule_blocks <= '0;
-      schedule_index <= '0;
       free_valid <= 1'b0;
       free_partition <= '0;
       free_blocks <= '0;
@@ -473,7 +466,7 @@ module drain_scheduler
         if (applied_started) sent_once[applied_descriptor] <= 1'b1;
       end
 
-      // retire in table order, a block shared with the next frame stays held
+      // retire in table order
       if (retire) begin
         frame_state[table_head] <= FREE;
         sent_once[table_head] <= 1'b0;
@@ -490,7 +483,6 @@ module drain_scheduler
         job_issued <= '0;
         job_received <= '0;
         job_records <= '0;
-        job_position <= '0;
         job_word <= '0;
         job_keep <= 1'b0;
         job_write_word <= 8'd2;
@@ -501,15 +493,13 @@ module drain_scheduler
         job_slot <= fill_slot[resend_port];
         job_partition <= resend_frame.partition;
         job_block <= resend_frame.block;
-        job_index <= resend_frame.index;
-        job_end <= 7'(resend_frame.index) + resend_frame.slots;
         job_offset <= resend_frame.offset;
         job_end_of_run <= resend_frame.end_of_run;
         job_marker <= 1'b0;
         job_new <= 1'b0;
         job_resend <= sent_once[resend_descriptor];
         job_descriptor <= resend_descriptor;
-        job_blocks <= 4'((7'(resend_frame.index) + resend_frame.slots + 7'd7) >> 3);
+        job_blocks <= resend_frame.blocks;
       end
       if (start_marker) begin
         marker_due[marker_port] <= 1'b0;
@@ -517,8 +507,6 @@ module drain_scheduler
         job_slot <= fill_slot[marker_port];
         job_partition <= '0;
         job_block <= '0;
-        job_index <= '0;
-        job_end <= '0;
         job_offset <= '0;
         job_end_of_run <= 1'b0;
         job_marker <= 1'b1;
@@ -535,19 +523,16 @@ module drain_scheduler
         job_slot <= fill_slot[new_port];
         job_partition <= candidate_partition;
         job_block <= candidate_block;
-        job_index <= candidate_index;
-        job_end <= new_end;
         job_offset <= candidate_offset;
         job_end_of_run <= candidate_end_of_run;
         job_marker <= 1'b0;
         job_new <= 1'b1;
         job_resend <= 1'b0;
         job_descriptor <= table_tail;
-        job_blocks <= 4'((new_end + 7'd7) >> 3);
+        job_blocks <= candidate_blocks;
         schedule_valid <= 1'b1;
         schedule_partition <= candidate_partition;
-        schedule_blocks <= 4'(new_end >> 3);
-        schedule_index <= new_end[2:0];
+        schedule_blocks <= candidate_blocks;
       end
 
       // block reads and the partials kept from them
@@ -558,7 +543,6 @@ module drain_scheduler
           if (job_word == 2'd0 ? keep_now : job_keep) job_write_word <= job_write_word + 8'd1;
           if (job_word == 2'd2) begin
             job_word <= '0;
-            job_position <= job_position + 7'd1;
             if (job_keep) begin
               job_records <= job_records + 7'd1;
               if (job_new) drained_increment <= 1'b1;
@@ -569,7 +553,6 @@ module drain_scheduler
           if (mem_read_data_last) begin
             job_received <= job_received + 4'd1;
             job_word <= '0;
-            job_position <= {job_received + 4'd1, 3'd0};
           end
         end
         if (job_received == job_blocks) job_state <= HEADER0;

@@ -13,13 +13,11 @@ module ring_pointers
   // drain scheduler
   input  logic [3:0]  scan_partition,
   output logic [15:0] scan_block,
-  output logic [2:0]  scan_index,
   output logic [15:0] scan_blocks,
 
   input  logic        schedule_valid,
   input  logic [3:0]  schedule_partition,
   input  logic [3:0]  schedule_blocks,
-  input  logic [2:0]  schedule_index,
 
   input  logic        free_valid,
   input  logic [3:0]  free_partition,
@@ -35,7 +33,6 @@ module ring_pointers
   logic [15:0] write_copy_scan [PARTITIONS];
   logic [15:0] read_copy_scan [PARTITIONS];
   logic [15:0] read_copy_schedule [PARTITIONS];
-  logic [2:0]  index_copy [PARTITIONS];
   logic [15:0] free_copy_writer [PARTITIONS];
   logic [15:0] free_copy_free [PARTITIONS];
   logic [15:0] write_written, read_written, free_written;
@@ -68,7 +65,6 @@ module ring_pointers
     if (schedule_valid) begin
       read_copy_scan[schedule_partition] <= read_next;
       read_copy_schedule[schedule_partition] <= read_next;
-      index_copy[schedule_partition] <= schedule_index;
     end
     if (free_valid) begin
       free_copy_writer[free_partition] <= free_next;
@@ -83,7 +79,6 @@ module ring_pointers
       free_written <= '0;
       write_full <= 1'b0;
       scan_block <= '0;
-      scan_index <= '0;
       scan_blocks <= '0;
       held_write <= '0;
       held_free <= '0;
@@ -95,7 +90,6 @@ module ring_pointers
     end else begin
       // the scan answers a cycle after its partition is presented
       scan_block <= read_at_scan;
-      scan_index <= read_written[scan_partition] ? index_copy[scan_partition] : '0;
       scan_blocks <= write_at_scan - read_at_scan;
 
       // the writer looks at the full flag two cycles after it picks a partition

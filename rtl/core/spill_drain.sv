@@ -130,10 +130,8 @@ module spill_drain
 
   logic [3:0]  scan_partition;
   logic [15:0] scan_block, scan_blocks;
-  logic [2:0]  scan_index;
   logic        schedule_valid, free_valid, peak_increment;
   logic [3:0]  schedule_partition, schedule_blocks, free_partition, free_blocks;
-  logic [2:0]  schedule_index;
 
   ring_pointers rings (
     .clk(sdram_clk),
@@ -144,12 +142,10 @@ module spill_drain
     .write_advance(ring_advance),
     .scan_partition(scan_partition),
     .scan_block(scan_block),
-    .scan_index(scan_index),
     .scan_blocks(scan_blocks),
     .schedule_valid(schedule_valid),
     .schedule_partition(schedule_partition),
     .schedule_blocks(schedule_blocks),
-    .schedule_index(schedule_index),
     .free_valid(free_valid),
     .free_partition(free_partition),
     .free_blocks(free_blocks),
@@ -185,12 +181,10 @@ module spill_drain
     .flush_done_toggle(flush_done_toggle),
     .scan_partition(scan_partition),
     .scan_block(scan_block),
-    .scan_index(scan_index),
     .scan_blocks(scan_blocks),
     .schedule_valid(schedule_valid),
     .schedule_partition(schedule_partition),
     .schedule_blocks(schedule_blocks),
-    .schedule_index(schedule_index),
     .free_valid(free_valid),
     .free_partition(free_partition),
     .free_blocks(free_blocks),

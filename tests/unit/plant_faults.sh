@@ -35,7 +35,7 @@ crossbar_lost_pop|crossbar|core/crossbar.sv|s# | grant\[4\*g+3\]\[p\];#;#
 drain_unhash_step_skipped|spill_drain|core/spill_unhash.sv|s#stage_value\[1\] <= hash_unstep_b(stage_value\[0\]);#stage_value[1] <= stage_value[0];#
 drain_staging_skip|spill_drain|core/spill_stage.sv|s#filled\[p\] <= filled\[p\] + 5'"'"'d1;#filled[p] <= filled[p] + 5'"'"'d2;#
 drain_offsets_kept|spill_drain|core/drain_scheduler.sv|s#^            run_offset_valid <= '"'"'0;#            run_offset_valid <= run_offset_valid;#
-drain_no_end_of_run|spill_drain|core/drain_scheduler.sv|s#candidate_end_of_run <= unscheduled <= 19'"'"'(FRAME_SLOTS);#candidate_end_of_run <= 1'"'"'b0;#
+drain_no_end_of_run|spill_drain|core/drain_scheduler.sv|s#candidate_end_of_run <= counted_last;#candidate_end_of_run <= 1'"'"'b0;#
 drain_marker_port_0|spill_drain|core/drain_scheduler.sv|s#marker_due <= port_up;#marker_due <= 4'"'"'b0001;#
 drain_no_resend|spill_drain|core/drain_port.sv|s#if ((sending\[s\] || waiting\[s\]) \&\& !port_up) lost\[s\] <= 1'"'"'b1;#if (1'"'"'b0) lost[s] <= 1'"'"'b1;#
 drain_short_window|spill_drain|core/drain_port.sv|s#parameter int WINDOW = 504#parameter int WINDOW = 100#

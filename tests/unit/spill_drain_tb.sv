@@ -148,6 +148,7 @@ module spill_drain_tb
   logic [63:0] memory[logic [23:0]];
   bit          block_written[logic [23:0]];
   bit          block_unread[logic [23:0]];
+  bit          block_read[logic [23:0]];
   int          write_beat = 0;
   logic [23:0] write_base;
   int          write_ready_percent = 80;
@@ -158,6 +159,8 @@ module spill_drain_tb
   longint      sdram_edges = 0;
   longint      blocks_written = 0;
   longint      blocks_read = 0;
+  longint      blocks_read_again = 0;
+  bit          resends_expected = 1'b0;
 
   typedef struct {
     logic [23:0] address;
@@ -188,6 +191,7 @@ module spill_drain_tb
       read_beat = 0;
       block_written.delete();
       block_unread.delete();
+      block_read.delete();
       mem_read_data_valid <= 1'b0;
       mem_read_data_last <= 1'b0;
       mem_write_ready <= 1'b0;
@@ -208,6 +212,7 @@ module spill_drain_tb
           check_block(write_base);
           block_written[write_base] = 1'b1;
           block_unread[write_base] = 1'b1;
+          block_read.delete(write_base);
           blocks_written++;
         end
       end
@@ -220,6 +225,8 @@ module spill_drain_tb
         else if (write_beat != 0 && write_base == {address[23:5], 5'd0})
           fail($sformatf("block read from %h while it is being written", address));
         block_unread.delete({address[23:5], 5'd0});
+        if (block_read.exists({address[23:5], 5'd0})) blocks_read_again++;
+        block_read[{address[23:5], 5'd0}] = 1'b1;
         reads.push_back('{{address[23:5], 5'd0}, sdram_edges + random_range(latency_low, latency_high)});
         blocks_read++;
       end
@@ -600,6 +607,11 @@ module spill_drain_tb
       fail($sformatf("%s: %0d blocks written and %0d read for %0d partials", name, blocks_written, blocks_read,
                      victims_in));
 
+    // only a frame rebuilt after a lost send may read its blocks again
+    if (block_unread.size() != 0) fail($sformatf("%s: %0d blocks never read", name, block_unread.size()));
+    if (blocks_read_again != 0 && !resends_expected)
+      fail($sformatf("%s: %0d block reads of a block already read", name, blocks_read_again));
+
     for (int p = 0; p < PORTS; p++) begin
       int count;
       count = markers.exists(flush) ? markers[flush][p] : 0;
@@ -616,8 +628,10 @@ module spill_drain_tb
       fail($sformatf("%s: drain_frames %0d, %0d frames seen", name, drain_frames, frames_seen));
     if (drain_resends != 32'(resends_seen))
       fail($sformatf("%s: drain_resends %0d, %0d resends seen", name, drain_resends, resends_seen));
-    $display("%s: flush %0d, %0d victims, %0d frames, %0d resends, %0d blocks written, ring peak %0d", name, flush,
-             victims_in, frames_seen, resends_seen, blocks_written, ring_peak_blocks);
+    $display("%s: flush %0d, %0d victims, %0d frames, %0d resends, %0d blocks written, %0d read again, ring peak %0d",
+             name, flush, victims_in, frames_seen, resends_seen, blocks_written, blocks_read_again, ring_peak_blocks);
+    blocks_read_again = 0;
+    resends_expected = 1'b0;
   endtask
 
   // the three resets of the core group together
@@ -739,6 +753,7 @@ module spill_drain_tb
     flush_and_check("port paused", 10);
 
     // cables pulled while frames are on the wire
+    resends_expected = 1'b1;
     push_victims(2500, 5, 30);
     fork
       wait_victims();

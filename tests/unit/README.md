@@ -132,7 +132,7 @@ cycles, and four drain ports take bytes in tx_clk with random ready. Every
 drain frame is parsed. Its sequence must follow the port's own count from 0, the
 epoch must be the current one, the flags, partition byte, record count and
 length must agree, and no record may have count 0 or a key of another
-partition. A frame outside a flush must hold 60 records. A frame sent while its
+partition. A frame outside a flush must hold 56 records. A frame sent while its
 port was down, from its first byte to 500 tx_clk cycles (4 µs) after its last, is
 dropped as the PHY would drop it. After each flush every partition must have an
 end-of-run frame, the delivered records must cover every run offset below its
@@ -142,7 +142,9 @@ that flush after it. A frame sent again must equal the first copy apart from the
 sequence and go out on another port. The counters must agree with what was seen.
 Each written block may only hold partials of the partition of its address, a
 block may not be read before it was written, and a block may not be written
-again before it was read. The cases are an empty run, skewed and spread
+again before it was read. Every block written before a flush must have been
+read by the end of it, and outside the case with pulled cables no block may be
+read twice, because only a rebuilt frame reads its blocks again. The cases are an empty run, skewed and spread
 victims, slow memory with gaps in read bursts, a paused port (no new frame is
 offered on it after 700 cycles), four pulled cables (DR-13), two while a frame is
 on the wire and two at 250 and 470 cycles into the window after a frame, and a
