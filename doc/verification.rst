@@ -22,6 +22,7 @@ Host                   ``tb/host.sv``               frames, register access, dra
 Reference              ``tb/reference.sv``          exact GROUP BY with 128-bit sums
 Stream monitor         ``tb/axis_monitor.sv``       AXI4-Stream rules on one stream
 Monitor binding        ``tb/monitor_binds.sv``      ``bind`` of monitors and reset probes to the core and shell modules
+Block-read check       ``tb/drain_read_check.sv``   every ring block read once per write, bound to the core's memory ports
 Reset watch            ``tb/reset_watch.sv``        times of soft resets, core resets, ``core_busy``, core register requests and SDRAM initialisations
 Tests                  ``tb/test_suite.sv``,        test sequences, chosen by ``+TEST=``
                        ``tb/tests/*.svh``
@@ -177,6 +178,32 @@ core reset to the first register access. The other counts block reads in flight
 and fails on read data that arrives with none outstanding, during
 ``core_sdram_reset`` or after a reset that dropped the read.
 
+Drain block-read check
+----------------------
+
+The drain block-read check is bound to the core beside the probes and follows
+its memory ports in sdram_clk. A block counts as written when the last of its 24
+write beats is taken, so a write cut short by a reset does not count, and a read
+counts when its request is taken. A read fails the test when its block has not
+been written since the last ``core_sdram_reset``, and when the block has been
+read before since its last write. Every block address must have word bits 4:0
+at 0. ``core_sdram_reset`` clears the record of every block.
+
+A lost frame is rebuilt from the ring, whether its receive clock stopped inside
+the confirmation window or it was given back unsent by a down port. Its blocks
+may therefore be read again once a port has gone down (a falling edge of
+``port_up``) after their previous read or up to 2 µs before it. The 2 µs cover
+the time from the choice of a port to the last block read of the frame. A flush
+pads the last block of a run and writes it before the read, so a flush never
+reads a block twice.
+
+With the plusarg ``+DRAIN_READ_DIAGNOSTIC`` each breach is printed instead of
+failing the test, and the number of breaches is printed when the run ends. The
+suite never sets it.
+
+Reset watch
+-----------
+
 A reset watch is bound to the shell and to each SDRAM model. It records the
 time and bits of every ``soft_reset`` pulse that the register block sends to the
 reset block, the edges of ``core_reset`` and ``core_busy``, every register
@@ -325,7 +352,10 @@ them hit, and requires that hit ratio, no PAUSE from the card, drain frames on
 all four ports at once and a merge equal to the reference. It reports the row rate,
 the hit ratio, the most ports sending drain frames at once and the SDRAM data
 beats per clock. test_dr12_b_fullscale (DR-12) sends a hot key at measure −2^31
-at line rate for 1 ms in variant B, which must raise PAUSE and merge equal.
+at line rate for 1 ms in variant B, which must raise PAUSE and merge equal. A run
+started through ``make -C tb test`` with ``+DRAIN_READ_DIAGNOSTIC`` in ``ARGS``
+continues past breaches of the drain block-read check, so that its figures can
+still be read.
 
 Self-tests
 ==========
@@ -338,6 +368,7 @@ Bench                 Cases
 ====================  =============================================================================================
 SDRAM model           a legal sequence with data read back, and one breach each of tRCD, tRAS, tRP, tWR, tRFC, refresh rate, power-up wait, READ to an idle bank, bus contention and hold
 Stream monitor        a legal stream, a withdrawn valid, changed data, a transfer into a sink in reset, and (in Icarus) an unknown valid
+Drain block-read      a legal sequence in which a frame is read again after a port loss and a rewritten block is read again; a block read twice, a block never written, a block written before a ``core_sdram_reset`` and a second read long after a loss must be reported
 Host and reference    drain frames built from the reference itself in both variants and with a duplicate frame must match; a dropped record, a dropped frame and a changed sum must be reported
 ====================  =============================================================================================
 

@@ -124,11 +124,21 @@ bind preagg_core core_reset_probe probe_reset (.core_clk(core_clk), .core_reset(
 bind preagg_core read_tracker probe_reads (
   .sdram_clk(sdram_clk), .core_sdram_reset(core_sdram_reset), .mem_read_valid(mem_read_valid), .mem_read_ready(mem_read_ready),
   .mem_read_data_valid(mem_read_data_valid), .mem_read_data_last(mem_read_data_last));
+bind preagg_core drain_read_check check_drain_reads (
+  .sdram_clk(sdram_clk), .core_sdram_reset(core_sdram_reset), .port_up(port_up),
+  .mem_write_valid(mem_write_valid), .mem_write_ready(mem_write_ready), .mem_write_address(mem_write_address),
+  .mem_write_last(mem_write_last), .mem_read_valid(mem_read_valid), .mem_read_ready(mem_read_ready),
+  .mem_read_address(mem_read_address));
 
 bind golden_core stream_lanes_monitor #(.LANES(4), .WIDTH_A(32), .WIDTH_B(1), .WIDTH_C(11), .NAME("golden rx")) monitor_rx (
   .clk(core_clk), .reset(core_reset), .sink_reset(core_reset),
   .valid(rx_valid), .ready(rx_ready), .data_a(rx_data), .data_b(rx_last), .data_c(rx_length));
 bind golden_core core_reset_probe probe_reset (.core_clk(core_clk), .core_reset(core_reset), .reg_request(reg_request));
+bind golden_core drain_read_check check_drain_reads (
+  .sdram_clk(sdram_clk), .core_sdram_reset(core_sdram_reset), .port_up(port_up),
+  .mem_write_valid(mem_write_valid), .mem_write_ready(mem_write_ready), .mem_write_address(mem_write_address),
+  .mem_write_last(mem_write_last), .mem_read_valid(mem_read_valid), .mem_read_ready(mem_read_ready),
+  .mem_read_address(mem_read_address));
 
 // MAC side of the boundary and the control path
 bind mac_port axis_monitor #(.WIDTH(44), .NAME("mac rx")) monitor_rx (

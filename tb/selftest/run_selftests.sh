@@ -56,6 +56,12 @@ else
   report "FAIL monitor_selftest: does not build in Icarus (see $build/monitor_selftest_icarus.log)"
 fi
 
+if build_bench drain_read_selftest "$root/tb/tb_report.sv" "$root/tb/drain_read_check.sv" "$root/tb/selftest/drain_read_selftest.sv"; then
+  for name in good read_twice not_written after_reset stale_loss; do
+    run_case "$build/drain_read_selftest/sim" "$name"
+  done
+fi
+
 if build_bench reference_selftest "$root/tb/tb_report.sv" "$root/tb/tb_pkg.sv" "$root/tb/net_pkg.sv" \
      "$root/tb/reference.sv" "$root/rtl/common/preagg_pkg.sv" "$root/tb/host.sv" "$root/tb/selftest/reference_selftest.sv"; then
   for name in good good_b duplicate drop_partial drop_frame wrong_sum; do
