@@ -98,6 +98,7 @@ package host_pkg;
   localparam logic [15:0] ARP_REPLIES = 16'h0E;
   localparam logic [15:0] CLOCK_LOSS_EVENTS = 16'h0F;
   localparam logic [15:0] RX_FIFO_PEAK = 16'h10;
+  localparam int FRAME_RECORDS = 56;
   localparam int STATUS_OK = 0;
   localparam int STATUS_UNKNOWN = 1;
   localparam int STATUS_BUSY = 2;
@@ -492,13 +493,18 @@ package host_pkg;
       drain.records = get16(frame.data, at + 8);
       drain.flush = get16(frame.data, at + 10);
       drain.offset = get32(frame.data, at + 12);
-      if (drain.records > 60 || view.payload_length != 16 + 24 * drain.records) begin
+      if (drain.records > FRAME_RECORDS || view.payload_length != 16 + 24 * drain.records) begin
         error($sformatf("port %0d: drain frame with %0d records in %0d bytes", p, drain.records, view.payload_length));
         return;
       end
       if (drain.flags[1:0] != variant[1:0] || drain.flags[5:2] != 0 || drain.partition > 15 ||
           (drain.flags[6] && drain.records != 0))
         error($sformatf("port %0d: drain header flags %h partition %h records %0d", p, drain.flags, drain.partition, drain.records));
+
+      // only the last frame of a run may be short
+      if (drain.flags[7:6] == 2'b00 && drain.records != FRAME_RECORDS)
+        error($sformatf("port %0d: drain frame of partition %0d at offset %0d holds %0d records and does not end its run", p,
+                        drain.partition, drain.offset, drain.records));
       for (int r = 0; r < drain.records; r++) begin
         partial_t partial;
         partial.key = get32(frame.data, at + 16 + 24 * r);
