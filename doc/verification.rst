@@ -187,8 +187,8 @@ The drain block-read check is bound to the core beside the probes and follows
 its memory ports in sdram_clk. A block counts as written when the last of its 24
 write beats is taken, so a write cut short by a reset does not count, and a read
 counts when its request is taken. A read fails the test when its block has not
-been written since the last ``core_sdram_reset``, and when the block has been
-read before since its last write. Every block address must have word bits 4:0
+been written since the last ``core_sdram_reset``, or when the block has already
+been read since it was last written. Every block address must have word bits 4:0
 at 0. ``core_sdram_reset`` clears the record of every block.
 
 A lost frame is rebuilt from the ring, whether its receive clock stopped inside
@@ -198,10 +198,6 @@ may therefore be read again once a port has gone down (a falling edge of
 the time from the choice of a port to the last block read of the frame. A flush
 pads the last block of a run and writes it before the read, so a flush never
 reads a block twice.
-
-With the plusarg ``+DRAIN_READ_DIAGNOSTIC`` each breach is printed instead of
-failing the test, and the number of breaches is printed when the run ends. The
-suite never sets it.
 
 Reset watch
 -----------
@@ -354,10 +350,7 @@ them hit, and requires that hit ratio, no PAUSE from the card, drain frames on
 all four ports at once and a merge equal to the reference. It reports the row rate,
 the hit ratio, the most ports sending drain frames at once and the SDRAM data
 beats per clock. test_dr12_b_fullscale (DR-12) sends a hot key at measure −2^31
-at line rate for 1 ms in variant B, which must raise PAUSE and merge equal. A run
-started through ``make -C tb test`` with ``+DRAIN_READ_DIAGNOSTIC`` in ``ARGS``
-continues past breaches of the drain block-read check, so that its figures can
-still be read.
+at line rate for 1 ms in variant B, which must raise PAUSE and merge equal.
 
 Self-tests
 ==========

@@ -27,19 +27,13 @@ module drain_read_check
   int unsigned write_block;
   logic [3:0]  was_up = '0;
   realtime     last_loss = -1.0e12;
-  bit          diagnostic;
-  int          repeated_reads = 0;
-  int          unwritten_reads = 0;
-
-  initial diagnostic = $test$plusargs("DRAIN_READ_DIAGNOSTIC");
 
   function automatic string block_name(input int unsigned block);
     return $sformatf("block %h (partition %0d, slot %0d)", block, block >> 15, block & 32'h7FFF);
   endfunction
 
   function automatic void report(input string what);
-    if (diagnostic) $display("drain block-read check at %0.3f ns: %s", $realtime, what);
-    else error({"drain block-read check: ", what});
+    error({"drain block-read check: ", what});
   endfunction
 
   always @(posedge sdram_clk) begin
@@ -72,21 +66,14 @@ module drain_read_check
       if (mem_read_valid === 1'b1 && mem_read_ready === 1'b1) begin
         block = 32'(mem_read_address[23:5]);
         if (mem_read_address[4:0] != 5'd0) report($sformatf("block read at address %h", mem_read_address));
-        if (!written.exists(block)) begin
-          unwritten_reads++;
+        if (!written.exists(block))
           report($sformatf("%s read but not written since core_sdram_reset", block_name(block)));
-        end else if (read_at.exists(block) && last_loss < read_at[block] - RESEND_LEAD) begin
-          repeated_reads++;
+        else if (read_at.exists(block) && last_loss < read_at[block] - RESEND_LEAD)
           report($sformatf("%s read again, last read at %0.3f ns, no write or port loss since", block_name(block),
                            read_at[block]));
-        end
         read_at[block] = $realtime;
       end
     end
   end
-
-  final
-    if (repeated_reads + unwritten_reads > 0)
-      $display("drain block-read check: %0d blocks read again, %0d reads of blocks not written", repeated_reads, unwritten_reads);
 
 endmodule
