@@ -122,11 +122,14 @@ its address and counts PAUSE frames from the card.
 Every frame from the card must have a good FCS and well-formed headers. A drain
 frame must come from the port's MAC and IP and the data port, go to the host's
 MAC, IP and port with UDP checksum 0, and carry R ≤ 56 records in 16 + 24R bytes,
-the variant in its flags and the current epoch. A frame that neither ends its run
-nor is a marker must hold exactly 56 records, seven whole blocks, because only
-the last frame of a run takes a remainder. Per port, its sequence count must
-rise by one; a gap is reported with the partition and run offsets it leaves
-missing, and a repeated or falling count is an error. At a flush, the host ignores
+the variant in its flags and the current epoch. Outside a flush, a frame that
+neither ends its run nor is a marker must hold exactly 56 records, seven whole
+blocks. From a write of ``FLUSH`` to the first marker or core reset that follows
+it the size is not checked, because a frame can then take the padded last block
+of a ring without ending the run and leave the end of the run to an empty frame.
+Per port, its sequence count must rise by one; a gap is reported with the
+partition and run offsets it leaves missing, and a repeated or falling count is
+an error. At a flush, the host ignores
 a repeated (flush number, partition, run offset) after checking that the copy has
 the same records, requires every partition's run to cover its offsets from 0 to
 the end-of-run total without gap or overlap, requires a marker on every port that
@@ -364,7 +367,7 @@ Bench                 Cases
 SDRAM model           a legal sequence with data read back, and one breach each of tRCD, tRAS, tRP, tWR, tRFC, refresh rate, power-up wait, READ to an idle bank, bus contention and hold
 Stream monitor        a legal stream, a withdrawn valid, changed data, a transfer into a sink in reset, and (in Icarus) an unknown valid
 Drain block-read      a legal sequence in which a frame is read again after a port loss and a rewritten block is read again; a block read twice, a block never written, a block written before a ``core_sdram_reset`` and a second read long after a loss must be reported
-Host and reference    drain frames of 56 records built from the reference itself, passed through the host's frame parser, in both variants and with a duplicate frame must match; a dropped record, a dropped frame, a changed sum, frames of 60 records and a 48-record frame that does not end its run must be reported
+Host and reference    drain frames of 56 records built from the reference itself, passed through the host's frame parser, in both variants, with a duplicate frame and with 48-record frames inside a flush must match; a dropped record, a dropped frame, a changed sum, frames of 60 records and a 48-record frame outside a flush that does not end its run must be reported
 ====================  =============================================================================================
 
 Four-state run

@@ -147,6 +147,7 @@ package host_pkg;
     bit          expect_gaps = 1'b0;
     int          verbose = 0;
     bit          end_frame_repeats_allowed = 1'b0;
+    bit          flush_open = 1'b0;
     int          data_frames_sent [4] = '{0, 0, 0, 0};
     logic [31:0] partial_count_limit = 32'hFFFF_FFFF;
 
@@ -281,6 +282,7 @@ package host_pkg;
       udp_options_t options;
       wire_frame frame;
       id = next_request_id++;
+      foreach (ops[i]) if (ops[i].write && ops[i].address == REG_FLUSH && ops[i].data[0]) flush_open = 1'b1;
       payload = {};
       put16(payload, id);
       put16(payload, 16'(ops.size()));
@@ -501,8 +503,10 @@ package host_pkg;
           (drain.flags[6] && drain.records != 0))
         error($sformatf("port %0d: drain header flags %h partition %h records %0d", p, drain.flags, drain.partition, drain.records));
 
-      // only the last frame of a run may be short
-      if (drain.flags[7:6] == 2'b00 && drain.records != FRAME_RECORDS)
+      // Only the last frame of a run may be short. Inside a flush the padded last block can go into a
+      // frame that leaves the end of the run to an empty frame, so there the size is not checked.
+      if (drain.flags[6]) flush_open = 1'b0;
+      if (!flush_open && drain.flags[7:6] == 2'b00 && drain.records != FRAME_RECORDS)
         error($sformatf("port %0d: drain frame of partition %0d at offset %0d holds %0d records and does not end its run", p,
                         drain.partition, drain.offset, drain.records));
       for (int r = 0; r < drain.records; r++) begin
@@ -833,6 +837,7 @@ package host_pkg;
     // after a core reset: drain sequences restart and nothing drained before counts
     function void new_epoch(input logic [15:0] epoch);
       current_epoch = epoch;
+      flush_open = 1'b0;
       drains = {};
       held = {};
       gap_text = "";

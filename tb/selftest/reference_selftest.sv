@@ -54,7 +54,8 @@ module reference_selftest;
     int size;
     size = FRAME_RECORDS;
     if (case_name == "long_frame") size = 60;
-    if (case_name == "short_frame" && partition == 6) size = 48;
+    if ((case_name == "short_frame" || case_name == "flush_short") && partition == 6) size = 48;
+    host.flush_open = case_name == "flush_short";
     offset = 0;
     port = partition % 4;
     while (offset < partials.size() || offset == 0) begin
@@ -145,7 +146,7 @@ module reference_selftest;
     end
 
     problem = host.check_flush(0, 4'hF);
-    if (case_name == "good" || case_name == "good_b" || case_name == "duplicate") begin
+    if (case_name == "good" || case_name == "good_b" || case_name == "duplicate" || case_name == "flush_short") begin
       if (problem == "" && errors == 0) $display("PASS reference and merge %s", case_name);
       else $display("FAIL reference and merge %s: %s%s", case_name, problem, first_error);
     end else if (case_name == "long_frame" || case_name == "short_frame") begin

@@ -64,7 +64,7 @@ fi
 
 if build_bench reference_selftest "$root/tb/tb_report.sv" "$root/tb/tb_pkg.sv" "$root/tb/net_pkg.sv" \
      "$root/tb/reference.sv" "$root/rtl/common/preagg_pkg.sv" "$root/tb/host.sv" "$root/tb/selftest/reference_selftest.sv"; then
-  for name in good good_b duplicate drop_partial drop_frame wrong_sum long_frame short_frame; do
+  for name in good good_b duplicate drop_partial drop_frame wrong_sum long_frame short_frame flush_short; do
     run_case "$build/reference_selftest/sim" "$name"
   done
 fi
