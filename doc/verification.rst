@@ -121,22 +121,21 @@ its address and counts PAUSE frames from the card.
 
 Every frame from the card must have a good FCS and well-formed headers. A drain
 frame must come from the port's MAC and IP and the data port, go to the host's
-MAC, IP and port with UDP checksum 0, and carry R ≤ 56 records in 16 + 24R bytes,
-the variant in its flags and the current epoch. Outside a flush, a frame that
-neither ends its run nor is a marker must hold exactly 56 records, seven whole
-blocks. From a write of ``FLUSH`` to the first marker or core reset that follows
-it the size is not checked, because a frame can then take the padded last block
-of a ring without ending the run and leave the end of the run to an empty frame.
-Per port, its sequence count must rise by one; a gap is reported with the
-partition and run offsets it leaves missing, and a repeated or falling count is
-an error. At a flush, the host ignores
-a repeated (flush number, partition, run offset) after checking that the copy has
-the same records, requires every partition's run to cover its offsets from 0 to
-the end-of-run total without gap or overlap, requires a marker on every port that
-is up, and checks that every record has a count from 1 to ``COUNT_LIMIT`` − 1 and
-belongs to the frame's partition. The records are then merged per key in 128
-bits and compared with the reference, and the first eight differing keys are
-printed.
+MAC, IP and port with UDP checksum 0, and carry R ≤ 56 records in 16 + 24R
+bytes, the variant in its flags and the current epoch. Outside a flush, a frame
+that neither ends its run nor is a marker must hold exactly 56 records, seven
+whole blocks. From a write of ``FLUSH`` to the first marker or core reset that
+follows it the size is not checked, because a frame can then take the padded
+last block of a ring without ending the run and leave the end of the run to an
+empty frame. Per port, its sequence count must rise by one; a gap is reported
+with the partition and run offsets it leaves missing, and a repeated or falling
+count is an error. At a flush, the host ignores a repeated (flush number,
+partition, run offset) after checking that the copy has the same records,
+requires every partition's run to cover its offsets from 0 to the end-of-run
+total without gap or overlap, requires a marker on every port that is up, and
+checks that every record has a count from 1 to ``COUNT_LIMIT`` − 1 and belongs
+to the frame's partition. The records are then merged per key in 128 bits and
+compared with the reference, and the first eight differing keys are printed.
 
 After every flush without a core reset in between, the sum of ``ROWS[p]`` must
 equal the rows delivered since the core reset and the sum of ``HITS`` and
@@ -452,7 +451,9 @@ Coverage
 ``make -C tb VARIANT=A coverage`` (and ``B``) builds with ``--coverage-line`` and
 runs the CI tests, and ``make -C tb coverage-report`` merges the data of both
 variants and prints the line coverage of every RTL file. The release needs 90%
-of the RTL lines, and the report fails below that or without data.
+of the RTL lines, and the report fails below that or without data. A test that
+fails ends with ``$fatal`` and writes no data, so the figure then covers the
+passing tests only.
 
 Running
 =======
