@@ -22,6 +22,7 @@ Host                   ``tb/host.sv``               frames, register access, dra
 Reference              ``tb/reference.sv``          exact GROUP BY with 128-bit sums
 Stream monitor         ``tb/axis_monitor.sv``       AXI4-Stream rules on one stream
 Monitor binding        ``tb/monitor_binds.sv``      ``bind`` of monitors and reset probes to the core and shell modules
+Block-read check       ``tb/drain_read_check.sv``   every ring block read once per write, bound to the core's memory ports
 Reset watch            ``tb/reset_watch.sv``        times of soft resets, core resets, ``core_busy``, core register requests and SDRAM initialisations
 Tests                  ``tb/test_suite.sv``,        test sequences, chosen by ``+TEST=``
                        ``tb/tests/*.svh``
@@ -120,17 +121,21 @@ its address and counts PAUSE frames from the card.
 
 Every frame from the card must have a good FCS and well-formed headers. A drain
 frame must come from the port's MAC and IP and the data port, go to the host's
-MAC, IP and port with UDP checksum 0, and carry R ≤ 60 records in 16 + 24R bytes,
-the variant in its flags and the current epoch. Per port, its sequence count must
-rise by one; a gap is reported with the partition and run offsets it leaves
-missing, and a repeated or falling count is an error. At a flush, the host ignores
-a repeated (flush number, partition, run offset) after checking that the copy has
-the same records, requires every partition's run to cover its offsets from 0 to
-the end-of-run total without gap or overlap, requires a marker on every port that
-is up, and checks that every record has a count from 1 to ``COUNT_LIMIT`` − 1 and
-belongs to the frame's partition. The records are then merged per key in 128
-bits and compared with the reference, and the first eight differing keys are
-printed.
+MAC, IP and port with UDP checksum 0, and carry R ≤ 56 records in 16 + 24R
+bytes, the variant in its flags and the current epoch. Outside a flush, a frame
+that neither ends its run nor is a marker must hold exactly 56 records, seven
+whole blocks. From a write of ``FLUSH`` to the first marker or core reset that
+follows it the size is not checked, because a frame can then take the padded
+last block of a ring without ending the run and leave the end of the run to an
+empty frame. Per port, its sequence count must rise by one; a gap is reported
+with the partition and run offsets it leaves missing, and a repeated or falling
+count is an error. At a flush, the host ignores a repeated (flush number,
+partition, run offset) after checking that the copy has the same records,
+requires every partition's run to cover its offsets from 0 to the end-of-run
+total without gap or overlap, requires a marker on every port that is up, and
+checks that every record has a count from 1 to ``COUNT_LIMIT`` − 1 and belongs
+to the frame's partition. The records are then merged per key in 128 bits and
+compared with the reference, and the first eight differing keys are printed.
 
 After every flush without a core reset in between, the sum of ``ROWS[p]`` must
 equal the rows delivered since the core reset and the sum of ``HITS`` and
@@ -176,6 +181,28 @@ request during ``core_reset`` and measures the core_clk cycles from the end of a
 core reset to the first register access. The other counts block reads in flight
 and fails on read data that arrives with none outstanding, during
 ``core_sdram_reset`` or after a reset that dropped the read.
+
+Drain block-read check
+----------------------
+
+The drain block-read check is bound to the core beside the probes and follows
+its memory ports in sdram_clk. A block counts as written when the last of its 24
+write beats is taken, so a write cut short by a reset does not count, and a read
+counts when its request is taken. A read fails the test when its block has not
+been written since the last ``core_sdram_reset``, or when the block has already
+been read since it was last written. Every block address must have word bits 4:0
+at 0. ``core_sdram_reset`` clears the record of every block.
+
+A lost frame is rebuilt from the ring, whether its receive clock stopped inside
+the confirmation window or it was given back unsent by a down port. Its blocks
+may therefore be read again once a port has gone down (a falling edge of
+``port_up``) after their previous read or up to 2 µs before it. The 2 µs cover
+the time from the choice of a port to the last block read of the frame. A flush
+pads the last block of a run and writes it before the read, so a flush never
+reads a block twice.
+
+Reset watch
+-----------
 
 A reset watch is bound to the shell and to each SDRAM model. It records the
 time and bits of every ``soft_reset`` pulse that the register block sends to the
@@ -338,7 +365,8 @@ Bench                 Cases
 ====================  =============================================================================================
 SDRAM model           a legal sequence with data read back, and one breach each of tRCD, tRAS, tRP, tWR, tRFC, refresh rate, power-up wait, READ to an idle bank, bus contention and hold
 Stream monitor        a legal stream, a withdrawn valid, changed data, a transfer into a sink in reset, and (in Icarus) an unknown valid
-Host and reference    drain frames built from the reference itself in both variants and with a duplicate frame must match; a dropped record, a dropped frame and a changed sum must be reported
+Drain block-read      a legal sequence in which a frame is read again after a port loss and a rewritten block is read again; a block read twice, a block never written, a block written before a ``core_sdram_reset`` and a second read long after a loss must be reported
+Host and reference    drain frames of 56 records built from the reference itself, passed through the host's frame parser, in both variants, with a duplicate frame and with 48-record frames inside a flush must match; a dropped record, a dropped frame, a changed sum, frames of 60 records and a 48-record frame outside a flush that does not end its run must be reported
 ====================  =============================================================================================
 
 Four-state run
@@ -423,7 +451,9 @@ Coverage
 ``make -C tb VARIANT=A coverage`` (and ``B``) builds with ``--coverage-line`` and
 runs the CI tests, and ``make -C tb coverage-report`` merges the data of both
 variants and prints the line coverage of every RTL file. The release needs 90%
-of the RTL lines, and the report fails below that or without data.
+of the RTL lines, and the report fails below that or without data. A test that
+fails ends with ``$fatal`` and writes no data, so the figure then covers the
+passing tests only.
 
 Running
 =======
