@@ -46,8 +46,10 @@ fe48b58, and every run that decided something has a record in `runs/`.
 | MAC port (rx and tx above 181 MHz), SDRAM lockstep (169 MHz) and register block (151 MHz) alone a third above their clocks | `runs/ooc_mac_port.md`, `runs/ooc_shell.md` |
 | Spill and drain alone: tx_clk 181.65 to 190.80 MHz and core_clk 162.10 MHz or more, both variants, seeds 1 and 2 (sdram_clk is a known issue below) | `runs/ooc_spill_drain.md` |
 | Protocol models of the drain messages and of the cache pipeline, each under five minutes, every planted fault caught; guard proof at full width | `make model`, `runs/model_make_model.md` |
-| Top-level tests of both variants against the reference model, stream monitors on every internal stream: 28 tests per variant pass at commit 585e6aa (hot key, distinct keys with PAUSE, overflow, clock loss, bad FCS, each domain reset, mixed 70%, 9,000-byte data and control frames, SDRAM_STATUS with a failed calibration, SOFT_RESET pairs, one test per review finding) | `make test`, in CI |
+| Top-level tests of both variants against the reference model, stream monitors on every internal stream and the drain block-read check: 28 tests per variant pass at commit ced45a6 (hot key, distinct keys with PAUSE, overflow, clock loss, bad FCS, each domain reset, mixed 70%, 9,000-byte data and control frames, SDRAM_STATUS with a failed calibration, SOFT_RESET pairs, one test per review finding) | `make test`, in CI |
 | Unit benches written from the specification (10 benches) and their planted faults caught | `tests/unit/`, in CI; 30 planted faults caught, run on commit 4b0afbc |
+| Full-rate runs on commit ced45a6: DR-02 at 70% hits without PAUSE, four ports draining at once (A 45.79 M rows/s, 69.7% hits; B 45.57 M rows/s, 66.5%), DR-12 variant B full-scale hot key raising PAUSE, all merged equal | `make -C tb VARIANT=A fullrate` and `B`, `runs/fullrate.md` |
+| SDRAM traffic at 70% hits 688 MB/s, within the 700 MB/s of 70% efficiency: drain frames of at most 56 records (seven whole blocks) read each block once, checked in every test by the drain block-read check | `doc/specification.rst` (Rates), `tb/drain_read_check.sv` |
 | Smoke test on the synthesized netlist: golden, A and B pass on the netlists of commit 585e6aa | `make netlist-smoke`, `runs/netlist_smoke.md` |
 | Every constrained clock on a global network, checked in every routed run | `scripts/check_timing.py` |
 | Four-state Icarus run: no unknown control output after reset, and the check fails on a forced unknown | `make fourstate`, in CI |
@@ -65,11 +67,9 @@ fe48b58, and every run that decided something has a record in `runs/`.
 | Shell placement lock | nextpnr 0.11.1 aborts in the refinement of the static placer when shell cells are bound to sites before placement (`Assertion failure: index < length`, relptr.h), with either binding method and with or without regions (`runs/flow_shell_lock.md`). Locked runs therefore use HeAP (`flow/settings.mk`), which took about five minutes per global iteration at full size. The shell placement check has passed only on a reduced design. |
 | Release checks | Not run on the full images: four seeds, hold on every seed, the routed crossing check, the shell placement check and the flash image with the golden fallback. Fallback cannot be tried without a board. |
 | Spill and drain sdram_clk alone | 135.12 to 140.19 MHz out of context (both variants, seeds 1 and 2) against the 166 MHz that a third above 125 MHz asks. The worst path is the staging decision: the head word's partition selects its full flag, which with the caught-up flag enables the fill counter, occupied flag and lead (7.1 to 7.4 ns, about 5.2 ns of it routing). |
-| Full-rate runs | DR-02 (variant A, 45.7 M rows/s, 69.7% hits, no PAUSE, four ports draining at once) and DR-12 (variant B full-scale hot key, PAUSE sent, merge equal) passed on a tree before commit 6d73ef1; they were not repeated on the current RTL, which has since changed in its resets, spill and drain. |
 | Line coverage | 96.9% of 2,556 RTL lines in variant A, from the 15 tests that passed on an earlier tree. Variant B and the merged report were not run. |
 | Netlist runs | No stream monitor runs on a netlist (the modules they bind to are flattened away), variant A runs with the product's `COUNT_LIMIT` so count evictions are not reached, and the block RAM and multiplier models were written for this run and not compared with a vendor model. |
 | Resources above the estimates | After packing, A uses 62,009 and B 63,761 LUT cells (TRELLIS_COMB) of 83,640 against the 51,300 estimate (runs of commit bdad3cf), 166 of 208 block RAMs against 148, and B 80 of 156 multipliers (five per cache rather than six). The MACs are about 3,700 LUTs each against 2,600, and use six RAMs each because a control request is held until its FCS is known and a reply is stored whole. |
-| SDRAM traffic at 70% combining | 711 MB/s, because a 60-record frame reads the block it shares with the next frame twice. That is 1.6% above the 700 MB/s that 70% efficiency gives. The controller is designed for 75% (750 MB/s) and its own bench measured 91 to 93%, but the requirement's figure is not met at exactly 70% (DR-20). |
 | SDRAM clock phase | The forwarded SDRAM clock is now sdram_clk inverted (4.0 ns behind the outputs, 3.83 ns before), which leaves 0.60 ns of setup margin for read data at the FPGA (0.77 ns before) on assumed board and SDRAM figures (`doc/interface_budget.rst`). |
 | Drain confirmation window | Assumes a PHY stops RXC within 1 µs of losing the link (assumed). A PHY that keeps RXC running for more than about 2.3 µs can lose up to a frame's partials, which the host sees as a sequence gap (DR-19). No test covers this. |
 | Resend port | A resend goes to a port other than the last one that actually sent the frame, and a frame given back unsent does not change that port. The specification says "another up port" for a frame whose port lost its clock; the reading for a frame that was never sent is the implementation's. |

@@ -86,3 +86,20 @@ FAIL test_dr02_drain_rate: drain block-read check: block 00030007 (partition 6, 
 - No receive clock is lost in these runs, so the block-read check's allowance for resent frames is not used.
 - The runs with 56 records use a one-line change to a scratch copy. They show that the checks pass on frames of
   56 records, not that the RTL change of the drain unit will.
+
+## After the change to frames of 56 records (commit ced45a6)
+
+The RTL of the drain with frames of 56 records was merged with the testbench that holds both checks, and the
+full-rate runs were repeated on commit ced45a6 (`make -C tb VARIANT=A fullrate`, then `B`). All three pass, and
+their figures equal those of the scratch copy above.
+
+```
+full rate: 95816 rows in 2092.5 us (45.79 M rows/s), 69.7% hits, 0 PAUSE frames, at most 4 ports draining at once
+SDRAM data beats: channel 0 127240 of 255400 clocks, channel 1 127240 of 255400 clocks
+PASS test_dr02_drain_rate                                          (variant A)
+full rate: 95810 rows in 2102.6 us (45.57 M rows/s), 66.5% hits, 0 PAUSE frames, at most 4 ports draining at once
+SDRAM data beats: channel 0 146440 of 256056 clocks, channel 1 146440 of 256056 clocks
+PASS test_dr02_drain_rate                                          (variant B)
+full rate: 48216 rows in 1297.6 us (37.16 M rows/s), 58.5% hits, 8 PAUSE frames, at most 4 ports draining at once
+PASS test_dr12_b_fullscale                                         (variant B)
+```
