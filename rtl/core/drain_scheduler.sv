@@ -89,6 +89,8 @@ module drain_scheduler
   logic [3:0]   table_head;
   logic [4:0]   table_count;
   logic [3:0]   table_tail;
+  logic [TABLE-1:0] head_select, tail_select;
+  logic         drained;
 
   // slots as seen from here
   logic [7:0] busy;
@@ -170,23 +172,38 @@ module drain_scheduler
     end
   end
 
-  // oldest-first is not needed for a resend, the lowest lost entry is taken
-  logic       lost_any;
-  logic [3:0] lost_first;
+  // Oldest-first is not needed for a resend, the lowest lost entry is
+  // taken. Lost entries are found two cycles after their state changes,
+  // which is still before the earliest next job start five cycles after a
+  // resend.
+  logic [TABLE-1:0] lost;
+  logic [3:0]       lost_group_any;
+  logic [3:0][1:0]  lost_group_index, lost_group_port;
+  logic [1:0]       lost_group;
+  logic             lost_any;
+  logic [3:0]       lost_first;
+  logic [1:0]       lost_first_port;
+
+  for (genvar g = 0; g < 4; g++) begin : lost_groups
+    assign lost_group_any[g] = lost[4*g +: 4] != 4'd0;
+    assign lost_group_index[g] = lost[4*g] ? 2'd0 : lost[4*g + 1] ? 2'd1 : lost[4*g + 2] ? 2'd2 : 2'd3;
+    assign lost_group_port[g] = lost[4*g] ? lost_port[4*g] : lost[4*g + 1] ? lost_port[4*g + 1] :
+                                lost[4*g + 2] ? lost_port[4*g + 2] : lost_port[4*g + 3];
+  end
+
+  assign lost_group = lost_group_any[0] ? 2'd0 : lost_group_any[1] ? 2'd1 : lost_group_any[2] ? 2'd2 : 2'd3;
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      lost <= '0;
       lost_any <= 1'b0;
       lost_first <= '0;
+      lost_first_port <= '0;
     end else begin
-      lost_any <= 1'b0;
-      lost_first <= '0;
-      for (int d = TABLE - 1; d >= 0; d--) begin
-        if (frame_state[d] == LOST) begin
-          lost_any <= 1'b1;
-          lost_first <= 4'(d);
-        end
-      end
+      for (int d = 0; d < TABLE; d++) lost[d] <= frame_state[d] == LOST;
+      lost_any <= lost_group_any != '0;
+      lost_first <= {lost_group, lost_group_index[lost_group]};
+      lost_first_port <= lost_group_port[lost_group];
     end
   end
 
@@ -202,8 +219,8 @@ module drain_scheduler
     eligible = port_free & port_up & ~port_paused;
 
     // a resend goes to another port unless no other port is up
-    others_up = port_up & ~(4'b1 << lost_port[lost_first]);
-    resend_ports = others_up != '0 ? eligible & ~(4'b1 << lost_port[lost_first]) : eligible;
+    others_up = port_up & ~(4'b1 << lost_first_port);
+    resend_ports = others_up != '0 ? eligible & ~(4'b1 << lost_first_port) : eligible;
     marker_ports = marker_due & port_free;
 
     new_choice = port_rotate;
@@ -306,7 +323,6 @@ module drain_scheduler
   frame_t resend_frame;
   logic [31:0] candidate_offset;
 
-  assign table_tail = table_head + table_count[3:0];
   assign resend_frame = frames[resend_descriptor];
   assign candidate_offset = run_offset_valid[candidate_partition] ? run_offset[candidate_partition] : 32'd0;
 
@@ -316,7 +332,11 @@ module drain_scheduler
   assign start_marker = settled && !resend_port_valid && phase == MARKING && marker_port_valid;
   assign start_new = settled && !resend_port_valid && !(phase == MARKING && marker_port_valid) && candidate_valid &&
                      new_port_valid && table_count != 5'(TABLE);
-  assign retire = table_count != '0 && frame_state[table_head] == CONFIRMED;
+  // The head entry is looked at a cycle ahead, and retires are three cycles
+  // apart for the ring pointers, which take that long to apply a free.
+  logic retire_ready, retired;
+
+  assign retire = retire_ready;
   assign marking_done = phase == MARKING && marker_due == '0 && job_state == IDLE;
   assign flush_clear = marking_done;
 
@@ -394,6 +414,12 @@ module drain_scheduler
       sent_once <= '0;
       table_head <= '0;
       table_count <= '0;
+      table_tail <= '0;
+      head_select <= TABLE'(1);
+      tail_select <= TABLE'(1);
+      drained <= 1'b0;
+      retire_ready <= 1'b0;
+      retired <= 1'b0;
       busy <= '0;
       slot_marker <= '0;
       slot_descriptor <= '0;
@@ -438,7 +464,10 @@ module drain_scheduler
       case (phase)
         NORMAL: if (flush_padded) phase <= DRAINING;
         DRAINING: begin
-          if (finished == '1 && table_count == '0 && job_state == IDLE) begin
+          // nothing can start once every run is finished, so the test may be a cycle old
+          drained <= finished == '1 && table_count == '0 && job_state == IDLE;
+          if (drained) begin
+            drained <= 1'b0;
             phase <= MARKING;
             marker_due <= port_up;
           end
@@ -468,14 +497,25 @@ module drain_scheduler
 
       // retire in table order
       if (retire) begin
-        frame_state[table_head] <= FREE;
-        sent_once[table_head] <= 1'b0;
+        for (int d = 0; d < TABLE; d++) begin
+          if (head_select[d]) begin
+            frame_state[d] <= FREE;
+            sent_once[d] <= 1'b0;
+          end
+        end
+        head_select <= {head_select[TABLE-2:0], head_select[TABLE-1]};
         table_head <= table_head + 4'd1;
         free_valid <= 1'b1;
         free_partition <= retire_partition[table_head];
         free_blocks <= retire_blocks[table_head];
       end
       table_count <= table_count + 5'(start_new) - 5'(retire);
+      if (start_new) begin
+        table_tail <= table_tail + 4'd1;
+        tail_select <= {tail_select[TABLE-2:0], tail_select[TABLE-1]};
+      end
+      retired <= retire;
+      retire_ready <= !retire && !retired && table_count != '0 && frame_state[table_head] == CONFIRMED;
 
       // job start
       if (start_resend || start_marker || start_new) begin
@@ -515,8 +555,12 @@ module drain_scheduler
         job_blocks <= '0;
       end
       if (start_new) begin
-        frame_state[table_tail] <= SENT;
-        lost_port[table_tail] <= new_port;
+        for (int d = 0; d < TABLE; d++) begin
+          if (tail_select[d]) begin
+            frame_state[d] <= SENT;
+            lost_port[d] <= new_port;
+          end
+        end
         port_rotate <= new_port + 2'd1;
         if (candidate_end_of_run) finished[candidate_partition] <= 1'b1;
         job_port <= new_port;
@@ -576,8 +620,10 @@ module drain_scheduler
   end
 
 `ifndef SYNTHESIS
-  // the two conditions that the job start relies on without testing them
+  // the conditions that the job start relies on without testing them
   always_ff @(posedge clk) begin
+    if (!reset && start_resend && frame_state[resend_descriptor] != LOST)
+      $error("drain_scheduler: resend of table entry %0d, which is not lost", resend_descriptor);
     if (!reset && settled && job_state != IDLE) $error("drain_scheduler: settled outside IDLE");
     if (!reset && start_new && phase == DRAINING && finished[candidate_partition])
       $error("drain_scheduler: new job for a finished partition");

@@ -35,27 +35,52 @@ module ring_pointers
   logic [15:0] read_copy_schedule [PARTITIONS];
   logic [15:0] free_copy_writer [PARTITIONS];
   logic [15:0] free_copy_free [PARTITIONS];
+  logic [15:0] free_copy_peak [PARTITIONS];
   logic [15:0] write_written, read_written, free_written;
 
-  logic [15:0] write_at_writer, write_at_scan, read_at_scan, read_at_schedule, free_at_writer, free_at_free;
-  logic [15:0] write_next, read_next, free_next;
+  logic [15:0] write_at_writer, write_at_scan, read_at_scan, read_at_schedule, free_at_writer;
+  logic [15:0] free_at_peak;
+  logic [15:0] write_next, read_next;
+
+  // The scan moves on by one partition every cycle, so the written flags of
+  // the next partition are registered a cycle ahead, with this cycle's
+  // pointer updates forwarded.
+  logic [3:0]  scan_next;
+  logic        scan_write_written, scan_read_written;
+
+  assign scan_next = scan_partition + 4'd1;
+
+  // A free is read, added and written in three cycles, which the scheduler
+  // allows by freeing at most every third cycle. Until then the ring looks
+  // fuller, which is safe.
+  logic        free_step, free_pending;
+  logic [3:0]  free_step_partition, free_pending_partition;
+  logic [3:0]  free_step_blocks;
+  logic [15:0] free_step_pointer, free_pending_pointer;
+  logic        free_step_written;
+
+  // the partition being written stays put from its check to its last beat
+  logic [15:0] write_advanced;
+
+  // peak fill, from the pointers after the cycle of a block write
+  logic [3:0]  peak_partition;
   logic [15:0] peak, held_write, held_free, held;
-  logic        held_check, peak_check;
+  logic [4:0]  peak_steps;
+
+  // full check
+  logic [15:0] check_write, check_free;
 
   assign write_at_writer = write_written[write_partition] ? write_copy_writer[write_partition] : '0;
-  assign write_at_scan = write_written[scan_partition] ? write_copy_scan[scan_partition] : '0;
-  assign read_at_scan = read_written[scan_partition] ? read_copy_scan[scan_partition] : '0;
+  assign write_at_scan = scan_write_written ? write_copy_scan[scan_partition] : '0;
+  assign read_at_scan = scan_read_written ? read_copy_scan[scan_partition] : '0;
   assign read_at_schedule = read_written[schedule_partition] ? read_copy_schedule[schedule_partition] : '0;
   assign free_at_writer = free_written[write_partition] ? free_copy_writer[write_partition] : '0;
-  assign free_at_free = free_written[free_partition] ? free_copy_free[free_partition] : '0;
+  assign free_at_peak = free_written[peak_partition] ? free_copy_peak[peak_partition] : '0;
 
-  assign write_next = write_at_writer + 16'd1;
+  assign write_next = write_advanced;
   assign read_next = read_at_schedule + 16'(schedule_blocks);
-  assign free_next = free_at_free + 16'(free_blocks);
 
   assign write_slot = write_at_writer[14:0];
-
-
 
   always_ff @(posedge clk) begin
     if (write_advance) begin
@@ -66,10 +91,34 @@ module ring_pointers
       read_copy_scan[schedule_partition] <= read_next;
       read_copy_schedule[schedule_partition] <= read_next;
     end
-    if (free_valid) begin
-      free_copy_writer[free_partition] <= free_next;
-      free_copy_free[free_partition] <= free_next;
+    if (free_pending) begin
+      free_copy_writer[free_pending_partition] <= free_pending_pointer;
+      free_copy_free[free_pending_partition] <= free_pending_pointer;
+      free_copy_peak[free_pending_partition] <= free_pending_pointer;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    free_step_partition <= free_partition;
+    free_step_blocks <= free_blocks;
+    free_step_pointer <= free_copy_free[free_partition];
+    free_step_written <= free_written[free_partition];
+    free_pending_partition <= free_step_partition;
+    free_pending_pointer <= (free_step_written ? free_step_pointer : '0) + 16'(free_step_blocks);
+
+    write_advanced <= check_write + 16'd1;
+    check_write <= write_at_writer;
+    check_free <= free_at_writer;
+
+    // A free is in the copies three cycles after it arrives, so the free
+    // pointer is read three cycles after the block write, when it holds
+    // exactly the frees up to that write.
+    if (write_advance) begin
+      held_write <= write_next;
+      peak_partition <= write_partition;
+    end
+    if (peak_steps[2]) held_free <= free_at_peak;
+    held <= held_write - held_free;
   end
 
   always_ff @(posedge clk) begin
@@ -77,40 +126,54 @@ module ring_pointers
       write_written <= '0;
       read_written <= '0;
       free_written <= '0;
+      free_step <= 1'b0;
+      free_pending <= 1'b0;
+      scan_write_written <= 1'b0;
+      scan_read_written <= 1'b0;
       write_full <= 1'b0;
       scan_block <= '0;
       scan_blocks <= '0;
-      held_write <= '0;
-      held_free <= '0;
-      held <= '0;
-      held_check <= 1'b0;
-      peak_check <= 1'b0;
+      peak_steps <= '0;
       peak <= '0;
       peak_increment <= 1'b0;
     end else begin
+      scan_write_written <= write_written[scan_next] || (write_advance && write_partition == scan_next);
+      scan_read_written <= read_written[scan_next] || (schedule_valid && schedule_partition == scan_next);
+
       // the scan answers a cycle after its partition is presented
       scan_block <= read_at_scan;
       scan_blocks <= write_at_scan - read_at_scan;
 
-      // the writer looks at the full flag two cycles after it picks a partition
-      write_full <= write_at_writer[14:0] == free_at_writer[14:0] && write_at_writer[15] != free_at_writer[15];
+      // the writer looks at the full flag three cycles after it picks a partition
+      write_full <= check_write[14:0] == check_free[14:0] && check_write[15] != check_free[15];
 
-      // peak fill, a few cycles behind the block writes
-      held_check <= write_advance;
-      held_write <= write_next;
-      held_free <= (free_valid && free_partition == write_partition) ? free_next : free_at_writer;
-      peak_check <= held_check;
-      held <= held_write - held_free;
+      peak_steps <= {peak_steps[3:0], write_advance};
       peak_increment <= 1'b0;
-      if (peak_check && held > peak) begin
+      if (peak_steps[4] && held > peak) begin
         peak <= peak + 16'd1;
         peak_increment <= 1'b1;
       end
 
       if (write_advance) write_written[write_partition] <= 1'b1;
       if (schedule_valid) read_written[schedule_partition] <= 1'b1;
-      if (free_valid) free_written[free_partition] <= 1'b1;
+      free_step <= free_valid;
+      free_pending <= free_step;
+      if (free_pending) free_written[free_pending_partition] <= 1'b1;
     end
   end
+
+`ifndef SYNTHESIS
+  // the written flags of the scan rely on its step of one partition a cycle
+  logic [3:0] scan_before;
+  logic       scan_started;
+
+  always_ff @(posedge clk) begin
+    scan_before <= scan_partition;
+    scan_started <= !reset;
+    if (!reset && scan_started && scan_partition != scan_before + 4'd1)
+      $error("ring_pointers: scan stepped from partition %0d to %0d", scan_before, scan_partition);
+    if (!reset && free_valid && (free_step || free_pending)) $error("ring_pointers: frees less than three cycles apart");
+  end
+`endif
 
 endmodule

@@ -74,8 +74,8 @@ module spill_drain
     .partials_spilled(partials_spilled)
   );
 
-  logic        fifo_valid, fifo_ready, stage_valid, stage_ready;
-  logic [68:0] fifo_data, stage_data;
+  logic        stage_valid, stage_ready;
+  logic [68:0] stage_data;
 
   async_fifo #(.WIDTH(69), .DEPTH_LOG2(4)) spill_fifo (
     .write_clk(core_clk),
@@ -85,21 +85,9 @@ module spill_drain
     .write_data(spill_data),
     .read_clk(sdram_clk),
     .read_reset(core_sdram_reset),
-    .read_valid(fifo_valid),
-    .read_ready(fifo_ready),
-    .read_data(fifo_data)
-  );
-
-  // keeps the staging decision out of the fifo pointer logic
-  skid_buffer #(.WIDTH(69)) spill_slice (
-    .clk(sdram_clk),
-    .reset(stage_reset),
-    .in_valid(fifo_valid),
-    .in_ready(fifo_ready),
-    .in_data(fifo_data),
-    .out_valid(stage_valid),
-    .out_ready(stage_ready),
-    .out_data(stage_data)
+    .read_valid(stage_valid),
+    .read_ready(stage_ready),
+    .read_data(stage_data)
   );
 
   // sdram_clk: staging, rings and the drain scheduler

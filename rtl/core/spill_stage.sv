@@ -25,15 +25,23 @@ module spill_stage
   input  logic        flush_clear
 );
 
-  // lowest set bit in two levels of four, {found, index}
-  function automatic logic [4:0] lowest_set(input logic [15:0] bits);
+  // lowest set bit in two levels of four, the groups first as {any, index}
+  // per group, then the first group that has one
+  function automatic logic [11:0] lowest_groups(input logic [15:0] bits);
     logic [3:0]      group_any;
     logic [3:0][1:0] group_index;
-    logic [1:0]      group;
     for (int g = 0; g < 4; g++) begin
       group_any[g] = bits[4*g +: 4] != 4'd0;
       group_index[g] = bits[4*g] ? 2'd0 : bits[4*g + 1] ? 2'd1 : bits[4*g + 2] ? 2'd2 : 2'd3;
     end
+    return {group_any, group_index};
+  endfunction
+
+  function automatic logic [4:0] first_group(input logic [11:0] groups);
+    logic [3:0]      group_any;
+    logic [3:0][1:0] group_index;
+    logic [1:0]      group;
+    {group_any, group_index} = groups;
     group = group_any[0] ? 2'd0 : group_any[1] ? 2'd1 : group_any[2] ? 2'd2 : 2'd3;
     return {group_any != 4'd0, group, group_index[group]};
   endfunction
@@ -42,6 +50,7 @@ module spill_stage
   // staging words written per partition, three per partial
   logic [PARTITIONS-1:0][4:0] filled;
   logic [PARTITIONS-1:0]      full;
+  logic [PARTITIONS-1:0]      one_left;
   logic [PARTITIONS-1:0]      occupied;
 
   // words the writer has read ahead of the partials written behind it
@@ -59,17 +68,22 @@ module spill_stage
   logic        out_pad;
   logic [4:0]  beat;
   logic [15:0] waiting;
-  logic [3:0]  rotate;
-  logic [3:0]  pick, picked;
-  logic        pick_valid, picked_valid;
+  logic [15:0] above;
+  logic [11:0] picked_above, picked_any;
+  logic [4:0]  first_above, first_any;
+  logic        picked_valid;
   logic        rotated;
   logic        token_held;
   logic        out_take;
+  logic        read_enable;
 
   // two-entry input queue
   logic [1:0][68:0] queue_data;
+  logic [1:0]       queue_open, queue_open_next;
+  logic [1:0]       queue_at_writer, queue_at_writer_next;
   logic [1:0]       queue_count;
   logic             queue_write, queue_read;
+  logic             load;
   logic             take;
 
   // incoming word
@@ -77,40 +91,78 @@ module spill_stage
   logic [3:0]  in_partition;
   logic [63:0] in_data;
   logic [4:0]  in_address;
-  logic        in_blocked;
   logic        in_write;
+
+  // writer state of the next cycle
+  logic        start_next, caught_up_next;
+  logic        near_writer;
 
   // The queue keeps the staging decision off the enables of the data
   // registers ahead of it. Its head is chosen by a read pointer.
   assign word_ready = !reset && queue_count != 2'd2;
+  assign load = word_valid && word_ready;
   assign {in_token, in_partition, in_data} = queue_data[queue_read];
   assign in_address = filled[in_partition];
 
   always_ff @(posedge clk) begin
-    if (word_valid && word_ready) queue_data[queue_write] <= word_data;
+    if (load) queue_data[queue_write] <= word_data;
+    queue_open <= queue_open_next;
+    queue_at_writer <= queue_at_writer_next;
     if (reset) begin
       queue_count <= '0;
       queue_write <= 1'b0;
       queue_read <= 1'b0;
     end else begin
-      queue_count <= queue_count + 2'(word_valid && word_ready) - 2'(take);
-      if (word_valid && word_ready) queue_write <= !queue_write;
+      queue_count <= queue_count + 2'(load) - 2'(take);
+      if (load) queue_write <= !queue_write;
       if (take) queue_read <= !queue_read;
     end
   end
 
   // A partial may go into a block that is being written only behind the
-  // writer, which has then already read the words it overwrites. Both terms
-  // come from registers, to keep the fifo handshake short.
-  assign in_blocked = full[in_partition] || (writing && write_partition == in_partition && caught_up);
-  assign take = queue_count != 2'd0 && !reset && !token_seen && (in_token || !in_blocked);
+  // writer, which has then already read the words it overwrites. Whether the
+  // partition of a queued word can take it is registered with the word, so
+  // the take decision does not look up the partition.
+  assign take = queue_count != 2'd0 && !reset && !token_seen && (in_token || queue_open[queue_read]);
   assign in_write = take && !in_token;
-  assign behind_write = in_write && writing && in_partition == write_partition;
+  assign behind_write = in_write && writing && queue_at_writer[queue_read];
   assign lead_one = lead == 5'd1;
+  assign start_next = checking == 2'd3 && !ring_full;
+  assign caught_up_next = caught_up ? read_enable == behind_write : lead_one && !read_enable && behind_write;
+
+  // The flag for the next cycle comes from registers only and may close a
+  // partition a cycle early. A block write starting, or a writer that can
+  // fall back to a lead of zero, closes its partition, and a word behind a
+  // head of the same partition takes the head as written.
+  assign near_writer = start_next || (writing && (caught_up || lead_one));
+
+  function automatic logic closed(input logic at_writer, input logic near, input logic is_full,
+                                  input logic is_one_left, input logic behind_same);
+    return (at_writer && near) || is_full || (behind_same && is_one_left);
+  endfunction
+
+  logic [3:0] arriving;
+  logic       arriving_closed;
+
+  assign arriving = word_data[67:64];
+  assign arriving_closed = closed(write_partition == arriving, near_writer, full[arriving], one_left[arriving],
+                                  queue_count != 2'd0 && in_partition == arriving);
+
+  for (genvar e = 0; e < 2; e++) begin : entries
+    logic [3:0] kept;
+    logic       kept_closed;
+
+    assign kept = queue_data[e][67:64];
+    assign kept_closed = closed(write_partition == kept, near_writer, full[kept], one_left[kept],
+                                queue_read != 1'(e) && queue_data[1 - e][67:64] == kept);
+    assign queue_open_next[e] = !(load && queue_write == 1'(e) ? arriving_closed : kept_closed);
+
+    // may lag a change of writer partition, which is made three cycles before the writing starts
+    assign queue_at_writer_next[e] = write_partition == (load && queue_write == 1'(e) ? arriving : kept);
+  end
 
   // Staging writes are registered, so they land a cycle after the word is
   // taken. That is still behind the writer's read of the same address.
-  logic        read_enable;
   logic [63:0] read_data;
   logic        stage_write;
   logic [8:0]  stage_address;
@@ -136,22 +188,17 @@ module spill_stage
 
   assign waiting = full | (token_seen ? occupied : '0);
 
-  // round robin from the partition after the last one written
-  logic [15:0] waiting_above;
-  logic [4:0]  lowest_above, lowest_any;
-
-  assign waiting_above = waiting & ~((16'd1 << rotate) - 16'd1);
-  assign lowest_above = lowest_set(waiting_above);
-  assign lowest_any = lowest_set(waiting);
-  assign pick = lowest_above[4] ? lowest_above[3:0] : lowest_any[3:0];
-  assign pick_valid = lowest_any[4];
-
-  // The choice is registered and taken only in a cycle whose rotation it
-  // saw, which after a full ring costs one idle cycle.
+  // Round robin from the partition after the last one written. The choice
+  // is registered half way and taken only in a cycle whose rotation it saw,
+  // which after a full ring costs one idle cycle.
   always_ff @(posedge clk) begin
-    picked <= pick;
-    picked_valid <= pick_valid;
+    picked_above <= lowest_groups(waiting & above);
+    picked_any <= lowest_groups(waiting);
   end
+
+  assign first_above = first_group(picked_above);
+  assign first_any = first_group(picked_any);
+  assign picked_valid = first_any[4];
 
   // the staging output register holds a beat until the controller takes it
   assign ring_partition = write_partition;
@@ -166,6 +213,7 @@ module spill_stage
       token_seen <= 1'b0;
       filled <= '0;
       full <= '0;
+      one_left <= '0;
       occupied <= '0;
       lead <= '0;
       caught_up <= 1'b1;
@@ -179,7 +227,7 @@ module spill_stage
       out_pad <= 1'b0;
       beat <= '0;
       mem_write_valid <= 1'b0;
-      rotate <= '0;
+      above <= '1;
       ring_advance <= 1'b0;
       flush_padded <= 1'b0;
     end else begin
@@ -198,27 +246,29 @@ module spill_stage
       for (int p = 0; p < PARTITIONS; p++) begin
         if (in_write && in_partition == 4'(p)) begin
           filled[p] <= filled[p] + 5'd1;
-          full[p] <= filled[p] == 5'd23;
+          full[p] <= one_left[p];
+          one_left[p] <= filled[p] == 5'd22;
           occupied[p] <= 1'b1;
         end
       end
 
-      // choose a partition, then look at its ring two cycles later
+      // choose a partition, then look at its ring three cycles later
       rotated <= 1'b0;
       if (!writing && checking == '0 && picked_valid && !rotated) begin
-        write_partition <= picked;
+        write_partition <= first_above[4] ? first_above[3:0] : first_any[3:0];
         checking <= 2'd1;
       end
-      if (checking == 2'd1) checking <= 2'd2;
-      if (checking == 2'd2) begin
+      if (checking == 2'd1 || checking == 2'd2) checking <= checking + 2'd1;
+      if (checking == 2'd3) begin
         checking <= '0;
-        rotate <= write_partition + 4'd1;
+        above <= 16'hFFFE << write_partition;
         rotated <= 1'b1;
         if (!ring_full) begin
           writing <= 1'b1;
           pad_from <= filled[write_partition];
           filled[write_partition] <= '0;
           full[write_partition] <= 1'b0;
+          one_left[write_partition] <= 1'b0;
           occupied[write_partition] <= 1'b0;
           read_word <= '0;
           beat <= '0;
@@ -227,7 +277,7 @@ module spill_stage
 
       // The lead moves by one step at most, so the caught-up flag follows
       // from the old lead without an adder behind the handshake.
-      if (checking == 2'd2 && !ring_full) begin
+      if (start_next) begin
         lead <= '0;
         caught_up <= 1'b1;
       end else begin
@@ -236,7 +286,7 @@ module spill_stage
           2'b01: lead <= lead - 5'd1;
           default: ;
         endcase
-        caught_up <= caught_up ? read_enable == behind_write : lead_one && !read_enable && behind_write;
+        caught_up <= caught_up_next;
       end
 
       // a partly filled block is padded with count-0 partials
@@ -260,5 +310,14 @@ module spill_stage
     // the request follows the source reset, as the drain ports do
     if (stream_reset) mem_write_valid <= 1'b0;
   end
+
+`ifndef SYNTHESIS
+  // the registered flag never opens a partition that the direct lookup keeps closed
+  always_ff @(posedge clk) begin
+    if (!reset && queue_count != 2'd0 && !in_token && queue_open[queue_read] &&
+        (full[in_partition] || (writing && write_partition == in_partition && caught_up)))
+      $error("spill_stage: staging flag opens partition %0d", in_partition);
+  end
+`endif
 
 endmodule

@@ -154,7 +154,7 @@ it, or take the fill counters off the decision.
 | Flip-flops | 2,318 | 2,749 |
 | DP16KD | 10 | 10 |
 
-## Not checked
+## Not checked at run 13
 
 Only seeds 1 and 2 were run, and only out of context. sdram_clk reaches 135 to 140 MHz and misses its
 166 MHz target on every seed and variant. The LUT figure is above the 4,300 LUTs that the budget gives to the
@@ -167,3 +167,101 @@ probe reached the core while it was in reset. That test also failed once on vari
 first access after the release came 171 cycles late) and passed on the next source, so the probes depend on
 where the drain frames fall against the reset. The source before run 9 passes it on variant B
 (SEED 107), so this failure is open against the retimed drain.
+
+## Frames of 56 records and the sdram_clk paths
+
+Run 13 was repeated first with the commands above and gave the same figures on both variants and seeds. Run 14
+is the source with frames of 56 records. The frame now ends on a block boundary, so the read index inside a
+block and the compares that kept or dropped a partial by position are gone from the scheduler and the ring
+pointers.
+
+From run 14 on, nextpnr also wrote its report and routed netlist for the failing-endpoint list of
+scripts/path_report.py (at 166 MHz for sdram_clk and tx_clk and 125 MHz for core_clk). The place and route
+command is therefore
+
+```
+nextpnr-ecp5 --threads 1 --out-of-context --85k --package CABGA756 --speed 8 --freq 125 \
+             --json spill_drain.json --seed 2 --report report.json --detailed-timing-report --write routed.json
+```
+
+with the synthesis command of run 9. Each row gives VARIANT 1 on seed 1 and seed 2, and the worst sdram_clk
+path of the seed named. Figures are in MHz.
+
+| Run | sdram_clk | tx_clk | core_clk | Worst sdram_clk path | Change after it |
+|---|---|---|---|---|---|
+| 14 | 145.75, 140.02 | 183.49, 181.13 | 172.56, 165.40 | seed 2: head word partition, full flag, take, lead (7.14 ns) | every queue entry carries a registered flag that its partition can take it, computed from the next state of the fill flags and the writer |
+| 14 B | 140.65, 132.24 | 181.72, 187.69 | 149.97, 168.89 | seed 2: rotation, mask subtraction and lowest-set search into the registered choice (7.56 ns) | |
+| 15 | 139.90, 139.96 | 184.06, 175.84 | 154.87, 162.71 | seed 2: as run 14 B (7.14 ns) | round-robin mask kept in a register, ring pointers read a cycle before the full compare and the writer checks the ring three cycles after its choice, written flags of the scan looked up a cycle ahead, write pointer increment registered during the block, ring peak from its own pointer copy, lost entries by groups of four, frame table tail in a register, retire decided a cycle ahead |
+| 15 S | 137.72 | 180.70 | 172.77 | seed 1: as run 14 B (7.26 ns) | spill_slice removed (seed 1 only) |
+| 16 | 148.77, 141.82 | 181.82, 187.79 | 146.16, 140.85 | seed 2: frame table state, lost-entry search and the port of that entry (7.05 ns) | staging flag computed for a cycle with and without a write, lost entries registered before the search |
+| 17 | 153.00, 152.74 | 169.26, 180.05 | 174.22, 161.97 | seed 1: freed partition, pointer RAM, add into the write data of three pointer copies (6.54 ns) | one lookup of the arriving word for both queue entries, round-robin choice registered as two candidates, frees written to the copies a cycle after they arrive |
+| 18 | 157.33, 149.93 | 163.77, 189.93 | 175.10, 169.00 | seed 2: lost vector, one-hot selection of the lowest entry into its port (6.67 ns) | port of the lost entry chosen by groups of four, round-robin choice registered per group |
+| 19 | 146.76, 151.86 | 182.15, 180.64 | 171.26, 166.00 | seed 1: freed partition, pointer RAM and add (6.81 ns) | |
+| 19 B | 152.44, 147.25 | 186.32, 189.61 | 180.47, 162.81 | seed 2: queue read pointer, take, staging write into the queue flag (6.79 ns) | staging flag from registers only, a free read, added and written in three steps with retires three cycles apart |
+| 20 | 141.96, 154.75 | 184.60, 169.26 | 167.67, 166.20 | seed 1: port choice, job start, frame table state (7.04 ns) | frame table entries chosen by one-hot head and tail registers, end of the drain phase tested a cycle earlier, match with the writer partition registered per queue entry |
+| 20 B | 152.98, 157.68 | 185.01, 184.03 | 149.39, 166.25 | seed 1: queue read pointer, take, caught-up flag (6.54 ns) | |
+| 21 | 155.69, 158.81 | 182.15, 190.37 | 163.03, 170.18 | seed 1: read pointer written flag, pointer RAM and add into the scan copy (6.42 ns) | none |
+| 21 B | 157.73, 158.63 | 175.44, 188.71 | 174.49, 167.39 | seed 2: scheduled partition, pointer RAM and add into the write data of the read pointer copies (6.30 ns) | |
+
+The staging flag of run 20 does not follow the lookup it replaces cycle for cycle. It closes a partition one
+cycle early in two cases, when the writer of that partition has a lead of one and when the word ahead of it is
+of the same partition and the block has one word left. Both are needed so that the flag depends on registers
+only. A simulation check stops the unit testbench if the flag of the head word ever opens a partition that the
+direct lookup keeps closed. It fired when the lead-of-one term was left out.
+
+The skid buffer between the spill FIFO and the stage was added in run 1 to keep the staging decision out of the
+FIFO read pointer. The stage ready now depends only on the queue count, so the buffer was removed (run 15 S gave
+the same figures as run 15) and a spill word reaches the stage one cycle sooner.
+
+The cycles added inside the unit are these. A block write starts one cycle later after its partition is chosen.
+A word for the partition being written waits one cycle more when the writer is one word ahead, and a word behind
+one of the same partition waits a cycle when the block has one word left. A free reaches the ring pointers three
+cycles after it arrives, and the ring looks fuller until then. Frames retire at most every third cycle. A lost
+frame is found one cycle later, which is still before the next job can start. The ring peak count moves three
+cycles later, and the marker phase of a flush starts one cycle later. None of these changes the frames, the
+sequence counts, the confirmation window or the counters at the ports.
+
+The worst path of run 21 on seed 2 (VARIANT 2):
+
+```
+clk-to-q  0.40  0.40 Source scheduler.schedule_partition_TRELLIS_FF_Q.Q
+logic     0.18  2.97 Source rings.read_copy_schedule.0.2_DO_2_LUT4_Z.F
+logic     0.18  3.67 Source rings.read_next_CCU2C_S1_B0_LUT4_Z.F
+logic     0.29  5.39 Source rings.read_next_CCU2C_S1_7$CCU2_COMB1.F
+setup     0.00  6.30 Source rings.read_copy_schedule.0.3$DPRAM_COMB3.WD
+2.15 ns logic, 4.15 ns routing
+```
+
+Run 21 on both seeds and variants:
+
+| Variant | Seed | sdram_clk | tx_clk | core_clk |
+|---|---|---|---|---|
+| 1 | 1 | 155.69 MHz | 182.15 MHz | 163.03 MHz |
+| 1 | 2 | 158.81 MHz | 190.37 MHz | 170.18 MHz |
+| 2 | 1 | 157.73 MHz | 175.44 MHz | 174.49 MHz |
+| 2 | 2 | 158.63 MHz | 188.71 MHz | 167.39 MHz |
+
+tx_clk and core_clk meet 166 MHz and 125 MHz on every seed and variant. sdram_clk reaches 155.7 to 158.8 MHz and
+is still 4% to 6% short of 166 MHz. Its worst path is now the read pointer update: the scheduled partition
+addresses the pointer RAM, the written flag gates it, schedule_blocks is added and the sum goes to the write
+data of both read pointer copies, with two thirds of the delay in routing. The scan comes back to a partition
+only every 16 cycles, so the sum can be registered and written a cycle later, which has not been tried. Behind it,
+within 0.2 ns, are the frame table update after a job start, the staging lead and caught-up flag after a take,
+and the marker flags. tx_clk is bound by the frame buffer output (4.1 to 4.3 ns clock to output) into the word
+register, and run 18 showed it can fall to 164 MHz when that register is placed away from the RAM.
+
+| Resource, VARIANT 1 | Run 13 | Run 21 |
+|---|---|---|
+| Logic cells (TRELLIS_COMB) | 5,429 | 5,282 |
+| LUT4 | 3,365 | 3,328 |
+| CCU2C | 539 | 496 |
+| Distributed RAM (TRELLIS_DPR16X4) | 110 | 112 |
+| Flip-flops | 2,749 | 2,773 |
+| DP16KD | 10 | 10 |
+
+## Not checked at run 21
+
+Only seeds 1 and 2 were run, and only out of context. The routed delays inside the full design were not
+checked. The unit testbench prints the ring peak but does not compute it, so the later peak check is covered only
+by reading the code. With the source of run 21 the spill_drain unit testbench passes on seeds 1 and 2, and the
+top-level suites pass 28 of 28 on variant A and 28 of 28 on variant B.

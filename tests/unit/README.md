@@ -148,7 +148,11 @@ read twice, because only a rebuilt frame reads its blocks again. The cases are a
 victims, slow memory with gaps in read bursts, a paused port (no new frame is
 offered on it after 700 cycles), four pulled cables (DR-13), two while a frame is
 on the wire and two at 250 and 470 cycles into the window after a frame, and a
-core reset in mid-traffic followed by a clean run.
+core reset in mid-traffic followed by a clean run. The simulation checks inside
+the RTL also stop the bench: a staging flag that opens a partition the direct
+lookup keeps closed, a resend of a frame table entry that is not lost, two frees
+less than three cycles apart and a drain scan that does not step by one
+partition a cycle.
 
 ### clock_reset
 
