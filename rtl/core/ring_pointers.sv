@@ -38,9 +38,9 @@ module ring_pointers
   logic [15:0] free_copy_peak [PARTITIONS];
   logic [15:0] write_written, read_written, free_written;
 
-  logic [15:0] write_at_writer, write_at_scan, read_at_scan, read_at_schedule, free_at_writer;
+  logic [15:0] write_at_writer, write_at_scan, read_at_scan, free_at_writer;
   logic [15:0] free_at_peak;
-  logic [15:0] write_next, read_next;
+  logic [15:0] write_next;
 
   // The scan moves on by one partition every cycle, so the written flags of
   // the next partition are registered a cycle ahead, with this cycle's
@@ -49,6 +49,15 @@ module ring_pointers
   logic        scan_write_written, scan_read_written;
 
   assign scan_next = scan_partition + 4'd1;
+
+  // A read pointer is read, added and written to its copies in three
+  // cycles. The scan comes back to a partition only every 16 cycles, and the
+  // next frame of the partition is scheduled from a later scan.
+  logic        read_step, read_pending;
+  logic [3:0]  read_step_partition, read_pending_partition;
+  logic [3:0]  read_step_blocks;
+  logic [15:0] read_step_pointer, read_pending_pointer;
+  logic        read_step_written;
 
   // A free is read, added and written in three cycles, which the scheduler
   // allows by freeing at most every third cycle. Until then the ring looks
@@ -73,12 +82,10 @@ module ring_pointers
   assign write_at_writer = write_written[write_partition] ? write_copy_writer[write_partition] : '0;
   assign write_at_scan = scan_write_written ? write_copy_scan[scan_partition] : '0;
   assign read_at_scan = scan_read_written ? read_copy_scan[scan_partition] : '0;
-  assign read_at_schedule = read_written[schedule_partition] ? read_copy_schedule[schedule_partition] : '0;
   assign free_at_writer = free_written[write_partition] ? free_copy_writer[write_partition] : '0;
   assign free_at_peak = free_written[peak_partition] ? free_copy_peak[peak_partition] : '0;
 
   assign write_next = write_advanced;
-  assign read_next = read_at_schedule + 16'(schedule_blocks);
 
   assign write_slot = write_at_writer[14:0];
 
@@ -87,9 +94,9 @@ module ring_pointers
       write_copy_writer[write_partition] <= write_next;
       write_copy_scan[write_partition] <= write_next;
     end
-    if (schedule_valid) begin
-      read_copy_scan[schedule_partition] <= read_next;
-      read_copy_schedule[schedule_partition] <= read_next;
+    if (read_pending) begin
+      read_copy_scan[read_pending_partition] <= read_pending_pointer;
+      read_copy_schedule[read_pending_partition] <= read_pending_pointer;
     end
     if (free_pending) begin
       free_copy_writer[free_pending_partition] <= free_pending_pointer;
@@ -99,6 +106,12 @@ module ring_pointers
   end
 
   always_ff @(posedge clk) begin
+    read_step_partition <= schedule_partition;
+    read_step_blocks <= schedule_blocks;
+    read_step_pointer <= read_copy_schedule[schedule_partition];
+    read_step_written <= read_written[schedule_partition];
+    read_pending_partition <= read_step_partition;
+    read_pending_pointer <= (read_step_written ? read_step_pointer : '0) + 16'(read_step_blocks);
     free_step_partition <= free_partition;
     free_step_blocks <= free_blocks;
     free_step_pointer <= free_copy_free[free_partition];
@@ -126,6 +139,8 @@ module ring_pointers
       write_written <= '0;
       read_written <= '0;
       free_written <= '0;
+      read_step <= 1'b0;
+      read_pending <= 1'b0;
       free_step <= 1'b0;
       free_pending <= 1'b0;
       scan_write_written <= 1'b0;
@@ -138,7 +153,7 @@ module ring_pointers
       peak_increment <= 1'b0;
     end else begin
       scan_write_written <= write_written[scan_next] || (write_advance && write_partition == scan_next);
-      scan_read_written <= read_written[scan_next] || (schedule_valid && schedule_partition == scan_next);
+      scan_read_written <= read_written[scan_next] || (read_pending && read_pending_partition == scan_next);
 
       // the scan answers a cycle after its partition is presented
       scan_block <= read_at_scan;
@@ -155,7 +170,9 @@ module ring_pointers
       end
 
       if (write_advance) write_written[write_partition] <= 1'b1;
-      if (schedule_valid) read_written[schedule_partition] <= 1'b1;
+      read_step <= schedule_valid;
+      read_pending <= read_step;
+      if (read_pending) read_written[read_pending_partition] <= 1'b1;
       free_step <= free_valid;
       free_pending <= free_step;
       if (free_pending) free_written[free_pending_partition] <= 1'b1;
@@ -173,6 +190,9 @@ module ring_pointers
     if (!reset && scan_started && scan_partition != scan_before + 4'd1)
       $error("ring_pointers: scan stepped from partition %0d to %0d", scan_before, scan_partition);
     if (!reset && free_valid && (free_step || free_pending)) $error("ring_pointers: frees less than three cycles apart");
+    if (!reset && schedule_valid && ((read_step && schedule_partition == read_step_partition) ||
+                                     (read_pending && schedule_partition == read_pending_partition)))
+      $error("ring_pointers: partition %0d scheduled again within two cycles", schedule_partition);
   end
 `endif
 

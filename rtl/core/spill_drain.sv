@@ -59,7 +59,7 @@ module spill_drain
 
   // core_clk: keys restored, partials and the flush token into sdram_clk
   logic        spill_valid, spill_ready;
-  logic [68:0] spill_data;
+  logic [84:0] spill_data;
 
   spill_unhash unhash (
     .clk(core_clk),
@@ -75,9 +75,9 @@ module spill_drain
   );
 
   logic        stage_valid, stage_ready;
-  logic [68:0] stage_data;
+  logic [84:0] stage_data;
 
-  async_fifo #(.WIDTH(69), .DEPTH_LOG2(4)) spill_fifo (
+  async_fifo #(.WIDTH(85), .DEPTH_LOG2(4)) spill_fifo (
     .write_clk(core_clk),
     .write_reset(core_reset),
     .write_valid(spill_valid),

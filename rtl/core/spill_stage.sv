@@ -7,7 +7,7 @@ module spill_stage
 
   input  logic        word_valid,
   output logic        word_ready,
-  input  logic [68:0] word_data,
+  input  logic [84:0] word_data,
 
   // ring of the partition being written
   output logic [3:0]  ring_partition,
@@ -81,6 +81,9 @@ module spill_stage
   logic [1:0][68:0] queue_data;
   logic [1:0]       queue_open, queue_open_next;
   logic [1:0]       queue_at_writer, queue_at_writer_next;
+  logic [1:0][PARTITIONS-1:0] queue_select;
+  logic [PARTITIONS-1:0]      head_select;
+  logic             queue_same;
   logic [1:0]       queue_count;
   logic             queue_write, queue_read;
   logic             load;
@@ -103,9 +106,14 @@ module spill_stage
   assign load = word_valid && word_ready;
   assign {in_token, in_partition, in_data} = queue_data[queue_read];
   assign in_address = filled[in_partition];
+  assign head_select = queue_select[queue_read];
 
   always_ff @(posedge clk) begin
-    if (load) queue_data[queue_write] <= word_data;
+    if (load) begin
+      queue_data[queue_write] <= word_data[68:0];
+      queue_select[queue_write] <= word_data[84:69];
+      queue_same <= word_data[67:64] == in_partition;
+    end
     queue_open <= queue_open_next;
     queue_at_writer <= queue_at_writer_next;
     if (reset) begin
@@ -141,23 +149,25 @@ module spill_stage
     return (at_writer && near) || is_full || (behind_same && is_one_left);
   endfunction
 
-  logic [3:0] arriving;
-  logic       arriving_closed;
+  logic [3:0]            arriving;
+  logic [PARTITIONS-1:0] arriving_select;
+  logic                  arriving_closed;
 
   assign arriving = word_data[67:64];
-  assign arriving_closed = closed(write_partition == arriving, near_writer, full[arriving], one_left[arriving],
-                                  queue_count != 2'd0 && in_partition == arriving);
+  assign arriving_select = word_data[84:69];
+  assign arriving_closed = closed(write_partition == arriving, near_writer, (full & arriving_select) != '0,
+                                  (one_left & arriving_select) != '0, queue_count != 2'd0 && in_partition == arriving);
 
   for (genvar e = 0; e < 2; e++) begin : entries
     logic [3:0] kept;
     logic       kept_closed;
 
     assign kept = queue_data[e][67:64];
-    assign kept_closed = closed(write_partition == kept, near_writer, full[kept], one_left[kept],
-                                queue_read != 1'(e) && queue_data[1 - e][67:64] == kept);
+    // the writer partition is set three cycles before it can be near, so a registered match will do
+    assign kept_closed = closed(queue_at_writer[e], near_writer, (full & queue_select[e]) != '0,
+                                (one_left & queue_select[e]) != '0, queue_read != 1'(e) && queue_same);
     assign queue_open_next[e] = !(load && queue_write == 1'(e) ? arriving_closed : kept_closed);
 
-    // may lag a change of writer partition, which is made three cycles before the writing starts
     assign queue_at_writer_next[e] = write_partition == (load && queue_write == 1'(e) ? arriving : kept);
   end
 
@@ -244,7 +254,7 @@ module spill_stage
       token_held <= token_seen && !flush_clear;
 
       for (int p = 0; p < PARTITIONS; p++) begin
-        if (in_write && in_partition == 4'(p)) begin
+        if (in_write && head_select[p]) begin
           filled[p] <= filled[p] + 5'd1;
           full[p] <= one_left[p];
           one_left[p] <= filled[p] == 5'd22;

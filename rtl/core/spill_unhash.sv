@@ -11,7 +11,7 @@ module spill_unhash
 
   output logic        word_valid,
   input  logic        word_ready,
-  output logic [68:0] word_data,
+  output logic [84:0] word_data,
 
   output logic [31:0] partials_spilled
 );
@@ -41,6 +41,7 @@ module spill_unhash
   logic       flush_pending;
   logic       output_free;
   payload_t   current;
+  logic [PARTITIONS-1:0] current_select;
 
   assign output_free = !word_valid || word_ready;
   assign take = stage_valid[STAGES-1] && (!busy || (output_free && phase == 2'd2));
@@ -48,6 +49,9 @@ module spill_unhash
   assign accept = victim_valid && victim_ready;
   assign pop = busy && output_free && phase == 2'd2;
   assign current = payload[payload_read];
+
+  // the partition also goes one-hot, for the lookups of the staging queue
+  assign current_select = PARTITIONS'(1) << current.partition;
 
   // the pipeline holds at most STAGES victims and the serializer one more
   assign victim_ready = !reset && advance && in_flight < 3'(PAYLOAD_DEPTH);
@@ -105,16 +109,16 @@ module spill_unhash
       if (busy && output_free) begin
         word_valid <= 1'b1;
         case (phase)
-          2'd0: word_data <= {1'b0, current.partition, key, current.count};
-          2'd1: word_data <= {1'b0, current.partition, current.acc0};
-          default: word_data <= {1'b0, current.partition, current.acc1};
+          2'd0: word_data <= {current_select, 1'b0, current.partition, key, current.count};
+          2'd1: word_data <= {current_select, 1'b0, current.partition, current.acc0};
+          default: word_data <= {current_select, 1'b0, current.partition, current.acc1};
         endcase
         phase <= phase == 2'd2 ? 2'd0 : phase + 2'd1;
         if (phase == 2'd0) partials_spilled <= partials_spilled + 32'd1;
         if (phase == 2'd2) busy <= 1'b0;
       end else if (!busy && output_free && flush_pending && !victim_valid && in_flight == 3'd0) begin
         word_valid <= 1'b1;
-        word_data <= {1'b1, 68'd0};
+        word_data <= {16'd0, 1'b1, 68'd0};
         flush_pending <= 1'b0;
       end
 

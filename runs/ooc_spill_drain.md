@@ -184,8 +184,9 @@ nextpnr-ecp5 --threads 1 --out-of-context --85k --package CABGA756 --speed 8 --f
              --json spill_drain.json --seed 2 --report report.json --detailed-timing-report --write routed.json
 ```
 
-with the synthesis command of run 9. Each row gives VARIANT 1 on seed 1 and seed 2, and the worst sdram_clk
-path of the seed named. Figures are in MHz.
+with the synthesis command of run 9 and seeds 1 and 2. Each row gives seed 1 and seed 2 of VARIANT 1, or of
+VARIANT 2 where marked B, and the worst sdram_clk path of the seed named. Figures are in MHz. The change in a
+row was made after the run of that row, and the rows of one run share it.
 
 | Run | sdram_clk | tx_clk | core_clk | Worst sdram_clk path | Change after it |
 |---|---|---|---|---|---|
@@ -200,8 +201,12 @@ path of the seed named. Figures are in MHz.
 | 19 B | 152.44, 147.25 | 186.32, 189.61 | 180.47, 162.81 | seed 2: queue read pointer, take, staging write into the queue flag (6.79 ns) | staging flag from registers only, a free read, added and written in three steps with retires three cycles apart |
 | 20 | 141.96, 154.75 | 184.60, 169.26 | 167.67, 166.20 | seed 1: port choice, job start, frame table state (7.04 ns) | frame table entries chosen by one-hot head and tail registers, end of the drain phase tested a cycle earlier, match with the writer partition registered per queue entry |
 | 20 B | 152.98, 157.68 | 185.01, 184.03 | 149.39, 166.25 | seed 1: queue read pointer, take, caught-up flag (6.54 ns) | |
-| 21 | 155.69, 158.81 | 182.15, 190.37 | 163.03, 170.18 | seed 1: read pointer written flag, pointer RAM and add into the scan copy (6.42 ns) | none |
-| 21 B | 157.73, 158.63 | 175.44, 188.71 | 174.49, 167.39 | seed 2: scheduled partition, pointer RAM and add into the write data of the read pointer copies (6.30 ns) | |
+| 21 | 155.69, 158.81 | 182.15, 190.37 | 163.03, 170.18 | seed 1: read pointer written flag, pointer RAM and add into the scan copy (6.42 ns) | |
+| 21 B | 157.73, 158.63 | 175.44, 188.71 | 174.49, 167.39 | seed 2: scheduled partition, pointer RAM and add into the write data of the read pointer copies (6.30 ns) | read pointer sum registered and written a cycle later, per-entry one-hot partition for the staging write enables and the lookups of queued words, registered match of the two queue entries |
+| 22 | 166.83, 161.39 | 183.42, 185.05 | 161.45, 169.29 | seed 2: read pointer written flag, pointer RAM and add into the registered sum (6.20 ns) | |
+| 22 B | 156.08, 156.30 | 184.88, 185.77 | 169.78, 176.83 | seed 1: head word partition compared with the arriving word, into the queue flag (6.41 ns) | read pointer read, added and written in three steps, partition carried one-hot through the spill FIFO so the arriving word needs no decoder |
+| 23 | 180.80, 166.33 | 170.13, 187.93 | 173.49, 157.80 | seed 2: release choice into the reset of the registered release index (6.01 ns) | none |
+| 23 B | 170.91, 175.78 | 178.67, 180.51 | 154.54, 160.72 | seed 1: port of the lost entry into the reset of the resend port (5.85 ns) | |
 
 The staging flag of run 20 does not follow the lookup it replaces cycle for cycle. It closes a partition one
 cycle early in two cases, when the writer of that partition has a lead of one and when the word ahead of it is
@@ -211,57 +216,60 @@ direct lookup keeps closed. It fired when the lead-of-one term was left out.
 
 The skid buffer between the spill FIFO and the stage was added in run 1 to keep the staging decision out of the
 FIFO read pointer. The stage ready now depends only on the queue count, so the buffer was removed (run 15 S gave
-the same figures as run 15) and a spill word reaches the stage one cycle sooner.
+the same figures as run 15) and a spill word reaches the stage one cycle sooner. The FIFO is 16 bits wider
+instead, because it carries the partition one-hot.
 
 The cycles added inside the unit are these. A block write starts one cycle later after its partition is chosen.
 A word for the partition being written waits one cycle more when the writer is one word ahead, and a word behind
 one of the same partition waits a cycle when the block has one word left. A free reaches the ring pointers three
-cycles after it arrives, and the ring looks fuller until then. Frames retire at most every third cycle. A lost
-frame is found one cycle later, which is still before the next job can start. The ring peak count moves three
-cycles later, and the marker phase of a flush starts one cycle later. None of these changes the frames, the
-sequence counts, the confirmation window or the counters at the ports.
+cycles after it arrives, and the ring looks fuller until then. Frames retire at most every third cycle. A read
+pointer reaches its copies three cycles after the frame is scheduled, while the scan comes back to the partition
+only after 16. A lost frame is found one cycle later, which is still before the next job can start. The ring
+peak count moves three cycles later, and the marker phase of a flush starts one cycle later. None of these
+changes the frames, the sequence counts, the confirmation window or the counters at the ports.
 
-The worst path of run 21 on seed 2 (VARIANT 2):
+The report and routed netlist do not change the result. Run 21 placed and routed again without them, VARIANT 1
+on seed 1, gave the same 155.69, 182.15 and 163.03 MHz.
 
-```
-clk-to-q  0.40  0.40 Source scheduler.schedule_partition_TRELLIS_FF_Q.Q
-logic     0.18  2.97 Source rings.read_copy_schedule.0.2_DO_2_LUT4_Z.F
-logic     0.18  3.67 Source rings.read_next_CCU2C_S1_B0_LUT4_Z.F
-logic     0.29  5.39 Source rings.read_next_CCU2C_S1_7$CCU2_COMB1.F
-setup     0.00  6.30 Source rings.read_copy_schedule.0.3$DPRAM_COMB3.WD
-2.15 ns logic, 4.15 ns routing
-```
-
-Run 21 on both seeds and variants:
+Run 23 on both seeds and variants:
 
 | Variant | Seed | sdram_clk | tx_clk | core_clk |
 |---|---|---|---|---|
-| 1 | 1 | 155.69 MHz | 182.15 MHz | 163.03 MHz |
-| 1 | 2 | 158.81 MHz | 190.37 MHz | 170.18 MHz |
-| 2 | 1 | 157.73 MHz | 175.44 MHz | 174.49 MHz |
-| 2 | 2 | 158.63 MHz | 188.71 MHz | 167.39 MHz |
+| 1 | 1 | 180.80 MHz | 170.13 MHz | 173.49 MHz |
+| 1 | 2 | 166.33 MHz | 187.93 MHz | 157.80 MHz |
+| 2 | 1 | 170.91 MHz | 178.67 MHz | 154.54 MHz |
+| 2 | 2 | 175.78 MHz | 180.51 MHz | 160.72 MHz |
 
-tx_clk and core_clk meet 166 MHz and 125 MHz on every seed and variant. sdram_clk reaches 155.7 to 158.8 MHz and
-is still 4% to 6% short of 166 MHz. Its worst path is now the read pointer update: the scheduled partition
-addresses the pointer RAM, the written flag gates it, schedule_blocks is added and the sum goes to the write
-data of both read pointer copies, with two thirds of the delay in routing. The scan comes back to a partition
-only every 16 cycles, so the sum can be registered and written a cycle later, which has not been tried. Behind it,
-within 0.2 ns, are the frame table update after a job start, the staging lead and caught-up flag after a take,
-and the marker flags. tx_clk is bound by the frame buffer output (4.1 to 4.3 ns clock to output) into the word
-register, and run 18 showed it can fall to 164 MHz when that register is placed away from the RAM.
+All three clocks meet their targets of 166, 166 and 125 MHz on both seeds and both variants. The margin of
+sdram_clk is small on VARIANT 1 seed 2 (166.33 MHz, 6.01 ns), where the worst path is the choice of the next
+slot release into the reset input of the registered release index:
 
-| Resource, VARIANT 1 | Run 13 | Run 21 |
+```
+clk-to-q  0.40  0.40 Source scheduler.release_index_TRELLIS_FF_Q_2.Q
+logic     0.18  2.28 Source scheduler.release_seen_TRELLIS_FF_Q_2_CE_LUT4_Z.F
+logic     0.18  4.44 Source scheduler.release_pick_any_LUT4_Z_B_LUT4_D.F
+logic     0.18  5.08 Source scheduler.release_index_TRELLIS_FF_Q_1_LSR_LUT4_Z.F
+setup     0.29  6.01 Source scheduler.release_index_TRELLIS_FF_Q_1.LSR
+1.76 ns logic, 4.25 ns routing
+```
+
+The other worst sdram_clk paths of run 23 are in the scheduler too, between the candidate and the job registers
+(5.53 and 5.69 ns) and from the lost entry to the resend port (5.85 ns). tx_clk is bound by the frame buffer
+output (4.1 to 4.3 ns clock to output) into the word register, or by the byte handshake into the buffer read
+enable, and falls to 170 MHz when those are placed apart.
+
+| Resource, VARIANT 1 | Run 13 | Run 23 |
 |---|---|---|
-| Logic cells (TRELLIS_COMB) | 5,429 | 5,282 |
-| LUT4 | 3,365 | 3,328 |
+| Logic cells (TRELLIS_COMB) | 5,429 | 5,294 |
+| LUT4 | 3,365 | 3,316 |
 | CCU2C | 539 | 496 |
-| Distributed RAM (TRELLIS_DPR16X4) | 110 | 112 |
-| Flip-flops | 2,749 | 2,773 |
+| Distributed RAM (TRELLIS_DPR16X4) | 110 | 116 |
+| Flip-flops | 2,749 | 2,881 |
 | DP16KD | 10 | 10 |
 
-## Not checked at run 21
+## Not checked at run 23
 
-Only seeds 1 and 2 were run, and only out of context. The routed delays inside the full design were not
-checked. The unit testbench prints the ring peak but does not compute it, so the later peak check is covered only
-by reading the code. With the source of run 21 the spill_drain unit testbench passes on seeds 1 and 2, and the
+Only seeds 1 and 2 were run, and only out of context, so the margins inside the full design were not checked.
+The unit testbench prints the ring peak but does not compute it, so the later peak check is covered only by
+reading the code. With the source of run 23 the spill_drain unit testbench passes on seeds 1 and 2, and the
 top-level suites pass 28 of 28 on variant A and 28 of 28 on variant B.

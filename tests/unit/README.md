@@ -151,8 +151,8 @@ on the wire and two at 250 and 470 cycles into the window after a frame, and a
 core reset in mid-traffic followed by a clean run. The simulation checks inside
 the RTL also stop the bench: a staging flag that opens a partition the direct
 lookup keeps closed, a resend of a frame table entry that is not lost, two frees
-less than three cycles apart and a drain scan that does not step by one
-partition a cycle.
+less than three cycles apart, a partition scheduled again within two cycles and
+a drain scan that does not step by one partition a cycle.
 
 ### clock_reset
 
@@ -204,7 +204,7 @@ give.
 | one step of H⁻¹ skipped | spill_drain | block holds a key of another partition |
 | staging skips a word after each one written | spill_drain | block holds a key of another partition |
 | run offsets kept across a flush | spill_drain | offset never delivered |
-| end-of-run flag never set | spill_drain | the same frame sent again and again, no flush end |
+| end-of-run flag never set | spill_drain | the same frame sent again, taken for a resend on the port that sent it |
 | marker on port 0 only | spill_drain | port sent 0 markers |
 | lost frames never marked | spill_drain | offset never delivered after a pulled cable |
 | confirmation window of 100 cycles | spill_drain | offset never delivered after a pulled cable |
