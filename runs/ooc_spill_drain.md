@@ -193,7 +193,7 @@ row was made after the run of that row, and the rows of one run share it.
 | 14 | 145.75, 140.02 | 183.49, 181.13 | 172.56, 165.40 | seed 2: head word partition, full flag, take, lead (7.14 ns) | every queue entry carries a registered flag that its partition can take it, computed from the next state of the fill flags and the writer |
 | 14 B | 140.65, 132.24 | 181.72, 187.69 | 149.97, 168.89 | seed 2: rotation, mask subtraction and lowest-set search into the registered choice (7.56 ns) | |
 | 15 | 139.90, 139.96 | 184.06, 175.84 | 154.87, 162.71 | seed 2: as run 14 B (7.14 ns) | round-robin mask kept in a register, ring pointers read a cycle before the full compare and the writer checks the ring three cycles after its choice, written flags of the scan looked up a cycle ahead, write pointer increment registered during the block, ring peak from its own pointer copy, lost entries by groups of four, frame table tail in a register, retire decided a cycle ahead |
-| 15 S | 137.72 | 180.70 | 172.77 | seed 1: as run 14 B (7.26 ns) | spill_slice removed (seed 1 only) |
+| 15 S | 137.72 | 180.70 | 172.77 | seed 1: as run 14 B (7.26 ns) | |
 | 16 | 148.77, 141.82 | 181.82, 187.79 | 146.16, 140.85 | seed 2: frame table state, lost-entry search and the port of that entry (7.05 ns) | staging flag computed for a cycle with and without a write, lost entries registered before the search |
 | 17 | 153.00, 152.74 | 169.26, 180.05 | 174.22, 161.97 | seed 1: freed partition, pointer RAM, add into the write data of three pointer copies (6.54 ns) | one lookup of the arriving word for both queue entries, round-robin choice registered as two candidates, frees written to the copies a cycle after they arrive |
 | 18 | 157.33, 149.93 | 163.77, 189.93 | 175.10, 169.00 | seed 2: lost vector, one-hot selection of the lowest entry into its port (6.67 ns) | port of the lost entry chosen by groups of four, round-robin choice registered per group |
@@ -215,9 +215,10 @@ only. A simulation check stops the unit testbench if the flag of the head word e
 direct lookup keeps closed. It fired when the lead-of-one term was left out.
 
 The skid buffer between the spill FIFO and the stage was added in run 1 to keep the staging decision out of the
-FIFO read pointer. The stage ready now depends only on the queue count, so the buffer was removed (run 15 S gave
-the same figures as run 15) and a spill word reaches the stage one cycle sooner. The FIFO is 16 bits wider
-instead, because it carries the partition one-hot.
+FIFO read pointer. The stage ready now depends only on the queue count, so the buffer was removed and a spill
+word reaches the stage one cycle sooner. Run 15 S is run 15 without the buffer, on seed 1 only, and came within
+2% of run 15 on sdram_clk and tx_clk. The FIFO is 16 bits wider instead, because it carries the partition
+one-hot.
 
 The cycles added inside the unit are these. A block write starts one cycle later after its partition is chosen.
 A word for the partition being written waits one cycle more when the writer is one word ahead, and a word behind
