@@ -273,4 +273,7 @@ enable, and falls to 170 MHz when those are placed apart.
 Only seeds 1 and 2 were run, and only out of context, so the margins inside the full design were not checked.
 The unit testbench prints the ring peak but does not compute it, so the later peak check is covered only by
 reading the code. With the source of run 23 the spill_drain unit testbench passes on seeds 1 and 2, and the
-top-level suites pass 28 of 28 on variant A and 28 of 28 on variant B.
+top-level suites pass 28 of 28 on variant A and 28 of 28 on variant B. The full-rate runs outside CI pass as
+well. test_dr02_drain_rate took 45.79 M rows/s at 69.7% hits on variant A and 45.57 M rows/s at 66.5% hits on
+variant B, with no PAUSE from the card and four ports draining at once, and test_dr12_b_fullscale passes on
+variant B.
