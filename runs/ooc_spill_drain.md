@@ -154,7 +154,7 @@ it, or take the fill counters off the decision.
 | Flip-flops | 2,318 | 2,749 |
 | DP16KD | 10 | 10 |
 
-## Not checked
+## Not checked at run 13
 
 Only seeds 1 and 2 were run, and only out of context. sdram_clk reaches 135 to 140 MHz and misses its
 166 MHz target on every seed and variant. The LUT figure is above the 4,300 LUTs that the budget gives to the
@@ -167,3 +167,113 @@ probe reached the core while it was in reset. That test also failed once on vari
 first access after the release came 171 cycles late) and passed on the next source, so the probes depend on
 where the drain frames fall against the reset. The source before run 9 passes it on variant B
 (SEED 107), so this failure is open against the retimed drain.
+
+## Frames of 56 records and the sdram_clk paths
+
+Run 13 was repeated first with the commands above and gave the same figures on both variants and seeds. Run 14
+is the source with frames of 56 records. The frame now ends on a block boundary, so the read index inside a
+block and the compares that kept or dropped a partial by position are gone from the scheduler and the ring
+pointers.
+
+From run 14 on, nextpnr also wrote its report and routed netlist for the failing-endpoint list of
+scripts/path_report.py (at 166 MHz for sdram_clk and tx_clk and 125 MHz for core_clk). The place and route
+command is therefore
+
+```
+nextpnr-ecp5 --threads 1 --out-of-context --85k --package CABGA756 --speed 8 --freq 125 \
+             --json spill_drain.json --seed 2 --report report.json --detailed-timing-report --write routed.json
+```
+
+with the synthesis command of run 9 and seeds 1 and 2. Each row gives seed 1 and seed 2 of VARIANT 1, or of
+VARIANT 2 where marked B, and the worst sdram_clk path of the seed named. Figures are in MHz. The change in a
+row was made after the run of that row, and the rows of one run share it.
+
+| Run | sdram_clk | tx_clk | core_clk | Worst sdram_clk path | Change after it |
+|---|---|---|---|---|---|
+| 14 | 145.75, 140.02 | 183.49, 181.13 | 172.56, 165.40 | seed 2: head word partition, full flag, take, lead (7.14 ns) | every queue entry carries a registered flag that its partition can take it, computed from the next state of the fill flags and the writer |
+| 14 B | 140.65, 132.24 | 181.72, 187.69 | 149.97, 168.89 | seed 2: rotation, mask subtraction and lowest-set search into the registered choice (7.56 ns) | |
+| 15 | 139.90, 139.96 | 184.06, 175.84 | 154.87, 162.71 | seed 2: as run 14 B (7.14 ns) | round-robin mask kept in a register, ring pointers read a cycle before the full compare and the writer checks the ring three cycles after its choice, written flags of the scan looked up a cycle ahead, write pointer increment registered during the block, ring peak from its own pointer copy, lost entries by groups of four, frame table tail in a register, retire decided a cycle ahead |
+| 15 S | 137.72 | 180.70 | 172.77 | seed 1: as run 14 B (7.26 ns) | |
+| 16 | 148.77, 141.82 | 181.82, 187.79 | 146.16, 140.85 | seed 2: frame table state, lost-entry search and the port of that entry (7.05 ns) | staging flag computed for a cycle with and without a write, lost entries registered before the search |
+| 17 | 153.00, 152.74 | 169.26, 180.05 | 174.22, 161.97 | seed 1: freed partition, pointer RAM, add into the write data of three pointer copies (6.54 ns) | one lookup of the arriving word for both queue entries, round-robin choice registered as two candidates, frees written to the copies a cycle after they arrive |
+| 18 | 157.33, 149.93 | 163.77, 189.93 | 175.10, 169.00 | seed 2: lost vector, one-hot selection of the lowest entry into its port (6.67 ns) | port of the lost entry chosen by groups of four, round-robin choice registered per group |
+| 19 | 146.76, 151.86 | 182.15, 180.64 | 171.26, 166.00 | seed 1: freed partition, pointer RAM and add (6.81 ns) | |
+| 19 B | 152.44, 147.25 | 186.32, 189.61 | 180.47, 162.81 | seed 2: queue read pointer, take, staging write into the queue flag (6.79 ns) | staging flag from registers only, a free read, added and written in three steps with retires three cycles apart |
+| 20 | 141.96, 154.75 | 184.60, 169.26 | 167.67, 166.20 | seed 1: port choice, job start, frame table state (7.04 ns) | frame table entries chosen by one-hot head and tail registers, end of the drain phase tested a cycle earlier, match with the writer partition registered per queue entry |
+| 20 B | 152.98, 157.68 | 185.01, 184.03 | 149.39, 166.25 | seed 1: queue read pointer, take, caught-up flag (6.54 ns) | |
+| 21 | 155.69, 158.81 | 182.15, 190.37 | 163.03, 170.18 | seed 1: read pointer written flag, pointer RAM and add into the scan copy (6.42 ns) | |
+| 21 B | 157.73, 158.63 | 175.44, 188.71 | 174.49, 167.39 | seed 2: scheduled partition, pointer RAM and add into the write data of the read pointer copies (6.30 ns) | read pointer sum registered and written a cycle later, per-entry one-hot partition for the staging write enables and the lookups of queued words, registered match of the two queue entries |
+| 22 | 166.83, 161.39 | 183.42, 185.05 | 161.45, 169.29 | seed 2: read pointer written flag, pointer RAM and add into the registered sum (6.20 ns) | |
+| 22 B | 156.08, 156.30 | 184.88, 185.77 | 169.78, 176.83 | seed 1: head word partition compared with the arriving word, into the queue flag (6.41 ns) | read pointer read, added and written in three steps, partition carried one-hot through the spill FIFO so the arriving word needs no decoder |
+| 23 | 180.80, 166.33 | 170.13, 187.93 | 173.49, 157.80 | seed 2: release choice into the reset of the registered release index (6.01 ns) | none |
+| 23 B | 170.91, 175.78 | 178.67, 180.51 | 154.54, 160.72 | seed 1: port of the lost entry into the reset of the resend port (5.85 ns) | |
+
+The staging flag of run 20 does not follow the lookup it replaces cycle for cycle. It closes a partition one
+cycle early in two cases, when the writer of that partition has a lead of one and when the word ahead of it is
+of the same partition and the block has one word left. Both are needed so that the flag depends on registers
+only. A simulation check stops the unit testbench if the flag of the head word ever opens a partition that the
+direct lookup keeps closed. It fired when the lead-of-one term was left out.
+
+The skid buffer between the spill FIFO and the stage was added in run 1 to keep the staging decision out of the
+FIFO read pointer. The stage ready now depends only on the queue count, so the buffer was removed and a spill
+word reaches the stage one cycle sooner. Run 15 S is run 15 without the buffer, on seed 1 only, and came within
+2% of run 15 on sdram_clk and tx_clk. The FIFO is 16 bits wider instead, because it carries the partition
+one-hot.
+
+The cycles added inside the unit are these. A block write starts one cycle later after its partition is chosen.
+A word for the partition being written waits one cycle more when the writer is one word ahead, and a word behind
+one of the same partition waits a cycle when the block has one word left. A free reaches the ring pointers three
+cycles after it arrives, and the ring looks fuller until then. Frames retire at most every third cycle. A read
+pointer reaches its copies three cycles after the frame is scheduled, while the scan comes back to the partition
+only after 16. A lost frame is found one cycle later, which is still before the next job can start. The ring
+peak count moves three cycles later, and the marker phase of a flush starts one cycle later. None of these
+changes the frames, the sequence counts, the confirmation window or the counters at the ports.
+
+The report and routed netlist do not change the result. Run 21 placed and routed again without them, VARIANT 1
+on seed 1, gave the same 155.69, 182.15 and 163.03 MHz.
+
+Run 23 on both seeds and variants:
+
+| Variant | Seed | sdram_clk | tx_clk | core_clk |
+|---|---|---|---|---|
+| 1 | 1 | 180.80 MHz | 170.13 MHz | 173.49 MHz |
+| 1 | 2 | 166.33 MHz | 187.93 MHz | 157.80 MHz |
+| 2 | 1 | 170.91 MHz | 178.67 MHz | 154.54 MHz |
+| 2 | 2 | 175.78 MHz | 180.51 MHz | 160.72 MHz |
+
+All three clocks meet their targets of 166, 166 and 125 MHz on both seeds and both variants. The margin of
+sdram_clk is small on VARIANT 1 seed 2 (166.33 MHz, 6.01 ns), where the worst path is the choice of the next
+slot release into the reset input of the registered release index:
+
+```
+clk-to-q  0.40  0.40 Source scheduler.release_index_TRELLIS_FF_Q_2.Q
+logic     0.18  2.28 Source scheduler.release_seen_TRELLIS_FF_Q_2_CE_LUT4_Z.F
+logic     0.18  4.44 Source scheduler.release_pick_any_LUT4_Z_B_LUT4_D.F
+logic     0.18  5.08 Source scheduler.release_index_TRELLIS_FF_Q_1_LSR_LUT4_Z.F
+setup     0.29  6.01 Source scheduler.release_index_TRELLIS_FF_Q_1.LSR
+1.76 ns logic, 4.25 ns routing
+```
+
+The other worst sdram_clk paths of run 23 are in the scheduler too, between the candidate and the job registers
+(5.53 and 5.69 ns) and from the lost entry to the resend port (5.85 ns). tx_clk is bound by the frame buffer
+output (4.1 to 4.3 ns clock to output) into the word register, or by the byte handshake into the buffer read
+enable, and falls to 170 MHz when those are placed apart.
+
+| Resource, VARIANT 1 | Run 13 | Run 23 |
+|---|---|---|
+| Logic cells (TRELLIS_COMB) | 5,429 | 5,294 |
+| LUT4 | 3,365 | 3,316 |
+| CCU2C | 539 | 496 |
+| Distributed RAM (TRELLIS_DPR16X4) | 110 | 116 |
+| Flip-flops | 2,749 | 2,881 |
+| DP16KD | 10 | 10 |
+
+## Not checked at run 23
+
+Only seeds 1 and 2 were run, and only out of context, so the margins inside the full design were not checked.
+The unit testbench prints the ring peak but does not compute it, so the later peak check is covered only by
+reading the code. With the source of run 23 the spill_drain unit testbench passes on seeds 1 and 2, and the
+top-level suites pass 28 of 28 on variant A and 28 of 28 on variant B. The full-rate runs outside CI pass as
+well. test_dr02_drain_rate took 45.79 M rows/s at 69.7% hits on variant A and 45.57 M rows/s at 66.5% hits on
+variant B, with no PAUSE from the card and four ports draining at once, and test_dr12_b_fullscale passes on
+variant B.
