@@ -44,9 +44,10 @@ fe48b58, and every run that decided something has a record in `runs/`.
 | Combining cache alone at 125 MHz or better (a third above 93.75 MHz), both variants, three seeds | `runs/ooc_combining_cache.md` |
 | Crossbar and row parser alone above 125 MHz | `runs/ooc_crossbar.md` |
 | MAC port (rx and tx above 181 MHz), SDRAM lockstep (169 MHz) and register block (151 MHz) alone a third above their clocks | `runs/ooc_mac_port.md`, `runs/ooc_shell.md` |
-| Spill and drain alone: tx_clk 181.65 to 190.80 MHz and core_clk 162.10 MHz or more, both variants, seeds 1 and 2 (sdram_clk is a known issue below) | `runs/ooc_spill_drain.md` |
+| Spill and drain alone a third above their clocks, both variants, seeds 1 and 2 (run 23 of the record, RTL of commit dd9480d): sdram_clk 166.33 to 180.80 MHz, tx_clk 170.13 to 187.93 MHz, core_clk 154.54 to 173.49 MHz | `runs/ooc_spill_drain.md` |
 | Protocol models of the drain messages and of the cache pipeline, each under five minutes, every planted fault caught; guard proof at full width | `make model`, `runs/model_make_model.md` |
 | Top-level tests of both variants against the reference model, stream monitors on every internal stream and the drain block-read check: 28 tests per variant pass at commit ced45a6 (hot key, distinct keys with PAUSE, overflow, clock loss, bad FCS, each domain reset, mixed 70%, 9,000-byte data and control frames, SDRAM_STATUS with a failed calibration, SOFT_RESET pairs, one test per review finding) | `make test`, in CI |
+| Line coverage of the RTL over the CI tests of both variants: 97.5% of 2,753 lines at commit dd9480d, against the 90% of a release | `make -C tb VARIANT=A coverage`, `B`, `make -C tb coverage-report`, `runs/coverage.md` |
 | Unit benches written from the specification (10 benches) and their planted faults caught | `tests/unit/`, in CI; 30 planted faults caught, run on commit 4b0afbc |
 | Full-rate runs on commit ced45a6: DR-02 at 70% hits without PAUSE, four ports draining at once (A 45.79 M rows/s, 69.7% hits; B 45.57 M rows/s, 66.5%), DR-12 variant B full-scale hot key raising PAUSE, all merged equal | `make -C tb VARIANT=A fullrate` and `B`, `runs/fullrate.md` |
 | SDRAM traffic at 70% hits 688 MB/s, within the 700 MB/s of 70% efficiency: drain frames of at most 56 records (seven whole blocks) read each block once, checked in every test by the drain block-read check | `doc/specification.rst` (Rates), `tb/drain_read_check.sv` |
@@ -66,8 +67,6 @@ fe48b58, and every run that decided something has a record in `runs/`.
 | Shell regions at full size | With the shell regions of `flow/regions.py`, the static placer's strict legaliser had not finished after 30 minutes on variant A, also after the global clock fix, and an earlier run that got past it made no progress in refinement for 40 minutes. `make pnr` therefore places without regions (`runs/pnr_full_size.md`). The golden image places with them. |
 | Shell placement lock | nextpnr 0.11.1 aborts in the refinement of the static placer when shell cells are bound to sites before placement (`Assertion failure: index < length`, relptr.h), with either binding method and with or without regions (`runs/flow_shell_lock.md`). Locked runs therefore use HeAP (`flow/settings.mk`), which took about five minutes per global iteration at full size. The shell placement check has passed only on a reduced design. |
 | Release checks | Not run on the full images: four seeds, hold on every seed, the routed crossing check, the shell placement check and the flash image with the golden fallback. Fallback cannot be tried without a board. |
-| Spill and drain sdram_clk alone | 135.12 to 140.19 MHz out of context (both variants, seeds 1 and 2) against the 166 MHz that a third above 125 MHz asks. The worst path is the staging decision: the head word's partition selects its full flag, which with the caught-up flag enables the fill counter, occupied flag and lead (7.1 to 7.4 ns, about 5.2 ns of it routing). |
-| Line coverage | 96.9% of 2,556 RTL lines in variant A, from the 15 tests that passed on an earlier tree. Variant B and the merged report were not run. |
 | Netlist runs | No stream monitor runs on a netlist (the modules they bind to are flattened away), variant A runs with the product's `COUNT_LIMIT` so count evictions are not reached, and the block RAM and multiplier models were written for this run and not compared with a vendor model. |
 | Resources above the estimates | After packing, A uses 62,009 and B 63,761 LUT cells (TRELLIS_COMB) of 83,640 against the 51,300 estimate (runs of commit bdad3cf), 166 of 208 block RAMs against 148, and B 80 of 156 multipliers (five per cache rather than six). The MACs are about 3,700 LUTs each against 2,600, and use six RAMs each because a control request is held until its FCS is known and a reply is stored whole. |
 | SDRAM clock phase | The forwarded SDRAM clock is now sdram_clk inverted (4.0 ns behind the outputs, 3.83 ns before), which leaves 0.60 ns of setup margin for read data at the FPGA (0.77 ns before) on assumed board and SDRAM figures (`doc/interface_budget.rst`). |

@@ -82,3 +82,18 @@ control (1). Their contents were not examined line by line in this run.
 - The coverage report does not compare the tests that left data with the test list, so a run in which tests fail
   is measured on the tests that passed and can still pass the 90% limit.
 - Only line coverage is taken. Toggle and branch coverage are not measured.
+
+## Current RTL and testbench (commit dd9480d)
+
+The coverage was taken again on commit dd9480d, which holds the drain of 56-record frames, the retimed spill
+and drain, and the testbench with the drain block-read check and the host's 56-record rule. Every CI test of
+both variants passed, so all 56 runs left data (`PARALLEL=2`, the same three commands as above).
+
+```
+total                                                 2753    2684    97.5%
+PASS coverage: 97.5% of RTL lines from 56 tests
+```
+
+Against the baseline of commit c1ca47d the files that changed are the drain scheduler (326 lines, all hit), the
+ring pointers (78, all hit), the spill stage (115, all hit) and the drain port (87, 83 hit). The 69 lines not hit
+are in the same files as in the baseline, and they were not examined line by line.
