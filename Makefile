@@ -196,18 +196,22 @@ PNR := $(BUILD)/pnr
 PNR_VARIANTS := a b
 PNR_THREADS := 4
 PNR_ROUTER := router1
+# optional pre-place script, for example flow/partition_rams.py (partition RAMs
+# bound to sites) or flow/partition_floorplan.py (and their logic held in boxes)
+PNR_PRE_PLACE :=
 
 pnr: $(PNR_VARIANTS:%=$(PNR)/%/record.md)
 
 $(PNR)/%/pnr.hash: $(BUILD)/synth/top_%.json FORCE
-	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(PNR_FLAGS) $(PLACER) parallel-refine $(PNR_ROUTER) $(SEED)" $(LPF) \
-	    flow/constant_inputs.py $<
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(PNR_FLAGS) $(PLACER) parallel-refine $(PNR_ROUTER) $(SEED)$(if $(PNR_PRE_PLACE), $(PNR_PRE_PLACE))" \
+	    $(LPF) flow/constant_inputs.py $(if $(PNR_PRE_PLACE),$(PNR_PRE_PLACE) flow/partitions.py) $<
 
 $(PNR)/%/routed.json: $(PNR)/%/pnr.hash
 	@mkdir -p $(@D)
 	@git describe --always --dirty > $(@D)/commit
 	-start=$$(date +%s); nextpnr-ecp5 $(PNR_FLAGS) --placer $(PLACER) --parallel-refine --router $(PNR_ROUTER) \
-	    --threads $(PNR_THREADS) --seed $(SEED) --json $(BUILD)/synth/top_$*.json --timing-allow-fail \
+	    $(if $(PNR_PRE_PLACE),--pre-place $(PNR_PRE_PLACE)) --threads $(PNR_THREADS) --seed $(SEED) \
+	    --json $(BUILD)/synth/top_$*.json --timing-allow-fail \
 	    --write $@.tmp --textcfg $(@D)/routed.config --report $(@D)/report.json --detailed-timing-report \
 	    -l $(@D)/pnr.log > $(@D)/pnr.out 2>&1; echo $$? > $(@D)/pnr.status; echo $$(( $$(date +%s) - start )) > $(@D)/seconds
 	@test -s $@.tmp || { echo "no routed netlist for $*, see $(@D)/pnr.log"; exit 1; }

@@ -1,0 +1,86 @@
+import re
+
+# Each partition keeps its buffer and cache RAMs side by side in one block RAM
+# row. Crossbar group g (partitions 4g to 4g + 3) takes row ROWS[g], and the
+# sites left of FIRST_X and right of LAST_X stay free for the shell, the spill
+# staging and the drain buffers.
+ROWS = (22, 46, 70, 82)
+FIRST_X = 40
+LAST_X = 111
+PER_PARTITION = 8
+
+# The logic box of a partition is made of the columns of its eight sites and
+# the band of rows nearest its RAM row. The bands of the two lower RAM rows,
+# 12 rows apart, overlap. Multipliers stay free, and cells of the rest of the
+# core and of the shell may use the boxes.
+BANDS = {22: (12, 33), 46: (35, 57), 70: (57, 79), 82: (74, 95)}
+COLUMNS = ((38, 56), (57, 76), (77, 94), (95, 113))
+STEERED = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
+
+RAM = re.compile(r"core\.u_core\.g_partition\[(\d+)\]\.(buffer|cache)\..*\.memory\.0\.(\d+)$")
+MEMBER = re.compile(r"core\.u_core\.g_partition\[(\d+)\]\.")
+
+
+def bind_rams(ctx):
+    sites = {}
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) != "DP16KD":
+            continue
+        location = ctx.getBelLocation(bel)
+        if location.y in ROWS and FIRST_X <= location.x <= LAST_X:
+            sites.setdefault(location.y, []).append((location.x, bel))
+
+    rams = {}
+    for name, cell in ctx.cells:
+        match = RAM.match(name) if cell.type == "DP16KD" else None
+        if match:
+            partition, unit, index = int(match.group(1)), match.group(2), int(match.group(3))
+            rams.setdefault(partition, []).append((unit != "buffer", index, name))
+
+    if sorted(rams) != list(range(16)) or any(len(cells) != PER_PARTITION for cells in rams.values()):
+        raise RuntimeError(f"partitions: expected {PER_PARTITION} RAMs in each of 16 partitions, "
+                           f"found {[len(rams.get(q, [])) for q in range(16)]}")
+    for row in ROWS:
+        if len(sites.get(row, [])) != 4 * PER_PARTITION:
+            raise RuntimeError(f"partitions: row {row} has {len(sites.get(row, []))} sites, needs {4 * PER_PARTITION}")
+
+    for partition, cells in sorted(rams.items()):
+        row = sorted(sites[ROWS[partition // 4]])
+        chosen = row[PER_PARTITION * (partition % 4):PER_PARTITION * (partition % 4 + 1)]
+        for (_, _, name), (_, bel) in zip(sorted(cells), chosen):
+            ctx.cells[name].setAttr("BEL", bel)
+    print(f"partitions: {sum(len(cells) for cells in rams.values())} partition RAMs bound in rows {ROWS}")
+
+
+def constrain_boxes(ctx):
+    steered = {}
+    for name, cell in ctx.cells:
+        match = MEMBER.match(name)
+        if match and cell.type in STEERED:
+            steered[name] = int(match.group(1))
+
+    # A flip-flop fed on DI by a LUT shares its slice, so it follows the LUT's
+    # box or stays free with it. Split between two boxes the pair has no site.
+    for name in list(steered):
+        cell = ctx.cells[name]
+        if cell.type != "TRELLIS_FF":
+            continue
+        for port, info in cell.ports:
+            if port != "DI" or info.net is None or info.net.driver.cell is None:
+                continue
+            driver = info.net.driver.cell
+            if driver.name in steered:
+                steered[name] = steered[driver.name]
+            elif driver.type == "TRELLIS_COMB":
+                del steered[name]
+
+    for partition in range(16):
+        x0, x1 = COLUMNS[partition % 4]
+        y0, y1 = BANDS[ROWS[partition // 4]]
+        ctx.createRectangularRegion(f"partition{partition}", x0, y0, x1, y1)
+
+    counts = [0] * 16
+    for name, partition in steered.items():
+        ctx.constrainCellToRegion(name, f"partition{partition}")
+        counts[partition] += 1
+    print(f"partitions: cells per partition box {counts}")
