@@ -266,3 +266,58 @@ specification, found DR-18 to DR-25.
      - Added to the table with their method, together with the values held
        beside the toggles of the drain and the epoch.
      - crossing check on the routed report
+
+Drain frames of 56 records
+==========================
+
+The change of DR-20 to frames of seven whole blocks was read again with only the
+requirements and the specification, and every figure it touches was
+recomputed. The arithmetic agreed apart from two roundings, and the reading
+found DR-26 to DR-29.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 9 32 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-26
+     - Partition 3 sends run offset 56 (blocks 7 to 13) on port 1, which loses
+       its receive clock inside the window. The frame is rebuilt and blocks 7
+       to 13 are read again, against the sentence that every block is read
+       once.
+     - low
+     - A block is read once when its frame is first built and once more for
+       every rebuild of a lost frame.
+     - drain block-read check (test_clock_loss, test_dr13_drain_resend)
+   * - DR-27
+     - A hot key of measure −2^31 in variant B. The guard reads a line that
+       can be one add stale, so a line of back-to-back rows holds two or three
+       rows, not two, and the SDRAM traffic is 765 to 1,147 MB/s rather than
+       1,147. Below the controller's measured efficiency PAUSE would then not
+       be needed.
+     - medium
+     - The specification gives the range, and the full-scale run must still
+       raise PAUSE and merge equal. It raised PAUSE (8 frames) in the
+       full-rate run.
+     - test_dr12_b_fullscale (full-rate)
+   * - DR-28
+     - The release check asked for an SDRAM efficiency of 75% in the run at
+       70% hits, whose traffic is 68.8% of the peak rate, so the check could
+       not pass on a correct design.
+     - low
+     - Efficiency is a target on a saturated mix of block writes and reads,
+       and the full-rate run reports its data beats per clock.
+     - the controller's own testbench, test_dr02_drain_rate (full-rate)
+   * - DR-29
+     - With one port held by received PAUSE, three ports drain 14.73 M
+       partials/s against 14.34 M, a margin of 2.7%, below the SDRAM margin of
+       8.2% at 75% efficiency, so the SDRAM is not the first limit in that
+       case.
+     - low
+     - The specification names the three-port drain as the tighter limit
+       when one port is held.
+     - none, arithmetic only

@@ -123,6 +123,62 @@ hold report, placement picture or bitstream exists for either variant. The place
 (the golden image estimated core_clk at 88.10 MHz and routed at 110.79 MHz), so they do not show whether the
 clocks close.
 
+## Fourth series: routing time and the spread of the caches
+
+`make pnr` was started again on the netlists of the RTL of commit 9d5a55f (the same synthesis input as commit
+585e6aa, 60-record drain frames), static placer with `--parallel-refine`, seed 1, no regions, router1. Placement
+was identical to the third series (the same estimates to the last digit) and took about 40 minutes. router1 then
+ran for more than three hours on each variant:
+
+| Routing time | Variant A, arcs left | Variant B, arcs left |
+|---|---|---|
+| 0 min | 286,583 | 298,308 |
+| 30 min | 151,757 | 197,598 |
+| 60 min | 115,208 | 172,188 |
+| 90 min | 94,537 | 162,001 |
+| 120 min | 74,297 | 153,184 |
+| 150 min | 60,929 | |
+| 188 min | 45,905 | |
+
+B fell by fewer than 10,000 arcs per half hour after the first hour, so it was stopped after 2 hours 9 minutes
+with 151,088 arcs left, and its machine time went to the placements below.
+
+To see why, a placement of A on seed 2 was written without routing (`--no-route`, estimate core_clk 46.64,
+sdram_clk 68.98, tx_clk 102.62 MHz) and examined. The cells of every combining cache were spread over 50 to 120
+columns and up to 55 rows of the 126 by 95 tile die, although one cache fits in about 15 by 15 tiles. Its five
+line RAMs lay up to 96 columns apart, and the 47 LUT RAM cells of its eviction queue were placed 40 to 80 tiles
+from the logic that writes and reads them, because a LUT RAM needs three free slices of one tile and such tiles
+are rare among the cache logic at 74% use. The same placement was then routed with router2 (`--no-place` on the
+written netlist, whose own settings had to be edited to select router2), which wrote its congestion by net after
+the first iteration: 95,809 wires were overused, and the nets of the 16 caches carried 85,027 of the overuse, the
+largest single share from the eviction queues' read and write addresses (96 nets, 10,671) followed by the line
+and bypass buses (`ram_line`, `h_line`, `c_line`). The overuse was spread over the whole die, with no single hot
+spot.
+
+Three placements were tried to keep each partition together. `flow/partitions.py` binds each partition's three
+buffer RAMs and five cache RAMs to eight neighbouring sites of one RAM row (crossbar group g on row 22, 46, 70 or
+82), and can also hold the partition's LUTs, flip-flops and LUT RAM in a box around them (`make pnr
+PNR_PRE_PLACE=flow/partition_rams.py` or `flow/partition_floorplan.py`). Bound block RAMs did not make the static
+placer abort, unlike the bound shell cells of `runs/flow_shell_lock.md`.
+
+| Run (seed 1) | Wire length after refinement | Estimate core / sdram / tx (MHz) | Arcs left after 11 min of router1 |
+|---|---|---|---|
+| A, static, nothing bound (`make pnr`) | 676,664 | 57.63 / 80.55 / 73.61 | 194,917 |
+| A, static, partition RAMs bound | 638,334 | 56.47 / 65.50 / 77.48 | stopped before routing |
+| A, static, RAMs bound and logic in boxes | 608,199 | 50.63 / 102.86 / 64.47 | 209,818 |
+| B, static, nothing bound (`make pnr`) | 820,655 | 48.03 / 71.66 / 74.96 | 237,616 |
+| B, static, partition RAMs bound | 762,555 | 49.80 / 62.79 / 65.33 | 224,904 (211,105 after 16 min, stopped) |
+| B, static, RAMs bound and logic in boxes (wider lower bands) | | | legaliser failed: `Unable to find legal placement for all cells` |
+| A and B, HeAP, nothing bound | | | stopped in the second global iteration (175 s for A) to make room for the next two |
+| A and B, HeAP, partition RAMs bound | | | second global iteration took 263 s (A) and 1,158 s (B) on a loaded machine; stopped |
+| A and B, HeAP, RAMs bound and logic in boxes | | | A made no iteration in 25 minutes; B failed: `Unable to find legal placement for cell 'core.u_core.g_partition[8].cache.source_LUT4_Z_5'` |
+
+Binding the RAMs shortened the wire by 6 to 7%, and the boxes by 10% on A, but router1 was no faster on either,
+and the core_clk estimate did not improve. The boxes of A used bands of rows 12 to 33, 35 to 57, 59 to 75 and 76
+to 95; after the failure of B the two lower bands were widened to overlap (57 to 79 and 74 to 95), which is the
+committed setting, and B then failed in the static legaliser instead. HeAP was too slow at this size for the
+session. None of these placements is used by default.
+
 ## Still to do
 
 - Let `make pnr` finish for both variants (about two hours on a free machine) and read the failing endpoints
