@@ -176,14 +176,16 @@ placer abort, unlike the bound shell cells of `runs/flow_shell_lock.md`.
 Binding the RAMs shortened the wire by 6 to 7%, and the boxes by 10% on A, but router1 was no faster on either,
 and the core_clk estimate did not improve. The boxes of A used bands of rows 12 to 33, 35 to 57, 59 to 75 and 76
 to 95; after the failure of B the two lower bands were widened to overlap (57 to 79 and 74 to 95), which is the
-committed setting, and B then failed in the static legaliser instead. HeAP was too slow at this size for the
-session. None of these placements is used by default.
+committed setting, and B then failed in the static legaliser instead. HeAP was too slow at this size to finish
+in the time available. None of these placements is used by default.
 
 ## Still to do
 
-- Let `make pnr` finish for both variants (about two hours on a free machine) and read the failing endpoints
-  with `scripts/path_report.py`.
-- Show the golden image with the SDRAM region rules of commit 19ec059.
-- Route both variants with the shell locked (HeAP) and take the four seeds of the release, once the regions
-  legalise at full size.
+- Route A and B to the end with `make pnr`. router1 needs more than four hours on A at this placement and more
+  than that on B, so the run needs a machine with nothing else heavy for five hours or more.
+- Reduce the wire of the caches before routing again: keep the eviction queue's LUT RAM beside its cache (a
+  box for the queue cells only, or a queue that needs no LUT RAM), and try HeAP with the partition RAMs bound on
+  an unloaded machine.
+- Read the failing endpoints of the routed runs with `scripts/path_report.py`, then the four seeds of the
+  release with the shell locked (HeAP), once the regions legalise at full size.
 - Hold, crossing check, placement pictures, bitstreams and the flash image follow the routed runs.
