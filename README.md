@@ -75,6 +75,8 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 | SOFT_RESET merge limits | Two writes merge below about 330 ns (core bit) or 1,250 ns (a domain bit) and give two resets above 430 ns or 1,350 ns. The limits were measured in simulation, where all clocks are phase-locked. |
 | Variant B SUM(measure × weight) guard | Proved by k-induction with the multiplier outputs replaced by free values in range; it needs more than 32,768 rows on one line and is not reached in simulation. |
 | Key-range filter | Not built. It is planned after the first release. |
+| Drain block-read check | A block may be read again up to 2 µs after a receive clock loss without an error, a margin chosen for the check because a frame's port is chosen before its reads begin; the specification gives no figure for it, so a wrong second read shortly after a loss would pass in the clock-loss tests. |
+| Drain pipeline spacing | Three correctness arguments of the retimed drain rest on pipeline spacing (jobs start at least 5 cycles apart, the scan returns to a partition after 16 cycles, retires are 3 cycles apart). They are guarded by simulation-only assertions and the tests, not proved. The spill_drain unit bench prints the ring peak but does not compute it. |
 | Interface timing | RGMII and SDRAM budgets rest on assumed figures (`doc/interface_budget.rst`); nextpnr does not time I/O paths. |
 
 
