@@ -1,5 +1,7 @@
 import re
 
+from regions import follow_slice_drivers
+
 # Each partition keeps its buffer and cache RAMs side by side in one block RAM
 # row. Crossbar group g (partitions 4g to 4g + 3) takes row ROWS[g], and the
 # sites left of FIRST_X and right of LAST_X stay free for the shell, the spill
@@ -59,20 +61,7 @@ def constrain_boxes(ctx):
         if match and cell.type in STEERED:
             steered[name] = int(match.group(1))
 
-    # A flip-flop fed on DI by a LUT shares its slice, so it follows the LUT's
-    # box or stays free with it. Split between two boxes the pair has no site.
-    for name in list(steered):
-        cell = ctx.cells[name]
-        if cell.type != "TRELLIS_FF":
-            continue
-        for port, info in cell.ports:
-            if port != "DI" or info.net is None or info.net.driver.cell is None:
-                continue
-            driver = info.net.driver.cell
-            if driver.name in steered:
-                steered[name] = steered[driver.name]
-            elif driver.type == "TRELLIS_COMB":
-                del steered[name]
+    follow_slice_drivers(ctx, steered)
 
     for partition in range(16):
         x0, x1 = COLUMNS[partition % 4]

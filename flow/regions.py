@@ -45,3 +45,27 @@ def region_of(name):
 
 def contains(region, x, y):
     return any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in REGIONS[region])
+
+
+def follow_slice_drivers(ctx, steered):
+    """A flip-flop fed on DI by a LUT is packed with that LUT into one slice,
+    so it takes the LUT's region, or stays free when the LUT is free. Split
+    between two regions, the pair has no legal site and the placer searches
+    without end. Returns the number of flip-flops moved to their LUT's region."""
+    followers = 0
+    for name in list(steered):
+        cell = ctx.cells[name]
+        if cell.type != "TRELLIS_FF":
+            continue
+        for port, info in cell.ports:
+            if port != "DI" or info.net is None or info.net.driver.cell is None:
+                continue
+            driver = info.net.driver.cell
+            if driver.name in steered:
+                if steered[driver.name] != steered[name]:
+                    steered[name] = steered[driver.name]
+                    followers += 1
+            elif driver.type == "TRELLIS_COMB":
+                del steered[name]
+    return followers
+
