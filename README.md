@@ -51,7 +51,7 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 | Unit benches written from the specification (10 benches) and their planted faults caught | `tests/unit/`, in CI; 30 planted faults caught, run on commit 4b0afbc |
 | Full-rate runs on commit ced45a6: DR-02 at 70% hits without PAUSE, four ports draining at once (A 45.79 M rows/s, 69.7% hits; B 45.57 M rows/s, 66.5%), DR-12 variant B full-scale hot key raising PAUSE, all merged equal | `make -C tb VARIANT=A fullrate` and `B`, `runs/fullrate.md` |
 | SDRAM traffic at 70% hits 688 MB/s, within the 700 MB/s of 70% efficiency: drain frames of at most 56 records (seven whole blocks) read each block once, checked in every test by the drain block-read check | `doc/specification.rst` (Rates), `tb/drain_read_check.sv` |
-| Smoke test on the synthesized netlist: golden, A and B pass on the netlists of commit 585e6aa | `make netlist-smoke`, `runs/netlist_smoke.md` |
+| Smoke test on the synthesized netlist: golden, A and B pass on the netlists of the RTL of commit dd9480d (run at commit 7617589) | `make netlist-smoke`, `runs/netlist_smoke.md` |
 | Every constrained clock on a global network, checked in every routed run | `scripts/check_timing.py` |
 | Four-state Icarus run: no unknown control output after reset, and the check fails on a forced unknown | `make fourstate`, in CI |
 | Planted faults of `mutation/table.csv` (RTL and constraints or flow settings) all caught | `make mutate`, in CI |

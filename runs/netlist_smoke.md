@@ -82,3 +82,19 @@ The first attempt at this rerun stopped at the Verilator build of A and B (`Impo
 'reset_watch_pkg'`), because the testbench had gained a package that the netlist script did not read. The
 package's binds moved to `tb/monitor_binds.sv`, which the netlist run leaves out, and the script now reads the
 package.
+
+## Rerun on the RTL of commit dd9480d
+
+The drain changed again (frames of 56 records, the retimed spill and drain without the spill slice), and the
+testbench gained the drain block-read check. `make netlist-smoke` was run at commit 7617589, whose RTL is that of
+dd9480d, on fresh netlists of `make synth`, one image after the other beside one place and route job. All three
+passed.
+
+| Image | Test | Check time (netlist to result) | Result |
+|---|---|---|---|
+| golden | test_golden_smoke | 403 s | PASS |
+| A | mixed_70, one frame per port | 1,478 s | PASS, 142 partials into 139 keys, 75.9% combined |
+| B | mixed_70, one frame per port | 1,723 s | PASS, 189 partials into 139 keys, 67.9% combined |
+
+The block-read check is bound in `tb/monitor_binds.sv`, which the netlist run leaves out, so it did not run on
+the netlists, like the stream monitors.
