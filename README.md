@@ -62,8 +62,8 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 
 | Item | State and reason |
 |---|---|
-| Full-size place and route of variants A and B | Placed, routing not finished. `make pnr` (static placer with parallel refinement, seed 1, router1) on the netlists of the RTL of commit 9d5a55f placed both variants in about 40 minutes: A uses 62,205 LUT cells (74%), 52,319 flip-flops (62%) and 166 of 208 block RAMs, B 63,953 (76%), 55,919 (66%), 166 and 80 of 156 multipliers, with placement estimates of core_clk 57.6 and 48.0, sdram_clk 80.6 and 71.7, tx_clk 73.6 and 75.0 MHz. router1 then had 45,905 of 286,583 arcs left on A after 3 hours 8 minutes, and 151,088 on B after 2 hours 9 minutes, when B was stopped. The caches are spread over 50 to 120 columns, their eviction-queue LUT RAM sits 40 to 80 tiles from their logic, and the caches carry most of the overuse that router2 reports. Binding each partition's RAMs to neighbouring sites, and holding its logic in a box, shortened the wire by up to 10% but did not route faster, and HeAP was too slow at this size (`runs/pnr_full_size.md`, fourth series). No routed figure, hold report, placement picture or bitstream exists for either variant. |
-| Timing closure of the full images | Not shown for A or B (row above). The golden image (shell with the stand-in core, netlist of commit 585e6aa, regions of commit 19ec059, router1, seed 1) meets every clock with no hold violation and packs: core_clk 108.80, sdram_clk 131.41, tx_clk 168.12, rx clocks 139.26 to 168.61 MHz (`runs/flow_golden_regions.md`, `runs/placement_golden.png`). Only this one seed was run. |
+| Full-size place and route of variant B; timing of variant A | A is placed and routed once at full size (`make pnr` at commit 9d5a55f, static placer, seed 1, router1, 5 h 36 min): 62,205 LUT cells (74%), 52,319 flip-flops (63%), 166 of 208 block RAMs, no hold violation, bitstream packs, receive clocks met, but core_clk 77.75 of 93.75 MHz, sdram_clk 97.30 and tx_clk 114.23 of 125 MHz fail (`runs/pnr_a.md`, `runs/placement_a.png`). The worst core_clk paths run from the eviction arbiter across the die to the caches' victim registers. B (63,953 LUT cells, 76%, 80 of 156 multipliers) placed, but router1 still had 151,088 arcs left after 2 h 9 min and was stopped, so no routed figure, hold report or bitstream exists for B. The caches are spread over 50 to 120 columns and their eviction-queue LUT RAM sits 40 to 80 tiles from their logic, and the caches carry most of the overuse that router2 reports. Binding each partition's RAMs to neighbouring sites, and holding its logic in a box, shortened the wire by up to 10% but did not route faster, and HeAP was too slow at this size (`runs/pnr_full_size.md`, fourth series). |
+| Timing closure of the full images | Not met for A and not shown for B (row above). The golden image (shell with the stand-in core, netlist of commit 585e6aa, regions of commit 19ec059, router1, seed 1) meets every clock with no hold violation and packs: core_clk 108.80, sdram_clk 131.41, tx_clk 168.12, rx clocks 139.26 to 168.61 MHz (`runs/flow_golden_regions.md`, `runs/placement_golden.png`). Only this one seed was run. |
 | Shell regions at full size | With the shell regions of `flow/regions.py`, the static placer's strict legaliser had not finished after 30 minutes on variant A, also after the global clock fix, and an earlier run that got past it made no progress in refinement for 40 minutes. `make pnr` therefore places without regions (`runs/pnr_full_size.md`). The golden image places with them. |
 | Shell placement lock | nextpnr 0.11.1 aborts in the refinement of the static placer when shell cells are bound to sites before placement (`Assertion failure: index < length`, relptr.h), with either binding method and with or without regions (`runs/flow_shell_lock.md`). Locked runs therefore use HeAP (`flow/settings.mk`), which took about five minutes per global iteration at full size. The shell placement check has passed only on a reduced design. |
 | Release checks | Not run on the full images: four seeds, hold on every seed, the routed crossing check, the shell placement check and the flash image with the golden fallback. Fallback cannot be tried without a board. |

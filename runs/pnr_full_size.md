@@ -139,9 +139,12 @@ ran for more than three hours on each variant:
 | 120 min | 74,297 | 153,184 |
 | 150 min | 60,929 | |
 | 188 min | 45,905 | |
+| 240 min | 29,254 | |
+| 295 min | 0, routed | |
 
-B fell by fewer than 10,000 arcs per half hour after the first hour, so it was stopped after 2 hours 9 minutes
-with 151,088 arcs left, and its machine time went to the placements below.
+A finished routing after 5 hours 36 minutes in all (`runs/pnr_a.md`). B fell by fewer than 10,000 arcs per
+half hour after the first hour, so it was stopped after 2 hours 9 minutes with 151,088 arcs left, and its
+machine time went to the placements below.
 
 To see why, a placement of A on seed 2 was written without routing (`--no-route`, estimate core_clk 46.64,
 sdram_clk 68.98, tx_clk 102.62 MHz) and examined. The cells of every combining cache were spread over 50 to 120
