@@ -204,7 +204,7 @@ pnr: $(PNR_VARIANTS:%=$(PNR)/%/record.md)
 
 $(PNR)/%/pnr.hash: $(BUILD)/synth/top_%.json FORCE
 	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(PNR_FLAGS) $(PLACER) parallel-refine $(PNR_ROUTER) $(SEED)$(if $(PNR_PRE_PLACE), $(PNR_PRE_PLACE))" \
-	    $(LPF) flow/constant_inputs.py $(if $(PNR_PRE_PLACE),$(PNR_PRE_PLACE) flow/partitions.py) $<
+	    $(LPF) flow/constant_inputs.py $(if $(PNR_PRE_PLACE),$(PNR_PRE_PLACE) flow/partitions.py flow/regions.py) $<
 
 $(PNR)/%/routed.json: $(PNR)/%/pnr.hash
 	@mkdir -p $(@D)
