@@ -194,26 +194,46 @@ ci:
 # of the device, which router1 routes, so router1 is used.
 PNR := $(BUILD)/pnr
 PNR_VARIANTS := a b
-PNR_THREADS := 4
-PNR_ROUTER := router1
+PNR_THREADS := 3
+PNR_SEED_a := $(SEED)
+PNR_SEED_b := $(SEED)
 # optional pre-place script, for example flow/partition_rams.py (partition RAMs
 # bound to sites) or flow/partition_floorplan.py (and their logic held in boxes)
 PNR_PRE_PLACE :=
 
 pnr: $(PNR_VARIANTS:%=$(PNR)/%/record.md)
 
-$(PNR)/%/pnr.hash: $(BUILD)/synth/top_%.json FORCE
-	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(PNR_FLAGS) $(PLACER) parallel-refine $(PNR_ROUTER) $(SEED)$(if $(PNR_PRE_PLACE), $(PNR_PRE_PLACE))" \
+# placement, written unrouted so that routing can be repeated on it
+$(PNR)/%/place.hash: $(BUILD)/synth/top_%.json FORCE
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(PNR_FLAGS) $(PLACER) parallel-refine $(PNR_SEED_$*)$(if $(PNR_PRE_PLACE), $(PNR_PRE_PLACE))" \
 	    $(LPF) flow/constant_inputs.py $(if $(PNR_PRE_PLACE),$(PNR_PRE_PLACE) flow/partitions.py flow/regions.py) $<
 
-$(PNR)/%/routed.json: $(PNR)/%/pnr.hash
+$(PNR)/%/placed.json: $(PNR)/%/place.hash
 	@mkdir -p $(@D)
 	@git describe --always --dirty > $(@D)/commit
-	-start=$$(date +%s); nextpnr-ecp5 $(PNR_FLAGS) --placer $(PLACER) --parallel-refine --router $(PNR_ROUTER) \
-	    $(if $(PNR_PRE_PLACE),--pre-place $(PNR_PRE_PLACE)) --threads $(PNR_THREADS) --seed $(SEED) \
-	    --json $(BUILD)/synth/top_$*.json --timing-allow-fail \
-	    --write $@.tmp --textcfg $(@D)/routed.config --report $(@D)/report.json --detailed-timing-report \
-	    -l $(@D)/pnr.log > $(@D)/pnr.out 2>&1; echo $$? > $(@D)/pnr.status; echo $$(( $$(date +%s) - start )) > $(@D)/seconds
+	-start=$$(date +%s); nextpnr-ecp5 $(PNR_FLAGS) --placer $(PLACER) --parallel-refine \
+	    $(if $(PNR_PRE_PLACE),--pre-place $(PNR_PRE_PLACE)) --threads $(PNR_THREADS) --seed $(PNR_SEED_$*) \
+	    --json $(BUILD)/synth/top_$*.json --timing-allow-fail --no-route --write $@.tmp \
+	    -l $(@D)/place.log > $(@D)/place.out 2>&1; echo $$? > $(@D)/place.status; \
+	    echo $$(( $$(date +%s) - start )) > $(@D)/place.seconds
+	@test -s $@.tmp || { echo "no placed netlist for $*, see $(@D)/place.log"; exit 1; }
+	@mv $@.tmp $@
+
+# routing; the settings are written into the placed netlist, which nextpnr
+# reads in place of its command line (flow/route_settings.py)
+PNR_ROUTER := router1
+PNR_ROUTE_SETTINGS := router=$(PNR_ROUTER)
+
+$(PNR)/%/route.hash: $(PNR)/%/placed.json FORCE
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(DEVICE_FLAGS) $(PNR_ROUTE_SETTINGS)" $(LPF) flow/route_settings.py $<
+
+$(PNR)/%/routed.json: $(PNR)/%/route.hash
+	$(PYTHON) flow/route_settings.py $(@D)/placed.json $(@D)/route_input.json $(PNR_ROUTE_SETTINGS)
+	-start=$$(date +%s); nextpnr-ecp5 $(DEVICE_FLAGS) --lpf $(LPF) --json $(@D)/route_input.json --no-place \
+	    --timing-allow-fail --write $@.tmp --textcfg $(@D)/routed.config --report $(@D)/report.json --detailed-timing-report \
+	    -l $(@D)/pnr.log > $(@D)/pnr.out 2>&1; echo $$? > $(@D)/pnr.status; \
+	    echo $$(( $$(date +%s) - start + $$(cat $(@D)/place.seconds) )) > $(@D)/seconds
+	@rm -f $(@D)/route_input.json
 	@test -s $@.tmp || { echo "no routed netlist for $*, see $(@D)/pnr.log"; exit 1; }
 	@mv $@.tmp $@
 
