@@ -15,30 +15,37 @@ module evict_arbiter
   output logic                     empty
 );
 
-  // The grant is registered one cycle before the transfer, so the wide
-  // multiplexer is selected by flops. A victim needs two cycles, which is
-  // still more than twice the worst eviction rate of all partitions.
+  // in_ready comes straight from the grant register, because its wire
+  // crosses the die to the victim register enables of every cache.
   logic [PARTITIONS-1:0] grant, pick, masked, above;
-  logic                  load, transfer;
-  victim_t               chosen;
+  logic                  granted;
+  logic                  spare_valid;
+  logic                  hold;
+  victim_t               chosen, spare;
 
-  assign load = !out_valid || out_ready;
-  assign transfer = grant != '0 && load;
-  assign in_ready = transfer ? grant : '0;
+  assign in_ready = grant;
+  assign hold = out_valid && !out_ready;
 
   // round robin: the lowest request above the last grant, else the lowest
   assign masked = in_valid & above;
   assign pick = masked != '0 ? masked & (~masked + 1'b1) : in_valid & (~in_valid + 1'b1);
 
+  // A grant is made only while the spare entry is empty and nothing is being
+  // pushed. The push in the next cycle then always finds room and every grant
+  // is a transfer. One victim every two cycles is still more than twice the
+  // worst eviction rate of all partitions.
   always_ff @(posedge clk) begin
     if (reset) begin
       grant <= '0;
+      granted <= 1'b0;
       above <= '0;
-    end else if (grant == '0) begin
-      grant <= pick;
-      if (pick != '0) above <= ~((pick << 1) - 1'b1);
-    end else if (transfer) begin
+    end else if (granted || spare_valid) begin
       grant <= '0;
+      granted <= 1'b0;
+    end else begin
+      grant <= pick;
+      granted <= in_valid != '0;
+      if (in_valid != '0) above <= ~((pick << 1) - 1'b1);
     end
   end
 
@@ -50,15 +57,24 @@ module evict_arbiter
     end
   end
 
+  // two-entry output queue, head in out_victim
   always_ff @(posedge clk) begin
-    if (reset) out_valid <= 1'b0;
-    else if (load) out_valid <= transfer;
+    if (reset) begin
+      out_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (hold) begin
+      spare_valid <= spare_valid || granted;
+    end else begin
+      out_valid <= spare_valid || granted;
+      spare_valid <= spare_valid && granted;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (transfer) out_victim <= chosen;
+    if (granted) spare <= chosen;
+    if (!hold) out_victim <= spare_valid ? spare : chosen;
   end
 
-  assign empty = !out_valid && grant == '0;
+  assign empty = !out_valid && !granted;
 
 endmodule
