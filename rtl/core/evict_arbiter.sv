@@ -77,4 +77,17 @@ module evict_arbiter
 
   assign empty = !out_valid && !granted;
 
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!reset && granted && spare_valid && hold)
+      $error("evict_arbiter: push into a full output queue");
+    if (!reset && (in_ready & (in_ready - 1'b1)) != '0)
+      $error("evict_arbiter: in_ready %b is not one-hot", in_ready);
+    if (!reset && (in_ready & ~in_valid) != '0)
+      $error("evict_arbiter: in_ready %b without a victim (in_valid %b)", in_ready, in_valid);
+    if (!reset && granted != (grant != '0))
+      $error("evict_arbiter: granted flag does not match the grant");
+  end
+`endif
+
 endmodule
