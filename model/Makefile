@@ -85,3 +85,46 @@ cache_guard: cache_guard.sby cache_guard_check.sv ../rtl/core/combining_cache.sv
 	    || { tail -20 $(CACHE_FORMAL_BUILD)/$$task.log; exit 1; }; \
 	  tail -1 $(CACHE_FORMAL_BUILD)/$$task.log; \
 	done
+
+# Eviction arbiter checked by its ports alone (grants, output hold, order, waits,
+# empty), proved by PDR, and a cover run that reaches the order check and a wait
+# of one cycle below the bound
+ARBITER_FORMAL_BUILD := ../build/core/formal
+.PHONY: evict_arbiter
+all: evict_arbiter
+evict_arbiter: evict_arbiter.sby arbiter_check.sv ../rtl/core/evict_arbiter.sv
+	@mkdir -p $(ARBITER_FORMAL_BUILD)
+	for task in prove cover; do \
+	  timeout $(TIME_LIMIT) sby -f -d $(ARBITER_FORMAL_BUILD)/$$task evict_arbiter.sby $$task > $(ARBITER_FORMAL_BUILD)/$$task.log 2>&1 \
+	    || { tail -20 $(ARBITER_FORMAL_BUILD)/$$task.log; exit 1; }; \
+	  tail -1 $(ARBITER_FORMAL_BUILD)/$$task.log; \
+	done
+
+# evict_arbiter.sby must fail on each planted fault: 1 source 0 seen as always
+# offering (a grant without a victim), 2 out_ready seen as always high (the output
+# replaced while stalled). The faults are put in at the ports, so they fit any
+# inside of the arbiter. A fault passes only if sby reports a failed assertion.
+ARBITER_FAULTS := 1 2
+ARBITER_PLANT_1 := -e 's/\bin_valid\b/in_valid_seen/g' -e '0,/in_valid_seen,/s//in_valid,/' \
+  -e '0,/^);/s//);\n  logic [PARTITIONS-1:0] in_valid_seen;\n  assign in_valid_seen = in_valid | 1;/'
+ARBITER_PLANT_2 := -e 's/\bout_ready\b/out_ready_seen/g' -e '0,/out_ready_seen,/s//out_ready,/' \
+  -e '0,/^);/s//);\n  logic out_ready_seen;\n  assign out_ready_seen = 1;/'
+.PHONY: evict_arbiter_faults
+all: evict_arbiter_faults
+evict_arbiter_faults: evict_arbiter.sby arbiter_check.sv ../rtl/core/evict_arbiter.sv
+	@for fault in $(ARBITER_FAULTS); do \
+	  dir=$(abspath $(ARBITER_FORMAL_BUILD))/fault$$fault; \
+	  mkdir -p $$dir; \
+	  case $$fault in 1) plant="$(ARBITER_PLANT_1)";; 2) plant="$(ARBITER_PLANT_2)";; esac; \
+	  eval "sed $$plant ../rtl/core/evict_arbiter.sv" > $$dir/evict_arbiter.sv && \
+	  ! cmp -s ../rtl/core/evict_arbiter.sv $$dir/evict_arbiter.sv && \
+	  grep -q '_seen = ' $$dir/evict_arbiter.sv && \
+	  sed -e "s#^\.\./rtl/core/evict_arbiter\.sv#$$dir/evict_arbiter.sv#" -e "s#^\.\./#$(abspath ..)/#" \
+	    -e "s#^arbiter_check\.sv#$(CURDIR)/arbiter_check.sv#" evict_arbiter.sby > $$dir/evict_arbiter.sby || exit 1; \
+	  timeout $(TIME_LIMIT) sby -f -d $$dir/prove $$dir/evict_arbiter.sby prove > $$dir/prove.log 2>&1; status=$$?; \
+	  if [ $$status -eq 2 ] && grep -q "DONE (FAIL" $$dir/prove.log; then \
+	    echo "fault $$fault caught: $$(grep -m1 'failed assertion' $$dir/prove.log | sed 's/.*failed assertion //; s/ at .*//')"; \
+	  else \
+	    echo "fault $$fault not caught (exit $$status)"; exit 1; \
+	  fi; \
+	done
