@@ -16,7 +16,7 @@ module arbiter_check
   input logic [PARTITIONS-1:0]                 in_valid,
   input logic [PARTITIONS-1:0][FIELD_BITS-1:0] in_field,
   input logic                                  out_ready,
-  input logic [3:0]                            tracked_source,
+  input logic [$clog2(PARTITIONS)-1:0]         tracked_source,
   input logic                                  tracked_pick
 );
 
@@ -51,7 +51,7 @@ module arbiter_check
   logic [PARTITIONS-1:0][FIELD_BITS-1:0] past_field;
   logic past_stalled;
   victim_t past_out_victim;
-  logic [3:0] past_source;
+  logic [$clog2(PARTITIONS)-1:0] past_source;
 
   always_ff @(posedge clk) begin
     started <= 1'b1;
