@@ -46,8 +46,8 @@ invariants by itself. The smtbmc run also stopped with a solver error while writ
 
 ## Results
 
-`make -C model evict_arbiter evict_arbiter_faults` was run on the work tree of the current main arbiter, one sby
-process at a time, while other jobs loaded the machine. The AIGER model has 114 latches and 1,794 AND gates.
+`make -C model evict_arbiter evict_arbiter_faults` was run on the work tree of the current main arbiter, at most two sby
+processes at a time, while other jobs loaded the machine. The AIGER model has 114 latches and 1,794 AND gates.
 
 | Run | Result | Time |
 |---|---|---|
@@ -56,7 +56,7 @@ process at a time, while other jobs loaded the machine. The AIGER model has 114 
 | prove, bound 31 | PASS | 101 s |
 | prove, bound 30 | FAIL, wait_bound at step 34 | 10 s |
 
-Each fault of the make target is planted at the ports by sed, so it fits any inside of the arbiter. Two more were
+Each fault of the make target is planted at the ports by sed, so it fits any inside of the arbiter. Four more were
 edited by hand into copies of the current file and are not kept. sby returned FAIL on every one.
 
 | Fault | Change | Failed assertions |
@@ -71,18 +71,27 @@ edited by hand into copies of the current file and are not kept. sby returned FA
 A planted copy that differs only in text fails the make target with "not caught", and the target also fails when
 sby is not on the path.
 
-The rewrite of the arbiter with in_ready taken from the grant register and a two-entry output queue was checked
-in a scratch copy of this tree. The file was the uncommitted work copy (SHA-1 edfb69a2), because no commit touching
-rtl/core/evict_arbiter.sv existed yet. The proof passed in 58 s, the cover points were reached at steps 3 and 32,
-and both planted faults failed. Its worst wait is 32 cycles, one more than the current design, because a stall
-can leave the spare entry full when out_ready rises. A bound of 31 fails at step 37.
+## Rewrite with a registered in_ready
+
+The rewrite of the arbiter at commit 7e57501 drives in_ready from the grant register and adds a two-entry output
+queue. Its rtl/core/evict_arbiter.sv was checked in a scratch copy of this tree with the same targets.
+
+| Run | Result | Time |
+|---|---|---|
+| prove (abc pdr) | PASS | 52 s |
+| cover (smtbmc yices, depth 40) | both cover points reached (steps 3 and 32) | 7 s |
+| make target faults 1 and 2 | both caught (empty_exact first) | 2 and 3 s |
+| prove, bound 31 | FAIL, wait_bound at step 37 | 19 s |
+
+Its worst wait is 32 cycles, one more than the current design, because a stall can leave the spare entry full
+when out_ready rises. It is within the bound of 2 × 16 cycles.
 
 ## Open
 
 The strict form of `empty_exact`, without the condition that no victim is offered, fails on the current design at
 step 2. The design clears empty from the cycle of a grant, while the victim is still in its queue. The flush waits
-for the eviction queues as well, so this only makes empty conservative. The rewrite fails the strict form at step 2
-too, in the cycle of its handshake, because the accepted count rises only at the end of that cycle.
+for the eviction queues as well, so this only makes empty conservative. The rewrite at commit 7e57501 fails the strict
+form at step 2 too, in the cycle of its handshake, because the accepted count rises only at the end of that cycle.
 
 No property covers the cycles in which reset is asserted. in_ready may be set during a reset, because the caches
 are reset in the same cycle. The four planted copies were run once by hand and are not part of any target.
