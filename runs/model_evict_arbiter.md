@@ -7,7 +7,8 @@ asserted. out_ready is free in every cycle. The first cycle is a reset, and a re
 
 Because victim_t is fixed at 192 bits, each source offers a free 2-bit field repeated 96 times over the word, and
 every compare of out_victim is over the whole word. The repeated bits of the output register collapse into one
-copy after `simplemap` and `opt -full`, which brings the proof from more than 300 s to about 50 s.
+copy after `simplemap` and `opt -full`. A first version with 4-bit fields, 8-bit counts and no collapse did not
+finish within the five-minute limit, and the order properties alone took 150 s before the collapse and 7 s after.
 
 ## Properties
 
