@@ -379,7 +379,10 @@ Eviction and spill
 ------------------
 
 The eviction arbiter takes victims from the 16 queues in round-robin order, one
-every two core_clk cycles. The spill writer takes one victim every three core_clk
+every two core_clk cycles. Its ready to each cache is the grant register itself,
+because that wire crosses the die. A grant is made only while the arbiter's
+two-entry output queue is sure to have room in the next cycle, so every grant is
+a transfer and the spill side's ready never reaches the caches. The spill writer takes one victim every three core_clk
 cycles, restores the key and passes the partial through an asynchronous FIFO
 into sdram_clk, where partials are staged per partition in blocks of eight (two
 RAMs for all 16 partitions). Each full block is written to its partition's ring.
@@ -588,13 +591,13 @@ Register block                               1      2,345  LUT4     2,345
 SDRAM lockstep, two channels                 1      1,648  LUT4     1,648
 Row parser                                   4      277    LUT4     1,108
 Crossbar                                     1      5,511  LUT4     5,511
-Eviction arbiter                             1      2,240  LUT4     2,240
+Eviction arbiter                             1      2,399  LUT4     2,399
 Core registers                               1      1,866  LUT4     1,866
 Combining cache, variant A                   16     1,414  cells    22,624
 Combining cache, variant B                   16     1,520  cells    24,320
 Spill writer, rings and drain (spill_drain)  1      5,422  cells    5,422
-Sum, variant A                                                      57,180 of 83,640
-Sum, variant B                                                      58,876 of 83,640
+Sum, variant A                                                      57,339 of 83,640
+Sum, variant B                                                      59,035 of 83,640
 ===========================================  =====  =====  =======  ================
 
 Overflow rules
@@ -888,21 +891,23 @@ Protocol models
 ===============
 
 Two Murphi models, checked with rumur, fix the protocols of the drain and of
-the cache pipeline, and a k-induction proof checks the cache guards on the RTL at
-full width. ``make model`` runs all three and builds every planted fault of the
-two models, each of which must be reported as an error. It is not part of CI,
-and every run must end within five minutes. Verifier times below are for three
+the cache pipeline. A k-induction proof checks the cache guards on the RTL at
+full width, and a PDR proof checks the eviction arbiter at its ports.
+``make model`` runs all four and builds every planted fault of the two models
+and of the arbiter proof, each of which must be reported as an error. It is not
+part of CI, and every run must end within five minutes. Verifier times below are for three
 threads, and generating and compiling a model takes another 20 to 25 s. The
 counterexample traces and the history of each model are in the run records
 (``runs/``).
 
-==========================  ==========================================================================  =====================  =============  ========
-Model                       Scope                                                                       States                 Verifier time  Result
-==========================  ==========================================================================  =====================  =============  ========
-``model/drain_protocol.m``  eviction, flush token, spill, rings, drain scheduler, transmit ports, host  830,862                24 s           no error
-``model/cache_pipeline.m``  one partition's cache pipeline, cycle by cycle                              2,258,240              83 s           no error
-``model/cache_guard.sby``   guards of ``combining_cache`` at full width                                 k-induction, depth 12  2 s per task   proved
-==========================  ==========================================================================  =====================  =============  ========
+===========================  ==========================================================================  =====================  =============  ========
+Model                        Scope                                                                       States                 Verifier time  Result
+===========================  ==========================================================================  =====================  =============  ========
+``model/drain_protocol.m``   eviction, flush token, spill, rings, drain scheduler, transmit ports, host  830,862                24 s           no error
+``model/cache_pipeline.m``   one partition's cache pipeline, cycle by cycle                              2,258,240              83 s           no error
+``model/cache_guard.sby``    guards of ``combining_cache`` at full width                                 k-induction, depth 12  2 s per task   proved
+``model/evict_arbiter.sby``  ``evict_arbiter`` at its ports: grants, held output, order, wait, empty      PDR                    52 s           proved
+===========================  ==========================================================================  =====================  =============  ========
 
 Drain protocol model
 --------------------
@@ -1044,7 +1049,7 @@ Netlist smoke test                                  passes on the synthesized ne
 Four-state run (Icarus)                             no unknown control output after reset
 Shell placement                                     every shell cell at the same place in the routed golden, A and B images
 Bitstreams                                          golden, A and B pack, and the flash image assembles
-Protocol models                                     ``make model`` runs both models, their planted faults and the guard proof, each run within five minutes
+Protocol models                                     ``make model`` runs both models, the guard and arbiter proofs and their planted faults, each run within five minutes
 Mutation table                                      CI catches every planted fault, at least three, one in constraints or flow settings
 Full-size runs                                      from a clean checkout, with figures and a record of each deciding run in ``runs/``
 Known issues                                        every missed target, failing test and unbuilt part listed with its reason

@@ -36,7 +36,7 @@ and that a wait of 31 cycles is reached (step 32).
 
 The wait bound follows from the round robin. A source that has just been passed over waits for the 15 sources
 ahead of it at two cycles per victim and is then granted. The bound of 2 × 16 cycles allows two cycles for its
-own grant. The current design proves with a bound of 31 and fails with 30, so 31 is its worst case.
+own grant. The arbiter of commit ef6864a proves with a bound of 31 and fails with 30, so 31 was its worst case.
 
 ## Engine
 
@@ -47,7 +47,7 @@ invariants by itself. The smtbmc run also stopped with a solver error while writ
 
 ## Results
 
-`make -C model evict_arbiter evict_arbiter_faults` was run on the work tree of the current main arbiter, at most two sby
+`make -C model evict_arbiter evict_arbiter_faults` was run on the arbiter of commit ef6864a (before the registered in_ready), at most two sby
 processes at a time, while other jobs loaded the machine. The AIGER model has 114 latches and 1,794 AND gates.
 
 | Run | Result | Time |
@@ -58,7 +58,7 @@ processes at a time, while other jobs loaded the machine. The AIGER model has 11
 | prove, bound 30 | FAIL, wait_bound at step 34 | 10 s |
 
 Each fault of the make target is planted at the ports by sed, so it fits any inside of the arbiter. Four more were
-edited by hand into copies of the current file and are not kept. sby returned FAIL on every one.
+edited by hand into copies of that file and are not kept. sby returned FAIL on every one.
 
 | Fault | Change | Failed assertions |
 |---|---|---|
@@ -74,7 +74,7 @@ sby is not on the path.
 
 ## Rewrite with a registered in_ready
 
-The rewrite of the arbiter at commit 7e57501 drives in_ready from the grant register and adds a two-entry output
+The rewrite of the arbiter at commit 7e57501, the version in use from then on, drives in_ready from the grant register and adds a two-entry output
 queue. Its rtl/core/evict_arbiter.sv was checked in a scratch copy of this tree with the same targets.
 
 | Run | Result | Time |
@@ -84,13 +84,13 @@ queue. Its rtl/core/evict_arbiter.sv was checked in a scratch copy of this tree 
 | make target faults 1 and 2 | both caught (empty_exact first) | 2 and 3 s |
 | prove, bound 31 | FAIL, wait_bound at step 37 | 19 s |
 
-Its worst wait is 32 cycles, one more than the current design, because a stall can leave the spare entry full
+Its worst wait is 32 cycles, one more than before, because a stall can leave the spare entry full
 when out_ready rises. It is within the bound of 2 × 16 cycles.
 
 ## Open
 
-The strict form of `empty_exact`, without the condition that no victim is offered, fails on the current design at
-step 2. The design clears empty from the cycle of a grant, while the victim is still in its queue. The flush waits
+The strict form of `empty_exact`, without the condition that no victim is offered, fails on the arbiter of commit
+ef6864a at step 2. That design clears empty from the cycle of a grant, while the victim is still in its queue. The flush waits
 for the eviction queues as well, so this only makes empty conservative. The rewrite at commit 7e57501 fails the strict
 form at step 2 too, in the cycle of its handshake, because the accepted count rises only at the end of that cycle.
 
