@@ -11,15 +11,22 @@ FIRST_X = 40
 LAST_X = 111
 PER_PARTITION = 8
 
+# Variant B's five multipliers of a partition go to the multiplier sites of the
+# DSP row nearest its RAM row, closest to the columns of its RAMs. The two lower
+# RAM rows share the DSP row 58.
+DSP_ROWS = (10, 34, 58, 58)
+MULTIPLIERS = 5
+
 # The logic box of a partition is made of the columns of its eight sites and
 # the band of rows nearest its RAM row. The bands of the two lower RAM rows,
-# 12 rows apart, overlap. Multipliers stay free, and cells of the rest of the
-# core and of the shell may use the boxes.
+# 12 rows apart, overlap. Cells of the rest of the core and of the shell may
+# use the boxes.
 BANDS = {22: (12, 33), 46: (35, 57), 70: (57, 79), 82: (74, 95)}
 COLUMNS = ((38, 56), (57, 76), (77, 94), (95, 113))
 STEERED = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 
 RAM = re.compile(r"core\.u_core\.g_partition\[(\d+)\]\.(buffer|cache)\..*\.memory\.0\.(\d+)$")
+MULTIPLIER = re.compile(r"core\.u_core\.g_partition\[(\d+)\]\.cache\.g_products\.")
 MEMBER = re.compile(r"core\.u_core\.g_partition\[(\d+)\]\.")
 
 
@@ -46,12 +53,44 @@ def bind_rams(ctx):
         if len(sites.get(row, [])) != 4 * PER_PARTITION:
             raise RuntimeError(f"partitions: row {row} has {len(sites.get(row, []))} sites, needs {4 * PER_PARTITION}")
 
+    centres = {}
     for partition, cells in sorted(rams.items()):
         row = sorted(sites[ROWS[partition // 4]])
         chosen = row[PER_PARTITION * (partition % 4):PER_PARTITION * (partition % 4 + 1)]
         for (_, _, name), (_, bel) in zip(sorted(cells), chosen):
             ctx.cells[name].setAttr("BEL", bel)
+        centres[partition] = sum(x for x, _ in chosen) / len(chosen)
     print(f"partitions: {sum(len(cells) for cells in rams.values())} partition RAMs bound in rows {ROWS}")
+    bind_multipliers(ctx, centres)
+
+
+def bind_multipliers(ctx, centres):
+    multipliers = {}
+    for name, cell in ctx.cells:
+        match = MULTIPLIER.match(name) if cell.type == "MULT18X18D" else None
+        if match:
+            multipliers.setdefault(int(match.group(1)), []).append(name)
+    if not multipliers:
+        return
+    if sorted(multipliers) != list(range(16)) or any(len(cells) != MULTIPLIERS for cells in multipliers.values()):
+        raise RuntimeError(f"partitions: expected {MULTIPLIERS} multipliers in each of 16 partitions, "
+                           f"found {[len(multipliers.get(q, [])) for q in range(16)]}")
+
+    free = {}
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) == "MULT18X18D":
+            location = ctx.getBelLocation(bel)
+            if location.y in DSP_ROWS:
+                free.setdefault(location.y, []).append((location.x, bel))
+
+    for partition, cells in sorted(multipliers.items()):
+        row = free[DSP_ROWS[partition // 4]]
+        row.sort(key=lambda site: (abs(site[0] - centres[partition]), site[0]))
+        chosen, row[:] = row[:MULTIPLIERS], row[MULTIPLIERS:]
+        for name, (_, bel) in zip(sorted(cells), sorted(chosen)):
+            ctx.cells[name].setAttr("BEL", bel)
+    print(f"partitions: {sum(len(cells) for cells in multipliers.values())} multipliers bound in rows "
+          f"{sorted(set(DSP_ROWS))}")
 
 
 def constrain_boxes(ctx):
