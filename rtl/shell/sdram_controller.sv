@@ -109,6 +109,7 @@ module sdram_controller (
   logic [14:0] step_wait;
   logic [3:0]  search_count;
   logic        search_hit;
+  logic        search_found;
   logic [3:0]  capture_delay;
 
   entry_t      head, second;
@@ -334,6 +335,7 @@ module sdram_controller (
       step_wait <= 15'(INIT_CYCLES - 1);
       search_count <= 4'd0;
       search_hit <= 1'b0;
+      search_found <= 1'b0;
       capture_delay <= 4'(CAPTURE_DEFAULT);
       calibration_failed <= 1'b0;
       head <= '0;
@@ -406,6 +408,7 @@ module sdram_controller (
           phase <= CALIBRATE_SEARCH;
           search_count <= 4'd1;
           search_hit <= 1'b0;
+          search_found <= 1'b0;
         end
         CALIBRATE_SEARCH: begin
           // The first beat must be followed by the second, so that a stale
@@ -415,11 +418,15 @@ module sdram_controller (
           if (search_count >= 4'(CAPTURE_FIRST) && search_count <= 4'(CAPTURE_LAST)
               && history[0] == calibration_word(3'd0))
             search_hit <= 1'b1;
-          if (search_hit && history[0] == calibration_word(3'd1)) begin
+          if (search_hit && history[0] == calibration_word(3'd1) && !search_found) begin
             capture_delay <= search_count - 4'd1;
-            phase <= RUN;
-          end else if (search_count == 4'(CAPTURE_LAST + 2)) begin
-            calibration_failed <= 1'b1;
+            search_found <= 1'b1;
+          end
+
+          // RUN starts at the end of the window whatever capture clock was
+          // found, so that both channels of a pair refresh in the same cycle.
+          if (search_count == 4'(CAPTURE_LAST + 2)) begin
+            calibration_failed <= !search_found;
             phase <= RUN;
           end
         end

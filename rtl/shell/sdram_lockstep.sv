@@ -427,4 +427,12 @@ module sdram_lockstep (
   logic unused_channel1;
   assign unused_channel1 = ^{write_request[1], read_valid[1]};
 
+`ifndef SYNTHESIS
+  // channel 1 is steered by channel 0's requests and returns
+  always_ff @(posedge clk) begin
+    if (!reset && both_running && (write_request[0] != write_request[1] || read_valid[0] != read_valid[1]))
+      $error("sdram_lockstep: channels out of step (write request %b, read valid %b)", write_request, read_valid);
+  end
+`endif
+
 endmodule
