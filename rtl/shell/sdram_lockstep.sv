@@ -71,8 +71,9 @@ module sdram_lockstep (
   logic [7:0]  slot_order [SLOTS];
   logic        write_accept;
   logic        write_room, read_room;
-  logic [3:0]  fill_pointer_next, data_pointer_next;
+  logic [3:0]  fill_pointer_next;
   logic [2:0]  read_tail_next, read_head_next;
+  logic        data_word_last;
   logic        write_first;
   logic [63:0] buffer_word;
   logic [63:0] buffer_word_late;
@@ -111,12 +112,20 @@ module sdram_lockstep (
   logic [31:0] read_word [2];
 
   // returns
+  logic        return_valid;
+  logic [63:0] return_data;
   logic [6:0]  beats_in_flight;
   logic [6:0]  beats_next;
   logic [6:0]  discard_beats;
   logic [4:0]  return_beat;
 
-  assign both_running = &channel_running;
+  // Each channel leaves RUN only through reset, which clears this copy too,
+  // so the copy is never high while a channel is not running.
+  always_ff @(posedge clk) begin
+    if (reset) both_running <= 1'b0;
+    else both_running <= &channel_running;
+  end
+
   assign accepting = both_running && !core_reset;
 
   // write intake
@@ -154,10 +163,11 @@ module sdram_lockstep (
   end
 
   // room flags, from the pointers of the next cycle
+  // The write room takes the data pointer as it stands, so a slot is seen
+  // free one cycle after its last word was requested.
   always_comb begin
     fill_pointer_next = fill_pointer + 4'(write_accept && fill_beat == 5'(BLOCK_WORDS - 1));
     if (core_reset) fill_pointer_next = issue_pointer;
-    data_pointer_next = data_pointer + 4'(write_request[0] && data_word == 5'(BLOCK_WORDS - 1));
     read_tail_next = core_reset ? read_head : read_tail + 3'(read_accept);
     read_head_next = read_head + 3'(handshake && !offer_write);
   end
@@ -167,7 +177,7 @@ module sdram_lockstep (
       write_room <= 1'b0;
       read_room <= 1'b0;
     end else begin
-      write_room <= 4'(fill_pointer_next - data_pointer_next) < 4'(SLOTS);
+      write_room <= 4'(fill_pointer_next - data_pointer) < 4'(SLOTS);
       read_room <= 3'(read_tail_next - read_head_next) < 3'(READS);
     end
   end
@@ -195,17 +205,17 @@ module sdram_lockstep (
   );
 
   // write data to the controllers, three cycles after each request
+  // The request comes from the far channel, so it only enables registers
+  // whose next values are formed from local state.
   always_ff @(posedge clk) begin
     if (reset) begin
       data_pointer <= 4'd0;
       data_word <= 5'd0;
+      data_word_last <= 1'b0;
     end else if (write_request[0]) begin
-      if (data_word == 5'(BLOCK_WORDS - 1)) begin
-        data_word <= 5'd0;
-        data_pointer <= data_pointer + 4'd1;
-      end else begin
-        data_word <= data_word + 5'd1;
-      end
+      data_word <= data_word_last ? 5'd0 : data_word + 5'd1;
+      data_word_last <= data_word == 5'(BLOCK_WORDS - 2);
+      if (data_word_last) data_pointer <= data_pointer + 4'd1;
     end
   end
 
@@ -400,9 +410,17 @@ module sdram_lockstep (
   end
 
   // read returns
-  // Beats of reads issued before a core reset are counted and dropped.
+  // The beats are registered as they arrive from the channels and counted
+  // from there. Beats of reads issued before a core reset are counted and
+  // dropped.
+  always_ff @(posedge clk) begin
+    if (reset) return_valid <= 1'b0;
+    else return_valid <= read_valid[0];
+    return_data <= {read_word[1], read_word[0]};
+  end
+
   assign beats_next = beats_in_flight + (handshake && !offer_write ? 7'(BLOCK_WORDS) : 7'd0)
-                    - 7'(read_valid[0]);
+                    - 7'(return_valid);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -414,15 +432,15 @@ module sdram_lockstep (
     end else begin
       beats_in_flight <= beats_next;
       if (core_reset) discard_beats <= beats_next;
-      else if (read_valid[0] && discard_beats != 7'd0) discard_beats <= discard_beats - 7'd1;
+      else if (return_valid && discard_beats != 7'd0) discard_beats <= discard_beats - 7'd1;
 
-      if (read_valid[0]) return_beat <= return_beat == 5'(BLOCK_WORDS - 1) ? 5'd0 : return_beat + 5'd1;
-      mem_read_data_valid <= read_valid[0] && !core_reset && discard_beats == 7'd0;
-      mem_read_data_last <= read_valid[0] && return_beat == 5'(BLOCK_WORDS - 1);
+      if (return_valid) return_beat <= return_beat == 5'(BLOCK_WORDS - 1) ? 5'd0 : return_beat + 5'd1;
+      mem_read_data_valid <= return_valid && !core_reset && discard_beats == 7'd0;
+      mem_read_data_last <= return_valid && return_beat == 5'(BLOCK_WORDS - 1);
     end
   end
 
-  always_ff @(posedge clk) mem_read_data <= {read_word[1], read_word[0]};
+  always_ff @(posedge clk) mem_read_data <= return_data;
 
   logic unused_channel1;
   assign unused_channel1 = ^{write_request[1], read_valid[1]};
@@ -432,6 +450,8 @@ module sdram_lockstep (
   always_ff @(posedge clk) begin
     if (!reset && both_running && (write_request[0] != write_request[1] || read_valid[0] != read_valid[1]))
       $error("sdram_lockstep: channels out of step (write request %b, read valid %b)", write_request, read_valid);
+    if (!reset && return_valid && beats_in_flight == 7'd0)
+      $error("sdram_lockstep: read beat returned that was never issued");
   end
 `endif
 
