@@ -32,6 +32,7 @@ module sdram_controller (
   // assumed part at 125 MHz (8 ns), in clocks
   localparam int INIT_CYCLES = 25_000;
   localparam int REFRESH_INTERVAL = 850;
+  localparam int REFRESH_LEAD = 2;
   localparam int T_RCD = 3;
   localparam int T_RP = 3;
   localparam int T_RRD = 2;
@@ -125,6 +126,7 @@ module sdram_controller (
   logic        write_open, read_open;
   logic [9:0]  refresh_count;
   logic        refresh_pending;
+  logic        refresh_hold, refresh_hold_next;
   logic [2:0]  write_beats;
   logic [2:0]  write_beat_index;
 
@@ -189,8 +191,7 @@ module sdram_controller (
     refresh_go = phase == RUN && refresh_pending && !head.valid && !second.valid
               && banks_quiet && refresh_wait == 4'd0;
 
-    block_ready = phase == RUN && !refresh_pending && !second.valid;
-    accept = block_valid && block_ready;
+    accept = block_valid;
 
     decision.command = COMMAND_NOP;
     decision.bank = 2'd0;
@@ -328,6 +329,13 @@ module sdram_controller (
     for (int b = 0; b < 4; b++) bank_ready_next[b] = !bank_open_next[b] && bank_wait_next[b] == 4'd0;
   end
 
+  // The lockstep logic acts on block_ready up to two cycles after it is set,
+  // so the flag falls REFRESH_LEAD cycles before a refresh closes the queue.
+  always_comb begin
+    refresh_hold_next = refresh_hold && !refresh_go;
+    if (phase == RUN && refresh_count == 10'(REFRESH_INTERVAL - 1 - REFRESH_LEAD)) refresh_hold_next = 1'b1;
+  end
+
   // sequencing and timers
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -351,6 +359,9 @@ module sdram_controller (
       read_open <= 1'b1;
       refresh_count <= 10'd0;
       refresh_pending <= 1'b0;
+      refresh_hold <= 1'b0;
+      running <= 1'b0;
+      block_ready <= 1'b0;
       write_beats <= 3'd0;
       write_beat_index <= 3'd0;
     end else begin
@@ -428,6 +439,7 @@ module sdram_controller (
           if (search_count == 4'(CAPTURE_LAST + 2)) begin
             calibration_failed <= !search_found;
             phase <= RUN;
+            running <= 1'b1;
           end
         end
         default: ;
@@ -446,16 +458,17 @@ module sdram_controller (
         refresh_pending <= 1'b0;
         refresh_wait <= 4'(T_RFC - 1);
       end
+      refresh_hold <= refresh_hold_next;
 
       // bank timing
       if (activate_go) activate_wait <= 2'(T_RRD - 1);
 
       head <= head_next;
       second <= second_next;
+      block_ready <= phase == RUN && !refresh_hold_next && !second_next.valid;
     end
   end
 
-  assign running = phase == RUN;
   assign capture_clock = capture_delay;
 
   // command pipeline, matched to the write data latency
@@ -555,5 +568,13 @@ module sdram_controller (
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // a block is taken without a handshake, so it must find the queue open
+  always_ff @(posedge clk) begin
+    if (!reset && block_valid && (phase != RUN || refresh_pending || second.valid))
+      $error("sdram_controller: block given while the queue is closed");
+  end
+`endif
 
 endmodule

@@ -71,7 +71,7 @@ module sdram_lockstep (
   logic [7:0]  slot_order [SLOTS];
   logic        write_accept;
   logic        write_room, read_room;
-  logic [3:0]  fill_pointer_next;
+  logic [3:0]  fill_pointer_next, issue_pointer_next;
   logic [2:0]  read_tail_next, read_head_next;
   logic        data_word_last;
   logic        write_first;
@@ -100,7 +100,8 @@ module sdram_lockstep (
   logic [18:0] offer_address;
   logic        mode_write;
   logic [2:0]  batch;
-  logic        handshake;
+  logic        ready_seen;
+  logic        issue;
 
   // controllers
   logic [1:0]  block_ready;
@@ -144,10 +145,11 @@ module sdram_lockstep (
       order <= 8'd0;
     end else if (core_reset) begin
       // An unfinished block and every block not yet handed to the
-      // controllers are dropped.
-      fill_pointer <= issue_pointer;
+      // controllers are dropped. A block issued in the first cycle of the
+      // reset has been handed over.
+      fill_pointer <= issue_pointer_next;
       fill_beat <= 5'd0;
-      read_tail <= read_head;
+      read_tail <= read_head_next;
     end else begin
       if (write_accept) begin
         if (fill_beat == 5'(BLOCK_WORDS - 1)) begin
@@ -166,10 +168,11 @@ module sdram_lockstep (
   // The write room takes the data pointer as it stands, so a slot is seen
   // free one cycle after its last word was requested.
   always_comb begin
+    issue_pointer_next = issue_pointer + 4'(issue && offer_write);
+    read_head_next = read_head + 3'(issue && !offer_write);
     fill_pointer_next = fill_pointer + 4'(write_accept && fill_beat == 5'(BLOCK_WORDS - 1));
-    if (core_reset) fill_pointer_next = issue_pointer;
-    read_tail_next = core_reset ? read_head : read_tail + 3'(read_accept);
-    read_head_next = read_head + 3'(handshake && !offer_write);
+    if (core_reset) fill_pointer_next = issue_pointer_next;
+    read_tail_next = core_reset ? read_head_next : read_tail + 3'(read_accept);
   end
 
   always_ff @(posedge clk) begin
@@ -303,7 +306,22 @@ module sdram_lockstep (
 
   // batching, up to BATCH blocks in one direction while the other waits
   assign take_write = can_write && (!can_read || (mode_write ? batch < 3'(BATCH) : batch == 3'(BATCH)));
-  assign handshake = offer && !core_reset && &block_ready;
+
+  // issue to both channels
+  // The controllers take a block without a handshake, one cycle after the
+  // issue decision, and the decision sees their ready flags one cycle late.
+  // Each controller holds its flag low while a block in the next two cycles
+  // could not be taken, and the offer is cleared one cycle after its issue,
+  // so issues are at least three cycles apart.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ready_seen <= 1'b0;
+      issue <= 1'b0;
+    end else begin
+      ready_seen <= &block_ready;
+      issue <= offer && !issue && !core_reset && ready_seen;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -314,24 +332,24 @@ module sdram_lockstep (
       batch <= 3'd0;
       issue_pointer <= 4'd0;
       read_head <= 3'd0;
-    end else if (core_reset) begin
-      offer <= 1'b0;
-    end else if (handshake) begin
-      offer <= 1'b0;
-      if (offer_write) issue_pointer <= issue_pointer + 4'd1;
-      else read_head <= read_head + 3'd1;
-    end else if (!offer && (can_write || can_read)) begin
-      offer <= 1'b1;
-      if (take_write) begin
-        offer_write <= 1'b1;
-        offer_address <= slot_address[issue_pointer[2:0]];
-      end else begin
-        offer_write <= 1'b0;
-        offer_address <= read_address[read_head[1:0]];
+    end else begin
+      issue_pointer <= issue_pointer_next;
+      read_head <= read_head_next;
+      if (core_reset || issue) begin
+        offer <= 1'b0;
+      end else if (!offer && (can_write || can_read)) begin
+        offer <= 1'b1;
+        if (take_write) begin
+          offer_write <= 1'b1;
+          offer_address <= slot_address[issue_pointer[2:0]];
+        end else begin
+          offer_write <= 1'b0;
+          offer_address <= read_address[read_head[1:0]];
+        end
+        mode_write <= take_write;
+        if (take_write != mode_write) batch <= 3'd1;
+        else if (batch != 3'(BATCH)) batch <= batch + 3'd1;
       end
-      mode_write <= take_write;
-      if (take_write != mode_write) batch <= 3'd1;
-      else if (batch != 3'(BATCH)) batch <= batch + 3'd1;
     end
   end
 
@@ -341,7 +359,7 @@ module sdram_lockstep (
   sdram_controller channel0 (
     .clk(clk),
     .reset(reset),
-    .block_valid(offer && !core_reset && block_ready[1]),
+    .block_valid(issue),
     .block_ready(block_ready[0]),
     .block_write(offer_write),
     .block_bank(offer_address[1:0]),
@@ -369,7 +387,7 @@ module sdram_lockstep (
   sdram_controller channel1 (
     .clk(clk),
     .reset(reset),
-    .block_valid(offer && !core_reset && block_ready[0]),
+    .block_valid(issue),
     .block_ready(block_ready[1]),
     .block_write(offer_write),
     .block_bank(offer_address[1:0]),
@@ -419,7 +437,7 @@ module sdram_lockstep (
     return_data <= {read_word[1], read_word[0]};
   end
 
-  assign beats_next = beats_in_flight + (handshake && !offer_write ? 7'(BLOCK_WORDS) : 7'd0)
+  assign beats_next = beats_in_flight + (issue && !offer_write ? 7'(BLOCK_WORDS) : 7'd0)
                     - 7'(return_valid);
 
   always_ff @(posedge clk) begin
