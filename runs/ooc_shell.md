@@ -26,11 +26,11 @@ fabric flip-flops.
 
 | Unit | Target | Fmax (routed) | LUT4 | CCU2C | FF | DP16KD |
 |---|---|---|---|---|---|---|
-| sdram_lockstep (two channels) | 167 MHz | 169.12 MHz | 1,648 | 99 | 1,814 | 2 |
+| sdram_lockstep (two channels) | 167 MHz | 172.50 MHz | 1,680 | 99 | 1,899 | 2 |
 | register_block | 125 MHz | 151.19 MHz | 2,345 | 25 | 880 | 1 |
 
 ```
-Info: Max frequency for clock 'clk': 169.12 MHz (PASS at 167.00 MHz)    sdram_lockstep
+Info: Max frequency for clock 'clk': 172.50 MHz (PASS at 167.00 MHz)    sdram_lockstep
 Info: Max frequency for clock 'clk': 151.19 MHz (PASS at 125.00 MHz)    register_block
 ```
 
@@ -62,6 +62,103 @@ both flags were computed for the current heads, so the deeper pipeline costs
 nothing while a block is moving on the bus. The longer write data latency
 moved the calibrated capture cycle from 8 to 9, which the calibration finds by
 itself.
+
+## SDRAM lockstep: paths between the channels
+
+In the image each controller is placed beside its own pins, and the pins of
+the two channels are on two edges of the die, 50 rows or more apart. The
+full-size run of variant A (commit 9d5a55f) reached 97.30 MHz in sdram_clk
+with 94 failing endpoints, all on paths that left one controller on a long
+wire and then went through the shared handshake, the beat counter and its
+carry chain, or back into the other controller.
+
+```
+sdram_clk: 10.28 ns (2.00 logic, 8.28 routing)
+  from u_shell.u_sdram.channel1.running_TRELLIS_FF_Q (120, 33)
+  to   u_shell.u_sdram.discard_beats_TRELLIS_FF_Q_5 (124, 56)
+  longest net u_shell.u_sdram.channel_running[1] 2.89 ns (120, 33) -> (120, 87)
+```
+
+Every signal that leaves a controller now reaches a flip-flop of the lockstep
+logic through at most one LUT4 and no carry:
+
+- `running` and `block_ready` are registers in the controller, and the lockstep
+  logic registers the AND of the two channels (`both_running`, `ready_seen`).
+- A block is given to both controllers by a registered `issue` pulse, which
+  they take without a handshake, so each block still enters both channels in
+  the same cycle.
+- Returned beats and their data are registered before they are counted, which
+  adds one cycle of read latency. The discard count after a core reset is
+  formed from the registered beats and the registered issue, so it stays
+  exact.
+- The write data request only enables the data counters, and the write room
+  flag uses the data pointer as it stands. A slot is then seen free one cycle
+  after its last word was requested.
+
+The issue decision uses `ready_seen`, which describes the controllers one
+cycle before the decision and two cycles before the block arrives.
+`block_ready` is therefore formed from the controller's next state, and it
+falls two cycles (`REFRESH_LEAD`) before a refresh becomes pending. A second
+entry becomes busy only by taking a block, and the lockstep logic never issues
+again within two cycles of an issue, so a high flag still holds when the block
+arrives. Issues are at least three cycles apart, well inside the 24 cycles
+that a block occupies the data bus. A simulation assertion in the controller checks every
+block against the acceptance condition of the handshake (running, no refresh
+pending, second entry free). It fires with a lead of one cycle.
+
+The calibration used to enter RUN in the cycle after it found the pattern, so
+two channels with different capture clocks entered RUN one cycle apart and
+their refresh counters stayed one cycle apart. After a refresh on an idle
+queue they then opened the next block one cycle apart, and channel 1 wrote
+and returned the neighbouring beat. RUN now starts at the end of the search
+window whatever capture clock was found. A second assertion, in the lockstep
+logic, checks that both channels request write data and return read data in
+the same cycles, and a third that no beat returns while none is counted.
+
+| Run (seed 1) | Before (ef6864a) | After |
+|---|---|---|
+| sdram_lockstep alone, 167 MHz | 180.05 MHz | 172.50 MHz |
+| controllers held in two boxes, 125 MHz | 107.02 MHz | 174.19 MHz |
+| paths from a controller register with more than one LUT4 or a carry | 991 of 1,091 | 0 of 89 |
+| LUT4 / CCU2C / FF | 1,694 / 99 / 1,827 | 1,680 / 99 / 1,899 |
+
+The second row is the command above with `--freq 125` and a pre-place script
+that holds every controller register, and the controller LUTs that feed only
+it, in a box (x 96-118, y 84-95 for channel 0, x 120-126, y 22-45 for
+channel 1). The centres of the boxes are 56 rows apart, and the lockstep
+logic is left free. The path counts are taken from the synthesized netlist by
+following every register of a controller through LUT4 and CCU2C cells to the
+next register outside it. The worst paths before and after are:
+
+```
+before, boxes  9.34 ns  channel0.second_TRELLIS_FF_Q_6 (110, 86) -> handshake (107, 25)
+                        -> channel0.head_TRELLIS_FF_Q_5 (112, 85), 8.05 ns routing
+after, boxes   5.74 ns  issue_TRELLIS_FF_Q (110, 30) -> issue_pointer_next -> write_room_TRELLIS_FF_Q
+after, alone   5.80 ns  write_buffer.memory.0.1.DOB8 (4.26 ns clock to out) -> buffer_word_late_TRELLIS_FF_Q_63
+```
+
+The 180.05 MHz of the tree before the change is above the 169.12 MHz of the
+last step in the path-by-path table because of the commits since that run.
+The drop to 172.50 MHz alone is the block RAM output path, which the
+placement of this run put 17 rows from its register.
+
+A lockstep testbench, which is not kept in the repository, drives
+sdram_lockstep with two of the testbench SDRAM models. It writes and reads
+random blocks of a pool of 48, changes the traffic mix every 4,500 to 9,000
+cycles and asserts a core reset at a third of these changes. Every returned
+word and last flag is compared, and the commands of the two channels must
+match in every cycle. Each run lasts 300,000 cycles.
+
+| Board delay of channel 1 | Capture clocks | Before (seeds 1-5) | After (seeds 1-5) |
+|---|---|---|---|
+| 4.75 ns, as channel 0 | 9 and 9 | 5 pass | 5 pass |
+| 10.5 ns | 9 and 10 | 5 fail (4 with wrong words, 1 with refreshes one cycle apart) | 5 pass |
+
+With both sources always ready, random blocks of a pool of 512 and no core
+reset, the data bus carried a beat in 88.1, 87.8 and 87.8 % of the cycles
+before the change and in 88.1, 87.8 and 87.9 % after it (seeds 1 to 3,
+170,000 cycles each). The later issue and the earlier refresh hold cost no
+measurable bandwidth.
 
 ## Register block
 
@@ -117,3 +214,10 @@ The I/O registers, the forwarded clock and the DQ buffers are not timed out of
 context, and nextpnr-ecp5 does not time paths to pins at all; the SDRAM
 interface budget covers them with assumed figures. Only seed 1 was run for
 each unit, and the golden image was not run on other seeds.
+
+The change to the channel paths was not placed and routed at full size, so
+the 97.30 MHz of variant A has not been measured again. The boxes of the
+second table stand in for the pins, and the placement of the lockstep logic
+between them was left to nextpnr. The SDRAM models of the top-level testbench
+have equal board delays, so only the lockstep testbench above covers channels
+with different capture clocks.
