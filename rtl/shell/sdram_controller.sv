@@ -32,6 +32,7 @@ module sdram_controller (
   // assumed part at 125 MHz (8 ns), in clocks
   localparam int INIT_CYCLES = 25_000;
   localparam int REFRESH_INTERVAL = 850;
+  localparam int REFRESH_LEAD = 2;
   localparam int T_RCD = 3;
   localparam int T_RP = 3;
   localparam int T_RRD = 2;
@@ -109,6 +110,7 @@ module sdram_controller (
   logic [14:0] step_wait;
   logic [3:0]  search_count;
   logic        search_hit;
+  logic        search_found;
   logic [3:0]  capture_delay;
 
   entry_t      head, second;
@@ -124,6 +126,7 @@ module sdram_controller (
   logic        write_open, read_open;
   logic [9:0]  refresh_count;
   logic        refresh_pending;
+  logic        refresh_hold, refresh_hold_next;
   logic [2:0]  write_beats;
   logic [2:0]  write_beat_index;
 
@@ -188,8 +191,7 @@ module sdram_controller (
     refresh_go = phase == RUN && refresh_pending && !head.valid && !second.valid
               && banks_quiet && refresh_wait == 4'd0;
 
-    block_ready = phase == RUN && !refresh_pending && !second.valid;
-    accept = block_valid && block_ready;
+    accept = block_valid;
 
     decision.command = COMMAND_NOP;
     decision.bank = 2'd0;
@@ -327,6 +329,13 @@ module sdram_controller (
     for (int b = 0; b < 4; b++) bank_ready_next[b] = !bank_open_next[b] && bank_wait_next[b] == 4'd0;
   end
 
+  // The lockstep logic acts on block_ready up to two cycles after it is set,
+  // so the flag falls REFRESH_LEAD cycles before a refresh closes the queue.
+  always_comb begin
+    refresh_hold_next = refresh_hold && !refresh_go;
+    if (phase == RUN && refresh_count == 10'(REFRESH_INTERVAL - 1 - REFRESH_LEAD)) refresh_hold_next = 1'b1;
+  end
+
   // sequencing and timers
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -334,6 +343,7 @@ module sdram_controller (
       step_wait <= 15'(INIT_CYCLES - 1);
       search_count <= 4'd0;
       search_hit <= 1'b0;
+      search_found <= 1'b0;
       capture_delay <= 4'(CAPTURE_DEFAULT);
       calibration_failed <= 1'b0;
       head <= '0;
@@ -349,6 +359,9 @@ module sdram_controller (
       read_open <= 1'b1;
       refresh_count <= 10'd0;
       refresh_pending <= 1'b0;
+      refresh_hold <= 1'b0;
+      running <= 1'b0;
+      block_ready <= 1'b0;
       write_beats <= 3'd0;
       write_beat_index <= 3'd0;
     end else begin
@@ -406,6 +419,7 @@ module sdram_controller (
           phase <= CALIBRATE_SEARCH;
           search_count <= 4'd1;
           search_hit <= 1'b0;
+          search_found <= 1'b0;
         end
         CALIBRATE_SEARCH: begin
           // The first beat must be followed by the second, so that a stale
@@ -415,12 +429,17 @@ module sdram_controller (
           if (search_count >= 4'(CAPTURE_FIRST) && search_count <= 4'(CAPTURE_LAST)
               && history[0] == calibration_word(3'd0))
             search_hit <= 1'b1;
-          if (search_hit && history[0] == calibration_word(3'd1)) begin
+          if (search_hit && history[0] == calibration_word(3'd1) && !search_found) begin
             capture_delay <= search_count - 4'd1;
+            search_found <= 1'b1;
+          end
+
+          // RUN starts at the end of the window whatever capture clock was
+          // found, so that both channels of a pair refresh in the same cycle.
+          if (search_count == 4'(CAPTURE_LAST + 2)) begin
+            calibration_failed <= !search_found;
             phase <= RUN;
-          end else if (search_count == 4'(CAPTURE_LAST + 2)) begin
-            calibration_failed <= 1'b1;
-            phase <= RUN;
+            running <= 1'b1;
           end
         end
         default: ;
@@ -439,16 +458,17 @@ module sdram_controller (
         refresh_pending <= 1'b0;
         refresh_wait <= 4'(T_RFC - 1);
       end
+      refresh_hold <= refresh_hold_next;
 
       // bank timing
       if (activate_go) activate_wait <= 2'(T_RRD - 1);
 
       head <= head_next;
       second <= second_next;
+      block_ready <= phase == RUN && !refresh_hold_next && !second_next.valid;
     end
   end
 
-  assign running = phase == RUN;
   assign capture_clock = capture_delay;
 
   // command pipeline, matched to the write data latency
@@ -548,5 +568,13 @@ module sdram_controller (
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // a block is taken without a handshake, so it must find the queue open
+  always_ff @(posedge clk) begin
+    if (!reset && block_valid && (phase != RUN || refresh_pending || second.valid))
+      $error("sdram_controller: block given while the queue is closed");
+  end
+`endif
 
 endmodule
