@@ -126,7 +126,9 @@ SDRAM status
 Each SDRAM channel calibrates its read capture clock after every sdram_clk
 reset (power-on, the pin, PLL lock and ``SOFT_RESET`` bit 5). It writes a known
 pattern and searches capture clocks 6 to 11 for it, and a channel that does not
-find it uses capture clock 9. ``SDRAM_STATUS`` shows the outcome once both
+find it uses capture clock 9. Both channels start normal operation at the end
+of the search, whatever capture clocks they found, so they refresh and take
+blocks in the same clock. ``SDRAM_STATUS`` shows the outcome once both
 channels have finished, about 200 µs after the reset ends. Until then, and from
 the start of the next sdram_clk reset, the register reads 0. Its fields change
 together, so a read never returns a mix of two calibrations.

@@ -137,7 +137,9 @@ Refresh
 ~~~~~~~
 
 A refresh is requested every 850 clocks (6.8 us). New blocks are held back
-while it is pending, the blocks already accepted finish, and AUTO REFRESH is
+while it is pending, and from two clocks before, because the lockstep logic sees
+each controller's registered ready flag one clock late and hands the block over
+one clock after that. The blocks already accepted finish, and AUTO REFRESH is
 issued once every bank has precharged. The wait is at most two blocks, a bank
 conflict before each of them and a precharge, about 110 clocks, so the longest
 interval between two refreshes stays below 975 clocks (7.8 us). A refresh idles the data
