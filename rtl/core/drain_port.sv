@@ -15,7 +15,6 @@ module drain_port #(
   output logic [1:0]       release_lost,
   output logic [1:0]       release_started,
 
-  output logic             buffer_read_enable,
   output logic [8:0]       buffer_read_address,
   input  logic [63:0]      buffer_read_data,
 
@@ -45,16 +44,20 @@ module drain_port #(
 
   assign full = handed ^ taken;
 
-  // The buffer output register holds the next word, which moves into the
-  // current word as the last byte of that one is taken. The buffer output
-  // is slow, so no logic sits between it and a register.
+  // The buffer is read on every cycle and its output goes straight into
+  // fetched, so that only the address reaches the block RAM and no state of
+  // the port waits on the RAM output. The port moves the address through
+  // registered requests.
+  logic        fetch_start, fetch_slot, fetch_next;
+  logic [63:0] fetched;
+
   logic [10:0] bytes_loaded;
   logic [10:0] last_position;
   logic        loaded_all;
   logic        in_header;
-  logic [7:0]  next_word;
   logic [63:0] current;
   logic        primed;
+  logic [1:0]  prime_count;
   logic [2:0]  byte_select;
   logic        load, start, start_ready, frame_end, advance;
   logic [7:0]  next_byte;
@@ -63,16 +66,31 @@ module drain_port #(
   // start so that the check of the old slot is not taken twice.
   assign start = start_ready;
   assign load = active && primed && !loaded_all && (!drain_valid || drain_ready);
-  assign advance = (active && !primed) || (load && byte_select == 3'd7);
-  assign buffer_read_enable = (start && port_up) || advance;
-  assign buffer_read_address = start ? {send_slot, 8'd0} : {active_slot, next_word};
   assign frame_end = drain_valid && drain_ready && drain_last;
+
+  // Word 0 reaches fetched at the third edge after the start and is taken at
+  // the fourth. After that a word is taken at most every eighth cycle, and
+  // the word behind it is in fetched four edges after the take, so no word
+  // is skipped or taken twice. The check at the end follows the addresses.
+  assign advance = (active && !primed && prime_count == 2'd3) || (load && byte_select == 3'd7);
+
+  // buffer side
+  always_ff @(posedge clk) begin
+    fetched <= buffer_read_data;
+    if (reset) begin
+      buffer_read_address <= '0;
+    end else if (fetch_start) begin
+      buffer_read_address <= {fetch_slot, 8'd0};
+    end else if (fetch_next) begin
+      buffer_read_address[7:0] <= buffer_read_address[7:0] + 8'd1;
+    end
+  end
 
   // the first four bytes are the sequence count
   logic [1:0] header_index;
 
   assign header_index = 2'd3 - byte_select[1:0];
-  assign next_byte = in_header ? sequence_count[8 * header_index +: 8] : current[8 * (7 - byte_select) +: 8];
+  assign next_byte = in_header ? sequence_count[8 * header_index +: 8] : current[63:56];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -93,9 +111,12 @@ module drain_port #(
       last_position <= '0;
       loaded_all <= 1'b0;
       in_header <= 1'b0;
-      next_word <= '0;
+      fetch_start <= 1'b0;
+      fetch_slot <= 1'b0;
+      fetch_next <= 1'b0;
       current <= '0;
       primed <= 1'b0;
+      prime_count <= '0;
       byte_select <= '0;
       drain_valid <= 1'b0;
       drain_data <= '0;
@@ -106,6 +127,8 @@ module drain_port #(
     end else begin
       frame_started <= 1'b0;
       resend_started <= 1'b0;
+      fetch_start <= start && port_up;
+      fetch_next <= advance;
       start_ready <= !start && !active && full[send_slot] && !sending[send_slot] && !waiting[send_slot];
 
       // a frame whose port is down when its turn comes is given back unsent
@@ -126,19 +149,24 @@ module drain_port #(
           last_position <= handover_length[send_slot] - 11'd1;
           loaded_all <= 1'b0;
           in_header <= 1'b1;
-          next_word <= 8'd1;
+          fetch_slot <= send_slot;
           primed <= 1'b0;
+          prime_count <= '0;
           byte_select <= '0;
           frame_started <= 1'b1;
           resend_started <= handover_resend[send_slot];
         end
       end
 
-      // words in
+      // Words in. The current word shifts up a byte for every byte taken, so
+      // only its top byte goes to the port and the 64-bit registers can stay
+      // next to the RAM.
+      if (active && !primed) prime_count <= prime_count + 2'd1;
       if (advance) begin
-        current <= buffer_read_data;
-        next_word <= next_word + 8'd1;
+        current <= fetched;
         primed <= 1'b1;
+      end else if (load) begin
+        current <= {current[55:0], 8'd0};
       end
 
       // bytes out
@@ -180,5 +208,21 @@ module drain_port #(
     // second edge of a reset as at every other stream port.
     if (stream_reset) drain_valid <= 1'b0;
   end
+
+`ifndef SYNTHESIS
+  // every word taken comes from the next address of its frame
+  logic [8:0] address_read, fetched_address, expected_address;
+
+  always_ff @(posedge clk) begin
+    address_read <= buffer_read_address;
+    fetched_address <= address_read;
+    if (!reset && start && port_up) expected_address <= {send_slot, 8'd0};
+    if (!reset && advance) begin
+      expected_address[7:0] <= expected_address[7:0] + 8'd1;
+      if (fetched_address != expected_address)
+        $error("drain_port: took the word of address %0d, expected %0d", fetched_address, expected_address);
+    end
+  end
+`endif
 
 endmodule

@@ -194,12 +194,11 @@ module spill_drain
     .drained_increment(drained_increment)
   );
 
-  // tx_clk: one frame buffer of two slots per port
+  // tx_clk: one frame buffer of two slots per port, read on every cycle
   logic [3:0] frame_started, resend_started;
 
   for (genvar p = 0; p < PORTS; p++) begin : ports
     logic        port_reset;
-    logic        read_enable;
     logic [8:0]  read_address;
     logic [63:0] read_data;
 
@@ -209,7 +208,7 @@ module spill_drain
       .write_address(buffer_write_address),
       .write_data(buffer_write_data),
       .read_clk(tx_clk),
-      .read_enable(read_enable),
+      .read_enable(1'b1),
       .read_address(read_address),
       .read_data(read_data)
     );
@@ -227,7 +226,6 @@ module spill_drain
       .release_toggle(release_toggle[2*p +: 2]),
       .release_lost(release_lost[2*p +: 2]),
       .release_started(release_started[2*p +: 2]),
-      .buffer_read_enable(read_enable),
       .buffer_read_address(read_address),
       .buffer_read_data(read_data),
       .drain_valid(drain_valid[p]),
