@@ -70,8 +70,9 @@ module drain_port #(
 
   // Word 0 reaches fetched at the third edge after the start and is taken at
   // the fourth. After that a word is taken at most every eighth cycle, and
-  // the word behind it is in fetched four edges after the take, so no word
-  // is skipped or taken twice. The check at the end follows the addresses.
+  // the word behind it can be taken from the fourth edge after the take on,
+  // so no word is skipped or taken twice. The check at the end follows the
+  // addresses.
   assign advance = (active && !primed && prime_count == 2'd3) || (load && byte_select == 3'd7);
 
   // buffer side
@@ -90,7 +91,7 @@ module drain_port #(
   logic [1:0] header_index;
 
   assign header_index = 2'd3 - byte_select[1:0];
-  assign next_byte = in_header ? sequence_count[8 * header_index +: 8] : current[63:56];
+  assign next_byte = in_header ? sequence_count[8 * header_index +: 8] : current[8 * (7 - byte_select) +: 8];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -158,15 +159,11 @@ module drain_port #(
         end
       end
 
-      // Words in. The current word shifts up a byte for every byte taken, so
-      // only its top byte goes to the port and the 64-bit registers can stay
-      // next to the RAM.
+      // words in
       if (active && !primed) prime_count <= prime_count + 2'd1;
       if (advance) begin
         current <= fetched;
         primed <= 1'b1;
-      end else if (load) begin
-        current <= {current[55:0], 8'd0};
       end
 
       // bytes out
