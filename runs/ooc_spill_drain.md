@@ -277,3 +277,90 @@ top-level suites pass 28 of 28 on variant A and 28 of 28 on variant B. The full-
 well. test_dr02_drain_rate took 45.79 M rows/s at 69.7% hits on variant A and 45.57 M rows/s at 66.5% hits on
 variant B, with no PAUSE from the card and four ports draining at once, and test_dr12_b_fullscale passes on
 variant B.
+
+## Drain port read path
+
+The full-size place and route of variant A missed tx_clk at 114.23 MHz, with all 33 failing endpoints in the
+drain port of port 3:
+
+```
+tx_clk: 8.75 ns (1.12 logic, 7.64 routing)
+  from core.u_core.drain.ports[3].port.active_TRELLIS_FF_Q (97, 9)
+  to   core.u_core.drain.ports[3].port.primed_TRELLIS_FF_Q (84, 23)
+  longest net core.u_core.drain.ports[3].port.active 3.28 ns (97, 9) -> (42, 27)
+  endpoints: ports[3].port.primed_TRELLIS_FF_Q.CE <- ports[3].buffer.read_enable_LUT4_Z
+```
+
+The frame buffer enable was `(start && port_up) || advance`, and synthesis used the same LUT as the clock enable
+of `primed`. That LUT was placed next to the block RAM, so the port state travelled
+to the RAM and back within one cycle. Out of context the same path was the worst tx_clk path of VARIANT 1
+seed 1 (5.88 ns, `drain_valid` through `load` and `advance` into the CEB input of the RAM).
+
+In run 24 the frame buffer is read on every cycle, with its enable tied high. The read address is a register
+of its own that the port moves through registered requests (start of a frame, next word), and the RAM output
+goes into the 64-bit register `fetched` with no logic in between. The current word is loaded from `fetched`.
+Word 0 is taken at the fourth tx_clk edge after a frame starts instead of the first, so the first byte of a
+frame is offered three cycles later. Every later word can be taken four edges after the word before it, and a
+word is taken at most every eighth cycle. The frames, the sequence counts, the confirmation window and the
+counters are unchanged.
+
+In all four routed netlists of run 24 the read enables of the eight frame buffer RAMs are constant and their 72
+read address inputs are driven directly by flip-flops. In run 23 LUTs drove all of them.
+
+A simulation check in the port compares the address of every word taken with the next address of its frame.
+It stopped the unit testbench when word 0 was taken one cycle early (`took the word of address 3, expected
+256`).
+
+Run 23 was repeated on the source of this branch before the change and gave the figures of run 23 exactly.
+Figures are in MHz.
+
+| Variant | Seed | tx_clk run 23 | tx_clk run 24 | sdram_clk run 24 | core_clk run 24 |
+|---|---|---|---|---|---|
+| 1 | 1 | 170.13 | 164.47 | 175.47 | 161.76 |
+| 1 | 2 | 187.93 | 178.00 | 173.67 | 141.74 |
+| 2 | 1 | 178.67 | 187.55 | 164.58 | 161.39 |
+| 2 | 2 | 180.51 | 179.34 | 171.03 | 150.90 |
+
+On all four runs the worst tx_clk path is now the RAM output into `fetched`, between 5.33 and 6.08 ns. The
+RAM clock to output is 4.10 to 4.26 ns of it, as in this excerpt of VARIANT 1 seed 1:
+
+```
+clk-to-q  4.26  4.26 Source ports[2].buffer.memory.0.0.DOB17
+routing   1.82  6.08 Net ports[2].read_data[35] (28,22) -> (28,8)
+setup     0.00  6.08 Source ports[2].port.fetched_TRELLIS_FF_Q_33.M
+```
+
+This path carries no logic, so at full size it is one RAM output and one net. The longest net of the failing
+full-size path (3.28 ns, from the port across to the RAM) put on this path would give about 7.6 ns of the
+8.00 ns period. Only the output register of the DP16KD, which the inferred block RAM does not use, can shorten
+it further.
+
+A shifting current word was tried as well (run 24 S). It moved the word up a byte for every byte taken, so
+that only the top byte went to the port and the 64-bit registers could stay at the RAM. On VARIANT 1 its worst
+tx_clk path, again the RAM output into `fetched`, was longer than in run 24 on four of five seeds, so the byte
+multiplexer was kept. Seeds 3 to 5 were placed and routed without the report and the routed netlist, which
+do not change the result (run 21).
+
+| Seed, VARIANT 1 | 1 | 2 | 3 | 4 | 5 |
+|---|---|---|---|---|---|
+| tx_clk run 24 | 164.47 | 178.00 | 187.09 | 182.32 | 182.55 |
+| tx_clk run 24 S | 176.40 | 164.50 | 160.93 | 172.03 | 175.41 |
+
+| Resource, VARIANT 1 | Run 23 | Run 24 |
+|---|---|---|
+| Logic cells (TRELLIS_COMB) | 5,294 | 5,245 |
+| LUT4 | 3,316 | 3,267 |
+| CCU2C | 496 | 496 |
+| Distributed RAM (TRELLIS_DPR16X4) | 116 | 116 |
+| Flip-flops | 2,881 | 3,157 |
+| DP16KD | 10 | 10 |
+
+The 276 added flip-flops are `fetched` and the address register of each port.
+
+## Not checked at run 24
+
+The change was not placed and routed at full size, so the 7.6 ns above is an estimate from the failing run and
+not a measurement. Only seeds 1 and 2 of both variants were run, and seeds 3 to 5 of VARIANT 1 for the shifting
+word. tx_clk reaches 164.47 MHz on VARIANT 1 seed 1, just below the 166 MHz out-of-context target, and
+sdram_clk reaches 164.58 MHz on VARIANT 2 seed 1 although no sdram_clk logic changed. Its worst path there
+runs in the spill stage from the queue read pointer through `take` and `in_write` into `one_left` (6.08 ns).
