@@ -292,9 +292,9 @@ tx_clk: 8.75 ns (1.12 logic, 7.64 routing)
 ```
 
 The frame buffer enable was `(start && port_up) || advance`, and synthesis used the same LUT as the clock enable
-of `primed`. That LUT was placed next to the block RAM, so the port state travelled
-to the RAM and back within one cycle. Out of context the same path was the worst tx_clk path of VARIANT 1
-seed 1 (5.88 ns, `drain_valid` through `load` and `advance` into the CEB input of the RAM).
+of `primed`. That LUT was placed next to the block RAM, so the port state travelled to the RAM and back within
+one cycle. Out of context the same path was the worst tx_clk path of VARIANT 1 seed 1 (5.88 ns, `drain_valid`
+through `load` and `advance` into the CEB input of the RAM).
 
 In run 24 the frame buffer is read on every cycle, with its enable tied high. The read address is a register
 of its own that the port moves through registered requests (start of a frame, next word), and the RAM output
@@ -331,7 +331,7 @@ setup     0.00  6.08 Source ports[2].port.fetched_TRELLIS_FF_Q_33.M
 ```
 
 This path carries no logic, so at full size it is one RAM output and one net. The longest net of the failing
-full-size path (3.28 ns, from the port across to the RAM) put on this path would give about 7.6 ns of the
+full-size path (3.28 ns, from the port across to the RAM) put on this path would give about 7.5 ns of the
 8.00 ns period. Only the output register of the DP16KD, which the inferred block RAM does not use, can shorten
 it further.
 
@@ -355,12 +355,23 @@ do not change the result (run 21).
 | Flip-flops | 2,881 | 3,157 |
 | DP16KD | 10 | 10 |
 
-The 276 added flip-flops are `fetched` and the address register of each port.
+Most of the added flip-flops are `fetched`, 64 in each port.
+
+With the source of run 24 the unit testbenches pass 10 of 10 (spill_drain also on seed 2), the top-level suites
+pass 28 of 28 on variant A and 28 of 28 on variant B, the four-state runs of A and B pass, and `make lint`
+passes. The source of run 24 S passed the unit testbenches and both suites as well.
+
+Variant A with the source of run 24 was also placed at full size, without routing, with the placer settings of
+`make pnr` (static placer with parallel refinement, seed 1, three threads, 37 minutes). nextpnr reports no path
+timing for a placement, so only distances were read from the placed netlist. The RAM outputs of the four ports
+reach `fetched` within 25, 16, 15 and 9 tiles (ports 0 to 3, Manhattan). The longest nets that the drain ports
+drive are their byte outputs into the drain slices of the core, up to 61 tiles and at most one LUT before a
+flip-flop. For scale, the `active` net of the failing run spanned 73 tiles and routed in 3.28 ns.
 
 ## Not checked at run 24
 
-The change was not placed and routed at full size, so the 7.6 ns above is an estimate from the failing run and
-not a measurement. Only seeds 1 and 2 of both variants were run, and seeds 3 to 5 of VARIANT 1 for the shifting
+The change was not routed at full size, so the 7.5 ns above is an estimate from the failing run and not a
+measurement. Only seeds 1 and 2 of both variants were run, and seeds 3 to 5 of VARIANT 1 for the shifting
 word. tx_clk reaches 164.47 MHz on VARIANT 1 seed 1, just below the 166 MHz out-of-context target, and
 sdram_clk reaches 164.58 MHz on VARIANT 2 seed 1 although no sdram_clk logic changed. Its worst path there
 runs in the spill stage from the queue read pointer through `take` and `in_write` into `one_left` (6.08 ns).
