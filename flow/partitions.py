@@ -12,8 +12,8 @@ LAST_X = 111
 PER_PARTITION = 8
 
 # Variant B's five multipliers of a partition go to the multiplier sites of the
-# DSP row nearest its RAM row, closest to the columns of its RAMs. The two lower
-# RAM rows share the DSP row 58.
+# DSP row nearest its RAM row, near the columns of its RAMs. The two lower RAM
+# rows share the DSP row 58.
 DSP_ROWS = (10, 34, 58, 58)
 MULTIPLIERS = 5
 
@@ -83,12 +83,23 @@ def bind_multipliers(ctx, centres):
             if location.y in DSP_ROWS:
                 free.setdefault(location.y, []).append((location.x, bel))
 
-    for partition, cells in sorted(multipliers.items()):
-        row = free[DSP_ROWS[partition // 4]]
-        row.sort(key=lambda site: (abs(site[0] - centres[partition]), site[0]))
-        chosen, row[:] = row[:MULTIPLIERS], row[MULTIPLIERS:]
-        for name, (_, bel) in zip(sorted(cells), sorted(chosen)):
-            ctx.cells[name].setAttr("BEL", bel)
+    # The partitions of one DSP row, in the order of their RAM columns, take
+    # runs of five sites in column order from the window of sites centred on
+    # them, so that the two groups sharing a row interleave.
+    for y, sites in free.items():
+        members = sorted((q for q in multipliers if DSP_ROWS[q // 4] == y), key=lambda q: (centres[q], q))
+        if not members:
+            continue
+        count = MULTIPLIERS * len(members)
+        sites.sort()
+        middle = sum(centres[q] for q in members) / len(members)
+        first = min(range(len(sites) - count + 1),
+                    key=lambda index: abs((sites[index][0] + sites[index + count - 1][0]) / 2 - middle))
+        window = sites[first:first + count]
+        for rank, partition in enumerate(members):
+            chosen = window[MULTIPLIERS * rank:MULTIPLIERS * (rank + 1)]
+            for name, (_, bel) in zip(sorted(multipliers[partition]), chosen):
+                ctx.cells[name].setAttr("BEL", bel)
     print(f"partitions: {sum(len(cells) for cells in multipliers.values())} multipliers bound in rows "
           f"{sorted(set(DSP_ROWS))}")
 
