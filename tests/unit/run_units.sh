@@ -24,6 +24,8 @@ crossbar|crossbar_tb|core/crossbar.sv|
 row_parser|parser_tb|core/row_parser.sv|
 spill_drain|spill_drain_tb|core/spill_drain.sv|
 clock_reset|clock_reset_tb|shell/clock_reset.sv|
+sdram_lockstep|sdram_lockstep_tb|shell/sdram_lockstep.sv|tb/tb_report.sv tb/sdram_model.sv
+sdram_lockstep_skew|sdram_lockstep_tb|shell/sdram_lockstep.sv|-GCHANNEL1_DELAY=11.0 tb/tb_report.sv tb/sdram_model.sv
 "
 
 run_one() {
