@@ -6,6 +6,12 @@ module tb_top;
   parameter int VARIANT = 1;
   parameter logic [31:0] COUNT_LIMIT = 32'hFFFF_FFFF;
 
+  // Variant A reads channel 1 6.25 ns later than channel 0, so channel 1
+  // calibrates to capture clock 10 and channel 0 to 9. Variant B keeps both at
+  // 9, because its failed calibration test fails channel 1, and the fallback
+  // capture clock 9 would miss a read window placed for 10.
+  parameter real SDRAM1_BOARD_DELAY = VARIANT == 1 ? 11.0 : 4.75;
+
   logic       ref_clk = 1'b0;
   logic       reset_n;
   wire        programn;
@@ -82,7 +88,7 @@ module tb_top;
     .dq(sdram0_dq), .dqm(sdram_dqm[0])
   );
 
-  sdram_model #(.NAME("sdram1"), .CHANNEL(1), .BOARD_DELAY(4.75)) sdram1 (
+  sdram_model #(.NAME("sdram1"), .CHANNEL(1), .BOARD_DELAY(SDRAM1_BOARD_DELAY)) sdram1 (
     .clk(sdram_clk[1]), .cke(sdram_cke[1]), .cs_n(sdram_cs_n[1]), .ras_n(sdram_ras_n[1]),
     .cas_n(sdram_cas_n[1]), .we_n(sdram_we_n[1]), .ba(sdram_ba[1]), .a(sdram_a[1]),
     .dq(sdram1_dq), .dqm(sdram_dqm[1])
