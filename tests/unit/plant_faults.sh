@@ -41,6 +41,15 @@ drain_no_resend|spill_drain|core/drain_port.sv|s#if ((sending\[s\] || waiting\[s
 drain_short_window|spill_drain|core/drain_port.sv|s#parameter int WINDOW = 504#parameter int WINDOW = 100#
 reset_busy_without_group|clock_reset|shell/clock_reset.sv|s#request_busy || group_busy_seen;#request_busy;#
 reset_epoch_per_cycle|clock_reset|shell/clock_reset.sv|s#else if (core_reset \&\& !core_reset_before) epoch#else if (core_reset) epoch#
+lockstep_channel1_read_late|sdram_lockstep|shell/sdram_lockstep.sv|s#^  logic \[63:0\] return_data;#  logic [63:0] return_data;\n  logic [31:0] channel1_late;#;s#return_data <= {read_word\[1\], read_word\[0\]};#channel1_late <= read_word[1];\n    return_data <= {channel1_late, read_word[0]};#
+lockstep_reset_keeps_reads|sdram_lockstep|shell/sdram_lockstep.sv|s#if (core_reset) discard_beats <= beats_next;#if (1'"'"'b0) discard_beats <= beats_next;#
+lockstep_read_passes_write|sdram_lockstep|shell/sdram_lockstep.sv|s#if (live \&\& slot_before_read\[s\]) read_conflict = 1'"'"'b1;#if (1'"'"'b0) read_conflict = 1'"'"'b1;#
+lockstep_channel1_write_early|sdram_lockstep|shell/sdram_lockstep.sv|s#.write_data(write_word\[63:32\]),#.write_data(buffer_word_late[63:32]),#
+lockstep_channel1_other_bank|sdram_lockstep|shell/sdram_lockstep.sv|/sdram_controller channel1/,/);/s#.block_bank(offer_address\[1:0\]),#.block_bank(~offer_address[1:0]),#
+lockstep_capture_clocks_swapped|sdram_lockstep_skew|shell/sdram_lockstep.sv|s#calibration <= {capture_clock\[1\], capture_clock\[0\], calibration_failed};#calibration <= {capture_clock[0], capture_clock[1], calibration_failed};#
+lockstep_single_block_batches|sdram_lockstep|shell/sdram_lockstep.sv|s#localparam int BATCH = 4;#localparam int BATCH = 1;#
+sdram_refresh_late|sdram_lockstep|shell/sdram_controller.sv|s#localparam int REFRESH_INTERVAL = 850;#localparam int REFRESH_INTERVAL = 1000;#
+sdram_capture_clock_ignored|sdram_lockstep sdram_lockstep_skew|shell/sdram_controller.sv|s#assign history_tap = 3'"'"'(4'"'"'(READ_LATENCY - 1) - capture_delay);#assign history_tap = 3'"'"'(4'"'"'(READ_LATENCY - 1) - 4'"'"'(CAPTURE_DEFAULT));#
 '
 
 # error messages with numbers and hex values taken out, in order of appearance
