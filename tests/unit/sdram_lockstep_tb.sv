@@ -13,9 +13,10 @@ module sdram_lockstep_tb
   localparam int CAPTURE_0 = 5 + int'($ceil((25.4 + CHANNEL0_DELAY) / 8.0));
   localparam int CAPTURE_1 = 5 + int'($ceil((25.4 + CHANNEL1_DELAY) / 8.0));
 
-  // limits from the interface budget
+  // refresh gap of the budget, 220 us for calibration
   localparam int REFRESH_GAP_LIMIT = 975;
   localparam longint CALIBRATION_LIMIT = 27_500;
+
   localparam int READ_WAIT_LIMIT = 1_500;
   localparam int BLOCK_WORDS = 24;
   localparam int SMALL_SET = 16;

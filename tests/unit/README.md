@@ -44,6 +44,8 @@ fault whose pattern no longer matches the RTL counts as missed.
 | `row_parser` | `row_parser` | DR-10, DR-15 |
 | `spill_drain` | `spill_drain` with a block memory model | DR-04, DR-13, DR-14, DR-17 |
 | `clock_reset` | `clock_reset` with the PLL model of `tb/ecp5_sim` | |
+| `sdram_lockstep` | `sdram_lockstep` with two SDRAM models of `tb/sdram_model.sv`, equal board delays | |
+| `sdram_lockstep_skew` | as above, channel 1 read one clock later | |
 
 ### async_fifo
 
@@ -172,6 +174,98 @@ than 430 ns apart must give two. When the first write includes a domain reset
 the limits are 1,250 ns and 1,350 ns. The bench prints the largest gap that
 joined and the smallest that did not.
 
+### sdram_lockstep
+
+The lockstep pair runs against one SDRAM model per channel, the model of the
+top-level testbench, which checks every command, timing and pin setup and hold
+of the assumed part. Channel 0 has the board delay of the top-level testbench,
+4.75 ns. Channel 1 has the same delay in `sdram_lockstep` and 11.0 ns in
+`sdram_lockstep_skew` (parameter `CHANNEL1_DELAY`).
+
+The model puts the whole board delay D on the returning data, and the SDRAM
+clock trails sdram_clk by 4 ns. The first word of a READ that leaves its I/O
+register at sdram_clk edge k is therefore valid at the DQ input register from
+8k + 25.4 ns + D to 8k + 30.5 ns + D. The register takes it at the first edge
+inside that window, and the READ decision lies five clocks before edge k.
+
+| D | Window after edge k | Taken at | Capture clock | Setup, hold |
+|---|---|---|---|---|
+| 4.75 ns | 30.15 to 35.25 ns | k + 4 | 9 | 1.85 ns, 3.25 ns |
+| 11.0 ns | 36.4 to 41.5 ns | k + 5 | 10 | 3.6 ns, 1.5 ns |
+
+Every D from 9.5 to 14.6 ns gives capture clock 10, but above 12.0 ns the model
+still drives the last word of a read when the first word of a WRITE 12 clocks
+after the READ is due, and it reports a write data setup violation. This
+happens because the simulated FPGA pins have no output delay. At 12.5 ns the
+bench fails that way, and at 9.0 ns no edge falls inside the window, so
+channel 1 fails its calibration and every high half reads back wrong. A capture
+clock of 8 would need a delay below zero.
+
+The bench powers up, checks the calibration result, writes a set of 16 blocks
+and reads each one back, and then runs 100,000 clocks of random traffic on
+that set. The blocks lie in partitions 0, 9 and 15, in slot rows 0, 1 and 511,
+in columns 0, 1 and 15 and in all four banks, so that reads and writes keep
+meeting each other's blocks and banks. The write and read rates change after
+every 1 to 250 clocks, between 5% and 60% or saturated, with random gaps
+between write beats. After each such interval a core reset of 16 to 40 clocks
+comes with a chance of 15%. Then `reset` and `core_reset` are asserted
+together in mid-traffic, the calibration must repeat, the set is written again
+and 10,000 more clocks of traffic follow. Three saturated streams are measured
+over 20,000 clocks each on 512 consecutive slots of partition 5. At the end the
+set is written once more and both model memories are compared with it.
+
+A write counts from the clock of its first beat, and a read must return the
+last write to its block that counts from the same clock or earlier. Every word
+read back is compared in both halves, and an error names the channel whose half
+is wrong. A core reset drops every read outstanding, so a beat that comes after
+it with no read outstanding, or a word of an old read taken for a new one, is an
+error. A beat shown in a clock with `core_reset` asserted is not taken, because
+the shell gates it there. A write completed before the reset may land or not,
+since handover to the controllers cannot be seen at the ports. It then becomes
+one more possible content of its block until a read shows which one the block
+holds. A block whose beats were still arriving is dropped. The other rules are:
+
+- `mem_write_ready` and `mem_read_ready` are low during `reset`, during
+  `core_reset` and while `running` is low, and both request streams follow the
+  stream rules of `stream_check`.
+- Every read returns within 1,500 clocks, with `mem_read_data_last` on its 24th
+  word only.
+- From the second edge of `reset`, `calibrated` and `running` are low.
+  `calibrated` must rise within 220 µs of the release, and `calibration`
+  ({capture clock 1, capture clock 0, failed 1, failed 0}) must then read
+  capture clocks 9 and 9, or 9 and 10 in the skew bench, with no failure. It may
+  not change afterwards, through the next reset included, until the next
+  calibration. For the second calibration of `sdram_lockstep` the channel 1
+  model inverts its calibration read, so that calibration must report channel 1
+  failed on capture clock 9, where its data still reads back correctly.
+- In every clock after reset both channels show the same CKE, CS#, RAS#, CAS#,
+  WE#, bank, address and DQM, and the forwarded clocks agree between edges.
+- While the channels run, AUTO REFRESH comes at least once every 975 clocks
+  (7.8 µs), and at least ten refreshes must fall within 40 clocks of a READ or
+  WRITE on both sides.
+- Every violation reported by either model fails the bench.
+- At the end, each word of the set lies at the bank, row and column of the
+  specification's address map, bits 31:0 in the channel 0 model and bits 63:32
+  in the channel 1 model.
+
+The efficiency is the share of clocks with a data beat on the SDRAM bus, which
+includes the cost of refresh. The budget loses nothing between blocks of
+different banks, 7 clocks when a write meets the bank of the write before it,
+and 1.5% to refresh. That gives 98.5% for writes to consecutive slots and
+24 / (24 + 7/4) × 0.985 = 91.8% for writes to random slots. The 50/50 mix is
+the budget's own case. Each bound is the budget's figure less one point.
+
+| Stream | Budget | Bound | Seed 1 | Seeds 1 to 9 |
+|---|---|---|---|---|
+| writes to consecutive slots | 98.5% | 97.5% | 98.28% | 98.20 to 98.28% |
+| writes to random slots | 91.8% | 90.8% | 91.44% | 91.44 to 92.28% |
+| 50/50 mix, random write slots, consecutive read slots | 93.0% | 92.0% | 92.84% | 92.60 to 93.16% |
+
+The write stream to consecutive slots loses 1.8% to refresh, about 15 clocks
+per refresh. With seed 1 the bench sees 78 core resets, checks 1,584 reads and
+finds refresh gaps of 799 to 908 clocks. Both benches give the same figures for
+a seed, because the channels stay aligned at the ports.
+
 ## Faults shown to be caught
 
 Each fault below was planted in a copy of the RTL by `plant_faults.sh`, and the
@@ -210,6 +304,15 @@ give.
 | confirmation window of 100 cycles | spill_drain | offset never delivered after a pulled cable |
 | busy without the reset block's own busy level | clock_reset | busy low during a core reset |
 | `EPOCH` raised in every cycle of a core reset | clock_reset | `EPOCH` changed outside a core reset |
+| channel 1 read data taken one beat late | sdram_lockstep | read word wrong in bits 63:32 (channel 1) |
+| core reset does not drop the beats of pending reads | sdram_lockstep | read beat with no read outstanding |
+| read allowed to pass an earlier write to its block | sdram_lockstep | read word wrong in both halves |
+| channel 1 write data one beat early | sdram_lockstep | read word wrong in bits 63:32 (channel 1) |
+| channel 1 given the inverted bank | sdram_lockstep | channels differ in bank |
+| capture clocks of the two channels swapped in `calibration` | sdram_lockstep_skew | calibration reads capture clocks 10 and 9 |
+| batches of one block | sdram_lockstep | 87.12% on the 50/50 mix, below 92% |
+| refresh requested every 1,000 clocks | sdram_lockstep | no AUTO REFRESH for 975 clocks |
+| read data taken at capture clock 9 whatever the calibration found | sdram_lockstep_skew | read word wrong in bits 63:32 (channel 1), while `sdram_lockstep` passes |
 
 ## Limits
 
@@ -227,3 +330,11 @@ them out:
   reset may be lost, since the write side cannot know of the reset earlier.
 - `skid_buffer` takes "the first cycle after reset" as the cycle after the first
   edge at which reset is low, because a registered ready can only rise there.
+- After a core reset the bench cannot demand that a block handed to the
+  SDRAM controllers lands, because the handover is not visible at the ports of
+  `sdram_lockstep`. It only checks that the block then holds one of its
+  possible contents, so a lockstep pair that dropped handed-over blocks would
+  pass.
+- Only a channel 1 read later than channel 0 is tried. In the model a capture
+  clock below 9 would need a negative board delay, and a failed calibration is
+  tried only on channel 1 with equal delays.
