@@ -44,6 +44,7 @@ reset_epoch_per_cycle|clock_reset|shell/clock_reset.sv|s#else if (core_reset \&\
 lockstep_channel1_read_late|sdram_lockstep|shell/sdram_lockstep.sv|s#^  logic \[63:0\] return_data;#  logic [63:0] return_data;\n  logic [31:0] channel1_late;#;s#return_data <= {read_word\[1\], read_word\[0\]};#channel1_late <= read_word[1];\n    return_data <= {channel1_late, read_word[0]};#
 lockstep_reset_keeps_reads|sdram_lockstep|shell/sdram_lockstep.sv|s#if (core_reset) discard_beats <= beats_next;#if (1'"'"'b0) discard_beats <= beats_next;#
 lockstep_read_passes_write|sdram_lockstep|shell/sdram_lockstep.sv|s#if (live \&\& slot_before_read\[s\]) read_conflict = 1'"'"'b1;#if (1'"'"'b0) read_conflict = 1'"'"'b1;#
+lockstep_write_passes_read|sdram_lockstep|shell/sdram_lockstep.sv|s#if (place < queued \&\& read_before_write\[r\]) write_conflict = 1'"'"'b1;#if (1'"'"'b0) write_conflict = 1'"'"'b1;#
 lockstep_channel1_write_early|sdram_lockstep|shell/sdram_lockstep.sv|s#.write_data(write_word\[63:32\]),#.write_data(buffer_word_late[63:32]),#
 lockstep_channel1_other_bank|sdram_lockstep|shell/sdram_lockstep.sv|/sdram_controller channel1/,/);/s#.block_bank(offer_address\[1:0\]),#.block_bank(~offer_address[1:0]),#
 lockstep_capture_clocks_swapped|sdram_lockstep_skew|shell/sdram_lockstep.sv|s#calibration <= {capture_clock\[1\], capture_clock\[0\], calibration_failed};#calibration <= {capture_clock[0], capture_clock[1], calibration_failed};#

@@ -198,7 +198,7 @@ still drives the last word of a read when the first word of a WRITE 12 clocks
 after the READ is due, and it reports a write data setup violation. This
 happens because the simulated FPGA pins have no output delay. At 12.5 ns the
 bench fails that way, and at 9.0 ns no edge falls inside the window, so
-channel 1 fails its calibration and every high half reads back wrong. A capture
+channel 1 fails its calibration and the high halves read back wrong. A capture
 clock of 8 would need a delay below zero.
 
 The bench powers up, checks the calibration result, writes a set of 16 blocks
@@ -238,8 +238,9 @@ holds. A block whose beats were still arriving is dropped. The other rules are:
   calibration. For the second calibration of `sdram_lockstep` the channel 1
   model inverts its calibration read, so that calibration must report channel 1
   failed on capture clock 9, where its data still reads back correctly.
-- In every clock after reset both channels show the same CKE, CS#, RAS#, CAS#,
-  WE#, bank, address and DQM, and the forwarded clocks agree between edges.
+- In every clock outside `reset` both channels show the same CKE, CS#, RAS#,
+  CAS#, WE#, bank, address and DQM, and the forwarded clocks agree between
+  edges.
 - While the channels run, AUTO REFRESH comes at least once every 975 clocks
   (7.8 µs), and at least ten refreshes must fall within 40 clocks of a READ or
   WRITE on both sides.
@@ -307,6 +308,7 @@ give.
 | channel 1 read data taken one beat late | sdram_lockstep | read word wrong in bits 63:32 (channel 1) |
 | core reset does not drop the beats of pending reads | sdram_lockstep | read beat with no read outstanding |
 | read allowed to pass an earlier write to its block | sdram_lockstep | read word wrong in both halves |
+| write allowed to pass an earlier read of its block | sdram_lockstep | read word wrong in both halves |
 | channel 1 write data one beat early | sdram_lockstep | read word wrong in bits 63:32 (channel 1) |
 | channel 1 given the inverted bank | sdram_lockstep | channels differ in bank |
 | capture clocks of the two channels swapped in `calibration` | sdram_lockstep_skew | calibration reads capture clocks 10 and 9 |
