@@ -142,8 +142,9 @@ each controller's registered ready flag one clock late and hands the block over
 one clock after that. The blocks already accepted finish, and AUTO REFRESH is
 issued once every bank has precharged. The wait is at most two blocks, a bank
 conflict before each of them and a precharge, about 110 clocks, so the longest
-interval between two refreshes stays below 975 clocks (7.8 us). A refresh idles the data
-bus for about 25 clocks, 1.5 % of the time.
+interval between two refreshes stays below 975 clocks (7.8 us). A refresh idles the
+data bus for about 15 clocks (precharge, AUTO REFRESH and the next activation),
+1.8 % of the 850-clock interval. The unit bench of the SDRAM pair measures 15.
 
 Data-bus efficiency
 ~~~~~~~~~~~~~~~~~~~
@@ -168,7 +169,7 @@ and a drain that reads consecutive slots, a cycle of four writes and four reads
 
 which is 11.5 clocks, so the efficiency is
 
-    192 / (192 + 11.5) × (1 − 0.015) ≈ 93 %.
+    192 / (192 + 11.5) × (1 − 0.018) ≈ 93 %.
 
 If the reads also fall in random banks, read after read in one bank adds
 3 × 1/4 × 6 = 4.5 clocks and the figure drops to about 91 %. Both are well

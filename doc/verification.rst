@@ -98,7 +98,12 @@ until tOH = 2.5 ns after its own edge. Between tOH and tAC the model drives the
 inverted word (an unknown in Icarus), so a capture outside the window corrupts
 the data. The read window is moved by 4.75 ns, the output delay of the forwarded
 clock (3.5 to 5 ns assumed) plus 0.5 ns of trace back, because the simulated pins
-have no I/O delay. After a soft reset of sdram_clk the model accepts a second
+have no I/O delay. In variant A, channel 1's window is moved by 11.0 ns instead
+(parameter ``SDRAM1_BOARD_DELAY`` of ``tb_top``), so its calibration settles on
+capture clock 10 while channel 0 stays on 9 and every suite test of A runs the
+two channels one capture clock apart. Variant B keeps both at 4.75 ns, because
+its failed-calibration test falls back to capture clock 9 on channel 1. After a
+soft reset of sdram_clk the model accepts a second
 initialisation that follows the full power-up wait, and its contents are lost.
 
 The plusarg ``+SDRAM_FAIL_CALIBRATION=<mask>`` makes the read capture
@@ -106,7 +111,7 @@ calibration fail on the channels whose bit is set (bit 0 for channel 0, bit 1
 for channel 1). The model then inverts the data of the first READ after each
 initialisation, which is the calibration read. With
 ``+SDRAM_FAIL_CALIBRATION_COUNT=<n>`` only the first n initialisations fail, so
-a retry through ``SOFT_RESET`` bit 5 can pass. The read window of the testbench
+a retry through ``SOFT_RESET`` bit 5 can pass. At 4.75 ns the read window
 matches capture clock 9, so data still reads back correctly after the fallback.
 
 Host
