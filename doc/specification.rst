@@ -588,16 +588,16 @@ Unit                                         Count  Each   Measure  Total
 ===========================================  =====  =====  =======  ================
 MAC port (mac_port)                          4      3,604  cells    14,416
 Register block                               1      2,345  LUT4     2,345
-SDRAM lockstep, two channels                 1      1,648  LUT4     1,648
+SDRAM lockstep, two channels                 1      1,680  LUT4     1,680
 Row parser                                   4      277    LUT4     1,108
 Crossbar                                     1      5,511  LUT4     5,511
 Eviction arbiter                             1      2,399  LUT4     2,399
 Core registers                               1      1,866  LUT4     1,866
 Combining cache, variant A                   16     1,414  cells    22,624
 Combining cache, variant B                   16     1,520  cells    24,320
-Spill writer, rings and drain (spill_drain)  1      5,422  cells    5,422
-Sum, variant A                                                      57,339 of 83,640
-Sum, variant B                                                      59,035 of 83,640
+Spill writer, rings and drain (spill_drain)  1      5,245  cells    5,245
+Sum, variant A                                                      57,194 of 83,640
+Sum, variant B                                                      58,890 of 83,640
 ===========================================  =====  =====  =======  ================
 
 Overflow rules

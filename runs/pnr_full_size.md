@@ -1,8 +1,8 @@
 # Full-size place and route of variants A and B
 
-Variants A and B were taken through nextpnr-ecp5 0.11.1 at full size (LFE5U-85F, CABGA756, speed 8, seed 1,
-`constraints/sabalan.lpf`). Neither routed within the session. This record keeps what each attempt reached and
-what stopped it.
+Variants A and B were taken through nextpnr-ecp5 0.11.1 at full size (LFE5U-85F, CABGA756, speed 8,
+`constraints/sabalan.lpf`). Variant A has routed (`runs/pnr_a.md`), variant B has not. This record keeps what
+each attempt reached and what stopped it.
 
 ## Utilisation after packing
 
@@ -181,6 +181,84 @@ and the core_clk estimate did not improve. The boxes of A used bands of rows 12 
 to 95; after the failure of B the two lower bands were widened to overlap (57 to 79 and 74 to 95), which is the
 committed setting, and B then failed in the static legaliser instead. HeAP was too slow at this size to finish
 in the time available. None of these placements is used by default.
+
+## Fifth series: router settings, seeds and bound partition sites
+
+`make pnr` now places (`--no-route`, `placed.json`) and routes (`--no-place` on that netlist) in two stages, so
+that one placement can be routed with other settings. `flow/route_settings.py` writes the router settings into
+the placed netlist, because nextpnr takes them from there and not from its command line.
+
+### Router settings
+
+router1 lowers the cost of taking a wire from another net on a critical arc to max(0.05, 1 − criticality) of
+the full cost. With every core clock failing by a wide margin most arcs are critical, so the experiment turned
+this off (`timing_driven` set to 0 in the placed netlist, which also stops router2 from weighing criticality).
+Both settings ran side by side on the seed-2 placement of A from the fourth series:
+
+| Routing time | router1, as used (arcs left) | router1, timing_driven 0 (arcs left) |
+|---|---|---|
+| 4 min | 195,067 | 177,847 |
+| 11 min | 148,008 | 136,237 |
+| 19 min | 126,454 | 119,103 |
+| 29 min | 108,341 (73,289 rip-ups) | 105,675 (44,214 rip-ups) |
+
+The rip-ups fell by 40%, but each arc took longer to route and the lead shrank from 9% to 2.5% in half an
+hour, so the setting is not used. router2 with `timing_driven` 0 on the same placement (two threads) left
+95,996 wires overused after the first iteration, 26,886 after the fourth and 17,198 after the ninth, falling by
+less than 1% per iteration at the end, the same course as the timing-driven router2 runs of the second series.
+
+### Seeds of B with nothing bound
+
+The netlist of the RTL of commit ef6864a was placed on seeds 1, 2 and 3 side by side (static placer, parallel
+refinement on three threads, 30 to 38 minutes each) and routed with router1:
+
+| Routing time | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| 15 min | 234,565 | 213,149 | 233,252 |
+| 30 min | 215,770 | 192,387 | 216,600 |
+| 60 min | | 173,529 | |
+| 90 min | | 160,767 (stopped) | |
+
+Seeds 1 and 3 were stopped after 41 minutes. router2 on seed 2 (two threads) left 110,604 wires overused after
+the first iteration and 46,583 after the sixth, and router2 on seed 3 with a bounding-box margin of 8 tiles
+instead of 3 (`router2/bbMargin`) 115,210 and 54,971 after the fourth. Both were stopped.
+
+### Where the wire of B goes
+
+`scripts/wire_density.py` spreads the half-perimeter of every net evenly over its bounding box and reports the
+resulting demand per tile, the wire by unit and the columns spanned by each partition's block RAMs and
+multipliers:
+
+| Placement | Demand mean / 90% / 99% / max | Wire | RAM span (columns) | Multiplier span |
+|---|---|---|---|---|
+| A, seed 1, nothing bound (netlist of commit ef6864a) | 75.7 / 117.5 / 153.6 / 212.2 | 647,450 | 20 to 97 | |
+| B, seed 2, nothing bound (ef6864a) | 89.4 / 139.0 / 189.8 / 268.7 | 794,863 | 49 to 103 | 14 to 82 |
+| B, seed 2, RAMs and multipliers bound (ef6864a) | 86.2 / 135.3 / 171.1 / 250.7 | 756,181 | 15 to 17 | 9 to 88 |
+| B, seed 1, bound (netlist of commit c836ae0) | 82.7 / 123.2 / 158.7 / 208.0 | 713,360 | 15 to 17 | 9 to 88 |
+| B, seed 3, bound (c836ae0) | 81.9 / 122.9 / 158.9 / 209.8 | 702,701 | 15 to 17 | 9 to 88 |
+| B, seed 1, bound, multipliers in windows (018cd75) | 83.5 / 123.8 / 155.1 / 194.4 | 721,659 | 15 to 17 | 9 to 11 |
+| A, seed 1, RAMs bound (018cd75) | 76.0 / 116.6 / 147.7 / 187.7 | 649,402 | 15 to 17 | |
+
+With nothing bound, the static placer spreads the RAMs and multipliers of every partition along their rows, so
+each cache is drawn out over most of the die's width and the demand peaks along the RAM and multiplier rows
+(the caches carry 418,291 of B's 794,863 of wire, and A's 315,195 of 647,450). The MAC ports come next with
+about a quarter of the wire, two of them spread over 75 rows between their pins and RAMs placed on rows 46 and
+82. `flow/partitions.py` now binds each partition's five multipliers too, in the multiplier row nearest its RAM
+row (rows 10, 34 and 58, the two lower RAM rows sharing row 58). The first version chose the nearest free sites
+partition by partition and left the last partition of row 58 with sites 88 columns apart. The committed version
+gives the partitions of one row runs of five sites in column order from a window centred on them (9 to 11
+columns each). Binding lowered the peak demand of B from 269 to 194, below that of A with nothing bound.
+
+### Routing of the bound placements
+
+router1 on the bound placements of B (`PNR_PRE_PLACE=flow/partition_rams.py`):
+
+ROUTING_TABLE
+
+router2 (three threads) on the bound seed-1 placement left 106,861 wires overused after the first iteration,
+25,485 after the eighth and 27,742 after the tenth, and was stopped.
+
+RESULT_PARAGRAPH
 
 ## Still to do
 
