@@ -225,12 +225,13 @@ PNR_ROUTER := router1
 PNR_ROUTE_SETTINGS := router=$(PNR_ROUTER)
 
 $(PNR)/%/route.hash: $(PNR)/%/placed.json FORCE
-	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(DEVICE_FLAGS) $(PNR_ROUTE_SETTINGS)" $(LPF) flow/route_settings.py $<
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(DEVICE_FLAGS) $(PNR_ROUTE_SETTINGS)" $(LPF) flow/route_settings.py \
+	    flow/clock_constraints.py $<
 
 $(PNR)/%/routed.json: $(PNR)/%/route.hash
 	$(PYTHON) flow/route_settings.py $(@D)/placed.json $(@D)/route_input.json $(PNR_ROUTE_SETTINGS)
-	-start=$$(date +%s); nextpnr-ecp5 $(DEVICE_FLAGS) --lpf $(LPF) --json $(@D)/route_input.json --no-place \
-	    --timing-allow-fail --write $@.tmp --textcfg $(@D)/routed.config --report $(@D)/report.json --detailed-timing-report \
+	-start=$$(date +%s); PNR_LPF=$(LPF) nextpnr-ecp5 $(DEVICE_FLAGS) --lpf $(LPF) --json $(@D)/route_input.json --no-place \
+	    --pre-route flow/clock_constraints.py --timing-allow-fail --write $@.tmp --textcfg $(@D)/routed.config --report $(@D)/report.json --detailed-timing-report \
 	    -l $(@D)/pnr.log > $(@D)/pnr.out 2>&1; echo $$? > $(@D)/pnr.status; \
 	    echo $$(( $$(date +%s) - start + $$(cat $(@D)/place.seconds) )) > $(@D)/seconds
 	@rm -f $(@D)/route_input.json

@@ -51,7 +51,7 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 | Unit benches written from the specification (12 benches, with the SDRAM pair at equal and at skewed board delays) and their planted faults caught | `tests/unit/`, in CI; 30 planted faults caught on commit 4b0afbc and the 10 of the SDRAM pair on commit 9fc385f |
 | Full-rate runs on commit ced45a6: DR-02 at 70% hits without PAUSE, four ports draining at once (A 45.79 M rows/s, 69.7% hits; B 45.57 M rows/s, 66.5%), DR-12 variant B full-scale hot key raising PAUSE, all merged equal | `make -C tb VARIANT=A fullrate` and `B`, `runs/fullrate.md` |
 | SDRAM traffic at 70% hits 688 MB/s, within the 700 MB/s of 70% efficiency: drain frames of at most 56 records (seven whole blocks) read each block once, checked in every test by the drain block-read check | `doc/specification.rst` (Rates), `tb/drain_read_check.sv` |
-| Smoke test on the synthesized netlist: golden, A and B pass on the netlists of the RTL of commit dd9480d (run at commit 7617589) | `make netlist-smoke`, `runs/netlist_smoke.md` |
+| Smoke test on the synthesized netlist: golden, A and B pass on the netlists of the RTL of commit dca0d9c (run at commit 20ac267) | `make netlist-smoke`, `runs/netlist_smoke.md` |
 | Every constrained clock on a global network, checked in every routed run | `scripts/check_timing.py` |
 | Four-state Icarus run: no unknown control output after reset, and the check fails on a forced unknown | `make fourstate`, in CI |
 | Planted faults of `mutation/table.csv` (RTL and constraints or flow settings) all caught | `make mutate`, in CI |
@@ -62,7 +62,7 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 
 | Item | State and reason |
 |---|---|
-| Full-size place and route of variant B; timing of variant A | A is placed and routed once at full size (`make pnr` at commit 9d5a55f, static placer, seed 1, router1, 5 h 36 min): 62,205 LUT cells (74%), 52,319 flip-flops (63%), 166 of 208 block RAMs, no hold violation, bitstream packs, receive clocks met, but core_clk 77.75 of 93.75 MHz, sdram_clk 97.30 and tx_clk 114.23 of 125 MHz fail (`runs/pnr_a.md`, `runs/placement_a.png`). The worst core_clk paths run from the eviction arbiter across the die to the caches' victim registers. B (63,953 LUT cells, 76%, 80 of 156 multipliers) placed, but router1 still had 151,088 arcs left after 2 h 9 min and was stopped, so no routed figure, hold report or bitstream exists for B. The caches are spread over 50 to 120 columns and their eviction-queue LUT RAM sits 40 to 80 tiles from their logic, and the caches carry most of the overuse that router2 reports. Binding each partition's RAMs to neighbouring sites, and holding its logic in a box, shortened the wire by up to 10% but did not route faster, and HeAP was too slow at this size (`runs/pnr_full_size.md`, fourth series). |
+| Full-size place and route of variant B; timing of variant A | A is placed and routed at full size (`make pnr` at commit 7fb87f4, netlist of commit ef6864a, static placer, seed 1, router1, 4 h 58 min): 62,098 LUT cells (74%), 52,451 flip-flops (63%), 166 of 208 block RAMs, no hold violation, bitstream packs, receive clocks and tx_clk met (tx_clk 134.54 MHz), but core_clk 64.69 of 93.75 MHz and sdram_clk 87.02 of 125 MHz fail (`runs/pnr_a.md`, `runs/placement_a.png`). The failing paths are the arbiter-to-cache and channel-to-lockstep paths that commits 6592451 and 0947d14 register; no netlist with them has been routed. B (63,953 LUT cells, 76%, 80 of 156 multipliers) has not finished routing: the best run, with each partition's RAMs and multipliers bound to neighbouring sites (`PNR_PRE_PLACE=flow/partition_rams.py`, seed 1, netlist of commit c836ae0), had 70,047 arcs left after 3 h 15 min of router1 and was still running when the session's runs had to stop. Without binding, the static placer spreads each partition's RAMs over up to 100 columns and its multipliers over up to 80, and B's peak wire demand is 27% above A's; binding lowers it below A's, but slowed router1 on three other placements (`runs/pnr_full_size.md`, fifth series). |
 | Timing closure of the full images | Not met for A and not shown for B (row above). The golden image (shell with the stand-in core, netlist of commit 585e6aa, regions of commit 19ec059, router1, seed 1) meets every clock with no hold violation and packs: core_clk 108.80, sdram_clk 131.41, tx_clk 168.12, rx clocks 139.26 to 168.61 MHz (`runs/flow_golden_regions.md`, `runs/placement_golden.png`). Only this one seed was run. |
 | Shell regions at full size | With the shell regions of `flow/regions.py`, the static placer's strict legaliser had not finished after 30 minutes on variant A, also after the global clock fix, and an earlier run that got past it made no progress in refinement for 40 minutes. `make pnr` therefore places without regions (`runs/pnr_full_size.md`). The golden image places with them. |
 | Shell placement lock | nextpnr 0.11.1 aborts in the refinement of the static placer when shell cells are bound to sites before placement (`Assertion failure: index < length`, relptr.h), with either binding method and with or without regions (`runs/flow_shell_lock.md`). Locked runs therefore use HeAP (`flow/settings.mk`), which took about five minutes per global iteration at full size. The shell placement check has passed only on a reduced design. |
@@ -98,7 +98,7 @@ changes, not their dates.
 | `make constraints` | checks the clock constraints, the I/O standards by bank and the device settings |
 | `make fourstate` | four-state (Icarus) run of the board top after reset |
 | `make model` | runs the Murphi models with rumur (outside CI) |
-| `make pnr` | places (`placed.json`) and then routes variants A and B once at full size (seeds `PNR_SEED_a` and `PNR_SEED_b`, static placer, router1), packs the bitstreams and writes a record of use, clock frequencies, hold and worst paths with a placement picture to `build/flow/pnr/*/record.md` (outside CI, three hours or more). `PNR_PRE_PLACE=flow/partition_rams.py` binds each partition's RAMs and variant B's multipliers to neighbouring sites first, `PNR_ROUTE_SETTINGS` changes the router settings of the routing stage alone |
+| `make pnr` | places (`placed.json`) and then routes variants A and B once at full size (seeds `PNR_SEED_a` and `PNR_SEED_b`, static placer, router1), packs the bitstreams and writes a record of use, clock frequencies, hold and worst paths with a placement picture to `build/flow/pnr/*/record.md` (outside CI, three hours or more). `PNR_PRE_PLACE=flow/partition_rams.py` binds each partition's RAMs and variant B's multipliers to neighbouring sites first, `PNR_ROUTE_SETTINGS` changes the router settings of the routing stage alone, and `flow/clock_constraints.py` puts the receive clock constraints back on their global nets before routing |
 | `make netlist-smoke` | runs the testbench's smoke test on the synthesized netlist of each image in Verilator (outside CI, about an hour) |
 | `make release` | places and routes all images on four seeds, checks shell placement, timing, hold and clock crossings, builds the bitstreams and the flash image, and writes the figures to `runs/release` |
 

@@ -98,3 +98,16 @@ passed.
 
 The block-read check is bound in `tb/monitor_binds.sv`, which the netlist run leaves out, so it did not run on
 the netlists, like the stream monitors.
+
+## Rerun on the RTL of commit dca0d9c
+
+The eviction arbiter, the SDRAM lockstep and the drain ports were retimed, and variant A's testbench now runs
+SDRAM channel 1 one capture clock behind channel 0. `make netlist-smoke` was run on the tree of commit 20ac267
+on the netlists of `make synth` at commit dca0d9c (the RTL is unchanged between them), one image after the
+other beside two place and route jobs. All three passed.
+
+| Image | Test | Check time (netlist to result) | Result |
+|---|---|---|---|
+| golden | test_golden_smoke | 462 s | PASS |
+| A | mixed_70, one frame per port | 1,728 s | PASS (run 422 s) |
+| B | mixed_70, one frame per port | 1,477 s | PASS (run 322 s) |

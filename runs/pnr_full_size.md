@@ -253,20 +253,44 @@ columns each). Binding lowered the peak demand of B from 269 to 194, below that 
 
 router1 on the bound placements of B (`PNR_PRE_PLACE=flow/partition_rams.py`):
 
-ROUTING_TABLE
+| Routing time | B seed 2, ef6864a, nearest-first multipliers | B seed 1, c836ae0, nearest-first | B seed 3, c836ae0 | B seed 1, 018cd75, multipliers in windows | A seed 1, 018cd75, RAMs bound | A seed 1, ef6864a, nothing bound (for comparison) |
+|---|---|---|---|---|---|---|
+| 15 min | 225,742 | 211,551 | 240,396 | 248,124 | 237,610 | 154,687 |
+| 30 min | 205,354 | 178,104 | (stopped at 21 min, 221,682) | 225,809 | 219,608 | 120,157 |
+| 60 min | 181,853 (stopped at 64 min) | 140,707 | | 196,782 (stopped at 77 min) | 187,221 (stopped at 68 min) | 93,067 |
+| 90 min | | 123,940 | | | | 67,277 |
+| 120 min | | 108,769 | | | | 48,966 |
+| 150 min | | 96,990 | | | | 30,944 |
+| 180 min | | 81,150 | | | | 24,256 |
+| 195 min | | 70,047 (still routing at the stop) | | | | 21,149 |
 
 router2 (three threads) on the bound seed-1 placement left 106,861 wires overused after the first iteration,
 25,485 after the eighth and 27,742 after the tenth, and was stopped.
 
-RESULT_PARAGRAPH
+Binding helped the seed-1 placement of B (netlist of commit c836ae0) most: 178,104 arcs left after 30 minutes
+against 192,387 for the best seed with nothing bound, and 70,047 after 195 minutes, when it was still taking
+about 10,000 arcs off per quarter hour and had to be left unfinished at the end of the session's runs. It did not
+help every placement. The bound seed-2 and seed-3 placements of B and the bound placement of A routed more
+slowly in their first hour than the unbound ones, although their estimated wire demand was lower. A partition's
+eight RAMs now sit side by side within 16 columns, each with about 70 address and data pins, so the tiles along
+the RAM rows carry more pins than the estimate sees, which is a likely cause that has not been checked. A with
+nothing bound finished routing after 4 hours 26 minutes (`runs/pnr_a.md`).
+
+The routing stage of these runs read the placed netlist back without packing, which left the receive clocks and
+ref_clk timed against nextpnr's default of 12 MHz (see `runs/pnr_a.md`). `flow/clock_constraints.py` now puts
+their constraints back before routing.
 
 ## Still to do
 
-- Route A and B to the end with `make pnr`. router1 needs more than four hours on A at this placement and more
-  than that on B, so the run needs a machine with nothing else heavy for five hours or more.
-- Reduce the wire of the caches before routing again: keep the eviction queue's LUT RAM beside its cache (a
-  box for the queue cells only, or a queue that needs no LUT RAM), and try HeAP with the partition RAMs bound on
-  an unloaded machine.
-- Read the failing endpoints of the routed runs with `scripts/path_report.py`, then the four seeds of the
-  release with the shell locked (HeAP), once the regions legalise at full size.
+- Route B to the end. The bound seed-1 placement was on course to finish in about five and a half hours of
+  router1, so a session that starts it first, with nothing else heavy, can complete it; the netlist must then
+  be one with the registered arbiter ready, the registered lockstep issue and the drain buffers read on every
+  cycle (commit 018cd75 or later), which also needs A routed again.
+- Find out why bound RAMs slow router1 on some placements (pin density along the RAM rows), and try a
+  partition's RAMs over two columns of sites or with a gap between partitions.
+- Bind the MAC ports' RAMs beside their pins: two ports of the bound placements are spread over 75 rows between
+  pins and RAMs on rows 46 and 82, and the MACs carry about a quarter of the wire.
+- Keep the eviction queue's LUT RAM beside its cache, then read the failing endpoints of the routed runs with
+  `scripts/path_report.py` and run the four seeds of the release with the shell locked (HeAP) once the regions
+  legalise at full size.
 - Hold, crossing check, placement pictures, bitstreams and the flash image follow the routed runs.
