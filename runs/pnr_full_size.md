@@ -251,7 +251,7 @@ columns each). Binding lowered the peak demand of B from 269 to 194, below that 
 
 ### Routing of the bound placements
 
-router1 on the bound placements of B (`PNR_PRE_PLACE=flow/partition_rams.py`):
+router1 on the bound placements (`PNR_PRE_PLACE=flow/partition_rams.py`), arcs left:
 
 | Routing time | B seed 2, ef6864a, nearest-first multipliers | B seed 1, c836ae0, nearest-first | B seed 3, c836ae0 | B seed 1, 018cd75, multipliers in windows | A seed 1, 018cd75, RAMs bound | A seed 1, ef6864a, nothing bound (for comparison) |
 |---|---|---|---|---|---|---|
@@ -269,7 +269,7 @@ router2 (three threads) on the bound seed-1 placement left 106,861 wires overuse
 
 Binding helped the seed-1 placement of B (netlist of commit c836ae0) most: 178,104 arcs left after 30 minutes
 against 192,387 for the best seed with nothing bound, and 70,047 after 195 minutes, when it was still taking
-about 10,000 arcs off per quarter hour and had to be left unfinished at the end of the session's runs. It did not
+about 10,000 arcs off per quarter hour and was left unfinished when the runs had to stop. It did not
 help every placement. The bound seed-2 and seed-3 placements of B and the bound placement of A routed more
 slowly in their first hour than the unbound ones, although their estimated wire demand was lower. A partition's
 eight RAMs now sit side by side within 16 columns, each with about 70 address and data pins, so the tiles along
@@ -283,9 +283,9 @@ their constraints back before routing.
 ## Still to do
 
 - Route B to the end. The bound seed-1 placement was on course to finish in about five and a half hours of
-  router1, so a session that starts it first, with nothing else heavy, can complete it; the netlist must then
-  be one with the registered arbiter ready, the registered lockstep issue and the drain buffers read on every
-  cycle (commit 018cd75 or later), which also needs A routed again.
+  router1, so it can be completed when it is started first on a machine with nothing else heavy. The netlist
+  must then be one with the registered arbiter ready, the registered lockstep issue and the drain buffers read
+  on every cycle (commit 018cd75 or later), which also needs A routed again.
 - Find out why bound RAMs slow router1 on some placements (pin density along the RAM rows), and try a
   partition's RAMs over two columns of sites or with a gap between partitions.
 - Bind the MAC ports' RAMs beside their pins: two ports of the bound placements are spread over 75 rows between
