@@ -33,7 +33,8 @@ faults), `runs/` (run records).
 ## Status
 
 Figures come from the commits and runs named in each row. The clean-clone CI figure is from commit
-78fda47, and every run that decided something has a record in `runs/`.
+925b5b2 (later commits change only README and `runs/`), and every run that decided something has a record in
+`runs/`.
 
 ### Met
 
@@ -56,13 +57,13 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 | Four-state Icarus run: no unknown control output after reset, and the check fails on a forced unknown | `make fourstate`, in CI |
 | Planted faults of `mutation/table.csv` (RTL and constraints or flow settings) all caught | `make mutate`, in CI |
 | Pin plan: 173 pins with ball, bank and I/O standard checked against the Trellis database | `scripts/pin_table.py`, `doc/pins.rst` |
-| CI on a clean clone with an empty HOME: 89 passed, 0 failed in 9 min 56 s at commit 78fda47, with four place and route jobs on the same machine | `.ci/run` |
+| CI on a clean clone with an empty HOME: 89 passed, 0 failed in 7 min 9 s at commit 925b5b2, with a place and route job on the same machine | `.ci/run` |
 
 ### Known issues
 
 | Item | State and reason |
 |---|---|
-| Full-size place and route of variant B; timing of variant A | A is placed and routed at full size (`make pnr` at commit 7fb87f4, netlist of commit ef6864a, static placer, seed 1, router1, 4 h 58 min): 62,098 LUT cells (74%), 52,451 flip-flops (63%), 166 of 208 block RAMs, no hold violation, bitstream packs, receive clocks and tx_clk met (tx_clk 134.54 MHz), but core_clk 64.69 of 93.75 MHz and sdram_clk 87.02 of 125 MHz fail (`runs/pnr_a.md`, `runs/placement_a.png`). The failing paths are the arbiter-to-cache and channel-to-lockstep paths that commits 6592451 and 0947d14 register; no netlist with them has been routed. B (63,953 LUT cells, 76%, 80 of 156 multipliers) has not finished routing: the best run, with each partition's RAMs and multipliers bound to neighbouring sites (`PNR_PRE_PLACE=flow/partition_rams.py`, seed 1, netlist of commit c836ae0), had 70,047 arcs left after 3 h 15 min of router1 and was still running when the runs had to stop. Without binding, the static placer spreads each partition's RAMs over up to 100 columns and its multipliers over up to 80, and B's peak wire demand is 27% above A's; binding lowers it below A's, but slowed router1 on three other placements (`runs/pnr_full_size.md`, fifth series). |
+| Full-size place and route of variant B; timing of variant A | A is placed and routed at full size (`make pnr` at commit 7fb87f4, netlist of commit ef6864a, static placer, seed 1, router1, 4 h 58 min): 62,098 LUT cells (74%), 52,451 flip-flops (63%), 166 of 208 block RAMs, no hold violation, bitstream packs, receive clocks and tx_clk met (tx_clk 134.54 MHz), but core_clk 64.69 of 93.75 MHz and sdram_clk 87.02 of 125 MHz fail (`runs/pnr_a.md`, `runs/placement_a.png`). The failing paths are the arbiter-to-cache and channel-to-lockstep paths that commits 6592451 and 0947d14 register; no netlist with them has been routed. B (63,953 LUT cells, 76%, 80 of 156 multipliers) has not finished routing: the best run, with each partition's RAMs and multipliers bound to neighbouring sites (`PNR_PRE_PLACE=flow/partition_rams.py`, seed 1, netlist of commit c836ae0), had 66,089 arcs left after 3 h 26 min of router1 and was still running when the runs had to stop. Without binding, the static placer spreads each partition's RAMs over up to 100 columns and its multipliers over up to 80, and B's peak wire demand is 27% above A's; binding lowers it below A's, but slowed router1 on three other placements (`runs/pnr_full_size.md`, fifth series). |
 | Timing closure of the full images | Not met for A and not shown for B (row above). The golden image (shell with the stand-in core, netlist of commit 585e6aa, regions of commit 19ec059, router1, seed 1) meets every clock with no hold violation and packs: core_clk 108.80, sdram_clk 131.41, tx_clk 168.12, rx clocks 139.26 to 168.61 MHz (`runs/flow_golden_regions.md`, `runs/placement_golden.png`). Only this one seed was run. |
 | Shell regions at full size | With the shell regions of `flow/regions.py`, the static placer's strict legaliser had not finished after 30 minutes on variant A, also after the global clock fix, and an earlier run that got past it made no progress in refinement for 40 minutes. `make pnr` therefore places without regions (`runs/pnr_full_size.md`). The golden image places with them. |
 | Shell placement lock | nextpnr 0.11.1 aborts in the refinement of the static placer when shell cells are bound to sites before placement (`Assertion failure: index < length`, relptr.h), with either binding method and with or without regions (`runs/flow_shell_lock.md`). Locked runs therefore use HeAP (`flow/settings.mk`), which took about five minutes per global iteration at full size. The shell placement check has passed only on a reduced design. |

@@ -262,13 +262,14 @@ router1 on the bound placements (`PNR_PRE_PLACE=flow/partition_rams.py`), arcs l
 | 120 min | | 108,769 | | | | 48,966 |
 | 150 min | | 96,990 | | | | 30,944 |
 | 180 min | | 81,150 | | | | 24,256 |
-| 195 min | | 70,047 (still routing at the stop) | | | | 21,149 |
+| 195 min | | 70,047 | | | | 21,149 |
+| 206 min | | 66,089 (still routing at the stop) | | | | 18,876 |
 
 router2 (three threads) on the bound seed-1 placement left 106,861 wires overused after the first iteration,
 25,485 after the eighth and 27,742 after the tenth, and was stopped.
 
 Binding helped the seed-1 placement of B (netlist of commit c836ae0) most: 178,104 arcs left after 30 minutes
-against 192,387 for the best seed with nothing bound, and 70,047 after 195 minutes, when it was still taking
+against 192,387 for the best seed with nothing bound, and 66,089 after 206 minutes, when it was still taking
 about 10,000 arcs off per quarter hour and was left unfinished when the runs had to stop. It did not
 help every placement. The bound seed-2 and seed-3 placements of B and the bound placement of A routed more
 slowly in their first hour than the unbound ones, although their estimated wire demand was lower. A partition's
