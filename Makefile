@@ -226,7 +226,7 @@ PNR_ROUTE_SETTINGS := router=$(PNR_ROUTER)
 
 $(PNR)/%/route.hash: $(PNR)/%/placed.json FORCE
 	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(DEVICE_FLAGS) $(PNR_ROUTE_SETTINGS)" $(LPF) flow/route_settings.py \
-	    flow/clock_constraints.py $<
+	    flow/clock_constraints.py scripts/check_timing.py $<
 
 $(PNR)/%/routed.json: $(PNR)/%/route.hash
 	$(PYTHON) flow/route_settings.py $(@D)/placed.json $(@D)/route_input.json $(PNR_ROUTE_SETTINGS)

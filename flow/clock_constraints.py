@@ -1,19 +1,21 @@
 import os
-import re
+import sys
+
+sys.path.insert(0, "scripts")
+from check_timing import LPF_FREQUENCY  # noqa: E402
 
 # A placed netlist read back with --no-place is not packed again, so the
 # FREQUENCY constraints of the constraint file stay on the pad nets and do not
 # reach the global clock nets behind the input buffers. They are put there
 # again before routing.
 LPF = os.environ.get("PNR_LPF", "constraints/sabalan.lpf")
-FREQUENCY = re.compile(r'^\s*FREQUENCY\s+PORT\s+"([^"]+)"\s+([0-9.]+)\s*MHZ\s*;', re.IGNORECASE)
 
 constraints = []
 with open(LPF) as handle:
     for line in handle:
-        match = FREQUENCY.match(line)
-        if match:
-            constraints.append((match.group(1), float(match.group(2))))
+        match = LPF_FREQUENCY.match(line)
+        if match and match.group(1).upper() == "PORT":
+            constraints.append((match.group(2), float(match.group(3))))
 if not constraints:
     raise RuntimeError(f"clock_constraints: no FREQUENCY PORT line in {LPF}")
 
