@@ -48,7 +48,7 @@ module drain_port #(
   // fetched, so that only the address reaches the block RAM and no state of
   // the port waits on the RAM output. The port moves the address through
   // registered requests.
-  logic        fetch_start, fetch_slot, fetch_next;
+  logic        fetch_start, fetch_next;
   logic [63:0] fetched;
 
   logic [10:0] bytes_loaded;
@@ -81,7 +81,7 @@ module drain_port #(
     if (reset) begin
       buffer_read_address <= '0;
     end else if (fetch_start) begin
-      buffer_read_address <= {fetch_slot, 8'd0};
+      buffer_read_address <= {active_slot, 8'd0};
     end else if (fetch_next) begin
       buffer_read_address[7:0] <= buffer_read_address[7:0] + 8'd1;
     end
@@ -113,7 +113,6 @@ module drain_port #(
       loaded_all <= 1'b0;
       in_header <= 1'b0;
       fetch_start <= 1'b0;
-      fetch_slot <= 1'b0;
       fetch_next <= 1'b0;
       current <= '0;
       primed <= 1'b0;
@@ -150,7 +149,6 @@ module drain_port #(
           last_position <= handover_length[send_slot] - 11'd1;
           loaded_all <= 1'b0;
           in_header <= 1'b1;
-          fetch_slot <= send_slot;
           primed <= 1'b0;
           prime_count <= '0;
           byte_select <= '0;
