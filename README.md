@@ -33,8 +33,7 @@ faults), `runs/` (run records).
 ## Status
 
 Figures come from the commits and runs named in each row. The clean-clone CI figure is from commit
-925b5b2 (later commits change only README and `runs/`), and every run that decided something has a record in
-`runs/`.
+ca941da, and every run that decided something has a record in `runs/`.
 
 ### Met
 
@@ -57,7 +56,7 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 | Four-state Icarus run: no unknown control output after reset, and the check fails on a forced unknown | `make fourstate`, in CI |
 | Planted faults of `mutation/table.csv` (RTL and constraints or flow settings) all caught | `make mutate`, in CI |
 | Pin plan: 173 pins with ball, bank and I/O standard checked against the Trellis database | `scripts/pin_table.py`, `doc/pins.rst` |
-| CI on a clean clone with an empty HOME: 89 passed, 0 failed in 7 min 9 s at commit 925b5b2, with a place and route job on the same machine | `.ci/run` |
+| CI on a clean clone with an empty HOME: 89 passed, 0 failed in 7 min 11 s at commit ca941da, with a place and route job on the same machine | `.ci/run` |
 
 ### Known issues
 
