@@ -35,7 +35,7 @@ VARIANT_b := 2
 TOOL_VERSIONS := $(subst ",,$(shell yosys -V 2>&1 | head -n 1; nextpnr-ecp5 --version 2>&1 | head -n 1; \
                    verilator --version 2>&1 | head -n 1; iverilog -V 2>/dev/null | head -n 1))
 
-.PHONY: all lint synth pack pnr test fourstate fourstate-A fourstate-B fourstate-G fourstate-planted units selftest mutate model ci release floorplan constraints pins clean FORCE
+.PHONY: all lint synth pack pnr test fourstate fourstate-A fourstate-B fourstate-G fourstate-planted units sdram-window selftest mutate model ci release floorplan constraints pins clean FORCE
 all: synth
 
 FORCE:
@@ -156,6 +156,10 @@ fourstate-planted: fourstate-G
 units:
 	$(CHECK) units tests/unit/run_units.sh
 
+# the SDRAM pair swept over board delays against the prediction table
+sdram-window:
+	$(CHECK) sweep-sdram-window tests/unit/sdram_window.sh
+
 selftest:
 	$(CHECK) selftest $(MAKE) -C tb selftest
 
@@ -179,9 +183,9 @@ model:
 
 # continuous integration
 CI_CHECKS := $(LINT_CHECKS) $(SYNTH_CHECKS) $(PACK_CHECKS) $(TEST_CHECKS) $(FOURSTATE_CHECKS) \
-             units selftest constraints pins floorplan
+             units sweep-sdram-window selftest constraints pins floorplan
 ci:
-	-$(MAKE) -k lint synth pack test fourstate units selftest constraints pins floorplan mutate
+	-$(MAKE) -k lint synth pack test fourstate units sdram-window selftest constraints pins floorplan mutate
 	$(PYTHON) scripts/ci_summary.py --results $(BUILD)/results --expect "$(CI_CHECKS)" \
 	    --mutants mutation/table.csv --known tests/known_misses.txt --logs $(BUILD)/logs
 

@@ -114,6 +114,97 @@ initialisation, which is the calibration read. With
 a retry through ``SOFT_RESET`` bit 5 can pass. At 4.75 ns the read window
 matches capture clock 9, so data still reads back correctly after the fallback.
 
+The board delay D of a model instance is the parameter ``BOARD_DELAY``. A
+testbench can also set the variable ``board_delay`` of the instance before the
+first READ, which the board delay sweep does.
+
+Read window and board delay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The simulated pins have no output delay and the forwarded clock trails sdram_clk
+by φ = T/2 = 4.0 ns, so a READ that leaves its I/O register at edge k is taken
+by the model at 8k + 4.0 ns. At CAS latency 3 its first word is driven inverted
+from 8k + 2T + φ + tOH + D = 8k + 22.5 ns + D and true from
+
+    8k + 2T + φ + tAC + D = 8k + 25.4 ns + D
+
+until
+
+    8k + 3T + φ + tOH + D = 8k + 30.5 ns + D,
+
+and every later word follows one period behind. The DQ input register takes the
+first word at edge k + j when 25.4 + D < 8j < 30.5 + D. The READ decision lies
+five clocks of command pipeline before edge k, so capture clock c = j + 5 is
+found when
+
+    8(c − 5) − 30.5 ns < D < 8(c − 5) − 25.4 ns.
+
+The true part of a word lasts T − (tAC − tOH) = 5.1 ns, so at most one clock
+samples inside it for any D, and in the other 2.9 ns of each period none does.
+A channel then finds no pattern, reports its failure bit and runs on capture
+clock 9. In the model the design therefore tolerates every D with D mod 8 ns
+between 1.5 and 6.6 ns. The assumed board (3.5 to 5 ns of output delay and
+0.5 ns of trace back) gives D from 4.0 to 5.5 ns, inside the range of clock 9.
+
+===========================  ================================  ==================================
+Board delay D                Calibration                       Note
+===========================  ================================  ==================================
+−6.5 to −1.4 ns              capture clock 8                   the model needs D above −tOH = −2.5 ns
+−1.4 to 1.5 ns               fails, capture clock 9
+1.5 to 6.6 ns                capture clock 9                   4.75 ns is the testbench's value
+6.6 to 9.5 ns                fails, capture clock 9
+9.5 to 14.6 ns               capture clock 10                  mixed traffic only up to 12.0 ns
+14.6 to 17.5 ns              fails, capture clock 9
+17.5 to 22.6 ns              capture clock 11                  no mixed traffic
+22.6 ns and above            fails, capture clock 9            clock 12 from 25.5 ns lies outside the search
+===========================  ================================  ==================================
+
+Clocks 6 and 7 would need D below −17.4 and −9.4 ns, which the model cannot
+represent. The limit of 12.0 ns for mixed traffic comes from the turnaround and
+not from the capture. The last word of a READ is driven until
+8k + 10T + φ + tOH + D = 8k + 86.5 ns + D, and the first word of a WRITE 12
+clocks after it must be stable from tIS before the model's edge at 8k + 100 ns,
+which leaves D ≤ 12.0 ns because the simulated FPGA outputs have no delay.
+
+Board delay sweep
+~~~~~~~~~~~~~~~~~
+
+``tests/unit/sdram_window.sh`` (``make sdram-window``, check
+``sweep-sdram-window`` in CI) builds ``tests/unit/sdram_window_tb.sv`` once in
+Verilator, the lockstep pair with one model per channel, and runs it for every
+point of ``tests/cases/sdram_window.txt``. A point gives both board delays and
+the predicted capture clock and failure bit of each channel, taken from the table
+above. One channel is swept with the other at 4.75 ns, channel 1 and then
+channel 0, at 0.1 ns on either side of every boundary from −1.4 to 25.5 ns and
+at 0.25, 7.5, 9.0, 11.0 and 20.0 ns. Three more points put both channels in
+failure (7.5 and 0.25 ns) or two and three clocks apart (11.0 and 1.6 ns, −1.5
+and 20.0 ns). A point passes when
+
+* the pair is calibrated within 220 µs of the reset, ``calibration`` equals the
+  prediction and stays unchanged to the end,
+* eight blocks, one in each of eight partitions and two in every bank, are
+  written and then read back, and every word of each half equals the word that
+  the predicted capture clock samples from the model at that delay: the true
+  word on a channel that found its clock, and on a failed channel the word of
+  the burst, true or inverted, that capture clock 9 takes (a word whose source
+  lies outside the block is not compared),
+* both channels show the same command pins in every clock, every read returns
+  within 1,500 clocks with ``mem_read_data_last`` on its 24th word, ready is
+  low until ``running`` and neither model reports a violation.
+
+A point also fails if its delay puts a capture edge within 0.01 ns of an edge of
+the model's window, or if it predicts a found clock that does not sample inside
+the window. No WRITE follows a READ, so points above 12.0 ns are not stopped by
+the turnaround. The runner fails when the table is missing or has a line it
+cannot parse, when the build fails, and on a time-out of 60 s per point, and
+``SDRAM_WINDOW_TABLE`` runs it on another table.
+
+The run of ``make sdram-window`` on the RTL of commit 3c4b2ed passed all 46
+points in 49 s on one core (about 37 s of it the build). Every channel reported the
+predicted clock and failure bit, and the failed channels read back their data
+exactly as capture clock 9 samples it, shifted by up to three words and inverted
+where clock 9 falls in the inverted part.
+
 Host
 ----
 
@@ -473,6 +564,7 @@ Command                                            Result
 ``make -C tb fourstate``                           the Icarus runs of A, B and the golden image
 ``make -C tb VARIANT=A coverage``                  coverage data of a variant
 ``make netlist-smoke``                             the netlist runs of the three images, one after another
+``make sdram-window``                              the board delay sweep of the SDRAM pair
 =================================================  =======================================================
 
 Logs are kept under ``build/tb/logs/``. The suite prints one line per test and

@@ -68,9 +68,9 @@ def main():
         else:
             outcome[name] = None
 
-    # a suite counts once per test it reports, and as a whole only when it
-    # failed without naming a failed test
-    for name in [name for name in outcome if name.startswith("test-")]:
+    # a suite or sweep counts once per test or point it reports, and as a
+    # whole only when it failed without naming a failed one
+    for name in [name for name in outcome if name.startswith(("test-", "sweep-"))]:
         tests = suite_tests(os.path.join(arguments.logs, f"{name}.log"), name)
         if not tests:
             continue

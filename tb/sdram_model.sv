@@ -115,6 +115,9 @@ module sdram_model
   reg     calibration_read_due;
   reg     read_inverted;
 
+  // board delay of the read window, which a testbench may set before the first READ
+  real board_delay;
+
   // pin timing
   real last_control_change;
   real last_dq_change;
@@ -227,6 +230,7 @@ module sdram_model
     last_control_change = -1.0e9;
     last_dq_change = -1.0e9;
     write_edge = 1'b0;
+    board_delay = BOARD_DELAY;
   end
 
   // setup and hold at the pins
@@ -555,10 +559,10 @@ module sdram_model
     join_none
   end
 
-  // Output timing: old data held for tOH, new data valid tAC after the edge. BOARD_DELAY moves both by
+  // Output timing: old data held for tOH, new data valid tAC after the edge. The board delay moves both by
   // the clock's way out to the part and the data's way back, which the pins of the model do not see.
   task automatic drive_later(input reg valid, input reg [31:0] word, input reg [3:0] bytes);
-    #(BOARD_DELAY + T_OH);
+    #(board_delay + T_OH);
     if (valid) begin
 `ifdef VERILATOR
       drive_word = ~word;

@@ -51,12 +51,33 @@ lockstep_capture_clocks_swapped|sdram_lockstep_skew|shell/sdram_lockstep.sv|s#ca
 lockstep_single_block_batches|sdram_lockstep|shell/sdram_lockstep.sv|s#localparam int BATCH = 4;#localparam int BATCH = 1;#
 sdram_refresh_late|sdram_lockstep|shell/sdram_controller.sv|s#localparam int REFRESH_INTERVAL = 850;#localparam int REFRESH_INTERVAL = 1000;#
 sdram_capture_clock_ignored|sdram_lockstep sdram_lockstep_skew|shell/sdram_controller.sv|s#assign history_tap = 3'"'"'(4'"'"'(READ_LATENCY - 1) - capture_delay);#assign history_tap = 3'"'"'(4'"'"'(READ_LATENCY - 1) - 4'"'"'(CAPTURE_DEFAULT));#
+sdram_search_one_fewer|sdram_window|shell/sdram_controller.sv|s#search_count <= 4'"'"'(CAPTURE_LAST)#search_count < 4'"'"'(CAPTURE_LAST)#
+sdram_search_from_default|sdram_window|shell/sdram_controller.sv|s#search_count >= 4'"'"'(CAPTURE_FIRST)#search_count >= 4'"'"'(CAPTURE_DEFAULT)#
+sdram_failure_not_flagged|sdram_window|shell/sdram_controller.sv|s#calibration_failed <= !search_found;#calibration_failed <= 1'"'"'b0;#
+sdram_fallback_clock_10|sdram_window|shell/sdram_controller.sv|s#capture_delay <= 4'"'"'(CAPTURE_DEFAULT);#capture_delay <= 4'"'"'(CAPTURE_DEFAULT + 1);#
+lockstep_failure_flags_swapped|sdram_window|shell/sdram_lockstep.sv|s#calibration <= {capture_clock\[1\], capture_clock\[0\], calibration_failed};#calibration <= {capture_clock[1], capture_clock[0], calibration_failed[0], calibration_failed[1]};#
 '
 
 # error messages with numbers and hex values taken out, in order of appearance
 kinds() {
   grep -h '^error at ' "$@" 2>/dev/null | sed -e 's/^error at [0-9]* ps: //' -e 's/[0-9a-fA-F]\{8,\}/H/g' \
     -e 's/[0-9]\+/N/g' | awk '!seen[$0]++'
+}
+
+# the board delay sweep has its own runner
+run_benches() {
+  local bench status=0
+  local units=()
+  for bench in "$@"; do
+    [ "$bench" = sdram_window ] || units+=("$bench")
+  done
+  if [ ${#units[@]} -gt 0 ]; then
+    tests/unit/run_units.sh "${units[@]}" || status=1
+  fi
+  if [[ " $* " =~ " sdram_window " ]]; then
+    tests/unit/sdram_window.sh || status=1
+  fi
+  return $status
 }
 
 run_fault() {
@@ -75,8 +96,8 @@ run_fault() {
     return
   fi
   # shellcheck disable=SC2086
-  UNIT_RTL="$dir/rtl" UNIT_BUILD="$dir/run" UNIT_JOBS=1 UNIT_PLUSARGS=+verbose \
-    tests/unit/run_units.sh $benches > "$dir/units.log" 2>&1
+  (export UNIT_RTL="$dir/rtl" UNIT_BUILD="$dir/run" UNIT_JOBS=1 UNIT_PLUSARGS=+verbose
+   run_benches $benches) > "$dir/units.log" 2>&1
   local caught bench
   for bench in $benches; do
     caught=$(kinds "$dir/run/$bench/run.log" | grep -vxF -f "$build/baseline/$bench.kinds" | head -n 1)
@@ -105,8 +126,8 @@ done | tr ' ' '\n' | sort -u | tr '\n' ' ')
 rm -rf "$build/baseline"
 mkdir -p "$build/baseline"
 # shellcheck disable=SC2086
-UNIT_BUILD="$build/baseline/run" UNIT_JOBS=$jobs UNIT_PLUSARGS=+verbose tests/unit/run_units.sh $all_benches \
-  > "$build/baseline/units.log" 2>&1
+(export UNIT_BUILD="$build/baseline/run" UNIT_JOBS=$jobs UNIT_PLUSARGS=+verbose
+ run_benches $all_benches) > "$build/baseline/units.log" 2>&1
 for bench in $all_benches; do
   kinds "$build/baseline/run/$bench/run.log" > "$build/baseline/$bench.kinds"
 done

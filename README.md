@@ -48,7 +48,7 @@ ca941da, and every run that decided something has a record in `runs/`.
 | Protocol models of the drain messages and of the cache pipeline, each under five minutes, every planted fault caught; guard proof at full width; proof of the eviction arbiter at its ports (grants, held output, no victim lost, duplicated or reordered, wait of at most 32 cycles), both planted faults caught (run at commit 78fda47) | `make model`, `runs/model_make_model.md`, `runs/model_evict_arbiter.md` |
 | Top-level tests of both variants against the reference model, stream monitors on every internal stream and the drain block-read check: 28 tests per variant pass at commit 78fda47, variant A with its two SDRAM channels one capture clock apart (hot key, distinct keys with PAUSE, overflow, clock loss, bad FCS, each domain reset, mixed 70%, 9,000-byte data and control frames, SDRAM_STATUS with a failed calibration, SOFT_RESET pairs, one test per review finding) | `make test`, in CI |
 | Line coverage of the RTL over the CI tests of both variants: 97.5% of 2,753 lines at commit dd9480d, against the 90% of a release | `make -C tb VARIANT=A coverage`, `B`, `make -C tb coverage-report`, `runs/coverage.md` |
-| Unit benches written from the specification (12 benches, with the SDRAM pair at equal and at skewed board delays) and their planted faults caught | `tests/unit/`, in CI; 30 planted faults caught on commit 4b0afbc and the 10 of the SDRAM pair on commit 9fc385f |
+| Unit benches written from the specification (12 benches, with the SDRAM pair at equal and at skewed board delays) and their planted faults caught | `tests/unit/`, in CI; 30 planted faults caught on commit 4b0afbc and the 10 of the SDRAM pair on commit 9fc385f; the board delay sweep of the SDRAM pair matches its prediction at 46 points and catches its 5 planted faults, on the RTL of commit 3c4b2ed (`make sdram-window`, in CI) |
 | Full-rate runs on commit ced45a6: DR-02 at 70% hits without PAUSE, four ports draining at once (A 45.79 M rows/s, 69.7% hits; B 45.57 M rows/s, 66.5%), DR-12 variant B full-scale hot key raising PAUSE, all merged equal | `make -C tb VARIANT=A fullrate` and `B`, `runs/fullrate.md` |
 | SDRAM traffic at 70% hits 688 MB/s, within the 700 MB/s of 70% efficiency: drain frames of at most 56 records (seven whole blocks) read each block once, checked in every test by the drain block-read check | `doc/specification.rst` (Rates), `tb/drain_read_check.sv` |
 | Smoke test on the synthesized netlist: golden, A and B pass on the netlists of the RTL of commit dca0d9c (run at commit 20ac267) | `make netlist-smoke`, `runs/netlist_smoke.md` |
@@ -77,7 +77,7 @@ ca941da, and every run that decided something has a record in `runs/`.
 | Key-range filter | Not built. It is planned after the first release. |
 | Drain block-read check | A block may be read again up to 2 µs after a receive clock loss without an error, a margin chosen for the check because a frame's port is chosen before its reads begin; the specification gives no figure for it, so a wrong second read shortly after a loss would pass in the clock-loss tests. |
 | Spill and drain alone | Run 24 of `runs/ooc_spill_drain.md` (RTL of commit dca0d9c, frame buffers read on every cycle from a registered address) reaches tx_clk 164.47 to 187.55 MHz, sdram_clk 164.58 to 175.47 MHz and core_clk 141.74 to 161.76 MHz on both variants and seeds 1 and 2. Two of the eight clock figures are below a third above their clock (166.7 MHz): tx_clk of variant A on seed 1, limited by the block RAM's own 4.10 to 4.26 ns output delay into a register with no logic between, and sdram_clk of variant B on seed 1, a spill-stage path whose logic did not change. Run 23 met all of them. |
-| SDRAM pair checks | The unit bench accepts either outcome for a block handed to the controllers just before a core reset, because it cannot be seen at the ports; only channel 1 later than channel 0 is tried; the saturated-mix efficiency of the closest seed is 0.6 points above its bound. With channel 1's board delay at 0.25, 1.5, 7.5 or 9.0 ns no capture clock samples inside the read window in simulation and channel 1 fails calibration, which was not investigated further. |
+| SDRAM pair checks | The unit bench accepts either outcome for a block handed to the controllers just before a core reset, because it cannot be seen at the ports; it tries only channel 1 later than channel 0; the saturated-mix efficiency of the closest seed is 0.6 points above its bound. The board delay sweep (`make sdram-window`) tries both channels and matches the predicted capture clock and failure bit at all 46 points, but runs no mixed traffic, cannot reach capture clocks 6 and 7, and cannot tell the first matching clock from the last. |
 | Eviction arbiter proof | `empty` is proved only in one direction (set only while nothing is held, exact only while no victim is offered), because it is cleared in the cycle of a handshake; cycles with reset asserted are not covered; each victim is cut to a repeated 2-bit field. |
 | Drain pipeline spacing | Three correctness arguments of the retimed drain rest on pipeline spacing (jobs start at least 5 cycles apart, the scan returns to a partition after 16 cycles, retires are 3 cycles apart). They are guarded by simulation-only assertions and the tests, not proved. The spill_drain unit bench prints the ring peak but does not compute it. |
 | Interface timing | RGMII and SDRAM budgets rest on assumed figures (`doc/interface_budget.rst`); nextpnr does not time I/O paths. |
@@ -97,6 +97,7 @@ changes, not their dates.
 | `make floorplan` | counts the RAM and multiplier sites inside and outside the shell regions |
 | `make constraints` | checks the clock constraints, the I/O standards by bank and the device settings |
 | `make fourstate` | four-state (Icarus) run of the board top after reset |
+| `make sdram-window` | runs the SDRAM pair over a table of board delays and compares each channel's calibration and read data with the prediction (`tests/cases/sdram_window.txt`) |
 | `make model` | runs the Murphi models with rumur (outside CI) |
 | `make pnr` | places (`placed.json`) and then routes variants A and B once at full size (seeds `PNR_SEED_a` and `PNR_SEED_b`, static placer, router1), packs the bitstreams and writes a record of use, clock frequencies, hold and worst paths with a placement picture to `build/flow/pnr/*/record.md` (outside CI, three hours or more). `PNR_PRE_PLACE=flow/partition_rams.py` binds each partition's RAMs and variant B's multipliers to neighbouring sites first, `PNR_ROUTE_SETTINGS` changes the router settings of the routing stage alone, and `flow/clock_constraints.py` puts the receive clock constraints back on their global nets before routing |
 | `make netlist-smoke` | runs the testbench's smoke test on the synthesized netlist of each image in Verilator (outside CI, about an hour) |

@@ -46,6 +46,17 @@ fault whose pattern no longer matches the RTL counts as missed.
 | `clock_reset` | `clock_reset` with the PLL model of `tb/ecp5_sim` | |
 | `sdram_lockstep` | `sdram_lockstep` with two SDRAM models of `tb/sdram_model.sv`, equal board delays | |
 | `sdram_lockstep_skew` | as above, channel 1 read one clock later | |
+| `sdram_window` | `sdram_lockstep` with two SDRAM models, over the board delays of `tests/cases/sdram_window.txt` | |
+
+`sdram_window` has its own runner, `tests/unit/sdram_window.sh` (`make
+sdram-window`), because it builds once and runs one simulation per point. Each
+point prints its own `PASS` or `FAIL` line, so a failing point can be listed in
+`tests/known_misses.txt` as `sweep-sdram-window/<point>`. The runner takes
+`UNIT_RTL`, `UNIT_BUILD`, `UNIT_SEED` and `UNIT_PLUSARGS` as above, runs
+`UNIT_JOBS` points at once (1 by default) and reads the table named by
+`SDRAM_WINDOW_TABLE`. The prediction, the points and the rule for passing are
+given in *sabalan-preagg verification*, "Read window and board delay" and
+"Board delay sweep".
 
 ### async_fifo
 
@@ -315,6 +326,19 @@ give.
 | batches of one block | sdram_lockstep | 87.12% on the 50/50 mix, below 92% |
 | refresh requested every 1,000 clocks | sdram_lockstep | no AUTO REFRESH for 975 clocks |
 | read data taken at capture clock 9 whatever the calibration found | sdram_lockstep_skew | read word wrong in bits 63:32 (channel 1), while `sdram_lockstep` passes |
+| calibration searches capture clocks 6 to 10 | sdram_window | ch1_17.6: channel 1 on clock 9 failed, predicted clock 11 |
+| calibration searches from capture clock 9 | sdram_window | ch1_-1.5: channel 1 on clock 9 failed, predicted clock 8 |
+| failure bit never set | sdram_window | ch1_-1.3: channel 1 on clock 9 without its failure bit |
+| fallback on capture clock 10 | sdram_window | ch1_-1.3: failed channel 1 on clock 10 |
+| failure bits of the two channels swapped in `calibration` | sdram_window | ch1_-1.3: channel 0 reported failed instead of channel 1 |
+
+The runner was also shown to fail on two wrong rows in a copy of the table:
+ch1_9.6 predicted as a failure on clock 9 (the calibration and the data of
+channel 1 disagree) and ch0_6.7 predicted on clock 9 without failure (the bench
+rejects the prediction before the run, and the calibration disagrees). A copy
+of the controller that takes the last matching clock instead of the first
+passes every point, as it must, because at most one clock samples inside the
+model's window.
 
 ## Limits
 
@@ -337,6 +361,11 @@ them out:
   `sdram_lockstep`. It only checks that the block then holds one of its
   possible contents, so a lockstep pair that dropped handed-over blocks would
   pass.
-- Only a channel 1 read later than channel 0 is tried. In the model a capture
-  clock below 9 would need a negative board delay, and a failed calibration is
-  tried only on channel 1 with equal delays.
+- `sdram_lockstep` tries only a channel 1 read later than channel 0, and a
+  failed calibration only on channel 1 with equal delays. `sdram_window` covers
+  both channels and failures from the board delay, but without mixed traffic.
+- Capture clocks 6 and 7 need board delays below −9.4 ns, which the model cannot
+  represent, so a search that starts late is seen only from clock 9 upwards
+  (clock 8 is reached at −1.5 ns). Which of several matching clocks the
+  calibration takes cannot be seen either, because the model's read window is
+  shorter than a clock.
