@@ -226,8 +226,6 @@ module sdram_window_tb;
       fail($sformatf("board delays %0.2f and %0.2f ns: the model needs more than -%0.1f ns", delay[0], delay[1], T_OH));
       unit_check::finish("sdram_window");
     end
-    sdram0.board_delay = delay[0];
-    sdram1.board_delay = delay[1];
     for (int channel = 0; channel < 2; channel++) predict_sample(channel);
     $display("board delays %0.2f and %0.2f ns, predicted capture clocks %0d and %0d, failed %0d and %0d",
              delay[0], delay[1], capture[0], capture[1], failed[0], failed[1]);
@@ -235,7 +233,10 @@ module sdram_window_tb;
     foreach (blocks[i]) blocks[i] = {4'(2 * i + 1), 9'(37 * i + 2), 4'(3 * i), 2'(i)};
 
     // power-up and calibration
+    // the models set their own delay at time 0, so theirs is replaced only after it
     repeat (20) @(negedge clk);
+    sdram0.board_delay = delay[0];
+    sdram1.board_delay = delay[1];
     reset = 1'b0;
     repeat (4) @(negedge clk);
     core_reset = 1'b0;
