@@ -23,20 +23,17 @@ $(BUILD)/%: $(BUILD)/%.c
 $(MODELS): %: $(BUILD)/%
 	timeout $(TIME_LIMIT) $(BUILD)/$* | tee $(BUILD)/$*.log
 
-# cache_pipeline.m must catch each planted fault: 1 no bypass from G, 2 no bypass from H,
-# 3 no self-forward of the high half. A fault passes only if the verifier reports a
-# model error; a time-out or a build failure fails the target.
-CACHE_FAULT_BUILD := ../build/cache/model
-CACHE_FAULTS := 1 2 3
-.PHONY: cache_pipeline_faults
-all: cache_pipeline_faults
-cache_pipeline_faults: cache_pipeline.m
-	@mkdir -p $(CACHE_FAULT_BUILD)
-	@for fault in $(CACHE_FAULTS); do \
-	  model=$(CACHE_FAULT_BUILD)/cache_pipeline_fault$$fault; \
-	  sed 's/^  FAULT: 0;$$/  FAULT: '$$fault';/' $< > $$model.m && \
-	  grep -q "^  FAULT: $$fault;" $$model.m && \
-	  rumur --threads $(THREADS) --output $$model.c $$model.m && \
+# A model's planted faults: the constant $(3) (0 in the committed model) is set to
+# each fault of $(4) in a copy under $(1), built with the rumur flags $(5). A fault
+# passes only if the verifier reports a model error; a time-out or a build failure
+# fails the target.
+define rumur_faults
+	@mkdir -p $(1)
+	@for fault in $(4); do \
+	  model=$(1)/$(basename $(2))_fault$$fault; \
+	  sed 's/^  $(3): 0;$$/  $(3): '$$fault';/' $(2) > $$model.m && \
+	  grep -q "^  $(3): $$fault;" $$model.m && \
+	  rumur --threads $(THREADS) $(5) --output $$model.c $$model.m && \
 	  cc -std=gnu11 -O2 -mcx16 -o $$model $$model.c -lpthread || exit 1; \
 	  timeout $(TIME_LIMIT) $$model > $$model.log 2>&1; status=$$?; \
 	  if [ $$status -eq 1 ] && grep -q "error(s) found" $$model.log; then \
@@ -45,6 +42,16 @@ cache_pipeline_faults: cache_pipeline.m
 	    echo "fault $$fault not caught (exit $$status)"; exit 1; \
 	  fi; \
 	done
+endef
+
+# cache_pipeline.m must catch each planted fault: 1 no bypass from G, 2 no bypass from H,
+# 3 no self-forward of the high half
+CACHE_FAULT_BUILD := ../build/cache/model
+CACHE_FAULTS := 1 2 3
+.PHONY: cache_pipeline_faults
+all: cache_pipeline_faults
+cache_pipeline_faults: cache_pipeline.m
+	$(call rumur_faults,$(CACHE_FAULT_BUILD),$<,FAULT,$(CACHE_FAULTS),)
 
 # drain_protocol.m ends in a state with only its "finished" rule enabled, so deadlock
 # means stuck rather than stuttering
@@ -58,20 +65,18 @@ DRAIN_FAULTS := 1 2 3 4 5
 .PHONY: drain_protocol_faults
 all: drain_protocol_faults
 drain_protocol_faults: drain_protocol.m
-	@mkdir -p $(DRAIN_FAULT_BUILD)
-	@for fault in $(DRAIN_FAULTS); do \
-	  model=$(DRAIN_FAULT_BUILD)/drain_protocol_fault$$fault; \
-	  sed 's/^  PLANT: 0;$$/  PLANT: '$$fault';/' $< > $$model.m && \
-	  grep -q "^  PLANT: $$fault;" $$model.m && \
-	  rumur --threads $(THREADS) $(RUMUR_FLAGS_drain_protocol) --output $$model.c $$model.m && \
-	  cc -std=gnu11 -O2 -mcx16 -o $$model $$model.c -lpthread || exit 1; \
-	  timeout $(TIME_LIMIT) $$model > $$model.log 2>&1; status=$$?; \
-	  if [ $$status -eq 1 ] && grep -q "error(s) found" $$model.log; then \
-	    echo "fault $$fault caught: $$(grep -m1 -A2 'error trace for the error' $$model.log | tail -1 | sed 's/^[[:space:]]*//')"; \
-	  else \
-	    echo "fault $$fault not caught (exit $$status)"; exit 1; \
-	  fi; \
+	$(call rumur_faults,$(DRAIN_FAULT_BUILD),$<,PLANT,$(DRAIN_FAULTS),$(RUMUR_FLAGS_drain_protocol))
+
+# The tasks $(3) of the sby file $(2), each under its own time limit in a folder of
+# $(1); a failed, undecided or timed-out task fails the target with its log's tail.
+define sby_tasks
+	@mkdir -p $(1)
+	for task in $(3); do \
+	  timeout $(TIME_LIMIT) sby -f -d $(1)/$$task $(2) $$task > $(1)/$$task.log 2>&1 \
+	    || { tail -20 $(1)/$$task.log; exit 1; }; \
+	  tail -1 $(1)/$$task.log; \
 	done
+endef
 
 # Count and accumulator guards of the combining cache at full width, proved by
 # k-induction (sby, yices). Build products go to the cache folder.
@@ -79,12 +84,7 @@ CACHE_FORMAL_BUILD := ../build/cache/formal
 .PHONY: cache_guard
 all: cache_guard
 cache_guard: cache_guard.sby cache_guard_check.sv ../rtl/core/combining_cache.sv
-	@mkdir -p $(CACHE_FORMAL_BUILD)
-	for task in count_a guards_b; do \
-	  timeout $(TIME_LIMIT) sby -f -d $(CACHE_FORMAL_BUILD)/$$task cache_guard.sby $$task > $(CACHE_FORMAL_BUILD)/$$task.log 2>&1 \
-	    || { tail -20 $(CACHE_FORMAL_BUILD)/$$task.log; exit 1; }; \
-	  tail -1 $(CACHE_FORMAL_BUILD)/$$task.log; \
-	done
+	$(call sby_tasks,$(CACHE_FORMAL_BUILD),cache_guard.sby,count_a guards_b)
 
 # Eviction arbiter checked by its ports alone (grants, output hold, order, waits,
 # empty), proved by PDR, and a cover run that reaches the order check and a wait
@@ -93,12 +93,7 @@ ARBITER_FORMAL_BUILD := ../build/core/formal
 .PHONY: evict_arbiter
 all: evict_arbiter
 evict_arbiter: evict_arbiter.sby arbiter_check.sv ../rtl/core/evict_arbiter.sv
-	@mkdir -p $(ARBITER_FORMAL_BUILD)
-	for task in prove cover; do \
-	  timeout $(TIME_LIMIT) sby -f -d $(ARBITER_FORMAL_BUILD)/$$task evict_arbiter.sby $$task > $(ARBITER_FORMAL_BUILD)/$$task.log 2>&1 \
-	    || { tail -20 $(ARBITER_FORMAL_BUILD)/$$task.log; exit 1; }; \
-	  tail -1 $(ARBITER_FORMAL_BUILD)/$$task.log; \
-	done
+	$(call sby_tasks,$(ARBITER_FORMAL_BUILD),evict_arbiter.sby,prove cover)
 
 # evict_arbiter.sby must fail on each planted fault: 1 source 0 seen as always
 # offering (a grant without a victim), 2 out_ready seen as always high (the output
