@@ -410,6 +410,13 @@ frame only when its whole payload is in the slot, so a frame never underruns,
 and all four ports send at once. The transmit MAC serves PAUSE first, then ARP
 replies, control replies and drain frames.
 
+A port reads its buffer on every tx_clk cycle from a registered address, and
+the word passes the block RAM output register and one more register before the
+port takes it. Word 0 of a frame is therefore taken at the fifth tx_clk edge
+after the frame starts, and the first byte is offered at the sixth. Each later
+word can be taken from the fifth edge after the word before it, while a word
+lasts eight bytes at the port, so the read never holds the port back.
+
 A sent frame stays in its slot for a confirmation window of 4 µs after its last
 byte. If ``port_up_tx`` of its port is low at any time between the frame's first
 byte and the end of the window, the frame counts as lost, and otherwise it is

@@ -410,8 +410,9 @@ MULT18X18D                             ``tb/netlist/MULT18X18D.sv``
 
 Yosys ships DP16KD and MULT18X18D as black boxes only. The two models cover the
 settings that synthesis produces here: block RAM with both ports 9 bits wide
-and read before write, or 36 bits written on port A and read on port B, without
-output registers, and the multiplier without registers. Any other setting,
+and read before write without output registers, or 36 bits written on port A
+and read on port B with or without the output register (the drain frame buffers
+use it), and the multiplier without registers. Any other setting,
 initial contents or a shift input stops the simulation. ``cells_sim.v`` itself
 is not read, because it declares DP16KD as an empty module and brings its own
 BB through ``cells_io.vh``. The define ``NO_INCLUDES`` keeps ``common_sim.vh``

@@ -44,10 +44,10 @@ module drain_port #(
 
   assign full = handed ^ taken;
 
-  // The buffer is read on every cycle and its output goes straight into
-  // fetched, so that only the address reaches the block RAM and no state of
-  // the port waits on the RAM output. The port moves the address through
-  // registered requests.
+  // The buffer is read on every cycle, and its output register feeds
+  // fetched with no logic between, so that only the address reaches the block
+  // RAM and no state of the port waits on the RAM output. The port moves the
+  // address through registered requests.
   logic        fetch_start, fetch_next;
   logic [63:0] fetched;
 
@@ -57,7 +57,7 @@ module drain_port #(
   logic        in_header;
   logic [63:0] current;
   logic        primed;
-  logic [1:0]  prime_count;
+  logic [2:0]  prime_count;
   logic [2:0]  byte_select;
   logic        load, start, start_ready, frame_end, advance;
   logic [7:0]  next_byte;
@@ -68,12 +68,12 @@ module drain_port #(
   assign load = active && primed && !loaded_all && (!drain_valid || drain_ready);
   assign frame_end = drain_valid && drain_ready && drain_last;
 
-  // Word 0 reaches fetched at the third edge after the start and is taken at
-  // the fourth. After that a word is taken at most every eighth cycle, and
-  // the word behind it can be taken from the fourth edge after the take on,
-  // so no word is skipped or taken twice. The check at the end follows the
+  // Word 0 reaches fetched at the fourth edge after the start and is taken at
+  // the fifth. After that a word is taken at most every eighth cycle, and the
+  // word behind it can be taken from the fifth edge after the take on, so no
+  // word is skipped or taken twice. The check at the end follows the
   // addresses.
-  assign advance = (active && !primed && prime_count == 2'd3) || (load && byte_select == 3'd7);
+  assign advance = (active && !primed && prime_count == 3'd4) || (load && byte_select == 3'd7);
 
   // buffer side
   always_ff @(posedge clk) begin
@@ -158,7 +158,7 @@ module drain_port #(
       end
 
       // words in
-      if (active && !primed) prime_count <= prime_count + 2'd1;
+      if (active && !primed) prime_count <= prime_count + 3'd1;
       if (advance) begin
         current <= fetched;
         primed <= 1'b1;
@@ -206,11 +206,12 @@ module drain_port #(
 
 `ifndef SYNTHESIS
   // every word taken comes from the next address of its frame
-  logic [8:0] address_read, fetched_address, expected_address;
+  logic [8:0] address_read, address_out, fetched_address, expected_address;
 
   always_ff @(posedge clk) begin
     address_read <= buffer_read_address;
-    fetched_address <= address_read;
+    address_out <= address_read;
+    fetched_address <= address_out;
     if (!reset && start && port_up) expected_address <= {send_slot, 8'd0};
     if (!reset && advance) begin
       expected_address[7:0] <= expected_address[7:0] + 8'd1;

@@ -195,6 +195,7 @@ module spill_drain
   );
 
   // tx_clk: one frame buffer of two slots per port, read on every cycle
+  // through the block RAM output register
   logic [3:0] frame_started, resend_started;
 
   for (genvar p = 0; p < PORTS; p++) begin : ports
@@ -202,13 +203,12 @@ module spill_drain
     logic [8:0]  read_address;
     logic [63:0] read_data;
 
-    sdp_ram #(.WIDTH(64), .DEPTH(512)) buffer (
+    sdp_ram_registered #(.WIDTH(64)) buffer (
       .write_clk(sdram_clk),
       .write_enable(buffer_write_enable[p]),
       .write_address(buffer_write_address),
       .write_data(buffer_write_data),
       .read_clk(tx_clk),
-      .read_enable(1'b1),
       .read_address(read_address),
       .read_data(read_data)
     );

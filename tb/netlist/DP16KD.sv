@@ -2,8 +2,9 @@
 
 // Behavioural block RAM for the netlist runs, because yosys ships DP16KD only
 // as a black box. It covers the modes that synthesis produces here (both ports
-// 9 or 18 bits wide, or 36 bits written on port A and read on port B, outputs
-// not registered) and stops the simulation on any other setting.
+// 9 or 18 bits wide without output registers, or 36 bits written on port A and
+// read on port B, with or without the output register) and stops the
+// simulation on any other setting.
 module DP16KD #(
   parameter integer DATA_WIDTH_A = 18,
   parameter integer DATA_WIDTH_B = 18,
@@ -63,8 +64,10 @@ module DP16KD #(
   initial begin
     if (DATA_WIDTH_A != DATA_WIDTH_B || !(WIDTH == 9 || WIDTH == 18 || WIDTH == 36))
       $fatal(1, "DP16KD %m: widths %0d and %0d are not modelled", DATA_WIDTH_A, DATA_WIDTH_B);
-    if (REGMODE_A != "NOREG" || REGMODE_B != "NOREG")
-      $fatal(1, "DP16KD %m: output registers are not modelled");
+    if (!WIDE && (REGMODE_A != "NOREG" || REGMODE_B != "NOREG"))
+      $fatal(1, "DP16KD %m: output registers are modelled only at 36 bits");
+    if (WIDE && (REGMODE_A != REGMODE_B || !(REGMODE_B == "NOREG" || REGMODE_B == "OUTREG")))
+      $fatal(1, "DP16KD %m: REGMODE_A %s and REGMODE_B %s are not modelled", REGMODE_A, REGMODE_B);
     if (CSDECODE_A != "0b000" || CSDECODE_B != "0b000")
       $fatal(1, "DP16KD %m: chip select decoding is not modelled");
     if (|INITVAL)
@@ -75,16 +78,19 @@ module DP16KD #(
   wire [1:0][13:0] address = {{ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4, ADB3, ADB2, ADB1, ADB0}, {ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0}};
   wire [1:0] clock = {CLKBMUX == "INV" ? !CLKB : CLKB, CLKAMUX == "INV" ? !CLKA : CLKA};
   wire [1:0] enable = {CEB && {CSB2, CSB1, CSB0} == 3'b000, CEA && {CSA2, CSA1, CSA0} == 3'b000};
+  wire [1:0] output_enable = {OCEB, OCEA};
   wire [1:0] write = {WEB, WEA};
   wire [1:0] reset = {RSTB, RSTA};
 
   // memory in 9-bit units
   reg [8:0] memory [0:2047];
   reg [1:0][35:0] data_out;
+  reg [1:0][35:0] registered_out;
 
   initial begin
     for (int unit = 0; unit < 2048; unit++) memory[unit] = 9'd0;
     data_out = '0;
+    registered_out = '0;
   end
 
   for (genvar port = 0; port < 2; port++) begin : ports
@@ -132,10 +138,21 @@ module DP16KD #(
         data_out[port] <= result;
       end
     end
+
+    // output register, on the clock, enable and reset of its port
+    always @(posedge clock[port] or posedge asynchronous_reset) begin
+      if (asynchronous_reset || (RESETMODE == "SYNC" && reset[port])) begin
+        registered_out[port] <= '0;
+      end else if (output_enable[port]) begin
+        registered_out[port] <= data_out[port];
+      end
+    end
   end
 
   // in the 36-bit mode port B reads onto both sets of pins
-  assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = WIDE ? data_out[1][17:0] : data_out[0][17:0];
-  assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = WIDE ? data_out[1][35:18] : data_out[1][17:0];
+  wire [1:0][35:0] pins = REGMODE_B == "OUTREG" ? registered_out : data_out;
+
+  assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = WIDE ? pins[1][17:0] : pins[0][17:0];
+  assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = WIDE ? pins[1][35:18] : pins[1][17:0];
 
 endmodule
