@@ -76,7 +76,7 @@ ca941da, and every run that decided something has a record in `runs/`.
 | Variant B SUM(measure × weight) guard | Proved by k-induction with the multiplier outputs replaced by free values in range; it needs more than 32,768 rows on one line and is not reached in simulation. |
 | Key-range filter | Not built. It is planned after the first release. |
 | Drain block-read check | A block may be read again up to 2 µs after a receive clock loss without an error, a margin chosen for the check because a frame's port is chosen before its reads begin; the specification gives no figure for it, so a wrong second read shortly after a loss would pass in the clock-loss tests. |
-| Spill and drain alone | Run 24 of `runs/ooc_spill_drain.md` (RTL of commit dca0d9c, frame buffers read on every cycle from a registered address) reaches tx_clk 164.47 to 187.55 MHz, sdram_clk 164.58 to 175.47 MHz and core_clk 141.74 to 161.76 MHz on both variants and seeds 1 and 2. Two of the eight clock figures are below a third above their clock (166.7 MHz): tx_clk of variant A on seed 1, limited by the block RAM's own 4.10 to 4.26 ns output delay into a register with no logic between, and sdram_clk of variant B on seed 1, a spill-stage path whose logic did not change. Run 23 met all of them. |
+| Spill and drain alone | Run 25 of `runs/ooc_spill_drain.md` (RTL of commit 9dad6da, frame buffers read through the DP16KD output register) reaches tx_clk 206.65 to 228.05 MHz, sdram_clk 158.40 to 184.60 MHz and core_clk 158.00 to 167.22 MHz on both variants and seeds 1 and 2. tx_clk and core_clk meet their targets on all four runs. sdram_clk of variant A is below a third above its clock (166.7 MHz) on both seeds (158.40 and 163.32 MHz), limited by the spill-stage decision from the queue into `one_left`, whose logic did not change. The source before the change missed on seed 2 as well (163.51 MHz). |
 | SDRAM pair checks | The unit bench accepts either outcome for a block handed to the controllers just before a core reset, because it cannot be seen at the ports; only channel 1 later than channel 0 is tried; the saturated-mix efficiency of the closest seed is 0.6 points above its bound. With channel 1's board delay at 0.25, 1.5, 7.5 or 9.0 ns no capture clock samples inside the read window in simulation and channel 1 fails calibration, which was not investigated further. |
 | Eviction arbiter proof | `empty` is proved only in one direction (set only while nothing is held, exact only while no victim is offered), because it is cleared in the cycle of a handshake; cycles with reset asserted are not covered; each victim is cut to a repeated 2-bit field. |
 | Drain pipeline spacing | Three correctness arguments of the retimed drain rest on pipeline spacing (jobs start at least 5 cycles apart, the scan returns to a partition after 16 cycles, retires are 3 cycles apart). They are guarded by simulation-only assertions and the tests, not proved. The spill_drain unit bench prints the ring peak but does not compute it. |

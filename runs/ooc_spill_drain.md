@@ -375,3 +375,92 @@ measurement. Only seeds 1 and 2 of both variants were run, and seeds 3 to 5 of V
 word. tx_clk reaches 164.47 MHz on VARIANT 1 seed 1, just below the 166 MHz out-of-context target, and
 sdram_clk reaches 164.58 MHz on VARIANT 2 seed 1 although no sdram_clk logic changed. Its worst path there
 runs in the spill stage from the queue read pointer through `take` and `in_write` into `one_left` (6.08 ns).
+
+## Frame buffer output register (run 25)
+
+The worst tx_clk path of run 24 was the frame buffer RAM output into `fetched`, and 4.10 to 4.26 ns of it was
+the DP16KD clock to output without its output register. The yosys block RAM library of synth_ecp5 never sets
+REGMODE, so an extra read register in the RTL stays in flip-flops. The frame buffers are therefore built from
+`sdp_ram_registered`, which instantiates two DP16KD in the 36-bit mode (written on port A, read on port B) with
+REGMODE_A and REGMODE_B at OUTREG. Read enable and output enables are tied high, RSTA and RSTB are tied low and
+GSR is disabled, so the output register loads on every tx_clk edge and is never reset. The read address still
+comes straight from flip-flops. A first build with only REGMODE_B at OUTREG still showed 4.10 ns from the DOA
+pins, because nextpnr times the low half of a 36-bit read by REGMODE_A. Both are now set, as nextpnr sets them
+when it converts a PDPW16KD. The Trellis timing database of speed 8 gives 0.68 to 0.72 ns from CLKB to the data
+outputs with the output register and 4.25 to 4.26 ns without it.
+
+`fetched` stays behind the RAM, so the RAM and the port can still be placed apart. Word 0 is now taken at the
+fifth tx_clk edge after a frame starts instead of the fourth, and its first byte is offered at the sixth. A later
+word can be taken from the fifth edge after the one before it, and words are taken at most every eighth cycle.
+The frames, the sequence counts, the confirmation window and the counters are unchanged. The simulation check of
+the port follows the address through one more stage. With word 0 taken one edge early it stopped the unit
+testbench with `took the word of address 3, expected 256`.
+
+Synthesis reads the DP16KD port list from `flow/primitives.sv` as a black box, so the command of run 9 becomes
+
+```
+src="rtl/common/preagg_pkg.sv rtl/common/sync_bits.sv rtl/common/async_fifo.sv rtl/common/sdp_ram.sv \
+     rtl/common/sdp_ram_registered.sv rtl/common/skid_buffer.sv rtl/common/reset_copy.sv rtl/core/spill_*.sv \
+     rtl/core/ring_*.sv rtl/core/drain_*.sv"
+yosys -p "read_slang -v flow/primitives.sv $src --top spill_drain -G VARIANT=2; \
+          synth_ecp5 -nowidelut -top spill_drain -json spill_drain.json; tee -o stat.txt stat"
+```
+
+and place and route is the command of run 14. Run 25 is the RTL of commit 9dad6da, whose wrapper differs from
+the routed one only in comments and the place of a local parameter, and it synthesizes to the same cells and
+connections on both variants. In the netlists of both variants all eight frame buffer DP16KD
+have REGMODE_A and REGMODE_B at OUTREG, CEB and OCEB constant 1, RSTB constant 0 and all nine read address inputs
+driven by TRELLIS_FF. Because the source has changed since run 24 (commit ca941da), the source of this branch
+before the change was placed and routed again with the same commands ("before" below). Figures are in MHz.
+
+| Variant | Seed | tx_clk run 24 | tx_clk before | tx_clk run 25 | sdram_clk run 24 | sdram_clk before | sdram_clk run 25 | core_clk run 24 | core_clk before | core_clk run 25 |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | 1 | 164.47 | 171.47 | 228.05 | 175.47 | 171.23 | 158.40 | 161.76 | 135.10 | 158.00 |
+| 1 | 2 | 178.00 | 166.72 | 219.25 | 173.67 | 163.51 | 163.32 | 141.74 | 142.90 | 167.22 |
+| 2 | 1 | 187.55 | 169.26 | 206.65 | 164.58 | 171.32 | 184.60 | 161.39 | 164.12 | 165.07 |
+| 2 | 2 | 179.34 | 180.02 | 212.68 | 171.03 | 171.06 | 178.67 | 150.90 | 160.67 | 164.77 |
+
+tx_clk now meets its 166.7 MHz target on all four runs, and core_clk meets 125 MHz. The RAM output reaches
+`fetched` within 2.11 to 2.64 ns (5.55 to 6.00 ns before), and the worst tx_clk path is logic of the port, the
+confirmation window on VARIANT 1 seed 1:
+
+```
+clk-to-q  0.40  0.40 Source ports[1].port.window_count_TRELLIS_FF_Q_10.Q
+logic     0.18  1.84 Source ports[1].port.release_started_LUT4_B_1_Z_LUT4_Z.F
+routing   1.29  3.13 Net ports[1].port.release_started_LUT4_B_1_Z[1] (34,3) -> (44,8)
+logic     0.18  4.27 Source ports[1].port.release_lost_TRELLIS_FF_Q_1_DI_LUT4_Z.F
+setup     0.00  4.39 Source ports[1].port.release_lost_TRELLIS_FF_Q_1.DI
+1.12 ns logic, 3.27 ns routing
+```
+
+The other three are the byte select into `drain_data` (4.56 ns), the last position compare into `loaded_all`
+(4.84 ns) and the window count again (4.70 ns).
+
+sdram_clk misses 166.7 MHz on VARIANT 1, by 0.31 ns on seed 1 (158.40 MHz, 6.31 ns) and by 0.12 ns on seed 2
+(163.32 MHz, 6.12 ns). Both paths run in the spill stage from the queue through `take` and `in_write` into
+`one_left`, the path that limited VARIANT 2 seed 1 in run 24, and the run before the change missed on VARIANT 1
+seed 2 as well (163.51 MHz). No sdram_clk logic changed, and the frame buffer write port is connected as yosys
+connected it (CEA and WEA high, the write enable on the byte enables ADA[3:0]). The spill stage decision is
+what limits sdram_clk.
+
+| Resource, VARIANT 1 | Run 24 | Before | Run 25 |
+|---|---|---|---|
+| Logic cells (TRELLIS_COMB) | 5,245 | 5,254 | 5,264 |
+| LUT4 | 3,267 | 3,276 | 3,286 |
+| Flip-flops | 3,157 | 3,157 | 3,161 |
+| DP16KD | 10 | 10 | 10 |
+
+The four added flip-flops are the third bit of the priming count in each port. The output registers sit inside
+the DP16KD.
+
+## Not checked at run 25
+
+Only seeds 1 and 2 of both variants were run, and only out of context, so the change has not been routed at full
+size. sdram_clk misses its target on VARIANT 1 on both seeds (above). `make netlist-smoke` was not run, so the
+output register was simulated at netlist level only in a one-off run of the wrapper alone. Synthesized and
+simulated with the netlist model of DP16KD, it returned the same words as its RTL over 6,000 random reads and
+failed when two read address bits were swapped. That bench is not kept in the repository. The netlist model now
+covers the output register in the 36-bit mode but was not compared with a vendor model. With the source of run
+25, `make lint` passes, the unit testbenches pass 12 of 12, the suites pass 28 of 28 on variant A and 28 of 28 on
+variant B, and the four-state runs pass. `make synth` and the packing of variants A and B pass, and in the
+board netlist of variant A the eight frame buffer DP16KD have both modes at OUTREG.
