@@ -104,6 +104,42 @@ def bind_multipliers(ctx, centres):
           f"{sorted(set(DSP_ROWS))}")
 
 
+# Each MAC port's RAMs go to the free sites left of FIRST_X on the RAM row
+# nearest its PHY pins, which lie on the left edge between rows 26 and 65.
+PORT_ROWS = (22, 22, 46, 46)
+PORT_RAMS = 6
+PORT_RAM = re.compile(r"u_shell\.port\[(\d)\]\.")
+
+
+def bind_port_rams(ctx):
+    rams = {}
+    for name, cell in ctx.cells:
+        match = PORT_RAM.match(name) if cell.type == "DP16KD" else None
+        if match:
+            rams.setdefault(int(match.group(1)), []).append(name)
+    if sorted(rams) != list(range(len(PORT_ROWS))) or any(len(cells) != PORT_RAMS for cells in rams.values()):
+        raise RuntimeError(f"partitions: expected {PORT_RAMS} RAMs in each of {len(PORT_ROWS)} MAC ports, "
+                           f"found {[len(rams.get(p, [])) for p in range(len(PORT_ROWS))]}")
+    sites = {}
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) != "DP16KD":
+            continue
+        location = ctx.getBelLocation(bel)
+        if location.y in PORT_ROWS and location.x < FIRST_X:
+            sites.setdefault(location.y, []).append((location.x, bel))
+    for row in set(PORT_ROWS):
+        sites[row].sort()
+    for port, cells in sorted(rams.items()):
+        row = sites[PORT_ROWS[port]]
+        if len(row) < PORT_RAMS:
+            raise RuntimeError(f"partitions: row {PORT_ROWS[port]} has {len(row)} free sites left of {FIRST_X}, "
+                               f"port {port} needs {PORT_RAMS}")
+        chosen, sites[PORT_ROWS[port]] = row[:PORT_RAMS], row[PORT_RAMS:]
+        for name, (_, bel) in zip(sorted(cells), chosen):
+            ctx.cells[name].setAttr("BEL", bel)
+    print(f"partitions: {sum(len(cells) for cells in rams.values())} MAC port RAMs bound in rows {sorted(set(PORT_ROWS))}")
+
+
 def constrain_boxes(ctx):
     steered = {}
     for name, cell in ctx.cells:
