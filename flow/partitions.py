@@ -61,10 +61,10 @@ def bind_rams(ctx):
             ctx.cells[name].setAttr("BEL", bel)
         centres[partition] = sum(x for x, _ in chosen) / len(chosen)
     print(f"partitions: {sum(len(cells) for cells in rams.values())} partition RAMs bound in rows {ROWS}")
-    bind_multipliers(ctx, centres)
+    bind_multipliers(ctx, centres, {q: DSP_ROWS[q // 4] for q in range(16)})
 
 
-def bind_multipliers(ctx, centres):
+def bind_multipliers(ctx, centres, dsp_row):
     multipliers = {}
     for name, cell in ctx.cells:
         match = MULTIPLIER.match(name) if cell.type == "MULT18X18D" else None
@@ -87,7 +87,7 @@ def bind_multipliers(ctx, centres):
     # runs of five sites in column order from the window of sites centred on
     # them, so that the two groups sharing a row interleave.
     for y, sites in free.items():
-        members = sorted((q for q in multipliers if DSP_ROWS[q // 4] == y), key=lambda q: (centres[q], q))
+        members = sorted((q for q in multipliers if dsp_row[q] == y), key=lambda q: (centres[q], q))
         if not members:
             continue
         count = MULTIPLIERS * len(members)
@@ -101,7 +101,7 @@ def bind_multipliers(ctx, centres):
             for name, (_, bel) in zip(sorted(multipliers[partition]), chosen):
                 ctx.cells[name].setAttr("BEL", bel)
     print(f"partitions: {sum(len(cells) for cells in multipliers.values())} multipliers bound in rows "
-          f"{sorted(set(DSP_ROWS))}")
+          f"{sorted(set(dsp_row.values()))}")
 
 
 # Each MAC port's RAMs go to the free sites left of FIRST_X on the RAM row
@@ -138,6 +138,67 @@ def bind_port_rams(ctx):
         for name, (_, bel) in zip(sorted(cells), chosen):
             ctx.cells[name].setAttr("BEL", bel)
     print(f"partitions: {sum(len(cells) for cells in rams.values())} MAC port RAMs bound in rows {sorted(set(PORT_ROWS))}")
+
+
+# The three-row layout leaves RAM row 82, 24 rows from the nearest multiplier
+# row, to the rest of the design. Partitions 0 to 4 take RAM row 22, 5 to 9 row
+# 46 and 10 to 15 row 70, in snake order (row 46 from the right) so that the
+# partitions of one crossbar group stay near each other. The MAC ports' RAMs
+# take the leftmost sites of rows 22 and 46, next to their PHY pins, and each
+# partition's multipliers go to the multiplier row 12 rows above its RAM row.
+THREE_ROWS = ((22, range(0, 5), False), (46, range(5, 10), True), (70, range(10, 16), False))
+THREE_ROW_DSP = {22: 10, 46: 34, 70: 58}
+
+
+def bind_three_rows(ctx):
+    sites = {}
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) == "DP16KD":
+            location = ctx.getBelLocation(bel)
+            sites.setdefault(location.y, []).append((location.x, bel))
+    for row in sites.values():
+        row.sort()
+
+    ports = {}
+    rams = {}
+    for name, cell in ctx.cells:
+        if cell.type != "DP16KD":
+            continue
+        port = PORT_RAM.match(name)
+        ram = RAM.match(name)
+        if port:
+            ports.setdefault(int(port.group(1)), []).append(name)
+        elif ram:
+            rams.setdefault(int(ram.group(1)), []).append((ram.group(2) != "buffer", int(ram.group(3)), name))
+    if sorted(ports) != list(range(len(PORT_ROWS))) or any(len(cells) != PORT_RAMS for cells in ports.values()):
+        raise RuntimeError(f"partitions: expected {PORT_RAMS} RAMs in each of {len(PORT_ROWS)} MAC ports, "
+                           f"found {[len(ports.get(p, [])) for p in range(len(PORT_ROWS))]}")
+    if sorted(rams) != list(range(16)) or any(len(cells) != PER_PARTITION for cells in rams.values()):
+        raise RuntimeError(f"partitions: expected {PER_PARTITION} RAMs in each of 16 partitions, "
+                           f"found {[len(rams.get(q, [])) for q in range(16)]}")
+
+    for port, cells in sorted(ports.items()):
+        row = sites[PORT_ROWS[port]]
+        chosen, sites[PORT_ROWS[port]] = row[:PORT_RAMS], row[PORT_RAMS:]
+        for name, (_, bel) in zip(sorted(cells), chosen):
+            ctx.cells[name].setAttr("BEL", bel)
+
+    centres = {}
+    dsp_row = {}
+    for y, partitions, reverse in THREE_ROWS:
+        row = sites[y]
+        if len(row) < PER_PARTITION * len(partitions):
+            raise RuntimeError(f"partitions: row {y} has {len(row)} free sites, needs {PER_PARTITION * len(partitions)}")
+        order = list(partitions)[::-1] if reverse else list(partitions)
+        for rank, partition in enumerate(order):
+            chosen = row[PER_PARTITION * rank:PER_PARTITION * (rank + 1)]
+            for (_, _, name), (_, bel) in zip(sorted(rams[partition]), chosen):
+                ctx.cells[name].setAttr("BEL", bel)
+            centres[partition] = sum(x for x, _ in chosen) / len(chosen)
+            dsp_row[partition] = THREE_ROW_DSP[y]
+    print(f"partitions: {PORT_RAMS * len(ports)} MAC port RAMs in rows {sorted(set(PORT_ROWS))}, "
+          f"128 partition RAMs in rows {[y for y, _, _ in THREE_ROWS]}")
+    bind_multipliers(ctx, centres, dsp_row)
 
 
 def constrain_boxes(ctx):

@@ -281,6 +281,48 @@ The routing stage of these runs read the placed netlist back without packing, wh
 ref_clk timed against nextpnr's default of 12 MHz (see `runs/pnr_a.md`). `flow/clock_constraints.py` now puts
 their constraints back before routing.
 
+## Sixth series: pins along the RAM rows, on a loaded machine
+
+Netlists of the RTL of commit 3c4b2ed (registered arbiter ready, registered lockstep issue, drain buffers read
+on every cycle), static placer with `--parallel-refine` on three threads, 27 to 35 minutes per placement, then
+router1. Five or six routers ran at once on the 15-core machine, so the routing times below are longer than
+those of the earlier series, where at most three ran. All runs ended when the machine was shut down; none
+finished.
+
+| Placement | Wire (half-perimeter) | Peak demand per tile | Arcs left after 15 min | after 30 min |
+|---|---|---|---|---|
+| A, seed 1, nothing bound | 670,830 | 246 | 198,385 | 170,944 (143,608 after 40 min) |
+| B, seed 1, partition RAMs and multipliers bound | 704,673 | 200.2 | 261,810 | 215,764 |
+| B, seed 2, bound | 693,192 | 197.5 | 260,601 | 222,773 (stopped at 33 min) |
+| B, seed 3, bound | | | 259,338 | (stopped at about 20 min) |
+| B, seed 1, nothing bound | | | 237,019 | about 209,000 after 29 min |
+| B, seed 1, bound, MAC port RAMs bound too | | | | placement unfinished at the shutdown |
+
+The placement estimate of A was core_clk 63.82, sdram_clk 77.96 and tx_clk 94.98 MHz. The time router1 took
+for its first 20,000 arcs ranged from 34 to 328 s over placements of B, old and new, and did not predict which
+placement routed faster later.
+
+`scripts/pin_density.py` counts the connected cell pins per tile of a placed netlist, putting a block RAM or
+multiplier pin on the tile of the routing wire it joins. It was run to test the cause suggested in the fifth
+series, that bound RAMs crowd pins into the tiles along the RAM rows. The counts were the same for the fast and
+the slow placements: 99th percentile 94 to 102 pins and maximum 112 to 114 per tile, the maxima on full slice
+tiles, about 650 pins in each 16-column band of a RAM row with the RAMs bound or not, and at most 572 in a band
+of a multiplier row. Pin density along the RAM rows therefore does not explain the difference, and the cause
+stays open.
+
+Two properties of the device and the floorplan were read from the placements instead:
+
+- The DP16KD sites lie in rows 22, 46, 70 and 82 (52 each: 16 left of column 40, 32 from 40 to 111, 4 to the
+  right) and the MULT18X18D sites in rows 10, 34 and 58 (52 each). The partitions of crossbar group 3, on RAM
+  row 82, are 24 rows from their multiplier row 58, which also holds group 2's, 40 of B's 80 multipliers in all.
+  Every other group is 12 rows from its multiplier row. This is the likeliest reason why B, with only about 5%
+  more wire than A, routes so much more slowly, and it has not been tested.
+- The MAC ports carry 185,000 to 199,000 of the wire. Their PHY pins lie on the left edge (ports 0 and 1 in
+  rows 26 to 44, ports 2 and 3 in rows 47 to 65), but the logic of ports 2 and 3 spread over rows 32 to 87
+  because their RAMs landed on rows 46 and 82. `flow/partition_port_rams.py` binds each port's six RAMs to the
+  free sites left of column 40 on the RAM row nearest its pins (rows 22, 22, 46 and 46) as well as the
+  partitions' RAMs and multipliers.
+
 ## Still to do
 
 - Route B to the end. The bound seed-1 placement was on course to finish in about five and a half hours of
