@@ -111,3 +111,17 @@ other beside two place and route jobs. All three passed.
 | golden | test_golden_smoke | 462 s | PASS |
 | A | mixed_70, one frame per port | 1,728 s | PASS (run 422 s) |
 | B | mixed_70, one frame per port | 1,477 s | PASS (run 322 s) |
+
+## Rerun of A and B on the RTL of commit 144bfc5
+
+The drain frame buffers are now read through the DP16KD output register (`REGMODE_A` and `REGMODE_B` set to
+`OUTREG`), which the behavioural block RAM of `tb/netlist/DP16KD.sv` models at 36 bits from the same commit.
+`make netlist-smoke-a` and `make netlist-smoke-b` (two C++ jobs each) were run at commit 3114666, whose RTL is
+that of 144bfc5, on fresh netlists of `make synth`, one after the other beside four place and route jobs. Each
+netlist holds 8 block RAMs with `OUTREG` on both ports (16 settings in the written Verilog). Both passed. The
+golden image has no drain frame buffer and was not run again.
+
+| Image | Test | Check time (netlist to result) | Result |
+|---|---|---|---|
+| A | mixed_70, one frame per port | 832 s (build 636 s, run 186 s) | PASS, 142 partials into 139 keys, 75.9% combined |
+| B | mixed_70, one frame per port | 1,018 s (build 822 s, run 180 s) | PASS, 189 partials into 139 keys, 67.9% combined |
