@@ -33,7 +33,7 @@ faults), `runs/` (run records).
 ## Status
 
 Figures come from the commits and runs named in each row. The clean-clone CI figure is from commit
-ca941da, and every run that decided something has a record in `runs/`.
+3114666, and every run that decided something has a record in `runs/`.
 
 ### Met
 
@@ -51,12 +51,12 @@ ca941da, and every run that decided something has a record in `runs/`.
 | Unit benches written from the specification (12 benches, with the SDRAM pair at equal and at skewed board delays) and their planted faults caught | `tests/unit/`, in CI; 30 planted faults caught on commit 4b0afbc and the 10 of the SDRAM pair on commit 9fc385f; the board delay sweep of the SDRAM pair matches its prediction at 46 points and catches its 5 planted faults, on the RTL of commit 3c4b2ed (`make sdram-window`, in CI) |
 | Full-rate runs on commit ced45a6: DR-02 at 70% hits without PAUSE, four ports draining at once (A 45.79 M rows/s, 69.7% hits; B 45.57 M rows/s, 66.5%), DR-12 variant B full-scale hot key raising PAUSE, all merged equal | `make -C tb VARIANT=A fullrate` and `B`, `runs/fullrate.md` |
 | SDRAM traffic at 70% hits 688 MB/s, within the 700 MB/s of 70% efficiency: drain frames of at most 56 records (seven whole blocks) read each block once, checked in every test by the drain block-read check | `doc/specification.rst` (Rates), `tb/drain_read_check.sv` |
-| Smoke test on the synthesized netlist: golden, A and B pass on the netlists of the RTL of commit dca0d9c (run at commit 20ac267) | `make netlist-smoke`, `runs/netlist_smoke.md` |
+| Smoke test on the synthesized netlist: golden, A and B pass on the netlists of the RTL of commit dca0d9c (run at commit 20ac267), and A and B again on the RTL of commit 144bfc5, with the drain frame buffers read through the block RAM output register (run at commit 3114666) | `make netlist-smoke`, `runs/netlist_smoke.md` |
 | Every constrained clock on a global network, checked in every routed run | `scripts/check_timing.py` |
 | Four-state Icarus run: no unknown control output after reset, and the check fails on a forced unknown | `make fourstate`, in CI |
 | Planted faults of `mutation/table.csv` (RTL and constraints or flow settings) all caught | `make mutate`, in CI |
 | Pin plan: 173 pins with ball, bank and I/O standard checked against the Trellis database | `scripts/pin_table.py`, `doc/pins.rst` |
-| CI on a clean clone with an empty HOME: 89 passed, 0 failed in 7 min 11 s at commit ca941da, with a place and route job on the same machine | `.ci/run` |
+| CI on a clean clone with an empty HOME: 135 passed, 0 failed in 6 min 37 s at commit 3114666 (every CI check, each suite test and each point of the SDRAM board delay sweep counted), with four place and route jobs and a netlist build on the same machine | `.ci/run` |
 
 ### Known issues
 
