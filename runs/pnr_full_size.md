@@ -323,17 +323,76 @@ Two properties of the device and the floorplan were read from the placements ins
   free sites left of column 40 on the RAM row nearest its pins (rows 22, 22, 46 and 46) as well as the
   partitions' RAMs and multipliers.
 
+## Seventh series: a three-row partition layout, on a quieter machine
+
+Netlists of `make synth` on the RTL of commit 144bfc5 (drain frame buffers read through the DP16KD output
+register), static placer with `--parallel-refine` on three threads, router1. Five placements ran side by side and
+took 15 to 19 minutes each, about half the time of the sixth series. The slower runs were stopped as the others
+pulled ahead, so that at most four and later two routers shared the machine.
+
+| Placement | Wire (half-perimeter) | Demand mean / 99% / max | Estimate core / sdram / tx (MHz) |
+|---|---|---|---|
+| A, seed 1, nothing bound | 672,434 | 77.9 / 166.2 / 233.7 | 62.59 / 80.29 / 95.49 |
+| B, seed 1, partition RAMs and multipliers bound, MAC port RAMs beside their pins (`flow/partition_port_rams.py`) | 714,091 | 82.9 / 155.5 / 203.5 | 58.52 / 84.05 / 64.99 |
+| B, seed 1, three-row layout (`flow/partition_three_rows.py`) | 734,751 | 84.6 / 157.6 / 195.8 | 56.65 / 62.66 / 86.63 |
+| B, seed 1, nothing bound | 806,083 | 90.5 / 207.8 / 342.3 | 65.00 / 83.15 / 86.63 |
+| B, seed 2, nothing bound | 782,707 | 88.5 / 197.9 / 298.3 | 67.62 / 89.17 / 102.62 |
+
+The three-row layout leaves RAM row 82 to the rest of the design: partitions 0 to 4 take RAM row 22, 5 to 9 row
+46 and 10 to 15 row 70 (row 46 from the right, so that the partitions of a crossbar group stay together), each
+partition's multipliers go to the multiplier row 12 rows above its RAMs, and the MAC ports' RAMs take the
+leftmost sites of rows 22 and 46. It tests the cause named in the sixth series, the 24 rows between the
+partitions of group 3 and their multipliers.
+
+Arcs left in router1 (`scripts/route_progress.py`):
+
+| Routing time | A, nothing bound | B, MAC RAMs bound | B, three rows | B seed 1, nothing bound | B seed 2, nothing bound |
+|---|---|---|---|---|---|
+| 15 min | 166,892 | 206,817 | 213,977 | 239,559 | 206,182 |
+| 30 min | 131,578 | 176,505 | 186,062 | 222,289 after 26 min, stopped | 185,469 |
+| 60 min | 94,034 | 148,226 | 142,936 | | 164,225 (stopped at 62 min) |
+| 90 min | 63,033 | 128,730 after 87 min, stopped | 117,055 | | |
+| 120 min | 50,373 | | 95,081 | | |
+| 135 min | | | 87,552 | | |
+| 143 min | 44,552 | | | | |
+
+Both seeds of B with nothing bound were the slowest of the five, as in the fifth series. Binding the MAC ports'
+RAMs beside their pins gave the fastest first half hour of any B placement so far (176,505 arcs left against
+178,104 for the best run of the fifth series), and the three-row layout overtook it in the second half hour:
+after 83 minutes it had 123,309 arcs left, where the MAC-bound placement had 128,730 after 87. The MAC-bound
+run was then stopped to give the other two more of the machine. The three-row placement is the fastest B
+placement of all series after the first half hour (117,055 arcs left after 90 minutes and 95,081 after 120,
+against 123,940 and 108,769 for the best of the fifth series). This supports the cause named in the sixth
+series, the distance of group 3 from its multipliers, but on one seed it does not prove it.
+
+Where the MAC ports' wire goes, from `scripts/net_wire.py` on the placement of A (202,332 of 672,434 in nets
+whose pins lie mostly in the ports):
+
+```
+u_shell.port: 32244 nets, half-perimeter wire 202332
+     28528   1596  u_shell.port_status[*]
+     18228    513  u_shell.port_config[*]
+     10288    896  u_shell.port[*].u_mac_port.u_tx_config.held[*]
+     10191    644  u_shell.port[*].u_mac_port.u_rx_config.held[*]
+      9070    896  u_shell.port[*].u_mac_port.tx_config[*]
+      8352    644  u_shell.port[*].u_mac_port.rx_config[*]
+```
+
+The status words of the four ports (1,596 nets) run in parallel to the register block, and the configuration
+(513 nets) runs from it to every port and is then held again in each port's receive and transmit domains
+(1,540 nets). Together these buses, which change only when the host writes a register or a counter moves, carry 84,657 of
+the ports' wire, 42%.
+Reading the status through a narrow per-port multiplexer and sending the configuration over a narrow serial
+bus would remove most of it; that is an RTL change to the shell and is not made here.
+
 ## Still to do
 
-- Route B to the end. The bound seed-1 placement was on course to finish in about five and a half hours of
-  router1, so it can be completed when it is started first on a machine with nothing else heavy. The netlist
-  must then be one with the registered arbiter ready, the registered lockstep issue and the drain buffers read
-  on every cycle (commit 018cd75 or later), which also needs A routed again.
-- Find out why bound RAMs slow router1 on some placements (pin density along the RAM rows), and try a
-  partition's RAMs over two columns of sites or with a gap between partitions.
-- Bind the MAC ports' RAMs beside their pins: two ports of the bound placements are spread over 75 rows between
-  pins and RAMs on rows 46 and 82, and the MACs carry about a quarter of the wire.
+- Route B to the end. The three-row layout (`PNR_PRE_PLACE=flow/partition_three_rows.py`) is the fastest B
+  placement so far; it is started first on a quiet machine.
+- Try the three-row layout on more seeds and on A, and find out why binding slows router1 on some placements
+  (pin density along the RAM rows was ruled out in the sixth series).
+- Narrow the MAC ports' status and configuration buses (about 85,000 of A's 672,434 of wire, seventh series).
 - Keep the eviction queue's LUT RAM beside its cache, then read the failing endpoints of the routed runs with
   `scripts/path_report.py` and run the four seeds of the release with the shell locked (HeAP) once the regions
   legalise at full size.
-- Hold, crossing check, placement pictures, bitstreams and the flash image follow the routed runs.
+- Hold, crossing check, bitstreams and the flash image of B and of the release follow the routed runs.
