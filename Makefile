@@ -190,7 +190,8 @@ ci:
 	    --mutants mutation/table.csv --known tests/known_misses.txt --logs $(BUILD)/logs
 
 # full-size place and route of each variant once, on the committed seed and
-# the static placer, nothing bound and no regions; timing is recorded, not
+# the static placer, with the pre-place script of the variant below and no
+# regions; timing is recorded, not
 # required (runs/pnr_*.md are written from these runs). With the shell regions
 # the static placer's legaliser had not finished after 35 minutes at full size,
 # so they are left to the release flow. router2 stalled near 25,000 overused
@@ -201,22 +202,27 @@ PNR_VARIANTS := a b
 PNR_THREADS := 3
 PNR_SEED_a := $(SEED)
 PNR_SEED_b := $(SEED)
-# optional pre-place script, for example flow/partition_rams.py (partition RAMs
-# bound to sites) or flow/partition_floorplan.py (and their logic held in boxes)
-PNR_PRE_PLACE :=
+# pre-place script of each variant: nothing bound for A; for B the three-row
+# layout (partition RAMs in RAM rows 22, 46 and 70, each partition's
+# multipliers in the multiplier row next to its RAMs, MAC port RAMs beside
+# their pins), which routed fastest of the layouts in runs/pnr_full_size.md.
+# Others: flow/partition_rams.py, flow/partition_port_rams.py,
+# flow/partition_floorplan.py
+PNR_PRE_PLACE_a :=
+PNR_PRE_PLACE_b := flow/partition_three_rows.py
 
 pnr: $(PNR_VARIANTS:%=$(PNR)/%/record.md)
 
 # placement, written unrouted so that routing can be repeated on it
 $(PNR)/%/place.hash: $(BUILD)/synth/top_%.json FORCE
-	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(PNR_FLAGS) $(PLACER) parallel-refine $(PNR_SEED_$*)$(if $(PNR_PRE_PLACE), $(PNR_PRE_PLACE))" \
-	    $(LPF) flow/constant_inputs.py $(if $(PNR_PRE_PLACE),$(PNR_PRE_PLACE) flow/partitions.py flow/regions.py) $<
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(PNR_FLAGS) $(PLACER) parallel-refine $(PNR_SEED_$*)$(if $(PNR_PRE_PLACE_$*), $(PNR_PRE_PLACE_$*))" \
+	    $(LPF) flow/constant_inputs.py $(if $(PNR_PRE_PLACE_$*),$(PNR_PRE_PLACE_$*) flow/partitions.py flow/regions.py) $<
 
 $(PNR)/%/placed.json: $(PNR)/%/place.hash
 	@mkdir -p $(@D)
 	@git describe --always --dirty > $(@D)/commit
 	-start=$$(date +%s); nextpnr-ecp5 $(PNR_FLAGS) --placer $(PLACER) --parallel-refine \
-	    $(if $(PNR_PRE_PLACE),--pre-place $(PNR_PRE_PLACE)) --threads $(PNR_THREADS) --seed $(PNR_SEED_$*) \
+	    $(if $(PNR_PRE_PLACE_$*),--pre-place $(PNR_PRE_PLACE_$*)) --threads $(PNR_THREADS) --seed $(PNR_SEED_$*) \
 	    --json $(BUILD)/synth/top_$*.json --timing-allow-fail --no-route --write $@.tmp \
 	    -l $(@D)/place.log > $(@D)/place.out 2>&1; echo $$? > $(@D)/place.status; \
 	    echo $$(( $$(date +%s) - start )) > $(@D)/place.seconds
