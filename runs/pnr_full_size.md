@@ -328,7 +328,7 @@ Two properties of the device and the floorplan were read from the placements ins
 Netlists of `make synth` on the RTL of commit 144bfc5 (drain frame buffers read through the DP16KD output
 register), static placer with `--parallel-refine` on three threads, router1. Five placements ran side by side and
 took 15 to 19 minutes each, about half the time of the sixth series. The slower runs were stopped as the others
-pulled ahead, so that at most four and later two routers shared the machine.
+pulled ahead, so that at most four routers shared the machine, then two, and A ran alone after 2 hours 48 minutes.
 
 | Placement | Wire (half-perimeter) | Demand mean / 99% / max | Estimate core / sdram / tx (MHz) |
 |---|---|---|---|
@@ -353,8 +353,9 @@ Arcs left in router1 (`scripts/route_progress.py`):
 | 60 min | 94,034 | 148,226 | 142,936 | | 164,225 (stopped at 62 min) |
 | 90 min | 63,033 | 128,730 after 87 min, stopped | 117,055 | | |
 | 120 min | 50,373 | | 95,081 | | |
-| 135 min | | | 87,552 | | |
-| 143 min | 44,552 | | | | |
+| 150 min | 42,587 | | 79,806 | | |
+| 168 min | | | 74,953, stopped | | |
+| 176 min | 36,345 | | | | |
 
 Both seeds of B with nothing bound were the slowest of the five, as in the fifth series. Binding the MAC ports'
 RAMs beside their pins gave the fastest first half hour of any B placement so far (176,505 arcs left against
@@ -364,6 +365,11 @@ run was then stopped to give the other two more of the machine. The three-row pl
 placement of all series after the first half hour (117,055 arcs left after 90 minutes and 95,081 after 120,
 against 123,940 and 108,769 for the best of the fifth series). This supports the cause named in the sixth
 series, the distance of group 3 from its multipliers, but on one seed it does not prove it.
+
+The three-row run took off about 270 arcs a minute in its third hour, so it would have needed more than four
+further hours, past the end of the session; it was stopped after 168 minutes with 74,953 arcs left so that A
+could finish alone. A's tail was slower than that of the netlist of commit ef6864a (36,345 arcs left after 176
+minutes, against about 24,000 after 180).
 
 Where the MAC ports' wire goes, from `scripts/net_wire.py` on the placement of A (202,332 of 672,434 in nets
 whose pins lie mostly in the ports):
