@@ -371,6 +371,20 @@ further hours, past the end of the session; it was stopped after 168 minutes wit
 could finish alone. A's tail was slower than that of the netlist of commit ef6864a (36,345 arcs left after 176
 minutes, against about 24,000 after 180).
 
+The three-row layout was then placed on seeds 2 and 3 (`make pnr` with `PNR_SEED_b`, placement 26 and 28
+minutes beside A's router) and routed for an hour beside A:
+
+| Routing time | Seed 1 (above) | Seed 2 | Seed 3 |
+|---|---|---|---|
+| 15 min | 213,977 | 222,813 | 226,855 |
+| 30 min | 186,062 | 190,253 | 195,745 |
+| 60 min | 142,936 | 155,103 | 162,020 |
+| Estimate core / sdram / tx (MHz) | 56.65 / 62.66 / 86.63 | 56.04 / 71.24 / 84.37 | 57.79 / 77.35 / 82.64 |
+
+Seeds 2 and 3 were stopped after an hour, as neither could finish in the session. After an hour they stand
+between seed 1 of the layout and the bound placements of the fifth series (140,707 to 187,221), so the layout
+does not make every seed fast, and seed 1 stays the one to route to the end.
+
 Where the MAC ports' wire goes, from `scripts/net_wire.py` on the placement of A (202,332 of 672,434 in nets
 whose pins lie mostly in the ports):
 
