@@ -381,9 +381,9 @@ minutes beside A's router) and routed for an hour beside A:
 | 60 min | 142,936 | 155,103 | 162,020 |
 | Estimate core / sdram / tx (MHz) | 56.65 / 62.66 / 86.63 | 56.04 / 71.24 / 84.37 | 57.79 / 77.35 / 82.64 |
 
-Seeds 2 and 3 were stopped after an hour, as neither could finish in the session. After an hour they stand
-between seed 1 of the layout and the bound placements of the fifth series (140,707 to 187,221), so the layout
-does not make every seed fast, and seed 1 stays the one to route to the end.
+Seeds 2 and 3 were stopped after an hour, as neither could finish in the session. After an hour they lie
+within the range of B's bound placements in the fifth series (140,707 to 196,782 arcs left), so the layout does
+not make every seed fast, and seed 1 stays the one to route to the end.
 
 Where the MAC ports' wire goes, from `scripts/net_wire.py` on the placement of A (202,332 of 672,434 in nets
 whose pins lie mostly in the ports):
