@@ -16,7 +16,7 @@ import sys
 from check_timing import read_lpf_clocks
 from routed import clock_key, load_json
 
-SEQUENTIAL = ("TRELLIS_FF", "DP16KD", "MULT18X18D", "ALU54B", "TRELLIS_RAMW")
+SEQUENTIAL = ("TRELLIS_FF", "DP16KD", "MULT18X18D", "ALU54B", "TRELLIS_RAMW", "IOLOGIC", "SIOLOGIC")
 CLOCK_PORTS = ("CLK", "CLKA", "CLKB", "CLK0", "CLK1", "CLK2", "CLK3", "WCK")
 
 
