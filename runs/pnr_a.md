@@ -92,8 +92,8 @@ Failing setup endpoints by unit (`scripts/path_report.py`; slack without the end
 `make pnr` at commit c19fc1a on the netlists of `make synth` at that commit, whose RTL is that of commit 144bfc5:
 registered arbiter ready, registered SDRAM lockstep issue, drain buffers read on every cycle through the block
 RAM output register. Static placer with parallel refinement on three threads, seed 1, nothing bound, router1.
-Placement took 15 minutes and routing 4 hours 52 minutes, with up to four other place and route jobs on the
-machine for the first 2 hours 48 minutes (`runs/pnr_full_size.md`, seventh series). The placement picture is
+Placement took 15 minutes and routing 5 hours 2 minutes (router1 18,050 s), with up to four other place and
+route jobs on the machine for most of that time (`runs/pnr_full_size.md`, seventh series). The placement picture is
 `runs/placement_a.png`.
 
 | Clock (MHz) | Netlist of 9d5a55f | Netlist of ef6864a | RTL of 144bfc5 | Target |
