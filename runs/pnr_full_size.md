@@ -355,7 +355,10 @@ Arcs left in router1 (`scripts/route_progress.py`):
 | 120 min | 50,373 | | 95,081 | | |
 | 150 min | 42,587 | | 79,806 | | |
 | 168 min | | | 74,953, stopped | | |
-| 176 min | 36,345 | | | | |
+| 180 min | 33,392 | | | | |
+| 240 min | 24,022 | | | | |
+| 270 min | 16,590 | | | | |
+| 301 min | 0, routed | | | | |
 
 Both seeds of B with nothing bound were the slowest of the five, as in the fifth series. Binding the MAC ports'
 RAMs beside their pins gave the fastest first half hour of any B placement so far (176,505 arcs left against
@@ -368,8 +371,9 @@ series, the distance of group 3 from its multipliers, but on one seed it does no
 
 The three-row run took off about 270 arcs a minute in its third hour, so it would have needed more than four
 further hours, past the end of the session; it was stopped after 168 minutes with 74,953 arcs left so that A
-could finish alone. A's tail was slower than that of the netlist of commit ef6864a (36,345 arcs left after 176
-minutes, against about 24,000 after 180).
+could finish alone. A's tail was slower than that of the netlist of commit ef6864a (33,392 arcs left after 180
+minutes, against 24,256), and it finished after 301 minutes against 266. Its figures are in `runs/pnr_a.md`:
+core_clk 82.48 and sdram_clk 120.24 MHz, up from 64.69 and 87.02.
 
 The three-row layout was then placed on seeds 2 and 3 (`make pnr` with `PNR_SEED_b`, placement 26 and 28
 minutes beside A's router) and routed for an hour beside A:
