@@ -370,7 +370,7 @@ against 123,940 and 108,769 for the best of the fifth series). This supports the
 series, the distance of group 3 from its multipliers, but on one seed it does not prove it.
 
 The three-row run took off about 270 arcs a minute in its third hour, so it would have needed more than four
-further hours, past the end of the session; it was stopped after 168 minutes with 74,953 arcs left so that A
+further hours, more than the time available; it was stopped after 168 minutes with 74,953 arcs left so that A
 could finish alone. A's tail was slower than that of the netlist of commit ef6864a (33,392 arcs left after 180
 minutes, against 24,256), and it finished after 301 minutes against 266. Its figures are in `runs/pnr_a.md`:
 core_clk 82.48 and sdram_clk 120.24 MHz, up from 64.69 and 87.02.
@@ -385,7 +385,7 @@ minutes beside A's router) and routed for an hour beside A:
 | 60 min | 142,936 | 155,103 | 162,020 |
 | Estimate core / sdram / tx (MHz) | 56.65 / 62.66 / 86.63 | 56.04 / 71.24 / 84.37 | 57.79 / 77.35 / 82.64 |
 
-Seeds 2 and 3 were stopped after an hour, as neither could finish in the session. After an hour they lie
+Seeds 2 and 3 were stopped after an hour, as neither could finish in the time available. After an hour they lie
 within the range of B's bound placements in the fifth series (140,707 to 196,782 arcs left), so the layout does
 not make every seed fast, and seed 1 stays the one to route to the end.
 
