@@ -191,8 +191,8 @@ ci:
 
 # full-size place and route of each variant once, on the committed seed and
 # the static placer, with the pre-place script of the variant below and no
-# regions; timing is recorded, not
-# required (runs/pnr_*.md are written from these runs). With the shell regions
+# regions; timing is recorded, not required (runs/pnr_*.md are written from
+# these runs). With the shell regions
 # the static placer's legaliser had not finished after 35 minutes at full size,
 # so they are left to the release flow. router2 stalled near 25,000 overused
 # wires on both variants and still had 9,000 on the golden image at a quarter

@@ -6,17 +6,17 @@ whose pins lie mostly in cells named from PREFIX (for example u_shell.port),
 summed over the bits of each net name with its indices replaced by [*], and
 prints the N largest names with their wire and bit count. Nets of 2 to 2,000
 pins are counted, as in wire_density.py. A cell without a placed site, a
-netlist without a top module or a prefix that matches no net stops the script
-with an error.
+netlist without exactly one module or a prefix that matches no net stops the
+script with an error.
 """
 
 import argparse
-import json
 import re
 import sys
 from collections import Counter
 
-SITE = re.compile(r"X(\d+)/Y(\d+)/")
+from routed import placed_pins
+
 INDEX = re.compile(r"\[\d+\]")
 
 
@@ -27,21 +27,7 @@ def main():
     parser.add_argument("--top", type=int, default=20)
     arguments = parser.parse_args()
 
-    with open(arguments.netlist) as handle:
-        top = json.load(handle).get("modules", {}).get("top")
-    if top is None:
-        sys.exit("net_wire.py: no top module")
-
-    pins = {}
-    for name, cell in top["cells"].items():
-        site = SITE.match(cell.get("attributes", {}).get("NEXTPNR_BEL", ""))
-        if not site:
-            sys.exit(f"net_wire.py: cell {name} has no placed site")
-        x, y = int(site.group(1)), int(site.group(2))
-        for bits in cell["connections"].values():
-            for bit in bits:
-                if isinstance(bit, int):
-                    pins.setdefault(bit, []).append((x, y, name))
+    top, pins = placed_pins(arguments.netlist)
 
     names = {}
     for name, net in top["netnames"].items():

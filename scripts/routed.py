@@ -45,3 +45,23 @@ def load_cells(path):
     if not cells:
         fail(f"{path}: no cells")
     return cells
+
+
+def placed_pins(path):
+    """Top module of a placed or routed netlist and its cell pins by net bit: bit -> [(x, y, cell name)]."""
+    design = load_json(path)
+    modules = design.get("modules")
+    if not isinstance(modules, dict) or len(modules) != 1:
+        fail(f"{path}: expected exactly one module in a placed netlist")
+    (module,) = modules.values()
+    pins = {}
+    for name, cell in module.get("cells", {}).items():
+        match = BEL.match(cell.get("attributes", {}).get("NEXTPNR_BEL", ""))
+        if not match:
+            fail(f"{path}: cell {name} has no placed site")
+        x, y = int(match.group(1)), int(match.group(2))
+        for bits in cell["connections"].values():
+            for bit in bits:
+                if isinstance(bit, int):
+                    pins.setdefault(bit, []).append((x, y, name))
+    return module, pins
