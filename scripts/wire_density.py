@@ -9,19 +9,19 @@ that carry any net, the half-perimeter wire by unit, and the columns spanned
 by each partition's block RAMs and multipliers. With --png the map is written
 as a picture, black for no demand and white for 270 and above.
 
-A cell without a placed site, a netlist without a top module or without any
-partition RAM stops the script with an error.
+A cell without a placed site, a netlist without exactly one module or without
+any partition RAM stops the script with an error.
 """
 
 import argparse
-import json
 import re
 import struct
 import sys
 import zlib
 from collections import Counter, defaultdict
 
-SITE = re.compile(r"X(\d+)/Y(\d+)/")
+from routed import BEL, placed_pins
+
 PARTITION = re.compile(r"core\.u_core\.g_partition\[(\d+)\]\.")
 SCALE = 270.0
 
@@ -61,29 +61,16 @@ def main():
     parser.add_argument("--png")
     arguments = parser.parse_args()
 
-    with open(arguments.netlist) as handle:
-        design = json.load(handle)
-    top = design.get("modules", {}).get("top")
-    if top is None:
-        sys.exit("wire_density.py: no top module")
+    module, placed = placed_pins(arguments.netlist)
+    pins = {bit: [(x, y, unit_of(name)) for x, y, name in net] for bit, net in placed.items()}
+    width = 1 + max(pin[0] for net in pins.values() for pin in net)
+    height = 1 + max(pin[1] for net in pins.values() for pin in net)
 
-    pins = defaultdict(list)
     spans = defaultdict(lambda: defaultdict(list))
-    width = height = 0
-    for name, cell in top["cells"].items():
-        site = SITE.match(cell.get("attributes", {}).get("NEXTPNR_BEL", ""))
-        if not site:
-            sys.exit(f"wire_density.py: cell {name} has no placed site")
-        x, y = int(site.group(1)), int(site.group(2))
-        width, height = max(width, x + 1), max(height, y + 1)
-        unit = unit_of(name)
-        for bits in cell["connections"].values():
-            for bit in bits:
-                if isinstance(bit, int):
-                    pins[bit].append((x, y, unit))
+    for name, cell in module["cells"].items():
         partition = PARTITION.match(name)
         if partition and cell["type"] in ("DP16KD", "MULT18X18D"):
-            spans[int(partition.group(1))][cell["type"]].append(x)
+            spans[int(partition.group(1))][cell["type"]].append(int(BEL.match(cell["attributes"]["NEXTPNR_BEL"]).group(1)))
     if not spans:
         sys.exit("wire_density.py: no partition RAM found")
 
