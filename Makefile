@@ -62,8 +62,8 @@ $(BUILD)/lint/lint-iverilog-%.ok: $(BUILD)/lint/lint-iverilog-%.hash
 	@touch $@
 
 # synthesis
-SYNTH_CHECKS := synth-shell synth-core-golden synth-core-a synth-core-b $(IMAGES:%=synth-top-%)
-synth: $(IMAGES:%=$(BUILD)/synth/top_%.json)
+SYNTH_CHECKS := synth-shell shell-io-registers synth-core-golden synth-core-a synth-core-b $(IMAGES:%=synth-top-%)
+synth: $(BUILD)/synth/shell_io.ok $(IMAGES:%=$(BUILD)/synth/top_%.json)
 
 CORE_TOP_golden := golden_core
 CORE_TOP_a := preagg_core
@@ -82,6 +82,11 @@ $(BUILD)/synth/shell.json: $(BUILD)/synth/shell.hash
 	BLOCK_TOP=shell BLOCK_PARAMETERS= BLOCK_SOURCES="$(PRIMITIVE_FLAGS) $(SHELL_SOURCES)" \
 	BLOCK_STAT=$(BUILD)/synth/shell.stat BLOCK_JSON=$@ SYNTH_FLAGS="$(SYNTH_FLAGS)" \
 	    $(CHECK) synth-shell yosys -c flow/synth_block.tcl
+
+# the SDRAM I/O registers load straight from flip-flops and have no reset
+$(BUILD)/synth/shell_io.ok: $(BUILD)/synth/shell.json scripts/check_io_registers.py
+	$(CHECK) shell-io-registers $(PYTHON) scripts/check_io_registers.py $<
+	@touch $@
 
 $(BUILD)/synth/core_%.hash: FORCE
 	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(SYNTH_FLAGS) $(PRIMITIVE_FLAGS) $(CORE_TOP_$*) $(CORE_PARAMETERS_$*)" \

@@ -14,10 +14,10 @@ Board ports
 The pinout, the I/O standards and the shell's placement are identical in the
 golden image and in both variants. The PHYs are on the left side at 2.5 V and the
 SDRAMs on the right and bottom sides at 3.3 V. Bank 8 is not used. Every SDRAM
-input and output uses the I/O register, and RGMII uses IDDRX1F, ODDRX1F and
-DELAYG cells. The four PHY ports and the two SDRAM channels are alike, and the
-ball, bank and I/O standard of every pin are given in the plan below, which is
-generated from the constraint file.
+input and output except the constant CKE uses the I/O register, and RGMII uses
+IDDRX1F, ODDRX1F and DELAYG cells. The four PHY ports and the two SDRAM
+channels are alike, and the ball, bank and I/O standard of every pin are given
+in the plan below, which is generated from the constraint file.
 
 ===============  =====  =====  ======================================================================================
 Port             Dir    Width  Function
@@ -46,6 +46,12 @@ sdramC_a[12:0]   out    13     row and column address
 sdramC_dq[31:0]  inout  32     data, bits [31:0] of the 64-bit memory word on channel 0 and bits [63:32] on channel 1
 sdramC_dqm[3:0]  out    4      byte masks
 ===============  =====  =====  ======================================================================================
+
+From configuration and while an SDRAM controller is in reset, its channel's pins
+hold INHIBIT (``cs_n`` high) with CKE and every DQM high and DQ released. They
+take these values one sdram_clk cycle after the controller enters reset, so a
+command and a data beat due in that cycle still leave, and a write burst cut
+short is masked from the next cycle on.
 
 .. include:: pins.rst
 

@@ -6,8 +6,8 @@ SDRAM channels
 
 The two SDRAM channels run in lockstep at 125 MHz from ``sdram_clk`` (EHXPLLL
 CLKOS). Every command, address, mask and data output leaves from an I/O
-register, and so does the data output enable. Read data enters through the
-input register of each DQ pin. The SDRAM clock is forwarded through an
+register, and so does the data output enable. CKE is held high and needs no
+register. Read data enters through the input register of each DQ pin. The SDRAM clock is forwarded through an
 ODDRX1F clocked by sdram_clk with D0 low and D1 high, so its rising edge trails
 the internal edge by φ = T/2 = 4.0 ns. Because the clock and the signals it samples leave
 through the same kind of I/O cell, their output delays cancel, and only the
@@ -22,6 +22,20 @@ instantiated ``BB`` buffer whose T input is driven by the enable register
 directly. An inferred tristate would reach T through the inverter that
 nextpnr adds to every tristate enable, and the enable register could not be
 packed.
+
+The output registers and the enable registers have no reset, and all but the
+DQ output registers load straight from a fabric flip-flop. The command, bank
+and address registers take the last stage of the command pipeline, the DQM
+registers a flag that is high through the power-up wait, and the DQ enable
+registers one register per byte lane that holds the enable one stage ahead.
+The DQ output registers select between the write data and the calibration
+pattern in a LUT. The controller reset fans out over the whole SDRAM logic and
+cannot be placed beside every pin, so it is kept off every path into an I/O
+register. The pins therefore reach their reset values one clock after the
+controller (see *sabalan-preagg interface*, section "Board ports"), and they
+hold them after configuration because each register's ``REGSET`` is its reset
+value. ``make synth`` checks these rules on the shell netlist with
+``scripts/check_io_registers.py``.
 
 Assumed figures
 ~~~~~~~~~~~~~~~

@@ -472,6 +472,13 @@ module sdram_controller (
   assign capture_clock = capture_delay;
 
   // command pipeline, matched to the write data latency
+  // The I/O registers take stage four without a reset of their own, so it
+  // starts from configuration at its reset value.
+  initial begin
+    stage_four = '0;
+    stage_four.command = COMMAND_INHIBIT;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       stage_one <= '0;
@@ -495,21 +502,49 @@ module sdram_controller (
   // I/O registers, one process per pin
   // Keep stops pins with the same next value sharing one flip-flop, which
   // could then be placed in none of their I/O cells.
+  // The I/O registers have no reset and load straight from flip-flops, because
+  // the controller reset cannot be placed beside every pin. Every pin therefore
+  // reaches its reset value one clock after the controller, and a command or
+  // beat already due in the first clock of a reset still leaves.
   // CKE stays high through a reset so that a soft reset never enters power-down
   localparam logic [23:0] CONTROL_RESET = {COMMAND_INHIBIT, 2'd0, 13'd0, 4'hF, 1'b1};
 
-  assign control_next = {stage_four.command, stage_four.bank, stage_four.address,
-                         {4{phase == INIT_WAIT}}, 1'b1};
+  logic       init_wait_q;
+  logic [3:0] tristate_next_q;
+
+  initial init_wait_q = 1'b1;
+
+  // DQM high through the power-up wait
+  always_ff @(posedge clk) begin
+    if (reset) init_wait_q <= 1'b1;
+    else init_wait_q <= phase == INIT_WAIT && step_wait != 15'd0;
+  end
+
+  // DQ enable one stage ahead, one register per byte lane
+  for (genvar lane = 0; lane < 4; lane++) begin : dq_lane
+    initial tristate_next_q[lane] = 1'b1;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset) tristate_next_q[lane] <= 1'b1;
+      else tristate_next_q[lane] <= !stage_three.drive;
+    end
+  end
+
+  // replaced by the lane registers
+  logic unused_drive;
+  assign unused_drive = stage_four.drive;
+
+  assign control_next = {stage_four.command, stage_four.bank, stage_four.address, {4{init_wait_q}}, 1'b1};
   assign dq_next = stage_four.calibrate ? calibration_word(stage_four.beat) : write_data;
 
   for (genvar i = 0; i < 24; i++) begin : control_pin
     (* syn_useioff *) logic q;
 
+    initial q = CONTROL_RESET[i];
+
     (* keep *)
-    always_ff @(posedge clk) begin
-      if (reset) q <= CONTROL_RESET[i];
-      else q <= control_next[i];
-    end
+    always_ff @(posedge clk) q <= control_next[i];
 
     assign control_io[i] = q;
   end
@@ -525,11 +560,10 @@ module sdram_controller (
     (* syn_useioff *) logic in_q;
     logic pad_in;
 
+    initial tristate_q = 1'b1;
+
     (* keep *)
-    always_ff @(posedge clk) begin
-      if (reset) tristate_q <= 1'b1;
-      else tristate_q <= !stage_four.drive;
-    end
+    always_ff @(posedge clk) tristate_q <= tristate_next_q[i / 8];
 
     (* keep *)
     always_ff @(posedge clk) out_q <= dq_next[i];

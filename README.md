@@ -92,7 +92,7 @@ changes, not their dates.
 | Target | What it does |
 |---|---|
 | `make lint` | Verilator `--lint-only -Wall`, yosys `read_slang` and Icarus `-g2012` elaboration of the board top for the golden image and both variants |
-| `make synth` | synthesizes the shell once, the golden core and the core of each variant, and assembles the three board tops (`build/flow/synth/top_*.json`) |
+| `make synth` | synthesizes the shell once, the golden core and the core of each variant, and assembles the three board tops (`build/flow/synth/top_*.json`); checks that the SDRAM I/O registers of the shell have no reset and load straight from flip-flops (`scripts/check_io_registers.py`) |
 | `make pack` | packs each image for the LFE5U-85F (CABGA756, speed 8) with the constraint file |
 | `make floorplan` | counts the RAM and multiplier sites inside and outside the shell regions |
 | `make constraints` | checks the clock constraints, the I/O standards by bank and the device settings |

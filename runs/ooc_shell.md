@@ -160,6 +160,100 @@ before the change and in 88.1, 87.8 and 87.9 % after it (seeds 1 to 3,
 170,000 cycles each). The later issue and the earlier refresh hold cost no
 measurable bandwidth.
 
+## SDRAM I/O registers without reset
+
+The full-size run of variant A on the RTL of commit 144bfc5 (`runs/pnr_a.md`)
+failed sdram_clk by 0.22 ns on seven DQ enable registers of channel 0. Every
+enable register loaded `reset || !stage_four.drive` through one LUT that
+synthesis shared among the 32 pins of the channel, and the reset came from the
+controller reset copy at (55, 5), whose net took 5.80 ns to reach the pins.
+The command, bank and address registers had the same reset on their LSR
+input, and the DQM registers through a LUT of their own. The enable registers
+also came up at 0 (`REGSET` RESET), so DQ was driven from configuration until
+the first clock of the reset.
+
+The I/O registers now have no reset and no clock enable. The command, bank and
+address registers load stage four of the command pipeline, the DQM registers a
+register that holds `phase == INIT_WAIT` one clock ahead, and the DQ enable
+registers one of four registers per channel, one per byte lane, that hold the
+enable one stage ahead and release DQ in reset. In normal operation every pin
+keeps its timing against the write data and the other pins. On entry into a
+controller reset the pins take their reset values one clock later than
+before, together, so the command and the beat due in the first clock of the
+reset still leave. Every I/O register and its source start at the reset value
+from configuration. `make synth` now runs `scripts/check_io_registers.py` on
+the shell netlist:
+
+```
+before (commit 6ae1a32)
+problem: sdram0_dq[4]: u_sdram.channel0.dq_pin[4].tristate_q_TRELLIS_FF_Q DI comes from LUT4 u_sdram.channel0.dq_pin[0].tristate_q_TRELLIS_FF_Q_DI_LUT4_Z
+...
+46 control and 64 DQ enable registers checked, constant outputs: sdram0_cke[0] sdram1_cke[0], 174 problems
+after
+46 control and 64 DQ enable registers checked, constant outputs: sdram0_cke[0] sdram1_cke[0], 0 problems
+```
+
+The lockstep alone was run out of context as in the first section. Out of
+context the reset is a port and is not timed, and the I/O registers are fabric
+flip-flops, so this run cannot see the path that failed. Its two critical
+paths (the write buffer's block RAM output before, the issue logic into
+channel 0's block queue after) do not touch the changed logic, and the
+difference between them is one of placement.
+
+The path itself was timed in a small in-context run. A wrapper, which is not
+kept in the repository, feeds the request ports of `sdram_lockstep` from a
+64-bit LFSR and folds its outputs into one pin. The SDRAM pins are at their
+sites from `constraints/sabalan.lpf`, the clock enters on ball B3 with a
+125 MHz constraint, and the controller reset copy is bound to
+X55/Y5/SLICEA.FF0, where the full-size run placed it, by a pre-place script
+that sets its `BEL` attribute. The memory reset copy is free.
+
+```
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json pins.json --lpf pins.lpf --pre-place bind_reset.py \
+             --seed 1 --timing-allow-fail --report report.json --detailed-timing-report
+```
+
+| Run (seed 1) | Before (commit 6ae1a32) | After |
+|---|---|---|
+| sdram_lockstep alone, out of context, 167 MHz | 172.50 MHz | 182.45 MHz |
+| SDRAM pair with its pins, reset copy at (55, 5), 125 MHz | 118.25 MHz | 143.86 MHz |
+| Latest arrival at a DQ enable register (TSDATA0) | 7.91 ns | 2.44 ns |
+| Latest arrival at a command, address or DQM register (TXDATA0) | 8.36 ns | 2.96 ns |
+| Latest arrival at a DQ output register (TXDATA0), logic unchanged | 4.08 ns | 3.62 ns |
+| LUT4 / CCU2C / FF, lockstep alone | 1,680 / 99 / 1,899 | 1,705 / 99 / 1,907 |
+| LUT4 / CCU2C / FF, shell | 13,996 / 1,728 / 17,305 | 14,043 / 1,728 / 17,313 |
+
+The arrivals are taken from the detailed net timings of the run with pins and
+do not include the setup time of the I/O register. Its critical paths are:
+
+```
+before  8.46 ns  u_controller_reset_copy (55,5) -> 5.47 ns -> channel0.control_pin[1].q_TRELLIS_FF_Q_DI_LUT4_Z (124,59)
+                 -> 2.32 ns -> sdram0_dqm[3]$tr_io$IOL.TXDATA0 (126,89)
+after   6.95 ns  u_controller_reset_copy (55,5) -> 5.45 ns -> channel0.stage_one_TRELLIS_FF_Q_1_LSR_LUT4_Z (119,61)
+                 -> 0.64 ns -> channel0.stage_one_TRELLIS_FF_Q_15.LSR (117,59)
+```
+
+Each channel gains four lane registers and the DQM register and loses the
+enable flag of stage four, which nothing reads now. The extra LUT4 come from
+the DQM register's next value and from the choices of ABC.
+
+The SDRAM unit benches (`sdram_lockstep`, `sdram_lockstep_skew`,
+`clock_reset`) pass, and so do the 46 points of `make sdram-window` and the
+four-state run of the golden image. With the enable register planted one
+clock late (`tristate_q` behind an extra flip-flop), both lockstep benches
+fail at the first calibration (`capture 9 and 9, failed 11`), because the
+first beat of the pattern is no longer driven. With the lane registers
+planted to drive DQ while the controller is in reset, `sdram_lockstep` still
+passes: no bench here checks that DQ is released in reset.
+
+The change was not placed and routed at full size, so the 120.24 MHz of
+sdram_clk in variant A has not been measured again. In the run with pins the
+controller reset now limits the pair through the LSR of the pipeline stages,
+with 1.05 ns of slack at 125 MHz, and a full-size placement may leave less. A
+reset copy per channel beside its pins would take that path apart as well.
+That the device loads `REGSET` into the I/O registers at configuration with
+`GSR` disabled is assumed and was not tried on a board.
+
 ## Register block
 
 The first run, with a 64-bit operation buffer in two block RAMs and a register
