@@ -238,8 +238,13 @@ enable flag of stage four, which nothing reads now. The extra LUT4 come from
 the DQM register's next value and from the choices of ABC.
 
 The SDRAM unit benches (`sdram_lockstep`, `sdram_lockstep_skew`,
-`clock_reset`) pass, and so do the 46 points of `make sdram-window` and the
-four-state run of the golden image. With the enable register planted one
+`clock_reset`) pass, and so do the 46 points of `make sdram-window`, the nine
+checks of `make lint` and the four-state run of the golden image.
+`make netlist-smoke-golden` (`JOBS=2`) passes on the netlist of the new RTL in
+9 min, with both channels initialised against the timing-checked models from
+the configuration values of the netlist. The golden core moves no data through
+the SDRAM. The four-state runs and the netlist runs of A and B were not run,
+because the netlist runs take 31 and 39 minutes (`runs/netlist_smoke.md`). With the enable register planted one
 clock late (`tristate_q` behind an extra flip-flop), both lockstep benches
 fail at the first calibration (`capture 9 and 9, failed 11`), because the
 first beat of the pattern is no longer driven. With the lane registers
