@@ -170,7 +170,7 @@ controller reset copy at (55, 5), whose net took 5.80 ns to reach the pins.
 The command, bank and address registers had the same reset on their LSR
 input, and the DQM registers through a LUT of their own. The enable registers
 also came up at 0 (`REGSET` RESET), so DQ was driven from configuration until
-the first clock of the reset.
+the first clock edge of the reset.
 
 The I/O registers now have no reset and no clock enable. The command, bank and
 address registers load stage four of the command pipeline, the DQM registers a
@@ -244,12 +244,14 @@ checks of `make lint` and the four-state run of the golden image.
 9 min, with both channels initialised against the timing-checked models from
 the configuration values of the netlist. The golden core moves no data through
 the SDRAM. The four-state runs and the netlist runs of A and B were not run,
-because the netlist runs take 31 and 39 minutes (`runs/netlist_smoke.md`). With the enable register planted one
-clock late (`tristate_q` behind an extra flip-flop), both lockstep benches
-fail at the first calibration (`capture 9 and 9, failed 11`), because the
-first beat of the pattern is no longer driven. With the lane registers
-planted to drive DQ while the controller is in reset, `sdram_lockstep` still
-passes: no bench here checks that DQ is released in reset.
+because the netlist runs take 31 and 39 minutes (`runs/netlist_smoke.md`).
+
+With the enable register planted one clock late (`tristate_q` behind an extra
+flip-flop), both lockstep benches fail at the first calibration
+(`capture 9 and 9, failed 11`), because the first beat of the pattern is no
+longer driven. With the lane registers planted to drive DQ while the
+controller is in reset, `sdram_lockstep` still passes. No bench here checks
+that DQ is released in reset.
 
 The change was not placed and routed at full size, so the 120.24 MHz of
 sdram_clk in variant A has not been measured again. In the run with pins the
