@@ -330,7 +330,10 @@ module combining_cache #(
   end
 
   // eviction queue
-  queued_t     queue_memory [QUEUE];
+  // The queue uses all 16 words of its LUT RAM, with the top address bit a
+  // copy of the one below. A spare address input would be tied to the shared
+  // ground net, which then runs to every cache across the die.
+  queued_t     queue_memory [2 * QUEUE];
   queued_t     queue_head;
   logic [2:0]  queue_write;
   logic [2:0]  queue_read;
@@ -339,13 +342,13 @@ module combining_cache #(
   logic        pop;
   logic        release_credit;
 
-  assign queue_head = queue_memory[queue_read];
+  assign queue_head = queue_memory[{queue_read[2], queue_read}];
   assign load = queue_fill != 4'd0 && (!victim_valid || victim_ready);
   assign pop = victim_valid && victim_ready;
   assign release_credit = l_valid && !l_evict;
 
   always_ff @(posedge clk) begin
-    if (push) queue_memory[queue_write] <= pushed;
+    if (push) queue_memory[{queue_write[2], queue_write}] <= pushed;
   end
 
   always_ff @(posedge clk) begin

@@ -27,7 +27,9 @@ module spill_unhash
   } payload_t;
 
   // payload waits in a small memory while the key is restored
-  payload_t   payload [PAYLOAD_DEPTH];
+  // Its address is doubled to the four inputs of the LUT RAM, so none is tied
+  // to the shared ground net.
+  payload_t   payload [PAYLOAD_DEPTH * PAYLOAD_DEPTH];
   logic [1:0] payload_write, payload_read;
   logic [2:0] in_flight;
 
@@ -48,7 +50,7 @@ module spill_unhash
   assign advance = !stage_valid[STAGES-1] || take;
   assign accept = victim_valid && victim_ready;
   assign pop = busy && output_free && phase == 2'd2;
-  assign current = payload[payload_read];
+  assign current = payload[{payload_read, payload_read}];
 
   // the partition also goes one-hot, for the lookups of the staging queue
   assign current_select = PARTITIONS'(1) << current.partition;
@@ -75,7 +77,7 @@ module spill_unhash
 
   always_ff @(posedge clk) begin
     if (accept && victim.count != 32'd0) begin
-      payload[payload_write] <= {victim.hash[3:0], victim.count, victim.acc0, victim.acc1};
+      payload[{payload_write, payload_write}] <= {victim.hash[3:0], victim.count, victim.acc0, victim.acc1};
     end
   end
 
