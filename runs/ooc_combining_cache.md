@@ -84,3 +84,17 @@ cell names and with them the placement changed.
 The full image was not placed, so routing detours around the shell regions and the other 15 caches are not in
 these figures. The multipliers are combinational (REGS NONE), from the A-stage registers to fabric registers in R,
 and their paths never appeared as the worst one.
+
+## Eviction queue addressed on all four LUT RAM inputs
+
+The eviction queue now uses all 16 words of its LUT RAM, the top address bit copying the one below, because a
+spare read or write address input is tied to the shared ground net, and on the full die that net ran from one
+driver to every cache (3,008 of its 5,137 sinks on the three-row placement of B were queue read inputs). The
+cache was run again as above on seed 1 at commit ff7ca3b:
+
+| Variant | Slice LUTs (TRELLIS_COMB) | fmax seed 1 before | fmax seed 1 after |
+|---|---|---|---|
+| A | 1,414 | 143.0 MHz | 144.95 MHz |
+| B | 1,520 | 158.3 MHz | 154.18 MHz |
+
+Both still meet 125 MHz and use the same number of slice LUTs. Seeds 2 and 3 were not run again.
