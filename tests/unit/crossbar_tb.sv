@@ -44,7 +44,15 @@ module crossbar_tb;
   longint rows_out = 0;
   int     reset_cycles = 0;
   int     reset_edges = 0;
-  int     hold_edges = 0;
+
+  // the crossbar acts on hold +hold_delay= cycles after it changes, 1 by
+  // default, and hold_history[k] is hold as sampled k edges ago
+  int         hold_delay = 1;
+  logic [7:0] hold_history = '0;
+  bit         random_hold = 1'b0;
+  int         hold_left = 0;
+  longint     hold_pulses = 0;
+  longint     rows_before_seen = 0;
 
   function automatic logic [3:0] pick_partition(input int port);
     case (pattern)
@@ -66,11 +74,14 @@ module crossbar_tb;
 
   always @(posedge clk) begin
     bit   in_reset;
+    bit   hold_seen;
     row_t head;
     int   port;
 
     edges++;
     in_reset = reset;
+    hold_history = {hold_history[6:0], hold};
+    hold_seen = hold_history[hold_delay];
     if (reset_cycles > 0) begin
       reset <= 1'b1;
       reset_cycles--;
@@ -89,12 +100,22 @@ module crossbar_tb;
       out_ready <= '0;
     end else begin
       reset_edges = 0;
-      hold_edges = hold ? hold_edges + 1 : 0;
+
+      // in_ready against the delayed hold
+      for (int p = 0; p < PORTS; p++) begin
+        if (hold_seen && in_ready[p] !== 1'b0)
+          fail($sformatf("port %0d in_ready high while hold delayed by %0d is high (hold at the last eight edges %b, newest right)", p,
+                         hold_delay, hold_history));
+        if (!hold_seen && inside_count[p] == 0 && in_ready[p] !== 1'b1)
+          fail($sformatf("port %0d in_ready low with none of its rows inside and hold delayed by %0d low (hold at the last eight edges %b, newest right)",
+                         p, hold_delay, hold_history));
+      end
 
       // rows in
       for (int p = 0; p < PORTS; p++)
         if (in_valid[p] && in_ready[p]) begin
-          if (hold_edges > 1) fail($sformatf("port %0d row taken while hold", p));
+          if (hold_seen) fail($sformatf("port %0d row taken while hold", p));
+          if (hold_history[0]) rows_before_seen++;
           expected[p][in_row[p].hash[3:0]].push_back(in_row[p]);
           inside_count[p]++;
           next_number[p]++;
@@ -139,6 +160,26 @@ module crossbar_tb;
         end
       end
       for (int q = 0; q < PARTITIONS; q++) out_ready[q] <= chance(ready_percent);
+    end
+  end
+
+  // random hold, pulses of one cycle included
+  always @(posedge clk) begin
+    if (random_hold && !reset) begin
+      if (hold_left > 0) begin
+        hold_left--;
+      end else if (hold) begin
+        hold <= 1'b0;
+        hold_left = chance(30) ? 0 : random_range(1, 40);
+      end else begin
+        hold <= 1'b1;
+        hold_pulses++;
+        case (random_range(0, 3))
+          0: hold_left = 0;
+          1: hold_left = random_range(1, 3);
+          default: hold_left = random_range(4, 60);
+        endcase
+      end
     end
   end
 
@@ -195,6 +236,10 @@ module crossbar_tb;
     longint grants_before[PORTS];
     longint window;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    if ($value$plusargs("hold_delay=%d", hold_delay) && (hold_delay < 0 || hold_delay > 7)) begin
+      fail($sformatf("hold_delay %0d outside 0 to 7", hold_delay));
+      finish("crossbar");
+    end
 
     reset_now(4);
 
@@ -261,6 +306,22 @@ module crossbar_tb;
     end
     drain("hold");
 
+    // hold toggled at random against random traffic, including pulses of one
+    // cycle, with hold low again before the drain
+    foreach (ready_percent_list[i]) begin
+      pattern = i == 1 ? HOT : UNIFORM;
+      valid_percent = 90;
+      ready_percent = ready_percent_list[i];
+      random_hold = 1'b1;
+      run(4000);
+      random_hold = 1'b0;
+      @(posedge clk);
+      hold <= 1'b0;
+      hold_left = 0;
+      run(8);
+      drain("random hold");
+    end
+
     // resets in mid-traffic
     valid_percent = 80;
     ready_percent = 60;
@@ -272,6 +333,8 @@ module crossbar_tb;
     end
     drain("resets");
 
+    $display("crossbar_tb: hold delayed by %0d, %0d random hold pulses, %0d rows taken while hold was high and not yet seen",
+             hold_delay, hold_pulses, rows_before_seen);
     $display("crossbar_tb: %0d rows in, %0d out", rows_in, rows_out);
     finish("crossbar");
   end

@@ -118,10 +118,27 @@ exactly once and in order per port and partition, under random back-pressure
 on the outputs. With four ports to four partitions every port moves a row in at
 least 95% of the cycles. With every port sending to one partition each port
 gets at least a quarter of the grants (less two) over 2,000 cycles, at output
-ready rates of 100%, 60% and 25%. While `hold` is high no row is taken, and the
-rows inside leave within 40 cycles. `port_idle[p]` must be low in every cycle in
+ready rates of 100%, 60% and 25%. `port_idle[p]` must be low in every cycle in
 which a row of port p is inside the crossbar, and high within four cycles after
 the last one has left. `in_ready` and `out_valid` are low during a reset.
+
+The crossbar acts on `hold` exactly one core_clk cycle after it rises or falls.
+The bench compares every `in_ready` with `hold` delayed by the plusarg
+`+hold_delay=` (1 by default). While the delayed hold is high, every `in_ready`
+must be low and no row may be taken. While it is low, `in_ready[p]` must be high
+in every cycle in which no row of port p is inside, because a port's slots can
+only be full with its own rows. A crossbar that acts on `hold` earlier fails at
+the fall of `hold`, and one that acts later fails at the rise. Five holds of 40
+cycles or more test that the rows inside leave within 40 cycles. Then `hold`
+is toggled at random for 4,000 cycles at each output ready rate, high for one
+cycle in a quarter of the pulses, and every row taken must still leave exactly
+once. `hold` is kept low around resets, so the delayed hold across a reset is not
+checked.
+
+The RTL of commit 6ae1a32 acts on `hold` in the same cycle, so the bench fails
+on it with the default and passes with `+hold_delay=0`. Copies of that RTL with
+`hold` registered once and twice before `in_ready` pass with delays of 1 and 2
+and fail with the other values of 0 to 2.
 
 ### row_parser
 
