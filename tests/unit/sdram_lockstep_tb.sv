@@ -422,6 +422,71 @@ module sdram_lockstep_tb
     if (!reset && sdram0_clk !== sdram1_clk) fail("forwarded clocks differ");
   end
 
+  // DQ drive at the pins
+  // Every DQ pin is pulled up, so a released pin reads 1 and a driven word
+  // is told from release by not being all ones. A clock in which the model
+  // drives read data is not judged. The bench changes reset at falling edges,
+  // so reset sampled 2 ns after a rising edge is what the controllers took at
+  // that edge, and the time before the first edge counts as reset.
+  localparam logic [3:0] COMMAND_WRITE = 4'b0100;
+  localparam int BURST_BEATS = 8;
+
+  for (genvar i = 0; i < 32; i++) begin : dq_pull
+    pullup (sdram0_dq[i]);
+    pullup (sdram1_dq[i]);
+  end
+
+  logic [2:0] reset_edges_seen = 3'b111;
+  int         dq_beats_left [2] = '{0, 0};
+  int         beats_at_reset [2] = '{-1, -1};
+  longint     dq_driven = 0;
+  longint     dq_released = 0;
+  longint     dq_unjudged = 0;
+  int         dq_failures = 0;
+
+  task automatic dq_fail(input int channel, input string what);
+    dq_failures++;
+    if (dq_failures <= 6) fail($sformatf("channel %0d DQ %s", channel, what));
+  endtask
+
+  task automatic check_dq(input int channel, input logic [3:0] command, input logic [31:0] pins,
+                          input logic [3:0] model_bytes);
+    bit write_beat;
+    bit driven;
+    bit judged;
+
+    if (command == COMMAND_WRITE && !reset_edges_seen[0]) dq_beats_left[channel] = BURST_BEATS;
+    write_beat = dq_beats_left[channel] > 0;
+    judged = model_bytes == 4'd0;
+    driven = pins !== 32'hFFFF_FFFF;
+    if (!judged) dq_unjudged++;
+    else if (driven) dq_driven++;
+    else dq_released++;
+
+    if (reset_edges_seen[1:0] == 2'b01) begin
+      // first clock of a reset, a burst in progress may still drive it
+      beats_at_reset[channel] = dq_beats_left[channel];
+      if (judged && driven && !write_beat) dq_fail(channel, $sformatf("driven (%h) in the first clock of a reset outside a write burst", pins));
+      dq_beats_left[channel] = 0;
+    end else if (reset_edges_seen[1:0] != 2'b00) begin
+      if (judged && driven)
+        dq_fail(channel, $sformatf("driven (%h) %s", pins, reset_edges_seen[0] ? "in a reset from its second clock" : "in the first clock after a reset"));
+      dq_beats_left[channel] = 0;
+    end else if (judged) begin
+      if (driven && !write_beat) dq_fail(channel, $sformatf("driven (%h) outside a write burst", pins));
+      if (!driven && write_beat) dq_fail(channel, $sformatf("released in beat %0d of a write burst", BURST_BEATS - dq_beats_left[channel]));
+    end
+
+    if (dq_beats_left[channel] > 0) dq_beats_left[channel]--;
+  endtask
+
+  always @(posedge clk) begin
+    #2;
+    reset_edges_seen = {reset_edges_seen[1:0], reset};
+    check_dq(0, {sdram0_cs_n, sdram0_ras_n, sdram0_cas_n, sdram0_we_n}, sdram0_dq, sdram0.drive_bytes);
+    check_dq(1, {sdram1_cs_n, sdram1_ras_n, sdram1_cas_n, sdram1_we_n}, sdram1_dq, sdram1.drive_bytes);
+  end
+
   // violations found by the SDRAM models
   int model_errors_seen = 0;
 
@@ -504,6 +569,35 @@ module sdram_lockstep_tb
     @(negedge clk) core_reset = 1'b1;
     core_resets++;
     repeat (random_range(16, 40)) @(negedge clk);
+    core_reset = 1'b0;
+  endtask
+
+  // sdram_clk and core reset together, asserted in a given beat of the next
+  // write burst on the pins, either in normal traffic or in the calibration
+  // write after the previous reset
+  task automatic reset_in_write(input int beat, input bit calibrating);
+    if (!calibrating) begin
+      write_mode = 0;
+      read_mode = 0;
+      write_percent = 100;
+      read_percent = 30;
+    end
+    @(negedge clk);
+    while ({sdram0_cs_n, sdram0_ras_n, sdram0_cas_n, sdram0_we_n} != COMMAND_WRITE) @(negedge clk);
+    repeat (beat) @(negedge clk);
+    sdram0.allow_reinit();
+    sdram1.allow_reinit();
+    beats_at_reset = '{-1, -1};
+    reset = 1'b1;
+    core_reset = 1'b1;
+    write_percent = 0;
+    read_percent = 0;
+    repeat (2) @(negedge clk);
+    for (int c = 0; c < 2; c++)
+      check(beats_at_reset[c] == BURST_BEATS - 1 - beat,
+            $sformatf("bench: channel %0d had %0d beats left when the reset of beat %0d was taken", c, beats_at_reset[c], beat));
+    repeat (random_range(14, 38)) @(negedge clk);
+    reset = 1'b0;
     core_reset = 1'b0;
   endtask
 
@@ -644,6 +738,19 @@ module sdram_lockstep_tb
     // the small set once more, then the model memories
     fill("final fill");
     check_memory();
+
+    // resets in every beat of a write burst, in traffic and then in the
+    // calibration write that follows each reset
+    status_expected = {4'(CAPTURE_1), 4'(CAPTURE_0), 2'b00};
+    for (int beat = 0; beat < BURST_BEATS; beat++) begin
+      reset_in_write(beat, 1'b0);
+      if (beat < BURST_BEATS - 1) wait_calibrated($sformatf("a reset in beat %0d of a write", beat));
+    end
+    for (int beat = 0; beat < BURST_BEATS; beat++) reset_in_write(beat, 1'b1);
+    wait_calibrated("resets in the calibration write");
+    fill("fill after the resets in write bursts");
+    $display("DQ at the pins: %0d clocks driven, %0d released, %0d with read data from the model not judged",
+             dq_driven, dq_released, dq_unjudged);
 
     $display("%0d blocks written, %0d reads checked (%0d words), %0d core resets, %0d reads dropped by them, %0d writes left uncertain",
              blocks_written, reads_checked, words_checked, core_resets, reads_dropped, uncertain_writes);

@@ -277,6 +277,23 @@ holds. A block whose beats were still arriving is dropped. The other rules are:
   specification's address map, bits 31:0 in the channel 0 model and bits 63:32
   in the channel 1 model.
 
+DQ of both channels must be released (high impedance at the pins) whenever no
+write burst or calibration write is on the bus, and driven in exactly the eight
+clocks of each write burst. Every DQ pin is pulled up in the bench, so a
+released bus reads all ones, and the pins are sampled 2 ns after every
+sdram_clk edge. A burst starts in the clock of its WRITE on the command pins,
+calibration writes included. No latency is documented for the release at a
+controller reset, so the bench allows two sdram_clk cycles. A burst cut by
+`reset` may still drive the clock after the first edge that takes the reset,
+and DQ must be released from the next edge on, through the rest of the reset and
+in the first clock after it. Before the power-up reset ends, the time from
+configuration counts as reset. After the final memory check, `reset` and
+`core_reset` are asserted together in each of the eight beats of a write burst
+in traffic, with a calibration after each, and then in each beat of the
+calibration write that follows each reset. With seed 1 on the RTL of commit
+6ae1a32 the bench sees 159,976 clocks with DQ driven, 932,122 released and 77,680
+with read data from a model, which are not judged.
+
 The efficiency is the share of clocks with a data beat on the SDRAM bus, which
 includes the cost of refresh. The budget loses nothing between blocks of
 different banks, 7 clocks when a write meets the bank of the write before it,
@@ -342,6 +359,8 @@ give.
 | capture clocks of the two channels swapped in `calibration` | sdram_lockstep_skew | calibration reads capture clocks 10 and 9 |
 | batches of one block | sdram_lockstep | 87.12% on the 50/50 mix, below 92% |
 | refresh requested every 1,000 clocks | sdram_lockstep | no AUTO REFRESH for 975 clocks |
+| DQ driven one clock after every write burst | sdram_lockstep | channel N DQ driven (H) outside a write burst |
+| DQ enable register without its reset | sdram_lockstep | channel N DQ driven (H) in the first clock of a reset outside a write burst |
 | read data taken at capture clock 9 whatever the calibration found | sdram_lockstep_skew | read word wrong in bits 63:32 (channel 1), while `sdram_lockstep` passes |
 | calibration searches capture clocks 6 to 10 | sdram_window | ch1_17.6: channel 1 on clock 9 failed, predicted clock 11 |
 | calibration searches from capture clock 9 | sdram_window | ch1_-1.5: channel 1 on clock 9 failed, predicted clock 8 |
@@ -379,7 +398,18 @@ them out:
   possible contents, so a lockstep pair that dropped handed-over blocks would
   pass.
 - `sdram_lockstep` tries only a channel 1 read later than channel 0, and a
-  failed calibration only on channel 1 with equal delays. `sdram_window` covers
+  failed calibration only on channel 1 with equal delays.
+- The DQ check starts at the first sdram_clk edge. Before it, the enable
+  register of each DQ pin holds the simulator's start value of 0, which drives
+  the pin, so release from configuration rests on the register's reset value and
+  is not seen in simulation.
+- A clock in which a model drives read data is not judged at the DQ pins, so a
+  DQ driven by the FPGA inside a read burst shows only as wrong read data. A
+  driven word of all ones cannot be told from a released bus.
+- The DQ enable register without its reset still releases the bus one clock
+  later through the reset command pipeline, which the two-cycle limit allows. It
+  is caught only where the reset is taken in the clock after a burst that the
+  next burst of the block follows at once, here by the reset in beat 7. `sdram_window` covers
   both channels and failures from the board delay, but without mixed traffic.
 - Capture clocks 6 and 7 need board delays below −9.4 ns, which the model cannot
   represent, so a search that starts late is seen only from clock 9 upwards
