@@ -332,6 +332,7 @@ test_sdram_status               SDRAM status              ``SDRAM_STATUS`` from 
 test_sdram_calibration_fail     SDRAM status, resets      failed calibration of channel 0 (A) or 1 (B), then recovery through ``SOFT_RESET`` bit 5 (see below)
 test_soft_reset_core_pair       resets                    two writes of ``SOFT_RESET`` bit 6 that merge or split (see below)
 test_soft_reset_domain_pair     resets                    two writes that start with bit 3, merging or splitting at the longer limits (see below)
+test_port_registers             register map, MAC ports   every configuration register written and read back, every counter of every port moved and read, new port addresses and UDP ports in use from the next frame (see below)
 test_dr01_forwarding            DR-01                     hits on one line with 0 to 3 rows between them, K1 K2 K1 patterns, behind a full partition buffer, then an immediate flush; ``HITS`` exact, merge equal
 test_dr03_evict_credit          DR-03                     128 lines filled in every partition, the drain held by PAUSE from the host during the walk; merge equal, monitors
 test_dr04_reorder_loss          DR-04                     port 1's frames held back until the other ports have finished and its last one dropped; the host must name the partition, offsets and sequence gap
@@ -437,6 +438,65 @@ first reset must answer busy. Once both writes have been answered, a probe port
 must not answer busy after it has answered ok, and must end with ok. The rows are
 then settled as described under Reference, and the query sent again must merge
 equal.
+
+Port registers
+--------------
+
+test_port_registers first reads every shell configuration register, ``ID``,
+``VARIANT``, ``EPOCH`` and the write-only registers, and the four configuration
+registers of every port, and compares them with the reset values of the
+register map. Reads of 0x013, 0x0FF, 0x180 and of offsets 0x11 and 0x1F of every
+port block must answer status 1 with data 0. A port's block is always read
+through the next port, so the request does not count on the port it reads.
+
+Each port then receives the frames below, and its counters must rise by
+exactly the counts given. The totals of these counters at the end differ from
+one another, so two of them swapped in the map are seen.
+
+==============================================================================================  ======================
+Frames on every port                                                                            Counter and rise
+==============================================================================================  ======================
+a frame cut by a 3 µs clock stop after 700 bytes                                                ``RX_CUT_FRAMES`` 1
+that stop and a 3 µs stop after a good frame                                                    ``CLOCK_LOSS_EVENTS`` 2
+a data frame and a control request with a bad FCS, a 44-byte runt                               ``RX_FCS_ERRORS`` 3
+bad IPv4 checksum, bad UDP checksum, UDP length 2 too long, a control request of 2 ops with 1   ``RX_FORMAT_ERRORS`` 4
+ARP for another IP, EtherType 0x88B5, IPv4 to another IP, UDP port 0x1234                       ``RX_DROPPED`` 4
+three PAUSE to 01-80-C2-00-00-01 and two to the port MAC, quanta 0                              ``RX_PAUSE_FRAMES`` 5
+five ARP requests for the port IP to broadcast and four to the port MAC                         ``ARP_REPLIES`` 9
+==============================================================================================  ======================
+
+Five data frames of 147, 8, 15, 22 and 29 rows go with them. Every global and
+per-port configuration register is then written with a value of its own, with
+bits set above its field, and read back in the same request, which must return
+the field alone. A port's MAC, IP and ``PORT_ENABLE`` are written through the
+next port, so that no reply is in flight on the port whose MAC changes. The
+reply to the write of ``CONTROL_UDP_PORT`` may leave from the old or the new
+UDP port, so that write goes alone and the host takes a reply from either. One
+microsecond after the last reply, each port must answer an ARP request for its
+new IP and take a data frame and a control request to its new MAC, IP and UDP
+ports, while an ARP request for the old IP, data frames to the old IP, to the old
+MAC and to the old data port, a control request to the old control port and a
+PAUSE to the old MAC are dropped (``RX_DROPPED`` 6 more, ``RX_PAUSE_FRAMES`` and
+``ARP_REPLIES`` one more each). Each port is then disabled through the next port.
+``PORT_STATUS`` must show it unconfigured, and a data frame, an ARP request, a
+PAUSE and a control request to it are dropped (``RX_DROPPED`` 4 more) until it is
+enabled again. A query through all four ports must then merge equal, with the
+drain sent to the new host MAC, IP and UDP port.
+
+At the end every counter of every port is read once more.
+``RX_DATA_FRAMES``, ``RX_CONTROL_FRAMES``, ``TX_CONTROL_FRAMES``,
+``TX_PAUSE_FRAMES`` and ``TX_DRAIN_FRAMES`` must rise by the frames the host
+sent or received on the port, and ``ARP_REPLIES`` must also equal the replies
+the host received. ``RX_FIFO_PEAK`` must lie between 1,472 bytes (the frame of
+147 rows, which is held whole until it is committed) and the 8,192 bytes of the
+FIFO. Every request taken is answered, so ``RX_CONTROL_FRAMES`` and
+``TX_CONTROL_FRAMES`` always rise together and a swap of those two is not seen.
+The card sends no PAUSE in this test, so ``TX_PAUSE_FRAMES`` is compared at 0.
+On the RTL of commit 6ae1a32 the test took 515 µs of simulated time and 10 s in
+variant A, and 512 µs and 9 s in variant B. Two copies of that RTL fail it in
+variant A: one in which ``ARP_REPLIES`` reads the ``RX_PAUSE_FRAMES`` counter
+(port 0 ``ARP_REPLIES`` rose by 6, expected 10), and one whose receive side
+keeps the reset ``CONTROL_UDP_PORT`` (no reply through the new UDP port).
 
 Full-rate runs
 --------------

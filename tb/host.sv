@@ -113,6 +113,7 @@ package host_pkg;
     function new(input int variant_id);
       variant = variant_id;
       reference = new(variant_id);
+      foreach (card_macs[p]) card_macs[p] = card_mac(p);
     endfunction
 
     // host-side configuration, kept equal to the card's registers by the tests
@@ -122,6 +123,8 @@ package host_pkg;
     logic [15:0] data_port = DATA_PORT;
     logic [15:0] control_port = CONTROL_PORT;
     logic [31:0] card_ips [4] = '{32'hC0A8_0A10, 32'hC0A8_0A11, 32'hC0A8_0A12, 32'hC0A8_0A13};
+    logic [47:0] card_macs [4];
+    logic [15:0] alternate_control_port = CONTROL_PORT;
     longint      rows_delivered = 0;
 
     reference_model reference;
@@ -141,6 +144,9 @@ package host_pkg;
     string       gap_text = "";
     int          card_pause_frames [4] = '{0, 0, 0, 0};
     int          arp_replies_seen [4] = '{0, 0, 0, 0};
+    int          control_requests_sent [4] = '{0, 0, 0, 0};
+    int          control_replies_seen [4] = '{0, 0, 0, 0};
+    int          drain_frames_seen [4] = '{0, 0, 0, 0};
     int          bad_frames_seen = 0;
     int          old_epoch_frames = 0;
     realtime     tolerate_bad_frames_until = 0.0;
@@ -187,6 +193,7 @@ package host_pkg;
       entry.frame = new();
       payload = data_payload(entry.sequence_count, rows);
       options = host_to_card(port, data_port);
+      options.destination_mac = card_macs[port];
       options.source_mac = host_mac;
       options.source_ip = host_ip;
       options.destination_ip = card_ips[port];
@@ -293,6 +300,7 @@ package host_pkg;
         put32(payload, ops[i].write ? ops[i].data : 32'd0);
       end
       options = host_to_card(port, control_port);
+      options.destination_mac = card_macs[port];
       options.source_mac = host_mac;
       options.source_ip = host_ip;
       options.destination_ip = card_ips[port];
@@ -300,6 +308,7 @@ package host_pkg;
       options.ip_id = id;
       frame = new();
       frame.data = udp_frame(options, payload);
+      control_requests_sent[port]++;
       queue_frame(port, frame, in_front);
     endtask
 
@@ -403,7 +412,7 @@ package host_pkg;
       end
       ether_type = get16(frame.data, 12);
       if (ether_type == TYPE_MAC_CONTROL) begin
-        if (get48(frame.data, 0) != PAUSE_ADDRESS || get48(frame.data, 6) != card_mac(p) || get16(frame.data, 14) != 16'h0001)
+        if (get48(frame.data, 0) != PAUSE_ADDRESS || get48(frame.data, 6) != card_macs[p] || get16(frame.data, 14) != 16'h0001)
           error($sformatf("port %0d: malformed PAUSE frame from the card", p));
         card_pause_frames[p]++;
         return;
@@ -434,7 +443,7 @@ package host_pkg;
           queue_frame(p, answer, 1'b1);
         end
       end else if (operation == 16'h0002) begin
-        if (get48(data, 0) != host_mac || get48(data, 22) != card_mac(p) || get32(data, 28) != card_ips[p] ||
+        if (get48(data, 0) != host_mac || get48(data, 22) != card_macs[p] || get32(data, 28) != card_ips[p] ||
             get48(data, 32) != host_mac || get32(data, 38) != host_ip)
           error($sformatf("port %0d: ARP reply with wrong addresses", p));
         else arp_replies_seen[p]++;
@@ -450,10 +459,12 @@ package host_pkg;
         error($sformatf("port %0d: IPv4 frame from the card: %s", p, view.problem));
         return;
       end
-      if (view.source_mac != card_mac(p) || view.source_ip != card_ips[p])
+      if (view.source_mac != card_macs[p] || view.source_ip != card_ips[p])
         error($sformatf("port %0d: frame from MAC %h IP %h", p, view.source_mac, view.source_ip));
-      if (view.source_port == control_port) begin
+      // the reply to a write of CONTROL_UDP_PORT may leave from either port
+      if (view.source_port == control_port || view.source_port == alternate_control_port) begin
         control_reply reply;
+        control_replies_seen[p]++;
         if (view.destination_mac != host_mac || view.destination_ip != host_ip || view.destination_port != 16'h6000 + 16'(p))
           error($sformatf("port %0d: control reply to %h %h port %h", p, view.destination_mac, view.destination_ip, view.destination_port));
         reply = new();
@@ -472,6 +483,7 @@ package host_pkg;
     task take_drain(input int p, input card_frame frame, input udp_view_t view);
       drain_frame drain;
       int at;
+      drain_frames_seen[p]++;
       at = view.payload_start;
       if (view.destination_mac != host_mac || view.destination_ip != host_ip || view.destination_port != host_port)
         error($sformatf("port %0d: drain frame to %h %h port %h", p, view.destination_mac, view.destination_ip, view.destination_port));

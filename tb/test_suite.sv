@@ -120,6 +120,7 @@ package tests_pkg;
     `include "tests/review.svh"
     `include "tests/fullrate.svh"
     `include "tests/status.svh"
+    `include "tests/ports.svh"
 
     task run_test(input string name);
       case (name)
@@ -137,6 +138,7 @@ package tests_pkg;
         "test_sdram_calibration_fail": test_sdram_calibration_fail();
         "test_soft_reset_core_pair": test_soft_reset_core_pair();
         "test_soft_reset_domain_pair": test_soft_reset_domain_pair();
+        "test_port_registers": test_port_registers();
         "test_golden_smoke": test_golden_smoke();
         "test_dr01_forwarding": test_dr01_forwarding();
         "test_dr03_evict_credit": test_dr03_evict_credit();
