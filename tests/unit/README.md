@@ -398,7 +398,8 @@ them out:
   possible contents, so a lockstep pair that dropped handed-over blocks would
   pass.
 - `sdram_lockstep` tries only a channel 1 read later than channel 0, and a
-  failed calibration only on channel 1 with equal delays.
+  failed calibration only on channel 1 with equal delays. `sdram_window` covers
+  both channels and failures from the board delay, but without mixed traffic.
 - The DQ check starts at the first sdram_clk edge. Before it, the enable
   register of each DQ pin holds the simulator's start value of 0, which drives
   the pin, so release from configuration rests on the register's reset value and
@@ -406,11 +407,11 @@ them out:
 - A clock in which a model drives read data is not judged at the DQ pins, so a
   DQ driven by the FPGA inside a read burst shows only as wrong read data. A
   driven word of all ones cannot be told from a released bus.
-- The DQ enable register without its reset still releases the bus one clock
-  later through the reset command pipeline, which the two-cycle limit allows. It
-  is caught only where the reset is taken in the clock after a burst that the
-  next burst of the block follows at once, here by the reset in beat 7. `sdram_window` covers
-  both channels and failures from the board delay, but without mixed traffic.
+- A DQ enable register without its reset still releases the bus one clock
+  later, because the command pipeline that feeds it is reset, and the two-cycle
+  limit allows that. It is caught only where the reset is taken in the clock
+  after a burst that the next burst of the block follows at once, here by the
+  reset in beat 7.
 - Capture clocks 6 and 7 need board delays below −9.4 ns, which the model cannot
   represent, so a search that starts late is seen only from clock 9 upwards
   (clock 8 is reached at −1.5 ns). Which of several matching clocks the
