@@ -49,8 +49,8 @@ lockstep_channel1_write_early|sdram_lockstep|shell/sdram_lockstep.sv|s#.write_da
 lockstep_channel1_other_bank|sdram_lockstep|shell/sdram_lockstep.sv|/sdram_controller channel1/,/);/s#.block_bank(offer_address\[1:0\]),#.block_bank(~offer_address[1:0]),#
 lockstep_capture_clocks_swapped|sdram_lockstep_skew|shell/sdram_lockstep.sv|s#calibration <= {capture_clock\[1\], capture_clock\[0\], calibration_failed};#calibration <= {capture_clock[0], capture_clock[1], calibration_failed};#
 lockstep_single_block_batches|sdram_lockstep|shell/sdram_lockstep.sv|s#localparam int BATCH = 4;#localparam int BATCH = 1;#
-sdram_dq_held_late|sdram_lockstep|shell/sdram_controller.sv|s#^  slot_t       stage_one, stage_two, stage_three, stage_four;#&\n  logic        drive_late;\n  always_ff @(posedge clk) drive_late <= stage_four.drive;#;s#else tristate_q <= !stage_four.drive;#else tristate_q <= !(stage_four.drive || drive_late);#
-sdram_dq_enable_not_reset|sdram_lockstep|shell/sdram_controller.sv|s#if (reset) tristate_q <= 1'"'"'b1;#if (1'"'"'b0) tristate_q <= 1'"'"'b1;#
+sdram_dq_held_late|sdram_lockstep|shell/sdram_controller.sv|s#^  slot_t       stage_one, stage_two, stage_three, stage_four;#&\n  logic        drive_late;\n  always_ff @(posedge clk) drive_late <= stage_three.drive;#;s#else tristate_next_q\[lane\] <= !stage_three.drive;#else tristate_next_q[lane] <= !(stage_three.drive || drive_late);#
+sdram_dq_enable_not_reset|sdram_lockstep|shell/sdram_controller.sv|s#if (reset) tristate_next_q\[lane\] <= 1'"'"'b1;#if (1'"'"'b0) tristate_next_q[lane] <= 1'"'"'b1;#
 sdram_refresh_late|sdram_lockstep|shell/sdram_controller.sv|s#localparam int REFRESH_INTERVAL = 850;#localparam int REFRESH_INTERVAL = 1000;#
 sdram_capture_clock_ignored|sdram_lockstep sdram_lockstep_skew|shell/sdram_controller.sv|s#assign history_tap = 3'"'"'(4'"'"'(READ_LATENCY - 1) - capture_delay);#assign history_tap = 3'"'"'(4'"'"'(READ_LATENCY - 1) - 4'"'"'(CAPTURE_DEFAULT));#
 sdram_search_one_fewer|sdram_window|shell/sdram_controller.sv|s#search_count <= 4'"'"'(CAPTURE_LAST)#search_count < 4'"'"'(CAPTURE_LAST)#

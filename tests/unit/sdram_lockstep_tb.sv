@@ -454,8 +454,13 @@ module sdram_lockstep_tb
     bit write_beat;
     bit driven;
     bit judged;
+    int left_before;
 
-    if (command == COMMAND_WRITE && !reset_edges_seen[0]) dq_beats_left[channel] = BURST_BEATS;
+    left_before = dq_beats_left[channel];
+
+    // the pins follow the controller one clock late, so a write already due
+    // in the first clock of a reset still leaves with its first beat
+    if (command == COMMAND_WRITE && !reset_edges_seen[1]) dq_beats_left[channel] = BURST_BEATS;
     write_beat = dq_beats_left[channel] > 0;
     judged = model_bytes == 4'd0;
     driven = pins !== 32'hFFFF_FFFF;
@@ -464,8 +469,8 @@ module sdram_lockstep_tb
     else dq_released++;
 
     if (reset_edges_seen[1:0] == 2'b01) begin
-      // first clock of a reset, a burst in progress may still drive it
-      beats_at_reset[channel] = dq_beats_left[channel];
+      // first clock of a reset, a burst in progress or starting may still drive it
+      beats_at_reset[channel] = left_before;
       if (judged && driven && !write_beat) dq_fail(channel, $sformatf("driven (%h) in the first clock of a reset outside a write burst", pins));
       dq_beats_left[channel] = 0;
     end else if (reset_edges_seen[1:0] != 2'b00) begin
