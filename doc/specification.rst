@@ -699,6 +699,16 @@ split between the two runs. Run offsets restart at 0 for the next run. The flush
 is complete for the host when ``FLUSH`` bit 1 is set and a marker has arrived
 from every port that was up.
 
+Each crossbar group and each parser acts on its own registered copy of the flush
+control's hold. The crossbar therefore closes and reopens, and the parsers stop
+and resume starting frames, exactly one core_clk cycle after the flush control
+raises or lowers hold, and every port can still hand one row to the crossbar in
+that first cycle. Such a row belongs to the run being flushed. The wait of step 2
+ends only when no port has had a row in the crossbar and every partition buffer
+has been empty for eight cycles in a row. A row taken in the first cycle clears
+that condition two cycles later, before the count can reach eight, so the flush
+always waits for it.
+
 Clock loss
 ==========
 

@@ -43,6 +43,18 @@ module crossbar
     return index;
   endfunction
 
+  // hold copies
+  // Every group takes its own registered copy of hold, kept apart in
+  // synthesis, so that the flush net ends at four flip-flops instead of the
+  // slot enables. The crossbar therefore closes and opens one cycle after
+  // hold, and a port can still hand over one row in the cycle after it rises.
+  logic [GROUPS-1:0] group_hold;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_hold
+    (* keep *)
+    always_ff @(posedge clk) group_hold[g] <= hold;
+  end
+
   // port slots
   // Each port has a two-entry queue at every group, so a port row crosses
   // the die in its own cycle and the slot can still take a row per cycle.
@@ -59,13 +71,16 @@ module crossbar
 
     assign group = in_row[p].hash[3:2];
     assign lane = 4'b0001 << in_row[p].hash[1:0];
-    assign in_ready[p] = !reset && !hold && !slot_tail_valid[p][group];
+    assign in_ready[p] = !reset && !group_hold[group] && !slot_tail_valid[p][group];
 
     for (genvar g = 0; g < GROUPS; g++) begin : g_slot
       logic head_valid;
 
+      // The push repeats in_ready for its own group rather than taking it, so
+      // that the slot enables see only this group's tail and hold copy and
+      // not the other groups' tails through the port's group select.
       assign head_valid = slot_request[p][g] != '0;
-      assign slot_push[p][g] = in_valid[p] && in_ready[p] && group == 2'(g);
+      assign slot_push[p][g] = in_valid[p] && group == 2'(g) && !reset && !group_hold[g] && !slot_tail_valid[p][g];
 
       // a full slot never takes a row, so the tail is only written when the head stays
       always_ff @(posedge clk) begin
@@ -169,5 +184,18 @@ module crossbar
       else port_idle[p] <= slot_busy == '0 && holds_row == '0;
     end
   end
+
+`ifndef SYNTHESIS
+  logic hold_last;
+
+  always_ff @(posedge clk) begin
+    hold_last <= hold;
+    if (!reset && group_hold != {GROUPS{hold_last}})
+      $error("crossbar: hold copies %b one cycle after hold was %b", group_hold, hold_last);
+    for (int p = 0; p < PORTS; p++)
+      if (!reset && (slot_push[p] != '0) != (in_valid[p] && in_ready[p]))
+        $error("crossbar: port %0d pushes %b with handshake %b", p, slot_push[p], in_valid[p] && in_ready[p]);
+  end
+`endif
 
 endmodule

@@ -25,6 +25,9 @@ module flush_control
   // A wait ends only when its condition has held for QUIET_CYCLES in a row.
   // This covers the cycles before flush_busy rises after flush_start and a
   // victim that reaches victim_valid a few cycles after flush_busy falls.
+  // It also covers the row that the crossbar can take in the cycle after hold
+  // rises, because its copies of hold are one cycle late. That row clears
+  // rows_landed two cycles later, when quiet has counted to two at most.
   // The spill side is taken as done on a rising edge of flush_done, which
   // works for a pulse and for a level that start clears.
   localparam int QUIET_CYCLES = 8;
@@ -63,13 +66,30 @@ module flush_control
     end
   end
 
+  // hold and busy
+  // Both registers have the same next state and are kept so that synthesis
+  // does not merge them, which would put the register block on the net that
+  // feeds the crossbar and parser copies of hold.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset) hold <= 1'b0;
+    else if (state == IDLE && start) hold <= 1'b1;
+    else if (state == FINISH) hold <= 1'b0;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset) busy <= 1'b0;
+    else if (state == IDLE && start) busy <= 1'b1;
+    else if (state == FINISH) busy <= 1'b0;
+  end
+
+  // sequence
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= IDLE;
-      busy <= 1'b0;
       done <= 1'b0;
       flush_count <= '0;
-      hold <= 1'b0;
       quiet <= '0;
       cache_flush_start <= '0;
       spill_flush_start <= 1'b0;
@@ -82,9 +102,7 @@ module flush_control
       case (state)
         IDLE: begin
           if (start) begin
-            busy <= 1'b1;
             done <= 1'b0;
-            hold <= 1'b1;
             state <= CLOSE;
           end
         end
@@ -110,8 +128,6 @@ module flush_control
         end
 
         FINISH: begin
-          hold <= 1'b0;
-          busy <= 1'b0;
           done <= 1'b1;
           flush_count <= flush_count + 32'd1;
           state <= IDLE;

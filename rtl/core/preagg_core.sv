@@ -222,6 +222,10 @@ module preagg_core
   victim_t [PARTITIONS-1:0] victim;
   logic [PARTITIONS-1:0]    hit_event, miss_event, guard_event;
 
+`ifndef SYNTHESIS
+  logic [PARTITIONS-1:0]    cache_taken;
+`endif
+
   for (genvar q = 0; q < PARTITIONS; q++) begin : g_partition
     logic partition_reset;
     logic cache_valid, cache_ready;
@@ -257,6 +261,10 @@ module preagg_core
       .miss_event(miss_event[q]),
       .guard_event(guard_event[q])
     );
+
+`ifndef SYNTHESIS
+    assign cache_taken[q] = cache_valid && cache_ready;
+`endif
   end
 
   // eviction
@@ -366,5 +374,33 @@ module preagg_core
     .drain_resends(drain_resends),
     .ring_peak_blocks(ring_peak_blocks)
   );
+
+`ifndef SYNTHESIS
+  // flush barrier
+  // A row may enter the crossbar while hold is high only in the first cycle
+  // of hold. None may enter once the close wait has ended, and none may be
+  // left between the crossbar and the caches when the walkers start.
+  logic [PORTS-1:0] rows_taken;
+  logic             hold_last, close_ended;
+  int               rows_inside;
+
+  assign rows_taken = port_valid & port_ready;
+
+  always_ff @(posedge core_clk) begin
+    hold_last <= hold;
+    if (flush_reset || !hold) close_ended <= 1'b0;
+    else if (cache_flush_start != '0) close_ended <= 1'b1;
+
+    if (switch_reset) rows_inside <= 0;
+    else rows_inside <= rows_inside + $countones(rows_taken) - $countones(cache_taken);
+
+    if (!flush_reset && hold && hold_last && rows_taken != '0)
+      $error("preagg_core: rows taken from ports %b in the second cycle of hold or later", rows_taken);
+    if (!flush_reset && hold && (close_ended || cache_flush_start != '0) && rows_taken != '0)
+      $error("preagg_core: rows taken from ports %b after the close wait ended", rows_taken);
+    if (!flush_reset && cache_flush_start != '0 && rows_inside != 0)
+      $error("preagg_core: walkers started with %0d rows between the crossbar and the caches", rows_inside);
+  end
+`endif
 
 endmodule

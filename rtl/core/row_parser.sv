@@ -72,6 +72,15 @@ module row_parser
     endcase
   end
 
+  // hold copy
+  // A registered copy of hold sits with each parser, kept apart in synthesis
+  // like the crossbar's, so a frame can still start in the cycle after hold
+  // rises. Its rows then wait for the crossbar to reopen.
+  logic hold_copy;
+
+  (* keep *)
+  always_ff @(posedge clk) hold_copy <= hold;
+
   // framing
   assign take_word = rx_valid && rx_ready;
   assign rx_ready = (state == BODY && advance) || state == DISCARD;
@@ -87,7 +96,7 @@ module row_parser
 
       case (state)
         IDLE: begin
-          if (rx_valid && !hold) begin
+          if (rx_valid && !hold_copy) begin
             length <= rx_length;
             state <= LENGTH;
           end
@@ -194,5 +203,15 @@ module row_parser
     if (reset) row_event <= 1'b0;
     else row_event <= row_valid && row_ready;
   end
+
+`ifndef SYNTHESIS
+  logic hold_last;
+
+  always_ff @(posedge clk) begin
+    hold_last <= hold;
+    if (!reset && hold_copy != hold_last)
+      $error("row_parser: hold copy %b one cycle after hold was %b", hold_copy, hold_last);
+  end
+`endif
 
 endmodule

@@ -30,7 +30,7 @@ parser_length_any|row_parser|core/row_parser.sv|s#default: length_ok = 1'"'"'b0;
 parser_sequence_early|row_parser|core/row_parser.sv|s#end else if (port_idle) begin#end else if (1'"'"'b1) begin#
 parser_hash_step|row_parser|core/row_parser.sv|s#stage_hash\[2\] <= hash_step_b(stage_hash\[1\]);#stage_hash[2] <= stage_hash[1];#
 crossbar_fixed_priority|crossbar|core/crossbar.sv|s#round_robin(request, last_grant\[Q\])#round_robin(request, 2'"'"'d3)#
-crossbar_hold_ignored|crossbar|core/crossbar.sv|s#assign in_ready\[p\] = !reset \&\& !hold \&\& #assign in_ready[p] = !reset \&\& #
+crossbar_hold_ignored|crossbar|core/crossbar.sv|s#!group_hold\[[a-z]*\] \&\& ##
 crossbar_lost_pop|crossbar|core/crossbar.sv|s# | grant\[4\*g+3\]\[p\];#;#
 drain_unhash_step_skipped|spill_drain|core/spill_unhash.sv|s#stage_value\[1\] <= hash_unstep_b(stage_value\[0\]);#stage_value[1] <= stage_value[0];#
 drain_staging_skip|spill_drain|core/spill_stage.sv|s#filled\[p\] <= filled\[p\] + 5'"'"'d1;#filled[p] <= filled[p] + 5'"'"'d2;#
