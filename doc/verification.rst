@@ -272,6 +272,13 @@ Module                                    Streams
 ``spill_drain``                           victims in, ``mem_write_*``, ``mem_read_*``, ``drain_*``
 ========================================  ===========================================================================
 
+The core checks the flush barrier itself in simulation. A row may enter the
+crossbar while the flush control holds it closed only in the first cycle of the
+hold, no row may enter after the close wait has ended, and no row may be left
+between the crossbar and the caches when the walkers start. The crossbar and the
+parsers check that each copy of the hold follows it by one cycle. A breach stops
+the simulation, which fails the test.
+
 Two probes are bound to the core as well. One fails the test on a register
 request during ``core_reset`` and measures the core_clk cycles from the end of a
 core reset to the first register access. The other counts block reads in flight
@@ -323,6 +330,7 @@ test_distinct_pause             reference case            every row a new key, a
 test_overflow                   reference case, DR-12     variant A: three keys far past ``COUNT_LIMIT``; variant B: measures of −2^31 and 2^31 − 1 at full weight; guard evictions counted, merge equal
 test_clock_loss                 reference case, DR-13     port 1 cut in mid-frame for 3 µs, port 3 stopped between frames; one cut frame and one clock loss counted, merge equal
 test_bad_fcs                    reference case            two data frames and one control frame with a bad FCS per port; ``RX_FCS_ERRORS`` and ``RX_DATA_FRAMES`` exact, merge equal
+test_flush_mid_traffic          flush                     eight rounds of four frames per port, with ``FLUSH`` written 4 to 34 µs into the traffic and then again after the end frames; each round merges equal over its two flushes, markers after every frame of their flush, counters exact
 mixed_70                        rates, ARP                ARP answered on every port, then a pool of keys giving about 70% hits, full and short frames, gaps, drifting clocks; hit ratio 60 to 80%, merge equal
 test_reset_rx                   resets, DR-14             soft reset of rx_clk[2] in mid-traffic
 test_reset_tx                   resets, DR-14             soft reset of tx_clk while drain frames are on the wire
@@ -598,3 +606,7 @@ Not covered
   stay high in every test.
 * The Verilator runs start every flip-flop at 0, as configuration does on the
   device; unknown values are checked only in the four-state run.
+* Only test_flush_mid_traffic takes rows in the first cycle of a flush. The
+  other tests write ``FLUSH`` after the end frames, when no row is on its way
+  to the crossbar. The flush barrier is checked by simulation alone and is not
+  proved.

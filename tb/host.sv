@@ -682,12 +682,13 @@ package host_pkg;
     endtask
 
     // flush, collect the drain and compare the merge with the reference
-    task flush_and_check(input logic [3:0] up_ports = 4'hF, input realtime limit = 3000000.0);
+    // writes FLUSH and waits until it is done and its markers have arrived
+    task run_flush(output logic [31:0] flushes, output bit completed, input logic [3:0] up_ports = 4'hF,
+                   input realtime limit = 3000000.0);
       logic [31:0] value;
-      logic [31:0] flushes;
       realtime start;
-      string problem;
 
+      completed = 1'b0;
       read_register(REG_FLUSH_COUNT, flushes);
       write_register(REG_FLUSH, 32'd1);
       start = $realtime;
@@ -708,7 +709,18 @@ package host_pkg;
         #1000;
         if ($realtime - start > 200000.0) break;
       end
-      problem = check_flush(flushes, up_ports);
+      completed = 1'b1;
+    endtask
+
+    // the merge covers the flushes from from_flush on when it is given
+    task flush_and_check(input logic [3:0] up_ports = 4'hF, input realtime limit = 3000000.0, input int from_flush = -1);
+      logic [31:0] flushes;
+      bit completed;
+      string problem;
+
+      run_flush(flushes, completed, up_ports, limit);
+      if (!completed) return;
+      problem = check_flush(flushes, up_ports, from_flush);
       if (problem != "") begin
         error($sformatf("flush %0d: %s", flushes, problem));
         return;
@@ -729,35 +741,55 @@ package host_pkg;
     endfunction
 
     // runs complete, markers present, merge equal to the reference
-    function string check_flush(input int flush, input logic [3:0] up_ports);
-      drain_frame first [int unsigned];
+    function string check_flush(input int flush, input logic [3:0] up_ports, input int from_flush = -1);
+      string problem;
+      int    partials;
+
+      problem = "";
+      merged.delete();
+      partials = 0;
+      if (from_flush < 0 || from_flush > flush) from_flush = flush;
+      for (int f = from_flush; f <= flush; f++) problem = {problem, merge_flush(f, flush, up_ports, partials)};
+
+      if (problem == "") begin
+        reference.clear();
+        foreach (pending_frames[i]) if (pending_frames[i].counted && pending_frames[i].frame.sent) reference.add_rows(pending_frames[i].rows);
+        problem = reference.compare(merged);
+        rows_delivered += reference.rows;
+        $display("%0.1f us: flush %0d merged %0d partials into %0d keys, reference %0d rows in %0d keys", $realtime / 1000.0,
+                 flush, partials, merged.size(), reference.rows, reference.groups.size());
+      end
+      return problem;
+    endfunction
+
+    // checks the runs and markers of one flush and adds its partials to the merge
+    function string merge_flush(input int flush, input int last_flush, input logic [3:0] up_ports, inout int partials);
       drain_frame by_offset [int unsigned][int unsigned];
       int unsigned total [16];
       bit          ended [16];
       logic [3:0]  marked;
+      int unsigned marker_sequence [4];
       string       problem;
       string       missing;
-      int          partials;
 
       problem = "";
       missing = "";
       marked = 4'd0;
       foreach (ended[q]) ended[q] = 1'b0;
-      merged.delete();
-      partials = 0;
 
       foreach (drains[i]) begin
         drain_frame d;
         int unsigned key;
         d = drains[i];
         if (d.flush != flush) begin
-          if (d.flush > flush) problem = {problem, $sformatf(" frame of flush %0d during flush %0d;", d.flush, flush)};
+          if (d.flush > last_flush) problem = {problem, $sformatf(" frame of flush %0d during flush %0d;", d.flush, last_flush)};
           continue;
         end
         if (d.flags[6]) begin
           if (marked[d.port]) problem = {problem, $sformatf(" second marker on port %0d;", d.port)};
           marked[d.port] = 1'b1;
-          if (d.sequence_count + 1 != next_drain_sequence[d.port])
+          marker_sequence[d.port] = d.sequence_count;
+          if (flush == last_flush && d.sequence_count + 1 != next_drain_sequence[d.port])
             problem = {problem, $sformatf(" marker on port %0d carries %0d, last sequence %0d;", d.port, d.sequence_count,
                                          next_drain_sequence[d.port] - 1)};
           continue;
@@ -776,6 +808,11 @@ package host_pkg;
           total[d.partition] = d.offset + d.records;
         end
       end
+
+      foreach (drains[i])
+        if (drains[i].flush == flush && !drains[i].flags[6] && marked[drains[i].port]
+            && drains[i].sequence_count > marker_sequence[drains[i].port])
+          problem = {problem, $sformatf(" frame %0d on port %0d after its marker;", drains[i].sequence_count, drains[i].port)};
 
       for (int q = 0; q < 16; q++) begin
         int unsigned expected_offset;
@@ -822,15 +859,6 @@ package host_pkg;
       if ((marked & up_ports) != up_ports)
         missing = {missing, $sformatf(" markers on ports %b of %b;", marked, up_ports)};
       if (missing != "") problem = {problem, " incomplete:", missing, gap_text};
-
-      if (problem == "") begin
-        reference.clear();
-        foreach (pending_frames[i]) if (pending_frames[i].counted && pending_frames[i].frame.sent) reference.add_rows(pending_frames[i].rows);
-        problem = reference.compare(merged);
-        rows_delivered += reference.rows;
-        $display("%0.1f us: flush %0d merged %0d partials into %0d keys, reference %0d rows in %0d keys", $realtime / 1000.0,
-                 flush, partials, merged.size(), reference.rows, reference.groups.size());
-      end
       return problem;
     endfunction
 

@@ -128,6 +128,7 @@ package tests_pkg;
         "test_overflow": test_overflow();
         "test_clock_loss": test_clock_loss();
         "test_bad_fcs": test_bad_fcs();
+        "test_flush_mid_traffic": test_flush_mid_traffic();
         "test_reset_rx": test_reset_rx();
         "test_reset_tx": test_reset_tx();
         "test_reset_sdram": test_reset_sdram();

@@ -150,6 +150,31 @@
     end
   endtask
 
+  // FLUSH written while full frames arrive on every port, so rows are still being taken when the crossbar
+  // closes; each round must merge equal over that flush and the one that follows the end frames
+  task test_flush_mid_traffic();
+    logic [31:0] flushes;
+    bit completed;
+    host_row_t none[$];
+    for (int round = 0; round < 8; round++) begin
+      for (int p = 0; p < 4; p++) begin
+        host_row_t rows[$];
+        pool_rows(rows, 147 * 4, 300, 32'h2000_0000 + 32'h0100_0000 * p + 32'h0010_0000 * round);
+        send_rows(p, rows);
+      end
+      #(4000 + host.random_below(30000));
+      host.run_flush(flushes, completed);
+      if (!completed) return;
+      for (int p = 0; p < 4; p++) host.send_data(p, none);
+      host.wait_sequences();
+      if (errors != 0) return;
+      host.flush_and_check(4'hF, 3000000.0, flushes);
+      if (errors != 0) return;
+      check_counters();
+      host.next_query();
+    end
+  endtask
+
   // a data frame whose FCS is wrong; its rows must not count
   task data_frame_bad(input int port, input host_row_t rows[$]);
     data_frame entry;
