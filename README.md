@@ -62,7 +62,7 @@ bf1eba0, and every run that decided something has a record in `runs/`.
 
 | Item | State and reason |
 |---|---|
-| Full-size place and route of variant B; timing of variant A | A is placed and routed at full size on the netlist of the RTL of commit 144bfc5 (`make pnr` at commit c19fc1a, static placer, seed 1, nothing bound, router1, 5 h 17 min in all): 62,257 LUT cells (74%), 52,997 flip-flops (63%), 166 of 208 block RAMs, no hold violation, bitstream packs, receive clocks (129.72 to 163.00 MHz) and tx_clk (144.13 MHz) met, but core_clk 82.48 of 93.75 MHz and sdram_clk 120.24 of 125 MHz fail (`runs/pnr_a.md`, `runs/placement_a.png`). core_clk fails on 632 endpoints, 631 of them crossbar `slot_head` enables driven by one flush-busy net across the die; sdram_clk on seven DQ tristate inputs of channel 0 reached from the controller reset copy through one LUT. B (61,200 LUT4 of 83,640, 73%, 80 of 156 multipliers, same RTL) has never finished routing. Its fastest placement is the three-row layout that `make pnr` now uses for B (partition RAMs in rows 22, 46 and 70, each 12 rows from its multipliers, MAC port RAMs beside their pins): on seed 1, 95,081 arcs left after 2 h and 74,953 after 2 h 48 min, when it was stopped because it would have needed more than four further hours; seeds 2 and 3 were slower. With nothing bound the static placer spreads each partition's RAMs and multipliers over most of the die's width and B routes more slowly still. Pin density along the RAM rows was measured and does not explain the slow routing; the MAC ports' status and configuration buses carry 42% of the ports' wire and are not yet narrowed (`runs/pnr_full_size.md`, sixth and seventh series). |
+| Full-size place and route of variant B; timing of variant A | A is placed and routed at full size on the netlist of the RTL of commit 144bfc5 (`make pnr` at commit c19fc1a, static placer, seed 1, nothing bound, router1, 5 h 17 min in all): 62,257 LUT cells (74%), 52,997 flip-flops (63%), 166 of 208 block RAMs, no hold violation, bitstream packs, receive clocks (129.72 to 163.00 MHz) and tx_clk (144.13 MHz) met, but core_clk 82.48 of 93.75 MHz and sdram_clk 120.24 of 125 MHz fail (`runs/pnr_a.md`, `runs/placement_a.png`). core_clk fails on 632 endpoints, 631 of them crossbar `slot_head` enables driven by one flush-busy net across the die (each crossbar group and parser now takes its own registered copy of the flush hold, `runs/ooc_crossbar.md`, not yet placed and routed at full size); sdram_clk on seven DQ tristate inputs of channel 0 reached from the controller reset copy through one LUT. B (61,200 LUT4 of 83,640, 73%, 80 of 156 multipliers, same RTL) has never finished routing. Its fastest placement is the three-row layout that `make pnr` now uses for B (partition RAMs in rows 22, 46 and 70, each 12 rows from its multipliers, MAC port RAMs beside their pins): on seed 1, 95,081 arcs left after 2 h and 74,953 after 2 h 48 min, when it was stopped because it would have needed more than four further hours; seeds 2 and 3 were slower. With nothing bound the static placer spreads each partition's RAMs and multipliers over most of the die's width and B routes more slowly still. Pin density along the RAM rows was measured and does not explain the slow routing; the MAC ports' status and configuration buses carry 42% of the ports' wire and are not yet narrowed (`runs/pnr_full_size.md`, sixth and seventh series). |
 | Timing closure of the full images | Not met for A and not shown for B (row above). The golden image (shell with the stand-in core, netlist of commit 585e6aa, regions of commit 19ec059, router1, seed 1) meets every clock with no hold violation and packs: core_clk 108.80, sdram_clk 131.41, tx_clk 168.12, rx clocks 139.26 to 168.61 MHz (`runs/flow_golden_regions.md`, `runs/placement_golden.png`). Only this one seed was run. |
 | Shell regions at full size | With the shell regions of `flow/regions.py`, the static placer's strict legaliser had not finished after 30 minutes on variant A, also after the global clock fix, and an earlier run that got past it made no progress in refinement for 40 minutes. `make pnr` therefore places without regions (`runs/pnr_full_size.md`). The golden image places with them. |
 | Shell placement lock | nextpnr 0.11.1 aborts in the refinement of the static placer when shell cells are bound to sites before placement (`Assertion failure: index < length`, relptr.h), with either binding method and with or without regions (`runs/flow_shell_lock.md`). Locked runs therefore use HeAP (`flow/settings.mk`), which took about five minutes per global iteration at full size. The shell placement check has passed only on a reduced design. |

@@ -69,3 +69,43 @@ The function now indexes with non-negative sums. It costs 118 LUTs and 6 MHz.
 
 Only the default seed was run. The figures are for the blocks alone; the full image, with the partition buffers
 and caches placed around the shell, has not been routed.
+
+## Hold copies and local push
+
+The full-size run of variant A (`runs/pnr_a.md`) failed core_clk on 631 clock enables of the slot heads. The path
+started at the flush control's hold, whose register synthesis had merged with `busy`, and ran through
+`in_ready` and `slot_push` on one net that crossed the die. In the RTL of commit 28bd93f each crossbar group
+and each parser takes its own registered copy of hold, kept apart in synthesis, and `busy` is a register of its
+own. A group's push is now formed from its own tail bit and hold copy. Before, it took `in_ready`, which selects
+the tail bit of the row's group among all four.
+
+In the netlist of the crossbar alone the `hold` input drove one LUT before and drives the four copies now. The
+clock enable of every slot head depended on the hold input and on the four tail bits of its port, and now
+depends on its group's copy and on one tail bit. In `build/flow/synth/core_a.json` of the same commit,
+`flush.hold` drives eight flip-flop inputs (four group and four parser copies) and `flush.busy` two LUTs.
+
+Both versions were run with the commands at the top of this record, the default seed and the same tools. The
+first row is the RTL of commit 6ae1a32, whose crossbar adds the reset term in `in_ready` and the direct port
+idle to the last version in the table above.
+
+| RTL | LUT4 | FF | fmax after placement | fmax routed |
+|---|---|---|---|---|
+| commit 6ae1a32 | 5,525 | 3,876 | 119.6 MHz | 145.5 MHz |
+| commit 28bd93f | 5,493 | 3,880 | 133.4 MHz | 151.1 MHz |
+
+The worst routed path stays inside one group, from a slot request through the arbiter to a slot head enable:
+
+```
+6ae1a32:  Source slot_request_TRELLIS_FF_Q_54.Q ... Sink slot_head_TRELLIS_FF_Q_1209.CE
+          1.48 ns logic, 5.40 ns routing, 145.45 MHz
+28bd93f:  Source slot_request_TRELLIS_FF_Q_1.Q ... Sink slot_head_TRELLIS_FF_Q_44.CE
+          1.48 ns logic, 5.14 ns routing, 151.13 MHz
+```
+
+The full-rate runs give the same figures on both versions (DR-02 A 45.79 and B 45.57 M rows/s, DR-12 B
+37.15 M rows/s with 8 PAUSE frames), because `in_ready` and the push are the same functions as before.
+
+Not checked: paths from the block's ports are not timed out of context, so neither run shows the path from the
+parser slices (`in_valid` and the group bits of the hash) to the enables of every group, which is the next
+one to cross the die. The wrapper with a flop on every port was not run, only the default seed was run, and the
+full image has not been placed and routed with this change.
