@@ -82,12 +82,12 @@ module spill_stage
   logic [1:0]       queue_open, queue_open_next;
   logic [1:0]       queue_at_writer, queue_at_writer_next;
   logic [1:0][PARTITIONS-1:0] queue_select;
-  logic [PARTITIONS-1:0]      head_select;
   logic             queue_same;
   logic [1:0]       queue_count;
   logic             queue_write, queue_read;
   logic             load;
-  logic             take;
+  logic             take_base, take;
+  logic [PARTITIONS-1:0] take_select;
 
   // incoming word
   logic        in_token;
@@ -106,12 +106,12 @@ module spill_stage
   assign load = word_valid && word_ready;
   assign {in_token, in_partition, in_data} = queue_data[queue_read];
   assign in_address = filled[in_partition];
-  assign head_select = queue_select[queue_read];
 
+  // a token enters with no partition selected
   always_ff @(posedge clk) begin
     if (load) begin
       queue_data[queue_write] <= word_data[68:0];
-      queue_select[queue_write] <= word_data[84:69];
+      queue_select[queue_write] <= word_data[68] ? '0 : word_data[84:69];
       queue_same <= word_data[67:64] == in_partition;
     end
     queue_open <= queue_open_next;
@@ -130,10 +130,13 @@ module spill_stage
   // A partial may go into a block that is being written only behind the
   // writer, which has then already read the words it overwrites. Whether the
   // partition of a queued word can take it is registered with the word, so
-  // the take decision does not look up the partition.
-  assign take = queue_count != 2'd0 && !reset && !token_seen && (in_token || queue_open[queue_read]);
+  // the take decision does not look up the partition. A queued token is
+  // always open and never at the writer, so neither flag needs the token bit.
+  assign take_base = queue_count != 2'd0 && !reset && !token_seen;
+  assign take = take_base && queue_open[queue_read];
   assign in_write = take && !in_token;
-  assign behind_write = in_write && writing && queue_at_writer[queue_read];
+  assign behind_write = take && writing && queue_at_writer[queue_read];
+  assign take_select = take ? queue_select[queue_read] : '0;
   assign lead_one = lead == 5'd1;
   assign start_next = checking == 2'd3 && !ring_full;
   assign caught_up_next = caught_up ? read_enable == behind_write : lead_one && !read_enable && behind_write;
@@ -166,9 +169,34 @@ module spill_stage
     // the writer partition is set three cycles before it can be near, so a registered match will do
     assign kept_closed = closed(queue_at_writer[e], near_writer, (full & queue_select[e]) != '0,
                                 (one_left & queue_select[e]) != '0, queue_read != 1'(e) && queue_same);
-    assign queue_open_next[e] = !(load && queue_write == 1'(e) ? arriving_closed : kept_closed);
+    assign queue_open_next[e] = load && queue_write == 1'(e) ? word_data[68] || !arriving_closed :
+                                                               queue_data[e][68] || !kept_closed;
 
-    assign queue_at_writer_next[e] = write_partition == (load && queue_write == 1'(e) ? arriving : kept);
+    assign queue_at_writer_next[e] = load && queue_write == 1'(e) ? !word_data[68] && write_partition == arriving :
+                                                                    !queue_data[e][68] && write_partition == kept;
+  end
+
+  // Fill state per partition, kept apart from the writer so that synthesis
+  // puts the block-start clear on the flops' reset and the take on their
+  // enable. Written together, both went through the data input.
+  for (genvar p = 0; p < PARTITIONS; p++) begin : fills
+    logic clear;
+
+    assign clear = reset || (start_next && write_partition == 4'(p));
+
+    always_ff @(posedge clk) begin
+      if (clear) begin
+        filled[p] <= '0;
+        full[p] <= 1'b0;
+        one_left[p] <= 1'b0;
+        occupied[p] <= 1'b0;
+      end else if (take_select[p]) begin
+        filled[p] <= filled[p] + 5'd1;
+        full[p] <= one_left[p];
+        one_left[p] <= filled[p] == 5'd22;
+        occupied[p] <= 1'b1;
+      end
+    end
   end
 
   // Staging writes are registered, so they land a cycle after the word is
@@ -221,10 +249,6 @@ module spill_stage
   always_ff @(posedge clk) begin
     if (reset) begin
       token_seen <= 1'b0;
-      filled <= '0;
-      full <= '0;
-      one_left <= '0;
-      occupied <= '0;
       lead <= '0;
       caught_up <= 1'b1;
       rotated <= 1'b0;
@@ -253,15 +277,6 @@ module spill_stage
       if (flush_clear) token_seen <= 1'b0;
       token_held <= token_seen && !flush_clear;
 
-      for (int p = 0; p < PARTITIONS; p++) begin
-        if (in_write && head_select[p]) begin
-          filled[p] <= filled[p] + 5'd1;
-          full[p] <= one_left[p];
-          one_left[p] <= filled[p] == 5'd22;
-          occupied[p] <= 1'b1;
-        end
-      end
-
       // choose a partition, then look at its ring three cycles later
       rotated <= 1'b0;
       if (!writing && checking == '0 && picked_valid && !rotated) begin
@@ -276,10 +291,6 @@ module spill_stage
         if (!ring_full) begin
           writing <= 1'b1;
           pad_from <= filled[write_partition];
-          filled[write_partition] <= '0;
-          full[write_partition] <= 1'b0;
-          one_left[write_partition] <= 1'b0;
-          occupied[write_partition] <= 1'b0;
           read_word <= '0;
           beat <= '0;
         end
@@ -291,11 +302,7 @@ module spill_stage
         lead <= '0;
         caught_up <= 1'b1;
       end else begin
-        case ({read_enable, behind_write})
-          2'b10: lead <= lead + 5'd1;
-          2'b01: lead <= lead - 5'd1;
-          default: ;
-        endcase
+        if (read_enable != behind_write) lead <= read_enable ? lead + 5'd1 : lead - 5'd1;
         caught_up <= caught_up_next;
       end
 
