@@ -602,9 +602,9 @@ Eviction arbiter                             1      2,399  LUT4     2,399
 Core registers                               1      1,866  LUT4     1,866
 Combining cache, variant A                   16     1,414  cells    22,624
 Combining cache, variant B                   16     1,520  cells    24,320
-Spill writer, rings and drain (spill_drain)  1      5,264  cells    5,264
-Sum, variant A                                                      57,213 of 83,640
-Sum, variant B                                                      58,909 of 83,640
+Spill writer, rings and drain (spill_drain)  1      5,150  cells    5,150
+Sum, variant A                                                      57,099 of 83,640
+Sum, variant B                                                      58,795 of 83,640
 ===========================================  =====  =====  =======  ================
 
 Overflow rules

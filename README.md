@@ -45,6 +45,7 @@ bf1eba0, and every run that decided something has a record in `runs/`.
 | Crossbar and row parser alone above 125 MHz | `runs/ooc_crossbar.md` |
 | MAC port (rx and tx above 181 MHz), SDRAM lockstep (172.50 MHz, and 174.19 MHz with its two controllers held in boxes 56 rows apart, because every path that leaves a controller now reaches a register through at most one LUT) and register block (151 MHz) alone a third above their clocks | `runs/ooc_mac_port.md`, `runs/ooc_shell.md` |
 | Eviction arbiter alone above 125 MHz (141.7 and 151.3 MHz, seeds 1 and 2), with each cache's ready taken straight from the grant register | `runs/ooc_evict_arbiter.md` |
+| Spill writer, rings and drain alone a third above their clocks, both variants, seeds 1 and 2: sdram_clk 171.35 to 178.57 MHz, tx_clk 191.98 to 228.47 MHz, core_clk 164.28 to 172.59 MHz (RTL of commit 21801f3, frame buffers read through the DP16KD output register, spill stage fill flags on their enable and reset) | `runs/ooc_spill_drain.md`, run 26 |
 | Protocol models of the drain messages and of the cache pipeline, each under five minutes, every planted fault caught; guard proof at full width; proof of the eviction arbiter at its ports (grants, held output, no victim lost, duplicated or reordered, wait of at most 32 cycles), both planted faults caught (run at commit 78fda47) | `make model`, `runs/model_make_model.md`, `runs/model_evict_arbiter.md` |
 | Top-level tests of both variants against the reference model, stream monitors on every internal stream and the drain block-read check: 28 tests per variant pass at commit 78fda47, variant A with its two SDRAM channels one capture clock apart (hot key, distinct keys with PAUSE, overflow, clock loss, bad FCS, each domain reset, mixed 70%, 9,000-byte data and control frames, SDRAM_STATUS with a failed calibration, SOFT_RESET pairs, one test per review finding) | `make test`, in CI |
 | Line coverage of the RTL over the CI tests of both variants: 97.5% of 2,753 lines at commit dd9480d, against the 90% of a release | `make -C tb VARIANT=A coverage`, `B`, `make -C tb coverage-report`, `runs/coverage.md` |
@@ -76,7 +77,6 @@ bf1eba0, and every run that decided something has a record in `runs/`.
 | Variant B SUM(measure × weight) guard | Proved by k-induction with the multiplier outputs replaced by free values in range; it needs more than 32,768 rows on one line and is not reached in simulation. |
 | Key-range filter | Not built. It is planned after the first release. |
 | Drain block-read check | A block may be read again up to 2 µs after a receive clock loss without an error, a margin chosen for the check because a frame's port is chosen before its reads begin; the specification gives no figure for it, so a wrong second read shortly after a loss would pass in the clock-loss tests. |
-| Spill and drain alone | Run 25 of `runs/ooc_spill_drain.md` (RTL of commit 9dad6da, frame buffers read through the DP16KD output register) reaches tx_clk 206.65 to 228.05 MHz, sdram_clk 158.40 to 184.60 MHz and core_clk 158.00 to 167.22 MHz on both variants and seeds 1 and 2. tx_clk and core_clk meet their targets on all four runs. sdram_clk of variant A is below a third above its clock (166.7 MHz) on both seeds (158.40 and 163.32 MHz), limited by the spill-stage decision from the queue into `one_left`, whose logic did not change. The source before the change missed on seed 2 as well (163.51 MHz). |
 | SDRAM pair checks | The unit bench accepts either outcome for a block handed to the controllers just before a core reset, because it cannot be seen at the ports; it tries only channel 1 later than channel 0; the saturated-mix efficiency of the closest seed is 0.6 points above its bound. The board delay sweep (`make sdram-window`) tries both channels and matches the predicted capture clock and failure bit at all 46 points, but runs no mixed traffic, cannot reach capture clocks 6 and 7, and cannot tell the first matching clock from the last. |
 | Eviction arbiter proof | `empty` is proved only in one direction (set only while nothing is held, exact only while no victim is offered), because it is cleared in the cycle of a handshake; cycles with reset asserted are not covered; each victim is cut to a repeated 2-bit field. |
 | Drain pipeline spacing | Three correctness arguments of the retimed drain rest on pipeline spacing (jobs start at least 5 cycles apart, the scan returns to a partition after 16 cycles, retires are 3 cycles apart). They are guarded by simulation-only assertions and the tests, not proved. The spill_drain unit bench prints the ring peak but does not compute it. |

@@ -464,3 +464,93 @@ covers the output register in the 36-bit mode but was not compared with a vendor
 25, `make lint` passes, the unit testbenches pass 12 of 12, the suites pass 28 of 28 on variant A and 28 of 28 on
 variant B, and the four-state runs pass. `make synth` and the packing of variants A and B pass, and in the
 board netlist of variant A the eight frame buffer DP16KD have both modes at OUTREG.
+
+## Spill stage fill state (run 26)
+
+Run 25 of VARIANT 1 was repeated on this branch before the change and gave the same figures on both seeds
+(158.40 and 163.32 MHz on sdram_clk). At 166.7 MHz `scripts/path_report.py` listed four failing sdram_clk
+endpoints on seed 1, all of them fill flags of the spill stage (`one_left` of three partitions and one bit of
+`filled`). Seed 2 failed on `one_left` as well.
+
+```
+clk-to-q  0.40  0.40 Source stage.queue_data_TRELLIS_FF_Q_67.Q
+logic     0.18  1.24 Source stage.in_write_LUT4_Z_C_LUT4_Z.F
+logic     0.18  1.88 Source stage.queue_open_LUT4_B.F
+logic     0.18  2.84 Source stage.take_LUT4_Z.F
+logic     0.18  3.49 Source stage.in_write_LUT4_Z.F
+routing   1.19  4.68 Net stage.in_write (51,6) -> (49,11)
+logic     0.18  6.20 Source rings.write_full_LUT4_C_Z_..._LUT4_Z_9.F
+setup     0.00  6.31 Source stage.one_left_TRELLIS_FF_Q_3.DI
+1.65 ns logic, 4.66 ns routing
+```
+
+The fill state of the 16 partitions (`filled`, `full`, `one_left` and `occupied`, 128 flip-flops) was assigned
+in the writer's block, where a block start cleared the state of its partition after the loop that counted a
+taken word. Synthesis gave none of the 128 flip-flops a clock enable. The take, the head word's partition,
+the clear and the count met in three LUTs in front of every data input, and the take itself came through the
+head word's token bit and open flag, seven LUTs from the queue registers in all.
+
+In run 26 each partition's fill state has a block of its own, with the reset and the block start of that
+partition as its synchronous reset and a taken word of that partition as its enable. In the routed netlists
+all 128 flip-flops have the clear on LSR and `take_select` on CE, and their enable is three LUTs from
+flip-flops. A queued token now has its open flag set, its writer match cleared and no partition selected, so
+the take and the enables no longer read the token bit. The stage behaves the same cycle for cycle, and the
+clear still wins over a take of its partition in the same cycle, as the later assignment did before.
+
+The spill stage, the key restore and the ring pointers are the same in both variants, because a partial has
+the same 192-bit format in both and the inverse hash does not depend on the variant. Inside spill_drain the
+variants differ only in the variant number of the frame flags, so the gap between them in run 25 came from
+placement and not from the logic.
+
+Run 26 is the RTL of commit 21801f3, with the commands of run 25. The run 25 figures of VARIANT 2 were not
+repeated, because no RTL had changed since run 25 and VARIANT 1 reproduced them exactly. Figures are in MHz.
+
+| Variant | Seed | sdram_clk run 25 | sdram_clk run 26 | tx_clk run 25 | tx_clk run 26 | core_clk run 25 | core_clk run 26 |
+|---|---|---|---|---|---|---|---|
+| 1 | 1 | 158.40 | 178.57 | 228.05 | 228.47 | 158.00 | 168.46 |
+| 1 | 2 | 163.32 | 174.52 | 219.25 | 216.17 | 167.22 | 164.28 |
+| 2 | 1 | 184.60 | 171.35 | 206.65 | 207.04 | 165.07 | 166.78 |
+| 2 | 2 | 178.67 | 177.97 | 212.68 | 191.98 | 164.77 | 172.59 |
+
+All three clocks meet their out-of-context targets (166.7, 166.7 and 125 MHz) on both seeds and both
+variants, and `scripts/path_report.py` lists no failing endpoint on any of the four. The longest spill stage
+path is now the registered open flag of a queue entry (5.44 and 5.16 ns on VARIANT 1, seeds 1 and 2, against
+6.31 and 6.12 ns into `one_left` before). The worst sdram_clk paths have moved to the drain scheduler, from the
+frame table count through the job start into the reset of `job_resend` (5.60 ns, VARIANT 1 seed 1), from the
+record count into `handover_length` (5.73 ns, VARIANT 1 seed 2) and from `settled` into `table_count`
+(5.62 ns, VARIANT 2 seed 2), and on VARIANT 2 seed 1 to the read side of the spill FIFO:
+
+```
+clk-to-q  0.40  0.40 Source spill_fifo.read_valid_TRELLIS_FF_Q.Q
+routing   1.14  1.53 Net stage_valid (59,4) -> (60,12)
+logic     0.18  1.71 Source stage.load_LUT4_Z.F
+logic     0.33  3.35 Source spill_fifo.read_next_CCU2C_S0$CCU2_COMB0.F
+logic     0.18  5.72 Source spill_fifo.read_valid_TRELLIS_FF_Q_DI_LUT4_Z.F
+setup     0.00  5.84 Source spill_fifo.read_valid_TRELLIS_FF_Q.DI
+1.85 ns logic, 3.98 ns routing
+```
+
+| Resource, VARIANT 1 | Run 25 | Run 26 |
+|---|---|---|
+| Logic cells (TRELLIS_COMB) | 5,264 | 5,150 |
+| LUT4 | 3,286 | 3,172 |
+| CCU2C | 496 | 496 |
+| Flip-flops | 3,161 | 3,161 |
+| DP16KD | 10 | 10 |
+
+With the source of run 26, `make lint` passes, the spill_drain unit testbench passes on seeds 1 and 2, the
+suites pass 28 of 28 on variant A and 28 of 28 on variant B (one test at a time), the four-state runs of A
+and B pass, and the drain protocol model finds no error (830,862 states, 72 s on one thread). The model
+describes the protocol and not this RTL, so it says nothing about the change. The planted fault
+`drain_staging_skip` of `tests/unit/plant_faults.sh` still applies to the new source and is caught.
+
+A fault planted in the change, the enables taken from `take_base` so that a word held back by a closed
+partition still counts, was caught by the unit testbench (first `block 300040 holds key 02d73a65 of
+partition 14` at 22.5 µs, then the staging flag check at 215 µs) and stopped test_hot_key and mixed_70 of
+variant A with `spill_stage: staging flag opens partition`.
+
+## Not checked at run 26
+
+Only seeds 1 and 2 were run, and only out of context, so the change has not been placed and routed at full
+size. The smallest margin is 0.16 ns on sdram_clk (VARIANT 2 seed 1, the spill FIFO path above), which the
+change did not touch. `make netlist-smoke`, `make mutate` and the full-rate runs were not run on this source.
