@@ -491,11 +491,13 @@ the clear and the count met in three LUTs in front of every data input, and the 
 head word's token bit and open flag, seven LUTs from the queue registers in all.
 
 In run 26 each partition's fill state has a block of its own, with the reset and the block start of that
-partition as its synchronous reset and a taken word of that partition as its enable. In the routed netlists
-all 128 flip-flops have the clear on LSR and `take_select` on CE, and their enable is three LUTs from
-flip-flops. A queued token now has its open flag set, its writer match cleared and no partition selected, so
-the take and the enables no longer read the token bit. The stage behaves the same cycle for cycle, and the
-clear still wins over a take of its partition in the same cycle, as the later assignment did before.
+partition as its synchronous reset and a taken word of that partition as its enable. In the routed netlist of
+VARIANT 1 seed 1 all 128 flip-flops have the clear on LSR and `take_select` on CE, and their enable is three
+LUTs from flip-flops (the other three netlists were not inspected). A queued token now has its open flag set,
+its writer match cleared and no partition selected, so the take and the enables no longer read the token
+bit. The stage behaves the same cycle for cycle, and the clear still wins over a take of its partition in the
+same cycle, as the later assignment did before. This equivalence was argued from the source and the tests,
+and was not checked with an equivalence tool.
 
 The spill stage, the key restore and the ring pointers are the same in both variants, because a partial has
 the same 192-bit format in both and the inverse hash does not depend on the variant. Inside spill_drain the
