@@ -498,8 +498,8 @@ its writer match cleared and no partition selected, so the take and the enables 
 bit. The stage behaves the same cycle for cycle, and the clear still wins over a take of its partition in the
 same cycle, as the later assignment did before. This equivalence was argued from the source and the tests.
 A bounded check of the two stages side by side (outputs and staging RAM inputs compared, SymbiYosys with abc
-bmc3) found no difference in the first 14 cycles after reset but needed over six minutes for the fifteenth
-and was stopped, long before a partition fills, so it decides nothing and is not kept.
+bmc3) found no difference in the first 14 cycles after reset, then ran for more than eight minutes on a single
+further cycle and was stopped. That is long before a partition fills, so it decides nothing and is not kept.
 
 The spill stage, the key restore and the ring pointers are the same in both variants, because a partial has
 the same 192-bit format in both and the inverse hash does not depend on the variant. Inside spill_drain the
