@@ -297,6 +297,18 @@ the time from the choice of a port to the last block read of the frame. A flush
 pads the last block of a run and writes it before the read, so a flush never
 reads a block twice.
 
+Configuration copies
+--------------------
+
+An assertion in the shell compares, at every core_clk edge, the core_clk copy of
+the configuration in each MAC port with the shell registers of the register
+block. It is skipped while ``register_reset`` or the port's copy of it is
+asserted, and while a write is on ``config_write`` or in the port's input
+register. A difference fails the test. The assertion is compiled into every
+RTL build of the testbench, but the suite writes only ``PORT_IP`` of port 2 and
+``HOST_UDP_PORT`` (test_dr09_config_resend), so the other fields are compared
+only at their reset values.
+
 Reset watch
 -----------
 

@@ -1,9 +1,7 @@
 module mac_port
   import shell_pkg::*;
 #(
-  /* verilator lint_off UNUSEDPARAM */
   parameter int PORT_INDEX = 0,
-  /* verilator lint_on UNUSEDPARAM */
   // the PHY centres RXD on RXC. the data are delayed by about the insertion
   // delay of the primary clock tree, assumed near 2 ns (80 taps of about 25 ps),
   // so the window stays centred at IDDRX1F.
@@ -44,8 +42,10 @@ module mac_port
   input  logic [7:0]   control_reply_data,
   input  logic         control_reply_last,
 
-  input  port_config_t port_config,
-  output port_status_t status,
+  input  config_write_t config_write,
+  input  logic [3:0]   status_select,
+  output logic [31:0]  status_word,
+  output port_flags_t  flags,
 
   input  logic         drain_valid,
   output logic         drain_ready,
@@ -80,7 +80,50 @@ module mac_port
 
   assign fifo_read_reset = core_reset || rx_reset_core;
 
-  // configuration copies
+  // configuration, kept in step with the register block by its writes
+  logic         write_valid, write_all_ports;
+  logic [4:0]   write_index;
+  logic [31:0]  write_value;
+  port_config_t port_config;
+
+  always_ff @(posedge core_clk) begin
+    if (register_reset) write_valid <= 1'b0;
+    else write_valid <= config_write.valid && (config_write.all_ports || config_write.port == 2'(PORT_INDEX));
+    write_all_ports <= config_write.all_ports;
+    write_index <= config_write.index;
+    write_value <= config_write.value;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (register_reset) begin
+      port_config <= config_reset(2'(PORT_INDEX));
+    end else if (write_valid && !write_all_ports) begin
+      case (write_index)
+        5'h00: port_config.mac[47:32] <= write_value[15:0];
+        5'h01: port_config.mac[31:0] <= write_value;
+        5'h02: port_config.ip <= write_value;
+        5'h03: port_config.enable <= write_value[0];
+        default: ;
+      endcase
+    end else if (write_valid) begin
+      case (write_index)
+        5'h06: port_config.data_port <= write_value[15:0];
+        5'h07: port_config.control_port <= write_value[15:0];
+        5'h08: port_config.host_mac[47:32] <= write_value[15:0];
+        5'h09: port_config.host_mac[31:0] <= write_value;
+        5'h0A: port_config.host_ip <= write_value;
+        5'h0B: port_config.host_port <= write_value[15:0];
+        5'h0C: port_config.xoff_bytes <= write_value[15:0];
+        5'h0D: port_config.xon_bytes <= write_value[15:0];
+        5'h0E: port_config.xoff_frames <= write_value[7:0];
+        5'h0F: port_config.xon_frames <= write_value[7:0];
+        5'h10: port_config.pause_quanta <= write_value[15:0];
+        default: ;
+      endcase
+    end
+  end
+
+  // copies in the receive and transmit clocks
   receive_config_t  rx_config_source, rx_config;
   transmit_config_t tx_config_source, tx_config;
   logic             rx_config_valid, tx_config_valid;
@@ -406,7 +449,7 @@ module mac_port
   logic [3:0]  tx_toggles_seen, tx_toggles_before;
   logic        paused_seen, xoff_seen, rx_configured_seen, tx_configured_seen;
   logic [11:0] increments, pending;
-  logic [31:0] counters [12];
+  logic [31:0] counters [STATUS_COUNTERS];
   logic [3:0]  slot, slot_read;
   logic [31:0] slot_value;
   logic        slot_hit;
@@ -454,22 +497,19 @@ module mac_port
     else if (peak_valid && peak_core > fifo_peak) fifo_peak <= peak_core;
   end
 
-  assign status.rx_data_frames = counters[0];
-  assign status.rx_control_frames = counters[1];
-  assign status.rx_fcs_errors = counters[2];
-  assign status.rx_format_errors = counters[3];
-  assign status.rx_cut_frames = counters[4];
-  assign status.rx_dropped = counters[5];
-  assign status.rx_pause_frames = counters[6];
-  assign status.tx_pause_frames = counters[7];
-  assign status.tx_drain_frames = counters[8];
-  assign status.tx_control_frames = counters[9];
-  assign status.arp_replies = counters[10];
-  assign status.clock_loss_events = counters[11];
-  assign status.rx_fifo_peak = fifo_peak;
-  assign status.up = port_up;
-  assign status.paused = paused_seen;
-  assign status.xoff = xoff_seen;
-  assign status.configured = rx_configured_seen && tx_configured_seen;
+  // one word for the register block
+  logic [3:0] select_in;
+
+  always_ff @(posedge core_clk) begin
+    select_in <= status_select;
+    if (select_in == STATUS_FIFO_PEAK) status_word <= {16'd0, fifo_peak};
+    else if (select_in < 4'(STATUS_COUNTERS)) status_word <= counters[select_in];
+    else status_word <= 32'd0;
+  end
+
+  assign flags.up = port_up;
+  assign flags.paused = paused_seen;
+  assign flags.xoff = xoff_seen;
+  assign flags.configured = rx_configured_seen && tx_configured_seen;
 
 endmodule

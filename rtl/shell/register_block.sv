@@ -26,8 +26,10 @@ module register_block
 
   input  logic [1:0]         variant_id,
   input  logic [15:0]        epoch,
-  output port_config_t [3:0] port_config,
-  input  port_status_t [3:0] port_status,
+  output config_write_t      config_write,
+  output logic [3:0]         status_select,
+  input  logic [3:0][31:0]   status_word,
+  input  port_flags_t [3:0]  port_flags,
   input  logic               sdram_calibrated,
   input  logic [9:0]         sdram_calibration,
   output logic [6:0]         soft_reset,
@@ -40,6 +42,10 @@ module register_block
   localparam int OPS_MAX = 64;
   localparam int CORE_TIMEOUT = 31;
   localparam int BUSY_WAIT = 8;
+
+  // A counter read waits for status_select to leave this block, to be
+  // registered in the port and to return as the port's registered word.
+  localparam int STATUS_WAIT = 2;
 
   localparam logic [1:0] STATUS_OK = 2'd0;
   localparam logic [1:0] STATUS_UNKNOWN = 2'd1;
@@ -143,7 +149,8 @@ module register_block
   logic [31:0]  global_value;
   logic         port_known;
   logic         global_known;
-  port_status_t selected_status;
+  logic         counter_op;
+  port_config_t [3:0] reset_config;
 
   // request intake
   assign request_waiting = control_request_valid & ~request_reset;
@@ -249,13 +256,17 @@ module register_block
     end
   end
 
+  // port counters
+  assign counter_op = op_address[15:7] == 9'b000000_010 && op_address[4:0] >= 5'h04 && op_address[4:0] <= 5'h10;
+
+  always_ff @(posedge clk) status_select <= 4'(op_address[4:0] - 5'h04);
+
   // shell register decode, registered in the cycle after the operation is loaded
   always_comb begin
     logic [1:0]   p;
     logic [4:0]   offset;
     p = op_address[6:5];
     offset = op_address[4:0];
-    selected_status = port_status[p];
 
     global_known = 1'b1;
     case (op_address[9:0])
@@ -265,11 +276,11 @@ module register_block
       10'h003: global_value = {16'd0, epoch};
       10'h004: global_value = 32'd0;
       10'h005: global_value = {16'd0,
-                               port_enable[3] && port_status[3].configured, port_enable[2] && port_status[2].configured,
-                               port_enable[1] && port_status[1].configured, port_enable[0] && port_status[0].configured,
-                               port_status[3].xoff, port_status[2].xoff, port_status[1].xoff, port_status[0].xoff,
-                               port_status[3].paused, port_status[2].paused, port_status[1].paused, port_status[0].paused,
-                               port_status[3].up, port_status[2].up, port_status[1].up, port_status[0].up};
+                               port_enable[3] && port_flags[3].configured, port_enable[2] && port_flags[2].configured,
+                               port_enable[1] && port_flags[1].configured, port_enable[0] && port_flags[0].configured,
+                               port_flags[3].xoff, port_flags[2].xoff, port_flags[1].xoff, port_flags[0].xoff,
+                               port_flags[3].paused, port_flags[2].paused, port_flags[1].paused, port_flags[0].paused,
+                               port_flags[3].up, port_flags[2].up, port_flags[1].up, port_flags[0].up};
       10'h006: global_value = {16'd0, data_udp_port};
       10'h007: global_value = {16'd0, control_udp_port};
       10'h008: global_value = {16'd0, host_mac_high};
@@ -295,20 +306,7 @@ module register_block
       5'h01: port_value = port_mac_low[p];
       5'h02: port_value = port_ip[p];
       5'h03: port_value = {31'd0, port_enable[p]};
-      5'h04: port_value = selected_status.rx_data_frames;
-      5'h05: port_value = selected_status.rx_control_frames;
-      5'h06: port_value = selected_status.rx_fcs_errors;
-      5'h07: port_value = selected_status.rx_format_errors;
-      5'h08: port_value = selected_status.rx_cut_frames;
-      5'h09: port_value = selected_status.rx_dropped;
-      5'h0A: port_value = selected_status.rx_pause_frames;
-      5'h0B: port_value = selected_status.tx_pause_frames;
-      5'h0C: port_value = selected_status.tx_drain_frames;
-      5'h0D: port_value = selected_status.tx_control_frames;
-      5'h0E: port_value = selected_status.arp_replies;
-      5'h0F: port_value = selected_status.clock_loss_events;
-      5'h10: port_value = {16'd0, selected_status.rx_fifo_peak};
-      default: port_value = 32'd0;
+      default: port_value = status_word[p];
     endcase
   end
 
@@ -328,7 +326,8 @@ module register_block
     commit = 1'b0;
     commit_status = STATUS_OK;
     commit_data = 32'd0;
-    if (state == EXECUTE && !(core_op && (!core_busy || wait_count != 5'(BUSY_WAIT)))) begin
+    if (state == EXECUTE && !(core_op && (!core_busy || wait_count != 5'(BUSY_WAIT)))
+        && !(counter_op && wait_count != 5'(STATUS_WAIT))) begin
       commit = 1'b1;
       if (op_code > 8'd1) commit_status = STATUS_UNKNOWN;
       else if (core_op) commit_status = STATUS_BUSY;
@@ -437,7 +436,7 @@ module register_block
   end
 
   logic unused_bits;
-  assign unused_bits = ^{buffer_read_word[23:16], selected_status[3:0]};
+  assign unused_bits = ^buffer_read_word[23:16];
 
   assign reg_write = op_code == 8'd1;
   assign reg_address = op_address[9:0];
@@ -516,25 +515,30 @@ module register_block
   logic write_strobe;
   assign write_strobe = commit && state == EXECUTE && op_code == 8'd1 && shell_writable;
 
+  // the ports reset their own copies to the same values
+  for (genvar p = 0; p < 4; p++) begin : reset_value
+    assign reset_config[p] = config_reset(2'(p));
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      data_udp_port <= 16'h5AB0;
-      control_udp_port <= 16'h5AB1;
-      host_mac_high <= 16'h0200;
-      host_mac_low <= 32'h0000_0001;
-      host_ip <= 32'hC0A8_0A01;
-      host_udp_port <= 16'h5AB2;
-      xoff_bytes <= 16'd4608;
-      xon_bytes <= 16'd2048;
-      xoff_frames <= 8'd24;
-      xon_frames <= 8'd8;
-      pause_quanta <= 16'hFFFF;
+      data_udp_port <= reset_config[0].data_port;
+      control_udp_port <= reset_config[0].control_port;
+      host_mac_high <= reset_config[0].host_mac[47:32];
+      host_mac_low <= reset_config[0].host_mac[31:0];
+      host_ip <= reset_config[0].host_ip;
+      host_udp_port <= reset_config[0].host_port;
+      xoff_bytes <= reset_config[0].xoff_bytes;
+      xon_bytes <= reset_config[0].xon_bytes;
+      xoff_frames <= reset_config[0].xoff_frames;
+      xon_frames <= reset_config[0].xon_frames;
+      pause_quanta <= reset_config[0].pause_quanta;
       scratch <= 32'd0;
       for (int p = 0; p < 4; p++) begin
-        port_mac_high[p] <= 16'h025A;
-        port_mac_low[p] <= 32'hB000_0000 + 32'(p);
-        port_ip[p] <= 32'hC0A8_0A10 + 32'(p);
-        port_enable[p] <= 1'b1;
+        port_mac_high[p] <= reset_config[p].mac[47:32];
+        port_mac_low[p] <= reset_config[p].mac[31:0];
+        port_ip[p] <= reset_config[p].ip;
+        port_enable[p] <= reset_config[p].enable;
       end
     end else if (write_strobe) begin
       if (op_address[9:7] == 3'b010) begin
@@ -565,21 +569,34 @@ module register_block
     end
   end
 
-  // configuration to the ports
-  for (genvar p = 0; p < 4; p++) begin : port_copy
-    assign port_config[p].mac = {port_mac_high[p], port_mac_low[p]};
-    assign port_config[p].ip = port_ip[p];
-    assign port_config[p].enable = port_enable[p];
-    assign port_config[p].data_port = data_udp_port;
-    assign port_config[p].control_port = control_udp_port;
-    assign port_config[p].host_mac = {host_mac_high, host_mac_low};
-    assign port_config[p].host_ip = host_ip;
-    assign port_config[p].host_port = host_udp_port;
-    assign port_config[p].xoff_bytes = xoff_bytes;
-    assign port_config[p].xon_bytes = xon_bytes;
-    assign port_config[p].xoff_frames = xoff_frames;
-    assign port_config[p].xon_frames = xon_frames;
-    assign port_config[p].pause_quanta = pause_quanta;
+  // write bus to the ports
+  always_ff @(posedge clk) begin
+    config_write.valid <= !reset && write_strobe;
+    config_write.all_ports <= op_address[9:7] != 3'b010;
+    config_write.port <= op_address[6:5];
+    config_write.index <= op_address[4:0];
+    config_write.value <= op_data;
   end
+
+`ifndef SYNTHESIS
+  // what every port's copy must hold once no write is in flight
+  port_config_t [3:0] expected_config;
+
+  for (genvar p = 0; p < 4; p++) begin : expected
+    assign expected_config[p].mac = {port_mac_high[p], port_mac_low[p]};
+    assign expected_config[p].ip = port_ip[p];
+    assign expected_config[p].enable = port_enable[p];
+    assign expected_config[p].data_port = data_udp_port;
+    assign expected_config[p].control_port = control_udp_port;
+    assign expected_config[p].host_mac = {host_mac_high, host_mac_low};
+    assign expected_config[p].host_ip = host_ip;
+    assign expected_config[p].host_port = host_udp_port;
+    assign expected_config[p].xoff_bytes = xoff_bytes;
+    assign expected_config[p].xon_bytes = xon_bytes;
+    assign expected_config[p].xoff_frames = xoff_frames;
+    assign expected_config[p].xon_frames = xon_frames;
+    assign expected_config[p].pause_quanta = pause_quanta;
+  end
+`endif
 
 endmodule

@@ -123,8 +123,10 @@ module shell
   logic [3:0][7:0]    control_request_data;
   logic [3:0]         control_reply_valid, control_reply_ready, control_reply_last;
   logic [3:0][7:0]    control_reply_data;
-  port_config_t [3:0] port_config;
-  port_status_t [3:0] port_status;
+  config_write_t      config_write;
+  logic [3:0]         status_select;
+  logic [3:0][31:0]   status_word;
+  port_flags_t [3:0]  port_flags;
   logic [3:0]         mac_rx_valid, mac_rx_ready, mac_rx_last;
   logic [3:0][31:0]   mac_rx_data;
   logic [3:0][10:0]   mac_rx_length;
@@ -167,8 +169,10 @@ module shell
       .control_reply_ready(control_reply_ready[p]),
       .control_reply_data(control_reply_data[p]),
       .control_reply_last(control_reply_last[p]),
-      .port_config(port_config[p]),
-      .status(port_status[p]),
+      .config_write(config_write),
+      .status_select(status_select),
+      .status_word(status_word[p]),
+      .flags(port_flags[p]),
       .drain_valid(mac_drain_valid[p]),
       .drain_ready(mac_drain_ready[p]),
       .drain_data(mac_drain_data[p]),
@@ -200,6 +204,17 @@ module shell
       .out_ready(mac_drain_ready[p]),
       .out_data({mac_drain_data[p], mac_drain_last[p], mac_drain_length[p]})
     );
+
+`ifndef SYNTHESIS
+    // Both copies are reset by register_reset, the port's one cycle later, and
+    // a write reaches the port's copy two cycles after the register block's.
+    always_ff @(posedge core_clk) begin
+      if (!register_reset && !port_register_reset && !config_write.valid && !u_mac_port.write_valid
+          && u_mac_port.port_config != u_register_block.expected_config[p])
+        $error("shell: port %0d configuration %h differs from the registers %h", p,
+               u_mac_port.port_config, u_register_block.expected_config[p]);
+    end
+`endif
   end
 
   // registers and control port
@@ -246,8 +261,10 @@ module shell
     .reg_error(block_error),
     .variant_id(variant_q),
     .epoch(epoch_source),
-    .port_config(port_config),
-    .port_status(port_status),
+    .config_write(config_write),
+    .status_select(status_select),
+    .status_word(status_word),
+    .port_flags(port_flags),
     .sdram_calibrated(sdram_calibrated),
     .sdram_calibration(sdram_calibration),
     .soft_reset(soft_reset),

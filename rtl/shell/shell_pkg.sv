@@ -16,25 +16,44 @@ package shell_pkg;
     logic [15:0] pause_quanta;
   } port_config_t;
 
+  function automatic port_config_t config_reset(input logic [1:0] port);
+    port_config_t value;
+    value.mac = {16'h025A, 32'hB000_0000 + 32'(port)};
+    value.ip = 32'hC0A8_0A10 + 32'(port);
+    value.enable = 1'b1;
+    value.data_port = 16'h5AB0;
+    value.control_port = 16'h5AB1;
+    value.host_mac = 48'h0200_0000_0001;
+    value.host_ip = 32'hC0A8_0A01;
+    value.host_port = 16'h5AB2;
+    value.xoff_bytes = 16'd4608;
+    value.xon_bytes = 16'd2048;
+    value.xoff_frames = 8'd24;
+    value.xon_frames = 8'd8;
+    value.pause_quanta = 16'hFFFF;
+    return value;
+  endfunction
+
+  // shell register write, sent to every port
   typedef struct packed {
-    logic [31:0] rx_data_frames;
-    logic [31:0] rx_control_frames;
-    logic [31:0] rx_fcs_errors;
-    logic [31:0] rx_format_errors;
-    logic [31:0] rx_cut_frames;
-    logic [31:0] rx_dropped;
-    logic [31:0] rx_pause_frames;
-    logic [31:0] tx_pause_frames;
-    logic [31:0] tx_drain_frames;
-    logic [31:0] tx_control_frames;
-    logic [31:0] arp_replies;
-    logic [31:0] clock_loss_events;
-    logic [15:0] rx_fifo_peak;
-    logic        up;
-    logic        paused;
-    logic        xoff;
-    logic        configured;
-  } port_status_t;
+    logic        valid;
+    logic        all_ports;
+    logic [1:0]  port;
+    logic [4:0]  index;
+    logic [31:0] value;
+  } config_write_t;
+
+  // levels read together in PORT_STATUS
+  typedef struct packed {
+    logic up;
+    logic paused;
+    logic xoff;
+    logic configured;
+  } port_flags_t;
+
+  // word read through status_select: counters 0 to 11 in register order, then the FIFO peak
+  localparam int STATUS_COUNTERS = 12;
+  localparam logic [3:0] STATUS_FIFO_PEAK = 4'd12;
 
   // copies held in the receive and transmit clocks
   typedef struct packed {
