@@ -307,7 +307,9 @@ asserted, and while a write is on ``config_write`` or in the port's input
 register. A difference fails the test. The assertion is compiled into every
 RTL build of the testbench, but the suite writes only ``PORT_IP`` of port 2 and
 ``HOST_UDP_PORT`` (test_dr09_config_resend), so the other fields are compared
-only at their reset values.
+only at their reset values. The unit bench ``register_bus`` writes every field
+and reads every port counter through the register block and the port logic
+alone (``tests/unit/README.md``).
 
 Reset watch
 -----------

@@ -81,47 +81,22 @@ module mac_port
   assign fifo_read_reset = core_reset || rx_reset_core;
 
   // configuration, kept in step with the register block by its writes
-  logic         write_valid, write_all_ports;
-  logic [4:0]   write_index;
-  logic [31:0]  write_value;
   port_config_t port_config;
+  logic         write_pending;
+  logic [31:0]  counters [STATUS_COUNTERS];
+  logic [15:0]  fifo_peak;
 
-  always_ff @(posedge core_clk) begin
-    if (register_reset) write_valid <= 1'b0;
-    else write_valid <= config_write.valid && (config_write.all_ports || config_write.port == 2'(PORT_INDEX));
-    write_all_ports <= config_write.all_ports;
-    write_index <= config_write.index;
-    write_value <= config_write.value;
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (register_reset) begin
-      port_config <= config_reset(2'(PORT_INDEX));
-    end else if (write_valid && !write_all_ports) begin
-      case (write_index)
-        5'h00: port_config.mac[47:32] <= write_value[15:0];
-        5'h01: port_config.mac[31:0] <= write_value;
-        5'h02: port_config.ip <= write_value;
-        5'h03: port_config.enable <= write_value[0];
-        default: ;
-      endcase
-    end else if (write_valid) begin
-      case (write_index)
-        5'h06: port_config.data_port <= write_value[15:0];
-        5'h07: port_config.control_port <= write_value[15:0];
-        5'h08: port_config.host_mac[47:32] <= write_value[15:0];
-        5'h09: port_config.host_mac[31:0] <= write_value;
-        5'h0A: port_config.host_ip <= write_value;
-        5'h0B: port_config.host_port <= write_value[15:0];
-        5'h0C: port_config.xoff_bytes <= write_value[15:0];
-        5'h0D: port_config.xon_bytes <= write_value[15:0];
-        5'h0E: port_config.xoff_frames <= write_value[7:0];
-        5'h0F: port_config.xon_frames <= write_value[7:0];
-        5'h10: port_config.pause_quanta <= write_value[15:0];
-        default: ;
-      endcase
-    end
-  end
+  port_registers #(.PORT_INDEX(PORT_INDEX)) u_registers (
+    .clk(core_clk),
+    .reset(register_reset),
+    .config_write(config_write),
+    .port_config(port_config),
+    .write_pending(write_pending),
+    .status_select(status_select),
+    .counters(counters),
+    .fifo_peak(fifo_peak),
+    .status_word(status_word)
+  );
 
   // copies in the receive and transmit clocks
   receive_config_t  rx_config_source, rx_config;
@@ -449,7 +424,6 @@ module mac_port
   logic [3:0]  tx_toggles_seen, tx_toggles_before;
   logic        paused_seen, xoff_seen, rx_configured_seen, tx_configured_seen;
   logic [11:0] increments, pending;
-  logic [31:0] counters [STATUS_COUNTERS];
   logic [3:0]  slot, slot_read;
   logic [31:0] slot_value;
   logic        slot_hit;
@@ -490,21 +464,9 @@ module mac_port
     end
   end
 
-  logic [15:0] fifo_peak;
-
   always_ff @(posedge core_clk) begin
     if (register_reset) fifo_peak <= '0;
     else if (peak_valid && peak_core > fifo_peak) fifo_peak <= peak_core;
-  end
-
-  // one word for the register block
-  logic [3:0] select_in;
-
-  always_ff @(posedge core_clk) begin
-    select_in <= status_select;
-    if (select_in == STATUS_FIFO_PEAK) status_word <= {16'd0, fifo_peak};
-    else if (select_in < 4'(STATUS_COUNTERS)) status_word <= counters[select_in];
-    else status_word <= 32'd0;
   end
 
   assign flags.up = port_up;

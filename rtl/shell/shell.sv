@@ -209,7 +209,7 @@ module shell
     // Both copies are reset by register_reset, the port's one cycle later, and
     // a write reaches the port's copy two cycles after the register block's.
     always_ff @(posedge core_clk) begin
-      if (!register_reset && !port_register_reset && !config_write.valid && !u_mac_port.write_valid
+      if (!register_reset && !port_register_reset && !config_write.valid && !u_mac_port.write_pending
           && u_mac_port.port_config != u_register_block.expected_config[p])
         $error("shell: port %0d configuration %h differs from the registers %h", p,
                u_mac_port.port_config, u_register_block.expected_config[p]);

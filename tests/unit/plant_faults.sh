@@ -56,6 +56,10 @@ sdram_search_from_default|sdram_window|shell/sdram_controller.sv|s#search_count 
 sdram_failure_not_flagged|sdram_window|shell/sdram_controller.sv|s#calibration_failed <= !search_found;#calibration_failed <= 1'"'"'b0;#
 sdram_fallback_clock_10|sdram_window|shell/sdram_controller.sv|s#capture_delay <= 4'"'"'(CAPTURE_DEFAULT);#capture_delay <= 4'"'"'(CAPTURE_DEFAULT + 1);#
 lockstep_failure_flags_swapped|sdram_window|shell/sdram_lockstep.sv|s#calibration <= {capture_clock\[1\], capture_clock\[0\], calibration_failed};#calibration <= {capture_clock[1], capture_clock[0], calibration_failed[0], calibration_failed[1]};#
+register_select_off_by_one|register_bus|shell/register_block.sv|s#status_select <= 4'"'"'(op_address\[4:0\] - 5'"'"'h04);#status_select <= 4'"'"'(op_address[4:0] - 5'"'"'h03);#
+register_counter_read_early|register_bus|shell/register_block.sv|s#localparam int STATUS_WAIT = 2;#localparam int STATUS_WAIT = 1;#
+register_port_2_write_lost|register_bus|shell/port_registers.sv|s#config_write.port == 2'"'"'(PORT_INDEX));#config_write.port == 2'"'"'(PORT_INDEX) \&\& PORT_INDEX != 2);#
+register_xon_frames_not_copied|register_bus|shell/port_registers.sv|s#5'"'"'h0F: port_config.xon_frames#5'"'"'h0E: port_config.xon_frames#
 '
 
 # error messages with numbers and hex values taken out, in order of appearance

@@ -26,6 +26,7 @@ spill_drain|spill_drain_tb|core/spill_drain.sv|
 clock_reset|clock_reset_tb|shell/clock_reset.sv|
 sdram_lockstep|sdram_lockstep_tb|shell/sdram_lockstep.sv|tb/tb_report.sv tb/sdram_model.sv
 sdram_lockstep_skew|sdram_lockstep_tb|shell/sdram_lockstep.sv|-GCHANNEL1_DELAY=11.0 tb/tb_report.sv tb/sdram_model.sv
+register_bus|register_bus_tb|shell/register_block.sv|
 "
 
 run_one() {
@@ -43,7 +44,7 @@ run_one() {
   if ! timeout "$build_limit" verilator --binary --timing --build-jobs 1 -Wno-fatal -Wno-TIMESCALEMOD -Wno-DECLFILENAME \
         -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module "$top" $parameters \
         -Mdir "$dir/obj" -o "$top" \
-        "$rtl/common/preagg_pkg.sv" tests/unit/unit_check.sv tests/unit/stream_check.sv \
+        "$rtl/common/preagg_pkg.sv" "$rtl/shell/shell_pkg.sv" tests/unit/unit_check.sv tests/unit/stream_check.sv \
         "$rtl/$dut" "tests/unit/$top.sv" -y "$rtl/common" -y "$rtl/core" -y "$rtl/shell" -y tb/ecp5_sim \
         > "$dir/build.log" 2>&1; then
     echo "FAIL $name: build failed ($(grep -m 1 '%Error' "$dir/build.log" || tail -n 1 "$dir/build.log"))" \

@@ -46,7 +46,14 @@ fault whose pattern no longer matches the RTL counts as missed.
 | `clock_reset` | `clock_reset` with the PLL model of `tb/ecp5_sim` | |
 | `sdram_lockstep` | `sdram_lockstep` with two SDRAM models of `tb/sdram_model.sv`, equal board delays | |
 | `sdram_lockstep_skew` | as above, channel 1 read one clock later | |
+| `register_bus` | `register_block` with four `port_registers`, requests of random reads and writes on random ports | |
 | `sdram_window` | `sdram_lockstep` with two SDRAM models, over the board delays of `tests/cases/sdram_window.txt` | |
+
+`register_bus` keeps a model of the shell registers written from the register
+map, sets the port counters, FIFO peaks and flags between requests, and checks
+every reply and, after every request, each port's configuration copy against
+the model. In every cycle with no write on its way it also compares each copy
+with the registers of the block.
 
 `sdram_window` has its own runner, `tests/unit/sdram_window.sh` (`make
 sdram-window`), because it builds once and runs one simulation per point. Each
