@@ -21,6 +21,9 @@ module port_registers
   logic [4:0]  write_index;
   logic [31:0] write_value;
 
+  // Kept, because synthesis would otherwise merge the input registers of the
+  // four ports into one set, whose outputs then cross the die into logic.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset) write_valid <= 1'b0;
     else write_valid <= config_write.valid && (config_write.all_ports || config_write.port == 2'(PORT_INDEX));
@@ -63,8 +66,10 @@ module port_registers
   // one word for the register block
   logic [3:0] select_in;
 
+  (* keep *)
+  always_ff @(posedge clk) select_in <= status_select;
+
   always_ff @(posedge clk) begin
-    select_in <= status_select;
     if (select_in == STATUS_FIFO_PEAK) status_word <= {16'd0, fifo_peak};
     else if (select_in < 4'(STATUS_COUNTERS)) status_word <= counters[select_in];
     else status_word <= 32'd0;

@@ -259,6 +259,7 @@ module register_block
   // port counters
   assign counter_op = op_address[15:7] == 9'b000000_010 && op_address[4:0] >= 5'h04 && op_address[4:0] <= 5'h10;
 
+  (* keep *)
   always_ff @(posedge clk) status_select <= 4'(op_address[4:0] - 5'h04);
 
   // shell register decode, registered in the cycle after the operation is loaded
@@ -570,6 +571,10 @@ module register_block
   end
 
   // write bus to the ports
+  // Kept, as are the core register port's registers in the shell, because
+  // synthesis would otherwise merge the two sets, which hold the same address
+  // and data.
+  (* keep *)
   always_ff @(posedge clk) begin
     config_write.valid <= !reset && write_strobe;
     config_write.all_ports <= op_address[9:7] != 3'b010;

@@ -272,6 +272,9 @@ module shell
   );
 
   // core boundary, core_clk
+  // Kept, like the register block's write bus, so that synthesis does not
+  // merge the two register sets that hold the same address and data.
+  (* keep *)
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       reg_request <= 1'b0;
