@@ -323,25 +323,25 @@ port holds its own counters, its receive FIFO peak and a core_clk copy of its
 configuration, from which its receive and transmit copies are taken. The block
 and the four ports are joined by narrow buses in core_clk.
 
-=================  =================  =====  ==============================================================================
-Signal             Direction          Width  Content
-=================  =================  =====  ==============================================================================
-``config_write``   block to ports     41     valid, all ports, port, register index and value of every accepted shell write
-``status_select``  block to ports     4      word to read: counters 0 to 11 in register order, 12 the FIFO peak
-``status_word``    each port to block 32     the selected word, registered in the port
-``port_flags``     each port to block 4      up, paused, XOFF and configured, read together in ``PORT_STATUS``
-=================  =================  =====  ==============================================================================
+=================  ==================  =====  ==============================================================================
+Signal             Direction           Width  Content
+=================  ==================  =====  ==============================================================================
+``config_write``   block to ports      41     valid, all ports, port, register index and value of every accepted shell write
+``status_select``  block to ports      4      word to read: counters 0 to 11 in register order, 12 the FIFO peak
+``status_word``    each port to block  32     the selected word, registered in the port
+``port_flags``     each port to block  4      up, paused, XOFF and configured, read together in ``PORT_STATUS``
+=================  ==================  =====  ==============================================================================
 
-A write leaves the block in the cycle after its register is loaded and is
-registered again at each port, so the port's copy changes two core_clk cycles
-after the register. A port takes the writes of its own port registers and of the
-global fields and ignores ``SCRATCH``, ``SOFT_RESET`` and ``REBOOT``. Both
-copies have the same reset values (``config_reset`` in ``shell_pkg``) and the
-same reset, ``register_reset``, which the port takes through its own
-``reset_copy`` one cycle later. Only power-on, the pin and loss of PLL lock
-assert it, and no receive, transmit or core reset touches either copy, so the
-two are equal whenever no write is in flight. A simulation assertion in the
-shell checks this for every port in every cycle.
+A write is put on ``config_write`` by the edge that loads its register and is
+registered again at each port (``port_registers``), so the port's copy changes
+two core_clk cycles after the register. A port takes the writes of its own port
+registers and of the global fields and ignores ``SCRATCH``, ``SOFT_RESET`` and
+``REBOOT``. Both copies have the same reset values (``config_reset`` in
+``shell_pkg``) and the same reset, ``register_reset``, which each port takes
+through a ``reset_copy`` of its own one cycle later. Only power-on, the pin and
+loss of PLL lock assert it, and no receive, transmit or core reset touches
+either copy, so the two are equal whenever no write is in flight. A simulation
+assertion in the shell checks this for every port in every cycle.
 
 A read of a port counter or of ``RX_FIFO_PEAK`` commits two core_clk cycles
 later than a read of any other shell register. The select is registered in the

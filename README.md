@@ -43,12 +43,12 @@ bf1eba0, and every run that decided something has a record in `runs/`.
 | Both variants and the golden image synthesize and pack for the LFE5U-85F | `make synth pack`, in CI |
 | Combining cache alone at 125 MHz or better (a third above 93.75 MHz), both variants, three seeds | `runs/ooc_combining_cache.md` |
 | Crossbar and row parser alone above 125 MHz | `runs/ooc_crossbar.md` |
-| MAC port (rx and tx above 181 MHz), SDRAM lockstep (172.50 MHz, and 174.19 MHz with its two controllers held in boxes 56 rows apart, because every path that leaves a controller now reaches a register through at most one LUT) and register block (151 MHz) alone a third above their clocks | `runs/ooc_mac_port.md`, `runs/ooc_shell.md` |
+| MAC port (rx and tx above 181 MHz), SDRAM lockstep (172.50 MHz, and 174.19 MHz with its two controllers held in boxes 56 rows apart, because every path that leaves a controller now reaches a register through at most one LUT) and register block (132.29 to 133.94 MHz on seeds 1 to 3, with the narrow MAC port buses of commit 1d84103) alone a third above their clocks | `runs/ooc_mac_port.md`, `runs/ooc_shell.md` |
 | Eviction arbiter alone above 125 MHz (141.7 and 151.3 MHz, seeds 1 and 2), with each cache's ready taken straight from the grant register | `runs/ooc_evict_arbiter.md` |
 | Protocol models of the drain messages and of the cache pipeline, each under five minutes, every planted fault caught; guard proof at full width; proof of the eviction arbiter at its ports (grants, held output, no victim lost, duplicated or reordered, wait of at most 32 cycles), both planted faults caught (run at commit 78fda47) | `make model`, `runs/model_make_model.md`, `runs/model_evict_arbiter.md` |
 | Top-level tests of both variants against the reference model, stream monitors on every internal stream and the drain block-read check: 28 tests per variant pass at commit 78fda47, variant A with its two SDRAM channels one capture clock apart (hot key, distinct keys with PAUSE, overflow, clock loss, bad FCS, each domain reset, mixed 70%, 9,000-byte data and control frames, SDRAM_STATUS with a failed calibration, SOFT_RESET pairs, one test per review finding) | `make test`, in CI |
 | Line coverage of the RTL over the CI tests of both variants: 97.5% of 2,753 lines at commit dd9480d, against the 90% of a release | `make -C tb VARIANT=A coverage`, `B`, `make -C tb coverage-report`, `runs/coverage.md` |
-| Unit benches written from the specification (12 benches, with the SDRAM pair at equal and at skewed board delays) and their planted faults caught | `tests/unit/`, in CI; 30 planted faults caught on commit 4b0afbc and the 10 of the SDRAM pair on commit 9fc385f; the board delay sweep of the SDRAM pair matches its prediction at 46 points and catches its 5 planted faults, on the RTL of commit 3c4b2ed (`make sdram-window`, in CI) |
+| Unit benches written from the specification (13 benches, with the SDRAM pair at equal and at skewed board delays, and the register block with the port side of its buses) and their planted faults caught | `tests/unit/`, in CI; 30 planted faults caught on commit 4b0afbc and the 10 of the SDRAM pair on commit 9fc385f; the 4 of the register buses on commit 1d84103; the board delay sweep of the SDRAM pair matches its prediction at 46 points and catches its 5 planted faults, on the RTL of commit 3c4b2ed (`make sdram-window`, in CI) |
 | Full-rate runs on commit ced45a6: DR-02 at 70% hits without PAUSE, four ports draining at once (A 45.79 M rows/s, 69.7% hits; B 45.57 M rows/s, 66.5%), DR-12 variant B full-scale hot key raising PAUSE, all merged equal | `make -C tb VARIANT=A fullrate` and `B`, `runs/fullrate.md` |
 | SDRAM traffic at 70% hits 688 MB/s, within the 700 MB/s of 70% efficiency: drain frames of at most 56 records (seven whole blocks) read each block once, checked in every test by the drain block-read check | `doc/specification.rst` (Rates), `tb/drain_read_check.sv` |
 | Smoke test on the synthesized netlist: golden, A and B pass on the netlists of the RTL of commit dca0d9c (run at commit 20ac267), and A and B again on the RTL of commit 144bfc5, with the drain frame buffers read through the block RAM output register (run at commit 3114666) | `make netlist-smoke`, `runs/netlist_smoke.md` |
@@ -62,7 +62,7 @@ bf1eba0, and every run that decided something has a record in `runs/`.
 
 | Item | State and reason |
 |---|---|
-| Full-size place and route of variant B; timing of variant A | A is placed and routed at full size on the netlist of the RTL of commit 144bfc5 (`make pnr` at commit c19fc1a, static placer, seed 1, nothing bound, router1, 5 h 17 min in all): 62,257 LUT cells (74%), 52,997 flip-flops (63%), 166 of 208 block RAMs, no hold violation, bitstream packs, receive clocks (129.72 to 163.00 MHz) and tx_clk (144.13 MHz) met, but core_clk 82.48 of 93.75 MHz and sdram_clk 120.24 of 125 MHz fail (`runs/pnr_a.md`, `runs/placement_a.png`). core_clk fails on 632 endpoints, 631 of them crossbar `slot_head` enables driven by one flush-busy net across the die; sdram_clk on seven DQ tristate inputs of channel 0 reached from the controller reset copy through one LUT. B (61,200 LUT4 of 83,640, 73%, 80 of 156 multipliers, same RTL) has never finished routing. Its fastest placement is the three-row layout that `make pnr` now uses for B (partition RAMs in rows 22, 46 and 70, each 12 rows from its multipliers, MAC port RAMs beside their pins): on seed 1, 95,081 arcs left after 2 h and 74,953 after 2 h 48 min, when it was stopped because it would have needed more than four further hours; seeds 2 and 3 were slower. With nothing bound the static placer spreads each partition's RAMs and multipliers over most of the die's width and B routes more slowly still. Pin density along the RAM rows was measured and does not explain the slow routing; the MAC ports' status and configuration buses carry 42% of the ports' wire and are not yet narrowed (`runs/pnr_full_size.md`, sixth and seventh series). |
+| Full-size place and route of variant B; timing of variant A | A is placed and routed at full size on the netlist of the RTL of commit 144bfc5 (`make pnr` at commit c19fc1a, static placer, seed 1, nothing bound, router1, 5 h 17 min in all): 62,257 LUT cells (74%), 52,997 flip-flops (63%), 166 of 208 block RAMs, no hold violation, bitstream packs, receive clocks (129.72 to 163.00 MHz) and tx_clk (144.13 MHz) met, but core_clk 82.48 of 93.75 MHz and sdram_clk 120.24 of 125 MHz fail (`runs/pnr_a.md`, `runs/placement_a.png`). core_clk fails on 632 endpoints, 631 of them crossbar `slot_head` enables driven by one flush-busy net across the die; sdram_clk on seven DQ tristate inputs of channel 0 reached from the controller reset copy through one LUT. B (61,200 LUT4 of 83,640, 73%, 80 of 156 multipliers, same RTL) has never finished routing. Its fastest placement is the three-row layout that `make pnr` now uses for B (partition RAMs in rows 22, 46 and 70, each 12 rows from its multipliers, MAC port RAMs beside their pins): on seed 1, 95,081 arcs left after 2 h and 74,953 after 2 h 48 min, when it was stopped because it would have needed more than four further hours; seeds 2 and 3 were slower. With nothing bound the static placer spreads each partition's RAMs and multipliers over most of the die's width and B routes more slowly still. Pin density along the RAM rows was measured and does not explain the slow routing; the MAC ports' status and configuration buses, which carried 42% of the ports' wire there, have since been narrowed (`runs/ooc_shell.md`), but neither variant has been placed at full size with them (`runs/pnr_full_size.md`, sixth and seventh series). |
 | Timing closure of the full images | Not met for A and not shown for B (row above). The golden image (shell with the stand-in core, netlist of commit 585e6aa, regions of commit 19ec059, router1, seed 1) meets every clock with no hold violation and packs: core_clk 108.80, sdram_clk 131.41, tx_clk 168.12, rx clocks 139.26 to 168.61 MHz (`runs/flow_golden_regions.md`, `runs/placement_golden.png`). Only this one seed was run. |
 | Shell regions at full size | With the shell regions of `flow/regions.py`, the static placer's strict legaliser had not finished after 30 minutes on variant A, also after the global clock fix, and an earlier run that got past it made no progress in refinement for 40 minutes. `make pnr` therefore places without regions (`runs/pnr_full_size.md`). The golden image places with them. |
 | Shell placement lock | nextpnr 0.11.1 aborts in the refinement of the static placer when shell cells are bound to sites before placement (`Assertion failure: index < length`, relptr.h), with either binding method and with or without regions (`runs/flow_shell_lock.md`). Locked runs therefore use HeAP (`flow/settings.mk`), which took about five minutes per global iteration at full size. The shell placement check has passed only on a reduced design. |

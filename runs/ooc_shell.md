@@ -11,7 +11,7 @@ yosys -p "read_slang /usr/local/share/yosys/ecp5/cells_bb.v bb.v rtl/common/sdp_
           setattr -unset syn_useioff t:TRELLIS_FF; delete t:ODDRX1F t:TRELLIS_IO; write_json lockstep.json"
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 167 --json lockstep.json --seed 1
 
-yosys -p "read_slang rtl/shell/shell_pkg.sv rtl/common/sdp_ram.sv rtl/shell/register_block.sv \
+yosys -p "read_slang rtl/shell/shell_pkg.sv rtl/common/sdp_ram.sv rtl/common/sync_bits.sv rtl/shell/register_block.sv \
           --top register_block; synth_ecp5 -nowidelut -top register_block; write_json register.json"
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 125 --json register.json --seed 1
 ```
@@ -28,6 +28,7 @@ fabric flip-flops.
 |---|---|---|---|---|---|---|
 | sdram_lockstep (two channels) | 167 MHz | 172.50 MHz | 1,680 | 99 | 1,899 | 2 |
 | register_block | 125 MHz | 151.19 MHz | 2,345 | 25 | 880 | 1 |
+| register_block with the narrow port buses (commit 1d84103) | 125 MHz | 132.29 MHz | 1,201 | 34 | 869 | 2 |
 
 ```
 Info: Max frequency for clock 'clk': 172.50 MHz (PASS at 167.00 MHz)    sdram_lockstep
@@ -170,6 +171,84 @@ multiplexer (18 shell registers and 17 per port, 86 sources of 32 bits) as the
 critical path and as most of the LUTs: 151.19 MHz, 2,345 LUT4, 880 flip-flops.
 The estimate for registers, counters, clocks and resets together is 2,000
 LUTs, so this unit alone is above it.
+
+## Register block with the narrow port buses
+
+On the full-size placement of variant A the buses between the register block
+and the four MAC ports carried 46,756 of half-perimeter wire
+(`runs/pnr_full_size.md`, seventh series). Every port's twelve counters, FIFO
+peak and flags ran to the block in parallel (1,596 nets), and the block drove
+289 bits of configuration to each port (513 nets). The block now sends a 4-bit
+select and takes back one registered 32-bit word per port, and it sends every
+accepted shell write on a 41-bit write bus to all ports. Each port keeps its
+own core_clk copy of its configuration in `port_registers`, from which its
+receive and transmit copies are taken as before. The four flags per port stay
+single wires. A counter read commits two core_clk cycles later.
+
+The first netlist of the change let yosys merge registers with equal inputs.
+The input registers of the four ports became one set whose outputs crossed the
+die into each port's decode, and the block's write bus was merged with the
+shell's registers of the core register port, which hold the same address and
+data. The three register sets now carry `keep`, which costs 128 flip-flops in
+the ports and 41 in the block and the shell.
+
+Before is the tree at commit 6ae1a32 and after is commit 1d84103. The register
+block alone was run with the command above at 125 MHz on seeds 1 to 3. The
+shell figures come from `make synth`, and `mac_port` was synthesized with the
+plain `synth_ecp5 -top mac_port` of `runs/ooc_mac_port.md`.
+
+| Run | Before | After |
+|---|---|---|
+| register_block, LUT4 / CCU2C / FF after synthesis | 2,477 / 41 / 824 | 1,201 / 34 / 869 |
+| register_block, TRELLIS_COMB after packing | 2,687 | 1,389 |
+| register_block, Fmax on seeds 1 / 2 / 3 (MHz) | 132.17 / 138.66 / 139.78 | 132.29 / 133.53 / 133.94 |
+| mac_port alone, LUT4 / FF after synthesis | 2,352 / 3,366 | 2,648 / 3,714 |
+| shell (`build/flow/synth/shell.stat`), LUT4 / CCU2C / FF | 13,996 / 1,728 / 17,305 | 14,018 / 1,721 / 18,742 |
+
+The read multiplexer of the block no longer holds the counters, so its LUTs
+halve, and each port gains a 13-way word multiplexer and the write decode of
+its copy. The shell gains 1,437 flip-flops, nearly all of them the four copies
+of the configuration (289 bits each), the ports' input registers and the
+returned words. On seeds 1 and 3 before the change and on seeds 1 and 2 after
+it, the block's worst path runs from the slot records (`slot_ops`) through the
+reply logic, which the change did not touch. Before the change on seed 2 it was
+the read multiplexer into `shell_value`, and after it on seed 3 the write
+decode into `PORT_MAC_LOW`. The 151.19 MHz of the first table came from an
+older tree.
+
+```
+after, seed 1  7.56 ns  slot_ops.1.1_RAD_TRELLIS_FF_Q_1 -> slot_full_TRELLIS_FF_Q (2.41 ns logic, 5.14 ns routing)
+before, seed 2 7.21 ns  op_address_TRELLIS_FF_Q -> shell_value_TRELLIS_FF_Q_22 (2.03 ns logic, 5.18 ns routing)
+```
+
+The wire was measured on the golden image (shell and stand-in core), which
+places in about seven minutes on one thread. Both netlists came from `make
+synth` and were placed with the committed constraints, the static placer,
+seed 1, `--threads 1`, no regions and `--no-route` (449 s before, 414 s
+after), and were read with `scripts/net_wire.py` under the prefix `u_shell`.
+
+| Nets of the golden placement | Before (nets / wire) | After (nets / wire) |
+|---|---|---|
+| block to ports and back (`port_config`, `port_status`, or `config_write`, `status_select`, `status_word`, `port_flags`) | 2,112 / 18,864 | 185 / 2,565 |
+| port input registers to the copy and the word multiplexer | none | 168 / 5,529 |
+| configuration copy in the ports to the handshake registers | none | 1,092 / 8,914 |
+| receive and transmit handshake registers and copies | 3,080 / 19,367 | 3,080 / 11,238 |
+| all nets of `u_shell.port` | 32,397 / 115,317 | 33,462 / 100,132 |
+| all nets of `u_shell` | 38,650 / 130,726 | 40,086 / 115,845 |
+
+The buses between the block and the ports shrink from 18,864 to 2,565, but
+the copies in the ports and their input registers add 14,443 of wire inside
+the ports, because each port is spread over a large area in this placement.
+The handshake registers, now fed from inside their port, draw together, so
+the shell's wire falls by 11% in all. The placement's own estimate of core_clk
+rose from 93.89 to 97.48 MHz, on one seed and without routing.
+
+Not checked here: A and B were not placed at full size on the new RTL, so the
+46,756 of A's placement has not been measured again, and the golden image
+places the shell differently from A. `mac_port` was not placed and routed alone, so
+its core_clk timing with the copy and the word multiplexer is not measured.
+Out of context the buses between the block and the ports are unconstrained
+ports and are not timed.
 
 ## SDRAM data-bus efficiency
 

@@ -415,7 +415,8 @@ bus would remove most of it; that is an RTL change to the shell and is not made 
   placement so far; it is started first on a quiet machine.
 - Try the three-row layout on more seeds and on A, and find out why binding slows router1 on some placements
   (pin density along the RAM rows was ruled out in the sixth series).
-- Narrow the MAC ports' status and configuration buses (about 85,000 of A's 672,434 of wire, seventh series).
+- Place A and B at full size with the narrow MAC port buses of commit 1d84103 (`runs/ooc_shell.md`) and measure
+  the ports' wire again with `scripts/net_wire.py`.
 - Keep the eviction queue's LUT RAM beside its cache, then read the failing endpoints of the routed runs with
   `scripts/path_report.py` and run the four seeds of the release with the shell locked (HeAP) once the regions
   legalise at full size.
