@@ -1,9 +1,7 @@
 module mac_port
   import shell_pkg::*;
 #(
-  /* verilator lint_off UNUSEDPARAM */
   parameter int PORT_INDEX = 0,
-  /* verilator lint_on UNUSEDPARAM */
   // the PHY centres RXD on RXC. the data are delayed by about the insertion
   // delay of the primary clock tree, assumed near 2 ns (80 taps of about 25 ps),
   // so the window stays centred at IDDRX1F.
@@ -44,8 +42,10 @@ module mac_port
   input  logic [7:0]   control_reply_data,
   input  logic         control_reply_last,
 
-  input  port_config_t port_config,
-  output port_status_t status,
+  input  config_write_t config_write,
+  input  logic [3:0]   status_select,
+  output logic [31:0]  status_word,
+  output port_flags_t  flags,
 
   input  logic         drain_valid,
   output logic         drain_ready,
@@ -80,7 +80,25 @@ module mac_port
 
   assign fifo_read_reset = core_reset || rx_reset_core;
 
-  // configuration copies
+  // configuration, kept in step with the register block by its writes
+  port_config_t port_config;
+  logic         write_pending;
+  logic [31:0]  counters [STATUS_COUNTERS];
+  logic [15:0]  fifo_peak;
+
+  port_registers #(.PORT_INDEX(PORT_INDEX)) u_registers (
+    .clk(core_clk),
+    .reset(register_reset),
+    .config_write(config_write),
+    .port_config(port_config),
+    .write_pending(write_pending),
+    .status_select(status_select),
+    .counters(counters),
+    .fifo_peak(fifo_peak),
+    .status_word(status_word)
+  );
+
+  // copies in the receive and transmit clocks
   receive_config_t  rx_config_source, rx_config;
   transmit_config_t tx_config_source, tx_config;
   logic             rx_config_valid, tx_config_valid;
@@ -406,7 +424,6 @@ module mac_port
   logic [3:0]  tx_toggles_seen, tx_toggles_before;
   logic        paused_seen, xoff_seen, rx_configured_seen, tx_configured_seen;
   logic [11:0] increments, pending;
-  logic [31:0] counters [12];
   logic [3:0]  slot, slot_read;
   logic [31:0] slot_value;
   logic        slot_hit;
@@ -447,29 +464,14 @@ module mac_port
     end
   end
 
-  logic [15:0] fifo_peak;
-
   always_ff @(posedge core_clk) begin
     if (register_reset) fifo_peak <= '0;
     else if (peak_valid && peak_core > fifo_peak) fifo_peak <= peak_core;
   end
 
-  assign status.rx_data_frames = counters[0];
-  assign status.rx_control_frames = counters[1];
-  assign status.rx_fcs_errors = counters[2];
-  assign status.rx_format_errors = counters[3];
-  assign status.rx_cut_frames = counters[4];
-  assign status.rx_dropped = counters[5];
-  assign status.rx_pause_frames = counters[6];
-  assign status.tx_pause_frames = counters[7];
-  assign status.tx_drain_frames = counters[8];
-  assign status.tx_control_frames = counters[9];
-  assign status.arp_replies = counters[10];
-  assign status.clock_loss_events = counters[11];
-  assign status.rx_fifo_peak = fifo_peak;
-  assign status.up = port_up;
-  assign status.paused = paused_seen;
-  assign status.xoff = xoff_seen;
-  assign status.configured = rx_configured_seen && tx_configured_seen;
+  assign flags.up = port_up;
+  assign flags.paused = paused_seen;
+  assign flags.xoff = xoff_seen;
+  assign flags.configured = rx_configured_seen && tx_configured_seen;
 
 endmodule

@@ -43,13 +43,13 @@ bf1eba0, and every run that decided something has a record in `runs/`.
 | Both variants and the golden image synthesize and pack for the LFE5U-85F | `make synth pack`, in CI |
 | Combining cache alone at 125 MHz or better (a third above 93.75 MHz), both variants, three seeds | `runs/ooc_combining_cache.md` |
 | Crossbar and row parser alone above 125 MHz | `runs/ooc_crossbar.md` |
-| MAC port (rx and tx above 181 MHz), SDRAM lockstep (172.50 MHz, and 174.19 MHz with its two controllers held in boxes 56 rows apart, because every path that leaves a controller now reaches a register through at most one LUT) and register block (151 MHz) alone a third above their clocks | `runs/ooc_mac_port.md`, `runs/ooc_shell.md` |
+| MAC port (rx and tx above 181 MHz), SDRAM lockstep (172.50 MHz, and 174.19 MHz with its two controllers held in boxes 56 rows apart, because every path that leaves a controller now reaches a register through at most one LUT) and register block (132.29 to 133.94 MHz on seeds 1 to 3, with the narrow MAC port buses of commit 1d84103) alone a third above their clocks | `runs/ooc_mac_port.md`, `runs/ooc_shell.md` |
 | Eviction arbiter alone above 125 MHz (141.7 and 151.3 MHz, seeds 1 and 2), with each cache's ready taken straight from the grant register | `runs/ooc_evict_arbiter.md` |
 | Spill writer, rings and drain alone a third above their clocks, both variants, seeds 1 and 2: sdram_clk 171.35 to 178.57 MHz, tx_clk 191.98 to 228.47 MHz, core_clk 164.28 to 172.59 MHz (RTL of commit 21801f3, frame buffers read through the DP16KD output register, spill stage fill flags on their enable and reset) | `runs/ooc_spill_drain.md`, run 26 |
 | Protocol models of the drain messages and of the cache pipeline, each under five minutes, every planted fault caught; guard proof at full width; proof of the eviction arbiter at its ports (grants, held output, no victim lost, duplicated or reordered, wait of at most 32 cycles), both planted faults caught (run at commit 78fda47) | `make model`, `runs/model_make_model.md`, `runs/model_evict_arbiter.md` |
 | Top-level tests of both variants against the reference model, stream monitors on every internal stream and the drain block-read check: 28 tests per variant pass at commit 78fda47, variant A with its two SDRAM channels one capture clock apart (hot key, distinct keys with PAUSE, overflow, clock loss, bad FCS, each domain reset, mixed 70%, 9,000-byte data and control frames, SDRAM_STATUS with a failed calibration, SOFT_RESET pairs, one test per review finding) | `make test`, in CI |
 | Line coverage of the RTL over the CI tests of both variants: 97.5% of 2,753 lines at commit dd9480d, against the 90% of a release | `make -C tb VARIANT=A coverage`, `B`, `make -C tb coverage-report`, `runs/coverage.md` |
-| Unit benches written from the specification (12 benches, with the SDRAM pair at equal and at skewed board delays) and their planted faults caught | `tests/unit/`, in CI; 30 planted faults caught on commit 4b0afbc and the 10 of the SDRAM pair on commit 9fc385f; the board delay sweep of the SDRAM pair matches its prediction at 46 points and catches its 5 planted faults, on the RTL of commit 3c4b2ed (`make sdram-window`, in CI) |
+| Unit benches written from the specification (13 benches, with the SDRAM pair at equal and at skewed board delays, and the register block with the port side of its buses) and their planted faults caught | `tests/unit/`, in CI; 30 planted faults caught on commit 4b0afbc and the 10 of the SDRAM pair on commit 9fc385f; the 4 of the register buses on commit 1d84103; the board delay sweep of the SDRAM pair matches its prediction at 46 points and catches its 5 planted faults, on the RTL of commit 3c4b2ed (`make sdram-window`, in CI) |
 | Full-rate runs on commit ced45a6: DR-02 at 70% hits without PAUSE, four ports draining at once (A 45.79 M rows/s, 69.7% hits; B 45.57 M rows/s, 66.5%), DR-12 variant B full-scale hot key raising PAUSE, all merged equal | `make -C tb VARIANT=A fullrate` and `B`, `runs/fullrate.md` |
 | SDRAM traffic at 70% hits 688 MB/s, within the 700 MB/s of 70% efficiency: drain frames of at most 56 records (seven whole blocks) read each block once, checked in every test by the drain block-read check | `doc/specification.rst` (Rates), `tb/drain_read_check.sv` |
 | Smoke test on the synthesized netlist: golden, A and B pass on the netlists of the RTL of commit dca0d9c (run at commit 20ac267), and A and B again on the RTL of commit 144bfc5, with the drain frame buffers read through the block RAM output register (run at commit 3114666) | `make netlist-smoke`, `runs/netlist_smoke.md` |
