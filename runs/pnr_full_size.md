@@ -409,10 +409,66 @@ the ports' wire, 42%.
 Reading the status through a narrow per-port multiplexer and sending the configuration over a narrow serial
 bus would remove most of it; that is an RTL change to the shell and is not made here.
 
+## Eighth series: the same placement under load, router2 congestion maps and the ground net
+
+The three-row seed-1 placement of B from the seventh series (RTL of commit 144bfc5) was routed again with
+router1, on a machine that was also compiling and running testbenches on about ten cores. router1 is
+deterministic, and it retraced the seventh-series run arc for arc, but 2.1 times slower: 108,000 arcs took
+783.72 s of routing against 374.99 s. At that rate the route would have needed far longer than the session, and
+even at the quiet rate the seventh series points to more than seven hours (74,953 arcs left after 168 minutes,
+falling by about 270 a minute), so it was stopped after 17 minutes. A full-size route of B must run alone.
+
+The same placement was then used to find where B's wire demand lies, with router2 on four threads (its settings
+written into the placed netlist by `flow/route_settings.py`):
+
+| Iteration | router2 as in the second series (A) | `router2/alt-weights` | `router2/histCongWeight` 4 |
+|---|---|---|---|
+| 1 | 116,015 | 61,988 | 107,091 |
+| 4 | 38,995 | 40,178 | 50,684 |
+| 6 | | 35,121 | |
+| 10 | | 30,238 | |
+| 16 | | 27,292 (heat-map run) | |
+| 22 | | 26,579 | |
+
+The figures are wires used by more than one net. With the alternative weights the overuse falls fastest, but by
+about 1% an iteration after the tenth, the same course as every earlier router2 run, and both runs were
+stopped. A third run with the alternative weights wrote router2's congestion maps (`router2/heatmap`). After
+six iterations the 35,704 overused wires were spread over the die with the most in columns 15 to 25 (the MAC
+ports and the partitions at the left end of the RAM rows) and in rows 20 to 40, around RAM row 22 and its
+multiplier row. By wire type, 10,969 were local wires inside a tile (type NONE, the input multiplexers of the
+slices), 8,087 vertical and 3,031 plus 2,335 horizontal length-2 and length-1 wires, and 5,348 horizontal
+length-6 wires, so the shortage is in the short wires that reach the slices, not in the long lines. By unit,
+the partitions carried 25,629 of the overuse, the MAC ports 19,823, the crossbar 6,346 and the ports' status
+and configuration buses 2,375 and 2,364.
+
+The most overused single net was the shared ground net (913 wires). It had 5,137 sinks from one driver across
+the whole die: 3,008 read-address inputs of the caches' eviction queue LUT RAMs and 164 plus 164 of the unhash
+payload LUT RAM, 798 write-address inputs, 117 I/O register resets and 224 constant multiplier inputs.
+nextpnr folds a constant into a logic LUT but cannot do so for a LUT RAM address. The queue (eight places) and
+the payload memory (four) now use all 16 words of their LUT RAMs with the spare address bits copying used ones
+(commit ff7ca3b), so no LUT RAM input is tied off. The next netlists (commit ff7ca3b, with the SDRAM I/O
+register change) were placed again with the three-row layout on seed 1 (wire 730,091 against 734,751) and
+probed the same way:
+
+| router2 `alt-weights`, overused wires | Iteration 1 | 4 | 6 |
+|---|---|---|---|
+| RTL of 144bfc5 | 61,988 | 40,178 | 35,121 |
+| ground net off the LUT RAMs | 62,094 | 40,059 | 34,560 |
+
+The ground net left the list of overused nets, but the total fell by only 2%, because the copied address bit
+now runs to every LUT RAM of its queue instead (`queue_read[2]` of one cache, 157 wires). The other most
+overused nets are the register address bits 5 and 6 (328 and 271), which select the port in the register
+block's read multiplexer over all four ports' status words, and the arbiter's ready to each cache (about 150
+each), which reaches 180 LUTs of the cache's victim register.
+
 ## Still to do
 
-- Route B to the end. The three-row layout (`PNR_PRE_PLACE=flow/partition_three_rows.py`) is the fastest B
-  placement so far; it is started first on a quiet machine.
+- Route B to the end, alone on the machine (eighth series). The three-row layout
+  (`PNR_PRE_PLACE=flow/partition_three_rows.py`) is the fastest B placement so far.
+- Lower the demand for short wires into the slices: the victim register and eviction queue of each cache
+  (the arbiter's ready reaches 180 LUTs of it). The port-select bits of the register block's read multiplexer
+  now choose among four 32-bit words (narrow MAC port buses, commit 1d84103), which is not yet measured at
+  full size.
 - Try the three-row layout on more seeds and on A, and find out why binding slows router1 on some placements
   (pin density along the RAM rows was ruled out in the sixth series).
 - Place A and B at full size with the narrow MAC port buses of commit 1d84103 (`runs/ooc_shell.md`) and measure
