@@ -33,7 +33,7 @@ faults), `runs/` (run records).
 ## Status
 
 Figures come from the commits and runs named in each row. The clean-clone CI figure is from commit
-bf1eba0, and every run that decided something has a record in `runs/`.
+baf9cb9, and every run that decided something has a record in `runs/`.
 
 ### Met
 
@@ -47,7 +47,7 @@ bf1eba0, and every run that decided something has a record in `runs/`.
 | Eviction arbiter alone above 125 MHz (141.7 and 151.3 MHz, seeds 1 and 2), with each cache's ready taken straight from the grant register | `runs/ooc_evict_arbiter.md` |
 | Spill writer, rings and drain alone a third above their clocks, both variants, seeds 1 and 2: sdram_clk 171.35 to 178.57 MHz, tx_clk 191.98 to 228.47 MHz, core_clk 164.28 to 172.59 MHz (RTL of commit 21801f3, frame buffers read through the DP16KD output register, spill stage fill flags on their enable and reset) | `runs/ooc_spill_drain.md`, run 26 |
 | Protocol models of the drain messages and of the cache pipeline, each under five minutes, every planted fault caught; guard proof at full width; proof of the eviction arbiter at its ports (grants, held output, no victim lost, duplicated or reordered, wait of at most 32 cycles), both planted faults caught (run at commit 78fda47) | `make model`, `runs/model_make_model.md`, `runs/model_evict_arbiter.md` |
-| Top-level tests of both variants against the reference model, stream monitors on every internal stream and the drain block-read check: 28 tests per variant pass at commit 78fda47, variant A with its two SDRAM channels one capture clock apart (hot key, distinct keys with PAUSE, overflow, clock loss, bad FCS, each domain reset, mixed 70%, 9,000-byte data and control frames, SDRAM_STATUS with a failed calibration, SOFT_RESET pairs, one test per review finding) | `make test`, in CI |
+| Top-level tests of both variants against the reference model, stream monitors on every internal stream and the drain block-read check: 30 tests per variant pass at commit baf9cb9, variant A with its two SDRAM channels one capture clock apart (hot key, distinct keys with PAUSE, overflow, clock loss, bad FCS, each domain reset, mixed 70%, 9,000-byte data and control frames, SDRAM_STATUS with a failed calibration, SOFT_RESET pairs, a flush written into full-rate traffic, every port's counters and configuration registers, one test per review finding) | `make test`, in CI |
 | Line coverage of the RTL over the CI tests of both variants: 97.5% of 2,753 lines at commit dd9480d, against the 90% of a release | `make -C tb VARIANT=A coverage`, `B`, `make -C tb coverage-report`, `runs/coverage.md` |
 | Unit benches written from the specification (13 benches, with the SDRAM pair at equal and at skewed board delays, and the register block with the port side of its buses) and their planted faults caught | `tests/unit/`, in CI; 30 planted faults caught on commit 4b0afbc and the 10 of the SDRAM pair on commit 9fc385f; the 4 of the register buses on commit 1d84103; the board delay sweep of the SDRAM pair matches its prediction at 46 points and catches its 5 planted faults, on the RTL of commit 3c4b2ed (`make sdram-window`, in CI) |
 | Full-rate runs on commit ced45a6: DR-02 at 70% hits without PAUSE, four ports draining at once (A 45.79 M rows/s, 69.7% hits; B 45.57 M rows/s, 66.5%), DR-12 variant B full-scale hot key raising PAUSE, all merged equal | `make -C tb VARIANT=A fullrate` and `B`, `runs/fullrate.md` |
@@ -57,13 +57,13 @@ bf1eba0, and every run that decided something has a record in `runs/`.
 | Four-state Icarus run: no unknown control output after reset, and the check fails on a forced unknown | `make fourstate`, in CI |
 | Planted faults of `mutation/table.csv` (RTL and constraints or flow settings) all caught | `make mutate`, in CI |
 | Pin plan: 173 pins with ball, bank and I/O standard checked against the Trellis database | `scripts/pin_table.py`, `doc/pins.rst` |
-| CI on a clean clone with an empty HOME: 135 passed, 0 failed in 7 min 49 s at commit bf1eba0 (every CI check, each suite test and each point of the SDRAM board delay sweep counted) | `.ci/run` |
+| CI on a clean clone with an empty HOME: 140 passed, 0 failed in 8 min 49 s at commit baf9cb9 (every CI check, each suite test and each point of the SDRAM board delay sweep counted) | `.ci/run` |
 
 ### Known issues
 
 | Item | State and reason |
 |---|---|
-| Full-size place and route of variant B; timing of variant A | A is placed and routed at full size on the netlist of the RTL of commit 144bfc5 (`make pnr` at commit c19fc1a, static placer, seed 1, nothing bound, router1, 5 h 17 min in all): 62,257 LUT cells (74%), 52,997 flip-flops (63%), 166 of 208 block RAMs, no hold violation, bitstream packs, receive clocks (129.72 to 163.00 MHz) and tx_clk (144.13 MHz) met, but core_clk 82.48 of 93.75 MHz and sdram_clk 120.24 of 125 MHz fail (`runs/pnr_a.md`, `runs/placement_a.png`). core_clk fails on 632 endpoints, 631 of them crossbar `slot_head` enables driven by one flush-busy net across the die (each crossbar group and parser now takes its own registered copy of the flush hold, `runs/ooc_crossbar.md`, not yet placed and routed at full size); sdram_clk on seven DQ tristate inputs of channel 0 reached from the controller reset copy through one LUT. B (61,200 LUT4 of 83,640, 73%, 80 of 156 multipliers, same RTL) has never finished routing. Its fastest placement is the three-row layout that `make pnr` now uses for B (partition RAMs in rows 22, 46 and 70, each 12 rows from its multipliers, MAC port RAMs beside their pins): on seed 1, 95,081 arcs left after 2 h and 74,953 after 2 h 48 min, when it was stopped because it would have needed more than four further hours; seeds 2 and 3 were slower. With nothing bound the static placer spreads each partition's RAMs and multipliers over most of the die's width and B routes more slowly still. Pin density along the RAM rows was measured and does not explain the slow routing; the MAC ports' status and configuration buses carry 42% of the ports' wire and are not yet narrowed (`runs/pnr_full_size.md`, sixth and seventh series). |
+| Full-size place and route of variant B; timing of the full images on the current RTL | A is placed and routed at full size on the netlist of the RTL of commit 144bfc5 (`make pnr` at commit c19fc1a, static placer, seed 1, nothing bound, router1, 5 h 17 min in all): 62,257 LUT cells (74%), 52,997 flip-flops (63%), 166 of 208 block RAMs, no hold violation, bitstream packs, receive clocks (129.72 to 163.00 MHz) and tx_clk (144.13 MHz) met, but core_clk 82.48 of 93.75 MHz and sdram_clk 120.24 of 125 MHz fail (`runs/pnr_a.md`, `runs/placement_a.png`). Both failing paths have since been changed in the RTL, and neither variant has been routed at full size on it: core_clk failed on 631 crossbar `slot_head` enables driven by one flush-hold net across the die, and every crossbar group and parser now takes its own registered copy of the hold (crossbar alone 145.5 to 151.1 MHz routed, `runs/ooc_crossbar.md`); sdram_clk failed on seven DQ tristate inputs reached from the controller reset copy through one LUT, and the SDRAM I/O registers now load straight from flip-flops with no reset (7.91 to 2.44 ns into a DQ enable in a run of the SDRAM pair at its pins, `runs/ooc_shell.md`). B (80 of 156 multipliers) has never finished routing. Its fastest placement is the three-row layout that `make pnr` uses for B (partition RAMs in rows 22, 46 and 70, each 12 rows from its multipliers, MAC port RAMs beside their pins): on seed 1, 95,081 arcs left after 2 h and 74,953 after 2 h 48 min of router1, which points to more than seven hours in all, so it was stopped. Routed again on a machine busy with testbench builds, the same placement took 2.1 times as long per arc, so B must be routed alone. router2 does not converge on it (26,579 wires still overused after 22 iterations, falling by about 1% an iteration), and its congestion maps put the shortage in the short wires into the slices, spread over the die, with the partitions and the MAC ports carrying most of it. The shared ground net, which ran to 3,008 LUT RAM address inputs of the eviction queues across the die, is gone, which lowered router2's overuse by 2% on the same layout, and the MAC ports' status and configuration buses are narrowed (block-to-port wire 18,864 to 2,565 on the golden image), which has not yet been measured at full size (`runs/pnr_full_size.md`, seventh and eighth series). |
 | Timing closure of the full images | Not met for A and not shown for B (row above). The golden image (shell with the stand-in core, netlist of commit 585e6aa, regions of commit 19ec059, router1, seed 1) meets every clock with no hold violation and packs: core_clk 108.80, sdram_clk 131.41, tx_clk 168.12, rx clocks 139.26 to 168.61 MHz (`runs/flow_golden_regions.md`, `runs/placement_golden.png`). Only this one seed was run. |
 | Shell regions at full size | With the shell regions of `flow/regions.py`, the static placer's strict legaliser had not finished after 30 minutes on variant A, also after the global clock fix, and an earlier run that got past it made no progress in refinement for 40 minutes. `make pnr` therefore places without regions (`runs/pnr_full_size.md`). The golden image places with them. |
 | Shell placement lock | nextpnr 0.11.1 aborts in the refinement of the static placer when shell cells are bound to sites before placement (`Assertion failure: index < length`, relptr.h), with either binding method and with or without regions (`runs/flow_shell_lock.md`). Locked runs therefore use HeAP (`flow/settings.mk`), which took about five minutes per global iteration at full size. The shell placement check has passed only on a reduced design. |
