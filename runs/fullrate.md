@@ -103,3 +103,19 @@ PASS test_dr02_drain_rate                                          (variant B)
 full rate: 48216 rows in 1297.6 us (37.16 M rows/s), 58.5% hits, 8 PAUSE frames, at most 4 ports draining at once
 PASS test_dr12_b_fullscale                                         (variant B)
 ```
+
+## After the hold copies, the spill stage change and the narrow MAC port buses (commit baf9cb9)
+
+The crossbar and parsers now see the flush hold one cycle late, the spill stage fill state moved onto its
+flops' enables, and the shell's register buses were narrowed. The full-rate runs were repeated on commit
+baf9cb9 (`make -C tb VARIANT=A fullrate`, then `B`). All three pass with the rates of commit ced45a6, apart
+from 0.2 µs in the DR-12 run.
+
+```
+full rate: 95816 rows in 2092.5 us (45.79 M rows/s), 69.7% hits, 0 PAUSE frames, at most 4 ports draining at once
+PASS test_dr02_drain_rate                                          (variant A)
+full rate: 95810 rows in 2102.6 us (45.57 M rows/s), 66.5% hits, 0 PAUSE frames, at most 4 ports draining at once
+PASS test_dr02_drain_rate                                          (variant B)
+full rate: 48216 rows in 1297.8 us (37.15 M rows/s), 58.5% hits, 8 PAUSE frames, at most 4 ports draining at once
+PASS test_dr12_b_fullscale                                         (variant B)
+```
