@@ -43,7 +43,7 @@ baf9cb9, and every run that decided something has a record in `runs/`.
 | Both variants and the golden image synthesize and pack for the LFE5U-85F | `make synth pack`, in CI |
 | Combining cache alone at 125 MHz or better (a third above 93.75 MHz), both variants, three seeds | `runs/ooc_combining_cache.md` |
 | Crossbar and row parser alone above 125 MHz | `runs/ooc_crossbar.md` |
-| MAC port (rx and tx above 181 MHz), SDRAM lockstep (172.50 MHz, and 174.19 MHz with its two controllers held in boxes 56 rows apart, because every path that leaves a controller now reaches a register through at most one LUT) and register block (132.29 to 133.94 MHz on seeds 1 to 3, with the narrow MAC port buses of commit 1d84103) alone a third above their clocks | `runs/ooc_mac_port.md`, `runs/ooc_shell.md` |
+| MAC port (rx and tx above 181 MHz, on the RTL before the narrow register buses), SDRAM lockstep (172.50 MHz, and 174.19 MHz with its two controllers held in boxes 56 rows apart, because every path that leaves a controller now reaches a register through at most one LUT) and register block (132.29 to 133.94 MHz on seeds 1 to 3, with the narrow MAC port buses of commit 1d84103) alone a third above their clocks | `runs/ooc_mac_port.md`, `runs/ooc_shell.md` |
 | Eviction arbiter alone above 125 MHz (141.7 and 151.3 MHz, seeds 1 and 2), with each cache's ready taken straight from the grant register | `runs/ooc_evict_arbiter.md` |
 | Spill writer, rings and drain alone a third above their clocks, both variants, seeds 1 and 2: sdram_clk 171.35 to 178.57 MHz, tx_clk 191.98 to 228.47 MHz, core_clk 164.28 to 172.59 MHz (RTL of commit 21801f3, frame buffers read through the DP16KD output register, spill stage fill flags on their enable and reset) | `runs/ooc_spill_drain.md`, run 26 |
 | Protocol models of the drain messages and of the cache pipeline, each under five minutes, every planted fault caught; guard proof at full width; proof of the eviction arbiter at its ports (grants, held output, no victim lost, duplicated or reordered, wait of at most 32 cycles), both planted faults caught (run at commit 78fda47) | `make model`, `runs/model_make_model.md`, `runs/model_evict_arbiter.md` |
@@ -81,6 +81,11 @@ baf9cb9, and every run that decided something has a record in `runs/`.
 | Eviction arbiter proof | `empty` is proved only in one direction (set only while nothing is held, exact only while no victim is offered), because it is cleared in the cycle of a handshake; cycles with reset asserted are not covered; each victim is cut to a repeated 2-bit field. |
 | Drain pipeline spacing | Three correctness arguments of the retimed drain rest on pipeline spacing (jobs start at least 5 cycles apart, the scan returns to a partition after 16 cycles, retires are 3 cycles apart). They are guarded by simulation-only assertions and the tests, not proved. The spill_drain unit bench prints the ring peak but does not compute it. |
 | Interface timing | RGMII and SDRAM budgets rest on assumed figures (`doc/interface_budget.rst`); nextpnr does not time I/O paths. |
+| MAC port and coverage after the latest changes | The MAC port alone was not placed and routed again after it took its own configuration copy and status word multiplexer (its out-of-context wrapper is kept out of the repository), and line coverage was not measured again after the changes of commit baf9cb9. |
+| SDRAM I/O register start values | DQ released and INHIBIT from configuration rest on the start value of each I/O register (`REGSET`), which nextpnr was seen to carry into the I/O cell on a small design only. The testbench simulator starts the enable register at 0, so the bench checks the release from the first sdram_clk edge. |
+| Flush hold copies | The crossbar and parsers see the flush hold one cycle late. That the close wait still covers the extra row is argued and checked by simulation assertions and `test_flush_mid_traffic`, not proved, and whether that test takes a row in the late cycle depends on its seed. The next path of the crossbar, from the parser outputs to every group's slot enables, is not timed out of context. |
+| Spill stage fill state | The change that put the fill state on its flops' enables is argued to keep the stage cycle for cycle and passes the tests; a bounded equivalence check was stopped after 14 cycles and decides nothing (`runs/ooc_spill_drain.md`, run 26). |
+| Port register test | `test_port_registers` compares counters as increases from a snapshot, never moves `TX_PAUSE_FRAMES`, cannot tell `RX_CONTROL_FRAMES` from `TX_CONTROL_FRAMES` (they always rise together), bounds `RX_FIFO_PEAK` only, and does not reach drops for a full FIFO or request store or RX_ER. The top-level suite writes only some configuration fields of port 2, so the check of each port's configuration copy sees most fields at their reset values there; the `register_bus` unit bench writes every field. |
 
 
 ## Building
