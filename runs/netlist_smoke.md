@@ -126,13 +126,15 @@ golden image has no drain frame buffer and was not run again.
 | A | mixed_70, one frame per port | 832 s (build 636 s, run 186 s) | PASS, 142 partials into 139 keys, 75.9% combined |
 | B | mixed_70, one frame per port | 1,018 s (build 822 s, run 180 s) | PASS, 189 partials into 139 keys, 67.9% combined |
 
-## Rerun of A and B on the RTL of commit baf9cb9
+## Rerun of the three images on the RTL of commit baf9cb9
 
 The shell changed (SDRAM I/O registers without reset and with start values, narrow MAC port register buses with
 a configuration copy in each port) and so did the core (hold copies in the crossbar and parsers, LUT RAMs
 addressed on all four inputs, spill stage fill state on enables). `make netlist-smoke-a` (two C++ jobs) and
 `make netlist-smoke-b` (one C++ job) were run side by side at commit baf9cb9 on its netlists, beside two place
-and route jobs, the full-rate runs and a router2 run. Both passed with the same merge figures as before.
+and route jobs, the full-rate runs and a router2 run. Both passed with the same merge figures as before. The golden
+image, whose shell changed as well, was run after them (`make netlist-smoke-golden`, three C++ jobs) and passed
+in 274 s.
 
 | Image | Test | Check time (netlist to result) | Result |
 |---|---|---|---|
