@@ -346,7 +346,7 @@ give.
 | sequence written without waiting for `port_idle` | row_parser | sequence shown before its rows were all in |
 | one hash step skipped | row_parser | wrong row |
 | fixed priority instead of round robin | crossbar | port got less than its quarter of the grants |
-| `hold` ignored | crossbar | row taken while hold |
+| `hold` ignored by every group | crossbar | `in_ready` high while the delayed hold is high |
 | a granted row not popped | crossbar | row at a partition that its port never sent |
 | one step of H⁻¹ skipped | spill_drain | block holds a key of another partition |
 | staging skips a word after each one written | spill_drain | block holds a key of another partition |
