@@ -458,21 +458,67 @@ probed the same way:
 The ground net left the list of overused nets, but the total fell by only 2%, because the copied address bit
 now runs to every LUT RAM of its queue instead (`queue_read[2]` of one cache, 157 wires). The other most
 overused nets are the register address bits 5 and 6 (328 and 271), which select the port in the register
-block's read multiplexer over all four ports' status words, and the arbiter's ready to each cache (about 150
-each), which reaches 180 LUTs of the cache's victim register.
+block's read multiplexer over all four ports' status words, and the arbiter's grant to each cache (about 150
+each), which selects 188 LUTs of the arbiter's 16-way victim multiplexer beside that cache.
+
+### Netlists of commit baf9cb9
+
+Every RTL change of this round was then merged: the flush hold copies in the crossbar and parsers, the SDRAM I/O
+registers without reset, the spill stage fill state on enables, the narrow MAC port register buses and the LUT
+RAM addressing. `make -j2 pnr` placed A (nothing bound) and B (three-row layout) on seed 1 side by side, with
+two testbench runs and a router2 run on the machine, in 27 and 26 minutes, and started router1 on both.
+
+| Placement | Wire (half-perimeter) | Demand mean / 99% / max | Estimate core / sdram / tx (MHz) |
+|---|---|---|---|
+| A, seventh series (RTL of 144bfc5) | 672,434 | 77.9 / 166.2 / 233.7 | 62.59 / 80.29 / 95.49 |
+| A, commit baf9cb9 | 726,157 | 82.6 / 176.0 / 303.3 | 67.57 / 74.90 / 87.10 |
+| B three-row, seventh series | 734,751 | 84.6 / 157.6 / 195.8 | 56.65 / 62.66 / 86.63 |
+| B three-row, commit baf9cb9 | 755,917 | 86.6 / 158.6 / 199.6 | 62.11 / 73.51 / 61.29 |
+
+Both placements are longer than before. In A the MAC ports' wire went from 202,332 to 197,711 only, because
+the buses between the register block and the ports (84,657 with their receive and transmit copies, seventh
+series) became 66,519 in the same nets and their replacements, of which each port's own configuration copy
+takes 25,906 (`scripts/net_wire.py`), and the partitions' wire grew from 300,538 to 333,424 with the new
+placement. router2 with the alternative weights on the B placement left 65,187, 43,261 and 38,080 wires
+overused after iterations 1, 4 and 6, against 62,094, 40,059 and 34,560 on the placement of commit ff7ca3b.
+The status and configuration buses left the list of overused units, but the partitions' share rose from 30,433
+to 36,093 after four iterations. One seed per netlist cannot separate the RTL changes from the spread between
+placements, which in the seventh series was 143,000 to 162,000 arcs left after an hour on three seeds of the
+same netlist.
+
+Because the router's time depends on the load, router1 is compared here by the arcs left after a given number
+of routed arcs, which is the same for a run alone and a run on a busy machine:
+
+| Arcs routed | A, seventh series | A, baf9cb9 | B three-row, seventh series | B three-row, baf9cb9 |
+|---|---|---|---|---|
+| 100,000 | 236,836 | 244,019 | 245,910 | 254,056 |
+| 200,000 | 205,073 | 207,528 | 207,703 | |
+| 300,000 | 171,296 | 176,400 | 180,351 | 181,789 |
+| 400,000 | 141,728 | 151,032 | 157,324 | 158,772 |
+| 500,000 | 119,939 | 129,052 (at 499,000) | 135,518 | 137,475 |
+
+Both runs were stopped after 124 and 125 minutes of routing, so that the session's work could land. At equal
+work, A of commit baf9cb9 has 4 to 8% more arcs left than the A that finished in the seventh series, and B stays
+within 1% of the seventh-series B, which needed more than seven hours. Neither run shows whether the failing
+core_clk and sdram_clk paths of A are gone. A full-size route of A on this RTL takes about five hours alone, and
+one of B more than a session, so B needs a lower wire demand before it can be routed. The overused nets point at
+two places: the arbiter's victim multiplexer, where each cache's grant bit selects 188 LUTs of the 16-way
+multiplexer beside that cache, and each MAC port's configuration copy.
 
 ## Still to do
 
 - Route B to the end, alone on the machine (eighth series). The three-row layout
   (`PNR_PRE_PLACE=flow/partition_three_rows.py`) is the fastest B placement so far.
-- Lower the demand for short wires into the slices: the victim register and eviction queue of each cache
-  (the arbiter's ready reaches 180 LUTs of it). The port-select bits of the register block's read multiplexer
+- Lower the demand for short wires into the slices, first at the arbiter's victim multiplexer (each grant bit
+  selects 188 LUTs beside its cache). The port-select bits of the register block's read multiplexer
   now choose among four 32-bit words (narrow MAC port buses, commit 1d84103), which is not yet measured at
   full size.
 - Try the three-row layout on more seeds and on A, and find out why binding slows router1 on some placements
   (pin density along the RAM rows was ruled out in the sixth series).
-- Place A and B at full size with the narrow MAC port buses of commit 1d84103 (`runs/ooc_shell.md`) and measure
-  the ports' wire again with `scripts/net_wire.py`.
+- Route A alone at full size on the RTL of commit baf9cb9 to see whether the hold copies and the SDRAM I/O
+  registers close core_clk and sdram_clk.
+- Take each port's configuration copy out of the wire count (25,906 on A, eighth series), for example by
+  sourcing the receive and transmit copies from it without a second held register.
 - Keep the eviction queue's LUT RAM beside its cache, then read the failing endpoints of the routed runs with
   `scripts/path_report.py` and run the four seeds of the release with the shell locked (HeAP) once the regions
   legalise at full size.
