@@ -63,7 +63,7 @@ baf9cb9, and every run that decided something has a record in `runs/`.
 
 | Item | State and reason |
 |---|---|
-| Full-size place and route of variant B; timing of the full images on the current RTL | A is placed and routed at full size on the netlist of the RTL of commit 144bfc5 (`make pnr` at commit c19fc1a, static placer, seed 1, nothing bound, router1, 5 h 17 min in all): 62,257 LUT cells (74%), 52,997 flip-flops (63%), 166 of 208 block RAMs, no hold violation, bitstream packs, receive clocks (129.72 to 163.00 MHz) and tx_clk (144.13 MHz) met, but core_clk 82.48 of 93.75 MHz and sdram_clk 120.24 of 125 MHz fail (`runs/pnr_a.md`, `runs/placement_a.png`). Both failing paths have since been changed in the RTL, and neither variant has been routed at full size on it: core_clk failed on 631 crossbar `slot_head` enables driven by one flush-hold net across the die, and every crossbar group and parser now takes its own registered copy of the hold (crossbar alone 145.5 to 151.1 MHz routed, `runs/ooc_crossbar.md`); sdram_clk failed on seven DQ tristate inputs reached from the controller reset copy through one LUT, and the SDRAM I/O registers now load straight from flip-flops with no reset (7.91 to 2.44 ns into a DQ enable in a run of the SDRAM pair at its pins, `runs/ooc_shell.md`). B (80 of 156 multipliers) has never finished routing. Its fastest placement is the three-row layout that `make pnr` uses for B (partition RAMs in rows 22, 46 and 70, each 12 rows from its multipliers, MAC port RAMs beside their pins): on seed 1, 95,081 arcs left after 2 h and 74,953 after 2 h 48 min of router1, which points to more than seven hours in all, so it was stopped. Routed again on a machine busy with testbench builds, the same placement took 2.1 times as long per arc, so B must be routed alone. router2 does not converge on it (26,579 wires still overused after 22 iterations, falling by about 1% an iteration), and its congestion maps put the shortage in the short wires into the slices, spread over the die, with the partitions and the MAC ports carrying most of it. The shared ground net, which ran to 3,008 LUT RAM address inputs of the eviction queues across the die, is gone, which lowered router2's overuse by 2% on the same layout, and the MAC ports' status and configuration buses are narrowed (block-to-port wire 18,864 to 2,565 on the golden image), but at full size on A the ports' wire fell only from 202,332 to 197,711, because each port's own configuration copy takes 25,906. The netlists of commit baf9cb9 were placed (A nothing bound, B three-row, seed 1) and routed for two hours with router1 and then stopped: at equal work A has 4 to 8% more arcs left than the A that finished, and B stays within 1% of the earlier B (`runs/pnr_full_size.md`, seventh and eighth series). |
+| Full-size place and route of variant B; timing of the full images on the current RTL | A is placed and routed at full size on the netlist of the RTL of commit 144bfc5 (`make pnr` at commit c19fc1a, static placer, seed 1, nothing bound, router1, 5 h 17 min in all): 62,257 LUT cells (74%), 52,997 flip-flops (63%), 166 of 208 block RAMs, no hold violation, bitstream packs, receive clocks (129.72 to 163.00 MHz) and tx_clk (144.13 MHz) met, but core_clk 82.48 of 93.75 MHz and sdram_clk 120.24 of 125 MHz fail (`runs/pnr_a.md`, `runs/placement_a.png`). Both failing paths have since been changed in the RTL, and neither variant has been routed at full size on it: core_clk failed on 631 crossbar `slot_head` enables driven by one flush-hold net across the die, and every crossbar group and parser now takes its own registered copy of the hold (crossbar alone 145.5 to 151.1 MHz routed, `runs/ooc_crossbar.md`); sdram_clk failed on seven DQ tristate inputs reached from the controller reset copy through one LUT, and the SDRAM I/O registers now load straight from flip-flops with no reset (7.91 to 2.44 ns into a DQ enable in a run of the SDRAM pair at its pins, `runs/ooc_shell.md`). B (80 of 156 multipliers) has never finished routing (its placement on commit baf9cb9 is drawn in `runs/placement_b.png`). Its fastest placement is the three-row layout that `make pnr` uses for B (partition RAMs in rows 22, 46 and 70, each 12 rows from its multipliers, MAC port RAMs beside their pins): on seed 1, 95,081 arcs left after 2 h and 74,953 after 2 h 48 min of router1, which points to more than seven hours in all, so it was stopped. Routed again on a machine busy with testbench builds, the same placement took 2.1 times as long per arc, so B must be routed alone. router2 does not converge on it (26,579 wires still overused after 22 iterations, falling by about 1% an iteration), and its congestion maps put the shortage in the short wires into the slices, spread over the die, with the partitions and the MAC ports carrying most of it. The shared ground net, which ran to 3,008 LUT RAM address inputs of the eviction queues across the die, is gone, which lowered router2's overuse by 2% on the same layout, and the MAC ports' status and configuration buses are narrowed (block-to-port wire 18,864 to 2,565 on the golden image), but at full size on A the ports' wire fell only from 202,332 to 197,711, because each port's own configuration copy takes 25,906. The netlists of commit baf9cb9 were placed (A nothing bound, B three-row, seed 1) and routed for two hours with router1 and then stopped: at equal work A has 4 to 8% more arcs left than the A that finished, and B stays within 1% of the earlier B (`runs/pnr_full_size.md`, seventh and eighth series). |
 | Timing closure of the full images | Not met for A and not shown for B (row above). The golden image (shell with the stand-in core, netlist of commit 585e6aa, regions of commit 19ec059, router1, seed 1) meets every clock with no hold violation and packs: core_clk 108.80, sdram_clk 131.41, tx_clk 168.12, rx clocks 139.26 to 168.61 MHz (`runs/flow_golden_regions.md`, `runs/placement_golden.png`). Only this one seed was run. |
 | Shell regions at full size | With the shell regions of `flow/regions.py`, the static placer's strict legaliser had not finished after 30 minutes on variant A, also after the global clock fix, and an earlier run that got past it made no progress in refinement for 40 minutes. `make pnr` therefore places without regions (`runs/pnr_full_size.md`). The golden image places with them. |
 | Shell placement lock | nextpnr 0.11.1 aborts in the refinement of the static placer when shell cells are bound to sites before placement (`Assertion failure: index < length`, relptr.h), with either binding method and with or without regions (`runs/flow_shell_lock.md`). Locked runs therefore use HeAP (`flow/settings.mk`), which took about five minutes per global iteration at full size. The shell placement check has passed only on a reduced design. |

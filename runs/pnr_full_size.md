@@ -497,7 +497,8 @@ of routed arcs, which is the same for a run alone and a run on a busy machine:
 | 400,000 | 141,728 | 151,032 | 157,324 | 158,772 |
 | 500,000 | 119,939 | 129,052 (at 499,000) | 135,518 | 137,475 |
 
-Both runs were stopped after 124 and 125 minutes of routing, so that the session's work could land. At equal
+The placement of B is drawn in `runs/placement_b.png` (shell blue, core green, block RAMs orange, multipliers
+red, written by `scripts/placement_png.py` from the placed netlist). Both runs were stopped after 124 and 125 minutes of routing, so that the session's work could land. At equal
 work, A of commit baf9cb9 has 4 to 8% more arcs left than the A that finished in the seventh series, and B stays
 within 1% of the seventh-series B, which needed more than seven hours. Neither run shows whether the failing
 core_clk and sdram_clk paths of A are gone. A full-size route of A on this RTL takes about five hours alone, and
