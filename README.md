@@ -33,7 +33,7 @@ faults), `runs/` (run records).
 ## Status
 
 Figures come from the commits and runs named in each row. The clean-clone CI figure is from commit
-baf9cb9, and every run that decided something has a record in `runs/`.
+302ce27, and every run that decided something has a record in `runs/`.
 
 ### Met
 
@@ -57,7 +57,7 @@ baf9cb9, and every run that decided something has a record in `runs/`.
 | Four-state Icarus run: no unknown control output after reset, and the check fails on a forced unknown | `make fourstate`, in CI |
 | Planted faults of `mutation/table.csv` (RTL and constraints or flow settings) all caught | `make mutate`, in CI |
 | Pin plan: 173 pins with ball, bank and I/O standard checked against the Trellis database | `scripts/pin_table.py`, `doc/pins.rst` |
-| CI on a clean clone with an empty HOME: 140 passed, 0 failed in 8 min 49 s at commit baf9cb9 (every CI check, each suite test and each point of the SDRAM board delay sweep counted) | `.ci/run` |
+| CI on a clean clone with an empty HOME: 140 passed, 0 failed in 6 min 13 s at commit 302ce27 (every CI check, each suite test and each point of the SDRAM board delay sweep counted) | `.ci/run` |
 
 ### Known issues
 
