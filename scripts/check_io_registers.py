@@ -9,19 +9,23 @@ front of it, and the DQ enable registers must come up released (REGSET SET).
 CKE is the only output allowed to be a constant.
 """
 
-import json
 import re
 import sys
 
+from routed import load_json
+
 PIN = re.compile(r"sdram[01]_(cke|cs_n|ras_n|cas_n|we_n|ba|a|dqm|dq)$")
+
+
+def in_io_cell(cell):
+    return str(cell["attributes"].get("syn_useioff", "0")).lstrip("0") != ""
 
 
 def main(argv):
     if len(argv) not in (2, 3):
         sys.exit(__doc__)
     top = argv[2] if len(argv) == 3 else "shell"
-    with open(argv[1]) as handle:
-        netlist = json.load(handle)
+    netlist = load_json(argv[1])
     if top not in netlist.get("modules", {}):
         sys.exit(f"check_io_registers.py: no module {top} in {argv[1]}")
     module = netlist["modules"][top]
@@ -54,7 +58,7 @@ def main(argv):
             problems.append(f"{pin}: {what} is not driven by a flip-flop")
             return None
         register = cells[source[0]]
-        if str(register["attributes"].get("syn_useioff", "0")).lstrip("0") == "":
+        if not in_io_cell(register):
             problems.append(f"{pin}: {source[0]} is not marked syn_useioff")
         if source[0] in owner:
             problems.append(f"{pin}: {source[0]} also drives {owner[source[0]]}")
@@ -76,7 +80,7 @@ def main(argv):
             problems.append(f"{pin}: {register_name} DI is undriven")
         elif cells[source[0]]["type"] != "TRELLIS_FF" or source[1] != "Q":
             problems.append(f"{pin}: {register_name} DI comes from {cells[source[0]]['type']} {source[0]}")
-        elif str(cells[source[0]]["attributes"].get("syn_useioff", "0")).lstrip("0") != "":
+        elif in_io_cell(cells[source[0]]):
             problems.append(f"{pin}: {register_name} DI comes from another I/O register {source[0]}")
 
     # DQ enables, at the T input of each bidirectional buffer
