@@ -330,37 +330,61 @@ module combining_cache #(
   end
 
   // eviction queue
-  // The queue uses all 16 words of its LUT RAM, with the top address bit a
+  // The queue uses all 16 words of its LUT RAMs, with the top address bit a
   // copy of the one below. A spare address input would be tied to the shared
   // ground net, which then runs to every cache across the die.
-  queued_t     queue_memory [2 * QUEUE];
+  //
+  // The key, acc0 and acc1 fields are kept in three memories, each addressed
+  // by its own copy of the pointers, so that no address net has to reach all
+  // 47 LUT RAMs of the queue.
+  localparam int PARTS = 3;
+
+  logic [59:0] queue_key [2 * QUEUE];
+  logic [63:0] queue_acc0 [2 * QUEUE];
+  logic [63:0] queue_acc1 [2 * QUEUE];
   queued_t     queue_head;
-  logic [2:0]  queue_write;
-  logic [2:0]  queue_read;
+  logic [2:0]  queue_write [PARTS];
+  logic [2:0]  queue_read [PARTS];
   logic [3:0]  queue_fill;
   logic        load;
   logic        pop;
   logic        release_credit;
 
-  assign queue_head = queue_memory[{queue_read[2], queue_read}];
+  assign queue_head = {queue_key[{queue_read[0][2], queue_read[0]}],
+                       queue_acc0[{queue_read[1][2], queue_read[1]}],
+                       queue_acc1[{queue_read[2][2], queue_read[2]}]};
   assign load = queue_fill != 4'd0 && (!victim_valid || victim_ready);
   assign pop = victim_valid && victim_ready;
   assign release_credit = l_valid && !l_evict;
 
   always_ff @(posedge clk) begin
-    if (push) queue_memory[{queue_write[2], queue_write}] <= pushed;
+    if (push) begin
+      queue_key[{queue_write[0][2], queue_write[0]}] <= {pushed.tag, pushed.index, pushed.count};
+      queue_acc0[{queue_write[1][2], queue_write[1]}] <= pushed.acc0;
+      queue_acc1[{queue_write[2][2], queue_write[2]}] <= pushed.acc1;
+    end
+  end
+
+  // pointer copies, kept apart from each other by synthesis
+  (* keep *)
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < PARTS; part++) begin
+      if (reset) begin
+        queue_write[part] <= 3'd0;
+        queue_read[part] <= 3'd0;
+      end else begin
+        if (push) queue_write[part] <= queue_write[part] + 3'd1;
+        if (load) queue_read[part] <= queue_read[part] + 3'd1;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      queue_write <= 3'd0;
-      queue_read <= 3'd0;
       queue_fill <= 4'd0;
       victim_valid <= 1'b0;
       credits <= 4'(QUEUE);
     end else begin
-      if (push) queue_write <= queue_write + 3'd1;
-      if (load) queue_read <= queue_read + 3'd1;
       queue_fill <= queue_fill + 4'(push) - 4'(load);
       if (load) victim_valid <= 1'b1;
       else if (victim_ready) victim_valid <= 1'b0;
@@ -373,6 +397,14 @@ module combining_cache #(
       victim.acc1 <= queue_head.acc1;
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    for (int part = 1; part < PARTS; part++)
+      if (queue_write[part] != queue_write[0] || queue_read[part] != queue_read[0])
+        $error("combining_cache: queue pointer copy %0d differs", part);
+  end
+`endif
 
   // walkers: every line erased after reset, every line flushed on request
   assign flush_done = flushing && !flush_requested && !walk_active
