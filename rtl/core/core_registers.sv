@@ -35,55 +35,28 @@ module core_registers
   input  logic [31:0]                 ring_peak_blocks
 );
 
-  // port counters
-  logic                   port_counter_reset;
-  logic [PORTS-1:0]       row_seen, discard_seen;
-  logic [PORTS-1:0][31:0] rows, discards;
+  // counters: hits, misses and guards by partition, then rows and discards by port
+  localparam int BANK_COUNTERS = 3 * PARTITIONS + 2 * PORTS;
 
-  reset_copy port_counter_copy (.clk(clk), .reset_in(reset), .reset_out(port_counter_reset));
+  logic                      bank_reset;
+  logic [BANK_COUNTERS-1:0]  bank_events;
+  logic [5:0]                bank_address;
+  logic [31:0]               bank_data;
+
+  reset_copy bank_copy (.clk(clk), .reset_in(reset), .reset_out(bank_reset));
 
   always_ff @(posedge clk) begin
-    if (port_counter_reset) begin
-      row_seen <= '0;
-      discard_seen <= '0;
-      rows <= '0;
-      discards <= '0;
-    end else begin
-      row_seen <= row_event;
-      discard_seen <= discard_event;
-      for (int p = 0; p < PORTS; p++) begin
-        if (row_seen[p]) rows[p] <= rows[p] + 32'd1;
-        if (discard_seen[p]) discards[p] <= discards[p] + 32'd1;
-      end
-    end
+    if (bank_reset) bank_events <= '0;
+    else bank_events <= {discard_event, row_event, guard_event, miss_event, hit_event};
   end
 
-  // partition counters: hits, misses, guards
-  logic [2:0][PARTITIONS-1:0]       partition_event;
-  logic [2:0][PARTITIONS-1:0][31:0] partition_count;
-  logic [2:0][3:0]                  counter_number;
-  logic [2:0][31:0]                 select_count;
-
-  assign partition_event = {guard_event, miss_event, hit_event};
-
-  for (genvar g = 0; g < 3; g++) begin : g_counters
-    logic                  group_reset;
-    logic [PARTITIONS-1:0] seen;
-
-    reset_copy group_copy (.clk(clk), .reset_in(reset), .reset_out(group_reset));
-
-    always_ff @(posedge clk) begin
-      if (group_reset) begin
-        seen <= '0;
-        partition_count[g] <= '0;
-      end else begin
-        seen <= partition_event[g];
-        for (int q = 0; q < PARTITIONS; q++) if (seen[q]) partition_count[g][q] <= partition_count[g][q] + 32'd1;
-      end
-    end
-
-    always_ff @(posedge clk) select_count[g] <= partition_count[g][counter_number[g]];
-  end
+  counter_bank #(.COUNTERS(BANK_COUNTERS), .PENDING_BITS(7)) bank (
+    .clk(clk),
+    .reset(bank_reset),
+    .events(bank_events),
+    .read_address(bank_address),
+    .read_data(bank_data)
+  );
 
   // writes
   always_ff @(posedge clk) begin
@@ -92,15 +65,10 @@ module core_registers
   end
 
   // read, first stage
-  // The counter number is registered once for each of the three partition
-  // groups and kept apart, so that each copy drives only the select logic of
-  // its own sixteen counters.
-  logic        pick_valid, pick_write, pick_known;
-  logic [1:0]  pick_group;
+  logic        pick_valid, pick_write, pick_known, pick_counter;
   logic [31:0] pick_word, pick_data;
 
-  (* keep *)
-  always_ff @(posedge clk) for (int g = 0; g < 3; g++) counter_number[g] <= reg_address[3:0];
+  always_ff @(posedge clk) bank_address <= reg_address[6] ? reg_address[5:0] : {3'b110, reg_address[2:0]};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -111,7 +79,7 @@ module core_registers
 
     pick_write <= reg_write;
     pick_data <= reg_write_data;
-    pick_group <= reg_address[9:6] == 4'h1 ? reg_address[5:4] : 2'd3;
+    pick_counter <= reg_address[9:3] == 7'h01 || reg_address[9:6] == 4'h1 && reg_address[5:4] != 2'd3;
 
     pick_known <= 1'b1;
     pick_word <= '0;
@@ -121,9 +89,7 @@ module core_registers
       10'h002: pick_word <= flush_count;
       10'h003: pick_word <= COUNT_LIMIT;
       10'b00_0000_01??: pick_word <= 32'(sequence_status[reg_address[1:0]]);
-      10'b00_0000_10??: pick_word <= rows[reg_address[1:0]];
-      10'b00_0000_11??: pick_word <= discards[reg_address[1:0]];
-      10'h010, 10'h011, 10'h012: pick_word <= '0;
+      10'b00_0000_1???, 10'h010, 10'h011, 10'h012: pick_word <= '0;
       10'b00_01??_????: pick_known <= reg_address[5:4] != 2'd3;
       10'h080: pick_word <= partials_spilled;
       10'h081: pick_word <= partials_drained;
@@ -135,8 +101,7 @@ module core_registers
   end
 
   // read, second stage
-  logic        select_valid, select_write, select_known;
-  logic [1:0]  select_group;
+  logic        select_valid, select_write, select_known, select_counter;
   logic [31:0] select_word, select_data;
 
   always_ff @(posedge clk) begin
@@ -148,7 +113,7 @@ module core_registers
 
     select_write <= pick_write;
     select_known <= pick_known;
-    select_group <= pick_group;
+    select_counter <= pick_counter;
     select_word <= pick_word;
     select_data <= pick_data;
   end
@@ -164,7 +129,7 @@ module core_registers
       reg_error <= select_valid && !select_known;
       if (!select_valid || !select_known) reg_read_data <= '0;
       else if (select_write) reg_read_data <= select_data;
-      else if (select_group != 2'd3) reg_read_data <= select_count[select_group];
+      else if (select_counter) reg_read_data <= bank_data;
       else reg_read_data <= select_word;
     end
   end

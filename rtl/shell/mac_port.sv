@@ -83,7 +83,7 @@ module mac_port
   // configuration, kept in step with the register block by its writes
   port_config_t port_config;
   logic         write_pending;
-  logic [31:0]  counters [STATUS_COUNTERS];
+  logic [11:0]  increments;
   logic [15:0]  fifo_peak;
 
   port_registers #(.PORT_INDEX(PORT_INDEX)) u_registers (
@@ -93,7 +93,7 @@ module mac_port
     .port_config(port_config),
     .write_pending(write_pending),
     .status_select(status_select),
-    .counters(counters),
+    .counter_events(increments),
     .fifo_peak(fifo_peak),
     .status_word(status_word)
   );
@@ -423,10 +423,6 @@ module mac_port
   logic [6:0]  rx_toggles_seen, rx_toggles_before;
   logic [3:0]  tx_toggles_seen, tx_toggles_before;
   logic        paused_seen, xoff_seen, rx_configured_seen, tx_configured_seen;
-  logic [11:0] increments, pending;
-  logic [3:0]  slot, slot_read;
-  logic [31:0] slot_value;
-  logic        slot_hit;
 
   sync_bits #(.WIDTH(15)) u_status_sync (
     .clk(core_clk), .reset(register_reset),
@@ -441,27 +437,6 @@ module mac_port
     else increments <= {clock_lost,
                         tx_toggles_seen ^ tx_toggles_before,
                         rx_toggles_seen ^ rx_toggles_before};
-  end
-
-  // one incrementer visits the counters in turn, reading one and writing it
-  // back a cycle later. an event of one kind comes at most once per minimum
-  // frame, far slower than the twelve-cycle round.
-  always_ff @(posedge core_clk) begin
-    if (register_reset) begin
-      slot <= '0;
-      slot_hit <= 1'b0;
-      pending <= '0;
-      for (int i = 0; i < 12; i++) counters[i] <= '0;
-    end else begin
-      slot <= slot == 4'd11 ? 4'd0 : slot + 4'd1;
-      slot_read <= slot;
-      slot_value <= counters[slot];
-      slot_hit <= pending[slot];
-      for (int i = 0; i < 12; i++) begin
-        pending[i] <= (pending[i] && !(slot_hit && slot_read == 4'(i))) || increments[i];
-        if (slot_hit && slot_read == 4'(i)) counters[i] <= slot_value + 32'd1;
-      end
-    end
   end
 
   always_ff @(posedge core_clk) begin

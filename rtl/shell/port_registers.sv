@@ -11,7 +11,7 @@ module port_registers
   output logic          write_pending,
 
   input  logic [3:0]    status_select,
-  input  logic [31:0]   counters [STATUS_COUNTERS],
+  input  logic [STATUS_COUNTERS-1:0] counter_events,
   input  logic [15:0]   fifo_peak,
   output logic [31:0]   status_word
 );
@@ -63,16 +63,25 @@ module port_registers
     end
   end
 
+  // counters
+  // One pending event per counter is enough, because an event of one kind
+  // comes at most once per minimum frame, far slower than the round of twelve.
+  logic [31:0] counter_word;
+
+  counter_bank #(.COUNTERS(STATUS_COUNTERS), .PENDING_BITS(1)) counters (
+    .clk(clk),
+    .reset(reset),
+    .events(counter_events),
+    .read_address(status_select),
+    .read_data(counter_word)
+  );
+
   // one word for the register block
   logic [3:0] select_in;
 
   (* keep *)
   always_ff @(posedge clk) select_in <= status_select;
 
-  always_ff @(posedge clk) begin
-    if (select_in == STATUS_FIFO_PEAK) status_word <= {16'd0, fifo_peak};
-    else if (select_in < 4'(STATUS_COUNTERS)) status_word <= counters[select_in];
-    else status_word <= 32'd0;
-  end
+  always_ff @(posedge clk) status_word <= select_in == STATUS_FIFO_PEAK ? {16'd0, fifo_peak} : counter_word;
 
 endmodule

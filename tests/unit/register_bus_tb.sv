@@ -5,6 +5,11 @@ module register_bus_tb;
   import shell_pkg::*;
 
   localparam int REQUESTS = 2000;
+
+  // a port counter is exact this many cycles after its last event, and takes
+  // at most one event in this many cycles
+  localparam int COUNTER_LAG = STATUS_COUNTERS + 4;
+  localparam int EVENT_SPACING = STATUS_COUNTERS + 2;
   localparam logic [15:0] PORT_BASE = 16'h100;
 
   logic clk = 1'b0;
@@ -67,10 +72,13 @@ module register_bus_tb;
     .reboot(reboot)
   );
 
-  logic [31:0]  counters [4][STATUS_COUNTERS];
+  logic [STATUS_COUNTERS-1:0] counter_events [4];
+  logic [31:0]  counts [4][STATUS_COUNTERS];
+  int           event_age [4][STATUS_COUNTERS];
   logic [15:0]  fifo_peak [4];
   port_config_t port_config [4];
   logic [3:0]   write_pending;
+  logic         preload = 1'b0;
 
   for (genvar p = 0; p < 4; p++) begin : port
     port_registers #(.PORT_INDEX(p)) registers (
@@ -80,11 +88,55 @@ module register_bus_tb;
       .port_config(port_config[p]),
       .write_pending(write_pending[p]),
       .status_select(status_select),
-      .counters(counters[p]),
+      .counter_events(counter_events[p]),
       .fifo_peak(fifo_peak[p]),
       .status_word(status_word[p])
     );
+
+    // Counts are set straight into both copies of the bank, in the middle of
+    // the cycle so that no write-back of the scanner lands on them. Set for
+    // four cycles, every value in flight in the scanner is one that was set.
+    always @(negedge clk) begin
+      if (preload) begin
+        for (int i = 0; i < STATUS_COUNTERS; i++) begin
+          registers.counters.distributed.scan_memory[i] = counts[p][i];
+          registers.counters.distributed.read_memory[i] = counts[p][i];
+        end
+      end
+    end
   end
+
+  // high starting counts, so that every bit of the read path and the wrap are used
+  task automatic preload_counts();
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < STATUS_COUNTERS; i++) counts[p][i] = chance(25) ? 32'hFFFF_FFFF - 32'(random_range(0, 20)) : $urandom;
+    preload = 1'b1;
+    repeat (4) @(posedge clk);
+    #1;
+    preload = 1'b0;
+  endtask
+
+  // events at random, then quiet until every count is exact
+  task automatic count_events(input int cycles, inout int events);
+    for (int c = 0; c < cycles; c++) begin
+      for (int p = 0; p < 4; p++) begin
+        for (int i = 0; i < STATUS_COUNTERS; i++) begin
+          counter_events[p][i] = event_age[p][i] >= EVENT_SPACING && chance(20);
+          if (counter_events[p][i]) begin
+            counts[p][i]++;
+            event_age[p][i] = 0;
+            events++;
+          end
+          event_age[p][i]++;
+        end
+      end
+      @(posedge clk);
+      #1;
+    end
+    counter_events = '{default: '0};
+    repeat (COUNTER_LAG) @(posedge clk);
+    #1;
+  endtask
 
   // register model from the register map
   logic [31:0] shell_model [19];
@@ -140,7 +192,7 @@ module register_bus_tb;
     if (address >= PORT_BASE && address < PORT_BASE + 16'h80) begin
       p = int'(address[6:5]);
       if (address[4:0] <= 5'h03) value = port_model[p][address[1:0]];
-      else if (address[4:0] <= 5'h0F) value = counters[p][4'(address[4:0] - 5'h04)];
+      else if (address[4:0] <= 5'h0F) value = counts[p][4'(address[4:0] - 5'h04)];
       else if (address[4:0] == 5'h10) value = {16'd0, fifo_peak[p]};
       else return 1'b0;
       return 1'b1;
@@ -287,6 +339,23 @@ module register_bus_tb;
     end
   endtask
 
+  // every counter of every port in one request, after the clear round
+  task automatic read_all_counters(input int p);
+    logic [15:0] addresses [$];
+    bit          writes [$];
+    logic [31:0] data [$];
+    repeat (COUNTER_LAG) @(posedge clk);
+    #1;
+    for (int q = 0; q < 4; q++) begin
+      for (int a = 4; a <= 15; a++) begin
+        addresses.push_back(PORT_BASE + 16'(32 * q + a));
+        writes.push_back(1'b0);
+        data.push_back(32'd0);
+      end
+    end
+    request(p, addresses, writes, data);
+  endtask
+
   function automatic logic [15:0] random_address();
     int p;
     p = random_range(0, 3);
@@ -307,14 +376,14 @@ module register_bus_tb;
     int          port;
     int          counter_reads;
     int          config_writes;
+    int          events;
 
     if (!$value$plusargs("seed=%d", count)) count = 1;
     void'($urandom(count));
 
-    for (int p = 0; p < 4; p++) begin
-      fifo_peak[p] = 16'($urandom);
-      for (int i = 0; i < STATUS_COUNTERS; i++) counters[p][i] = $urandom;
-    end
+    foreach (event_age[p, i]) event_age[p][i] = EVENT_SPACING;
+    counter_events = '{default: '0};
+    for (int p = 0; p < 4; p++) fifo_peak[p] = 16'($urandom);
     model_reset();
     repeat (10) @(posedge clk);
     #1;
@@ -322,6 +391,10 @@ module register_bus_tb;
     repeat (4) @(posedge clk);
     #1;
     check_copies("after reset");
+
+    foreach (counts[p, i]) counts[p][i] = 32'd0;
+    read_all_counters(0);
+    preload_counts();
 
     // every register of the map once, as it comes out of reset
     for (int p = 0; p < 4; p++) begin
@@ -340,12 +413,13 @@ module register_bus_tb;
     // random requests, counters and flags moved between them
     counter_reads = 0;
     config_writes = 0;
+    events = 0;
     for (int r = 0; r < REQUESTS && failures == 0; r++) begin
       for (int p = 0; p < 4; p++) begin
         port_flags[p] = 4'($urandom);
         if (chance(30)) fifo_peak[p] = 16'($urandom);
-        for (int i = 0; i < STATUS_COUNTERS; i++) if (chance(30)) counters[p][i] = $urandom;
       end
+      if (chance(30)) count_events(random_range(1, 200), events);
       addresses = {};
       writes = {};
       data = {};
@@ -374,8 +448,11 @@ module register_bus_tb;
     repeat (4) @(posedge clk);
     #1;
     check_copies("after a second reset");
+    foreach (counts[p, i]) counts[p][i] = 32'd0;
+    read_all_counters(3);
 
-    $display("%0d requests, %0d configuration writes, %0d counter reads", REQUESTS, config_writes, counter_reads);
+    $display("%0d requests, %0d configuration writes, %0d counter reads, %0d counter events", REQUESTS, config_writes,
+             counter_reads, events);
     finish("register_bus");
   end
 
