@@ -345,8 +345,9 @@ assertion in the shell checks this for every port in every cycle.
 
 A read of a port counter or of ``RX_FIFO_PEAK`` commits two core_clk cycles
 later than a read of any other shell register. The select is registered in the
-block and again in the port, the port registers the chosen word, and the block
-registers it as the value of the op.
+block, the port's counter bank reads the count into its output register, the
+port registers the chosen word, and the block registers it as the value of the
+op.
 
 Parser and crossbar
 -------------------
@@ -603,14 +604,16 @@ Partition buffer, 512 × 80              16     3          48          core
 Cache lines, 512 × 180                  16     5          80          core
 Spill staging, 16 blocks of 192 bytes   1      2          2           core
 Drain buffer, two frame slots per port  4      2          8           core
-Total                                                     165 of 208
+Core counters, two copies of 56 × 32    1      2          2           core
+Total                                                     167 of 208
 ======================================  =====  =========  ==========  =====
 
 The requirements estimate 148 blocks. The design adds 4 because the receive FIFO
 has a power-of-two depth (four blocks per port rather than three), 8 for the
 control stores, which hold a whole request in rx_clk until its FCS is known and a
-whole reply in tx_clk, 1 for the register block, 2 for the spill staging and 8
-for the drain buffers, and it saves 6 in the SDRAM controller. The floorplan
+whole reply in tx_clk, 1 for the register block, 2 for the spill staging, 8
+for the drain buffers and 2 for the core counters, and it saves 6 in the SDRAM
+controller. The floorplan
 document counts the RAM sites left outside the shell regions for the core.
 
 Variant B uses five MULT18X18D per cache (see `Combining cache`_), 80 of 156 in
@@ -902,6 +905,16 @@ Every counter is 32 bits, counts up by one and wraps at 2^32. Port counters live
 in their MAC port in core_clk and are reset only with the shell registers. Core counters
 are cleared by every core reset.
 
+The twelve counters of each port and the 56 core counters from ``ROWS[p]`` to
+``GUARD_EVICTIONS[q]`` are kept in RAM (``counter_bank``), those of a port in
+LUT RAM and those of the core in block RAM. One adder per bank visits the
+counters in turn and adds the events that each has collected since its last
+visit. A read of a port counter can therefore miss the events of the last 16
+core_clk cycles, and a read of one of these core counters those of the last 60
+(the number of counters in the bank plus four). A count is exact once its
+events have stopped for that long. After a reset the bank writes every counter
+once, and every count reads 0 until that clear round has ended.
+
 ======================  ==========  ================================================================================================
 Counter                 Cleared by  Counts
 ======================  ==========  ================================================================================================
@@ -935,7 +948,8 @@ Each frame counts in exactly one receive counter. A frame with a bad FCS counts
 only in ``RX_FCS_ERRORS`` and a cut frame only in ``RX_CUT_FRAMES``. After a
 completed flush with no core reset in between, ``PARTIALS_DRAINED`` equals
 ``PARTIALS_SPILLED``, and the sum of ``ROWS[p]`` equals the sum of ``HITS[q]``
-and ``MISSES[q]``.
+and ``MISSES[q]`` when they are read at least 60 core_clk cycles after the last
+row was taken.
 
 Protocol models
 ===============

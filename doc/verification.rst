@@ -648,6 +648,8 @@ Command                                            Result
 ``make -C tb VARIANT=A coverage``                  coverage data of a variant
 ``make netlist-smoke``                             the netlist runs of the three images, one after another
 ``make sdram-window``                              the board delay sweep of the SDRAM pair
+``tests/unit/run_units.sh counter_bank``           the unit bench of a MAC port's counter bank
+``tests/unit/run_units.sh counter_bank_core``      the same bench on the core's bank of 56 counters
 =================================================  =======================================================
 
 Logs are kept under ``build/tb/logs/``. The suite prints one line per test and

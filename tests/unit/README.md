@@ -47,13 +47,22 @@ fault whose pattern no longer matches the RTL counts as missed.
 | `sdram_lockstep` | `sdram_lockstep` with two SDRAM models of `tb/sdram_model.sv`, equal board delays | |
 | `sdram_lockstep_skew` | as above, channel 1 read one clock later | |
 | `register_bus` | `register_block` with four `port_registers`, requests of random reads and writes on random ports | |
+| `counter_bank` | `counter_bank` with 12 counters and one pending bit, as in a MAC port | |
+| `counter_bank_core` | `counter_bank` with 56 counters and 7 pending bits, as in `core_registers` | |
 | `sdram_window` | `sdram_lockstep` with two SDRAM models, over the board delays of `tests/cases/sdram_window.txt` | |
 
 `register_bus` keeps a model of the shell registers written from the register
-map, sets the port counters, FIFO peaks and flags between requests, and checks
-every reply and, after every request, each port's configuration copy against
-the model. In every cycle with no write on its way it also compares each copy
-with the registers of the block.
+map, sets the FIFO peaks and flags and sends counter events between requests,
+and checks every reply and, after every request, each port's configuration copy
+against the model. In every cycle with no write on its way it also compares each
+copy with the registers of the block. The counter events of a counter are at
+least 14 cycles apart, and each burst of them is followed by 16 quiet cycles,
+so every count read must be exact. The counts read 0 after each register reset.
+Unlike the other benches, `register_bus` also reaches inside its block: after
+the first clear round it sets random starting counts, a quarter of them within
+20 of 2^32, straight into both RAM copies of every port's counter bank, so that
+all 32 bits of the read path and the wrap are used. It therefore depends on the
+names of those memories in `counter_bank`.
 
 `sdram_window` has its own runner, `tests/unit/sdram_window.sh` (`make
 sdram-window`), because it builds once and runs one simulation per point. Each
