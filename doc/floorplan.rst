@@ -63,7 +63,7 @@ RAMs. By region this is 15,000 LUTs, 13,500 flip-flops and 24 RAMs for the MACs
 them (53 % of the flip-flop sites), and 1,900 LUTs, 2,000 flip-flops and 2 RAMs
 for the SDRAM controllers (37 %). The MACs are about half again the size of
 their estimate, which is why their region spans 35 columns. The core of either
-variant needs 138 RAMs as now synthesized, against 170 sites outside the
+variant needs 140 RAMs as now synthesized, against 170 sites outside the
 regions.
 
 Placement flow

@@ -68,6 +68,7 @@ module core_registers
   logic        pick_valid, pick_write, pick_known, pick_counter;
   logic [31:0] pick_word, pick_data;
 
+  // partition counters keep their register offset, port counters follow at 48
   always_ff @(posedge clk) bank_address <= reg_address[6] ? reg_address[5:0] : {3'b110, reg_address[2:0]};
 
   always_ff @(posedge clk) begin
