@@ -43,7 +43,7 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 | Both variants and the golden image synthesize and pack for the LFE5U-85F | `make synth pack`, in CI |
 | Combining cache alone at 125 MHz or better (a third above 93.75 MHz), both variants, three seeds | `runs/ooc_combining_cache.md` |
 | Crossbar and row parser alone above 125 MHz | `runs/ooc_crossbar.md` |
-| MAC port (rx and tx above 181 MHz, on the RTL before the narrow register buses), SDRAM lockstep (172.50 MHz, and 174.19 MHz with its two controllers held in boxes 56 rows apart, because every path that leaves a controller now reaches a register through at most one LUT) and register block (132.29 to 133.94 MHz on seeds 1 to 3, with the narrow MAC port buses of commit 1d84103) alone a third above their clocks | `runs/ooc_mac_port.md`, `runs/ooc_shell.md` |
+| MAC port (rx 177.0, tx 195.6 and core 185.9 MHz on seed 1, with the status counters in LUT RAM, commit bbd7b39), SDRAM lockstep (172.50 MHz, and 174.19 MHz with its two controllers held in boxes 56 rows apart, because every path that leaves a controller now reaches a register through at most one LUT) and register block (132.29 to 133.94 MHz on seeds 1 to 3, with the narrow MAC port buses of commit 1d84103) alone a third above their clocks | `runs/ooc_mac_port.md`, `runs/ooc_shell.md` |
 | Eviction arbiter alone above 125 MHz (141.7 and 151.3 MHz, seeds 1 and 2), with each cache's ready taken straight from the grant register | `runs/ooc_evict_arbiter.md` |
 | Spill writer, rings and drain alone a third above their clocks, both variants, seeds 1 and 2: sdram_clk 171.35 to 178.57 MHz, tx_clk 191.98 to 228.47 MHz, core_clk 164.28 to 172.59 MHz (RTL of commit 21801f3, frame buffers read through the DP16KD output register, spill stage fill flags on their enable and reset) | `runs/ooc_spill_drain.md`, run 26 |
 | Protocol models of the drain messages and of the cache pipeline, each under five minutes, every planted fault caught; guard proof at full width; proof of the eviction arbiter at its ports (grants, held output, no victim lost, duplicated or reordered, wait of at most 32 cycles), both planted faults caught (run at commit 78fda47) | `make model`, `runs/model_make_model.md`, `runs/model_evict_arbiter.md` |

@@ -2,19 +2,22 @@
 
 One `mac_port` was placed and routed alone on the LFE5U-85F (grade 8, CABGA756). The receive and transmit clocks
 run at 125 MHz in the card and were constrained to 167 MHz, a third faster, to leave room for the routing of the
-full image. The core clock side was constrained to 125 MHz, a third above 93.75 MHz. Every clock meets its target
-on three seeds, with no hold violation. Yosys 0.69 and nextpnr-ecp5 0.11.1 were used.
+full image. The core clock side was constrained to 125 MHz, a third above 93.75 MHz. Every clock met its target
+on three seeds with the first complete netlist, and meets it on seed 1 with the netlist of commit bbd7b39, whose
+status counters are held in LUT RAM (see "Counters in LUT RAM"). No run has a hold violation. Yosys 0.69 and
+nextpnr-ecp5 0.11.1 were used.
 
 ```
 yosys -p "read_slang -v /usr/local/share/yosys/ecp5/cells_bb.v <sources> <wrapper>; \
   synth_ecp5 -nowidelut -top mac_port_ooc -json build/mac/mac.json"
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 167 --placer static \
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 167 --placer static --threads 1 \
   --json build/mac/mac.json --pre-pack build/mac/clocks.py --seed 1 --report build/mac/report_1.json
 ```
 
-The sources are rtl/common/sync_bits.sv, reset_sync.sv, reset_sync_full.sv, sdp_ram.sv, async_fifo.sv and
-rtl/shell/shell_pkg.sv, mac_handshake.sv, rgmii_receive.sv, rgmii_transmit.sv, rx_frame_fifo.sv, mac_receive.sv,
-mac_request_store.sv, mac_transmit.sv and mac_port.sv. The pre-pack script sets `phy_rxc` and `tx_clk` to 167 MHz
+The sources are rtl/common/sync_bits.sv, reset_sync.sv, reset_sync_full.sv, sdp_ram.sv, async_fifo.sv,
+counter_bank.sv and rtl/shell/shell_pkg.sv, mac_handshake.sv, rgmii_receive.sv, rgmii_transmit.sv,
+rx_frame_fifo.sv, mac_receive.sv, mac_request_store.sv, mac_transmit.sv, port_registers.sv and mac_port.sv
+(counter_bank.sv from commit bbd7b39 on). `--threads 1` was given from that commit on. The pre-pack script sets `phy_rxc` and `tx_clk` to 167 MHz
 and `core_clk` to 125 MHz.
 
 nextpnr refuses IOLOGIC cells (IDDRX1F, ODDRX1F, DELAYG) on a port that is not a pin-constrained PIO, and in
@@ -25,6 +28,8 @@ PIO, out-of-context mode routes it on general wiring, which gave 1 ns of skew an
 `synth_ecp5 -top mac_port` run without the wrapper gives the same counts within ten LUTs (2,383 LUT4).
 
 ## Results
+
+The first complete netlist gave:
 
 | Seed | rx_clk (167 MHz) | tx_clk (167 MHz) | core_clk (125 MHz) | Hold violations |
 |---|---|---|---|---|
@@ -66,6 +71,46 @@ The same holds in rx_clk (request store to its output register, 5.23 ns) and cor
 5.08 ns). The longest reported path between two clocks is 1.48 ns (a held configuration word into its copy in
 tx_clk), well inside the 6 ns period.
 
+## Counters in LUT RAM
+
+The twelve status counters were 384 flip-flops with a 12:1 multiplexer for the incrementer and another for
+`status_word`. From commit bbd7b39 they are a `counter_bank` in `port_registers`, two 16 × 32 LUT RAM copies
+(one read by the incrementer, one by `status_select`) written by the same incrementer, with one pending bit per
+counter. The wrapper was written again for these runs with the pins of port 0 in `constraints/sabalan.lpf`, and
+both netlists below went through the same commands, seed 1.
+
+| Netlist | rx_clk (167 MHz) | tx_clk (167 MHz) | core_clk (125 MHz) | Hold violations |
+|---|---|---|---|---|
+| commit 3ed9ee4, counters in flip-flops | 187.6 MHz | 192.8 MHz | 188.7 MHz | 0 |
+| commit bbd7b39, counters in LUT RAM | 177.0 MHz | 195.6 MHz | 185.9 MHz | 0 |
+
+| Resource | 3ed9ee4 | bbd7b39 |
+|---|---|---|
+| LUT4 after synthesis | 2,634 | 2,051 |
+| CCU2C after synthesis | 385 | 385 |
+| TRELLIS_COMB after packing | 3,862 | 3,375 |
+| TRELLIS_FF | 3,714 | 3,403 |
+| TRELLIS_DPR16X4 (TRELLIS_RAMW after packing) | 30 | 46 |
+| DP16KD | 6 | 6 |
+| Half-perimeter wire of the port's nets (`scripts/net_wire.py ... u_port`) | 19,808 | 18,011 |
+
+No counter path is the worst of its clock. The worst core_clk path of bbd7b39 runs in the frame FIFO's read
+control, and rx_clk, whose logic the change does not touch, lost 10 MHz to a different placement of the request
+FIFO:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_port.u_frame_fifo.read_valid_TRELLIS_FF_Q.Q
+Info:      setup  0.00  5.38 Source u_port.u_frame_fifo.read_address_TRELLIS_FF_Q.CE
+Info:   clk-to-q  0.40  0.40 Source u_port.u_request_fifo.write_ready_TRELLIS_FF_Q.Q
+Info:      setup  0.00  5.65 Source u_port.u_request_fifo.write_ready_TRELLIS_FF_Q.DI
+Info: Max frequency for clock  'phy_rxc': 176.99 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock   'tx_clk': 195.62 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock 'core_clk': 185.87 MHz (PASS at 125.00 MHz)
+```
+
+The nets named after the counters, the incrementer slot and `status_word` carried about 1,680 units of wire in
+3ed9ee4 and those of the bank about 390 in bbd7b39.
+
 ## Fixes
 
 The first complete version missed 167 MHz in both fast clocks. In receive, the framing logic ran from the IDDRX1F
@@ -99,11 +144,14 @@ one word per preamble cycle.
 
 ## Open and unchecked
 
-The unit takes 3,604 LUT cells and 6 block RAMs against the planned 2,600 LUTs and 4 RAMs per port. The two
-extra RAMs hold a whole control request in rx_clk until its FCS is known, and a whole reply in tx_clk before it is
-sent. Four ports need about 4,000 LUTs and 8 RAMs more than the architecture plans.
+The first netlist took 3,604 LUT cells and that of commit bbd7b39 takes 3,375, with 6 block RAMs, against the
+planned 2,600 LUTs and 4 RAMs per port. The two extra RAMs hold a whole control request in rx_clk until its FCS
+is known, and a whole reply in tx_clk before it is sent. Four ports need about 3,000 LUTs and 8 RAMs more than
+the architecture plans.
 
 nextpnr does not time the RGMII pins, so the input and output budget rests on assumed figures. The clock
 insertion delay from the PCLK pin, which sets the DELAYG value, is not known from these runs. Paths between the
 clocks were read from the report only for the worst pair in each direction, and the descriptor RAM, written in
 rx_clk and read in core_clk, has no timing arc in the report.
+
+The netlist of commit bbd7b39 was placed and routed on seed 1 only.
