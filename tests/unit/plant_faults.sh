@@ -62,6 +62,9 @@ register_select_off_by_one|register_bus|shell/register_block.sv|s#status_select 
 register_counter_read_early|register_bus|shell/register_block.sv|s#localparam int STATUS_WAIT = 2;#localparam int STATUS_WAIT = 1;#
 register_port_2_write_lost|register_bus|shell/port_registers.sv|s#config_write.port == 2'"'"'(PORT_INDEX));#config_write.port == 2'"'"'(PORT_INDEX) \&\& PORT_INDEX != 2);#
 register_xon_frames_not_copied|register_bus|shell/port_registers.sv|s#5'"'"'h0F: port_config.xon_frames#5'"'"'h0E: port_config.xon_frames#
+register_counter_bit_lost|register_bus|shell/port_registers.sv|s#: counter_word;#: {1'"'"'b0, counter_word[30:0]};#
+register_counter_select_late|register_bus|shell/port_registers.sv|s#.read_address(status_select),#.read_address(select_in),#
+register_counters_not_cleared|register_bus|common/counter_bank.sv|s#sum <= (take_clear ? 32'"'"'d0 : stored)#sum <= stored#
 '
 
 # error messages with numbers and hex values taken out, in order of appearance

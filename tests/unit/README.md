@@ -383,6 +383,13 @@ give.
 | failure bit never set | sdram_window | ch1_-1.3: channel 1 on clock 9 without its failure bit |
 | fallback on capture clock 10 | sdram_window | ch1_-1.3: failed channel 1 on clock 10 |
 | failure bits of the two channels swapped in `calibration` | sdram_window | ch1_-1.3: channel 0 reported failed instead of channel 1 |
+| `status_select` one register off | register_bus | read of a port counter gave a wrong value |
+| a port counter read committed one cycle early | register_bus | read of a port counter gave a wrong value |
+| port 2 ignores the writes of its own registers | register_bus | port copy differs from the register block with no write in flight |
+| `XON_FRAMES` written into the copy's `XOFF_FRAMES` | register_bus | port copy differs from the register block with no write in flight |
+| bit 31 of the counter word dropped in `port_registers` | register_bus | read of a port counter gave a wrong value |
+| counter bank read through the port's registered select, a cycle late | register_bus | read of a port counter gave 0 |
+| clear round of the counter bank keeps the stored counts | register_bus | a port counter read after the second register reset gave its old count |
 
 The runner was also shown to fail on two wrong rows in a copy of the table:
 ch1_9.6 predicted as a failure on clock 9 (the calibration and the data of
