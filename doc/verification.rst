@@ -520,6 +520,10 @@ variant A: one in which ``ARP_REPLIES`` reads the ``RX_PAUSE_FRAMES`` counter
 (port 0 ``ARP_REPLIES`` rose by 6, expected 10), and one whose receive side
 keeps the reset ``CONTROL_UDP_PORT`` (no reply through the new UDP port).
 
+The counter bank behind the port and core counters is checked alone, for its
+lag bound, clear round and reset, by the unit benches ``counter_bank`` and
+``counter_bank_core`` (``tests/unit/README.md``).
+
 Full-rate runs
 --------------
 

@@ -38,6 +38,7 @@ fault whose pattern no longer matches the RTL counts as missed.
 |---|---|---|
 | `async_fifo` | `async_fifo` (WIDTH 40, DEPTH_LOG2 4) | DR-05, DR-16, DR-17 |
 | `skid_buffer` | `skid_buffer` (WIDTH 80) | |
+| `counter_bank`, `counter_bank_core` | `counter_bank` with `COUNTERS` 12 and `PENDING_BITS` 1 (a MAC port), and with 56 and 7 (the core counters) | |
 | `cache_a`, `cache_b` | `combining_cache`, variant A and B, default `COUNT_LIMIT` | DR-01, DR-03, DR-08, DR-12 |
 | `cache_a_limit`, `cache_b_limit` | `combining_cache` with `COUNT_LIMIT` = 40 | count guard |
 | `crossbar` | `crossbar` | |
@@ -89,6 +90,62 @@ output is registered. With both sides always willing one word moves every cycle.
 At most two words may be held. Twenty resets of one to four cycles come in
 mid-traffic. During a reset `in_ready` and `out_valid` are low, and `in_ready`
 is high in the first cycle after the release edge.
+
+### counter_bank
+
+The reference counts every event taken at an edge with reset low and keeps the
+counts of the last `COUNTERS` + 4 edges. A read whose address is taken at edge
+s is judged at the next edge. It must lie between the count at edge
+s − `COUNTERS` − 4 and the count at edge s, and the lower bound is 0 when a reset
+falls between the two. A read from `COUNTERS` + 4 cycles after the last event
+is therefore exact. Read data set at an edge that takes reset, or at one of the
+`COUNTERS` edges after it (the clear round), must be 0 for every address, and an
+address of `COUNTERS` or above must always read 0. Between edges the bench
+inverts every input for a moment and checks that `read_data` does not move.
+
+The stimulus keeps the pending limit. A counter is given an event only while it
+has had fewer than 2^`PENDING_BITS` − 1 counted events in the `COUNTERS` + 1
+edges before, so with `PENDING_BITS` 1 it gets at most one event in any
+`COUNTERS` + 2 cycles. With 56 counters and `PENDING_BITS` 7 the limit is never
+reached and events can come in every cycle. Random reads pick an address of
+`COUNTERS` or above one time in ten.
+
+| Case | Purpose |
+|---|---|
+| events from the first reset cycle on, with a chance of 50% per counter and cycle where the limit allows | events in reset cycles and in the first clear round |
+| events with a chance of 100%, 50%, 5% and 30% per counter and cycle where the limit allows, each for 200 × `COUNTERS` cycles | lag bound on random reads |
+| every event input high in the reset cycles, and events in the clear round only: every counter in its first cycle, every counter in its last, counter i in cycle i + 1, counter i in cycle `COUNTERS` − i, one per counter at a rotated cycle and at a random cycle | events in reset cycles not counted, events in the clear round counted, wherever the scanner is |
+| random events in every cycle of the clear round (`counter_bank_core` only) | pending counts of more than one in the clear round |
+| 100 resets of 1 to 4 cycles, 1 to 3 × `COUNTERS` cycles apart, in traffic at a chance of 60% | resets in mid-traffic, a reset inside a clear round |
+
+Every case ends with a sweep. Events stop, and from `COUNTERS` + 5 cycles later
+every counter is read once in random order, followed by every address from
+`COUNTERS` up. Every counter must read exactly its count. The bench also fails
+when a sweep leaves a counter unread, and when the run had no event in a clear
+round, none in a reset cycle, no out-of-range read or fewer than 100 resets.
+
+The bench was written from the contract of the block, before its RTL. Until
+`rtl/common/counter_bank.sv` is present both rows fail as "not built". It was
+run on two behavioural stand-ins kept outside the repository, a scanner with a
+lag of exactly `COUNTERS` + 4 cycles and a set of plain counters (read with and
+without the events of the read edge itself), and passed in
+both rows with seeds 1 to 11. Copies of the scanner with one of the faults below
+failed in both rows with seed 1.
+
+| Fault in the stand-in | First error, `counter_bank` | First error, `counter_bank_core` |
+|---|---|---|
+| pending count taken in the clear round but not added | counter read 0 after a quiet period, exactly 1 due | counter read 0, at least 1 due |
+| read data one cycle late | counter read 1, more than the 0 events counted | out-of-range address read 2, 0 due |
+| an event dropped when the scanner takes the pending count in its cycle | counter read 3, at least 4 due | counter read 2 after a quiet period, exactly 3 due |
+| one more stage before the write, a lag of `COUNTERS` + 5 | counter read 14, at least 15 due | counter read 59, at least 60 due |
+| pending count not cleared when taken | counter read 2, more than the 1 events counted | counter read 4, more than the 2 events counted |
+| events of the reset cycle loaded as pending | counter read 0 after a quiet period, exactly 1 due | counter read 3, more than the 2 events counted |
+| out-of-range address reads counter address mod `COUNTERS` | address 12 read 1, 0 due | address 61 read 1, 0 due |
+| read data not held at 0 in the clear round | address 2 read 406 in a clear round cycle | address 2 read 2 in a clear round cycle |
+
+The stand-in with one stage less before the write, a lag of `COUNTERS` + 3,
+passed as well. The first three rows were run through `run_units.sh`, the others
+through the same Verilator command at `-O0`.
 
 ### cache
 
@@ -397,6 +454,12 @@ them out:
   frame placed in its buffer before the pause is allowed to come out.
 - A word written to the async FIFO in the first six write edges after a read
   reset may be lost, since the write side cannot know of the reset earlier.
+- Counts wrap at 2^32, but no simulation gives a counter that many events, so
+  the wrap of `counter_bank` is not tested. The bench fails if a count of its
+  reference reaches 2^32.
+- `counter_bank` reads are required to be 0 from the first edge that takes
+  reset, because a registered output cannot change earlier. Two reads of one
+  counter may decrease within the lag bound, and the bench allows it.
 - `skid_buffer` takes "the first cycle after reset" as the cycle after the first
   edge at which reset is low, because a registered ready can only rise there.
 - After a core reset the bench cannot demand that a block handed to the
