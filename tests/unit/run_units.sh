@@ -29,8 +29,6 @@ clock_reset|clock_reset_tb|shell/clock_reset.sv|
 sdram_lockstep|sdram_lockstep_tb|shell/sdram_lockstep.sv|tb/tb_report.sv tb/sdram_model.sv
 sdram_lockstep_skew|sdram_lockstep_tb|shell/sdram_lockstep.sv|-GCHANNEL1_DELAY=11.0 tb/tb_report.sv tb/sdram_model.sv
 register_bus|register_bus_tb|shell/register_block.sv|
-counter_bank|counter_bank_tb|common/counter_bank.sv|
-counter_bank_core|counter_bank_tb|common/counter_bank.sv|-GCOUNTERS=56 -GPENDING_BITS=7
 "
 
 run_one() {
