@@ -48,8 +48,6 @@ fault whose pattern no longer matches the RTL counts as missed.
 | `sdram_lockstep` | `sdram_lockstep` with two SDRAM models of `tb/sdram_model.sv`, equal board delays | |
 | `sdram_lockstep_skew` | as above, channel 1 read one clock later | |
 | `register_bus` | `register_block` with four `port_registers`, requests of random reads and writes on random ports | |
-| `counter_bank` | `counter_bank` with 12 counters and one pending bit, as in a MAC port | |
-| `counter_bank_core` | `counter_bank` with 56 counters and 7 pending bits, as in `core_registers` | |
 | `sdram_window` | `sdram_lockstep` with two SDRAM models, over the board delays of `tests/cases/sdram_window.txt` | |
 
 `register_bus` keeps a model of the shell registers written from the register
