@@ -97,3 +97,22 @@ PASS coverage: 97.5% of RTL lines from 56 tests
 Against the baseline of commit c1ca47d the files that changed are the drain scheduler (326 lines, all hit), the
 ring pointers (78, all hit), the spill stage (115, all hit) and the drain port (87, 83 hit). The 69 lines not hit
 are in the same files as in the baseline, and they were not examined line by line.
+
+## RTL of commit 7b65789
+
+Taken again on commit 7b65789, with the counter banks of the core and MAC port counters, the eviction queue in
+three memories and the 30 CI tests of each variant (the flush written into full-rate traffic and the port
+register test among them). All 60 runs passed and left data (`JOBS=2 PARALLEL=2`, the same three commands as
+above, 4 min 57 s for A and 4 min 36 s for B on a machine that was also routing four images).
+
+```
+rtl/common/counter_bank.sv                              38      38   100.0%
+rtl/core/core_registers.sv                              53      51    96.2%
+rtl/shell/port_registers.sv                             32      31    96.9%
+total                                                 2893    2847    98.4%
+PASS coverage: 98.4% of RTL lines from 60 tests
+```
+
+The 46 lines not hit are in the row parser (6), the MAC receive and transmit sides (14 and 10), the register
+block (10), clock and reset (2), the core registers (2), flush control and the port registers (1 each). They
+were not examined line by line.
