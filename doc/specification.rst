@@ -624,8 +624,8 @@ routed alone, grade 8). "Cells" counts the slice LUTs after packing, which
 include carry halves and LUT RAM, and "LUT4" counts the LUT4 cells after
 synthesis, which leave them out. The sum therefore mixes the two and lacks the
 partition buffers, the flush control and the clock and reset block. The core
-registers were only synthesized alone (commit bbd7b39), and the MAC port figure
-is that of the same commit in ``runs/ooc_mac_port.md``. The figures of the
+registers figure is that of ``runs/ooc_core_registers.md`` (commit 88acc27), and
+the MAC port figure that of commit bbd7b39 in ``runs/ooc_mac_port.md``. The figures of the
 placed images are kept with the run records in ``runs/``.
 
 ===========================================  =====  =====  =======  ================
@@ -637,12 +637,12 @@ SDRAM lockstep, two channels                 1      1,680  LUT4     1,680
 Row parser                                   4      277    LUT4     1,108
 Crossbar                                     1      5,511  LUT4     5,511
 Eviction arbiter                             1      2,399  LUT4     2,399
-Core registers                               1      899    LUT4     899
+Core registers                               1      1,627  cells    1,627
 Combining cache, variant A                   16     1,414  cells    22,624
 Combining cache, variant B                   16     1,520  cells    24,320
 Spill writer, rings and drain (spill_drain)  1      5,150  cells    5,150
-Sum, variant A                                                      55,216 of 83,640
-Sum, variant B                                                      56,912 of 83,640
+Sum, variant A                                                      55,944 of 83,640
+Sum, variant B                                                      57,640 of 83,640
 ===========================================  =====  =====  =======  ================
 
 Overflow rules
