@@ -140,3 +140,16 @@ in 274 s.
 |---|---|---|---|
 | A | mixed_70, one frame per port | 975 s | PASS, 142 partials into 139 keys, 75.9% combined |
 | B | mixed_70, one frame per port | 1,407 s | PASS, 189 partials into 139 keys, 67.9% combined |
+
+## Counter banks and the split eviction queue (RTL of commit 88acc27)
+
+The core and port counters moved into counter banks (block RAM in the core, LUT RAM in each MAC port) and the
+eviction queue of each cache into three memories with their own pointer copies, so the shell and both cores
+changed. `JOBS=2 make netlist-smoke` was run at commit 88acc27 on a machine routing three full-size images, and
+all three images passed with the same merge figures as before:
+
+| Image | Test | Check time (netlist to result) | Result |
+|---|---|---|---|
+| golden | test_golden_smoke | 204 s | PASS |
+| A | mixed_70, one frame per port | 817 s | PASS, 142 partials into 139 keys |
+| B | mixed_70, one frame per port | 974 s | PASS, 189 partials into 139 keys |
