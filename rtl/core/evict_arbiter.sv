@@ -26,7 +26,9 @@ module evict_arbiter
   assign in_ready = grant;
   assign hold = out_valid && !out_ready;
 
-  // round robin: the lowest request above the last grant, else the lowest
+  // round robin: the lowest request above the last grant, else the lowest.
+  // The mask follows the grant register one cycle later, in the cycle after a
+  // grant in which no new grant is made, which keeps it off the pick path.
   assign masked = in_valid & above;
   assign pick = masked != '0 ? masked & (~masked + 1'b1) : in_valid & (~in_valid + 1'b1);
 
@@ -42,10 +44,10 @@ module evict_arbiter
     end else if (granted || spare_valid) begin
       grant <= '0;
       granted <= 1'b0;
+      if (granted) above <= ~((grant << 1) - 1'b1);
     end else begin
       grant <= pick;
       granted <= in_valid != '0;
-      if (in_valid != '0) above <= ~((pick << 1) - 1'b1);
     end
   end
 

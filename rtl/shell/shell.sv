@@ -313,6 +313,11 @@ module shell
   logic [63:0] write_data_q;
   logic        read_valid_q, read_ready_q;
   logic [23:0] read_address_q;
+  logic        write_valid_near, write_ready_near, write_last_near;
+  logic [23:0] write_address_near;
+  logic [63:0] write_data_near;
+  logic        read_valid_near, read_ready_near;
+  logic [23:0] read_address_near;
   logic        read_data_valid, read_data_last;
   logic [63:0] read_data;
   logic        sdram_running;
@@ -332,6 +337,20 @@ module shell
     .in_valid(mem_write_valid),
     .in_ready(mem_write_ready),
     .in_data({mem_write_address, mem_write_data, mem_write_last}),
+    .out_valid(write_valid_near),
+    .out_ready(write_ready_near),
+    .out_data({write_address_near, write_data_near, write_last_near})
+  );
+
+  // A second slice on each request path lets one register sit by the core's
+  // memory ports and the other by the lockstep, whose accept logic feeds its
+  // slot order counter in the same cycle.
+  skid_buffer #(.WIDTH(89)) u_write_slice (
+    .clk(sdram_clk),
+    .reset(memory_reset),
+    .in_valid(write_valid_near),
+    .in_ready(write_ready_near),
+    .in_data({write_address_near, write_data_near, write_last_near}),
     .out_valid(write_valid_q),
     .out_ready(write_ready_q),
     .out_data({write_address_q, write_data_q, write_last_q})
@@ -343,6 +362,17 @@ module shell
     .in_valid(mem_read_valid),
     .in_ready(mem_read_ready),
     .in_data(mem_read_address),
+    .out_valid(read_valid_near),
+    .out_ready(read_ready_near),
+    .out_data(read_address_near)
+  );
+
+  skid_buffer #(.WIDTH(24)) u_read_slice (
+    .clk(sdram_clk),
+    .reset(memory_reset),
+    .in_valid(read_valid_near),
+    .in_ready(read_ready_near),
+    .in_data(read_address_near),
     .out_valid(read_valid_q),
     .out_ready(read_ready_q),
     .out_data(read_address_q)
