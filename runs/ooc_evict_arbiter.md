@@ -90,3 +90,24 @@ The full image was not placed and routed again, so the cache estimate rests on t
 9d5a55f and on the assumption that the grant register is placed where the `transfer` LUT was. Out of context
 the wire to the caches is short, so these runs show only that the arbiter keeps its own margin. Variant B and
 seeds other than 1 and 2 were not run.
+
+## Round-robin mask from the grant register (commit 8ef2032)
+
+The first full-size route of A on the counter-bank RTL (ninth series in `runs/pnr_full_size.md`) failed core_clk
+at nine `above` flip-flops of the arbiter by up to 0.93 ns. The mask was loaded from `pick` in the cycle of the
+grant, so its input ran from every cache's `in_valid` through both carry chains of the priority pick and the
+subtract. It is now loaded from the grant register in the following cycle, in which no grant is made, so the
+next pick still sees the updated mask and the subtract leaves the pick path.
+
+The old arbiter (commit 3ed9ee4) and the new one were put side by side in a miter with the same inputs, both
+starting from reset, asserting equal `in_ready`, `out_valid` and `empty` in every cycle and equal `out_victim`
+while `out_valid` is high. The victims are at full width. Run with sby 0.69 (`abc pdr`), kept out of the
+repository with the old source taken from git:
+
+| Miter | Result |
+|---|---|
+| new arbiter against commit 3ed9ee4 | PASS (proved by PDR in under a minute) |
+| planted fault, mask shifted by two instead of one | FAIL, counterexample at step 4 on `in_ready` |
+
+The port proof of `make model` (`evict_arbiter`, prove and cover) passes on the new RTL as well. The arbiter was
+not placed and routed alone again.
