@@ -101,12 +101,12 @@ next pick still sees the updated mask and the subtract leaves the pick path.
 
 The old arbiter (commit 3ed9ee4) and the new one were put side by side in a miter with the same inputs, both
 starting from reset, asserting equal `in_ready`, `out_valid` and `empty` in every cycle and equal `out_victim`
-while `out_valid` is high. The victims are at full width. Run with sby 0.69 (`abc pdr`), kept out of the
+while `out_valid` is high. The victims are at full width. Run with SBY 0.68 (`abc pdr`), kept out of the
 repository with the old source taken from git:
 
 | Miter | Result |
 |---|---|
-| new arbiter against commit 3ed9ee4 | PASS (proved by PDR in under a minute) |
+| new arbiter against commit 3ed9ee4 | PASS (proved by PDR in 29 s) |
 | planted fault, mask shifted by two instead of one | FAIL, counterexample at step 4 on `in_ready` |
 
 The port proof of `make model` (`evict_arbiter`, prove and cover) passes on the new RTL as well. The arbiter was
