@@ -1,27 +1,28 @@
 # Variant A at full size, seed and placer as committed
 
-Netlist of the RTL of commit 144bfc5 (`make pnr` at commit c19fc1a); nextpnr ran 316 min 58 s and finished.
+Netlist of the RTL of commit 88acc27 (`make pnr` in a tree whose RTL equals that commit); nextpnr ran 107 min 49 s
+and finished.
 
 | Resource | Used | Device | Share |
 |---|---|---|---|
-| LUT cells (TRELLIS_COMB) | 62,257 | 83,640 | 74% |
-| Flip-flops (TRELLIS_FF) | 52,997 | 83,640 | 63% |
-| LUT RAM write ports (TRELLIS_RAMW) | 1,001 | 10,455 | 10% |
-| Block RAM (DP16KD) | 166 | 208 | 80% |
+| LUT cells (TRELLIS_COMB) | 58,116 | 83,640 | 69% |
+| Flip-flops (TRELLIS_FF) | 51,988 | 83,640 | 62% |
+| LUT RAM write ports (TRELLIS_RAMW) | 1,065 | 10,455 | 10% |
+| Block RAM (DP16KD) | 168 | 208 | 81% |
 | Multipliers (MULT18X18D) | 0 | 156 | 0% |
 | I/O (TRELLIS_IO) | 173 | 365 | 47% |
 | PLL (EHXPLLL) | 1 | 4 | 25% |
 
 | Clock | Achieved (MHz) | Target (MHz) | Setup |
 |---|---|---|---|
-| core_clk | 82.48 | 93.76 | FAILED |
-| phy0_rxc | 163.00 | 125.00 | met |
-| phy1_rxc | 139.76 | 125.00 | met |
-| phy2_rxc | 129.72 | 125.00 | met |
-| phy3_rxc | 145.45 | 125.00 | met |
-| ref_clk | 198.93 | 25.00 | met |
-| sdram_clk | 120.24 | 125.00 | FAILED |
-| tx_clk | 144.13 | 125.00 | met |
+| core_clk | 76.59 | 93.76 | FAILED |
+| phy0_rxc | 133.89 | 125.00 | met |
+| phy1_rxc | 137.80 | 125.00 | met |
+| phy2_rxc | 117.88 | 125.00 | FAILED |
+| phy3_rxc | 162.21 | 125.00 | met |
+| ref_clk | 197.59 | 25.00 | met |
+| sdram_clk | 110.34 | 125.00 | FAILED |
+| tx_clk | 127.42 | 125.00 | met |
 
 Hold violations reported by nextpnr: 0.
 Bitstream: packs (ecppack --compress).
@@ -29,97 +30,115 @@ Bitstream: packs (ecppack --compress).
 Worst path of each clock (setup):
 
 ```
-ref_clk: 5.03 ns (1.48 logic, 3.55 routing)
-  from u_shell.u_clock_reset.hit_TRELLIS_FF_Q_2 (49, 9)
-  to   u_shell.u_clock_reset.group_state_TRELLIS_FF_Q_1 (51, 5)
-  longest net u_shell.u_clock_reset.group_pending_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_B_C[0] 0.89 ns (49, 9) -> (49, 9)
-phy1_rxc: 7.16 ns (1.40 logic, 5.75 routing)
-  from u_shell.port[1].u_mac_port.u_rx_reset.reset_out_TRELLIS_FF_Q (40, 13)
-  to   u_shell.port[1].u_mac_port.u_receive.fifo_data_TRELLIS_FF_Q_9 (36, 29)
-  longest net u_shell.port[1].u_mac_port.rx_reset 2.59 ns (40, 13) -> (23, 49)
-phy3_rxc: 6.88 ns (1.40 logic, 5.47 routing)
-  from u_shell.port[3].u_mac_port.u_rx_reset.reset_out_TRELLIS_FF_Q (33, 25)
-  to   u_shell.port[3].u_mac_port.u_receive.fifo_data_TRELLIS_FF_Q_9 (9, 73)
-  longest net u_shell.port[3].u_mac_port.rx_reset 3.21 ns (33, 25) -> (7, 67)
-phy2_rxc: 7.71 ns (1.40 logic, 6.31 routing)
-  from u_shell.port[2].u_mac_port.u_rx_reset.reset_out_TRELLIS_FF_Q (50, 28)
-  to   u_shell.port[2].u_mac_port.u_receive.fifo_data_TRELLIS_FF_Q_4 (20, 86)
-  longest net u_shell.port[2].u_mac_port.rx_reset 3.73 ns (50, 28) -> (14, 74)
-sdram_clk: 8.32 ns (0.68 logic, 7.64 routing)
-  from u_shell.u_controller_reset_copy.reset_out_TRELLIS_FF_Q (55, 5)
-  to   u_shell.u_sdram.channel0.dq_pin[5].buffer$IOL (126, 50)
-  longest net u_shell.controller_reset 5.80 ns (55, 5) -> (124, 71)
-phy0_rxc: 6.13 ns (0.94 logic, 5.20 routing)
-  from u_shell.port[0].u_mac_port.peak_rx_TRELLIS_FF_Q_11 (46, 48)
-  to   u_shell.port[0].u_mac_port.peak_rx_TRELLIS_FF_Q_6 (43, 51)
-  longest net u_shell.port[0].u_mac_port.peak_rx[13] 2.14 ns (46, 48) -> (29, 33)
-tx_clk: 6.94 ns (0.94 logic, 6.00 routing)
-  from u_shell.port[2].u_tx_reset_copy.reset_out_TRELLIS_FF_Q (47, 12)
-  to   u_shell.port[2].u_mac_port.u_transmit.reply_prefix_TRELLIS_FF_Q_14 (35, 39)
-  longest net u_shell.port[2].port_tx_reset 2.62 ns (47, 12) -> (36, 51)
-core_clk: 12.12 ns (1.66 logic, 10.47 routing)
-  from core.u_core.flush.hold_TRELLIS_FF_Q (54, 32)
-  to   core.u_core.switch.slot_head_TRELLIS_FF_Q_1204 (38, 60)
-  longest net core.u_core.flush_busy 4.00 ns (54, 32) -> (25, 88)
+ref_clk: 5.06 ns (1.48 logic, 3.59 routing)
+  from u_shell.u_clock_reset.hit_TRELLIS_FF_Q_3 (37, 15)
+  to   u_shell.u_clock_reset.group_state_TRELLIS_FF_Q_1 (41, 14)
+  longest net u_shell.u_clock_reset.group_state_TRELLIS_FF_Q_DI_LUT4_D_Z_LUT4_Z_1_D[0] 0.88 ns (37, 15) -> (39, 13)
+phy2_rxc: 8.48 ns (1.40 logic, 7.08 routing)
+  from u_shell.port[2].u_mac_port.u_rx_reset.reset_out_TRELLIS_FF_Q (36, 20)
+  to   u_shell.port[2].u_mac_port.u_receive.fifo_data_TRELLIS_FF_Q_5 (40, 92)
+  longest net u_shell.port[2].u_mac_port.rx_reset 4.01 ns (36, 20) -> (17, 83)
+sdram_clk: 9.06 ns (1.90 logic, 7.16 routing)
+  from u_shell.u_sdram.write_room_TRELLIS_FF_Q (93, 90)
+  to   u_shell.u_sdram.order_TRELLIS_FF_Q_7 (110, 90)
+  longest net u_shell.u_sdram.fill_pointer_TRELLIS_FF_Q_CE_LUT4_Z_D_LUT4_Z_D[0] 3.23 ns (93, 43) -> (113, 91)
+phy0_rxc: 7.47 ns (1.40 logic, 6.07 routing)
+  from u_shell.port[0].u_mac_port.u_receive.c_at_TRELLIS_FF_Q_36 (54, 29)
+  to   u_shell.port[0].u_mac_port.u_receive.fifo_data_TRELLIS_FF_Q_27 (26, 39)
+  longest net u_shell.port[0].u_mac_port.u_receive.c_at[41] 2.47 ns (54, 29) -> (27, 8)
+tx_clk: 7.85 ns (0.76 logic, 7.09 routing)
+  from u_shell.port[2].u_mac_port.u_transmit.arp_pending_TRELLIS_FF_Q (43, 54)
+  to   u_shell.port[2].u_mac_port.u_arp_crossing.destination_data_TRELLIS_FF_Q_49 (35, 51)
+  longest net u_shell.port[2].u_mac_port.u_transmit.arp_pending 3.16 ns (43, 54) -> (2, 77)
+phy3_rxc: 6.17 ns (1.40 logic, 4.76 routing)
+  from u_shell.port[3].u_mac_port.u_rx_reset.reset_out_TRELLIS_FF_Q (27, 20)
+  to   u_shell.port[3].u_mac_port.u_receive.fifo_data_TRELLIS_FF_Q_28 (15, 40)
+  longest net u_shell.port[3].u_mac_port.rx_reset 2.04 ns (27, 20) -> (19, 47)
+phy1_rxc: 7.26 ns (1.40 logic, 5.85 routing)
+  from u_shell.port[1].u_mac_port.u_rx_reset.reset_out_TRELLIS_FF_Q (27, 15)
+  to   u_shell.port[1].u_mac_port.u_receive.fifo_data_TRELLIS_FF_Q_29 (33, 45)
+  longest net u_shell.port[1].u_mac_port.u_receive.data_room_LUT4_B_1_Z[1] 2.16 ns (11, 29) -> (33, 42)
+core_clk: 13.06 ns (2.12 logic, 10.93 routing)
+  from core.u_core.g_partition[7].cache.c_tag_TRELLIS_FF_Q_2 (122, 73)
+  to   core.u_core.g_partition[7].cache.l_low1_TRELLIS_FF_Q_19 (56, 29)
+  longest net core.u_core.g_partition[7].cache.g_near_LUT4_C_Z[2] 3.12 ns (120, 68) -> (73, 48)
 ```
 
 Problems found by the timing check:
 
-- clock $glbnet$core_clk reaches 82.48 MHz of 93.76 MHz
-- clock $glbnet$sdram_clk reaches 120.24 MHz of 125.00 MHz
+- clock $glbnet$core_clk reaches 76.59 MHz of 93.76 MHz
+- clock $glbnet$phy2_rxc$TRELLIS_IO_IN reaches 117.88 MHz of 125.00 MHz
+- clock $glbnet$sdram_clk reaches 110.34 MHz of 125.00 MHz
 
 Failing setup endpoints by unit (`scripts/path_report.py`; slack without the endpoint's setup time):
 
 ```
-== core_clk: period 10.67 ns, worst slack -1.46 ns, 632 failing endpoints
-      631   -1.46  core.u_core.switch
-                   core.u_core.switch.slot_head_TRELLIS_FF_Q_1172.CE <- core.u_core.switch.slot_head_TRELLIS_FF_Q_CE_LUT4_Z
-        1   -0.09  core.u_core.g_port[0]
-                   core.u_core.g_port[0].parser.output_slice.spare_data_TRELLIS_FF_Q_66.CE <- core.u_core.g_port[0].parser.stage_valid[3]_LUT4_C
-== phy0_rxc: period 8.00 ns, worst slack 1.86 ns, 0 failing endpoints
-== phy1_rxc: period 8.00 ns, worst slack 0.98 ns, 0 failing endpoints
-== phy2_rxc: period 8.00 ns, worst slack 0.58 ns, 0 failing endpoints
-== phy3_rxc: period 8.00 ns, worst slack 1.15 ns, 0 failing endpoints
-== ref_clk: period 40.00 ns, worst slack 34.97 ns, 0 failing endpoints
-== sdram_clk: period 8.00 ns, worst slack -0.22 ns, 7 failing endpoints
-        7   -0.22  u_shell.u_sdram.channel0
-                   u_shell.u_sdram.channel0.dq_pin[4].buffer$IOL.TSDATA0 <- u_shell.u_sdram.channel0.dq_pin[0].tristate_q_TRELLIS_FF_Q_DI_LUT4_Z
-== tx_clk: period 8.00 ns, worst slack 1.06 ns, 0 failing endpoints
+== core_clk: period 10.67 ns, worst slack -2.10 ns, 57 failing endpoints
+       48   -2.10  core.u_core.g_partition[7]
+                   core.u_core.g_partition[7].cache.l_low1_TRELLIS_FF_Q_16.LSR <- core.u_core.g_partition[7].cache.l_low1_TRELLIS_FF_Q_16_LSR_LUT4_Z
+        9   -0.93  core.u_core.arbiter
+                   core.u_core.arbiter.above_TRELLIS_FF_Q_9.DI <- core.u_core.arbiter.above_TRELLIS_FF_Q_DI_LUT4_Z_4
+== phy0_rxc: period 8.00 ns, worst slack 0.82 ns, 0 failing endpoints
+== phy1_rxc: period 8.00 ns, worst slack 1.03 ns, 0 failing endpoints
+== phy2_rxc: period 8.00 ns, worst slack -0.20 ns, 4 failing endpoints
+        4   -0.20  u_shell.port[2].u_mac_port
+                   u_shell.port[2].u_mac_port.u_receive.fifo_data_TRELLIS_FF_Q_2.LSR <- u_shell.port[2].u_mac_port.u_receive.fifo_data_TRELLIS_FF_Q_1_LSR_LUT4_Z
+== phy3_rxc: period 8.00 ns, worst slack 1.85 ns, 0 failing endpoints
+== ref_clk: period 40.00 ns, worst slack 34.94 ns, 0 failing endpoints
+== sdram_clk: period 8.00 ns, worst slack -1.06 ns, 49 failing endpoints
+        1   -1.06  u_shell.u_sdram.order_TRELLIS_FF_Q_7
+                   u_shell.u_sdram.order_TRELLIS_FF_Q_7.DI <- u_shell.u_sdram.order_TRELLIS_FF_Q_DI_CCU2C_S1_3$CCU2_COMB1
+        1   -1.01  u_shell.u_sdram.order_TRELLIS_FF_Q_6
+                   u_shell.u_sdram.order_TRELLIS_FF_Q_6.DI <- u_shell.u_sdram.order_TRELLIS_FF_Q_DI_CCU2C_S1_3$CCU2_COMB0
+        1   -0.95  u_shell.u_sdram.order_TRELLIS_FF_Q_5
+                   u_shell.u_sdram.order_TRELLIS_FF_Q_5.DI <- u_shell.u_sdram.order_TRELLIS_FF_Q_DI_CCU2C_S1_1$CCU2_COMB1
+        1   -0.90  u_shell.u_sdram.order_TRELLIS_FF_Q_4
+                   u_shell.u_sdram.order_TRELLIS_FF_Q_4.DI <- u_shell.u_sdram.order_TRELLIS_FF_Q_DI_CCU2C_S1_1$CCU2_COMB0
+        1   -0.85  u_shell.u_sdram.read_order[0]_TRELLIS_FF_Q_5
+                   u_shell.u_sdram.read_order[0]_TRELLIS_FF_Q_5.M <- u_shell.u_sdram.read_room_LUT4_B_Z_CCU2C_A0_S1_CCU2C_S1_2$CCU2_COMB1
+        1   -0.85  u_shell.u_sdram.read_order[1]_TRELLIS_FF_Q_5
+                   u_shell.u_sdram.read_order[1]_TRELLIS_FF_Q_5.M <- u_shell.u_sdram.read_room_LUT4_B_Z_CCU2C_A0_S1_CCU2C_S1_2$CCU2_COMB1
+        1   -0.81  u_shell.u_sdram.read_order[2]_TRELLIS_FF_Q_4
+                   u_shell.u_sdram.read_order[2]_TRELLIS_FF_Q_4.M <- u_shell.u_sdram.read_room_LUT4_B_Z_CCU2C_A0_S1_CCU2C_S1_2$CCU2_COMB0
+        1   -0.81  u_shell.u_sdram.read_order[0]_TRELLIS_FF_Q_4
+                   u_shell.u_sdram.read_order[0]_TRELLIS_FF_Q_4.M <- u_shell.u_sdram.read_room_LUT4_B_Z_CCU2C_A0_S1_CCU2C_S1_2$CCU2_COMB0
+== tx_clk: period 8.00 ns, worst slack 0.15 ns, 0 failing endpoints
 ```
 
 ## Reading
 
-`make pnr` at commit c19fc1a on the netlists of `make synth` at that commit, whose RTL is that of commit 144bfc5:
-registered arbiter ready, registered SDRAM lockstep issue, drain buffers read on every cycle through the block
-RAM output register. Static placer with parallel refinement on three threads, seed 1, nothing bound, router1.
-Placement took 15 minutes and routing 5 hours 2 minutes (router1 18,050 s), with up to four other place and
-route jobs on the machine for most of that time (`runs/pnr_full_size.md`, seventh series). The placement picture is
-`runs/placement_a.png`.
+The netlists of the RTL of commit 88acc27 carry the core and MAC port counters in counter banks and the
+eviction queue of each cache in three memories with their own pointer copies, on top of the flush hold copies
+and the SDRAM I/O registers without reset that no earlier full-size run had. `make pnr` placed A with nothing
+bound (static placer, parallel refinement on three threads, seed 1) in 19 minutes and routed it with router1 in
+88 minutes, beside three other place and route jobs (`runs/pnr_full_size.md`, ninth series). The placement
+picture is `runs/placement_a.png`. The routed image has 4,141 fewer LUT cells than the last one and routed 3.4
+times faster.
 
-| Clock (MHz) | Netlist of 9d5a55f | Netlist of ef6864a | RTL of 144bfc5 | Target |
-|---|---|---|---|---|
-| core_clk | 77.75 | 64.69 | 82.48 | 93.75 |
-| sdram_clk | 97.30 | 87.02 | 120.24 | 125 |
-| tx_clk | 114.23 | 134.54 | 144.13 | 125 |
-| phy0_rxc to phy3_rxc | 151.81 to 167.31 | 148.74 to 191.28 | 129.72 to 163.00 | 125 |
-| Failing setup endpoints, core / sdram / tx | 957 / 94 / 33 | 3,689 / 596 / 0 | 632 / 7 / 0 | |
+| Clock (MHz) | Netlist of 9d5a55f | Netlist of ef6864a | RTL of 144bfc5 | RTL of 88acc27 | Target |
+|---|---|---|---|---|---|
+| core_clk | 77.75 | 64.69 | 82.48 | 76.59 | 93.75 |
+| sdram_clk | 97.30 | 87.02 | 120.24 | 110.34 | 125 |
+| tx_clk | 114.23 | 134.54 | 144.13 | 127.42 | 125 |
+| phy0_rxc to phy3_rxc | 151.81 to 167.31 | 148.74 to 191.28 | 129.72 to 163.00 | 117.88 to 162.21 | 125 |
+| Failing setup endpoints, core / sdram / tx | 957 / 94 / 33 | 3,689 / 596 / 0 | 632 / 7 / 0 | 57 / 49 / 0 | |
+| Routing (router1) | | | 5 h 2 min | 1 h 28 min | |
 
-The registered arbiter ready and lockstep issue removed the failing paths of the run before: no arbiter-to-cache
-or channel-to-lockstep path is among the failing endpoints. What is left:
+The two failures of the run before are gone: no crossbar enable and no DQ tristate input is among the failing
+endpoints. What is left comes from placement without bound sites:
 
-- core_clk (-1.46 ns): 631 of the 632 failing endpoints are clock enables of the crossbar's `slot_head`
-  registers, driven from `flush.hold` through `flush_busy`, a single net that crosses the die to every
-  crossbar group (4.00 ns on its longest branch). A registered copy of the flush state per crossbar group would
-  take this net apart; the flush protocol then sees the hold one cycle later, which has to be argued and
-  tested before the change.
-- sdram_clk (-0.22 ns before setup, 8.32 ns against 8.00 ns in nextpnr's report): seven tristate inputs
-  (`TSDATA0`) of channel 0's DQ I/O registers on the right edge, driven by the LUT that also computes the next
-  state of `dq_pin[0].tristate_q`. One input of that LUT is the controller reset copy at (55, 5), whose net
-  takes 5.80 ns to reach the pins. A reset copy per channel placed beside its pins, or a flip-flop straight into
-  the tristate input, would shorten the path.
+- core_clk (-2.10 ns): 48 of the 57 endpoints are the low-half registers of partition 7's cache, whose hit
+  decision at (122, 73) drives their synchronous reset at (56, 29). Nothing held that cache's RAMs together, so
+  its stages were placed up to 66 columns apart. The other 9 are the arbiter's round-robin mask (`above`, -0.93
+  ns), loaded from the pick of every cache's `in_valid` through two carry chains.
+- sdram_clk (-1.06 ns, 49 endpoints): the lockstep's `write_accept` LUT was placed at (93, 43) beside the core's
+  memory ports, between `write_room` at (93, 90) and the slot order counter at (110, 90), so the path crossed
+  47 rows twice.
+- phy2_rxc (-0.20 ns, 4 endpoints): the receive reset of port 2 at (36, 20) reaching its FIFO data registers at
+  (40, 92). That port's logic spans 70 rows without its RAMs bound beside its pins.
 
-The first version of `scripts/path_report.py` left I/O registers out of its endpoints and reported sdram_clk with
-no failing endpoint (worst slack +0.03 ns) while nextpnr's own worst path failed; it now counts IOLOGIC and
-SIOLOGIC cells, and the table above comes from the corrected script.
-
-Hold is met with no violation and the bitstream packs. Only seed 1 was run.
+The fixes of commit 8ef2032 answer each of these: A takes the three-row layout of B, which binds every
+partition's RAMs side by side and the MAC ports' RAMs beside their pins, the arbiter mask is loaded from the
+grant register one cycle later (proved equivalent at the ports, `runs/ooc_evict_arbiter.md`), and a second
+register slice on each SDRAM request path lets one register sit by the lockstep. Hold is met with no violation
+and the bitstream packs. Only seed 1 was run.
