@@ -1,7 +1,7 @@
 # Full-size place and route of variants A and B
 
 Variants A and B were taken through nextpnr-ecp5 0.11.1 at full size (LFE5U-85F, CABGA756, speed 8,
-`constraints/sabalan.lpf`). Variant A has routed (`runs/pnr_a.md`), variant B has not. This record keeps what
+`constraints/sabalan.lpf`). Both variants have routed (`runs/pnr_a.md`, `runs/pnr_b.md`, ninth series). This record keeps what
 each attempt reached and what stopped it.
 
 ## Utilisation after packing
@@ -506,21 +506,75 @@ one of B more than a session, so B needs a lower wire demand before it can be ro
 two places: the arbiter's victim multiplexer, where each cache's grant bit selects 188 LUTs of the 16-way
 multiplexer beside that cache, and each MAC port's configuration copy.
 
+## Ninth series: fewer cells, shorter nets, and both variants routed
+
+The congestion maps of the eighth series named two kinds of cause: logic that changes rarely but is held in
+flip-flops with wide multiplexers, and single nets that fan out to a whole unit. Two changes were made:
+
+- The core counters (hits, misses and guard evictions of every partition, rows and discards of every port) and
+  each MAC port's twelve counters moved into counter banks, RAM visited in turn by one adder (block RAM in the
+  core, LUT RAM in each port), commit 88acc27.
+- Each cache's eviction queue is split into three memories (key, acc0, acc1), each addressed by its own copy of
+  the read and write pointers, commit b42e0a5. The queue pointers had been the most congested nets of the caches
+  in router2's maps, each reaching all 47 LUT RAMs of its queue.
+
+Together they removed 3,131 LUT4, 645 CCU2C and 2,463 flip-flops from each variant after synthesis, for two more
+block RAMs and 64 more LUT RAMs.
+
+| Netlist | LUT cells | Flip-flops | Wire (half-perimeter) | Demand mean / 99% / max |
+|---|---|---|---|---|
+| A, commit baf9cb9 (eighth series) | 62,133 (74%) | 54,451 | 726,157 | 82.6 / 176.0 / 303.3 |
+| A, commit 88acc27, nothing bound | 58,116 (69%) | 51,988 | 651,700 | 75.2 / 181.3 / 272.5 |
+| B three-row, commit baf9cb9 (eighth series) | 63,867 (76%) | 58,051 | 755,917 | 86.6 / 158.6 / 199.6 |
+| B three-row, commit b42e0a5 (queue split only) | | | 767,866 | 87.6 / 162.4 / 203.9 |
+| B three-row, commit 88acc27 | 59,884 (72%) | 55,588 | 675,062 | 78.6 / 156.8 / 185.2 |
+
+All placements are seed 1 with the static placer and parallel refinement on three threads. The queue split alone
+did not shorten the placement, but router1 took it much more easily. Arcs left at equal work
+(`scripts/route_progress.py --arcs`, which does not depend on the load):
+
+| Arcs routed | A, baf9cb9 | A, 88acc27 | B, baf9cb9 | B, b42e0a5 | B, 88acc27 |
+|---|---|---|---|---|---|
+| 100,000 | 244,019 | 202,886 | 254,056 | 252,184 | 222,702 |
+| 200,000 | 207,528 | 155,032 | 211,560 | 203,048 | 172,561 |
+| 300,000 | 176,400 | 114,424 | 181,789 | 167,548 | 132,703 |
+| 400,000 | 151,032 | 79,989 | 158,772 | 139,100 | 98,436 |
+| 500,000 | 129,052 | 54,198 | 137,475 | 116,242 | 72,045 |
+| 700,000 | | 15,855 | | 79,688 | 18,003 |
+| End | stopped | 744,096 routed | stopped | stopped at 1,136,000 with 14,203 left | 759,220 routed |
+
+Router1 started from 273,394 arcs on A and 285,436 on B of commit 88acc27 against 291,654 and 303,250 before.
+A of commit 88acc27 finished routing after 88 minutes and B after 126 minutes, each beside two or three other
+routers and, for part of the time, testbench and synthesis runs. The B of commit b42e0a5 was stopped once B of
+commit 88acc27 had finished, and the rerun of A of commit baf9cb9 (the eighth-series placement, routed again to
+see it finish) was stopped after 104 minutes at 499,000 arcs, where it retraced the eighth series to the arc,
+once A of commit 88acc27 had overtaken it. Both routed images have no hold violation and pack into bitstreams.
+Their records are `runs/pnr_a.md` and `runs/pnr_b.md`:
+
+| Clock (MHz) | A | B | Target |
+|---|---|---|---|
+| core_clk | 76.59 | 85.67 | 93.75 |
+| sdram_clk | 110.34 | 89.65 | 125 |
+| tx_clk | 127.42 | 97.30 | 125 |
+| phy0_rxc to phy3_rxc | 117.88 to 162.21 | 131.61 to 157.75 | 125 |
+
+Neither image meets every clock. In A the failing paths run across the die inside one unit placed without bound
+RAMs (a cache spread over 66 columns, a MAC port's receive logic over 70 rows) or through the lockstep's accept
+LUT placed by the core's ports. In B the three-row layout keeps the caches and ports together, and the failures
+are in the drain (sdram_clk and tx_clk), with a few crossbar enables and register block paths on core_clk.
+Commit 8ef2032 places A with the three-row layout as well, adds a second register slice on the SDRAM request
+paths and loads the arbiter mask from the grant register, and both images of that commit were placed and are
+being routed.
+
 ## Still to do
 
-- Route B to the end, alone on the machine (eighth series). The three-row layout
-  (`PNR_PRE_PLACE=flow/partition_three_rows.py`) is the fastest B placement so far.
-- Lower the demand for short wires into the slices, first at the arbiter's victim multiplexer (each grant bit
-  selects 188 LUTs beside its cache). The port-select bits of the register block's read multiplexer
-  now choose among four 32-bit words (narrow MAC port buses, commit 1d84103), which is not yet measured at
-  full size.
-- Try the three-row layout on more seeds and on A, and find out why binding slows router1 on some placements
-  (pin density along the RAM rows was ruled out in the sixth series).
-- Route A alone at full size on the RTL of commit baf9cb9 to see whether the hold copies and the SDRAM I/O
-  registers close core_clk and sdram_clk.
-- Take each port's configuration copy out of the wire count (25,906 on A, eighth series), for example by
-  sourcing the receive and transmit copies from it without a second held register.
-- Keep the eviction queue's LUT RAM beside its cache, then read the failing endpoints of the routed runs with
-  `scripts/path_report.py` and run the four seeds of the release with the shell locked (HeAP) once the regions
+- Route the images of commit 8ef2032 (A with the three-row layout, second SDRAM request slice, arbiter mask from
+  the grant register) and read their failing endpoints.
+- B: the drain's sdram_clk and tx_clk logic spreads over the right-hand columns between its RAMs and the MAC
+  ports. A second register slice on each port's drain path is the first step; the drain scheduler's
+  `counted_partition` to `candidate_blocks` path and the core's memory read slice need their own look.
+- core_clk in B: crossbar `slot_head` enables from the slot request logic (-0.39 ns) and the register block's
+  result buffer write data (-0.83 ns).
+- Try other seeds, then run the four seeds of the release with the shell locked (HeAP) once the regions
   legalise at full size.
-- Hold, crossing check, bitstreams and the flash image of B and of the release follow the routed runs.
+- Hold, crossing check, bitstreams and the flash image of the release follow the routed runs.
