@@ -41,6 +41,7 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 |---|---|
 | Full data path in both variants at full size (4 ports, 16 partitions, 512-line caches of 180 bits, 64-bit accumulators, five multipliers per cache in variant B) | `rtl/`, `make synth` |
 | Both variants and the golden image synthesize and pack for the LFE5U-85F | `make synth pack`, in CI |
+| Both variants placed and routed once at full size with real I/O, hold met, bitstreams pack: A 58,116 LUT cells (69%), 51,988 flip-flops, 168 of 208 block RAMs, router1 88 min; B 59,884 (72%), 55,588, 168, 80 of 156 multipliers, router1 126 min (RTL of commit 88acc27, `make pnr`, seed 1, static placer, A nothing bound, B three-row layout) | `runs/pnr_a.md`, `runs/pnr_b.md`, `runs/pnr_full_size.md` (ninth series), `runs/placement_a.png`, `runs/placement_b.png` |
 | Combining cache alone at 125 MHz or better (a third above 93.75 MHz), both variants, three seeds | `runs/ooc_combining_cache.md` |
 | Crossbar and row parser alone above 125 MHz | `runs/ooc_crossbar.md` |
 | MAC port (rx 177.0, tx 195.6 and core 185.9 MHz on seed 1, with the status counters in LUT RAM, commit bbd7b39), SDRAM lockstep (172.50 MHz, and 174.19 MHz with its two controllers held in boxes 56 rows apart, because every path that leaves a controller now reaches a register through at most one LUT) and register block (132.29 to 133.94 MHz on seeds 1 to 3, with the narrow MAC port buses of commit 1d84103) alone a third above their clocks | `runs/ooc_mac_port.md`, `runs/ooc_shell.md` |
@@ -63,13 +64,12 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 
 | Item | State and reason |
 |---|---|
-| Full-size place and route of variant B; timing of the full images on the current RTL | A is placed and routed at full size on the netlist of the RTL of commit 144bfc5 (`make pnr` at commit c19fc1a, static placer, seed 1, nothing bound, router1, 5 h 17 min in all): 62,257 LUT cells (74%), 52,997 flip-flops (63%), 166 of 208 block RAMs, no hold violation, bitstream packs, receive clocks (129.72 to 163.00 MHz) and tx_clk (144.13 MHz) met, but core_clk 82.48 of 93.75 MHz and sdram_clk 120.24 of 125 MHz fail (`runs/pnr_a.md`, `runs/placement_a.png`). Both failing paths have since been changed in the RTL, and neither variant has been routed at full size on it: core_clk failed on 631 crossbar `slot_head` enables driven by one flush-hold net across the die, and every crossbar group and parser now takes its own registered copy of the hold (crossbar alone 145.5 to 151.1 MHz routed, `runs/ooc_crossbar.md`); sdram_clk failed on seven DQ tristate inputs reached from the controller reset copy through one LUT, and the SDRAM I/O registers now load straight from flip-flops with no reset (7.91 to 2.44 ns into a DQ enable in a run of the SDRAM pair at its pins, `runs/ooc_shell.md`). B (80 of 156 multipliers) has never finished routing (its placement on commit baf9cb9 is drawn in `runs/placement_b.png`). Its fastest placement is the three-row layout that `make pnr` uses for B (partition RAMs in rows 22, 46 and 70, each 12 rows from its multipliers, MAC port RAMs beside their pins): on seed 1, 95,081 arcs left after 2 h and 74,953 after 2 h 48 min of router1, which points to more than seven hours in all, so it was stopped. Routed again on a machine busy with testbench builds, the same placement took 2.1 times as long per arc, so B must be routed alone. router2 does not converge on it (26,579 wires still overused after 22 iterations, falling by about 1% an iteration), and its congestion maps put the shortage in the short wires into the slices, spread over the die, with the partitions and the MAC ports carrying most of it. The shared ground net, which ran to 3,008 LUT RAM address inputs of the eviction queues across the die, is gone, which lowered router2's overuse by 2% on the same layout, and the MAC ports' status and configuration buses are narrowed (block-to-port wire 18,864 to 2,565 on the golden image), but at full size on A the ports' wire fell only from 202,332 to 197,711, because each port's own configuration copy takes 25,906. The netlists of commit baf9cb9 were placed (A nothing bound, B three-row, seed 1) and routed for two hours with router1 and then stopped: at equal work A has 4 to 8% more arcs left than the A that finished, and B stays within 1% of the earlier B (`runs/pnr_full_size.md`, seventh and eighth series). |
-| Timing closure of the full images | Not met for A and not shown for B (row above). The golden image (shell with the stand-in core, netlist of commit 585e6aa, regions of commit 19ec059, router1, seed 1) meets every clock with no hold violation and packs: core_clk 108.80, sdram_clk 131.41, tx_clk 168.12, rx clocks 139.26 to 168.61 MHz (`runs/flow_golden_regions.md`, `runs/placement_golden.png`). Only this one seed was run. |
+| Timing closure of the full images | Not met. On the RTL of commit 88acc27, A reaches core_clk 76.59, sdram_clk 110.34 and phy2_rxc 117.88 MHz (tx_clk 127.42, other receive clocks 133.89 to 162.21 MHz met), and B core_clk 85.67, sdram_clk 89.65 and tx_clk 97.30 MHz (receive clocks 131.61 to 157.75 MHz met), against 93.75, 125 and 125 MHz. A's failing paths cross the die inside one cache and one MAC port, placed with nothing bound, and through the SDRAM lockstep's accept LUT placed by the core's ports. B's are mostly in the drain, whose logic spreads between its RAMs and the MAC ports, plus crossbar slot enables and the register block's result buffer on core_clk (`runs/pnr_a.md`, `runs/pnr_b.md`). Commit 8ef2032 places A with the three-row layout, adds a second SDRAM request slice and loads the arbiter mask from the grant register; its images had not finished routing when these figures were written. Only seed 1 was run. The golden image (shell with the stand-in core, netlist of commit 585e6aa, regions of commit 19ec059, router1, seed 1) meets every clock with no hold violation and packs: core_clk 108.80, sdram_clk 131.41, tx_clk 168.12, rx clocks 139.26 to 168.61 MHz (`runs/flow_golden_regions.md`, `runs/placement_golden.png`). |
 | Shell regions at full size | With the shell regions of `flow/regions.py`, the static placer's strict legaliser had not finished after 30 minutes on variant A, also after the global clock fix, and an earlier run that got past it made no progress in refinement for 40 minutes. `make pnr` therefore places without regions (`runs/pnr_full_size.md`). The golden image places with them. |
 | Shell placement lock | nextpnr 0.11.1 aborts in the refinement of the static placer when shell cells are bound to sites before placement (`Assertion failure: index < length`, relptr.h), with either binding method and with or without regions (`runs/flow_shell_lock.md`). Locked runs therefore use HeAP (`flow/settings.mk`), which took about five minutes per global iteration at full size. The shell placement check has passed only on a reduced design. |
 | Release checks | Not run on the full images: four seeds, hold on every seed, the routed crossing check, the shell placement check and the flash image with the golden fallback. Fallback cannot be tried without a board. |
 | Netlist runs | No stream monitor runs on a netlist (the modules they bind to are flattened away), variant A runs with the product's `COUNT_LIMIT` so count evictions are not reached, and the block RAM and multiplier models were written for this run and not compared with a vendor model. |
-| Resources above the estimates | After packing, A uses 62,009 and B 63,761 LUT cells (TRELLIS_COMB) of 83,640 against the 51,300 estimate (runs of commit bdad3cf), 166 of 208 block RAMs against 148, and B 80 of 156 multipliers (five per cache rather than six). The MACs are about 3,700 LUTs each against 2,600, and use six RAMs each because a control request is held until its FCS is known and a reply is stored whole. |
+| Resources above the estimates | After packing, A uses 58,116 and B 59,884 LUT cells (TRELLIS_COMB) of 83,640 against the 51,300 estimate (RTL of commit 88acc27, ninth series), 168 of 208 block RAMs against 148, and B 80 of 156 multipliers (five per cache rather than six). The MACs are about 3,400 cells each against 2,600, and use six RAMs each because a control request is held until its FCS is known and a reply is stored whole. |
 | SDRAM clock phase | The forwarded SDRAM clock is now sdram_clk inverted (4.0 ns behind the outputs, 3.83 ns before), which leaves 0.60 ns of setup margin for read data at the FPGA (0.77 ns before) on assumed board and SDRAM figures (`doc/interface_budget.rst`). |
 | Drain confirmation window | Assumes a PHY stops RXC within 1 µs of losing the link (assumed). A PHY that keeps RXC running for more than about 2.3 µs can lose up to a frame's partials, which the host sees as a sequence gap (DR-19). No test covers this. |
 | Resend port | A resend goes to a port other than the last one that actually sent the frame, and a frame given back unsent does not change that port. The specification says "another up port" for a frame whose port lost its clock; the reading for a frame that was never sent is the implementation's. |
