@@ -194,12 +194,29 @@ module shell
       .out_data({rx_data[p], rx_last[p], rx_length[p]})
     );
 
+    // two slices, one by the drain port and one by the MAC, which sit at
+    // opposite edges of the die
+    logic        drain_valid_near, drain_ready_near, drain_last_near;
+    logic [7:0]  drain_data_near;
+    logic [10:0] drain_length_near;
+
     skid_buffer #(.WIDTH(20)) u_drain_skid (
       .clk(tx_clk),
       .reset(core_tx_reset),
       .in_valid(drain_valid[p]),
       .in_ready(drain_ready[p]),
       .in_data({drain_data[p], drain_last[p], drain_length[p]}),
+      .out_valid(drain_valid_near),
+      .out_ready(drain_ready_near),
+      .out_data({drain_data_near, drain_last_near, drain_length_near})
+    );
+
+    skid_buffer #(.WIDTH(20)) u_drain_slice (
+      .clk(tx_clk),
+      .reset(core_tx_reset),
+      .in_valid(drain_valid_near),
+      .in_ready(drain_ready_near),
+      .in_data({drain_data_near, drain_last_near, drain_length_near}),
       .out_valid(mac_drain_valid[p]),
       .out_ready(mac_drain_ready[p]),
       .out_data({mac_drain_data[p], mac_drain_last[p], mac_drain_length[p]})
