@@ -125,10 +125,13 @@ module drain_scheduler
 
   // Candidate partition, three cycles behind the scan. A new job starts at
   // the earliest five cycles after the one before, so a candidate seen then
-  // was read after the pointer update of that job.
+  // was read after the pointer update of that job. The finished flag of a
+  // partition is looked up a cycle early. It is set only by a job of that
+  // partition, which starts from its candidate, and the scan comes back to
+  // the partition 16 cycles later, long after the flag has settled.
   logic [3:0]  scanned_partition, counted_partition;
   logic [15:0] counted_block;
-  logic        counted_frame, counted_last;
+  logic        counted_frame, counted_last, counted_finished;
   logic [3:0]  counted_blocks;
   logic        candidate_valid;
   logic [3:0]  candidate_partition;
@@ -144,6 +147,7 @@ module drain_scheduler
       counted_block <= '0;
       counted_frame <= 1'b0;
       counted_last <= 1'b0;
+      counted_finished <= 1'b0;
       counted_blocks <= '0;
       candidate_valid <= 1'b0;
       candidate_partition <= '0;
@@ -157,10 +161,11 @@ module drain_scheduler
       counted_block <= scan_block;
       counted_frame <= scan_blocks >= 16'(FRAME_BLOCKS);
       counted_last <= scan_blocks <= 16'(FRAME_BLOCKS);
+      counted_finished <= finished[scanned_partition];
       counted_blocks <= scan_blocks[3:0];
       candidate_partition <= counted_partition;
       candidate_block <= counted_block;
-      if (phase == DRAINING && !finished[counted_partition]) begin
+      if (phase == DRAINING && !counted_finished) begin
         candidate_valid <= 1'b1;
         candidate_end_of_run <= counted_last;
         candidate_blocks <= counted_last ? counted_blocks : 4'(FRAME_BLOCKS);
@@ -627,6 +632,8 @@ module drain_scheduler
     if (!reset && settled && job_state != IDLE) $error("drain_scheduler: settled outside IDLE");
     if (!reset && start_new && phase == DRAINING && finished[candidate_partition])
       $error("drain_scheduler: new job for a finished partition");
+    if (!reset && phase == DRAINING && !counted_finished && finished[counted_partition])
+      $error("drain_scheduler: finished flag of partition %0d looked up too early", counted_partition);
   end
 `endif
 
