@@ -119,3 +119,22 @@ PASS test_dr02_drain_rate                                          (variant B)
 full rate: 48216 rows in 1297.8 us (37.15 M rows/s), 58.5% hits, 8 PAUSE frames, at most 4 ports draining at once
 PASS test_dr12_b_fullscale                                         (variant B)
 ```
+
+## After the SDRAM and drain register slices and the early finished lookup (commit 87e27ac)
+
+A second register slice now sits on each SDRAM request path and on each port's drain path, and the drain
+scheduler looks up the finished flag of a partition one stage earlier. The full-rate runs were repeated on commit
+87e27ac (`make -C tb VARIANT=A fullrate`, then `B`). All three pass with the rates of commit baf9cb9, apart from
+1.6 µs less in the DR-12 run.
+
+```
+full rate: 95815 rows in 2092.5 us (45.79 M rows/s), 69.7% hits, 0 PAUSE frames, at most 4 ports draining at once
+PASS test_dr02_drain_rate                                          (variant A)
+full rate: 95806 rows in 2102.6 us (45.57 M rows/s), 66.5% hits, 0 PAUSE frames, at most 4 ports draining at once
+PASS test_dr02_drain_rate                                          (variant B)
+full rate: 48216 rows in 1296.2 us (37.20 M rows/s), 58.5% hits, 8 PAUSE frames, at most 4 ports draining at once
+PASS test_dr12_b_fullscale                                         (variant B)
+```
+
+The new check of the early lookup fired in `test_hot_key` of variant A on a copy of the RTL that looked up the
+partition one scan step ahead (`finished flag of partition 13 looked up too early`).
