@@ -48,7 +48,7 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 | Eviction arbiter alone above 125 MHz (141.7 and 151.3 MHz, seeds 1 and 2), with each cache's ready taken straight from the grant register | `runs/ooc_evict_arbiter.md` |
 | Spill writer, rings and drain alone a third above their clocks, both variants, seeds 1 and 2: sdram_clk 171.35 to 178.57 MHz, tx_clk 191.98 to 228.47 MHz, core_clk 164.28 to 172.59 MHz (RTL of commit 21801f3, frame buffers read through the DP16KD output register, spill stage fill flags on their enable and reset) | `runs/ooc_spill_drain.md`, run 26 |
 | Protocol models of the drain messages and of the cache pipeline, each under five minutes, every planted fault caught; guard proof at full width; proof of the eviction arbiter at its ports (grants, held output, no victim lost, duplicated or reordered, wait of at most 32 cycles), both planted faults caught (run at commit 78fda47) | `make model`, `runs/model_make_model.md`, `runs/model_evict_arbiter.md` |
-| Top-level tests of both variants against the reference model, stream monitors on every internal stream and the drain block-read check: 30 tests per variant pass at commit baf9cb9, variant A with its two SDRAM channels one capture clock apart (hot key, distinct keys with PAUSE, overflow, clock loss, bad FCS, each domain reset, mixed 70%, 9,000-byte data and control frames, SDRAM_STATUS with a failed calibration, SOFT_RESET pairs, a flush written into full-rate traffic, every port's counters and configuration registers, one test per review finding) | `make test`, in CI |
+| Top-level tests of both variants against the reference model, stream monitors on every internal stream and the drain block-read check: 30 tests per variant pass at commit 377b806 (clean-clone CI), variant A with its two SDRAM channels one capture clock apart (hot key, distinct keys with PAUSE, overflow, clock loss, bad FCS, each domain reset, mixed 70%, 9,000-byte data and control frames, SDRAM_STATUS with a failed calibration, SOFT_RESET pairs, a flush written into full-rate traffic, every port's counters and configuration registers, one test per review finding) | `make test`, in CI |
 | Line coverage of the RTL over the CI tests of both variants: 98.4% of 2,893 lines at commit 7b65789, against the 90% of a release | `make -C tb VARIANT=A coverage`, `B`, `make -C tb coverage-report`, `runs/coverage.md` |
 | Unit benches written from the specification (15 benches, with the SDRAM pair at equal and at skewed board delays, the register block with the port side of its buses, and the counter bank at the sizes of a MAC port and of the core) and their planted faults caught | `tests/unit/`, in CI; 30 planted faults caught on commit 4b0afbc and the 10 of the SDRAM pair on commit 9fc385f; the 4 of the register buses on commit 1d84103 and 3 more for the port counters on commit 4a0ab9e; the counter bank bench was written from the block's contract before the block and failed on 8 faults planted in stand-in models; the board delay sweep of the SDRAM pair matches its prediction at 46 points and catches its 5 planted faults, on the RTL of commit 3c4b2ed (`make sdram-window`, in CI) |
 | Full-rate runs on commits ced45a6, baf9cb9 and 87e27ac: DR-02 at 70% hits without PAUSE, four ports draining at once (A 45.79 M rows/s, 69.7% hits; B 45.57 M rows/s, 66.5%), DR-12 variant B full-scale hot key raising PAUSE, all merged equal | `make -C tb VARIANT=A fullrate` and `B`, `runs/fullrate.md` |
@@ -79,7 +79,7 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 | Drain block-read check | A block may be read again up to 2 µs after a receive clock loss without an error, a margin chosen for the check because a frame's port is chosen before its reads begin; the specification gives no figure for it, so a wrong second read shortly after a loss would pass in the clock-loss tests. |
 | SDRAM pair checks | The unit bench accepts either outcome for a block handed to the controllers just before a core reset, because it cannot be seen at the ports; it tries only channel 1 later than channel 0; the saturated-mix efficiency of the closest seed is 0.6 points above its bound. The board delay sweep (`make sdram-window`) tries both channels and matches the predicted capture clock and failure bit at all 46 points, but runs no mixed traffic, cannot reach capture clocks 6 and 7, and cannot tell the first matching clock from the last. |
 | Eviction arbiter proof | `empty` is proved only in one direction (set only while nothing is held, exact only while no victim is offered), because it is cleared in the cycle of a handshake; cycles with reset asserted are not covered; each victim is cut to a repeated 2-bit field. |
-| Drain pipeline spacing | Three correctness arguments of the retimed drain rest on pipeline spacing (jobs start at least 5 cycles apart, the scan returns to a partition after 16 cycles, retires are 3 cycles apart). They are guarded by simulation-only assertions and the tests, not proved. The spill_drain unit bench prints the ring peak but does not compute it. |
+| Drain pipeline spacing | Four correctness arguments of the retimed drain rest on pipeline spacing (jobs start at least 5 cycles apart, the scan returns to a partition after 16 cycles, which also covers the finished flag looked up a cycle early since commit 87e27ac, retires are 3 cycles apart). They are guarded by simulation-only assertions and the tests, not proved. The spill_drain unit bench prints the ring peak but does not compute it. |
 | Interface timing | RGMII and SDRAM budgets rest on assumed figures (`doc/interface_budget.rst`); nextpnr does not time I/O paths. |
 | Counter banks | Core and port counters are kept in RAM and visited in turn, so a read can lag its events by up to 60 (core) or 16 (port) core_clk cycles, as documented. A port counter holds one pending event between visits, which assumes events of one kind at least 14 core_clk cycles apart (a minimum frame is about 63). A closer burst would lose a count in hardware and fires a simulation error. The core bank's block RAM read path meets 125 MHz alone (135.72 and 136.22 MHz, `runs/ooc_core_registers.md`) but is not yet timed in a routed full image. The `register_bus` bench presets counts by writing the bank's memories by hierarchical name. |
 | SDRAM I/O register start values | DQ released and INHIBIT from configuration rest on the start value of each I/O register (`REGSET`), which nextpnr was seen to carry into the I/O cell on a small design only. The testbench simulator starts the enable register at 0, so the bench checks the release from the first sdram_clk edge. |
