@@ -79,7 +79,7 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 | Drain block-read check | A block may be read again up to 2 µs after a receive clock loss without an error, a margin chosen for the check because a frame's port is chosen before its reads begin; the specification gives no figure for it, so a wrong second read shortly after a loss would pass in the clock-loss tests. |
 | SDRAM pair checks | The unit bench accepts either outcome for a block handed to the controllers just before a core reset, because it cannot be seen at the ports; it tries only channel 1 later than channel 0; the saturated-mix efficiency of the closest seed is 0.6 points above its bound. The board delay sweep (`make sdram-window`) tries both channels and matches the predicted capture clock and failure bit at all 46 points, but runs no mixed traffic, cannot reach capture clocks 6 and 7, and cannot tell the first matching clock from the last. |
 | Eviction arbiter proof | `empty` is proved only in one direction (set only while nothing is held, exact only while no victim is offered), because it is cleared in the cycle of a handshake; cycles with reset asserted are not covered; each victim is cut to a repeated 2-bit field. |
-| Drain pipeline spacing | Four correctness arguments of the retimed drain rest on pipeline spacing (jobs start at least 5 cycles apart, the scan returns to a partition after 16 cycles, which also covers the finished flag looked up a cycle early since commit 87e27ac, retires are 3 cycles apart). They are guarded by simulation-only assertions and the tests, not proved. The spill_drain unit bench prints the ring peak but does not compute it. |
+| Drain pipeline spacing | Three correctness arguments of the retimed drain rest on pipeline spacing (jobs start at least 5 cycles apart, the scan returns to a partition after 16 cycles, which also covers the finished flag looked up a cycle early since commit 87e27ac, retires are 3 cycles apart). They are guarded by simulation-only assertions and the tests, not proved. The spill_drain unit bench prints the ring peak but does not compute it. |
 | Interface timing | RGMII and SDRAM budgets rest on assumed figures (`doc/interface_budget.rst`); nextpnr does not time I/O paths. |
 | Counter banks | Core and port counters are kept in RAM and visited in turn, so a read can lag its events by up to 60 (core) or 16 (port) core_clk cycles, as documented. A port counter holds one pending event between visits, which assumes events of one kind at least 14 core_clk cycles apart (a minimum frame is about 63). A closer burst would lose a count in hardware and fires a simulation error. The core bank's block RAM read path meets 125 MHz alone (135.72 and 136.22 MHz, `runs/ooc_core_registers.md`) but is not yet timed in a routed full image. The `register_bus` bench presets counts by writing the bank's memories by hierarchical name. |
 | SDRAM I/O register start values | DQ released and INHIBIT from configuration rest on the start value of each I/O register (`REGSET`), which nextpnr was seen to carry into the I/O cell on a small design only. The testbench simulator starts the enable register at 0, so the bench checks the release from the first sdram_clk edge. |
