@@ -912,9 +912,11 @@ The twelve counters of each port and the 56 core counters from ``ROWS[p]`` to
 LUT RAM and those of the core in block RAM. One adder per bank visits the
 counters in turn and adds the events that each has collected since its last
 visit. A read of a port counter can therefore miss the events of the last 16
-core_clk cycles, and a read of one of these core counters those of the last 60
-(the number of counters in the bank plus four). A count is exact once its
-events have stopped for that long. After a reset the bank writes every counter
+core_clk cycles before its request, and a read of one of these core counters
+those of the last 60 (the number of counters in the bank plus four). A count is
+exact once its events have stopped for that long. Each counter can collect 15
+events between visits in a port and 127 in the core, more than the toggle
+synchronizers of a port or the core's event inputs can deliver in one round. After a reset the bank writes every counter
 once, and every count reads 0 until that clear round has ended.
 
 ======================  ==========  ================================================================================================

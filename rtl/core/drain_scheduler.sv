@@ -632,7 +632,7 @@ module drain_scheduler
     if (!reset && settled && job_state != IDLE) $error("drain_scheduler: settled outside IDLE");
     if (!reset && start_new && phase == DRAINING && finished[candidate_partition])
       $error("drain_scheduler: new job for a finished partition");
-    if (!reset && phase == DRAINING && !counted_finished && finished[counted_partition])
+    if (!reset && phase == DRAINING && counted_finished != finished[counted_partition])
       $error("drain_scheduler: finished flag of partition %0d looked up too early", counted_partition);
   end
 `endif

@@ -64,11 +64,12 @@ module port_registers
   end
 
   // counters
-  // One pending event per counter is enough, because an event of one kind
-  // comes at most once per minimum frame, far slower than the round of twelve.
+  // Well-formed frames bring an event of one kind at most once per minimum
+  // frame, but back-to-back fragments can bring one every core_clk cycle
+  // through the toggle synchronizers, so a visit can find up to fourteen.
   logic [31:0] counter_word;
 
-  counter_bank #(.COUNTERS(STATUS_COUNTERS), .PENDING_BITS(1)) counters (
+  counter_bank #(.COUNTERS(STATUS_COUNTERS), .PENDING_BITS(4)) counters (
     .clk(clk),
     .reset(reset),
     .events(counter_events),

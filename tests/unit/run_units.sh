@@ -16,7 +16,7 @@ mkdir -p "$build"
 benches="
 async_fifo|async_fifo_tb|common/async_fifo.sv|
 skid_buffer|skid_buffer_tb|common/skid_buffer.sv|
-counter_bank|counter_bank_tb|common/counter_bank.sv|
+counter_bank|counter_bank_tb|common/counter_bank.sv|-GPENDING_BITS=4
 counter_bank_core|counter_bank_tb|common/counter_bank.sv|-GCOUNTERS=56 -GPENDING_BITS=7
 cache_a|cache_tb|core/combining_cache.sv|-GVARIANT=1
 cache_a_limit|cache_tb|core/combining_cache.sv|-GVARIANT=1 -GCOUNT_LIMIT=40

@@ -516,7 +516,9 @@ flip-flops with wide multiplexers, and single nets that fan out to a whole unit.
   core, LUT RAM in each port), commit 88acc27.
 - Each cache's eviction queue is split into three memories (key, acc0, acc1), each addressed by its own copy of
   the read and write pointers, commit b42e0a5. The queue pointers had been the most congested nets of the caches
-  in router2's maps, each reaching all 47 LUT RAMs of its queue.
+  in router2's maps, each reaching all 47 LUT RAMs of its queue. In the synthesized core of B each cache's
+  queue has nine distinct read address nets (three copies of three bits), each reaching the 15 or 16 LUT RAMs of
+  its memory (the top bit on two address inputs of each), so synthesis kept the copies apart.
 
 Together they removed 3,131 LUT4, 645 CCU2C and 2,463 flip-flops from each variant after synthesis, for two more
 block RAMs and 64 more LUT RAMs.

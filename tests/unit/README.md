@@ -38,7 +38,7 @@ fault whose pattern no longer matches the RTL counts as missed.
 |---|---|---|
 | `async_fifo` | `async_fifo` (WIDTH 40, DEPTH_LOG2 4) | DR-05, DR-16, DR-17 |
 | `skid_buffer` | `skid_buffer` (WIDTH 80) | |
-| `counter_bank`, `counter_bank_core` | `counter_bank` with `COUNTERS` 12 and `PENDING_BITS` 1 (a MAC port), and with 56 and 7 (the core counters) | |
+| `counter_bank`, `counter_bank_core` | `counter_bank` with `COUNTERS` 12 and `PENDING_BITS` 4 (a MAC port), and with 56 and 7 (the core counters) | |
 | `cache_a`, `cache_b` | `combining_cache`, variant A and B, default `COUNT_LIMIT` | DR-01, DR-03, DR-08, DR-12 |
 | `cache_a_limit`, `cache_b_limit` | `combining_cache` with `COUNT_LIMIT` = 40 | count guard |
 | `crossbar` | `crossbar` | |
@@ -113,8 +113,8 @@ inverts every input for a moment and checks that `read_data` does not move.
 The stimulus keeps the pending limit. A counter is given an event only while it
 has had fewer than 2^`PENDING_BITS` − 1 counted events in the `COUNTERS` + 1
 edges before, so with `PENDING_BITS` 1 it gets at most one event in any
-`COUNTERS` + 2 cycles. With 56 counters and `PENDING_BITS` 7 the limit is never
-reached and events can come in every cycle. Random reads pick an address of
+`COUNTERS` + 2 cycles. With the sizes in use (12 counters and `PENDING_BITS` 4,
+56 and 7) the limit is never reached and events can come in every cycle. Random reads pick an address of
 `COUNTERS` or above one time in ten.
 
 | Case | Purpose |
@@ -137,7 +137,8 @@ run on two behavioural stand-ins kept outside the repository, a scanner with a
 lag of exactly `COUNTERS` + 4 cycles and a set of plain counters (read with and
 without the events of the read edge itself), and passed in
 both rows with seeds 1 to 11. Copies of the scanner with one of the faults below
-failed in both rows with seed 1.
+failed in both rows with seed 1. The faults were run with the MAC port row at
+`PENDING_BITS` 1, its setting at the time.
 
 | Fault in the stand-in | First error, `counter_bank` | First error, `counter_bank_core` |
 |---|---|---|
