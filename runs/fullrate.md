@@ -138,3 +138,6 @@ PASS test_dr12_b_fullscale                                         (variant B)
 
 The new check of the early lookup fired in `test_hot_key` of variant A on a copy of the RTL that looked up the
 partition one scan step ahead (`finished flag of partition 13 looked up too early`).
+
+The three runs were repeated on commit 854910f, where the check compares the early flag with the current one in
+both directions and the MAC ports keep four pending events per counter, with the same three result lines.
