@@ -207,13 +207,14 @@ PNR_VARIANTS := a b
 PNR_THREADS := 3
 PNR_SEED_a := $(SEED)
 PNR_SEED_b := $(SEED)
-# pre-place script of each variant: the three-row layout (partition RAMs in
-# RAM rows 22, 46 and 70, each partition's multipliers in the multiplier row
-# next to its RAMs, MAC port RAMs beside their pins), which routed fastest of
-# the layouts for B and keeps each cache and MAC port together in A
+# pre-place script of each variant: nothing bound for A, because the
+# three-row layout made router1 take about four times as long per arc on A in
+# the ninth series; for B the three-row layout (partition RAMs in RAM rows 22,
+# 46 and 70, each partition's multipliers in the multiplier row next to its
+# RAMs, MAC port RAMs beside their pins), which routed fastest of the layouts
 # (runs/pnr_full_size.md). Others: flow/partition_rams.py,
 # flow/partition_port_rams.py, flow/partition_floorplan.py
-PNR_PRE_PLACE_a := flow/partition_three_rows.py
+PNR_PRE_PLACE_a :=
 PNR_PRE_PLACE_b := flow/partition_three_rows.py
 
 pnr: $(PNR_VARIANTS:%=$(PNR)/%/record.md)

@@ -33,7 +33,7 @@ faults), `runs/` (run records).
 ## Status
 
 Figures come from the commits and runs named in each row. The clean-clone CI figure is from commit
-377b806, and every run that decided something has a record in `runs/`.
+fcb9f6c, and every run that decided something has a record in `runs/`.
 
 ### Met
 
@@ -48,7 +48,7 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 | Eviction arbiter alone above 125 MHz (141.7 and 151.3 MHz, seeds 1 and 2), with each cache's ready taken straight from the grant register | `runs/ooc_evict_arbiter.md` |
 | Spill writer, rings and drain alone a third above their clocks, both variants, seeds 1 and 2: sdram_clk 171.35 to 178.57 MHz, tx_clk 191.98 to 228.47 MHz, core_clk 164.28 to 172.59 MHz (RTL of commit 21801f3, frame buffers read through the DP16KD output register, spill stage fill flags on their enable and reset) | `runs/ooc_spill_drain.md`, run 26 |
 | Protocol models of the drain messages and of the cache pipeline, each under five minutes, every planted fault caught; guard proof at full width; proof of the eviction arbiter at its ports (grants, held output, no victim lost, duplicated or reordered, wait of at most 32 cycles), both planted faults caught (run at commit 78fda47) | `make model`, `runs/model_make_model.md`, `runs/model_evict_arbiter.md` |
-| Top-level tests of both variants against the reference model, stream monitors on every internal stream and the drain block-read check: 30 tests per variant pass at commit 377b806 (clean-clone CI), variant A with its two SDRAM channels one capture clock apart (hot key, distinct keys with PAUSE, overflow, clock loss, bad FCS, each domain reset, mixed 70%, 9,000-byte data and control frames, SDRAM_STATUS with a failed calibration, SOFT_RESET pairs, a flush written into full-rate traffic, every port's counters and configuration registers, one test per review finding) | `make test`, in CI |
+| Top-level tests of both variants against the reference model, stream monitors on every internal stream and the drain block-read check: 30 tests per variant pass at commit fcb9f6c (clean-clone CI), variant A with its two SDRAM channels one capture clock apart (hot key, distinct keys with PAUSE, overflow, clock loss, bad FCS, each domain reset, mixed 70%, 9,000-byte data and control frames, SDRAM_STATUS with a failed calibration, SOFT_RESET pairs, a flush written into full-rate traffic, every port's counters and configuration registers, one test per review finding) | `make test`, in CI |
 | Line coverage of the RTL over the CI tests of both variants: 98.4% of 2,893 lines at commit 7b65789, against the 90% of a release | `make -C tb VARIANT=A coverage`, `B`, `make -C tb coverage-report`, `runs/coverage.md` |
 | Unit benches written from the specification (15 benches, with the SDRAM pair at equal and at skewed board delays, the register block with the port side of its buses, and the counter bank at the sizes of a MAC port and of the core) and their planted faults caught | `tests/unit/`, in CI; 30 planted faults caught on commit 4b0afbc and the 10 of the SDRAM pair on commit 9fc385f; the 4 of the register buses on commit 1d84103 and 3 more for the port counters on commit 4a0ab9e; the counter bank bench was written from the block's contract before the block and failed on 8 faults planted in stand-in models; the board delay sweep of the SDRAM pair matches its prediction at 46 points and catches its 5 planted faults, on the RTL of commit 3c4b2ed (`make sdram-window`, in CI) |
 | Full-rate runs on commits ced45a6, baf9cb9, 87e27ac and 854910f: DR-02 at 70% hits without PAUSE, four ports draining at once (A 45.79 M rows/s, 69.7% hits; B 45.57 M rows/s, 66.5%), DR-12 variant B full-scale hot key raising PAUSE, all merged equal | `make -C tb VARIANT=A fullrate` and `B`, `runs/fullrate.md` |
@@ -58,13 +58,13 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 | Four-state Icarus run: no unknown control output after reset, and the check fails on a forced unknown | `make fourstate`, in CI |
 | Planted faults of `mutation/table.csv` (RTL and constraints or flow settings) all caught | `make mutate`, in CI |
 | Pin plan: 173 pins with ball, bank and I/O standard checked against the Trellis database | `scripts/pin_table.py`, `doc/pins.rst` |
-| CI on a clean clone with an empty HOME: 140 passed, 0 failed in 7 min 48 s at commit 377b806, on a machine also routing three full-size images (every CI check, each suite test and each point of the SDRAM board delay sweep counted) | `.ci/run` |
+| CI on a clean clone with an empty HOME: 140 passed, 0 failed in 8 min 11 s at commit fcb9f6c, on a machine also routing two full-size images (every CI check, each suite test and each point of the SDRAM board delay sweep counted) | `.ci/run` |
 
 ### Known issues
 
 | Item | State and reason |
 |---|---|
-| Timing closure of the full images | Not met. On the RTL of commit 88acc27, A reaches core_clk 76.59, sdram_clk 110.34 and phy2_rxc 117.88 MHz (tx_clk 127.42, other receive clocks 133.89 to 162.21 MHz met), and B core_clk 85.67, sdram_clk 89.65 and tx_clk 97.30 MHz (receive clocks 131.61 to 157.75 MHz met), against 93.75, 125 and 125 MHz. A's failing paths cross the die inside one cache and one MAC port, placed with nothing bound, and through the SDRAM lockstep's accept LUT placed by the core's ports. B's are mostly in the drain, whose logic spreads between its RAMs and the MAC ports, plus crossbar slot enables and the register block's result buffer on core_clk (`runs/pnr_a.md`, `runs/pnr_b.md`). Commit 8ef2032 places A with the three-row layout, adds a second SDRAM request slice and loads the arbiter mask from the grant register, commit 65819a9 adds a second slice on each port's drain path, and commit 87e27ac takes the drain scheduler's finished lookup off its candidate path. The images of commit 8ef2032 (both) and 65819a9 (B) had not finished routing when these figures were written, and 87e27ac is not yet placed. Only seed 1 was run. The golden image (shell with the stand-in core, netlist of commit 585e6aa, regions of commit 19ec059, router1, seed 1) meets every clock with no hold violation and packs: core_clk 108.80, sdram_clk 131.41, tx_clk 168.12, rx clocks 139.26 to 168.61 MHz (`runs/flow_golden_regions.md`, `runs/placement_golden.png`). |
+| Timing closure of the full images | Not met. On the RTL of commit 88acc27, A reaches core_clk 76.59, sdram_clk 110.34 and phy2_rxc 117.88 MHz (tx_clk 127.42, other receive clocks 133.89 to 162.21 MHz met), and B core_clk 85.67, sdram_clk 89.65 and tx_clk 97.30 MHz (receive clocks 131.61 to 157.75 MHz met), against 93.75, 125 and 125 MHz. A's failing paths cross the die inside one cache and one MAC port, placed with nothing bound, and through the SDRAM lockstep's accept LUT placed by the core's ports. B's are mostly in the drain, whose logic spreads between its RAMs and the MAC ports, plus crossbar slot enables and the register block's result buffer on core_clk (`runs/pnr_a.md`, `runs/pnr_b.md`). Commit 8ef2032 adds a second SDRAM request slice and loads the arbiter mask from the grant register, commit 65819a9 adds a second slice on each port's drain path, and commit 87e27ac takes the drain scheduler's finished lookup off its candidate path. None of them has a finished full-size route yet: A placed with the three-row layout (commit 8ef2032) routed about four times slower per arc than A with nothing bound and was stopped at 338,000 arcs after 78 minutes, so A is placed with nothing bound again, and the routes of B of commit 65819a9 and of A of the final RTL were still running when these figures were written (`runs/pnr_full_size.md`, ninth series). Only seed 1 was run. The golden image (shell with the stand-in core, netlist of commit 585e6aa, regions of commit 19ec059, router1, seed 1) meets every clock with no hold violation and packs: core_clk 108.80, sdram_clk 131.41, tx_clk 168.12, rx clocks 139.26 to 168.61 MHz (`runs/flow_golden_regions.md`, `runs/placement_golden.png`). |
 | Shell regions at full size | With the shell regions of `flow/regions.py`, the static placer's strict legaliser had not finished after 30 minutes on variant A, also after the global clock fix, and an earlier run that got past it made no progress in refinement for 40 minutes. `make pnr` therefore places without regions (`runs/pnr_full_size.md`). The golden image places with them. |
 | Shell placement lock | nextpnr 0.11.1 aborts in the refinement of the static placer when shell cells are bound to sites before placement (`Assertion failure: index < length`, relptr.h), with either binding method and with or without regions (`runs/flow_shell_lock.md`). Locked runs therefore use HeAP (`flow/settings.mk`), which took about five minutes per global iteration at full size. The shell placement check has passed only on a reduced design. |
 | Release checks | Not run on the full images: four seeds, hold on every seed, the routed crossing check, the shell placement check and the flash image with the golden fallback. Fallback cannot be tried without a board. |
@@ -104,7 +104,7 @@ changes, not their dates.
 | `make fourstate` | four-state (Icarus) run of the board top after reset |
 | `make sdram-window` | runs the SDRAM pair over a table of board delays and compares each channel's calibration and read data with the prediction (`tests/cases/sdram_window.txt`) |
 | `make model` | runs the Murphi models with rumur (outside CI) |
-| `make pnr` | places (`placed.json`) and then routes variants A and B once at full size (seeds `PNR_SEED_a` and `PNR_SEED_b`, static placer, router1), packs the bitstreams and writes a record of use, clock frequencies, hold and worst paths with a placement picture to `build/flow/pnr/*/record.md` (outside CI, about two hours per image when the two run side by side). Both variants are placed with the three-row layout of `flow/partition_three_rows.py` (each partition's RAMs side by side in RAM rows 22, 46 and 70, its multipliers in the multiplier row next to them, the MAC ports' RAMs beside their pins), set by `PNR_PRE_PLACE_a` and `PNR_PRE_PLACE_b`, `PNR_ROUTE_SETTINGS` changes the router settings of the routing stage alone, and `flow/clock_constraints.py` puts the receive clock constraints back on their global nets before routing |
+| `make pnr` | places (`placed.json`) and then routes variants A and B once at full size (seeds `PNR_SEED_a` and `PNR_SEED_b`, static placer, router1), packs the bitstreams and writes a record of use, clock frequencies, hold and worst paths with a placement picture to `build/flow/pnr/*/record.md` (outside CI, about two hours per image when the two run side by side). Variant B is placed with the three-row layout of `flow/partition_three_rows.py` (each partition's RAMs side by side in RAM rows 22, 46 and 70, its multipliers in the multiplier row next to them, the MAC ports' RAMs beside their pins) and A with nothing bound (`PNR_PRE_PLACE_a`, `PNR_PRE_PLACE_b`), `PNR_ROUTE_SETTINGS` changes the router settings of the routing stage alone, and `flow/clock_constraints.py` puts the receive clock constraints back on their global nets before routing |
 | `make netlist-smoke` | runs the testbench's smoke test on the synthesized netlist of each image in Verilator (outside CI, about an hour) |
 | `make release` | places and routes all images on four seeds, checks shell placement, timing, hold and clock crossings, builds the bitstreams and the flash image, and writes the figures to `runs/release` |
 

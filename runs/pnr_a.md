@@ -137,8 +137,9 @@ endpoints. What is left comes from placement without bound sites:
 - phy2_rxc (-0.20 ns, 4 endpoints): the receive reset of port 2 at (36, 20) reaching its FIFO data registers at
   (40, 92). That port's logic spans 70 rows without its RAMs bound beside its pins.
 
-The fixes of commit 8ef2032 answer each of these: A takes the three-row layout of B, which binds every
-partition's RAMs side by side and the MAC ports' RAMs beside their pins, the arbiter mask is loaded from the
-grant register one cycle later (proved equivalent at the ports, `runs/ooc_evict_arbiter.md`), and a second
-register slice on each SDRAM request path lets one register sit by the lockstep. Hold is met with no violation
+Commit 8ef2032 loads the arbiter mask from the grant register one cycle later (proved equivalent at the ports,
+`runs/ooc_evict_arbiter.md`) and adds a second register slice on each SDRAM request path, so that one register
+can sit by the lockstep. It also placed A with the three-row layout of B, which binds every partition's RAMs side
+by side and the MAC ports' RAMs beside their pins, but router1 then took about four times as long per arc and the
+run was stopped (`runs/pnr_full_size.md`, ninth series), so the spread cache and MAC port are still open. Hold is met with no violation
 and the bitstream packs. Only seed 1 was run.

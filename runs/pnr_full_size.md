@@ -564,14 +564,31 @@ Neither image meets every clock. In A the failing paths run across the die insid
 RAMs (a cache spread over 66 columns, a MAC port's receive logic over 70 rows) or through the lockstep's accept
 LUT placed by the core's ports. In B the three-row layout keeps the caches and ports together, and the failures
 are in the drain (sdram_clk and tx_clk), with a few crossbar enables and register block paths on core_clk.
-Commit 8ef2032 places A with the three-row layout as well, adds a second register slice on the SDRAM request
-paths and loads the arbiter mask from the grant register, and both images of that commit were placed and are
-being routed.
+Commit 8ef2032 placed A with the three-row layout as well, added a second register slice on the SDRAM request
+paths and loaded the arbiter mask from the grant register. Commit 65819a9 added a second slice on each port's
+drain path for B's tx_clk. Their images were placed and routed beside each other and beside testbench and CI
+runs:
+
+| Arcs routed | A 88acc27, nothing bound | A 8ef2032, three-row | B 88acc27 | B 8ef2032 | B 65819a9 |
+|---|---|---|---|---|---|
+| 100,000 | 202,886 (3.4 min) | 210,489 (5.0 min) | 222,702 (3.2 min) | 227,262 (4.5 min) | 225,213 (3.9 min) |
+| 200,000 | 155,032 (9.9 min) | 151,844 (19.8 min) | 172,561 (11.7 min) | 176,254 (15.1 min) | 172,063 (15.1 min) |
+| 300,000 | 114,424 (19.0 min) | 107,992 (56.3 min) | 132,703 (27.1 min) | 136,112 (34.5 min) | 134,945 (40.0 min) |
+
+At equal work the three-row A had as many arcs left as A with nothing bound, but each arc took about four times
+as long from 200,000 to 300,000 arcs, against 1.6 times for B of commit 65819a9 on the same machine at the same
+time, so router1 searched much longer per arc in the bound placement of A. It was stopped at 338,000 arcs after
+78 minutes (92,822 left), when it pointed to about four more hours, and A is placed with nothing bound again
+(`PNR_PRE_PLACE_a`). The B of commit 8ef2032 was stopped at 371,000 arcs to leave the machine to B of commit
+65819a9, which holds the same changes and the drain slices. That B and an A of the final RTL with nothing bound
+were still routing when this record was written.
 
 ## Still to do
 
-- Route the images of commit 8ef2032 (A with the three-row layout, second SDRAM request slice, arbiter mask from
-  the grant register) and read their failing endpoints.
+- Finish the routes of the final RTL (second SDRAM request and drain slices, arbiter mask from the grant
+  register, early finished lookup) and read their failing endpoints.
+- A: keep each cache and MAC port together without the slow routing of the three-row layout, for example by
+  binding only the RAMs of the unit that failed, or boxes around the partitions' logic.
 - B: the drain's sdram_clk and tx_clk logic spreads over the right-hand columns between its RAMs and the MAC
   ports. A second register slice on each port's drain path is the first step; the drain scheduler's
   `counted_partition` to `candidate_blocks` path and the core's memory read slice need their own look.
