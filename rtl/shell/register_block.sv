@@ -120,9 +120,9 @@ module register_block
   logic         commit;
   logic [1:0]   commit_status;
   logic [31:0]  commit_data;
-  logic         result_second;
-  logic [8:0]   result_address;
-  logic [31:0]  result_data;
+  logic         result_first, result_second;
+  logic [8:0]   first_address, second_address, result_address;
+  logic [31:0]  first_data, second_data, result_data;
 
   // shell registers
   logic [15:0]  data_udp_port;
@@ -225,11 +225,22 @@ module register_block
   );
 
   // reply words in the same layout
+  // Both words of a result are written from registers, the status word one
+  // cycle and the data word two cycles after the commit, which keeps the
+  // commit decision off the RAM inputs. The reply reads them no earlier than
+  // after its 16 header bytes.
+  always_ff @(posedge clk) begin
+    first_address <= {exec_slot, op_index[5:0], 1'b0};
+    first_data <= {op_code, 6'd0, commit_status, op_address};
+    second_address <= result_address;
+    second_data <= result_data;
+  end
+
   sdp_ram #(.WIDTH(32), .DEPTH(8 * OPS_MAX)) result_buffer (
     .write_clk(clk),
-    .write_enable(commit || result_second),
-    .write_address(commit ? {exec_slot, op_index[5:0], 1'b0} : result_address),
-    .write_data(commit ? {op_code, 6'd0, commit_status, op_address} : result_data),
+    .write_enable(result_first || result_second),
+    .write_address(result_first ? first_address : second_address),
+    .write_data(result_first ? first_data : second_data),
     .read_clk(clk),
     .read_enable(word_read),
     .read_address({reply_slot, reply_state == REPLY_DATA ? word_index + 7'd1 : 7'd0}),
@@ -351,7 +362,8 @@ module register_block
   always_ff @(posedge clk) begin
     reg_request <= 1'b0;
     soft_reset <= 7'd0;
-    result_second <= commit;
+    result_first <= commit;
+    result_second <= result_first;
     result_address <= {exec_slot, op_index[5:0], 1'b1};
     result_data <= commit_data;
 
@@ -368,6 +380,7 @@ module register_block
       soft_reset_pending <= 7'd0;
       reboot_pending <= 1'b0;
       reboot <= 1'b0;
+      result_first <= 1'b0;
       result_second <= 1'b0;
     end else begin
       case (state)
@@ -601,6 +614,22 @@ module register_block
     assign expected_config[p].xoff_frames = xoff_frames;
     assign expected_config[p].xon_frames = xon_frames;
     assign expected_config[p].pause_quanta = pause_quanta;
+  end
+
+  // result writes never meet, and a reply never reads a slot with a result
+  // still on its way to the RAM
+  logic [3:0][2:0] results_pending;
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 4; slot++) begin
+      if (reset) results_pending[slot] <= '0;
+      else results_pending[slot] <= results_pending[slot] + 3'(commit && exec_slot == 2'(slot))
+                                    - 3'(result_second && second_address[8:7] == 2'(slot));
+    end
+    if (!reset && result_first && result_second)
+      $error("register_block: two result writes in one cycle");
+    if (!reset && word_read && results_pending[reply_slot] != '0)
+      $error("register_block: reply slot %0d read while a result is written", reply_slot);
   end
 `endif
 
