@@ -125,5 +125,7 @@ The drain logic of sdram_clk and tx_clk is spread over rows 13 to 79 of the righ
 frame buffer RAMs, the spill staging and the counter RAMs are not bound and the three-row layout leaves them
 whatever RAM sites remain. Binding them side by side (RAM row 82 is left free by the layout) is the next step
 for those two clocks. The arbiter mask and the SDRAM request slices of commit 8ef2032 address one core_clk
-endpoint and the lockstep paths of A; the crossbar slot enables and the register block's result buffer are not
-yet addressed. Hold is met with no violation and the bitstream packs. Only seed 1 was run.
+endpoint and the lockstep paths of A, commit 65819a9 adds a second slice on each port's drain path, commit
+87e27ac looks up the drain scheduler's finished flag a stage early, and commit bb2ff17 writes the register
+block's result buffer from registers. None of these is routed yet, and the crossbar slot enables are not yet
+addressed. Hold is met with no violation and the bitstream packs. Only seed 1 was run.

@@ -592,8 +592,8 @@ were still routing when this record was written.
 - B: the drain's sdram_clk and tx_clk logic spreads over the right-hand columns between its RAMs and the MAC
   ports. A second register slice on each port's drain path is the first step; the drain scheduler's
   `counted_partition` to `candidate_blocks` path and the core's memory read slice need their own look.
-- core_clk in B: crossbar `slot_head` enables from the slot request logic (-0.39 ns) and the register block's
-  result buffer write data (-0.83 ns).
+- core_clk in B: crossbar `slot_head` enables from the slot request logic (-0.39 ns). The register block's
+  result buffer write path (-0.83 ns) is registered since commit bb2ff17, not yet routed.
 - Try other seeds, then run the four seeds of the release with the shell locked (HeAP) once the regions
   legalise at full size.
 - Hold, crossing check, bitstreams and the flash image of the release follow the routed runs.
