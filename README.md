@@ -33,7 +33,7 @@ faults), `runs/` (run records).
 ## Status
 
 Figures come from the commits and runs named in each row. The clean-clone CI figure is from commit
-fcb9f6c, and every run that decided something has a record in `runs/`.
+333cc27, and every run that decided something has a record in `runs/`.
 
 ### Met
 
@@ -48,7 +48,7 @@ fcb9f6c, and every run that decided something has a record in `runs/`.
 | Eviction arbiter alone above 125 MHz (141.7 and 151.3 MHz, seeds 1 and 2), with each cache's ready taken straight from the grant register | `runs/ooc_evict_arbiter.md` |
 | Spill writer, rings and drain alone a third above their clocks, both variants, seeds 1 and 2: sdram_clk 171.35 to 178.57 MHz, tx_clk 191.98 to 228.47 MHz, core_clk 164.28 to 172.59 MHz (RTL of commit 21801f3, frame buffers read through the DP16KD output register, spill stage fill flags on their enable and reset) | `runs/ooc_spill_drain.md`, run 26 |
 | Protocol models of the drain messages and of the cache pipeline, each under five minutes, every planted fault caught; guard proof at full width; proof of the eviction arbiter at its ports (grants, held output, no victim lost, duplicated or reordered, wait of at most 32 cycles), both planted faults caught (run at commit 78fda47) | `make model`, `runs/model_make_model.md`, `runs/model_evict_arbiter.md` |
-| Top-level tests of both variants against the reference model, stream monitors on every internal stream and the drain block-read check: 30 tests per variant pass at commit fcb9f6c (clean-clone CI), variant A with its two SDRAM channels one capture clock apart (hot key, distinct keys with PAUSE, overflow, clock loss, bad FCS, each domain reset, mixed 70%, 9,000-byte data and control frames, SDRAM_STATUS with a failed calibration, SOFT_RESET pairs, a flush written into full-rate traffic, every port's counters and configuration registers, one test per review finding) | `make test`, in CI |
+| Top-level tests of both variants against the reference model, stream monitors on every internal stream and the drain block-read check: 30 tests per variant pass at commit 333cc27 (clean-clone CI), variant A with its two SDRAM channels one capture clock apart (hot key, distinct keys with PAUSE, overflow, clock loss, bad FCS, each domain reset, mixed 70%, 9,000-byte data and control frames, SDRAM_STATUS with a failed calibration, SOFT_RESET pairs, a flush written into full-rate traffic, every port's counters and configuration registers, one test per review finding) | `make test`, in CI |
 | Line coverage of the RTL over the CI tests of both variants: 98.4% of 2,893 lines at commit 7b65789, against the 90% of a release | `make -C tb VARIANT=A coverage`, `B`, `make -C tb coverage-report`, `runs/coverage.md` |
 | Unit benches written from the specification (15 benches, with the SDRAM pair at equal and at skewed board delays, the register block with the port side of its buses, and the counter bank at the sizes of a MAC port and of the core) and their planted faults caught | `tests/unit/`, in CI; 30 planted faults caught on commit 4b0afbc and the 10 of the SDRAM pair on commit 9fc385f; the 4 of the register buses on commit 1d84103 and 3 more for the port counters on commit 4a0ab9e; the counter bank bench was written from the block's contract before the block and failed on 8 faults planted in stand-in models; the board delay sweep of the SDRAM pair matches its prediction at 46 points and catches its 5 planted faults, on the RTL of commit 3c4b2ed (`make sdram-window`, in CI) |
 | Full-rate runs on commits ced45a6, baf9cb9, 87e27ac and 854910f: DR-02 at 70% hits without PAUSE, four ports draining at once (A 45.79 M rows/s, 69.7% hits; B 45.57 M rows/s, 66.5%), DR-12 variant B full-scale hot key raising PAUSE, all merged equal | `make -C tb VARIANT=A fullrate` and `B`, `runs/fullrate.md` |
@@ -58,7 +58,7 @@ fcb9f6c, and every run that decided something has a record in `runs/`.
 | Four-state Icarus run: no unknown control output after reset, and the check fails on a forced unknown | `make fourstate`, in CI |
 | Planted faults of `mutation/table.csv` (RTL and constraints or flow settings) all caught | `make mutate`, in CI |
 | Pin plan: 173 pins with ball, bank and I/O standard checked against the Trellis database | `scripts/pin_table.py`, `doc/pins.rst` |
-| CI on a clean clone with an empty HOME: 140 passed, 0 failed in 8 min 11 s at commit fcb9f6c, on a machine also routing two full-size images (every CI check, each suite test and each point of the SDRAM board delay sweep counted) | `.ci/run` |
+| CI on a clean clone with an empty HOME: 140 passed, 0 failed in 7 min 59 s at commit 333cc27, on a machine also routing two full-size images (every CI check, each suite test and each point of the SDRAM board delay sweep counted) | `.ci/run` |
 
 ### Known issues
 
