@@ -64,7 +64,7 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 
 | Item | State and reason |
 |---|---|
-| Timing closure of the full images | Not met. On the RTL of commit 88acc27, A reaches core_clk 76.59, sdram_clk 110.34 and phy2_rxc 117.88 MHz (tx_clk 127.42, other receive clocks 133.89 to 162.21 MHz met), and B core_clk 85.67, sdram_clk 89.65 and tx_clk 97.30 MHz (receive clocks 131.61 to 157.75 MHz met), against 93.75, 125 and 125 MHz. A's failing paths cross the die inside one cache and one MAC port, placed with nothing bound, and through the SDRAM lockstep's accept LUT placed by the core's ports. B's are mostly in the drain, whose logic spreads between its RAMs and the MAC ports, plus crossbar slot enables and the register block's result buffer on core_clk (`runs/pnr_a.md`, `runs/pnr_b.md`). Commit 8ef2032 adds a second SDRAM request slice and loads the arbiter mask from the grant register, commit 65819a9 adds a second slice on each port's drain path, commit 87e27ac takes the drain scheduler's finished lookup off its candidate path, and commit bb2ff17 writes the register block's result buffer from registers. None of them has a finished full-size route yet: A placed with the three-row layout (commit 8ef2032) routed about four times slower per arc than A with nothing bound and was stopped at 338,000 arcs after 78 minutes, so A is placed with nothing bound again, and the routes of B of commit 65819a9 and of A of the final RTL were still running when these figures were written (`runs/pnr_full_size.md`, ninth series). Only seed 1 was run. The golden image (shell with the stand-in core, netlist of commit 585e6aa, regions of commit 19ec059, router1, seed 1) meets every clock with no hold violation and packs: core_clk 108.80, sdram_clk 131.41, tx_clk 168.12, rx clocks 139.26 to 168.61 MHz (`runs/flow_golden_regions.md`, `runs/placement_golden.png`). |
+| Timing closure of the full images | Not met. On the RTL of commit 88acc27, A reaches core_clk 76.59, sdram_clk 110.34 and phy2_rxc 117.88 MHz (tx_clk 127.42, other receive clocks 133.89 to 162.21 MHz met), and B core_clk 85.67, sdram_clk 89.65 and tx_clk 97.30 MHz (receive clocks 131.61 to 157.75 MHz met), against 93.75, 125 and 125 MHz. A's failing paths cross the die inside one cache and one MAC port, placed with nothing bound, and through the SDRAM lockstep's accept LUT placed by the core's ports. B's are mostly in the drain, whose logic spreads between its RAMs and the MAC ports, plus crossbar slot enables and the register block's result buffer on core_clk (`runs/pnr_a.md`, `runs/pnr_b.md`). Commit 8ef2032 adds a second SDRAM request slice and loads the arbiter mask from the grant register, commit 65819a9 adds a second slice on each port's drain path, commit 87e27ac takes the drain scheduler's finished lookup off its candidate path, and commit bb2ff17 writes the register block's result buffer from registers. None of them has a finished full-size route yet: A placed with the three-row layout (commit 8ef2032) routed about four times slower per arc than A with nothing bound and was stopped at 338,000 arcs after 78 minutes, so A is placed with nothing bound again, B of commit 65819a9 was stopped at 415,000 arcs after 95 minutes with 101,043 left, and the route of A of commit 854910f (nothing bound) was still running when these figures were written (`runs/pnr_full_size.md`, ninth series). Only seed 1 was run. The golden image (shell with the stand-in core, netlist of commit 585e6aa, regions of commit 19ec059, router1, seed 1) meets every clock with no hold violation and packs: core_clk 108.80, sdram_clk 131.41, tx_clk 168.12, rx clocks 139.26 to 168.61 MHz (`runs/flow_golden_regions.md`, `runs/placement_golden.png`). |
 | Shell regions at full size | With the shell regions of `flow/regions.py`, the static placer's strict legaliser had not finished after 30 minutes on variant A, also after the global clock fix, and an earlier run that got past it made no progress in refinement for 40 minutes. `make pnr` therefore places without regions (`runs/pnr_full_size.md`). The golden image places with them. |
 | Shell placement lock | nextpnr 0.11.1 aborts in the refinement of the static placer when shell cells are bound to sites before placement (`Assertion failure: index < length`, relptr.h), with either binding method and with or without regions (`runs/flow_shell_lock.md`). Locked runs therefore use HeAP (`flow/settings.mk`), which took about five minutes per global iteration at full size. The shell placement check has passed only on a reduced design. |
 | Release checks | Not run on the full images: four seeds, hold on every seed, the routed crossing check, the shell placement check and the flash image with the golden fallback. Fallback cannot be tried without a board. |

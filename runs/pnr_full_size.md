@@ -580,8 +580,10 @@ as long from 200,000 to 300,000 arcs, against 1.6 times for B of commit 65819a9 
 time, so router1 searched much longer per arc in the bound placement of A. It was stopped at 338,000 arcs after
 78 minutes (92,822 left), when it pointed to about four more hours, and A is placed with nothing bound again
 (`PNR_PRE_PLACE_a`). The B of commit 8ef2032 was stopped at 371,000 arcs to leave the machine to B of commit
-65819a9, which holds the same changes and the drain slices. That B and an A of the final RTL with nothing bound
-were still routing when this record was written.
+65819a9, which holds the same changes and the drain slices. That B (placement wire 696,978 against 675,062 for
+B of commit 88acc27) slowed to about 1,300 arcs a minute after its first hour and was stopped after 95 minutes at
+415,000 arcs with 101,043 left, when it pointed to several more hours, so that an A of the final RTL with nothing
+bound could route alone.
 
 ## Still to do
 
