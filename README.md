@@ -41,7 +41,7 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 |---|---|
 | Full data path in both variants at full size (4 ports, 16 partitions, 512-line caches of 180 bits, 64-bit accumulators, five multipliers per cache in variant B) | `rtl/`, `make synth` |
 | Both variants and the golden image synthesize and pack for the LFE5U-85F | `make synth pack`, in CI |
-| Both variants placed and routed once at full size with real I/O, hold met, bitstreams pack: A 58,116 LUT cells (69%), 51,988 flip-flops, 168 of 208 block RAMs, router1 88 min; B 59,884 (72%), 55,588, 168, 80 of 156 multipliers, router1 126 min (RTL of commit 88acc27, `make pnr`, seed 1, static placer, A nothing bound, B three-row layout) | `runs/pnr_a.md`, `runs/pnr_b.md`, `runs/pnr_full_size.md` (ninth series), `runs/placement_a.png`, `runs/placement_b.png` |
+| Both variants placed and routed once at full size with real I/O, hold met, bitstreams pack: A 58,116 LUT cells (69%), 51,988 flip-flops, 168 of 208 block RAMs, router1 88 min; B 59,884 (72%), 55,588, 168, 80 of 156 multipliers, router1 126 min (RTL of commit 88acc27, `make pnr`, seed 1, static placer, A nothing bound, B three-row layout); A again on the RTL of commit 54fbe50: 58,738 LUT cells (70%), 52,584 flip-flops, router1 74 min, hold met, packs | `runs/pnr_a.md`, `runs/pnr_b.md`, `runs/pnr_full_size.md` (ninth and tenth series), `runs/placement_a.png` (tenth series), `runs/placement_b.png` |
 | Combining cache alone at 125 MHz or better (a third above 93.75 MHz), both variants, three seeds | `runs/ooc_combining_cache.md` |
 | Crossbar and row parser alone above 125 MHz | `runs/ooc_crossbar.md` |
 | MAC port (rx 177.0, tx 195.6 and core 185.9 MHz on seed 1, with the status counters in LUT RAM, commit bbd7b39), SDRAM lockstep (172.50 MHz, and 174.19 MHz with its two controllers held in boxes 56 rows apart, because every path that leaves a controller now reaches a register through at most one LUT) and register block (132.29 to 133.94 MHz on seeds 1 to 3, with the narrow MAC port buses of commit 1d84103) alone a third above their clocks | `runs/ooc_mac_port.md`, `runs/ooc_shell.md` |
@@ -64,7 +64,7 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 
 | Item | State and reason |
 |---|---|
-| Timing closure of the full images | Not met. On the RTL of commit 88acc27, A reaches core_clk 76.59, sdram_clk 110.34 and phy2_rxc 117.88 MHz (tx_clk 127.42, other receive clocks 133.89 to 162.21 MHz met), and B core_clk 85.67, sdram_clk 89.65 and tx_clk 97.30 MHz (receive clocks 131.61 to 157.75 MHz met), against 93.75, 125 and 125 MHz. A's failing paths cross the die inside one cache and one MAC port, placed with nothing bound, and through the SDRAM lockstep's accept LUT placed by the core's ports. B's are mostly in the drain, whose logic spreads between its RAMs and the MAC ports, plus crossbar slot enables and the register block's result buffer on core_clk (`runs/pnr_a.md`, `runs/pnr_b.md`). Commit 8ef2032 adds a second SDRAM request slice and loads the arbiter mask from the grant register, commit 65819a9 adds a second slice on each port's drain path, commit 87e27ac takes the drain scheduler's finished lookup off its candidate path, and commit bb2ff17 writes the register block's result buffer from registers. None of them has a finished full-size route yet: A placed with the three-row layout (commit 8ef2032) routed about four times slower per arc than A with nothing bound and was stopped at 338,000 arcs after 78 minutes, so A is placed with nothing bound again, B of commit 65819a9 was stopped at 415,000 arcs after 95 minutes with 101,043 left, and the route of A of commit 854910f (nothing bound) was still running when these figures were written (`runs/pnr_full_size.md`, ninth series). Only seed 1 was run. The golden image (shell with the stand-in core, netlist of commit 585e6aa, regions of commit 19ec059, router1, seed 1) meets every clock with no hold violation and packs: core_clk 108.80, sdram_clk 131.41, tx_clk 168.12, rx clocks 139.26 to 168.61 MHz (`runs/flow_golden_regions.md`, `runs/placement_golden.png`). |
+| Timing closure of the full images | Not met. On the RTL of commit 54fbe50 (tenth series), A reaches core_clk 88.70, sdram_clk 102.22, tx_clk 120.08 and phy2_rxc 124.27 MHz (other receive clocks 132.15 to 159.62 MHz met) against 93.75, 125, 125 and 125 MHz. Its core_clk failures are one cache spread across the die (partition 3, -0.32 ns) and crossbar slot enables (-0.28 ns); sdram_clk fails in SDRAM channel 1, whose decision logic is spread across the die (-1.78 ns), and in the lockstep order counters; tx_clk on reset copy and ARP crossing nets of two MAC ports (-0.33 ns). B was last routed on the RTL of commit 88acc27 (ninth series): core_clk 85.67, sdram_clk 89.65 and tx_clk 97.30 MHz, failing mostly in the drain, whose logic spreads between its RAMs and the MAC ports, plus crossbar slot enables and the register block result buffer. Its fixes (second SDRAM request and drain slices, early finished lookup, result buffer written from registers) have no routed figure: B of commit 54fbe50 had 73,093 arcs left after about four hours of routing when these figures were written (`runs/pnr_full_size.md`, tenth series). A slot of two entries written by push alone, which would take the arbiter off the crossbar slot enables, is not yet written. Only seed 1 was run. The golden image (shell with the stand-in core, netlist of commit 585e6aa, regions of commit 19ec059, router1, seed 1) meets every clock with no hold violation and packs: core_clk 108.80, sdram_clk 131.41, tx_clk 168.12, rx clocks 139.26 to 168.61 MHz (`runs/flow_golden_regions.md`, `runs/placement_golden.png`). |
 | Shell regions at full size | With the shell regions of `flow/regions.py`, the static placer's strict legaliser had not finished after 30 minutes on variant A, also after the global clock fix, and an earlier run that got past it made no progress in refinement for 40 minutes. `make pnr` therefore places without regions (`runs/pnr_full_size.md`). The golden image places with them. |
 | Shell placement lock | nextpnr 0.11.1 aborts in the refinement of the static placer when shell cells are bound to sites before placement (`Assertion failure: index < length`, relptr.h), with either binding method and with or without regions (`runs/flow_shell_lock.md`). Locked runs therefore use HeAP (`flow/settings.mk`), which took about five minutes per global iteration at full size. The shell placement check has passed only on a reduced design. |
 | Release checks | Not run on the full images: four seeds, hold on every seed, the routed crossing check, the shell placement check and the flash image with the golden fallback. Fallback cannot be tried without a board. |

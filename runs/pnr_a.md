@@ -1,5 +1,9 @@
 # Variant A at full size, seed and placer as committed
 
+The latest route of A is in the tenth series of `runs/pnr_full_size.md` (RTL of commit 54fbe50): core_clk
+88.70, sdram_clk 102.22, tx_clk 120.08, receive clocks 124.27 to 159.62 MHz, hold met, bitstream packs,
+58,738 LUT cells; `runs/placement_a.png` is its placement. The figures below are the ninth series.
+
 Netlist of the RTL of commit 88acc27 (`make pnr` in a tree whose RTL equals that commit); nextpnr ran 107 min 49 s
 and finished.
 

@@ -585,16 +585,66 @@ B of commit 88acc27) slowed to about 1,300 arcs a minute after its first hour an
 415,000 arcs with 101,043 left, when it pointed to several more hours, so that an A of the final RTL with nothing
 bound could route alone.
 
+## Tenth series: A of the final RTL routed
+
+`make -j2 pnr PNR=build/flow/pnr-s10` at commit 54fbe50, whose RTL holds the second SDRAM request slice and
+the arbiter mask from the grant register (commit 8ef2032), the second drain slice per port (commit 65819a9),
+the early finished lookup of the drain scheduler (commit 87e27ac) and the register block result buffer
+written from registers (commit bb2ff17). A was placed with nothing bound, B with the three-row layout, seed 1,
+static placer, router1, the two side by side on an otherwise quiet machine.
+
+A placed in 18 min 38 s and routed; nextpnr ran 93 min 10 s in all and finished. Hold met (0 violations), the
+bitstream packs. 58,738 LUT cells (70%), 52,584 flip-flops, 168 block RAMs.
+
+| Clock (MHz) | RTL of 88acc27 (ninth series) | RTL of 54fbe50 (tenth series) | Target |
+|---|---|---|---|
+| core_clk | 76.59 | 88.70 | 93.75 |
+| sdram_clk | 110.34 | 102.22 | 125 |
+| tx_clk | 127.42 | 120.08 | 125 |
+| phy0_rxc to phy3_rxc | 117.88 to 162.21 | 124.27 to 159.62 | 125 |
+
+Failing endpoints by unit (`scripts/path_report.py`, slack without setup time):
+
+```
+== core_clk: period 10.67 ns, worst slack -0.32 ns, 32 failing endpoints
+       18   -0.32  core.u_core.g_partition[3]
+       14   -0.28  core.u_core.switch
+== sdram_clk: period 8.00 ns, worst slack -1.78 ns, 186 failing endpoints
+       61   -1.78  u_shell.u_sdram.channel1
+                   u_shell.u_sdram.channel1.write_beats_TRELLIS_FF_Q.CE <- u_shell.u_sdram.channel1.decision_LUT4_Z_4
+== tx_clk: period 8.00 ns, worst slack -0.33 ns, 6 failing endpoints
+        1   -0.33  u_shell.port[3].u_mac_port (reply FIFO read_valid)
+        5   -0.22  u_shell.port[2].u_mac_port (ARP crossing destination enables)
+== phy2_rxc: 124.27 MHz, 0 failing endpoints in the report of worst slack (0.24 ns without setup time)
+```
+
+Reading: core_clk gained 12.1 MHz; the eviction arbiter no longer fails, and what is left is one cache
+(partition 3, `c_tag` at (114, 75) to `l_low1` at (36, 45), the same kind of spread as partition 7 in the
+ninth series) and crossbar slot enables (-0.28 ns). sdram_clk lost 8.1 MHz: its worst path now starts in
+channel 1 (`phase` at (116, 24)) and reaches `write_beats` at (80, 33) over a 4.74 ns net through (80, 92),
+so channel 1's decision logic is spread across the die; the order and read_order paths of the ninth series
+remain near -0.8 ns. tx_clk fails in two MAC ports by 0.33 ns on reset copy and ARP crossing nets. The
+placement picture is `runs/placement_a.png`.
+
+B of the same netlist placed in the same run and was still routing when this was written: 640,000 arcs with
+73,093 left after about four hours of routing, slower than the ninth series' 126 min. It did not finish in
+this session, so the B fixes have no routed figure.
+
 ## Still to do
 
-- Finish the routes of the final RTL (second SDRAM request and drain slices, arbiter mask from the grant
-  register, early finished lookup) and read their failing endpoints.
+- Finish the route of B of the final RTL (second SDRAM request and drain slices, early finished lookup,
+  register block result buffer) and read its failing endpoints; find why it routes slower than the ninth
+  series.
+- A: SDRAM channel 1's decision logic spread across the die (-1.78 ns), reset copy and ARP crossing nets
+  of two MAC ports on tx_clk (-0.33 ns).
 - A: keep each cache and MAC port together without the slow routing of the three-row layout, for example by
   binding only the RAMs of the unit that failed, or boxes around the partitions' logic.
 - B: the drain's sdram_clk and tx_clk logic spreads over the right-hand columns between its RAMs and the MAC
   ports. A second register slice on each port's drain path is the first step; the drain scheduler's
   `counted_partition` to `candidate_blocks` path and the core's memory read slice need their own look.
-- core_clk in B: crossbar `slot_head` enables from the slot request logic (-0.39 ns). The register block's
+- core_clk in both variants: crossbar `slot_head` enables from the slot request logic (B -0.39 ns in the
+  ninth series, A -0.28 ns in the tenth). A slot kept as two entries written by push alone, with the head
+  chosen by a read pointer, would take the arbiter off the 76-bit enables; not yet written. The register block's
   result buffer write path (-0.83 ns) is registered since commit bb2ff17, not yet routed.
 - Try other seeds, then run the four seeds of the release with the shell locked (HeAP) once the regions
   legalise at full size.
