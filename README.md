@@ -33,7 +33,7 @@ faults), `runs/` (run records).
 ## Status
 
 Figures come from the commits and runs named in each row. The clean-clone CI figure is from commit
-333cc27, and every run that decided something has a record in `runs/`.
+fb2483c, and every run that decided something has a record in `runs/`.
 
 ### Met
 
@@ -58,7 +58,7 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 | Four-state Icarus run: no unknown control output after reset, and the check fails on a forced unknown | `make fourstate`, in CI |
 | Planted faults of `mutation/table.csv` (RTL and constraints or flow settings) all caught | `make mutate`, in CI |
 | Pin plan: 173 pins with ball, bank and I/O standard checked against the Trellis database | `scripts/pin_table.py`, `doc/pins.rst` |
-| CI on a clean clone with an empty HOME: 140 passed, 0 failed in 7 min 59 s at commit 333cc27, on a machine also routing two full-size images (every CI check, each suite test and each point of the SDRAM board delay sweep counted) | `.ci/run` |
+| CI on a clean clone with an empty HOME: 140 passed, 0 failed in about 9 min 20 s at commit fb2483c, on a machine also routing a full-size image (every CI check, each suite test and each point of the SDRAM board delay sweep counted) | `.ci/run` |
 
 ### Known issues
 
