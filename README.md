@@ -64,7 +64,7 @@ fb2483c, and every run that decided something has a record in `runs/`.
 
 | Item | State and reason |
 |---|---|
-| Timing closure of the full images | Not met. On the RTL of commit 54fbe50 (tenth series), A reaches core_clk 88.70, sdram_clk 102.22, tx_clk 120.08 and phy2_rxc 124.27 MHz (other receive clocks 132.15 to 159.62 MHz met) against 93.75, 125, 125 and 125 MHz. Its core_clk failures are one cache spread across the die (partition 3, -0.32 ns) and crossbar slot enables (-0.28 ns); sdram_clk fails in SDRAM channel 1, whose decision logic is spread across the die (-1.78 ns), and in the lockstep order counters; tx_clk on reset copy and ARP crossing nets of two MAC ports (-0.33 ns). B was last routed on the RTL of commit 88acc27 (ninth series): core_clk 85.67, sdram_clk 89.65 and tx_clk 97.30 MHz, failing mostly in the drain, whose logic spreads between its RAMs and the MAC ports, plus crossbar slot enables and the register block result buffer. Its fixes (second SDRAM request and drain slices, early finished lookup, result buffer written from registers) have no routed figure: B of commit 54fbe50 had 73,093 arcs left after about four hours of routing when these figures were written (`runs/pnr_full_size.md`, tenth series). A slot of two entries written by push alone, which would take the arbiter off the crossbar slot enables, is not yet written. Only seed 1 was run. The golden image (shell with the stand-in core, netlist of commit 585e6aa, regions of commit 19ec059, router1, seed 1) meets every clock with no hold violation and packs: core_clk 108.80, sdram_clk 131.41, tx_clk 168.12, rx clocks 139.26 to 168.61 MHz (`runs/flow_golden_regions.md`, `runs/placement_golden.png`). |
+| Timing closure of the full images | Not met. On the RTL of commit 54fbe50 (tenth series), A reaches core_clk 88.70, sdram_clk 102.22, tx_clk 120.08 and phy2_rxc 124.27 MHz (other receive clocks 132.15 to 159.62 MHz met) against 93.75, 125, 125 and 125 MHz. Its core_clk failures are one cache spread across the die (partition 3, -0.32 ns) and crossbar slot enables (-0.28 ns); sdram_clk fails in SDRAM channel 1, whose decision logic is spread across the die (-1.78 ns), and in the lockstep's batch enables and read order registers (-0.86 ns); tx_clk on reset copy and ARP crossing nets of two MAC ports (-0.33 ns). B was last routed on the RTL of commit 88acc27 (ninth series): core_clk 85.67, sdram_clk 89.65 and tx_clk 97.30 MHz, failing mostly in the drain, whose logic spreads between its RAMs and the MAC ports, plus crossbar slot enables and the register block result buffer. Its fixes (second SDRAM request and drain slices, early finished lookup, result buffer written from registers) have no routed figure: B of commit 54fbe50 had 73,093 arcs left after about four hours of routing when these figures were written (`runs/pnr_full_size.md`, tenth series). A slot of two entries written by push alone, which would take the arbiter off the crossbar slot enables, is not yet written. Only seed 1 was run. The golden image (shell with the stand-in core, netlist of commit 585e6aa, regions of commit 19ec059, router1, seed 1) meets every clock with no hold violation and packs: core_clk 108.80, sdram_clk 131.41, tx_clk 168.12, rx clocks 139.26 to 168.61 MHz (`runs/flow_golden_regions.md`, `runs/placement_golden.png`). |
 | Shell regions at full size | With the shell regions of `flow/regions.py`, the static placer's strict legaliser had not finished after 30 minutes on variant A, also after the global clock fix, and an earlier run that got past it made no progress in refinement for 40 minutes. `make pnr` therefore places without regions (`runs/pnr_full_size.md`). The golden image places with them. |
 | Shell placement lock | nextpnr 0.11.1 aborts in the refinement of the static placer when shell cells are bound to sites before placement (`Assertion failure: index < length`, relptr.h), with either binding method and with or without regions (`runs/flow_shell_lock.md`). Locked runs therefore use HeAP (`flow/settings.mk`), which took about five minutes per global iteration at full size. The shell placement check has passed only on a reduced design. |
 | Release checks | Not run on the full images: four seeds, hold on every seed, the routed crossing check, the shell placement check and the flash image with the golden fallback. Fallback cannot be tried without a board. |

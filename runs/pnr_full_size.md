@@ -603,27 +603,40 @@ bitstream packs. 58,738 LUT cells (70%), 52,584 flip-flops, 168 block RAMs.
 | tx_clk | 127.42 | 120.08 | 125 |
 | phy0_rxc to phy3_rxc | 117.88 to 162.21 | 124.27 to 159.62 | 125 |
 
-Failing endpoints by unit (`scripts/path_report.py`, slack without setup time):
+Failing endpoints by unit (`scripts/path_report.py`, slack without the endpoint's setup time; lines of its
+output, the sdram_clk list cut after its first three units):
 
 ```
 == core_clk: period 10.67 ns, worst slack -0.32 ns, 32 failing endpoints
        18   -0.32  core.u_core.g_partition[3]
+                   core.u_core.g_partition[3].cache.l_low1_TRELLIS_FF_Q_22.LSR <- core.u_core.g_partition[3].cache.l_low1_TRELLIS_FF_Q_16_LSR_LUT4_Z
        14   -0.28  core.u_core.switch
+                   core.u_core.switch.slot_head_TRELLIS_FF_Q_487.CE <- core.u_core.switch.slot_request_TRELLIS_FF_Q_9_CE_LUT4_Z_D_LUT4_D
+== phy2_rxc: period 8.00 ns, worst slack 0.24 ns, 0 failing endpoints
 == sdram_clk: period 8.00 ns, worst slack -1.78 ns, 186 failing endpoints
        61   -1.78  u_shell.u_sdram.channel1
                    u_shell.u_sdram.channel1.write_beats_TRELLIS_FF_Q.CE <- u_shell.u_sdram.channel1.decision_LUT4_Z_4
+        1   -0.86  u_shell.u_sdram.batch_TRELLIS_FF_Q
+                   u_shell.u_sdram.batch_TRELLIS_FF_Q.CE <- u_shell.u_sdram.read_ok_LUT4_B_Z_LUT4_Z_1_D_LUT4_B
+        1   -0.86  u_shell.u_sdram.batch_TRELLIS_FF_Q_2
+                   u_shell.u_sdram.batch_TRELLIS_FF_Q_2.CE <- u_shell.u_sdram.read_ok_LUT4_B_Z_LUT4_Z_1_D_LUT4_B
 == tx_clk: period 8.00 ns, worst slack -0.33 ns, 6 failing endpoints
-        1   -0.33  u_shell.port[3].u_mac_port (reply FIFO read_valid)
-        5   -0.22  u_shell.port[2].u_mac_port (ARP crossing destination enables)
-== phy2_rxc: 124.27 MHz, 0 failing endpoints in the report of worst slack (0.24 ns without setup time)
+        1   -0.33  u_shell.port[3].u_mac_port
+                   u_shell.port[3].u_mac_port.u_reply_fifo.read_valid_TRELLIS_FF_Q.DI <- u_shell.port[3].u_mac_port.u_reply_fifo.read_valid_TRELLIS_FF_Q_DI_LUT4_Z
+        5   -0.22  u_shell.port[2].u_mac_port
+                   u_shell.port[2].u_mac_port.u_arp_crossing.destination_data_TRELLIS_FF_Q_25.CE <- u_shell.port[2].u_mac_port.u_arp_crossing.request_sync.q_LUT4_C
 ```
+
+phy2_rxc has no failing endpoint in this list, whose slack leaves out the setup time, yet fails at 124.27 MHz in
+nextpnr's own figure, which includes it.
 
 Reading: core_clk gained 12.1 MHz; the eviction arbiter no longer fails, and what is left is one cache
 (partition 3, `c_tag` at (114, 75) to `l_low1` at (36, 45), the same kind of spread as partition 7 in the
 ninth series) and crossbar slot enables (-0.28 ns). sdram_clk lost 8.1 MHz: its worst path now starts in
 channel 1 (`phase` at (116, 24)) and reaches `write_beats` at (80, 33) over a 4.74 ns net through (80, 92),
-so channel 1's decision logic is spread across the die; the order and read_order paths of the ninth series
-remain near -0.8 ns. tx_clk fails in two MAC ports by 0.33 ns on reset copy and ARP crossing nets. The
+so channel 1's decision logic is spread across the die; next come the lockstep's `batch` enables (-0.86 ns)
+and `read_order` registers (-0.80 ns). The `order` counter endpoints of the ninth series are not among the
+eight units the report lists. tx_clk fails in two MAC ports by 0.33 ns on reset copy and ARP crossing nets. The
 placement picture is `runs/placement_a.png`.
 
 B of the same netlist placed in the same run and was still routing when this was written: 640,000 arcs with
