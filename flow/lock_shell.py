@@ -1,5 +1,9 @@
 import os
 import re
+import sys
+
+sys.path.insert(0, "flow")
+from regions import REGIONS, contains
 
 SHELL_PREFIX = "u_shell."
 
@@ -80,9 +84,11 @@ def chain_name(name):
 locked = 0
 unplaced = []
 present = set()
+shell_chain_ends = set()
 for name, cell in ctx.cells:
     alias = chain_name(name) if name.startswith("$nextpnr_CCU2C_") else None
     if alias is not None and alias in sites:
+        shell_chain_ends.add(name)
         name = alias
     present.add(name)
     if name in sites and ("all" in classes or cell_class(name, cell) in classes
@@ -137,3 +143,28 @@ print(f"lock_shell: {locked} of {len(sites)} shell cells locked ({','.join(class
 if unplaced or missing:
     raise RuntimeError(f"shell differs from the golden image: {len(unplaced)} cells without a site, "
                        f"first {unplaced[:5]}, {len(missing)} sites without a cell, first {missing[:5]}")
+
+# The core is kept out of the MAC and SDRAM regions. With the shell bound,
+# about 43% of the MAC region is free, and without this the placer spread
+# cache logic into it, far from the cache RAMs (core_clk 66.65 MHz on A in the
+# first locked series). The registers region is left open to the core: it
+# sits between the MAC region and the partitions. The region is built from
+# single sites on the corner tile 0/0, which has none of these sites.
+CORE_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "ALU54B")
+CLOSED = [region for region in REGIONS if region != "shell_registers"]
+if os.environ.get("CORE_REGION", "1") == "1":
+    ctx.createRectangularRegion("core", 0, 0, 0, 0)
+    open_sites = 0
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) not in CORE_TYPES:
+            continue
+        location = ctx.getBelLocation(bel)
+        if not any(contains(region, location.x, location.y) for region in CLOSED):
+            ctx.addBelToRegion("core", bel)
+            open_sites += 1
+    core_cells = 0
+    for name, cell in ctx.cells:
+        if cell.type in CORE_TYPES and not name.startswith(SHELL_PREFIX) and name not in shell_chain_ends:
+            ctx.constrainCellToRegion(name, "core")
+            core_cells += 1
+    print(f"lock_shell: {core_cells} core cells kept to {open_sites} sites outside {', '.join(CLOSED)}")

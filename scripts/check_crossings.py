@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""usage: check_crossings.py [--rules CSV] [--list FILE] [--plant unlisted|unbounded] REPORT_JSON ROUTED_JSON
+"""usage: check_crossings.py [--rules CSV] [--list FILE] [--plant unlisted|unbounded|mixed] REPORT_JSON ROUTED_JSON
 
 The report comes from nextpnr --report with --detailed-timing-report. A
 crossing is classified by the source file and name of the cell it enters.
@@ -94,11 +94,31 @@ def plant_unbounded(report, periods):
     sys.exit("check_crossings.py: no Gray pointer bit to plant an unbounded crossing on")
 
 
+def plant_mixed(report, cells, clocks, clock_name, cone, held_mix, report_clocks):
+    """Clock one own-clock register in the input of a held data register from a third clock."""
+    for net in sorted(report["detailed_net_timings"], key=lambda item: item["net"]):
+        seen = collections.Counter((endpoint["cell"], endpoint["event"]) for endpoint in net["endpoints"])
+        for (sink, event), count in sorted(seen.items()):
+            capture = clock_of(event)
+            foreign = held_mix(sink, net["driver"], count, capture) if capture else None
+            if foreign is None:
+                continue
+            third = next((key for key in sorted(report_clocks) if key not in (capture, foreign)), None)
+            donor = next((name for name in clocks if clock_name(name) == third), None)
+            own = next((name for name in sorted(cone(net["driver"])) if clock_name(name) == capture), None)
+            if donor is None or own is None:
+                continue
+            cells[own]["connections"]["CLK"] = list(cells[donor]["connections"]["CLK"])
+            clocks[own] = tuple(cells[donor]["connections"]["CLK"])
+            return f"plant: {own} clocked by {third} instead of {capture}, so the input of {sink} mixes three clocks"
+    sys.exit("check_crossings.py: no held data register to plant a mixed input on")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rules", default="flow/crossings.csv")
     parser.add_argument("--list")
-    parser.add_argument("--plant", choices=("unlisted", "unbounded"))
+    parser.add_argument("--plant", choices=("unlisted", "unbounded", "mixed"))
     parser.add_argument("report")
     parser.add_argument("routed")
     arguments = parser.parse_args()
@@ -167,6 +187,53 @@ def main():
         taken = [user for bit in outputs for user in users.get(bit, [])]
         return bool(taken) and all(clocks.get(name) == clocks[sink] and port in DATA_PORTS for name, port in taken)
 
+    net_of = {}
+    for name, info in module["netnames"].items():
+        for bit in info["bits"]:
+            net_of.setdefault(bit, name)
+
+    def clock_name(flip_flop):
+        bits = clocks.get(flip_flop, ())
+        return clock_key(net_of.get(bits[0], "")) if bits else None
+
+    def cone(driver):
+        """Flip-flops that reach a net through logic alone, up to six cells deep."""
+        found = set()
+        stack = [(driver, 0)]
+        visited = {driver}
+        while stack:
+            name, depth = stack.pop()
+            if name in clocks:
+                found.add(name)
+                continue
+            if cells[name]["type"] != "TRELLIS_COMB" or depth >= 6:
+                continue
+            for port, direction in cells[name].get("port_directions", {}).items():
+                if direction != "input":
+                    continue
+                for bit in cells[name]["connections"].get(port, []):
+                    source = drivers.get(bit)
+                    if source is not None and source not in visited:
+                        visited.add(source)
+                        stack.append((source, depth + 1))
+        return found
+
+    def held_mix(sink, driver, count, capture):
+        """The one other clock of a held data register whose data input mixes the held value with
+        registers of its own clock (the select and its own value), or None."""
+        rule = next((rule for rule in rules if rule["source"].search(sources.get(sink, "")) and
+                     rule["name"].search(sink)), None)
+        if rule is None or rule["class"] != "held data" or rule["driver"] != "any" or driver not in cells:
+            return None
+        launches = {clock_name(name) for name in cone(driver)}
+        foreign = launches - {capture}
+        if count != 2 or capture not in launches or len(foreign) != 1:
+            return None
+        return foreign.pop()
+
+    if arguments.plant == "mixed":
+        lines.append(plant_mixed(report, cells, clocks, clock_name, cone, held_mix, report_clocks))
+
     problems = []
     crossings = []
     for net in report["detailed_net_timings"]:
@@ -177,9 +244,17 @@ def main():
             capture = clock_of(event)
             if capture is None:
                 continue
+            launch = clock_of(net["event"])
             if count > 1:
-                problems.append(f"unlisted crossing: {count} launch clocks reach {sink}.{port} through {net['net']}, "
-                                f"and the report names only {launch or 'a pin'}")
+                # the report gives one launch clock per net; a held data register
+                # whose input also takes its own clock's select and value is
+                # reached twice and is classed by its other clock
+                other = held_mix(sink, net["driver"], count, capture)
+                if other is None:
+                    problems.append(f"unlisted crossing: {count} launch clocks reach {sink}.{port} through "
+                                    f"{net['net']}, and the report names only {launch or 'a pin'}")
+                else:
+                    launch = other
             if launch is None or launch == capture:
                 continue
             delays = [endpoint["delay"] for endpoint in net["endpoints"]
