@@ -328,7 +328,7 @@ lock_input = $(if $(filter golden/seed$(SEED),$(1)),,$(RELEASE)/shell_cells.txt)
 $(RELEASE)/%/pnr.hash: $(BUILD)/synth/top_$$(firstword $$(subst /, ,$$*)).json $$(call lock_input,$$*) FORCE
 	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(PNR_FLAGS) $(call placer,$*) $(RELEASE_THREADS) $(if $(call lock_input,$*),$(LOCKED_PLACER_FLAGS))" $(LPF) flow/constant_inputs.py flow/regions.py \
 	    flow/floorplan.py \
-	    $(if $(call lock_input,$*),flow/lock_shell.py) $(filter-out FORCE,$^)
+	    $(if $(call lock_input,$*),flow/lock_shell.py flow/core_floorplan.py flow/partitions.py) $(filter-out FORCE,$^)
 
 $(RELEASE)/%/routed.json: $(RELEASE)/%/pnr.hash
 	@mkdir -p $(@D)

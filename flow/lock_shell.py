@@ -3,7 +3,6 @@ import re
 import sys
 
 sys.path.insert(0, "flow")
-from regions import REGIONS, contains
 
 SHELL_PREFIX = "u_shell."
 
@@ -148,23 +147,8 @@ if unplaced or missing:
 # about 43% of the MAC region is free, and without this the placer spread
 # cache logic into it, far from the cache RAMs (core_clk 66.65 MHz on A in the
 # first locked series). The registers region is left open to the core: it
-# sits between the MAC region and the partitions. The region is built from
-# single sites on the corner tile 0/0, which has none of these sites.
-CORE_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "ALU54B")
-CLOSED = [region for region in REGIONS if region != "shell_registers"]
+# sits between the MAC region and the partitions.
 if os.environ.get("CORE_REGION", "1") == "1":
-    ctx.createRectangularRegion("core", 0, 0, 0, 0)
-    open_sites = 0
-    for bel in ctx.getBels():
-        if ctx.getBelType(bel) not in CORE_TYPES:
-            continue
-        location = ctx.getBelLocation(bel)
-        if not any(contains(region, location.x, location.y) for region in CLOSED):
-            ctx.addBelToRegion("core", bel)
-            open_sites += 1
-    core_cells = 0
-    for name, cell in ctx.cells:
-        if cell.type in CORE_TYPES and not name.startswith(SHELL_PREFIX) and name not in shell_chain_ends:
-            ctx.constrainCellToRegion(name, "core")
-            core_cells += 1
-    print(f"lock_shell: {core_cells} core cells kept to {open_sites} sites outside {', '.join(CLOSED)}")
+    from core_floorplan import bind_partition_rams, constrain_core
+    bind_partition_rams(ctx, set(sites.values()))
+    constrain_core(ctx, SHELL_PREFIX, shell_chain_ends)
