@@ -45,6 +45,10 @@ def bind_partition_rams(ctx, taken):
         match = RAM.match(name) if cell.type == "DP16KD" else None
         if match:
             rams.setdefault(int(match.group(1)), []).append((match.group(2) != "buffer", int(match.group(3)), name))
+    # the golden image's stand-in core has no partitions
+    if not rams:
+        print("core_floorplan: no partition RAMs")
+        return
     if sorted(rams) != list(range(16)) or any(len(cells) != PER_PARTITION for cells in rams.values()):
         raise RuntimeError(f"core_floorplan: expected {PER_PARTITION} RAMs in each of 16 partitions, "
                            f"found {[len(rams.get(q, [])) for q in range(16)]}")
