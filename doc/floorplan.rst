@@ -91,11 +91,35 @@ regions and the 10 left free inside them, and every multiplier site.
 Partition layouts
 =================
 
+Each partition owns eight RAMs, three of its buffer and five of its cache.
+In the locked runs of the release flow (``flow/core_floorplan.py``), crossbar
+group g (partitions 4g to 4g + 3) takes RAM row 22, 46, 70 or 82 in turn, and
+each partition eight sites side by side in column order. The 32 sites of a
+group are the run of free sites of its row nearest the middle of the core,
+which is x 42 to 114 in every row, the register block's RAMs at x 37 and 40 of
+row 46 excepted. The multipliers of variant B are not bound.
+
+The core's cells are held to the sites outside ``shell_mac`` and
+``shell_sdram``. ``shell_registers`` stays open to the core, because it lies
+between the MAC region and the partitions. The RAM and multiplier rows cross
+the MAC region's columns (x 0 to 36) without being part of it, and of those
+sites only the RAM sites are open, and only to the drain frame buffers and the
+core counters, which face the MAC ports and the register block. The free sites
+inside the MAC region (about 43 % of it) are closed to the core, because with
+only the shell bound the placer put cache logic there, far from the cache RAMs.
+
+==============================  ==========  ===========  =====================
+Core sites in the locked runs   RAM sites   Multipliers  Used by
+==============================  ==========  ===========  =====================
+x 37 to 115, open               134         102          every core cell
+x 116 to 119, open              8           6            every core cell
+x 0 to 36, RAM and DSP rows     30          48           drain buffers and core
+                                                         counters (RAM only)
+==============================  ==========  ===========  =====================
+
 ``make pnr`` places the variants without the shell regions. A pre-place script
 of ``flow/partitions.py`` can bind each partition's block RAMs, and in variant B
-its five multipliers, to sites before placement. Each partition owns eight
-RAMs, three of its buffer and five of its cache. The release flow binds none
-of them.
+its five multipliers, to sites before placement.
 
 =============================  ==============================================================  ===============================
 Script                         Layout                                                          Used by
@@ -138,9 +162,9 @@ flip-flops in a box of the columns of its RAMs (x 38 to 56, 57 to 76, 77 to 94
 or 95 to 113) and a band of rows around its RAM row (y 12 to 33, 35 to 57, 57 to
 79 or 74 to 95), which other cells may share.
 
-No flow applies a four-row layout together with the shell regions. Partition 4
-would take three of the four RAM sites of ``shell_registers`` (row 46, x 40 to
-44), which leaves one for the two RAMs of the register block.
+These scripts take the window x 40 to 111 and do not know the shell's sites,
+so none of them is used with the shell bound. Partition 4 would take the
+register block's RAM site at x 40 of row 46.
 
 Placement flow
 ==============
@@ -149,8 +173,9 @@ The golden image is placed and routed first, with the static placer on the
 committed seed. The site of every shell cell is then taken from its routed
 netlist, and the golden runs on the other seeds and every run of variants A
 and B are placed with each of these cells bound to the same site, also on the
-static placer. The regions are not applied again in them, since every shell
-cell is bound. Because the shell netlist is synthesized once and the golden
+static placer. The shell regions are not applied again in them, since every
+shell cell is bound, but the core is held out of them and its partition RAMs
+are bound as described under partition layouts. Because the shell netlist is synthesized once and the golden
 image does not depend on the core, a change to the core moves no shell cell.
 
 The packer adds a carry cell (``$nextpnr_CCU2C_<n>``) at the start or end of
