@@ -236,6 +236,32 @@ mutate:
 model:
 	$(MAKE) -C model
 
+# simulation side of a release: full-rate runs, coverage, netlist smoke test,
+# four-state run and models. Every part runs whatever the parts before it gave,
+# and the summary reads each one's figures from its logs. The checks write to
+# results and logs of their own, so that no earlier CI result can stand in for
+# a check that did not run. Old coverage data is removed because a test that
+# now fails leaves none and the report would read the old file.
+RELEASE_SIM := $(BUILD)/release-sim
+RELEASE_SIM_CHECK := RESULTS_DIR=$(RELEASE_SIM)/results LOGS_DIR=$(RELEASE_SIM)/logs
+RELEASE_SIM_SUMMARY := $(PYTHON) scripts/release_sim_summary.py --results $(RELEASE_SIM)/results \
+                       --logs $(RELEASE_SIM)/logs --started $(RELEASE_SIM)/started
+.PHONY: release-sim
+release-sim:
+	rm -rf $(RELEASE_SIM) build/tb/coverage-A/data build/tb/coverage-B/data
+	mkdir -p $(RELEASE_SIM)
+	touch $(RELEASE_SIM)/started
+	-for variant in A B; do $(RELEASE_SIM_CHECK) $(CHECK) fullrate-$$variant $(MAKE) -C tb VARIANT=$$variant fullrate; done
+	-for variant in A B; do $(RELEASE_SIM_CHECK) $(CHECK) coverage-$$variant $(MAKE) -C tb VARIANT=$$variant coverage; done
+	-for variant in A B; do \
+	    $(RELEASE_SIM_CHECK) $(CHECK) coverage-report-$$variant $(MAKE) -C tb coverage-report VARIANTS=$$variant; \
+	done
+	-$(RELEASE_SIM_CHECK) $(CHECK) coverage-report $(MAKE) -C tb coverage-report
+	-$(RELEASE_SIM_CHECK) $(MAKE) --no-print-directory netlist-smoke
+	-$(RELEASE_SIM_CHECK) $(MAKE) -k --no-print-directory fourstate
+	-$(RELEASE_SIM_CHECK) $(CHECK) model $(MAKE) -k -C model
+	$(RELEASE_SIM_SUMMARY) --summary $(RELEASE_SIM)/summary.txt
+
 # continuous integration
 CI_CHECKS := $(LINT_CHECKS) $(SYNTH_CHECKS) $(PACK_CHECKS) $(TEST_CHECKS) $(FOURSTATE_CHECKS) \
              units sweep-sdram-window selftest $(FLASH_CHECKS) constraints pins floorplan $(BOUNDARY_CHECKS)
