@@ -246,7 +246,7 @@ RELEASE_SIM := $(BUILD)/release-sim
 RELEASE_SIM_CHECK := RESULTS_DIR=$(RELEASE_SIM)/results LOGS_DIR=$(RELEASE_SIM)/logs
 RELEASE_SIM_SUMMARY := $(PYTHON) scripts/release_sim_summary.py --results $(RELEASE_SIM)/results \
                        --logs $(RELEASE_SIM)/logs --started $(RELEASE_SIM)/started
-.PHONY: release-sim
+.PHONY: release-sim release-sim-planted
 release-sim:
 	rm -rf $(RELEASE_SIM) build/tb/coverage-A/data build/tb/coverage-B/data
 	mkdir -p $(RELEASE_SIM)
@@ -261,6 +261,11 @@ release-sim:
 	-$(RELEASE_SIM_CHECK) $(MAKE) -k --no-print-directory fourstate
 	-$(RELEASE_SIM_CHECK) $(CHECK) model $(MAKE) -k -C model
 	$(RELEASE_SIM_SUMMARY) --summary $(RELEASE_SIM)/summary.txt
+
+# the summary once more on copies of the last run, each with one fault that
+# it must fail
+release-sim-planted:
+	$(CHECK) release-sim-planted scripts/release_sim_planted.sh
 
 # continuous integration
 CI_CHECKS := $(LINT_CHECKS) $(SYNTH_CHECKS) $(PACK_CHECKS) $(TEST_CHECKS) $(FOURSTATE_CHECKS) \
