@@ -856,6 +856,54 @@ of the RTL lines, and the report fails below that or without data. A test that
 fails ends with ``$fatal`` and writes no data, so the figure then covers the
 passing tests only.
 
+Release run
+===========
+
+``make release-sim`` runs the simulation checks of a release one after another:
+the full-rate runs of A and B, the coverage runs of both variants with the
+report of each variant and the merged report, the netlist runs of the three
+images (after the synthesis they need), the four-state run with its forced
+unknown, and ``make model``. Every part runs even when an earlier one failed.
+Each check is recorded by ``scripts/run_check.sh`` in
+``build/flow/release-sim/results`` and ``logs`` rather than among the CI
+results, so that a result left by CI cannot stand in for a check that did not
+run. The coverage data of earlier runs is removed first for the same reason.
+
+``scripts/release_sim_summary.py`` then writes
+``build/flow/release-sim/summary.txt``. A check passes only if it exited 0 and
+its figures were read from logs written during the run. A figure that cannot be
+read fails the check.
+
+==================================================  ==================================================================
+Check                                               Figures
+==================================================  ==================================================================
+``fullrate-A``, ``fullrate-B``                      for each test of the variant in the full-rate list: offered and
+                                                    taken rate, rows taken, hit ratio, PAUSE frames, most ports
+                                                    draining at once, and merged keys equal to the reference keys
+``coverage-A``, ``coverage-B``                      every CI test of the variant passed
+``coverage-report-A``, ``-B``, ``coverage-report``  percent of RTL lines with the report's own verdict on the minimum,
+                                                    and data of exactly as many tests as the CI list holds for the
+                                                    variants
+``netlist-smoke-golden``, ``-a``, ``-b``            build and run time, and for mixed_70 the merge and the combined
+                                                    share
+``fourstate-A``, ``-B``, ``-G``                     the PASS line of the variant
+``fourstate-planted``                               the report of the forced unknown
+``model``                                           no error and the state count of each Murphi model, every planted
+                                                    fault of ``model/Makefile`` caught, and every proof and cover task
+                                                    passed
+==================================================  ==================================================================
+
+The summary gives each part with its time, the sum of its checks, and ends with
+``N passed, N failed`` over the 15 checks. The target fails if any of them
+failed. The test count matters more than the minimum, because one CI test alone
+covers more than 90% of the lines of variant A (92.5% for test_hot_key).
+
+``make release-sim-planted`` runs the summary again on copies of the last run,
+each with one fault: the rate line removed from the DR-02 log of A, the report of
+A made from the data of test_variant_reboot alone (76.4%), and the DR-12 log of
+B dated before the run. It passes only if the summary fails each planted check
+with its problem.
+
 Running
 =======
 
@@ -869,6 +917,7 @@ Command                                            Result
 ``make -C tb fourstate``                           the Icarus runs of A, B and the golden image
 ``make -C tb VARIANT=A coverage``                  coverage data of a variant
 ``make netlist-smoke``                             the netlist runs of the three images, one after another
+``make release-sim``                               every simulation check of a release, with one summary
 ``make sdram-window``                              the board delay sweep of the SDRAM pair
 ``tests/unit/run_units.sh counter_bank``           the unit bench of a MAC port's counter bank
 ``tests/unit/run_units.sh counter_bank_core``      the same bench on the core's bank of 56 counters
