@@ -95,7 +95,7 @@ def plant_unbounded(report, periods):
 
 
 def plant_mixed(report, cells, clocks, clock_name, cone, held_mix, report_clocks):
-    """Clock one own-clock register in the input of a held data register from a third clock."""
+    """Clock one of two held value registers in the input of a held data register from a third clock."""
     for net in sorted(report["detailed_net_timings"], key=lambda item: item["net"]):
         seen = collections.Counter((endpoint["cell"], endpoint["event"]) for endpoint in net["endpoints"])
         for (sink, event), count in sorted(seen.items()):
@@ -105,12 +105,16 @@ def plant_mixed(report, cells, clocks, clock_name, cone, held_mix, report_clocks
                 continue
             third = next((key for key in sorted(report_clocks) if key not in (capture, foreign)), None)
             donor = next((name for name in clocks if clock_name(name) == third), None)
-            own = next((name for name in sorted(cone(net["driver"])) if clock_name(name) == capture), None)
-            if donor is None or own is None:
+
+            # the select is often the only register of the own clock, and moving it would
+            # leave two clocks, so one held value moves and the other stays
+            held = [name for name in sorted(cone(net["driver"])) if clock_name(name) == foreign]
+            if donor is None or len(held) < 2:
                 continue
-            cells[own]["connections"]["CLK"] = list(cells[donor]["connections"]["CLK"])
-            clocks[own] = tuple(cells[donor]["connections"]["CLK"])
-            return f"plant: {own} clocked by {third} instead of {capture}, so the input of {sink} mixes three clocks"
+            cells[held[0]]["connections"]["CLK"] = list(cells[donor]["connections"]["CLK"])
+            clocks[held[0]] = tuple(cells[donor]["connections"]["CLK"])
+            return (f"plant: {held[0]} clocked by {third} instead of {foreign}, so the input of {sink} "
+                    f"takes {capture}, {foreign} and {third}")
     sys.exit("check_crossings.py: no held data register to plant a mixed input on")
 
 
