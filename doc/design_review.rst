@@ -588,3 +588,198 @@ column are those of *Shell regions, lock and boundary: review runs*.
      - read_tracker in every test; proof of a model of both forms (equal,
        and low in the first cycle, a planted clear without the next value
        fails); ``make boundary``
+
+Core region and held data inputs
+================================
+
+The changes made for core_clk in the locked runs were read against this
+specification, the floorplan document and the release flow: the core kept out
+of the MAC and SDRAM regions, the RAM and multiplier sites in the MAC region's
+columns closed to all core RAMs but the drain frame buffers and the register
+bank, each partition's eight RAMs bound in the RAM row of its crossbar group,
+and held data registers of the drain classed by the other clock of their
+input. The flow scripts are inputs of runs in progress, so their faults carry
+a proposed fix only. The runs named in the last column are those of *Core
+region of the locked runs and held data inputs: review runs*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 9 32 16
+
+   * - ID
+     - Case worked through
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-49
+     - The golden runs on seeds 2 to 4 use the same pre-place script as A and
+       B. The stand-in core has no partition, so ``bind_partition_rams``
+       raises before placement, and nextpnr stops with status 125 and writes
+       no netlist. The release target needs these runs, and the golden image
+       is left with its committed seed alone.
+     - high
+     - Proposed, not made: the golden runs leave out the core floorplan
+       (``CORE_REGION=0`` from the Makefile, or no core floorplan when the
+       netlist has no partition RAM), so that they are placed under the
+       conditions of the golden image on seed 1, and the setting goes into
+       the stamp (DR-54).
+     - pre-place run of ``flow/lock_shell.py`` on a one-register design with
+       an empty shell list (status 125)
+   * - DR-50
+     - ``make floorplan`` counts 170 RAM and 156 multiplier sites outside
+       the regions against its limits of 146 and 110, and passes. The locked
+       runs give the core 144 RAM sites (142 once the register block's two
+       RAMs are bound) and 108 multiplier sites, because the MAC and SDRAM
+       regions and the 30 RAM and 48 multiplier sites left of x 37 are
+       closed to it. Only the ten drain and register bank RAMs may use those
+       30 sites. The flow is below both limits while the check passes.
+     - medium
+     - Proposed: ``flow/count_sites.py`` counts the sites of the core region
+       as ``flow/core_floorplan.py`` builds it, with the sites left of x 37
+       apart, and the limits are derived again from 130 RAMs outside those
+       sites and 80 multipliers (DR-39). The 142 sites hold the 130 RAMs with
+       12 to spare, one short of a 10% margin.
+     - site run of the core region
+   * - DR-51
+     - In A on seed 1 of the first locked series, 10,309 core cells sat in
+       the two closed regions, 6,482 of them in the SDRAM region (4,573 of
+       partition logic). With both regions closed, the 40,945 core LUT cells
+       of A fill 81% of the 50,364 free LUT sites of the core region (71%
+       of the device before), and those of B about 83% on its ninth-series
+       netlist. The static legaliser has stalled on region constraints at
+       full size before, and B with partition boxes failed in it.
+     - medium
+     - None in the scripts. The runs under way show whether the placer
+       legalises. If it stalls or core_clk fails from congestion, the SDRAM
+       region can be opened to the core again, which gives back 5,676 free
+       LUT sites (fill 73%), since the first locked series failed on cache
+       logic in the MAC region only.
+     - site run of the core region, A on seed 1 of the first locked series
+   * - DR-52
+     - Both variants now take the four-row layout, with crossbar group 3 in
+       RAM row 82, 24 rows from multiplier row 58. With the sites left of
+       x 37 closed, row 58 holds 36 multipliers, fewer than the 40 of groups
+       2 and 3 in B, so at least four products travel from row 34. The sixth
+       full-size series named this distance as the likeliest cause of B's
+       slow routing, and B has used the three-row layout since, which no
+       longer fits (at most 36 free RAM sites a row against 40 and 48).
+     - medium
+     - Not changed, because no layout within the core region does better.
+       The B runs must be read for the product and accumulate paths of
+       partitions 8 to 15 before the layout is kept, and the multipliers of
+       each group can then be bound beside its RAMs, row 58 shared as far as
+       it goes.
+     - site run of the core region
+   * - DR-53
+     - With the core out of the MAC and SDRAM regions, every boundary bit
+       whose shell cell lies inside them leaves the region before it reaches
+       the core. In A, 176 receive bits leave MAC region cells up to 9
+       columns from its edge, and 180 memory port bits start or end at SDRAM
+       region cells up to 8 columns in. The buffer LUT of
+       ``read_data_valid_q`` (X117/Y12 on seed 1) must move left of x 116,
+       which lengthens the path of DR-48.
+     - low
+     - None needed for the region. These paths are timed in A and B only,
+       as before, because the golden image times them up to its stand-in core
+       or not at all (DR-40). DR-48 keeps its proposal.
+     - boundary nets of A on seed 1 by region
+   * - DR-54
+     - ``flow/lock_shell.py`` reads ``CORE_REGION``, ``LOCK_CLASSES`` and
+       ``LOCK_METHOD`` from the environment, and the stamp of a locked run
+       holds none of them. A run made with ``CORE_REGION=0`` and a later run
+       without it share one stamp, and make keeps the older netlist.
+     - low
+     - Proposed, not made, because a new stamp text would start the runs in
+       progress again: the three settings go into the stamp text of the
+       locked runs.
+     - none
+   * - DR-55
+     - A chain end cell that joins a shell chain but is missing from the
+       golden list (DR-44) is now constrained to the core region while its
+       chain is bound in a shell region. The cluster then has no legal
+       site, and the run fails in placement instead of the routed check.
+     - low
+     - Not changed. The fix proposed in DR-44, counting such a cell as a
+       shell cell without a site, stops the run with a clear error before
+       placement.
+     - none. The first locked series found every chain name (DR-42).
+   * - DR-56
+     - The core constraint takes every cell of the six types that has no
+       ``BEL`` attribute and no shell name. A flip-flop could be split from
+       the LUT on its data input, a chain could cross the region edge, a
+       partition RAM could land on a shell site, or the pattern for the west
+       sites could miss its RAMs.
+     - none
+     - None needed. In A it takes 39,587 LUT cells, 34,817 flip-flops, 868
+       LUT RAM write cells, the 12 RAMs that are not bound, the 1,356 packer
+       carry cells of core chains and the two shared constant drivers. The
+       ten RAMs of the west pattern are the eight drain frame buffers and
+       the two register bank copies, and the two spill staging RAMs stay in
+       the core region. No core LUT feeds a shell flip-flop (DR-47), the one
+       shell LUT that feeds a core flip-flop has the buffer LUT, and a whole
+       core chain stays in one region. The partition windows take x 42 to
+       114 in all four rows, on no shell site, and leave 14 RAM sites and the
+       30 west sites for the other 12 RAMs. The bel names have the form of
+       the shell list (``X40/Y22/EBR0``), and tile 0/0 holds none of the six
+       site types.
+     - site run of the core region, cells of A on seed 1
+   * - DR-57
+     - The floorplan document says that the core may use the free sites
+       inside the regions, that the release flow binds no partition RAM and
+       that no flow applies a four-row layout with the shell regions. The
+       README says that the release flow needs the regions only for the
+       golden image. The locked runs now do each of these.
+     - low
+     - Proposed: the placement flow, site and partition layout sections of
+       the floorplan document and the README rows are brought to the flow
+       once DR-49 to DR-52 are settled.
+     - none
+   * - DR-58
+     - A held data input is classed when its cone holds the capture clock
+       and one other, and the select is not told from the held value. A
+       register loaded under a select from the held clock itself passes when
+       any register of the capture clock is also in the cone (its own value,
+       where synthesis folds the enable into the data input). On a copy of A
+       the select of ``resend_started`` in port 0 was taken from the
+       scheduler's ``handover_toggle`` (sdram_clk) and its own output put on
+       the free LUT input. nextpnr would still list two launch clocks there,
+       and the check passed with 0 problems. Before commit 61321ab every such
+       input was reported.
+     - medium
+     - Proposed: each held data rule names the registers of the other clock
+       that its input may take (``handover_length`` and ``handover_resend``
+       for the drain ports, ``release_lost`` and ``release_started`` for the
+       scheduler), any other register of that clock in the cone is reported,
+       and the case above becomes a planted fault.
+     - the edited copy of A on seed 1 (0 problems)
+   * - DR-59
+     - The planted fault moved the first register of the capture clock in
+       the cone to a third clock. In every drain input that register is the
+       select (``send_slot``), the only one of its clock there, so the input
+       took two clocks and was reported because the capture clock was gone.
+       With the test for a second foreign clock taken out of ``held_mix``,
+       ``make routed-checks-a`` still passed.
+     - low
+     - The plant now moves one of two held value registers of the other
+       clock, so the input keeps its own clock and takes three. With the test
+       taken out, ``make routed-checks-a`` now fails. The report is not timed
+       again by the plant and still lists two launch clocks, where nextpnr
+       would list three.
+     - ``make routed-checks-a`` on a copy of A on seed 1, with and without
+       the test
+   * - DR-60
+     - Two foreign clocks, a select from a third clock, a foreign clock at a
+       rule whose driver is ``register``, a cone cut at six cells, and a
+       report that names the capture clock. nextpnr lists one entry of an
+       input for each launch clock that reaches it, and names the net by the
+       launch clock of its first entry, which can be any of them.
+     - none
+     - None needed. An input is classed only when the report lists exactly
+       two entries and the cone holds the capture clock and exactly one
+       other, and the cone finds only registers that nextpnr counts too, so
+       a cut cone or a third clock gives a report, not a pass. A
+       ``register`` rule is never classed this way. A wrong class also loses
+       the strobe of its held data, which must come from the same clock. The
+       clock that the report names is not compared with the cone.
+     - A on seed 1: 94 inputs classed, the report naming the held clock in
+       each (sdram_clk 92, tx_clk 2)
