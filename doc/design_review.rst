@@ -687,7 +687,9 @@ region of the locked runs and held data inputs: review runs*.
      - ``flow/lock_shell.py`` reads ``CORE_REGION``, ``LOCK_CLASSES`` and
        ``LOCK_METHOD`` from the environment, and the stamp of a locked run
        holds none of them. A run made with ``CORE_REGION=0`` and a later run
-       without it share one stamp, and make keeps the older netlist.
+       without it share one stamp, and make keeps the older netlist. The
+       files of the stamp are complete, since ``flow/core_floorplan.py``
+       reads only ``flow/partitions.py`` and ``flow/regions.py``.
      - low
      - Proposed, not made, because a new stamp text would start the runs in
        progress again: the three settings go into the stamp text of the
