@@ -618,13 +618,12 @@ region of the locked runs and held data inputs: review runs*.
        no netlist. The release target needs these runs, and the golden image
        is left with its committed seed alone.
      - high
-     - Proposed, not made: the golden runs leave out the core floorplan
-       (``CORE_REGION=0`` from the Makefile, or no core floorplan when the
-       netlist has no partition RAM), so that they are placed under the
-       conditions of the golden image on seed 1, and the setting goes into
-       the stamp (DR-54).
+     - Fixed in commit 44f9049: no partition RAM is bound when the netlist
+       has none. The stand-in core is still held to the core sites on seeds 2
+       to 4, which the golden image on seed 1 is not.
      - pre-place run of ``flow/lock_shell.py`` on a one-register design with
-       an empty shell list (status 125)
+       an empty shell list (status 125); golden seeds 2 to 4 of the release
+       run of commit 44f9049 place and route (status 0)
    * - DR-50
      - ``make floorplan`` counts 170 RAM and 156 multiplier sites outside
        the regions against its limits of 146 and 110, and passes. The locked
