@@ -633,12 +633,11 @@ region of the locked runs and held data inputs: review runs*.
        closed to it. Only the ten drain and register bank RAMs may use those
        30 sites. The flow is below both limits while the check passes.
      - medium
-     - Proposed: ``flow/count_sites.py`` counts the sites of the core region
-       as ``flow/core_floorplan.py`` builds it, with the sites left of x 37
-       apart, and the limits are derived again from 130 RAMs outside those
-       sites and 80 multipliers (DR-39). The 142 sites hold the 130 RAMs with
-       12 to spare, one short of a 10% margin.
-     - site run of the core region
+     - Made: ``flow/count_sites.py`` also counts the core sites of the
+       locked runs (144 RAM, 108 multiplier) and fails below 130 RAMs and 80
+       multipliers, the core's own need without a margin. The partition RAM
+       binding still fails a run whose RAM row has fewer than 32 free sites.
+     - site run of the core region; the count with a limit of 145 RAMs fails
    * - DR-51
      - In A on seed 1 of the first locked series, 10,309 core cells sat in
        the two closed regions, 6,482 of them in the SDRAM region (4,573 of

@@ -49,7 +49,11 @@ The site counts below are those of ``make floorplan``, which counts the bels of
 nextpnr for the LFE5U-85F in the CABGA756 package and writes them to
 ``build/flow/floorplan/sites.txt``. It fails when fewer than 146 RAM sites or
 110 multiplier sites remain outside the regions. These limits were set from a
-core of 134 RAMs and 96 multipliers with a margin of about 10 %.
+core of 134 RAMs and 96 multipliers with a margin of about 10 %. It also fails
+when the core sites of the locked runs (outside ``shell_mac`` and
+``shell_sdram``, without the RAM and multiplier sites left of x 37) hold fewer
+than 130 RAMs or 80 multipliers, the partition and spill staging RAMs and the
+multipliers of variant B.
 
 ==================  =========  ===========  ==========
 Region              RAM sites  Multipliers  LUT sites
@@ -58,6 +62,7 @@ shell_mac           30         0            23,800
 shell_registers     4          0            3,328
 shell_sdram         4          0            7,880
 outside the shell   170        156          48,632
+core, locked runs   144        108          51,960
 device              208        156          83,640
 ==================  =========  ===========  ==========
 

@@ -3,12 +3,19 @@ import sys
 
 sys.path.insert(0, "flow")
 from partitions import FIRST_X, LAST_X
+from core_floorplan import CLOSED, WEST_X
 from regions import REGIONS, REQUIRED_OUTSIDE, contains
+
+# sites the core's own cells need in the locked runs, left of the MAC region's
+# columns excepted: 128 partition RAMs and two spill staging RAMs, and the 80
+# multipliers of variant B
+REQUIRED_CORE = {"DP16KD": 130, "MULT18X18D": 80}
 
 KINDS = {"DP16KD": "RAM", "MULT18X18D": "multiplier", "TRELLIS_COMB": "LUT"}
 
 inside = {region: {kind: 0 for kind in KINDS} for region in REGIONS}
 outside = {kind: 0 for kind in KINDS}
+core = {kind: 0 for kind in KINDS}
 columns = {}
 for bel in ctx.getBels():
     kind = ctx.getBelType(bel)
@@ -24,8 +31,11 @@ for bel in ctx.getBels():
         inside[owners[0]][kind] += 1
     else:
         outside[kind] += 1
+    if not any(region in CLOSED for region in owners) and (kind == "TRELLIS_COMB" or location.x > WEST_X):
+        core[kind] += 1
 
-rows = [(region, counts) for region, counts in inside.items()] + [("outside the shell", outside)]
+rows = [(region, counts) for region, counts in inside.items()] + [("outside the shell", outside),
+                                                                  ("core, locked runs", core)]
 lines = ["%-20s %8s %12s %8s" % ("region", "RAM", "multiplier", "LUT")]
 for region, counts in rows:
     lines.append("%-20s %8d %12d %8d" % (region, counts["DP16KD"], counts["MULT18X18D"], counts["TRELLIS_COMB"]))
@@ -44,7 +54,9 @@ lines.append("")
 
 short = [f"{KINDS[kind]} sites outside the shell: {outside[kind]} < {need}"
          for kind, need in REQUIRED_OUTSIDE.items() if outside[kind] < need]
-lines += short or ["outside the shell: enough RAM and multiplier sites"]
+short += [f"{KINDS[kind]} sites for the core in the locked runs: {core[kind]} < {need}"
+          for kind, need in REQUIRED_CORE.items() if core[kind] < need]
+lines += short or ["outside the shell and in the core sites of the locked runs: enough RAM and multiplier sites"]
 
 with open(os.environ["FLOORPLAN_SITES"], "w") as handle:
     handle.write("\n".join(lines) + "\n")
