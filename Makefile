@@ -427,7 +427,8 @@ release: $(RUNS:%=$(RELEASE)/%/image.bit) $(RELEASE)/flash.bin
 
 # I/O registers and clock crossings of each image on the committed seed, and
 # each check once more on a planted fault, which it must report (on A and B
-# also a held data register whose input takes a third clock)
+# also a held data register whose input takes a third clock, and one whose
+# select comes from the held data's clock)
 ROUTED_CHECKS := $(IMAGES:%=routed-checks-%)
 .PHONY: routed-checks $(ROUTED_CHECKS)
 routed-checks: $(ROUTED_CHECKS)
@@ -447,9 +448,9 @@ $(ROUTED_CHECKS): routed-checks-%:
 	        $$run/routed.json $$run/routed.config > /dev/null 2>&1 && grep -q "^problem: " $$run/io_cells_$$plant.txt \
 	        || { status=1; echo "$*: planted I/O register fault $$plant not reported"; }; \
 	done; \
-	for plant in unlisted unbounded $(if $(filter golden,$*),,mixed); do \
+	for plant in unlisted unbounded $(if $(filter golden,$*),,mixed select); do \
 	    rm -f $$run/crossings_$$plant.txt; \
-	    pattern="^problem: $$plant"; [ $$plant != mixed ] || pattern="^problem: unlisted crossing: 2 launch clocks"; \
+	    pattern="^problem: $$plant"; [ $$plant = unlisted ] || [ $$plant = unbounded ] || pattern="^problem: unlisted crossing: 2 launch clocks"; \
 	    ! $(PYTHON) scripts/check_crossings.py --plant $$plant --list $$run/crossings_$$plant.txt \
 	        $$run/report.json $$run/routed.json > /dev/null 2>&1 && grep -q "$$pattern" $$run/crossings_$$plant.txt \
 	        || { status=1; echo "$*: planted $$plant crossing not reported"; }; \

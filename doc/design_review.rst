@@ -746,12 +746,16 @@ region of the locked runs and held data inputs: review runs*.
        and the check passed with 0 problems. Before commit 61321ab every such
        input was reported.
      - medium
-     - Proposed: each held data rule names the registers of the other clock
-       that its input may take (``handover_length`` and ``handover_resend``
-       for the drain ports, ``release_lost`` and ``release_started`` for the
-       scheduler), any other register of that clock in the cone is reported,
-       and the case above becomes a planted fault.
-     - the edited copy of A on seed 1 (0 problems)
+     - Made: each held data rule of the drain names the registers of the
+       other clock that its input may take (``held_sources`` in the crossing
+       rules: ``handover_length`` and ``handover_resend`` for the drain
+       ports, ``release_lost`` and ``release_started`` for the scheduler), and
+       any other register of that clock in the cone is reported. The planted
+       fault ``select`` clocks the select of such an input from the held data's
+       clock.
+     - the edited copy of A on seed 1 (0 problems before); ``--plant select``
+       on A of the first locked series (23 problems), and in
+       ``make routed-checks`` on A and B
    * - DR-59
      - The planted fault moved the first register of the capture clock in
        the cone to a third clock. In every drain input that register is the

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""usage: check_crossings.py [--rules CSV] [--list FILE] [--plant unlisted|unbounded|mixed] REPORT_JSON ROUTED_JSON
+"""usage: check_crossings.py [--rules CSV] [--list FILE] [--plant unlisted|unbounded|mixed|select] REPORT_JSON ROUTED_JSON
 
 The report comes from nextpnr --report with --detailed-timing-report. A
 crossing is classified by the source file and name of the cell it enters.
@@ -26,7 +26,8 @@ def read_rules(path):
         with open(path, newline="") as handle:
             rules = [{"class": row["class"], "source": re.compile(row["sink_source"]),
                       "name": re.compile(row["sink_name"]), "driver": row["driver_rule"],
-                      "ports": row["ports"].split(), "strobe": row["strobe"]}
+                      "ports": row["ports"].split(), "strobe": row["strobe"],
+                      "held_sources": re.compile(row["held_sources"]) if row["held_sources"] else None}
                      for row in csv.DictReader(handle)]
     except (OSError, KeyError, TypeError, AttributeError, re.error) as error:
         sys.exit(f"check_crossings.py: cannot read rules {path}: {error}")
@@ -118,11 +119,31 @@ def plant_mixed(report, cells, clocks, clock_name, cone, held_mix, report_clocks
     sys.exit("check_crossings.py: no held data register to plant a mixed input on")
 
 
+def plant_select(report, cells, clocks, clock_name, cone, held_mix):
+    """Clock the select of a held data register from the held data's own clock."""
+    for net in sorted(report["detailed_net_timings"], key=lambda item: item["net"]):
+        seen = collections.Counter((endpoint["cell"], endpoint["event"]) for endpoint in net["endpoints"])
+        for (sink, event), count in sorted(seen.items()):
+            capture = clock_of(event)
+            foreign = held_mix(sink, net["driver"], count, capture) if capture else None
+            if foreign is None:
+                continue
+            registers = sorted(cone(net["driver"]))
+            select = next((name for name in registers if clock_name(name) == capture and name != sink), None)
+            donor = next((name for name in registers if clock_name(name) == foreign), None)
+            if select is None or donor is None:
+                continue
+            cells[select]["connections"]["CLK"] = list(cells[donor]["connections"]["CLK"])
+            clocks[select] = tuple(cells[donor]["connections"]["CLK"])
+            return f"plant: {select} clocked by {foreign} instead of {capture}, so it selects the held data of {sink}"
+    sys.exit("check_crossings.py: no held data register to plant a select on")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rules", default="flow/crossings.csv")
     parser.add_argument("--list")
-    parser.add_argument("--plant", choices=("unlisted", "unbounded", "mixed"))
+    parser.add_argument("--plant", choices=("unlisted", "unbounded", "mixed", "select"))
     parser.add_argument("report")
     parser.add_argument("routed")
     arguments = parser.parse_args()
@@ -227,16 +248,24 @@ def main():
         registers of its own clock (the select and its own value), or None."""
         rule = next((rule for rule in rules if rule["source"].search(sources.get(sink, "")) and
                      rule["name"].search(sink)), None)
-        if rule is None or rule["class"] != "held data" or rule["driver"] != "any" or driver not in cells:
+        if rule is None or rule["class"] != "held data" or rule["driver"] != "any" or driver not in cells \
+                or rule["held_sources"] is None:
             return None
-        launches = {clock_name(name) for name in cone(driver)}
+        registers = cone(driver)
+        launches = {clock_name(name) for name in registers}
         foreign = launches - {capture}
         if count != 2 or capture not in launches or len(foreign) != 1:
+            return None
+
+        # only the held registers that the rule names may come from the other clock
+        if any(clock_name(name) != capture and not rule["held_sources"].search(name) for name in registers):
             return None
         return foreign.pop()
 
     if arguments.plant == "mixed":
         lines.append(plant_mixed(report, cells, clocks, clock_name, cone, held_mix, report_clocks))
+    elif arguments.plant == "select":
+        lines.append(plant_select(report, cells, clocks, clock_name, cone, held_mix))
 
     problems = []
     crossings = []
