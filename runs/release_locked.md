@@ -15,8 +15,8 @@ on seeds 1 and 2 side by side with three threads each; seeds 3 and 4 of A and B 
 | golden, 3 | 111.51 | 136.78 | 149.30 | 144.99 to 164.28 | met | same | 226 s |
 | golden, 4 | 112.76 | 139.28 | 154.30 | 152.39 to 164.18 | met | same | 225 s |
 | A, 1 | 66.65 (fails) | 125.00 | 139.84 | 146.78 to 164.02 | met | same | 99 min (SA refinement 301 s, router1 5,381 s) |
-| A, 2 | routing | | | | | | |
-| B, 1 and 2 | routing | | | | | | |
+| A, 2 | stopped while routing | | | | | | |
+| B, 1 and 2 | stopped while routing | | | | | | |
 
 Targets: core_clk 93.75 MHz, every other clock 125 MHz. A uses 59,146 LUT cells, 52,680 flip-flops and 168 of
 208 block RAMs; its bitstream packs. The shell placement check finds all 36,418 shell cells of A on their golden
@@ -56,5 +56,40 @@ kept for every image), which was not run in this series. sdram_clk meets with no
 
 ## Not run or open
 
-A seed 2 and B seeds 1 and 2 were still routing when this record was written. Seeds 3 and 4 of A and B, the flash
-image of the full images and `make release` as one run were not run.
+A seed 2 and B seeds 1 and 2 were stopped while routing, when the session they ran in ended, and have no routed
+figure. Seeds 3 and 4 of A and B, the flash image of the full images and `make release` as one run were not run in
+this series.
+
+## Second series: the core kept out of the MAC and SDRAM regions
+
+Commit 61321ab held every core cell to the sites outside `shell_mac` and `shell_sdram` (`shell_registers` stayed
+open). The placement picture and a reading of the placed A netlist on seed 1 showed the next cause before any run
+had routed. The RAM and multiplier rows cross the MAC region's columns without being part of it, so 15 partition
+RAMs went to sites left of x 37 (row 46 mostly), and their caches stretched from there across the die:
+
+```
+core.u_core.g_partition[2]    n=2948  x[4,105]   rams=[(4, 46), (15, 46), (17, 46)]
+core.u_core.g_partition[14]   n=2937  x[22,114]  rams=[(22, 46), (62, 46), (64, 70)]
+core.u_core.g_partition[1]    n=2939  x[33,118]  rams=[(33, 46), (55, 70), (62, 82)]
+```
+
+A partition's eight RAMs also sat in two or three RAM rows 24 to 48 tiles apart. The placer's estimates after
+placement (pessimistic against the routed figures, 44.41 against 66.65 MHz for core_clk on A seed 1 of the first
+series) were:
+
+| Run | core_clk | sdram_clk | tx_clk |
+|---|---|---|---|
+| A, 1 (first series) | 44.41 | 93.78 | 98.30 |
+| A, 1 to 4 | 48.02 to 60.30 | 61.20 to 77.21 | 73.96 to 101.39 |
+| B, 1, 3, 4 | 63.03 to 66.41 | 66.05 to 85.43 | 68.03 to 88.10 |
+
+Seeds 3 and 4 were stopped after placement, and seed 1 of A and B after about 90 minutes of routing, to free the
+cores for the next series. No run of this series was routed to the end.
+
+## Third series: partition RAMs bound in rows
+
+Commit 2ed2216 binds each partition's eight RAMs side by side in the RAM row of its crossbar group (rows 22, 46, 70
+and 82, x 42 to 114 in each) and closes the RAM and multiplier sites left of x 37 to the core, except for the drain
+frame buffers and the core counters. Commit 44f9049 lets the golden runs on seeds 2 to 4, whose stand-in core has no
+partitions, bind nothing (DR-49). This series is the release run of commit 44f9049 (`runs/release.md`).
+
