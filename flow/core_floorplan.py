@@ -1,10 +1,12 @@
+import os
 import re
 
 from partitions import PER_PARTITION, RAM, ROWS
 from regions import REGIONS, contains
 
 CORE_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "ALU54B")
-CLOSED = ("shell_mac", "shell_sdram")
+# shell regions closed to the core, set for each image in the flow settings
+CLOSED = tuple(os.environ.get("CORE_CLOSED", "shell_mac shell_sdram").split())
 
 # The RAM and multiplier rows cross the MAC region's columns but are not part
 # of it. Only the drain's frame buffers and the core counters, which face the

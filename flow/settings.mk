@@ -9,6 +9,12 @@ SYNTH_FLAGS := -nowidelut
 PLACER := static
 LOCKED_PLACER := static
 LOCKED_PLACER_FLAGS :=
+# shell regions closed to the core in the locked runs; B opens the SDRAM
+# region, because at 83% of the remaining sites its core routed about three
+# times slower than A
+CORE_CLOSED_golden := shell_mac shell_sdram
+CORE_CLOSED_a := shell_mac shell_sdram
+CORE_CLOSED_b := shell_mac
 SEED := 1
 EXTRA_SEEDS := 2 3 4
 
