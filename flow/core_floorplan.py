@@ -16,6 +16,13 @@ CLOSED = tuple(os.environ.get("CORE_CLOSED", "shell_mac shell_sdram").split())
 WEST_X = max(x1 for _, _, x1, _ in REGIONS["shell_mac"])
 WEST_USERS = re.compile(r"^core\.u_core\.(drain\.ports\[\d+\]|registers)\.")
 
+# The drain ports may also take free sites of the shell regions named in
+# DRAIN_OPEN. Held to the core sites, their logic was squeezed between the
+# partitions and spread over the core's height, and tx_clk fell to 94.56 MHz
+# on A in the third series (advance to the frame word enables, -2.57 ns).
+DRAIN_OPEN = tuple(os.environ.get("DRAIN_OPEN", "").split())
+DRAIN_PORTS = re.compile(r"^core\.u_core\.drain\.ports\[\d+\]\.")
+
 
 def open_site(ctx, bel):
     location = ctx.getBelLocation(bel)
@@ -73,27 +80,38 @@ def bind_partition_rams(ctx, taken):
 # The region is built from single sites on the corner tile 0/0, which has
 # none of these sites.
 def constrain_core(ctx, shell_prefix, shell_chain_ends):
-    ctx.createRectangularRegion("core", 0, 0, 0, 0)
-    ctx.createRectangularRegion("core_west", 0, 0, 0, 0)
-    sizes = {"core": 0, "core_west": 0}
+    regions = ("core", "core_west", "drain_ports")
+    for region in regions:
+        ctx.createRectangularRegion(region, 0, 0, 0, 0)
+    sizes = {region: 0 for region in regions}
     for bel in ctx.getBels():
-        if ctx.getBelType(bel) not in CORE_TYPES or not open_site(ctx, bel):
+        if ctx.getBelType(bel) not in CORE_TYPES:
             continue
-        ctx.addBelToRegion("core_west", bel)
-        sizes["core_west"] += 1
-        if not west_site(ctx, bel):
-            ctx.addBelToRegion("core", bel)
-            sizes["core"] += 1
+        location = ctx.getBelLocation(bel)
+        chosen = []
+        if open_site(ctx, bel):
+            chosen = ["core_west", "drain_ports"] + ([] if west_site(ctx, bel) else ["core"])
+        elif any(contains(region, location.x, location.y) for region in DRAIN_OPEN):
+            chosen = ["drain_ports"]
+        for region in chosen:
+            ctx.addBelToRegion(region, bel)
+            sizes[region] += 1
 
-    counts = {"core": 0, "core_west": 0}
+    counts = {region: 0 for region in regions}
     for name, cell in ctx.cells:
         if cell.type not in CORE_TYPES or name.startswith(shell_prefix) or name in shell_chain_ends:
             continue
         if "BEL" in cell.attrs:
             continue
-        region = "core_west" if cell.type == "DP16KD" and WEST_USERS.match(name) else "core"
+        if DRAIN_OPEN and DRAIN_PORTS.match(name):
+            region = "drain_ports"
+        elif cell.type == "DP16KD" and WEST_USERS.match(name):
+            region = "core_west"
+        else:
+            region = "core"
         ctx.constrainCellToRegion(name, region)
         counts[region] += 1
     print(f"core_floorplan: {counts['core']} core cells kept to {sizes['core']} sites outside "
           f"{', '.join(CLOSED)} and the RAM and multiplier sites left of x {WEST_X + 1}, "
-          f"{counts['core_west']} drain and counter RAMs to those and the RAM sites left of x {WEST_X + 1}")
+          f"{counts['core_west']} drain and counter RAMs to those and the RAM sites left of x {WEST_X + 1}, "
+          f"{counts['drain_ports']} drain port cells to {sizes['drain_ports']} sites with {' '.join(DRAIN_OPEN) or 'none'}")

@@ -15,6 +15,10 @@ LOCKED_PLACER_FLAGS :=
 CORE_CLOSED_golden := shell_mac shell_sdram
 CORE_CLOSED_a := shell_mac shell_sdram
 CORE_CLOSED_b := shell_mac
+# shell regions whose free sites the drain ports may also take
+DRAIN_OPEN_golden :=
+DRAIN_OPEN_a := shell_mac
+DRAIN_OPEN_b := shell_mac
 SEED := 1
 EXTRA_SEEDS := 2 3 4
 
