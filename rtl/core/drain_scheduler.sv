@@ -119,6 +119,7 @@ module drain_scheduler
   logic [3:0]  job_issued;
   logic [3:0]  job_received;
   logic [6:0]  job_records;
+  logic [10:0] job_length;
   logic [1:0]  job_word;
   logic        job_keep;
   logic [7:0]  job_write_word;
@@ -407,6 +408,11 @@ module drain_scheduler
     if (job_state == HEADER1 && job_new) run_offset[job_partition] <= job_offset + 32'(job_records);
   end
 
+  // Frame length a cycle ahead of the handover. The record count settles in
+  // READ and holds through HEADER0, so the register is exact in HEADER1 and
+  // the adder stays off the path into the held handover registers.
+  always_ff @(posedge clk) job_length <= 11'd16 + {job_records, 4'd0} + {1'b0, job_records, 3'd0};
+
   always_ff @(posedge clk) begin
     if (reset) begin
       phase <= NORMAL;
@@ -615,7 +621,7 @@ module drain_scheduler
         busy[{job_port, job_slot}] <= 1'b1;
         slot_marker[{job_port, job_slot}] <= job_marker;
         slot_descriptor[{job_port, job_slot}] <= job_descriptor;
-        handover_length[{job_port, job_slot}] <= 11'd16 + {job_records, 4'd0} + {1'b0, job_records, 3'd0};
+        handover_length[{job_port, job_slot}] <= job_length;
         handover_resend[{job_port, job_slot}] <= job_resend;
         handover_internal[{job_port, job_slot}] <= !handover_internal[{job_port, job_slot}];
         fill_slot[job_port] <= !fill_slot[job_port];
@@ -632,6 +638,8 @@ module drain_scheduler
     if (!reset && settled && job_state != IDLE) $error("drain_scheduler: settled outside IDLE");
     if (!reset && start_new && phase == DRAINING && finished[candidate_partition])
       $error("drain_scheduler: new job for a finished partition");
+    if (!reset && job_state == HEADER1 && job_length != 11'd16 + 11'(job_records) * 11'd24)
+      $error("drain_scheduler: frame length %0d does not match %0d records", job_length, job_records);
     if (!reset && phase == DRAINING && counted_finished != finished[counted_partition])
       $error("drain_scheduler: finished flag of partition %0d looked up too early", counted_partition);
   end
