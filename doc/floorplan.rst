@@ -104,9 +104,13 @@ group are the run of free sites of its row nearest the middle of the core,
 which is x 42 to 114 in every row, the register block's RAMs at x 37 and 40 of
 row 46 excepted. The multipliers of variant B are not bound.
 
-The core's cells are held to the sites outside ``shell_mac`` and
-``shell_sdram``. ``shell_registers`` stays open to the core, because it lies
-between the MAC region and the partitions. The RAM and multiplier rows cross
+The core's cells are held to the sites outside the shell regions closed to
+it, ``shell_mac`` and ``shell_sdram`` for A and the golden image and
+``shell_mac`` alone for B (``CORE_CLOSED_<image>`` in ``flow/settings.mk``).
+``shell_registers`` stays open to the core, because it lies between the MAC
+region and the partitions. The drain ports of A and B may also take the free
+sites of ``shell_mac`` (``DRAIN_OPEN_<image>``), because they face the
+transmit MACs and, held to the core sites, spread over the core's height. The RAM and multiplier rows cross
 the MAC region's columns (x 0 to 36) without being part of it, and of those
 sites only the RAM sites are open, and only to the drain frame buffers and the
 core counters, which face the MAC ports and the register block. The free sites
