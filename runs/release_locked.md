@@ -91,5 +91,49 @@ cores for the next series. No run of this series was routed to the end.
 Commit 2ed2216 binds each partition's eight RAMs side by side in the RAM row of its crossbar group (rows 22, 46, 70
 and 82, x 42 to 114 in each) and closes the RAM and multiplier sites left of x 37 to the core, except for the drain
 frame buffers and the core counters. Commit 44f9049 lets the golden runs on seeds 2 to 4, whose stand-in core has no
-partitions, bind nothing (DR-49). This series is the release run of commit 44f9049 (`runs/release.md`).
+partitions, bind nothing (DR-49). This series is the release run of commit 44f9049 (`runs/release.md`), made from a
+clean clone with build/ empty, golden, A and B on seeds 1 to 4 side by side with two placer threads each.
+
+| Image, seed | core_clk | sdram_clk | tx_clk | rx clocks | Hold | Shell check | Wall time |
+|---|---|---|---|---|---|---|---|
+| golden, 1 (regions) | 113.58 | 140.49 | 153.87 | 147.43 to 164.18 | met | reference | 319 s |
+| golden, 2 to 4 | 112.64 to 113.58 | 140.63 to 142.49 | 147.80 to 153.68 | 147.51 to 164.18 | met | same | 187 to 190 s |
+| A, 1 | 92.96 (fails) | 117.86 (fails) | 94.56 (fails) | 146.28 to 159.85 | met | same | 148 min |
+| A, 2 | 76.31 (fails) | 104.68 (fails) | 118.85 (fails) | 145.69 to 159.74 | met | same | 156 min |
+| A, 3 | 96.22 | 108.70 (fails) | 127.89 | 151.03 to 160.03 | met | same | 170 min |
+| A, 4 | 93.52 (fails) | 109.83 (fails) | 107.77 (fails) | 153.09 to 160.03 | met | same | 160 min |
+| B, 1 to 4 | routing | | | | | | over 160 min |
+
+The routed I/O register check (284 of 284) and crossing check (2,532 crossings in 32 clock pairs) pass on A seed 1
+with every planted fault reported, and the shell placement check finds all 36,418 shell cells of A on their golden
+sites on all four seeds. Binding the partition RAMs brought core_clk from 66.65 to between 92.96 and 96.22 MHz on
+three of four seeds, with one or two failing endpoints left on seeds 1 and 4 (-0.09 ns in the drain's unhash
+stage, -0.03 ns in a crossbar slot request). The failures that remain are of two kinds, the same on every seed:
+
+```
+== sdram_clk: period 8.00 ns, worst slack -1.20 ns, 33 failing endpoints          (seed 3)
+       32   -1.20  core.u_core.drain
+                   core.u_core.drain.scheduler.handover_length_TRELLIS_FF_Q_78.M <- ...job_keep_..._CCU2C_S1_1$CCU2_COMB1
+== tx_clk: period 8.00 ns, worst slack -2.57 ns, 157 failing endpoints            (seed 1)
+      157   -2.57  core.u_core.drain
+                   core.u_core.drain.ports[2].port.current_TRELLIS_FF_Q_29.CE <- core.u_core.drain.ports[2].port.advance_LUT4_Z
+Info:    routing  4.33  4.73 Net core.u_core.drain.ports[2].port.active (75,6) -> (51,79)
+Info:    routing  2.62  10.57 Net core.u_core.drain.ports[2].port.advance (50,73) -> (52,26)
+```
+
+The sdram_clk failures are the frame length of the drain scheduler: the adder that turns the record count into a
+length feeds the eight held handover registers directly, and 3.3 ns of the path is the route to them. The tx_clk
+failures are the drain ports, whose 590 cells each were squeezed between the partitions and spread over the core's
+height (port 2 from y 6 to y 79), with their frame buffers left of x 37. A small sdram_clk failure into the memory
+write slice (-0.04 to -0.44 ns) is also seen on every seed.
+
+Fixes that followed, not yet routed in full: commit e3518ff registers the frame length a cycle before the handover
+(the record count is settled from the end of READ, a simulation check compares the two in HEADER1 and fails on a
+planted late register, and both suites pass), and commit 91279b1 lets the drain ports take free sites of the MAC
+region, next to the transmit MACs.
+
+B routed far slower than A: after 160 minutes each B run still had 119,000 to 137,000 of its 292,000 arcs
+unrouted, and a pair of B runs with the SDRAM region open to the core (commit bd09c78) had 114,000 and 124,000
+after 100 minutes. The core of B fills about 83% of the core sites against 81% for A, and its 80 multipliers sit in
+three rows 12 to 24 tiles from the partition RAM rows. No B run of this series has finished.
 

@@ -1,0 +1,63 @@
+# Release run of commit 44f9049
+
+Commit 44f9049 was cloned into an empty directory with build/ pointing at an empty folder, and
+
+```
+make -j12 RELEASE_THREADS=2 release
+```
+
+was started in it: synthesis of all three images, the golden image on seed 1 with the shell regions, and then the
+golden image on seeds 2 to 4 and A and B on seeds 1 to 4 with every shell cell bound to its golden site, side by
+side. The simulation side (`make release-sim`) ran from a second clean clone, of commit d2d416c, whose RTL,
+testbench, tests and models are those of 44f9049 (`git diff 44f9049 d2d416c -- rtl tb tests model` is empty); that
+target did not exist at 44f9049. The machine also ran other place-and-route jobs during both runs.
+
+The run is not a release. Variant A fails timing on every seed, no B run had finished when this record was written,
+and `make release` therefore had not reached its checks, the flash image of the full images or the netlist smoke
+test of its own. The checks below were run by hand on the finished golden and A runs, with the scripts of commit
+8fe2ee3 (the crossing rules of DR-58 and the planted select fault, which 44f9049 lacks).
+
+## Place and route
+
+| Image | Seeds | core_clk | sdram_clk | tx_clk | rx clocks | Hold | Result |
+|---|---|---|---|---|---|---|---|
+| golden | 1 to 4 | 112.64 to 113.58 | 140.49 to 142.49 | 147.80 to 153.87 | 147.43 to 164.18 | met | met on all four |
+| A | 1 | 92.96 | 117.86 | 94.56 | 146.28 to 159.85 | met | fails |
+| A | 2 | 76.31 | 104.68 | 118.85 | 145.69 to 159.74 | met | fails |
+| A | 3 | 96.22 | 108.70 | 127.89 | 151.03 to 160.03 | met | fails sdram_clk |
+| A | 4 | 93.52 | 109.83 | 107.77 | 153.09 to 160.03 | met | fails |
+| B | 1 to 4 | | | | | | not finished (119,000 to 137,000 arcs left after 160 min) |
+
+Targets are 93.75 MHz for core_clk and 125 MHz for the others. The causes and the fixes that followed are in
+`runs/release_locked.md` (third series). A uses 59,146 LUT cells, 52,680 flip-flops, 1,065 LUT RAM cells and 168
+block RAMs of the LFE5U-85F, the golden image 18,856, 18,290, 197 and 28.
+
+## Checks on the routed images
+
+| Check | Result |
+|---|---|
+| Shell placement, golden seeds 2 to 4 and A seeds 1 to 4 against golden seed 1 | pass: 36,600 and 36,418 shell cells, 0 moved, missing or extra |
+| Shell placement, planted move on A seed 1 | reported (1 moved) |
+| Timing and hold (`scripts/check_timing.py`) | golden met on all seeds; A fails on every seed; no hold violation in any run |
+| Routed I/O registers, golden and A on seed 1 | pass, 284 of 284, both planted faults reported |
+| Routed crossings, golden and A on seed 1 | pass, 2,375 and 2,532 crossings, planted unlisted and unbounded faults reported on both, planted mixed and select faults on A |
+| Placement pictures | `runs/release/placement_golden.png`, `runs/release/placement_a.png` |
+| Flash image of the full images and its read-back | not run (needs B) |
+
+## Simulation side
+
+`make release-sim` on commit d2d416c, 15 passed, 0 failed:
+
+| Part | Figures |
+|---|---|
+| Full-rate runs | A (DR-02): 47.794 M rows/s offered and taken, 95,844 of 95,844 rows, 70.7% combined, 0 PAUSE, 4 ports draining at once, merge equal to the reference. B (DR-02): 47.794 M rows/s, 70.4% combined, 0 PAUSE, equal. B (DR-12): 41.511 offered, 41.591 M rows/s taken, 58.5% combined, 8 PAUSE, equal |
+| Line coverage over the CI tests | A 98.5% of 2,906 lines, B 98.5% of 2,909, merged 98.5% of 2,912 (32 tests each) |
+| Netlist smoke test | golden (test_golden_smoke), A and B (mixed_70, merge equal to the reference) pass |
+| Four-state run | A, B and golden pass, the forced unknown is reported |
+| Models | cache pipeline 2,258,240 states and drain protocol 830,862 states without error, 10 of 10 planted faults caught, guard and arbiter proofs and covers pass |
+
+## Not run or failed
+
+A misses timing on every seed. B has no routed figure. `make release` did not complete, so the flash image of the
+full images, its read-back check and the routed checks of B were not run. The full `make release` run of a commit
+that meets timing is still to be made, and release 1.0 is not named.
