@@ -22,7 +22,7 @@ The reference manual is in `doc/`:
 | `doc/clocks_resets.rst` | clock sources and constraints, the PLL, every reset with its synchronizer and release order |
 | `doc/interface_budget.rst` | RGMII and SDRAM timing budgets, assumed figures marked |
 | `doc/floorplan.rst` | shell regions, partition layouts, the RAM and multiplier sites around them, placement pictures |
-| `doc/design_review.rst` | review findings DR-01 to DR-48 with their fixes and tests |
+| `doc/design_review.rst` | review findings DR-01 to DR-60 with their fixes and tests |
 | `doc/verification.rst` | testbench, every test and the finding or requirement it covers |
 
 Source: `rtl/common` (package and clock-crossing primitives), `rtl/shell` (MACs, SDRAM, register block, clocks
@@ -42,7 +42,8 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 |---|---|
 | Full data path in both variants at full size (4 ports, 16 partitions, 512-line caches of 180 bits, 64-bit accumulators, five multipliers per cache in variant B) | `rtl/`, `make synth` |
 | Both variants and the golden image synthesize and pack for the LFE5U-85F | `make synth pack`, in CI |
-| Golden image of the release flow on four seeds: the shell in its regions on seed 1 and bound to the seed-1 sites on seeds 2 to 4, every clock and hold met on every seed (core_clk 111.51 to 113.58, sdram_clk 136.78 to 143.20, tx_clk 149.30 to 154.30, receive clocks 144.99 to 164.28 MHz; sdram_clk 140.49 MHz on seed 1 against the 131.25 MHz of the shell's 5% margin), the shell placement check finds all 36,600 shell cells on their seed-1 sites on seeds 2 to 4, and the routed I/O register check (284 of 284) and crossing check (2,375 crossings) pass on seed 1 and report their planted faults (commit 9a8809c, 225 to 356 s per seed) | `make release` targets, `runs/flow_golden_regions.md`, `runs/flow_shell_lock.md`, `runs/routed_checks.md` |
+| Golden image of the release flow on four seeds: the shell in its regions on seed 1 and bound to the seed-1 sites on seeds 2 to 4, every clock and hold met on every seed (core_clk 112.64 to 113.58, sdram_clk 140.49 to 142.49, tx_clk 147.80 to 153.87, receive clocks 147.43 to 164.18 MHz; sdram_clk 140.49 MHz on seed 1 against the 131.25 MHz of the shell's 5% margin), the shell placement check finds all 36,600 shell cells on their seed-1 sites on seeds 2 to 4, and the routed I/O register check (284 of 284) and crossing check (2,375 crossings) pass on seed 1 and report their planted faults (release run of commit 44f9049 from a clean clone, 187 to 319 s per seed) | `make release` targets, `runs/release.md`, `runs/flow_golden_regions.md`, `runs/flow_shell_lock.md`, `runs/routed_checks.md` |
+| Variant A with the shell bound to the golden sites on four seeds: all 36,418 shell cells on their golden sites, hold met, every receive clock met (145.69 to 160.03 MHz), and on seed 1 the routed I/O register check (284 of 284) and crossing check (2,532 crossings in 32 clock pairs, held data of the drain classed by its other clock) pass with their planted faults reported; timing is not met (known issues) | `runs/release.md`, `runs/release_locked.md` (third series) |
 | Flash image: A and B name each other as the next image and the golden image is reached by the jump at the end of the flash; the read-back check of addresses, IDCODE, next-image and jump settings passes on three small designs and reports a planted wrong address and a jump aimed at B | `make flash-check`, in CI; `scripts/check_flash.py`; `doc/interface.rst` (Configuration flash) |
 | Both variants placed and routed once at full size with real I/O, hold met, bitstreams pack: A 58,116 LUT cells (69%), 51,988 flip-flops, 168 of 208 block RAMs, router1 88 min; B 59,884 (72%), 55,588, 168, 80 of 156 multipliers, router1 126 min (RTL of commit 88acc27, `make pnr`, seed 1, static placer, A nothing bound, B three-row layout); A again on the RTL of commit 54fbe50: 58,738 LUT cells (70%), 52,584 flip-flops, router1 74 min, hold met, packs | `runs/pnr_a.md`, `runs/pnr_b.md`, `runs/pnr_full_size.md` (ninth and tenth series), `runs/placement_a.png` (tenth series), `runs/placement_b.png` |
 | Combining cache alone at 125 MHz or better (a third above 93.75 MHz), both variants, three seeds | `runs/ooc_combining_cache.md` |
@@ -52,13 +53,14 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 | Spill writer, rings and drain alone a third above their clocks, both variants, seeds 1 and 2: sdram_clk 171.35 to 178.57 MHz, tx_clk 191.98 to 228.47 MHz, core_clk 164.28 to 172.59 MHz (RTL of commit 21801f3, frame buffers read through the DP16KD output register, spill stage fill flags on their enable and reset) | `runs/ooc_spill_drain.md`, run 26 |
 | Protocol models of the drain messages and of the cache pipeline, each under five minutes, every planted fault caught; guard proof at full width; proof of the eviction arbiter at its ports (grants, held output, no victim lost, duplicated or reordered, wait of at most 32 cycles), both planted faults caught (run at commit 78fda47) | `make model`, `runs/model_make_model.md`, `runs/model_evict_arbiter.md` |
 | Top-level tests of both variants against the reference model, stream monitors on every internal stream and the drain block-read check: 30 tests per variant pass at commit 333cc27 (clean-clone CI), variant A with its two SDRAM channels one capture clock apart (hot key, distinct keys with PAUSE, overflow, clock loss, bad FCS, each domain reset, mixed 70%, 9,000-byte data and control frames, SDRAM_STATUS with a failed calibration, SOFT_RESET pairs, a flush written into full-rate traffic, every port's counters and configuration registers, one test per review finding) | `make test`, in CI |
-| Line coverage of the RTL over the CI tests of both variants: 98.4% of 2,893 lines at commit 7b65789, against the 90% of a release | `make -C tb VARIANT=A coverage`, `B`, `make -C tb coverage-report`, `runs/coverage.md` |
+| Line coverage of the RTL over the CI tests of both variants: A 98.5% of 2,906 lines, B 98.5% of 2,909, merged 98.5% of 2,912, against the 90% of a release (`make release-sim` on commit d2d416c, RTL of commit 44f9049) | `make release-sim`, `runs/release.md`, `runs/coverage.md` |
 | Unit benches written from the specification (16 benches, with the SDRAM pair at equal and at skewed board delays, the register block with the port side of its buses, the counter bank at the sizes of a MAC port and of the core, and the crossbar also started from random register values) and their planted faults caught | `tests/unit/`, in CI; 30 planted faults caught on commit 4b0afbc and the 10 of the SDRAM pair on commit 9fc385f; the 4 of the register buses on commit 1d84103 and 3 more for the port counters on commit 4a0ab9e; the 11 of the crossbar, 8 of them for its slot of two entries, on commit f60180d; the counter bank bench was written from the block's contract before the block and failed on 8 faults planted in stand-in models; the board delay sweep of the SDRAM pair matches its prediction at 46 points and catches its 5 planted faults, on the RTL of commit 3c4b2ed (`make sdram-window`, in CI) |
-| Full-rate runs at commit 566891e: DR-02 with four ports offering full frames back to back at line rate, host clocks 100 ppm fast and the card's oscillator 100 ppm slow, 47.794 M rows/s offered at the PHY pins and taken by the core, every row taken, no PAUSE, four ports draining at once (A 70.7% hits, B 70.4%); DR-12 variant B full-scale hot key raising PAUSE; all merged equal. The earlier 45.79 and 45.57 M rows/s were measured over a window that included register reads after the traffic | `make -C tb VARIANT=A fullrate` and `B`, `runs/fullrate.md` |
+| Full-rate runs (again in `make release-sim` on commit d2d416c with the same figures): DR-02 with four ports offering full frames back to back at line rate, host clocks 100 ppm fast and the card's oscillator 100 ppm slow, 47.794 M rows/s offered at the PHY pins and taken by the core, every row taken, no PAUSE, four ports draining at once (A 70.7% hits, B 70.4%); DR-12 variant B full-scale hot key raising PAUSE; all merged equal. The earlier 45.79 and 45.57 M rows/s were measured over a window that included register reads after the traffic | `make -C tb VARIANT=A fullrate` and `B`, `runs/fullrate.md` |
 | SDRAM traffic at 70% hits 688 MB/s, within the 700 MB/s of 70% efficiency: drain frames of at most 56 records (seven whole blocks) read each block once, checked in every test by the drain block-read check | `doc/specification.rst` (Rates), `tb/drain_read_check.sv` |
-| Smoke test on the synthesized netlist: golden, A and B pass on the netlists of the RTL of commit dca0d9c (run at commit 20ac267), and A and B again on the RTL of commit 144bfc5, with the drain frame buffers read through the block RAM output register (run at commit 3114666), and golden, A and B on the RTL of commits baf9cb9 and 88acc27 (counter banks) | `make netlist-smoke`, `runs/netlist_smoke.md` |
+| Smoke test on the synthesized netlist: golden, A and B pass on the netlists of the RTL of commit 44f9049 (`make release-sim` on commit d2d416c), and on the netlists of the RTL of commit dca0d9c (run at commit 20ac267), and A and B again on the RTL of commit 144bfc5, with the drain frame buffers read through the block RAM output register (run at commit 3114666), and golden, A and B on the RTL of commits baf9cb9 and 88acc27 (counter banks) | `make netlist-smoke`, `runs/netlist_smoke.md` |
 | Every constrained clock on a global network, checked in every routed run | `scripts/check_timing.py` |
 | Four-state Icarus run: no unknown control output after reset, and the check fails on a forced unknown | `make fourstate`, in CI |
+| Simulation side of a release in one target: full-rate runs, coverage, netlist smoke test, four-state run and models, 15 passed, 0 failed on commit d2d416c from a clean clone, and the summary fails on planted bad logs | `make release-sim`, `make release-sim-planted`, `runs/release.md` |
 | Planted faults of `mutation/table.csv` (RTL and constraints or flow settings) all caught | `make mutate`, in CI |
 | Pin plan: 173 pins with ball, bank, bank voltage and I/O standard checked against the Trellis database, and `doc/pins.rst` checked to be the table the script writes | `scripts/pin_table.py`, `doc/pins.rst`, `make pins` |
 | CI on a clean clone with an empty HOME: 152 passed, 0 failed at commit 155e05d, on a machine also routing three full-size images (every CI check, each suite test, each point of the SDRAM board delay sweep and each flash and boundary check counted) | `.ci/run` |
@@ -67,11 +69,12 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 
 | Item | State and reason |
 |---|---|
-| Timing closure of the full images | Not met. In the first locked release series (commit f245fcc, shell bound to the golden sites, `runs/release_locked.md`), A on seed 1 meets sdram_clk (125.00 MHz, no margin), tx_clk (139.84) and every receive clock (146.78 to 164.02) with hold met, but core_clk falls to 66.65 MHz, because the placer puts parts of the caches into the free sites of the MAC region far from their block RAMs (-4.21 ns in partition 1); keeping the core out of the shell regions is not yet run. B has no locked figure yet. The figures that follow are of the earlier runs with the shell free. On the RTL of commit 54fbe50 (tenth series), A reaches core_clk 88.70, sdram_clk 102.22, tx_clk 120.08 and phy2_rxc 124.27 MHz (other receive clocks 132.15 to 159.62 MHz met) against 93.75, 125, 125 and 125 MHz. Its core_clk failures are one cache spread across the die (partition 3, -0.32 ns) and crossbar slot enables (-0.28 ns); sdram_clk fails in SDRAM channel 1, whose decision logic is spread across the die (-1.78 ns), and in the lockstep's batch enables and read order registers (-0.86 ns); tx_clk on reset copy and ARP crossing nets of two MAC ports (-0.33 ns). B was last routed on the RTL of commit 88acc27 (ninth series): core_clk 85.67, sdram_clk 89.65 and tx_clk 97.30 MHz, failing mostly in the drain, whose logic spreads between its RAMs and the MAC ports, plus crossbar slot enables and the register block result buffer. Its fixes (second SDRAM request and drain slices, early finished lookup, result buffer written from registers) have no routed figure: B of commit 54fbe50 had 73,093 arcs left after about four hours of routing when these figures were written (`runs/pnr_full_size.md`, tenth series). The slot of two entries written by the push alone (commit f60180d) takes the arbiter off the crossbar slot enables and routes at 175.07 MHz in the crossbar alone (`runs/crossbar_slot_review.md`), but no full image has been routed with it. Only seed 1 was run. The golden image (shell with the stand-in core, netlist of commit 585e6aa, regions of commit 19ec059, router1, seed 1) meets every clock with no hold violation and packs: core_clk 108.80, sdram_clk 131.41, tx_clk 168.12, rx clocks 139.26 to 168.61 MHz (`runs/flow_golden_regions.md`, `runs/placement_golden.png`). |
+| Timing closure of the full images | Not met. In the release run of commit 44f9049 (clean clone, shell bound to the golden sites, each partition's RAMs bound in the RAM row of its crossbar group, core kept out of the MAC and SDRAM regions, `runs/release.md`), A meets every receive clock and hold on all four seeds and core_clk on seed 3 (96.22 MHz; 92.96 and 93.52 MHz on seeds 1 and 4 with one failing endpoint each), tx_clk on seed 3 (127.89 MHz), but sdram_clk on no seed (best 117.86 MHz on seed 1). The sdram_clk failures are the drain scheduler's frame length adder feeding the held handover registers (-0.48 to -1.55 ns) and the memory write slice (-0.04 to -0.44 ns); the tx_clk failures are the drain ports spread over the core's height (-0.41 to -2.57 ns). The frame length is now registered a cycle earlier (commit e3518ff) and the drain ports may use free sites of the MAC region (commit 91279b1); neither has a routed figure. This is the third locked attempt at A: the first (shell bound only) gave core_clk 66.65 MHz with caches spread into the MAC region, the second (core kept out of the regions) was stopped after placement once 15 partition RAMs were seen left of the MAC region (`runs/release_locked.md`). B has no routed figure on the locked flow: after 160 minutes of router1 each of its four release runs still had 119,000 to 137,000 of 292,000 arcs left, and with the SDRAM region open to its core (commit bd09c78) 114,000 and 124,000 after 100 minutes. B was last routed with the shell free on the RTL of commit 88acc27 (core_clk 85.67, sdram_clk 89.65, tx_clk 97.30 MHz, `runs/pnr_full_size.md`). |
 | Shell regions at full size | `make pnr` places A and B without the shell regions, because with them the static placer's strict legaliser had not finished after 30 minutes on variant A (`runs/pnr_full_size.md`). The release flow needs them only for the golden image, which places in them in about six minutes, and binds A and B to its sites. A split of the MAC region into one box per port stalled the legaliser for 16 minutes and was dropped (`runs/flow_golden_regions.md`). The drain slices of each port match no region rule and fall into the register region. |
 | Shell placement lock | The static placer aborted (`index < length`, relptr.h) and HeAP moved about 2,000 bound shell cells, because the carry cells that the packer adds at the ends of shell carry chains were not bound and are the roots of their chains. They are now bound under the name of the shell cell they join, and each shell flip-flop is kept on the data input (DI or M) it had in the golden image, since the packer swapped two pairs in A and B and left a DI fed from another slice that router1 could not route. The static placer places the golden image with all 36,600 shell cells on their seed-1 sites on seeds 2 to 4 (`runs/flow_shell_lock.md`). HeAP also stops in its control set check at full size with the shell bound and is no longer used. The lock rests on the packer giving every image the same chain end cells, which the placement check confirms on each routed image; global clock buffers and shell routing are not compared (DR-45). |
 | Shell boundary | In A and B, `mem_read_data_valid` is gated after the shell's register by the core reset, so the gate LUT drives the core's boundary register; a buffer LUT on the core side keeps the packer from pairing them (`flow/constant_inputs.py`), and the path runs from the `core_sdram_reset` register across the die in one sdram_clk cycle (DR-48). A registered form that keeps the valid low in the first cycle of a core reset was proved on a model of the gate only and is not in the RTL. 384 further boundary bits run from a flip-flop into skid logic on the other side, listed in `tests/cases/boundary_nets.txt` (`make boundary`, DR-47). |
-| Release checks | The golden image has run the release flow on four seeds with every check that applies to it (timing and hold, shell placement, routed I/O registers and crossings). A on seed 1 has run it with the shell bound: the shell placement and I/O register checks pass, core_clk fails, and the routed crossing check fails on 94 held data registers of the drain whose data input mixes two clocks, which its rules do not yet describe (`runs/release_locked.md`). A on seed 2 and B on seeds 1 and 2 were still routing when these figures were written; seeds 3 and 4 of A and B, the flash image of the full images and `make release` as one run have not been run. The flash image and its read-back check have run on small designs only (`make flash-check`). Fallback after a failed load cannot be tried without a board, and the load time (about 6.4 to 8 s at the default configuration clock) is derived, not measured. |
+| Core floorplan of the locked runs | Open review findings: the core fills about 81% (A) and 83% (B) of its sites, which may be why B routes slowly (DR-51); B's multipliers are not bound and the row-82 partitions are 24 rows from the nearest multiplier row (DR-52); boundary routes into the MAC and SDRAM regions are longer and the golden image does not time their core side, which lengthens the DR-48 path (DR-53); `CORE_REGION`, `LOCK_CLASSES` and `LOCK_METHOD` are read from the environment without being in the run's stamp (DR-54, the per-image `CORE_CLOSED` and `DRAIN_OPEN` are in it); a chain end cell missing from the golden list would be given the core sites while its chain is bound in the shell (DR-55). The held data crossing rule compares the launch clock it finds with none that nextpnr names (DR-60). |
+| Release checks | The release run of commit 44f9049 ran from a clean clone but `make release` did not complete, because no B run finished: the golden image met every check on four seeds, A passed the shell placement, I/O register and crossing checks and failed timing, and the flash image of the full images, its read-back and the routed checks of B were not run (`runs/release.md`). The checks on golden and A were run by hand with the scripts of commit 8fe2ee3. The flash image and its read-back check have run on small designs only (`make flash-check`). Fallback after a failed load cannot be tried without a board, and the load time (about 6.4 to 8 s at the default configuration clock) is derived, not measured. Release 1.0 is not named. `make model` needs rumur, which `.ci/run` does not install because CI does not run the models. |
 | Netlist runs | No stream monitor runs on a netlist (the modules they bind to are flattened away), variant A runs with the product's `COUNT_LIMIT` so count evictions are not reached, and the block RAM and multiplier models were written for this run and not compared with a vendor model. |
 | Resources above the estimates | After packing, A uses 58,116 and B 59,884 LUT cells (TRELLIS_COMB) of 83,640 against the 51,300 estimate (RTL of commit 88acc27, ninth series), 168 of 208 block RAMs against 148, and B 80 of 156 multipliers (five per cache rather than six). The MACs are about 3,400 cells each against 2,600, and use six RAMs each because a control request is held until its FCS is known and a reply is stored whole. |
 | SDRAM clock phase | The forwarded SDRAM clock is now sdram_clk inverted (4.0 ns behind the outputs, 3.83 ns before), which leaves 0.60 ns of setup margin for read data at the FPGA (0.77 ns before) on assumed board and SDRAM figures (`doc/interface_budget.rst`). |
@@ -86,7 +89,7 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 | Drain pipeline spacing | Three correctness arguments of the retimed drain rest on pipeline spacing (jobs start at least 5 cycles apart, the scan returns to a partition after 16 cycles, which also covers the finished flag looked up a cycle early since commit 87e27ac, retires are 3 cycles apart). They are guarded by simulation-only assertions and the tests, not proved. The spill_drain unit bench prints the ring peak but does not compute it. |
 | Interface timing | RGMII and SDRAM budgets rest on assumed figures (`doc/interface_budget.rst`); nextpnr does not time I/O paths. |
 | Counter banks | Core and port counters are kept in RAM and visited in turn, so a read can lag its events by up to 60 (core) or 16 (port) core_clk cycles, as documented. The port banks' read address comes straight from the register block's `status_select` in all four ports; this path had no failing endpoint in the routed images of the ninth series but was not timed alone. The core bank's block RAM read path meets 125 MHz alone (135.72 and 136.22 MHz, `runs/ooc_core_registers.md`). The `register_bus` bench presets counts by writing the bank's memories by hierarchical name. A port counter whose event toggle sat at 1 when the shell registers were reset counted one event after the reset, because the synchronizer was cleared and the toggle source was not. `test_port_counters_board_reset` failed on it in both variants (all 44 crossing port counters one too high after the board reset); the toggles are now synchronized and compared without reset, and the test passes in both. |
-| SDRAM I/O register start values | DQ released and INHIBIT from configuration rest on the start value of each I/O register (`REGSET`). The routed I/O register check found every one in its I/O cell and in the configuration of the golden image, but A and B have not been checked. These cells have GSR disabled, and that configuration loads `REGSET` into such a cell is not checked. The testbench simulator starts the enable register at 0, so the bench checks the release from the first sdram_clk edge. |
+| SDRAM I/O register start values | DQ released and INHIBIT from configuration rest on the start value of each I/O register (`REGSET`). The routed I/O register check found every one in its I/O cell and in the configuration of the golden image and of A (release run of commit 44f9049), but B has not been checked. These cells have GSR disabled, and that configuration loads `REGSET` into such a cell is not checked. The testbench simulator starts the enable register at 0, so the bench checks the release from the first sdram_clk edge. |
 | Flush hold copies | The crossbar and parsers see the flush hold one cycle late. That the close wait still covers the extra row is argued and checked by simulation assertions and `test_flush_mid_traffic`, not proved, and whether that test takes a row in the late cycle depends on its seed. The next path of the crossbar, from the parser outputs to every group's slot enables, is not timed out of context. |
 | Spill stage fill state | The change that put the fill state on its flops' enables is argued to keep the stage cycle for cycle and passes the tests; a bounded equivalence check was stopped after 14 cycles and decides nothing (`runs/ooc_spill_drain.md`, run 26). |
 | Port register test | `test_port_registers` compares counters as increases from a snapshot, never moves `TX_PAUSE_FRAMES`, cannot tell `RX_CONTROL_FRAMES` from `TX_CONTROL_FRAMES` (they always rise together), bounds `RX_FIFO_PEAK` only, and does not reach drops for a full FIFO or request store or RX_ER. The top-level suite writes only some configuration fields of port 2, so the check of each port's configuration copy sees most fields at their reset values there; the `register_bus` unit bench writes every field. |
@@ -103,7 +106,7 @@ changes, not their dates.
 | `make lint` | Verilator `--lint-only -Wall`, yosys `read_slang` and Icarus `-g2012` elaboration of the board top for the golden image and both variants |
 | `make synth` | synthesizes the shell once, the golden core and the core of each variant, and assembles the three board tops (`build/flow/synth/top_*.json`); checks that the SDRAM I/O registers of the shell have no reset and load straight from flip-flops (`scripts/check_io_registers.py`) |
 | `make pack` | packs each image for the LFE5U-85F (CABGA756, speed 8) with the constraint file |
-| `make floorplan` | counts the RAM and multiplier sites inside and outside the shell regions and in each RAM and multiplier row |
+| `make floorplan` | counts the RAM and multiplier sites inside and outside the shell regions, in each RAM and multiplier row, and on the core sites of the locked runs |
 | `make boundary` | lists every bit between shell and core in the three synthesized board tops that does not run from a flip-flop to flip-flops, fails on one missing from `tests/cases/boundary_nets.txt` or a line that matches none, and checks that a planted LUT is reported in each image (in CI) |
 | `make constraints` | checks the clock constraints, the I/O standards by bank and the device settings |
 | `make fourstate` | four-state (Icarus) run of the board top after reset |
@@ -112,6 +115,7 @@ changes, not their dates.
 | `make pnr` | places (`placed.json`) and then routes variants A and B once at full size (seeds `PNR_SEED_a` and `PNR_SEED_b`, static placer, router1), packs the bitstreams and writes a record of use, clock frequencies, hold and worst paths with a placement picture to `build/flow/pnr/*/record.md` (outside CI, about two hours per image when the two run side by side). Variant B is placed with the three-row layout of `flow/partition_three_rows.py` (each partition's RAMs side by side in RAM rows 22, 46 and 70, its multipliers in the multiplier row next to them, the MAC ports' RAMs beside their pins) and A with nothing bound (`PNR_PRE_PLACE_a`, `PNR_PRE_PLACE_b`), `PNR_ROUTE_SETTINGS` changes the router settings of the routing stage alone, and `flow/clock_constraints.py` puts the receive clock constraints back on their global nets before routing |
 | `make netlist-smoke` | runs the testbench's smoke test on the synthesized netlist of each image in Verilator (outside CI, about an hour) |
 | `make release` | places and routes all images on four seeds, checks shell placement, timing, hold, I/O registers and clock crossings, builds the bitstreams and the flash image, and writes the figures to `runs/release` |
+| `make release-sim` | runs the full-rate runs, line coverage of both variants, the netlist smoke test, the four-state run and the models, each whatever the others gave, and writes `build/flow/release-sim/summary.txt` with their figures and an `N passed, N failed` line (outside CI, about 35 minutes); `make release-sim-planted` checks that the summary fails on planted bad logs |
 | `make routed-checks` | checks the I/O registers (`scripts/check_io_cells.py`) and the clock crossings (`scripts/check_crossings.py`) of each image that `make release` routed on the committed seed, and runs each check once more on a planted fault that it must report |
 
 Device, seeds and flash layout are set in `flow/settings.mk`.
