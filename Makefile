@@ -141,7 +141,7 @@ constraints: $(BUILD)/constraints.ok
 pins: $(BUILD)/pins.ok
 
 $(BUILD)/floorplan/sites.hash: FORCE
-	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(DEVICE_FLAGS)" flow/regions.py flow/partitions.py flow/count_sites.py
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(DEVICE_FLAGS)" flow/regions.py flow/partitions.py flow/core_floorplan.py flow/count_sites.py
 
 $(BUILD)/floorplan/sites.ok: $(BUILD)/floorplan/sites.hash
 	FLOORPLAN_SITES=$(BUILD)/floorplan/sites.txt \
@@ -236,6 +236,37 @@ mutate:
 model:
 	$(MAKE) -C model
 
+# simulation side of a release: full-rate runs, coverage, netlist smoke test,
+# four-state run and models. Every part runs whatever the parts before it gave,
+# and the summary reads each one's figures from its logs. The checks write to
+# results and logs of their own, so that no earlier CI result can stand in for
+# a check that did not run. Old coverage data is removed because a test that
+# now fails leaves none and the report would read the old file.
+RELEASE_SIM := $(BUILD)/release-sim
+RELEASE_SIM_CHECK := RESULTS_DIR=$(RELEASE_SIM)/results LOGS_DIR=$(RELEASE_SIM)/logs
+RELEASE_SIM_SUMMARY := $(PYTHON) scripts/release_sim_summary.py --results $(RELEASE_SIM)/results \
+                       --logs $(RELEASE_SIM)/logs --started $(RELEASE_SIM)/started
+.PHONY: release-sim release-sim-planted
+release-sim:
+	rm -rf $(RELEASE_SIM) build/tb/coverage-A/data build/tb/coverage-B/data
+	mkdir -p $(RELEASE_SIM)
+	touch $(RELEASE_SIM)/started
+	-for variant in A B; do $(RELEASE_SIM_CHECK) $(CHECK) fullrate-$$variant $(MAKE) -C tb VARIANT=$$variant fullrate; done
+	-for variant in A B; do $(RELEASE_SIM_CHECK) $(CHECK) coverage-$$variant $(MAKE) -C tb VARIANT=$$variant coverage; done
+	-for variant in A B; do \
+	    $(RELEASE_SIM_CHECK) $(CHECK) coverage-report-$$variant $(MAKE) -C tb coverage-report VARIANTS=$$variant; \
+	done
+	-$(RELEASE_SIM_CHECK) $(CHECK) coverage-report $(MAKE) -C tb coverage-report
+	-$(RELEASE_SIM_CHECK) $(MAKE) --no-print-directory netlist-smoke
+	-$(RELEASE_SIM_CHECK) $(MAKE) -k --no-print-directory fourstate
+	-$(RELEASE_SIM_CHECK) $(CHECK) model $(MAKE) -k -C model
+	$(RELEASE_SIM_SUMMARY) --summary $(RELEASE_SIM)/summary.txt
+
+# the summary once more on copies of the last run, each with one fault that
+# it must fail
+release-sim-planted:
+	$(CHECK) release-sim-planted scripts/release_sim_planted.sh
+
 # continuous integration
 CI_CHECKS := $(LINT_CHECKS) $(SYNTH_CHECKS) $(PACK_CHECKS) $(TEST_CHECKS) $(FOURSTATE_CHECKS) \
              units sweep-sdram-window selftest $(FLASH_CHECKS) constraints pins floorplan $(BOUNDARY_CHECKS)
@@ -324,16 +355,18 @@ RELEASE_THREADS := 2
 pre_place = $(if $(filter golden/seed$(SEED),$(1)),flow/floorplan.py,flow/lock_shell.py)
 placer = $(if $(filter golden/seed$(SEED),$(1)),$(PLACER),$(LOCKED_PLACER))
 lock_input = $(if $(filter golden/seed$(SEED),$(1)),,$(RELEASE)/shell_cells.txt)
+core_closed = $(CORE_CLOSED_$(firstword $(subst /, ,$(1))))
+drain_open = $(DRAIN_OPEN_$(firstword $(subst /, ,$(1))))
 
 $(RELEASE)/%/pnr.hash: $(BUILD)/synth/top_$$(firstword $$(subst /, ,$$*)).json $$(call lock_input,$$*) FORCE
-	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(PNR_FLAGS) $(call placer,$*) $(RELEASE_THREADS) $(if $(call lock_input,$*),$(LOCKED_PLACER_FLAGS))" $(LPF) flow/constant_inputs.py flow/regions.py \
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(PNR_FLAGS) $(call placer,$*) $(RELEASE_THREADS) $(if $(call lock_input,$*),$(LOCKED_PLACER_FLAGS) $(call core_closed,$*) drain:$(call drain_open,$*))" $(LPF) flow/constant_inputs.py flow/regions.py \
 	    flow/floorplan.py \
-	    $(if $(call lock_input,$*),flow/lock_shell.py) $(filter-out FORCE,$^)
+	    $(if $(call lock_input,$*),flow/lock_shell.py flow/core_floorplan.py flow/partitions.py) $(filter-out FORCE,$^)
 
 $(RELEASE)/%/routed.json: $(RELEASE)/%/pnr.hash
 	@mkdir -p $(@D)
 	@git describe --always --dirty > $(@D)/commit
-	-start=$$(date +%s); SHELL_CELLS=$(call lock_input,$*) nextpnr-ecp5 $(PNR_FLAGS) --placer $(call placer,$*) \
+	-start=$$(date +%s); SHELL_CELLS=$(call lock_input,$*) CORE_CLOSED="$(call core_closed,$*)" DRAIN_OPEN="$(call drain_open,$*)" nextpnr-ecp5 $(PNR_FLAGS) --placer $(call placer,$*) \
 	    $(if $(call lock_input,$*),$(LOCKED_PLACER_FLAGS)) \
 	    --seed $(subst seed,,$(lastword $(subst /, ,$*))) --threads $(RELEASE_THREADS) \
 	    --json $(BUILD)/synth/top_$(firstword $(subst /, ,$*)).json --pre-place $(call pre_place,$*) \
@@ -395,7 +428,9 @@ release: $(RUNS:%=$(RELEASE)/%/image.bit) $(RELEASE)/flash.bin
 	exit $$status
 
 # I/O registers and clock crossings of each image on the committed seed, and
-# each check once more on a planted fault, which it must report
+# each check once more on a planted fault, which it must report (on A and B
+# also a held data register whose input takes a third clock, and one whose
+# select comes from the held data's clock)
 ROUTED_CHECKS := $(IMAGES:%=routed-checks-%)
 .PHONY: routed-checks $(ROUTED_CHECKS)
 routed-checks: $(ROUTED_CHECKS)
@@ -415,10 +450,11 @@ $(ROUTED_CHECKS): routed-checks-%:
 	        $$run/routed.json $$run/routed.config > /dev/null 2>&1 && grep -q "^problem: " $$run/io_cells_$$plant.txt \
 	        || { status=1; echo "$*: planted I/O register fault $$plant not reported"; }; \
 	done; \
-	for plant in unlisted unbounded; do \
+	for plant in unlisted unbounded $(if $(filter golden,$*),,mixed select); do \
 	    rm -f $$run/crossings_$$plant.txt; \
+	    pattern="^problem: $$plant"; [ $$plant = unlisted ] || [ $$plant = unbounded ] || pattern="^problem: unlisted crossing: 2 launch clocks"; \
 	    ! $(PYTHON) scripts/check_crossings.py --plant $$plant --list $$run/crossings_$$plant.txt \
-	        $$run/report.json $$run/routed.json > /dev/null 2>&1 && grep -q "^problem: $$plant" $$run/crossings_$$plant.txt \
+	        $$run/report.json $$run/routed.json > /dev/null 2>&1 && grep -q "$$pattern" $$run/crossings_$$plant.txt \
 	        || { status=1; echo "$*: planted $$plant crossing not reported"; }; \
 	done; \
 	exit $$status

@@ -1,5 +1,8 @@
 import os
 import re
+import sys
+
+sys.path.insert(0, "flow")
 
 SHELL_PREFIX = "u_shell."
 
@@ -80,9 +83,11 @@ def chain_name(name):
 locked = 0
 unplaced = []
 present = set()
+shell_chain_ends = set()
 for name, cell in ctx.cells:
     alias = chain_name(name) if name.startswith("$nextpnr_CCU2C_") else None
     if alias is not None and alias in sites:
+        shell_chain_ends.add(name)
         name = alias
     present.add(name)
     if name in sites and ("all" in classes or cell_class(name, cell) in classes
@@ -137,3 +142,13 @@ print(f"lock_shell: {locked} of {len(sites)} shell cells locked ({','.join(class
 if unplaced or missing:
     raise RuntimeError(f"shell differs from the golden image: {len(unplaced)} cells without a site, "
                        f"first {unplaced[:5]}, {len(missing)} sites without a cell, first {missing[:5]}")
+
+# The core is kept out of the MAC and SDRAM regions. With the shell bound,
+# about 43% of the MAC region is free, and without this the placer spread
+# cache logic into it, far from the cache RAMs (core_clk 66.65 MHz on A in the
+# first locked series). The registers region is left open to the core: it
+# sits between the MAC region and the partitions.
+if os.environ.get("CORE_REGION", "1") == "1":
+    from core_floorplan import bind_partition_rams, constrain_core
+    bind_partition_rams(ctx, set(sites.values()))
+    constrain_core(ctx, SHELL_PREFIX, shell_chain_ends)

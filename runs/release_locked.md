@@ -15,8 +15,8 @@ on seeds 1 and 2 side by side with three threads each; seeds 3 and 4 of A and B 
 | golden, 3 | 111.51 | 136.78 | 149.30 | 144.99 to 164.28 | met | same | 226 s |
 | golden, 4 | 112.76 | 139.28 | 154.30 | 152.39 to 164.18 | met | same | 225 s |
 | A, 1 | 66.65 (fails) | 125.00 | 139.84 | 146.78 to 164.02 | met | same | 99 min (SA refinement 301 s, router1 5,381 s) |
-| A, 2 | routing | | | | | | |
-| B, 1 and 2 | routing | | | | | | |
+| A, 2 | stopped while routing | | | | | | |
+| B, 1 and 2 | stopped while routing | | | | | | |
 
 Targets: core_clk 93.75 MHz, every other clock 125 MHz. A uses 59,146 LUT cells, 52,680 flip-flops and 168 of
 208 block RAMs; its bitstream packs. The shell placement check finds all 36,418 shell cells of A on their golden
@@ -56,5 +56,84 @@ kept for every image), which was not run in this series. sdram_clk meets with no
 
 ## Not run or open
 
-A seed 2 and B seeds 1 and 2 were still routing when this record was written. Seeds 3 and 4 of A and B, the flash
-image of the full images and `make release` as one run were not run.
+A seed 2 and B seeds 1 and 2 were stopped while routing, when the session they ran in ended, and have no routed
+figure. Seeds 3 and 4 of A and B, the flash image of the full images and `make release` as one run were not run in
+this series.
+
+## Second series: the core kept out of the MAC and SDRAM regions
+
+Commit 61321ab held every core cell to the sites outside `shell_mac` and `shell_sdram` (`shell_registers` stayed
+open). The placement picture and a reading of the placed A netlist on seed 1 showed the next cause before any run
+had routed. The RAM and multiplier rows cross the MAC region's columns without being part of it, so 15 partition
+RAMs went to sites left of x 37 (row 46 mostly), and their caches stretched from there across the die:
+
+```
+core.u_core.g_partition[2]    n=2948  x[4,105]   rams=[(4, 46), (15, 46), (17, 46)]
+core.u_core.g_partition[14]   n=2937  x[22,114]  rams=[(22, 46), (62, 46), (64, 70)]
+core.u_core.g_partition[1]    n=2939  x[33,118]  rams=[(33, 46), (55, 70), (62, 82)]
+```
+
+A partition's eight RAMs also sat in two or three RAM rows 24 to 48 tiles apart. The placer's estimates after
+placement (pessimistic against the routed figures, 44.41 against 66.65 MHz for core_clk on A seed 1 of the first
+series) were:
+
+| Run | core_clk | sdram_clk | tx_clk |
+|---|---|---|---|
+| A, 1 (first series) | 44.41 | 93.78 | 98.30 |
+| A, 1 to 4 | 48.02 to 60.30 | 61.20 to 77.21 | 73.96 to 101.39 |
+| B, 1, 3, 4 | 63.03 to 66.41 | 66.05 to 85.43 | 68.03 to 88.10 |
+
+Seeds 3 and 4 were stopped after placement, and seed 1 of A and B after about 90 minutes of routing, to free the
+cores for the next series. No run of this series was routed to the end.
+
+## Third series: partition RAMs bound in rows
+
+Commit 2ed2216 binds each partition's eight RAMs side by side in the RAM row of its crossbar group (rows 22, 46, 70
+and 82, x 42 to 114 in each) and closes the RAM and multiplier sites left of x 37 to the core, except for the drain
+frame buffers and the core counters. Commit 44f9049 lets the golden runs on seeds 2 to 4, whose stand-in core has no
+partitions, bind nothing (DR-49). This series is the release run of commit 44f9049 (`runs/release.md`), made from a
+clean clone with build/ empty, golden, A and B on seeds 1 to 4 side by side with two placer threads each.
+
+| Image, seed | core_clk | sdram_clk | tx_clk | rx clocks | Hold | Shell check | Wall time |
+|---|---|---|---|---|---|---|---|
+| golden, 1 (regions) | 113.58 | 140.49 | 153.87 | 147.43 to 164.18 | met | reference | 319 s |
+| golden, 2 to 4 | 112.64 to 113.58 | 140.63 to 142.49 | 147.80 to 153.68 | 147.51 to 164.18 | met | same | 187 to 190 s |
+| A, 1 | 92.96 (fails) | 117.86 (fails) | 94.56 (fails) | 146.28 to 159.85 | met | same | 148 min |
+| A, 2 | 76.31 (fails) | 104.68 (fails) | 118.85 (fails) | 145.69 to 159.74 | met | same | 156 min |
+| A, 3 | 96.22 | 108.70 (fails) | 127.89 | 151.03 to 160.03 | met | same | 170 min |
+| A, 4 | 93.52 (fails) | 109.83 (fails) | 107.77 (fails) | 153.09 to 160.03 | met | same | 160 min |
+| B, 1 to 4 | routing | | | | | | over 160 min |
+
+The routed I/O register check (284 of 284) and crossing check (2,532 crossings in 32 clock pairs) pass on A seed 1
+with every planted fault reported, and the shell placement check finds all 36,418 shell cells of A on their golden
+sites on all four seeds. Binding the partition RAMs brought core_clk from 66.65 to between 92.96 and 96.22 MHz on
+three of four seeds, with one or two failing endpoints left on seeds 1 and 4 (-0.09 ns in the drain's unhash
+stage, -0.03 ns in a crossbar slot request). The failures that remain are of two kinds, the same on every seed:
+
+```
+== sdram_clk: period 8.00 ns, worst slack -1.20 ns, 33 failing endpoints          (seed 3)
+       32   -1.20  core.u_core.drain
+                   core.u_core.drain.scheduler.handover_length_TRELLIS_FF_Q_78.M <- ...job_keep_..._CCU2C_S1_1$CCU2_COMB1
+== tx_clk: period 8.00 ns, worst slack -2.57 ns, 157 failing endpoints            (seed 1)
+      157   -2.57  core.u_core.drain
+                   core.u_core.drain.ports[2].port.current_TRELLIS_FF_Q_29.CE <- core.u_core.drain.ports[2].port.advance_LUT4_Z
+Info:    routing  4.33  4.73 Net core.u_core.drain.ports[2].port.active (75,6) -> (51,79)
+Info:    routing  2.62  10.57 Net core.u_core.drain.ports[2].port.advance (50,73) -> (52,26)
+```
+
+The sdram_clk failures are the frame length of the drain scheduler: the adder that turns the record count into a
+length feeds the eight held handover registers directly, and 3.3 ns of the path is the route to them. The tx_clk
+failures are the drain ports, whose 590 cells each were squeezed between the partitions and spread over the core's
+height (port 2 from y 6 to y 79), with their frame buffers left of x 37. A small sdram_clk failure into the memory
+write slice (-0.04 to -0.44 ns) is also seen on every seed.
+
+Fixes that followed, not yet routed in full: commit e3518ff registers the frame length a cycle before the handover
+(the record count is settled from the end of READ, a simulation check compares the two in HEADER1 and fails on a
+planted late register, and both suites pass), and commit 91279b1 lets the drain ports take free sites of the MAC
+region, next to the transmit MACs.
+
+B routed far slower than A: after 160 minutes each B run still had 119,000 to 137,000 of its 292,000 arcs
+unrouted, and a pair of B runs with the SDRAM region open to the core (commit bd09c78) had 114,000 and 124,000
+after 100 minutes. The core of B fills about 83% of the core sites against 81% for A, and its 80 multipliers sit in
+three rows 12 to 24 tiles from the partition RAM rows. No B run of this series has finished.
+
