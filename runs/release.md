@@ -12,7 +12,7 @@ side. The simulation side (`make release-sim`) ran from a second clean clone, of
 testbench, tests and models are those of 44f9049 (`git diff 44f9049 d2d416c -- rtl tb tests model` is empty); that
 target did not exist at 44f9049. The machine also ran other place-and-route jobs during both runs.
 
-The run is not a release. Variant A fails timing on every seed, no B run had finished when this record was written,
+The run is not a release. Variant A fails timing on every seed, the four B runs were stopped unrouted after about 165 minutes of routing,
 and `make release` therefore had not reached its checks, the flash image of the full images or the netlist smoke
 test of its own. The checks below were run by hand on the finished golden and A runs, with the scripts of commit
 8fe2ee3 (the crossing rules of DR-58 and the planted select fault, which 44f9049 lacks).
@@ -26,7 +26,7 @@ test of its own. The checks below were run by hand on the finished golden and A 
 | A | 2 | 76.31 | 104.68 | 118.85 | 145.69 to 159.74 | met | fails |
 | A | 3 | 96.22 | 108.70 | 127.89 | 151.03 to 160.03 | met | fails sdram_clk |
 | A | 4 | 93.52 | 109.83 | 107.77 | 153.09 to 160.03 | met | fails |
-| B | 1 to 4 | | | | | | not finished (119,000 to 137,000 arcs left after 160 min) |
+| B | 1 to 4 | | | | | | stopped unrouted (119,000 to 137,000 arcs left after 160 min) |
 
 Targets are 93.75 MHz for core_clk and 125 MHz for the others. The causes and the fixes that followed are in
 `runs/release_locked.md` (third series). A uses 59,146 LUT cells, 52,680 flip-flops, 1,065 LUT RAM cells and 168

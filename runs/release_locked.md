@@ -102,7 +102,7 @@ clean clone with build/ empty, golden, A and B on seeds 1 to 4 side by side with
 | A, 2 | 76.31 (fails) | 104.68 (fails) | 118.85 (fails) | 145.69 to 159.74 | met | same | 156 min |
 | A, 3 | 96.22 | 108.70 (fails) | 127.89 | 151.03 to 160.03 | met | same | 170 min |
 | A, 4 | 93.52 (fails) | 109.83 (fails) | 107.77 (fails) | 153.09 to 160.03 | met | same | 160 min |
-| B, 1 to 4 | routing | | | | | | over 160 min |
+| B, 1 to 4 | stopped unrouted | | | | | | 165 min |
 
 The routed I/O register check (284 of 284) and crossing check (2,532 crossings in 32 clock pairs) pass on A seed 1
 with every planted fault reported, and the shell placement check finds all 36,418 shell cells of A on their golden
@@ -135,5 +135,6 @@ region, next to the transmit MACs.
 B routed far slower than A: after 160 minutes each B run still had 119,000 to 137,000 of its 292,000 arcs
 unrouted, and a pair of B runs with the SDRAM region open to the core (commit bd09c78) had 114,000 and 124,000
 after 100 minutes. The core of B fills about 83% of the core sites against 81% for A, and its 80 multipliers sit in
-three rows 12 to 24 tiles from the partition RAM rows. No B run of this series has finished.
+three rows 12 to 24 tiles from the partition RAM rows. Every B run of this series was stopped unrouted, since at
+that rate none would have finished within hours.
 
