@@ -356,17 +356,21 @@ pre_place = $(if $(filter golden/seed$(SEED),$(1)),flow/floorplan.py,flow/lock_s
 placer = $(if $(filter golden/seed$(SEED),$(1)),$(PLACER),$(LOCKED_PLACER))
 lock_input = $(if $(filter golden/seed$(SEED),$(1)),,$(RELEASE)/shell_cells.txt)
 core_closed = $(CORE_CLOSED_$(firstword $(subst /, ,$(1))))
-drain_open = $(DRAIN_OPEN_$(firstword $(subst /, ,$(1))))
+image_setting = $($(1)_$(firstword $(subst /, ,$(2))))
+locked_settings = $(if $(call lock_input,$(1)),$(LOCKED_PLACER_FLAGS) closed:$(call core_closed,$(1)) \
+    drain_box:$(call image_setting,DRAIN_BOX,$(1)) multiplier_bind:$(call image_setting,MULTIPLIER_BIND,$(1)))
 
 $(RELEASE)/%/pnr.hash: $(BUILD)/synth/top_$$(firstword $$(subst /, ,$$*)).json $$(call lock_input,$$*) FORCE
-	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(PNR_FLAGS) $(call placer,$*) $(RELEASE_THREADS) $(if $(call lock_input,$*),$(LOCKED_PLACER_FLAGS) $(call core_closed,$*) drain:$(call drain_open,$*))" $(LPF) flow/constant_inputs.py flow/regions.py \
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(PNR_FLAGS) $(call placer,$*) $(RELEASE_THREADS) router:$(call image_setting,ROUTER,$*) $(call locked_settings,$*)" $(LPF) flow/constant_inputs.py flow/regions.py \
 	    flow/floorplan.py \
 	    $(if $(call lock_input,$*),flow/lock_shell.py flow/core_floorplan.py flow/partitions.py) $(filter-out FORCE,$^)
 
 $(RELEASE)/%/routed.json: $(RELEASE)/%/pnr.hash
 	@mkdir -p $(@D)
 	@git describe --always --dirty > $(@D)/commit
-	-start=$$(date +%s); SHELL_CELLS=$(call lock_input,$*) CORE_CLOSED="$(call core_closed,$*)" DRAIN_OPEN="$(call drain_open,$*)" nextpnr-ecp5 $(PNR_FLAGS) --placer $(call placer,$*) \
+	-start=$$(date +%s); SHELL_CELLS=$(call lock_input,$*) CORE_CLOSED="$(call core_closed,$*)" \
+	    DRAIN_BOX=$(call image_setting,DRAIN_BOX,$*) MULTIPLIER_BIND=$(call image_setting,MULTIPLIER_BIND,$*) \
+	    nextpnr-ecp5 $(PNR_FLAGS) --placer $(call placer,$*) --router $(call image_setting,ROUTER,$*) \
 	    $(if $(call lock_input,$*),$(LOCKED_PLACER_FLAGS)) \
 	    --seed $(subst seed,,$(lastword $(subst /, ,$*))) --threads $(RELEASE_THREADS) \
 	    --json $(BUILD)/synth/top_$(firstword $(subst /, ,$*)).json --pre-place $(call pre_place,$*) \

@@ -1,8 +1,8 @@
 import os
 import re
 
-from partitions import PER_PARTITION, RAM, ROWS
-from regions import REGIONS, contains
+from partitions import MULTIPLIER, MULTIPLIERS, PER_PARTITION, RAM, ROWS
+from regions import REGIONS, contains, follow_slice_drivers
 
 CORE_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "ALU54B")
 # shell regions closed to the core, set for each image in the flow settings
@@ -16,12 +16,26 @@ CLOSED = tuple(os.environ.get("CORE_CLOSED", "shell_mac shell_sdram").split())
 WEST_X = max(x1 for _, _, x1, _ in REGIONS["shell_mac"])
 WEST_USERS = re.compile(r"^core\.u_core\.(drain\.ports\[\d+\]|registers)\.")
 
-# The drain ports may also take free sites of the shell regions named in
-# DRAIN_OPEN. Held to the core sites, their logic was squeezed between the
-# partitions and spread over the core's height, and tx_clk fell to 94.56 MHz
-# on A in the third series (advance to the frame word enables, -2.57 ns).
-DRAIN_OPEN = tuple(os.environ.get("DRAIN_OPEN", "").split())
-DRAIN_PORTS = re.compile(r"^core\.u_core\.drain\.ports\[\d+\]\.")
+# Each drain port's frame buffer RAMs take the free RAM sites left of the core
+# nearest the transmit MAC of its port, and its logic a box of core sites
+# beside them (DRAIN_BOX=1). Left to the placer, a port's 590 cells were
+# squeezed between the partitions and spread over the core's height, and
+# tx_clk fell to 94.56 MHz on A in the third locked series (advance to the
+# frame word enables, -2.57 ns). Opening the free sites of the MAC region to
+# the ports instead made the placer's refinement about 50 times slower.
+DRAIN_BOX = os.environ.get("DRAIN_BOX", "0") == "1"
+DRAIN_PORT = re.compile(r"^core\.u_core\.drain\.ports\[(\d+)\]\.(port|port_copy|buffer)\.")
+DRAIN_BUFFER = re.compile(r"^core\.u_core\.drain\.ports\[(\d+)\]\.buffer\.")
+TRANSMIT = re.compile(r"^u_shell\.port\[(\d+)\]\.u_mac_port\.u_transmit\.")
+BOX_COLUMNS = 20
+BOX_ROWS = 16
+
+# Variant B's five multipliers of a partition are bound in the multiplier row
+# nearest its RAM row (MULTIPLIER_BIND=1), in the columns of its RAMs. The
+# partitions of RAM rows 70 and 82 share multiplier row 58, whose 36 core
+# sites hold 7 of their 8 partitions; the rest are left to the placer.
+MULTIPLIER_BIND = os.environ.get("MULTIPLIER_BIND", "0") == "1"
+MULTIPLIER_ROWS = (10, 34, 58, 58)
 
 
 def open_site(ctx, bel):
@@ -57,12 +71,13 @@ def bind_partition_rams(ctx, taken):
     # the golden image's stand-in core has no partitions
     if not rams:
         print("core_floorplan: no partition RAMs")
-        return
+        return {}
     if sorted(rams) != list(range(16)) or any(len(cells) != PER_PARTITION for cells in rams.values()):
         raise RuntimeError(f"core_floorplan: expected {PER_PARTITION} RAMs in each of 16 partitions, "
                            f"found {[len(rams.get(q, [])) for q in range(16)]}")
 
     count = 4 * PER_PARTITION
+    centres = {}
     for group, row in enumerate(ROWS):
         sites = sorted(rows[row])
         if len(sites) < count:
@@ -73,45 +88,136 @@ def bind_partition_rams(ctx, taken):
             chosen = sites[first + PER_PARTITION * rank:first + PER_PARTITION * (rank + 1)]
             for (_, _, name), (_, bel) in zip(sorted(rams[4 * group + rank]), chosen):
                 ctx.cells[name].setAttr("BEL", str(bel))
+            centres[4 * group + rank] = sum(x for x, _ in chosen) / len(chosen)
         print(f"core_floorplan: partitions {4 * group} to {4 * group + 3} in RAM row {row}, "
               f"x {sites[first][0]} to {sites[first + count - 1][0]}")
+    return centres
 
 
-# The region is built from single sites on the corner tile 0/0, which has
-# none of these sites.
-def constrain_core(ctx, shell_prefix, shell_chain_ends):
-    regions = ("core", "core_west", "drain_ports")
+def bind_multipliers(ctx, centres, taken):
+    multipliers = {}
+    for name, cell in ctx.cells:
+        match = MULTIPLIER.match(name) if cell.type == "MULT18X18D" else None
+        if match:
+            multipliers.setdefault(int(match.group(1)), []).append(name)
+    if not MULTIPLIER_BIND or not multipliers:
+        print(f"core_floorplan: {sum(len(cells) for cells in multipliers.values())} multipliers left to the placer")
+        return
+    if sorted(multipliers) != list(range(16)) or any(len(cells) != MULTIPLIERS for cells in multipliers.values()):
+        raise RuntimeError(f"core_floorplan: expected {MULTIPLIERS} multipliers in each of 16 partitions, "
+                           f"found {[len(multipliers.get(q, [])) for q in range(16)]}")
+    rows = {row: [] for row in set(MULTIPLIER_ROWS)}
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) != "MULT18X18D" or str(bel) in taken or not open_site(ctx, bel) or west_site(ctx, bel):
+            continue
+        location = ctx.getBelLocation(bel)
+        if location.y in rows:
+            rows[location.y].append((location.x, bel))
+    bound = 0
+    for row, sites in rows.items():
+        sites.sort()
+        # the partitions nearest the row first, each to the run of free
+        # sites nearest the centre of its RAMs
+        members = sorted((q for q in range(16) if MULTIPLIER_ROWS[q // 4] == row),
+                         key=lambda q: (abs(ROWS[q // 4] - row), centres[q], q))
+        free = list(sites)
+        for partition in members:
+            if len(free) < MULTIPLIERS:
+                break
+            first = min(range(len(free) - MULTIPLIERS + 1),
+                        key=lambda index: abs((free[index][0] + free[index + MULTIPLIERS - 1][0]) / 2 - centres[partition]))
+            chosen = free[first:first + MULTIPLIERS]
+            del free[first:first + MULTIPLIERS]
+            for name, (_, bel) in zip(sorted(multipliers[partition]), chosen):
+                ctx.cells[name].setAttr("BEL", str(bel))
+            bound += MULTIPLIERS
+    print(f"core_floorplan: {bound} of {sum(len(cells) for cells in multipliers.values())} multipliers bound "
+          f"in rows {sorted(rows)}")
+
+
+# The frame buffers of port p take the free RAM sites left of the core that
+# are nearest the transmit MAC of port p, and the port's logic a box of
+# BOX_COLUMNS by BOX_ROWS tiles from the core's left edge, centred on the
+# rows between the MAC and the buffers. Returns the boxes.
+def bind_drain_buffers(ctx, taken, locations):
+    boxes = {}
+    if not DRAIN_BOX:
+        return boxes
+    transmit = {}
+    for name, cell in ctx.cells:
+        match = TRANSMIT.match(name)
+        if match and "BEL" in cell.attrs:
+            location = locations[str(cell.attrs["BEL"])]
+            transmit.setdefault(int(match.group(1)), []).append((location.x, location.y))
+    buffers = {}
+    for name, cell in ctx.cells:
+        match = DRAIN_BUFFER.match(name) if cell.type == "DP16KD" else None
+        if match:
+            buffers.setdefault(int(match.group(1)), []).append(name)
+    if sorted(transmit) != sorted(buffers) or not buffers:
+        raise RuntimeError(f"core_floorplan: transmit MACs of ports {sorted(transmit)} (bound cells only), "
+                           f"frame buffers of ports {sorted(buffers)}")
+    free = []
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) == "DP16KD" and str(bel) not in taken and ctx.getBelLocation(bel).x <= WEST_X:
+            location = ctx.getBelLocation(bel)
+            free.append((location.x, location.y, bel))
+    for port in sorted(buffers):
+        x = sum(point[0] for point in transmit[port]) / len(transmit[port])
+        y = sum(point[1] for point in transmit[port]) / len(transmit[port])
+        free.sort(key=lambda site: abs(site[1] - y) + 0.5 * abs(site[0] - WEST_X))
+        chosen, free = free[:len(buffers[port])], free[len(buffers[port]):]
+        for name, (_, _, bel) in zip(sorted(buffers[port]), chosen):
+            ctx.cells[name].setAttr("BEL", str(bel))
+        middle = round((y + sum(site[1] for site in chosen) / len(chosen)) / 2)
+        top = max(0, middle - BOX_ROWS // 2)
+        boxes[port] = (WEST_X + 1, top, WEST_X + BOX_COLUMNS, top + BOX_ROWS - 1)
+        print(f"core_floorplan: drain port {port}, transmit MAC at {x:.0f}/{y:.0f}, frame buffers at "
+              f"{' '.join(f'{site[0]}/{site[1]}' for site in chosen)}, logic box {boxes[port]}")
+    return boxes
+
+
+# The regions are built from single sites on the corner tile 0/0, which has
+# none of these sites. A flip-flop fed on DI by a LUT takes the LUT's region.
+def constrain_core(ctx, shell_prefix, shell_chain_ends, boxes, locations):
+    regions = ["core", "core_west"] + [f"drain_port{port}" for port in sorted(boxes)]
     for region in regions:
         ctx.createRectangularRegion(region, 0, 0, 0, 0)
     sizes = {region: 0 for region in regions}
     for bel in ctx.getBels():
-        if ctx.getBelType(bel) not in CORE_TYPES:
+        if ctx.getBelType(bel) not in CORE_TYPES or not open_site(ctx, bel):
             continue
         location = ctx.getBelLocation(bel)
-        chosen = []
-        if open_site(ctx, bel):
-            chosen = ["core_west", "drain_ports"] + ([] if west_site(ctx, bel) else ["core"])
-        elif any(contains(region, location.x, location.y) for region in DRAIN_OPEN):
-            chosen = ["drain_ports"]
+        chosen = ["core_west"] + ([] if west_site(ctx, bel) else ["core"])
+        for port, (x0, y0, x1, y1) in boxes.items():
+            if x0 <= location.x <= x1 and y0 <= location.y <= y1 and not west_site(ctx, bel):
+                chosen.append(f"drain_port{port}")
         for region in chosen:
             ctx.addBelToRegion(region, bel)
             sizes[region] += 1
 
-    counts = {region: 0 for region in regions}
+    steered = {}
     for name, cell in ctx.cells:
         if cell.type not in CORE_TYPES or name.startswith(shell_prefix) or name in shell_chain_ends:
             continue
         if "BEL" in cell.attrs:
             continue
-        if DRAIN_OPEN and DRAIN_PORTS.match(name):
-            region = "drain_ports"
+        match = DRAIN_PORT.match(name)
+        if match and int(match.group(1)) in boxes:
+            steered[name] = f"drain_port{match.group(1)}"
         elif cell.type == "DP16KD" and WEST_USERS.match(name):
-            region = "core_west"
+            steered[name] = "core_west"
         else:
-            region = "core"
+            steered[name] = "core"
+    followers = follow_slice_drivers(ctx, steered)
+    counts = {region: 0 for region in regions}
+    for name, region in steered.items():
         ctx.constrainCellToRegion(name, region)
         counts[region] += 1
     print(f"core_floorplan: {counts['core']} core cells kept to {sizes['core']} sites outside "
           f"{', '.join(CLOSED)} and the RAM and multiplier sites left of x {WEST_X + 1}, "
           f"{counts['core_west']} drain and counter RAMs to those and the RAM sites left of x {WEST_X + 1}, "
-          f"{counts['drain_ports']} drain port cells to {sizes['drain_ports']} sites with {' '.join(DRAIN_OPEN) or 'none'}")
+          f"{followers} flip-flops moved to the region of their DI driver")
+    for port in sorted(boxes):
+        print(f"core_floorplan: drain port {port}: {counts[f'drain_port{port}']} cells in a box of "
+              f"{sizes[f'drain_port{port}']} sites")

@@ -149,6 +149,13 @@ if unplaced or missing:
 # first locked series). The registers region is left open to the core: it
 # sits between the MAC region and the partitions.
 if os.environ.get("CORE_REGION", "1") == "1":
-    from core_floorplan import bind_partition_rams, constrain_core
-    bind_partition_rams(ctx, set(sites.values()))
-    constrain_core(ctx, SHELL_PREFIX, shell_chain_ends)
+    from core_floorplan import bind_drain_buffers, bind_multipliers, bind_partition_rams, constrain_core
+    locations = {}
+    for bel in ctx.getBels():
+        locations[str(bel)] = ctx.getBelLocation(bel)
+    taken = set(sites.values())
+    centres = bind_partition_rams(ctx, taken)
+    if centres:
+        bind_multipliers(ctx, centres, taken)
+    boxes = bind_drain_buffers(ctx, taken, locations)
+    constrain_core(ctx, SHELL_PREFIX, shell_chain_ends, boxes, locations)

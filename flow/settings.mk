@@ -15,10 +15,21 @@ LOCKED_PLACER_FLAGS :=
 CORE_CLOSED_golden := shell_mac shell_sdram
 CORE_CLOSED_a := shell_mac shell_sdram
 CORE_CLOSED_b := shell_mac
-# shell regions whose free sites the drain ports may also take
-DRAIN_OPEN_golden :=
-DRAIN_OPEN_a := shell_mac
-DRAIN_OPEN_b := shell_mac
+# each drain port's frame buffers bound next to its transmit MAC and its
+# logic kept to a box beside them (flow/core_floorplan.py)
+DRAIN_BOX_golden := 0
+DRAIN_BOX_a := 1
+DRAIN_BOX_b := 1
+# variant B's multipliers bound in the multiplier row nearest each
+# partition's RAMs
+MULTIPLIER_BIND_golden := 0
+MULTIPLIER_BIND_a := 0
+MULTIPLIER_BIND_b := 1
+# router of each image's release runs: router2 for B, whose core routed with
+# router1 at about a third of A's rate per arc and never finished
+ROUTER_golden := router1
+ROUTER_a := router1
+ROUTER_b := router2
 SEED := 1
 EXTRA_SEEDS := 2 3 4
 
