@@ -102,20 +102,39 @@ group g (partitions 4g to 4g + 3) takes RAM row 22, 46, 70 or 82 in turn, and
 each partition eight sites side by side in column order. The 32 sites of a
 group are the run of free sites of its row nearest the middle of the core,
 which is x 42 to 114 in every row, the register block's RAMs at x 37 and 40 of
-row 46 excepted. The multipliers of variant B are not bound.
+row 46 excepted. In variant B (``MULTIPLIER_BIND_b``), the five multipliers of
+a partition take the free sites of the multiplier row nearest its RAM row
+(row 10 for group 0, 34 for group 1, 58 for groups 2 and 3) nearest the
+centre of its RAMs, group 2 first. Row 58 has 36 core sites for the 40
+multipliers of groups 2 and 3, so one partition of group 3 is left to the
+placer.
 
 The core's cells are held to the sites outside the shell regions closed to
 it, ``shell_mac`` and ``shell_sdram`` for A and the golden image and
 ``shell_mac`` alone for B (``CORE_CLOSED_<image>`` in ``flow/settings.mk``).
 ``shell_registers`` stays open to the core, because it lies between the MAC
-region and the partitions. The drain ports of A and B may also take the free
-sites of ``shell_mac`` (``DRAIN_OPEN_<image>``), because they face the
-transmit MACs and, held to the core sites, spread over the core's height. The RAM and multiplier rows cross
+region and the partitions. The RAM and multiplier rows cross
 the MAC region's columns (x 0 to 36) without being part of it, and of those
 sites only the RAM sites are open, and only to the drain frame buffers and the
 core counters, which face the MAC ports and the register block. The free sites
 inside the MAC region (about 43 % of it) are closed to the core, because with
 only the shell bound the placer put cache logic there, far from the cache RAMs.
+
+Each drain port's two frame buffer RAMs are bound to the free RAM sites left
+of x 37 nearest the transmit MAC of its port, and the port's logic is held to
+a box of the core sites 20 columns wide (x 37 to 56) and 16 rows high,
+centred between that MAC and its buffers (``DRAIN_BOX_<image>``). Other core
+cells may use the box. With the shell of the golden image on seed 1 this
+gives:
+
+====  ====================  =================  ==================
+Port  Transmit MAC (x/y)    Frame buffers      Logic box (rows)
+====  ====================  =================  ==================
+0     11/23                 19/22, 8/22        15 to 30
+1     28/11                 6/22, 4/22         8 to 23
+2     30/83                 35/82, 33/82       74 to 89
+3     9/72                  31/82, 28/82       69 to 84
+====  ====================  =================  ==================
 
 ==============================  ==========  ===========  =====================
 Core sites in the locked runs   RAM sites   Multipliers  Used by

@@ -138,3 +138,18 @@ after 100 minutes. The core of B fills about 83% of the core sites against 81% f
 three rows 12 to 24 tiles from the partition RAM rows. Every B run of this series was stopped unrouted, since at
 that rate none would have finished within hours.
 
+
+## Fourth series: drain ports in the MAC region
+
+Commit 91279b1 let the drain ports of A and B also take the free sites of the MAC region (`DRAIN_OPEN`). Two
+series of A on seeds 1, 3 and 4 with that setting were started, and in both the static placer's refinement had
+reached only its first to third iteration after 30 minutes, about 50 times slower than in the third series. Both
+were stopped before routing. A further series of A with the registered frame length of commit e3518ff and
+`DRAIN_OPEN` empty was started and lost when its machine was shut down, before it had routed. None of these runs
+gave a timing figure.
+
+The fix that followed (commit 05ce319) drops `DRAIN_OPEN`. Each drain port's two frame buffer RAMs are bound to
+the free RAM sites left of the core nearest its transmit MAC, and its logic is held to a box of core sites 20
+columns by 16 rows beside them, so that a port no longer spreads over the core's height. The same commit binds
+75 of B's 80 multipliers in the multiplier row nearest each partition's RAM row and routes B with router2, since
+router1 had not finished any B run of the third series.
