@@ -370,7 +370,7 @@ $(RELEASE)/%/routed.json: $(RELEASE)/%/pnr.hash
 	@git describe --always --dirty > $(@D)/commit
 	-start=$$(date +%s); SHELL_CELLS=$(call lock_input,$*) CORE_CLOSED="$(call core_closed,$*)" \
 	    DRAIN_BOX=$(call image_setting,DRAIN_BOX,$*) MULTIPLIER_BIND=$(call image_setting,MULTIPLIER_BIND,$*) \
-	    nextpnr-ecp5 $(PNR_FLAGS) --placer $(call placer,$*) --router $(call image_setting,ROUTER,$*) \
+	    timeout $(RELEASE_TIME_LIMIT) nextpnr-ecp5 $(PNR_FLAGS) --placer $(call placer,$*) --router $(call image_setting,ROUTER,$*) \
 	    $(if $(call lock_input,$*),$(LOCKED_PLACER_FLAGS)) \
 	    --seed $(subst seed,,$(lastword $(subst /, ,$*))) --threads $(RELEASE_THREADS) \
 	    --json $(BUILD)/synth/top_$(firstword $(subst /, ,$*)).json --pre-place $(call pre_place,$*) \

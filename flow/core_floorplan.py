@@ -31,9 +31,8 @@ BOX_COLUMNS = 20
 BOX_ROWS = 16
 
 # Variant B's five multipliers of a partition are bound in the multiplier row
-# nearest its RAM row (MULTIPLIER_BIND=1), in the columns of its RAMs. The
-# partitions of RAM rows 70 and 82 share multiplier row 58, whose 36 core
-# sites hold 7 of their 8 partitions; the rest are left to the placer.
+# nearest its RAM row (MULTIPLIER_BIND=1), near the columns of its RAMs. The
+# partitions of RAM rows 70 and 82 share multiplier row 58.
 MULTIPLIER_BIND = os.environ.get("MULTIPLIER_BIND", "0") == "1"
 MULTIPLIER_ROWS = (10, 34, 58, 58)
 
@@ -108,31 +107,40 @@ def bind_multipliers(ctx, centres, taken):
                            f"found {[len(multipliers.get(q, [])) for q in range(16)]}")
     rows = {row: [] for row in set(MULTIPLIER_ROWS)}
     for bel in ctx.getBels():
-        if ctx.getBelType(bel) != "MULT18X18D" or str(bel) in taken or not open_site(ctx, bel) or west_site(ctx, bel):
+        if ctx.getBelType(bel) != "MULT18X18D" or str(bel) in taken or not open_site(ctx, bel):
             continue
         location = ctx.getBelLocation(bel)
         if location.y in rows:
             rows[location.y].append((location.x, bel))
-    bound = 0
+
+    # The partitions of a row, in the order of their RAM centres, take runs
+    # of five from the window of free sites centred on them, so that groups 2
+    # and 3 interleave in row 58. Its 36 core sites are too few for their
+    # 40 multipliers, so the window may reach the sites left of x 37.
+    bound = []
     for row, sites in rows.items():
         sites.sort()
-        # the partitions nearest the row first, each to the run of free
-        # sites nearest the centre of its RAMs
-        members = sorted((q for q in range(16) if MULTIPLIER_ROWS[q // 4] == row),
-                         key=lambda q: (abs(ROWS[q // 4] - row), centres[q], q))
-        free = list(sites)
-        for partition in members:
-            if len(free) < MULTIPLIERS:
-                break
-            first = min(range(len(free) - MULTIPLIERS + 1),
-                        key=lambda index: abs((free[index][0] + free[index + MULTIPLIERS - 1][0]) / 2 - centres[partition]))
-            chosen = free[first:first + MULTIPLIERS]
-            del free[first:first + MULTIPLIERS]
+        members = sorted((q for q in range(16) if MULTIPLIER_ROWS[q // 4] == row), key=lambda q: (centres[q], q))
+        count = MULTIPLIERS * len(members)
+        if len(sites) < count:
+            raise RuntimeError(f"core_floorplan: multiplier row {row} has {len(sites)} free sites, needs {count}")
+        middle = sum(centres[q] for q in members) / len(members)
+        first = min(range(len(sites) - count + 1),
+                    key=lambda index: abs((sites[index][0] + sites[index + count - 1][0]) / 2 - middle))
+        window = sites[first:first + count]
+        for rank, partition in enumerate(members):
+            chosen = window[MULTIPLIERS * rank:MULTIPLIERS * (rank + 1)]
+            # a row of one group has room for each partition's own run
+            if count == MULTIPLIERS * 4:
+                free = [site for site in sites if not any(site is other for other in bound)]
+                start = min(range(len(free) - MULTIPLIERS + 1),
+                            key=lambda index: abs((free[index][0] + free[index + MULTIPLIERS - 1][0]) / 2 - centres[partition]))
+                chosen = free[start:start + MULTIPLIERS]
+            bound.extend(chosen)
             for name, (_, bel) in zip(sorted(multipliers[partition]), chosen):
                 ctx.cells[name].setAttr("BEL", str(bel))
-            bound += MULTIPLIERS
-    print(f"core_floorplan: {bound} of {sum(len(cells) for cells in multipliers.values())} multipliers bound "
-          f"in rows {sorted(rows)}")
+            print(f"core_floorplan: partition {partition} (RAMs at x {centres[partition]:.0f}): multipliers in row {row}, "
+                  f"x {chosen[0][0]} to {chosen[-1][0]}")
 
 
 # The frame buffers of port p take the free RAM sites left of the core that

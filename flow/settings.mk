@@ -25,13 +25,15 @@ DRAIN_BOX_b := 1
 MULTIPLIER_BIND_golden := 0
 MULTIPLIER_BIND_a := 0
 MULTIPLIER_BIND_b := 1
-# router of each image's release runs: router2 for B, whose core routed with
-# router1 at about a third of A's rate per arc and never finished
+# router of each image's release runs; router2 has not converged on a
+# full-size image
 ROUTER_golden := router1
 ROUTER_a := router1
-ROUTER_b := router2
+ROUTER_b := router1
 SEED := 1
 EXTRA_SEEDS := 2 3 4
+# wall time of one place and route run of the release, after which it fails
+RELEASE_TIME_LIMIT := 330m
 
 # flash: variant A at 0, the golden fallback and variant B in 4 MB slots above it
 FLASH_MBIT := 128
