@@ -662,11 +662,10 @@ region of the locked runs and held data inputs: review runs*.
        slow routing, and B has used the three-row layout since, which no
        longer fits (at most 36 free RAM sites a row against 40 and 48).
      - medium
-     - Not changed, because no layout within the core region does better.
-       The B runs must be read for the product and accumulate paths of
-       partitions 8 to 15 before the layout is kept, and the multipliers of
-       each group can then be bound beside its RAMs, row 58 shared as far as
-       it goes.
+     - Made in commit ba04639 (DR-64): every multiplier of B is bound in the
+       multiplier row nearest its partition's RAMs, row 58 shared by groups 2
+       and 3 and reaching the five sites left of x 37 that it needs. The
+       product paths of partitions 8 to 15 are read on the routed B runs.
      - site run of the core region
    * - DR-53
      - With the core out of the MAC and SDRAM regions, every boundary bit
@@ -787,3 +786,147 @@ region of the locked runs and held data inputs: review runs*.
        clock that the report names is not compared with the cone.
      - A on seed 1: 94 inputs classed, the report naming the held clock in
        each (sdram_clk 92, tx_clk 2)
+
+Drain port boxes and bound multipliers
+======================================
+
+The floorplan change that followed the third locked series was read against
+this specification, the floorplan document and the release flow: each drain
+port's frame buffers bound next to its transmit MAC and its logic held to a
+box beside them, B's multipliers bound in the multiplier row nearest each
+partition's RAMs, router2 for B, and flip-flops following their DI driver
+into its region. No full-size run was made for the review. The runs named in
+the last column are those of *Drain port boxes, bound multipliers and router2:
+review runs*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 9 32 16
+
+   * - ID
+     - Case worked through
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-61
+     - B's release runs route with router2. Every router2 run on a full-size
+       image in the full-size record stalled (17,198 to 46,583 wires still
+       overused after 6 to 22 iterations, falling by about 1% an iteration
+       or rising again), and none has run on the new floorplan. router2
+       gives up only after 1,000 iterations, about a week at the second
+       series' rate, and the release rule has no time limit, so one stalled B
+       run holds ``make release`` without a result.
+       ``scripts/route_progress.py`` cannot read its log.
+     - high
+     - Made in commit ba04639: B routes with router1 again, and every release
+       run fails after 330 minutes (``RELEASE_TIME_LIMIT``, in the settings
+       but not in the stamp, since it does not change a finished run).
+       router2 was not tried again on the new floorplan.
+     - router2 runs of the second, fifth and eighth full-size series
+   * - DR-62
+     - The eight frame buffer RAMs are written in sdram_clk from one set of
+       scheduler registers, each address bit driving eight RAMs and each data
+       bit four. The RAMs are now fixed at x 4 to 35 in rows 22 and 82, and
+       their data come from ``mem_read_data`` at x 116 to 124. That is 112
+       columns in three sdram_clk cycles, the last of which must reach rows
+       22 and 82 at once. sdram_clk failed on every seed of the third
+       series.
+     - medium
+     - Open. The A runs of the fifth locked series (buffers in rows 22 and
+       82) give the routed slack at the buffer inputs. If it fails, the
+       buffers go to row 46, or each port gets its own write registers.
+     - pre-place runs of A and B, and the routed slack at the buffer RAM
+       inputs on the first locked runs
+   * - DR-63
+     - The buffer sort takes rows from the MAC centroid at full weight and
+       columns at half weight, port by port. Ports 0 and 1 get the four free
+       RAM sites of row 22 inside ``shell_mac``, which the floorplan keeps
+       closed to the core, and port 1 is left with x 4 and 6, 31 to 33
+       columns from its box. Its read address and read data then cross the
+       MAC region, while the 15 free sites of row 46 stay unused. The choice
+       is the same on every seed and in A and B.
+     - medium
+     - Open, decided with DR-62 on the routed A runs of the fifth locked
+       series.
+     - pre-place runs of A and B
+   * - DR-64
+     - In row 58, partitions 8 to 11 are bound first and 12 to 15 take the
+       runs that are left. Partitions 13 and 14 get multipliers up to 27 and 30 columns
+       from their RAM centre (all five of partition 14 right of its RAMs),
+       and partition 15 gets none. With one free core site left in row 58,
+       at least four of its products come from row 34 or 10, 48 rows or more
+       from its RAMs, and the route there and back falls in one core_clk
+       cycle before the product registers. DR-52 asked for the product paths
+       to be read before binding.
+     - medium
+     - Made in commit ba04639: groups 2 and 3 take one window of 40 sites of
+       row 58 in order of RAM centre, x 31 to 119, each partition within 19
+       columns of its RAM centre, and in rows 10 and 34 each partition takes
+       the run of five nearest its own RAMs (within 10 columns). All 80
+       multipliers of B are bound.
+     - pre-place run of B (75 of 80 bound) and the window worked on the
+       site list of row 58
+   * - DR-65
+     - router2 has fewer timing heuristics than router1, according to the
+       pull request that brought it into nextpnr, and its timing-driven
+       rip-up is off unless ``router/tmg_ripup`` is set. Neither router
+       repairs hold. B under router2 cannot be compared with A under router1,
+       and a failing B figure cannot be put on either the placement or the
+       router. In the router2 source that was read, the quadrant pass starts
+       four threads whatever ``--threads`` says.
+     - low
+     - None needed while B routes with router1 (DR-61).
+     - none
+   * - DR-66
+     - 24 carry chains of A (24 of B), six in each drain port, have their
+       named cells in the port's box and the four carry cells that the packer
+       adds at their ends in the core region. The legaliser tests every cell
+       of a cluster against its own region and each box lies within the core
+       region, so the chain is still placed in the box. DR-56 no longer
+       holds, since a core chain can now span two regions.
+     - low
+     - Open. The chains are placed in the boxes, which lie within the core
+       region.
+     - pre-place runs of A and B
+   * - DR-67
+     - The floorplan document still describes ``DRAIN_OPEN``, says that the
+       multipliers of B are not bound and that the free sites of the MAC
+       region are closed to the core, and mentions neither the boxes nor the
+       router of each image. The README still names ``DRAIN_OPEN`` in its
+       stamp note and says that the drain ports may take MAC region sites.
+       No RTL, flow, script, test or mutation file refers to ``DRAIN_OPEN``.
+     - low
+     - Made: the floorplan document describes the boxes, the buffer sites and
+       the multiplier binding, and the README no longer names
+       ``DRAIN_OPEN``.
+     - ``git grep DRAIN_OPEN``
+   * - DR-68
+     - Boxes of ports 0 and 1 overlap in rows 15 to 23 and those of ports 2
+       and 3 in rows 74 to 84, and the shell holds 435, 270, 0 and 21 of the
+       LUT sites of boxes 0 to 3 in ``shell_registers``. The boxes keep 1,965
+       to 2,400 free LUT sites each, and the two overlapping pairs 2,893 and
+       3,019 for about 630 LUT cells, so no box is short of sites for its
+       port. The printed box size counts every bel, shell sites included.
+     - none
+     - None needed. The printed size could give the free LUT and flip-flop
+       sites instead.
+     - pre-place runs of A and B
+   * - DR-69
+     - The rule that moves a flip-flop fed on DI into its LUT's region now
+       applies to the core. It moved 86 flip-flops in A and in B, every one
+       an ``out_data`` register of the core's drain slices, from the core
+       region into the box of its port. None left a box and none was
+       released.
+     - none
+     - None needed.
+     - pre-place runs of A and B
+   * - DR-70
+     - The stamp of every release run now holds its router, and that of
+       every locked run its closed regions, ``DRAIN_BOX`` and
+       ``MULTIPLIER_BIND``, which are all the settings that the commit adds.
+       The box and row constants sit in a stamped file. The golden stamp
+       changed too, so its image and the shell list are built again first.
+     - none
+     - None needed for the new settings. DR-54 stays open for
+       ``CORE_REGION``, ``LOCK_CLASSES`` and ``LOCK_METHOD``.
+     - the stamp rule of the Makefile read
