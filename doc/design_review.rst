@@ -832,9 +832,11 @@ review runs*.
        22 and 82 at once. sdram_clk failed on every seed of the third
        series.
      - medium
-     - Open. The A runs of the fifth locked series (buffers in rows 22 and
-       82) give the routed slack at the buffer inputs. If it fails, the
-       buffers go to row 46, or each port gets its own write registers.
+     - Made in commit 0f1c0b9 in part: the buffers take only RAM sites left
+       of x 37 outside the shell regions, rows 46 (ports 0 and 1) and 82
+       (ports 2 and 3), as in the third locked series, where no buffer
+       write path failed. The write registers are still shared by the
+       eight RAMs.
      - pre-place runs of A and B, and the routed slack at the buffer RAM
        inputs on the first locked runs
    * - DR-63
@@ -846,8 +848,9 @@ review runs*.
        MAC region, while the 15 free sites of row 46 stay unused. The choice
        is the same on every seed and in A and B.
      - medium
-     - Open, decided with DR-62 on the routed A runs of the fifth locked
-       series.
+     - Made in commit 0f1c0b9 (DR-62): no buffer is bound in the MAC region,
+       and every port's buffers are at x 28 to 35, 1 to 9 columns from its
+       box. The pairs are still chosen port by port.
      - pre-place runs of A and B
    * - DR-64
      - In row 58, partitions 8 to 11 are bound first and 12 to 15 take the

@@ -143,8 +143,10 @@ def bind_multipliers(ctx, centres, taken):
                   f"x {chosen[0][0]} to {chosen[-1][0]}")
 
 
-# The frame buffers of port p take the free RAM sites left of the core that
-# are nearest the transmit MAC of port p, and the port's logic a box of
+# The frame buffers of port p take the free RAM sites left of the core and
+# outside the shell regions (rows 46 and 82) that are nearest the transmit
+# MAC of port p. In row 22, inside the MAC region, one set of write
+# registers had to reach rows 22 and 82 at once. The port's logic takes a box of
 # BOX_COLUMNS by BOX_ROWS tiles from the core's left edge, centred on the
 # rows between the MAC and the buffers. Returns the boxes.
 def bind_drain_buffers(ctx, taken, locations):
@@ -167,7 +169,7 @@ def bind_drain_buffers(ctx, taken, locations):
                            f"frame buffers of ports {sorted(buffers)}")
     free = []
     for bel in ctx.getBels():
-        if ctx.getBelType(bel) == "DP16KD" and str(bel) not in taken and ctx.getBelLocation(bel).x <= WEST_X:
+        if ctx.getBelType(bel) == "DP16KD" and str(bel) not in taken and west_site(ctx, bel) and open_site(ctx, bel):
             location = ctx.getBelLocation(bel)
             free.append((location.x, location.y, bel))
     for port in sorted(buffers):
