@@ -832,7 +832,7 @@ review runs*.
        22 and 82 at once. sdram_clk failed on every seed of the third
        series.
      - medium
-     - Made in commit 0f1c0b9 in part: the buffers take only RAM sites left
+     - Made in commit a58f787 in part: the buffers take only RAM sites left
        of x 37 outside the shell regions, rows 46 (ports 0 and 1) and 82
        (ports 2 and 3), as in the third locked series, where no buffer
        write path failed. The write registers are still shared by the
@@ -848,7 +848,7 @@ review runs*.
        MAC region, while the 15 free sites of row 46 stay unused. The choice
        is the same on every seed and in A and B.
      - medium
-     - Made in commit 0f1c0b9 (DR-62): no buffer is bound in the MAC region,
+     - Made in commit a58f787 (DR-62): no buffer is bound in the MAC region,
        and every port's buffers are at x 28 to 35, 1 to 9 columns from its
        box. The pairs are still chosen port by port.
      - pre-place runs of A and B
