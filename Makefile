@@ -358,7 +358,7 @@ lock_input = $(if $(filter golden/seed$(SEED),$(1)),,$(RELEASE)/shell_cells.txt)
 core_closed = $(CORE_CLOSED_$(firstword $(subst /, ,$(1))))
 image_setting = $($(1)_$(firstword $(subst /, ,$(2))))
 locked_settings = $(if $(call lock_input,$(1)),$(LOCKED_PLACER_FLAGS) closed:$(call core_closed,$(1)) \
-    drain_box:$(call image_setting,DRAIN_BOX,$(1)) multiplier_bind:$(call image_setting,MULTIPLIER_BIND,$(1)))
+    drain_buffers:$(call image_setting,DRAIN_BUFFERS,$(1)) multiplier_bind:$(call image_setting,MULTIPLIER_BIND,$(1)))
 
 $(RELEASE)/%/pnr.hash: $(BUILD)/synth/top_$$(firstword $$(subst /, ,$$*)).json $$(call lock_input,$$*) FORCE
 	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(PNR_FLAGS) $(call placer,$*) $(RELEASE_THREADS) router:$(call image_setting,ROUTER,$*) $(call locked_settings,$*)" $(LPF) flow/constant_inputs.py flow/regions.py \
@@ -369,7 +369,7 @@ $(RELEASE)/%/routed.json: $(RELEASE)/%/pnr.hash
 	@mkdir -p $(@D)
 	@git describe --always --dirty > $(@D)/commit
 	-start=$$(date +%s); SHELL_CELLS=$(call lock_input,$*) CORE_CLOSED="$(call core_closed,$*)" \
-	    DRAIN_BOX=$(call image_setting,DRAIN_BOX,$*) MULTIPLIER_BIND=$(call image_setting,MULTIPLIER_BIND,$*) \
+	    DRAIN_BUFFERS=$(call image_setting,DRAIN_BUFFERS,$*) MULTIPLIER_BIND=$(call image_setting,MULTIPLIER_BIND,$*) \
 	    timeout $(RELEASE_TIME_LIMIT) nextpnr-ecp5 $(PNR_FLAGS) --placer $(call placer,$*) --router $(call image_setting,ROUTER,$*) \
 	    $(if $(call lock_input,$*),$(LOCKED_PLACER_FLAGS)) \
 	    --seed $(subst seed,,$(lastword $(subst /, ,$*))) --threads $(RELEASE_THREADS) \

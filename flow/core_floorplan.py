@@ -2,7 +2,7 @@ import os
 import re
 
 from partitions import MULTIPLIER, MULTIPLIERS, PER_PARTITION, RAM, ROWS
-from regions import REGIONS, contains, follow_slice_drivers
+from regions import REGIONS, contains
 
 CORE_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "ALU54B")
 # shell regions closed to the core, set for each image in the flow settings
@@ -16,19 +16,17 @@ CLOSED = tuple(os.environ.get("CORE_CLOSED", "shell_mac shell_sdram").split())
 WEST_X = max(x1 for _, _, x1, _ in REGIONS["shell_mac"])
 WEST_USERS = re.compile(r"^core\.u_core\.(drain\.ports\[\d+\]|registers)\.")
 
-# Each drain port's frame buffer RAMs take the free RAM sites left of the core
-# nearest the transmit MAC of its port, and its logic a box of core sites
-# beside them (DRAIN_BOX=1). Left to the placer, a port's 590 cells were
-# squeezed between the partitions and spread over the core's height, and
-# tx_clk fell to 94.56 MHz on A in the third locked series (advance to the
-# frame word enables, -2.57 ns). Opening the free sites of the MAC region to
-# the ports instead made the placer's refinement about 50 times slower.
-DRAIN_BOX = os.environ.get("DRAIN_BOX", "0") == "1"
-DRAIN_PORT = re.compile(r"^core\.u_core\.drain\.ports\[(\d+)\]\.(port|port_copy|buffer)\.")
+# Each drain port's frame buffer RAMs are bound to the free RAM sites left of
+# the core nearest the transmit MAC of its port (DRAIN_BUFFERS=1). Left to
+# the placer, a port's 590 cells spread over the core's height, and tx_clk
+# fell to 94.56 MHz on A in the third locked series (advance to the frame word
+# enables, -2.57 ns). Two ways of holding the port logic itself near its MAC
+# failed in the placer: free sites of the MAC region made its refinement about
+# 50 times slower, and a box of core sites beside the buffers, shared with the
+# core or not, kept the strict legaliser from finishing.
+DRAIN_BUFFERS = os.environ.get("DRAIN_BUFFERS", "0") == "1"
 DRAIN_BUFFER = re.compile(r"^core\.u_core\.drain\.ports\[(\d+)\]\.buffer\.")
 TRANSMIT = re.compile(r"^u_shell\.port\[(\d+)\]\.u_mac_port\.u_transmit\.")
-BOX_COLUMNS = 20
-BOX_ROWS = 16
 
 # Variant B's five multipliers of a partition are bound in the multiplier row
 # nearest its RAM row (MULTIPLIER_BIND=1), near the columns of its RAMs. The
@@ -146,13 +144,10 @@ def bind_multipliers(ctx, centres, taken):
 # The frame buffers of port p take the free RAM sites left of the core and
 # outside the shell regions (rows 46 and 82) that are nearest the transmit
 # MAC of port p. In row 22, inside the MAC region, one set of write
-# registers had to reach rows 22 and 82 at once. The port's logic takes a box of
-# BOX_COLUMNS by BOX_ROWS tiles from the core's left edge, centred on the
-# rows between the MAC and the buffers. Returns the boxes.
+# registers would have to reach rows 22 and 82 at once.
 def bind_drain_buffers(ctx, taken, locations):
-    boxes = {}
-    if not DRAIN_BOX:
-        return boxes
+    if not DRAIN_BUFFERS:
+        return
     transmit = {}
     for name, cell in ctx.cells:
         match = TRANSMIT.match(name)
@@ -179,55 +174,33 @@ def bind_drain_buffers(ctx, taken, locations):
         chosen, free = free[:len(buffers[port])], free[len(buffers[port]):]
         for name, (_, _, bel) in zip(sorted(buffers[port]), chosen):
             ctx.cells[name].setAttr("BEL", str(bel))
-        middle = round((y + sum(site[1] for site in chosen) / len(chosen)) / 2)
-        top = max(0, middle - BOX_ROWS // 2)
-        boxes[port] = (WEST_X + 1, top, WEST_X + BOX_COLUMNS, top + BOX_ROWS - 1)
         print(f"core_floorplan: drain port {port}, transmit MAC at {x:.0f}/{y:.0f}, frame buffers at "
-              f"{' '.join(f'{site[0]}/{site[1]}' for site in chosen)}, logic box {boxes[port]}")
-    return boxes
+              f"{' '.join(f'{site[0]}/{site[1]}' for site in chosen)}")
 
 
 # The regions are built from single sites on the corner tile 0/0, which has
-# none of these sites. A flip-flop fed on DI by a LUT takes the LUT's region.
-def constrain_core(ctx, shell_prefix, shell_chain_ends, boxes, locations):
-    regions = ["core", "core_west"] + [f"drain_port{port}" for port in sorted(boxes)]
+# none of these sites.
+def constrain_core(ctx, shell_prefix, shell_chain_ends):
+    regions = ("core", "core_west")
     for region in regions:
         ctx.createRectangularRegion(region, 0, 0, 0, 0)
     sizes = {region: 0 for region in regions}
     for bel in ctx.getBels():
         if ctx.getBelType(bel) not in CORE_TYPES or not open_site(ctx, bel):
             continue
-        location = ctx.getBelLocation(bel)
-        chosen = ["core_west"] + ([] if west_site(ctx, bel) else ["core"])
-        for port, (x0, y0, x1, y1) in boxes.items():
-            if x0 <= location.x <= x1 and y0 <= location.y <= y1 and not west_site(ctx, bel):
-                chosen.append(f"drain_port{port}")
-        for region in chosen:
+        for region in ["core_west"] + ([] if west_site(ctx, bel) else ["core"]):
             ctx.addBelToRegion(region, bel)
             sizes[region] += 1
 
-    steered = {}
+    counts = {region: 0 for region in regions}
     for name, cell in ctx.cells:
         if cell.type not in CORE_TYPES or name.startswith(shell_prefix) or name in shell_chain_ends:
             continue
         if "BEL" in cell.attrs:
             continue
-        match = DRAIN_PORT.match(name)
-        if match and int(match.group(1)) in boxes:
-            steered[name] = f"drain_port{match.group(1)}"
-        elif cell.type == "DP16KD" and WEST_USERS.match(name):
-            steered[name] = "core_west"
-        else:
-            steered[name] = "core"
-    followers = follow_slice_drivers(ctx, steered)
-    counts = {region: 0 for region in regions}
-    for name, region in steered.items():
+        region = "core_west" if cell.type == "DP16KD" and WEST_USERS.match(name) else "core"
         ctx.constrainCellToRegion(name, region)
         counts[region] += 1
     print(f"core_floorplan: {counts['core']} core cells kept to {sizes['core']} sites outside "
           f"{', '.join(CLOSED)} and the RAM and multiplier sites left of x {WEST_X + 1}, "
-          f"{counts['core_west']} drain and counter RAMs to those and the RAM sites left of x {WEST_X + 1}, "
-          f"{followers} flip-flops moved to the region of their DI driver")
-    for port in sorted(boxes):
-        print(f"core_floorplan: drain port {port}: {counts[f'drain_port{port}']} cells in a box of "
-              f"{sizes[f'drain_port{port}']} sites")
+          f"{counts['core_west']} drain and counter RAMs to those and the RAM sites left of x {WEST_X + 1}")

@@ -157,5 +157,5 @@ if os.environ.get("CORE_REGION", "1") == "1":
     centres = bind_partition_rams(ctx, taken)
     if centres:
         bind_multipliers(ctx, centres, taken)
-    boxes = bind_drain_buffers(ctx, taken, locations)
-    constrain_core(ctx, SHELL_PREFIX, shell_chain_ends, boxes, locations)
+    bind_drain_buffers(ctx, taken, locations)
+    constrain_core(ctx, SHELL_PREFIX, shell_chain_ends)

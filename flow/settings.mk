@@ -15,11 +15,10 @@ LOCKED_PLACER_FLAGS :=
 CORE_CLOSED_golden := shell_mac shell_sdram
 CORE_CLOSED_a := shell_mac shell_sdram
 CORE_CLOSED_b := shell_mac
-# each drain port's frame buffers bound next to its transmit MAC and its
-# logic kept to a box beside them (flow/core_floorplan.py)
-DRAIN_BOX_golden := 0
-DRAIN_BOX_a := 1
-DRAIN_BOX_b := 1
+# each drain port's frame buffers bound next to its transmit MAC
+DRAIN_BUFFERS_golden := 0
+DRAIN_BUFFERS_a := 1
+DRAIN_BUFFERS_b := 1
 # variant B's multipliers bound in the multiplier row nearest each
 # partition's RAMs
 MULTIPLIER_BIND_golden := 0
