@@ -797,7 +797,9 @@ box beside them, B's multipliers bound in the multiplier row nearest each
 partition's RAMs, router2 for B, and flip-flops following their DI driver
 into its region. No full-size run was made for the review. The runs named in
 the last column are those of *Drain port boxes, bound multipliers and router2:
-review runs*.
+review runs*. The boxes were dropped afterwards in commit cf63461, because
+they kept the static placer's strict legaliser from finishing, so DR-66, DR-68
+and DR-69 no longer apply.
 
 .. list-table::
    :header-rows: 1

@@ -122,19 +122,19 @@ only the shell bound the placer put cache logic there, far from the cache RAMs.
 
 Each drain port's two frame buffer RAMs are bound to the free RAM sites left
 of x 37 and outside the shell regions (rows 46 and 82) nearest the transmit
-MAC of its port, and the port's logic is held to a box of the core sites 20
-columns wide (x 37 to 56) and 16 rows high, centred between that MAC and its
-buffers (``DRAIN_BOX_<image>``). Other core cells may use the box. With the
-shell of the golden image on seed 1 this gives:
+MAC of its port (``DRAIN_BUFFERS_<image>``). The port's logic is left to the
+placer, because a box of core sites for it kept the static placer's strict
+legaliser from finishing. With the shell of the golden image on seed 1 the
+buffers are placed as follows.
 
-====  ====================  =================  ==================
-Port  Transmit MAC (x/y)    Frame buffers      Logic box (rows)
-====  ====================  =================  ==================
-0     11/23                 35/46, 33/46       27 to 42
-1     28/11                 31/46, 28/46       20 to 35
-2     30/83                 35/82, 33/82       74 to 89
-3     9/72                  31/82, 28/82       69 to 84
-====  ====================  =================  ==================
+====  ====================  =================
+Port  Transmit MAC (x/y)    Frame buffers
+====  ====================  =================
+0     11/23                 35/46, 33/46
+1     28/11                 31/46, 28/46
+2     30/83                 35/82, 33/82
+3     9/72                  31/82, 28/82
+====  ====================  =================
 
 ==============================  ==========  ===========  =====================
 Core sites in the locked runs   RAM sites   Multipliers  Used by

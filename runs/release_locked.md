@@ -153,3 +153,28 @@ the free RAM sites left of the core nearest its transmit MAC, and its logic is h
 columns by 16 rows beside them, so that a port no longer spreads over the core's height. The same commit binds
 75 of B's 80 multipliers in the multiplier row nearest each partition's RAM row and routes B with router2, since
 router1 had not finished any B run of the third series.
+
+## Fifth series: drain port boxes in the strict legaliser
+
+Commit 122424b bound each drain port's frame buffers next to its transmit MAC and held the port's logic to a box
+of core sites 20 columns by 16 rows beside them. Its release run (clean clone, golden, A and B on seeds 1 to 4)
+reached the static placer's strict legalisation about four minutes after the start of each run and was still in
+it 22 minutes later on all eight A and B runs, with `Strict legalising 48321 cells...` (A) or `51060` (B) as the
+last line. An A run on seed 1 without the box, started earlier from the same netlist, had passed legalisation and
+was routing. The release run was stopped, and A was placed alone on seed 1 (two threads, no routing) with one
+change at a time:
+
+| Layout of the drain ports | Strict legalisation |
+|---|---|
+| no binding, no box | finished in under two minutes, refinement followed |
+| buffers bound in rows 46 and 82, no box | finished in under two minutes |
+| box 20 by 16, carry cells outside the box | not finished after 17 minutes |
+| box 20 by 16, the packer's carry end cells in the box with their chain | not finished after 17 minutes |
+| box 30 by 30 | not finished after 17 minutes |
+| box 30 by 30, carry cells outside the box | not finished after 17 minutes |
+| box 12 by 14 closed to every other core cell | not finished after 5 minutes |
+
+The stall follows the box itself, not its size, its carry chains or other core cells competing for its sites.
+The static placer's analytic stage does not see region constraints, and the cause inside the legaliser was not
+found. Commit cf63461 drops the boxes and keeps the buffer binding, and the release run was started again on it.
+Each drain port's logic is again left to the placer, so the tx_clk spread of the third series may return.
