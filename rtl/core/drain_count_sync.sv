@@ -31,13 +31,21 @@ module drain_count_sync #(
 
   assign decoded = gray_synced ^ (gray_synced >> 1) ^ (gray_synced >> 2) ^ (gray_synced >> 3);
 
+  // decode, step and sum in separate cycles, since the count sits by the
+  // register block and its synchronizer may be far from it
+  logic [3:0] decoded_held, step;
+
   always_ff @(posedge destination_clk) begin
     if (destination_reset) begin
+      decoded_held <= '0;
       seen <= '0;
+      step <= '0;
       count <= '0;
     end else begin
-      seen <= decoded;
-      count <= count + WIDTH'(4'(decoded - seen));
+      decoded_held <= decoded;
+      seen <= decoded_held;
+      step <= decoded_held - seen;
+      count <= count + WIDTH'(step);
     end
   end
 

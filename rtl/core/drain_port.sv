@@ -59,7 +59,8 @@ module drain_port #(
   logic        primed;
   logic [2:0]  prime_count;
   logic [2:0]  byte_select;
-  logic        load, start, start_ready, frame_end, advance;
+  logic        load, start, start_ready, frame_end, advance, advance_held;
+  logic [63:0] word;
   logic [7:0]  next_byte;
 
   // A frame starts from a registered check, which misses the cycle after a
@@ -90,8 +91,12 @@ module drain_port #(
   // the first four bytes are the sequence count
   logic [1:0] header_index;
 
+  // The word is loaded a cycle after advance, so that the 64 enables come
+  // from a register. In that cycle its first byte is taken from fetched,
+  // which holds the word until the fourth edge after advance.
   assign header_index = 2'd3 - byte_select[1:0];
-  assign next_byte = in_header ? sequence_count[8 * header_index +: 8] : current[8 * (7 - byte_select) +: 8];
+  assign word = advance_held ? fetched : current;
+  assign next_byte = in_header ? sequence_count[8 * header_index +: 8] : word[8 * (7 - byte_select) +: 8];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -114,6 +119,7 @@ module drain_port #(
       in_header <= 1'b0;
       fetch_start <= 1'b0;
       fetch_next <= 1'b0;
+      advance_held <= 1'b0;
       current <= '0;
       primed <= 1'b0;
       prime_count <= '0;
@@ -129,6 +135,7 @@ module drain_port #(
       resend_started <= 1'b0;
       fetch_start <= start && port_up;
       fetch_next <= advance;
+      advance_held <= advance;
       start_ready <= !start && !active && full[send_slot] && !sending[send_slot] && !waiting[send_slot];
 
       // a frame whose port is down when its turn comes is given back unsent
@@ -159,10 +166,8 @@ module drain_port #(
 
       // words in
       if (active && !primed) prime_count <= prime_count + 3'd1;
-      if (advance) begin
-        current <= fetched;
-        primed <= 1'b1;
-      end
+      if (advance) primed <= 1'b1;
+      if (advance_held) current <= fetched;
 
       // bytes out
       if (!drain_valid || drain_ready) drain_valid <= 1'b0;
