@@ -47,6 +47,20 @@ drain_no_end_of_run|spill_drain|core/drain_scheduler.sv|s#candidate_end_of_run <
 drain_marker_port_0|spill_drain|core/drain_scheduler.sv|s#marker_due <= port_up;#marker_due <= 4'"'"'b0001;#
 drain_no_resend|spill_drain|core/drain_port.sv|s#if ((sending\[s\] || waiting\[s\]) \&\& !port_up) lost\[s\] <= 1'"'"'b1;#if (1'"'"'b0) lost[s] <= 1'"'"'b1;#
 drain_short_window|spill_drain|core/drain_port.sv|s#parameter int WINDOW = 504#parameter int WINDOW = 100#
+drain_port_first_byte_from_current|drain_port|core/drain_port.sv|s#assign word = advance_held ? fetched : current;#assign word = current;#
+drain_port_word_two_cycles_late|drain_port|core/drain_port.sv|s#advance_held <= advance;#advance_held <= fetch_next;#
+drain_port_word_needs_ready|drain_port|core/drain_port.sv|s#if (advance_held) current <= fetched;#if (advance_held \&\& load) current <= fetched;#
+drain_port_word_every_cycle|drain_port|core/drain_port.sv|s#if (advance_held) current <= fetched;#current <= fetched;#
+drain_port_sequence_little_endian|drain_port|core/drain_port.sv|s#assign header_index = 2'"'"'d3 - byte_select\[1:0\];#assign header_index = byte_select[1:0];#
+drain_port_unsent_counted|drain_port|core/drain_port.sv|s#release_started\[send_slot\] <= 1'"'"'b0;#release_started[send_slot] <= 1'"'"'b0;\n          sequence_count <= sequence_count + 32'"'"'d1;#
+drain_port_unsent_not_lost|drain_port|core/drain_port.sv|s#release_lost\[send_slot\] <= 1'"'"'b1;#release_lost[send_slot] <= 1'"'"'b0;#
+drain_port_window_short|drain_port|core/drain_port.sv|s#parameter int WINDOW = 504#parameter int WINDOW = 494#
+count_sync_step_lost|drain_count_sync|core/drain_count_sync.sv|s#seen <= decoded_held;#seen <= decoded;#
+count_sync_step_twice|drain_count_sync|core/drain_count_sync.sv|s#step <= decoded_held - seen;#step <= decoded - seen;#
+count_sync_one_per_change|drain_count_sync|core/drain_count_sync.sv|s#step <= decoded_held - seen;#step <= 4'"'"'(decoded_held != seen);#
+count_sync_gray_not_decoded|drain_count_sync|core/drain_count_sync.sv|s#decoded_held <= decoded;#decoded_held <= gray_synced;#
+count_sync_count_not_cleared|drain_count_sync|core/drain_count_sync.sv|/count <= '"'"'0;/d
+count_sync_decode_not_reset|drain_count_sync|core/drain_count_sync.sv|/decoded_held <= '"'"'0;/d
 reset_busy_without_group|clock_reset|shell/clock_reset.sv|s#request_busy || group_busy_seen;#request_busy;#
 reset_epoch_per_cycle|clock_reset|shell/clock_reset.sv|s#else if (core_reset \&\& !core_reset_before) epoch#else if (core_reset) epoch#
 lockstep_channel1_read_late|sdram_lockstep|shell/sdram_lockstep.sv|s#^  logic \[63:0\] return_data;#  logic [63:0] return_data;\n  logic [31:0] channel1_late;#;s#return_data <= {read_word\[1\], read_word\[0\]};#channel1_late <= read_word[1];\n    return_data <= {channel1_late, read_word[0]};#

@@ -26,6 +26,9 @@ crossbar|crossbar_tb|core/crossbar.sv|
 crossbar_random_start|crossbar_tb|core/crossbar.sv|--x-initial unique|+verilator+rand+reset+2
 row_parser|parser_tb|core/row_parser.sv|
 spill_drain|spill_drain_tb|core/spill_drain.sv|
+drain_port|drain_port_tb|core/drain_port.sv|
+drain_count_sync|drain_count_sync_tb|core/drain_count_sync.sv|
+drain_count_sync_slow_source|drain_count_sync_tb|core/drain_count_sync.sv|-GSOURCE_PERIOD=10.667 -GDESTINATION_PERIOD=8.0
 clock_reset|clock_reset_tb|shell/clock_reset.sv|
 sdram_lockstep|sdram_lockstep_tb|shell/sdram_lockstep.sv|tb/tb_report.sv tb/sdram_model.sv
 sdram_lockstep_skew|sdram_lockstep_tb|shell/sdram_lockstep.sv|-GCHANNEL1_DELAY=11.0 tb/tb_report.sv tb/sdram_model.sv

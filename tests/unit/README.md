@@ -49,6 +49,8 @@ fault whose pattern no longer matches the RTL counts as missed.
 | `crossbar_random_start` | `crossbar` with its registers started from random values | DR-35 |
 | `row_parser` | `row_parser` | DR-10, DR-15 |
 | `spill_drain` | `spill_drain` with a block memory model | DR-04, DR-13, DR-14, DR-17 |
+| `drain_port` | `drain_port` with `sdp_ram_registered` as its frame buffer | |
+| `drain_count_sync`, `drain_count_sync_slow_source` | `drain_count_sync`, source at 125 MHz and destination at 93.75 MHz, and the reverse | |
 | `clock_reset` | `clock_reset` with the PLL model of `tb/ecp5_sim` | |
 | `sdram_lockstep` | `sdram_lockstep` with two SDRAM models of `tb/sdram_model.sv`, equal board delays | |
 | `sdram_lockstep_skew` | as above, channel 1 read one clock later | |
@@ -306,6 +308,75 @@ lookup keeps closed, a resend of a frame table entry that is not lost, two frees
 less than three cycles apart, a partition scheduled again within two cycles and
 a drain scan that does not step by one partition a cycle.
 
+### drain_port
+
+Frames of random words are written into the frame buffer in sdram_clk, slot
+after slot in turn, and each slot is handed over by its toggle with the length
+and resend flag held beside it. A slot is refilled once its release has passed
+two sdram_clk stages, and while it is empty its held length and flag take random
+values. Bytes 0 to 3 of word 0 are random as well and must never be sent.
+
+A frame of L bytes must come out as the port's sequence count, big-endian,
+followed by bytes 4 to L − 1 of its words with the most significant byte first.
+The sequence count is the number of frames sent on the port since the last
+reset. `drain_last` must be high on byte L − 1 only, and `drain_length` must
+equal L on every byte. `drain_valid` must stay high from the first byte of a
+frame to its last, and the first byte must be offered at the sixth tx_clk edge
+after the edge that raises `frame_started`. The rules for the release of a slot
+are:
+
+- A sent frame releases its slot with `release_started` set, no earlier than
+  500 and no later than 516 cycles after its last byte.
+- `release_lost` must be set when `port_up` was low at any edge from the first
+  byte to the release, and clear when it was high from the start of the frame
+  to the release.
+- A slot whose turn comes while `port_up` is low is given back at once, with
+  `release_lost` set, `release_started` clear and no byte sent.
+- The release flags change only in the cycle in which their toggle flips.
+
+Every lost frame is handed over again with its resend flag set, and
+`resend_started` must come with `frame_started` exactly for those frames.
+
+| Case | Purpose |
+|---|---|
+| every length from 1 to 24 bytes three times, ready 70% | frames that end inside word 0, at 8 and at 16 bytes |
+| drain lengths 16 + 24R and ten of 1,360 bytes, ready always high | a byte in every cycle, frames back to back from both slots |
+| ready low for 1 to 3 cycles from the last byte of every word, from the first byte of every word, from both, and with ready 80% | stalls at word boundaries |
+| ready 50%, 20% and every other cycle | random stalls |
+| `port_up` low for 3,000 cycles with four frames queued | slots given back unsent, then resent |
+| 40 pulls of 1 to 400 cycles during 150 frames | frames lost on the wire and in the window |
+| a reset of both sides in mid-traffic, then 40 frames | sequence count from 0 after a reset |
+
+A stall on the last byte of a word begins in the cycle after the port loads
+that byte, when the next word is being taken. The bench fails if it has seen no
+frame below 8 bytes, of 8 or of 16 bytes, fewer than ten of 1,000 bytes or more,
+fewer than 200 stall cycles on the last or on the first byte of a word, fewer
+than 20 frames back to back, five slots given back unsent, three lost frames or
+ten resends sent. The word address check inside `drain_port` stops the
+simulation with `$error`, which fails the bench. The bench passes with seeds 1
+to 11.
+
+### drain_count_sync
+
+Increments come at random rates from 5% to 100%, in runs of 1 to 40 and of 100
+to 1,000 with gaps, in every other cycle and in short bursts. Both clocks have
+3% jitter. In `drain_count_sync` up to two increments fall between destination
+edges, and in `drain_count_sync_slow_source` at most one.
+
+An increment taken at a source edge must be in `count` by the sixth destination
+edge after it. One edge is allowed for the first synchronizer stage to miss the
+new Gray value, and the two synchronizer stages and the decode, step and sum
+registers take one edge each. In simulation the first stage never misses, and
+the largest lag seen is five edges. `count` may never exceed the increments
+taken up to the edge that set it, and after the increments stop it must equal
+them.
+
+Forty core resets come in mid-traffic with increments running. The two resets
+are asserted within two cycles of each other, held for at least 16 cycles of
+each clock and released within two cycles of each other. `count` must read 0
+from the second destination edge of the reset and then count only what the
+source takes after it leaves reset. Both rows pass with seeds 1 to 11.
+
 ### clock_reset
 
 The bench writes `SOFT_RESET` twice, as one-cycle pulses in core_clk like those
@@ -478,6 +549,20 @@ give.
 | marker on port 0 only | spill_drain | port sent 0 markers |
 | lost frames never marked | spill_drain | offset never delivered after a pulled cable |
 | confirmation window of 100 cycles | spill_drain | offset never delivered after a pulled cable |
+| first byte of a word taken from `current` instead of `fetched` | drain_port | byte 8 of a 17-byte frame wrong |
+| frame word loaded two cycles after advance | drain_port | byte 8 of a 17-byte frame wrong |
+| frame word loaded only in a cycle that loads a byte | drain_port | byte 8 of a 19-byte frame wrong |
+| frame word loaded in every cycle | drain_port | byte 5 of a 19-byte frame wrong |
+| sequence count sent least significant byte first | drain_port | byte 0 of the second frame wrong |
+| sequence counted for a slot given back unsent | drain_port | byte 3 of the sequence count wrong after slots were given back unsent |
+| slot given back unsent without `release_lost` | drain_port | slot given back unsent without `release_lost` |
+| `WINDOW` of 494 cycles | drain_port | slot released 495 cycles after the last byte |
+| `seen` loaded from the decoder, so every step is 0 | drain_count_sync | increment missing after 6 destination edges |
+| step taken from the decoder, a cycle ahead of `seen` | drain_count_sync | count above the increments taken |
+| step of 1 for any change | drain_count_sync | increment missing after 6 destination edges |
+| Gray value summed without decoding | drain_count_sync | count above the increments taken |
+| count not cleared by the destination reset | drain_count_sync | count 64,347 during a destination reset |
+| decode register not cleared by the destination reset | drain_count_sync | count 13 after a core reset, above the 0 increments taken |
 | busy without the reset block's own busy level | clock_reset | busy low during a core reset |
 | `EPOCH` raised in every cycle of a core reset | clock_reset | `EPOCH` changed outside a core reset |
 | channel 1 read data taken one beat late | sdram_lockstep | read word wrong in bits 63:32 (channel 1) |
@@ -540,6 +625,11 @@ them out:
   `sdram_lockstep`. It only checks that the block then holds one of its
   possible contents, so a lockstep pair that dropped handed-over blocks would
   pass.
+- `drain_count_sync` is reset only together with its source, as every core
+  reset does. A destination reset with the source running would start the
+  count from the low four bits of the source's Gray count.
+- No drain frame is longer than 1,360 bytes, and `drain_port` is not run with
+  longer ones. Its sequence count does not reach the wrap at 2^32.
 - `sdram_lockstep` tries only a channel 1 read later than channel 0, and a
   failed calibration only on channel 1 with equal delays. `sdram_window` covers
   both channels and failures from the board delay, but without mixed traffic.
