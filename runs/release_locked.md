@@ -178,3 +178,40 @@ The stall follows the box itself, not its size, its carry chains or other core c
 The static placer's analytic stage does not see region constraints, and the cause inside the legaliser was not
 found. Commit cf63461 drops the boxes and keeps the buffer binding, and the release run was started again on it.
 Each drain port's logic is again left to the placer, so the tx_clk spread of the third series may return.
+
+## Sixth series: the registered frame length, the SDRAM region and the buffer binding
+
+These runs route A alone on seed 1 (one placer thread) beside the release runs, with the shell bound to the sites
+of the golden image on seed 1, whose shell cell list is the same file in every run of this series.
+
+| Run | RTL | Layout | core_clk | sdram_clk | tx_clk | rx clocks | Wall time |
+|---|---|---|---|---|---|---|---|
+| A, third series, seed 1 | 44f9049 | core out of the MAC and SDRAM regions | 92.96 | 117.86 | 94.56 | 146.28 to 159.85 | 148 min |
+| A, seed 1 | e3518ff | same, nothing of the drain bound | 91.65 | 132.31 | 111.57 | 148.15 to 159.95 | 97 min |
+| A, seed 1 | e3518ff | SDRAM region open to the core, drain buffers bound | 88.87 | 110.62 | 103.11 | met | 103 min |
+
+Registering the frame length a cycle before the handover (commit e3518ff) removed every sdram_clk failure of the
+third series, the memory write slice included, and sdram_clk now meets with 0.44 ns of slack. What is left on
+the committed seed is small:
+
+```
+== core_clk: period 10.67 ns, worst slack -0.24 ns, 10 failing endpoints
+        9   -0.24  core.u_core.drain.resend_count.count_TRELLIS_FF_Q_31.DI <- ...resend_count.seen_..._CCU2C_S1$CCU2_COMB1
+        1   -0.14  core.u_core.switch.slot_request_TRELLIS_FF_Q_55.DI <- core.u_core.switch.slot_full_...
+== tx_clk: period 8.00 ns, worst slack -0.96 ns, 5 failing endpoints
+        5   -0.96  core.u_core.drain.ports[1].port.current_TRELLIS_FF_Q_3.CE <- core.u_core.drain.ports[1].port.advance_LUT4_Z
+```
+
+The resend count path starts at its Gray synchronizer (78,28), decodes and subtracts in four LUTs spread down to
+(38,19) and ends in a 32-bit carry chain at (37 to 41,7), with 7.9 ns of routing. The tx_clk path runs from
+`active` (67,50) through three LUT levels at (46,21) and (56,41) to the frame word register at (78,4), again with
+most of its 8.4 ns in routing. Both are cells of one small block spread over tens of rows of a core that is 81%
+full. Opening the SDRAM region to the core made every clock worse, and the shell's own SDRAM paths failed
+(`u_sdram.channel0.second_next` -0.63 ns), so A keeps both regions closed.
+
+Commit a53b057 changes both blocks so that they tolerate the spread. The drain port loads its 64-bit frame word a
+cycle after `advance`, from a register, and takes the first byte of a word from `fetched` in that cycle, because
+`fetched` holds the word until the fourth edge after `advance`. The count synchronizers decode, take the step and
+add it in three cycles, which adds two core_clk cycles to a count's lag. Suites A, B and golden and the unit
+benches pass, and two unit benches written afterwards from the frame and count contracts (`drain_port`,
+`drain_count_sync`) pass and catch 14 planted faults.
