@@ -188,9 +188,10 @@ of the golden image on seed 1, whose shell cell list is the same file in every r
 |---|---|---|---|---|---|---|---|
 | A, third series, seed 1 | 44f9049 | core out of the MAC and SDRAM regions | 92.96 | 117.86 | 94.56 | 146.28 to 159.85 | 148 min |
 | A, seed 1 | e3518ff | same, nothing of the drain bound | 91.65 | 132.31 | 111.57 | 148.15 to 159.95 | 97 min |
-| A, seed 1 | e3518ff | SDRAM region open to the core, drain buffers bound | 88.87 | 110.62 | 103.11 | met | 103 min |
+| A, seed 1 | e3518ff | SDRAM region open to the core, drain buffers bound | 88.87 | 110.62 | 103.11 | 144.97 to 159.87 | 103 min |
 
-Registering the frame length a cycle before the handover (commit e3518ff) removed every sdram_clk failure of the
+`scripts/check_timing.py` finds no hold violation in either run. Registering the frame length a cycle before the
+handover (commit e3518ff) removed every sdram_clk failure of the
 third series, the memory write slice included, and sdram_clk now meets with 0.44 ns of slack. What is left on
 the committed seed is small:
 
