@@ -22,7 +22,7 @@ The reference manual is in `doc/`:
 | `doc/clocks_resets.rst` | clock sources and constraints, the PLL, every reset with its synchronizer and release order |
 | `doc/interface_budget.rst` | RGMII and SDRAM timing budgets, assumed figures marked |
 | `doc/floorplan.rst` | shell regions, partition layouts, the RAM and multiplier sites around them, placement pictures |
-| `doc/design_review.rst` | review findings DR-01 to DR-60 with their fixes and tests |
+| `doc/design_review.rst` | review findings DR-01 to DR-70 with their fixes and tests |
 | `doc/verification.rst` | testbench, every test and the finding or requirement it covers |
 
 Source: `rtl/common` (package and clock-crossing primitives), `rtl/shell` (MACs, SDRAM, register block, clocks
@@ -34,7 +34,7 @@ faults), `runs/` (run records).
 ## Status
 
 Figures come from the commits and runs named in each row. The clean-clone CI figure is from commit
-b708a10, and every run that decided something has a record in `runs/`.
+3e912b7, and every run that decided something has a record in `runs/`.
 
 ### Met
 
@@ -54,7 +54,7 @@ b708a10, and every run that decided something has a record in `runs/`.
 | Protocol models of the drain messages and of the cache pipeline, each under five minutes, every planted fault caught; guard proof at full width; proof of the eviction arbiter at its ports (grants, held output, no victim lost, duplicated or reordered, wait of at most 32 cycles), both planted faults caught (run at commit 78fda47) | `make model`, `runs/model_make_model.md`, `runs/model_evict_arbiter.md` |
 | Top-level tests of both variants against the reference model, stream monitors on every internal stream and the drain block-read check: 30 tests per variant pass at commit 333cc27 (clean-clone CI), variant A with its two SDRAM channels one capture clock apart (hot key, distinct keys with PAUSE, overflow, clock loss, bad FCS, each domain reset, mixed 70%, 9,000-byte data and control frames, SDRAM_STATUS with a failed calibration, SOFT_RESET pairs, a flush written into full-rate traffic, every port's counters and configuration registers, one test per review finding) | `make test`, in CI |
 | Line coverage of the RTL over the CI tests of both variants: A 98.5% of 2,906 lines, B 98.5% of 2,909, merged 98.5% of 2,912, against the 90% of a release (`make release-sim` on commit d2d416c, RTL of commit 44f9049) | `make release-sim`, `runs/release.md`, `runs/coverage.md` |
-| Unit benches written from the specification (16 benches, with the SDRAM pair at equal and at skewed board delays, the register block with the port side of its buses, the counter bank at the sizes of a MAC port and of the core, and the crossbar also started from random register values) and their planted faults caught | `tests/unit/`, in CI; 30 planted faults caught on commit 4b0afbc and the 10 of the SDRAM pair on commit 9fc385f; the 4 of the register buses on commit 1d84103 and 3 more for the port counters on commit 4a0ab9e; the 11 of the crossbar, 8 of them for its slot of two entries, on commit f60180d; the counter bank bench was written from the block's contract before the block and failed on 8 faults planted in stand-in models; the board delay sweep of the SDRAM pair matches its prediction at 46 points and catches its 5 planted faults, on the RTL of commit 3c4b2ed (`make sdram-window`, in CI) |
+| Unit benches written from the specification (19 benches, with the SDRAM pair at equal and at skewed board delays, the register block with the port side of its buses, the counter bank at the sizes of a MAC port and of the core, and the crossbar also started from random register values, the drain port's frame output with stalls at every word boundary, and the count synchronizer at two clock ratios) and their planted faults caught | `tests/unit/`, in CI; 30 planted faults caught on commit 4b0afbc and the 10 of the SDRAM pair on commit 9fc385f; the 14 of the drain port and count synchronizer benches on commit a803a77; the 4 of the register buses on commit 1d84103 and 3 more for the port counters on commit 4a0ab9e; the 11 of the crossbar, 8 of them for its slot of two entries, on commit f60180d; the counter bank bench was written from the block's contract before the block and failed on 8 faults planted in stand-in models; the board delay sweep of the SDRAM pair matches its prediction at 46 points and catches its 5 planted faults, on the RTL of commit 3c4b2ed (`make sdram-window`, in CI) |
 | Full-rate runs (again in `make release-sim` on commit d2d416c with the same figures): DR-02 with four ports offering full frames back to back at line rate, host clocks 100 ppm fast and the card's oscillator 100 ppm slow, 47.794 M rows/s offered at the PHY pins and taken by the core, every row taken, no PAUSE, four ports draining at once (A 70.7% hits, B 70.4%); DR-12 variant B full-scale hot key raising PAUSE; all merged equal. The earlier 45.79 and 45.57 M rows/s were measured over a window that included register reads after the traffic | `make -C tb VARIANT=A fullrate` and `B`, `runs/fullrate.md` |
 | SDRAM traffic at 70% hits 688 MB/s, within the 700 MB/s of 70% efficiency: drain frames of at most 56 records (seven whole blocks) read each block once, checked in every test by the drain block-read check | `doc/specification.rst` (Rates), `tb/drain_read_check.sv` |
 | Smoke test on the synthesized netlist: golden, A and B pass on the netlists of the RTL of commit 44f9049 (`make release-sim` on commit d2d416c), and on the netlists of the RTL of commit dca0d9c (run at commit 20ac267), and A and B again on the RTL of commit 144bfc5, with the drain frame buffers read through the block RAM output register (run at commit 3114666), and golden, A and B on the RTL of commits baf9cb9 and 88acc27 (counter banks) | `make netlist-smoke`, `runs/netlist_smoke.md` |
@@ -63,17 +63,17 @@ b708a10, and every run that decided something has a record in `runs/`.
 | Simulation side of a release in one target: full-rate runs, coverage, netlist smoke test, four-state run and models, 15 passed, 0 failed on commit d2d416c from a clean clone, and the summary fails on planted bad logs | `make release-sim`, `make release-sim-planted`, `runs/release.md` |
 | Planted faults of `mutation/table.csv` (RTL and constraints or flow settings) all caught | `make mutate`, in CI |
 | Pin plan: 173 pins with ball, bank, bank voltage and I/O standard checked against the Trellis database, and `doc/pins.rst` checked to be the table the script writes | `scripts/pin_table.py`, `doc/pins.rst`, `make pins` |
-| CI on a clean clone with an empty HOME: 152 passed, 0 failed at commit b708a10 in 243 s, on a machine also placing and routing four full-size images (every CI check, each suite test, each point of the SDRAM board delay sweep and each flash and boundary check counted) | `.ci/run` |
+| CI on a clean clone with an empty HOME: 152 passed, 0 failed at commit 3e912b7 in 375 s, on a machine also placing and routing eight full-size images (every CI check, each suite test, each point of the SDRAM board delay sweep and each flash and boundary check counted) | `.ci/run` |
 
 ### Known issues
 
 | Item | State and reason |
 |---|---|
-| Timing closure of the full images | Not met. In the release run of commit 44f9049 (clean clone, shell bound to the golden sites, each partition's RAMs bound in the RAM row of its crossbar group, core kept out of the MAC and SDRAM regions, `runs/release.md`), A meets every receive clock and hold on all four seeds and core_clk on seed 3 (96.22 MHz; 92.96 and 93.52 MHz on seeds 1 and 4 with one failing endpoint each), tx_clk on seed 3 (127.89 MHz), but sdram_clk on no seed (best 117.86 MHz on seed 1). The sdram_clk failures are the drain scheduler's frame length adder feeding the held handover registers (-0.48 to -1.55 ns) and the memory write slice (-0.04 to -0.44 ns); the tx_clk failures are the drain ports spread over the core's height (-0.41 to -2.57 ns). The frame length is now registered a cycle earlier (commit e3518ff) and the drain ports may use free sites of the MAC region (commit 91279b1); neither has a routed figure. This is the third locked attempt at A: the first (shell bound only) gave core_clk 66.65 MHz with caches spread into the MAC region, the second (core kept out of the regions) was stopped after placement once 15 partition RAMs were seen left of the MAC region (`runs/release_locked.md`). B has no routed figure on the locked flow: after 160 minutes of router1 each of its four release runs still had 119,000 to 137,000 of 292,000 arcs left, and with the SDRAM region open to its core (commit bd09c78) 114,000 and 124,000 after 100 minutes. B was last routed with the shell free on the RTL of commit 88acc27 (core_clk 85.67, sdram_clk 89.65, tx_clk 97.30 MHz, `runs/pnr_full_size.md`). |
+| Timing closure of the full images | Not met. On the locked flow (shell bound to the golden sites, partition RAMs bound in the RAM rows of their crossbar groups, core kept out of the MAC and SDRAM regions), A on seed 1 with the frame length registered a cycle before the handover (RTL of commit e3518ff) meets sdram_clk (132.31 MHz), every receive clock and hold, and misses core_clk (91.65 MHz, -0.24 ns in the drain's resend count) and tx_clk (111.57 MHz, -0.96 ns into a drain port's frame word enables), both small blocks spread over tens of rows of a core that is 81% full (`runs/release_locked.md`, sixth series). Commit a53b057 retimes both blocks. Its A runs on seeds 1 to 4 were still routing when these figures were taken. Earlier locked attempts at A: shell bound only (core_clk 66.65 MHz, caches spread into the MAC region), core out of the regions (stopped after placement, partition RAMs left of the MAC region), partition RAMs bound (release run of commit 44f9049: best core_clk 96.22, sdram_clk 117.86, tx_clk 127.89 MHz on different seeds), drain ports in the MAC region or in boxes (the placer's refinement 50 times slower, or its strict legaliser never finishing). B has no routed figure on the locked flow after four attempts, and what limits it is router1 on a core that fills about 83% of its sites: 119,000 to 137,000 of 292,000 arcs left after 160 minutes (third series), 114,000 and 124,000 after 100 minutes with the SDRAM region open, and 118,000 to 146,000 of 291,508 after 93 minutes with all 80 multipliers bound beside their partitions (release run of commit cf63461, stopped so that the A runs could finish). router2 has not converged on any full-size image. B was last routed with the shell free on the RTL of commit 88acc27 (core_clk 85.67, sdram_clk 89.65, tx_clk 97.30 MHz, `runs/pnr_full_size.md`). |
 | Shell regions at full size | `make pnr` places A and B without the shell regions, because with them the static placer's strict legaliser had not finished after 30 minutes on variant A (`runs/pnr_full_size.md`). The release flow needs them only for the golden image, which places in them in about six minutes, and binds A and B to its sites. A split of the MAC region into one box per port stalled the legaliser for 16 minutes and was dropped (`runs/flow_golden_regions.md`). The drain slices of each port match no region rule and fall into the register region. |
 | Shell placement lock | The static placer aborted (`index < length`, relptr.h) and HeAP moved about 2,000 bound shell cells, because the carry cells that the packer adds at the ends of shell carry chains were not bound and are the roots of their chains. They are now bound under the name of the shell cell they join, and each shell flip-flop is kept on the data input (DI or M) it had in the golden image, since the packer swapped two pairs in A and B and left a DI fed from another slice that router1 could not route. The static placer places the golden image with all 36,600 shell cells on their seed-1 sites on seeds 2 to 4 (`runs/flow_shell_lock.md`). HeAP also stops in its control set check at full size with the shell bound and is no longer used. The lock rests on the packer giving every image the same chain end cells, which the placement check confirms on each routed image; global clock buffers and shell routing are not compared (DR-45). |
 | Shell boundary | In A and B, `mem_read_data_valid` is gated after the shell's register by the core reset, so the gate LUT drives the core's boundary register; a buffer LUT on the core side keeps the packer from pairing them (`flow/constant_inputs.py`), and the path runs from the `core_sdram_reset` register across the die in one sdram_clk cycle (DR-48). A registered form that keeps the valid low in the first cycle of a core reset was proved on a model of the gate only and is not in the RTL. 384 further boundary bits run from a flip-flop into skid logic on the other side, listed in `tests/cases/boundary_nets.txt` (`make boundary`, DR-47). |
-| Core floorplan of the locked runs | Open review findings: the core fills about 81% (A) and 83% (B) of its sites, which may be why B routes slowly (DR-51); B's multipliers are not bound and the row-82 partitions are 24 rows from the nearest multiplier row (DR-52); boundary routes into the MAC and SDRAM regions are longer and the golden image does not time their core side, which lengthens the DR-48 path (DR-53); `CORE_REGION`, `LOCK_CLASSES` and `LOCK_METHOD` are read from the environment without being in the run's stamp (DR-54, the per-image `CORE_CLOSED`, `DRAIN_BOX`, `MULTIPLIER_BIND` and `ROUTER` are in it); a chain end cell missing from the golden list would be given the core sites while its chain is bound in the shell (DR-55). The held data crossing rule compares the launch clock it finds with none that nextpnr names (DR-60). |
+| Core floorplan of the locked runs | Open review findings: the core fills about 81% (A) and 83% (B) of its sites, which is the likeliest limit on B's routing (DR-51); boundary routes into the MAC and SDRAM regions are longer and the golden image does not time their core side, which lengthens the DR-48 path (DR-53); `CORE_REGION`, `LOCK_CLASSES` and `LOCK_METHOD` are read from the environment without being in the run's stamp (DR-54, the per-image `CORE_CLOSED`, `DRAIN_BUFFERS`, `MULTIPLIER_BIND` and `ROUTER` are in it, `RELEASE_TIME_LIMIT` is not); a chain end cell missing from the golden list would be given the core sites while its chain is bound in the shell (DR-55); the eight drain frame buffers share one set of sdram_clk write registers (DR-62). The held data crossing rule compares the launch clock it finds with none that nextpnr names (DR-60). A box of core sites for each drain port's logic kept the static placer's strict legaliser from finishing, and the cause inside the legaliser was not found, so the ports' logic is left to the placer (`runs/release_locked.md`, fifth series). |
 | Release checks | The release run of commit 44f9049 ran from a clean clone but `make release` did not complete, because the B runs were stopped unrouted after about 165 minutes of routing: the golden image met every check on four seeds, A passed the shell placement, I/O register and crossing checks and failed timing, and the flash image of the full images, its read-back and the routed checks of B were not run (`runs/release.md`). The checks on golden and A were run by hand with the scripts of commit 8fe2ee3. The flash image and its read-back check have run on small designs only (`make flash-check`). Fallback after a failed load cannot be tried without a board, and the load time (about 6.4 to 8 s at the default configuration clock) is derived, not measured. Release 1.0 is not named. `make model` needs rumur, which `.ci/run` does not install because CI does not run the models. |
 | Netlist runs | No stream monitor runs on a netlist (the modules they bind to are flattened away), variant A runs with the product's `COUNT_LIMIT` so count evictions are not reached, and the block RAM and multiplier models were written for this run and not compared with a vendor model. |
 | Resources above the estimates | After packing, A uses 58,116 and B 59,884 LUT cells (TRELLIS_COMB) of 83,640 against the 51,300 estimate (RTL of commit 88acc27, ninth series), 168 of 208 block RAMs against 148, and B 80 of 156 multipliers (five per cache rather than six). The MACs are about 3,400 cells each against 2,600, and use six RAMs each because a control request is held until its FCS is known and a reply is stored whole. |
