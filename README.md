@@ -86,6 +86,7 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 | Drain block-read check | A block may be read again up to 2 µs after a receive clock loss without an error, a margin chosen for the check because a frame's port is chosen before its reads begin; the specification gives no figure for it, so a wrong second read shortly after a loss would pass in the clock-loss tests. |
 | SDRAM pair checks | The unit bench accepts either outcome for a block handed to the controllers just before a core reset, because it cannot be seen at the ports; it tries only channel 1 later than channel 0; the saturated-mix efficiency of the closest seed is 0.6 points above its bound. The board delay sweep (`make sdram-window`) tries both channels and matches the predicted capture clock and failure bit at all 46 points, but runs no mixed traffic, cannot reach capture clocks 6 and 7, and cannot tell the first matching clock from the last. |
 | Eviction arbiter proof | `empty` is proved only in one direction (set only while nothing is held, exact only while no victim is offered), because it is cleared in the cycle of a handshake; cycles with reset asserted are not covered; each victim is cut to a repeated 2-bit field. |
+| Drain count synchronizer | A reset of the core_clk side alone, with its tx_clk or sdram_clk source running, restarts a count from the source's low four bits (a probe of the `drain_count_sync` bench: 21 increments, then a 20-cycle destination reset, left a count of 5). In the product both ends are reset by the core reset in each domain, and the bench resets them together, so this case is not tested. |
 | Drain pipeline spacing | Three correctness arguments of the retimed drain rest on pipeline spacing (jobs start at least 5 cycles apart, the scan returns to a partition after 16 cycles, which also covers the finished flag looked up a cycle early since commit 87e27ac, retires are 3 cycles apart). They are guarded by simulation-only assertions and the tests, not proved. The spill_drain unit bench prints the ring peak but does not compute it. |
 | Interface timing | RGMII and SDRAM budgets rest on assumed figures (`doc/interface_budget.rst`); nextpnr does not time I/O paths. |
 | Counter banks | Core and port counters are kept in RAM and visited in turn, so a read can lag its events by up to 60 (core) or 16 (port) core_clk cycles, as documented. The port banks' read address comes straight from the register block's `status_select` in all four ports; this path had no failing endpoint in the routed images of the ninth series but was not timed alone. The core bank's block RAM read path meets 125 MHz alone (135.72 and 136.22 MHz, `runs/ooc_core_registers.md`). The `register_bus` bench presets counts by writing the bank's memories by hierarchical name. A port counter whose event toggle sat at 1 when the shell registers were reset counted one event after the reset, because the synchronizer was cleared and the toggle source was not. `test_port_counters_board_reset` failed on it in both variants (all 44 crossing port counters one too high after the board reset); the toggles are now synchronized and compared without reset, and the test passes in both. |
