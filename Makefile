@@ -358,6 +358,7 @@ lock_input = $(if $(filter golden/seed$(SEED),$(1)),,$(RELEASE)/shell_cells.txt)
 core_closed = $(CORE_CLOSED_$(firstword $(subst /, ,$(1))))
 image_setting = $($(1)_$(firstword $(subst /, ,$(2))))
 locked_settings = $(if $(call lock_input,$(1)),$(LOCKED_PLACER_FLAGS) closed:$(call core_closed,$(1)) \
+    lock:$(CORE_REGION),$(LOCK_CLASSES),$(LOCK_METHOD) \
     drain_buffers:$(call image_setting,DRAIN_BUFFERS,$(1)) multiplier_bind:$(call image_setting,MULTIPLIER_BIND,$(1)))
 
 $(RELEASE)/%/pnr.hash: $(BUILD)/synth/top_$$(firstword $$(subst /, ,$$*)).json $$(call lock_input,$$*) FORCE

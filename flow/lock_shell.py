@@ -86,7 +86,12 @@ present = set()
 shell_chain_ends = set()
 for name, cell in ctx.cells:
     alias = chain_name(name) if name.startswith("$nextpnr_CCU2C_") else None
-    if alias is not None and alias in sites:
+    # a chain end of a shell chain without a golden site would be placed
+    # with the core while its chain is bound in the shell
+    if alias is not None and alias not in sites:
+        unplaced.append(alias)
+        continue
+    if alias is not None:
         shell_chain_ends.add(name)
         name = alias
     present.add(name)
