@@ -688,20 +688,21 @@ region of the locked runs and held data inputs: review runs*.
        files of the stamp are complete, since ``flow/core_floorplan.py``
        reads only ``flow/partitions.py`` and ``flow/regions.py``.
      - low
-     - Proposed, not made, because a new stamp text would start the runs in
-       progress again: the three settings go into the stamp text of the
-       locked runs.
-     - none
+     - Made in commit 418706e: the three settings are in the stamp text of
+       the locked runs (``lock:`` with their values, empty when unset).
+     - the stamp rule of the Makefile read
    * - DR-55
      - A chain end cell that joins a shell chain but is missing from the
        golden list (DR-44) is now constrained to the core region while its
        chain is bound in a shell region. The cluster then has no legal
        site, and the run fails in placement instead of the routed check.
      - low
-     - Not changed. The fix proposed in DR-44, counting such a cell as a
-       shell cell without a site, stops the run with a clear error before
-       placement.
-     - none. The first locked series found every chain name (DR-42).
+     - Made in commit 418706e as DR-44 proposed: such a cell counts as a
+       shell cell without a site, and the run stops before placement with
+       the cell's name.
+     - pre-place run of A with one chain end taken out of the golden list
+       (status 125, the cell named) and with the full list (all 36,418
+       shell cells bound)
    * - DR-56
      - The core constraint takes every cell of the six types that has no
        ``BEL`` attribute and no shell name. A flip-flop could be split from
@@ -932,6 +933,6 @@ and DR-69 no longer apply.
        The box and row constants sit in a stamped file. The golden stamp
        changed too, so its image and the shell list are built again first.
      - none
-     - None needed for the new settings. DR-54 stays open for
-       ``CORE_REGION``, ``LOCK_CLASSES`` and ``LOCK_METHOD``.
+     - None needed for the new settings. ``CORE_REGION``, ``LOCK_CLASSES``
+       and ``LOCK_METHOD`` followed in commit 418706e (DR-54).
      - the stamp rule of the Makefile read
