@@ -61,3 +61,24 @@ block RAMs of the LFE5U-85F, the golden image 18,856, 18,290, 197 and 28.
 A misses timing on every seed. B has no routed figure. `make release` did not complete, so the flash image of the
 full images, its read-back check and the routed checks of B were not run. The full `make release` run of a commit
 that meets timing is still to be made, and release 1.0 is not named.
+
+## Second release run: commit cf63461
+
+`make -j12 release` was started on commit cf63461 from a clean clone with build/ empty, after two earlier starts
+on commits 05ce319 (B with router2, which had not converged on any full-size image) and 122424b (drain port
+boxes, which kept the strict legaliser from finishing) were stopped (`runs/release_locked.md`, fifth series).
+It binds each drain port's frame buffers next to its transmit MAC and all 80 of B's multipliers beside their
+partitions, and routes every image with router1.
+
+| Image | Seeds | core_clk | sdram_clk | tx_clk | rx clocks | Hold | Result |
+|---|---|---|---|---|---|---|---|
+| golden | 1 to 4 | 112.64 to 113.58 | 140.49 to 142.49 | 147.80 to 153.87 | 147.43 to 164.18 | met | met on all four, 186 to 293 s |
+| A | 2 to 4 | | | | | | stopped after 113 min of routing with 49,979 to 52,132 of 278,720 arcs left |
+| B | 1 to 4 | | | | | | stopped after 93 min of routing with 118,217 to 146,204 of 291,508 arcs left |
+
+The A runs on seeds 2 to 4 and every B run were stopped to give the machine to A on seed 1 and to the A runs of
+commit a53b057, after routing had slowed to about 400 arcs a minute with thirteen place and route runs side by
+side. The shell placement check finds all 36,600 shell cells of the golden image on their seed-1 sites on seeds 2
+to 4, and on seed 1 the routed I/O register check (284 of 284) and the crossing check (2,375 crossings in 31
+clock pairs) pass with their planted faults reported (`make routed-checks-golden` in the clone). `make release`
+did not complete, so the flash image of the full images and the checks of A and B were not run by it.
