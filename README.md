@@ -74,7 +74,7 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 | Shell placement lock | The static placer aborted (`index < length`, relptr.h) and HeAP moved about 2,000 bound shell cells, because the carry cells that the packer adds at the ends of shell carry chains were not bound and are the roots of their chains. They are now bound under the name of the shell cell they join, and each shell flip-flop is kept on the data input (DI or M) it had in the golden image, since the packer swapped two pairs in A and B and left a DI fed from another slice that router1 could not route. The static placer places the golden image with all 36,600 shell cells on their seed-1 sites on seeds 2 to 4 (`runs/flow_shell_lock.md`). HeAP also stops in its control set check at full size with the shell bound and is no longer used. The lock rests on the packer giving every image the same chain end cells, which the placement check confirms on each routed image; global clock buffers and shell routing are not compared (DR-45). |
 | Shell boundary | In A and B, `mem_read_data_valid` is gated after the shell's register by the core reset, so the gate LUT drives the core's boundary register; a buffer LUT on the core side keeps the packer from pairing them (`flow/constant_inputs.py`), and the path runs from the `core_sdram_reset` register across the die in one sdram_clk cycle (DR-48). A registered form that keeps the valid low in the first cycle of a core reset was proved on a model of the gate only and is not in the RTL. 384 further boundary bits run from a flip-flop into skid logic on the other side, listed in `tests/cases/boundary_nets.txt` (`make boundary`, DR-47). |
 | Core floorplan of the locked runs | Open review findings: the core fills about 81% (A) and 83% (B) of its sites, which is the likeliest limit on B's routing (DR-51); boundary routes into the MAC and SDRAM regions are longer and the golden image does not time their core side, which lengthens the DR-48 path (DR-53); `RELEASE_TIME_LIMIT` is not in the stamp of a release run; the eight drain frame buffers share one set of sdram_clk write registers (DR-62). The held data crossing rule compares the launch clock it finds with none that nextpnr names (DR-60). A box of core sites for each drain port's logic kept the static placer's strict legaliser from finishing, and the cause inside the legaliser was not found, so the ports' logic is left to the placer (`runs/release_locked.md`, fifth series). |
-| Release checks | The release run of commit 44f9049 ran from a clean clone but `make release` did not complete, because the B runs were stopped unrouted after about 165 minutes of routing: the golden image met every check on four seeds, A passed the shell placement, I/O register and crossing checks and failed timing, and the flash image of the full images, its read-back and the routed checks of B were not run (`runs/release.md`). The checks on golden and A were run by hand with the scripts of commit 8fe2ee3. The flash image and its read-back check have run on small designs only (`make flash-check`). Fallback after a failed load cannot be tried without a board, and the load time (about 6.4 to 8 s at the default configuration clock) is derived, not measured. Release 1.0 is not named. `make model` needs rumur, which `.ci/run` does not install because CI does not run the models. |
+| Release checks | No release run has completed. The second, on commit cf63461 from a clean clone, met every clock and hold of the golden image on four seeds with the shell placement, I/O register and crossing checks passing, and its A runs on seeds 2 to 4 and all B runs were stopped while routing (`runs/release.md`). The first, on commit 44f9049, also stopped at B. The flash image of the full images, its read-back and the routed checks of B have never run; the flash image and its read-back check have run on small designs only (`make flash-check`). Fallback after a failed load cannot be tried without a board, and the load time (about 6.4 to 8 s at the default configuration clock) is derived, not measured. Release 1.0 is not named. `make model` needs rumur, which `.ci/run` does not install because CI does not run the models. |
 | Netlist runs | No stream monitor runs on a netlist (the modules they bind to are flattened away), variant A runs with the product's `COUNT_LIMIT` so count evictions are not reached, and the block RAM and multiplier models were written for this run and not compared with a vendor model. |
 | Resources above the estimates | After packing, A uses 58,116 and B 59,884 LUT cells (TRELLIS_COMB) of 83,640 against the 51,300 estimate (RTL of commit 88acc27, ninth series), 168 of 208 block RAMs against 148, and B 80 of 156 multipliers (five per cache rather than six). The MACs are about 3,400 cells each against 2,600, and use six RAMs each because a control request is held until its FCS is known and a reply is stored whole. |
 | SDRAM clock phase | The forwarded SDRAM clock is now sdram_clk inverted (4.0 ns behind the outputs, 3.83 ns before), which leaves 0.60 ns of setup margin for read data at the FPGA (0.77 ns before) on assumed board and SDRAM figures (`doc/interface_budget.rst`). |
