@@ -578,5 +578,5 @@ block has 3,472 LUT4 cells, 3,205 flip-flops and 10 block RAMs on VARIANT 1.
 
 ## Not checked at run 27
 
-The change has not finished routing at full size. `make netlist-smoke`, `make mutate` and the full-rate runs
-were not run on this source.
+The change has not finished routing at full size. `make netlist-smoke` and the full-rate runs were not run on
+this source. `make mutate` passed in the clean-clone CI of commit 3e912b7, which holds it.
