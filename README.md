@@ -53,14 +53,14 @@ f932eeb, and every run that decided something has a record in `runs/`.
 | Spill writer, rings and drain alone a third above their clocks, both variants, seeds 1 and 2: sdram_clk 171.35 to 178.57 MHz, tx_clk 191.98 to 228.47 MHz, core_clk 164.28 to 172.59 MHz (RTL of commit 21801f3, frame buffers read through the DP16KD output register, spill stage fill flags on their enable and reset) | `runs/ooc_spill_drain.md`, run 26 |
 | Protocol models of the drain messages and of the cache pipeline, each under five minutes, every planted fault caught; guard proof at full width; proof of the eviction arbiter at its ports (grants, held output, no victim lost, duplicated or reordered, wait of at most 32 cycles), both planted faults caught (run at commit 78fda47) | `make model`, `runs/model_make_model.md`, `runs/model_evict_arbiter.md` |
 | Top-level tests of both variants against the reference model, stream monitors on every internal stream and the drain block-read check: 30 tests per variant pass at commit 333cc27 (clean-clone CI), variant A with its two SDRAM channels one capture clock apart (hot key, distinct keys with PAUSE, overflow, clock loss, bad FCS, each domain reset, mixed 70%, 9,000-byte data and control frames, SDRAM_STATUS with a failed calibration, SOFT_RESET pairs, a flush written into full-rate traffic, every port's counters and configuration registers, one test per review finding) | `make test`, in CI |
-| Line coverage of the RTL over the CI tests of both variants: A 98.5% of 2,906 lines, B 98.5% of 2,909, merged 98.5% of 2,912, against the 90% of a release (`make release-sim` on commit d2d416c, RTL of commit 44f9049) | `make release-sim`, `runs/release.md`, `runs/coverage.md` |
+| Line coverage of the RTL over the CI tests of both variants: A 98.5% of 2,914 lines, B 98.5% of 2,917, merged 98.5% of 2,920, against the 90% of a release (`make release-sim` on commit f932eeb, RTL of commit a53b057) | `make release-sim`, `runs/release.md`, `runs/coverage.md` |
 | Unit benches written from the specification (19 benches, with the SDRAM pair at equal and at skewed board delays, the register block with the port side of its buses, the counter bank at the sizes of a MAC port and of the core, and the crossbar also started from random register values, the drain port's frame output with stalls at every word boundary, and the count synchronizer at two clock ratios) and their planted faults caught | `tests/unit/`, in CI; 30 planted faults caught on commit 4b0afbc and the 10 of the SDRAM pair on commit 9fc385f; the 14 of the drain port and count synchronizer benches on commit a803a77; the 4 of the register buses on commit 1d84103 and 3 more for the port counters on commit 4a0ab9e; the 11 of the crossbar, 8 of them for its slot of two entries, on commit f60180d; the counter bank bench was written from the block's contract before the block and failed on 8 faults planted in stand-in models; the board delay sweep of the SDRAM pair matches its prediction at 46 points and catches its 5 planted faults, on the RTL of commit 3c4b2ed (`make sdram-window`, in CI) |
-| Full-rate runs (again in `make release-sim` on commit d2d416c with the same figures): DR-02 with four ports offering full frames back to back at line rate, host clocks 100 ppm fast and the card's oscillator 100 ppm slow, 47.794 M rows/s offered at the PHY pins and taken by the core, every row taken, no PAUSE, four ports draining at once (A 70.7% hits, B 70.4%); DR-12 variant B full-scale hot key raising PAUSE; all merged equal. The earlier 45.79 and 45.57 M rows/s were measured over a window that included register reads after the traffic | `make -C tb VARIANT=A fullrate` and `B`, `runs/fullrate.md` |
+| Full-rate runs (again in `make release-sim` on commits d2d416c and f932eeb with the same figures): DR-02 with four ports offering full frames back to back at line rate, host clocks 100 ppm fast and the card's oscillator 100 ppm slow, 47.794 M rows/s offered at the PHY pins and taken by the core, every row taken, no PAUSE, four ports draining at once (A 70.7% hits, B 70.4%); DR-12 variant B full-scale hot key raising PAUSE; all merged equal. The earlier 45.79 and 45.57 M rows/s were measured over a window that included register reads after the traffic | `make -C tb VARIANT=A fullrate` and `B`, `runs/fullrate.md` |
 | SDRAM traffic at 70% hits 688 MB/s, within the 700 MB/s of 70% efficiency: drain frames of at most 56 records (seven whole blocks) read each block once, checked in every test by the drain block-read check | `doc/specification.rst` (Rates), `tb/drain_read_check.sv` |
-| Smoke test on the synthesized netlist: golden, A and B pass on the netlists of the RTL of commit 44f9049 (`make release-sim` on commit d2d416c), and on the netlists of the RTL of commit dca0d9c (run at commit 20ac267), and A and B again on the RTL of commit 144bfc5, with the drain frame buffers read through the block RAM output register (run at commit 3114666), and golden, A and B on the RTL of commits baf9cb9 and 88acc27 (counter banks) | `make netlist-smoke`, `runs/netlist_smoke.md` |
+| Smoke test on the synthesized netlist: golden, A and B pass on the netlists of the RTL of commit a53b057 (`make release-sim` on commit f932eeb) and of commit 44f9049 (`make release-sim` on commit d2d416c), and on the netlists of the RTL of commit dca0d9c (run at commit 20ac267), and A and B again on the RTL of commit 144bfc5, with the drain frame buffers read through the block RAM output register (run at commit 3114666), and golden, A and B on the RTL of commits baf9cb9 and 88acc27 (counter banks) | `make netlist-smoke`, `runs/netlist_smoke.md` |
 | Every constrained clock on a global network, checked in every routed run | `scripts/check_timing.py` |
 | Four-state Icarus run: no unknown control output after reset, and the check fails on a forced unknown | `make fourstate`, in CI |
-| Simulation side of a release in one target: full-rate runs, coverage, netlist smoke test, four-state run and models, 15 passed, 0 failed on commit d2d416c from a clean clone, and the summary fails on planted bad logs | `make release-sim`, `make release-sim-planted`, `runs/release.md` |
+| Simulation side of a release in one target: full-rate runs, coverage, netlist smoke test, four-state run and models, 15 passed, 0 failed on commits d2d416c and f932eeb from clean clones, and the summary fails on planted bad logs | `make release-sim`, `make release-sim-planted`, `runs/release.md` |
 | Planted faults of `mutation/table.csv` (RTL and constraints or flow settings) all caught | `make mutate`, in CI |
 | Pin plan: 173 pins with ball, bank, bank voltage and I/O standard checked against the Trellis database, and `doc/pins.rst` checked to be the table the script writes | `scripts/pin_table.py`, `doc/pins.rst`, `make pins` |
 | CI on a clean clone with an empty HOME: 152 passed, 0 failed at commit f932eeb in 284 s, on a machine also placing and routing five full-size images and running `make release-sim` (every CI check, each suite test, each point of the SDRAM board delay sweep and each flash and boundary check counted) | `.ci/run` |

@@ -82,3 +82,18 @@ side. The shell placement check finds all 36,600 shell cells of the golden image
 to 4, and on seed 1 the routed I/O register check (284 of 284) and the crossing check (2,375 crossings in 31
 clock pairs) pass with their planted faults reported (`make routed-checks-golden` in the clone). `make release`
 did not complete, so the flash image of the full images and the checks of A and B were not run by it.
+
+## Simulation side on the retimed drain
+
+`make release-sim` on commit f932eeb (RTL of commit a53b057, with the frame word and count synchronizers
+retimed) from a clean clone gave 15 passed, 0 failed in about 48 minutes, beside five place and route runs:
+
+| Part | Figures |
+|---|---|
+| Full-rate runs | A (DR-02): 47.794 M rows/s offered and taken, 95,844 of 95,844 rows, 70.7% combined, 0 PAUSE, 4 ports draining at once, merge equal to the reference. B (DR-02): 47.794 M rows/s, 70.4% combined, 0 PAUSE, equal. B (DR-12): 41.511 offered, 41.591 M rows/s taken, 58.5% combined, 8 PAUSE, equal |
+| Line coverage over the CI tests | A 98.5% of 2,914 lines, B 98.5% of 2,917, merged 98.5% of 2,920 (32 tests each) |
+| Netlist smoke test | golden (test_golden_smoke), A and B (mixed_70, merge equal to the reference) pass |
+| Four-state run | A, B and golden pass, the forced unknown is reported |
+| Models | cache pipeline 2,258,240 states and drain protocol 830,862 states without error, 10 of 10 planted faults caught, guard and arbiter proofs and covers pass |
+
+The figures match those of commit d2d416c, so the retiming changed no rate or merge result.
