@@ -216,3 +216,22 @@ cycle after `advance`, from a register, and takes the first byte of a word from 
 add it in three cycles, which adds two core_clk cycles to a count's lag. Suites A, B and golden and the unit
 benches pass, and two unit benches written afterwards from the frame and count contracts (`drain_port`,
 `drain_count_sync`) pass and catch 14 planted faults.
+
+## Seventh series: the retimed drain, not finished
+
+A on seeds 1 to 4 with the RTL of commit a53b057 (one placer thread each, drain buffers bound, core out of the MAC
+and SDRAM regions) and A on seed 1 of the release run of commit cf63461 were still in router1 when they were
+stopped with the session:
+
+| Run | Routing time | Arcs left |
+|---|---|---|
+| A, a53b057, seed 1 | 188 min | 38,907 of 283,919 |
+| A, a53b057, seed 2 | 190 min | 52,370 of 283,919 |
+| A, a53b057, seed 3 | 191 min | 39,105 of 283,919 |
+| A, a53b057, seed 4 | 190 min | 27,546 of 283,919 |
+| A, cf63461 release run, seed 1 | 218 min | 35,081 of 278,720 |
+
+The seed-1 run of the sixth series, without the buffer binding, had 66,000 arcs left after 33 minutes and
+finished 53 minutes later. These runs routed three to five times slower per arc, partly because up to thirteen
+place and route runs shared the machine for their first two hours. Whether the buffer binding itself slows
+router1 was not separated. None of them gave a timing figure, so the retimed drain has no full-size result.
