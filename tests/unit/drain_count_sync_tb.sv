@@ -165,38 +165,32 @@ module drain_count_sync_tb
     $display("%s: %0d increments counted", name, taken);
   endtask
 
-  // a core reset, asserted close together on both sides and held at least 16 cycles on each
-  task automatic core_reset(input int assert_skew);
-    int skew;
-    resetting = 1'b1;
-    skew = assert_skew;
+  // both resets to one level, the source side later by -skew cycles or the
+  // destination side later by skew
+  task automatic drive_resets(input logic level, input int skew);
     fork
       begin
         if (skew < 0) source_cycles(-skew);
-        @(posedge source_clk) source_reset <= 1'b1;
+        @(posedge source_clk) source_reset <= level;
       end
       begin
         if (skew > 0) destination_cycles(skew);
-        @(posedge destination_clk) destination_reset <= 1'b1;
+        @(posedge destination_clk) destination_reset <= level;
       end
     join
+  endtask
+
+  // a core reset, asserted close together on both sides and held at least 16 cycles on each
+  task automatic core_reset(input int assert_skew);
+    resetting = 1'b1;
+    drive_resets(1'b1, assert_skew);
     source_cycles(1);
     pending.delete();
     taken = 0;
     appeared = 0;
     destination_cycles(random_range(16, 40));
     source_cycles(16);
-    skew = random_range(-2, 2);
-    fork
-      begin
-        if (skew < 0) source_cycles(-skew);
-        @(posedge source_clk) source_reset <= 1'b0;
-      end
-      begin
-        if (skew > 0) destination_cycles(skew);
-        @(posedge destination_clk) destination_reset <= 1'b0;
-      end
-    join
+    drive_resets(1'b0, random_range(-2, 2));
     destination_cycles(1);
     resetting = 1'b0;
   endtask
