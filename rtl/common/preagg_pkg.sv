@@ -69,14 +69,21 @@ package preagg_pkg;
   endfunction
 
   // inverse steps, undoing c, b and a in that order
-  function automatic logic [31:0] hash_unstep_c(input logic [31:0] hash);
+  // the last step is split in two, so that the unhash pipeline can register
+  // between the subtraction and the multiplication
+  function automatic logic [31:0] hash_unstep_c_mix(input logic [31:0] hash);
     logic [31:0] y;
-    logic [31:0] x;
     y = hash - 32'h5A82_7999;
-    y = y ^ (y >> 11) ^ (y >> 22);
-    // multiply by the inverse of 33: alternating sum of y << 5k
-    x = y - (y << 5) + (y << 10) - (y << 15) + (y << 20) - (y << 25) + (y << 30);
-    return x;
+    return y ^ (y >> 11) ^ (y >> 22);
+  endfunction
+
+  // multiply by the inverse of 33: alternating sum of y << 5k, added as a tree
+  function automatic logic [31:0] hash_unstep_c_scale(input logic [31:0] y);
+    return ((y - (y << 5)) + ((y << 10) - (y << 15))) + (((y << 20) - (y << 25)) + (y << 30));
+  endfunction
+
+  function automatic logic [31:0] hash_unstep_c(input logic [31:0] hash);
+    return hash_unstep_c_scale(hash_unstep_c_mix(hash));
   endfunction
 
   function automatic logic [31:0] hash_unstep_b(input logic [31:0] value);
@@ -84,7 +91,7 @@ package preagg_pkg;
     logic [31:0] x;
     y = value ^ (value >> 13) ^ (value >> 26);
     // multiply by the inverse of 513
-    x = y - (y << 9) + (y << 18) - (y << 27);
+    x = (y - (y << 9)) + ((y << 18) - (y << 27));
     return x;
   endfunction
 

@@ -16,8 +16,8 @@ module spill_unhash
   output logic [31:0] partials_spilled
 );
 
-  localparam int STAGES = 3;
-  localparam int PAYLOAD_DEPTH = 4;
+  localparam int STAGES = 4;
+  localparam int PAYLOAD_DEPTH = 8;
 
   typedef struct packed {
     logic [3:0]  partition;
@@ -27,11 +27,11 @@ module spill_unhash
   } payload_t;
 
   // payload waits in a small memory while the key is restored
-  // Its address is doubled to the four inputs of the LUT RAM, so none is tied
-  // to the shared ground net.
-  payload_t   payload [PAYLOAD_DEPTH * PAYLOAD_DEPTH];
-  logic [1:0] payload_write, payload_read;
-  logic [2:0] in_flight;
+  // Its address repeats a pointer bit on the fourth input of the LUT RAM, so
+  // none is tied to the shared ground net.
+  payload_t   payload [2 * PAYLOAD_DEPTH];
+  logic [2:0] payload_write, payload_read;
+  logic [3:0] in_flight;
 
   logic [STAGES-1:0]  stage_valid;
   logic [STAGES-1:0][31:0] stage_value;
@@ -50,15 +50,15 @@ module spill_unhash
   assign advance = !stage_valid[STAGES-1] || take;
   assign accept = victim_valid && victim_ready;
   assign pop = busy && output_free && phase == 2'd2;
-  assign current = payload[{payload_read, payload_read}];
+  assign current = payload[{payload_read[0], payload_read}];
 
   // the partition also goes one-hot, for the lookups of the staging queue
   assign current_select = PARTITIONS'(1) << current.partition;
 
   // the pipeline holds at most STAGES victims and the serializer one more
-  assign victim_ready = !reset && advance && in_flight < 3'(PAYLOAD_DEPTH);
+  assign victim_ready = !reset && advance && in_flight < 4'(PAYLOAD_DEPTH);
 
-  // inverse hash, one package step per stage
+  // inverse hash, the last package step taking two stages
   always_ff @(posedge clk) begin
     if (reset) begin
       stage_valid <= '0;
@@ -69,15 +69,16 @@ module spill_unhash
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      stage_value[0] <= hash_unstep_c(victim.hash);
-      stage_value[1] <= hash_unstep_b(stage_value[0]);
-      stage_value[2] <= hash_unstep_a(stage_value[1]);
+      stage_value[0] <= hash_unstep_c_mix(victim.hash);
+      stage_value[1] <= hash_unstep_c_scale(stage_value[0]);
+      stage_value[2] <= hash_unstep_b(stage_value[1]);
+      stage_value[3] <= hash_unstep_a(stage_value[2]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (accept && victim.count != 32'd0) begin
-      payload[{payload_write, payload_write}] <= {victim.hash[3:0], victim.count, victim.acc0, victim.acc1};
+      payload[{payload_write[0], payload_write}] <= {victim.hash[3:0], victim.count, victim.acc0, victim.acc1};
     end
   end
 
@@ -87,9 +88,9 @@ module spill_unhash
       payload_read <= '0;
       in_flight <= '0;
     end else begin
-      if (accept && victim.count != 32'd0) payload_write <= payload_write + 2'd1;
-      if (pop) payload_read <= payload_read + 2'd1;
-      in_flight <= in_flight + 3'(accept && victim.count != 32'd0) - 3'(pop);
+      if (accept && victim.count != 32'd0) payload_write <= payload_write + 3'd1;
+      if (pop) payload_read <= payload_read + 3'd1;
+      in_flight <= in_flight + 4'(accept && victim.count != 32'd0) - 4'(pop);
     end
   end
 
@@ -118,7 +119,7 @@ module spill_unhash
         phase <= phase == 2'd2 ? 2'd0 : phase + 2'd1;
         if (phase == 2'd0) partials_spilled <= partials_spilled + 32'd1;
         if (phase == 2'd2) busy <= 1'b0;
-      end else if (!busy && output_free && flush_pending && !victim_valid && in_flight == 3'd0) begin
+      end else if (!busy && output_free && flush_pending && !victim_valid && in_flight == 4'd0) begin
         word_valid <= 1'b1;
         word_data <= {16'd0, 1'b1, 68'd0};
         flush_pending <= 1'b0;
