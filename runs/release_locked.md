@@ -235,3 +235,63 @@ The seed-1 run of the sixth series, without the buffer binding, had 66,000 arcs 
 finished 53 minutes later. These runs routed three to five times slower per arc, partly because up to thirteen
 place and route runs shared the machine for their first two hours. Whether the buffer binding itself slows
 router1 was not separated. None of them gave a timing figure, so the retimed drain has no full-size result.
+
+## Eighth series: the retimed drain with and without the buffer binding
+
+Commit 54d235f (RTL of commit a53b057), netlists of `make synth`, the shell bound to the sites of the golden image
+on seed 1, core out of the MAC and SDRAM regions for A and out of the MAC region for B, static placer on one
+thread, router1. Seven runs shared the machine (eight during the first 20 minutes, and up to three golden runs of
+the next section later). The A runs without the buffer binding set `DRAIN_BUFFERS=0`, the others
+`DRAIN_BUFFERS=1`. All 36,418 shell cells of each finished A run sit on their golden sites
+(`scripts/check_shell_placement.py`), and none has a hold violation.
+
+| Run | Buffers bound | core_clk | sdram_clk | tx_clk | rx clocks | Routing | Wall time |
+|---|---|---|---|---|---|---|---|
+| A, seed 1 | no | 91.90 | 119.66 | 75.99 | 144.84 to 159.74 | 147 min | 162 min |
+| A, seed 2 | no | 96.22 | 117.54 | 88.22 | 149.30 to 161.66 | 109 min | 125 min |
+| A, seed 3 | no | 90.93 | 126.15 | 83.02 | 148.46 to 159.90 | 135 min | 151 min |
+| A, seed 4 | no | 84.50 | 127.18 | 83.98 | 150.47 to 162.13 | 131 min | 144 min |
+| A, seed 1 | yes | | | | | 17,507 of 283,919 arcs left after 260 min | unfinished |
+| B, seed 1 | no | | | | | 51,038 of 291,508 arcs left after 259 min | unfinished |
+| B, seed 1 | yes | | | | | 99,571 left after 178 min, stopped | |
+
+Without the binding, tx_clk misses by 3.3 to 5.2 ns on every seed, in the byte path of one drain port whose
+logic spreads over 70 to 80 rows between its MAC, its frame buffers and the drain:
+
+```
+Info:   clk-to-q  0.40  0.40 Source core.u_core.drain.ports[2].port.advance_held_TRELLIS_FF_Q.Q
+Info:    routing  4.28  4.68 Net core.u_core.drain.ports[2].port.advance_held (42,11) -> (50,90)
+Info:    routing  2.27  7.13 Net core.u_core.drain.ports[2].port.word[61] (50,90) -> (39,63)
+Info:    routing  1.60 11.04 Net core.u_core.drain.ports[2].port.next_byte_LUT4_Z_4_D[3] (39,45) -> (51,61)
+Info: 1.29 ns logic, 10.04 ns routing
+```
+
+The retiming of commit a53b057 removed the enable fan-out that failed in the sixth series, and the byte select
+behind it (a 64-bit word mux and an 8-to-1 byte select, five LUT levels with `-nowidelut`) is now the limit.
+core_clk fails on three of four seeds by 0.21 to 1.17 ns, in the inverse hash of the spill path
+(`drain.unhash.stage_value`, one stage of subtract, shifts and a seven-term sum behind the arbiter's victim
+register, 3.49 ns logic and 7.39 ns routing on seed 1) and in the crossbar slot request
+(`switch.slot_request`, -0.09 and -0.81 ns). sdram_clk fails on seeds 1 and 2 by 0.36 and 0.51 ns, from the
+staging RAM output (4.26 ns clock to output without the output register) through the pad mux into the memory
+write slice. Seed 2 meets core_clk at 96.22 MHz. Every receive clock and hold are met on all four seeds.
+
+With the buffers bound, router1 is slower per arc and converges more slowly on both variants, at equal
+iteration counts as well as in time:
+
+| Arcs routed | A, not bound | A, bound | B, not bound | B, bound |
+|---|---|---|---|---|
+| 300,000 | 142,365 | 145,913 | 169,863 | 178,016 |
+| 600,000 | 82,968 | 87,570 | 120,200 | 131,808 |
+| 700,000 | 67,567 | 73,302 | 110,632 | |
+
+A placement-only run of B on seed 1 shows why. `scripts/wire_density.py` gives 840,884 of half-perimeter wire
+with the buffers bound and 788,436 without, most of the difference in the drain (137,316 against 108,652), with
+the peak demand east of the MAC region (x 37 to 50, rows 57 to 73), where the one set of sdram_clk write
+registers feeds the eight buffers in rows 46 and 82. A in the sixth series, without the binding, had 699,669.
+
+The drain port must hold its byte path over a spread placement whether or not its buffers are bound, so the next
+change is in its RTL (the byte taken from registers through at most two LUT levels and no combinational signal
+on the enables of a wide register), which has not landed. Commit 1a8036a splits the last inverse hash step into
+two stages and adds its sums as trees, for the core_clk misses (suites A and B 32 passed each, the spill_drain
+bench and its planted skipped-step fault caught). It was not run out of context or at full size. The A run with
+the buffers bound and the B run without them were still routing at the end of the session and give no figure.
