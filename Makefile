@@ -35,7 +35,7 @@ VARIANT_b := 2
 TOOL_VERSIONS := $(subst ",,$(shell yosys -V 2>&1 | head -n 1; nextpnr-ecp5 --version 2>&1 | head -n 1; \
                    verilator --version 2>&1 | head -n 1; iverilog -V 2>/dev/null | head -n 1))
 
-.PHONY: all lint synth pack pnr test fourstate fourstate-A fourstate-B fourstate-G fourstate-planted units sdram-window selftest mutate model ci release floorplan constraints pins clean FORCE
+.PHONY: all lint synth pack pnr test fourstate fourstate-A fourstate-B fourstate-G fourstate-planted units drain-depth sdram-window selftest mutate model ci release floorplan constraints pins clean FORCE
 all: synth
 
 FORCE:
@@ -177,6 +177,14 @@ fourstate-planted: fourstate-G
 units:
 	$(CHECK) units tests/unit/run_units.sh
 
+# LUT levels of the drain port, synthesized alone: its byte at most two from
+# registers, its wide registers one and every other register three
+drain-depth:
+	@mkdir -p $(BUILD)/depth
+	$(CHECK) drain-depth sh -c 'yosys -q -p "read_slang rtl/common/sync_bits.sv rtl/core/drain_port.sv --top drain_port; \
+	    synth_ecp5 $(SYNTH_FLAGS) -top drain_port -json $(BUILD)/depth/drain_port.json" && \
+	    $(PYTHON) scripts/lut_depth.py $(BUILD)/depth/drain_port.json drain_port --limit drain_data=2 --wide 32=1 --default 3'
+
 # the SDRAM pair swept over board delays against the prediction table
 sdram-window:
 	$(CHECK) sweep-sdram-window tests/unit/sdram_window.sh
@@ -269,9 +277,9 @@ release-sim-planted:
 
 # continuous integration
 CI_CHECKS := $(LINT_CHECKS) $(SYNTH_CHECKS) $(PACK_CHECKS) $(TEST_CHECKS) $(FOURSTATE_CHECKS) \
-             units sweep-sdram-window selftest $(FLASH_CHECKS) constraints pins floorplan $(BOUNDARY_CHECKS)
+             units drain-depth sweep-sdram-window selftest $(FLASH_CHECKS) constraints pins floorplan $(BOUNDARY_CHECKS)
 ci:
-	-$(MAKE) -k lint synth pack test fourstate units sdram-window selftest flash-check constraints pins floorplan \
+	-$(MAKE) -k lint synth pack test fourstate units drain-depth sdram-window selftest flash-check constraints pins floorplan \
 	    boundary mutate
 	$(PYTHON) scripts/ci_summary.py --results $(BUILD)/results --expect "$(CI_CHECKS)" \
 	    --mutants mutation/table.csv --known tests/known_misses.txt --logs $(BUILD)/logs

@@ -51,30 +51,48 @@ module drain_port #(
   logic        fetch_start, fetch_next;
   logic [63:0] fetched;
 
-  logic [10:0] bytes_loaded;
-  logic [10:0] last_position;
-  logic        loaded_all;
+  logic [10:0] bytes_left;
+  logic        last_next;
+  logic        can_load;
   logic        in_header;
+  logic [31:0] header;
   logic [63:0] current;
-  logic        primed;
-  logic [2:0]  prime_count;
+  logic [3:0]  priming;
+  logic        prime;
   logic [2:0]  byte_select;
-  logic        load, start, start_ready, frame_end, advance, advance_held;
-  logic [63:0] word;
-  logic [7:0]  next_byte;
+  logic        word_next;
+  logic [1:0]  window_full;
+  logic        shift_valid;
+  logic        load, shift, start, start_ready, frame_end, advance;
 
   // A frame starts from a registered check, which misses the cycle after a
   // start so that the check of the old slot is not taken twice.
   assign start = start_ready;
-  assign load = active && primed && !loaded_all && (!drain_valid || drain_ready);
+
+  // The ready comes from the in_ready register of the drain slice, so the
+  // byte handshake is one LUT from registers and so are the enables of
+  // current and header.
+  assign load = can_load && (!drain_valid || drain_ready);
+  assign shift = !can_load || !shift_valid || drain_ready;
   assign frame_end = drain_valid && drain_ready && drain_last;
 
-  // Word 0 reaches fetched at the fourth edge after the start and is taken at
-  // the fifth. After that a word is taken at most every eighth cycle, and the
-  // word behind it can be taken from the fifth edge after the take on, so no
-  // word is skipped or taken twice. The check at the end follows the
-  // addresses.
-  assign advance = (active && !primed && prime_count == 3'd4) || (load && byte_select == 3'd7);
+  // Word 0 reaches fetched at the fourth edge after the start, and priming
+  // follows it there, so the word is taken at the fifth. After that a word is
+  // taken with the last byte of the word before, at most every eighth cycle,
+  // and the word behind it is in fetched from the fourth edge after the take
+  // on, so no word is skipped or taken twice. The check at the end follows
+  // the addresses.
+  assign prime = priming[3];
+  assign advance = prime || (load && word_next);
+
+  // Copy of drain_valid, kept so that synthesis does not build the enable of
+  // header and current on the LUT of the byte handshake, one level deeper.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset || stream_reset) shift_valid <= 1'b0;
+    else if (load) shift_valid <= 1'b1;
+    else if (drain_ready) shift_valid <= 1'b0;
+  end
 
   // buffer side
   always_ff @(posedge clk) begin
@@ -88,16 +106,6 @@ module drain_port #(
     end
   end
 
-  // the first four bytes are the sequence count
-  logic [1:0] header_index;
-
-  // The word is loaded a cycle after advance, so that the 64 enables come
-  // from a register. In that cycle its first byte is taken from fetched,
-  // which holds the word until the fourth edge after advance.
-  assign header_index = 2'd3 - byte_select[1:0];
-  assign word = advance_held ? fetched : current;
-  assign next_byte = in_header ? sequence_count[8 * header_index +: 8] : word[8 * (7 - byte_select) +: 8];
-
   always_ff @(posedge clk) begin
     if (reset) begin
       taken <= '0;
@@ -105,6 +113,7 @@ module drain_port #(
       waiting <= '0;
       lost <= '0;
       window_count <= '0;
+      window_full <= '0;
       send_slot <= 1'b0;
       start_ready <= 1'b0;
       active <= 1'b0;
@@ -113,17 +122,17 @@ module drain_port #(
       release_toggle <= '0;
       release_lost <= '0;
       release_started <= '0;
-      bytes_loaded <= '0;
-      last_position <= '0;
-      loaded_all <= 1'b0;
+      bytes_left <= '0;
+      last_next <= 1'b0;
+      can_load <= 1'b0;
       in_header <= 1'b0;
+      header <= '0;
       fetch_start <= 1'b0;
       fetch_next <= 1'b0;
-      advance_held <= 1'b0;
+      priming <= '0;
       current <= '0;
-      primed <= 1'b0;
-      prime_count <= '0;
       byte_select <= '0;
+      word_next <= 1'b0;
       drain_valid <= 1'b0;
       drain_data <= '0;
       drain_last <= 1'b0;
@@ -135,7 +144,7 @@ module drain_port #(
       resend_started <= 1'b0;
       fetch_start <= start && port_up;
       fetch_next <= advance;
-      advance_held <= advance;
+      priming <= {priming[2:0], fetch_start};
       start_ready <= !start && !active && full[send_slot] && !sending[send_slot] && !waiting[send_slot];
 
       // a frame whose port is down when its turn comes is given back unsent
@@ -152,34 +161,43 @@ module drain_port #(
           sending[send_slot] <= 1'b1;
           lost[send_slot] <= 1'b0;
           drain_length <= handover_length[send_slot];
-          bytes_loaded <= '0;
-          last_position <= handover_length[send_slot] - 11'd1;
-          loaded_all <= 1'b0;
+          bytes_left <= handover_length[send_slot];
           in_header <= 1'b1;
-          primed <= 1'b0;
-          prime_count <= '0;
           byte_select <= '0;
+          word_next <= 1'b1;
           frame_started <= 1'b1;
           resend_started <= handover_resend[send_slot];
         end
       end
 
-      // words in
-      if (active && !primed) prime_count <= prime_count + 3'd1;
-      if (advance) primed <= 1'b1;
-      if (advance_held) current <= fetched;
+      // Header and word registers load whenever the port is not sending, so
+      // that their enables leave out prime and start. Between frames current
+      // follows fetched and header the sequence count, and both hold their
+      // first bytes from the fifth edge on.
+      if (shift) begin
+        header <= can_load ? {header[23:0], 8'h00} : sequence_count;
+        current <= word_next ? fetched : {current[55:0], 8'h00};
+      end
+
+      // words in, shifted up a byte per byte out
+      if (prime) begin
+        can_load <= 1'b1;
+        word_next <= 1'b0;
+      end
 
       // bytes out
       if (!drain_valid || drain_ready) drain_valid <= 1'b0;
       if (load) begin
         drain_valid <= 1'b1;
-        drain_data <= next_byte;
-        drain_last <= bytes_loaded == last_position;
-        loaded_all <= bytes_loaded == last_position;
+        drain_data <= in_header ? header[31:24] : current[63:56];
+        drain_last <= last_next;
+        if (last_next) can_load <= 1'b0;
         if (byte_select == 3'd3) in_header <= 1'b0;
-        bytes_loaded <= bytes_loaded + 11'd1;
         byte_select <= byte_select + 3'd1;
+        word_next <= byte_select == 3'd6;
+        bytes_left <= bytes_left - 11'd1;
       end
+      last_next <= bytes_left == (load ? 11'd2 : 11'd1);
       if (frame_end) begin
         active <= 1'b0;
         sending[active_slot] <= 1'b0;
@@ -188,18 +206,19 @@ module drain_port #(
         sequence_count <= sequence_count + 32'd1;
       end
 
-      // confirmation window, lost if the port was down at any time in it
+      // Confirmation window, lost if the port was down at any time in it. The
+      // end of the window is flagged a cycle ahead, so that the compare does
+      // not reach the release registers.
       for (int s = 0; s < 2; s++) begin
         if ((sending[s] || waiting[s]) && !port_up) lost[s] <= 1'b1;
-        if (waiting[s]) begin
-          window_count[s] <= window_count[s] + 10'd1;
-          if (window_count[s] == 10'(WINDOW)) begin
-            waiting[s] <= 1'b0;
-            taken[s] <= handed[s];
-            release_toggle[s] <= !release_toggle[s];
-            release_lost[s] <= lost[s] || !port_up;
-            release_started[s] <= 1'b1;
-          end
+        if (waiting[s]) window_count[s] <= window_count[s] + 10'd1;
+        window_full[s] <= waiting[s] && window_count[s] == 10'(WINDOW - 1);
+        if (window_full[s]) begin
+          waiting[s] <= 1'b0;
+          taken[s] <= handed[s];
+          release_toggle[s] <= !release_toggle[s];
+          release_lost[s] <= lost[s] || !port_up;
+          release_started[s] <= 1'b1;
         end
       end
     end

@@ -47,11 +47,11 @@ drain_no_end_of_run|spill_drain|core/drain_scheduler.sv|s#candidate_end_of_run <
 drain_marker_port_0|spill_drain|core/drain_scheduler.sv|s#marker_due <= port_up;#marker_due <= 4'"'"'b0001;#
 drain_no_resend|spill_drain|core/drain_port.sv|s#if ((sending\[s\] || waiting\[s\]) \&\& !port_up) lost\[s\] <= 1'"'"'b1;#if (1'"'"'b0) lost[s] <= 1'"'"'b1;#
 drain_short_window|spill_drain|core/drain_port.sv|s#parameter int WINDOW = 504#parameter int WINDOW = 100#
-drain_port_first_byte_from_current|drain_port|core/drain_port.sv|s#assign word = advance_held ? fetched : current;#assign word = current;#
-drain_port_word_two_cycles_late|drain_port|core/drain_port.sv|s#advance_held <= advance;#advance_held <= fetch_next;#
-drain_port_word_needs_ready|drain_port|core/drain_port.sv|s#if (advance_held) current <= fetched;#if (advance_held \&\& load) current <= fetched;#
-drain_port_word_every_cycle|drain_port|core/drain_port.sv|s#if (advance_held) current <= fetched;#current <= fetched;#
-drain_port_sequence_little_endian|drain_port|core/drain_port.sv|s#assign header_index = 2'"'"'d3 - byte_select\[1:0\];#assign header_index = byte_select[1:0];#
+drain_port_first_byte_from_current|drain_port|core/drain_port.sv|s#current <= word_next ? fetched :#current <= word_next ? {current[63:56], fetched[55:0]} :#
+drain_port_word_two_cycles_late|drain_port|core/drain_port.sv|s#current <= word_next ? fetched :#current <= fetch_next ? fetched :#
+drain_port_word_needs_ready|drain_port|core/drain_port.sv|s#current <= word_next ? fetched :#if (drain_ready) current <= word_next ? fetched :#
+drain_port_word_every_cycle|drain_port|core/drain_port.sv|s#current <= word_next ? fetched : {current\[55:0\], 8'"'"'h00};#current <= fetched;#
+drain_port_sequence_little_endian|drain_port|core/drain_port.sv|s#: sequence_count;#: {sequence_count[7:0], sequence_count[15:8], sequence_count[23:16], sequence_count[31:24]};#
 drain_port_unsent_counted|drain_port|core/drain_port.sv|s#release_started\[send_slot\] <= 1'"'"'b0;#release_started[send_slot] <= 1'"'"'b0;\n          sequence_count <= sequence_count + 32'"'"'d1;#
 drain_port_unsent_not_lost|drain_port|core/drain_port.sv|s#release_lost\[send_slot\] <= 1'"'"'b1;#release_lost[send_slot] <= 1'"'"'b0;#
 drain_port_window_short|drain_port|core/drain_port.sv|s#parameter int WINDOW = 504#parameter int WINDOW = 494#

@@ -348,7 +348,7 @@ Every lost frame is handed over again with its resend flag set, and
 | a reset of both sides in mid-traffic, then 40 frames | sequence count from 0 after a reset |
 
 A stall on the last byte of a word begins in the cycle after the port loads
-that byte, when the next word is being taken. The bench fails if it has seen no
+that byte, when the next word has just replaced it in the port. The bench fails if it has seen no
 frame below 8 bytes, of 8 or of 16 bytes, fewer than ten of 1,000 bytes or more,
 fewer than 200 stall cycles on the last or on the first byte of a word, fewer
 than 20 frames back to back, five slots given back unsent, three lost frames or
@@ -549,10 +549,10 @@ give.
 | marker on port 0 only | spill_drain | port sent 0 markers |
 | lost frames never marked | spill_drain | offset never delivered after a pulled cable |
 | confirmation window of 100 cycles | spill_drain | offset never delivered after a pulled cable |
-| first byte of a word taken from `current` instead of `fetched` | drain_port | byte 8 of a 17-byte frame wrong |
-| frame word loaded two cycles after advance | drain_port | byte 8 of a 17-byte frame wrong |
-| frame word loaded only in a cycle that loads a byte | drain_port | byte 8 of a 19-byte frame wrong |
-| frame word loaded in every cycle | drain_port | byte 5 of a 19-byte frame wrong |
+| first byte of a new word kept from the old word in `current` | drain_port | byte 8 of a 19-byte frame wrong |
+| frame word loaded into `current` a cycle after advance | drain_port | byte 4 of a 19-byte frame wrong |
+| frame word loaded into `current` only in a cycle with ready high | drain_port | byte 4 of a 19-byte frame wrong |
+| `current` loaded from `fetched` on every byte | drain_port | byte 4 of a 19-byte frame wrong |
 | sequence count sent least significant byte first | drain_port | byte 0 of the second frame wrong |
 | sequence counted for a slot given back unsent | drain_port | byte 3 of the sequence count wrong after slots were given back unsent |
 | slot given back unsent without `release_lost` | drain_port | slot given back unsent without `release_lost` |
