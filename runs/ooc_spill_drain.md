@@ -580,3 +580,76 @@ block has 3,472 LUT4 cells, 3,205 flip-flops and 10 block RAMs on VARIANT 1.
 
 The change has not finished routing at full size. `make netlist-smoke` and the full-rate runs were not run on
 this source. `make mutate` passed in the clean-clone CI of commit 3e912b7, which holds it.
+
+## Shifting frame word (run 28)
+
+The full-size place and route of variant A missed tx_clk by 3.3 to 3.9 ns in the drain ports, whose 650 cells
+the placer spread over 70 to 80 rows. The failing paths ran from `advance_held` through the choice between
+`fetched` and `current`, the three-level byte select and the header choice into `drain_data`, with 10.04 of
+11.33 ns in routing:
+
+```
+clk-to-q 0.40  drain.ports[2].port.advance_held.Q
+routing  4.28  advance_held (42,11) -> (50,90)
+routing  2.27  word[61] (50,90) -> (39,63)
+routing  1.60  (39,45) -> (51,61)
+setup          drain_data_TRELLIS_FF_Q_6.DI
+```
+
+In run 28 the word is taken straight into `current` with the last byte of the word before, and `current` moves
+up a byte for every byte sent, so the byte sent is always its top byte. The sequence count is copied into a
+32-bit `header` register that shifts the same way. Both registers load from `fetched` and the count while the
+port is not sending, so their enables do not need `prime` or `start`, and they read a kept copy of
+`drain_valid` so that synthesis cannot build the enable on the LUT of the byte handshake. The load flag, the
+flag of the frame's last byte and the end of the confirmation window are registers. The words are read from
+the same addresses in the same cycles as before, the first byte is still offered at the sixth edge after a
+frame starts, and the frames, sequence counts, release flags and window are unchanged.
+
+The LUT levels were counted with `scripts/lut_depth.py` on drain_port synthesized alone with
+`synth_ecp5 -nowidelut` (`make drain-depth`). A CCU2C counts as one level and its carry input as none. The
+deepest input of each register is given.
+
+| Register | Before | Run 28 |
+|---|---|---|
+| `drain_data` | 5 | 1 |
+| `drain_last` | 5 | 0 |
+| `loaded_all` (now `can_load`) | 5 | 2 |
+| `in_header` | 4 | 3 |
+| `primed` enable | 4 | removed |
+| `release_lost`, `release_toggle`, `taken` | 4 | 2 |
+| `current` (64 bits) | 1 | 1 |
+| `header` (32 bits) | not present | 1 |
+| `sequence_count` (32 bits) | 1 | 1 |
+| any other register | 3 | 3 |
+
+Inside spill_drain the LUT mapper recovers area off its own critical path, so the counts of the ports differ
+there. Before the change `drain_data` was 5 levels deep and `loaded_all` 5. In run 28 `drain_data` is 1 (its
+enable 2), `current` and `header` are 1, and `in_header`, `last_next` and the enable of `word_next` are 4.
+
+Run 28 is the RTL of commit 1a308af with the commands of run 27, VARIANT 1 on seed 1 only. Figures are in MHz.
+
+| Clock | Target | Run 27 | Run 28 |
+|---|---|---|---|
+| tx_clk | 166.7 | 207.43 | 253.04 |
+| sdram_clk | 166.7 | 175.99 | 165.62 |
+| core_clk | 125 | 160.93 | 178.44 |
+
+tx_clk and core_clk meet their targets. sdram_clk misses 166.7 MHz by 0.04 ns (6.04 ns), in the drain
+scheduler, from `new_port_valid` through `start_new` and the memory read handshake into `job_issued`. No
+sdram_clk logic changed, so the miss comes from the placement. The worst tx_clk path is now the start of a
+frame into the enable of `word_next` (3.95 ns, 0.94 ns logic).
+
+| Resource, VARIANT 1 | Run 27 | Run 28 |
+|---|---|---|
+| LUT4 | 3,472 | 3,239 |
+| CCU2C | 496 | 472 |
+| Flip-flops | 3,205 | 3,309 |
+| DP16KD | 10 | 10 |
+
+## Not checked at run 28
+
+Only VARIANT 1 on seed 1 was run, and only out of context, so the change has not been placed at full size.
+sdram_clk misses its out-of-context target (above). With the source of run 28 the unit testbenches pass 19 of 19,
+drain_port on seeds 1 to 11 and spill_drain on seeds 1 and 2, the ten planted faults in the drain port are
+caught, the suites pass 32 of 32 on variant A and 32 of 32 on variant B, and `make lint` passes. The four-state
+runs, `make netlist-smoke`, `make mutate` and the full-rate runs were not run on this source.
