@@ -34,7 +34,7 @@ faults), `runs/` (run records).
 ## Status
 
 Figures come from the commits and runs named in each row. The clean-clone CI figure is from commit
-f932eeb, and every run that decided something has a record in `runs/`.
+eb789d4, and every run that decided something has a record in `runs/`.
 
 ### Met
 
@@ -63,13 +63,13 @@ f932eeb, and every run that decided something has a record in `runs/`.
 | Simulation side of a release in one target: full-rate runs, coverage, netlist smoke test, four-state run and models, 15 passed, 0 failed on commits d2d416c and f932eeb from clean clones, and the summary fails on planted bad logs | `make release-sim`, `make release-sim-planted`, `runs/release.md` |
 | Planted faults of `mutation/table.csv` (RTL and constraints or flow settings) all caught | `make mutate`, in CI |
 | Pin plan: 173 pins with ball, bank, bank voltage and I/O standard checked against the Trellis database, and `doc/pins.rst` checked to be the table the script writes | `scripts/pin_table.py`, `doc/pins.rst`, `make pins` |
-| CI on a clean clone with an empty HOME: 152 passed, 0 failed at commit f932eeb in 284 s, on a machine also placing and routing five full-size images and running `make release-sim` (every CI check, each suite test, each point of the SDRAM board delay sweep and each flash and boundary check counted) | `.ci/run` |
+| CI on a clean clone with an empty HOME: 153 passed, 0 failed at commit eb789d4 in 216 s, on a machine also placing and routing three full-size images (every CI check, each suite test, each point of the SDRAM board delay sweep and each flash and boundary check counted) | `.ci/run` |
 
 ### Known issues
 
 | Item | State and reason |
 |---|---|
-| Timing closure of the full images | Not met. On the locked flow (shell bound to the golden sites, partition RAMs bound in the RAM rows of their crossbar groups, core kept out of the MAC and SDRAM regions), A on seed 1 with the frame length registered a cycle before the handover (RTL of commit e3518ff) meets sdram_clk (132.31 MHz), every receive clock and hold, and misses core_clk (91.65 MHz, -0.24 ns in the drain's resend count) and tx_clk (111.57 MHz, -0.96 ns into a drain port's frame word enables), both small blocks spread over tens of rows of a core that is 81% full (`runs/release_locked.md`, sixth series). Commit a53b057 retimes both blocks (out of context a third above every clock, run 27 of `runs/ooc_spill_drain.md`). On it, A without the drain buffer binding routed on seeds 1 to 4 in 109 to 147 minutes (eighth series, commit 54d235f) with every receive clock and hold met and all shell cells on their golden sites, and missed tx_clk on every seed (75.99 to 88.22 MHz, the byte select of a drain port spread over 70 to 80 rows), core_clk on three (84.50 to 91.90 MHz, 96.22 on seed 2; the spill path's inverse hash and the crossbar slot request) and sdram_clk on two (117.54 and 119.66 MHz; the staging RAM output into the memory write slice). Binding the buffers slowed router1 on A and B, and those runs had not finished at the end of the session. The inverse hash now takes two stages (commit 1a8036a, no full-size figure); the drain port byte path is the next change. Earlier locked attempts at A: shell bound only (core_clk 66.65 MHz, caches spread into the MAC region), core out of the regions (stopped after placement, partition RAMs left of the MAC region), partition RAMs bound (release run of commit 44f9049: best core_clk 96.22, sdram_clk 117.86, tx_clk 127.89 MHz on different seeds), drain ports in the MAC region or in boxes (the placer's refinement 50 times slower, or its strict legaliser never finishing). B has no routed figure on the locked flow after four attempts, and what limits it is router1 on a core that fills about 83% of its sites: 119,000 to 137,000 of 292,000 arcs left after 160 minutes (third series), 114,000 and 124,000 after 100 minutes with the SDRAM region open, and 118,000 to 146,000 of 291,508 after 93 minutes with all 80 multipliers bound beside their partitions (release run of commit cf63461, stopped so that the A runs could finish). router2 has not converged on any full-size image. B was last routed with the shell free on the RTL of commit 88acc27 (core_clk 85.67, sdram_clk 89.65, tx_clk 97.30 MHz, `runs/pnr_full_size.md`). |
+| Timing closure of the full images | Not met. On the locked flow (shell bound to the golden sites, partition RAMs bound in the RAM rows of their crossbar groups, core kept out of the MAC and SDRAM regions), A on seed 1 with the frame length registered a cycle before the handover (RTL of commit e3518ff) meets sdram_clk (132.31 MHz), every receive clock and hold, and misses core_clk (91.65 MHz, -0.24 ns in the drain's resend count) and tx_clk (111.57 MHz, -0.96 ns into a drain port's frame word enables), both small blocks spread over tens of rows of a core that is 81% full (`runs/release_locked.md`, sixth series). Commit a53b057 retimes both blocks (out of context a third above every clock, run 27 of `runs/ooc_spill_drain.md`). On it, A without the drain buffer binding routed on seeds 1 to 4 in 109 to 147 minutes (eighth series, commit 54d235f) with every receive clock and hold met and all shell cells on their golden sites, and missed tx_clk on every seed (75.99 to 88.22 MHz, the byte select of a drain port spread over 70 to 80 rows), core_clk on three (84.50 to 91.90 MHz, 96.22 on seed 2; the spill path's inverse hash and the crossbar slot request) and sdram_clk on two (117.54 and 119.66 MHz; the staging RAM output into the memory write slice). Binding the buffers slowed router1 on A and B, and those runs had not finished at the end of the session. The inverse hash now takes two stages (commit 1a8036a) and the drain port takes each byte from a shifting word register (commit 1a308af, one LUT level into `drain_data` alone, out of context run 28: tx_clk 253.04, core_clk 178.44 MHz, and sdram_clk 165.62 MHz, 0.04 ns short of a third above its clock on a drain scheduler path that the change did not touch); neither has a full-size figure. Earlier locked attempts at A: shell bound only (core_clk 66.65 MHz, caches spread into the MAC region), core out of the regions (stopped after placement, partition RAMs left of the MAC region), partition RAMs bound (release run of commit 44f9049: best core_clk 96.22, sdram_clk 117.86, tx_clk 127.89 MHz on different seeds), drain ports in the MAC region or in boxes (the placer's refinement 50 times slower, or its strict legaliser never finishing). B has no routed figure on the locked flow after four attempts, and what limits it is router1 on a core that fills about 83% of its sites: 119,000 to 137,000 of 292,000 arcs left after 160 minutes (third series), 114,000 and 124,000 after 100 minutes with the SDRAM region open, and 118,000 to 146,000 of 291,508 after 93 minutes with all 80 multipliers bound beside their partitions (release run of commit cf63461, stopped so that the A runs could finish). router2 has not converged on any full-size image. B was last routed with the shell free on the RTL of commit 88acc27 (core_clk 85.67, sdram_clk 89.65, tx_clk 97.30 MHz, `runs/pnr_full_size.md`). |
 | Shell regions at full size | `make pnr` places A and B without the shell regions, because with them the static placer's strict legaliser had not finished after 30 minutes on variant A (`runs/pnr_full_size.md`). The release flow needs them only for the golden image, which places in them in about six minutes, and binds A and B to its sites. A split of the MAC region into one box per port stalled the legaliser for 16 minutes and was dropped (`runs/flow_golden_regions.md`). The drain slices of each port match no region rule and fall into the register region. The placement of the MAC ports inside their one region depends on the shell netlist: on the main-line netlist the golden image meets on seeds 1 and 2, on the netlist with the registered read valid its ports spread and it fails on both, and on seed 3 of the main line router1 had not finished after 153 minutes (`runs/golden_read_valid.md`). |
 | Shell placement lock | The static placer aborted (`index < length`, relptr.h) and HeAP moved about 2,000 bound shell cells, because the carry cells that the packer adds at the ends of shell carry chains were not bound and are the roots of their chains. They are now bound under the name of the shell cell they join, and each shell flip-flop is kept on the data input (DI or M) it had in the golden image, since the packer swapped two pairs in A and B and left a DI fed from another slice that router1 could not route. The static placer places the golden image with all 36,600 shell cells on their seed-1 sites on seeds 2 to 4 (`runs/flow_shell_lock.md`). HeAP also stops in its control set check at full size with the shell bound and is no longer used. The lock rests on the packer giving every image the same chain end cells, which the placement check confirms on each routed image; global clock buffers and shell routing are not compared (DR-45). |
 | Shell boundary | In A and B, `mem_read_data_valid` is gated after the shell's register by the core reset, so the gate LUT drives the core's boundary register; a buffer LUT on the core side keeps the packer from pairing them (`flow/constant_inputs.py`), and the path runs from the `core_sdram_reset` register across the die in one sdram_clk cycle (DR-48). A registered form (DR-48) was built, proved on the shell RTL, tested and read before merging (four low findings, fixed with it), and is kept off the main line (branch `dr48`), because with its remapped shell netlist the golden image failed tx_clk or phy0_rxc on seeds 1 and 2 (104.62 and 93.30 MHz), with MAC port logic spread over the MAC region; splitting the region into two halves stalled the placer's refinement and HeAP did not finish (`runs/golden_read_valid.md`). 384 further boundary bits run from a flip-flop into skid logic on the other side, listed in `tests/cases/boundary_nets.txt` (`make boundary`, DR-47). |

@@ -291,7 +291,7 @@ registers feeds the eight buffers in rows 46 and 82. A in the sixth series, with
 
 The drain port must hold its byte path over a spread placement whether or not its buffers are bound, so the next
 change is in its RTL (the byte taken from registers through at most two LUT levels and no combinational signal
-on the enables of a wide register), which has not landed. Commit 1a8036a splits the last inverse hash step into
+on the enables of a wide register), made in commit 1a308af (out of context run 28 of `runs/ooc_spill_drain.md`). Commit 1a8036a splits the last inverse hash step into
 two stages and adds its sums as trees, for the core_clk misses (suites A and B 32 passed each, the spill_drain
-bench and its planted skipped-step fault caught). It was not run out of context or at full size. The A run with
+bench and its planted skipped-step fault caught). Neither change has run at full size, and the inverse hash was not run out of context. The A run with
 the buffers bound and the B run without them were still routing at the end of the session and give no figure.
