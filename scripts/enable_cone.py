@@ -10,9 +10,10 @@ is not in the netlist.
 """
 import argparse
 import collections
-import json
 import re
 import sys
+
+import netlist
 
 COMBINATIONAL = {'LUT4', 'CCU2C', 'PFUMX', 'L6MUX21'}
 
@@ -29,19 +30,10 @@ def main():
     parser.add_argument('--forbid')
     arguments = parser.parse_args()
 
-    with open(arguments.netlist) as handle:
-        modules = json.load(handle)['modules']
-    if arguments.module not in modules:
-        print(f'FAIL enable cone: no module {arguments.module} in {arguments.netlist}')
+    module = netlist.load_module(arguments.netlist, arguments.module, 'enable cone')
+    if module is None:
         return 1
-    module = modules[arguments.module]
-
-    driver = {}
-    for name, cell in module['cells'].items():
-        for port, bits in cell['connections'].items():
-            if cell['port_directions'].get(port) == 'output':
-                for bit in bits:
-                    driver[bit] = (name, cell)
+    driver = {bit: (name, cell) for bit, (name, cell, _) in netlist.output_drivers(module).items()}
     inputs = {}
     for name, port in module['ports'].items():
         if port['direction'] == 'input':

@@ -13,9 +13,10 @@ exceeded fails the check, and so does a limit that names no register.
 """
 import argparse
 import collections
-import json
 import re
 import sys
+
+import netlist
 
 SEQUENTIAL = {'TRELLIS_FF', 'DP16KD', 'PDPW16KD', 'TRELLIS_DPR16X4'}
 
@@ -34,20 +35,11 @@ def main():
     parser.add_argument('--default', type=int)
     arguments = parser.parse_args()
 
-    with open(arguments.netlist) as handle:
-        modules = json.load(handle)['modules']
-    if arguments.module not in modules:
-        print(f'FAIL lut depth: no module {arguments.module} in {arguments.netlist}')
+    module = netlist.load_module(arguments.netlist, arguments.module, 'lut depth')
+    if module is None:
         return 1
-    module = modules[arguments.module]
     cells = module['cells']
-
-    driver = {}
-    for name, cell in cells.items():
-        for port, bits in cell['connections'].items():
-            if cell['port_directions'].get(port) == 'output':
-                for bit in bits:
-                    driver[bit] = (name, port)
+    driver = {bit: (name, port) for bit, (name, _, port) in netlist.output_drivers(module).items()}
 
     memo = {}
 

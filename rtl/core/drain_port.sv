@@ -242,6 +242,9 @@ module drain_port #(
       if (fetched_address != expected_address)
         $error("drain_port: took the word of address %0d, expected %0d", fetched_address, expected_address);
     end
+    // the kept copy follows the valid it stands for
+    if (!reset && shift_valid != drain_valid)
+      $error("drain_port: shift_valid %b differs from drain_valid %b", shift_valid, drain_valid);
   end
 `endif
 

@@ -528,9 +528,9 @@ module drain_scheduler
       retired <= retire;
       retire_ready <= !retire && !retired && table_count != '0 && frame_state[table_head] == CONFIRMED;
 
-      // job start
-      if (start_resend || start_marker || start_new) begin
-        job_state <= READ;
+      // Job counters are cleared in IDLE, which comes before every job
+      // start, so the start decision stays off their inputs.
+      if (job_state == IDLE) begin
         job_issued <= '0;
         job_received <= '0;
         job_records <= '0;
@@ -538,6 +538,9 @@ module drain_scheduler
         job_keep <= 1'b0;
         job_write_word <= 8'd2;
       end
+
+      // job start
+      if (start_resend || start_marker || start_new) job_state <= READ;
       if (start_resend) begin
         frame_state[resend_descriptor] <= SENT;
         job_port <= resend_port;

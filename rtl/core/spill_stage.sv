@@ -65,7 +65,6 @@ module spill_stage
   logic [3:0]  write_partition;
   logic [4:0]  pad_from;
   logic [4:0]  read_word;
-  logic        out_pad;
   logic [4:0]  beat;
   logic [15:0] waiting;
   logic [15:0] above;
@@ -212,17 +211,30 @@ module spill_stage
     stage_data <= in_data;
   end
 
-  // staging memory, 32 words per partition
-  sdp_ram #(.WIDTH(64), .DEPTH(512)) staging (
-    .write_clk(clk),
-    .write_enable(stage_write),
-    .write_address(stage_address),
-    .write_data(stage_data),
-    .read_clk(clk),
-    .read_enable(read_enable),
-    .read_address({write_partition, read_word}),
-    .read_data(read_data)
-  );
+  // Staging memory, 32 words per partition. A pad word is read as zero
+  // through the block RAM's synchronous output reset, so the read data goes
+  // to the memory write slice with no multiplexer behind the RAM output.
+  (* no_rw_check *)
+  logic [63:0] staging [512];
+  logic        read_clear;
+
+  assign read_clear = read_enable && read_word >= pad_from;
+
+  always_ff @(posedge clk) begin
+    if (stage_write) staging[stage_address] <= stage_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_clear) begin
+      read_data <= '0;
+    end else if (read_enable) begin
+      read_data <= staging[{write_partition, read_word}];
+`ifndef SYNTHESIS
+      // a same-address collision reads unknown, as the block RAM may
+      if (stage_write && stage_address == {write_partition, read_word}) read_data <= 'x;
+`endif
+    end
+  end
 
   assign waiting = full | (token_seen ? occupied : '0);
 
@@ -242,7 +254,7 @@ module spill_stage
   assign ring_partition = write_partition;
   assign out_take = mem_write_valid && mem_write_ready;
   assign read_enable = writing && read_word != 5'd24 && (!mem_write_valid || mem_write_ready);
-  assign mem_write_data = out_pad ? 64'd0 : read_data;
+  assign mem_write_data = read_data;
   assign mem_write_last = beat == 5'd23;
   assign mem_write_address = {write_partition, ring_slot, 5'd0};
 
@@ -258,7 +270,6 @@ module spill_stage
       write_partition <= '0;
       pad_from <= '0;
       read_word <= '0;
-      out_pad <= 1'b0;
       beat <= '0;
       mem_write_valid <= 1'b0;
       above <= '1;
@@ -310,7 +321,6 @@ module spill_stage
       if (read_enable) begin
         read_word <= read_word + 5'd1;
         mem_write_valid <= 1'b1;
-        out_pad <= read_word >= pad_from;
       end else if (out_take) begin
         mem_write_valid <= 1'b0;
       end

@@ -47,6 +47,9 @@ drain_no_end_of_run|spill_drain|core/drain_scheduler.sv|s#candidate_end_of_run <
 drain_marker_port_0|spill_drain|core/drain_scheduler.sv|s#marker_due <= port_up;#marker_due <= 4'"'"'b0001;#
 drain_no_resend|spill_drain|core/drain_port.sv|s#if ((sending\[s\] || waiting\[s\]) \&\& !port_up) lost\[s\] <= 1'"'"'b1;#if (1'"'"'b0) lost[s] <= 1'"'"'b1;#
 drain_short_window|spill_drain|core/drain_port.sv|s#parameter int WINDOW = 504#parameter int WINDOW = 100#
+drain_staging_pad_not_cleared|spill_drain|core/spill_stage.sv|s#assign read_clear = read_enable \&\& read_word >= pad_from;#assign read_clear = 1'"'"'b0;#
+drain_job_counters_cleared_in_header|spill_drain|core/drain_scheduler.sv|s#if (job_state == IDLE) begin#if (job_state == HEADER0) begin#
+drain_port_shift_valid_kept|drain_port|core/drain_port.sv|s#else if (drain_ready) shift_valid <= 1'"'"'b0;#else if (1'"'"'b0) shift_valid <= 1'"'"'b0;#
 drain_port_first_byte_from_current|drain_port|core/drain_port.sv|s#current <= word_next ? fetched :#current <= word_next ? {current[63:56], fetched[55:0]} :#
 drain_port_word_two_cycles_late|drain_port|core/drain_port.sv|s#current <= word_next ? fetched :#current <= fetch_next ? fetched :#
 drain_port_word_needs_ready|drain_port|core/drain_port.sv|s#current <= word_next ? fetched :#if (drain_ready) current <= word_next ? fetched :#
@@ -89,10 +92,12 @@ register_counter_select_late|register_bus|shell/port_registers.sv|s#.read_addres
 register_counters_not_cleared|register_bus|common/counter_bank.sv|s#sum <= (take_clear ? 32'"'"'d0 : stored)#sum <= stored#
 '
 
-# error messages with numbers and hex values taken out, in order of appearance
+# error messages of the benches and failed RTL assertions, with numbers and
+# hex values taken out, in order of appearance
 kinds() {
-  grep -h '^error at ' "$@" 2>/dev/null | sed -e 's/^error at [0-9]* ps: //' -e 's/[0-9a-fA-F]\{8,\}/H/g' \
-    -e 's/[0-9]\+/N/g' | awk '!seen[$0]++'
+  { grep -h '^error at ' "$@" 2>/dev/null | sed -e 's/^error at [0-9]* ps: //'
+    grep -h 'Assertion failed in ' "$@" 2>/dev/null | sed -e 's/^.*Assertion failed in [^:]*: /assertion: /'
+  } | sed -e 's/[0-9a-fA-F]\{8,\}/H/g' -e 's/[0-9]\+/N/g' | awk '!seen[$0]++'
 }
 
 # the board delay sweep has its own runner
