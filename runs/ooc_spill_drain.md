@@ -653,3 +653,43 @@ sdram_clk misses its out-of-context target (above). With the source of run 28 th
 drain_port on seeds 1 to 11 and spill_drain on seeds 1 and 2, the ten planted faults in the drain port are
 caught, the suites pass 32 of 32 on variant A and 32 of 32 on variant B, and `make lint` passes. The four-state
 runs, `make netlist-smoke`, `make mutate` and the full-rate runs were not run on this source.
+
+## Run 29: staging pad words from the RAM output reset
+
+At full size (eighth locked series of `runs/release_locked.md`), sdram_clk failed on seeds 1 and 2 from the
+staging RAM into the memory write slice. The RAM has no output register, and its read data passed the pad
+multiplexer and the slice's input multiplexer on the way:
+
+```
+clk-to-q  4.10  core.u_core.drain.stage.staging.memory.0.0
+routing   2.19  core.u_core.drain.stage.read_data[9] -> mem_write_data_LUT4_Z_43
+routing   1.59  core.u_core.write_data[9] -> mem_write_last_LUT4_D_Z_LUT4_Z_72
+```
+
+The staging memory is now written in `spill_stage` itself, and a pad word is read as zero through the block
+RAM's synchronous output reset (`read_clear`, RESETMODE SYNC, RSTB), so `mem_write_data` is the RAM output with
+no LUT behind it. Seed 3 failed in the drain scheduler from `new_port_valid` through `start_new` into
+`job_issued`, as run 28 did out of context. The job counters (`job_issued`, `job_received`, `job_records`,
+`job_word`, `job_keep`, `job_write_word`) are now cleared in IDLE, which precedes every job start by at least
+two cycles, so the start decision no longer reaches them.
+
+Run 29 is the RTL of commit 50ecae2 with the commands of run 25, seed 1, both variants. Figures are in MHz.
+
+| Clock | Target | Run 28 (VARIANT 1) | Run 29, VARIANT 1 | Run 29, VARIANT 2 |
+|---|---|---|---|---|
+| tx_clk | 166.7 | 253.04 | 236.74 | 255.62 |
+| sdram_clk | 166.7 | 165.62 | 182.18 | 184.81 |
+| core_clk | 125 | 178.44 | 164.58 | 161.60 |
+
+Every clock meets its target. The worst sdram_clk paths are now the scheduler's `table_count` into `job_state`
+(5.49 ns, VARIANT 1) and the stage's `checking` into `queue_open` (5.41 ns, VARIANT 2), and the worst core_clk
+paths are inside the inverse hash (6.08 and 6.19 ns). VARIANT 1 uses 3,176 LUT4 (3,239 in run 28), 3,345
+flip-flops and 10 DP16KD.
+
+With the source of run 29 the suites pass (golden, A and B), the unit benches pass, `make drain-depth` passes,
+and the planted faults of `tests/unit/plant_faults.sh` are caught 79 of 79, among them three new ones: pad words
+not cleared (caught by the spill_drain bench's offset check), job counters cleared in HEADER0 instead of IDLE
+(caught by the frame length assertion) and `shift_valid` never cleared (caught by the new assertion that it
+equals `drain_valid`). The fault script now also counts a failed RTL assertion that the unchanged RTL does not
+give. Before this change it reported the last two faults as missed although their benches had stopped on the
+assertion. Only seed 1 was run.
