@@ -408,10 +408,6 @@ module drain_scheduler
     if (job_state == HEADER1 && job_new) run_offset[job_partition] <= job_offset + 32'(job_records);
   end
 
-  // Frame length a cycle ahead of the handover. The record count settles in
-  // READ and holds through HEADER0, so the register is exact in HEADER1 and
-  // the adder stays off the path into the held handover registers.
-  always_ff @(posedge clk) job_length <= 11'd16 + {job_records, 4'd0} + {1'b0, job_records, 3'd0};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -456,6 +452,7 @@ module drain_scheduler
       job_issued <= '0;
       job_received <= '0;
       job_records <= '0;
+      job_length <= 11'd16;
       job_word <= '0;
       job_keep <= 1'b0;
       job_write_word <= '0;
@@ -534,6 +531,7 @@ module drain_scheduler
         job_issued <= '0;
         job_received <= '0;
         job_records <= '0;
+        job_length <= 11'd16;
         job_word <= '0;
         job_keep <= 1'b0;
         job_write_word <= 8'd2;
@@ -602,7 +600,9 @@ module drain_scheduler
           if (job_word == 2'd2) begin
             job_word <= '0;
             if (job_keep) begin
+              // the frame length follows the record count, 24 bytes a record
               job_records <= job_records + 7'd1;
+              job_length <= job_length + 11'd24;
               if (job_new) drained_increment <= 1'b1;
             end
           end else begin
