@@ -15,6 +15,7 @@ module clock_reset (
   output logic [3:0]  rx_reset,
   output logic        core_reset,
   output logic        core_sdram_reset,
+  output logic        core_sdram_reset_next,
   output logic        core_tx_reset,
   output logic        core_busy,
   output logic [15:0] epoch,
@@ -263,8 +264,17 @@ module clock_reset (
     seen_core_done <= core_reset && seen_core == 5'(SEEN_CYCLES);
   end
 
+  // sdram_reset asserts without a clock, so it passes one more register before
+  // the group register and the read data valid of the shell take it. Sampled
+  // directly, the two could disagree in the cycle it rises and offer a beat in
+  // the first cycle of the core reset.
+  logic sdram_reset_q;
+
+  assign core_sdram_reset_next = group_sdram || sdram_reset_q;
+
   always_ff @(posedge sdram_clk) begin
-    core_sdram_reset <= group_sdram || sdram_reset;
+    sdram_reset_q <= sdram_reset;
+    core_sdram_reset <= core_sdram_reset_next;
     if (!core_sdram_reset) seen_sdram <= 5'd0;
     else if (seen_sdram != 5'(SEEN_CYCLES)) seen_sdram <= seen_sdram + 5'd1;
     seen_sdram_done <= core_sdram_reset && seen_sdram == 5'(SEEN_CYCLES);

@@ -89,6 +89,7 @@ module shell
   logic        register_reset;
   logic        tx_reset;
   logic        sdram_reset;
+  logic        core_sdram_reset_next;
   logic [3:0]  rx_reset;
   logic        core_busy;
   logic [15:0] epoch_source;
@@ -107,6 +108,7 @@ module shell
     .rx_reset(rx_reset),
     .core_reset(core_reset),
     .core_sdram_reset(core_sdram_reset),
+    .core_sdram_reset_next(core_sdram_reset_next),
     .core_tx_reset(core_tx_reset),
     .core_busy(core_busy),
     .epoch(epoch_source),
@@ -344,7 +346,7 @@ module shell
   // from the reset sequencer, so each takes a local copy of its reset. The
   // sdram_clk logic of the shell and the core sees the core reset through such
   // copies, one cycle after the source. Only the sequencer, the spill FIFO's
-  // joint reset and the read data gate below take the source itself.
+  // joint reset and the read data valid below take the source itself.
   reset_copy u_memory_reset_copy (.clk(sdram_clk), .reset_in(core_sdram_reset), .reset_out(memory_reset));
   reset_copy u_controller_reset_copy (.clk(sdram_clk), .reset_in(sdram_reset), .reset_out(controller_reset));
 
@@ -439,23 +441,20 @@ module shell
   assign unused_running = sdram_running;
 
   // Read data has no back-pressure, so one register replaces the skid buffer.
-  // The valid is gated after the flop, by the source as well as the copy, so
-  // that no beat is offered at the core's port in the first cycle of a core
-  // reset either.
-  logic read_return_valid;
+  // The valid is also cleared by the next value of core_sdram_reset, so that it
+  // leaves a flip-flop and is still low in the first cycle of a core reset.
+  initial mem_read_data_valid = 1'b0;
 
   always_ff @(posedge sdram_clk) begin
-    if (memory_reset) begin
-      read_return_valid <= 1'b0;
-      mem_read_data_last <= 1'b0;
-    end else begin
-      read_return_valid <= read_data_valid;
-      mem_read_data_last <= read_data_last;
-    end
-    mem_read_data <= read_data;
+    if (memory_reset || core_sdram_reset || core_sdram_reset_next) mem_read_data_valid <= 1'b0;
+    else mem_read_data_valid <= read_data_valid;
   end
 
-  assign mem_read_data_valid = read_return_valid && !memory_reset && !core_sdram_reset;
+  always_ff @(posedge sdram_clk) begin
+    if (memory_reset) mem_read_data_last <= 1'b0;
+    else mem_read_data_last <= read_data_last;
+    mem_read_data <= read_data;
+  end
 
   // port levels for the drain
   sync_bits #(.WIDTH(8)) u_port_sync (
