@@ -102,12 +102,23 @@ Reset                 Clock      Asserted by                             Synchro
 ``core_reset``        core_clk   group request, ``register_reset``       ``reset_sync_full``, then a register  every core unit in core_clk, each through a ``reset_copy`` except the
                                                                          that adds the domain reset            spill FIFO, read side of the frame FIFOs, receive skid buffers, shell
                                                                                                                registers of the core register port
-``core_sdram_reset``  sdram_clk  group request, ``sdram_reset``          as ``core_reset``                     spill staging, rings, drain scheduler, memory port skid buffers
-                                                                                                               (through ``u_memory_reset_copy``), requests queued in the lockstep,
-                                                                                                               read data gate
+``core_sdram_reset``  sdram_clk  group request, ``sdram_reset``          as ``core_reset``, with one more      spill staging, rings, drain scheduler, memory port skid buffers
+                                                                         register for ``sdram_reset``          (through ``u_memory_reset_copy``), requests queued in the lockstep,
+                                                                                                               read data valid
 ``core_tx_reset``     tx_clk     group request, ``tx_reset``             as ``core_reset``                     drain ports, drain skid buffers, ``port_up_tx``, and it ends a drain
                                                                                                                frame on the wire with a bad FCS
 ====================  =========  ======================================  ====================================  ======================================================================
+
+``sdram_reset`` passes one register in sdram_clk before it reaches the
+``core_sdram_reset`` register, because the read data valid register of the
+shell takes the input of that register as well. Both must see the same value in
+the cycle in which ``sdram_reset`` asserts without a clock, or a read data beat
+could be offered in the first cycle of the core reset. ``core_sdram_reset``
+therefore asserts on the second sdram_clk edge after ``sdram_reset`` asserts,
+and releases on the second edge after it releases, unless the group request
+holds it. ``u_controller_reset_copy`` follows ``sdram_reset`` on the first
+edge, so the reset of the lockstep and its controllers leads ``memory_reset``
+by two cycles in both directions.
 
 The read side of a port's frame FIFO also follows ``rx_reset[p]``, taken from
 the ref_clk register through a ``reset_sync_full`` in core_clk, so it clears

@@ -574,20 +574,21 @@ column are those of *Shell regions, lock and boundary: review runs*.
        golden image cannot time the path. The three core resets taken at
        their source also leave the register region.
      - medium
-     - Proposed, not made: export the data input of the ``core_sdram_reset``
-       register from ``clock_reset`` and replace ``read_return_valid`` and the
-       gate by one register cleared by ``memory_reset``, ``core_sdram_reset``
-       or that next value. The valid then equals the present one in every
-       cycle, is low in the first cycle of a core reset, leaves a flip-flop,
-       and the long path ends inside the shell, where the golden image times
-       it and the lock holds it. The specification sentence on the gate and
-       the boundary list would change with it. Because ``sdram_reset``
-       asserts without a clock, the two registers that sample it can differ
-       for one cycle when it asserts, as ``core_sdram_reset`` itself can,
-       unless it is registered once more in sdram_clk first.
-     - read_tracker in every test; proof of a model of both forms (equal,
-       and low in the first cycle, a planted clear without the next value
-       fails); ``make boundary``
+     - Made: ``clock_reset`` exports the data input of the
+       ``core_sdram_reset`` register, and one register cleared by
+       ``memory_reset``, ``core_sdram_reset`` or that next value replaces
+       ``read_return_valid`` and the gate. The valid leaves a flip-flop, equals
+       the gated valid in every cycle and is low in the first cycle of a core
+       reset, and the long path ends inside the shell. ``sdram_reset`` passes
+       one more sdram_clk register before both registers take it, because it
+       asserts without a clock and they could otherwise differ in that cycle.
+       ``core_sdram_reset`` now follows ``sdram_reset`` by two edges. The
+       core is unchanged, and since no shell LUT feeds ``read_data_valid_q``
+       the pre-pack script gives it no buffer LUT.
+     - read_tracker in every test of G, A and B; ``model/read_valid.sby`` on
+       the shell RTL (PDR, with the next value left out of the clear failing
+       at step 3); ``make boundary`` with the ``mem_read_data_valid`` line
+       removed
 
 Core region and held data inputs
 ================================

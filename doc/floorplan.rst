@@ -229,8 +229,9 @@ Three details keep the shell cells and their names identical between images:
 * A core flip-flop fed on its data input by a shell LUT gets a buffer LUT on
   the core side before packing. The packer would otherwise place it in the
   slice of the shell LUT, whose other sites the golden image fills, and the
-  placer leaves it unplaced once the shell is bound. In A and B this is
-  ``read_data_valid_q`` behind the read data gate.
+  placer leaves it unplaced once the shell is bound. No core flip-flop of A
+  or B is fed this way, because every boundary bit that the shell drives into
+  a core flip-flop leaves a shell flip-flop.
 
 The regions are applied after packing, because cells that the packer creates
 (carry halves, LUT RAM parts) do not carry a region that was set on the cell

@@ -913,8 +913,11 @@ copies of one domain all lag by exactly one cycle, so the order in which units
 enter and leave reset is unchanged, and the lag lies well inside the 16 cycles
 for which the group is held. The reset sequencer and the spill FIFO between
 core_clk and sdram_clk take the source. So do the valids of the streams that
-leave the spill and drain logic and the gate that holds SDRAM read data off the
-core's port, so that none of them is offered in the first cycle of a reset.
+leave the spill and drain logic, so that none of them is offered in the first
+cycle of a reset. The register that drives the SDRAM read data valid into the
+core is cleared by the copy, by the source and by the value that the source
+will take on the next edge, so it is already low in the first cycle of a core
+reset and the boundary still runs from a flip-flop.
 
 A crossing whose two ends lie in different reset domains restarts from a reset of
 either end. Every small FIFO is the common asynchronous FIFO, whose sides reset
@@ -987,9 +990,10 @@ Protocol models
 
 Two Murphi models, checked with rumur, fix the protocols of the drain and of
 the cache pipeline. A k-induction proof checks the cache guards on the RTL at
-full width, and a PDR proof checks the eviction arbiter at its ports.
-``make model`` runs all four and builds every planted fault of the two models
-and of the arbiter proof, each of which must be reported as an error. It is not
+full width, a PDR proof checks the eviction arbiter at its ports, and another
+checks the SDRAM read data valid of the shell. ``make model`` runs all five and
+builds every planted fault of the two models and of the arbiter and read data
+valid proofs, each of which must be reported as an error. It is not
 part of CI, and every run must end within five minutes. Verifier times below are for three
 threads, and generating and compiling a model takes another 20 to 25 s. The
 counterexample traces and the history of each model are in the run records
@@ -1002,6 +1006,7 @@ Model                        Scope                                              
 ``model/cache_pipeline.m``   one partition's cache pipeline, cycle by cycle                              2,258,240              83 s           no error
 ``model/cache_guard.sby``    guards of ``combining_cache`` at full width                                 k-induction, depth 12  2 s per task   proved
 ``model/evict_arbiter.sby``  ``evict_arbiter`` at its ports: grants, held output, order, wait, empty      PDR                    52 s           proved
+``model/read_valid.sby``     read data valid of ``shell`` against the gate it replaced                    PDR, BMC to 24 steps   1 s per task   proved
 ===========================  ==========================================================================  =====================  =============  ========
 
 Drain protocol model
@@ -1124,6 +1129,27 @@ a guard skipped whenever the operation at distance 1 is on the same line, no
 guard on the top bits, and no guard on SUM(measure²) each make the induction
 fail. These faults are not part of ``make model``.
 
+Read data valid proof
+---------------------
+
+``model/read_valid.sby`` binds ``model/read_valid_check.sv`` into ``shell``.
+Every unit of the shell except ``clock_reset`` and the reset registers is cut
+out, so its outputs are free, and every clock is free (multiclock). From the
+configuration values on, PDR proves in every step that ``mem_read_data_valid``
+is low while ``core_sdram_reset`` is asserted and that it equals the register
+and gate that it replaced, applied to the same ``memory_reset`` and
+``core_sdram_reset``. A BMC run of 24 steps checks the same, and a cover run
+reaches a beat in the cycle before a core reset and a beat after one. With the
+next value of ``core_sdram_reset`` left out of the clear, the BMC run fails at
+step 3.
+
+The proof takes every register as sampling a settled value, so it cannot show
+two registers that sample ``sdram_reset`` in its asserting cycle and disagree.
+That hazard is removed by the structure of ``clock_reset``, where
+``sdram_reset`` passes a register of its own before the group register and the
+read data valid take it (see *sabalan-preagg clocks and resets*, "Resets").
+With that register bypassed the proof still passes.
+
 Release checks
 ==============
 
@@ -1144,7 +1170,7 @@ Netlist smoke test                                  passes on the synthesized ne
 Four-state run (Icarus)                             no unknown control output after reset
 Shell placement                                     every shell cell at the same place in the routed golden, A and B images
 Bitstreams                                          golden, A and B pack, and the flash image assembles
-Protocol models                                     ``make model`` runs both models, the guard and arbiter proofs and their planted faults, each run within five minutes
+Protocol models                                     ``make model`` runs both models, the guard, arbiter and read data valid proofs and their planted faults, each run within five minutes
 Mutation table                                      CI catches every planted fault, at least three, one in constraints or flow settings
 Full-size runs                                      from a clean checkout, with figures and a record of each deciding run in ``runs/``
 Known issues                                        every missed target, failing test and unbuilt part listed with its reason

@@ -72,7 +72,7 @@ f932eeb, and every run that decided something has a record in `runs/`.
 | Timing closure of the full images | Not met. On the locked flow (shell bound to the golden sites, partition RAMs bound in the RAM rows of their crossbar groups, core kept out of the MAC and SDRAM regions), A on seed 1 with the frame length registered a cycle before the handover (RTL of commit e3518ff) meets sdram_clk (132.31 MHz), every receive clock and hold, and misses core_clk (91.65 MHz, -0.24 ns in the drain's resend count) and tx_clk (111.57 MHz, -0.96 ns into a drain port's frame word enables), both small blocks spread over tens of rows of a core that is 81% full (`runs/release_locked.md`, sixth series). Commit a53b057 retimes both blocks (out of context a third above every clock, run 27 of `runs/ooc_spill_drain.md`), and its A runs on seeds 1 to 4 were stopped unfinished with 27,546 to 52,370 of 283,919 arcs left after about 190 minutes of router1 (seventh series), so it has no full-size figure. Earlier locked attempts at A: shell bound only (core_clk 66.65 MHz, caches spread into the MAC region), core out of the regions (stopped after placement, partition RAMs left of the MAC region), partition RAMs bound (release run of commit 44f9049: best core_clk 96.22, sdram_clk 117.86, tx_clk 127.89 MHz on different seeds), drain ports in the MAC region or in boxes (the placer's refinement 50 times slower, or its strict legaliser never finishing). B has no routed figure on the locked flow after four attempts, and what limits it is router1 on a core that fills about 83% of its sites: 119,000 to 137,000 of 292,000 arcs left after 160 minutes (third series), 114,000 and 124,000 after 100 minutes with the SDRAM region open, and 118,000 to 146,000 of 291,508 after 93 minutes with all 80 multipliers bound beside their partitions (release run of commit cf63461, stopped so that the A runs could finish). router2 has not converged on any full-size image. B was last routed with the shell free on the RTL of commit 88acc27 (core_clk 85.67, sdram_clk 89.65, tx_clk 97.30 MHz, `runs/pnr_full_size.md`). |
 | Shell regions at full size | `make pnr` places A and B without the shell regions, because with them the static placer's strict legaliser had not finished after 30 minutes on variant A (`runs/pnr_full_size.md`). The release flow needs them only for the golden image, which places in them in about six minutes, and binds A and B to its sites. A split of the MAC region into one box per port stalled the legaliser for 16 minutes and was dropped (`runs/flow_golden_regions.md`). The drain slices of each port match no region rule and fall into the register region. |
 | Shell placement lock | The static placer aborted (`index < length`, relptr.h) and HeAP moved about 2,000 bound shell cells, because the carry cells that the packer adds at the ends of shell carry chains were not bound and are the roots of their chains. They are now bound under the name of the shell cell they join, and each shell flip-flop is kept on the data input (DI or M) it had in the golden image, since the packer swapped two pairs in A and B and left a DI fed from another slice that router1 could not route. The static placer places the golden image with all 36,600 shell cells on their seed-1 sites on seeds 2 to 4 (`runs/flow_shell_lock.md`). HeAP also stops in its control set check at full size with the shell bound and is no longer used. The lock rests on the packer giving every image the same chain end cells, which the placement check confirms on each routed image; global clock buffers and shell routing are not compared (DR-45). |
-| Shell boundary | In A and B, `mem_read_data_valid` is gated after the shell's register by the core reset, so the gate LUT drives the core's boundary register; a buffer LUT on the core side keeps the packer from pairing them (`flow/constant_inputs.py`), and the path runs from the `core_sdram_reset` register across the die in one sdram_clk cycle (DR-48). A registered form that keeps the valid low in the first cycle of a core reset was proved on a model of the gate only and is not in the RTL. 384 further boundary bits run from a flip-flop into skid logic on the other side, listed in `tests/cases/boundary_nets.txt` (`make boundary`, DR-47). |
+| Shell boundary | `mem_read_data_valid` leaves a shell register that the next value of `core_sdram_reset` also clears, so it is low in the first cycle of a core reset and runs flip-flop to flip-flop; the long path from the `core_sdram_reset` register now ends inside the shell (DR-48, `model/read_valid.sby`). No routed image has been built with it. 384 further boundary bits run from a flip-flop into skid logic on the other side, listed in `tests/cases/boundary_nets.txt` (`make boundary`, DR-47). |
 | Core floorplan of the locked runs | Open review findings: the core fills about 81% (A) and 83% (B) of its sites, which is the likeliest limit on B's routing (DR-51); boundary routes into the MAC and SDRAM regions are longer and the golden image does not time their core side, which lengthens the DR-48 path (DR-53); `RELEASE_TIME_LIMIT` is not in the stamp of a release run; the eight drain frame buffers share one set of sdram_clk write registers (DR-62). The held data crossing rule compares the launch clock it finds with none that nextpnr names (DR-60). A box of core sites for each drain port's logic kept the static placer's strict legaliser from finishing, and the cause inside the legaliser was not found, so the ports' logic is left to the placer (`runs/release_locked.md`, fifth series). |
 | Release checks | No release run has completed. The second, on commit cf63461 from a clean clone, met every clock and hold of the golden image on four seeds with the shell placement, I/O register and crossing checks passing, and its A runs on seeds 2 to 4 and all B runs were stopped while routing (`runs/release.md`). The first, on commit 44f9049, also stopped at B. The flash image of the full images, its read-back and the routed checks of B have never run; the flash image and its read-back check have run on small designs only (`make flash-check`). Fallback after a failed load cannot be tried without a board, and the load time (about 6.4 to 8 s at the default configuration clock) is derived, not measured. Release 1.0 is not named. `make model` needs rumur, which `.ci/run` does not install because CI does not run the models. |
 | Netlist runs | No stream monitor runs on a netlist (the modules they bind to are flattened away), variant A runs with the product's `COUNT_LIMIT` so count evictions are not reached, and the block RAM and multiplier models were written for this run and not compared with a vendor model. |
