@@ -127,8 +127,9 @@ evict_arbiter_faults: evict_arbiter.sby arbiter_check.sv ../rtl/core/evict_arbit
 # The read data valid of the shell against the gate that it replaced, on the
 # shell with clock_reset and its reset registers and every other unit cut out,
 # under free clocks (multiclock), proved by PDR and checked by BMC to 24 steps,
-# with a cover run that offers a beat next to a core reset.
-# The vendor port list is read from the yosys installation.
+# with a cover run that offers a beat next to a core reset and a check of the
+# registers that sample sdram_reset. The vendor port list is read from the
+# yosys installation.
 READ_VALID_BUILD := ../build/shell/formal
 READ_VALID_SOURCES := read_valid.sby read_valid_check.sv ../rtl/shell/shell.sv ../rtl/shell/clock_reset.sv \
                       ../rtl/common/reset_sync.sv ../rtl/common/reset_sync_full.sv ../rtl/common/reset_copy.sv
@@ -138,27 +139,37 @@ read_valid: export YOSYS_DATA := $(shell yosys-config --datdir)
 read_valid: $(READ_VALID_SOURCES)
 	$(call sby_tasks,$(READ_VALID_BUILD),read_valid.sby,prove bmc cover)
 
-# read_valid.sby must fail on the planted fault: 1 the next value of
-# core_sdram_reset left out of the clear of the valid. It is planted in a copy
-# of the shell sources. BMC gives the trace, because the witness of a failed
-# PDR run does not convert with free clocks.
-READ_VALID_FAULTS := 1
+# read_valid.sby must fail on each planted fault: 1 the next value of
+# core_sdram_reset left out of the clear of the valid (a failed assertion of
+# the BMC run, which gives the trace, because the witness of a failed PDR run
+# does not convert with free clocks), 2 sdram_reset taken by the group register
+# without its own register (the structure check of the script). The faults are
+# planted in a copy of the shell sources.
+READ_VALID_FAULTS := 1 2
+READ_VALID_FILE_1 := shell.sv
 READ_VALID_PLANT_1 := s/ || core_sdram_reset_next) mem_read_data_valid <= 1'b0;/) mem_read_data_valid <= 1'b0;/
+READ_VALID_FILE_2 := clock_reset.sv
+READ_VALID_PLANT_2 := s/core_sdram_reset_next = group_sdram || sdram_reset_q;/core_sdram_reset_next = group_sdram || sdram_reset;/
 .PHONY: read_valid_faults
 all: read_valid_faults
 read_valid_faults: export YOSYS_DATA := $(shell yosys-config --datdir)
 read_valid_faults: $(READ_VALID_SOURCES)
 	@for fault in $(READ_VALID_FAULTS); do \
 	  dir=$(abspath $(READ_VALID_BUILD))/fault$$fault; \
-	  case $$fault in 1) plant="$(READ_VALID_PLANT_1)";; esac; \
+	  case $$fault in \
+	    1) file=$(READ_VALID_FILE_1); plant="$(READ_VALID_PLANT_1)";; \
+	    2) file=$(READ_VALID_FILE_2); plant="$(READ_VALID_PLANT_2)";; \
+	  esac; \
 	  rm -rf $$dir && mkdir -p $$dir && cp -r ../rtl/shell $$dir/shell && \
-	  sed "$$plant" ../rtl/shell/shell.sv > $$dir/shell/shell.sv && \
-	  ! cmp -s ../rtl/shell/shell.sv $$dir/shell/shell.sv && \
+	  sed "$$plant" ../rtl/shell/$$file > $$dir/shell/$$file && \
+	  ! cmp -s ../rtl/shell/$$file $$dir/shell/$$file && \
 	  sed -e "s#^\.\./rtl/shell#$$dir/shell#" -e "s#^\.\./#$(abspath ..)/#" \
 	    -e "s#^read_valid_check\.sv#$(CURDIR)/read_valid_check.sv#" read_valid.sby > $$dir/read_valid.sby || exit 1; \
 	  timeout $(TIME_LIMIT) sby -f -d $$dir/bmc $$dir/read_valid.sby bmc > $$dir/bmc.log 2>&1; status=$$?; \
 	  if [ $$status -eq 2 ] && grep -q "DONE (FAIL" $$dir/bmc.log; then \
 	    echo "fault $$fault caught: $$(grep -m1 'failed assertion' $$dir/bmc.log | sed 's/.*failed assertion //')"; \
+	  elif [ $$status -ne 0 ] && grep -q "ERROR: Assertion failed: selection" $$dir/bmc/model/design.log; then \
+	    echo "fault $$fault caught: $$(grep -m1 'Assertion failed' $$dir/bmc/model/design.log | sed 's/^ERROR: //')"; \
 	  else \
 	    echo "fault $$fault not caught (exit $$status)"; exit 1; \
 	  fi; \
