@@ -586,9 +586,10 @@ column are those of *Shell regions, lock and boundary: review runs*.
        core is unchanged, and since no shell LUT feeds ``read_data_valid_q``
        the pre-pack script gives it no buffer LUT.
      - read_tracker in every test of G, A and B; ``model/read_valid.sby`` on
-       the shell RTL (PDR, with the next value left out of the clear failing
-       at step 3); ``make boundary`` with the ``mem_read_data_valid`` line
-       removed
+       the shell RTL (PDR, and a structure check of the registers that take
+       ``sdram_reset``), which fails with the next value left out of the
+       clear and with the extra register bypassed; ``make boundary`` with the
+       ``mem_read_data_valid`` line removed
 
 Core region and held data inputs
 ================================

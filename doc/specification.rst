@@ -1006,7 +1006,7 @@ Model                        Scope                                              
 ``model/cache_pipeline.m``   one partition's cache pipeline, cycle by cycle                              2,258,240              83 s           no error
 ``model/cache_guard.sby``    guards of ``combining_cache`` at full width                                 k-induction, depth 12  2 s per task   proved
 ``model/evict_arbiter.sby``  ``evict_arbiter`` at its ports: grants, held output, order, wait, empty      PDR                    52 s           proved
-``model/read_valid.sby``     read data valid of ``shell`` against the gate it replaced                    PDR, BMC to 24 steps   1 s per task   proved
+``model/read_valid.sby``     read data valid of ``shell`` against the gate it replaced, reset structure   PDR, BMC to 24 steps   1 s per task   proved
 ===========================  ==========================================================================  =====================  =============  ========
 
 Drain protocol model
@@ -1139,16 +1139,22 @@ configuration values on, PDR proves in every step that ``mem_read_data_valid``
 is low while ``core_sdram_reset`` is asserted and that it equals the register
 and gate that it replaced, applied to the same ``memory_reset`` and
 ``core_sdram_reset``. A BMC run of 24 steps checks the same, and a cover run
-reaches a beat in the cycle before a core reset and a beat after one. With the
-next value of ``core_sdram_reset`` left out of the clear, the BMC run fails at
-step 3.
+reaches a beat in the cycle before a core reset and a beat after one.
 
 The proof takes every register as sampling a settled value, so it cannot show
 two registers that sample ``sdram_reset`` in its asserting cycle and disagree.
-That hazard is removed by the structure of ``clock_reset``, where
-``sdram_reset`` passes a register of its own before the group register and the
-read data valid take it (see *sabalan-preagg clocks and resets*, "Resets").
-With that register bypassed the proof still passes.
+The script therefore also checks that exactly two registers take
+``sdram_reset`` through logic, its own register in ``clock_reset`` and
+``u_controller_reset_copy`` (see *sabalan-preagg clocks and resets*, "Resets").
+
+=====  ===========================================================  ===========================================
+Fault  Planted                                                      Found by
+=====  ===========================================================  ===========================================
+1      next value of ``core_sdram_reset`` left out of the clear     both assertions, BMC step 3
+2      ``sdram_reset`` taken by the group register directly         structure check (three registers take it)
+=====  ===========================================================  ===========================================
+
+With fault 2 the proof itself still passes.
 
 Release checks
 ==============
