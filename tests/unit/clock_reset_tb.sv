@@ -22,13 +22,25 @@ module clock_reset_tb;
   logic [6:0]  soft_reset = 7'd0;
   logic        register_reset, tx_reset, sdram_reset;
   logic [3:0]  rx_reset;
-  logic        core_reset, core_sdram_reset, core_tx_reset, core_busy;
+  logic        core_reset, core_sdram_reset, core_sdram_reset_next, core_tx_reset, core_busy;
   logic [15:0] epoch;
   logic        phy_reset_n;
 
   clock_reset dut (.*);
 
   always #20 ref_clk = !ref_clk;
+
+  // The shell's read data valid register takes core_sdram_reset_next beside
+  // the core_sdram_reset register, so it must change only on an sdram_clk
+  // edge, never when sdram_reset asserts between edges.
+  realtime sdram_edge = 0;
+  int      sdram_resets_between = 0;
+
+  always @(posedge sdram_clk) sdram_edge = $realtime;
+  always @(posedge sdram_reset) if ($realtime != sdram_edge) sdram_resets_between++;
+
+  always @(core_sdram_reset_next)
+    if ($realtime != sdram_edge) fail($sformatf("core_sdram_reset_next changed at %0t, between sdram_clk edges", $realtime));
 
   // trial bookkeeping, all in core_clk
   longint cycle = 0;
@@ -192,6 +204,8 @@ module clock_reset_tb;
     $display("core reset first: joined up to %0d ns, separate from %0d ns", merged_largest_core, separate_smallest_core);
     $display("domain reset first: joined up to %0d ns, separate from %0d ns", merged_largest_domain,
              separate_smallest_domain);
+    $display("sdram_reset asserted %0d times between sdram_clk edges", sdram_resets_between);
+    if (sdram_resets_between == 0) fail("sdram_reset never asserted between sdram_clk edges");
     finish("clock_reset");
   end
 
