@@ -588,8 +588,9 @@ column are those of *Shell regions, lock and boundary: review runs*.
      - read_tracker in every test of G, A and B; ``model/read_valid.sby`` on
        the shell RTL (PDR, and a structure check of the registers that take
        ``sdram_reset``), which fails with the next value left out of the
-       clear and with the extra register bypassed; ``make boundary`` with the
-       ``mem_read_data_valid`` line removed
+       clear and with the extra register bypassed; the ``clock_reset`` unit
+       bench (the next value moves only on an sdram_clk edge);
+       ``make boundary`` with the ``mem_read_data_valid`` line removed
 
 Core region and held data inputs
 ================================

@@ -1133,8 +1133,8 @@ Read data valid proof
 ---------------------
 
 ``model/read_valid.sby`` binds ``model/read_valid_check.sv`` into ``shell``.
-Every unit of the shell except ``clock_reset`` and the reset registers is cut
-out, so its outputs are free, and every clock is free (multiclock). From the
+The MACs, the register block, the SDRAM lockstep and the PLL are cut out, so
+their outputs and every clock are free (multiclock). From the
 configuration values on, PDR proves in every step that ``mem_read_data_valid``
 is low while ``core_sdram_reset`` is asserted and that it equals the register
 and gate that it replaced, applied to the same ``memory_reset`` and

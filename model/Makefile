@@ -125,7 +125,7 @@ evict_arbiter_faults: evict_arbiter.sby arbiter_check.sv ../rtl/core/evict_arbit
 	done
 
 # The read data valid of the shell against the gate that it replaced, on the
-# shell with clock_reset and its reset registers and every other unit cut out,
+# shell with the MACs, the register block, the SDRAM lockstep and the PLL cut,
 # under free clocks (multiclock), proved by PDR and checked by BMC to 24 steps,
 # with a cover run that offers a beat next to a core reset and a check of the
 # registers that sample sdram_reset. The vendor port list is read from the
