@@ -118,7 +118,11 @@ therefore asserts on the second sdram_clk edge after ``sdram_reset`` asserts,
 and releases on the second edge after it releases, unless the group request
 holds it. ``u_controller_reset_copy`` follows ``sdram_reset`` on the first
 edge, so the reset of the lockstep and its controllers leads ``memory_reset``
-by two cycles in both directions.
+by two cycles on release. On assertion the lead is one to three cycles,
+because ``u_controller_reset_copy`` and ``sdram_reset_q`` each sample the
+asynchronous edge and can resolve it in different cycles. Any lead of one
+cycle or more is enough, because the lockstep clears its outputs and its read
+count by its own reset.
 
 The read side of a port's frame FIFO also follows ``rx_reset[p]``, taken from
 the ref_clk register through a ``reset_sync_full`` in core_clk, so it clears

@@ -675,13 +675,12 @@ region of the locked runs and held data inputs: review runs*.
        whose shell cell lies inside them leaves the region before it reaches
        the core. In A, 176 receive bits leave MAC region cells up to 9
        columns from its edge, and 180 memory port bits start or end at SDRAM
-       region cells up to 8 columns in. The buffer LUT of
-       ``read_data_valid_q`` (X117/Y12 on seed 1) must move left of x 116,
-       which lengthens the path of DR-48.
+       region cells up to 8 columns in.
      - low
      - None needed for the region. These paths are timed in A and B only,
        as before, because the golden image times them up to its stand-in core
-       or not at all (DR-40). DR-48 keeps its proposal.
+       or not at all (DR-40). Since DR-48 the core side of the read data
+       valid is a flip-flop fed by a shell flip-flop.
      - boundary nets of A on seed 1 by region
    * - DR-54
      - ``flow/lock_shell.py`` reads ``CORE_REGION``, ``LOCK_CLASSES`` and
@@ -939,3 +938,60 @@ and DR-69 no longer apply.
      - None needed for the new settings. ``CORE_REGION``, ``LOCK_CLASSES``
        and ``LOCK_METHOD`` followed in commit 418706e (DR-54).
      - the stamp rule of the Makefile read
+
+Registered read data valid
+==========================
+
+The register that replaced the read data gate (DR-48) was read against this
+specification and the clock and reset document before it was merged: the
+valid at the core's port in the first cycle of each kind of core reset, beats
+across a reset, every user of ``sdram_reset`` and ``core_sdram_reset``, the
+release order, the proof and the unit bench. No place and route run was made
+for the review. The function of the change holds, and the findings are in
+its checks and its documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 9 32 16
+
+   * - ID
+     - Case worked through
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-71
+     - The structure check of the read data valid proof counted the
+       registers that take ``sdram_reset`` through logic but did not require
+       them to sample it on a clock edge. With ``sdram_reset_q`` set by
+       ``sdram_reset`` without a clock, ``core_sdram_reset_next`` changes
+       between edges again, which is the case the extra register exists to
+       prevent, and the proof, BMC and the count all still passed. Only the
+       ``clock_reset`` unit bench failed, on its one power-on assertion.
+     - low
+     - Made. The script also requires both registers to be plain
+       flip-flops, and that fault is fault 3 of the proof's planted faults.
+     - ``make -C model read_valid_faults`` (fault 3 caught)
+   * - DR-72
+     - The clock and reset document gave the lead of the lockstep reset over
+       ``memory_reset`` as two cycles in both directions. On assertion
+       ``u_controller_reset_copy`` and ``sdram_reset_q`` each sample the
+       asynchronous edge, so the lead is one to three cycles. Any lead of one
+       cycle or more is harmless, because the lockstep clears its outputs and
+       its read count by its own reset.
+     - low
+     - Made. The document gives both leads.
+     - none (read)
+   * - DR-73
+     - The run record of the change gave the shell's LUT count after it as
+       before it (12,191). A synthesis of the change gives 12,229 LUT4, and
+       the one register remaps LUTs across the whole shell, so almost every
+       name in the golden shell list changes.
+     - low
+     - Made in the run record.
+     - synthesis of the shell before and after the change
+   * - DR-74
+     - The fix of DR-53 and the README still described the buffer LUT of
+       ``read_data_valid_q`` and a longer DR-48 path.
+     - low
+     - Made.
+     - none (read)

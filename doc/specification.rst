@@ -1145,16 +1145,18 @@ The proof takes every register as sampling a settled value, so it cannot show
 two registers that sample ``sdram_reset`` in its asserting cycle and disagree.
 The script therefore also checks that exactly two registers take
 ``sdram_reset`` through logic, its own register in ``clock_reset`` and
-``u_controller_reset_copy`` (see *sabalan-preagg clocks and resets*, "Resets").
+``u_controller_reset_copy``, and that both are plain flip-flops without an
+asynchronous set (see *sabalan-preagg clocks and resets*, "Resets").
 
 =====  ===========================================================  ===========================================
 Fault  Planted                                                      Found by
 =====  ===========================================================  ===========================================
 1      next value of ``core_sdram_reset`` left out of the clear     both assertions, BMC step 3
 2      ``sdram_reset`` taken by the group register directly         structure check (three registers take it)
+3      ``sdram_reset_q`` set by ``sdram_reset`` without a clock     structure check (one plain flip-flop)
 =====  ===========================================================  ===========================================
 
-With fault 2 the proof itself still passes.
+With faults 2 and 3 the proof itself still passes.
 
 Release checks
 ==============

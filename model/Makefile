@@ -143,13 +143,16 @@ read_valid: $(READ_VALID_SOURCES)
 # core_sdram_reset left out of the clear of the valid (a failed assertion of
 # the BMC run, which gives the trace, because the witness of a failed PDR run
 # does not convert with free clocks), 2 sdram_reset taken by the group register
-# without its own register (the structure check of the script). The faults are
+# without its own register, 3 that register set by sdram_reset without a clock
+# (both found by the structure check of the script). The faults are
 # planted in a copy of the shell sources.
-READ_VALID_FAULTS := 1 2
+READ_VALID_FAULTS := 1 2 3
 READ_VALID_FILE_1 := shell.sv
 READ_VALID_PLANT_1 := s/ || core_sdram_reset_next) mem_read_data_valid <= 1'b0;/) mem_read_data_valid <= 1'b0;/
 READ_VALID_FILE_2 := clock_reset.sv
 READ_VALID_PLANT_2 := s/core_sdram_reset_next = group_sdram || sdram_reset_q;/core_sdram_reset_next = group_sdram || sdram_reset;/
+READ_VALID_FILE_3 := clock_reset.sv
+READ_VALID_PLANT_3 := /^    sdram_reset_q <= sdram_reset;$$/d;s/^  logic sdram_reset_q;$$/&\n  always_ff @(posedge sdram_clk or posedge sdram_reset) if (sdram_reset) sdram_reset_q <= 1'b1; else sdram_reset_q <= 1'b0;/
 .PHONY: read_valid_faults
 all: read_valid_faults
 read_valid_faults: export YOSYS_DATA := $(shell yosys-config --datdir)
@@ -159,6 +162,7 @@ read_valid_faults: $(READ_VALID_SOURCES)
 	  case $$fault in \
 	    1) file=$(READ_VALID_FILE_1); plant="$(READ_VALID_PLANT_1)";; \
 	    2) file=$(READ_VALID_FILE_2); plant="$(READ_VALID_PLANT_2)";; \
+	    3) file=$(READ_VALID_FILE_3); plant="$(READ_VALID_PLANT_3)";; \
 	  esac; \
 	  rm -rf $$dir && mkdir -p $$dir && cp -r ../rtl/shell $$dir/shell && \
 	  sed "$$plant" ../rtl/shell/$$file > $$dir/shell/$$file && \

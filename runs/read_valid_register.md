@@ -20,11 +20,13 @@ edge. The cost is one cycle of latency in both directions.
 | `memory_reset` and the core's copies | second edge | third edge |
 | `u_controller_reset_copy` | first edge | first edge |
 | `core_sdram_reset` after the group request (`group_sdram`) | first edge | first edge |
-| shell netlist | 32,377 cells, 18,101 FF, 12,191 LUT4 | 32,416 cells, 18,102 FF, 12,191 LUT4 |
+| shell netlist | 32,377 cells, 18,101 FF, 12,191 LUT4 | 32,416 cells, 18,102 FF, 12,229 LUT4 |
 | `make boundary`, A and B | `mem_read_data_valid` listed as LUT to FF | registered at both ends, line removed |
 
 The before figures of the shell netlist are from the sources of commit 54d235f, synthesized with the same
-`flow/synth_block.tcl` outside the make flow.
+`flow/synth_block.tcl` outside the make flow. The one changed register remaps LUTs across the whole shell
+(`port[3].u_mac_port` gains 232 LUTs and `port[1].u_mac_port` loses 48), so almost every cell name of the golden
+shell list changes with it.
 
 ## Cycle relationships checked
 
@@ -97,6 +99,7 @@ multiclock, so the fault target runs the BMC task.
 | `PARALLEL=2 tb/run_suite.sh B` | 32 passed, 0 failed |
 | `UNIT_JOBS=2 make units` | first run 18 passed, 1 failed (`clock_reset: build failed ... Can't find definition of variable: 'core_sdram_reset_next'`, the bench connects by `.*`); after the bench fix `19 passed, 0 failed` |
 | `make -C model read_valid read_valid_faults` | prove, bmc and cover PASS, faults 1 and 2 caught |
+| the same after the plain flip-flop check | prove, bmc and cover PASS; `fault 3 caught: Assertion failed: selection contains 1 elements instead of the asserted 2: @sampling t:$dff %i` |
 
 ## Not checked
 
