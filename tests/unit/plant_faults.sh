@@ -40,18 +40,21 @@ crossbar_head_at_write_pointer|crossbar|core/crossbar.sv|s#assign slot_head\[p\]
 crossbar_full_kept_after_pop|crossbar|core/crossbar.sv|s#else if (slot_pop\[p\]\[g\]) slot_full\[p\]\[g\] <= 1'"'"'b0;#else if (1'"'"'b0) slot_full[p][g] <= 1'"'"'b0;#
 crossbar_full_on_push_and_pop|crossbar|core/crossbar.sv|s#if (slot_push\[p\]\[g\] \&\& head_valid \&\& !slot_pop\[p\]\[g\]) slot_full#if (slot_push[p][g] \&\& head_valid) slot_full#
 crossbar_push_and_pop_empties|crossbar|core/crossbar.sv|s#slot_push\[p\]\[g\] \&\& (slot_pop\[p\]\[g\] || !head_valid)#slot_push[p][g] \&\& !head_valid#
-drain_unhash_step_skipped|spill_drain|core/spill_unhash.sv|s#stage_value\[1\] <= hash_unstep_b(stage_value\[0\]);#stage_value[1] <= stage_value[0];#
+drain_unhash_step_skipped|spill_drain|core/spill_unhash.sv|s#stage_value\[2\] <= hash_unstep_b(stage_value\[1\]);#stage_value[2] <= stage_value[1];#
 drain_staging_skip|spill_drain|core/spill_stage.sv|s#filled\[p\] <= filled\[p\] + 5'"'"'d1;#filled[p] <= filled[p] + 5'"'"'d2;#
 drain_offsets_kept|spill_drain|core/drain_scheduler.sv|s#^            run_offset_valid <= '"'"'0;#            run_offset_valid <= run_offset_valid;#
 drain_no_end_of_run|spill_drain|core/drain_scheduler.sv|s#candidate_end_of_run <= counted_last;#candidate_end_of_run <= 1'"'"'b0;#
 drain_marker_port_0|spill_drain|core/drain_scheduler.sv|s#marker_due <= port_up;#marker_due <= 4'"'"'b0001;#
 drain_no_resend|spill_drain|core/drain_port.sv|s#if ((sending\[s\] || waiting\[s\]) \&\& !port_up) lost\[s\] <= 1'"'"'b1;#if (1'"'"'b0) lost[s] <= 1'"'"'b1;#
 drain_short_window|spill_drain|core/drain_port.sv|s#parameter int WINDOW = 504#parameter int WINDOW = 100#
-drain_port_first_byte_from_current|drain_port|core/drain_port.sv|s#assign word = advance_held ? fetched : current;#assign word = current;#
-drain_port_word_two_cycles_late|drain_port|core/drain_port.sv|s#advance_held <= advance;#advance_held <= fetch_next;#
-drain_port_word_needs_ready|drain_port|core/drain_port.sv|s#if (advance_held) current <= fetched;#if (advance_held \&\& load) current <= fetched;#
-drain_port_word_every_cycle|drain_port|core/drain_port.sv|s#if (advance_held) current <= fetched;#current <= fetched;#
-drain_port_sequence_little_endian|drain_port|core/drain_port.sv|s#assign header_index = 2'"'"'d3 - byte_select\[1:0\];#assign header_index = byte_select[1:0];#
+drain_staging_pad_not_cleared|spill_drain|core/spill_stage.sv|s#assign read_clear = read_enable \&\& read_word >= pad_from;#assign read_clear = 1'"'"'b0;#
+drain_job_counters_cleared_in_header|spill_drain|core/drain_scheduler.sv|s#if (job_state == IDLE) begin#if (job_state == HEADER0) begin#
+drain_port_shift_valid_kept|drain_port|core/drain_port.sv|s#else if (drain_ready) shift_valid <= 1'"'"'b0;#else if (1'"'"'b0) shift_valid <= 1'"'"'b0;#
+drain_port_first_byte_from_current|drain_port|core/drain_port.sv|s#current <= word_next ? fetched :#current <= word_next ? {current[63:56], fetched[55:0]} :#
+drain_port_word_two_cycles_late|drain_port|core/drain_port.sv|s#current <= word_next ? fetched :#current <= fetch_next ? fetched :#
+drain_port_word_needs_ready|drain_port|core/drain_port.sv|s#current <= word_next ? fetched :#if (drain_ready) current <= word_next ? fetched :#
+drain_port_word_every_cycle|drain_port|core/drain_port.sv|s#current <= word_next ? fetched : {current\[55:0\], 8'"'"'h00};#current <= fetched;#
+drain_port_sequence_little_endian|drain_port|core/drain_port.sv|s#: sequence_count;#: {sequence_count[7:0], sequence_count[15:8], sequence_count[23:16], sequence_count[31:24]};#
 drain_port_unsent_counted|drain_port|core/drain_port.sv|s#release_started\[send_slot\] <= 1'"'"'b0;#release_started[send_slot] <= 1'"'"'b0;\n          sequence_count <= sequence_count + 32'"'"'d1;#
 drain_port_unsent_not_lost|drain_port|core/drain_port.sv|s#release_lost\[send_slot\] <= 1'"'"'b1;#release_lost[send_slot] <= 1'"'"'b0;#
 drain_port_window_short|drain_port|core/drain_port.sv|s#parameter int WINDOW = 504#parameter int WINDOW = 494#
@@ -89,10 +92,12 @@ register_counter_select_late|register_bus|shell/port_registers.sv|s#.read_addres
 register_counters_not_cleared|register_bus|common/counter_bank.sv|s#sum <= (take_clear ? 32'"'"'d0 : stored)#sum <= stored#
 '
 
-# error messages with numbers and hex values taken out, in order of appearance
+# error messages of the benches and failed RTL assertions, with numbers and
+# hex values taken out, in order of appearance
 kinds() {
-  grep -h '^error at ' "$@" 2>/dev/null | sed -e 's/^error at [0-9]* ps: //' -e 's/[0-9a-fA-F]\{8,\}/H/g' \
-    -e 's/[0-9]\+/N/g' | awk '!seen[$0]++'
+  { grep -h '^error at ' "$@" 2>/dev/null | sed -e 's/^error at [0-9]* ps: //'
+    grep -h 'Assertion failed in ' "$@" 2>/dev/null | sed -e 's/^.*Assertion failed in [^:]*: /assertion: /'
+  } | sed -e 's/[0-9a-fA-F]\{8,\}/H/g' -e 's/[0-9]\+/N/g' | awk '!seen[$0]++'
 }
 
 # the board delay sweep has its own runner
