@@ -4,7 +4,7 @@ import sys
 sys.path.insert(0, "flow")
 from partitions import FIRST_X, LAST_X
 from core_floorplan import CLOSED, WEST_X
-from regions import REGIONS, REQUIRED_OUTSIDE, contains
+from regions import PORT_RAM_ROWS, REGIONS, REQUIRED_OUTSIDE, contains, port_ram_sites
 
 # sites the core's own cells need in the locked runs, left of the MAC region's
 # columns excepted: 128 partition RAMs and two spill staging RAMs, and the 80
@@ -50,6 +50,12 @@ for (kind, y), xs in sorted(columns.items()):
             sum(1 for x in xs if x < FIRST_X), FIRST_X, window, FIRST_X, LAST_X, len(xs) - window
             - sum(1 for x in xs if x < FIRST_X), LAST_X)
     lines.append("%-10s row %2d: %2d sites, x %d to %d%s" % (KINDS[kind], y, len(xs), min(xs), max(xs), split))
+lines.append("")
+
+# MAC port RAM sites of the golden image
+for port, sites in enumerate(port_ram_sites(ctx)):
+    xs = [ctx.getBelLocation(bel).x for bel in sites]
+    lines.append("MAC port %d RAMs: row %d, x %d to %d" % (port, PORT_RAM_ROWS[port], min(xs), max(xs)))
 lines.append("")
 
 short = [f"{KINDS[kind]} sites outside the shell: {outside[kind]} < {need}"

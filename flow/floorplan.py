@@ -1,7 +1,8 @@
+import re
 import sys
 
 sys.path.insert(0, "flow")
-from regions import REGIONS, SHELL_PREFIX, STEERED_TYPES, contains, follow_slice_drivers, region_of
+from regions import PORT_RAMS, REGIONS, SHELL_PREFIX, STEERED_TYPES, contains, follow_slice_drivers, port_ram_sites, region_of
 
 # regions are applied after packing, because cells that the packer creates
 # (carry halves, LUT RAM parts) do not inherit a region set before it
@@ -21,6 +22,23 @@ for name, cell in ctx.cells:
 
 followers = follow_slice_drivers(ctx, steered)
 
+# The analytic stage of the static placer does not see the regions, and its
+# legaliser moves a cell into the MAC region at about its own row, so a port
+# spread out before legalisation stays spread. Each port's RAMs are bound
+# next to its PHY pins first, which holds the port together in that stage.
+port_rams = {}
+for name, cell in ctx.cells:
+    match = re.match(r"u_shell\.port\[(\d+)\]\.", name)
+    if match and cell.type == "DP16KD":
+        port_rams.setdefault(int(match.group(1)), []).append(name)
+sites = port_ram_sites(ctx)
+if sorted(port_rams) != list(range(len(sites))) or any(len(names) != PORT_RAMS for names in port_rams.values()):
+    raise RuntimeError(f"floorplan: expected {PORT_RAMS} RAMs in each of {len(sites)} MAC ports, "
+                       f"found {[len(port_rams.get(port, [])) for port in range(len(sites))]}")
+for port, names in sorted(port_rams.items()):
+    for name, bel in zip(sorted(names), sites[port]):
+        ctx.cells[name].setAttr("BEL", str(bel))
+
 counts = {region: {kind: 0 for kind in STEERED_TYPES} for region in REGIONS}
 for name, region in steered.items():
     ctx.constrainCellToRegion(name, region)
@@ -30,3 +48,6 @@ for region, kinds in counts.items():
     detail = ", ".join(f"{count} {kind}" for kind, count in kinds.items())
     print(f"floorplan: {sum(kinds.values())} shell cells in {region} ({detail})")
 print(f"floorplan: {followers} flip-flops follow the region of their LUT")
+print(f"floorplan: {sum(len(names) for names in port_rams.values())} MAC port RAMs bound, "
+      + ", ".join(f"port {port} at {str(sites[port][0]).split('/')[0]} to {str(sites[port][-1]).split('/')[0]}"
+                  for port in sorted(port_rams)))

@@ -33,6 +33,12 @@ RULES = [
 # buffers sit where their sites are
 STEERED_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
 
+# Each MAC port's six block RAMs are bound in the RAM row nearest its PHY pins
+# before placement, the even port of a row on its leftmost MAC region sites
+# and the odd port on its rightmost.
+PORT_RAM_ROWS = (22, 22, 70, 70)
+PORT_RAMS = 6
+
 # sites the core needs outside the shell
 REQUIRED_OUTSIDE = {"DP16KD": 146, "MULT18X18D": 110}
 
@@ -47,6 +53,27 @@ def region_of(name):
 
 def contains(region, x, y):
     return any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in REGIONS[region])
+
+
+def port_ram_sites(ctx):
+    """MAC region RAM sites of each port, in port order."""
+    rows = {}
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) == "DP16KD":
+            location = ctx.getBelLocation(bel)
+            if location.y in PORT_RAM_ROWS and contains("shell_mac", location.x, location.y):
+                rows.setdefault(location.y, []).append((location.x, bel))
+    sites = []
+    for port, row in enumerate(PORT_RAM_ROWS):
+        free = sorted(rows.get(row, []))
+        if PORT_RAM_ROWS.count(row) > 2:
+            raise RuntimeError(f"regions: {PORT_RAM_ROWS.count(row)} MAC ports in RAM row {row}, at most two fit")
+        if len(free) < PORT_RAMS * PORT_RAM_ROWS.count(row):
+            raise RuntimeError(f"regions: RAM row {row} has {len(free)} sites in shell_mac, "
+                               f"{PORT_RAMS * PORT_RAM_ROWS.count(row)} needed by the MAC ports")
+        side = free[:PORT_RAMS] if PORT_RAM_ROWS[:port].count(row) % 2 == 0 else free[-PORT_RAMS:]
+        sites.append([bel for _, bel in side])
+    return sites
 
 
 def follow_slice_drivers(ctx, steered):
