@@ -4,7 +4,7 @@ import sys
 sys.path.insert(0, "flow")
 from partitions import FIRST_X, LAST_X
 from core_floorplan import CLOSED, WEST_X
-from regions import PORT_RAM_ROWS, REGIONS, REQUIRED_OUTSIDE, contains, port_ram_sites
+from regions import MAC_HALVES, PORT_RAM_ROWS, REGIONS, REQUIRED_OUTSIDE, contains, mac_half, port_ram_sites
 
 # sites the core's own cells need in the locked runs, left of the MAC region's
 # columns excepted: 128 partition RAMs and two spill staging RAMs, and the 80
@@ -55,7 +55,16 @@ lines.append("")
 # MAC port RAM sites of the golden image
 for port, sites in enumerate(port_ram_sites(ctx)):
     xs = [ctx.getBelLocation(bel).x for bel in sites]
-    lines.append("MAC port %d RAMs: row %d, x %d to %d" % (port, PORT_RAM_ROWS[port], min(xs), max(xs)))
+    lines.append("MAC port %d RAMs: row %d, x %d to %d, %s" % (port, PORT_RAM_ROWS[port], min(xs), max(xs),
+                                                               mac_half(port)))
+for half, (y0, y1) in MAC_HALVES.items():
+    luts = 0
+    for bel in ctx.getBels():
+        location = ctx.getBelLocation(bel)
+        if ctx.getBelType(bel) == "TRELLIS_COMB" and y0 <= location.y <= y1 and contains("shell_mac", location.x,
+                                                                                         location.y):
+            luts += 1
+    lines.append("%s: rows %d to %d, %d LUT sites" % (half, y0, y1, luts))
 lines.append("")
 
 short = [f"{KINDS[kind]} sites outside the shell: {outside[kind]} < {need}"

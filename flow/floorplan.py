@@ -2,7 +2,8 @@ import re
 import sys
 
 sys.path.insert(0, "flow")
-from regions import PORT_RAMS, REGIONS, SHELL_PREFIX, STEERED_TYPES, contains, follow_slice_drivers, port_ram_sites, region_of
+from regions import (MAC_HALVES, PORT_RAMS, REGIONS, SHELL_PREFIX, STEERED_TYPES, contains, follow_slice_drivers,
+                     mac_half, port_ram_sites, region_of)
 
 # regions are applied after packing, because cells that the packer creates
 # (carry halves, LUT RAM parts) do not inherit a region set before it
@@ -20,12 +21,26 @@ for name, cell in ctx.cells:
     if name.startswith(SHELL_PREFIX) and cell.type in STEERED_TYPES:
         steered[name] = region_of(name)
 
+# The analytic stage of the static placer does not see the regions, and its
+# legaliser moves a cell into its region at a row taken at random within the
+# distance it has to move, so a port spread out before legalisation stays
+# spread. Each port's RAMs are bound next to its PHY pins, which holds the
+# port together in that stage, and its cells are held to the half of the MAC
+# region of its RAM row.
+for half, (y0, y1) in MAC_HALVES.items():
+    ctx.createRectangularRegion(half, 0, 0, 0, 0)
+    for bel in ctx.getBels():
+        location = ctx.getBelLocation(bel)
+        if y0 <= location.y <= y1 and contains("shell_mac", location.x, location.y):
+            ctx.addBelToRegion(half, bel)
+for name in steered:
+    match = re.match(r"u_shell\.port\[(\d+)\]\.", name)
+    if match and steered[name] == "shell_mac":
+        steered[name] = mac_half(int(match.group(1)))
+
 followers = follow_slice_drivers(ctx, steered)
 
-# The analytic stage of the static placer does not see the regions, and its
-# legaliser moves a cell into the MAC region at about its own row, so a port
-# spread out before legalisation stays spread. Each port's RAMs are bound
-# next to its PHY pins first, which holds the port together in that stage.
+# port RAMs
 port_rams = {}
 for name, cell in ctx.cells:
     match = re.match(r"u_shell\.port\[(\d+)\]\.", name)
@@ -39,7 +54,7 @@ for port, names in sorted(port_rams.items()):
     for name, bel in zip(sorted(names), sites[port]):
         ctx.cells[name].setAttr("BEL", str(bel))
 
-counts = {region: {kind: 0 for kind in STEERED_TYPES} for region in REGIONS}
+counts = {region: {kind: 0 for kind in STEERED_TYPES} for region in list(REGIONS) + list(MAC_HALVES)}
 for name, region in steered.items():
     ctx.constrainCellToRegion(name, region)
     counts[region][ctx.cells[name].type] += 1

@@ -35,9 +35,12 @@ STEERED_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
 
 # Each MAC port's six block RAMs are bound in the RAM row nearest its PHY pins
 # before placement, the even port of a row on its leftmost MAC region sites
-# and the odd port on its rightmost.
+# and the odd port on its rightmost. The golden image holds the ports of RAM
+# row 22 in the MAC region's rows above RAM row 46 and those of row 70 below
+# it.
 PORT_RAM_ROWS = (22, 22, 70, 70)
 PORT_RAMS = 6
+MAC_HALVES = {"shell_mac_north": (0, 45), "shell_mac_south": (47, 95)}
 
 # sites the core needs outside the shell
 REQUIRED_OUTSIDE = {"DP16KD": 146, "MULT18X18D": 110}
@@ -74,6 +77,15 @@ def port_ram_sites(ctx):
         side = free[:PORT_RAMS] if PORT_RAM_ROWS[:port].count(row) % 2 == 0 else free[-PORT_RAMS:]
         sites.append([bel for _, bel in side])
     return sites
+
+
+def mac_half(port):
+    """Half of the MAC region that holds a port in the golden image."""
+    row = PORT_RAM_ROWS[port]
+    halves = [half for half, (y0, y1) in MAC_HALVES.items() if y0 <= row <= y1]
+    if len(halves) != 1:
+        raise RuntimeError(f"regions: RAM row {row} of MAC port {port} lies in {len(halves)} MAC region halves")
+    return halves[0]
 
 
 def follow_slice_drivers(ctx, steered):
