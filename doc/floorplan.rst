@@ -42,6 +42,31 @@ and the global clock buffers are fixed by their sites.
 No rule names the two drain slices of each port, which are meant to sit at
 the two ends of their path, so they fall to ``shell_registers``.
 
+The analytic stage of the static placer does not see the regions. Its strict
+legaliser then moves each cell into its region by searching a square around
+the cell's analytic position, and takes the row at random within the square,
+so a cell that the analytic stage left far east of the MAC region lands many
+rows from the rest of its port. Before placement, ``flow/floorplan.py``
+therefore binds the six RAMs of each MAC port to sites of the RAM row nearest
+its PHY pins, and these hold the port's logic together in the analytic stage.
+Ports 0 and 1 share the pin rows of bank 7, and ports 2 and 3 those of bank 6,
+so the two ports of a RAM row take its leftmost and rightmost six sites in
+``shell_mac`` and are placed side by side. The cells of ports 0 and 1 are also
+held to the rows of ``shell_mac`` above RAM row 46 (``shell_mac_north``, 11,480
+LUT sites), and those of ports 2 and 3 to the rows below it
+(``shell_mac_south``, 12,320 LUT sites), so that the legaliser cannot leave a
+cell of a port among the ports of the other half. The halves are used by the
+golden image only, since A and B bind every shell cell.
+
+====  ===============  =======  =============
+Port  PHY pins (rows)  RAM row  RAM sites (x)
+====  ===============  =======  =============
+0     29 to 44         22       4 to 15
+1     26 to 44         22       24 to 35
+2     47 to 62         70       4 to 15
+3     47 to 65         70       24 to 35
+====  ===============  =======  =============
+
 Sites
 =====
 
@@ -53,7 +78,9 @@ core of 134 RAMs and 96 multipliers with a margin of about 10 %. It also fails
 when the core sites of the locked runs (outside ``shell_mac`` and
 ``shell_sdram``, without the RAM and multiplier sites left of x 37) hold fewer
 than 130 RAMs or 80 multipliers, the partition and spill staging RAMs and the
-multipliers of variant B.
+multipliers of variant B, and when a RAM row of the MAC ports has fewer sites
+in ``shell_mac`` than its ports need, carries more than two ports or lies
+outside the half of its ports.
 
 ==================  =========  ===========  ==========
 Region              RAM sites  Multipliers  LUT sites

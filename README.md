@@ -70,7 +70,7 @@ eb789d4, and every run that decided something has a record in `runs/`.
 | Item | State and reason |
 |---|---|
 | Timing closure of the full images | Not met. On the locked flow (shell bound to the golden sites, partition RAMs bound in the RAM rows of their crossbar groups, core kept out of the MAC and SDRAM regions), A on seed 1 with the frame length registered a cycle before the handover (RTL of commit e3518ff) meets sdram_clk (132.31 MHz), every receive clock and hold, and misses core_clk (91.65 MHz, -0.24 ns in the drain's resend count) and tx_clk (111.57 MHz, -0.96 ns into a drain port's frame word enables), both small blocks spread over tens of rows of a core that is 81% full (`runs/release_locked.md`, sixth series). Commit a53b057 retimes both blocks (out of context a third above every clock, run 27 of `runs/ooc_spill_drain.md`). On it, A without the drain buffer binding routed on seeds 1 to 4 in 109 to 147 minutes (eighth series, commit 54d235f) with every receive clock and hold met and all shell cells on their golden sites, and missed tx_clk on every seed (75.99 to 88.22 MHz, the byte select of a drain port spread over 70 to 80 rows), core_clk on three (84.50 to 91.90 MHz, 96.22 on seed 2; the spill path's inverse hash and the crossbar slot request) and sdram_clk on two (117.54 and 119.66 MHz; the staging RAM output into the memory write slice). Binding the buffers slowed router1 on A and B, and those runs had not finished at the end of the session. The inverse hash now takes two stages (commit 1a8036a) and the drain port takes each byte from a shifting word register (commit 1a308af, one LUT level into `drain_data` alone, out of context run 28: tx_clk 253.04, core_clk 178.44 MHz, and sdram_clk 165.62 MHz, 0.04 ns short of a third above its clock on a drain scheduler path that the change did not touch); neither has a full-size figure. Earlier locked attempts at A: shell bound only (core_clk 66.65 MHz, caches spread into the MAC region), core out of the regions (stopped after placement, partition RAMs left of the MAC region), partition RAMs bound (release run of commit 44f9049: best core_clk 96.22, sdram_clk 117.86, tx_clk 127.89 MHz on different seeds), drain ports in the MAC region or in boxes (the placer's refinement 50 times slower, or its strict legaliser never finishing). B has no routed figure on the locked flow after four attempts, and what limits it is router1 on a core that fills about 83% of its sites: 119,000 to 137,000 of 292,000 arcs left after 160 minutes (third series), 114,000 and 124,000 after 100 minutes with the SDRAM region open, and 118,000 to 146,000 of 291,508 after 93 minutes with all 80 multipliers bound beside their partitions (release run of commit cf63461, stopped so that the A runs could finish). router2 has not converged on any full-size image. B was last routed with the shell free on the RTL of commit 88acc27 (core_clk 85.67, sdram_clk 89.65, tx_clk 97.30 MHz, `runs/pnr_full_size.md`). |
-| Shell regions at full size | `make pnr` places A and B without the shell regions, because with them the static placer's strict legaliser had not finished after 30 minutes on variant A (`runs/pnr_full_size.md`). The release flow needs them only for the golden image, which places in them in about six minutes, and binds A and B to its sites. A split of the MAC region into one box per port stalled the legaliser for 16 minutes and was dropped (`runs/flow_golden_regions.md`). The drain slices of each port match no region rule and fall into the register region. The placement of the MAC ports inside their one region depends on the shell netlist: on the main-line netlist the golden image meets on seeds 1 and 2, on the netlist with the registered read valid its ports spread and it fails on both, and on seed 3 of the main line router1 had not finished after 153 minutes (`runs/golden_read_valid.md`). |
+| Shell regions at full size | `make pnr` places A and B without the shell regions, because with them the static placer's strict legaliser had not finished after 30 minutes on variant A (`runs/pnr_full_size.md`). The release flow needs them only for the golden image, which places in them in about six minutes, and binds A and B to its sites. A split of the MAC region into one box per port stalled the legaliser for 16 minutes and was dropped (`runs/flow_golden_regions.md`). The drain slices of each port match no region rule and fall into the register region. The static placer's analytic stage does not see the regions, and its legaliser left MAC ports spread over the height of the MAC region, so the golden image met on seeds 1 and 2 of the main-line netlist only and on no seed of the netlist with the registered read valid (`runs/golden_read_valid.md`). The golden image now binds each MAC port's six RAMs next to its PHY pins and holds ports 0 and 1 to the MAC region's rows above RAM row 46 and ports 2 and 3 to those below it. It meets every clock and hold on seeds 1 to 4 of both netlists, in about six minutes a seed; A and B have not been placed on its shell (`runs/golden_mac_ports.md`). |
 | Shell placement lock | The static placer aborted (`index < length`, relptr.h) and HeAP moved about 2,000 bound shell cells, because the carry cells that the packer adds at the ends of shell carry chains were not bound and are the roots of their chains. They are now bound under the name of the shell cell they join, and each shell flip-flop is kept on the data input (DI or M) it had in the golden image, since the packer swapped two pairs in A and B and left a DI fed from another slice that router1 could not route. The static placer places the golden image with all 36,600 shell cells on their seed-1 sites on seeds 2 to 4 (`runs/flow_shell_lock.md`). HeAP also stops in its control set check at full size with the shell bound and is no longer used. The lock rests on the packer giving every image the same chain end cells, which the placement check confirms on each routed image; global clock buffers and shell routing are not compared (DR-45). |
 | Shell boundary | `mem_read_data_valid` leaves a shell register that the next value of `core_sdram_reset` also clears, so it is low in the first cycle of a core reset and runs flip-flop to flip-flop; the long path from the `core_sdram_reset` register now ends inside the shell (DR-48, `model/read_valid.sby`). No routed image has been built with it. 384 further boundary bits run from a flip-flop into skid logic on the other side, listed in `tests/cases/boundary_nets.txt` (`make boundary`, DR-47). |
 | Core floorplan of the locked runs | Open review findings: the core fills about 81% (A) and 83% (B) of its sites, which is the likeliest limit on B's routing (DR-51); boundary routes into the MAC and SDRAM regions are longer and the golden image does not time their core side, which lengthens the DR-48 path (DR-53); `RELEASE_TIME_LIMIT` is not in the stamp of a release run; the eight drain frame buffers share one set of sdram_clk write registers (DR-62). The held data crossing rule compares the launch clock it finds with none that nextpnr names (DR-60). A box of core sites for each drain port's logic kept the static placer's strict legaliser from finishing, and the cause inside the legaliser was not found, so the ports' logic is left to the placer (`runs/release_locked.md`, fifth series). |
@@ -107,7 +107,7 @@ changes, not their dates.
 | `make lint` | Verilator `--lint-only -Wall`, yosys `read_slang` and Icarus `-g2012` elaboration of the board top for the golden image and both variants |
 | `make synth` | synthesizes the shell once, the golden core and the core of each variant, and assembles the three board tops (`build/flow/synth/top_*.json`); checks that the SDRAM I/O registers of the shell have no reset and load straight from flip-flops (`scripts/check_io_registers.py`) |
 | `make pack` | packs each image for the LFE5U-85F (CABGA756, speed 8) with the constraint file |
-| `make floorplan` | counts the RAM and multiplier sites inside and outside the shell regions, in each RAM and multiplier row, and on the core sites of the locked runs |
+| `make floorplan` | counts the RAM and multiplier sites inside and outside the shell regions, in each RAM and multiplier row, and on the core sites of the locked runs, and lists the MAC port RAM sites of the golden image |
 | `make boundary` | lists every bit between shell and core in the three synthesized board tops that does not run from a flip-flop to flip-flops, fails on one missing from `tests/cases/boundary_nets.txt` or a line that matches none, and checks that a planted LUT is reported in each image (in CI) |
 | `make constraints` | checks the clock constraints, the I/O standards by bank and the device settings |
 | `make fourstate` | four-state (Icarus) run of the board top after reset |
