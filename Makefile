@@ -141,7 +141,7 @@ constraints: $(BUILD)/constraints.ok
 pins: $(BUILD)/pins.ok
 
 $(BUILD)/floorplan/sites.hash: FORCE
-	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(DEVICE_FLAGS)" flow/regions.py flow/partitions.py flow/core_floorplan.py flow/count_sites.py
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(DEVICE_FLAGS)" flow/regions.py flow/partitions.py flow/core_floorplan.py flow/count_sites.py $(LPF)
 
 $(BUILD)/floorplan/sites.ok: $(BUILD)/floorplan/sites.hash
 	FLOORPLAN_SITES=$(BUILD)/floorplan/sites.txt \

@@ -1,15 +1,20 @@
+import json
 import os
+import re
 import sys
 
 sys.path.insert(0, "flow")
 from partitions import FIRST_X, LAST_X
 from core_floorplan import CLOSED, WEST_X
-from regions import MAC_HALVES, PORT_RAM_ROWS, REGIONS, REQUIRED_OUTSIDE, contains, mac_half, port_ram_sites
+from regions import MAC_HALVES, PORT_HALVES, PORT_RAM_ROWS, REGIONS, REQUIRED_OUTSIDE, contains, mac_half, port_ram_sites
 
 # sites the core's own cells need in the locked runs, left of the MAC region's
 # columns excepted: 128 partition RAMs and two spill staging RAMs, and the 80
 # multipliers of variant B
 REQUIRED_CORE = {"DP16KD": 130, "MULT18X18D": 80}
+
+LPF = os.environ.get("FLOORPLAN_LPF", "constraints/sabalan.lpf")
+IODB = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json"
 
 KINDS = {"DP16KD": "RAM", "MULT18X18D": "multiplier", "TRELLIS_COMB": "LUT"}
 
@@ -57,6 +62,30 @@ for port, sites in enumerate(port_ram_sites(ctx)):
     xs = [ctx.getBelLocation(bel).x for bel in sites]
     lines.append("MAC port %d RAMs: row %d, x %d to %d, %s" % (port, PORT_RAM_ROWS[port], min(xs), max(xs),
                                                                mac_half(port)))
+# each port's PHY pins in the rows of its half
+balls = json.load(open(IODB))["packages"]["CABGA756"]
+pin_rows = {}
+for line in open(LPF):
+    match = re.match(r'\s*LOCATE COMP "phy(\d)_\w+" SITE "(\w+)";', line)
+    if match:
+        pin_rows.setdefault(int(match.group(1)), []).append(balls[match.group(2)]["row"])
+if sorted(pin_rows) != list(range(len(PORT_HALVES))):
+    raise RuntimeError(f"count_sites: PHY pins of ports {sorted(pin_rows)} in {LPF}, expected {len(PORT_HALVES)} ports")
+for port, rows in sorted(pin_rows.items()):
+    y0, y1 = MAC_HALVES[mac_half(port)]
+    lines.append("MAC port %d PHY pins: rows %d to %d" % (port, min(rows), max(rows)))
+    if not (y0 <= min(rows) and max(rows) <= y1):
+        raise RuntimeError(f"count_sites: PHY pins of MAC port {port} in rows {min(rows)} to {max(rows)}, "
+                           f"outside {mac_half(port)}, rows {y0} to {y1}")
+
+# every MAC region site in exactly one half
+for bel in ctx.getBels():
+    location = ctx.getBelLocation(bel)
+    if contains("shell_mac", location.x, location.y):
+        inside = sum(1 for y0, y1 in MAC_HALVES.values() if y0 <= location.y <= y1)
+        if inside != 1:
+            raise RuntimeError(f"count_sites: MAC region site {bel} lies in {inside} halves")
+
 for half, (y0, y1) in MAC_HALVES.items():
     luts = 0
     for bel in ctx.getBels():

@@ -41,6 +41,7 @@ STEERED_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
 PORT_RAM_ROWS = (22, 22, 70, 70)
 PORT_RAMS = 6
 MAC_HALVES = {"shell_mac_north": (0, 45), "shell_mac_south": (47, 95)}
+PORT_HALVES = ("shell_mac_north", "shell_mac_north", "shell_mac_south", "shell_mac_south")
 
 # sites the core needs outside the shell
 REQUIRED_OUTSIDE = {"DP16KD": 146, "MULT18X18D": 110}
@@ -81,11 +82,12 @@ def port_ram_sites(ctx):
 
 def mac_half(port):
     """Half of the MAC region that holds a port in the golden image."""
+    half = PORT_HALVES[port]
     row = PORT_RAM_ROWS[port]
-    halves = [half for half, (y0, y1) in MAC_HALVES.items() if y0 <= row <= y1]
-    if len(halves) != 1:
-        raise RuntimeError(f"regions: RAM row {row} of MAC port {port} lies in {len(halves)} MAC region halves")
-    return halves[0]
+    y0, y1 = MAC_HALVES[half]
+    if not y0 <= row <= y1:
+        raise RuntimeError(f"regions: RAM row {row} of MAC port {port} lies outside {half}, rows {y0} to {y1}")
+    return half
 
 
 def follow_slice_drivers(ctx, steered):

@@ -2,10 +2,13 @@
 """usage: port_span.py [--max-span ROWS] ROUTED_JSON...
 
 Rows taken by each MAC port of a placed or routed netlist and by its receive,
-transmit, frame FIFO and request store logic: the rows between which the
-middle 90% of the unit's fabric cells lie, its median row, and the number of
-its cells more than 24 rows from that median. With --max-span the script
-fails when the middle 90% of any of those units spans more rows than given.
+transmit, frame FIFO, request store and ARP crossing logic: the rows between
+which the middle 90% of the unit's fabric cells lie, its median row, and the
+number of its cells more than 24 rows from that median. With --max-span the
+script fails when the middle 90% of any of those units spans more rows than
+given, and it fails when a port or one of its units has no cells. The span is
+a reading aid and does not separate placements that meet timing from those
+that do not.
 """
 
 import argparse
@@ -15,7 +18,7 @@ import sys
 from routed import load_cells
 
 PORT = re.compile(r"^u_shell\.port\[(\d+)\]\.u_mac_port\.(.*)$")
-UNITS = ("u_receive", "u_transmit", "u_frame_fifo", "u_request_store")
+UNITS = ("u_receive", "u_transmit", "u_frame_fifo", "u_request_store", "u_arp_crossing")
 FABRIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
 FAR = 24
 
@@ -37,6 +40,10 @@ def spans(path):
             groups.setdefault((port, unit), []).append(cell["y"])
     if not groups:
         sys.exit(f"port_span.py: no MAC port cells in {path}")
+    ports = sorted({port for port, _ in groups})
+    absent = [f"port {port} {unit}" for port in ports for unit in UNITS if (port, unit) not in groups]
+    if absent:
+        sys.exit(f"port_span.py: no cells of {', '.join(absent)} in {path}")
     result = {}
     for key, rows in groups.items():
         rows.sort()
