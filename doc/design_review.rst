@@ -995,3 +995,104 @@ its checks and its documents.
      - low
      - Made.
      - none (read)
+
+Golden floorplan of the MAC ports
+=================================
+
+The binding of each MAC port's six block RAMs in RAM rows 22 and 70 and the
+split of ``shell_mac`` at RAM row 46 were read against the floorplan document,
+the pin and bank plan and the golden runs of its run record before merging.
+The branch was synthesized from a clean clone, which gave the netlists of
+those runs exactly, ``make floorplan`` was run on it and on altered copies of
+``flow/regions.py``, A and B were run through ``flow/lock_shell.py`` on the
+new shell list and stopped before placement, the golden image was routed on
+seed 1 with two threads, and ``scripts/port_span.py`` and
+``scripts/check_timing.py`` were run on the stored routed netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 9 32 16
+
+   * - ID
+     - Case worked through
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-75
+     - ``port_span.py --max-span 32`` passed on a seed-2 run that failed
+       tx_clk at 114.80 MHz through port 0's ARP crossing, because the span
+       of the middle 90% of a unit ignores a small far group, the crossing
+       was not among the units, and the far-cell counts it printed had no
+       limit. A renamed unit gave no group and passed. The run record said
+       the limit separated failing runs from held ones.
+     - medium
+     - Made in part. The script covers the ARP crossing and fails on a port
+       or unit without cells, and the record calls it a reading aid. The
+       far-cell counts still have no limit, and no flow target runs it.
+     - ``port_span.py`` on a renamed unit (fails)
+   * - DR-76
+     - The half of a port was derived from its RAM row, so the floorplan
+       check passed with the RAM rows of ports 1 and 2 swapped and with a
+       north half of rows 0 to 25, which holds none of the PHY pins of
+       ports 0 and 1 and fewer LUT sites than their cells. Nothing checked
+       that the halves cover the MAC region without overlap.
+     - medium
+     - Made in part. Each port's half is named in ``flow/regions.py``, and
+       ``make floorplan`` fails when the port's RAM row or PHY pin rows (from
+       the constraint file and the Trellis package table) lie outside it or
+       when a MAC region site lies in no half or in both. The LUT capacity
+       of a half against its ports' cells is not checked, and
+       ``flow/floorplan.py`` does not fail when a port flip-flop stays in
+       the whole MAC region through the LUT it follows.
+     - ``make floorplan`` on swapped RAM rows, a north half of rows 0 to 25
+       and overlapping halves (each fails)
+   * - DR-77
+     - A and B had never been placed on a golden shell of this flow, and
+       every locked figure of A and B was taken on the shell it replaces.
+       Stopped before placement, A and B lock 36,457 of 36,639 shell cells
+       (182 constant LUTs not needed) and bind the partition RAMs, the drain
+       frame buffers and B's multipliers without error.
+     - medium
+     - A on seeds 1 to 4 and B on seed 1 placed and routed on the new shell
+       (release record, tenth locked series).
+     - tenth locked series
+   * - DR-78
+     - On the new shell the register block's RAMs sit at x 40 and 42 of row
+       46, so crossbar group 1 of A spans x 37 to 114 with partition 4's
+       RAMs on both sides of them, and the transmit MACs that choose the
+       drain buffer rows moved. The floorplan document's partition window
+       and drain buffer tables describe the earlier shell. Port 2's mean
+       transmit row is one row past the tie between rows 46 and 82 in
+       ``bind_drain_buffers``.
+     - low
+     - Open. The tables are to be taken from the golden image of the
+       release, and the buffer row of a port from its half.
+     - none
+   * - DR-79
+     - The documents said the port RAMs go to the RAM row nearest the PHY
+       pins, but row 46 is nearest for every port. Rows 22 and 70 are the
+       nearest inside the MAC region. Port 0's receive logic holds the
+       smallest receive margin of the flow (phy0_rxc 127.42 MHz, seed 2).
+     - low
+     - Made in the floorplan document, the comment of ``flow/regions.py``
+       and the run record. The phy0_rxc margin is listed in the README.
+     - none (read)
+   * - DR-80
+     - The run record said the halves hold every port cell. The
+       ``rx_reset_request`` flip-flops of ports 2 and 3 follow a register
+       region LUT north of row 46 in every half run, and the ARP crossings
+       are bounded by their halves without being held together.
+     - low
+     - Made in the run record. Why the legaliser moves the crossing
+       flip-flops is not known.
+     - port span of the half runs
+   * - DR-81
+     - Eight half runs were made from a working tree with uncommitted
+       changes, the record gave wrong rows for the SDRAM write buffer RAMs,
+       and no script checks the 131.25 MHz sdram_clk margin of the golden
+       image.
+     - low
+     - Made in the record, where seeds 1 and 2 routed again from the
+       committed flow with two threads give the same figures and, on seed 1,
+       the same shell sites. The margin check is open.
+     - golden seeds 1 and 2 of the tenth locked series

@@ -48,7 +48,7 @@ the cell's analytic position, and takes the row at random within the square,
 so a cell that the analytic stage left far east of the MAC region lands many
 rows from the rest of its port. Before placement, ``flow/floorplan.py``
 therefore binds the six RAMs of each MAC port to sites of the RAM row nearest
-its PHY pins, and these hold the port's logic together in the analytic stage.
+its PHY pins inside the MAC region, and these hold the port's logic together in the analytic stage.
 Ports 0 and 1 share the pin rows of bank 7, and ports 2 and 3 those of bank 6,
 so the two ports of a RAM row take its leftmost and rightmost six sites in
 ``shell_mac`` and are placed side by side. The cells of ports 0 and 1 are also

@@ -33,7 +33,7 @@ RULES = [
 # buffers sit where their sites are
 STEERED_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
 
-# Each MAC port's six block RAMs are bound in the RAM row nearest its PHY pins
+# Each MAC port's six block RAMs are bound in the MAC region's RAM row nearest its PHY pins
 # before placement, the even port of a row on its leftmost MAC region sites
 # and the odd port on its rightmost. The golden image holds the ports of RAM
 # row 22 in the MAC region's rows above RAM row 46 and those of row 70 below

@@ -19,12 +19,16 @@ Info:    routing  3.11  8.76 Net u_shell.port[3].u_mac_port.u_transmit.groups[1]
 ```
 
 `flow/floorplan.py` now does two things for the golden image. It binds the six block RAMs of each MAC port
-(frame FIFO, request store, reply store) before placement, in the RAM row nearest its PHY pins: ports 0 and 1
+(frame FIFO, request store, reply store) before placement, in the RAM row inside `shell_mac` nearest its PHY pins (row 46, nearer still, is not part of
+`shell_mac`): ports 0 and 1
 take the leftmost and rightmost six `shell_mac` sites of row 22 (x 4 to 15 and 24 to 35), and ports 2 and 3 the
 same sites of row 70. A bound cell is fixed in the analytic stage, so the RAMs pull each port together before the
 legaliser runs. It also splits `shell_mac` at RAM row 46 for the port cells: ports 0 and 1 go to
 `shell_mac_north` (rows 0 to 45, 11,480 LUT sites, 58% used) and ports 2 and 3 to `shell_mac_south` (rows 47 to
-95, 12,320 LUT sites, 56% used), with the flip-flops that share a slice with their LUT following it. The other
+95, 12,320 LUT sites, 56% used), with the flip-flops that share a slice with their LUT following it. The halves do not hold every port cell:
+in all twelve half runs the `rx_reset_request` flip-flops of ports 2 and 3 lie north of row 46 (X42/Y36 on
+seed 1), because they follow a LUT of `shell_registers`, and the ARP crossings span rows 3 to 45 (port 0) and 47
+to 91 (ports 2 and 3). The other
 regions, the placer and the router are unchanged. A and B bind every shell cell to its golden site, so they take
 the new port RAM sites with the rest of the shell. The drain frame buffers of A and B use rows 46 and 82 left of
 x 37, which the port RAMs do not touch. `make floorplan` lists the port RAM sites and the LUT sites of each
@@ -112,7 +116,7 @@ FIFO and request store units of any port (`scripts/port_span.py`):
 ## Other attempts
 
 Binding the register block's two RAMs and the SDRAM write buffer's two RAMs as well, at the sites the legaliser
-gives them (x 40 and 42 of row 46, x 120 of rows 46 and 70), with the port RAMs bound and no halves, mended
+gives them (x 40 and 42 of row 46, and rows 22 and 46 at x 120), with the port RAMs bound and no halves, mended
 sdram_clk on seed 2 but not tx_clk, which failed through port 0's ARP crossing at rows 86 and 87 on seeds 2 and 4,
 and it cost tx_clk 20 to 35 MHz on seeds 1 and 3. It was not kept. The halves were first run from a copy of the
 floorplan that steered only the port cells and left 41 flip-flops that follow a port LUT in the whole MAC region.
@@ -156,13 +160,18 @@ machine, so the wall times include that load.
 | `port_span.py --max-span 32` on base_dr48_s1, s3 and s4 | fails, 5, 2 and 5 units wider than 32 rows |
 | `port_span.py --max-span 32` on the ram and half runs | passes, except half_dr48_s5 (port 3 `u_receive`, 33 rows) and half_main_s3 and s4 (port 2 `u_receive`, 35 and 34 rows), which meet timing |
 
-The 32-row limit of `port_span.py` separates the spread ports of the failing runs from the held ones, but it is
-not a timing criterion and no flow target runs it.
+The 32-row limit of `port_span.py` does not separate failing runs from held ones. It passes on ram_dr48_s2,
+which failed tx_clk and sdram_clk through port 0's ARP crossing, because the middle 90% of a unit ignores a small
+far group and the crossing was not among the units. The script now covers the ARP crossing and fails on a port or
+unit without cells, but it is a reading aid, no flow target runs it, and its far-cell counts have no limit.
 
 ## Not checked
 
 A and B were not placed on a golden shell of this flow, so their timing with the new shell sites is not known,
-and `make release` was not run. The golden image was routed with `--threads 1`, not with the two threads of the
-release flow. The shell placement, I/O register and crossing checks of the release were not run on these images.
+and `make release` was not run. The runs were routed with `--threads 1`. Seeds 1 and 2 with the halves were
+made from a working tree at commit c25995f holding the change that became commit e67082c, and both were routed
+again from the committed flow with the two threads of the release flow: every clock gave the same figure and
+seed 1 the same site for all 36,639 shell cells. No script checks the 131.25 MHz sdram_clk margin of the golden
+image; the constraint file and `scripts/check_timing.py` use 125 MHz. The shell placement, I/O register and crossing checks of the release were not run on these images.
 Why the legaliser left port 0's ARP crossing flip-flops so far from their port when the MAC region was whole was
 not found. The halves hold them in the north, but the cause may show again inside a half.
