@@ -33,6 +33,16 @@ RULES = [
 # buffers sit where their sites are
 STEERED_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
 
+# Each MAC port's six block RAMs are bound in the MAC region's RAM row nearest its PHY pins
+# before placement, the even port of a row on its leftmost MAC region sites
+# and the odd port on its rightmost. The golden image holds the ports of RAM
+# row 22 in the MAC region's rows above RAM row 46 and those of row 70 below
+# it.
+PORT_RAM_ROWS = (22, 22, 70, 70)
+PORT_RAMS = 6
+MAC_HALVES = {"shell_mac_north": (0, 45), "shell_mac_south": (47, 95)}
+PORT_HALVES = ("shell_mac_north", "shell_mac_north", "shell_mac_south", "shell_mac_south")
+
 # sites the core needs outside the shell
 REQUIRED_OUTSIDE = {"DP16KD": 146, "MULT18X18D": 110}
 
@@ -47,6 +57,37 @@ def region_of(name):
 
 def contains(region, x, y):
     return any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in REGIONS[region])
+
+
+def port_ram_sites(ctx):
+    """MAC region RAM sites of each port, in port order."""
+    rows = {}
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) == "DP16KD":
+            location = ctx.getBelLocation(bel)
+            if location.y in PORT_RAM_ROWS and contains("shell_mac", location.x, location.y):
+                rows.setdefault(location.y, []).append((location.x, bel))
+    sites = []
+    for port, row in enumerate(PORT_RAM_ROWS):
+        free = sorted(rows.get(row, []))
+        if PORT_RAM_ROWS.count(row) > 2:
+            raise RuntimeError(f"regions: {PORT_RAM_ROWS.count(row)} MAC ports in RAM row {row}, at most two fit")
+        if len(free) < PORT_RAMS * PORT_RAM_ROWS.count(row):
+            raise RuntimeError(f"regions: RAM row {row} has {len(free)} sites in shell_mac, "
+                               f"{PORT_RAMS * PORT_RAM_ROWS.count(row)} needed by the MAC ports")
+        side = free[:PORT_RAMS] if PORT_RAM_ROWS[:port].count(row) % 2 == 0 else free[-PORT_RAMS:]
+        sites.append([bel for _, bel in side])
+    return sites
+
+
+def mac_half(port):
+    """Half of the MAC region that holds a port in the golden image."""
+    half = PORT_HALVES[port]
+    row = PORT_RAM_ROWS[port]
+    y0, y1 = MAC_HALVES[half]
+    if not y0 <= row <= y1:
+        raise RuntimeError(f"regions: RAM row {row} of MAC port {port} lies outside {half}, rows {y0} to {y1}")
+    return half
 
 
 def follow_slice_drivers(ctx, steered):
