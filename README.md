@@ -34,7 +34,7 @@ faults), `runs/` (run records).
 ## Status
 
 Figures come from the commits and runs named in each row. The clean-clone CI figure is from commit
-eb789d4, and every run that decided something has a record in `runs/`.
+50283d7, and every run that decided something has a record in `runs/`.
 
 ### Met
 
@@ -42,7 +42,7 @@ eb789d4, and every run that decided something has a record in `runs/`.
 |---|---|
 | Full data path in both variants at full size (4 ports, 16 partitions, 512-line caches of 180 bits, 64-bit accumulators, five multipliers per cache in variant B) | `rtl/`, `make synth` |
 | Both variants and the golden image synthesize and pack for the LFE5U-85F | `make synth pack`, in CI |
-| Golden image of the release flow on four seeds: the shell in its regions on seed 1 and bound to the seed-1 sites on seeds 2 to 4, every clock and hold met on every seed (core_clk 112.64 to 113.58, sdram_clk 140.49 to 142.49, tx_clk 147.80 to 153.87, receive clocks 147.43 to 164.18 MHz; sdram_clk 140.49 MHz on seed 1 against the 131.25 MHz of the shell's 5% margin), the shell placement check finds all 36,600 shell cells on their seed-1 sites on seeds 2 to 4, and the routed I/O register check (284 of 284) and crossing check (2,375 crossings) pass on seed 1 and report their planted faults (release run of commit 44f9049 from a clean clone, 187 to 319 s per seed) | `make release` targets, `runs/release.md`, `runs/flow_golden_regions.md`, `runs/flow_shell_lock.md`, `runs/routed_checks.md` |
+| Golden image with each MAC port's RAMs bound beside its PHY pins and the ports held to the north or south half of the MAC region, on the shell netlist with the registered read data valid: every clock and hold met on seeds 1 to 8 (core_clk 110.60 to 116.60, sdram_clk 144.59 to 162.71 against the 131.25 MHz of the shell's 5% margin, tx_clk 138.24 to 172.65, receive clocks 127.42 to 179.99 MHz), where the MAC region alone had met on none of seeds 1 to 4; seeds 1 and 2 routed again from commit bd62c28 with the release flow's two threads give the same figures and, on seed 1, the same site for each of the 36,639 shell cells. The same flow meets on seeds 1 to 4 of the previous shell netlist. The release's shell placement, I/O register and crossing checks last passed on the previous shell (release run of commit 44f9049) | `runs/golden_mac_ports.md`, `runs/release.md`, `runs/routed_checks.md` |
 | Variant A with the shell bound to the golden sites on four seeds: all 36,418 shell cells on their golden sites, hold met, every receive clock met (145.69 to 160.03 MHz), and on seed 1 the routed I/O register check (284 of 284) and crossing check (2,532 crossings in 32 clock pairs, held data of the drain classed by its other clock) pass with their planted faults reported; timing is not met (known issues) | `runs/release.md`, `runs/release_locked.md` (third series) |
 | Flash image: A and B name each other as the next image and the golden image is reached by the jump at the end of the flash; the read-back check of addresses, IDCODE, next-image and jump settings passes on three small designs and reports a planted wrong address and a jump aimed at B | `make flash-check`, in CI; `scripts/check_flash.py`; `doc/interface.rst` (Configuration flash) |
 | Both variants placed and routed once at full size with real I/O, hold met, bitstreams pack: A 58,116 LUT cells (69%), 51,988 flip-flops, 168 of 208 block RAMs, router1 88 min; B 59,884 (72%), 55,588, 168, 80 of 156 multipliers, router1 126 min (RTL of commit 88acc27, `make pnr`, seed 1, static placer, A nothing bound, B three-row layout); A again on the RTL of commit 54fbe50: 58,738 LUT cells (70%), 52,584 flip-flops, router1 74 min, hold met, packs | `runs/pnr_a.md`, `runs/pnr_b.md`, `runs/pnr_full_size.md` (ninth and tenth series), `runs/placement_a.png` (tenth series), `runs/placement_b.png` |
@@ -63,18 +63,19 @@ eb789d4, and every run that decided something has a record in `runs/`.
 | Simulation side of a release in one target: full-rate runs, coverage, netlist smoke test, four-state run and models, 15 passed, 0 failed on commits d2d416c and f932eeb from clean clones, and the summary fails on planted bad logs | `make release-sim`, `make release-sim-planted`, `runs/release.md` |
 | Planted faults of `mutation/table.csv` (RTL and constraints or flow settings) all caught | `make mutate`, in CI |
 | Pin plan: 173 pins with ball, bank, bank voltage and I/O standard checked against the Trellis database, and `doc/pins.rst` checked to be the table the script writes | `scripts/pin_table.py`, `doc/pins.rst`, `make pins` |
-| CI on a clean clone with an empty HOME: 153 passed, 0 failed at commit eb789d4 in 216 s, on a machine also placing and routing three full-size images (every CI check, each suite test, each point of the SDRAM board delay sweep and each flash and boundary check counted) | `.ci/run` |
+| CI on a clean clone with an empty HOME: 153 passed, 0 failed at commit 50283d7 in 275 s, on a machine also placing and routing five full-size images (every CI check, each suite test, each point of the SDRAM board delay sweep and each flash and boundary check counted) | `.ci/run` |
 
 ### Known issues
 
 | Item | State and reason |
 |---|---|
-| Timing closure of the full images | Not met. On the locked flow (shell bound to the golden sites, partition RAMs bound in the RAM rows of their crossbar groups, core kept out of the MAC and SDRAM regions), A on seed 1 with the frame length registered a cycle before the handover (RTL of commit e3518ff) meets sdram_clk (132.31 MHz), every receive clock and hold, and misses core_clk (91.65 MHz, -0.24 ns in the drain's resend count) and tx_clk (111.57 MHz, -0.96 ns into a drain port's frame word enables), both small blocks spread over tens of rows of a core that is 81% full (`runs/release_locked.md`, sixth series). Commit a53b057 retimes both blocks (out of context a third above every clock, run 27 of `runs/ooc_spill_drain.md`). On it, A without the drain buffer binding routed on seeds 1 to 4 in 109 to 147 minutes (eighth series, commit 54d235f) with every receive clock and hold met and all shell cells on their golden sites, and missed tx_clk on every seed (75.99 to 88.22 MHz, the byte select of a drain port spread over 70 to 80 rows), core_clk on three (84.50 to 91.90 MHz, 96.22 on seed 2; the spill path's inverse hash and the crossbar slot request) and sdram_clk on two (117.54 and 119.66 MHz; the staging RAM output into the memory write slice). Binding the buffers slowed router1 on A and B, and those runs had not finished at the end of the session. The inverse hash now takes two stages (commit 1a8036a) and the drain port takes each byte from a shifting word register (commit 1a308af, one LUT level into `drain_data` alone, out of context run 28: tx_clk 253.04, core_clk 178.44 MHz, and sdram_clk 165.62 MHz, 0.04 ns short of a third above its clock on a drain scheduler path that the change did not touch); neither has a full-size figure. Earlier locked attempts at A: shell bound only (core_clk 66.65 MHz, caches spread into the MAC region), core out of the regions (stopped after placement, partition RAMs left of the MAC region), partition RAMs bound (release run of commit 44f9049: best core_clk 96.22, sdram_clk 117.86, tx_clk 127.89 MHz on different seeds), drain ports in the MAC region or in boxes (the placer's refinement 50 times slower, or its strict legaliser never finishing). B has no routed figure on the locked flow after four attempts, and what limits it is router1 on a core that fills about 83% of its sites: 119,000 to 137,000 of 292,000 arcs left after 160 minutes (third series), 114,000 and 124,000 after 100 minutes with the SDRAM region open, and 118,000 to 146,000 of 291,508 after 93 minutes with all 80 multipliers bound beside their partitions (release run of commit cf63461, stopped so that the A runs could finish). router2 has not converged on any full-size image. B was last routed with the shell free on the RTL of commit 88acc27 (core_clk 85.67, sdram_clk 89.65, tx_clk 97.30 MHz, `runs/pnr_full_size.md`). |
+| Timing closure of the full images | Not met. On the locked flow (shell bound to the golden sites, partition RAMs bound in the RAM rows of their crossbar groups, core kept out of the MAC and SDRAM regions, drain buffers not bound), the best A figure is seed 1 of the ninth series on the RTL of commit 5c72b20: core_clk 97.20 and tx_clk 131.77 MHz met, every receive clock and hold met, sdram_clk 122.49 MHz (-0.16 ns, the drain scheduler's release pick, six LUT levels). Seeds 3 and 4 on commit 50ecae2 missed all three (core_clk 94.48 and 88.90, sdram_clk 109.40 and 123.73, tx_clk 113.55 and 112.11 MHz). Every failing path of that series has one to three LUTs in rows 2 to 20 just east of the MAC region while its registers sit 30 to 70 rows south; the likeliest cause, read from the placements and not tested, is the static placer's legaliser moving core cells that the analytic stage put inside the closed MAC region to random rows (`runs/release_locked.md`, ninth series). These figures were taken on the previous shell. Commit 5bd2a5e takes the frame length off two carry chains (seed 3 sdram_clk path) and has no full-size figure. Earlier: the eighth series (commit 54d235f) missed tx_clk on every seed in the drain port's byte select, fixed by the byte path of commit 1a308af; core_clk misses in the inverse hash were fixed by its four stages (commit 1a8036a); sdram_clk misses from the staging RAM output were fixed by the RAM output reset (commit 50ecae2, out of context run 29: sdram_clk 182.18, tx_clk 236.74, core_clk 164.58 MHz). B has no routed figure on the locked flow: router1 left 32,389 of 291,508 arcs after 435 minutes (eighth series) and converged more slowly in the ninth (108,877 of 295,326 left after 140 minutes, stopped). What limits it is router1 on a core that fills about 83% of its sites (DR-51). router2 has not converged on any full-size image. B was last routed with the shell free on the RTL of commit 88acc27 (core_clk 85.67, sdram_clk 89.65, tx_clk 97.30 MHz, `runs/pnr_full_size.md`). |
 | Shell regions at full size | `make pnr` places A and B without the shell regions, because with them the static placer's strict legaliser had not finished after 30 minutes on variant A (`runs/pnr_full_size.md`). The release flow needs them only for the golden image, which places in them in about six minutes, and binds A and B to its sites. A split of the MAC region into one box per port stalled the legaliser for 16 minutes and was dropped (`runs/flow_golden_regions.md`). The drain slices of each port match no region rule and fall into the register region. The static placer's analytic stage does not see the regions, and its legaliser left MAC ports spread over the height of the MAC region, so the golden image met on seeds 1 and 2 of the main-line netlist only and on no seed of the netlist with the registered read valid (`runs/golden_read_valid.md`). The golden image now binds each MAC port's six RAMs next to its PHY pins and holds ports 0 and 1 to the MAC region's rows above RAM row 46 and ports 2 and 3 to those below it. It meets every clock and hold on seeds 1 to 4 of both netlists, in about six minutes a seed; A and B have not been placed on its shell (`runs/golden_mac_ports.md`). |
 | Shell placement lock | The static placer aborted (`index < length`, relptr.h) and HeAP moved about 2,000 bound shell cells, because the carry cells that the packer adds at the ends of shell carry chains were not bound and are the roots of their chains. They are now bound under the name of the shell cell they join, and each shell flip-flop is kept on the data input (DI or M) it had in the golden image, since the packer swapped two pairs in A and B and left a DI fed from another slice that router1 could not route. The static placer places the golden image with all 36,600 shell cells on their seed-1 sites on seeds 2 to 4 (`runs/flow_shell_lock.md`). HeAP also stops in its control set check at full size with the shell bound and is no longer used. The lock rests on the packer giving every image the same chain end cells, which the placement check confirms on each routed image; global clock buffers and shell routing are not compared (DR-45). |
-| Shell boundary | `mem_read_data_valid` leaves a shell register that the next value of `core_sdram_reset` also clears, so it is low in the first cycle of a core reset and runs flip-flop to flip-flop; the long path from the `core_sdram_reset` register now ends inside the shell (DR-48, `model/read_valid.sby`). No routed image has been built with it. 384 further boundary bits run from a flip-flop into skid logic on the other side, listed in `tests/cases/boundary_nets.txt` (`make boundary`, DR-47). |
+| Shell boundary | `mem_read_data_valid` leaves a shell register that the next value of `core_sdram_reset` also clears, so it is low in the first cycle of a core reset and runs flip-flop to flip-flop; the long path from the `core_sdram_reset` register now ends inside the shell (DR-48, `model/read_valid.sby`). The golden image routes with it on eight seeds (`runs/golden_mac_ports.md`); A and B have no routed figure with it yet. 384 further boundary bits run from a flip-flop into skid logic on the other side, listed in `tests/cases/boundary_nets.txt` (`make boundary`, DR-47). |
 | Core floorplan of the locked runs | Open review findings: the core fills about 81% (A) and 83% (B) of its sites, which is the likeliest limit on B's routing (DR-51); boundary routes into the MAC and SDRAM regions are longer and the golden image does not time their core side, which lengthens the DR-48 path (DR-53); `RELEASE_TIME_LIMIT` is not in the stamp of a release run; the eight drain frame buffers share one set of sdram_clk write registers (DR-62). The held data crossing rule compares the launch clock it finds with none that nextpnr names (DR-60). A box of core sites for each drain port's logic kept the static placer's strict legaliser from finishing, and the cause inside the legaliser was not found, so the ports' logic is left to the placer (`runs/release_locked.md`, fifth series). |
-| Release checks | No release run has completed. The second, on commit cf63461 from a clean clone, met every clock and hold of the golden image on four seeds with the shell placement, I/O register and crossing checks passing, and its A runs on seeds 2 to 4 and all B runs were stopped while routing (`runs/release.md`). The first, on commit 44f9049, also stopped at B. The flash image of the full images, its read-back and the routed checks of B have never run; the flash image and its read-back check have run on small designs only (`make flash-check`). Fallback after a failed load cannot be tried without a board, and the load time (about 6.4 to 8 s at the default configuration clock) is derived, not measured. Release 1.0 is not named. `make model` needs rumur, which `.ci/run` does not install because CI does not run the models. |
+| Golden floorplan checks | `make floorplan` checks each MAC port's RAM row and PHY pin rows against its half and that the halves split the MAC region, but not the LUT capacity of a half against its ports' cells, and `flow/floorplan.py` does not fail when a port flip-flop stays in the whole MAC region through the LUT it follows (DR-76). In every golden run the `rx_reset_request` flip-flops of ports 2 and 3 sit north of row 46 and the ARP crossings span up to 45 rows inside their halves (DR-80). The floorplan document's partition window and drain buffer tables describe the previous shell (DR-78). phy0_rxc has the smallest golden margin (127.42 MHz, seed 2), in port 0's receive logic (DR-79). `scripts/port_span.py` is a reading aid with no limit on far cells (DR-75). |
+| Release checks | No release run has completed. The second, on commit cf63461 from a clean clone, met every clock and hold of the golden image on four seeds with the shell placement, I/O register and crossing checks passing, and its A runs on seeds 2 to 4 and all B runs were stopped while routing (`runs/release.md`). The first, on commit 44f9049, also stopped at B. The flash image of the full images, its read-back and the routed checks of B have never run; the flash image and its read-back check have run on small designs only (`make flash-check`). Fallback after a failed load cannot be tried without a board, and the load time (about 6.4 to 8 s at the default configuration clock) is derived, not measured. Release 1.0 is not named. No script checks the golden image's 131.25 MHz sdram_clk margin (the constraint file and `scripts/check_timing.py` use 125 MHz), and hold rests on nextpnr printing no violation, which it does only when there is one (DR-81). `make model` needs rumur, which `.ci/run` does not install because CI does not run the models. |
 | Netlist runs | No stream monitor runs on a netlist (the modules they bind to are flattened away), variant A runs with the product's `COUNT_LIMIT` so count evictions are not reached, and the block RAM and multiplier models were written for this run and not compared with a vendor model. |
 | Resources above the estimates | After packing, A uses 58,116 and B 59,884 LUT cells (TRELLIS_COMB) of 83,640 against the 51,300 estimate (RTL of commit 88acc27, ninth series), 168 of 208 block RAMs against 148, and B 80 of 156 multipliers (five per cache rather than six). The MACs are about 3,400 cells each against 2,600, and use six RAMs each because a control request is held until its FCS is known and a reply is stored whole. |
 | SDRAM clock phase | The forwarded SDRAM clock is now sdram_clk inverted (4.0 ns behind the outputs, 3.83 ns before), which leaves 0.60 ns of setup margin for read data at the FPGA (0.77 ns before) on assumed board and SDRAM figures (`doc/interface_budget.rst`). |

@@ -295,3 +295,48 @@ on the enables of a wide register), made in commit 1a308af (out of context run 2
 two stages and adds its sums as trees, for the core_clk misses (suites A and B 32 passed each, the spill_drain
 bench and its planted skipped-step fault caught). Neither change has run at full size, and the inverse hash was not run out of context. The A run with
 the buffers bound and the B run without them were still routing at the end of the session and give no figure.
+
+## Ninth series: the byte path, the inverse hash in four stages and the staging RAM reset
+
+The RTL of commit 5c72b20 (drain port byte path and inverse hash in four stages) on seeds 1 and 2, and of commit
+50ecae2 (also the staging RAM pad words from the RAM output reset and the drain job counters cleared in IDLE) on
+seeds 3 and 4, with the shell bound to the golden sites of the eighth series, the core out of the MAC and SDRAM
+regions, the buffers not bound, static placer on one thread, router1. Up to six runs and a golden series shared
+the machine. All 36,418 shell cells of each routed run are on their golden sites, and `scripts/check_timing.py`
+finds no hold violation.
+
+| Run | RTL | core_clk | sdram_clk | tx_clk | rx clocks | Routing | Wall time |
+|---|---|---|---|---|---|---|---|
+| A, seed 1 | 5c72b20 | 97.20 | 122.49 | 131.77 | 149.41 to 159.77 | 195 min | 210 min |
+| A, seed 2 | 5c72b20 | A2_CORE | A2_SDRAM | A2_TX | A2_RX | A2_ROUTE | A2_WALL |
+| A, seed 3 | 50ecae2 | 94.48 | 109.40 | 113.55 | 152.56 to 159.95 | 107 min | 123 min |
+| A, seed 4 | 50ecae2 | 88.90 | 123.73 | 112.11 | 150.53 to 159.85 | 124 min | 138 min |
+| B, seed 1 | 5c72b20 | | | | | 108,877 of 295,326 arcs left after 140 min, stopped | |
+| B, seed 2 | 50ecae2 | | | | | 127,358 left after 117 min, stopped | |
+
+The two changes removed the misses of the eighth series: no failing path runs through the inverse hash, the byte
+select or the staging RAM output, and seed 1 meets core_clk and tx_clk and misses sdram_clk by 0.16 ns. The B
+runs were stopped to free the machine for the next series, because they converged more slowly than the B run of
+the eighth series, which still had 32,389 arcs left after 435 minutes.
+
+Every failing path now has one to three LUTs far from its registers, in rows 2 to 20 just east of the MAC region
+(x 37 to 52), while the registers sit 30 to 70 rows south:
+
+```
+seed 4 tx_clk     port_up (49,64) -> start_ready LUT (52,7) -> bytes_left enable (49,77) -> word_next enable (41,71)
+seed 4 sdram_clk  release_seen (65,49) -> LUT (49,3) -> LUT (48,2) -> release_seen (65,49)
+seed 4 core_clk   slot_full (40,91) -> slot_push LUT (41,20) -> write_pointer LUT (59,88) -> entry_lane (40,63)
+seed 3 tx_clk     window_count (48,74) -> compare LUT (37,2) -> window_full (48,74)
+seed 3 sdram_clk  job_records (45,43) -> carry (44,6) -> LUT (47,43) -> carry (37,13) -> job_length (38,13)
+seed 1 sdram_clk  release_any (49,29) -> release_seen enable LUT (47,7) -> release pick LUTs (38,12), (51,6) -> release_any
+```
+
+On seed 4 that corner holds 462 of the drain scheduler's 1,781 cells, 509 of 1,524 of crossbar group 0 and 522
+of 2,781 of partition 0's cache. The corner borders the north end of the MAC region, and the likeliest cause is
+the one found for the golden image in `runs/golden_mac_ports.md`: the analytic stage puts cells that connect to
+the MAC ports inside the MAC region, which is closed to the core, and the legaliser moves each to a row taken at
+random within the distance it has to travel. This was read from the placements and not tested.
+
+Commit 5bd2a5e keeps the frame length beside the record count (one constant adder on the count's enable instead
+of two carry chains behind it) for the seed-3 sdram_clk path. The release pick of the seed-1 and seed-4 sdram_clk
+paths (six LUT levels from `release_any` back to itself) and the crossbar slot push were not changed.
