@@ -303,7 +303,7 @@ The RTL of commit 5c72b20 (drain port byte path and inverse hash in four stages)
 seeds 3 and 4, with the shell bound to the golden sites of the eighth series, the core out of the MAC and SDRAM
 regions, the buffers not bound, static placer on one thread, router1. Up to six runs and a golden series shared
 the machine. All 36,418 shell cells of each routed run are on their golden sites, and `scripts/check_timing.py`
-finds no hold violation.
+finds no hold violation. `runs/release/placement_a_ninth.png` is the placement of seed 1 (core in green).
 
 | Run | RTL | core_clk | sdram_clk | tx_clk | rx clocks | Routing | Wall time |
 |---|---|---|---|---|---|---|---|
