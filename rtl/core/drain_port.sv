@@ -35,6 +35,27 @@ module drain_port #(
   logic [1:0]  waiting;
   logic [1:0]  lost;
   logic [1:0][9:0] window_count;
+
+  // The window is timed by a 10-bit XNOR LFSR (taps 10 and 7, period 1023)
+  // rather than a binary counter. A carry chain of this port's counter was
+  // placed 70 rows from its registers at full size, and the shift register
+  // needs no chain.
+  function automatic logic [9:0] window_step(input logic [9:0] state);
+    return {state[8:0], ~(state[9] ^ state[6])};
+  endfunction
+
+  function automatic logic [9:0] window_state(input int steps);
+    logic [9:0] state;
+    state = '0;
+    for (int i = 0; i < steps; i++) state = window_step(state);
+    return state;
+  endfunction
+
+  localparam logic [9:0] WINDOW_LAST = window_state(WINDOW - 1);
+
+  if (WINDOW < 2 || WINDOW > 1023) begin : window_range
+    $error("drain_port: WINDOW must lie within the LFSR period, 2 to 1023");
+  end
   logic        send_slot;
   logic        active;
   logic        active_slot;
@@ -211,8 +232,8 @@ module drain_port #(
       // not reach the release registers.
       for (int s = 0; s < 2; s++) begin
         if ((sending[s] || waiting[s]) && !port_up) lost[s] <= 1'b1;
-        if (waiting[s]) window_count[s] <= window_count[s] + 10'd1;
-        window_full[s] <= waiting[s] && window_count[s] == 10'(WINDOW - 1);
+        if (waiting[s]) window_count[s] <= window_step(window_count[s]);
+        window_full[s] <= waiting[s] && window_count[s] == WINDOW_LAST;
         if (window_full[s]) begin
           waiting[s] <= 1'b0;
           taken[s] <= handed[s];

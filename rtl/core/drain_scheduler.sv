@@ -253,35 +253,29 @@ module drain_scheduler
     end
   end
 
-  // Release of a slot, one per cycle. It is chosen a cycle before the slot
-  // is freed, and its frame table entry is updated a cycle after that.
-  logic       release_any, release_pick_any;
-  logic [2:0] release_index, release_pick;
-  logic [7:0] release_pending;
+  // Release of a slot, one per cycle. The slots are visited in turn, so a
+  // release waits at most eight cycles, and the slot looked at is never the
+  // one whose release is being applied, which keeps the pick to a few LUTs.
+  // It is chosen a cycle before the slot is freed, and its frame table entry
+  // is updated a cycle after that.
+  logic       release_any;
+  logic [2:0] release_index, release_scan;
+  logic [7:0] release_visit;
   logic       applied_valid, applied_lost, applied_started;
   logic [1:0] applied_port;
   logic [3:0] applied_descriptor;
 
-  assign release_pending = (release_toggle ^ release_seen) & ~(8'(release_any) << release_index);
-
-  always_comb begin
-    release_pick_any = 1'b0;
-    release_pick = '0;
-    for (int i = 7; i >= 0; i--) begin
-      if (release_pending[i]) begin
-        release_pick_any = 1'b1;
-        release_pick = 3'(i);
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (reset) begin
+      release_scan <= '0;
+      release_visit <= 8'd1;
       release_any <= 1'b0;
       release_index <= '0;
     end else begin
-      release_any <= release_pick_any;
-      release_index <= release_pick;
+      release_scan <= release_scan + 3'd1;
+      release_visit <= {release_visit[6:0], release_visit[7]};
+      release_any <= ((release_toggle ^ release_seen) & release_visit) != '0;
+      release_index <= release_scan;
     end
   end
 
@@ -636,6 +630,8 @@ module drain_scheduler
 `ifndef SYNTHESIS
   // the conditions that the job start relies on without testing them
   always_ff @(posedge clk) begin
+    if (!reset && release_visit != 8'd1 << release_scan)
+      $error("drain_scheduler: release visit %b does not match slot %0d", release_visit, release_scan);
     if (!reset && start_resend && frame_state[resend_descriptor] != LOST)
       $error("drain_scheduler: resend of table entry %0d, which is not lost", resend_descriptor);
     if (!reset && settled && job_state != IDLE) $error("drain_scheduler: settled outside IDLE");

@@ -693,3 +693,34 @@ not cleared (caught by the spill_drain bench's offset check), job counters clear
 equals `drain_valid`). The fault script now also counts a failed RTL assertion that the unchanged RTL does not
 give. Before this change it reported the last two faults as missed although their benches had stopped on the
 assertion. Only seed 1 was run.
+
+## Runs 30 and 31: release visit and the window LFSR
+
+At full size (ninth locked series) seed 1 missed sdram_clk by 0.16 ns in the scheduler's release pick, six LUT
+levels from `release_any` back to itself: the pending flags of all eight slots, masked by the release being
+applied, into a priority pick. The scheduler now visits one slot per cycle (`release_scan` and the one-hot
+`release_visit`), so the pick is one AND-XOR term per slot and an OR of eight, and the slot looked at is never
+the one being applied. A release waits at most eight cycles, against frames of hundreds of cycles. Seed 2 missed
+tx_clk by 1.02 ns through the increment carry chain of drain port 3's confirmation window, placed 69 rows from
+its registers. The window is now timed by a 10-bit XNOR LFSR (taps 10 and 7, period 1023), which needs no chain,
+and it ends when the LFSR reaches the state WINDOW - 1 steps from zero, computed at elaboration.
+
+Run 30 is the release visit alone and run 31 both changes, with the commands of run 25, seed 1. Figures are in
+MHz.
+
+| Clock | Target | Run 29, VARIANT 1 | Run 30, VARIANT 1 | Run 30, VARIANT 2 | Run 31, VARIANT 1 | Run 31, VARIANT 2 |
+|---|---|---|---|---|---|---|
+| tx_clk | 166.7 | 236.74 | 242.48 | 263.09 | 266.17 | 254.19 |
+| sdram_clk | 166.7 | 182.18 | 179.24 | 173.85 | 175.62 | 176.06 |
+| core_clk | 125 | 164.58 | 164.66 | 170.62 | 124.95 | 146.91 |
+
+tx_clk and sdram_clk meet their targets in both runs. core_clk of VARIANT 1 in run 31 misses 125 MHz by 0.003 ns,
+on a path that neither change touched: the inverse hash's handshake, seven LUT levels from the spill FIFO's
+`write_ready` through `word_valid`, `pop`, `advance` and the victim ready into `in_flight` (8.00 ns, 1.26 ns of
+it logic). Runs 29 and 30 placed the same logic at 164.58 and 164.66 MHz, so the miss comes from the placement
+of a different netlist, and the seven levels are the weakness it shows. VARIANT 1 uses 3,182 LUT4 in run 31.
+
+With the source of run 31 the suites pass (golden, A and B), the unit benches pass, `make lint` and
+`make drain-depth` pass, and the planted faults of the window (two), the release visit stuck (caught by the
+new assertion that the one-hot visit matches the slot number) and a release applied to the next slot are
+caught. Only seed 1 was run, and the change has no full-size figure.

@@ -308,14 +308,15 @@ finds no hold violation. `runs/release/placement_a_ninth.png` is the placement o
 | Run | RTL | core_clk | sdram_clk | tx_clk | rx clocks | Routing | Wall time |
 |---|---|---|---|---|---|---|---|
 | A, seed 1 | 5c72b20 | 97.20 | 122.49 | 131.77 | 149.41 to 159.77 | 195 min | 210 min |
-| A, seed 2 | 5c72b20 | A2_CORE | A2_SDRAM | A2_TX | A2_RX | A2_ROUTE | A2_WALL |
+| A, seed 2 | 5c72b20 | 102.24 | 127.71 | 110.88 | 149.12 to 159.95 | 205 min | 220 min |
 | A, seed 3 | 50ecae2 | 94.48 | 109.40 | 113.55 | 152.56 to 159.95 | 107 min | 123 min |
 | A, seed 4 | 50ecae2 | 88.90 | 123.73 | 112.11 | 150.53 to 159.85 | 124 min | 138 min |
 | B, seed 1 | 5c72b20 | | | | | 108,877 of 295,326 arcs left after 140 min, stopped | |
 | B, seed 2 | 50ecae2 | | | | | 127,358 left after 117 min, stopped | |
 
 The two changes removed the misses of the eighth series: no failing path runs through the inverse hash, the byte
-select or the staging RAM output, and seed 1 meets core_clk and tx_clk and misses sdram_clk by 0.16 ns. The B
+select or the staging RAM output. Seed 1 meets core_clk and tx_clk and misses sdram_clk by 0.16 ns, and seed 2
+meets core_clk and sdram_clk and misses tx_clk by 1.02 ns. The B
 runs were stopped to free the machine for the next series, because they converged more slowly than the B run of
 the eighth series, which still had 32,389 arcs left after 435 minutes.
 
@@ -327,6 +328,7 @@ seed 4 tx_clk     port_up (49,64) -> start_ready LUT (52,7) -> bytes_left enable
 seed 4 sdram_clk  release_seen (65,49) -> LUT (49,3) -> LUT (48,2) -> release_seen (65,49)
 seed 4 core_clk   slot_full (40,91) -> slot_push LUT (41,20) -> write_pointer LUT (59,88) -> entry_lane (40,63)
 seed 3 tx_clk     window_count (48,74) -> compare LUT (37,2) -> window_full (48,74)
+seed 2 tx_clk     window_count (49,72) -> increment carry chain (46,3) -> window_count (49,72)
 seed 3 sdram_clk  job_records (45,43) -> carry (44,6) -> LUT (47,43) -> carry (37,13) -> job_length (38,13)
 seed 1 sdram_clk  release_any (49,29) -> release_seen enable LUT (47,7) -> release pick LUTs (38,12), (51,6) -> release_any
 ```
