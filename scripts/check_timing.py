@@ -19,6 +19,8 @@ CONSTRAINED = re.compile(r"constraining clock net '([^']+)' to ([\d.]+) MHz")
 DERIVED = re.compile(r"Derived frequency constraint of ([\d.]+) MHz for net (\S+)")
 UTILISATION = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "ALU54B", "TRELLIS_IO")
 HOLD_COUNT = re.compile(r"^Info: (\d+) Hold/min time violations")
+ROUTER_DONE = re.compile(r"^Info: Router[12] time ")
+MAX_FREQUENCY = re.compile(r"^(Info|ERROR|Warning): Max frequency for clock ")
 HOLD_PATH = re.compile(r"^(ERROR|Warning): Hold/min time violation for (clock|path) (.*):\s*$")
 GLOBAL_ROUTE = re.compile(r"routing clock net (\S+) using global (\d+)")
 LPF_FREQUENCY = re.compile(r'^\s*FREQUENCY\s+(NET|PORT)\s+"([^"]+)"\s+([\d.]+)\s*MHZ\s*;', re.IGNORECASE)
@@ -95,6 +97,14 @@ def check_run(directory, lpf_clocks):
         if not met:
             problems.append(f"clock {name} reaches {achieved:.2f} MHz of {target:.2f} MHz")
         clocks.append((key, achieved, target, met))
+
+    # nextpnr names hold violations only when there are some, so the final
+    # timing report after routing must be present for a clean log to count
+    routed_at = [index for index, line in enumerate(log) if ROUTER_DONE.match(line)]
+    if not routed_at:
+        problems.append("no router finish line in the log, hold not analysed")
+    elif not any(MAX_FREQUENCY.match(line) for line in log[routed_at[-1]:]):
+        problems.append("no timing report after routing in the log, hold not analysed")
 
     hold = 0
     hold_paths = []
