@@ -175,3 +175,24 @@ seed 1 the same site for all 36,639 shell cells. No script checks the 131.25 MHz
 image; the constraint file and `scripts/check_timing.py` use 125 MHz. The shell placement, I/O register and crossing checks of the release were not run on these images.
 Why the legaliser left port 0's ARP crossing flip-flops so far from their port when the MAC region was whole was
 not found. The halves hold them in the north, but the cause may show again inside a half.
+
+## Golden image of the release flow on the committed floorplan
+
+Commit bd62c28 (the merge of this floorplan with the drain changes of the main line; the shell netlist is the
+registered read valid one) was run as `make release` runs the golden image: seed 1 in the shell regions with two
+threads, its shell list taken with `scripts/shell_cells.py`, and seeds 2 to 4 with every shell cell bound to the
+seed-1 sites through `flow/lock_shell.py` (one thread). Seed 2 was also run in the regions.
+
+| Seed | Placement | core_clk | sdram_clk | tx_clk | rx clocks | Wall time |
+|---|---|---|---|---|---|---|
+| 1 | regions, two threads | 113.58 | 160.49 | 138.24 | 137.84 to 174.70 | 396 s |
+| 2 | regions, two threads | 111.04 | 157.36 | 163.35 | 127.42 to 169.29 | 404 s |
+| 2 | bound to seed 1 | 112.97 | 147.04 | 138.20 | 137.46 to 173.76 | 216 s |
+| 3 | bound to seed 1 | 113.20 | 149.54 | 140.61 | 136.61 to 178.73 | 214 s |
+| 4 | bound to seed 1 | 112.63 | 146.99 | 138.72 | 137.34 to 175.13 | 220 s |
+
+Every clock and hold meets on every run (`scripts/check_timing.py`), and sdram_clk keeps the shell's 5% margin
+(131.25 MHz) on each. `scripts/check_shell_placement.py` finds all 36,639 shell cells of seeds 2 to 4 on their
+seed-1 sites. On seed 1 the routed I/O register check finds 284 of 284 registers in their I/O cells with the
+expected settings, and the routed crossing check passes 2,375 crossings in 31 clock pairs with no problem. The
+planted faults of those two checks were not run on this image, and `make release` itself was not run.
