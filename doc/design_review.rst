@@ -1053,9 +1053,11 @@ seed 1 with two threads, and ``scripts/port_span.py`` and
        (182 constant LUTs not needed) and bind the partition RAMs, the drain
        frame buffers and B's multipliers without error.
      - medium
-     - A on seeds 1 to 4 and B on seed 1 placed and routed on the new shell
-       (release record, tenth locked series).
-     - tenth locked series
+     - Open. A on seeds 1 to 4 and B on seed 1 were placed on the new shell
+       with less wire than on the previous one, and none had finished
+       routing when the runs were stopped. The README timing row is marked
+       as taken on the previous shell.
+     - tenth locked series (unfinished)
    * - DR-78
      - On the new shell the register block's RAMs sit at x 40 and 42 of row
        46, so crossbar group 1 of A spans x 37 to 114 with partition 4's

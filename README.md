@@ -69,8 +69,8 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 
 | Item | State and reason |
 |---|---|
-| Timing closure of the full images | Not met. On the locked flow (shell bound to the golden sites, partition RAMs bound in the RAM rows of their crossbar groups, core kept out of the MAC and SDRAM regions, drain buffers not bound), the best A figure is seed 1 of the ninth series on the RTL of commit 5c72b20: core_clk 97.20 and tx_clk 131.77 MHz met, every receive clock and hold met, sdram_clk 122.49 MHz (-0.16 ns, the drain scheduler's release pick, six LUT levels); seed 2 meets core_clk 102.24 and sdram_clk 127.71 MHz and misses tx_clk at 110.88 MHz (-1.02 ns, the increment carry chain of drain port 3's confirmation window placed 69 rows from its registers). No seed meets all three clocks. Seeds 3 and 4 on commit 50ecae2 missed all three (core_clk 94.48 and 88.90, sdram_clk 109.40 and 123.73, tx_clk 113.55 and 112.11 MHz). Every failing path of that series has one to three LUTs in rows 2 to 20 just east of the MAC region while its registers sit 30 to 70 rows south; the likeliest cause, read from the placements and not tested, is the static placer's legaliser moving core cells that the analytic stage put inside the closed MAC region to random rows (`runs/release_locked.md`, ninth series). These figures were taken on the previous shell. Commit 5bd2a5e takes the frame length off two carry chains (seed 3 sdram_clk path), and commit cc8de2d visits one slot per cycle for the release pick (seed 1 sdram_clk path) and times each drain port's confirmation window with an LFSR instead of a carry chain (seed 2 tx_clk path); out of context (run 31 of `runs/ooc_spill_drain.md`) tx_clk and sdram_clk stay a third above their clocks and core_clk of VARIANT 1 reaches 124.95 MHz, 0.003 ns short of its 125 MHz target, in the inverse hash's handshake of seven LUT levels that neither change touched. Neither commit has a full-size figure. Earlier: the eighth series (commit 54d235f) missed tx_clk on every seed in the drain port's byte select, fixed by the byte path of commit 1a308af; core_clk misses in the inverse hash were fixed by its four stages (commit 1a8036a); sdram_clk misses from the staging RAM output were fixed by the RAM output reset (commit 50ecae2, out of context run 29: sdram_clk 182.18, tx_clk 236.74, core_clk 164.58 MHz). B has no routed figure on the locked flow: router1 left 32,389 of 291,508 arcs after 435 minutes (eighth series) and converged more slowly in the ninth (108,877 of 295,326 left after 140 minutes, stopped). What limits it is router1 on a core that fills about 83% of its sites (DR-51). router2 has not converged on any full-size image. B was last routed with the shell free on the RTL of commit 88acc27 (core_clk 85.67, sdram_clk 89.65, tx_clk 97.30 MHz, `runs/pnr_full_size.md`). |
-| Shell regions at full size | `make pnr` places A and B without the shell regions, because with them the static placer's strict legaliser had not finished after 30 minutes on variant A (`runs/pnr_full_size.md`). The release flow needs them only for the golden image, which places in them in about six minutes, and binds A and B to its sites. A split of the MAC region into one box per port stalled the legaliser for 16 minutes and was dropped (`runs/flow_golden_regions.md`). The drain slices of each port match no region rule and fall into the register region. The static placer's analytic stage does not see the regions, and its legaliser left MAC ports spread over the height of the MAC region, so the golden image met on seeds 1 and 2 of the main-line netlist only and on no seed of the netlist with the registered read valid (`runs/golden_read_valid.md`). The golden image now binds each MAC port's six RAMs next to its PHY pins and holds ports 0 and 1 to the MAC region's rows above RAM row 46 and ports 2 and 3 to those below it. It meets every clock and hold on seeds 1 to 4 of both netlists, in about six minutes a seed; A and B have not been placed on its shell (`runs/golden_mac_ports.md`). |
+| Timing closure of the full images | Not met. On the locked flow (shell bound to the golden sites, partition RAMs bound in the RAM rows of their crossbar groups, core kept out of the MAC and SDRAM regions, drain buffers not bound), the best A figure is seed 1 of the ninth series on the RTL of commit 5c72b20: core_clk 97.20 and tx_clk 131.77 MHz met, every receive clock and hold met, sdram_clk 122.49 MHz (-0.16 ns, the drain scheduler's release pick, six LUT levels); seed 2 meets core_clk 102.24 and sdram_clk 127.71 MHz and misses tx_clk at 110.88 MHz (-1.02 ns, the increment carry chain of drain port 3's confirmation window placed 69 rows from its registers). No seed meets all three clocks. Seeds 3 and 4 on commit 50ecae2 missed all three (core_clk 94.48 and 88.90, sdram_clk 109.40 and 123.73, tx_clk 113.55 and 112.11 MHz). Every failing path of that series has one to three LUTs in rows 2 to 20 just east of the MAC region while its registers sit 30 to 70 rows south; the likeliest cause, read from the placements and not tested, is the static placer's legaliser moving core cells that the analytic stage put inside the closed MAC region to random rows (`runs/release_locked.md`, ninth series). These figures were taken on the previous shell; on the shell of the new golden floorplan no A or B run has finished routing (tenth series). Commit 5bd2a5e takes the frame length off two carry chains (seed 3 sdram_clk path), and commit cc8de2d visits one slot per cycle for the release pick (seed 1 sdram_clk path) and times each drain port's confirmation window with an LFSR instead of a carry chain (seed 2 tx_clk path); out of context (run 31 of `runs/ooc_spill_drain.md`) tx_clk and sdram_clk stay a third above their clocks and core_clk of VARIANT 1 reaches 124.95 MHz, 0.003 ns short of its 125 MHz target, in the inverse hash's handshake of seven LUT levels that neither change touched. Neither commit has a full-size figure. Earlier: the eighth series (commit 54d235f) missed tx_clk on every seed in the drain port's byte select, fixed by the byte path of commit 1a308af; core_clk misses in the inverse hash were fixed by its four stages (commit 1a8036a); sdram_clk misses from the staging RAM output were fixed by the RAM output reset (commit 50ecae2, out of context run 29: sdram_clk 182.18, tx_clk 236.74, core_clk 164.58 MHz). B has no routed figure on the locked flow: router1 left 32,389 of 291,508 arcs after 435 minutes (eighth series) and converged more slowly in the ninth (108,877 of 295,326 left after 140 minutes, stopped). What limits it is router1 on a core that fills about 83% of its sites (DR-51). router2 has not converged on any full-size image. B was last routed with the shell free on the RTL of commit 88acc27 (core_clk 85.67, sdram_clk 89.65, tx_clk 97.30 MHz, `runs/pnr_full_size.md`). |
+| Shell regions at full size | `make pnr` places A and B without the shell regions, because with them the static placer's strict legaliser had not finished after 30 minutes on variant A (`runs/pnr_full_size.md`). The release flow needs them only for the golden image, which places in them in about six minutes, and binds A and B to its sites. A split of the MAC region into one box per port stalled the legaliser for 16 minutes and was dropped (`runs/flow_golden_regions.md`). The drain slices of each port match no region rule and fall into the register region. The static placer's analytic stage does not see the regions, and its legaliser left MAC ports spread over the height of the MAC region, so the golden image met on seeds 1 and 2 of the main-line netlist only and on no seed of the netlist with the registered read valid (`runs/golden_read_valid.md`). The golden image now binds each MAC port's six RAMs next to its PHY pins and holds ports 0 and 1 to the MAC region's rows above RAM row 46 and ports 2 and 3 to those below it. It meets every clock and hold on seeds 1 to 4 of both netlists, in about six minutes a seed (`runs/golden_mac_ports.md`). A on four seeds and B on one placed on its shell with about 6% and 4% less wire than on the previous shell, and none had finished routing when the session ended (`runs/release_locked.md`, tenth series), so A and B have no timing figure on it. |
 | Shell placement lock | The static placer aborted (`index < length`, relptr.h) and HeAP moved about 2,000 bound shell cells, because the carry cells that the packer adds at the ends of shell carry chains were not bound and are the roots of their chains. They are now bound under the name of the shell cell they join, and each shell flip-flop is kept on the data input (DI or M) it had in the golden image, since the packer swapped two pairs in A and B and left a DI fed from another slice that router1 could not route. The static placer places the golden image with all 36,600 shell cells on their seed-1 sites on seeds 2 to 4 (`runs/flow_shell_lock.md`). HeAP also stops in its control set check at full size with the shell bound and is no longer used. The lock rests on the packer giving every image the same chain end cells, which the placement check confirms on each routed image; global clock buffers and shell routing are not compared (DR-45). |
 | Shell boundary | `mem_read_data_valid` leaves a shell register that the next value of `core_sdram_reset` also clears, so it is low in the first cycle of a core reset and runs flip-flop to flip-flop; the long path from the `core_sdram_reset` register now ends inside the shell (DR-48, `model/read_valid.sby`). The golden image routes with it on eight seeds (`runs/golden_mac_ports.md`); A and B have no routed figure with it yet. 384 further boundary bits run from a flip-flop into skid logic on the other side, listed in `tests/cases/boundary_nets.txt` (`make boundary`, DR-47). |
 | Core floorplan of the locked runs | Open review findings: the core fills about 81% (A) and 83% (B) of its sites, which is the likeliest limit on B's routing (DR-51); boundary routes into the MAC and SDRAM regions are longer and the golden image does not time their core side, which lengthens the DR-48 path (DR-53); `RELEASE_TIME_LIMIT` is not in the stamp of a release run; the eight drain frame buffers share one set of sdram_clk write registers (DR-62). The held data crossing rule compares the launch clock it finds with none that nextpnr names (DR-60). A box of core sites for each drain port's logic kept the static placer's strict legaliser from finishing, and the cause inside the legaliser was not found, so the ports' logic is left to the placer (`runs/release_locked.md`, fifth series). |

@@ -342,3 +342,23 @@ random within the distance it has to travel. This was read from the placements a
 Commit 5bd2a5e keeps the frame length beside the record count (one constant adder on the count's enable instead
 of two carry chains behind it) for the seed-3 sdram_clk path. The release pick of the seed-1 and seed-4 sdram_clk
 paths (six LUT levels from `release_any` back to itself) and the crossbar slot push were not changed.
+
+## Tenth series: A and B on the shell of the new golden floorplan
+
+Commit bd62c28: the shell netlist with the registered read data valid, placed by the golden floorplan that binds
+each MAC port's RAMs beside its PHY pins and holds the ports to the halves of the MAC region (golden seed 1 in
+`runs/golden_mac_ports.md`), and the core RTL of commit 5bd2a5e. A on seeds 1 to 4 and B on seed 1 were bound to
+the golden seed-1 sites (36,457 of 36,639 shell cells locked, 182 constant LUTs not needed), with the settings of
+the ninth series. The session ended before any of them finished routing, so there is no timing figure:
+
+| Run | Wire after placement | Arcs | Left after 60 min of routing | Left at the end |
+|---|---|---|---|---|
+| A, seed 1 | 675,663 | 279,691 | 48,428 | 23,998 after 105 min |
+| A, seed 2 | 677,449 | 279,712 | | 42,856 after 106 min |
+| A, seed 3 | 672,719 | 279,649 | | 35,661 after 106 min |
+| A, seed 4 | 674,189 | 279,684 | | 25,092 after 105 min |
+| B, seed 1 | 765,575 | 291,734 | | 112,540 after 108 min |
+
+On the previous shell (ninth series) the A runs placed with 713,331 to 721,512 of wire and seed 1 had 69,213 arcs
+left after 60 minutes, and B seed 1 placed with 794,954. The new shell sites give A about 6% and B about 4% less
+placed wire, and A seed 1 converged faster in the first hour. That A meets timing on this shell is not shown.
