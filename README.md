@@ -34,7 +34,7 @@ faults), `runs/` (run records).
 ## Status
 
 Figures come from the commits and runs named in each row. The clean-clone CI figure is from commit
-4c360a0, and every run that decided something has a record in `runs/`.
+443c667, and every run that decided something has a record in `runs/`.
 
 ### Met
 
@@ -63,7 +63,7 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 | Simulation side of a release in one target: full-rate runs, coverage, netlist smoke test, four-state run and models, 15 passed, 0 failed on commits d2d416c and f932eeb from clean clones, and the summary fails on planted bad logs | `make release-sim`, `make release-sim-planted`, `runs/release.md` |
 | Planted faults of `mutation/table.csv` (RTL and constraints or flow settings) all caught | `make mutate`, in CI |
 | Pin plan: 173 pins with ball, bank, bank voltage and I/O standard checked against the Trellis database, and `doc/pins.rst` checked to be the table the script writes | `scripts/pin_table.py`, `doc/pins.rst`, `make pins` |
-| CI on a clean clone with an empty HOME: 153 passed, 0 failed at commit 4c360a0 in 269 s, on a machine also placing and routing five full-size images (every CI check, each suite test, each point of the SDRAM board delay sweep and each flash and boundary check counted) | `.ci/run` |
+| CI on a clean clone with an empty HOME: 153 passed, 0 failed at commit 443c667 in 261 s, on a machine also placing and routing five full-size images (every CI check, each suite test, each point of the SDRAM board delay sweep and each flash and boundary check counted) | `.ci/run` |
 
 ### Known issues
 
