@@ -6,7 +6,8 @@ import sys
 sys.path.insert(0, "flow")
 from partitions import FIRST_X, LAST_X
 from core_floorplan import CLOSED, WEST_X
-from regions import MAC_HALVES, PORT_HALVES, PORT_RAM_ROWS, REGIONS, REQUIRED_OUTSIDE, contains, mac_half, port_ram_sites
+from regions import (MAC_HALVES, PORT_HALVES, PORT_RAM_ROWS, REGIONS, REQUIRED_OUTSIDE, contains, halves_of_row,
+                     mac_half, port_ram_sites)
 
 # sites the core's own cells need in the locked runs, left of the MAC region's
 # columns excepted: 128 partition RAMs and two spill staging RAMs, and the 80
@@ -78,22 +79,18 @@ for port, rows in sorted(pin_rows.items()):
         raise RuntimeError(f"count_sites: PHY pins of MAC port {port} in rows {min(rows)} to {max(rows)}, "
                            f"outside {mac_half(port)}, rows {y0} to {y1}")
 
-# every MAC region site in exactly one half
+# every MAC region site in exactly one half, and the LUT sites of each
+half_luts = {half: 0 for half in MAC_HALVES}
 for bel in ctx.getBels():
     location = ctx.getBelLocation(bel)
     if contains("shell_mac", location.x, location.y):
-        inside = sum(1 for y0, y1 in MAC_HALVES.values() if y0 <= location.y <= y1)
-        if inside != 1:
-            raise RuntimeError(f"count_sites: MAC region site {bel} lies in {inside} halves")
-
+        halves = halves_of_row(location.y)
+        if len(halves) != 1:
+            raise RuntimeError(f"count_sites: MAC region site {bel} lies in {len(halves)} halves")
+        if ctx.getBelType(bel) == "TRELLIS_COMB":
+            half_luts[halves[0]] += 1
 for half, (y0, y1) in MAC_HALVES.items():
-    luts = 0
-    for bel in ctx.getBels():
-        location = ctx.getBelLocation(bel)
-        if ctx.getBelType(bel) == "TRELLIS_COMB" and y0 <= location.y <= y1 and contains("shell_mac", location.x,
-                                                                                         location.y):
-            luts += 1
-    lines.append("%s: rows %d to %d, %d LUT sites" % (half, y0, y1, luts))
+    lines.append("%s: rows %d to %d, %d LUT sites" % (half, y0, y1, half_luts[half]))
 lines.append("")
 
 short = [f"{KINDS[kind]} sites outside the shell: {outside[kind]} < {need}"

@@ -3,7 +3,7 @@ import sys
 
 sys.path.insert(0, "flow")
 from regions import (MAC_HALVES, PORT_RAMS, REGIONS, SHELL_PREFIX, STEERED_TYPES, contains, follow_slice_drivers,
-                     mac_half, port_ram_sites, region_of)
+                     halves_of_row, mac_half, port_ram_sites, region_of)
 
 # regions are applied after packing, because cells that the packer creates
 # (carry halves, LUT RAM parts) do not inherit a region set before it
@@ -27,11 +27,12 @@ for name, cell in ctx.cells:
 # spread. Each port's RAMs are bound next to its PHY pins, which holds the
 # port together in that stage, and its cells are held to the half of the MAC
 # region of its RAM row.
-for half, (y0, y1) in MAC_HALVES.items():
+for half in MAC_HALVES:
     ctx.createRectangularRegion(half, 0, 0, 0, 0)
-    for bel in ctx.getBels():
-        location = ctx.getBelLocation(bel)
-        if y0 <= location.y <= y1 and contains("shell_mac", location.x, location.y):
+for bel in ctx.getBels():
+    location = ctx.getBelLocation(bel)
+    if contains("shell_mac", location.x, location.y):
+        for half in halves_of_row(location.y):
             ctx.addBelToRegion(half, bel)
 for name in steered:
     match = re.match(r"u_shell\.port\[(\d+)\]\.", name)

@@ -80,6 +80,11 @@ def port_ram_sites(ctx):
     return sites
 
 
+def halves_of_row(y):
+    """MAC region halves whose rows include row y."""
+    return [half for half, (y0, y1) in MAC_HALVES.items() if y0 <= y <= y1]
+
+
 def mac_half(port):
     """Half of the MAC region that holds a port in the golden image."""
     half = PORT_HALVES[port]

@@ -260,6 +260,7 @@ module drain_scheduler
   // is updated a cycle after that.
   logic       release_any;
   logic [2:0] release_index, release_scan;
+  // one-hot copy of the slot number, so the pick needs no decoder
   logic [7:0] release_visit;
   logic       applied_valid, applied_lost, applied_started;
   logic [1:0] applied_port;
