@@ -370,23 +370,43 @@ locked_settings = $(if $(call lock_input,$(1)),$(LOCKED_PLACER_FLAGS) closed:$(c
     drain_buffers:$(call image_setting,DRAIN_BUFFERS,$(1)) multiplier_bind:$(call image_setting,MULTIPLIER_BIND,$(1)))
 
 $(RELEASE)/%/pnr.hash: $(BUILD)/synth/top_$$(firstword $$(subst /, ,$$*)).json $$(call lock_input,$$*) FORCE
-	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(PNR_FLAGS) $(call placer,$*) $(RELEASE_THREADS) router:$(call image_setting,ROUTER,$*) $(call locked_settings,$*)" $(LPF) flow/constant_inputs.py flow/regions.py \
-	    flow/floorplan.py \
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(PNR_FLAGS) $(call placer,$*) $(RELEASE_THREADS) router:$(call image_setting,ROUTER,$*) block:$(call image_setting,BLOCK_CLOSED,$*) $(call locked_settings,$*)" $(LPF) flow/constant_inputs.py flow/regions.py \
+	    flow/floorplan.py flow/closed_blockers.py flow/strip_blockers.py flow/route_settings.py flow/clock_constraints.py \
 	    $(if $(call lock_input,$*),flow/lock_shell.py flow/core_floorplan.py flow/partitions.py) $(filter-out FORCE,$^)
 
-$(RELEASE)/%/routed.json: $(RELEASE)/%/pnr.hash
+# placement, then routing of the placed netlist without the blocker cells of
+# flow/closed_blockers.py; pnr.log is the placement log followed by the
+# routing log, and seconds counts both
+$(RELEASE)/%/placed.json: $(RELEASE)/%/pnr.hash
 	@mkdir -p $(@D)
 	@git describe --always --dirty > $(@D)/commit
 	-start=$$(date +%s); SHELL_CELLS=$(call lock_input,$*) CORE_CLOSED="$(call core_closed,$*)" \
+	    BLOCK_CLOSED=$(call image_setting,BLOCK_CLOSED,$*) \
 	    DRAIN_BUFFERS=$(call image_setting,DRAIN_BUFFERS,$*) MULTIPLIER_BIND=$(call image_setting,MULTIPLIER_BIND,$*) \
-	    timeout $(RELEASE_TIME_LIMIT) nextpnr-ecp5 $(PNR_FLAGS) --placer $(call placer,$*) --router $(call image_setting,ROUTER,$*) \
+	    timeout $(RELEASE_TIME_LIMIT) nextpnr-ecp5 $(PNR_FLAGS) --pre-pack flow/closed_blockers.py \
+	    --placer $(call placer,$*) --router $(call image_setting,ROUTER,$*) \
 	    $(if $(call lock_input,$*),$(LOCKED_PLACER_FLAGS)) \
 	    --seed $(subst seed,,$(lastword $(subst /, ,$*))) --threads $(RELEASE_THREADS) \
 	    --json $(BUILD)/synth/top_$(firstword $(subst /, ,$*)).json --pre-place $(call pre_place,$*) \
+	    --no-route --write $@.tmp -l $(@D)/place.log > $(@D)/place.out 2>&1; echo $$? > $(@D)/place.status; \
+	    echo $$(( $$(date +%s) - start )) > $(@D)/place.seconds
+	@test -s $@.tmp || { echo "no placed netlist for $*, see $(@D)/place.log"; exit 1; }
+	@! grep -q "^ERROR" $(@D)/place.log || { echo "placement of $* logged an error, see $(@D)/place.log"; rm -f $@.tmp; exit 1; }
+	@mv $@.tmp $@
+
+$(RELEASE)/%/routed.json: $(RELEASE)/%/placed.json
+	$(PYTHON) flow/strip_blockers.py $(if $(call lock_input,$*),$(if $(filter 1,$(call image_setting,BLOCK_CLOSED,$*)),--require)) \
+	    $< $(@D)/route_stripped.json
+	$(PYTHON) flow/route_settings.py $(@D)/route_stripped.json $(@D)/route_input.json router=$(call image_setting,ROUTER,$*)
+	@rm -f $(@D)/route_stripped.json
+	-start=$$(date +%s); PNR_LPF=$(LPF) timeout $(RELEASE_TIME_LIMIT) nextpnr-ecp5 $(DEVICE_FLAGS) --lpf $(LPF) \
+	    --json $(@D)/route_input.json --no-place --pre-route flow/clock_constraints.py \
 	    --write $@.tmp --textcfg $(@D)/routed.config --report $(@D)/report.json --detailed-timing-report \
-	    -l $(@D)/pnr.log > $(@D)/pnr.out 2>&1; echo $$? > $(@D)/pnr.status; \
-	    echo $$(( $$(date +%s) - start )) > $(@D)/seconds
-	@test -s $@.tmp || { echo "no routed netlist for $*, see $(@D)/pnr.log"; exit 1; }
+	    -l $(@D)/route.log > $(@D)/pnr.out 2>&1; echo $$? > $(@D)/pnr.status; \
+	    echo $$(( $$(date +%s) - start + $$(cat $(@D)/place.seconds) )) > $(@D)/seconds
+	@cat $(@D)/place.log $(@D)/route.log > $(@D)/pnr.log
+	@rm -f $(@D)/route_input.json
+	@test -s $@.tmp || { echo "no routed netlist for $*, see $(@D)/route.log"; exit 1; }
 	@mv $@.tmp $@
 
 $(RELEASE)/shell_cells.txt: $(GOLDEN)/routed.json scripts/shell_cells.py

@@ -15,6 +15,11 @@ LOCKED_PLACER_FLAGS :=
 CORE_CLOSED_golden := shell_mac shell_sdram
 CORE_CLOSED_a := shell_mac shell_sdram
 CORE_CLOSED_b := shell_mac
+# blocker cells on the free slice sites of the closed shell regions during
+# placement of the locked runs (flow/closed_blockers.py)
+BLOCK_CLOSED_golden := 1
+BLOCK_CLOSED_a := 1
+BLOCK_CLOSED_b := 1
 # each drain port's frame buffers bound next to its transmit MAC
 DRAIN_BUFFERS_golden := 0
 DRAIN_BUFFERS_a := 1
@@ -31,7 +36,8 @@ ROUTER_a := router1
 ROUTER_b := router1
 SEED := 1
 EXTRA_SEEDS := 2 3 4
-# wall time of one place and route run of the release, after which it fails
+# wall time of the placement and of the routing of one release run, after
+# which each fails
 RELEASE_TIME_LIMIT := 330m
 
 # flash: variant A at 0, the golden fallback and variant B in 4 MB slots above it

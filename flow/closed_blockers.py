@@ -1,0 +1,95 @@
+# Pre-pack script of the locked runs (SHELL_CELLS set, BLOCK_CLOSED=1): one
+# blocker cell with no connection on each slice site of the shell regions
+# closed to the core (CORE_CLOSED) that no shell cell takes in the golden
+# image. The static placer's analytic stage sees neither regions nor
+# closed sites: it counts the free sites of the MAC region as room for the
+# core, spreads core cells into it, and its legaliser then moves each such
+# cell to a core site taken at random within the distance it has to travel,
+# up to 70 rows from its registers (ninth locked series). Bound blockers make
+# those sites full in the density that the analytic stage spreads against.
+# flow/strip_blockers.py removes them from the placed netlist before routing,
+# so they reach neither the router nor the bitstream.
+#
+# A blocker LUT takes each free LUT site. Blocker flip-flops take the
+# flip-flop sites of a tile only when no shell flip-flop sits in it, since the
+# flip-flops of a tile share clock and set/reset signals (a blocker beside a
+# shell flip-flop failed the post-placement validity check). Tiles with a
+# shell LUT RAM are left as they are, because its write port takes the LUT
+# sites of slice C.
+import os
+import re
+import sys
+
+sys.path.insert(0, "flow")
+from regions import contains  # noqa: E402
+
+PREFIX = "$closed_blocker$"
+SLICE_SITE = re.compile(r"^X(\d+)/Y(\d+)/SLICE([A-D])\.(K0|K1|FF0|FF1|RAMW)$")
+FLIP_FLOP = {"GSR": "DISABLED", "CEMUX": "CE", "CLKMUX": "CLK", "LSRMUX": "LSR", "REGSET": "RESET",
+             "SRMODE": "LSR_OVER_CE"}
+
+
+def blocker_sites(bels, taken, closed):
+    """Sites that get a blocker. bels: (name, type, x, y) of every slice
+    site; taken: site names of shell cells."""
+    lutram_tiles, flip_flop_tiles = set(), set()
+    for site in taken:
+        match = SLICE_SITE.match(site)
+        if match and match.group(4) == "RAMW":
+            lutram_tiles.add((int(match.group(1)), int(match.group(2))))
+        if match and match.group(4).startswith("FF"):
+            flip_flop_tiles.add((int(match.group(1)), int(match.group(2))))
+    slices = {}
+    for name, kind, x, y in bels:
+        if not any(contains(region, x, y) for region in closed) or (x, y) in lutram_tiles:
+            continue
+        match = SLICE_SITE.match(name)
+        if not match:
+            raise RuntimeError(f"closed_blockers: slice site {name!r} of type {kind} not understood")
+        slices.setdefault((x, y, match.group(3)), []).append((name, kind))
+    chosen = []
+    for key in sorted(slices):
+        free = [(name, kind) for name, kind in slices[key] if name not in taken]
+        chosen.extend(site for site in free if site[1] == "TRELLIS_COMB")
+        if key[:2] not in flip_flop_tiles:
+            chosen.extend(site for site in free if site[1] == "TRELLIS_FF")
+    return chosen
+
+
+def add_blockers(ctx, sites):
+    for name, kind in sites:
+        if kind == "TRELLIS_COMB":
+            cell = ctx.createCell(PREFIX + name, "LUT4")
+            cell.setParam("INIT", "0" * 16)
+            for port in "ABCD":
+                cell.addInput(port)
+            cell.addOutput("Z")
+        else:
+            cell = ctx.createCell(PREFIX + name, "TRELLIS_FF")
+            for parameter, value in FLIP_FLOP.items():
+                cell.setParam(parameter, value)
+            for port in ("CLK", "LSR", "CE", "DI"):
+                cell.addInput(port)
+            cell.addOutput("Q")
+        cell.setAttr("BEL", name)
+
+
+if os.environ.get("SHELL_CELLS") and os.environ.get("BLOCK_CLOSED", "0") == "1":
+    closed = tuple(os.environ.get("CORE_CLOSED", "shell_mac shell_sdram").split())
+    with open(os.environ["SHELL_CELLS"]) as handle:
+        taken = {line.split()[1] for line in handle if line.strip()}
+    bels = []
+    for bel in ctx.getBels():
+        kind = ctx.getBelType(bel)
+        if kind in ("TRELLIS_COMB", "TRELLIS_FF"):
+            location = ctx.getBelLocation(bel)
+            bels.append((str(bel), kind, location.x, location.y))
+    sites = blocker_sites(bels, taken, closed)
+    if not sites:
+        raise RuntimeError(f"closed_blockers: no free slice site in {', '.join(closed)}")
+    add_blockers(ctx, sites)
+    luts = sum(1 for _, kind in sites if kind == "TRELLIS_COMB")
+    print(f"closed_blockers: {luts} LUT and {len(sites) - luts} flip-flop blockers on the free slice sites of "
+          f"{', '.join(closed)}")
+else:
+    print("closed_blockers: none (not a locked run or BLOCK_CLOSED is not 1)")

@@ -1,0 +1,55 @@
+#!/usr/bin/env python3
+"""usage: strip_blockers.py [--require] PLACED_JSON OUT_JSON
+
+Copies a placed netlist written by nextpnr-ecp5 (--no-route --write) without
+the blocker cells of flow/closed_blockers.py, for routing with --no-place.
+Fails on a blocker with a connection, on a netlist without exactly one top
+module, and, with --require, on a netlist without blockers. Prints the
+number removed.
+"""
+
+import json
+import sys
+
+PREFIX = "$closed_blocker$"
+
+
+def strip(netlist):
+    tops = [module for module in netlist.get("modules", {}).values()
+            if str(module.get("attributes", {}).get("top", "0")).strip("0") != ""]
+    if len(tops) != 1:
+        raise ValueError(f"expected one top module, found {len(tops)}")
+    cells = tops[0].get("cells", {})
+    removed = 0
+    for name in [name for name in cells if name.startswith(PREFIX)]:
+        connected = [port for port, bits in cells[name].get("connections", {}).items() if bits]
+        if connected:
+            raise ValueError(f"blocker {name} has connections on {', '.join(sorted(connected))}")
+        del cells[name]
+        removed += 1
+    return removed
+
+
+def main(argv):
+    arguments = argv[1:]
+    require = "--require" in arguments
+    arguments = [argument for argument in arguments if argument != "--require"]
+    if len(arguments) != 2:
+        sys.exit(__doc__)
+    source, target = arguments
+    with open(source) as handle:
+        netlist = json.load(handle)
+    try:
+        removed = strip(netlist)
+    except ValueError as error:
+        sys.exit(f"strip_blockers.py: {source}: {error}")
+    if require and not removed:
+        sys.exit(f"strip_blockers.py: {source}: no blocker cells")
+    with open(target, "w") as handle:
+        # one entry a line, as flow/route_settings.py reads the settings block
+        json.dump(netlist, handle, indent=1)
+    print(f"strip_blockers.py: {removed} blocker cells removed from {source}")
+
+
+if __name__ == "__main__":
+    main(sys.argv)
