@@ -446,7 +446,11 @@ release: $(RUNS:%=$(RELEASE)/%/image.bit) $(RELEASE)/flash.bin
 	    > $(RELEASE)/shell_placement_planted.txt 2>&1 && grep -q "1 moved.*DIFFERENT" $(RELEASE)/shell_placement_planted.txt \
 	    || { status=1; echo "shell placement check: planted moved cell not reported"; }; \
 	$(PYTHON) scripts/check_timing.py --committed seed$(SEED) --lpf $(LPF) --table $(FIGURES)/timing.md \
+	    --minimum golden:sdram_clk=$(GOLDEN_SDRAM_MHZ) \
 	    --utilisation $(FIGURES)/utilisation.md $(foreach run,$(RUNS),$(RELEASE)/$(run)) || status=1; \
+	! $(PYTHON) scripts/check_timing.py --lpf $(LPF) --minimum golden:sdram_clk=1000 $(GOLDEN) \
+	    > $(RELEASE)/timing_planted.txt 2>&1 && grep -q "below the bar of 1000" $(RELEASE)/timing_planted.txt \
+	    || { status=1; echo "timing check: planted sdram_clk bar not reported"; }; \
 	$(MAKE) -k --no-print-directory routed-checks || status=1; \
 	for image in $(IMAGES); do \
 	    $(PYTHON) scripts/placement_png.py $(RELEASE)/$$image/seed$(SEED)/routed.json \

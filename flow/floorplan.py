@@ -60,9 +60,40 @@ for name, region in steered.items():
     ctx.constrainCellToRegion(name, region)
     counts[region][ctx.cells[name].type] += 1
 
+# capacity of each region, the halves sharing the sites of the whole MAC region
+capacity = {region: {kind: 0 for kind in STEERED_TYPES} for region in counts}
+for bel in ctx.getBels():
+    kind = ctx.getBelType(bel)
+    if kind not in STEERED_TYPES:
+        continue
+    location = ctx.getBelLocation(bel)
+    for region in REGIONS:
+        if contains(region, location.x, location.y):
+            capacity[region][kind] += 1
+    if contains("shell_mac", location.x, location.y):
+        for half in halves_of_row(location.y):
+            capacity[half][kind] += 1
+
+problems = []
 for region, kinds in counts.items():
-    detail = ", ".join(f"{count} {kind}" for kind, count in kinds.items())
+    detail = ", ".join(f"{count} {kind} ({100 * count / max(1, capacity[region][kind]):.0f}%)"
+                       for kind, count in kinds.items())
     print(f"floorplan: {sum(kinds.values())} shell cells in {region} ({detail})")
+    problems += [f"{count} {kind} in {region}, which has {capacity[region][kind]} sites"
+                 for kind, count in kinds.items() if count > capacity[region][kind]]
+for kind in STEERED_TYPES:
+    used = sum(counts[region][kind] for region in ["shell_mac", *MAC_HALVES])
+    if used > capacity["shell_mac"][kind]:
+        problems.append(f"{used} {kind} in shell_mac and its halves, which have {capacity['shell_mac'][kind]} sites")
+
+# a port cell left in the whole MAC region, for example a flip-flop that
+# follows a LUT outside its port, is held by neither half
+stray = [name for name, region in steered.items()
+         if region == "shell_mac" and re.match(r"u_shell\.port\[\d+\]\.", name)]
+if stray:
+    problems.append(f"{len(stray)} MAC port cells in the whole MAC region, first {stray[:3]}")
+if problems:
+    raise RuntimeError("floorplan: " + "; ".join(problems))
 print(f"floorplan: {followers} flip-flops follow the region of their LUT")
 print(f"floorplan: {sum(len(names) for names in port_rams.values())} MAC port RAMs bound, "
       + ", ".join(f"port {port} at {str(sites[port][0]).split('/')[0]} to {str(sites[port][-1]).split('/')[0]}"

@@ -35,6 +35,10 @@ ROUTER_golden := router1
 ROUTER_a := router1
 ROUTER_b := router1
 SEED := 1
+# sdram_clk bar of the golden image, 5% above the clock for the shell paths
+# that the variants inherit; the higher of 125 MHz x 1.05 = 131.25 MHz and
+# the 131.41 MHz (7.61 ns) stated for that margin
+GOLDEN_SDRAM_MHZ := 131.41
 EXTRA_SEEDS := 2 3 4
 # wall time of the placement and of the routing of one release run, after
 # which each fails

@@ -1,8 +1,11 @@
 #!/usr/bin/env python3
-"""usage: check_timing.py [--committed SEED] [--lpf LPF] [--table FILE] [--utilisation FILE] IMAGE/SEED...
+"""usage: check_timing.py [--committed SEED] [--lpf LPF] [--minimum IMAGE:CLOCK=MHZ]... [--table FILE]
+                       [--utilisation FILE] IMAGE/SEED...
 
 Each directory holds report.json, pnr.log and pnr.status of one nextpnr run.
 nextpnr 0.11 reports hold violations only in its log, not in the JSON report.
+--minimum sets a bar above the constraint for one clock of one image (for
+example golden:sdram_clk=131.41); a clock it names that the run lacks fails.
 """
 
 import argparse
@@ -139,8 +142,16 @@ def main():
     parser.add_argument("--lpf")
     parser.add_argument("--table")
     parser.add_argument("--utilisation")
+    parser.add_argument("--minimum", action="append", default=[])
     parser.add_argument("runs", nargs="+")
     arguments = parser.parse_args()
+
+    minimums = {}
+    for item in arguments.minimum:
+        match = re.fullmatch(r"([\w-]+):(\w+)=([\d.]+)", item)
+        if not match:
+            sys.exit(f"check_timing.py: expected IMAGE:CLOCK=MHZ, got {item!r}")
+        minimums.setdefault(match.group(1), []).append((match.group(2), float(match.group(3))))
 
     lpf_clocks = read_lpf_clocks(arguments.lpf) if arguments.lpf else None
     images = {}
@@ -151,6 +162,12 @@ def main():
         seed = os.path.basename(os.path.normpath(directory))
         image = os.path.basename(os.path.dirname(os.path.normpath(directory)))
         clocks, hold, problems = check_run(directory, lpf_clocks)
+        for clock, bar in minimums.get(image, []):
+            found = [achieved for key, achieved, _, _ in clocks if key == clock]
+            if not found:
+                problems.append(f"clock {clock} of the {bar} MHz bar not in the report")
+            elif found[0] < bar:
+                problems.append(f"clock {clock} reaches {found[0]:.2f} MHz, below the bar of {bar} MHz")
         figures = load_json(os.path.join(directory, "report.json")).get("utilization", {})
         usage.append(f"| {image} | {seed} | " + " | ".join(
             "{used}/{available}".format(**figures[kind]) if kind in figures else "-" for kind in UTILISATION) + " |")
