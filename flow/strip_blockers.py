@@ -3,8 +3,10 @@
 
 Copies a placed netlist written by nextpnr-ecp5 (--no-route --write) without
 the blocker cells of flow/closed_blockers.py, for routing with --no-place.
-Fails on a blocker with a connection, on a netlist without exactly one top
-module, and, with --require, on a netlist without blockers. Prints the
+A blocker flip-flop may share the clock, set/reset and clock enable nets of
+the shell flip-flops beside it. Fails on any other blocker connection, on a
+netlist without exactly one top module, and, with --require, on a netlist
+without blockers. Prints the
 number removed.
 """
 
@@ -22,7 +24,9 @@ def strip(netlist):
     cells = tops[0].get("cells", {})
     removed = 0
     for name in [name for name in cells if name.startswith(PREFIX)]:
-        connected = [port for port, bits in cells[name].get("connections", {}).items() if bits]
+        allowed = ("CLK", "LSR", "CE") if cells[name].get("type") == "TRELLIS_FF" else ()
+        connected = [port for port, bits in cells[name].get("connections", {}).items()
+                     if bits and port not in allowed]
         if connected:
             raise ValueError(f"blocker {name} has connections on {', '.join(sorted(connected))}")
         del cells[name]
