@@ -1037,15 +1037,18 @@ seed 1 with two threads, and ``scripts/port_span.py`` and
        ports 0 and 1 and fewer LUT sites than their cells. Nothing checked
        that the halves cover the MAC region without overlap.
      - medium
-     - Made in part. Each port's half is named in ``flow/regions.py``, and
+     - Made. Each port's half is named in ``flow/regions.py``, and
        ``make floorplan`` fails when the port's RAM row or PHY pin rows (from
        the constraint file and the Trellis package table) lie outside it or
-       when a MAC region site lies in no half or in both. The LUT capacity
-       of a half against its ports' cells is not checked, and
-       ``flow/floorplan.py`` does not fail when a port flip-flop stays in
-       the whole MAC region through the LUT it follows.
+       when a MAC region site lies in no half or in both.
+       ``flow/floorplan.py`` fails when a region or half holds more cells of
+       a type than it has sites (the halves and the whole MAC region
+       together too) and when a MAC port cell is left in the whole MAC
+       region, and prints the fill of each.
      - ``make floorplan`` on swapped RAM rows, a north half of rows 0 to 25
-       and overlapping halves (each fails)
+       and overlapping halves (each fails); ``flow/floorplan.py`` with a
+       north half of rows 18 to 24 (6,666 LUTs for 1,680 sites, fails). The
+       stray port cell case was not planted.
    * - DR-77
      - A and B had never been placed on a golden shell of this flow, and
        every locked figure of A and B was taken on the shell it replaces.
@@ -1096,5 +1099,10 @@ seed 1 with two threads, and ``scripts/port_span.py`` and
      - low
      - Made in the record, where seeds 1 and 2 routed again from the
        committed flow with two threads give the same figures and, on seed 1,
-       the same shell sites. The margin check is open.
-     - golden seeds 1 and 2 of the tenth locked series
+       the same shell sites. ``make release`` now runs
+       ``scripts/check_timing.py --minimum golden:sdram_clk=131.41``, the
+       higher of 125 MHz x 1.05 = 131.25 MHz and the 131.41 MHz stated for
+       the margin, and checks that a planted 1,000 MHz bar is reported.
+     - golden seeds 1 and 2 of the tenth locked series, and
+       ``check_timing.py`` with a 999 MHz bar on golden seeds 1 and 2 of the
+       eleventh (fails)
