@@ -362,3 +362,45 @@ the ninth series. The session ended before any of them finished routing, so ther
 On the previous shell (ninth series) the A runs placed with 713,331 to 721,512 of wire and seed 1 had 69,213 arcs
 left after 60 minutes, and B seed 1 placed with 794,954. The new shell sites give A about 6% and B about 4% less
 placed wire, and A seed 1 converged faster in the first hour. That A meets timing on this shell is not shown.
+
+## Eleventh series: blocker cells on the closed shell regions
+
+The ninth series traced every failing path to core cells placed far from their registers, and the likely cause
+was the static placer. Its analytic stage builds its density from every slice site of the device, regions and
+bound cells aside, so the free sites of the MAC and SDRAM regions count as room for the core. Core cells spread
+into them, and the legaliser then moves each to a legal site chosen at random within a search radius that grows
+until one is found, preferring the site nearest the drivers of its inputs. For a flip-flop those include its
+clock enable and reset drivers anywhere on the die.
+
+Commit 026dbd0 puts a blocker cell with no connection on each free LUT site of the closed regions during
+placement (`flow/closed_blockers.py`, a pre-pack script), and `flow/strip_blockers.py` removes the blockers from
+the placed netlist before routing, so they reach neither the router nor the bitstream. The release runs now place
+and route in two steps. Flip-flop blockers there went only on tiles without a shell flip-flop (5,808 sites). A
+first blocker on a tile with a shell flip-flop failed the post-placement validity check, because the flip-flops
+of a tile share clock and set/reset. Commit 4298f79 puts one on every free flip-flop site (15,125). Next to a
+shell flip-flop it copies that flip-flop's settings and clock, set/reset and clock enable nets, taken from its
+slice or else its tile. On golden seed 2 both versions meet every clock and keep all 36,639 shell cells on their
+golden sites.
+
+All runs are on the golden seed-1 shell of commit 026dbd0, which is identical to the one made again at 4298f79.
+The RTL is that of commit cc8de2d. Far cells are counted by `scripts/far_cells.py` on the placed netlist. They are
+the core cells whose distance to the box of their neighbours on nets of up to 16 users is more than 20 or 40
+tiles.
+
+| Run | Blockers | Wire after placement | Beyond 20 tiles | Beyond 40 tiles |
+|---|---|---|---|---|
+| A, seed 1 | none | 698,080 | 329 | 111 |
+| A, seed 1 | LUT sites, flip-flops on free tiles | 668,029 | 357 | 187 |
+| A, seed 2 | LUT sites, flip-flops on free tiles | 665,849 | 315 | 150 |
+| A, seed 3 | LUT sites, flip-flops on free tiles | 671,338 | 357 | 199 |
+| A, seed 4 | LUT sites, flip-flops on free tiles | 682,970 | 426 | 245 |
+| B, seed 1 | LUT sites, flip-flops on free tiles | 725,154 | 191 | 36 |
+| A, seed 1 | every free site | 625,116 | 29 | 7 |
+| A, seed 2 | every free site | 636,689 | 35 | 3 |
+
+The LUT blockers alone took 4% off the wire but left the far cells. Most were drain port flip-flops, for
+example port 2's `fetched` registers, placed at x 73 to 99 and rows 24 to 44 while both their neighbours sat at
+x 33 to 40 and rows 82 to 88 (the frame buffer RAMs and the transmit side). With every free flip-flop site
+blocked, the far cells fall by a factor of ten and the wire by another 6%. The first blocker runs of A and B were
+stopped after about 30 minutes of routing to make room for the second version, with 73,607 to 98,100 (A) and
+110,630 (B) arcs left. The run without blockers is routed to the end as the reference.
