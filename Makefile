@@ -371,7 +371,8 @@ locked_settings = $(if $(call lock_input,$(1)),$(LOCKED_PLACER_FLAGS) closed:$(c
 
 $(RELEASE)/%/pnr.hash: $(BUILD)/synth/top_$$(firstword $$(subst /, ,$$*)).json $$(call lock_input,$$*) FORCE
 	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(PNR_FLAGS) $(call placer,$*) $(RELEASE_THREADS) router:$(call image_setting,ROUTER,$*) block:$(call image_setting,BLOCK_CLOSED,$*) $(call locked_settings,$*)" $(LPF) flow/constant_inputs.py flow/regions.py \
-	    flow/floorplan.py flow/closed_blockers.py flow/strip_blockers.py flow/route_settings.py flow/clock_constraints.py \
+	    flow/floorplan.py flow/closed_blockers.py flow/strip_blockers.py flow/restore_ports.py flow/route_settings.py \
+	    flow/clock_constraints.py \
 	    $(if $(call lock_input,$*),flow/lock_shell.py flow/core_floorplan.py flow/partitions.py) $(filter-out FORCE,$^)
 
 # placement, then routing of the placed netlist without the blocker cells of
@@ -407,6 +408,7 @@ $(RELEASE)/%/routed.json: $(RELEASE)/%/placed.json
 	@cat $(@D)/place.log $(@D)/route.log > $(@D)/pnr.log
 	@rm -f $(@D)/route_input.json
 	@test -s $@.tmp || { echo "no routed netlist for $*, see $(@D)/route.log"; exit 1; }
+	$(PYTHON) flow/restore_ports.py $(@D)/placed.json $@.tmp
 	@mv $@.tmp $@
 
 $(RELEASE)/shell_cells.txt: $(GOLDEN)/routed.json scripts/shell_cells.py
