@@ -42,7 +42,7 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 |---|---|
 | Full data path in both variants at full size (4 ports, 16 partitions, 512-line caches of 180 bits, 64-bit accumulators, five multipliers per cache in variant B) | `rtl/`, `make synth` |
 | Both variants and the golden image synthesize and pack for the LFE5U-85F | `make synth pack`, in CI |
-| Golden image with each MAC port's RAMs bound beside its PHY pins and the ports held to the north or south half of the MAC region, on the shell netlist with the registered read data valid: every clock and hold met on seeds 1 to 8 (core_clk 110.60 to 116.60, sdram_clk 144.59 to 162.71 against the 131.25 MHz of the shell's 5% margin, tx_clk 138.24 to 172.65, receive clocks 127.42 to 179.99 MHz), where the MAC region alone had met on none of seeds 1 to 4; seeds 1 and 2 routed again from commit bd62c28 with the release flow's two threads give the same figures and, on seed 1, the same site for each of the 36,639 shell cells. The same flow meets on seeds 1 to 4 of the previous shell netlist. Run as the release runs it (seed 1 in the regions, seeds 2 to 4 bound to its sites), the golden image meets every clock and hold on all four seeds (sdram_clk 146.99 to 160.49 MHz), holds all 36,639 shell cells on their seed-1 sites, and passes the routed I/O register check (284 of 284) and crossing check (2,375 crossings) on seed 1; `make release` itself and the planted faults of those checks were not run on it | `runs/golden_mac_ports.md`, `runs/release.md`, `runs/routed_checks.md` |
+| Golden image with each MAC port's RAMs bound beside its PHY pins and the ports held to the north or south half of the MAC region, on the shell netlist with the registered read data valid: every clock and hold met on seeds 1 to 8 (core_clk 110.60 to 116.60, sdram_clk 144.59 to 162.71 against the 131.25 MHz of the shell's 5% margin, tx_clk 138.24 to 172.65, receive clocks 127.42 to 179.99 MHz), where the MAC region alone had met on none of seeds 1 to 4; seeds 1 and 2 routed again from commit bd62c28 with the release flow's two threads give the same figures and, on seed 1, the same site for each of the 36,639 shell cells. The same flow meets on seeds 1 to 4 of the previous shell netlist. Run as the release runs it (seed 1 in the regions, seeds 2 to 4 bound to its sites), the golden image meets every clock and hold on all four seeds (sdram_clk 146.99 to 160.49 MHz), holds all 36,639 shell cells on their seed-1 sites, and passes the routed I/O register check (284 of 284) and crossing check (2,375 crossings) on seed 1. With the release flow of commit 4298f79 (blocker cells on the closed regions while seeds 2 to 4 are placed, routing as a second step) the golden image again meets every clock and hold on seeds 1 to 4 (core_clk 112.78 to 113.58, sdram_clk 157.48 to 161.71 against the 131.41 MHz bar that `make release` now checks, tx_clk 138.20 to 141.16, receive clocks 127.32 to 173.22 MHz), keeps every shell cell on its seed-1 site, and passes the routed I/O register and crossing checks on seed 1 with their planted faults reported (`make routed-checks-golden`); `make release` itself was not run | `runs/golden_mac_ports.md`, `runs/release.md`, `runs/routed_checks.md`, `runs/release_locked.md` (eleventh series) |
 | Variant A with the shell bound to the golden sites on four seeds: all 36,418 shell cells on their golden sites, hold met, every receive clock met (145.69 to 160.03 MHz), and on seed 1 the routed I/O register check (284 of 284) and crossing check (2,532 crossings in 32 clock pairs, held data of the drain classed by its other clock) pass with their planted faults reported; timing is not met (known issues) | `runs/release.md`, `runs/release_locked.md` (third series) |
 | Flash image: A and B name each other as the next image and the golden image is reached by the jump at the end of the flash; the read-back check of addresses, IDCODE, next-image and jump settings passes on three small designs and reports a planted wrong address and a jump aimed at B | `make flash-check`, in CI; `scripts/check_flash.py`; `doc/interface.rst` (Configuration flash) |
 | Both variants placed and routed once at full size with real I/O, hold met, bitstreams pack: A 58,116 LUT cells (69%), 51,988 flip-flops, 168 of 208 block RAMs, router1 88 min; B 59,884 (72%), 55,588, 168, 80 of 156 multipliers, router1 126 min (RTL of commit 88acc27, `make pnr`, seed 1, static placer, A nothing bound, B three-row layout); A again on the RTL of commit 54fbe50: 58,738 LUT cells (70%), 52,584 flip-flops, router1 74 min, hold met, packs | `runs/pnr_a.md`, `runs/pnr_b.md`, `runs/pnr_full_size.md` (ninth and tenth series), `runs/placement_a.png` (tenth series), `runs/placement_b.png` |
@@ -74,8 +74,8 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 | Shell placement lock | The static placer aborted (`index < length`, relptr.h) and HeAP moved about 2,000 bound shell cells, because the carry cells that the packer adds at the ends of shell carry chains were not bound and are the roots of their chains. They are now bound under the name of the shell cell they join, and each shell flip-flop is kept on the data input (DI or M) it had in the golden image, since the packer swapped two pairs in A and B and left a DI fed from another slice that router1 could not route. The static placer places the golden image with all 36,600 shell cells on their seed-1 sites on seeds 2 to 4 (`runs/flow_shell_lock.md`). HeAP also stops in its control set check at full size with the shell bound and is no longer used. The lock rests on the packer giving every image the same chain end cells, which the placement check confirms on each routed image; global clock buffers and shell routing are not compared (DR-45). |
 | Shell boundary | `mem_read_data_valid` leaves a shell register that the next value of `core_sdram_reset` also clears, so it is low in the first cycle of a core reset and runs flip-flop to flip-flop; the long path from the `core_sdram_reset` register now ends inside the shell (DR-48, `model/read_valid.sby`). The golden image routes with it on eight seeds (`runs/golden_mac_ports.md`); A and B have no routed figure with it yet. 384 further boundary bits run from a flip-flop into skid logic on the other side, listed in `tests/cases/boundary_nets.txt` (`make boundary`, DR-47). |
 | Core floorplan of the locked runs | Open review findings: the core fills about 81% (A) and 83% (B) of its sites, which is the likeliest limit on B's routing (DR-51); boundary routes into the MAC and SDRAM regions are longer and the golden image does not time their core side, which lengthens the DR-48 path (DR-53); `RELEASE_TIME_LIMIT` is not in the stamp of a release run; the eight drain frame buffers share one set of sdram_clk write registers (DR-62). The held data crossing rule compares the launch clock it finds with none that nextpnr names (DR-60). A box of core sites for each drain port's logic kept the static placer's strict legaliser from finishing, and the cause inside the legaliser was not found, so the ports' logic is left to the placer (`runs/release_locked.md`, fifth series). |
-| Golden floorplan checks | `make floorplan` checks each MAC port's RAM row and PHY pin rows against its half and that the halves split the MAC region, but not the LUT capacity of a half against its ports' cells, and `flow/floorplan.py` does not fail when a port flip-flop stays in the whole MAC region through the LUT it follows (DR-76). In every golden run the `rx_reset_request` flip-flops of ports 2 and 3 sit north of row 46 and the ARP crossings span up to 45 rows inside their halves (DR-80). The floorplan document's partition window and drain buffer tables describe the previous shell (DR-78). phy0_rxc has the smallest golden margin (127.42 MHz, seed 2), in port 0's receive logic (DR-79). `scripts/port_span.py` is a reading aid with no limit on far cells (DR-75). |
-| Release checks | No release run has completed. The second, on commit cf63461 from a clean clone, met every clock and hold of the golden image on four seeds with the shell placement, I/O register and crossing checks passing, and its A runs on seeds 2 to 4 and all B runs were stopped while routing (`runs/release.md`). The first, on commit 44f9049, also stopped at B. The flash image of the full images, its read-back and the routed checks of B have never run; the flash image and its read-back check have run on small designs only (`make flash-check`). Fallback after a failed load cannot be tried without a board, and the load time (about 6.4 to 8 s at the default configuration clock) is derived, not measured. Release 1.0 is not named. No script checks the golden image's 131.25 MHz sdram_clk margin (the constraint file and `scripts/check_timing.py` use 125 MHz), and nextpnr names hold violations only when there are some, so `scripts/check_timing.py` counts hold as met only in a log with the router's finish line and a timing report after it (DR-81). `make model` needs rumur, which `.ci/run` does not install because CI does not run the models. |
+| Golden floorplan checks | `make floorplan` checks each MAC port's RAM row and PHY pin rows against its half and that the halves split the MAC region, and `flow/floorplan.py` fails when a region or half holds more cells of a type than it has sites or a MAC port cell stays in the whole MAC region (DR-76); the stray cell case has not been planted. In every golden run the `rx_reset_request` flip-flops of ports 2 and 3 sit north of row 46 and the ARP crossings span up to 45 rows inside their halves (DR-80). The floorplan document's partition window and drain buffer tables describe the previous shell (DR-78). phy0_rxc has the smallest golden margin (127.42 MHz, seed 2), in port 0's receive logic (DR-79). `scripts/port_span.py` is a reading aid with no limit on far cells (DR-75). |
+| Release checks | No release run has completed. The second, on commit cf63461 from a clean clone, met every clock and hold of the golden image on four seeds with the shell placement, I/O register and crossing checks passing, and its A runs on seeds 2 to 4 and all B runs were stopped while routing (`runs/release.md`). The first, on commit 44f9049, also stopped at B. The flash image of the full images, its read-back and the routed checks of B have never run; the flash image and its read-back check have run on small designs only (`make flash-check`). Fallback after a failed load cannot be tried without a board, and the load time (about 6.4 to 8 s at the default configuration clock) is derived, not measured. Release 1.0 is not named. `make release` checks the golden image's sdram_clk against 131.41 MHz, the higher of 125 MHz x 1.05 = 131.25 MHz and the 131.41 MHz stated for the shell's 5% margin, and a planted 1,000 MHz bar must be reported (DR-81). nextpnr names hold violations only when there are some, so `scripts/check_timing.py` counts hold as met only in a log with the router's finish line and a timing report after it (DR-81). `make model` needs rumur, which `.ci/run` does not install because CI does not run the models. |
 | Netlist runs | No stream monitor runs on a netlist (the modules they bind to are flattened away), variant A runs with the product's `COUNT_LIMIT` so count evictions are not reached, and the block RAM and multiplier models were written for this run and not compared with a vendor model. |
 | Resources above the estimates | After packing, A uses 58,116 and B 59,884 LUT cells (TRELLIS_COMB) of 83,640 against the 51,300 estimate (RTL of commit 88acc27, ninth series), 168 of 208 block RAMs against 148, and B 80 of 156 multipliers (five per cache rather than six). The MACs are about 3,400 cells each against 2,600, and use six RAMs each because a control request is held until its FCS is known and a reply is stored whole. |
 | SDRAM clock phase | The forwarded SDRAM clock is now sdram_clk inverted (4.0 ns behind the outputs, 3.83 ns before), which leaves 0.60 ns of setup margin for read data at the FPGA (0.77 ns before) on assumed board and SDRAM figures (`doc/interface_budget.rst`). |
