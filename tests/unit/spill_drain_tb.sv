@@ -727,6 +727,12 @@ module spill_drain_tb
     push_victims(700, 11, 10);
     flush_and_check("spread", 30);
 
+    // a lone victim still inside the inverse hash when the flush starts
+    for (int gap = 0; gap < 4; gap++) begin
+      push_victims(1, gap, 100);
+      flush_and_check($sformatf("lone victim, gap %0d", gap), gap);
+    end
+
     // slow memory with gaps inside read bursts
     latency_low = 40;
     latency_high = 200;
