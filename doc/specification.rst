@@ -420,8 +420,12 @@ a transfer and the spill side's ready never reaches the caches. The spill writer
 cycles, restores the key and passes the partial through an asynchronous FIFO
 into sdram_clk, where partials are staged per partition in blocks of eight (two
 RAMs for all 16 partitions). Each full block is written to its partition's ring.
-The flush token enters the same FIFO, and only in a cycle in which no victim is
-offered, so it follows every partial of its run.
+The key restore never stalls. Up to eight victims wait in LUT RAM for their keys
+and their three FIFO words. The spill writer's ready is a register that drops
+once seven are in flight, so that a victim taken in the cycle in which it falls
+still finds a place. The flush token enters the same FIFO, and only in a cycle in which
+no victim is offered and none is in flight, so it follows every partial of its
+run.
 
 Drain
 -----
