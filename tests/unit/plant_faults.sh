@@ -41,6 +41,8 @@ crossbar_full_kept_after_pop|crossbar|core/crossbar.sv|s#else if (slot_pop\[p\]\
 crossbar_full_on_push_and_pop|crossbar|core/crossbar.sv|s#if (slot_push\[p\]\[g\] \&\& head_valid \&\& !slot_pop\[p\]\[g\]) slot_full#if (slot_push[p][g] \&\& head_valid) slot_full#
 crossbar_push_and_pop_empties|crossbar|core/crossbar.sv|s#slot_push\[p\]\[g\] \&\& (slot_pop\[p\]\[g\] || !head_valid)#slot_push[p][g] \&\& !head_valid#
 drain_unhash_step_skipped|spill_drain|core/spill_unhash.sv|s#stage_value\[2\] <= hash_unstep_b(stage_value\[1\]);#stage_value[2] <= stage_value[1];#
+drain_unhash_no_spare_place|spill_drain|core/spill_unhash.sv|s#in_flight < 4'"'"'(PAYLOAD_DEPTH - 1);#in_flight < 4'"'"'(PAYLOAD_DEPTH);#
+drain_unhash_token_not_idle|spill_drain|core/spill_unhash.sv|s#idle <= payload_write == payload_read \&\& !victim_valid;#idle <= !victim_valid;#
 drain_staging_skip|spill_drain|core/spill_stage.sv|s#filled\[p\] <= filled\[p\] + 5'"'"'d1;#filled[p] <= filled[p] + 5'"'"'d2;#
 drain_offsets_kept|spill_drain|core/drain_scheduler.sv|s#^            run_offset_valid <= '"'"'0;#            run_offset_valid <= run_offset_valid;#
 drain_no_end_of_run|spill_drain|core/drain_scheduler.sv|s#candidate_end_of_run <= counted_last;#candidate_end_of_run <= 1'"'"'b0;#

@@ -302,11 +302,15 @@ read twice, because only a rebuilt frame reads its blocks again. The cases are a
 victims, slow memory with gaps in read bursts, a paused port (no new frame is
 offered on it after 700 cycles), four pulled cables (DR-13), two while a frame is
 on the wire and two at 250 and 470 cycles into the window after a frame, and a
-core reset in mid-traffic followed by a clean run. The simulation checks inside
-the RTL also stop the bench: a staging flag that opens a partition the direct
-lookup keeps closed, a resend of a frame table entry that is not lost, two frees
-less than three cycles apart, a partition scheduled again within two cycles and
-a drain scan that does not step by one partition a cycle.
+core reset in mid-traffic followed by a clean run. Four flushes also start 0 to
+3 cycles after a single victim was taken, while it is still inside the inverse
+hash. The simulation checks inside the RTL also stop the bench: a staging flag
+that opens a partition the direct lookup keeps closed, a resend of a frame table
+entry that is not lost, two frees less than three cycles apart, a partition
+scheduled again within two cycles, a drain scan that does not step by one
+partition a cycle, more than eight victims in the key restore, a victim taken
+with its eight payload places in use, restored keys and pipeline stages that do
+not add up to the victims in flight, and a flush token with a victim in flight.
 
 ### drain_port
 
@@ -543,6 +547,8 @@ give.
 | full flag set by a push in the cycle of a pop | crossbar | `in_ready` low with one row in the slot |
 | request cleared by a pop in the cycle of a push | crossbar | partition free with a row for it at the head of a slot |
 | one step of H⁻¹ skipped | spill_drain | block holds a key of another partition |
+| key restore ready up to eight victims in flight, with no place kept for the cycle after | spill_drain | victim taken with all eight payload places in use |
+| flush token without waiting for the victims in flight | spill_drain | flush token with a victim in flight |
 | staging skips a word after each one written | spill_drain | block holds a key of another partition |
 | run offsets kept across a flush | spill_drain | offset never delivered |
 | end-of-run flag never set | spill_drain | the same frame sent again, taken for a resend on the port that sent it |
