@@ -178,12 +178,16 @@ units:
 	$(CHECK) units tests/unit/run_units.sh
 
 # LUT levels of the drain port, synthesized alone: its byte at most two from
-# registers, its wide registers one and every other register three
+# registers, its wide registers one and every other register three. Then the
+# key restore alone: its inverse hash stages six and every other register four
 drain-depth:
 	@mkdir -p $(BUILD)/depth
 	$(CHECK) drain-depth sh -c 'yosys -q -p "read_slang rtl/common/sync_bits.sv rtl/core/drain_port.sv --top drain_port; \
 	    synth_ecp5 $(SYNTH_FLAGS) -top drain_port -json $(BUILD)/depth/drain_port.json" && \
-	    $(PYTHON) scripts/lut_depth.py $(BUILD)/depth/drain_port.json drain_port --limit drain_data=2 --wide 32=1 --default 3'
+	    $(PYTHON) scripts/lut_depth.py $(BUILD)/depth/drain_port.json drain_port --limit drain_data=2 --wide 32=1 --default 3 && \
+	    yosys -q -p "read_slang rtl/common/preagg_pkg.sv rtl/core/spill_unhash.sv --top spill_unhash; \
+	    synth_ecp5 $(SYNTH_FLAGS) -top spill_unhash -json $(BUILD)/depth/spill_unhash.json" && \
+	    $(PYTHON) scripts/lut_depth.py $(BUILD)/depth/spill_unhash.json spill_unhash --limit stage_value=6 --default 4'
 
 # the SDRAM pair swept over board delays against the prediction table
 sdram-window:

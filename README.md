@@ -113,7 +113,7 @@ changes, not their dates.
 | `make constraints` | checks the clock constraints, the I/O standards by bank and the device settings |
 | `make fourstate` | four-state (Icarus) run of the board top after reset |
 | `make sdram-window` | runs the SDRAM pair over a table of board delays and compares each channel's calibration and read data with the prediction (`tests/cases/sdram_window.txt`) |
-| `make drain-depth` | synthesizes the drain port alone and fails if its output byte is more than two LUT levels from registers, an input of a register of 32 bits or more is more than one, or any other register input is more than three (`scripts/lut_depth.py`, in CI) |
+| `make drain-depth` | synthesizes the drain port alone and fails if its output byte is more than two LUT levels from registers, an input of a register of 32 bits or more is more than one, or any other register input is more than three, then synthesizes the key restore (`spill_unhash`) alone and fails if an inverse hash stage is more than six levels deep or any other register input more than four (`scripts/lut_depth.py`, in CI) |
 | `make model` | runs the Murphi models with rumur (outside CI) |
 | `make pnr` | places (`placed.json`) and then routes variants A and B once at full size (seeds `PNR_SEED_a` and `PNR_SEED_b`, static placer, router1), packs the bitstreams and writes a record of use, clock frequencies, hold and worst paths with a placement picture to `build/flow/pnr/*/record.md` (outside CI, about two hours per image when the two run side by side). Variant B is placed with the three-row layout of `flow/partition_three_rows.py` (each partition's RAMs side by side in RAM rows 22, 46 and 70, its multipliers in the multiplier row next to them, the MAC ports' RAMs beside their pins) and A with nothing bound (`PNR_PRE_PLACE_a`, `PNR_PRE_PLACE_b`), `PNR_ROUTE_SETTINGS` changes the router settings of the routing stage alone, and `flow/clock_constraints.py` puts the receive clock constraints back on their global nets before routing |
 | `make netlist-smoke` | runs the testbench's smoke test on the synthesized netlist of each image in Verilator (outside CI, about an hour) |
