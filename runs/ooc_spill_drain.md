@@ -724,3 +724,125 @@ With the source of run 31 the suites pass (golden, A and B), the unit benches pa
 `make drain-depth` pass, and the planted faults of the window (two), the release visit stuck (caught by the
 new assertion that the one-hot visit matches the slot number) and a release applied to the next slot are
 caught. Only seed 1 was run, and the change has no full-size figure.
+
+## Run 32: registered ready of the key restore
+
+In run 31 the handshake of `spill_unhash` was combinational from the spill FIFO's registered `write_ready` to
+the in-flight count. The inverse hash moved only when its last stage could be taken, and the serializer took it
+only when `write_ready` freed its output register, so `advance` depended on `write_ready`. `victim_ready` was
+`advance` with the headroom test, and a victim taken in that cycle updated `in_flight` together with `pop`.
+Synthesis (abc9) maps spill_drain against the carry chains of the inverse hash and recovers area on every
+shorter cone, and it built this one seven LUTs deep. The place and route of VARIANT 1 seed 1 was repeated on the
+RTL of commit 3f09cef (the RTL of run 31 and one comment) and gave the figures of run 31 exactly:
+
+```
+clk-to-q  0.40  0.40 Source spill_fifo.write_ready_TRELLIS_FF_Q.Q
+logic     0.18  1.43 Source unhash.word_valid_LUT4_C.F
+logic     0.18  1.95 Source unhash.pop_LUT4_Z_D_LUT4_Z.F
+routing   1.72  3.67 Net unhash.pop_LUT4_Z_D[2] (67,4) -> (51,15)
+logic     0.18  3.85 Source unhash.advance_LUT4_Z.F
+routing   1.86  5.71 Net unhash.advance (51,15) -> (61,4)
+logic     0.18  5.89 Source victim_ready_LUT4_Z.F
+logic     0.18  6.38 Source victim_ready_LUT4_C.F
+logic     0.18  7.89 Source unhash.in_flight_TRELLIS_FF_Q_1_DI_LUT4_Z_1.F
+setup     0.00  8.00 Source unhash.in_flight_TRELLIS_FF_Q_3.DI
+1.65 ns logic, 6.35 ns routing
+```
+
+In run 32 the inverse hash never stalls. A victim with a nonzero count writes its payload into LUT RAM when it
+is taken, and its key into a second LUT RAM of eight places when it leaves the last stage. The serializer sends
+while a restored key waits, and the waiting keys are counted in an 8-bit thermometer register whose lowest bit
+is the send condition, so that `pop` moves it through the clock enable alone. The in-flight count is the
+difference of the payload pointers, which carry a bit above the address. `victim_ready` is a register loaded
+with `in_flight < 7`. A victim can still be taken in the cycle in which that register is loaded, so one place
+is kept for it and at most eight victims are ever in flight. The flush token waits for a registered idle flag,
+set in a cycle with no victim in flight and none offered, so it can never pass a victim and leaves at most one
+cycle later than before.
+
+The first word of a victim still leaves at the sixth core_clk edge after it is taken, and the words, the flush
+token and `partials_spilled` are unchanged. The ready no longer falls while the FIFO holds the serializer, only
+once seven victims are in flight (the pipeline and the serializer held at most five before), and it rises one
+cycle later after a reset. Simulation assertions stop a run when more than eight victims are in flight, when a
+victim is taken with all eight places in use, when the thermometer count is not a thermometer code or differs
+from the written keys, when the restored keys and the pipeline stages do not add up to the victims in flight, and
+when a flush token leaves with a victim in flight. The spill_drain bench also starts four flushes 0 to 3 cycles
+after a lone victim was taken, while it is still inside the inverse hash. On seed 1 the bench keeps eight
+victims in flight for 5,138 core_clk cycles and holds an offered victim for 29,745, so the kept place is used.
+
+LUT levels from `scripts/lut_depth.py` on spill_drain synthesized with the command of run 25, VARIANT 1 (the
+deepest of DI, CE and LSR). VARIANT 2 gives the same figures.
+
+| Register | Run 31 | Run 32 |
+|---|---|---|
+| `in_flight` | 7 | pointer difference, no register |
+| `victim_ready` (port) | 4 | 0, a register of depth 4 from the pointers |
+| `word_valid` | 5 | 3 |
+| `word_data` enable | 5 | 3 |
+| `stage_valid` | 5 | 3 |
+| `flush_pending` | 5 | 3 |
+| `payload_write` enable | 5 | 3 |
+| `restored` (thermometer) | not present | 4 |
+| `stage_value` (inverse hash) | 6 | 6 |
+| `spill_fifo.write_ready` | 5 | 5 |
+
+`make drain-depth` now also synthesizes `spill_unhash` alone and fails if a stage of the inverse hash is more
+than six levels deep or any other register input more than four. It fails on the RTL of commit 3f09cef
+(`in_flight` 7, five registers at 5).
+
+Run 32 is the RTL of commit 6c342fb with the commands of run 25, both variants, seeds 1 and 2. Before the change,
+seed 1 is run 31 and seed 2 was placed and routed on the RTL of commit 3f09cef. The handshake row gives the
+latest core_clk arrival at a register of the key restore other than the inverse hash stages. Figures are in MHz
+unless marked.
+
+| Variant, seed | core_clk before | core_clk run 32 | sdram_clk before | sdram_clk run 32 | tx_clk before | tx_clk run 32 | Handshake before | Handshake run 32 |
+|---|---|---|---|---|---|---|---|---|
+| 1, 1 | 124.95 | 167.48 | 175.62 | 188.32 | 266.17 | 259.47 | 8.00 ns | 4.51 ns |
+| 1, 2 | 162.55 | 168.44 | 168.44 | 181.98 | 230.95 | 254.58 | 5.66 ns | 4.98 ns |
+| 2, 1 | 146.91 | 173.28 | 176.06 | 172.12 | 254.19 | 256.28 | not read | 4.32 ns |
+| 2, 2 | 173.31 | 168.27 | 187.72 | 175.32 | 218.20 | 252.72 | 4.94 ns | 4.16 ns |
+
+Every clock meets its out-of-context target (125, 166.7 and 166.7 MHz) on all four runs, and
+`scripts/path_report.py` lists no failing endpoint on any of them. The latest handshake arrivals of run 32 are
+the enable of `word_data` (seeds 1 and 2 of VARIANT 1 and seed 1 of VARIANT 2) and its data input (seed 2 of
+VARIANT 2). The worst core_clk path of all four runs is now between two stages of the inverse hash, through its
+adder tree (5.77 to 5.97 ns), as in this excerpt of VARIANT 1 seed 1:
+
+```
+clk-to-q  0.40  0.40 Source unhash.stage_value_TRELLIS_FF_Q_17.Q
+logic     0.35  5.11 Source unhash.stage_value_TRELLIS_FF_Q_39_DI_CCU2C_S1_12$CCU2_COMB1.FCO
+setup     0.00  5.97 Source unhash.stage_value_TRELLIS_FF_Q_65.DI
+2.21 ns logic, 3.76 ns routing
+```
+
+The worst sdram_clk paths are in the spill stage, from `checking` or the FIFO read data into `queue_open`
+(5.31 to 5.81 ns), and in the scheduler's `table_count` (5.49 ns, VARIANT 1 seed 2). The worst tx_clk path of
+every run is `bytes_left` into `last_next` of a drain port (3.86 to 3.96 ns).
+
+| Resource, VARIANT 1 | Run 31 | Run 32 |
+|---|---|---|
+| Logic cells (TRELLIS_COMB) | 4,980 | 5,028 |
+| LUT4 | 3,182 | 3,182 |
+| CCU2C | 430 | 430 |
+| Distributed RAM (TRELLIS_DPR16X4) | 116 | 124 |
+| Flip-flops | 3,356 | 3,335 |
+| DP16KD | 10 | 10 |
+
+The eight added RAM cells hold the restored keys, which replace the 32-bit key register.
+
+With the source of run 32, `make lint` passes (nine checks), the unit benches pass 19 of 19 and spill_drain
+also on seeds 2 and 3, the suites pass 32 of 32 on variant A, 32 of 32 on variant B and 2 of 2 on the golden
+image, and `make drain-depth` passes. The 13 planted faults of `tests/unit/plant_faults.sh` that use the
+spill_drain bench are caught 13 of 13, among them two new ones: a ready that keeps no place (`in_flight < 8`,
+caught by the assertion on the places in use) and a token that ignores the victims in flight (caught by the
+token assertion in the lone-victim flushes).
+
+## Not checked at run 32
+
+Only seeds 1 and 2 were run, and only out of context, so the change has no full-size figure. The seed 1 figures
+of VARIANT 2 before the change are those of run 31 and were not repeated, and its handshake arrival was not
+read. The spill FIFO's own `write_ready` is still five LUT levels from `word_valid`, `write_ready` and the
+synchronized read pointer (5.17 to 5.71 ns). `async_fifo` is also the request and reply FIFO of every MAC port,
+so it was left unchanged to keep the shell netlist. The smallest margin is 0.19 ns on sdram_clk (VARIANT 2
+seed 1), on a spill stage path that the change did not touch. The other planted faults, the four-state runs,
+`make netlist-smoke`, `make mutate`, the drain protocol model and the full-rate runs were not run on this
+source. The model describes the protocol and not the key restore, so it would say nothing about the change.
