@@ -50,7 +50,7 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 | Crossbar and row parser alone above 125 MHz; the crossbar slot of two entries written by push alone routes at 175.07 MHz alone (151.13 MHz with the head and tail slot before it) and is proved equal at its ports to the old slot at eight partitions, with a planted read pointer fault found | `runs/ooc_crossbar.md`, `model/crossbar_equivalence/run.sh`, `runs/crossbar_slot_review.md` |
 | MAC port (rx 177.0, tx 195.6 and core 185.9 MHz on seed 1, with the status counters in LUT RAM, commit bbd7b39), SDRAM lockstep (172.50 MHz, and 174.19 MHz with its two controllers held in boxes 56 rows apart, because every path that leaves a controller now reaches a register through at most one LUT) and register block (132.29 to 133.94 MHz on seeds 1 to 3, with the narrow MAC port buses of commit 1d84103) alone a third above their clocks | `runs/ooc_mac_port.md`, `runs/ooc_shell.md` |
 | Eviction arbiter alone above 125 MHz (141.7 and 151.3 MHz, seeds 1 and 2), with each cache's ready taken straight from the grant register | `runs/ooc_evict_arbiter.md` |
-| Spill writer, rings and drain alone a third above their clocks, both variants, seeds 1 and 2: sdram_clk 171.35 to 178.57 MHz, tx_clk 191.98 to 228.47 MHz, core_clk 164.28 to 172.59 MHz (RTL of commit 21801f3, frame buffers read through the DP16KD output register, spill stage fill flags on their enable and reset) | `runs/ooc_spill_drain.md`, run 26 |
+| Spill writer, rings and drain alone a third above their clocks, both variants, seeds 1 and 2: sdram_clk 172.12 to 188.32 MHz, tx_clk 252.72 to 259.47 MHz, core_clk 167.48 to 173.28 MHz (RTL of commit 6c342fb, key restore with a registered ready and a hash pipeline that never stalls) | `runs/ooc_spill_drain.md`, run 32 |
 | Protocol models of the drain messages and of the cache pipeline, each under five minutes, every planted fault caught; guard proof at full width; proof of the eviction arbiter at its ports (grants, held output, no victim lost, duplicated or reordered, wait of at most 32 cycles), both planted faults caught (run at commit 78fda47) | `make model`, `runs/model_make_model.md`, `runs/model_evict_arbiter.md` |
 | Top-level tests of both variants against the reference model, stream monitors on every internal stream and the drain block-read check: 30 tests per variant pass at commit 333cc27 (clean-clone CI), variant A with its two SDRAM channels one capture clock apart (hot key, distinct keys with PAUSE, overflow, clock loss, bad FCS, each domain reset, mixed 70%, 9,000-byte data and control frames, SDRAM_STATUS with a failed calibration, SOFT_RESET pairs, a flush written into full-rate traffic, every port's counters and configuration registers, one test per review finding) | `make test`, in CI |
 | Line coverage of the RTL over the CI tests of both variants: A 98.5% of 2,914 lines, B 98.5% of 2,917, merged 98.5% of 2,920, against the 90% of a release (`make release-sim` on commit f932eeb, RTL of commit a53b057) | `make release-sim`, `runs/release.md`, `runs/coverage.md` |
@@ -69,7 +69,7 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 
 | Item | State and reason |
 |---|---|
-| Timing closure of the full images | Not met. On the locked flow (shell bound to the golden sites, partition RAMs bound in the RAM rows of their crossbar groups, core kept out of the MAC and SDRAM regions, drain buffers not bound), the best A figure is seed 1 of the ninth series on the RTL of commit 5c72b20: core_clk 97.20 and tx_clk 131.77 MHz met, every receive clock and hold met, sdram_clk 122.49 MHz (-0.16 ns, the drain scheduler's release pick, six LUT levels); seed 2 meets core_clk 102.24 and sdram_clk 127.71 MHz and misses tx_clk at 110.88 MHz (-1.02 ns, the increment carry chain of drain port 3's confirmation window placed 69 rows from its registers). No seed meets all three clocks. Seeds 3 and 4 on commit 50ecae2 missed all three (core_clk 94.48 and 88.90, sdram_clk 109.40 and 123.73, tx_clk 113.55 and 112.11 MHz). Every failing path of that series has one to three LUTs in rows 2 to 20 just east of the MAC region while its registers sit 30 to 70 rows south; the likeliest cause, read from the placements and not tested, is the static placer's legaliser moving core cells that the analytic stage put inside the closed MAC region to random rows (`runs/release_locked.md`, ninth series). These figures were taken on the previous shell; on the shell of the new golden floorplan no A or B run has finished routing (tenth series). Commit 5bd2a5e takes the frame length off two carry chains (seed 3 sdram_clk path), and commit cc8de2d visits one slot per cycle for the release pick (seed 1 sdram_clk path) and times each drain port's confirmation window with an LFSR instead of a carry chain (seed 2 tx_clk path); out of context (run 31 of `runs/ooc_spill_drain.md`) tx_clk and sdram_clk stay a third above their clocks and core_clk of VARIANT 1 reaches 124.95 MHz, 0.003 ns short of its 125 MHz target, in the inverse hash's handshake of seven LUT levels that neither change touched. Neither commit has a full-size figure. Earlier: the eighth series (commit 54d235f) missed tx_clk on every seed in the drain port's byte select, fixed by the byte path of commit 1a308af; core_clk misses in the inverse hash were fixed by its four stages (commit 1a8036a); sdram_clk misses from the staging RAM output were fixed by the RAM output reset (commit 50ecae2, out of context run 29: sdram_clk 182.18, tx_clk 236.74, core_clk 164.58 MHz). B has no routed figure on the locked flow: router1 left 32,389 of 291,508 arcs after 435 minutes (eighth series) and converged more slowly in the ninth (108,877 of 295,326 left after 140 minutes, stopped). What limits it is router1 on a core that fills about 83% of its sites (DR-51). router2 has not converged on any full-size image. B was last routed with the shell free on the RTL of commit 88acc27 (core_clk 85.67, sdram_clk 89.65, tx_clk 97.30 MHz, `runs/pnr_full_size.md`). |
+| Timing closure of the full images | Not met. On the locked flow (shell bound to the golden sites, partition RAMs bound in the RAM rows of their crossbar groups, core kept out of the MAC and SDRAM regions, drain buffers not bound), the best A figure is seed 1 of the ninth series on the RTL of commit 5c72b20: core_clk 97.20 and tx_clk 131.77 MHz met, every receive clock and hold met, sdram_clk 122.49 MHz (-0.16 ns, the drain scheduler's release pick, six LUT levels); seed 2 meets core_clk 102.24 and sdram_clk 127.71 MHz and misses tx_clk at 110.88 MHz (-1.02 ns, the increment carry chain of drain port 3's confirmation window placed 69 rows from its registers). No seed meets all three clocks. Seeds 3 and 4 on commit 50ecae2 missed all three (core_clk 94.48 and 88.90, sdram_clk 109.40 and 123.73, tx_clk 113.55 and 112.11 MHz). Every failing path of that series has one to three LUTs in rows 2 to 20 just east of the MAC region while its registers sit 30 to 70 rows south; the likeliest cause, read from the placements and not tested, is the static placer's legaliser moving core cells that the analytic stage put inside the closed MAC region to random rows (`runs/release_locked.md`, ninth series). These figures were taken on the previous shell; on the shell of the new golden floorplan no A or B run has finished routing (tenth series). Commit 5bd2a5e takes the frame length off two carry chains (seed 3 sdram_clk path), and commit cc8de2d visits one slot per cycle for the release pick (seed 1 sdram_clk path) and times each drain port's confirmation window with an LFSR instead of a carry chain (seed 2 tx_clk path); out of context (run 31 of `runs/ooc_spill_drain.md`) tx_clk and sdram_clk stay a third above their clocks and core_clk of VARIANT 1 reaches 124.95 MHz, 0.003 ns short of its 125 MHz target, in the inverse hash's handshake of seven LUT levels that neither change touched. Commit 6c342fb registers the key restore's ready, and out of context (run 32) every clock meets its target on both variants and seeds 1 and 2, core_clk 167.48 to 173.28 MHz. None of these commits has a full-size figure. Earlier: the eighth series (commit 54d235f) missed tx_clk on every seed in the drain port's byte select, fixed by the byte path of commit 1a308af; core_clk misses in the inverse hash were fixed by its four stages (commit 1a8036a); sdram_clk misses from the staging RAM output were fixed by the RAM output reset (commit 50ecae2, out of context run 29: sdram_clk 182.18, tx_clk 236.74, core_clk 164.58 MHz). B has no routed figure on the locked flow: router1 left 32,389 of 291,508 arcs after 435 minutes (eighth series) and converged more slowly in the ninth (108,877 of 295,326 left after 140 minutes, stopped). What limits it is router1 on a core that fills about 83% of its sites (DR-51). router2 has not converged on any full-size image. B was last routed with the shell free on the RTL of commit 88acc27 (core_clk 85.67, sdram_clk 89.65, tx_clk 97.30 MHz, `runs/pnr_full_size.md`). |
 | Shell regions at full size | `make pnr` places A and B without the shell regions, because with them the static placer's strict legaliser had not finished after 30 minutes on variant A (`runs/pnr_full_size.md`). The release flow needs them only for the golden image, which places in them in about six minutes, and binds A and B to its sites. A split of the MAC region into one box per port stalled the legaliser for 16 minutes and was dropped (`runs/flow_golden_regions.md`). The drain slices of each port match no region rule and fall into the register region. The static placer's analytic stage does not see the regions, and its legaliser left MAC ports spread over the height of the MAC region, so the golden image met on seeds 1 and 2 of the main-line netlist only and on no seed of the netlist with the registered read valid (`runs/golden_read_valid.md`). The golden image now binds each MAC port's six RAMs next to its PHY pins and holds ports 0 and 1 to the MAC region's rows above RAM row 46 and ports 2 and 3 to those below it. It meets every clock and hold on seeds 1 to 4 of both netlists, in about six minutes a seed (`runs/golden_mac_ports.md`). A on four seeds and B on one placed on its shell with about 6% and 4% less wire than on the previous shell, and none had finished routing when the session ended (`runs/release_locked.md`, tenth series), so A and B have no timing figure on it. |
 | Shell placement lock | The static placer aborted (`index < length`, relptr.h) and HeAP moved about 2,000 bound shell cells, because the carry cells that the packer adds at the ends of shell carry chains were not bound and are the roots of their chains. They are now bound under the name of the shell cell they join, and each shell flip-flop is kept on the data input (DI or M) it had in the golden image, since the packer swapped two pairs in A and B and left a DI fed from another slice that router1 could not route. The static placer places the golden image with all 36,600 shell cells on their seed-1 sites on seeds 2 to 4 (`runs/flow_shell_lock.md`). HeAP also stops in its control set check at full size with the shell bound and is no longer used. The lock rests on the packer giving every image the same chain end cells, which the placement check confirms on each routed image; global clock buffers and shell routing are not compared (DR-45). |
 | Shell boundary | `mem_read_data_valid` leaves a shell register that the next value of `core_sdram_reset` also clears, so it is low in the first cycle of a core reset and runs flip-flop to flip-flop; the long path from the `core_sdram_reset` register now ends inside the shell (DR-48, `model/read_valid.sby`). The golden image routes with it on eight seeds (`runs/golden_mac_ports.md`); A and B have no routed figure with it yet. 384 further boundary bits run from a flip-flop into skid logic on the other side, listed in `tests/cases/boundary_nets.txt` (`make boundary`, DR-47). |
