@@ -1070,8 +1070,10 @@ seed 1 with two threads, and ``scripts/port_span.py`` and
        transmit row is one row past the tie between rows 46 and 82 in
        ``bind_drain_buffers``.
      - low
-     - Open. The tables are to be taken from the golden image of the
-       release, and the buffer row of a port from its half.
+     - Made in the floorplan document from the locked runs of the new
+       shell (partition windows of A and B, transmit MAC centres, buffer
+       sites). The buffer row is still chosen by the mean transmit row,
+       not by the port's half.
      - none
    * - DR-79
      - The documents said the port RAMs go to the RAM row nearest the PHY

@@ -127,14 +127,16 @@ Each partition owns eight RAMs, three of its buffer and five of its cache.
 In the locked runs of the release flow (``flow/core_floorplan.py``), crossbar
 group g (partitions 4g to 4g + 3) takes RAM row 22, 46, 70 or 82 in turn, and
 each partition eight sites side by side in column order. The 32 sites of a
-group are the run of free sites of its row nearest the middle of the core,
-which is x 42 to 114 in every row, the register block's RAMs at x 37 and 40 of
-row 46 excepted. In variant B (``MULTIPLIER_BIND_b``), the five multipliers of
+group are the run of free sites of its row nearest the middle of the core.
+On the shell of the golden image on seed 1 that run is x 42 to 114 in rows 22,
+70 and 82. In row 46 it is x 37 to 114 in A and x 44 to 116 in B, which opens
+the SDRAM region, because the register block's RAMs take two sites of that row
+at x 40 and 42. In variant B (``MULTIPLIER_BIND_b``), the five multipliers of
 a partition take the free sites of the multiplier row nearest its RAM row
 (row 10 for group 0, 34 for group 1, 58 for groups 2 and 3) nearest the
-centre of its RAMs, group 2 first. Row 58 has 36 core sites for the 40
-multipliers of groups 2 and 3, so one partition of group 3 is left to the
-placer.
+centre of its RAMs. Groups 2 and 3 share row 58 in pairs of partitions
+(x 31 to 119), its window reaching the sites left of x 37 and those of the
+SDRAM region that B opens.
 
 The core's cells are held to the sites outside the shell regions closed to
 it, ``shell_mac`` and ``shell_sdram`` for A and the golden image and
@@ -147,6 +149,16 @@ core counters, which face the MAC ports and the register block. The free sites
 inside the MAC region (about 43 % of it) are closed to the core, because with
 only the shell bound the placer put cache logic there, far from the cache RAMs.
 
+The static placer's analytic stage sees neither regions nor closed sites, so
+while a locked run is placed every free slice site of the closed regions holds
+a blocker cell (``flow/closed_blockers.py``, ``BLOCK_CLOSED_<image>``). A
+blocker flip-flop next to a shell flip-flop takes that flip-flop's settings and
+its clock, set/reset and clock enable nets, since those are shared within a
+slice or tile. The blockers are removed from the placed netlist before routing
+(``flow/strip_blockers.py``). Without them, core cells spread into the closed
+regions and the legaliser moved them to random sites, some over 100 tiles from
+every cell they connect to.
+
 Each drain port's two frame buffer RAMs are bound to the free RAM sites left
 of x 37 and outside the shell regions (rows 46 and 82) nearest the transmit
 MAC of its port (``DRAIN_BUFFERS_<image>``). The port's logic is left to the
@@ -157,10 +169,10 @@ buffers are placed as follows.
 ====  ====================  =================
 Port  Transmit MAC (x/y)    Frame buffers
 ====  ====================  =================
-0     11/23                 35/46, 33/46
-1     28/11                 31/46, 28/46
-2     30/83                 35/82, 33/82
-3     9/72                  31/82, 28/82
+0     11/33                 35/46, 33/46
+1     30/20                 31/46, 28/46
+2     10/65                 35/82, 33/82
+3     28/69                 31/82, 28/82
 ====  ====================  =================
 
 ==============================  ==========  ===========  =====================

@@ -74,7 +74,7 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 | Shell placement lock | The static placer aborted (`index < length`, relptr.h) and HeAP moved about 2,000 bound shell cells, because the carry cells that the packer adds at the ends of shell carry chains were not bound and are the roots of their chains. They are now bound under the name of the shell cell they join, and each shell flip-flop is kept on the data input (DI or M) it had in the golden image, since the packer swapped two pairs in A and B and left a DI fed from another slice that router1 could not route. The static placer places the golden image with all 36,600 shell cells on their seed-1 sites on seeds 2 to 4 (`runs/flow_shell_lock.md`). HeAP also stops in its control set check at full size with the shell bound and is no longer used. The lock rests on the packer giving every image the same chain end cells, which the placement check confirms on each routed image; global clock buffers and shell routing are not compared (DR-45). |
 | Shell boundary | `mem_read_data_valid` leaves a shell register that the next value of `core_sdram_reset` also clears, so it is low in the first cycle of a core reset and runs flip-flop to flip-flop; the long path from the `core_sdram_reset` register now ends inside the shell (DR-48, `model/read_valid.sby`). The golden image routes with it on eight seeds (`runs/golden_mac_ports.md`); A and B have no routed figure with it yet. 384 further boundary bits run from a flip-flop into skid logic on the other side, listed in `tests/cases/boundary_nets.txt` (`make boundary`, DR-47). |
 | Core floorplan of the locked runs | Open review findings: the core fills about 81% (A) and 83% (B) of its sites, which is the likeliest limit on B's routing (DR-51); boundary routes into the MAC and SDRAM regions are longer and the golden image does not time their core side, which lengthens the DR-48 path (DR-53); `RELEASE_TIME_LIMIT` is not in the stamp of a release run; the eight drain frame buffers share one set of sdram_clk write registers (DR-62). The held data crossing rule compares the launch clock it finds with none that nextpnr names (DR-60). A box of core sites for each drain port's logic kept the static placer's strict legaliser from finishing, and the cause inside the legaliser was not found, so the ports' logic is left to the placer (`runs/release_locked.md`, fifth series). |
-| Golden floorplan checks | `make floorplan` checks each MAC port's RAM row and PHY pin rows against its half and that the halves split the MAC region, and `flow/floorplan.py` fails when a region or half holds more cells of a type than it has sites or a MAC port cell stays in the whole MAC region (DR-76); the stray cell case has not been planted. In every golden run the `rx_reset_request` flip-flops of ports 2 and 3 sit north of row 46 and the ARP crossings span up to 45 rows inside their halves (DR-80). The floorplan document's partition window and drain buffer tables describe the previous shell (DR-78). phy0_rxc has the smallest golden margin (127.42 MHz, seed 2), in port 0's receive logic (DR-79). `scripts/port_span.py` is a reading aid with no limit on far cells (DR-75). |
+| Golden floorplan checks | `make floorplan` checks each MAC port's RAM row and PHY pin rows against its half and that the halves split the MAC region, and `flow/floorplan.py` fails when a region or half holds more cells of a type than it has sites or a MAC port cell stays in the whole MAC region (DR-76); the stray cell case has not been planted. In every golden run the `rx_reset_request` flip-flops of ports 2 and 3 sit north of row 46 and the ARP crossings span up to 45 rows inside their halves (DR-80). A drain port's frame buffer row is chosen by the mean row of its transmit MAC, not by the port's half (DR-78). phy0_rxc has the smallest golden margin (127.42 MHz, seed 2), in port 0's receive logic (DR-79). `scripts/port_span.py` is a reading aid with no limit on far cells (DR-75). |
 | Release checks | No release run has completed. The second, on commit cf63461 from a clean clone, met every clock and hold of the golden image on four seeds with the shell placement, I/O register and crossing checks passing, and its A runs on seeds 2 to 4 and all B runs were stopped while routing (`runs/release.md`). The first, on commit 44f9049, also stopped at B. The flash image of the full images, its read-back and the routed checks of B have never run; the flash image and its read-back check have run on small designs only (`make flash-check`). Fallback after a failed load cannot be tried without a board, and the load time (about 6.4 to 8 s at the default configuration clock) is derived, not measured. Release 1.0 is not named. `make release` checks the golden image's sdram_clk against 131.41 MHz, the higher of 125 MHz x 1.05 = 131.25 MHz and the 131.41 MHz stated for the shell's 5% margin, and a planted 1,000 MHz bar must be reported (DR-81). nextpnr names hold violations only when there are some, so `scripts/check_timing.py` counts hold as met only in a log with the router's finish line and a timing report after it (DR-81). `make model` needs rumur, which `.ci/run` does not install because CI does not run the models. |
 | Netlist runs | No stream monitor runs on a netlist (the modules they bind to are flattened away), variant A runs with the product's `COUNT_LIMIT` so count evictions are not reached, and the block RAM and multiplier models were written for this run and not compared with a vendor model. |
 | Resources above the estimates | After packing, A uses 58,116 and B 59,884 LUT cells (TRELLIS_COMB) of 83,640 against the 51,300 estimate (RTL of commit 88acc27, ninth series), 168 of 208 block RAMs against 148, and B 80 of 156 multipliers (five per cache rather than six). The MACs are about 3,400 cells each against 2,600, and use six RAMs each because a control request is held until its FCS is known and a reply is stored whole. |
