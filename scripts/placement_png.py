@@ -52,6 +52,9 @@ def main(argv):
     cells = load_cells(argv[1])
     tiles = {}
     for name, cell in cells.items():
+        # blockers of a placed netlist hold closed sites only while it is placed
+        if name.startswith("$closed_blocker$"):
+            continue
         if not (0 <= cell["x"] < WIDTH and 0 <= cell["y"] < HEIGHT):
             sys.exit(f"placement_png.py: {name} at {cell['bel']} is off the grid")
         counts = tiles.setdefault((cell["x"], cell["y"]), {})
