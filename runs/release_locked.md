@@ -404,3 +404,21 @@ x 33 to 40 and rows 82 to 88 (the frame buffer RAMs and the transmit side). With
 blocked, the far cells fall by a factor of ten and the wire by another 6%. The first blocker runs of A and B were
 stopped after about 30 minutes of routing to make room for the second version, with 73,607 to 98,100 (A) and
 110,630 (B) arcs left. The run without blockers is routed to the end as the reference.
+
+The golden image was run as `make release` runs it, on commit 4298f79 (seed 1 in the shell regions, seeds 2 to 4
+bound to its sites and placed with every free site of the closed regions blocked). Every clock and hold is met on
+all four seeds, and `scripts/check_shell_placement.py` finds all 36,639 shell cells of seeds 2 to 4 on their
+seed-1 sites. The sdram_clk figures clear the 131.41 MHz bar of `check_timing.py --minimum`.
+
+| Golden seed | core_clk | sdram_clk | tx_clk | rx clocks | Wall time |
+|---|---|---|---|---|---|
+| 1 (regions) | 113.58 | 161.71 | 141.16 | 130.43 to 173.22 | 289 s |
+| 2 | 113.28 | 160.05 | 140.67 | 127.32 to 168.98 | 192 s |
+| 3 | 112.78 | 157.48 | 138.20 | 129.68 to 167.87 | 192 s |
+| 4 | 113.58 | 161.11 | 138.20 | 128.30 to 167.87 | 195 s |
+
+In the two-step flow nextpnr dropped the top-level ports from the routed netlist, and the routed I/O register
+check then found no pad for any pin (0 of 284). `flow/restore_ports.py` (commit 1329c4b) puts them back through
+the net names that the placed and routed netlists share. It was run by hand on these four golden runs, which were
+routed before it existed. After that `make routed-checks-golden` passes, with 284 of 284 I/O registers, 2,375
+crossings in 31 clock pairs, and the planted faults of both checks reported.
