@@ -69,7 +69,7 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 
 | Item | State and reason |
 |---|---|
-| Timing closure of the full images | Not met. On the locked flow (shell bound to the golden sites, partition RAMs bound in the RAM rows of their crossbar groups, core kept out of the MAC and SDRAM regions, drain buffers not bound), the best A figure is seed 1 of the ninth series on the RTL of commit 5c72b20: core_clk 97.20 and tx_clk 131.77 MHz met, every receive clock and hold met, sdram_clk 122.49 MHz (-0.16 ns, the drain scheduler's release pick, six LUT levels); seed 2 meets core_clk 102.24 and sdram_clk 127.71 MHz and misses tx_clk at 110.88 MHz (-1.02 ns, the increment carry chain of drain port 3's confirmation window placed 69 rows from its registers). No seed meets all three clocks. Seeds 3 and 4 on commit 50ecae2 missed all three (core_clk 94.48 and 88.90, sdram_clk 109.40 and 123.73, tx_clk 113.55 and 112.11 MHz). Every failing path of that series has one to three LUTs in rows 2 to 20 just east of the MAC region while its registers sit 30 to 70 rows south; the likeliest cause, read from the placements and not tested, is the static placer's legaliser moving core cells that the analytic stage put inside the closed MAC region to random rows (`runs/release_locked.md`, ninth series). These figures were taken on the previous shell; on the shell of the new golden floorplan no A or B run has finished routing (tenth series). Commit 5bd2a5e takes the frame length off two carry chains (seed 3 sdram_clk path), and commit cc8de2d visits one slot per cycle for the release pick (seed 1 sdram_clk path) and times each drain port's confirmation window with an LFSR instead of a carry chain (seed 2 tx_clk path); out of context (run 31 of `runs/ooc_spill_drain.md`) tx_clk and sdram_clk stay a third above their clocks and core_clk of VARIANT 1 reaches 124.95 MHz, 0.003 ns short of its 125 MHz target, in the inverse hash's handshake of seven LUT levels that neither change touched. Commit 6c342fb registers the key restore's ready, and out of context (run 32) every clock meets its target on both variants and seeds 1 and 2, core_clk 167.48 to 173.28 MHz. None of these commits has a full-size figure. Earlier: the eighth series (commit 54d235f) missed tx_clk on every seed in the drain port's byte select, fixed by the byte path of commit 1a308af; core_clk misses in the inverse hash were fixed by its four stages (commit 1a8036a); sdram_clk misses from the staging RAM output were fixed by the RAM output reset (commit 50ecae2, out of context run 29: sdram_clk 182.18, tx_clk 236.74, core_clk 164.58 MHz). B has no routed figure on the locked flow: router1 left 32,389 of 291,508 arcs after 435 minutes (eighth series) and converged more slowly in the ninth (108,877 of 295,326 left after 140 minutes, stopped). What limits it is router1 on a core that fills about 83% of its sites (DR-51). router2 has not converged on any full-size image. B was last routed with the shell free on the RTL of commit 88acc27 (core_clk 85.67, sdram_clk 89.65, tx_clk 97.30 MHz, `runs/pnr_full_size.md`). |
+| Timing closure of the full images | Not met. The locked flow now blocks every free slice site of the closed shell regions while A and B are placed (`flow/closed_blockers.py`, commit 4298f79), because the static placer counted those sites as room for the core and its legaliser then moved core cells that landed there up to 118 tiles from every cell they connect to. On A seed 1 the cells more than 40 tiles from all their neighbours fell from 111 to 7 and the placed wire from 698,080 to 625,116 (`runs/release_locked.md`, eleventh series, RTL of commit cc8de2d). Routed on that RTL: A seed 2 meets sdram_clk 133.05 and tx_clk 138.72 MHz and misses core_clk at 88.21 MHz (-0.67 ns) through the crossbar slot push, one LUT of which sits 50 rows from the parser registers it joins; A seed 4 meets core_clk 95.28 and tx_clk 141.20 MHz and misses sdram_clk at 98.72 MHz (-2.13 ns) through six LUT levels from the spill stage fill clear via the ring write copy to the memory write slice, spread over rows 28 to 71; A seed 1 without blockers met core_clk 103.01 and tx_clk 137.23 MHz and missed sdram_clk at 97.00 MHz through a release pick LUT placed at row 4. No seed of A meets all three clocks; A seeds 1 and 3 with blockers and A seeds 1 and 2 on the RTL of commit 6c342fb (registered key restore ready) had not finished routing at the end of the session. Hold and every receive clock are met and every shell cell is on its golden site in each finished run. The crossbar slot push has limited core_clk on three seeds now; changing it changes the crossbar architecture and needs a review before it lands, so it is not yet made. The spill stage path has no out of context miss (sdram_clk 172.12 to 188.32 MHz alone, run 32 of `runs/ooc_spill_drain.md`), so its full-size miss comes from the drain being spread over the core. B has no routed figure on the locked flow: B seed 1 with blockers placed with 734,245 of wire (765,575 in the tenth series) and still had 54,820 of about 290,000 arcs left after 220 minutes of routing; what limits it is router1 on a core that fills about 83% of its sites (DR-51). router2 has not converged on any full-size image. B was last routed with the shell free on the RTL of commit 88acc27 (core_clk 85.67, sdram_clk 89.65, tx_clk 97.30 MHz, `runs/pnr_full_size.md`). |
 | Shell regions at full size | `make pnr` places A and B without the shell regions, because with them the static placer's strict legaliser had not finished after 30 minutes on variant A (`runs/pnr_full_size.md`). The release flow needs them only for the golden image, which places in them in about six minutes, and binds A and B to its sites. A split of the MAC region into one box per port stalled the legaliser for 16 minutes and was dropped (`runs/flow_golden_regions.md`). The drain slices of each port match no region rule and fall into the register region. The static placer's analytic stage does not see the regions, and its legaliser left MAC ports spread over the height of the MAC region, so the golden image met on seeds 1 and 2 of the main-line netlist only and on no seed of the netlist with the registered read valid (`runs/golden_read_valid.md`). The golden image now binds each MAC port's six RAMs next to its PHY pins and holds ports 0 and 1 to the MAC region's rows above RAM row 46 and ports 2 and 3 to those below it. It meets every clock and hold on seeds 1 to 4 of both netlists, in about six minutes a seed (`runs/golden_mac_ports.md`). A on four seeds and B on one placed on its shell with about 6% and 4% less wire than on the previous shell, and none had finished routing when the session ended (`runs/release_locked.md`, tenth series), so A and B have no timing figure on it. |
 | Shell placement lock | The static placer aborted (`index < length`, relptr.h) and HeAP moved about 2,000 bound shell cells, because the carry cells that the packer adds at the ends of shell carry chains were not bound and are the roots of their chains. They are now bound under the name of the shell cell they join, and each shell flip-flop is kept on the data input (DI or M) it had in the golden image, since the packer swapped two pairs in A and B and left a DI fed from another slice that router1 could not route. The static placer places the golden image with all 36,600 shell cells on their seed-1 sites on seeds 2 to 4 (`runs/flow_shell_lock.md`). HeAP also stops in its control set check at full size with the shell bound and is no longer used. The lock rests on the packer giving every image the same chain end cells, which the placement check confirms on each routed image; global clock buffers and shell routing are not compared (DR-45). |
 | Shell boundary | `mem_read_data_valid` leaves a shell register that the next value of `core_sdram_reset` also clears, so it is low in the first cycle of a core reset and runs flip-flop to flip-flop; the long path from the `core_sdram_reset` register now ends inside the shell (DR-48, `model/read_valid.sby`). The golden image routes with it on eight seeds (`runs/golden_mac_ports.md`); A and B have no routed figure with it yet. 384 further boundary bits run from a flip-flop into skid logic on the other side, listed in `tests/cases/boundary_nets.txt` (`make boundary`, DR-47). |

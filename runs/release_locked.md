@@ -422,3 +422,16 @@ check then found no pad for any pin (0 of 284). `flow/restore_ports.py` (commit 
 the net names that the placed and routed netlists share. It was run by hand on these four golden runs, which were
 routed before it existed. After that `make routed-checks-golden` passes, with 284 of 284 I/O registers, 2,375
 crossings in 31 clock pairs, and the planted faults of both checks reported.
+
+### Routing of the eleventh series
+
+A was routed on the RTL of commit cc8de2d: on seed 1 without blockers, for reference, and on seeds 1 to 4 with
+every free site blocked. B seeds 1 and 2 were placed with blockers as well. Figures are in MHz, from
+`scripts/check_timing.py` on the routed runs. Routing times are from runs sharing the machine with seven to nine
+others. Hold is met and every shell cell is on its golden site in every finished run.
+
+| Run | core_clk | sdram_clk | tx_clk | rx clocks | Routing | Worst path |
+|---|---|---|---|---|---|---|
+| A, seed 1, no blockers | 103.01 | 97.00 | 137.23 | 134.61 to 172.09 | 168 min | release pick through a LUT at row 4, registers at rows 51 to 53 |
+| A, seed 2 | 88.21 | 133.05 | 138.72 | 133.92 to 171.47 | 180 min | crossbar slot push LUT at row 59, parser registers at rows 3 to 12 |
+| A, seed 4 | 95.28 | 98.72 | 141.20 | 138.66 to 171.50 | 153 min | six LUT levels from the spill stage fill clear through the ring write copy to the memory write slice, rows 28 to 71 |
