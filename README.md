@@ -69,7 +69,7 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 
 | Item | State and reason |
 |---|---|
-| Timing closure of the full images | Not met. The locked flow now blocks every free slice site of the closed shell regions while A and B are placed (`flow/closed_blockers.py`, commit 4298f79), because the static placer counted those sites as room for the core and its legaliser then moved core cells that landed there up to 118 tiles from every cell they connect to. On A seed 1 the cells more than 40 tiles from all their neighbours fell from 111 to 7 and the placed wire from 698,080 to 625,116 (`runs/release_locked.md`, eleventh series, RTL of commit cc8de2d). Routed on that RTL: A seed 2 meets sdram_clk 133.05 and tx_clk 138.72 MHz and misses core_clk at 88.21 MHz (-0.67 ns) through the crossbar slot push, one LUT of which sits 50 rows from the parser registers it joins; A seed 4 meets core_clk 95.28 and tx_clk 141.20 MHz and misses sdram_clk at 98.72 MHz (-2.13 ns) through six LUT levels from the spill stage fill clear via the ring write copy to the memory write slice, spread over rows 28 to 71; A seed 1 without blockers met core_clk 103.01 and tx_clk 137.23 MHz and missed sdram_clk at 97.00 MHz through a release pick LUT placed at row 4. No seed of A meets all three clocks; A seeds 1 and 3 with blockers and A seeds 1 and 2 on the RTL of commit 6c342fb (registered key restore ready) had not finished routing at the end of the session. Hold and every receive clock are met and every shell cell is on its golden site in each finished run. The crossbar slot push has limited core_clk on three seeds now; changing it changes the crossbar architecture and needs a review before it lands, so it is not yet made. The spill stage path has no out of context miss (sdram_clk 172.12 to 188.32 MHz alone, run 32 of `runs/ooc_spill_drain.md`), so its full-size miss comes from the drain being spread over the core. B has no routed figure on the locked flow: B seed 1 with blockers placed with 734,245 of wire (765,575 in the tenth series) and still had 50,528 arcs left after about three hours of routing (A seeds 1 and 3 about 10,000); what limits it is router1 on a core that fills about 83% of its sites (DR-51). router2 has not converged on any full-size image. B was last routed with the shell free on the RTL of commit 88acc27 (core_clk 85.67, sdram_clk 89.65, tx_clk 97.30 MHz, `runs/pnr_full_size.md`). |
+| Timing closure of the full images | Not met. The locked flow now blocks every free slice site of the closed shell regions while A and B are placed (`flow/closed_blockers.py`, commit 4298f79), because the static placer counted those sites as room for the core and its legaliser then moved core cells that landed there up to 118 tiles from every cell they connect to. On A seed 1 the cells more than 40 tiles from all their neighbours fell from 111 to 7 and the placed wire from 698,080 to 625,116 (`runs/release_locked.md`, eleventh series, RTL of commit cc8de2d). Routed on that RTL: A seed 1 meets tx_clk 138.16 MHz and misses core_clk at 88.87 MHz (slot push) and sdram_clk at 121.79 MHz (-0.21 ns, the spill stage path below); A seed 2 meets sdram_clk 133.05 and tx_clk 138.72 MHz and misses core_clk at 88.21 MHz (-0.67 ns) through the crossbar slot push, one LUT of which sits 50 rows from the parser registers it joins; A seed 4 meets core_clk 95.28 and tx_clk 141.20 MHz and misses sdram_clk at 98.72 MHz (-2.13 ns) through six LUT levels from the spill stage fill clear via the ring write copy to the memory write slice, spread over rows 28 to 71; A seed 1 without blockers met core_clk 103.01 and tx_clk 137.23 MHz and missed sdram_clk at 97.00 MHz through a release pick LUT placed at row 4. No seed of A meets all three clocks; A seed 3 with blockers and A seeds 1 and 2 on the RTL of commit 6c342fb (registered key restore ready) had not finished routing at the end of the session. Hold and every receive clock are met and every shell cell is on its golden site in each finished run. The crossbar slot push has limited core_clk on four seeds now; changing it changes the crossbar architecture and needs a review before it lands, so it is not yet made. The spill stage path has no out of context miss (sdram_clk 172.12 to 188.32 MHz alone, run 32 of `runs/ooc_spill_drain.md`), so its full-size miss comes from the drain being spread over the core. B has no routed figure on the locked flow: B seed 1 with blockers placed with 734,245 of wire (765,575 in the tenth series) and still had 50,528 arcs left after about three hours of routing (A seed 3 about 10,000); what limits it is router1 on a core that fills about 83% of its sites (DR-51). router2 has not converged on any full-size image. B was last routed with the shell free on the RTL of commit 88acc27 (core_clk 85.67, sdram_clk 89.65, tx_clk 97.30 MHz, `runs/pnr_full_size.md`). |
 | Shell regions at full size | `make pnr` places A and B without the shell regions, because with them the static placer's strict legaliser had not finished after 30 minutes on variant A (`runs/pnr_full_size.md`). The release flow needs them only for the golden image, which places in them in about six minutes, and binds A and B to its sites. A split of the MAC region into one box per port stalled the legaliser for 16 minutes and was dropped (`runs/flow_golden_regions.md`). The drain slices of each port match no region rule and fall into the register region. The static placer's analytic stage does not see the regions, and its legaliser left MAC ports spread over the height of the MAC region, so the golden image met on seeds 1 and 2 of the main-line netlist only and on no seed of the netlist with the registered read valid (`runs/golden_read_valid.md`). The golden image now binds each MAC port's six RAMs next to its PHY pins and holds ports 0 and 1 to the MAC region's rows above RAM row 46 and ports 2 and 3 to those below it. It meets every clock and hold on seeds 1 to 4 of both netlists, in about six minutes a seed (`runs/golden_mac_ports.md`). A on four seeds and B on one placed on its shell with about 6% and 4% less wire than on the previous shell, and none had finished routing when the session ended (`runs/release_locked.md`, tenth series), so A and B have no timing figure on it. |
 | Shell placement lock | The static placer aborted (`index < length`, relptr.h) and HeAP moved about 2,000 bound shell cells, because the carry cells that the packer adds at the ends of shell carry chains were not bound and are the roots of their chains. They are now bound under the name of the shell cell they join, and each shell flip-flop is kept on the data input (DI or M) it had in the golden image, since the packer swapped two pairs in A and B and left a DI fed from another slice that router1 could not route. The static placer places the golden image with all 36,600 shell cells on their seed-1 sites on seeds 2 to 4 (`runs/flow_shell_lock.md`). HeAP also stops in its control set check at full size with the shell bound and is no longer used. The lock rests on the packer giving every image the same chain end cells, which the placement check confirms on each routed image; global clock buffers and shell routing are not compared (DR-45). |
 | Shell boundary | `mem_read_data_valid` leaves a shell register that the next value of `core_sdram_reset` also clears, so it is low in the first cycle of a core reset and runs flip-flop to flip-flop; the long path from the `core_sdram_reset` register now ends inside the shell (DR-48, `model/read_valid.sby`). The golden image routes with it on eight seeds (`runs/golden_mac_ports.md`); A and B have no routed figure with it yet. 384 further boundary bits run from a flip-flop into skid logic on the other side, listed in `tests/cases/boundary_nets.txt` (`make boundary`, DR-47). |

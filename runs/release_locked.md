@@ -433,10 +433,11 @@ others. Hold is met and every shell cell is on its golden site in every finished
 | Run | core_clk | sdram_clk | tx_clk | rx clocks | Routing | Worst path |
 |---|---|---|---|---|---|---|
 | A, seed 1, no blockers | 103.01 | 97.00 | 137.23 | 134.61 to 172.09 | 168 min | release pick through a LUT at row 4, registers at rows 51 to 53 |
+| A, seed 1 | 88.87 | 121.79 | 138.16 | 133.92 to 171.12 | 200 min | crossbar slot push into port 0's parser (core_clk), spill stage path into the memory write slice (sdram_clk, -0.21 ns) |
 | A, seed 2 | 88.21 | 133.05 | 138.72 | 133.92 to 171.47 | 180 min | crossbar slot push LUT at row 59, parser registers at rows 3 to 12 |
 | A, seed 4 | 95.28 | 98.72 | 141.20 | 138.66 to 171.50 | 153 min | six LUT levels from the spill stage fill clear through the ring write copy to the memory write slice, rows 28 to 71 |
 
-On A seed 2 (the committed seed had not finished), with the ports put back by `flow/restore_ports.py`, the routed I/O
+On A seed 2 (the committed seed finished later), with the ports put back by `flow/restore_ports.py`, the routed I/O
 register check finds 284 of 284 registers in their I/O cells and reports both planted faults. The routed crossing
 check first reported 80 problems. The drain port's `bytes_left` has been loaded from `handover_length` in the same
 cycle and under the same handover strobe as `drain_length` since commit 1a308af, but the crossing list named only
@@ -444,14 +445,14 @@ cycle and under the same handover strobe as `drain_length` since commit 1a308af,
 crossings in 32 clock pairs, 0 problems) and reports each of its four planted faults. No routed crossing check had
 been run on A since that commit.
 
-A seed 1 and seed 3 with blockers, and A seeds 1 and 2 on the RTL of commit 6c342fb (key restore with a
+A seed 3 with blockers, and A seeds 1 and 2 on the RTL of commit 6c342fb (key restore with a
 registered ready, placed at commit b9c43cd with the same blockers), were still routing at the end of the session.
 The placement picture of A seed 2 is `runs/release/placement_a_eleventh.png`.
 
-Three causes remain on A. The crossbar slot push (core_clk, seed 2) was already the limit on two seeds of the
-ninth series. It is computed next to the parsers and fans out to the slot enables of all four crossbar groups,
+Three causes remain on A. The crossbar slot push (core_clk, seeds 1 and 2) was already the limit on two seeds of
+the ninth series. It is computed next to the parsers and fans out to the slot enables of all four crossbar groups,
 whose RAM rows span the core, and a change there alters the crossbar and needs a review first. The spill stage
-path (sdram_clk, seed 4) has six LUT levels from the fill clear through the ring write copy and the ring slot
+path (sdram_clk, seeds 1 and 4) has six LUT levels from the fill clear through the ring write copy and the ring slot
 into the memory write slice. It meets 172 MHz alone, so at full size the issue is the drain spread over 43 rows,
 and registering the ring slot choice would remove three levels. The release pick of the unblocked run is the
 far-cell case that the blockers remove.
