@@ -375,7 +375,7 @@ locked_settings = $(if $(call lock_input,$(1)),$(LOCKED_PLACER_FLAGS) closed:$(c
 
 $(RELEASE)/%/pnr.hash: $(BUILD)/synth/top_$$(firstword $$(subst /, ,$$*)).json $$(call lock_input,$$*) FORCE
 	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(PNR_FLAGS) $(call placer,$*) $(RELEASE_THREADS) router:$(call image_setting,ROUTER,$*) block:$(call image_setting,BLOCK_CLOSED,$*) $(call locked_settings,$*)" $(LPF) flow/constant_inputs.py flow/regions.py \
-	    flow/floorplan.py flow/closed_blockers.py flow/strip_blockers.py flow/restore_ports.py flow/route_settings.py \
+	    flow/floorplan.py flow/closed_blockers.py flow/strip_blockers.py flow/restore_ports.py flow/route_settings.py scripts/routed.py \
 	    flow/clock_constraints.py \
 	    $(if $(call lock_input,$*),flow/lock_shell.py flow/core_floorplan.py flow/partitions.py) $(filter-out FORCE,$^)
 

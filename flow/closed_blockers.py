@@ -22,9 +22,9 @@ import re
 import sys
 
 sys.path.insert(0, "flow")
+sys.path.insert(0, "scripts")
 from regions import contains  # noqa: E402
-
-PREFIX = "$closed_blocker$"
+from routed import BLOCKER_PREFIX  # noqa: E402
 SLICE_SITE = re.compile(r"^X(\d+)/Y(\d+)/SLICE([A-D])\.(K0|K1|FF0|FF1|RAMW)$")
 FLIP_FLOP = {"GSR": "DISABLED", "CEMUX": "CE", "CLKMUX": "CLK", "LSRMUX": "LSR", "REGSET": "RESET",
              "SRMODE": "LSR_OVER_CE"}
@@ -71,7 +71,7 @@ def add_blockers(ctx, sites, models):
     copied = 0
     for name, kind in sites:
         if kind == "TRELLIS_COMB":
-            cell = ctx.createCell(PREFIX + name, "LUT4")
+            cell = ctx.createCell(BLOCKER_PREFIX + name, "LUT4")
             cell.setParam("INIT", "0" * 16)
             for port in "ABCD":
                 cell.addInput(port)
@@ -80,7 +80,7 @@ def add_blockers(ctx, sites, models):
             match = SLICE_SITE.match(name)
             x, y = int(match.group(1)), int(match.group(2))
             model = models.get((x, y, match.group(3)), models.get((x, y)))
-            cell = ctx.createCell(PREFIX + name, "TRELLIS_FF")
+            cell = ctx.createCell(BLOCKER_PREFIX + name, "TRELLIS_FF")
             settings = FLIP_FLOP
             if model is not None:
                 params = ctx.cells[model].params
@@ -93,7 +93,7 @@ def add_blockers(ctx, sites, models):
             if model is not None:
                 for port, info in ctx.cells[model].ports:
                     if port in ("CLK", "LSR", "CE") and info.net is not None:
-                        ctx.connectPort(info.net.name, PREFIX + name, port)
+                        ctx.connectPort(info.net.name, BLOCKER_PREFIX + name, port)
                 copied += 1
         cell.setAttr("BEL", name)
     return copied

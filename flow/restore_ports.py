@@ -5,28 +5,21 @@ nextpnr-ecp5 drops the top-level ports when it routes a placed netlist read
 back with --no-place, and numbers the nets anew. This puts the ports of the
 placed netlist back into the routed one, each bit found through a net name
 that both netlists share, and rewrites ROUTED_JSON in place. Fails on a
-netlist without exactly one top module and on a port bit without such a net.
+netlist without exactly one module and on a port bit without such a net.
 """
 
 import json
 import sys
 
-
-def top_module(netlist, source):
-    tops = [module for module in netlist.get("modules", {}).values()
-            if str(module.get("attributes", {}).get("top", "0")).strip("0") != ""]
-    if len(tops) != 1:
-        sys.exit(f"restore_ports.py: {source}: expected one top module, found {len(tops)}")
-    return tops[0]
+sys.path.insert(0, "scripts")
+from routed import load_json, top_module  # noqa: E402
 
 
 def main(argv):
     if len(argv) != 3:
         sys.exit(__doc__)
-    with open(argv[1]) as handle:
-        placed = top_module(json.load(handle), argv[1])
-    with open(argv[2]) as handle:
-        routed_netlist = json.load(handle)
+    placed = top_module(load_json(argv[1]), argv[1])
+    routed_netlist = load_json(argv[2])
     routed = top_module(routed_netlist, argv[2])
 
     names_of_bit = {}

@@ -5,7 +5,7 @@ Copies a placed netlist written by nextpnr-ecp5 (--no-route --write) without
 the blocker cells of flow/closed_blockers.py, for routing with --no-place.
 A blocker flip-flop may share the clock, set/reset and clock enable nets of
 the shell flip-flops beside it. Fails on any other blocker connection, on a
-netlist without exactly one top module, and, with --require, on a netlist
+netlist without exactly one module, and, with --require, on a netlist
 without blockers. Prints the
 number removed.
 """
@@ -13,17 +13,14 @@ number removed.
 import json
 import sys
 
-PREFIX = "$closed_blocker$"
+sys.path.insert(0, "scripts")
+from routed import BLOCKER_PREFIX, load_json, top_module  # noqa: E402
 
 
-def strip(netlist):
-    tops = [module for module in netlist.get("modules", {}).values()
-            if str(module.get("attributes", {}).get("top", "0")).strip("0") != ""]
-    if len(tops) != 1:
-        raise ValueError(f"expected one top module, found {len(tops)}")
-    cells = tops[0].get("cells", {})
+def strip(netlist, source):
+    cells = top_module(netlist, source).get("cells", {})
     removed = 0
-    for name in [name for name in cells if name.startswith(PREFIX)]:
+    for name in [name for name in cells if name.startswith(BLOCKER_PREFIX)]:
         allowed = ("CLK", "LSR", "CE") if cells[name].get("type") == "TRELLIS_FF" else ()
         connected = [port for port, bits in cells[name].get("connections", {}).items()
                      if bits and port not in allowed]
@@ -41,10 +38,9 @@ def main(argv):
     if len(arguments) != 2:
         sys.exit(__doc__)
     source, target = arguments
-    with open(source) as handle:
-        netlist = json.load(handle)
+    netlist = load_json(source)
     try:
-        removed = strip(netlist)
+        removed = strip(netlist, source)
     except ValueError as error:
         sys.exit(f"strip_blockers.py: {source}: {error}")
     if require and not removed:

@@ -11,11 +11,10 @@ sit in, and fails when more than --limit cells (if given) are beyond it.
 
 import argparse
 import collections
-import json
-import re
 import sys
 
-BEL = re.compile(r"^X(\d+)/Y(\d+)/")
+from routed import BLOCKER_PREFIX, SHELL_PREFIX, placed_pins
+
 FANOUT = 16
 FABRIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "ALU54B")
 STEPS = (5, 10, 20, 40)
@@ -33,38 +32,21 @@ def main():
     parser.add_argument("netlist")
     arguments = parser.parse_args()
 
-    with open(arguments.netlist) as handle:
-        netlist = json.load(handle)
-    tops = [module for module in netlist["modules"].values()
-            if str(module.get("attributes", {}).get("top", "0")).strip("0")]
-    if len(tops) != 1:
-        sys.exit(f"far_cells.py: expected one top module, found {len(tops)}")
-    cells = tops[0]["cells"]
-
+    module, pins = placed_pins(arguments.netlist)
+    cells = module["cells"]
     location = {}
-    pins = collections.defaultdict(list)
-    for name, cell in cells.items():
-        match = BEL.match(str(cell.get("attributes", {}).get("NEXTPNR_BEL", "")))
-        if not match:
-            continue
-        location[name] = (int(match.group(1)), int(match.group(2)))
-        for bits in cell.get("connections", {}).values():
-            for bit in bits:
-                if isinstance(bit, int):
-                    pins[bit].append(name)
-    if not location:
-        sys.exit(f"far_cells.py: no placed cell in {arguments.netlist}")
-
     neighbours = collections.defaultdict(set)
     for members in pins.values():
-        members = set(members)
+        for x, y, name in members:
+            location[name] = (x, y)
+        members = {name for _, _, name in members}
         if 2 <= len(members) <= FANOUT + 1:
             for name in members:
                 neighbours[name] |= members - {name}
 
     distances = {}
     for name, others in neighbours.items():
-        if name.startswith(("u_shell.", "$closed_blocker$")) or cells[name]["type"] not in FABRIC or not others:
+        if name.startswith((SHELL_PREFIX, BLOCKER_PREFIX)) or cells[name]["type"] not in FABRIC or not others:
             continue
         x, y = location[name]
         xs = [location[other][0] for other in others]

@@ -7,7 +7,7 @@ import zlib
 
 sys.path.insert(0, "flow")
 from regions import REGIONS  # noqa: E402
-from routed import SHELL_PREFIX, load_cells  # noqa: E402
+from routed import BLOCKER_PREFIX, SHELL_PREFIX, load_cells  # noqa: E402
 
 SCALE = 4
 WIDTH, HEIGHT = 127, 96
@@ -53,7 +53,7 @@ def main(argv):
     tiles = {}
     for name, cell in cells.items():
         # blockers of a placed netlist hold closed sites only while it is placed
-        if name.startswith("$closed_blocker$"):
+        if name.startswith(BLOCKER_PREFIX):
             continue
         if not (0 <= cell["x"] < WIDTH and 0 <= cell["y"] < HEIGHT):
             sys.exit(f"placement_png.py: {name} at {cell['bel']} is off the grid")

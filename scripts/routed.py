@@ -7,6 +7,9 @@ import sys
 SHELL_PREFIX = "u_shell."
 BEL = re.compile(r"^X(\d+)/Y(\d+)/(\S+)$")
 
+# cells that hold closed sites while a locked run is placed (flow/closed_blockers.py)
+BLOCKER_PREFIX = "$closed_blocker$"
+
 
 def clock_key(name):
     """Net name of a clock as its constraint names it."""
@@ -26,14 +29,18 @@ def load_json(path):
         fail(f"cannot read {path}: {error}")
 
 
-def load_module(path):
-    """Top module of a placed or routed netlist."""
-    design = load_json(path)
+def top_module(design, path):
+    """The one module of a netlist written by nextpnr."""
     modules = design.get("modules")
     if not isinstance(modules, dict) or len(modules) != 1:
-        fail(f"{path}: expected exactly one module in a routed netlist")
+        fail(f"{path}: expected exactly one module in a placed or routed netlist")
     (module,) = modules.values()
     return module
+
+
+def load_module(path):
+    """Top module of a placed or routed netlist."""
+    return top_module(load_json(path), path)
 
 
 def load_cells(path, module=None):
@@ -108,11 +115,7 @@ def flip_flop_inputs(module):
 
 def placed_pins(path):
     """Top module of a placed or routed netlist and its cell pins by net bit: bit -> [(x, y, cell name)]."""
-    design = load_json(path)
-    modules = design.get("modules")
-    if not isinstance(modules, dict) or len(modules) != 1:
-        fail(f"{path}: expected exactly one module in a placed netlist")
-    (module,) = modules.values()
+    module = load_module(path)
     pins = {}
     for name, cell in module.get("cells", {}).items():
         match = BEL.match(cell.get("attributes", {}).get("NEXTPNR_BEL", ""))
