@@ -178,6 +178,42 @@ def bind_drain_buffers(ctx, taken, locations):
               f"{' '.join(f'{site[0]}/{site[1]}' for site in chosen)}")
 
 
+# The two block RAMs of the spill staging memory hold the two halves of
+# each 64-bit word, read together into the memory write slice, so they are
+# bound side by side on the free RAM sites of RAM row STAGING_ROW nearest the
+# SDRAM region (east of the partition windows). Left to the placer, A seed 1
+# of the twelfth locked series put one at 40/22 and the other at 40/70, and
+# sdram_clk missed 125 MHz on the route from the far half to the write
+# slice (-0.13 ns).
+STAGING = re.compile(r"^core\.u_core\.drain\.stage\.staging\.")
+STAGING_ROW = 22
+
+
+def bind_staging(ctx, taken):
+    staging = sorted(name for name, cell in ctx.cells if cell.type == "DP16KD" and STAGING.match(name))
+    if not staging:
+        print("core_floorplan: no spill staging RAMs")
+        return
+    bound = {str(cell.attrs["BEL"]) for _, cell in ctx.cells if "BEL" in cell.attrs}
+    free = []
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) != "DP16KD" or str(bel) in taken or str(bel) in bound:
+            continue
+        if not open_site(ctx, bel) or west_site(ctx, bel):
+            continue
+        location = ctx.getBelLocation(bel)
+        if location.y == STAGING_ROW:
+            free.append((location.x, bel))
+    free.sort(reverse=True)
+    if len(free) < len(staging):
+        raise RuntimeError(f"core_floorplan: row {STAGING_ROW} has {len(free)} free RAM sites, "
+                           f"needs {len(staging)} for the spill staging")
+    chosen = sorted(free[:len(staging)])
+    for name, (_, bel) in zip(staging, chosen):
+        ctx.cells[name].setAttr("BEL", str(bel))
+    print(f"core_floorplan: spill staging RAMs at x {' '.join(str(x) for x, _ in chosen)} of row {STAGING_ROW}")
+
+
 # The regions are built from single sites on the corner tile 0/0, which has
 # none of these sites.
 def constrain_core(ctx, shell_prefix, shell_chain_ends):

@@ -154,7 +154,7 @@ if unplaced or missing:
 # first locked series). The registers region is left open to the core: it
 # sits between the MAC region and the partitions.
 if os.environ.get("CORE_REGION", "1") == "1":
-    from core_floorplan import bind_drain_buffers, bind_multipliers, bind_partition_rams, constrain_core
+    from core_floorplan import bind_drain_buffers, bind_multipliers, bind_partition_rams, bind_staging, constrain_core
     locations = {}
     for bel in ctx.getBels():
         locations[str(bel)] = ctx.getBelLocation(bel)
@@ -163,4 +163,5 @@ if os.environ.get("CORE_REGION", "1") == "1":
     if centres:
         bind_multipliers(ctx, centres, taken)
     bind_drain_buffers(ctx, taken, locations)
+    bind_staging(ctx, taken)
     constrain_core(ctx, SHELL_PREFIX, shell_chain_ends)
