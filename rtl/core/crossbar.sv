@@ -43,18 +43,6 @@ module crossbar
     return index;
   endfunction
 
-  // hold copies
-  // Every group takes its own registered copy of hold, kept apart in
-  // synthesis, so that the flush net ends at four flip-flops instead of the
-  // slot enables. The crossbar therefore closes and opens one cycle after
-  // hold, and a port can still hand over one row in the cycle after it rises.
-  logic [GROUPS-1:0] group_hold;
-
-  for (genvar g = 0; g < GROUPS; g++) begin : g_hold
-    (* keep *)
-    always_ff @(posedge clk) group_hold[g] <= hold;
-  end
-
   // port slots
   // Each port has a two-entry queue at every group, so a port row crosses
   // the die in its own cycle and the slot can still take a row per cycle.
@@ -64,6 +52,7 @@ module crossbar
   // the request vector of the arbiters as a plain register.
   logic [PORTS-1:0][GROUPS-1:0][3:0] slot_request;
   logic [PORTS-1:0][GROUPS-1:0]      slot_full;
+  logic [PORTS-1:0][GROUPS-1:0]      slot_open;
   row_t [PORTS-1:0][GROUPS-1:0]      slot_head;
   logic [PORTS-1:0][GROUPS-1:0]      slot_push, slot_pop;
 
@@ -73,25 +62,34 @@ module crossbar
 
     assign group = in_row[p].hash[3:2];
     assign lane = 4'b0001 << in_row[p].hash[1:0];
-    assign in_ready[p] = !reset && !group_hold[group] && !slot_full[p][group];
+    assign in_ready[p] = !reset && slot_open[p][group];
 
     for (genvar g = 0; g < GROUPS; g++) begin : g_slot
       row_t [1:0]      entry;
       logic [1:0][3:0] entry_lane;
       logic            write_pointer, read_pointer;
       logic            head_valid;
+      logic            full_next;
 
       // The push repeats in_ready for its own group rather than taking it, so
-      // that the slot enables see only this group's full flag and hold copy
-      // and not the other groups' flags through the port's group select.
+      // that the slot enables see only this group's open flag and not the
+      // other groups' flags through the port's group select.
       assign head_valid = slot_request[p][g] != '0;
-      assign slot_push[p][g] = in_valid[p] && group == 2'(g) && !reset && !group_hold[g] && !slot_full[p][g];
+      assign slot_push[p][g] = in_valid[p] && group == 2'(g) && !reset && slot_open[p][g];
       assign slot_head[p][g] = entry[read_pointer];
 
+      always_comb begin
+        full_next = slot_full[p][g];
+        if (reset) full_next = 1'b0;
+        else if (slot_push[p][g] && head_valid && !slot_pop[p][g]) full_next = 1'b1;
+        else if (slot_pop[p][g]) full_next = 1'b0;
+      end
+
       always_ff @(posedge clk) begin
+        slot_full[p][g] <= full_next;
+
         if (reset) begin
           slot_request[p][g] <= '0;
-          slot_full[p][g] <= 1'b0;
           write_pointer <= 1'b0;
           read_pointer <= 1'b0;
         end else begin
@@ -99,13 +97,21 @@ module crossbar
           else if (slot_push[p][g] && (slot_pop[p][g] || !head_valid)) slot_request[p][g] <= lane;
           else if (slot_pop[p][g]) slot_request[p][g] <= '0;
 
-          if (slot_push[p][g] && head_valid && !slot_pop[p][g]) slot_full[p][g] <= 1'b1;
-          else if (slot_pop[p][g]) slot_full[p][g] <= 1'b0;
-
           if (slot_push[p][g]) write_pointer <= !write_pointer;
           if (slot_pop[p][g]) read_pointer <= !read_pointer;
         end
       end
+
+      // open flag
+      // The flag registers !hold and !full_next, so a port's ready selects
+      // among flip-flops that can be placed by the port, and the crossbar
+      // closes and opens one cycle after hold. It loads !hold in reset too,
+      // which keeps it exact in the first cycle after a reset. The next full
+      // flag is written out because synthesis then takes the pop in the last
+      // LUT, one level less than through full_next.
+      (* keep *)
+      always_ff @(posedge clk)
+        slot_open[p][g] <= !hold && (reset || slot_pop[p][g] || !(slot_full[p][g] || slot_push[p][g] && head_valid));
 
       always_ff @(posedge clk) begin
         if (slot_push[p][g]) begin
@@ -197,11 +203,13 @@ module crossbar
 
   always_ff @(posedge clk) begin
     hold_last <= hold;
-    if (!reset && group_hold != {GROUPS{hold_last}})
-      $error("crossbar: hold copies %b one cycle after hold was %b", group_hold, hold_last);
-    for (int p = 0; p < PORTS; p++)
+    for (int p = 0; p < PORTS; p++) begin
       if (!reset && (slot_push[p] != '0) != (in_valid[p] && in_ready[p]))
         $error("crossbar: port %0d pushes %b with handshake %b", p, slot_push[p], in_valid[p] && in_ready[p]);
+      if (!reset && slot_open[p] != ({GROUPS{!hold_last}} & ~slot_full[p]))
+        $error("crossbar: port %0d open flags %b with full flags %b one cycle after hold was %b",
+               p, slot_open[p], slot_full[p], hold_last);
+    end
   end
 `endif
 

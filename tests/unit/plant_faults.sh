@@ -30,16 +30,17 @@ parser_length_any|row_parser|core/row_parser.sv|s#default: length_ok = 1'"'"'b0;
 parser_sequence_early|row_parser|core/row_parser.sv|s#end else if (port_idle) begin#end else if (1'"'"'b1) begin#
 parser_hash_step|row_parser|core/row_parser.sv|s#stage_hash\[2\] <= hash_step_b(stage_hash\[1\]);#stage_hash[2] <= stage_hash[1];#
 crossbar_fixed_priority|crossbar|core/crossbar.sv|s#round_robin(request, last_grant\[Q\])#round_robin(request, 2'"'"'d3)#
-crossbar_hold_ignored|crossbar|core/crossbar.sv|s#!group_hold\[[a-z]*\] \&\& ##
+crossbar_hold_ignored|crossbar|core/crossbar.sv|s#slot_open\[p\]\[g\] <= !hold \&\& #slot_open[p][g] <= #
 crossbar_lost_pop|crossbar|core/crossbar.sv|s# | grant\[4\*g+3\]\[p\];#;#
 crossbar_read_pointer_stuck|crossbar|core/crossbar.sv|s#if (slot_pop\[p\]\[g\]) read_pointer <= !read_pointer;#if (1'"'"'b0) read_pointer <= !read_pointer;#
 crossbar_write_pointer_on_pop|crossbar|core/crossbar.sv|s#if (slot_push\[p\]\[g\]) write_pointer <= !write_pointer;#if (slot_push[p][g] || slot_pop[p][g]) write_pointer <= !write_pointer;#
 crossbar_write_pointer_kept_in_reset|crossbar|core/crossbar.sv|/write_pointer <= 1'"'"'b0;/d
 crossbar_tail_lane_from_head|crossbar|core/crossbar.sv|s#entry_lane\[!read_pointer\]#entry_lane[read_pointer]#
 crossbar_head_at_write_pointer|crossbar|core/crossbar.sv|s#assign slot_head\[p\]\[g\] = entry\[read_pointer\];#assign slot_head[p][g] = entry[!write_pointer];#
-crossbar_full_kept_after_pop|crossbar|core/crossbar.sv|s#else if (slot_pop\[p\]\[g\]) slot_full\[p\]\[g\] <= 1'"'"'b0;#else if (1'"'"'b0) slot_full[p][g] <= 1'"'"'b0;#
-crossbar_full_on_push_and_pop|crossbar|core/crossbar.sv|s#if (slot_push\[p\]\[g\] \&\& head_valid \&\& !slot_pop\[p\]\[g\]) slot_full#if (slot_push[p][g] \&\& head_valid) slot_full#
+crossbar_full_kept_after_pop|crossbar|core/crossbar.sv|s#else if (slot_pop\[p\]\[g\]) full_next = 1'"'"'b0;#else if (1'"'"'b0) full_next = 1'"'"'b0;#
+crossbar_full_on_push_and_pop|crossbar|core/crossbar.sv|s#if (slot_push\[p\]\[g\] \&\& head_valid \&\& !slot_pop\[p\]\[g\]) full_next#if (slot_push[p][g] \&\& head_valid) full_next#
 crossbar_push_and_pop_empties|crossbar|core/crossbar.sv|s#slot_push\[p\]\[g\] \&\& (slot_pop\[p\]\[g\] || !head_valid)#slot_push[p][g] \&\& !head_valid#
+crossbar_open_kept_on_fill|crossbar|core/crossbar.sv|s#!(slot_full\[p\]\[g\] || slot_push\[p\]\[g\] \&\& head_valid)#!slot_full[p][g]#
 drain_unhash_step_skipped|spill_drain|core/spill_unhash.sv|s#stage_value\[2\] <= hash_unstep_b(stage_value\[1\]);#stage_value[2] <= stage_value[1];#
 drain_unhash_no_spare_place|spill_drain|core/spill_unhash.sv|s#in_flight < 4'"'"'(PAYLOAD_DEPTH - 1);#in_flight < 4'"'"'(PAYLOAD_DEPTH);#
 drain_unhash_token_not_idle|spill_drain|core/spill_unhash.sv|s#idle <= payload_write == payload_read \&\& !victim_valid;#idle <= !victim_valid;#

@@ -536,15 +536,16 @@ give.
 | sequence written without waiting for `port_idle` | row_parser | sequence shown before its rows were all in |
 | one hash step skipped | row_parser | wrong row |
 | fixed priority instead of round robin | crossbar | port got less than its quarter of the grants |
-| `hold` ignored by every group | crossbar | `in_ready` high while the delayed hold is high |
+| `hold` ignored by every open flag | crossbar | assertion: open flags differ from the full flags and the hold of the cycle before |
 | a granted row not popped | crossbar | `in_ready` low with one row in the slot |
 | read pointer never toggled | crossbar | row at an output that was not waiting in its slot |
 | write pointer toggled by a pop as well as a push | crossbar | row at an output that was not waiting in its slot |
 | write pointer not reset | crossbar | row at an output that was not waiting in its slot |
 | request reloaded from the popped entry's partition instead of the other entry's | crossbar | partition free with a row for it at the head of a slot |
 | head taken at the inverted write pointer | crossbar | row left before the older row of its slot |
-| full flag not cleared by a pop | crossbar | row at an output that was not waiting in its slot |
-| full flag set by a push in the cycle of a pop | crossbar | `in_ready` low with one row in the slot |
+| full flag not cleared by a pop | crossbar | assertion: open flags differ from the full flags and the hold of the cycle before |
+| full flag set by a push in the cycle of a pop | crossbar | assertion: open flags differ from the full flags and the hold of the cycle before |
+| open flag not cleared by the push that fills the slot | crossbar | assertion: open flags differ from the full flags and the hold of the cycle before |
 | request cleared by a pop in the cycle of a push | crossbar | partition free with a row for it at the head of a slot |
 | one step of H⁻¹ skipped | spill_drain | block holds a key of another partition |
 | key restore ready up to eight victims in flight, with no place kept for the cycle after | spill_drain | victim taken with all eight payload places in use |
