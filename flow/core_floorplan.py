@@ -190,11 +190,16 @@ STAGING_ROW = 22
 
 
 def bind_staging(ctx, taken):
-    staging = sorted(name for name, cell in ctx.cells if cell.type == "DP16KD" and STAGING.match(name))
+    staging, bound = [], set()
+    for name, cell in ctx.cells:
+        if "BEL" in cell.attrs:
+            bound.add(str(cell.attrs["BEL"]))
+        elif cell.type == "DP16KD" and STAGING.match(name):
+            staging.append(name)
+    staging.sort()
     if not staging:
         print("core_floorplan: no spill staging RAMs")
         return
-    bound = {str(cell.attrs["BEL"]) for _, cell in ctx.cells if "BEL" in cell.attrs}
     free = []
     for bel in ctx.getBels():
         if ctx.getBelType(bel) != "DP16KD" or str(bel) in taken or str(bel) in bound:
