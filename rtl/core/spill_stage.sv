@@ -256,7 +256,11 @@ module spill_stage
   assign read_enable = writing && read_word != 5'd24 && (!mem_write_valid || mem_write_ready);
   assign mem_write_data = read_data;
   assign mem_write_last = beat == 5'd23;
-  assign mem_write_address = {write_partition, ring_slot, 5'd0};
+
+  // The block address is registered, so the ring slot lookup ends at a flop.
+  // The partition is chosen three cycles before the writer starts, and its
+  // ring advances only after the block's last beat.
+  always_ff @(posedge clk) mem_write_address <= {write_partition, ring_slot, 5'd0};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -339,6 +343,12 @@ module spill_stage
   end
 
 `ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!reset && mem_write_valid && mem_write_address != {write_partition, ring_slot, 5'd0})
+      $error("spill_stage: block address %h behind partition %0d slot %0d", mem_write_address, write_partition,
+             ring_slot);
+  end
+
   // the registered flag never opens a partition that the direct lookup keeps closed
   always_ff @(posedge clk) begin
     if (!reset && queue_count != 2'd0 && !in_token && queue_open[queue_read] &&
