@@ -456,3 +456,45 @@ path (sdram_clk, seeds 1 and 4) has six LUT levels from the fill clear through t
 into the memory write slice. It meets 172 MHz alone, so at full size the issue is the drain spread over 43 rows,
 and registering the ring slot choice would remove three levels. The release pick of the unblocked run is the
 far-cell case that the blockers remove.
+
+## Twelfth series: the key restore RTL, and the spill staging RAMs
+
+Two runs of the eleventh series finished after the session that started them had ended: A seed 3 (RTL of commit
+cc8de2d, flow of commit 4298f79) and A seed 1 on the RTL of commit 6c342fb (key restore with a registered ready,
+placed at commit b9c43cd). Both place with every free site of the closed regions blocked. Figures in MHz are from
+`scripts/check_timing.py`. Hold, every receive clock and the shell sites are met as in the other runs.
+
+| Run | Wire after placement | Beyond 40 tiles | core_clk | sdram_clk | tx_clk | rx clocks | Place and route |
+|---|---|---|---|---|---|---|---|
+| A, seed 3, RTL cc8de2d | 634,070 | 3 | 91.95 | 123.89 | 141.20 | 135.92 to 171.20 | 209 min |
+| A, seed 1, RTL 6c342fb | 632,090 | 6 | 99.50 | 123.09 | 141.22 | 133.92 to 167.28 | 173 min |
+
+With the key restore of commit 6c342fb, core_clk on seed 1 rises from 88.87 to 99.50 MHz. A seed 3 misses core_clk
+in the crossbar slot push again (five LUT levels between rows 7 and 52, 1.29 ns of logic and 9.58 ns of routing).
+On both runs sdram_clk misses by less than 0.15 ns, in two ways:
+
+```
+A seed 1 (8.12 ns)
+  clk-to-q  4.26  4.26 Source core.u_core.drain.stage.staging.0.0.DOB3
+  routing   3.56  7.83 Net core.u_core.write_data[21] (40,70) -> (59,29)
+  logic     0.18  8.01 ... write_copy_writer.0.3_DO_2_LUT4_A_Z_LUT4_Z_57.F
+  setup     0.00  8.12 Sink core.u_core.mem_write_slice.out_data_TRELLIS_FF_Q_21.DI
+A seed 3 (8.07 ns)
+  write_partition (55,14) -> fill clear LUT (53,14) -> ring write copy LUTs (48,49) -> (68,29)
+  -> ring_slot LUT (74,30) -> mem_write_slice.out_data[78] (74,28), 1.48 ns logic, 6.60 ns routing
+```
+
+In both runs the two block RAMs of the staging memory, which hold the two halves of each word and are read
+together, were placed at 40/22 and 40/70, 48 rows apart, while the rest of the spill stage, the rings and the
+scheduler sit mostly in rows 2 to 31. Two fixes follow:
+
+- Commit c6223f3 (with af4e280) binds both staging RAMs side by side on the free RAM sites of row 22 nearest the
+  SDRAM region (116/22 and 118/22 on A), next to the rings and the controller's write buffer.
+- Commit a265734 registers the block write address in the spill stage, so the ring slot lookup ends at a flop.
+  The partition is chosen three cycles before the writer starts and the ring advances only after the block's
+  last beat, which a simulation assertion checks on every beat (the planted fault `stage_address_not_followed`
+  trips it).
+
+The first release runs with the staging binding stopped in `flow/lock_shell.py`, because the cell map's iterator
+cannot be handed to a generator expression. The lock was then run alone on A, which reports
+`core_floorplan: spill staging RAMs at x 116 118 of row 22`, before the runs were started again.
