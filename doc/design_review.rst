@@ -1108,3 +1108,82 @@ seed 1 with two threads, and ``scripts/port_span.py`` and
      - golden seeds 1 and 2 of the tenth locked series, and
        ``check_timing.py`` with a 999 MHz bar on golden seeds 1 and 2 of the
        eleventh (fails)
+
+Spill staging binding and registered block address
+===================================================
+
+The binding of the two spill staging RAMs in RAM row 22 (``bind_staging``)
+and the registered block write address of the spill stage were read before
+release runs used them, against the floorplan document, the spill and reset
+sections of the specification, ``flow/lock_shell.py``, the closed regions and
+blockers, the spill stage, rings, memory write slice and SDRAM lockstep RTL,
+and the placement logs of the locked runs that bind the RAMs. The spill_drain
+unit bench was run on the RTL and on four planted copies. No placement or
+routing was run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 9 32 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-82
+     - A renamed staging memory in A or B went back to the placer with only a
+       printed line, the number of RAMs was not checked, and the two sites
+       were the two easternmost free sites east of the MAC region, which
+       need not be adjacent or next to the SDRAM region if the shell or the
+       partition windows move.
+     - medium
+     - The binding now requires exactly two unbound staging RAMs in every
+       image with partitions, and binds them to the easternmost run of two
+       adjacent free sites of row 22 east of the partition windows (x 111),
+       failing otherwise. ``make floorplan`` does not yet check that row 22
+       keeps two such sites.
+     - lock run alone on A (116/22 and 118/22), and with the pattern renamed
+       and with 118/22 taken (both stop)
+   * - DR-83
+     - At 116/22 and 118/22 the RAMs sit 40 to 70 columns east of the writer
+       state, rings and scheduler. The read enable and output reset come
+       from the writer and the write slice's ready, so that route may cross
+       the core and back within one cycle, and only the route from the RAM
+       output (4.26 ns clock to output) is sure to get shorter. Sites 116/46
+       and 118/46 lie nearer the middle of the write path.
+     - medium
+     - Open until the routed A runs with the binding are read for the paths
+       that end at the staging clock enable, output reset and address pins.
+     - thirteenth locked series
+   * - DR-84
+     - ``taken`` holds only the shell sites, and the partition, multiplier and
+       buffer bindings do not add theirs, so the staging binding is safe only
+       because it runs last and reads every bound cell itself.
+     - low
+     - The staging binding adds its sites to ``taken`` and fails on a staging
+       RAM that is already bound. The other bindings are unchanged.
+     - lock run alone on A
+   * - DR-85
+     - The floorplan document did not mention the staging binding, and
+       DR-56 counts 12 RAMs left to the placer, now 10.
+     - low
+     - Made in the floorplan document (partition layouts and the table of
+       core sites). DR-56 is left as read at the time.
+     - none (read)
+   * - DR-86
+     - The assertion on the registered address compares it with the
+       expression that feeds it, so a wrong ring slot passes it, and ``!=``
+       lets an unknown address pass in a four-state simulator.
+     - low
+     - The assertion uses ``!==``. A wrong ring slot is caught by the bench's
+       scoreboard (a planted copy with the assertion removed reported 25,371
+       errors). The bench does not compare the first beat's address with its
+       own count of blocks per partition.
+     - spill_drain bench, planted copies
+   * - DR-87
+     - No unit bench reaches ``ring_full``. The rings hold 32,768 blocks and
+       the bench peaks at 75, so the writer's ring-full stall runs only with a
+       planted ten-block ring (22,727 full checks, no error).
+     - low
+     - Open. A ring capacity parameter of the bench is needed.
+     - spill_drain bench with a planted ring size

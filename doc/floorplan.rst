@@ -175,11 +175,22 @@ Port  Transmit MAC (x/y)    Frame buffers
 3     28/69                 31/82, 28/82
 ====  ====================  =================
 
+The two RAMs of the spill staging memory hold the two halves of each staged
+word and are read together into the memory write slice. They are bound to the
+two adjacent free RAM sites of row 22 east of the partition windows, 116/22 and
+118/22 in A and B, next to the SDRAM controller's write buffer at 120/22, at
+the north end of the write path into the SDRAM region and within the rows of
+the rings and the drain scheduler (2 to 31), though 40 to 70 columns east of
+them. Left to the placer they were placed at 40/22 and 40/70 on two seeds of
+A. The golden image has no staging memory.
+
 ==============================  ==========  ===========  =====================
 Core sites in the locked runs   RAM sites   Multipliers  Used by
 ==============================  ==========  ===========  =====================
 x 37 to 115, open               134         102          every core cell
-x 116 to 119, open              8           6            every core cell
+x 116 to 119, open              8           6            every core cell, the
+                                                         spill staging at
+                                                         116/22 and 118/22
 x 0 to 36, RAM and DSP rows     30          48           drain buffers and core
                                                          counters (RAM only)
 ==============================  ==========  ===========  =====================

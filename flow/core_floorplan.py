@@ -1,7 +1,7 @@
 import os
 import re
 
-from partitions import MULTIPLIER, MULTIPLIERS, PER_PARTITION, RAM, ROWS
+from partitions import LAST_X, MULTIPLIER, MULTIPLIERS, PER_PARTITION, RAM, ROWS
 from regions import REGIONS, contains
 
 CORE_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "ALU54B")
@@ -180,42 +180,45 @@ def bind_drain_buffers(ctx, taken, locations):
 
 # The two block RAMs of the spill staging memory hold the two halves of
 # each 64-bit word, read together into the memory write slice, so they are
-# bound side by side on the free RAM sites of RAM row STAGING_ROW nearest the
-# SDRAM region (east of the partition windows). Left to the placer, A seed 1
-# of the twelfth locked series put one at 40/22 and the other at 40/70, and
-# sdram_clk missed 125 MHz on the route from the far half to the write
-# slice (-0.13 ns).
+# bound to adjacent free RAM sites of row STAGING_ROW east of the partition
+# windows, next to the SDRAM region. Left to the placer, A put one at 40/22
+# and the other at 40/70 on two seeds, and sdram_clk missed 125 MHz on the
+# route from the far half to the write slice (-0.13 ns).
 STAGING = re.compile(r"^core\.u_core\.drain\.stage\.staging\.")
+STAGING_RAMS = 2
 STAGING_ROW = 22
 
 
-def bind_staging(ctx, taken):
+def bind_staging(ctx, taken, required):
     staging, bound = [], set()
     for name, cell in ctx.cells:
+        if cell.type == "DP16KD" and STAGING.match(name):
+            staging.append(name)
         if "BEL" in cell.attrs:
             bound.add(str(cell.attrs["BEL"]))
-        elif cell.type == "DP16KD" and STAGING.match(name):
-            staging.append(name)
     staging.sort()
-    if not staging:
+    if not required and not staging:
         print("core_floorplan: no spill staging RAMs")
         return
-    free = []
+    if len(staging) != STAGING_RAMS or any("BEL" in ctx.cells[name].attrs for name in staging):
+        raise RuntimeError(f"core_floorplan: expected {STAGING_RAMS} unbound spill staging RAMs, found {staging}")
+
+    sites = []
     for bel in ctx.getBels():
-        if ctx.getBelType(bel) != "DP16KD" or str(bel) in taken or str(bel) in bound:
-            continue
-        if not open_site(ctx, bel) or west_site(ctx, bel):
-            continue
         location = ctx.getBelLocation(bel)
-        if location.y == STAGING_ROW:
-            free.append((location.x, bel))
-    free.sort(reverse=True)
-    if len(free) < len(staging):
-        raise RuntimeError(f"core_floorplan: row {STAGING_ROW} has {len(free)} free RAM sites, "
-                           f"needs {len(staging)} for the spill staging")
-    chosen = sorted(free[:len(staging)])
+        if ctx.getBelType(bel) == "DP16KD" and location.y == STAGING_ROW:
+            sites.append((location.x, str(bel)))
+    sites.sort()
+    free = [index for index, (x, bel) in enumerate(sites)
+            if x > LAST_X and bel not in taken and bel not in bound and open_site(ctx, bel)]
+    runs = [index for index in free if all(index + k in free for k in range(STAGING_RAMS))]
+    if not runs:
+        raise RuntimeError(f"core_floorplan: no {STAGING_RAMS} adjacent free RAM sites east of x {LAST_X} "
+                           f"in row {STAGING_ROW} for the spill staging")
+    chosen = sites[runs[-1]:runs[-1] + STAGING_RAMS]
     for name, (_, bel) in zip(staging, chosen):
-        ctx.cells[name].setAttr("BEL", str(bel))
+        ctx.cells[name].setAttr("BEL", bel)
+        taken.add(bel)
     print(f"core_floorplan: spill staging RAMs at x {' '.join(str(x) for x, _ in chosen)} of row {STAGING_ROW}")
 
 

@@ -163,5 +163,5 @@ if os.environ.get("CORE_REGION", "1") == "1":
     if centres:
         bind_multipliers(ctx, centres, taken)
     bind_drain_buffers(ctx, taken, locations)
-    bind_staging(ctx, taken)
+    bind_staging(ctx, taken, required=bool(centres))
     constrain_core(ctx, SHELL_PREFIX, shell_chain_ends)

@@ -344,7 +344,7 @@ module spill_stage
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (!reset && mem_write_valid && mem_write_address != {write_partition, ring_slot, 5'd0})
+    if (!reset && mem_write_valid && mem_write_address !== {write_partition, ring_slot, 5'd0})
       $error("spill_stage: block address %h behind partition %0d slot %0d", mem_write_address, write_partition,
              ring_slot);
   end
