@@ -1187,3 +1187,75 @@ routing was run for the review.
      - low
      - Open. A ring capacity parameter of the bench is needed.
      - spill_drain bench with a planted ring size
+
+Crossbar open flags
+===================
+
+The open flags that replaced the crossbar's hold copies were read before the
+merge against the specification's crossbar, flush and reset sections, the
+flush control, the parsers and their output slices, the flush barrier
+assertions of the core, the equivalence proof and the unit bench. The proofs
+against commits b1e038c and c6223f3 were run again at eight partitions with
+their three planted faults, the two crossbar benches and the 12 crossbar
+faults were run, four planted RTL copies were tried on the benches, and a
+separate lockstep simulation compared the crossbars of commit c6223f3 and of
+the change at 16 partitions. No placement was run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 9 32 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-88
+     - The flag's input comes from the group's arbiters (grant to pop, five
+       LUT levels) and from the port's valid and hash through the push, and
+       its output goes to the port's ready select and to the push enables of
+       the slot's entries. It cannot sit near both, so the worst core_clk
+       path may move to the flag input, as the first form of the flag did
+       out of context (159.36 MHz). Group 3's slots are about 74 rows from
+       port 0's output slice.
+     - medium
+     - Open until A is routed at full size with the change on the committed
+       seed and another.
+     - thirteenth locked series
+   * - DR-89
+     - A flag set to 1 during reset whatever hold is would be wrong only in
+       the first cycle after a reset whose last cycle had hold high. Both
+       unit benches miss it, because their random hold is off during reset.
+       In the product hold and the crossbar reset come from copies of one
+       core reset of at least 16 cycles.
+     - low
+     - The equivalence proof holds this fault among its planted ones and
+       finds it at step 1. A planted fault without the reset term is added to
+       the unit faults (``crossbar_open_without_reset``, caught). The bench's
+       hold is still off in reset.
+     - ``model/crossbar_equivalence/run.sh``, ``tests/unit/plant_faults.sh``
+   * - DR-90
+     - The open flag assertion used ``!=``, so an unknown flag passes in a
+       four-state simulator.
+     - low
+     - It uses ``!==``.
+     - unit benches ``crossbar`` and ``crossbar_random_start``
+   * - DR-91
+     - The proofs run at eight partitions, where ``hash[3]`` is tied and
+       groups 2 and 3 of the ready select are never chosen. The flag equals
+       the previous hold and the slot's full flag in each slot whatever the
+       number of groups, so the claim carries by that argument, not by proof.
+     - low
+     - Open. A 2,000,000-cycle lockstep simulation at 16 partitions on two
+       seeds gave no mismatch, and the miter at 16 partitions was stopped
+       undecided after 15 minutes.
+     - lockstep simulation (outside the repository)
+   * - DR-92
+     - The specification, the verification document, the flush control and
+       parser comments, the README and DR-33 and DR-37 described the
+       crossbar's hold copies, which are gone.
+     - low
+     - Made in the specification, the verification document, the comments
+       and the README. DR-33 and DR-37 are left as read at the time, and
+       their hold copy is now the open flag.
+     - none (read)

@@ -768,8 +768,10 @@ split between the two runs. Run offsets restart at 0 for the next run. The flush
 is complete for the host when ``FLUSH`` bit 1 is set and a marker has arrived
 from every port that was up.
 
-Each crossbar group and each parser acts on its own registered copy of the flush
-control's hold. The crossbar therefore closes and reopens, and the parsers stop
+Each parser acts on its own registered copy of the flush control's hold, and the
+crossbar on the open flag that each port keeps for each group, which registers
+hold together with the slot's next full flag. The crossbar therefore closes and
+reopens, and the parsers stop
 and resume starting frames, exactly one core_clk cycle after the flush control
 raises or lowers hold, and every port can still hand one row to the crossbar in
 that first cycle. Such a row belongs to the run being flushed. The wait of step 2

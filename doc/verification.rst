@@ -284,8 +284,9 @@ Module                                    Streams
 The core checks the flush barrier itself in simulation. A row may enter the
 crossbar while the flush control holds it closed only in the first cycle of the
 hold, no row may enter after the close wait has ended, and no row may be left
-between the crossbar and the caches when the walkers start. The crossbar and the
-parsers check that each copy of the hold follows it by one cycle. A breach stops
+between the crossbar and the caches when the walkers start. The parsers check that
+each copy of the hold follows it by one cycle, and the crossbar that each open
+flag equals the hold of the previous cycle and the slot's full flag combined. A breach stops
 the simulation, which fails the test.
 
 Two probes are bound to the core as well. One fails the test on a register

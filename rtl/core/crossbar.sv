@@ -206,7 +206,7 @@ module crossbar
     for (int p = 0; p < PORTS; p++) begin
       if (!reset && (slot_push[p] != '0) != (in_valid[p] && in_ready[p]))
         $error("crossbar: port %0d pushes %b with handshake %b", p, slot_push[p], in_valid[p] && in_ready[p]);
-      if (!reset && slot_open[p] != ({GROUPS{!hold_last}} & ~slot_full[p]))
+      if (!reset && slot_open[p] !== ({GROUPS{!hold_last}} & ~slot_full[p]))
         $error("crossbar: port %0d open flags %b with full flags %b one cycle after hold was %b",
                p, slot_open[p], slot_full[p], hold_last);
     end

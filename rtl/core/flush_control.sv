@@ -26,7 +26,7 @@ module flush_control
   // This covers the cycles before flush_busy rises after flush_start and a
   // victim that reaches victim_valid a few cycles after flush_busy falls.
   // It also covers the row that the crossbar can take in the cycle after hold
-  // rises, because its copies of hold are one cycle late. That row clears
+  // rises, because its open flags see hold one cycle late. That row clears
   // rows_landed two cycles later, when quiet has counted to two at most.
   // The spill side is taken as done on a rising edge of flush_done, which
   // works for a pulse and for a level that start clears.
@@ -69,7 +69,7 @@ module flush_control
   // hold and busy
   // Both registers have the same next state and are kept so that synthesis
   // does not merge them, which would put the register block on the net that
-  // feeds the crossbar and parser copies of hold.
+  // feeds the crossbar open flags and the parser copies of hold.
   (* keep *)
   always_ff @(posedge clk) begin
     if (reset) hold <= 1'b0;

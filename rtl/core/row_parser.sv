@@ -74,8 +74,8 @@ module row_parser
 
   // hold copy
   // A registered copy of hold sits with each parser, kept apart in synthesis
-  // like the crossbar's, so a frame can still start in the cycle after hold
-  // rises. Its rows then wait for the crossbar to reopen.
+  // like the crossbar's open flags, so a frame can still start in the cycle
+  // after hold rises. Its rows then wait for the crossbar to reopen.
   logic hold_copy;
 
   (* keep *)
