@@ -22,7 +22,7 @@ The reference manual is in `doc/`:
 | `doc/clocks_resets.rst` | clock sources and constraints, the PLL, every reset with its synchronizer and release order |
 | `doc/interface_budget.rst` | RGMII and SDRAM timing budgets, assumed figures marked |
 | `doc/floorplan.rst` | shell regions, partition layouts, the RAM and multiplier sites around them, placement pictures |
-| `doc/design_review.rst` | review findings DR-01 to DR-81 with their fixes and tests |
+| `doc/design_review.rst` | review findings DR-01 to DR-92 with their fixes and tests |
 | `doc/verification.rst` | testbench, every test and the finding or requirement it covers |
 
 Source: `rtl/common` (package and clock-crossing primitives), `rtl/shell` (MACs, SDRAM, register block, clocks
@@ -92,7 +92,7 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 | Interface timing | RGMII and SDRAM budgets rest on assumed figures (`doc/interface_budget.rst`); nextpnr does not time I/O paths. |
 | Counter banks | Core and port counters are kept in RAM and visited in turn, so a read can lag its events by up to 60 (core) or 16 (port) core_clk cycles, as documented. The port banks' read address comes straight from the register block's `status_select` in all four ports; this path had no failing endpoint in the routed images of the ninth series but was not timed alone. The core bank's block RAM read path meets 125 MHz alone (135.72 and 136.22 MHz, `runs/ooc_core_registers.md`). The `register_bus` bench presets counts by writing the bank's memories by hierarchical name. A port counter whose event toggle sat at 1 when the shell registers were reset counted one event after the reset, because the synchronizer was cleared and the toggle source was not. `test_port_counters_board_reset` failed on it in both variants (all 44 crossing port counters one too high after the board reset); the toggles are now synchronized and compared without reset, and the test passes in both. |
 | SDRAM I/O register start values | DQ released and INHIBIT from configuration rest on the start value of each I/O register (`REGSET`). The routed I/O register check found every one in its I/O cell and in the configuration of the golden image and of A (release run of commit 44f9049), but B has not been checked. These cells have GSR disabled, and that configuration loads `REGSET` into such a cell is not checked. The testbench simulator starts the enable register at 0, so the bench checks the release from the first sdram_clk edge. |
-| Flush hold copies | The crossbar and parsers see the flush hold one cycle late. That the close wait still covers the extra row is argued and checked by simulation assertions and `test_flush_mid_traffic`, not proved, and whether that test takes a row in the late cycle depends on its seed. The next path of the crossbar, from the parser outputs to every group's slot enables, is not timed out of context. |
+| Flush hold copies | The parsers see the flush hold one cycle late through their hold copies, and the crossbar through the open flag that each port keeps for each group (merged at commit bf5695c, proved equal at its ports to the crossbar before it at eight partitions, DR-88 to DR-92). That the close wait still covers the extra row is argued and checked by simulation assertions and `test_flush_mid_traffic`, not proved, and whether that test takes a row in the late cycle depends on its seed. The next path of the crossbar, from the parser outputs to every group's slot enables, is not timed out of context. |
 | Spill stage fill state | The change that put the fill state on its flops' enables is argued to keep the stage cycle for cycle and passes the tests; a bounded equivalence check was stopped after 14 cycles and decides nothing (`runs/ooc_spill_drain.md`, run 26). |
 | Port register test | `test_port_registers` compares counters as increases from a snapshot, never moves `TX_PAUSE_FRAMES`, cannot tell `RX_CONTROL_FRAMES` from `TX_CONTROL_FRAMES` (they always rise together), bounds `RX_FIFO_PEAK` only, and does not reach drops for a full FIFO or request store or RX_ER. The top-level suite writes only some configuration fields of port 2, so the check of each port's configuration copy sees most fields at their reset values there; the `register_bus` unit bench writes every field. |
 
