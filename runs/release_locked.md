@@ -498,3 +498,23 @@ scheduler sit mostly in rows 2 to 31. Two fixes follow:
 The first release runs with the staging binding stopped in `flow/lock_shell.py`, because the cell map's iterator
 cannot be handed to a generator expression. The lock was then run alone on A, which reports
 `core_floorplan: spill staging RAMs at x 116 118 of row 22`, before the runs were started again.
+
+### Where B's routing is congested
+
+B seed 1 of the eleventh series (blocker-stripped placement) was routed with router2 for its congestion maps
+(`--router2-heatmap`), only to see where the overuse lies, and stopped after seven iterations with 47,340 wires
+still overused. Of the 96,338 overuse counts of iteration 7, 87% lie in columns x 64 to 119 (67% in rows 0 to 63
+of those columns), 5.6% in x 37 to 63, 2.8% in the MAC region's columns and 4.3% from x 120 on. The placed cells
+(LUT and flip-flop) show why:
+
+| Columns | LUT and flip-flop cells | Largest users |
+|---|---|---|
+| 0 to 36 | 28,669 | MAC ports (27,358) |
+| 37 to 63 | 21,694 | partitions (9,485), drain (5,895), core registers (1,762) |
+| 64 to 119 | 61,517 | partitions (39,911), crossbar (9,907), parsers (3,380), eviction arbiter (2,597) |
+| 120 on | 5,844 | partitions (2,091), SDRAM controllers, parsers (910) |
+
+Outside the MAC region, columns 64 to 119 fill 81% of their LUT and flip-flop sites (61,517 of 76,160) and columns 37 to 63 fill 59% (21,694 of 36,720), so B's routing
+is limited by the crossbar and three of the four partitions of each group crowding the east half of the core, not
+by the core as a whole. The partition windows take x 42 to 114 and each group's crossbar logic follows the middle
+of its row. Moving the windows or the crossbar west is the next lead for B. It has not been tried.
