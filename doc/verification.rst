@@ -287,7 +287,11 @@ hold, no row may enter after the close wait has ended, and no row may be left
 between the crossbar and the caches when the walkers start. The parsers check that
 each copy of the hold follows it by one cycle, and the crossbar that each open
 flag equals the hold of the previous cycle and the slot's full flag combined. A breach stops
-the simulation, which fails the test.
+the simulation, which fails the test. The unit benches ``crossbar`` and
+``crossbar_random_start`` check the same one-cycle delay at the crossbar's ports.
+They toggle ``hold`` at random through resets of one to six cycles, and
+``in_ready`` in the first cycle after a reset must follow the hold of the last
+reset cycle (``tests/unit/README.md``).
 
 Two probes are bound to the core as well. One fails the test on a register
 request during ``core_reset`` and measures the core_clk cycles from the end of a

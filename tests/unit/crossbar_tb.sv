@@ -53,6 +53,8 @@ module crossbar_tb;
   int         hold_left = 0;
   longint     hold_pulses = 0;
   longint     rows_before_seen = 0;
+  longint     last_reset_rises = 0;
+  longint     last_reset_falls = 0;
 
   // slot model
   // A port keeps at most two rows for the four partitions of a group. A row
@@ -72,7 +74,8 @@ module crossbar_tb;
   localparam int HOLD_REFUSED = 9;
   localparam int RESET_ONE = 10;
   localparam int RESET_FULL = 11;
-  localparam int CASES = 12;
+  localparam int RESET_HOLD = 12;
+  localparam int CASES = 13;
 
   string case_name[CASES] = '{
     "empty, push",
@@ -86,7 +89,8 @@ module crossbar_tb;
     "pop while hold is seen",
     "row refused by hold with room",
     "reset with one row",
-    "reset with two rows"
+    "reset with two rows",
+    "hold high in the last reset cycle"
   };
 
   row_t                  slot[PORTS][GROUPS][$];
@@ -191,8 +195,11 @@ module crossbar_tb;
 
     // a port takes a row whenever the slot of its group has room
     if (!in_reset) begin
+      if (reset_before && hold_history[1] && !hold_history[2]) last_reset_rises++;
+      if (reset_before && !hold_history[1] && hold_history[2]) last_reset_falls++;
       for (int p = 0; p < PORTS; p++) begin
         group = int'(in_row[p].hash[3:2]);
+        if (reset_before && hold_history[1]) slot_cases[p][group][RESET_HOLD]++;
         if (in_ready[p] !== (!hold_seen && slot[p][group].size() < 2))
           fail($sformatf("port %0d in_ready %b with %0d rows in its slot at group %0d and hold delayed by %0d %b", p,
                          in_ready[p], slot[p][group].size(), group, hold_delay, hold_seen));
@@ -262,6 +269,7 @@ module crossbar_tb;
     in_reset = reset;
     hold_history = {hold_history[6:0], hold};
     hold_seen = hold_history[hold_delay];
+    step_hold(reset_cycles > 0);
     if (reset_cycles > 0) begin
       reset <= 1'b1;
       reset_cycles--;
@@ -279,6 +287,7 @@ module crossbar_tb;
       foreach (inside_count[p]) inside_count[p] = 0;
       foreach (empty_since[p]) empty_since[p] = edges;
       in_valid <= '0;
+      for (int p = 0; p < PORTS; p++) in_row[p] <= make_row(p);
       out_ready <= '0;
     end else begin
       reset_edges = 0;
@@ -346,24 +355,37 @@ module crossbar_tb;
   end
 
   // random hold, pulses of one cycle included
-  always @(posedge clk) begin
-    if (random_hold && !reset) begin
-      if (hold_left > 0) begin
-        hold_left--;
-      end else if (hold) begin
-        hold <= 1'b0;
-        hold_left = chance(30) ? 0 : random_range(1, 40);
-      end else begin
-        hold <= 1'b1;
-        hold_pulses++;
-        case (random_range(0, 3))
-          0: hold_left = 0;
-          1: hold_left = random_range(1, 3);
-          default: hold_left = random_range(4, 60);
-        endcase
-      end
+  // Hold is drawn afresh for every reset cycle, because pulses of tens of
+  // cycles would seldom change it in the last cycle of a short reset. It is
+  // stepped from the main clock block, which alone knows the next reset.
+  task automatic step_hold(input bit reset_next);
+    if (!random_hold) return;
+    if (reset_next) begin
+      hold <= chance(50);
+      hold_left = random_range(0, 3);
+    end else if (hold_left > 0) begin
+      hold_left--;
+    end else if (hold) begin
+      hold <= 1'b0;
+      hold_left = chance(30) ? 0 : random_range(1, 40);
+    end else begin
+      hold <= 1'b1;
+      hold_pulses++;
+      case (random_range(0, 3))
+        0: hold_left = 0;
+        1: hold_left = random_range(1, 3);
+        default: hold_left = random_range(4, 60);
+      endcase
     end
-  end
+  endtask
+
+  task automatic stop_hold();
+    random_hold = 1'b0;
+    @(posedge clk);
+    hold <= 1'b0;
+    hold_left = 0;
+    run(8);
+  endtask
 
   // rows inside are counted from the edge that takes them to the edge that
   // hands them on, and port_idle is sampled at the same edges
@@ -496,38 +518,43 @@ module crossbar_tb;
       ready_percent = ready_percent_list[i];
       random_hold = 1'b1;
       run(4000);
-      random_hold = 1'b0;
-      @(posedge clk);
-      hold <= 1'b0;
-      hold_left = 0;
-      run(8);
+      stop_hold();
       drain("random hold");
     end
 
-    // resets in mid-traffic
+    // resets in mid-traffic, hold at random through them
     valid_percent = 80;
     ready_percent = 60;
+    random_hold = 1'b1;
     repeat (10) begin
       pattern = random_range(0, 4);
       run(random_range(20, 600));
       reset_now(random_range(1, 6));
       run(random_range(50, 400));
     end
+    stop_hold();
     drain("resets");
 
     // short resets with the slots filled by slow outputs
     valid_percent = 95;
     ready_percent = 20;
-    repeat (200) begin
+    random_hold = 1'b1;
+    repeat (400) begin
       pattern = chance(50) ? UNIFORM : SKEWED;
       run(random_range(10, 120));
       reset_now(random_range(1, 3));
     end
+    stop_hold();
     drain("resets with full slots");
 
     report_slots();
+    if (last_reset_rises == 0 || last_reset_falls == 0)
+      fail($sformatf("hold rose in the last reset cycle %0d times and fell %0d times", last_reset_rises,
+                     last_reset_falls));
     $display("crossbar_tb: hold delayed by %0d, %0d random hold pulses, %0d rows taken while hold was high and not yet seen",
              hold_delay, hold_pulses, rows_before_seen);
+    $display("crossbar_tb: hold rose in the last reset cycle %0d times and fell %0d times", last_reset_rises,
+             last_reset_falls);
     $display("crossbar_tb: %0d rows in, %0d out", rows_in, rows_out);
     finish("crossbar");
   end

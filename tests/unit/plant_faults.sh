@@ -42,6 +42,7 @@ crossbar_full_on_push_and_pop|crossbar|core/crossbar.sv|s#if (slot_push\[p\]\[g\
 crossbar_push_and_pop_empties|crossbar|core/crossbar.sv|s#slot_push\[p\]\[g\] \&\& (slot_pop\[p\]\[g\] || !head_valid)#slot_push[p][g] \&\& !head_valid#
 crossbar_open_kept_on_fill|crossbar|core/crossbar.sv|s#!(slot_full\[p\]\[g\] || slot_push\[p\]\[g\] \&\& head_valid)#!slot_full[p][g]#
 crossbar_open_without_reset|crossbar|core/crossbar.sv|s#!hold \&\& (reset || slot_pop#!hold \&\& (slot_pop#
+crossbar_open_in_reset|crossbar|core/crossbar.sv|s#slot_open\[p\]\[g\] <= !hold \&\& (reset || slot_pop#slot_open[p][g] <= reset || !hold \&\& (slot_pop#
 drain_unhash_step_skipped|spill_drain|core/spill_unhash.sv|s#stage_value\[2\] <= hash_unstep_b(stage_value\[1\]);#stage_value[2] <= stage_value[1];#
 drain_unhash_no_spare_place|spill_drain|core/spill_unhash.sv|s#in_flight < 4'"'"'(PAYLOAD_DEPTH - 1);#in_flight < 4'"'"'(PAYLOAD_DEPTH);#
 drain_unhash_token_not_idle|spill_drain|core/spill_unhash.sv|s#idle <= payload_write == payload_read \&\& !victim_valid;#idle <= !victim_valid;#

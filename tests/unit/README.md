@@ -211,8 +211,13 @@ the fall of `hold`, and one that acts later fails at the rise. Five holds of 40
 cycles or more test that the rows inside leave within 40 cycles. Then `hold`
 is toggled at random for 4,000 cycles at each output ready rate, high for one
 cycle in a quarter of the pulses, and every row taken must still leave exactly
-once. `hold` is kept low around resets, so the delayed hold across a reset is not
-checked.
+once. `hold` is toggled in the same way through both reset phases and is drawn
+again for every reset cycle, so it rises and falls in the last cycle of resets
+of one cycle and of several. In the first cycle after a reset every `in_ready`
+must follow the `hold` of the last reset cycle. A copy of the crossbar whose
+open flags are set in reset whatever `hold` is, with its own flag assertion
+taken out, fails both crossbar benches at the first reset that ends with `hold`
+high (`in_ready` high with the slot empty and the delayed hold high).
 
 The RTL of commit 6ae1a32 acts on `hold` in the same cycle, so the bench fails
 on it with the default and passes with `+hold_delay=0`. Copies of that RTL with
@@ -235,28 +240,35 @@ new rows at the outputs. The model fails the bench when
 
 The model counts the cases below at every slot and prints them at the end. The
 bench fails when any case is missing at any of the 16 slots. A short reset
-phase (200 resets of 1 to 3 cycles at 95% input and 20% output ready) fills the
+phase (400 resets of 1 to 3 cycles at 95% input and 20% output ready) fills the
 slots before each reset. Without it, seed 1 reaches a reset with two rows at
-only 4 of the 16 slots, and the bench fails on the missing cases.
+only 6 of the 16 slots, and the bench fails on the missing cases. The random
+`hold` keeps the inputs closed for much of the phase, and with 200 resets seed 1
+reaches a reset with two rows only 4 times at its rarest slot. The bench also
+fails when `hold` never rose or never fell in the last cycle of a reset.
 
 | Case | Seed 1, fewest at a slot | Seed 1, all slots |
 |---|---|---|
-| empty, push | 2,226 | 39,526 |
-| one row, push | 693 | 19,692 |
-| one row, pop | 2,173 | 38,299 |
-| one row, push and pop | 602 | 23,936 |
-| full, pop, both rows to one partition | 387 | 13,698 |
-| full, pop, rows to two partitions | 263 | 5,217 |
-| full, pop, row offered and refused | 479 | 14,987 |
-| full, no pop, row offered and refused | 1,079 | 71,585 |
-| pop while hold is seen | 60 | 1,701 |
-| row refused by hold with room | 978 | 28,393 |
-| reset with one row | 22 | 450 |
-| reset with two rows | 17 | 777 |
+| empty, push | 2,239 | 40,371 |
+| one row, push | 293 | 17,816 |
+| one row, pop | 2,189 | 38,996 |
+| one row, push and pop | 518 | 22,477 |
+| full, pop, both rows to one partition | 55 | 12,602 |
+| full, pop, rows to two partitions | 215 | 4,420 |
+| full, pop, row offered and refused | 134 | 13,562 |
+| full, no pop, row offered and refused | 645 | 65,225 |
+| pop while hold is seen | 256 | 6,168 |
+| row refused by hold with room | 3,207 | 90,488 |
+| reset with one row | 22 | 581 |
+| reset with two rows | 16 | 794 |
+| hold high in the last reset cycle | 25 | 820 |
 
-With seeds 2 to 20 the bench passes and the rarest case has 13 to 20 events at
-its slot. The bench also passes on the slot of commit b1e038c, with a head and a
-tail register, so its rules hold for either slot.
+The last case is counted at the slot of the group that a port's row selects in
+the first cycle after the reset, whose `in_ready` is then checked. With seed 1
+`hold` rises in the last reset cycle 98 times and falls 97 times. With seeds 2
+to 20 the bench passes and the rarest case has 11 to 21 events at its slot. The
+bench also passes on the slot of commit b1e038c, with a head and a tail
+register, so its rules hold for either slot.
 
 `crossbar_random_start` runs the same bench built with `--x-initial unique` and
 run with `+verilator+rand+reset+2`, so that the registers of the crossbar start
@@ -546,6 +558,8 @@ give.
 | full flag not cleared by a pop | crossbar | assertion: open flags differ from the full flags and the hold of the cycle before |
 | full flag set by a push in the cycle of a pop | crossbar | assertion: open flags differ from the full flags and the hold of the cycle before |
 | open flag not cleared by the push that fills the slot | crossbar | assertion: open flags differ from the full flags and the hold of the cycle before |
+| open flag without the reset term | crossbar | assertion: open flags differ from the full flags and the hold of the cycle before |
+| open flag set in reset whatever `hold` is | crossbar | assertion: open flags differ from the full flags and the hold of the cycle before |
 | request cleared by a pop in the cycle of a push | crossbar | partition free with a row for it at the head of a slot |
 | one step of H⁻¹ skipped | spill_drain | block holds a key of another partition |
 | key restore ready up to eight victims in flight, with no place kept for the cycle after | spill_drain | victim taken with all eight payload places in use |
