@@ -118,12 +118,29 @@ module preagg_core
     .out_data({mem_write_address, mem_write_data, mem_write_last})
   );
 
-  skid_buffer #(.WIDTH(24)) mem_read_slice (
+  // The drain scheduler and the SDRAM boundary sit far apart, so a block
+  // read request passes two register slices. With one, its ready ran from the
+  // slice to the scheduler and back within a cycle.
+  logic        read_stage_valid, read_stage_ready;
+  logic [23:0] read_stage_address;
+
+  skid_buffer #(.WIDTH(24)) mem_read_stage (
     .clk(sdram_clk),
     .reset(boundary_sdram_reset),
     .in_valid(read_valid),
     .in_ready(read_ready),
     .in_data(read_address),
+    .out_valid(read_stage_valid),
+    .out_ready(read_stage_ready),
+    .out_data(read_stage_address)
+  );
+
+  skid_buffer #(.WIDTH(24)) mem_read_slice (
+    .clk(sdram_clk),
+    .reset(boundary_sdram_reset),
+    .in_valid(read_stage_valid),
+    .in_ready(read_stage_ready),
+    .in_data(read_stage_address),
     .out_valid(mem_read_valid),
     .out_ready(mem_read_ready),
     .out_data(mem_read_address)
