@@ -518,3 +518,54 @@ Outside the MAC region, columns 64 to 119 fill 81% of their LUT and flip-flop si
 is limited by the crossbar and three of the four partitions of each group crowding the east half of the core, not
 by the core as a whole. The partition windows take x 42 to 114 and each group's crossbar logic follows the middle
 of its row. Moving the windows or the crossbar west is the next lead for B. It has not been tried.
+
+## Thirteenth series: staging binding, registered block address and crossbar open flags
+
+All runs place on the golden seed-1 shell with every free site of the closed regions blocked and the staging RAMs
+at 116/22 and 118/22. Golden seeds 1 to 4 were run again on the flow of commit af4e280 and gave the figures of
+the eleventh series exactly, every clock and hold met. Figures in MHz are from the routed logs and
+`scripts/check_timing.py`. Hold and every receive clock are met in every run, and on seed 1 of both RTL versions
+`scripts/check_shell_placement.py` finds all 36,457 shell cells on their golden sites. The runs shared the machine
+with five to ten others.
+
+| Run | RTL | Wire after placement | core_clk | sdram_clk | tx_clk | rx clocks | Place and route |
+|---|---|---|---|---|---|---|---|
+| A, seed 1 | af4e280 (binding only) | 614,042 | 99.90 | 115.67 | 126.26 | 135.91 to 171.94 | 159 min |
+| A, seed 1 | e5db6c7 (binding and registered address) | 615,514 | 100.51 | 102.99 | 141.20 | 132.42 to 164.31 | 161 min |
+| A, seed 2 | e5db6c7 | 610,318 | 99.78 | 109.05 | 141.16 | 135.80 to 176.06 | 174 min |
+| A, seed 3 | e5db6c7 | 615,554 | 102.84 | 109.88 | 138.20 | 133.23 to 163.51 | 163 min |
+| A, seed 4 | e5db6c7 | 614,015 | 101.57 | 110.28 | 132.93 | 132.42 to 167.20 | 126 min |
+| A, seed 1 | d44647e (and open flags) | 610,632 | 105.98 | 108.46 | 140.61 | 136.48 to 167.59 | 137 min |
+| A, seed 3 | d44647e | 614,409 | 97.68 | 112.26 | 140.61 | 138.52 to 163.51 | 132 min |
+
+core_clk and tx_clk are now met on every seed, and the crossbar slot push no longer appears among the worst paths.
+With the key restore of commit 6c342fb (twelfth series) core_clk had already risen to 99.50 MHz on seed 1, so the
+gain is not the open flags' alone. Their share is not known from these seeds.
+
+sdram_clk got worse. The staging binding pulled the write path east as intended (rings at a median x of 107,
+the memory write slice at 114, where they were at 81 and 68), but the drain scheduler's scan pipeline, which reads
+the rings, went with them while the scheduler's offset and frame tables in LUT RAM stayed west by the drain ports.
+Six of the seven runs fail on the same path:
+
+```
+A seed 1, RTL e5db6c7 (9.71 ns)
+  clk-to-q  0.40  0.40 Source core.u_core.drain.scheduler.candidate_partition_TRELLIS_FF_Q_1.Q
+  routing   5.02  5.41 Net core.u_core.drain.scheduler.candidate_partition[0] (98,4) -> (46,56)
+  ... three LUT levels of the run offset table, the candidate offset select ...
+  setup     0.00  9.71 Sink core.u_core.drain.scheduler.frames.0.8$DPRAM_COMB0.WD
+```
+
+The seventh (A seed 1 with the open flags) fails in the memory read slice, whose registered ready runs to a LUT
+next to the scheduler at x 56 and back to x 115 within a cycle (9.22 ns). Two fixes follow:
+
+- Commit f0180bc looks the run offset up through a kept copy of the candidate partition, which the placer can
+  put by the tables. A simulation assertion checks that the copy equals the candidate, and the planted fault
+  `drain_offset_partition_early` trips it. The four flip-flops of the copy are in the synthesized netlist.
+  Out of context (run 34 of `runs/ooc_spill_drain.md` commands, VARIANT 1 and 2, seeds 1 and 2) sdram_clk reaches
+  176.24 to 189.43 MHz, core_clk 166.94 to 170.15 and tx_clk 232.18 to 277.24.
+- Commit 074a4be passes block read requests through a second register slice between the scheduler and the
+  boundary slice. It has not been placed at full size.
+
+A seeds 2 and 4 with the open flags and A seeds 1 to 4 on the RTL of commit f0180bc were routing when this was
+written. B seeds 1 and 2 on the staging binding were stopped after about 2.4 hours of routing with 73,230 and
+81,412 arcs left, to make room for the A runs.
