@@ -846,3 +846,22 @@ so it was left unchanged to keep the shell netlist. The smallest margin is 0.19 
 seed 1), on a spill stage path that the change did not touch. The other planted faults, the four-state runs,
 `make netlist-smoke`, `make mutate`, the drain protocol model and the full-rate runs were not run on this
 source. The model describes the protocol and not the key restore, so it would say nothing about the change.
+
+## Registered block address and offset partition copy (runs 33 and 34)
+
+Run 33 is the RTL of commit a265734, where the spill stage registers the block write address so that the ring
+slot lookup ends at a flip-flop. Run 34 is commit f0180bc, which also looks the scheduler's run offset up through a
+kept copy of the candidate partition. Both use the commands of run 32, VARIANT 1 and 2 on seeds 1 and 2.
+
+| Variant, seed | core_clk 33 | core_clk 34 | sdram_clk 33 | sdram_clk 34 | tx_clk 33 | tx_clk 34 |
+|---|---|---|---|---|---|---|
+| 1, 1 | 165.07 | 170.15 | 172.09 | 183.32 | 264.06 | 251.26 |
+| 1, 2 | 172.50 | 167.95 | 187.34 | 176.24 | 248.63 | 277.24 |
+| 2, 1 | 170.07 | 169.52 | 196.39 | 189.43 | 240.15 | 232.18 |
+| 2, 2 | 172.86 | 166.94 | 162.05 | 183.52 | 259.00 | 265.96 |
+
+In run 33 VARIANT 2 seed 2 missed the third above sdram_clk (162.05 against 166.67 MHz) on the spill FIFO's read
+side, from the stage's reset copy through the take to the FIFO's read pointer increment and its valid flag
+(1.85 ns of logic, 4.32 ns of routing), which neither change touches. Run 34 clears the target on every variant
+and seed. The failing-endpoint list of `scripts/path_report.py` was not made for these runs, and the unit bench
+and the top-level suites, not the out-of-context runs, cover the two changes' function.

@@ -561,7 +561,7 @@ next to the scheduler at x 56 and back to x 115 within a cycle (9.22 ns). Two fi
 - Commit f0180bc looks the run offset up through a kept copy of the candidate partition, which the placer can
   put by the tables. A simulation assertion checks that the copy equals the candidate, and the planted fault
   `drain_offset_partition_early` trips it. The four flip-flops of the copy are in the synthesized netlist.
-  Out of context (run 34 of `runs/ooc_spill_drain.md` commands, VARIANT 1 and 2, seeds 1 and 2) sdram_clk reaches
+  Out of context (run 34 of `runs/ooc_spill_drain.md`) sdram_clk reaches
   176.24 to 189.43 MHz, core_clk 166.94 to 170.15 and tx_clk 232.18 to 277.24.
 - Commit 074a4be passes block read requests through a second register slice between the scheduler and the
   boundary slice. It has not been placed at full size.
