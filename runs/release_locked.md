@@ -537,15 +537,17 @@ with five to ten others.
 | A, seed 4 | e5db6c7 | 614,015 | 101.57 | 110.28 | 132.93 | 132.42 to 167.20 | 126 min |
 | A, seed 1 | d44647e (and open flags) | 610,632 | 105.98 | 108.46 | 140.61 | 136.48 to 167.59 | 137 min |
 | A, seed 3 | d44647e | 614,409 | 97.68 | 112.26 | 140.61 | 138.52 to 163.51 | 132 min |
+| A, seed 2 | d44647e | 611,418 | 109.91 | 128.39 | 123.84 | 135.59 to 171.50 | 155 min |
+| A, seed 4 | d44647e | 613,183 | 106.87 | 111.50 | 133.92 | 135.80 to 176.46 | 157 min |
 
-core_clk and tx_clk are now met on every seed, and the crossbar slot push no longer appears among the worst paths.
+core_clk is now met on every seed and tx_clk on all but one, and the crossbar slot push no longer appears among the worst paths.
 With the key restore of commit 6c342fb (twelfth series) core_clk had already risen to 99.50 MHz on seed 1, so the
 gain is not the open flags' alone. Their share is not known from these seeds.
 
 sdram_clk got worse. The staging binding pulled the write path east as intended (rings at a median x of 107,
 the memory write slice at 114, where they were at 81 and 68), but the drain scheduler's scan pipeline, which reads
 the rings, went with them while the scheduler's offset and frame tables in LUT RAM stayed west by the drain ports.
-Six of the seven runs fail on the same path:
+Seven of the nine runs fail on the same path:
 
 ```
 A seed 1, RTL e5db6c7 (9.71 ns)
@@ -555,7 +557,7 @@ A seed 1, RTL e5db6c7 (9.71 ns)
   setup     0.00  9.71 Sink core.u_core.drain.scheduler.frames.0.8$DPRAM_COMB0.WD
 ```
 
-The seventh (A seed 1 with the open flags) fails in the memory read slice, whose registered ready runs to a LUT
+An eighth (A seed 1 with the open flags) fails in the memory read slice, whose registered ready runs to a LUT
 next to the scheduler at x 56 and back to x 115 within a cycle (9.22 ns). Two fixes follow:
 
 - Commit f0180bc looks the run offset up through a kept copy of the candidate partition, which the placer can
@@ -566,6 +568,12 @@ next to the scheduler at x 56 and back to x 115 within a cycle (9.22 ns). Two fi
 - Commit 074a4be passes block read requests through a second register slice between the scheduler and the
   boundary slice. It has not been placed at full size.
 
-A seeds 2 and 4 with the open flags and A seeds 1 to 4 on the RTL of commit f0180bc were routing when this was
-written. B seeds 1 and 2 on the staging binding were stopped after about 2.4 hours of routing with 73,230 and
+A seed 2 with the open flags meets core_clk and sdram_clk and misses tx_clk by 0.07 ns, on drain port 3: its
+`port_up` register at 48/48 feeds a LUT of the start logic placed at 49/7, next to the handover side of the port,
+and that LUT feeds the byte count and word enables back at rows 74 to 79. The same path held tx_clk to 126.26 MHz
+on A seed 1 with the binding alone. A seed 4 fails sdram_clk on the candidate partition path again. On A seed 1
+with the open flags `make routed-checks-a` passes: 284 of 284 I/O registers in their I/O cells, 2,532 crossings in
+32 clock pairs with 0 problems, and every planted fault reported.
+
+A seeds 1 to 4 on the RTL of commit f0180bc were routing when this was written. B seeds 1 and 2 on the staging binding were stopped after about 2.4 hours of routing with 73,230 and
 81,412 arcs left, to make room for the A runs.
