@@ -84,7 +84,7 @@ module drain_port #(
   logic        word_next;
   logic [1:0]  window_full;
   logic        shift_valid;
-  logic        load, shift, start, start_ready, frame_end, advance;
+  logic        load, shift, start, start_ready, start_data, frame_end, advance;
 
   // A frame starts from a registered check, which misses the cycle after a
   // start so that the check of the old slot is not taken twice.
@@ -105,6 +105,16 @@ module drain_port #(
   // the addresses.
   assign prime = priming[3];
   assign advance = prime || (load && word_next);
+
+  // Copy of the start, kept so that the frame's byte count and word
+  // registers can start from a LUT next to them. The port's handover and
+  // release side sits by the scheduler, and at full size one LUT serving
+  // both put port 3's start 70 rows from its byte counter.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset) start_data <= 1'b0;
+    else start_data <= !start && !active && full[send_slot] && !sending[send_slot] && !waiting[send_slot];
+  end
 
   // Copy of drain_valid, kept so that synthesis does not build the enable of
   // header and current on the LUT of the byte handshake, one level deeper.
@@ -163,7 +173,7 @@ module drain_port #(
     end else begin
       frame_started <= 1'b0;
       resend_started <= 1'b0;
-      fetch_start <= start && port_up;
+      fetch_start <= start_data && port_up;
       fetch_next <= advance;
       priming <= {priming[2:0], fetch_start};
       start_ready <= !start && !active && full[send_slot] && !sending[send_slot] && !waiting[send_slot];
@@ -181,14 +191,16 @@ module drain_port #(
           active_slot <= send_slot;
           sending[send_slot] <= 1'b1;
           lost[send_slot] <= 1'b0;
-          drain_length <= handover_length[send_slot];
-          bytes_left <= handover_length[send_slot];
-          in_header <= 1'b1;
-          byte_select <= '0;
-          word_next <= 1'b1;
           frame_started <= 1'b1;
           resend_started <= handover_resend[send_slot];
         end
+      end
+      if (start_data && port_up) begin
+        drain_length <= handover_length[send_slot];
+        bytes_left <= handover_length[send_slot];
+        in_header <= 1'b1;
+        byte_select <= '0;
+        word_next <= 1'b1;
       end
 
       // Header and word registers load whenever the port is not sending, so
@@ -263,6 +275,8 @@ module drain_port #(
       if (fetched_address != expected_address)
         $error("drain_port: took the word of address %0d, expected %0d", fetched_address, expected_address);
     end
+    if (!reset && start_data !== start_ready)
+      $error("drain_port: start copy %b differs from the start %b", start_data, start_ready);
     // the kept copy follows the valid it stands for
     if (!reset && shift_valid != drain_valid)
       $error("drain_port: shift_valid %b differs from drain_valid %b", shift_valid, drain_valid);
