@@ -865,3 +865,7 @@ side, from the stage's reset copy through the take to the FIFO's read pointer in
 (1.85 ns of logic, 4.32 ns of routing), which neither change touches. Run 34 clears the target on every variant
 and seed. The failing-endpoint list of `scripts/path_report.py` was not made for these runs, and the unit bench
 and the top-level suites, not the out-of-context runs, cover the two changes' function.
+
+Run 35 is commit 8372a1d, where each drain port's byte count and word registers start from a kept copy of the start
+register. With the same commands it gives core_clk 172.89 to 176.99, sdram_clk 179.44 to 188.25 and tx_clk 232.88
+to 271.89 MHz over both variants and seeds 1 and 2.
