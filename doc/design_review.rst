@@ -1152,8 +1152,12 @@ routing was run for the review.
        output (4.26 ns clock to output) is sure to get shorter. Sites 116/46
        and 118/46 lie nearer the middle of the write path.
      - medium
-     - Open until the routed A runs with the binding are read for the paths
-       that end at the staging clock enable, output reset and address pins.
+     - Read on the thirteenth series. No failing path ends at the staging
+       RAMs, but the rings and the scheduler's scan pipeline followed them
+       east while the scheduler's tables stayed west, and sdram_clk failed on
+       that split in seven of nine runs. The run offset lookup now takes a
+       kept copy of the candidate partition (commit f0180bc), not yet placed
+       at full size.
      - thirteenth locked series
    * - DR-84
      - ``taken`` holds only the shell sites, and the partition, multiplier and
@@ -1219,8 +1223,9 @@ the change at 16 partitions. No placement was run for the review.
        out of context (159.36 MHz). Group 3's slots are about 74 rows from
        port 0's output slice.
      - medium
-     - Open until A is routed at full size with the change on the committed
-       seed and another.
+     - On four seeds of A with the change core_clk is met (97.68 to 109.91
+       MHz) and no worst path runs through the flags. Four seeds of A
+       without it met core_clk as well, so the flags' share is not known.
      - thirteenth locked series
    * - DR-89
      - A flag set to 1 during reset whatever hold is would be wrong only in
@@ -1231,8 +1236,10 @@ the change at 16 partitions. No placement was run for the review.
      - low
      - The equivalence proof holds this fault among its planted ones and
        finds it at step 1. A planted fault without the reset term is added to
-       the unit faults (``crossbar_open_without_reset``, caught). The bench's
-       hold is still off in reset.
+       the unit faults (``crossbar_open_without_reset``, caught). The bench
+       now draws hold at random in every reset cycle, must see it rise and
+       fall in the last one, and fails on a flag set in reset with the
+       crossbar's own assertion removed (``crossbar_open_in_reset``).
      - ``model/crossbar_equivalence/run.sh``, ``tests/unit/plant_faults.sh``
    * - DR-90
      - The open flag assertion used ``!=``, so an unknown flag passes in a
