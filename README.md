@@ -34,7 +34,7 @@ faults), `runs/` (run records).
 ## Status
 
 Figures come from the commits and runs named in each row. The clean-clone CI figure is from commit
-000cd7c, and every run that decided something has a record in `runs/`.
+fb004f8 (153 passed, 0 failed in 310 s) and is run again on the commit of this stop, and every run that decided something has a record in `runs/`.
 
 ### Met
 
@@ -43,7 +43,7 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 | Full data path in both variants at full size (4 ports, 16 partitions, 512-line caches of 180 bits, 64-bit accumulators, five multipliers per cache in variant B) | `rtl/`, `make synth` |
 | Both variants and the golden image synthesize and pack for the LFE5U-85F | `make synth pack`, in CI |
 | Golden image with each MAC port's RAMs bound beside its PHY pins and the ports held to the north or south half of the MAC region, on the shell netlist with the registered read data valid: every clock and hold met on seeds 1 to 8 (core_clk 110.60 to 116.60, sdram_clk 144.59 to 162.71 against the 131.25 MHz of the shell's 5% margin, tx_clk 138.24 to 172.65, receive clocks 127.42 to 179.99 MHz), where the MAC region alone had met on none of seeds 1 to 4; seeds 1 and 2 routed again from commit bd62c28 with the release flow's two threads give the same figures and, on seed 1, the same site for each of the 36,639 shell cells. The same flow meets on seeds 1 to 4 of the previous shell netlist. Run as the release runs it (seed 1 in the regions, seeds 2 to 4 bound to its sites), the golden image meets every clock and hold on all four seeds (sdram_clk 146.99 to 160.49 MHz), holds all 36,639 shell cells on their seed-1 sites, and passes the routed I/O register check (284 of 284) and crossing check (2,375 crossings) on seed 1. With the release flow of commit 4298f79 (blocker cells on the closed regions while seeds 2 to 4 are placed, routing as a second step) the golden image again meets every clock and hold on seeds 1 to 4 (core_clk 112.78 to 113.58, sdram_clk 157.48 to 161.71 against the 131.41 MHz bar that `make release` now checks, tx_clk 138.20 to 141.16, receive clocks 127.32 to 173.22 MHz), keeps every shell cell on its seed-1 site, and passes the routed I/O register and crossing checks on seed 1 with their planted faults reported (`make routed-checks-golden`); `make release` itself was not run | `runs/golden_mac_ports.md`, `runs/release.md`, `runs/routed_checks.md`, `runs/release_locked.md` (eleventh series) |
-| Variant A with the shell bound to the golden sites on four seeds: all 36,418 shell cells on their golden sites, hold met, every receive clock met (145.69 to 160.03 MHz), and on seed 1 the routed I/O register check (284 of 284) and crossing check (2,532 crossings in 32 clock pairs, held data of the drain classed by its other clock) pass with their planted faults reported; timing is not met (known issues) | `runs/release.md`, `runs/release_locked.md` (third series) |
+| Variant A with the shell bound to the golden sites on four seeds (RTL of commit d44647e, thirteenth locked series): all 36,457 shell cells on their golden sites (seed 1, also on the RTL of commit e5db6c7), hold met, every receive clock met (135.59 to 176.46 MHz), core_clk met on all four seeds, and on seed 1 the routed I/O register check (284 of 284) and crossing check (2,532 crossings in 32 clock pairs) pass with their planted faults reported (`make routed-checks-a`); sdram_clk and tx_clk are not met on one seed together (known issues) | `runs/release_locked.md` (thirteenth series) |
 | Flash image: A and B name each other as the next image and the golden image is reached by the jump at the end of the flash; the read-back check of addresses, IDCODE, next-image and jump settings passes on three small designs and reports a planted wrong address and a jump aimed at B | `make flash-check`, in CI; `scripts/check_flash.py`; `doc/interface.rst` (Configuration flash) |
 | Both variants placed and routed once at full size with real I/O, hold met, bitstreams pack: A 58,116 LUT cells (69%), 51,988 flip-flops, 168 of 208 block RAMs, router1 88 min; B 59,884 (72%), 55,588, 168, 80 of 156 multipliers, router1 126 min (RTL of commit 88acc27, `make pnr`, seed 1, static placer, A nothing bound, B three-row layout); A again on the RTL of commit 54fbe50: 58,738 LUT cells (70%), 52,584 flip-flops, router1 74 min, hold met, packs | `runs/pnr_a.md`, `runs/pnr_b.md`, `runs/pnr_full_size.md` (ninth and tenth series), `runs/placement_a.png` (tenth series), `runs/placement_b.png` |
 | Combining cache alone at 125 MHz or better (a third above 93.75 MHz), both variants, three seeds | `runs/ooc_combining_cache.md` |
@@ -69,7 +69,7 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 
 | Item | State and reason |
 |---|---|
-| Timing closure of the full images | Not met. The locked flow now blocks every free slice site of the closed shell regions while A and B are placed (`flow/closed_blockers.py`, commit 4298f79), because the static placer counted those sites as room for the core and its legaliser then moved core cells that landed there up to 118 tiles from every cell they connect to. On A seed 1 the cells more than 40 tiles from all their neighbours fell from 111 to 7 and the placed wire from 698,080 to 625,116 (`runs/release_locked.md`, eleventh series, RTL of commit cc8de2d). Routed on that RTL: A seed 1 meets tx_clk 138.16 MHz and misses core_clk at 88.87 MHz (slot push) and sdram_clk at 121.79 MHz (-0.21 ns, the spill stage path below); A seed 2 meets sdram_clk 133.05 and tx_clk 138.72 MHz and misses core_clk at 88.21 MHz (-0.67 ns) through the crossbar slot push, one LUT of which sits 50 rows from the parser registers it joins; A seed 4 meets core_clk 95.28 and tx_clk 141.20 MHz and misses sdram_clk at 98.72 MHz (-2.13 ns) through six LUT levels from the spill stage fill clear via the ring write copy to the memory write slice, spread over rows 28 to 71; A seed 1 without blockers met core_clk 103.01 and tx_clk 137.23 MHz and missed sdram_clk at 97.00 MHz through a release pick LUT placed at row 4. No seed of A meets all three clocks; A seed 3 with blockers and A seeds 1 and 2 on the RTL of commit 6c342fb (registered key restore ready) had not finished routing at the end of the session. Hold and every receive clock are met and every shell cell is on its golden site in each finished run. The crossbar slot push has limited core_clk on four seeds now; changing it changes the crossbar architecture and needs a review before it lands, so it is not yet made. The spill stage path has no out of context miss (sdram_clk 172.12 to 188.32 MHz alone, run 32 of `runs/ooc_spill_drain.md`), so its full-size miss comes from the drain being spread over the core. B has no routed figure on the locked flow: B seed 1 with blockers placed with 734,245 of wire (765,575 in the tenth series) and still had 50,528 arcs left after about three hours of routing (A seed 3 about 10,000); what limits it is router1 on a core that fills about 83% of its sites (DR-51). router2 has not converged on any full-size image. B was last routed with the shell free on the RTL of commit 88acc27 (core_clk 85.67, sdram_clk 89.65, tx_clk 97.30 MHz, `runs/pnr_full_size.md`). |
+| Timing closure of the full images | Not met on A or B. A on the RTL of commit d44647e (spill staging RAMs bound side by side at 116/22 and 118/22, registered block write address, crossbar open flags) meets core_clk on all four seeds (97.68 to 109.91 MHz) and tx_clk on three; seed 2 meets core_clk 109.91 and sdram_clk 128.39 MHz and misses tx_clk at 123.84 MHz (-0.07 ns) on drain port 3's start LUT, placed 70 rows from the byte counter it enables; seeds 1, 3 and 4 miss sdram_clk (108.46 to 112.26 MHz). On seven of the nine runs of the thirteenth series sdram_clk fails on the route from the drain scheduler's candidate partition register, which follows the rings east, to its run offset table in LUT RAM about 60 columns west (`runs/release_locked.md`, thirteenth series). Three fixes are committed and not yet placed at full size as a whole: the run offset is looked up through a kept copy of the candidate partition (commit f0180bc), block read requests pass a second register slice (commit 074a4be), and the drain port's byte count and word registers start from a kept copy of the start (commit 8372a1d); each passes the unit benches, the top-level suites and the out-of-context runs (runs 34 and 35 of `runs/ooc_spill_drain.md`). The first of them did not work: on A seeds 1 to 3 with it (RTL of commit f0180bc) core_clk is met (107.37 to 109.61 MHz) but the copy was placed beside its source, and sdram_clk still fails on the same route (103.33 to 114.69 MHz), as does tx_clk on drain port 2 or 3's start logic (115.69 to 129.92 MHz); the next attempt is to read the run offset a cycle early into a register by the table. Hold, every receive clock and every shell site are met in every finished run. B has no routed figure on the locked flow: B seeds 1 and 2 on the staging binding were stopped after about 2.4 hours of routing with 73,230 and 81,412 arcs left. A router2 congestion map of B puts 87% of the overuse in columns 64 to 119, which the crossbar and three partitions of each group fill to 81% of their LUT and flip-flop sites against 59% in columns 37 to 63 (`runs/release_locked.md`, twelfth series); moving load west has not been tried. router2 has not converged on any full-size image. B was last routed with the shell free on the RTL of commit 88acc27 (core_clk 85.67, sdram_clk 89.65, tx_clk 97.30 MHz, `runs/pnr_full_size.md`). |
 | Shell regions at full size | `make pnr` places A and B without the shell regions, because with them the static placer's strict legaliser had not finished after 30 minutes on variant A (`runs/pnr_full_size.md`). The release flow needs them only for the golden image, which places in them in about six minutes, and binds A and B to its sites. A split of the MAC region into one box per port stalled the legaliser for 16 minutes and was dropped (`runs/flow_golden_regions.md`). The drain slices of each port match no region rule and fall into the register region. The static placer's analytic stage does not see the regions, and its legaliser left MAC ports spread over the height of the MAC region, so the golden image met on seeds 1 and 2 of the main-line netlist only and on no seed of the netlist with the registered read valid (`runs/golden_read_valid.md`). The golden image now binds each MAC port's six RAMs next to its PHY pins and holds ports 0 and 1 to the MAC region's rows above RAM row 46 and ports 2 and 3 to those below it. It meets every clock and hold on seeds 1 to 4 of both netlists, in about six minutes a seed (`runs/golden_mac_ports.md`). A on four seeds and B on one placed on its shell with about 6% and 4% less wire than on the previous shell, and none had finished routing when the session ended (`runs/release_locked.md`, tenth series), so A and B have no timing figure on it. |
 | Shell placement lock | The static placer aborted (`index < length`, relptr.h) and HeAP moved about 2,000 bound shell cells, because the carry cells that the packer adds at the ends of shell carry chains were not bound and are the roots of their chains. They are now bound under the name of the shell cell they join, and each shell flip-flop is kept on the data input (DI or M) it had in the golden image, since the packer swapped two pairs in A and B and left a DI fed from another slice that router1 could not route. The static placer places the golden image with all 36,600 shell cells on their seed-1 sites on seeds 2 to 4 (`runs/flow_shell_lock.md`). HeAP also stops in its control set check at full size with the shell bound and is no longer used. The lock rests on the packer giving every image the same chain end cells, which the placement check confirms on each routed image; global clock buffers and shell routing are not compared (DR-45). |
 | Shell boundary | `mem_read_data_valid` leaves a shell register that the next value of `core_sdram_reset` also clears, so it is low in the first cycle of a core reset and runs flip-flop to flip-flop; the long path from the `core_sdram_reset` register now ends inside the shell (DR-48, `model/read_valid.sby`). The golden image routes with it on eight seeds (`runs/golden_mac_ports.md`); A and B have no routed figure with it yet. 384 further boundary bits run from a flip-flop into skid logic on the other side, listed in `tests/cases/boundary_nets.txt` (`make boundary`, DR-47). |

@@ -575,5 +575,33 @@ on A seed 1 with the binding alone. A seed 4 fails sdram_clk on the candidate pa
 with the open flags `make routed-checks-a` passes: 284 of 284 I/O registers in their I/O cells, 2,532 crossings in
 32 clock pairs with 0 problems, and every planted fault reported.
 
-A seeds 1 to 4 on the RTL of commit f0180bc were routing when this was written. B seeds 1 and 2 on the staging binding were stopped after about 2.4 hours of routing with 73,230 and
+### A on the offset partition copy
+
+A seeds 1 to 4 were placed and routed on the RTL of commit f0180bc (open flags and the kept copy of the candidate
+partition for the run offset lookup, without the read slice and drain port changes that followed).
+
+| Run | RTL | Wire after placement | core_clk | sdram_clk | tx_clk | rx clocks | Place and route |
+|---|---|---|---|---|---|---|---|
+| A, seed 3 | f0180bc | 608,469 | 107.37 | 114.69 | 122.38 | 137.85 to 171.94 | 105 min |
+| A, seed 1 | f0180bc | 607,956 | 109.61 | 103.33 | 115.69 | 137.63 to 163.13 | 123 min |
+| A, seed 2 | f0180bc | 607,677 | 108.35 | 105.88 | 129.92 | 135.35 to 163.48 | 118 min |
+
+A seed 4 was still routing (about 10,000 arcs left) when the session's runs were stopped. Hold and every receive
+clock are met on seeds 1 to 3. On all three sdram_clk fails on the route from the copy, and tx_clk on seed 1
+(115.69 MHz) on drain port 2's start logic to its byte counter, the path of commit 8372a1d.
+The copy did not move the path. Its four flip-flops were placed beside the `counted_partition` flip-flops that
+feed them (101/14, 104/9 and 105/4), not by the run offset table at x 47, so the same route now starts at the copy:
+
+```
+A seed 3, RTL f0180bc (8.72 ns)
+  clk-to-q  0.40  0.40 Source core.u_core.drain.scheduler.offset_partition_TRELLIS_FF_Q_2.Q
+  routing   2.76  3.15 Net core.u_core.drain.scheduler.candidate_partition[1] (104,9) -> (47,11)
+  ... three LUT levels of the run offset table, the candidate offset select ...
+  setup     0.00  8.72 Sink core.u_core.drain.scheduler.job_offset_TRELLIS_FF_Q_23.DI
+```
+
+A register copy leaves the placer free to put it at either end of the route, so the next attempt must end the
+route at a flip-flop: the run offset is to be read a cycle early into a register by the table, with the write of
+a job's header in that cycle forwarded. tx_clk failed on A seed 3 on drain port 3's start LUT again (50/5 to the
+byte counter at 51/75), which commit 8372a1d addresses and which has not been placed yet. B seeds 1 and 2 on the staging binding were stopped after about 2.4 hours of routing with 73,230 and
 81,412 arcs left, to make room for the A runs.
