@@ -34,7 +34,7 @@ faults), `runs/` (run records).
 ## Status
 
 Figures come from the commits and runs named in each row. The clean-clone CI figure is from commit
-fb004f8 (153 passed, 0 failed in 310 s) and is run again on the commit of this stop, and every run that decided something has a record in `runs/`.
+41a52e1 (153 passed, 0 failed), and every run that decided something has a record in `runs/`.
 
 ### Met
 
