@@ -84,11 +84,12 @@ module drain_port #(
   logic        word_next;
   logic [1:0]  window_full;
   logic        shift_valid;
-  logic        load, shift, start, start_ready, start_data, frame_end, advance;
+  logic        load, shift, start, start_ready, start_data, start_next, frame_end, advance;
 
   // A frame starts from a registered check, which misses the cycle after a
   // start so that the check of the old slot is not taken twice.
   assign start = start_ready;
+  assign start_next = !start && !active && full[send_slot] && !sending[send_slot] && !waiting[send_slot];
 
   // The ready comes from the in_ready register of the drain slice, so the
   // byte handshake is one LUT from registers and so are the enables of
@@ -113,7 +114,7 @@ module drain_port #(
   (* keep *)
   always_ff @(posedge clk) begin
     if (reset) start_data <= 1'b0;
-    else start_data <= !start && !active && full[send_slot] && !sending[send_slot] && !waiting[send_slot];
+    else start_data <= start_next;
   end
 
   // Copy of drain_valid, kept so that synthesis does not build the enable of
@@ -176,7 +177,7 @@ module drain_port #(
       fetch_start <= start_data && port_up;
       fetch_next <= advance;
       priming <= {priming[2:0], fetch_start};
-      start_ready <= !start && !active && full[send_slot] && !sending[send_slot] && !waiting[send_slot];
+      start_ready <= start_next;
 
       // a frame whose port is down when its turn comes is given back unsent
       if (start) begin
