@@ -323,17 +323,9 @@ module drain_scheduler
   logic marking_done;
   frame_t resend_frame;
   logic [31:0] candidate_offset;
-  logic [3:0]  offset_partition;
-
-  // The run offset is looked up through a copy of the candidate partition,
-  // kept apart in synthesis so that it can sit by the offset and frame
-  // tables. The scan pipeline follows the rings, and at full size the
-  // candidate register was placed about 60 columns from the tables.
-  (* keep *)
-  always_ff @(posedge clk) offset_partition <= reset ? 4'd0 : counted_partition;
 
   assign resend_frame = frames[resend_descriptor];
-  assign candidate_offset = run_offset_valid[offset_partition] ? run_offset[offset_partition] : 32'd0;
+  assign candidate_offset = run_offset_valid[candidate_partition] ? run_offset[candidate_partition] : 32'd0;
 
   // Settled implies IDLE. A candidate of a finished partition is never
   // valid, because the next job starts after the scan has seen the flag.
@@ -637,11 +629,6 @@ module drain_scheduler
   end
 
 `ifndef SYNTHESIS
-  always_ff @(posedge clk) begin
-    if (!reset && offset_partition !== candidate_partition)
-      $error("drain_scheduler: offset partition %0d with candidate %0d", offset_partition, candidate_partition);
-  end
-
   // the conditions that the job start relies on without testing them
   always_ff @(posedge clk) begin
     if (!reset && release_visit != 8'd1 << release_scan)

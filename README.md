@@ -69,7 +69,7 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 
 | Item | State and reason |
 |---|---|
-| Timing closure of the full images | Not met on A or B. A on the RTL of commit d44647e (spill staging RAMs bound side by side at 116/22 and 118/22, registered block write address, crossbar open flags) meets core_clk on all four seeds (97.68 to 109.91 MHz) and tx_clk on three; seed 2 meets core_clk 109.91 and sdram_clk 128.39 MHz and misses tx_clk at 123.84 MHz (-0.07 ns) on drain port 3's start LUT, placed 70 rows from the byte counter it enables; seeds 1, 3 and 4 miss sdram_clk (108.46 to 112.26 MHz). On seven of the nine runs of the thirteenth series sdram_clk fails on the route from the drain scheduler's candidate partition register, which follows the rings east, to its run offset table in LUT RAM about 60 columns west (`runs/release_locked.md`, thirteenth series). Three fixes are committed and not yet placed at full size as a whole: the run offset is looked up through a kept copy of the candidate partition (commit f0180bc), block read requests pass a second register slice (commit 074a4be), and the drain port's byte count and word registers start from a kept copy of the start (commit 8372a1d); each passes the unit benches, the top-level suites and the out-of-context runs (runs 34 and 35 of `runs/ooc_spill_drain.md`). The first of them did not work: on A seeds 1 to 3 with it (RTL of commit f0180bc) core_clk is met (107.37 to 109.61 MHz) but the copy was placed beside its source, and sdram_clk still fails on the same route (103.33 to 114.69 MHz), as does tx_clk on drain port 2 or 3's start logic (115.69 to 129.92 MHz); the next attempt is to read the run offset a cycle early into a register by the table. Hold, every receive clock and every shell site are met in every finished run. B has no routed figure on the locked flow: B seeds 1 and 2 on the staging binding were stopped after about 2.4 hours of routing with 73,230 and 81,412 arcs left. A router2 congestion map of B puts 87% of the overuse in columns 64 to 119, which the crossbar and three partitions of each group fill to 81% of their LUT and flip-flop sites against 59% in columns 37 to 63 (`runs/release_locked.md`, twelfth series); moving load west has not been tried. router2 has not converged on any full-size image. B was last routed with the shell free on the RTL of commit 88acc27 (core_clk 85.67, sdram_clk 89.65, tx_clk 97.30 MHz, `runs/pnr_full_size.md`). |
+| Timing closure of the full images | Not met on A or B. A on the RTL of commit d44647e (spill staging RAMs bound side by side at 116/22 and 118/22, registered block write address, crossbar open flags) meets core_clk on all four seeds (97.68 to 109.91 MHz) and tx_clk on three; seed 2 meets core_clk 109.91 and sdram_clk 128.39 MHz and misses tx_clk at 123.84 MHz (-0.07 ns) on drain port 3's start LUT, placed 70 rows from the byte counter it enables; seeds 1, 3 and 4 miss sdram_clk (108.46 to 112.26 MHz). On seven of the nine runs of the thirteenth series sdram_clk fails on the route from the drain scheduler's candidate partition register, which follows the rings east, to its run offset table in LUT RAM about 60 columns west (`runs/release_locked.md`, thirteenth series). Three fixes were committed: the run offset looked up through a kept copy of the candidate partition (commit f0180bc, taken out again after the runs below), block read requests pass a second register slice (commit 074a4be), and the drain port's byte count and word registers start from a kept copy of the start (commit 8372a1d); each passes the unit benches, the top-level suites and the out-of-context runs (runs 34 and 35 of `runs/ooc_spill_drain.md`). The first did not work and was removed: on A seeds 1 to 3 with it (RTL of commit f0180bc) core_clk is met (107.37 to 109.61 MHz) but the copy was placed beside its source, and sdram_clk still fails on the same route (103.33 to 114.69 MHz), as does tx_clk on drain port 2 or 3's start logic (115.69 to 129.92 MHz); the next attempt is to read the run offset a cycle early into a register by the table. Hold, every receive clock and every shell site are met in every finished run. B has no routed figure on the locked flow: B seeds 1 and 2 on the staging binding were stopped after about 2.4 hours of routing with 73,230 and 81,412 arcs left. A router2 congestion map of B puts 87% of the overuse in columns 64 to 119, which the crossbar and three partitions of each group fill to 81% of their LUT and flip-flop sites against 59% in columns 37 to 63 (`runs/release_locked.md`, twelfth series); moving load west has not been tried. router2 has not converged on any full-size image. B was last routed with the shell free on the RTL of commit 88acc27 (core_clk 85.67, sdram_clk 89.65, tx_clk 97.30 MHz, `runs/pnr_full_size.md`). |
 | Shell regions at full size | `make pnr` places A and B without the shell regions, because with them the static placer's strict legaliser had not finished after 30 minutes on variant A (`runs/pnr_full_size.md`). The release flow needs them only for the golden image, which places in them in about six minutes, and binds A and B to its sites. A split of the MAC region into one box per port stalled the legaliser for 16 minutes and was dropped (`runs/flow_golden_regions.md`). The drain slices of each port match no region rule and fall into the register region. The static placer's analytic stage does not see the regions, and its legaliser left MAC ports spread over the height of the MAC region, so the golden image met on seeds 1 and 2 of the main-line netlist only and on no seed of the netlist with the registered read valid (`runs/golden_read_valid.md`). The golden image now binds each MAC port's six RAMs next to its PHY pins and holds ports 0 and 1 to the MAC region's rows above RAM row 46 and ports 2 and 3 to those below it. It meets every clock and hold on seeds 1 to 4 of both netlists, in about six minutes a seed (`runs/golden_mac_ports.md`). A on four seeds and B on one placed on its shell with about 6% and 4% less wire than on the previous shell, and none had finished routing when the session ended (`runs/release_locked.md`, tenth series), so A and B have no timing figure on it. |
 | Shell placement lock | The static placer aborted (`index < length`, relptr.h) and HeAP moved about 2,000 bound shell cells, because the carry cells that the packer adds at the ends of shell carry chains were not bound and are the roots of their chains. They are now bound under the name of the shell cell they join, and each shell flip-flop is kept on the data input (DI or M) it had in the golden image, since the packer swapped two pairs in A and B and left a DI fed from another slice that router1 could not route. The static placer places the golden image with all 36,600 shell cells on their seed-1 sites on seeds 2 to 4 (`runs/flow_shell_lock.md`). HeAP also stops in its control set check at full size with the shell bound and is no longer used. The lock rests on the packer giving every image the same chain end cells, which the placement check confirms on each routed image; global clock buffers and shell routing are not compared (DR-45). |
 | Shell boundary | `mem_read_data_valid` leaves a shell register that the next value of `core_sdram_reset` also clears, so it is low in the first cycle of a core reset and runs flip-flop to flip-flop; the long path from the `core_sdram_reset` register now ends inside the shell (DR-48, `model/read_valid.sby`). The golden image routes with it on eight seeds (`runs/golden_mac_ports.md`); A and B have no routed figure with it yet. 384 further boundary bits run from a flip-flop into skid logic on the other side, listed in `tests/cases/boundary_nets.txt` (`make boundary`, DR-47). |

@@ -600,7 +600,8 @@ A seed 3, RTL f0180bc (8.72 ns)
   setup     0.00  8.72 Sink core.u_core.drain.scheduler.job_offset_TRELLIS_FF_Q_23.DI
 ```
 
-A register copy leaves the placer free to put it at either end of the route, so the next attempt must end the
+The copy was taken out again after these runs, because it changes nothing else. A register copy leaves the
+placer free to put it at either end of the route, so the next attempt must end the
 route at a flip-flop: the run offset is to be read a cycle early into a register by the table, with the write of
 a job's header in that cycle forwarded. tx_clk failed on A seed 3 on drain port 3's start LUT again (50/5 to the
 byte counter at 51/75), which commit 8372a1d addresses and which has not been placed yet. B seeds 1 and 2 on the staging binding were stopped after about 2.4 hours of routing with 73,230 and
