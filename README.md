@@ -34,7 +34,7 @@ faults), `runs/` (run records).
 ## Status
 
 Figures come from the commits and runs named in each row. The clean-clone CI figure is from commit
-41a52e1 (153 passed, 0 failed), and every run that decided something has a record in `runs/`.
+62dc6bb (153 passed, 0 failed), and every run that decided something has a record in `runs/`.
 
 ### Met
 
