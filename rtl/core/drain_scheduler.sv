@@ -324,8 +324,28 @@ module drain_scheduler
   frame_t resend_frame;
   logic [31:0] candidate_offset;
 
+  logic        run_offset_write;
+  logic [31:0] run_offset_data;
+
   assign resend_frame = frames[resend_descriptor];
-  assign candidate_offset = run_offset_valid[candidate_partition] ? run_offset[candidate_partition] : 32'd0;
+  assign run_offset_write = job_state == HEADER1 && job_new;
+  assign run_offset_data = job_offset + 32'(job_records);
+
+  // The run offset of the candidate is read a cycle early, from the counted
+  // partition, into a register that follows the offset table. At full size
+  // the scan pipeline follows the rings and sits about 60 columns from the
+  // table, so the route is taken in the cycle before and the register ends
+  // it by the table. The register takes what the table and its valid flags
+  // hold after this cycle's edge: a header write of the same partition is
+  // forwarded, and the flags are cleared by a reset and at the end of
+  // marking. A header write never comes with the end of marking, which waits
+  // for IDLE.
+  always_ff @(posedge clk) begin
+    if (reset) candidate_offset <= 32'd0;
+    else if (run_offset_write && job_partition == counted_partition) candidate_offset <= run_offset_data;
+    else if (marking_done) candidate_offset <= 32'd0;
+    else candidate_offset <= run_offset_valid[counted_partition] ? run_offset[counted_partition] : 32'd0;
+  end
 
   // Settled implies IDLE. A candidate of a finished partition is never
   // valid, because the next job starts after the scan has seen the flag.
@@ -400,7 +420,7 @@ module drain_scheduler
       retire_partition[table_tail] <= candidate_partition;
       retire_blocks[table_tail] <= candidate_blocks;
     end
-    if (job_state == HEADER1 && job_new) run_offset[job_partition] <= job_offset + 32'(job_records);
+    if (run_offset_write) run_offset[job_partition] <= run_offset_data;
   end
 
 
@@ -631,6 +651,9 @@ module drain_scheduler
 `ifndef SYNTHESIS
   // the conditions that the job start relies on without testing them
   always_ff @(posedge clk) begin
+    if (!reset && candidate_offset !== (run_offset_valid[candidate_partition] ? run_offset[candidate_partition] : 32'd0))
+      $error("drain_scheduler: run offset %0d of partition %0d read early does not match the table",
+             candidate_offset, candidate_partition);
     if (!reset && release_visit != 8'd1 << release_scan)
       $error("drain_scheduler: release visit %b does not match slot %0d", release_visit, release_scan);
     if (!reset && start_resend && frame_state[resend_descriptor] != LOST)
