@@ -35,7 +35,7 @@ VARIANT_b := 2
 TOOL_VERSIONS := $(subst ",,$(shell yosys -V 2>&1 | head -n 1; nextpnr-ecp5 --version 2>&1 | head -n 1; \
                    verilator --version 2>&1 | head -n 1; iverilog -V 2>/dev/null | head -n 1))
 
-.PHONY: all lint synth pack pnr test fourstate fourstate-A fourstate-B fourstate-G fourstate-planted units drain-depth sdram-window selftest mutate model ci release floorplan constraints pins clean FORCE
+.PHONY: all lint synth pack pnr test fourstate fourstate-A fourstate-B fourstate-G fourstate-planted units drain-depth sdram-window selftest mutate model ci release floorplan constraints constraints-planted pins clean FORCE
 all: synth
 
 FORCE:
@@ -137,7 +137,7 @@ boundary-nets-planted: $(IMAGES:%=$(BUILD)/synth/top_%.json)
 
 # board checks
 floorplan: $(BUILD)/floorplan/sites.ok
-constraints: $(BUILD)/constraints.ok
+constraints: $(BUILD)/constraints.ok constraints-planted
 pins: $(BUILD)/pins.ok
 
 $(BUILD)/floorplan/sites.hash: FORCE
@@ -148,9 +148,19 @@ $(BUILD)/floorplan/sites.ok: $(BUILD)/floorplan/sites.hash
 	    $(CHECK) floorplan nextpnr-ecp5 $(DEVICE_FLAGS) --run flow/count_sites.py
 	@touch $@
 
-$(BUILD)/constraints.ok: $(LPF) flow/clocks.csv flow/settings.mk scripts/check_constraints.py
-	$(CHECK) constraints $(PYTHON) scripts/check_constraints.py --lpf $(LPF) --clocks flow/clocks.csv --settings flow/settings.mk
+$(BUILD)/constraints.ok: $(LPF) flow/clocks.csv flow/settings.mk doc/specification.rst scripts/check_constraints.py
+	$(CHECK) constraints $(PYTHON) scripts/check_constraints.py --lpf $(LPF) --clocks flow/clocks.csv --settings flow/settings.mk \
+	    --specification doc/specification.rst
 	@touch $@
+
+# the receive clocks constrained and planned at their nominal 125 MHz, below
+# the specification's target
+constraints-planted:
+	@mkdir -p $(BUILD)/planted
+	sed 's/"phy\([0-3]\)_rxc" 125.0125 MHZ/"phy\1_rxc" 125 MHZ/' $(LPF) > $(BUILD)/planted/nominal.lpf
+	sed 's/,125.0125$$/,125/' flow/clocks.csv > $(BUILD)/planted/nominal_clocks.csv
+	$(CHECK) constraints-planted bash -c "! $(PYTHON) scripts/check_constraints.py --lpf $(BUILD)/planted/nominal.lpf \
+	    --clocks $(BUILD)/planted/nominal_clocks.csv --settings flow/settings.mk --specification doc/specification.rst"
 
 $(BUILD)/pins.ok: $(LPF) $(TOP_RTL) scripts/pin_table.py doc/pins.rst
 	$(CHECK) pins $(PYTHON) scripts/pin_table.py --check-only
@@ -281,7 +291,7 @@ release-sim-planted:
 
 # continuous integration
 CI_CHECKS := $(LINT_CHECKS) $(SYNTH_CHECKS) $(PACK_CHECKS) $(TEST_CHECKS) $(FOURSTATE_CHECKS) \
-             units drain-depth sweep-sdram-window selftest $(FLASH_CHECKS) constraints pins floorplan $(BOUNDARY_CHECKS)
+             units drain-depth sweep-sdram-window selftest $(FLASH_CHECKS) constraints constraints-planted pins floorplan $(BOUNDARY_CHECKS)
 ci:
 	-$(MAKE) -k lint synth pack test fourstate units drain-depth sdram-window selftest flash-check constraints pins floorplan \
 	    boundary mutate

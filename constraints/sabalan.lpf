@@ -23,7 +23,7 @@ LOCATE COMP "led[4]" SITE "B7";
 IOBUF PORT "led[4]" IO_TYPE=LVCMOS33;
 
 # RGMII port 0, receive in phy0_rxc, bank 7
-FREQUENCY PORT "phy0_rxc" 125 MHZ;
+FREQUENCY PORT "phy0_rxc" 125.0125 MHZ;
 LOCATE COMP "phy0_rxc" SITE "P6";
 IOBUF PORT "phy0_rxc" IO_TYPE=LVCMOS25;
 LOCATE COMP "phy0_rx_ctl" SITE "N7";
@@ -51,7 +51,7 @@ LOCATE COMP "phy0_txd[3]" SITE "L1";
 IOBUF PORT "phy0_txd[3]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 
 # RGMII port 1, receive in phy1_rxc, bank 7
-FREQUENCY PORT "phy1_rxc" 125 MHZ;
+FREQUENCY PORT "phy1_rxc" 125.0125 MHZ;
 LOCATE COMP "phy1_rxc" SITE "N6";
 IOBUF PORT "phy1_rxc" IO_TYPE=LVCMOS25;
 LOCATE COMP "phy1_rx_ctl" SITE "P7";
@@ -79,7 +79,7 @@ LOCATE COMP "phy1_txd[3]" SITE "H2";
 IOBUF PORT "phy1_txd[3]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 
 # RGMII port 2, receive in phy2_rxc, bank 6
-FREQUENCY PORT "phy2_rxc" 125 MHZ;
+FREQUENCY PORT "phy2_rxc" 125.0125 MHZ;
 LOCATE COMP "phy2_rxc" SITE "R7";
 IOBUF PORT "phy2_rxc" IO_TYPE=LVCMOS25;
 LOCATE COMP "phy2_rx_ctl" SITE "P4";
@@ -107,7 +107,7 @@ LOCATE COMP "phy2_txd[3]" SITE "U3";
 IOBUF PORT "phy2_txd[3]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 
 # RGMII port 3, receive in phy3_rxc, bank 6
-FREQUENCY PORT "phy3_rxc" 125 MHZ;
+FREQUENCY PORT "phy3_rxc" 125.0125 MHZ;
 LOCATE COMP "phy3_rxc" SITE "P5";
 IOBUF PORT "phy3_rxc" IO_TYPE=LVCMOS25;
 LOCATE COMP "phy3_rx_ctl" SITE "T7";

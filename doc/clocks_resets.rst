@@ -14,29 +14,30 @@ specification*, sections "Clocks" and "Resets".
 Clocks
 ======
 
-=========  ====================================  ===========================  ========================================================================
-Clock      Source                                Constraint                   Drives
-=========  ====================================  ===========================  ========================================================================
-ref_clk    ball B3 (ULC_GPLL1T_IN)               ``FREQUENCY PORT`` 25 MHz    PLL reference, reset sequencer, ref_clk side of the soft reset
-                                                                              handshake, PHY reset counter
-rx_clk[p]  ``phyP_rxc`` on PCLKT7_0, PCLKT7_1,   ``FREQUENCY PORT`` 125 MHz   IDDRX1F cells of port p, receive MAC, write side of the frame FIFO,
-           PCLKT6_0 and PCLKT6_1                                              request store, receive configuration copy, watchdog heartbeat counter
-tx_clk     EHXPLLL CLKOP, also the PLL feedback  ``FREQUENCY NET`` 125 MHz    ODDRX1F cells of the RGMII outputs, transmit MACs and their reply
-                                                                              stores, drain ports and the read side of the drain frame buffers, drain
-                                                                              frame counters
-sdram_clk  EHXPLLL CLKOS                         ``FREQUENCY NET`` 125 MHz    SDRAM lockstep and both controllers with their I/O registers, ODDRX1F of
-                                                                              each SDRAM clock pin, memory port skid buffers, spill staging, rings,
-                                                                              drain scheduler, write side of the drain frame buffers
-core_clk   EHXPLLL CLKOS2                        ``FREQUENCY NET`` 93.75 MHz  register block, port registers, counter banks and watchdogs, read side
-                                                                              of the frame FIFOs, core_clk side of the soft reset handshake, parsers,
-                                                                              crossbar, partition buffers, caches, eviction arbiter, key restore,
-                                                                              flush control, core registers
-=========  ====================================  ===========================  ========================================================================
+=========  ====================================  ================================  ========================================================================
+Clock      Source                                Constraint                        Drives
+=========  ====================================  ================================  ========================================================================
+ref_clk    ball B3 (ULC_GPLL1T_IN)               ``FREQUENCY PORT`` 25 MHz         PLL reference, reset sequencer, ref_clk side of the soft reset
+                                                                                   handshake, PHY reset counter
+rx_clk[p]  ``phyP_rxc`` on PCLKT7_0, PCLKT7_1,   ``FREQUENCY PORT`` 125.0125 MHz   IDDRX1F cells of port p, receive MAC, write side of the frame FIFO,
+           PCLKT6_0 and PCLKT6_1                                                   request store, receive configuration copy, watchdog heartbeat counter
+tx_clk     EHXPLLL CLKOP, also the PLL feedback  ``FREQUENCY NET`` 125 MHz         ODDRX1F cells of the RGMII outputs, transmit MACs and their reply
+                                                                                   stores, drain ports and the read side of the drain frame buffers, drain
+                                                                                   frame counters
+sdram_clk  EHXPLLL CLKOS                         ``FREQUENCY NET`` 125 MHz         SDRAM lockstep and both controllers with their I/O registers, ODDRX1F of
+                                                                                   each SDRAM clock pin, memory port skid buffers, spill staging, rings,
+                                                                                   drain scheduler, write side of the drain frame buffers
+core_clk   EHXPLLL CLKOS2                        ``FREQUENCY NET`` 93.75 MHz       register block, port registers, counter banks and watchdogs, read side
+                                                                                   of the frame FIFOs, core_clk side of the soft reset handshake, parsers,
+                                                                                   crossbar, partition buffers, caches, eviction arbiter, key restore,
+                                                                                   flush control, core registers
+=========  ====================================  ================================  ========================================================================
 
 Each receive clock enters on its PCLKT ball and drives a global network
 directly (``rgmii_receive``). The constraint column is that of the constraint
 file, and ``make constraints`` fails when it differs from the clock plan in
-``flow/clocks.csv``. When ``make pnr`` routes a placed netlist, the receive
+``flow/clocks.csv`` or the plan differs from the targets of the specification.
+The receive clocks are timed at 125.0125 MHz, the top of their ±100 ppm. When ``make pnr`` routes a placed netlist, the receive
 clock constraints have stayed on the pad nets, so ``flow/clock_constraints.py``
 puts them on the global nets again before routing.
 

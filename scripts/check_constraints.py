@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""usage: check_constraints.py --lpf LPF --clocks CSV --settings MK"""
+"""usage: check_constraints.py --lpf LPF --clocks CSV --settings MK --specification RST"""
 
 import argparse
 import csv
@@ -68,6 +68,39 @@ def read_banks():
             for pin, site in database["packages"][PACKAGE].items()}
 
 
+# The clock rows of the specification's target table. A clock whose basis
+# names the figure it is timed at (the receive clocks, timed at the top of
+# their tolerance) is held to that figure instead of the nominal value.
+TARGET_ROW = re.compile(r"^(\w+)(\[0\.\.(\d)\])?\s{2,}([\d.]+) MHz\b.*?\s{2,}(.*)$")
+TIMED_AT = re.compile(r"timed at ([\d.]+) MHz")
+
+
+def read_targets(path, problems):
+    targets = {}
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+    try:
+        start = lines.index("Targets") + 2
+        table = [index for index in range(start, len(lines)) if lines[index].startswith("====")]
+        rows = lines[table[1] + 1:table[2]]
+    except (ValueError, IndexError):
+        problems.append(f"{path}: no target table under the heading Targets")
+        return targets
+    for row in rows:
+        match = TARGET_ROW.match(row)
+        if not match:
+            continue
+        name, last, mhz, basis = match.group(1), match.group(3), float(match.group(4)), match.group(5)
+        timed = TIMED_AT.search(basis)
+        if timed:
+            mhz = float(timed.group(1))
+        for index in range(int(last) + 1) if last else [None]:
+            targets[name if index is None else f"{name}{index}"] = mhz
+    if not targets:
+        problems.append(f"{path}: no clock rows in the target table")
+    return targets
+
+
 def read_settings(path):
     settings = {}
     with open(path) as handle:
@@ -83,6 +116,7 @@ def main():
     parser.add_argument("--lpf", required=True)
     parser.add_argument("--clocks", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--specification", required=True)
     arguments = parser.parse_args()
     problems = []
 
@@ -102,6 +136,14 @@ def main():
             problems.append(f"{target} constrained to {frequencies[target]} MHz, planned {mhz} MHz")
     for target in sorted(set(frequencies) - set(planned)):
         problems.append(f"{target} has a FREQUENCY that is not in the clock plan")
+
+    targets = read_targets(arguments.specification, problems)
+    for clock in plan:
+        if clock["clock"] not in targets:
+            problems.append(f"{clock['clock']} has no target in the specification")
+        elif abs(targets[clock["clock"]] - float(clock["mhz"])) > 1e-6:
+            problems.append(f"{clock['clock']} planned at {clock['mhz']} MHz, the specification's target is "
+                            f"{targets[clock['clock']]} MHz")
 
     banks = read_banks()
     for port, site in sorted(sites.items()):
@@ -127,7 +169,8 @@ def main():
     if settings.get("PLACER") != "static":
         problems.append(f"placer {settings.get('PLACER')!r}, the flow is sized for the static placer")
 
-    print(f"{len(frequencies)} clock constraints, {len(sites)} pins, {len(standards)} I/O standards checked")
+    print(f"{len(frequencies)} clock constraints against {len(targets)} specified targets, {len(sites)} pins, "
+          f"{len(standards)} I/O standards checked")
     for problem in problems:
         print(f"problem: {problem}")
     if problems:

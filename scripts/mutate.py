@@ -20,7 +20,8 @@ FIELDS = ["id", "file", "line", "operator", "original", "mutant", "check", "note
 
 CHECKS = {
     "constraints": ["python3", "scripts/check_constraints.py", "--lpf", "constraints/sabalan.lpf",
-                    "--clocks", "flow/clocks.csv", "--settings", "flow/settings.mk"],
+                    "--clocks", "flow/clocks.csv", "--settings", "flow/settings.mk",
+                    "--specification", "doc/specification.rst"],
     "pins": ["python3", "scripts/pin_table.py", "--check-only"],
     "lint": ["make", "--no-print-directory", "lint"],
 }
