@@ -869,3 +869,23 @@ and the top-level suites, not the out-of-context runs, cover the two changes' fu
 Run 35 is commit 8372a1d, where each drain port's byte count and word registers start from a kept copy of the start
 register. With the same commands it gives core_clk 172.89 to 176.99, sdram_clk 179.44 to 188.25 and tx_clk 232.88
 to 271.89 MHz over both variants and seeds 1 and 2.
+
+## Run offset read a cycle early (run 36)
+
+Run 36 is the RTL of commit 3073d39, where the drain scheduler reads the candidate's run offset a cycle early from
+the counted partition into a register, with a header write of the same partition forwarded. The runs were made
+with `scripts/ooc_spill_drain.sh`, which repeats the commands of run 25 for both variants on seeds 1 and 2 side by
+side. The figures are the last timing report of each log, in MHz.
+
+| Variant, seed | core_clk | sdram_clk | tx_clk |
+|---|---|---|---|
+| 1, 1 | 169.12 | 185.80 | 264.83 |
+| 1, 2 | 167.17 | 174.34 | 256.54 |
+| 2, 1 | 168.66 | 180.83 | 253.94 |
+| 2, 2 | 173.43 | 189.61 | 264.48 |
+
+Every clock clears its out-of-context target. The first version of the script looked for the clock names without
+the padding that nextpnr puts before them and reported core_clk and tx_clk as missing, so it failed the run as it
+should. The summary above comes from the same logs read again with the corrected pattern. Out of context the
+scheduler's tables and its scan pipeline sit close together, so these runs cannot show whether the change
+shortens the full-size route. The path report was not made for these runs.
