@@ -182,8 +182,8 @@ order:
 6. The cache walkers then erase their 512 lines, and rows are refused until
    they finish. Each SDRAM controller runs its power-up wait and read capture
    calibration before it takes a block (see *sabalan-preagg interface*, "SDRAM
-   status"). Each port drops frames until its receive and transmit sides hold
-   a copy of the configuration.
+   status"). Each port drops received frames until its receive side holds a
+   copy of the configuration.
 
 After a ``SOFT_RESET`` write, steps 3 to 6 apply to the domains named in the
 write and to the core group. The group is released no earlier than the domain

@@ -82,14 +82,18 @@ Addr   Name                  Access  Reset       Meaning
 0x009  ``HOST_MAC_LOW``      RW      0x00000001  host MAC bytes 2 to 5 (reset MAC 02-00-00-00-00-01)
 0x00A  ``HOST_IP``           RW      0xC0A80A01  destination IP of drain frames (192.168.10.1)
 0x00B  ``HOST_UDP_PORT``     RW      0x5AB2      [15:0] destination UDP port of drain frames
-0x00C  ``XOFF_BYTES``        RW      4608        [15:0] receive FIFO fill in bytes at which PAUSE is sent
+0x00C  ``XOFF_BYTES``        RW      4608        [15:0] receive FIFO fill in bytes at which PAUSE is sent, must not be 0
 0x00D  ``XON_BYTES``         RW      2048        [15:0] fill below which PAUSE with quanta 0 is sent
-0x00E  ``XOFF_FRAMES``       RW      24          [7:0] descriptor fill at which PAUSE is sent
+0x00E  ``XOFF_FRAMES``       RW      24          [7:0] descriptor fill at which PAUSE is sent, must not be 0
 0x00F  ``XON_FRAMES``        RW      8           [7:0] descriptor fill below which PAUSE with quanta 0 is sent
 0x010  ``PAUSE_QUANTA``      RW      0xFFFF      [15:0] quanta of every PAUSE sent for XOFF
 0x011  ``SCRATCH``           RW      0           [31:0] no function
 0x012  ``SDRAM_STATUS``      RO      0           read capture calibration of the SDRAM channels (see `SDRAM status`_)
 =====  ====================  ======  ==========  ============================================================================================================
+
+A mark of 0 in ``XOFF_BYTES`` or ``XOFF_FRAMES`` is reached by an empty FIFO,
+so it pauses every port until a board reset, because a host that obeys PAUSE
+can never send the request that restores the mark.
 
 
 Each port p has a block of 32 registers at 0x100 + 0x20p (0x100, 0x120, 0x140,
@@ -118,13 +122,14 @@ Offset  Name                   Access  Reset           Meaning
 ======  =====================  ======  ==============  =====================================================================
 
 
-A port is configured once its receive and transmit sides hold a copy of the
-configuration registers, and a later change reaches both sides within 1 µs. A
-port that is disabled or not yet configured drops every frame it receives, ARP,
+A later change of the configuration registers reaches the receive and transmit
+sides of a port within 1 µs. A port that is disabled, or whose receive side
+holds no copy of the configuration yet, drops every frame it receives, ARP,
 PAUSE and control frames included, and counts it in ``RX_DROPPED``. It still
 sends the drain frames handed to it. A disabled port can therefore be enabled
 again only through another port, and with every port disabled only a board reset
-restores access.
+restores access. ``PORT_STATUS`` [15:12] shows a port configured once both its
+receive and transmit sides hold a copy.
 
 SDRAM status
 ------------
@@ -189,6 +194,9 @@ Addr       Name                    Access  Reset      Meaning
 0x483      ``DRAIN_RESENDS``       RO      0          lost drain frames started again on a port
 0x484      ``RING_PEAK_BLOCKS``    RO      0          highest fill in blocks of any partition's ring
 =========  ======================  ======  =========  ==================================================================================================
+
+The golden image has only ``CORE_VARIANT``, ``SEQUENCE[p]`` and ``ROWS[p]``,
+and every other core address answers status 1.
 
 
 Every core reset returns the core registers to their reset values.
@@ -294,9 +302,10 @@ rule that applies decides.
 ====  ==================================================================================  =========================
 Rule  Condition                                                                           Counter
 ====  ==================================================================================  =========================
-1     receive clock lost before the frame ended                                           ``RX_CUT_FRAMES``
+1     receive clock lost before the frame ended, unless its last FCS byte had arrived     ``RX_CUT_FRAMES``
+      and the FCS is good
 2     FCS wrong, frame shorter than 64 bytes, or RX_ER during the frame                   ``RX_FCS_ERRORS``
-3     port disabled or not yet configured                                                 ``RX_DROPPED``
+3     port disabled, or its receive side holds no copy of the configuration yet           ``RX_DROPPED``
 4     type 0x8808 with opcode 1 to the PAUSE address or the port MAC                      ``RX_PAUSE_FRAMES``
 5     type 0x0806 request for the port IP, to broadcast or the port MAC                   ``ARP_REPLIES`` when sent
 6     any other frame that is not IPv4 to the port MAC, ARP for another address included  ``RX_DROPPED``

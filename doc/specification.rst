@@ -266,8 +266,9 @@ the end of the previous flush (or the core reset) and the end of the current
 flush, evictions included. Run offsets restart at 0 for every run. The last frame
 of a run has flag bit 7 set, and its run offset + R is the run's total, so an
 empty run sends one end-of-run frame with R = 0 and offset 0. A *marker* frame
-has R = 0, flag bit 6, partition 0 and offset 0. Its sequence field is the final
-count of its port for that flush.
+has R = 0, flag bit 6, partition 0 and offset 0. A marker has flag bit 7 clear
+and carries the epoch and flush number of the flush that it ends. Its sequence
+field is the final count of its port for that flush.
 
 Control frame
 -------------
@@ -430,8 +431,10 @@ run.
 Drain
 -----
 
-The drain scheduler in sdram_clk builds frames of exactly 56 records (seven
-blocks) from a partition that holds at least 56 partials. During a flush it also
+The drain scheduler in sdram_clk builds frames of seven blocks from a partition
+that holds at least 56 partials. Frames hold seven blocks, 56 records, except
+that a frame which takes the padded last block of a flush holds fewer, and the
+end-of-run frame then carries R = 0. During a flush it also
 takes the remainder of every ring, which ends the partition's run. A run starts
 on a block boundary, because the flush pads the last block, so no block holds
 partials of two frames. A block is read from SDRAM once when its frame is first
@@ -583,12 +586,23 @@ below 49 of 64, a margin of 15 entries.
 ================  ======  =======================================================================================================
 Register          Reset   Rule
 ================  ======  =======================================================================================================
-``XOFF_BYTES``    4,608   PAUSE with ``PAUSE_QUANTA`` is sent when the byte fill is at or above it
-``XOFF_FRAMES``   24      PAUSE with ``PAUSE_QUANTA`` is sent when the descriptor fill is at or above it
+``XOFF_BYTES``    4,608   PAUSE with ``PAUSE_QUANTA`` is sent when the byte fill is at or above it, must not be 0
+``XOFF_FRAMES``   24      PAUSE with ``PAUSE_QUANTA`` is sent when the descriptor fill is at or above it, must not be 0
 ``XON_BYTES``     2,048   PAUSE with quanta 0 is sent when the byte fill is below it and the descriptor fill below ``XON_FRAMES``
 ``XON_FRAMES``    8       as above
 ``PAUSE_QUANTA``  0xFFFF  65,535 × 512 bit times = 33.6 ms
 ================  ======  =======================================================================================================
+
+An XOFF mark of 0 is reached by an empty FIFO, so it pauses every port until a
+board reset, because a host that obeys PAUSE can never send the request that
+restores the mark.
+
+A frame leaves the descriptor fill once its last word has been read from the
+FIFO. Up to six words wait in registers ahead of the parser, so while the core
+is held the fill can lag the committed frames by as many whole frames as fit in
+six words (two frames of one row). With the core held by a flush and one-row
+frames arriving, the PAUSE therefore follows the commit of frame
+``XOFF_FRAMES`` + 2.
 
 While a port sends XOFF (``PORT_STATUS`` bits [11:8]) the PAUSE is repeated
 before the time it carries runs out, for as long as either fill stays at or above
@@ -790,7 +804,9 @@ cycles (683 ns), clears its bit in ``PORT_STATUS`` [3:0] and counts one
 The frame in progress is aborted with the first byte after the clock returns and
 is counted in ``RX_CUT_FRAMES``, also when its FCS then fails. A frame whose last
 FCS byte arrived before the clock stopped, but which had not yet committed, is
-held in the receive pipeline and commits when the clock returns. Frames already
+held in the receive pipeline and, when the clock returns, is classified as usual
+if its FCS is good and counted in ``RX_CUT_FRAMES`` if not. A receive reset
+before the clock returns discards the cut frame without a count. Frames already
 committed stay in the FIFO and are processed. The drain stops choosing a down
 port and resends any frame of it still inside its window (see `Drain`_). The
 other ports and the core continue at full rate. When edges return the port is
@@ -955,13 +971,13 @@ events between visits in a port and 127 in the core, more than the toggle
 synchronizers of a port or the core's event inputs can deliver in one round. After a reset the bank writes every counter
 once, and every count reads 0 until that clear round has ended.
 
-======================  ==========  ================================================================================================
+======================  ==========  ===========================================================================================================================================
 Counter                 Cleared by  Counts
-======================  ==========  ================================================================================================
+======================  ==========  ===========================================================================================================================================
 ``RX_DATA_FRAMES``      shell       data frames committed to the FIFO, end frames included
 ``RX_CONTROL_FRAMES``   shell       control requests passed to the register block
 ``RX_FCS_ERRORS``       shell       frames of any kind with a bad FCS, runts and frames with RX_ER included
-``RX_FORMAT_ERRORS``    shell       frames to the port's IP address with a bad IPv4 header, UDP checksum, UDP length or payload form
+``RX_FORMAT_ERRORS``    shell       IPv4 frames to the port MAC with a bad IPv4 header, and frames to the port's IP address with a bad UDP checksum, UDP length or payload form
 ``RX_CUT_FRAMES``       shell       frames cut by receive clock loss
 ``RX_DROPPED``          shell       any other frame not taken (see *sabalan-preagg interface*, "Receive classification")
 ``RX_PAUSE_FRAMES``     shell       PAUSE frames received
@@ -982,7 +998,7 @@ Counter                 Cleared by  Counts
 ``DRAIN_FRAMES``        core        drain frames started on a port, markers and resends included
 ``DRAIN_RESENDS``       core        lost drain frames started again on a port
 ``RING_PEAK_BLOCKS``    core        highest fill in blocks of any ring (a level, never wraps)
-======================  ==========  ================================================================================================
+======================  ==========  ===========================================================================================================================================
 
 Each frame counts in exactly one receive counter. A frame with a bad FCS counts
 only in ``RX_FCS_ERRORS`` and a cut frame only in ``RX_CUT_FRAMES``. After a
