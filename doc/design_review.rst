@@ -1266,3 +1266,104 @@ the change at 16 partitions. No placement was run for the review.
        and the README. DR-33 and DR-37 are left as read at the time, and
        their hold copy is now the open flag.
      - none (read)
+
+Early run offset read
+=====================
+
+The run offset register of commit 3073d39 was read against the
+specification's drain, drain frame and flush sections, the whole drain
+scheduler and the spill_drain unit bench. The offset table and its valid flags
+change in three ways only: a header write of a new job (HEADER1 with
+``job_new``), the clear at ``marking_done`` and the scheduler reset.
+``stream_reset`` only holds back block read requests, resend and marker jobs
+write nothing, and a header write cannot come with the end of marking, which
+needs IDLE. A one-step SAT check in Yosys, from any state and with free inputs,
+proves that the register equals the table read of the candidate after every
+clock edge, reset cycles and the first cycle after reset included, and fails on
+both planted faults of the commit. The assertion uses ``!==`` and is off only
+in reset. On seeds 1 to 20 the bench reaches the forward 6 to 19 times a run,
+each time with a new value, and the end of marking 11 times a run, 6 to 8 of
+them with a non-zero table value. The bench, a counting copy of the scheduler,
+eight planted copies of the register logic (seven also with the assertion
+removed) and the out-of-context flow on VARIANT 1 seeds 1 and 2 of the commit
+and of its parent were run. Nothing was placed at full size, and the four-state run,
+``make test``, drain-depth and lint were not run. The unit bench runs in
+Verilator, which has no unknown values, and the four-state run sends no drain
+frame, so no simulation has tested the ``!==``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 9 32 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-93
+     - The register ends the lookup, not the long route. Out of context on
+       VARIANT 1 seed 1 the worst sdram_clk path (5.38 ns, 3.91 ns of it
+       routing) runs from ``counted_partition`` through four LUT levels of
+       the ``run_offset_valid`` select, which the netlist builds from
+       flip-flops without wide multiplexers, then the valid gate and the
+       forward select into ``candidate_offset``. At full size the route of
+       about 5 ns from the scan pipeline to the table comes ahead of the same
+       six levels, so sdram_clk can still fail on it.
+     - medium
+     - Open. Look the valid flag up a cycle earlier, from
+       ``scanned_partition`` as the finished flag is, with a header write of
+       that partition forwarded and the end of marking clearing it, so that
+       only the LUT RAM read and one LUT follow the route. Only a placement
+       of A at full size can show the gain.
+     - ``scripts/ooc_spill_drain.sh``, VARIANT 1 seeds 1 and 2: sdram_clk
+       185.80 and 174.34 MHz on 3073d39, 167.67 and 195.20 MHz on 09826a2
+   * - DR-94
+     - The forward and the marking clear are never used. A header write comes
+       in the last cycle of a job and the next job starts in the second IDLE
+       cycle at the earliest, and in the cycle after ``marking_done`` the
+       candidate is not valid. A wrong value in the cycle after either event
+       reaches no frame and no job offset. On seeds 1 to 20 no job started in
+       such a cycle. With the assertion removed, the planted copies
+       ``drain_offset_write_not_forwarded``,
+       ``drain_offset_kept_after_marking``,
+       ``drain_offset_forward_wrong_partition`` and
+       ``drain_offset_forward_old_value`` pass the bench. The forward adds
+       the last LUT level of the path in DR-93.
+     - low
+     - Open. Drop the forward and the clear and compare the register with
+       the table only when a new job starts. The SAT check proves that form
+       at every job start. Four planted copies are added to the unit faults
+       and caught: a forward tested against the candidate partition, a
+       forward of the old offset, a table read without its valid flag and a
+       read from the candidate partition. The last two are also caught with
+       the assertion removed.
+     - SAT check (outside the repository), counting copy on seeds 1 to 20,
+       ``tests/unit/plant_faults.sh`` (6 of 6 offset faults caught)
+   * - DR-95
+     - A planted copy that forwards on every HEADER1, resends and markers
+       included, is caught on seed 1 by one resend of the cable pull case and
+       passes on seeds 4, 15 and 18. A resend or marker header meets the
+       counted partition with another table value 0 to 4 times a run.
+     - low
+     - Open. Left out of the unit faults, because the catch depends on the
+       seed. The forward it breaks is never used (DR-94).
+     - planted copy on seeds 1 to 5, 15 and 18
+   * - DR-96
+     - The register's reset matters only after a reset of one cycle. In the
+       first reset cycle the register is loaded from the table, and from the
+       second on it reads cleared flags. A planted copy without the reset
+       passes the bench, whose assertion is off in reset. The SAT check finds
+       it after one reset cycle and not after two.
+     - low
+     - None. A core reset lasts at least 16 cycles. The planted copy is not
+       added to the unit faults.
+     - ``tests/unit/plant_faults.sh`` with the planted copy (missed), SAT
+       check (outside the repository)
+   * - DR-97
+     - The bench's core reset in mid-traffic falls inside a job on seeds 11,
+       15, 16 and 18 of 1 to 20 and never on seed 1, and no seed resets a job
+       in HEADER1, where the table entry is written in reset while the valid
+       flags clear. That case rests on reading and the SAT check.
+     - low
+     - Open. The bench can time a core reset to the header of a job.
+     - counting copy on seeds 1 to 20

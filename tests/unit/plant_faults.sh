@@ -60,6 +60,10 @@ drain_release_visit_stuck|spill_drain|core/drain_scheduler.sv|s#release_visit <=
 stage_address_not_followed|spill_drain|core/spill_stage.sv|s#always_ff @(posedge clk) mem_write_address <= #always_ff @(posedge clk) if (ring_advance) mem_write_address <= #
 drain_offset_write_not_forwarded|spill_drain|core/drain_scheduler.sv|s#else if (run_offset_write \&\& job_partition == counted_partition) candidate_offset#else if (1'"'"'b0) candidate_offset#
 drain_offset_kept_after_marking|spill_drain|core/drain_scheduler.sv|s#else if (marking_done) candidate_offset <= 32'"'"'d0;#else if (1'"'"'b0) candidate_offset <= 32'"'"'d0;#
+drain_offset_forward_wrong_partition|spill_drain|core/drain_scheduler.sv|s#job_partition == counted_partition) candidate_offset#job_partition == candidate_partition) candidate_offset#
+drain_offset_forward_old_value|spill_drain|core/drain_scheduler.sv|s#candidate_offset <= run_offset_data;#candidate_offset <= job_offset;#
+drain_offset_valid_ignored|spill_drain|core/drain_scheduler.sv|s#else candidate_offset <= run_offset_valid\[counted_partition\] ? run_offset\[counted_partition\] : 32'"'"'d0;#else candidate_offset <= run_offset[counted_partition];#
+drain_offset_read_late|spill_drain|core/drain_scheduler.sv|s#else candidate_offset <= run_offset_valid\[counted_partition\] ? run_offset\[counted_partition\]#else candidate_offset <= run_offset_valid[candidate_partition] ? run_offset[candidate_partition]#
 drain_port_start_copy_repeats|drain_port|core/drain_port.sv|s#else start_data <= start_next;#else start_data <= start_next || start;#
 drain_port_first_byte_from_current|drain_port|core/drain_port.sv|s#current <= word_next ? fetched :#current <= word_next ? {current[63:56], fetched[55:0]} :#
 drain_port_word_two_cycles_late|drain_port|core/drain_port.sv|s#current <= word_next ? fetched :#current <= fetch_next ? fetched :#

@@ -48,7 +48,7 @@ fault whose pattern no longer matches the RTL counts as missed.
 | `crossbar` | `crossbar` | DR-30 to DR-36 |
 | `crossbar_random_start` | `crossbar` with its registers started from random values | DR-35 |
 | `row_parser` | `row_parser` | DR-10, DR-15 |
-| `spill_drain` | `spill_drain` with a block memory model | DR-04, DR-13, DR-14, DR-17 |
+| `spill_drain` | `spill_drain` with a block memory model | DR-04, DR-13, DR-14, DR-17, DR-94 to DR-97 |
 | `drain_port` | `drain_port` with `sdp_ram_registered` as its frame buffer | |
 | `drain_count_sync`, `drain_count_sync_slow_source` | `drain_count_sync`, source at 125 MHz and destination at 93.75 MHz, and the reverse | |
 | `clock_reset` | `clock_reset` with the PLL model of `tb/ecp5_sim` | |
