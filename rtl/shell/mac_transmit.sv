@@ -214,7 +214,7 @@ module mac_transmit
   logic [15:0] destination_port, source_port;
   logic [15:0] pause_value;
   logic [10:0] payload_length;
-  logic [15:0] ip_total, udp_length, identification, ip_checksum;
+  logic [15:0] ip_total, udp_length, ip_checksum;
   logic [10:0] last_position;
 
   // lengths are derived in the setup cycle from the registered payload length
@@ -225,9 +225,7 @@ module mac_transmit
   end
 
   always_ff @(posedge tx_clk) begin
-    if (tx_reset) begin
-      identification <= '0;
-    end else if (setup) begin
+    if (setup) begin
       case (kind)
         KIND_REPLY: payload_length <= reply_length;
         KIND_DRAIN: payload_length <= drain_length;
@@ -253,13 +251,14 @@ module mac_transmit
           source_port <= config_copy.data_port;
         end
       endcase
-      if (kind == KIND_REPLY || kind == KIND_DRAIN) identification <= identification + 16'd1;
     end
   end
 
   // IPv4 header checksum
   // one word a cycle through the preamble, with the carry going back in on
   // the next cycle, and complete long before header byte 24 is looked up.
+  // 0xC511 is the sum of the fixed words 0x4500, 0x4000 (DF) and 0x4011, and
+  // the identification is always 0.
   logic [15:0] sum_word;
   logic [16:0] sum;
 
@@ -267,9 +266,8 @@ module mac_transmit
     sum_word <= 16'h0000;
     if (state == TX_PREAMBLE) begin
       case (count)
-        4'd1: sum_word <= 16'h8511;
+        4'd1: sum_word <= 16'hC511;
         4'd2: sum_word <= ip_total;
-        4'd3: sum_word <= identification;
         4'd4: sum_word <= config_copy.ip[31:16];
         4'd5: sum_word <= config_copy.ip[15:0];
         4'd6: sum_word <= destination_ip[31:16];
@@ -319,8 +317,7 @@ module mac_transmit
         6'd14: value = 8'h45;
         6'd16: value = ip_total[15:8];
         6'd17: value = ip_total[7:0];
-        6'd18: value = identification[15:8];
-        6'd19: value = identification[7:0];
+        6'd20: value = 8'h40;
         6'd22: value = 8'h40;
         6'd23: value = 8'h11;
         6'd24: value = ip_checksum[15:8];
