@@ -491,11 +491,14 @@ module mac_transmit
       // a drain frame whose source is reset, runs dry or ends at the wrong
       // byte goes out with a bad FCS. bytes it still holds are then read
       // and dropped up to its last byte, unless the source was reset.
-      if (state == TX_DATA && kind == KIND_DRAIN && payload_phase) begin
-        if (core_tx_reset) begin
-          abort <= 1'b1;
-          drain_stop <= 1'b1;
-        end else if (drain_ready && !drain_valid) begin
+      // the reset is taken from the setup cycle on. a source that left
+      // reset before the payload offers nothing there and would be taken
+      // for dry, and the flush would then drop its next frame.
+      if (state != TX_IDLE && kind == KIND_DRAIN && core_tx_reset) begin
+        abort <= 1'b1;
+        drain_stop <= 1'b1;
+      end else if (state == TX_DATA && kind == KIND_DRAIN && payload_phase) begin
+        if (drain_ready && !drain_valid) begin
           abort <= 1'b1;
           drain_stop <= 1'b1;
           drain_flush <= 1'b1;
