@@ -147,11 +147,16 @@ the core reset group.
 The group sequencer in ref_clk has three states. In the assert state it holds
 the group request high until each of the three clocks reports that it has held
 its core reset for 16 of its own cycles, no domain reset is still being held
-and no new request has arrived. In the release state it waits until the three
-reports have fallen, that is until every clock has left the core reset. A
-request that arrives in the release or idle state is kept and starts a new
-group reset from the idle state. A request that arrives in the assert state
-joins the running reset.
+and no new request has arrived. Each count is held at 0 while its core reset is
+low and while its clock's copy of ``system_reset`` is asserted. The second
+condition is needed because the core resets are asserted from configuration and
+never fall before the first release, so the count would otherwise start from
+its configuration value. The copy is ``register_reset`` in core_clk and a
+``reset_sync`` of the ``register_reset`` source in sdram_clk and tx_clk. In the
+release state the sequencer waits until the three reports have fallen, that is
+until every clock has left the core reset. A request that arrives in the
+release or idle state is kept and starts a new group reset from the idle state.
+A request that arrives in the assert state joins the running reset.
 
 The register block sees ``core_busy`` from the ``SOFT_RESET`` pulse until the
 last requested group reset has been released, without a gap between two
@@ -168,12 +173,13 @@ order:
 2. ``system_reset`` releases 256 ref_clk cycles after ``pin_reset`` has cleared
    and the lock has been seen high.
 3. On the next ref_clk edge the registered sources of ``register_reset``,
-   ``tx_reset``, ``sdram_reset`` and ``rx_reset[p]`` fall, and the group
-   request falls on the same edge, because each clock has held its core reset
-   for more than 16 cycles by then.
+   ``tx_reset``, ``sdram_reset`` and ``rx_reset[p]`` fall.
 4. ``register_reset``, ``tx_reset`` and ``sdram_reset`` release on the second
    edge of their own clock, and ``rx_reset[p]`` on the second edge of
-   rx_clk[p] once that clock runs.
+   rx_clk[p] once that clock runs. Each of core_clk, sdram_clk and tx_clk
+   counts the 16 cycles of its core reset from the release of its copy of
+   ``system_reset``, and the group request falls once the three reports have
+   crossed into ref_clk, 8 ref_clk cycles (320 ns) after step 3.
 5. ``core_reset``, ``core_sdram_reset`` and ``core_tx_reset`` release no
    earlier than the cycle after the domain reset that they include, so the core
    never runs while the shell logic of its clock is still in reset. Every

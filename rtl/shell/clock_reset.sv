@@ -249,17 +249,23 @@ module clock_reset (
   sync_bits #(.WIDTH(1)) group_busy_sync (.clk(core_clk), .reset(register_reset), .d(group_busy), .q(group_busy_seen));
 
   // Each clock takes the request through two stages and reports after it has
-  // seen its own reset for 16 cycles.
+  // seen its own reset for 16 cycles. The counts are also cleared by the
+  // system reset, because the core resets are asserted from configuration
+  // and never fall before the first release.
   logic       group_core, group_sdram, group_tx;
+  logic       sdram_system_reset, tx_system_reset;
   logic [4:0] seen_core, seen_sdram, seen_tx;
 
   reset_sync_full core_group_sync (.clk(core_clk), .reset_in(group_request), .reset_out(group_core));
   reset_sync_full sdram_group_sync (.clk(sdram_clk), .reset_in(group_request), .reset_out(group_sdram));
   reset_sync_full tx_group_sync (.clk(tx_clk), .reset_in(group_request), .reset_out(group_tx));
 
+  reset_sync sdram_system_sync (.clk(sdram_clk), .reset_in(register_source), .reset_out(sdram_system_reset));
+  reset_sync tx_system_sync (.clk(tx_clk), .reset_in(register_source), .reset_out(tx_system_reset));
+
   always_ff @(posedge core_clk) begin
     core_reset <= group_core || register_reset;
-    if (!core_reset) seen_core <= 5'd0;
+    if (!core_reset || register_reset) seen_core <= 5'd0;
     else if (seen_core != 5'(SEEN_CYCLES)) seen_core <= seen_core + 5'd1;
     seen_core_done <= core_reset && seen_core == 5'(SEEN_CYCLES);
   end
@@ -275,14 +281,14 @@ module clock_reset (
   always_ff @(posedge sdram_clk) begin
     sdram_reset_q <= sdram_reset;
     core_sdram_reset <= core_sdram_reset_next;
-    if (!core_sdram_reset) seen_sdram <= 5'd0;
+    if (!core_sdram_reset || sdram_system_reset) seen_sdram <= 5'd0;
     else if (seen_sdram != 5'(SEEN_CYCLES)) seen_sdram <= seen_sdram + 5'd1;
     seen_sdram_done <= core_sdram_reset && seen_sdram == 5'(SEEN_CYCLES);
   end
 
   always_ff @(posedge tx_clk) begin
     core_tx_reset <= group_tx || tx_reset;
-    if (!core_tx_reset) seen_tx <= 5'd0;
+    if (!core_tx_reset || tx_system_reset) seen_tx <= 5'd0;
     else if (seen_tx != 5'(SEEN_CYCLES)) seen_tx <= seen_tx + 5'd1;
     seen_tx_done <= core_tx_reset && seen_tx == 5'(SEEN_CYCLES);
   end
