@@ -20,6 +20,8 @@ module rgmii_phy
   real  period;
   logic running;
 
+  real  still_until = 0.0;
+
   initial begin
     rxc = 1'b0;
     rx_ctl = 1'b0;
@@ -75,7 +77,16 @@ module rgmii_phy
     bytes_t    line;
     int unsigned fcs;
     bit        cut;
+    string     start_text;
+    real       start_us [4];
 
+    // +RXC_START_US=t0,t1,t2,t3 holds each RXC low from power-up until its time
+    if ($value$plusargs("RXC_START_US=%s", start_text) &&
+        $sscanf(start_text, "%f,%f,%f,%f", start_us[0], start_us[1], start_us[2], start_us[3]) == 4) begin
+      still_until = start_us[PORT] * 1000.0;
+      wait_until(still_until);
+      next_time = $realtime;
+    end
     send_idle(16);
     forever begin
       hold_while_stopped();
@@ -226,11 +237,27 @@ module rgmii_phy
     end
   end
 
+  function automatic string frame_kind();
+    int at;
+    at = 0;
+    while (at < receiving.size() && receiving[at] == 8'h55) at++;
+    if (at + 15 > receiving.size() || receiving[at] != 8'hD5) return "no EtherType";
+    case ({receiving[at + 13], receiving[at + 14]})
+      16'h8808: return (at + 19 <= receiving.size()) ? $sformatf("PAUSE, quanta %0d", {receiving[at + 17], receiving[at + 18]}) : "PAUSE";
+      16'h0806: return "ARP";
+      16'h0800: return "IPv4";
+      default: return $sformatf("EtherType %h", {receiving[at + 13], receiving[at + 14]});
+    endcase
+  endfunction
+
   task automatic finish_frame();
     card_frame frame;
     int start;
     int unsigned fcs;
     if (cable_pulled[PORT]) return;
+    if ($realtime < still_until)
+      error($sformatf("port %0d: frame from the card at %0.1f us, before its RXC first ran at %0.1f us (%0d bytes, %s)",
+                      PORT, $realtime / 1000.0, still_until / 1000.0, receiving.size(), frame_kind()));
     start = -1;
     foreach (receiving[i]) begin
       if (receiving[i] == 8'hD5) begin

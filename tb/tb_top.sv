@@ -105,6 +105,41 @@ module tb_top;
     .dq(sdram1_dq), .dqm(sdram_dqm[1])
   );
 
+  // +RX_START_VALUES starts the receive-side registers that other clocks read
+  // at the complement of their reset values. This stands in for the unstated
+  // power-up values, which the suite's all-zero start would hide. The netlist
+  // build (NO_INCLUDES) has no such hierarchy.
+`ifndef NO_INCLUDES
+  for (genvar p = 0; p < 4; p++) begin : rx_start
+    initial if ($test$plusargs("RX_START_VALUES")) begin
+      dut.u_shell.port[p].u_mac_port.u_arp_crossing.request = 1'b1;
+      dut.u_shell.port[p].u_mac_port.u_arp_crossing.pending = 1'b1;
+      dut.u_shell.port[p].u_mac_port.u_arp_crossing.held = '1;
+      dut.u_shell.port[p].u_mac_port.u_pause_crossing.request = 1'b1;
+      dut.u_shell.port[p].u_mac_port.u_pause_crossing.pending = 1'b1;
+      dut.u_shell.port[p].u_mac_port.u_pause_crossing.held = '1;
+      dut.u_shell.port[p].u_mac_port.u_peak_crossing.request = 1'b1;
+      dut.u_shell.port[p].u_mac_port.u_peak_crossing.pending = 1'b1;
+      dut.u_shell.port[p].u_mac_port.u_peak_crossing.held = '1;
+      dut.u_shell.port[p].u_mac_port.peak_rx = '1;
+      dut.u_shell.port[p].u_mac_port.u_receive.events = '1;
+      dut.u_shell.port[p].u_mac_port.u_receive.xoff = 1'b1;
+      dut.u_shell.port[p].u_mac_port.u_frame_fifo.write_fresh = 1'b0;
+      dut.u_shell.port[p].u_mac_port.u_frame_fifo.join_acknowledge = 1'b1;
+      dut.u_shell.port[p].u_mac_port.u_frame_fifo.joined = 1'b1;
+      dut.u_shell.port[p].u_mac_port.u_frame_fifo.frame_intact = 1'b1;
+      dut.u_shell.port[p].u_mac_port.u_frame_fifo.write_pointer = '1;
+      dut.u_shell.port[p].u_mac_port.u_frame_fifo.frame_start = '1;
+      dut.u_shell.port[p].u_mac_port.u_frame_fifo.frame_write = '1;
+      dut.u_shell.port[p].u_mac_port.u_frame_fifo.frame_write_gray = '1;
+      dut.u_shell.port[p].u_mac_port.u_frame_fifo.read_seen_words = '1;
+      dut.u_shell.port[p].u_mac_port.u_frame_fifo.frame_read_seen = '1;
+      dut.u_shell.port[p].u_mac_port.u_frame_fifo.fill_words = '1;
+      dut.u_shell.port[p].u_mac_port.u_frame_fifo.frame_fill = '1;
+    end
+  end
+`endif
+
   test_runner #(
     .VARIANT(VARIANT),
     .COUNT_LIMIT(COUNT_LIMIT)
