@@ -21,6 +21,7 @@ module mac_handshake #(
   logic             pending;
   logic [WIDTH-1:0] pending_data;
   logic [WIDTH-1:0] held;
+  logic             take;
 
   sync_bits #(.WIDTH(1)) acknowledge_sync (
     .clk(source_clk), .reset(source_reset),
@@ -32,29 +33,37 @@ module mac_handshake #(
     .d(request), .q(request_seen)
   );
 
+  // Request and acknowledge clear without a clock, because either end can
+  // sit in reset with its clock stopped while the other end runs.
+
   // source
-  always_ff @(posedge source_clk) begin
+  assign take = !request && !acknowledge_seen && (pending || source_valid);
+
+  always_ff @(posedge source_clk or posedge source_reset) begin
     if (source_reset) begin
       request <= 1'b0;
       pending <= 1'b0;
     end else begin
-      if (source_valid) begin
-        pending <= 1'b1;
-        pending_data <= source_data;
-      end
+      if (take) pending <= 1'b0;
+      else if (source_valid) pending <= 1'b1;
 
       if (request) begin
         if (acknowledge_seen) request <= 1'b0;
-      end else if (!acknowledge_seen && (pending || source_valid)) begin
+      end else if (take) begin
         request <= 1'b1;
-        held <= source_valid ? source_data : pending_data;
-        pending <= 1'b0;
       end
     end
   end
 
+  // held keeps its word through a source reset, because the destination can
+  // still take it in the two cycles before it sees the request fall
+  always_ff @(posedge source_clk) begin
+    if (!source_reset && source_valid) pending_data <= source_data;
+    if (!source_reset && take) held <= source_valid ? source_data : pending_data;
+  end
+
   // destination
-  always_ff @(posedge destination_clk) begin
+  always_ff @(posedge destination_clk or posedge destination_reset) begin
     if (destination_reset) begin
       acknowledge <= 1'b0;
       destination_valid <= 1'b0;

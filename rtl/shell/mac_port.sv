@@ -156,7 +156,10 @@ module mac_port
   // status leaves rx_clk from a flop, never from a gate
   logic rx_enabled;
 
-  always_ff @(posedge rx_clk) rx_enabled <= rx_configured && rx_config.enable;
+  always_ff @(posedge rx_clk or posedge rx_reset) begin
+    if (rx_reset) rx_enabled <= 1'b0;
+    else rx_enabled <= rx_configured && rx_config.enable;
+  end
 
   always_ff @(posedge tx_clk) begin
     if (tx_reset) tx_configured <= 1'b0;
@@ -402,7 +405,7 @@ module mac_port
   logic [15:0] peak_rx, peak_core;
   logic        peak_valid;
 
-  always_ff @(posedge rx_clk) begin
+  always_ff @(posedge rx_clk or posedge rx_reset) begin
     if (rx_reset) peak_rx <= '0;
     else if (16'({fifo_fill_words, 2'b00}) > peak_rx) peak_rx <= 16'({fifo_fill_words, 2'b00});
   end

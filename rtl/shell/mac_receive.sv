@@ -367,53 +367,61 @@ module mac_receive
     udp_ok <= udp_length_ok && length_reached && !payload_active
               && (udp_checksum_ok || !udp_checksum_present)
               && (port_is_data ? data_form_ok : control_form_ok && control_length_ok);
-    d_cut <= c_cut;
-    cut_pending <= d_cut;
+    d_cut <= c_cut && !rx_reset;
+    cut_pending <= d_cut && !rx_reset;
     frame_ok_fcs <= crc == CRC_RESIDUE && !b_error && long_enough;
     frame_end <= b_end && !rx_reset;
   end
 
-  always_ff @(posedge rx_clk) begin
-    events <= '0;
-    fifo_commit <= 1'b0;
-    fifo_rollback <= 1'b0;
-    store_commit <= 1'b0;
-    arp_valid <= 1'b0;
-    pause_valid <= 1'b0;
+  // events feed the never-reset toggles, so they clear without a clock
+  always_ff @(posedge rx_clk or posedge rx_reset) begin
     if (rx_reset) begin
       events <= '0;
-    end else if (cut_pending) begin
-      events[EVENT_CUT] <= 1'b1;
-      fifo_rollback <= 1'b1;
-    end else if (frame_end) begin
-      fifo_rollback <= 1'b1;
-      if (!frame_ok_fcs) events[b_lost ? EVENT_CUT : EVENT_FCS] <= 1'b1;
-      else if (!accepting) events[EVENT_DROPPED] <= 1'b1;
-      else if (type_mac_control && (dst_is_pause || dst_is_port)) begin
-        if (pause_opcode_ok) begin
-          events[EVENT_PAUSE] <= 1'b1;
-          pause_valid <= 1'b1;
+      fifo_commit <= 1'b0;
+      fifo_rollback <= 1'b0;
+      store_commit <= 1'b0;
+      arp_valid <= 1'b0;
+      pause_valid <= 1'b0;
+    end else begin
+      events <= '0;
+      fifo_commit <= 1'b0;
+      fifo_rollback <= 1'b0;
+      store_commit <= 1'b0;
+      arp_valid <= 1'b0;
+      pause_valid <= 1'b0;
+      if (cut_pending) begin
+        events[EVENT_CUT] <= 1'b1;
+        fifo_rollback <= 1'b1;
+      end else if (frame_end) begin
+        fifo_rollback <= 1'b1;
+        if (!frame_ok_fcs) events[b_lost ? EVENT_CUT : EVENT_FCS] <= 1'b1;
+        else if (!accepting) events[EVENT_DROPPED] <= 1'b1;
+        else if (type_mac_control && (dst_is_pause || dst_is_port)) begin
+          if (pause_opcode_ok) begin
+            events[EVENT_PAUSE] <= 1'b1;
+            pause_valid <= 1'b1;
+          end else events[EVENT_DROPPED] <= 1'b1;
+        end else if (type_arp && (dst_is_broadcast || dst_is_port)) begin
+          if (arp_fields_ok && arp_target_ok) arp_valid <= 1'b1;
+          else events[EVENT_DROPPED] <= 1'b1;
+        end else if (type_ipv4 && dst_is_port) begin
+          if (!ip_header_ok) events[EVENT_FORMAT] <= 1'b1;
+          else if (!ip_for_us || !(port_is_data || port_is_control)) events[EVENT_DROPPED] <= 1'b1;
+          else if (!udp_ok) events[EVENT_FORMAT] <= 1'b1;
+          else if (port_is_data) begin
+            if (data_room && fifo_intact) begin
+              events[EVENT_DATA] <= 1'b1;
+              fifo_commit <= 1'b1;
+              fifo_rollback <= 1'b0;
+            end else events[EVENT_DROPPED] <= 1'b1;
+          end else begin
+            if (control_room) begin
+              events[EVENT_CONTROL] <= 1'b1;
+              store_commit <= 1'b1;
+            end else events[EVENT_DROPPED] <= 1'b1;
+          end
         end else events[EVENT_DROPPED] <= 1'b1;
-      end else if (type_arp && (dst_is_broadcast || dst_is_port)) begin
-        if (arp_fields_ok && arp_target_ok) arp_valid <= 1'b1;
-        else events[EVENT_DROPPED] <= 1'b1;
-      end else if (type_ipv4 && dst_is_port) begin
-        if (!ip_header_ok) events[EVENT_FORMAT] <= 1'b1;
-        else if (!ip_for_us || !(port_is_data || port_is_control)) events[EVENT_DROPPED] <= 1'b1;
-        else if (!udp_ok) events[EVENT_FORMAT] <= 1'b1;
-        else if (port_is_data) begin
-          if (data_room && fifo_intact) begin
-            events[EVENT_DATA] <= 1'b1;
-            fifo_commit <= 1'b1;
-            fifo_rollback <= 1'b0;
-          end else events[EVENT_DROPPED] <= 1'b1;
-        end else begin
-          if (control_room) begin
-            events[EVENT_CONTROL] <= 1'b1;
-            store_commit <= 1'b1;
-          end else events[EVENT_DROPPED] <= 1'b1;
-        end
-      end else events[EVENT_DROPPED] <= 1'b1;
+      end
     end
   end
 
@@ -439,7 +447,12 @@ module mac_receive
   always_ff @(posedge rx_clk) begin
     xoff_set <= 16'(fill_bytes) >= config_copy.xoff_bytes || 8'(fifo_frame_fill) >= config_copy.xoff_frames;
     xon_clear <= 16'(fill_bytes) < config_copy.xon_bytes && 8'(fifo_frame_fill) < config_copy.xon_frames;
-    if (rx_reset || !accepting) xoff <= 1'b0;
+  end
+
+  // the transmit side reads the level, so it clears without a clock
+  always_ff @(posedge rx_clk or posedge rx_reset) begin
+    if (rx_reset) xoff <= 1'b0;
+    else if (!accepting) xoff <= 1'b0;
     else if (xoff_set) xoff <= 1'b1;
     else if (xon_clear) xoff <= 1'b0;
   end

@@ -69,35 +69,53 @@ module rx_frame_fifo
   assign accept_word = write_valid && write_usable && frame_intact;
   assign accept_commit = commit && write_usable && frame_intact && !frame_fill[6];
 
+  // the fills are two registers behind the synchronizer, so they are cleared
+  // too, or the first edge after release sees a stale read pointer against a
+  // cleared write pointer
   always_ff @(posedge write_clk) begin
-    read_seen_words <= gray_to_binary12(read_gray_seen);
-    frame_read_seen <= gray_to_binary7(frame_read_gray_seen);
+    if (write_reset) begin
+      read_seen_words <= '0;
+      frame_read_seen <= '0;
+    end else begin
+      read_seen_words <= gray_to_binary12(read_gray_seen);
+      frame_read_seen <= gray_to_binary7(frame_read_gray_seen);
+    end
+  end
+
+  // The flags and the Gray count that the read side samples are cleared
+  // without a clock, because the write clock may be stopped in reset.
+  always_ff @(posedge write_clk or posedge write_reset) begin
+    if (write_reset) begin
+      write_fresh <= 1'b1;
+      join_acknowledge <= 1'b0;
+      frame_write_gray <= '0;
+    end else if (request_seen) begin
+      write_fresh <= 1'b0;
+      join_acknowledge <= clear_delay[2];
+      frame_write_gray <= '0;
+    end else begin
+      join_acknowledge <= 1'b0;
+      if (accept_commit) frame_write_gray <= (frame_write + 7'd1) ^ ((frame_write + 7'd1) >> 1);
+    end
   end
 
   always_ff @(posedge write_clk) begin
     if (write_reset) begin
-      write_fresh <= 1'b1;
-      join_acknowledge <= 1'b0;
       clear_delay <= '0;
       joined <= 1'b0;
       frame_intact <= 1'b0;
       write_pointer <= '0;
       frame_start <= '0;
       frame_write <= '0;
-      frame_write_gray <= '0;
     end else if (request_seen) begin
-      write_fresh <= 1'b0;
       clear_delay <= {clear_delay[1:0], 1'b1};
-      join_acknowledge <= clear_delay[2];
       joined <= 1'b0;
       frame_intact <= 1'b0;
       write_pointer <= '0;
       frame_start <= '0;
       frame_write <= '0;
-      frame_write_gray <= '0;
     end else begin
       clear_delay <= '0;
-      join_acknowledge <= 1'b0;
       if (join_acknowledge) joined <= 1'b1;
 
       if (!write_usable) frame_intact <= 1'b0;
@@ -109,16 +127,30 @@ module rx_frame_fifo
       if (accept_commit) begin
         frame_start <= write_pointer;
         frame_write <= frame_write + 7'd1;
-        frame_write_gray <= (frame_write + 7'd1) ^ ((frame_write + 7'd1) >> 1);
       end
     end
   end
 
   always_ff @(posedge write_clk) begin
-    fill_words <= write_pointer - read_seen_words;
-    free_words <= 12'(DEPTH) - (write_pointer - read_seen_words);
-    frame_fill <= frame_write - frame_read_seen;
+    if (write_reset) begin
+      fill_words <= '0;
+      free_words <= 12'(DEPTH);
+      frame_fill <= '0;
+    end else begin
+      fill_words <= write_pointer - read_seen_words;
+      free_words <= 12'(DEPTH) - (write_pointer - read_seen_words);
+      frame_fill <= frame_write - frame_read_seen;
+    end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge write_clk) begin
+    if (!write_reset && fill_words > 12'(DEPTH))
+      $error("rx_frame_fifo: fill of %0d words is more than the FIFO holds", fill_words);
+    if (!write_reset && frame_fill > 7'(FRAMES))
+      $error("rx_frame_fifo: fill of %0d frames is more than the FIFO holds", frame_fill);
+  end
+`endif
 
   // storage
   logic        read_enable;
