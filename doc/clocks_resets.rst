@@ -131,6 +131,17 @@ even while rx_clk[p] is stopped. The register block takes ``rx_reset[p]`` and
 receive reset cuts short, and it sends a reply that a transmit reset cuts short
 again from its start.
 
+A PHY in reset need not drive RXC, so rx_clk[p] can be stopped from
+configuration until long after ``rx_reset[p]`` has fallen in ref_clk.
+``rx_reset[p]`` therefore clears without a clock every rx_clk[p] register that
+another clock reads. These are the requests of the ARP, PAUSE and FIFO peak
+handshakes, the acknowledge of the configuration handshake, the event register
+ahead of the toggles, the XOFF level, the enabled status, the FIFO peak, and the
+join flags and descriptor Gray count of the frame FIFO. When the clock returns,
+the reset is seen on only two edges, so the read pointers seen by the write side
+of the frame FIFO, the fills taken from them and the cut-frame stages of the MAC
+are cleared by it too.
+
 ``phy_reset_n`` is low while ``pin_reset`` is asserted and for 250,000 ref_clk
 cycles (10 ms) after it clears. Loss of PLL lock and ``SOFT_RESET`` leave it
 alone.

@@ -906,7 +906,11 @@ between the part in reset and running logic is held idle (ready and valid low)
 for the whole reset. The SDRAM controller returns no data for a read accepted
 before a ``core_sdram_reset`` and abandons a block write whose 24 beats have not
 all arrived. The rx_clk[p] reset asserts asynchronously, because the clock may be
-stopped, and releases through two stages in rx_clk[p]. No port accepts a transfer
+stopped, and releases through two stages in rx_clk[p]. It clears every receive
+register that another clock reads at once, without an rx_clk[p] edge. A receive
+reset taken while the clock is stopped is seen on only the two edges of its
+release, so every receive register that could carry an older value past them is
+cleared by it as well. No port accepts a transfer
 while the logic behind it is in reset, and the caches take no row while their
 walker erases the lines. A transfer offered in the first cycle after a reset is
 held by back-pressure and completes once the port is ready.

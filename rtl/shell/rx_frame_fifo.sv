@@ -69,9 +69,8 @@ module rx_frame_fifo
   assign accept_word = write_valid && write_usable && frame_intact;
   assign accept_commit = commit && write_usable && frame_intact && !frame_fill[6];
 
-  // the fills are two registers behind the synchronizer, so they are cleared
-  // too, or the first edge after release sees a stale read pointer against a
-  // cleared write pointer
+  // A reset taken with the clock stopped is seen on only two edges, too few
+  // for a stale read pointer to pass on to the fills, so both stages clear.
   always_ff @(posedge write_clk) begin
     if (write_reset) begin
       read_seen_words <= '0;
