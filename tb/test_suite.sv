@@ -123,6 +123,7 @@ package tests_pkg;
     `include "tests/status.svh"
     `include "tests/ports.svh"
     `include "tests/counters.svh"
+    `include "tests/transmit.svh"
 
     task run_test(input string name);
       case (name)
@@ -161,6 +162,7 @@ package tests_pkg;
         "test_dr17_partial_reset": test_dr17_partial_reset();
         "test_dr02_drain_rate": test_dr02_drain_rate();
         "test_dr12_b_fullscale": test_dr12_b_fullscale();
+        "test_drain_core_reset": test_drain_core_reset();
         default: error($sformatf("unknown test %s", name));
       endcase
     endtask

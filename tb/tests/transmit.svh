@@ -1,0 +1,216 @@
+  // transmit MAC as sampled by the watch
+  localparam logic [2:0] MAC_SETUP = 3'd1;
+  localparam logic [1:0] MAC_KIND_DRAIN = 2'd3;
+  localparam realtime TX_PERIOD = 8.0;
+  localparam realtime CORE_PERIOD = 32.0 / 3.0;
+  localparam int TIMED_PORT = 3;
+
+  realtime drain_setups [4][$];
+  realtime tx_reset_rises[$];
+  realtime tx_reset_falls[$];
+  realtime flush_writes[$];
+  bit      transmit_watch_running = 1'b0;
+
+  function bit drain_setup_cycle(input int port);
+    case (port)
+      0: return tb_top.dut.u_shell.port[0].u_mac_port.u_transmit.state == MAC_SETUP
+                && tb_top.dut.u_shell.port[0].u_mac_port.u_transmit.kind == MAC_KIND_DRAIN;
+      1: return tb_top.dut.u_shell.port[1].u_mac_port.u_transmit.state == MAC_SETUP
+                && tb_top.dut.u_shell.port[1].u_mac_port.u_transmit.kind == MAC_KIND_DRAIN;
+      2: return tb_top.dut.u_shell.port[2].u_mac_port.u_transmit.state == MAC_SETUP
+                && tb_top.dut.u_shell.port[2].u_mac_port.u_transmit.kind == MAC_KIND_DRAIN;
+      default: return tb_top.dut.u_shell.port[3].u_mac_port.u_transmit.state == MAC_SETUP
+                      && tb_top.dut.u_shell.port[3].u_mac_port.u_transmit.kind == MAC_KIND_DRAIN;
+    endcase
+  endfunction
+
+  // Both loops sample on the falling edge, when the registers of the rising edge have settled.
+  // A drain frame is logged in its setup cycle, the cycle after the MAC left TX_IDLE.
+  task start_transmit_watch();
+    if (transmit_watch_running) return;
+    transmit_watch_running = 1'b1;
+    fork
+      begin
+        bit reset_before;
+        reset_before = 1'b0;
+        forever begin
+          @(negedge tb_top.dut.tx_clk);
+          for (int p = 0; p < 4; p++) if (drain_setup_cycle(p)) drain_setups[p].push_back($realtime);
+          if (tb_top.dut.core_tx_reset === 1'b1 && !reset_before) tx_reset_rises.push_back($realtime);
+          if (tb_top.dut.core_tx_reset === 1'b0 && reset_before) tx_reset_falls.push_back($realtime);
+          reset_before = tb_top.dut.core_tx_reset === 1'b1;
+        end
+      end
+      forever begin
+        @(negedge tb_top.dut.core_clk);
+        if (tb_top.dut.reg_request === 1'b1 && tb_top.dut.reg_write === 1'b1 && tb_top.dut.reg_address == 10'h001)
+          flush_writes.push_back($realtime);
+      end
+    join_none
+  endtask
+
+  function void clear_transmit_watch();
+    foreach (drain_setups[p]) drain_setups[p] = {};
+    tx_reset_rises = {};
+    tx_reset_falls = {};
+    flush_writes = {};
+  endfunction
+
+  function int tx_cycles(input realtime span);
+    return $rtoi(span / TX_PERIOD + (span < 0 ? -0.5 : 0.5));
+  endfunction
+
+  // A core read takes about 11 core_clk cycles of the register block and a shell read 5, so a mix
+  // of the two sets the delay from FLUSH to SOFT_RESET to within a cycle.
+  function void filler_mix(input int core_cycles, output int core_reads, output int shell_reads);
+    int best;
+    best = -1;
+    core_reads = 0;
+    shell_reads = 0;
+    for (int c = 0; c <= 62; c++)
+      for (int s = 0; s + c <= 62; s++) begin
+        int miss;
+        miss = 11 * c + 5 * s - core_cycles;
+        if (miss < 0) miss = -miss;
+        if (best < 0 || miss < best) begin
+          best = miss;
+          core_reads = c;
+          shell_reads = s;
+        end
+      end
+  endfunction
+
+  // One request keeps the delay in core_clk cycles, clear of the receive path's jitter.
+  task flush_then_core_reset(input int core_reads, input int shell_reads);
+    register_op_t ops[$];
+    register_result_t results[$];
+    bit answered;
+    ops.push_back('{1'b1, REG_FLUSH, 32'd1});
+    repeat (core_reads) ops.push_back('{1'b0, REG_CORE_VARIANT, 32'd0});
+    repeat (shell_reads) ops.push_back('{1'b0, REG_SCRATCH, 32'd0});
+    ops.push_back('{1'b1, REG_SOFT_RESET, {25'd0, RESET_CORE}});
+    host.register_access(0, ops, results, answered);
+    if (!answered) error("no reply to the request that writes FLUSH and SOFT_RESET");
+  endtask
+
+  // the card answers again in the next epoch with its flush abandoned
+  task await_core_reset(input logic [31:0] epoch_before);
+    logic [31:0] status, epoch_after;
+    realtime start;
+    start = $realtime;
+    forever begin
+      host.read_register(REG_PORT_STATUS, status);
+      if (status[3:0] == 4'hF && status[15:12] == 4'hF && tx_reset_falls.size() != 0) break;
+      if ($realtime - start > 600000.0) begin
+        error($sformatf("PORT_STATUS %h after the core reset", status));
+        return;
+      end
+      #5000;
+    end
+    host.read_register(REG_EPOCH, epoch_after);
+    if (epoch_after[15:0] != epoch_before[15:0] + 16'd1)
+      error($sformatf("EPOCH went from %0d to %0d over one core reset", epoch_before, epoch_after));
+    host.expect_register(REG_FLUSH_COUNT, 0, "FLUSH_COUNT after the core reset");
+    host.expect_register(REG_FLUSH, 0, "FLUSH after the core reset");
+    host.new_epoch(epoch_after[15:0]);
+    host.next_query();
+  endtask
+
+  // core reset ending inside the header of a drain frame, then a flush that must deliver every run
+  task test_drain_core_reset();
+    host_row_t none[$];
+    realtime first_setup, target;
+    int core_reads, shell_reads, cycles;
+    int bad_frames_before;
+    logic [31:0] epoch, flushes;
+    bit placed, completed;
+    string problem;
+
+    start_transmit_watch();
+
+    // undisturbed flush of empty runs
+    clear_transmit_watch();
+    finish_query();
+    if (errors != 0) return;
+    if (flush_writes.size() != 1 || drain_setups[TIMED_PORT].size() == 0) begin
+      error($sformatf("%0d FLUSH writes and %0d drain frames of port %0d seen in the first flush", flush_writes.size(),
+                      drain_setups[TIMED_PORT].size(), TIMED_PORT));
+      return;
+    end
+    first_setup = drain_setups[TIMED_PORT][0] - flush_writes[0];
+    $display("%0.1f us: port %0d starts its first drain frame %0d tx_clk cycles after the FLUSH write", $realtime / 1000.0,
+             TIMED_PORT, tx_cycles(first_setup));
+
+    // From the setup cycle S, header bytes go out in cycles S + 9 to S + 50 and the payload from
+    // S + 51. core_tx_reset lasts 40 cycles and rises on a ref_clk edge (5 cycles apart), so a rise
+    // aimed at S + 5 ends in the header with a ref_clk period to spare on either side.
+    target = first_setup + 5 * TX_PERIOD;
+
+    // The first guess counts 30 core_clk cycles for the FLUSH op and the path to core_tx_reset.
+    // Every later attempt corrects by what the previous one missed.
+    cycles = $rtoi(target / CORE_PERIOD) - 30;
+    placed = 1'b0;
+    for (int attempt = 0; attempt < 4 && !placed; attempt++) begin
+      realtime rise, fall;
+      filler_mix(cycles, core_reads, shell_reads);
+      for (int p = 0; p < 4; p++) host.send_data(p, none);
+      host.wait_sequences();
+      if (errors != 0) return;
+      host.read_register(REG_EPOCH, epoch);
+      bad_frames_before = host.bad_frames_seen;
+      host.tolerate_bad_frames_until = $realtime + 200000.0;
+      clear_transmit_watch();
+      flush_then_core_reset(core_reads, shell_reads);
+      if (errors != 0) return;
+      await_core_reset(epoch);
+      if (errors != 0) return;
+      if (flush_writes.size() != 1 || tx_reset_rises.size() != 1 || tx_reset_falls.size() != 1) begin
+        error($sformatf("%0d FLUSH writes and %0d core_tx_reset pulses seen around one core reset", flush_writes.size(),
+                        tx_reset_rises.size()));
+        return;
+      end
+      rise = tx_reset_rises[0];
+      fall = tx_reset_falls[0];
+      foreach (drain_setups[TIMED_PORT][i]) begin
+        realtime setup;
+        setup = drain_setups[TIMED_PORT][i];
+        if (rise >= setup && fall >= setup + 9 * TX_PERIOD && fall <= setup + 50 * TX_PERIOD) placed = 1'b1;
+      end
+      $display("%0.1f us: %0d core and %0d shell reads, core_tx_reset from cycle %0d to %0d after FLUSH, port %0d frame at %0d",
+               $realtime / 1000.0, core_reads, shell_reads, tx_cycles(rise - flush_writes[0]), tx_cycles(fall - flush_writes[0]),
+               TIMED_PORT, tx_cycles(first_setup));
+      cycles += $rtoi((target - (rise - flush_writes[0])) / CORE_PERIOD);
+    end
+    if (!placed) begin
+      error($sformatf("core_tx_reset never ended inside the header of a drain frame of port %0d", TIMED_PORT));
+      return;
+    end
+    if (host.bad_frames_seen == bad_frames_before)
+      error($sformatf("the drain frame of port %0d cut by the core reset left with a good FCS", TIMED_PORT));
+    host.tolerate_bad_frames_until = $realtime;
+
+    // next flush
+    make_query(12, 400, 32'h2400_0000);
+    send_query();
+    for (int p = 0; p < 4; p++) host.send_data(p, none);
+    host.wait_sequences();
+    if (errors != 0) return;
+    host.expect_gaps = 1'b1;
+    host.run_flush(flushes, completed);
+    host.expect_gaps = 1'b0;
+    if (!completed) return;
+    for (int p = 0; p < 4; p++) begin
+      int first;
+      first = -1;
+      foreach (host.drains[i]) if (host.drains[i].port == p) begin
+        first = host.drains[i].sequence_count;
+        break;
+      end
+      if (first != 0) error($sformatf("port %0d: first drain frame after the core reset carries sequence %0d", p, first));
+    end
+    problem = host.check_flush(flushes, 4'hF);
+    if (problem != "") error($sformatf("flush %0d after the core reset: %s", flushes, problem));
+    if (errors != 0) return;
+    check_counters();
+    host.next_query();
+  endtask
