@@ -163,6 +163,7 @@ package tests_pkg;
         "test_dr02_drain_rate": test_dr02_drain_rate();
         "test_dr12_b_fullscale": test_dr12_b_fullscale();
         "test_drain_core_reset": test_drain_core_reset();
+        "test_ipv4_header": test_ipv4_header();
         default: error($sformatf("unknown test %s", name));
       endcase
     endtask

@@ -214,3 +214,104 @@
     check_counters();
     host.next_query();
   endtask
+
+  // frames as they leave the pins, sampled like the PHY model does
+  int frames_captured [4] = '{0, 0, 0, 0};
+  int replies_checked = 0;
+  int drains_checked = 0;
+  int markers_checked = 0;
+
+  task start_wire_watch();
+    for (int p = 0; p < 4; p++) begin
+      fork
+        automatic int port = p;
+        watch_wire(port);
+      join_none
+    end
+  endtask
+
+  // A frame already under way when the watch starts is skipped.
+  task watch_wire(input int port);
+    bytes_t line;
+    logic [3:0] low;
+    bit enable, idle_seen;
+    idle_seen = 1'b0;
+    forever begin
+      @(posedge tb_top.txc[port]);
+      #(tx_sample_delay);
+      low = tb_top.txd[port];
+      enable = tb_top.tx_ctl[port] === 1'b1;
+      @(negedge tb_top.txc[port]);
+      #(tx_sample_delay);
+      if (enable && idle_seen) begin
+        line.push_back({tb_top.txd[port], low});
+      end else if (!enable) begin
+        if (line.size() != 0) check_ipv4_header(port, line);
+        line = {};
+        idle_seen = 1'b1;
+      end
+    end
+  endtask
+
+  task check_ipv4_header(input int port, input bytes_t line);
+    bytes_t data;
+    int start;
+    int unsigned fcs;
+    logic [31:0] fields;
+    logic [15:0] source_port;
+    string kind;
+
+    frames_captured[port]++;
+    start = 0;
+    while (start < line.size() && line[start] == 8'h55) start++;
+    if (start >= line.size() || line[start] != 8'hD5 || line.size() < start + 1 + 64) return;
+    for (int i = start + 1; i < line.size() - 4; i++) data.push_back(line[i]);
+    fcs = {line[line.size() - 1], line[line.size() - 2], line[line.size() - 3], line[line.size() - 4]};
+    if (fcs != crc32(data) || get16(data, 12) != TYPE_IPV4) return;
+
+    source_port = get16(data, 34);
+    if (source_port == host.control_port) begin
+      kind = "control reply";
+      replies_checked++;
+    end else if (source_port == host.data_port && data[42 + 6][6]) begin
+      kind = "marker";
+      markers_checked++;
+    end else begin
+      kind = "drain frame";
+      drains_checked++;
+    end
+    fields = get32(data, 18);
+    if (fields != 32'h0000_4000)
+      error($sformatf("port %0d: %s sent with IPv4 bytes 18 to 21 %h %h %h %h, expected 00 00 40 00", port, kind,
+                      fields[31:24], fields[23:16], fields[15:8], fields[7:0]));
+    if (fold(ones_sum(data, 14, 20)) != 16'hFFFF)
+      error($sformatf("port %0d: %s sent with IPv4 header checksum %h, which does not verify", port, kind, get16(data, 24)));
+  endtask
+
+  // identification, flags and header checksum of every IPv4 frame the card sends
+  task test_ipv4_header();
+    int frames_before [4];
+
+    foreach (frames_before[p]) frames_before[p] = frames_from_card[p];
+    start_wire_watch();
+
+    repeat (3) host.expect_register(REG_ID, 32'h5AB1_0001, "ID");
+    host.check_arp();
+    if (variant != 0) begin
+      make_query(40, 30, 32'h2500_0000);
+      send_query();
+      finish_query();
+    end
+    if (errors != 0) return;
+
+    #5000;
+    for (int p = 0; p < 4; p++)
+      if (frames_captured[p] != frames_from_card[p] - frames_before[p])
+        error($sformatf("port %0d: %0d frames taken from the pins, the PHY model received %0d", p, frames_captured[p],
+                        frames_from_card[p] - frames_before[p]));
+    if (replies_checked < 3) error($sformatf("%0d control replies checked", replies_checked));
+    if (variant != 0 && (drains_checked == 0 || markers_checked < 4))
+      error($sformatf("%0d drain frames and %0d markers checked", drains_checked, markers_checked));
+    $display("%0.1f us: IPv4 header checked on %0d control replies, %0d drain frames and %0d markers", $realtime / 1000.0,
+             replies_checked, drains_checked, markers_checked);
+  endtask
