@@ -124,6 +124,7 @@ package tests_pkg;
     `include "tests/ports.svh"
     `include "tests/counters.svh"
     `include "tests/receive.svh"
+    `include "tests/transmit.svh"
 
     task run_test(input string name);
       case (name)
@@ -164,6 +165,8 @@ package tests_pkg;
         "test_dr12_b_fullscale": test_dr12_b_fullscale();
         "test_rx_clock_still_at_power_up": test_rx_clock_still_at_power_up();
         "test_rx_reset_clock_stopped": test_rx_reset_clock_stopped();
+        "test_drain_core_reset": test_drain_core_reset();
+        "test_ipv4_header": test_ipv4_header();
         default: error($sformatf("unknown test %s", name));
       endcase
     endtask
