@@ -169,9 +169,14 @@ fourstate: $(FOURSTATE_CHECKS)
 fourstate-A fourstate-B fourstate-G: fourstate-%:
 	$(CHECK) fourstate-$* tb/fourstate/run_fourstate.sh $*
 
-# the planted unknown reuses the golden build, so it follows that run
-fourstate-planted: fourstate-G
-	$(CHECK) fourstate-planted bash -c "! FOURSTATE_ARGS=+FORCE_UNKNOWN tb/fourstate/run_fourstate.sh G"
+# the planted unknown builds in a folder of its own, so that it runs even when
+# the golden run fails, and both cases must fail on the forced unknown itself
+FOURSTATE_PLANTED := build/tb/fourstate-planted
+fourstate-planted:
+	@mkdir -p $(FOURSTATE_PLANTED)
+	$(CHECK) fourstate-planted bash -c "FOURSTATE_BUILD=$(FOURSTATE_PLANTED) FOURSTATE_ARGS=+FORCE_UNKNOWN \
+	    tb/fourstate/run_fourstate.sh G | tee $(FOURSTATE_PLANTED)/result.txt; \
+	    test \$$(grep -c '^FAIL four_state_\(held_\)\?G: unknown control output' $(FOURSTATE_PLANTED)/result.txt) -eq 2"
 
 # unit benches and the testbench's own checker tests
 units:
