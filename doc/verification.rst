@@ -650,14 +650,53 @@ Host and reference    drain frames of 56 records built from the reference itself
 Four-state run
 ==============
 
-``tb/fourstate/run_fourstate.sh`` runs the board top in Icarus for each variant
-with idle receive lines, one register read of ``ID`` through port 0 and the
-SDRAM models in a dense memory window. From 20 µs after the end of the board
-reset to 260 µs, which includes the SDRAM initialisation, every control output
-(``programn``, ``led``, MDC, PHY reset, RGMII transmit pins and every SDRAM
-output except DQ) is sampled each nanosecond and must never be unknown, and the
-reply must carry ``ID``. The plusarg ``+FORCE_UNKNOWN`` forces one LED unknown to
-show that the check fails.
+``tb/fourstate/run_fourstate.sh`` runs the board top of each image in Icarus,
+where every register and RAM word without a reset or start value begins
+unknown. The host talks to port 0 only, and the other receive lines stay idle.
+Each SDRAM model keeps a dense window of 2^22 words, enough for the first
+blocks of all 16 rings, and an unwritten word reads as unknown. From 1 µs after
+``reset_n`` rises to the end of the run, every control output (``programn``,
+``led``, MDC, PHY reset, RGMII transmit pins and every SDRAM output except DQ)
+is sampled each nanosecond and must never be unknown.
+
+The run takes these steps through port 0:
+
+1. It reads ``ID`` and ``CORE_VARIANT`` in one request, every 5 µs until the
+   core answers status 0. A core that still answers status 2 after 100 µs fails
+   the run.
+2. It sends one data frame of 48 rows on 8 keys and an end frame, and waits
+   until ``SEQUENCE[0]`` shows the end frame. ``ROWS[0]`` must read 48.
+3. In A and B it waits for ``CALIBRATED`` in ``SDRAM_STATUS``, writes ``FLUSH``
+   and polls it until it reads 2 and a marker has arrived from every port.
+   The golden image drains nothing and takes no flush.
+4. It reads ``PORT_STATUS``, which must be 0xF00F, and the counters
+   ``RX_FCS_ERRORS`` to ``TX_PAUSE_FRAMES``, ``ARP_REPLIES`` and
+   ``CLOCK_LOSS_EVENTS`` of every port, which must be 0. ``RX_FIFO_PEAK`` must
+   not exceed 8,192 on port 0 and must be 0 on the others.
+
+Every frame on the four transmit pins is decoded. It must have a preamble, no
+unknown byte and a correct FCS, and it must be a control reply on port 0 or a
+drain frame, because the bench sends no ARP request or PAUSE. A drain frame
+must carry the ``EPOCH`` read before the flush, flush number 0, the image's
+variant in its flags and 16 + 24R payload bytes, and the sequence field of each
+port must count from 0. Each partition must end its run once, each port must
+send one marker, and the records must sum, key by key, to exactly the count,
+``acc0`` and ``acc1`` of the rows sent. Any drain frame from the golden image
+fails the run.
+
+Each image is run in two cases, which the script reports on lines of their own.
+
+========================  ============================================================================
+Case                      Receive clocks
+========================  ============================================================================
+``four_state_V``          running from time 0
+``four_state_held_V``     held low until 40 µs, after the board reset has ended, as from PHYs in reset
+========================  ============================================================================
+
+A run ends 20 µs after its first error, and a run that has not finished by
+600 µs fails. The plusarg ``+FORCE_UNKNOWN`` forces ``led[4]`` unknown 1 µs
+after checking starts. ``make fourstate-planted`` passes only when both cases of
+the golden image fail with an unknown control output as their first report.
 
 Flash image
 ===========

@@ -1,0 +1,98 @@
+# Four-state run after reset
+
+The four-state run (*sabalan-preagg verification*, section "Four-state run") now fails unless the core
+leaves reset, carries 48 rows through a flush and the drain to the transmit pins, and reads back the
+port status and error counters. Each image is run with the receive clocks running from time 0
+(`four_state_V`) and held low until 40 µs (`four_state_held_V`). It was run on the RTL of commit 3073d39
+and on two copies of that RTL in the build folder, which are not committed:
+
+* S1 mended: `clock_reset.sv` also clears `seen_core`, `seen_sdram` and `seen_tx` while `register_reset`,
+  `sdram_reset_q` or `tx_reset` is asserted.
+* S1 mended and event start values: as above, and `events` in `mac_receive.sv` and `mac_transmit.sv` gets
+  the start value 0 that `toggles` already has.
+
+```
+make -k -j3 fourstate                  # worktree on 3073d39, and the second copy
+tb/fourstate/run_fourstate.sh A        # first copy
+```
+
+| RTL | Receive clocks running | Receive clocks held | `make -k -j3 fourstate` |
+|---|---|---|---|
+| 3073d39 | FAIL in A, B and G, core still in reset | FAIL in A, B and G, no reply | 68 s, planted check passed in 16 s |
+| S1 mended | FAIL in A, unknown bytes in the reply to the counter read | FAIL in A, no reply | not run (A alone 120 s) |
+| S1 mended, event start values | PASS in A, B and G | FAIL in A, B and G, no reply | 119 s, planted check passed in 17 s |
+
+## Core reset
+
+On 3073d39 `CORE_VARIANT` answers status 2 to every read from the first at about 2 µs to the limit at
+105 µs, in all three images:
+
+```
+FAIL four_state_A: the core is still in reset (CORE_VARIANT answers status 2)
+FAIL four_state_B: the core is still in reset (CORE_VARIANT answers status 2)
+FAIL four_state_G: the core is still in reset (CORE_VARIANT answers status 2)
+```
+
+The seen counters keep their unknown start values, so the group sequencer never leaves `GROUP_ASSERT`.
+Clearing them with the domain reset of their clock is enough for the core to leave reset in all three
+images.
+
+## Port counters
+
+With S1 mended, variant A takes the rows, flushes and drains exactly (20 drain frames with 8 records,
+an end of run from every partition, a marker from every port, and the sums of every key equal to the
+rows sent). The last request reads the port counters, and its reply leaves port 0 with unknown data:
+
+```
+ERROR at 256973.000 ns: unknown control output 1111110011110001xxxx0000000000000101110000...
+ERROR at 259282.000 ns: port 0: frame of type 0800, 346 bytes, unknown from byte 58
+FAIL four_state_A: unknown control output 1111110011110001xxxx0000000000000101110000...
+```
+
+Every counter read that crosses from rx_clk or tx_clk is unknown on all four ports (offsets 0x06 to 0x0B
+and 0x0E), while `CLOCK_LOSS_EVENTS` and `RX_FIFO_PEAK` read correctly. The event toggles in
+`mac_receive` and `mac_transmit` start at 0 and are never reset, but the `events` registers that feed
+them have no start value. The first rx_clk or tx_clk edge therefore xors an unknown into every toggle,
+and nothing clears it. On the device both registers start at 0 from configuration, which, as with S1,
+nothing states or checks. This is not one of the faults S1 and R1, and the RTL is left to the owners of
+the two MACs. Giving `events` a start value of 0 in the copy lets the running case pass in A, B and G:
+
+```
+39 control replies, 20 drain frames with 8 records, runs ended 1111111111111111, markers from ports 1111
+PASS four_state_reset
+```
+
+The golden image answers 4 requests and sends no drain frame.
+
+## Held receive clocks
+
+In the held case no request on port 0 is answered, on 3073d39 and on both copies:
+
+```
+FAIL four_state_held_A: no reply to the read of ID
+FAIL four_state_held_B: no reply to the read of ID
+FAIL four_state_held_G: no reply to the read of ID
+```
+
+A probe of the first copy read `paused_tx` unknown on all four ports at 30, 50 and 90 µs, while
+`rx_enabled` and `port_up` were 1 from 50 µs. The transmit side holds every reply behind that unknown
+PAUSE state, which is the hold that R1 describes. The transmit pins stay known, so the case fails on the
+missing reply. It cannot pass until R1 is mended, which was not tried here.
+
+## Checks seen to fail
+
+| Check | Bad input | Report |
+|---|---|---|
+| core leaves reset | RTL of 3073d39 | `the core is still in reset (CORE_VARIANT answers status 2)` |
+| unknown output and unknown frame byte | S1 copy | `port 0: frame of type 0800, 346 bytes, unknown from byte 58` |
+| only replies and drain frames | an ARP request for port 0 added to a copy of the bench | `port 0: unexpected frame of type 0806 to 020000000001` |
+| per-key sums | one key expected once more in a copy of the bench | `key 00014b91 drained as count 6 ..., expected 7 ...` |
+| markers, ends of run, sums | frames of port 3 ignored in a copy of the bench | `markers seen from ports 0111 only` |
+| planted check | run without `+FORCE_UNKNOWN` on 3073d39 | exit 1, no report of an unknown control output |
+
+## Open
+
+* The held case has not passed on any RTL. Its run time when it passes is not measured. If it lasts as
+  long as the running case (about 80 s for A here), `make fourstate` takes about 3.5 minutes at 3 jobs.
+* The run drains 8 records. Eviction before a flush, soft resets, clock loss and the receive reset with
+  a stopped clock of R1 (b) are not part of it.
