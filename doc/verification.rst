@@ -686,12 +686,12 @@ fails the run.
 
 Each image is run in two cases, which the script reports on lines of their own.
 
-========================  ============================================================================
+========================  ==========================================================================================
 Case                      Receive clocks
-========================  ============================================================================
+========================  ==========================================================================================
 ``four_state_V``          running from time 0
-``four_state_held_V``     held low until 40 µs, after the board reset has ended, as from PHYs in reset
-========================  ============================================================================
+``four_state_held_V``     held low until 40 µs, as from PHYs in reset, while the domain resets end at about 15.4 µs
+========================  ==========================================================================================
 
 A run ends 20 µs after its first error, and a run that has not finished by
 600 µs fails. The plusarg ``+FORCE_UNKNOWN`` forces ``led[4]`` unknown 1 µs
