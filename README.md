@@ -82,7 +82,7 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 | Resend port | A resend goes to a port other than the last one that actually sent the frame, and a frame given back unsent does not change that port. The specification says "another up port" for a frame whose port lost its clock; the reading for a frame that was never sent is the implementation's. |
 | SOFT_RESET merge limits | Two writes merge below about 330 ns (core bit) or 1,250 ns (a domain bit) and give two resets above 430 ns or 1,350 ns. The limits were measured in simulation, where all clocks are phase-locked. |
 | Variant B SUM(measure × weight) guard | Proved by k-induction with the multiplier outputs replaced by free values in range; it needs more than 32,768 rows on one line and is not reached in simulation. |
-| Four-state run | `make fourstate` requires the core to leave reset and drain 48 rows through the pins, and runs each image a second time with the receive clocks held until 40 µs. On commit 3073d39 all six cases fail: the core stays in reset (reset sequencer start values), and with the receive clocks held no request is answered because every port's received-PAUSE state is unknown (receive side not reset while its clock is stopped). With the sequencer mended in a local copy, the reply to the port counter read still carries unknown bytes, because the MAC event registers ahead of the never-reset toggles have no start value. With both mended locally, the running case passes in A, B and G and the held case still fails. The forced unknown is reported (`make fourstate-planted`). The three runs are listed as known misses (`runs/fourstate.md`) |
+| Four-state run | `make fourstate` requires the core to leave reset and drain 48 rows through the pins, and runs each image a second time with the receive clocks held until 40 µs. On commit 3073d39 all six cases fail: the core stays in reset (reset sequencer start values), and with the receive clocks held no request is answered because every port's received-PAUSE state is unknown (receive side not reset while its clock is stopped). With both mended in a local copy, the reply to the port counter read still carries unknown bytes, because the MAC event registers ahead of the never-reset toggles have no start value. With that also given in the copy, all six cases pass and `make -k -j3 fourstate` takes 180 s. The forced unknown is reported (`make fourstate-planted`). The three runs are listed as known misses (`runs/fourstate.md`) |
 | Key-range filter | Not built. It is planned after the first release. |
 | Drain block-read check | A block may be read again up to 2 µs after a receive clock loss without an error, a margin chosen for the check because a frame's port is chosen before its reads begin; the specification gives no figure for it, so a wrong second read shortly after a loss would pass in the clock-loss tests. |
 | SDRAM pair checks | The unit bench accepts either outcome for a block handed to the controllers just before a core reset, because it cannot be seen at the ports; it tries only channel 1 later than channel 0; the saturated-mix efficiency of the closest seed is 0.6 points above its bound. The board delay sweep (`make sdram-window`) tries both channels and matches the predicted capture clock and failure bit at all 46 points, but runs no mixed traffic, cannot reach capture clocks 6 and 7, and cannot tell the first matching clock from the last. |

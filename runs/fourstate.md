@@ -4,16 +4,20 @@ The four-state run (*sabalan-preagg verification*, section "Four-state run") now
 leaves reset, carries 48 rows through a flush and the drain to the transmit pins, and reads back the
 port status and error counters. Each image is run with the receive clocks running from time 0
 (`four_state_V`) and held low until 40 µs (`four_state_held_V`). It was run on the RTL of commit 3073d39
-and on two copies of that RTL in the build folder, which are not committed:
+and on copies of RTL in the build folder, which are not committed:
 
-* S1 mended: `clock_reset.sv` also clears `seen_core`, `seen_sdram` and `seen_tx` while `register_reset`,
-  `sdram_reset_q` or `tx_reset` is asserted.
+* S1 mended: 3073d39 with `clock_reset.sv` also clearing `seen_core`, `seen_sdram` and `seen_tx` while
+  `register_reset`, `sdram_reset_q` or `tx_reset` is asserted.
 * S1 mended and event start values: as above, and `events` in `mac_receive.sv` and `mac_transmit.sv` gets
   the start value 0 that `toggles` already has.
+* S1 and R1 mended: main at commit 113345f, which holds the sequencer mend of commit 53b72e5, with the
+  receive-side RTL changes of commits 4ff4854 and 701f022 applied.
+* S1 and R1 mended, event start values: as above, with `events` given the start value 0 in both MACs.
 
 ```
-make -k -j3 fourstate                  # worktree on 3073d39, and the second copy
+make -k -j3 fourstate                  # worktree on 3073d39, second, third and fourth copy
 tb/fourstate/run_fourstate.sh A        # first copy
+tb/fourstate/run_fourstate.sh G        # third copy, and with the start value in mac_transmit only
 ```
 
 | RTL | Receive clocks running | Receive clocks held | `make -k -j3 fourstate` |
@@ -21,6 +25,8 @@ tb/fourstate/run_fourstate.sh A        # first copy
 | 3073d39 | FAIL in A, B and G, core still in reset | FAIL in A, B and G, no reply | 68 s, planted check passed in 16 s |
 | S1 mended | FAIL in A, unknown bytes in the reply to the counter read | FAIL in A, no reply | not run (A alone 120 s) |
 | S1 mended, event start values | PASS in A, B and G | FAIL in A, B and G, no reply | 119 s, planted check passed in 17 s |
+| S1 and R1 mended | FAIL in A, B and G, unknown bytes in the reply to the counter read | FAIL in A, B and G, as running | 160 s with other runs on the machine, planted check passed in 15 s |
+| S1 and R1 mended, event start values | PASS in A, B and G | PASS in A, B and G | 180 s, planted check passed in 19 s |
 
 ## Core reset
 
@@ -66,7 +72,7 @@ The golden image answers 4 requests and sends no drain frame.
 
 ## Held receive clocks
 
-In the held case no request on port 0 is answered, on 3073d39 and on both copies:
+In the held case no request on port 0 is answered, on 3073d39 and on the first two copies:
 
 ```
 FAIL four_state_held_A: no reply to the read of ID
@@ -77,7 +83,31 @@ FAIL four_state_held_G: no reply to the read of ID
 A probe of the first copy read `paused_tx` unknown on all four ports at 30, 50 and 90 µs, while
 `rx_enabled` and `port_up` were 1 from 50 µs. The transmit side holds every reply behind that unknown
 PAUSE state, which is the hold that R1 describes. The transmit pins stay known, so the case fails on the
-missing reply. It cannot pass until R1 is mended, which was not tried here.
+missing reply. It passes once R1 is mended (below).
+
+## Receive side mended
+
+With S1 and R1 mended the held case is answered, and both cases of every image fail only at the
+counter read. In the held case the first unknown byte is `TX_PAUSE_FRAMES` of port 0 (byte 98 of the reply), so the
+receive counters are now known and only the transmit toggles are unknown. With the start value in
+`mac_transmit` alone, the held case of G passes and the running case still fails from byte 58
+(`RX_FCS_ERRORS`). A probe of that copy shows why. The receive clocks run from time 0, and the
+`rx_reset` of port 0 reads unknown at 10 ns, low from 20 to 100 ns and asserted from 110 ns. The first
+rx_clk edge at 4 ns already xors the unknown start value of `events` into the toggles, and the clear
+without a clock that R1 added cannot act before `rx_reset` asserts. With the start value in both MACs
+every case passes:
+
+```
+fourstate-G: PASS four_state_G
+fourstate-G: PASS four_state_held_G
+check fourstate-planted passed in 19s
+check fourstate-B passed in 162s
+check fourstate-A passed in 180s
+```
+
+A and B each answer 39 requests with the clocks running and 37 with them held, and drain 20 frames with
+8 records. `make -k -j3 fourstate` took 180 s of wall time, of which each variant spends about 90 s per
+case.
 
 ## Checks seen to fail
 
@@ -92,7 +122,8 @@ missing reply. It cannot pass until R1 is mended, which was not tried here.
 
 ## Open
 
-* The held case has not passed on any RTL. Its run time when it passes is not measured. If it lasts as
-  long as the running case (about 80 s for A here), `make fourstate` takes about 3.5 minutes at 3 jobs.
+* The run passes only with the event start values, which no committed RTL has. The MAC owners must give
+  `events` a start value or reset the toggles, and R1 must be merged, before the known misses are taken
+  out.
 * The run drains 8 records. Eviction before a flush, soft resets, clock loss and the receive reset with
   a stopped clock of R1 (b) are not part of it.
