@@ -952,9 +952,11 @@ the request flags are set by a side's own reset even while its clock is stopped.
 The receive frame FIFO follows the same rule with its own handshake. A four-phase
 handshake of the MAC returns to idle from a reset of either end, and a
 destination reset in the middle of a transfer can take the held word once more,
-which is harmless for every word that crosses this way. The toggle and event
-sources of the MAC are never reset, so a reset of one end never reads as an event
-at the other.
+which is harmless for every word that crosses this way. The event toggles of
+the MAC are never reset, so a reset of one end never reads as an event at the
+other. They and the event registers ahead of them start from 0, the value the
+flip-flops take at configuration, because a receive clock can run before the
+first receive reset asserts.
 
 Counters
 ========

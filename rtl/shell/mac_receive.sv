@@ -429,10 +429,12 @@ module mac_receive
   assign fifo_begin = b_first;
   assign store_begin = b_first;
 
-  // toggles are never reset, so a reset of this clock alone adds no count
+  // toggles are never reset, so a reset of this clock alone adds no count. they and
+  // the events ahead of them start from 0, as the flip-flops do after configuration
   logic [6:0] toggles;
 
   initial toggles = '0;
+  initial events = '0;
 
   always_ff @(posedge rx_clk) toggles <= toggles ^ events;
 

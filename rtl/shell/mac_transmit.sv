@@ -545,10 +545,11 @@ module mac_transmit
     end
   end
 
-  // never reset, as in the receive MAC
+  // never reset, and started from 0 with the events ahead of them, as in the receive MAC
   logic [3:0] toggles;
 
   initial toggles = '0;
+  initial events = '0;
 
   always_ff @(posedge tx_clk) toggles <= toggles ^ events;
 
