@@ -59,7 +59,8 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 | SDRAM traffic at 70% hits 688 MB/s, within the 700 MB/s of 70% efficiency: drain frames of at most 56 records (seven whole blocks) read each block once, checked in every test by the drain block-read check | `doc/specification.rst` (Rates), `tb/drain_read_check.sv` |
 | Smoke test on the synthesized netlist: golden, A and B pass on the netlists of the RTL of commit a53b057 (`make release-sim` on commit f932eeb) and of commit 44f9049 (`make release-sim` on commit d2d416c), and on the netlists of the RTL of commit dca0d9c (run at commit 20ac267), and A and B again on the RTL of commit 144bfc5, with the drain frame buffers read through the block RAM output register (run at commit 3114666), and golden, A and B on the RTL of commits baf9cb9 and 88acc27 (counter banks) | `make netlist-smoke`, `runs/netlist_smoke.md` |
 | Every constrained clock on a global network, checked in every routed run | `scripts/check_timing.py` |
-| Simulation side of a release in one target: full-rate runs, coverage, netlist smoke test, four-state run and models, 15 passed, 0 failed on commits d2d416c and f932eeb from clean clones, and the summary fails on planted bad logs | `make release-sim`, `make release-sim-planted`, `runs/release.md` |
+| Simulation side of a release in one target: full-rate runs, coverage, netlist smoke test, four-state run and models, 15 passed, 0 failed on commits d2d416c and f932eeb from clean clones (whose four-state run did not yet require the core to leave reset), and the summary fails on planted bad logs | `make release-sim`, `make release-sim-planted`, `runs/release.md` |
+| Four-state Icarus run after reset, with the receive clocks running from time 0 and again held still until after the reset: the core leaves reset (`CORE_VARIANT` answers status 0), 48 rows and a flush drain through the transmit pins, every frame is decoded (FCS, sequence, records summed per key), the port status and error counters read back, and no control output is unknown. It passes on A, B and the golden image at commit 40d554b and failed on commit 3073d39 (core still in reset, no reply with the clocks held); the check fails on a forced unknown. It drains 8 records, so eviction, soft resets and clock loss are left to the top-level suites | `make fourstate`, in CI, `runs/fourstate.md` |
 | Planted faults of `mutation/table.csv` (RTL and constraints or flow settings) all caught | `make mutate`, in CI |
 | Pin plan: 173 pins with ball, bank, bank voltage and I/O standard checked against the Trellis database, and `doc/pins.rst` checked to be the table the script writes | `scripts/pin_table.py`, `doc/pins.rst`, `make pins` |
 | CI on a clean clone with an empty HOME: 153 passed, 0 failed at commit 000cd7c in 207 s, on a machine also routing five full-size images (every CI check, each suite test, each point of the SDRAM board delay sweep and each flash and boundary check counted) | `.ci/run` |
@@ -82,7 +83,6 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 | Resend port | A resend goes to a port other than the last one that actually sent the frame, and a frame given back unsent does not change that port. The specification says "another up port" for a frame whose port lost its clock; the reading for a frame that was never sent is the implementation's. |
 | SOFT_RESET merge limits | Two writes merge below about 330 ns (core bit) or 1,250 ns (a domain bit) and give two resets above 430 ns or 1,350 ns. The limits were measured in simulation, where all clocks are phase-locked. |
 | Variant B SUM(measure × weight) guard | Proved by k-induction with the multiplier outputs replaced by free values in range; it needs more than 32,768 rows on one line and is not reached in simulation. |
-| Four-state run | `make fourstate` requires the core to leave reset and drain 48 rows through the pins, and runs each image a second time with the receive clocks held until 40 µs. On commit 3073d39 all six cases fail: the core stays in reset (reset sequencer start values), and with the receive clocks held no request is answered because every port's received-PAUSE state is unknown (receive side not reset while its clock is stopped). With both mended in a local copy, the reply to the port counter read still carries unknown bytes, because the MAC event registers ahead of the never-reset toggles have no start value. With that also given in the copy, all six cases pass and `make -k -j3 fourstate` takes 180 s. The forced unknown is reported (`make fourstate-planted`). The three runs are listed as known misses (`runs/fourstate.md`) |
 | Key-range filter | Not built. It is planned after the first release. |
 | Drain block-read check | A block may be read again up to 2 µs after a receive clock loss without an error, a margin chosen for the check because a frame's port is chosen before its reads begin; the specification gives no figure for it, so a wrong second read shortly after a loss would pass in the clock-loss tests. |
 | SDRAM pair checks | The unit bench accepts either outcome for a block handed to the controllers just before a core reset, because it cannot be seen at the ports; it tries only channel 1 later than channel 0; the saturated-mix efficiency of the closest seed is 0.6 points above its bound. The board delay sweep (`make sdram-window`) tries both channels and matches the predicted capture clock and failure bit at all 46 points, but runs no mixed traffic, cannot reach capture clocks 6 and 7, and cannot tell the first matching clock from the last. |
