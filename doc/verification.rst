@@ -67,7 +67,12 @@ The PHY samples the card's TXD and TX_CTL 2 ns after each TXC edge, as a PHY wit
 its transmit delay enabled, and checks the FCS of every frame it receives. It
 honours received PAUSE for quanta × 512 bit times, holding every frame except the
 host's own PAUSE frames. A stopped clock holds RXC low. A pulled cable stops RXC
-and drops everything the card transmits.
+and drops everything the card transmits. The plusarg ``+RXC_START_US=a,b,c,d``
+holds each port's RXC low from power-up until its time, as a PHY held in reset
+by the card, and the PHY then fails the test on any frame from the card before
+its clock has run. ``+RX_START_VALUES`` starts the receive-side registers that
+other clocks read away from their reset values, which stands for the start
+values that nothing states and which Verilator would otherwise set to 0.
 
 Every PHY also records each frame on its own receive pins, from RX_DV at the
 rising RXC edges and the bytes of both edges: the time of its first and last
@@ -350,43 +355,47 @@ port is up and configured, and ends with its own line ``PASS name`` or
 ``FAIL name: reason``. A test fails on the first error of any checker, on a
 time limit in simulated time and on a wall-clock limit in the suite script.
 
-==============================  ========================  =================================================================================================
-Test                            Covers                    Sequence and criteria
-==============================  ========================  =================================================================================================
-test_hot_key                    reference case            one key in every row of every port; merge equal, hits and misses add up to the rows
-test_distinct_pause             reference case            every row a new key, all in one partition, so the partition and the SDRAM fall behind; PAUSE sent and honoured, no frame dropped, merge equal
-test_overflow                   reference case, DR-12     variant A: three keys far past ``COUNT_LIMIT``; variant B: measures of −2^31 and 2^31 − 1 at full weight; guard evictions counted, merge equal
-test_clock_loss                 reference case, DR-13     port 1 cut in mid-frame for 3 µs, port 3 stopped between frames; one cut frame and one clock loss counted, merge equal
-test_bad_fcs                    reference case            two data frames and one control frame with a bad FCS per port; ``RX_FCS_ERRORS`` and ``RX_DATA_FRAMES`` exact, merge equal
-test_flush_mid_traffic          flush                     eight rounds of four frames per port, with ``FLUSH`` written 4 to 34 µs into the traffic and then again after the end frames; each round merges equal over its two flushes, markers after every frame of their flush, counters exact
-mixed_70                        rates, ARP                ARP answered on every port, then a pool of keys giving about 70% hits, full and short frames, gaps, drifting clocks; hit ratio 60 to 80%, merge equal
-test_reset_rx                   resets, DR-14             soft reset of rx_clk[2] in mid-traffic
-test_reset_tx                   resets, DR-14             soft reset of tx_clk while drain frames are on the wire
-test_reset_sdram                resets, DR-14             soft reset of sdram_clk while drain frames are on the wire
-test_reset_core                 resets, DR-14             soft reset of the core in mid-traffic
-test_sdram_status               SDRAM status              ``SDRAM_STATUS`` from card ready, read only, unchanged by a query (see below)
-test_sdram_calibration_fail     SDRAM status, resets      failed calibration of channel 0 (A) or 1 (B), then recovery through ``SOFT_RESET`` bit 5 (see below)
-test_soft_reset_core_pair       resets                    two writes of ``SOFT_RESET`` bit 6 that merge or split (see below)
-test_soft_reset_domain_pair     resets                    two writes that start with bit 3, merging or splitting at the longer limits (see below)
-test_port_registers             register map, MAC ports   every configuration register written and read back, every counter of every port moved and read, new port addresses and UDP ports in use from the next frame (see below)
-test_port_counters_board_reset  port counters, resets     every crossing counter of every port at an odd count, then ``SOFT_RESET`` and the board reset; counts kept over ``SOFT_RESET``, 0 after the board reset, exact afterwards (see below)
-test_dr01_forwarding            DR-01                     hits on one line with 0 to 3 rows between them, K1 K2 K1 patterns, behind a full partition buffer, then an immediate flush; ``HITS`` exact, merge equal
-test_dr03_evict_credit          DR-03                     128 lines filled in every partition, the drain held by PAUSE from the host during the walk; merge equal, monitors
-test_dr04_reorder_loss          DR-04                     port 1's frames held back until the other ports have finished and its last one dropped; the host must name the partition, offsets and sequence gap
-test_dr05_fifo_wrap             DR-05                     14 full frames and 80 one-row frames per port at ±100 ppm; every FIFO wraps in bytes and descriptors, merge equal
-test_dr06_commit_loss           DR-06                     clock stops 0 to 399 cycles after a good FCS and at five points inside frames; each frame counted once, committed from 16 cycles on, merge equal
-test_dr07_drain_clock_loss      DR-07                     port 2's receive clock stopped right after a drain frame and in mid-frame, transmit side up; duplicates ignored, ``DRAIN_RESENDS`` ≥ 2, merge equal
-test_dr08_core_reset_lines      DR-08                     lines filled, core reset in mid-traffic, the same keys sent again; merge equal to the new epoch only
-test_dr09_config_resend         DR-09                     ``PORT_IP`` of port 2 and ``HOST_UDP_PORT`` written once, then twice, each followed by rx_clk[2] and tx_clk resets; traffic to the new address and drain to the new port
-test_dr10_lengths               DR-10, DR-21              payloads of 0, 1, 11, 13 and 1,475 bytes, UDP lengths off by −10, −1, 2 and 10, and IPv4 and UDP lengths shorter than the frame; no row from a malformed frame, each one counted, padding ignored. Then IPv4 packets of 9,000 bytes between good frames, 897 rows on port 1 and 1,121 ``SCRATCH`` writes on port 3; each counts once in ``RX_FORMAT_ERRORS`` and nowhere else, at most one XOFF and XON pair, no reply, ``SCRATCH`` unchanged, later frames taken, merge equal
-test_dr13_drain_resend          DR-13                     as DR-07 with the cable pulled, so the frames are lost and must come again on another port
-test_dr14_epoch_reset           DR-14                     rows in the caches, then rx_clk[3], tx_clk and sdram_clk resets in turn, each followed by a flush that must drain nothing
-test_dr15_end_frame             DR-15                     port 1's last data frame and port 3's first end frame cut; end frames repeated until ``SEQUENCE[p]`` shows them
-test_dr16_handshake_reset       DR-16                     core resets 0, 0.7 and 3.1 µs after the third drain frame; no old frame sent again, next query equal
-test_dr17_partial_reset         DR-17                     core and sdram_clk resets while block reads are in flight; no late read data, next query equal
-test_golden_smoke               golden image              registers, ARP, data frames taken, SDRAM initialised against the model
-test_variant_reboot             register map, flash       golden, A and B: ``VARIANT`` and ``CORE_VARIANT`` name the image and ignore a write; ``REBOOT`` written with 0x5AB0B006 and 0 leaves ``programn`` high, the key drives it low within 10 µs, and after a board reset in place of the load ``programn`` is high and ``VARIANT`` reads the same
-==============================  ========================  =================================================================================================
+================================  ========================  =================================================================================================
+Test                              Covers                    Sequence and criteria
+================================  ========================  =================================================================================================
+test_hot_key                      reference case            one key in every row of every port; merge equal, hits and misses add up to the rows
+test_distinct_pause               reference case            every row a new key, all in one partition, so the partition and the SDRAM fall behind; PAUSE sent and honoured, no frame dropped, merge equal
+test_overflow                     reference case, DR-12     variant A: three keys far past ``COUNT_LIMIT``; variant B: measures of −2^31 and 2^31 − 1 at full weight; guard evictions counted, merge equal
+test_clock_loss                   reference case, DR-13     port 1 cut in mid-frame for 3 µs, port 3 stopped between frames; one cut frame and one clock loss counted, merge equal
+test_bad_fcs                      reference case            two data frames and one control frame with a bad FCS per port; ``RX_FCS_ERRORS`` and ``RX_DATA_FRAMES`` exact, merge equal
+test_flush_mid_traffic            flush                     eight rounds of four frames per port, with ``FLUSH`` written 4 to 34 µs into the traffic and then again after the end frames; each round merges equal over its two flushes, markers after every frame of their flush, counters exact
+mixed_70                          rates, ARP                ARP answered on every port, then a pool of keys giving about 70% hits, full and short frames, gaps, drifting clocks; hit ratio 60 to 80%, merge equal
+test_reset_rx                     resets, DR-14             soft reset of rx_clk[2] in mid-traffic
+test_reset_tx                     resets, DR-14             soft reset of tx_clk while drain frames are on the wire
+test_reset_sdram                  resets, DR-14             soft reset of sdram_clk while drain frames are on the wire
+test_reset_core                   resets, DR-14             soft reset of the core in mid-traffic
+test_sdram_status                 SDRAM status              ``SDRAM_STATUS`` from card ready, read only, unchanged by a query (see below)
+test_sdram_calibration_fail       SDRAM status, resets      failed calibration of channel 0 (A) or 1 (B), then recovery through ``SOFT_RESET`` bit 5 (see below)
+test_soft_reset_core_pair         resets                    two writes of ``SOFT_RESET`` bit 6 that merge or split (see below)
+test_soft_reset_domain_pair       resets                    two writes that start with bit 3, merging or splitting at the longer limits (see below)
+test_port_registers               register map, MAC ports   every configuration register written and read back, every counter of every port moved and read, new port addresses and UDP ports in use from the next frame (see below)
+test_port_counters_board_reset    port counters, resets     every crossing counter of every port at an odd count, then ``SOFT_RESET`` and the board reset; counts kept over ``SOFT_RESET``, 0 after the board reset, exact afterwards (see below)
+test_dr01_forwarding              DR-01                     hits on one line with 0 to 3 rows between them, K1 K2 K1 patterns, behind a full partition buffer, then an immediate flush; ``HITS`` exact, merge equal
+test_dr03_evict_credit            DR-03                     128 lines filled in every partition, the drain held by PAUSE from the host during the walk; merge equal, monitors
+test_dr04_reorder_loss            DR-04                     port 1's frames held back until the other ports have finished and its last one dropped; the host must name the partition, offsets and sequence gap
+test_dr05_fifo_wrap               DR-05                     14 full frames and 80 one-row frames per port at ±100 ppm; every FIFO wraps in bytes and descriptors, merge equal
+test_dr06_commit_loss             DR-06                     clock stops 0 to 399 cycles after a good FCS and at five points inside frames; each frame counted once, committed from 16 cycles on, merge equal
+test_dr07_drain_clock_loss        DR-07                     port 2's receive clock stopped right after a drain frame and in mid-frame, transmit side up; duplicates ignored, ``DRAIN_RESENDS`` ≥ 2, merge equal
+test_dr08_core_reset_lines        DR-08                     lines filled, core reset in mid-traffic, the same keys sent again; merge equal to the new epoch only
+test_dr09_config_resend           DR-09                     ``PORT_IP`` of port 2 and ``HOST_UDP_PORT`` written once, then twice, each followed by rx_clk[2] and tx_clk resets; traffic to the new address and drain to the new port
+test_dr10_lengths                 DR-10, DR-21              payloads of 0, 1, 11, 13 and 1,475 bytes, UDP lengths off by −10, −1, 2 and 10, and IPv4 and UDP lengths shorter than the frame; no row from a malformed frame, each one counted, padding ignored. Then IPv4 packets of 9,000 bytes between good frames, 897 rows on port 1 and 1,121 ``SCRATCH`` writes on port 3; each counts once in ``RX_FORMAT_ERRORS`` and nowhere else, at most one XOFF and XON pair, no reply, ``SCRATCH`` unchanged, later frames taken, merge equal
+test_dr13_drain_resend            DR-13                     as DR-07 with the cable pulled, so the frames are lost and must come again on another port
+test_dr14_epoch_reset             DR-14                     rows in the caches, then rx_clk[3], tx_clk and sdram_clk resets in turn, each followed by a flush that must drain nothing
+test_dr15_end_frame               DR-15                     port 1's last data frame and port 3's first end frame cut; end frames repeated until ``SEQUENCE[p]`` shows them
+test_dr16_handshake_reset         DR-16                     core resets 0, 0.7 and 3.1 µs after the third drain frame; no old frame sent again, next query equal
+test_dr17_partial_reset           DR-17                     core and sdram_clk resets while block reads are in flight; no late read data, next query equal
+test_golden_smoke                 golden image              registers, ARP, data frames taken, SDRAM initialised against the model
+test_variant_reboot               register map, flash       golden, A and B: ``VARIANT`` and ``CORE_VARIANT`` name the image and ignore a write; ``REBOOT`` written with 0x5AB0B006 and 0 leaves ``programn`` high, the key drives it low within 10 µs, and after a board reset in place of the load ``programn`` is high and ``VARIANT`` reads the same
+test_drain_core_reset             resets, drain             a flush of empty runs, with a core reset timed to end inside the header of port 3's first drain frame; that frame leaves with a bad FCS, the first drain frame of every port after the reset carries sequence 0, and the next flush (12 rows per port) delivers every run and merges equal
+test_ipv4_header                  frames                    three reads of ``ID``, ARP on every port and, in A and B, a flush with drain frames and markers; every IPv4 frame taken from the pins has bytes 18 to 21 at 00 00 40 00 (identification 0, DF) and a correct header checksum
+test_rx_clock_still_at_power_up   resets, clock loss        every RXC held low from power-up until 60, 120, 180 and 250 µs, with the receive-side registers that other clocks read started away from their reset values (``+RX_START_VALUES``); no frame from a port before its RXC runs, ``PORT_STATUS`` 0xF00F, port counters exact and ``RX_FIFO_PEAK`` 0 before any frame, then 100 rows per port merge equal and ARP is answered
+test_rx_reset_clock_stopped       resets, clock loss        port 2 takes a 100-row frame, its RXC stops, ``SOFT_RESET`` bit 2 is written through port 0 3 µs later and RXC restarts 20 µs after that; ``RX_FIFO_PEAK`` at most 8,192 and unchanged, no PAUSE, counters exact, next query equal
+================================  ========================  =================================================================================================
 
 The reset tests run the same sequence. A query is sent (for tx_clk and sdram_clk
 the card is also flushing it), further frames are in flight on every port, and
