@@ -63,20 +63,26 @@ module mac_handshake #(
   end
 
   // destination
+  logic accept;
+
+  assign accept = request_seen && !acknowledge && destination_ready;
+
   always_ff @(posedge destination_clk or posedge destination_reset) begin
+    if (destination_reset) acknowledge <= 1'b0;
+    else if (!request_seen) acknowledge <= 1'b0;
+    else if (accept) acknowledge <= 1'b1;
+  end
+
+  // only the acknowledge is read by the source, so the word and its valid
+  // keep a synchronous reset, and the routed crossing check finds the word's
+  // register by its name
+  always_ff @(posedge destination_clk) begin
     if (destination_reset) begin
-      acknowledge <= 1'b0;
       destination_valid <= 1'b0;
       destination_data <= '0;
     end else begin
-      destination_valid <= 1'b0;
-      if (!request_seen) begin
-        acknowledge <= 1'b0;
-      end else if (!acknowledge && destination_ready) begin
-        acknowledge <= 1'b1;
-        destination_valid <= 1'b1;
-        destination_data <= held;
-      end
+      destination_valid <= accept;
+      if (accept) destination_data <= held;
     end
   end
 
