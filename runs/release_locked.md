@@ -606,3 +606,51 @@ route at a flip-flop: the run offset is to be read a cycle early into a register
 a job's header in that cycle forwarded. tx_clk failed on A seed 3 on drain port 3's start LUT again (50/5 to the
 byte counter at 51/75), which commit 8372a1d addresses and which has not been placed yet. B seeds 1 and 2 on the staging binding were stopped after about 2.4 hours of routing with 73,230 and
 81,412 arcs left, to make room for the A runs.
+
+## Fourteenth series: the reset, receive side and IPv4 header mends, receive clocks at 125.0125 MHz
+
+The RTL and constraints of commit a2f3a0e carry the mends of the transmit MAC (a core reset in any state after a
+drain frame is chosen stops the frame without reading the next one; IPv4 identification 0 and DF), of the receive
+side (every receive-side register that another clock reads is cleared while `rx_reset` is asserted, with or
+without an rx_clk edge), of the reset sequencer's start values, and the receive clocks constrained at
+125.0125 MHz. Every image was synthesized again from that commit in a clean clone (`make synth`), and the
+release targets ran from it: golden seed 1 in the regions, golden seeds 2 to 4, A seeds 1 to 4 and B with the
+shell bound to the golden seed-1 sites, static placer, router1, two threads per run, on a machine of 15 cores.
+Figures in MHz are from the routed logs through `scripts/check_timing.py --minimum golden:sdram_clk=131.41`.
+
+### The held word names on commit 40d554b
+
+A first series on commit 40d554b gave golden seeds 1 to 4 with every clock and hold met (core_clk 109.79 to
+113.92, sdram_clk 139.51 to 142.25, tx_clk 160.08 to 168.01, receive clocks 140.21 to 179.37 MHz) and all
+36,290 shell cells of seeds 2 to 4 on their seed-1 sites. `make routed-checks-golden` passed the I/O registers
+(284 of 284) and failed the crossings with 1,604 problems of one kind:
+
+```
+problem: unlisted crossing: ... held data of mac_handshake reaches u_receive.* / u_transmit.*
+```
+
+The handshake's destination word and valid had been given an asynchronous clear with the acknowledge. Synthesis
+then dropped the names of the destination word registers, and `flow/crossings.csv` finds the held data rule by the
+name `.destination_data_`. Commit a2f3a0e keeps the asynchronous clear on the acknowledge alone, which the
+source reads, and gives the word and its valid their synchronous reset back; the shell synthesis names every
+destination word register again, and the series below is on that commit.
+
+### Golden image
+
+| Run | core_clk | sdram_clk | tx_clk | rx clocks | Hold | Shell check | Place and route |
+|---|---|---|---|---|---|---|---|
+| golden, 1 (regions) | 115.27 | 141.84 | 171.73 | 152.37 to 177.56 | met | reference, 36,334 cells | 380 s |
+| golden, 2 | 114.10 | 140.94 | 166.25 | 152.11 to 178.16 | met | same, 0 moved | 270 s |
+| golden, 3 | 115.57 | 143.16 | 162.76 | 151.52 to 175.99 | met | same, 0 moved | 275 s |
+| golden, 4 | 113.47 | 141.56 | 168.58 | 152.07 to 176.03 | met | same, 0 moved | 281 s |
+
+Targets: core_clk 93.76 MHz, the receive clocks 125.0125 MHz (the log prints `PASS at 125.02 MHz`), sdram_clk
+and tx_clk 125 MHz, and sdram_clk at least 131.41 MHz for the golden image. Seed 1 uses 18,653 LUT cells,
+18,227 flip-flops and 28 block RAMs. `make routed-checks-golden` on seed 1 passes:
+
+```
+golden: 284 of 284 I/O registers found in their I/O cells with the expected settings, 0 problems
+golden: 2379 crossings in 31 clock pairs checked, 0 problems
+```
+
+and reports each planted fault. `runs/release/placement_golden.png` is seed 1.
