@@ -623,12 +623,8 @@ Figures in MHz are from the routed logs through `scripts/check_timing.py --minim
 A first series on commit 40d554b gave golden seeds 1 to 4 with every clock and hold met (core_clk 109.79 to
 113.92, sdram_clk 139.51 to 142.25, tx_clk 160.08 to 168.01, receive clocks 140.21 to 179.37 MHz) and all
 36,290 shell cells of seeds 2 to 4 on their seed-1 sites. `make routed-checks-golden` passed the I/O registers
-(284 of 284) and failed the crossings with 1,604 problems of one kind:
-
-```
-problem: unlisted crossing: ... held data of mac_handshake reaches u_receive.* / u_transmit.*
-```
-
+(284 of 284) and failed the crossings with 1,604 problems of one kind: unlisted crossings from the
+destination word registers of the MAC handshakes into the receive and transmit logic (`u_receive`, `u_transmit`).
 The handshake's destination word and valid had been given an asynchronous clear with the acknowledge. Synthesis
 then dropped the names of the destination word registers, and `flow/crossings.csv` finds the held data rule by the
 name `.destination_data_`. Commit a2f3a0e keeps the asynchronous clear on the acknowledge alone, which the
