@@ -11,6 +11,9 @@
   realtime flush_writes[$];
   bit      transmit_watch_running = 1'b0;
 
+  // The netlist build (NO_INCLUDES) has no internal hierarchy, so the watch that
+  // times test_drain_core_reset exists only on the RTL; on a netlist the test fails.
+`ifndef NO_INCLUDES
   function bit drain_setup_cycle(input int port);
     case (port)
       0: return tb_top.dut.u_shell.port[0].u_mac_port.u_transmit.state == MAC_SETUP
@@ -48,6 +51,11 @@
       end
     join_none
   endtask
+`else
+  task start_transmit_watch();
+    error("test_drain_core_reset needs the RTL hierarchy, which the netlist build does not have");
+  endtask
+`endif
 
   function void clear_transmit_watch();
     foreach (drain_setups[p]) drain_setups[p] = {};
