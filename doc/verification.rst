@@ -743,7 +743,10 @@ Verilog with its top renamed ``sabalan_netlist``, and ``tb/netlist/sabalan_top.s
 places it behind the ports and parameters that ``tb_top`` instantiates. The PHY,
 SDRAM and host models, the reference and every check of the host are those of
 the RTL run. ``tb/monitor_binds.sv`` is left out because the modules it binds to
-do not exist in a flat netlist, so no stream monitor or reset probe runs.
+do not exist in a flat netlist, so no stream monitor or reset probe runs. For
+the same reason the netlist build leaves out the ``+RX_START_VALUES`` start
+values and the watch of the transmit MAC's state that times
+``test_drain_core_reset``; that test fails on a netlist with this reason.
 
 =====================================  ====================================================================
 Cells                                  Model

@@ -42,7 +42,7 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 |---|---|
 | Full data path in both variants at full size (4 ports, 16 partitions, 512-line caches of 180 bits, 64-bit accumulators, five multipliers per cache in variant B) | `rtl/`, `make synth` |
 | Both variants and the golden image synthesize and pack for the LFE5U-85F | `make synth pack`, in CI |
-| Golden image with each MAC port's RAMs bound beside its PHY pins and the ports held to the north or south half of the MAC region, on the shell netlist with the registered read data valid: every clock and hold met on seeds 1 to 8 (core_clk 110.60 to 116.60, sdram_clk 144.59 to 162.71 against the 131.25 MHz of the shell's 5% margin, tx_clk 138.24 to 172.65, receive clocks 127.42 to 179.99 MHz), where the MAC region alone had met on none of seeds 1 to 4; seeds 1 and 2 routed again from commit bd62c28 with the release flow's two threads give the same figures and, on seed 1, the same site for each of the 36,639 shell cells. The same flow meets on seeds 1 to 4 of the previous shell netlist. Run as the release runs it (seed 1 in the regions, seeds 2 to 4 bound to its sites), the golden image meets every clock and hold on all four seeds (sdram_clk 146.99 to 160.49 MHz), holds all 36,639 shell cells on their seed-1 sites, and passes the routed I/O register check (284 of 284) and crossing check (2,375 crossings) on seed 1. With the release flow of commit 4298f79 (blocker cells on the closed regions while seeds 2 to 4 are placed, routing as a second step) the golden image again meets every clock and hold on seeds 1 to 4 (core_clk 112.78 to 113.58, sdram_clk 157.48 to 161.71 against the 131.41 MHz bar that `make release` now checks, tx_clk 138.20 to 141.16, receive clocks 127.32 to 173.22 MHz), keeps every shell cell on its seed-1 site, and passes the routed I/O register and crossing checks on seed 1 with their planted faults reported (`make routed-checks-golden`); `make release` itself was not run | `runs/golden_mac_ports.md`, `runs/release.md`, `runs/routed_checks.md`, `runs/release_locked.md` (eleventh series) |
+| Golden image on the release flow, with each MAC port's RAMs bound beside its PHY pins and the ports held to the north or south half of the MAC region (RTL and constraints of commit a2f3a0e, fourteenth locked series: seed 1 in the shell regions, seeds 2 to 4 bound to its sites, blocker cells on the closed regions): every clock and hold met on seeds 1 to 4, core_clk 113.47 to 115.57, sdram_clk 140.94 to 143.16 against the 131.41 MHz bar of `make release`, tx_clk 162.76 to 171.73, receive clocks 151.52 to 178.16 MHz against 125.0125 MHz; all 36,334 shell cells of seeds 2 to 4 on their seed-1 sites; on seed 1 the routed I/O register check (284 of 284) and crossing check (2,379 crossings in 31 clock pairs) pass and report every planted fault (`make routed-checks-golden`). `make release` itself was not run | `runs/release_locked.md` (fourteenth series), `runs/golden_mac_ports.md`, `runs/release/placement_golden.png` |
 | Variant A with the shell bound to the golden sites on four seeds (RTL of commit d44647e, thirteenth locked series): all 36,457 shell cells on their golden sites (seed 1, also on the RTL of commit e5db6c7), hold met, every receive clock met (135.59 to 176.46 MHz), core_clk met on all four seeds, and on seed 1 the routed I/O register check (284 of 284) and crossing check (2,532 crossings in 32 clock pairs) pass with their planted faults reported (`make routed-checks-a`); sdram_clk and tx_clk are not met on one seed together (known issues) | `runs/release_locked.md` (thirteenth series) |
 | Flash image: A and B name each other as the next image and the golden image is reached by the jump at the end of the flash; the read-back check of addresses, IDCODE, next-image and jump settings passes on three small designs and reports a planted wrong address and a jump aimed at B | `make flash-check`, in CI; `scripts/check_flash.py`; `doc/interface.rst` (Configuration flash) |
 | Both variants placed and routed once at full size with real I/O, hold met, bitstreams pack: A 58,116 LUT cells (69%), 51,988 flip-flops, 168 of 208 block RAMs, router1 88 min; B 59,884 (72%), 55,588, 168, 80 of 156 multipliers, router1 126 min (RTL of commit 88acc27, `make pnr`, seed 1, static placer, A nothing bound, B three-row layout); A again on the RTL of commit 54fbe50: 58,738 LUT cells (70%), 52,584 flip-flops, router1 74 min, hold met, packs | `runs/pnr_a.md`, `runs/pnr_b.md`, `runs/pnr_full_size.md` (ninth and tenth series), `runs/placement_a.png` (tenth series), `runs/placement_b.png` |
