@@ -53,13 +53,13 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 | Spill writer, rings and drain alone a third above their clocks, both variants, seeds 1 and 2: sdram_clk 172.12 to 188.32 MHz, tx_clk 252.72 to 259.47 MHz, core_clk 167.48 to 173.28 MHz (RTL of commit 6c342fb, key restore with a registered ready and a hash pipeline that never stalls) | `runs/ooc_spill_drain.md`, run 32 |
 | Protocol models of the drain messages and of the cache pipeline, each under five minutes, every planted fault caught; guard proof at full width; proof of the eviction arbiter at its ports (grants, held output, no victim lost, duplicated or reordered, wait of at most 32 cycles), both planted faults caught (run at commit 78fda47) | `make model`, `runs/model_make_model.md`, `runs/model_evict_arbiter.md` |
 | Top-level tests of both variants against the reference model, stream monitors on every internal stream and the drain block-read check: 36 tests per variant and 3 of the golden image pass at commit 20e7deb (clean-clone CI), variant A with its two SDRAM channels one capture clock apart (hot key, distinct keys with PAUSE, overflow, clock loss, bad FCS, each domain reset, mixed 70%, 9,000-byte data and control frames, SDRAM_STATUS with a failed calibration, SOFT_RESET pairs, a flush written into full-rate traffic, every port's counters and configuration registers, one test per review finding, a core reset ending inside a drain frame's header, IPv4 identification and flags of every frame sent, receive clocks still from power-up with the receive-side registers started away from their reset values, a receive reset taken with the clock stopped; the last four fail on the RTL of commit 3073d39) | `make test`, in CI |
-| Line coverage of the RTL over the CI tests of both variants: A 98.5% of 2,914 lines, B 98.5% of 2,917, merged 98.5% of 2,920, against the 90% of a release (`make release-sim` on commit f932eeb, RTL of commit a53b057) | `make release-sim`, `runs/release.md`, `runs/coverage.md` |
+| Line coverage of the RTL over the CI tests of both variants: A 98.4% of 2,972 lines, B 98.4% of 2,975, merged 98.4% of 2,978, against the 90% of a release (`make release-sim` on commit a6ded1d) | `make release-sim`, `runs/release.md`, `runs/coverage.md` |
 | Unit benches written from the specification (19 benches, with the SDRAM pair at equal and at skewed board delays, the register block with the port side of its buses, the counter bank at the sizes of a MAC port and of the core, and the crossbar also started from random register values, the drain port's frame output with stalls at every word boundary, and the count synchronizer at two clock ratios) and their planted faults caught | `tests/unit/`, in CI; 30 planted faults caught on commit 4b0afbc and the 10 of the SDRAM pair on commit 9fc385f; the 14 of the drain port and count synchronizer benches on commit a803a77; the 4 of the register buses on commit 1d84103 and 3 more for the port counters on commit 4a0ab9e; the 11 of the crossbar, 8 of them for its slot of two entries, on commit f60180d; the counter bank bench was written from the block's contract before the block and failed on 8 faults planted in stand-in models; the board delay sweep of the SDRAM pair matches its prediction at 46 points and catches its 5 planted faults, on the RTL of commit 3c4b2ed (`make sdram-window`, in CI) |
-| Full-rate runs (again in `make release-sim` on commits d2d416c and f932eeb with the same figures): DR-02 with four ports offering full frames back to back at line rate, host clocks 100 ppm fast and the card's oscillator 100 ppm slow, 47.794 M rows/s offered at the PHY pins and taken by the core, every row taken, no PAUSE, four ports draining at once (A 70.7% hits, B 70.4%); DR-12 variant B full-scale hot key raising PAUSE; all merged equal. The earlier 45.79 and 45.57 M rows/s were measured over a window that included register reads after the traffic | `make -C tb VARIANT=A fullrate` and `B`, `runs/fullrate.md` |
+| Full-rate runs (`make release-sim` on commit a6ded1d): DR-02 with four ports offering full frames back to back at line rate, host clocks 100 ppm fast and the card's oscillator 100 ppm slow, 47.794 M rows/s offered at the PHY pins and taken by the core, every row taken, no PAUSE, four ports draining at once (A 70.7% hits, B 70.4%); DR-12 variant B full-scale hot key raising PAUSE (41.595 M rows/s taken); all merged equal to the reference | `make -C tb VARIANT=A fullrate` and `B`, `runs/fullrate.md`, `runs/release.md` |
 | SDRAM traffic at 70% hits 688 MB/s, within the 700 MB/s of 70% efficiency: drain frames of at most 56 records (seven whole blocks) read each block once, checked in every test by the drain block-read check | `doc/specification.rst` (Rates), `tb/drain_read_check.sv` |
-| Smoke test on the synthesized netlist: golden, A and B pass on the netlists of the RTL of commit a53b057 (`make release-sim` on commit f932eeb) and of commit 44f9049 (`make release-sim` on commit d2d416c), and on the netlists of the RTL of commit dca0d9c (run at commit 20ac267), and A and B again on the RTL of commit 144bfc5, with the drain frame buffers read through the block RAM output register (run at commit 3114666), and golden, A and B on the RTL of commits baf9cb9 and 88acc27 (counter banks) | `make netlist-smoke`, `runs/netlist_smoke.md` |
+| Smoke test on the synthesized netlist: golden (test_golden_smoke), A and B (mixed_70, merge equal to the reference) pass on the netlists of commit a6ded1d (`make release-sim`) | `make netlist-smoke`, `runs/netlist_smoke.md`, `runs/release.md` |
 | Every constrained clock on a global network, checked in every routed run | `scripts/check_timing.py` |
-| Simulation side of a release in one target: full-rate runs, coverage, netlist smoke test, four-state run and models, 15 passed, 0 failed on commits d2d416c and f932eeb from clean clones (whose four-state run did not yet require the core to leave reset), and the summary fails on planted bad logs | `make release-sim`, `make release-sim-planted`, `runs/release.md` |
+| Simulation side of a release in one target: full-rate runs, coverage, netlist smoke test, four-state run and models, 15 passed, 0 failed on commit a6ded1d from a clean clone, and the summary fails on planted bad logs | `make release-sim`, `make release-sim-planted`, `runs/release.md` |
 | Four-state Icarus run after reset, with the receive clocks running from time 0 and again held still until after the reset: the core leaves reset (`CORE_VARIANT` answers status 0), 48 rows and a flush drain through the transmit pins, every frame is decoded (FCS, sequence, records summed per key), the port status and error counters read back, and no control output is unknown. It passes on A, B and the golden image at commit 40d554b and failed on commit 3073d39 (core still in reset, no reply with the clocks held); the check fails on a forced unknown. It drains 8 records, so eviction, soft resets and clock loss are left to the top-level suites | `make fourstate`, in CI, `runs/fourstate.md` |
 | Planted faults of `mutation/table.csv` (RTL and constraints or flow settings) all caught | `make mutate`, in CI |
 | Pin plan: 173 pins with ball, bank, bank voltage and I/O standard checked against the Trellis database, and `doc/pins.rst` checked to be the table the script writes | `scripts/pin_table.py`, `doc/pins.rst`, `make pins` |

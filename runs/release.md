@@ -97,3 +97,23 @@ retimed) from a clean clone gave 15 passed, 0 failed in about 48 minutes, beside
 | Models | cache pipeline 2,258,240 states and drain protocol 830,862 states without error, 10 of 10 planted faults caught, guard and arbiter proofs and covers pass |
 
 The figures match those of commit d2d416c, so the retiming changed no rate or merge result.
+
+## Simulation side on the reset and receive mends
+
+`make release-sim` on commit a2f3a0e from a clean clone gave 12 passed, 3 failed: the netlist smoke test did not
+build on any image, because the watch that times `test_drain_core_reset` names the transmit MAC's state and the
+core reset inside the board top, which a flat netlist does not have (40 Verilator errors of the form
+`Can't find definition of 'u_shell' in dotted scope/variable: 'tb_top.dut.u_shell'`). Commit a6ded1d builds
+that watch on the RTL alone. `make release-sim` on commit a6ded1d from a second clean clone then gave 15 passed,
+0 failed in about 38 minutes, beside six place and route runs:
+
+| Part | Figures |
+|---|---|
+| Full-rate runs | A (DR-02): 47.794 M rows/s offered and taken, 95,844 of 95,844 rows, 70.7% combined, 0 PAUSE, 4 ports draining at once, merge equal to the reference. B (DR-02): 47.794 M rows/s, 70.4% combined, 0 PAUSE, equal. B (DR-12): 41.515 offered, 41.595 M rows/s taken, 58.5% combined, 8 PAUSE, equal |
+| Line coverage over the CI tests | A 98.4% of 2,972 lines, B 98.4% of 2,975, merged 98.4% of 2,978 (36 tests each) |
+| Netlist smoke test | golden (test_golden_smoke), A (mixed_70, 142 partials merged into 139 keys, 75.9% combined) and B (mixed_70, 189 partials into 139 keys, 67.9%) pass, merge equal to the reference |
+| Four-state run | A, B and golden pass with the receive clocks running and held, the forced unknown is reported |
+| Models | cache pipeline 2,258,240 states and drain protocol 830,862 states without error, 13 of 13 planted faults caught, guard and arbiter proofs and covers pass |
+
+The DR-02 figures equal those of commit f932eeb; the DR-12 rates are 0.004 M rows/s higher (41.511 and 41.591 there). Coverage counts 58 more RTL lines and 4 more tests than
+there, and falls from 98.5% to 98.4%.
