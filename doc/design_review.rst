@@ -1316,7 +1316,10 @@ frame, so no simulation has tested the ``!==``.
        only the LUT RAM read and one LUT follow the route. Only a placement
        of A at full size can show the gain.
      - ``scripts/ooc_spill_drain.sh``, VARIANT 1 seeds 1 and 2: sdram_clk
-       185.80 and 174.34 MHz on 3073d39, 167.67 and 195.20 MHz on 09826a2
+       185.80 and 174.34 MHz on 3073d39, 167.67 and 195.20 MHz on 09826a2;
+       A at full size on a2f3a0e (release flow, fourteenth locked series):
+       seed 1 fails sdram_clk at 117.29 MHz on this route through the
+       forward of DR-94, seeds 2 to 4 meet it (128.19 to 130.53 MHz)
    * - DR-94
      - The forward and the marking clear are never used. A header write comes
        in the last cycle of a job and the next job starts in the second IDLE

@@ -43,7 +43,7 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 | Full data path in both variants at full size (4 ports, 16 partitions, 512-line caches of 180 bits, 64-bit accumulators, five multipliers per cache in variant B) | `rtl/`, `make synth` |
 | Both variants and the golden image synthesize and pack for the LFE5U-85F | `make synth pack`, in CI |
 | Golden image on the release flow, with each MAC port's RAMs bound beside its PHY pins and the ports held to the north or south half of the MAC region (RTL and constraints of commit a2f3a0e, fourteenth locked series: seed 1 in the shell regions, seeds 2 to 4 bound to its sites, blocker cells on the closed regions): every clock and hold met on seeds 1 to 4, core_clk 113.47 to 115.57, sdram_clk 140.94 to 143.16 against the 131.41 MHz bar of `make release`, tx_clk 162.76 to 171.73, receive clocks 151.52 to 178.16 MHz against 125.0125 MHz; all 36,334 shell cells of seeds 2 to 4 on their seed-1 sites; on seed 1 the routed I/O register check (284 of 284) and crossing check (2,379 crossings in 31 clock pairs) pass and report every planted fault (`make routed-checks-golden`). `make release` itself was not run | `runs/release_locked.md` (fourteenth series), `runs/golden_mac_ports.md`, `runs/release/placement_golden.png` |
-| Variant A with the shell bound to the golden sites on four seeds (RTL of commit d44647e, thirteenth locked series): all 36,457 shell cells on their golden sites (seed 1, also on the RTL of commit e5db6c7), hold met, every receive clock met (135.59 to 176.46 MHz), core_clk met on all four seeds, and on seed 1 the routed I/O register check (284 of 284) and crossing check (2,532 crossings in 32 clock pairs) pass with their planted faults reported (`make routed-checks-a`); sdram_clk and tx_clk are not met on one seed together (known issues) | `runs/release_locked.md` (thirteenth series) |
+| Variant A on the release flow with the shell bound to the golden seed-1 sites (RTL and constraints of commit a2f3a0e, fourteenth locked series, seeds 1 to 4): seeds 3 and 4 meet every clock and hold (core_clk 102.82 and 105.61, sdram_clk 128.19 and 128.93, tx_clk 132.35 and 140.43, receive clocks 151.52 to 181.79 MHz against 125.0125 MHz); hold, core_clk and the receive clocks are met on all four seeds; all 36,152 shell cells are on their golden sites on every seed; on seed 1 the routed I/O register check (284 of 284) and crossing check (2,536 crossings in 32 clock pairs) pass and report every planted fault (`make routed-checks-a`), and on seed 3 the two checks pass with the same figures. The committed seed 1 misses sdram_clk and seed 2 tx_clk (known issues) | `runs/release_locked.md` (fourteenth series), `runs/release/placement_a.png` |
 | Flash image: A and B name each other as the next image and the golden image is reached by the jump at the end of the flash; the read-back check of addresses, IDCODE, next-image and jump settings passes on three small designs and reports a planted wrong address and a jump aimed at B | `make flash-check`, in CI; `scripts/check_flash.py`; `doc/interface.rst` (Configuration flash) |
 | Both variants placed and routed once at full size with real I/O, hold met, bitstreams pack: A 58,116 LUT cells (69%), 51,988 flip-flops, 168 of 208 block RAMs, router1 88 min; B 59,884 (72%), 55,588, 168, 80 of 156 multipliers, router1 126 min (RTL of commit 88acc27, `make pnr`, seed 1, static placer, A nothing bound, B three-row layout); A again on the RTL of commit 54fbe50: 58,738 LUT cells (70%), 52,584 flip-flops, router1 74 min, hold met, packs | `runs/pnr_a.md`, `runs/pnr_b.md`, `runs/pnr_full_size.md` (ninth and tenth series), `runs/placement_a.png` (tenth series), `runs/placement_b.png` |
 | Combining cache alone at 125 MHz or better (a third above 93.75 MHz), both variants, three seeds | `runs/ooc_combining_cache.md` |
@@ -70,7 +70,7 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 
 | Item | State and reason |
 |---|---|
-| Timing closure of the full images | Not met on A or B. A on the RTL of commit d44647e (spill staging RAMs bound side by side at 116/22 and 118/22, registered block write address, crossbar open flags) meets core_clk on all four seeds (97.68 to 109.91 MHz) and tx_clk on three; seed 2 meets core_clk 109.91 and sdram_clk 128.39 MHz and misses tx_clk at 123.84 MHz (-0.07 ns) on drain port 3's start LUT, placed 70 rows from the byte counter it enables; seeds 1, 3 and 4 miss sdram_clk (108.46 to 112.26 MHz). On seven of the nine runs of the thirteenth series sdram_clk fails on the route from the drain scheduler's candidate partition register, which follows the rings east, to its run offset table in LUT RAM about 60 columns west (`runs/release_locked.md`, thirteenth series). Three fixes were committed: the run offset looked up through a kept copy of the candidate partition (commit f0180bc, taken out again after the runs below), block read requests pass a second register slice (commit 074a4be), and the drain port's byte count and word registers start from a kept copy of the start (commit 8372a1d); each passes the unit benches, the top-level suites and the out-of-context runs (runs 34 and 35 of `runs/ooc_spill_drain.md`). The first did not work and was removed: on A seeds 1 to 3 with it (RTL of commit f0180bc) core_clk is met (107.37 to 109.61 MHz) but the copy was placed beside its source, and sdram_clk still fails on the same route (103.33 to 114.69 MHz), as does tx_clk on drain port 2 or 3's start logic (115.69 to 129.92 MHz); the next attempt is to read the run offset a cycle early into a register by the table. Hold, every receive clock and every shell site are met in every finished run. B has no routed figure on the locked flow: B seeds 1 and 2 on the staging binding were stopped after about 2.4 hours of routing with 73,230 and 81,412 arcs left. A router2 congestion map of B puts 87% of the overuse in columns 64 to 119, which the crossbar and three partitions of each group fill to 81% of their LUT and flip-flop sites against 59% in columns 37 to 63 (`runs/release_locked.md`, twelfth series); moving load west has not been tried. router2 has not converged on any full-size image. B was last routed with the shell free on the RTL of commit 88acc27 (core_clk 85.67, sdram_clk 89.65, tx_clk 97.30 MHz, `runs/pnr_full_size.md`). |
+| Timing closure of the full images | A meets every clock and hold on seeds 3 and 4 of the fourteenth locked series (RTL of commit a2f3a0e), but not on seed 1, the seed that `make release` builds and checks for every image: seed 1 misses sdram_clk at 117.29 MHz (26 endpoints, -0.53 ns) on the route from the drain scheduler's `counted_partition`, placed by the rings at x 111, to the run offset write select by its table at x 42, and on through the forwarded header write into `candidate_offset` (DR-93 and DR-94, both open). Seed 2 misses tx_clk at 122.79 MHz (-0.14 ns) on drain port 3's start LUT, placed 65 rows from the byte counter enable it feeds. The flow names one seed for all images, so a seed that closes A cannot be chosen for A alone. B has no routed figure on the locked flow: B_ROUTE_STATE. A router2 congestion map of B puts 87% of the overuse in columns 64 to 119, which the crossbar and three partitions of each group fill to 81% of their LUT and flip-flop sites against 59% in columns 37 to 63 (`runs/release_locked.md`, twelfth series); moving load west has not been tried. router2 has not converged on any full-size image. B was last routed with the shell free on the RTL of commit 88acc27 (core_clk 85.67, sdram_clk 89.65, tx_clk 97.30 MHz, `runs/pnr_full_size.md`). |
 | Shell regions at full size | `make pnr` places A and B without the shell regions, because with them the static placer's strict legaliser had not finished after 30 minutes on variant A (`runs/pnr_full_size.md`). The release flow needs them only for the golden image, which places in them in about six minutes, and binds A and B to its sites. A split of the MAC region into one box per port stalled the legaliser for 16 minutes and was dropped (`runs/flow_golden_regions.md`). The drain slices of each port match no region rule and fall into the register region. The static placer's analytic stage does not see the regions, and its legaliser left MAC ports spread over the height of the MAC region, so the golden image met on seeds 1 and 2 of the main-line netlist only and on no seed of the netlist with the registered read valid (`runs/golden_read_valid.md`). The golden image now binds each MAC port's six RAMs next to its PHY pins and holds ports 0 and 1 to the MAC region's rows above RAM row 46 and ports 2 and 3 to those below it. It meets every clock and hold on seeds 1 to 4 of both netlists, in about six minutes a seed (`runs/golden_mac_ports.md`). A on four seeds and B on one placed on its shell with about 6% and 4% less wire than on the previous shell, and none had finished routing when the session ended (`runs/release_locked.md`, tenth series), so A and B have no timing figure on it. |
 | Shell placement lock | The static placer aborted (`index < length`, relptr.h) and HeAP moved about 2,000 bound shell cells, because the carry cells that the packer adds at the ends of shell carry chains were not bound and are the roots of their chains. They are now bound under the name of the shell cell they join, and each shell flip-flop is kept on the data input (DI or M) it had in the golden image, since the packer swapped two pairs in A and B and left a DI fed from another slice that router1 could not route. The static placer places the golden image with all 36,600 shell cells on their seed-1 sites on seeds 2 to 4 (`runs/flow_shell_lock.md`). HeAP also stops in its control set check at full size with the shell bound and is no longer used. The lock rests on the packer giving every image the same chain end cells, which the placement check confirms on each routed image; global clock buffers and shell routing are not compared (DR-45). |
 | Shell boundary | `mem_read_data_valid` leaves a shell register that the next value of `core_sdram_reset` also clears, so it is low in the first cycle of a core reset and runs flip-flop to flip-flop; the long path from the `core_sdram_reset` register now ends inside the shell (DR-48, `model/read_valid.sby`). The golden image routes with it on eight seeds (`runs/golden_mac_ports.md`); A and B have no routed figure with it yet. 384 further boundary bits run from a flip-flop into skid logic on the other side, listed in `tests/cases/boundary_nets.txt` (`make boundary`, DR-47). |
@@ -78,7 +78,7 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 | Golden floorplan checks | `make floorplan` checks each MAC port's RAM row and PHY pin rows against its half and that the halves split the MAC region, and `flow/floorplan.py` fails when a region or half holds more cells of a type than it has sites or a MAC port cell stays in the whole MAC region (DR-76); the stray cell case has not been planted. In every golden run the `rx_reset_request` flip-flops of ports 2 and 3 sit north of row 46 and the ARP crossings span up to 45 rows inside their halves (DR-80). A drain port's frame buffer row is chosen by the mean row of its transmit MAC, not by the port's half (DR-78). phy0_rxc has the smallest golden margin (127.42 MHz, seed 2), in port 0's receive logic (DR-79). `scripts/port_span.py` is a reading aid with no limit on far cells (DR-75). |
 | Release checks | No release run has completed. The second, on commit cf63461 from a clean clone, met every clock and hold of the golden image on four seeds with the shell placement, I/O register and crossing checks passing, and its A runs on seeds 2 to 4 and all B runs were stopped while routing (`runs/release.md`). The first, on commit 44f9049, also stopped at B. The flash image of the full images, its read-back and the routed checks of B have never run; the flash image and its read-back check have run on small designs only (`make flash-check`). Fallback after a failed load cannot be tried without a board, and the load time (about 6.4 to 8 s at the default configuration clock) is derived, not measured. Release 1.0 is not named. `make release` checks the golden image's sdram_clk against 131.41 MHz, the higher of 125 MHz x 1.05 = 131.25 MHz and the 131.41 MHz stated for the shell's 5% margin, and a planted 1,000 MHz bar must be reported (DR-81). nextpnr names hold violations only when there are some, so `scripts/check_timing.py` counts hold as met only in a log with the router's finish line and a timing report after it (DR-81). `make model` needs rumur, which `.ci/run` does not install because CI does not run the models. |
 | Netlist runs | No stream monitor runs on a netlist (the modules they bind to are flattened away), variant A runs with the product's `COUNT_LIMIT` so count evictions are not reached, and the block RAM and multiplier models were written for this run and not compared with a vendor model. |
-| Resources above the estimates | After packing, A uses 58,116 and B 59,884 LUT cells (TRELLIS_COMB) of 83,640 against the 51,300 estimate (RTL of commit 88acc27, ninth series), 168 of 208 block RAMs against 148, and B 80 of 156 multipliers (five per cache rather than six). The MACs are about 3,400 cells each against 2,600, and use six RAMs each because a control request is held until its FCS is known and a reply is stored whole. |
+| Resources above the estimates | A uses 58,656 LUT cells (TRELLIS_COMB) of 83,640 in its routed runs (RTL of commit a2f3a0e, fourteenth locked series) and B 59,884 after packing (RTL of commit 88acc27, ninth series), against the 51,300 estimate, 168 of 208 block RAMs against 148, and B 80 of 156 multipliers (five per cache rather than six). The MACs are about 3,400 cells each against 2,600, and use six RAMs each because a control request is held until its FCS is known and a reply is stored whole. |
 | SDRAM clock phase | The forwarded SDRAM clock is now sdram_clk inverted (4.0 ns behind the outputs, 3.83 ns before), which leaves 0.60 ns of setup margin for read data at the FPGA (0.77 ns before) on assumed board and SDRAM figures (`doc/interface_budget.rst`). |
 | Drain confirmation window | Assumes a PHY stops RXC within 1 µs of losing the link (assumed). A PHY that keeps RXC running for more than about 2.3 µs can lose up to a frame's partials, which the host sees as a sequence gap (DR-19). No test covers this. |
 | Resend port | A resend goes to a port other than the last one that actually sent the frame, and a frame given back unsent does not change that port. The specification says "another up port" for a frame whose port lost its clock; the reading for a frame that was never sent is the implementation's. |

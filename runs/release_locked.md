@@ -650,3 +650,55 @@ golden: 2379 crossings in 31 clock pairs checked, 0 problems
 ```
 
 and reports each planted fault. `runs/release/placement_golden.png` is seed 1.
+
+### Variant A
+
+| Run | Wire after placement | core_clk | sdram_clk | tx_clk | rx clocks | Hold | Place and route |
+|---|---|---|---|---|---|---|---|
+| A, seed 1 | 606,295 | 108.21 | 117.29 (fails) | 153.47 | 152.09 to 179.37 | met | 107 min |
+| A, seed 2 | 602,041 | 100.52 | 130.53 | 122.79 (fails) | 152.07 to 175.99 | met | 123 min |
+| A, seed 3 | 603,492 | 102.82 | 128.19 | 132.35 | 151.52 to 180.83 | met | 108 min |
+| A, seed 4 | 604,347 | 105.61 | 128.93 | 140.43 | 151.52 to 181.79 | met | 113 min |
+
+Seeds 3 and 4 meet every clock and hold, the first A runs in this record to do so. A uses 58,656 LUT cells
+(70%), 52,879 flip-flops, 1,073 LUT RAM cells and 168 of 208 block RAMs. `scripts/check_shell_placement.py` finds
+all 36,152 shell cells of every A seed on their golden sites and inputs (182 constant LUTs of the golden image not
+needed), and on the placed netlists of B seeds 1 and 2 as well. `make routed-checks-a` on seed 1 passes and
+reports every planted fault:
+
+```
+a: 284 of 284 I/O registers found in their I/O cells with the expected settings, 0 problems
+a: 2536 crossings in 32 clock pairs checked, 0 problems
+```
+
+and the two checks give the same figures on seed 3 (run by hand, without the planted faults). Seed 1 fails
+sdram_clk on 26 endpoints (-0.53 ns), all on the drain scheduler's forwarded header write: the route from
+`counted_partition`, placed by the rings, to the run offset write select by the table, then through the table to
+`candidate_offset`:
+
+```
+A seed 1, RTL a2f3a0e (8.53 ns)
+  clk-to-q  0.40  0.40 Source core.u_core.drain.scheduler.counted_partition_TRELLIS_FF_Q.Q
+  routing   3.02  3.42 Net core.u_core.drain.scheduler.counted_partition[3] (111,7) -> (42,7)
+  ... two LUTs of the run offset write select, one of the table ...
+  routing   2.38  8.23 Net core.u_core.drain.scheduler.run_offset.0.0_DO[3] (48,8) -> (48,48)
+  setup     0.00  8.53 Sink core.u_core.drain.scheduler.candidate_offset_TRELLIS_FF_Q_8.DI
+```
+
+Seed 2 fails tx_clk on one endpoint (-0.14 ns), drain port 3's start LUT placed at 53/9, 65 rows from the byte
+counter enable at 52/74 that it feeds:
+
+```
+A seed 2, RTL a2f3a0e (8.14 ns)
+  clk-to-q  0.40  0.40 Source core.u_core.drain.ports[3].port.port_up_TRELLIS_FF_Q.Q
+  routing   2.58  2.98 Net core.u_core.port_up_tx_q[3] (47,50) -> (53,9)
+  logic     0.18  3.16 Source core.u_core.drain.ports[3].port.start_data_LUT4_D.F
+  routing   3.55  6.71 Net core.u_core.drain.ports[3].port.in_header_TRELLIS_FF_Q_DI_LUT4_Z_D[1] (53,9) -> (52,74)
+  ... the byte count and word enables ...
+  setup     0.00  8.14 Sink core.u_core.drain.ports[3].port.word_next_TRELLIS_FF_Q.CE
+```
+
+Seed 1's path is the long route of DR-93 followed by the forward of DR-94, both open; seed 2's is the drain port
+start logic that commit 8372a1d shortened on one side. Both are drain paths in the core, open before these mends,
+and neither runs through the shell logic that they changed.
+`runs/release/placement_a.png` is seed 1.
