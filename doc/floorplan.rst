@@ -303,16 +303,20 @@ in the tile. Block RAMs are orange, multipliers red, pins and other fixed cells
 black, and the shell regions are outlined in purple. ``make release`` writes
 the pictures of the routed golden, A and B images on the committed seed to
 ``runs/release/placement_golden.png``, ``placement_a.png`` and
-``placement_b.png``. Until the release checks have run, the latest pictures
-are those of the runs below.
+``placement_b.png``. ``make release`` has not completed, so the pictures are
+those of the runs below.
 
-=============================  =======================================  ============================================================
-Picture                        Record                                   Run
-=============================  =======================================  ============================================================
-``runs/placement_golden.png``  ``runs/flow_golden_regions.md``          golden image, netlist of commit 585e6aa, regions of commit
-                                                                        19ec059, placed and routed with router1 on seed 1
-``runs/placement_a.png``       ``runs/pnr_full_size.md``, tenth series  variant A, RTL of commit 54fbe50, ``make pnr`` with nothing
-                                                                        bound, seed 1, routed
-``runs/placement_b.png``       ``runs/pnr_b.md``                        variant B, RTL of commit 88acc27, ``make pnr`` with the
-                                                                        three-row layout, seed 1, routed
-=============================  =======================================  ============================================================
+=====================================  =======================================  ============================================================
+Picture                                Record                                   Run
+=====================================  =======================================  ============================================================
+``runs/release/placement_golden.png``  ``runs/release_locked.md``, fourteenth   golden image, RTL of commit a2f3a0e, release flow, seed 1,
+                                       series                                   routed
+``runs/release/placement_a.png``       ``runs/release_locked.md``, fourteenth   variant A, RTL of commit a2f3a0e, release flow with the
+                                       series                                   shell bound to the golden sites, seed 1, routed
+``runs/placement_golden.png``          ``runs/flow_golden_regions.md``          golden image, netlist of commit 585e6aa, regions of commit
+                                                                                19ec059, placed and routed with router1 on seed 1
+``runs/placement_a.png``               ``runs/pnr_full_size.md``, tenth series  variant A, RTL of commit 54fbe50, ``make pnr`` with nothing
+                                                                                bound, seed 1, routed
+``runs/placement_b.png``               ``runs/pnr_b.md``                        variant B, RTL of commit 88acc27, ``make pnr`` with the
+                                                                                three-row layout, seed 1, routed
+=====================================  =======================================  ============================================================
