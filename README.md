@@ -60,7 +60,7 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 | Smoke test on the synthesized netlist: golden (test_golden_smoke), A and B (mixed_70, merge equal to the reference) pass on the netlists of commit a6ded1d (`make release-sim`) | `make netlist-smoke`, `runs/netlist_smoke.md`, `runs/release.md` |
 | Every constrained clock on a global network, checked in every routed run | `scripts/check_timing.py` |
 | Simulation side of a release in one target: full-rate runs, coverage, netlist smoke test, four-state run and models, 15 passed, 0 failed on commit a6ded1d from a clean clone, and the summary fails on planted bad logs | `make release-sim`, `make release-sim-planted`, `runs/release.md` |
-| Four-state Icarus run after reset, with the receive clocks running from time 0 and again held still until after the reset: the core leaves reset (`CORE_VARIANT` answers status 0), 48 rows and a flush drain through the transmit pins, every frame is decoded (FCS, sequence, records summed per key), the port status and error counters read back, and no control output is unknown. It passes on A, B and the golden image at commit 40d554b and failed on commit 3073d39 (core still in reset, no reply with the clocks held); the check fails on a forced unknown. It drains 8 records, so eviction, soft resets and clock loss are left to the top-level suites | `make fourstate`, in CI, `runs/fourstate.md` |
+| Four-state Icarus run after reset, with the receive clocks running from time 0 and again held still until after the reset: the core leaves reset (`CORE_VARIANT` answers status 0), 48 rows and a flush drain through the transmit pins, every frame is decoded (FCS, sequence, records summed per key), the port status and error counters read back, and no control output is unknown. It passes on A, B and the golden image (`make release-sim` on commit a6ded1d, and CI) and fails on the RTL before the reset and receive-side mends (`runs/fourstate.md`); the check fails on a forced unknown. It drains 8 records, so eviction, soft resets and clock loss are left to the top-level suites | `make fourstate`, in CI, `runs/fourstate.md` |
 | Planted faults of `mutation/table.csv` (RTL and constraints or flow settings) all caught | `make mutate`, in CI |
 | Pin plan: 173 pins with ball, bank, bank voltage and I/O standard checked against the Trellis database, and `doc/pins.rst` checked to be the table the script writes | `scripts/pin_table.py`, `doc/pins.rst`, `make pins` |
 | Clock constraints equal to the clock plan and the plan equal to the specification's targets, the receive clocks at 125.0125 MHz (125 MHz + 100 ppm); the check fails on the receive clocks at their nominal 125 MHz | `make constraints`, `constraints-planted`, in CI |
