@@ -70,7 +70,7 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 
 | Item | State and reason |
 |---|---|
-| Timing closure of the full images | A meets every clock and hold on seeds 3 and 4 of the fourteenth locked series (RTL of commit a2f3a0e), but not on seed 1, the seed that `make release` builds and checks for every image: seed 1 misses sdram_clk at 117.29 MHz (26 endpoints, -0.53 ns) on the route from the drain scheduler's `counted_partition`, placed by the rings at x 111, to the run offset write select by its table at x 42, and on through the forwarded header write into `candidate_offset` (DR-93 and DR-94, both open). Seed 2 misses tx_clk at 122.79 MHz (-0.14 ns) on drain port 3's start LUT, placed 65 rows from the byte counter enable it feeds. The flow names one seed for all images, so a seed that closes A cannot be chosen for A alone. B has no routed figure on the locked flow: on the RTL of commit a2f3a0e, B seeds 1 and 2 were placed with every shell cell on its golden site and had not finished routing when the runs were stopped. A router2 congestion map of B puts 87% of the overuse in columns 64 to 119, which the crossbar and three partitions of each group fill to 81% of their LUT and flip-flop sites against 59% in columns 37 to 63 (`runs/release_locked.md`, twelfth series); moving load west has not been tried. router2 has not converged on any full-size image. B was last routed with the shell free on the RTL of commit 88acc27 (core_clk 85.67, sdram_clk 89.65, tx_clk 97.30 MHz, `runs/pnr_full_size.md`). |
+| Timing closure of the full images | A meets every clock and hold on seeds 3 and 4 of the fourteenth locked series (RTL of commit a2f3a0e), but not on seed 1, the seed that `make release` builds and checks for every image: seed 1 misses sdram_clk at 117.29 MHz (26 endpoints, -0.53 ns) on the route from the drain scheduler's `counted_partition`, placed by the rings at x 111, to the run offset write select by its table at x 42, and on through the forwarded header write into `candidate_offset` (DR-93 and DR-94, both open). Seed 2 misses tx_clk at 122.79 MHz (-0.14 ns) on drain port 3's start LUT, placed 65 rows from the byte counter enable it feeds. The flow names one seed for all images, so a seed that closes A cannot be chosen for A alone. B has no routed figure on the locked flow: on the RTL of commit a2f3a0e, B seeds 1 and 2 were placed with every shell cell on its golden site and were stopped after 116 and 108 minutes of router1 with 131,615 and 108,918 arcs left, a rate at which neither would finish within the release's 330-minute limit, so B's clocks, the receive clocks at 125.0125 MHz among them, are not timed in any run of that RTL. A router2 congestion map of B puts 87% of the overuse in columns 64 to 119, which the crossbar and three partitions of each group fill to 81% of their LUT and flip-flop sites against 59% in columns 37 to 63 (`runs/release_locked.md`, twelfth series); moving load west has not been tried. router2 has not converged on any full-size image. B was last routed with the shell free on the RTL of commit 88acc27 (core_clk 85.67, sdram_clk 89.65, tx_clk 97.30 MHz, `runs/pnr_full_size.md`). |
 | Shell regions at full size | `make pnr` places A and B without the shell regions, because with them the static placer's strict legaliser had not finished after 30 minutes on variant A (`runs/pnr_full_size.md`). The release flow needs them only for the golden image, which places in them in about six minutes, and binds A and B to its sites. A split of the MAC region into one box per port stalled the legaliser for 16 minutes and was dropped (`runs/flow_golden_regions.md`). The drain slices of each port match no region rule and fall into the register region. The static placer's analytic stage does not see the regions, and its legaliser left MAC ports spread over the height of the MAC region, so the golden image met on seeds 1 and 2 of the main-line netlist only and on no seed of the netlist with the registered read valid (`runs/golden_read_valid.md`). The golden image now binds each MAC port's six RAMs next to its PHY pins and holds ports 0 and 1 to the MAC region's rows above RAM row 46 and ports 2 and 3 to those below it. It meets every clock and hold on seeds 1 to 4 of both netlists, in about six minutes a seed (`runs/golden_mac_ports.md`). A on four seeds and B on one placed on its shell with about 6% and 4% less wire than on the previous shell, and none had finished routing when the session ended (`runs/release_locked.md`, tenth series), so A and B have no timing figure on it. |
 | Shell placement lock | The static placer aborted (`index < length`, relptr.h) and HeAP moved about 2,000 bound shell cells, because the carry cells that the packer adds at the ends of shell carry chains were not bound and are the roots of their chains. They are now bound under the name of the shell cell they join, and each shell flip-flop is kept on the data input (DI or M) it had in the golden image, since the packer swapped two pairs in A and B and left a DI fed from another slice that router1 could not route. The static placer places the golden image with all 36,600 shell cells on their seed-1 sites on seeds 2 to 4 (`runs/flow_shell_lock.md`). HeAP also stops in its control set check at full size with the shell bound and is no longer used. The lock rests on the packer giving every image the same chain end cells, which the placement check confirms on each routed image; global clock buffers and shell routing are not compared (DR-45). |
 | Shell boundary | `mem_read_data_valid` leaves a shell register that the next value of `core_sdram_reset` also clears, so it is low in the first cycle of a core reset and runs flip-flop to flip-flop; the long path from the `core_sdram_reset` register now ends inside the shell (DR-48, `model/read_valid.sby`). The golden image routes with it on eight seeds (`runs/golden_mac_ports.md`); A and B have no routed figure with it yet. 384 further boundary bits run from a flip-flop into skid logic on the other side, listed in `tests/cases/boundary_nets.txt` (`make boundary`, DR-47). |

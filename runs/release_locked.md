@@ -702,3 +702,12 @@ Seed 1's path is the long route of DR-93 followed by the forward of DR-94, both 
 start logic that commit 8372a1d shortened on one side. Both are drain paths in the core, open before these mends,
 and neither runs through the shell logic that they changed.
 `runs/release/placement_a.png` is seed 1.
+
+### Variant B
+
+B seeds 1 and 2 placed in 781 s and 816 s with all 36,152 shell cells on their golden sites (checked on the
+placed netlists). Both were stopped while routing, to close the series within the session: seed 1 after
+6,972 s of router1 with 131,615 arcs left, seed 2 after 6,481 s with 108,918 left. At the rate of the last hour
+(about 25,000 arcs an hour and falling) neither would have finished within the 330-minute limit of
+`RELEASE_TIME_LIMIT`. B therefore has no routed figure on commit a2f3a0e, and its receive clocks are not timed
+at 125.0125 MHz in any run.
