@@ -73,7 +73,7 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 | Timing closure of the full images | A meets every clock and hold on seeds 3 and 4 of the fourteenth locked series (RTL of commit a2f3a0e), but not on seed 1, the seed that `make release` builds and checks for every image: seed 1 misses sdram_clk at 117.29 MHz (26 endpoints, -0.53 ns) on the route from the drain scheduler's `counted_partition`, placed by the rings at x 111, to the run offset write select by its table at x 42, and on through the forwarded header write into `candidate_offset` (DR-93 and DR-94, both open). Seed 2 misses tx_clk at 122.79 MHz (-0.14 ns) on drain port 3's start LUT, placed 65 rows from the byte counter enable it feeds. The flow names one seed for all images, so a seed that closes A cannot be chosen for A alone. B has no routed figure on the locked flow: on the RTL of commit a2f3a0e, B seeds 1 and 2 were placed with every shell cell on its golden site and were stopped after 116 and 108 minutes of router1 with 131,615 and 108,918 arcs left, a rate at which neither would finish within the release's 330-minute limit, so B's clocks, the receive clocks at 125.0125 MHz among them, are not timed in any run of that RTL. A router2 congestion map of B puts 87% of the overuse in columns 64 to 119, which the crossbar and three partitions of each group fill to 81% of their LUT and flip-flop sites against 59% in columns 37 to 63 (`runs/release_locked.md`, twelfth series); moving load west has not been tried. router2 has not converged on any full-size image. B was last routed with the shell free on the RTL of commit 88acc27 (core_clk 85.67, sdram_clk 89.65, tx_clk 97.30 MHz, `runs/pnr_full_size.md`). |
 | Shell regions at full size | `make pnr` places A and B without the shell regions, because with them the static placer's strict legaliser had not finished after 30 minutes on variant A (`runs/pnr_full_size.md`). The release flow needs them only for the golden image, which places in them in about six minutes, and binds A and B to its sites. A split of the MAC region into one box per port stalled the legaliser for 16 minutes and was dropped (`runs/flow_golden_regions.md`). The drain slices of each port match no region rule and fall into the register region. The static placer's analytic stage does not see the regions, and its legaliser left MAC ports spread over the height of the MAC region, so the golden image met on seeds 1 and 2 of the main-line netlist only and on no seed of the netlist with the registered read valid (`runs/golden_read_valid.md`). The golden image now binds each MAC port's six RAMs next to its PHY pins and holds ports 0 and 1 to the MAC region's rows above RAM row 46 and ports 2 and 3 to those below it. It meets every clock and hold on seeds 1 to 4 of both netlists, in about six minutes a seed (`runs/golden_mac_ports.md`). A on four seeds and B on one placed on its shell with about 6% and 4% less wire than on the previous shell, and none had finished routing when the session ended (`runs/release_locked.md`, tenth series), so A and B have no timing figure on it. |
 | Shell placement lock | The static placer aborted (`index < length`, relptr.h) and HeAP moved about 2,000 bound shell cells, because the carry cells that the packer adds at the ends of shell carry chains were not bound and are the roots of their chains. They are now bound under the name of the shell cell they join, and each shell flip-flop is kept on the data input (DI or M) it had in the golden image, since the packer swapped two pairs in A and B and left a DI fed from another slice that router1 could not route. The static placer places the golden image with all 36,600 shell cells on their seed-1 sites on seeds 2 to 4 (`runs/flow_shell_lock.md`). HeAP also stops in its control set check at full size with the shell bound and is no longer used. The lock rests on the packer giving every image the same chain end cells, which the placement check confirms on each routed image; global clock buffers and shell routing are not compared (DR-45). |
-| Shell boundary | `mem_read_data_valid` leaves a shell register that the next value of `core_sdram_reset` also clears, so it is low in the first cycle of a core reset and runs flip-flop to flip-flop; the long path from the `core_sdram_reset` register now ends inside the shell (DR-48, `model/read_valid.sby`). The golden image routes with it on eight seeds (`runs/golden_mac_ports.md`); A and B have no routed figure with it yet. 384 further boundary bits run from a flip-flop into skid logic on the other side, listed in `tests/cases/boundary_nets.txt` (`make boundary`, DR-47). |
+| Shell boundary | `mem_read_data_valid` leaves a shell register that the next value of `core_sdram_reset` also clears, so it is low in the first cycle of a core reset and runs flip-flop to flip-flop; the long path from the `core_sdram_reset` register now ends inside the shell (DR-48, `model/read_valid.sby`). The golden image and A route with it (fourteenth locked series, `runs/release_locked.md`), and no failing path of those runs ends on it; B has no routed figure with it. 384 further boundary bits run from a flip-flop into skid logic on the other side, listed in `tests/cases/boundary_nets.txt` (`make boundary`, DR-47). |
 | Core floorplan of the locked runs | Open review findings: the core fills about 81% (A) and 83% (B) of its sites, which is the likeliest limit on B's routing (DR-51); boundary routes into the MAC and SDRAM regions are longer and the golden image does not time their core side, which lengthens the DR-48 path (DR-53); `RELEASE_TIME_LIMIT` is not in the stamp of a release run; the eight drain frame buffers share one set of sdram_clk write registers (DR-62). The held data crossing rule compares the launch clock it finds with none that nextpnr names (DR-60). A box of core sites for each drain port's logic kept the static placer's strict legaliser from finishing, and the cause inside the legaliser was not found, so the ports' logic is left to the placer (`runs/release_locked.md`, fifth series). |
 | Golden floorplan checks | `make floorplan` checks each MAC port's RAM row and PHY pin rows against its half and that the halves split the MAC region, and `flow/floorplan.py` fails when a region or half holds more cells of a type than it has sites or a MAC port cell stays in the whole MAC region (DR-76); the stray cell case has not been planted. In every golden run the `rx_reset_request` flip-flops of ports 2 and 3 sit north of row 46 and the ARP crossings span up to 45 rows inside their halves (DR-80). A drain port's frame buffer row is chosen by the mean row of its transmit MAC, not by the port's half (DR-78). phy0_rxc has the smallest golden margin (127.42 MHz, seed 2), in port 0's receive logic (DR-79). `scripts/port_span.py` is a reading aid with no limit on far cells (DR-75). |
 | Release checks | No release run has completed. The second, on commit cf63461 from a clean clone, met every clock and hold of the golden image on four seeds with the shell placement, I/O register and crossing checks passing, and its A runs on seeds 2 to 4 and all B runs were stopped while routing (`runs/release.md`). The first, on commit 44f9049, also stopped at B. The flash image of the full images, its read-back and the routed checks of B have never run; the flash image and its read-back check have run on small designs only (`make flash-check`). Fallback after a failed load cannot be tried without a board, and the load time (about 6.4 to 8 s at the default configuration clock) is derived, not measured. Release 1.0 is not named. `make release` checks the golden image's sdram_clk against 131.41 MHz, the higher of 125 MHz x 1.05 = 131.25 MHz and the 131.41 MHz stated for the shell's 5% margin, and a planted 1,000 MHz bar must be reported (DR-81). nextpnr names hold violations only when there are some, so `scripts/check_timing.py` counts hold as met only in a log with the router's finish line and a timing report after it (DR-81). `make model` needs rumur, which `.ci/run` does not install because CI does not run the models. |
