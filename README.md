@@ -34,7 +34,7 @@ faults), `runs/` (run records).
 ## Status
 
 Figures come from the commits and runs named in each row. The clean-clone CI figure is from commit
-62dc6bb (153 passed, 0 failed), and every run that decided something has a record in `runs/`.
+8ab83fa (163 passed, 0 failed), and every run that decided something has a record in `runs/`.
 
 ### Met
 
@@ -52,7 +52,7 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 | Eviction arbiter alone above 125 MHz (141.7 and 151.3 MHz, seeds 1 and 2), with each cache's ready taken straight from the grant register | `runs/ooc_evict_arbiter.md` |
 | Spill writer, rings and drain alone a third above their clocks, both variants, seeds 1 and 2: sdram_clk 172.12 to 188.32 MHz, tx_clk 252.72 to 259.47 MHz, core_clk 167.48 to 173.28 MHz (RTL of commit 6c342fb, key restore with a registered ready and a hash pipeline that never stalls) | `runs/ooc_spill_drain.md`, run 32 |
 | Protocol models of the drain messages and of the cache pipeline, each under five minutes, every planted fault caught; guard proof at full width; proof of the eviction arbiter at its ports (grants, held output, no victim lost, duplicated or reordered, wait of at most 32 cycles), both planted faults caught (run at commit 78fda47) | `make model`, `runs/model_make_model.md`, `runs/model_evict_arbiter.md` |
-| Top-level tests of both variants against the reference model, stream monitors on every internal stream and the drain block-read check: 36 tests per variant and 3 of the golden image pass at commit 20e7deb (clean-clone CI), variant A with its two SDRAM channels one capture clock apart (hot key, distinct keys with PAUSE, overflow, clock loss, bad FCS, each domain reset, mixed 70%, 9,000-byte data and control frames, SDRAM_STATUS with a failed calibration, SOFT_RESET pairs, a flush written into full-rate traffic, every port's counters and configuration registers, one test per review finding, a core reset ending inside a drain frame's header, IPv4 identification and flags of every frame sent, receive clocks still from power-up with the receive-side registers started away from their reset values, a receive reset taken with the clock stopped; the last four fail on the RTL of commit 3073d39) | `make test`, in CI |
+| Top-level tests of both variants against the reference model, stream monitors on every internal stream and the drain block-read check: 36 tests per variant and 3 of the golden image pass at commit 8ab83fa (clean-clone CI), variant A with its two SDRAM channels one capture clock apart (hot key, distinct keys with PAUSE, overflow, clock loss, bad FCS, each domain reset, mixed 70%, 9,000-byte data and control frames, SDRAM_STATUS with a failed calibration, SOFT_RESET pairs, a flush written into full-rate traffic, every port's counters and configuration registers, one test per review finding, a core reset ending inside a drain frame's header, IPv4 identification and flags of every frame sent, receive clocks still from power-up with the receive-side registers started away from their reset values, a receive reset taken with the clock stopped; the last four fail on the RTL of commit 3073d39) | `make test`, in CI |
 | Line coverage of the RTL over the CI tests of both variants: A 98.4% of 2,972 lines, B 98.4% of 2,975, merged 98.4% of 2,978, against the 90% of a release (`make release-sim` on commit a6ded1d) | `make release-sim`, `runs/release.md`, `runs/coverage.md` |
 | Unit benches written from the specification (19 benches, with the SDRAM pair at equal and at skewed board delays, the register block with the port side of its buses, the counter bank at the sizes of a MAC port and of the core, and the crossbar also started from random register values, the drain port's frame output with stalls at every word boundary, and the count synchronizer at two clock ratios) and their planted faults caught | `tests/unit/`, in CI; 30 planted faults caught on commit 4b0afbc and the 10 of the SDRAM pair on commit 9fc385f; the 14 of the drain port and count synchronizer benches on commit a803a77; the 4 of the register buses on commit 1d84103 and 3 more for the port counters on commit 4a0ab9e; the 11 of the crossbar, 8 of them for its slot of two entries, on commit f60180d; the counter bank bench was written from the block's contract before the block and failed on 8 faults planted in stand-in models; the board delay sweep of the SDRAM pair matches its prediction at 46 points and catches its 5 planted faults, on the RTL of commit 3c4b2ed (`make sdram-window`, in CI) |
 | Full-rate runs (`make release-sim` on commit a6ded1d): DR-02 with four ports offering full frames back to back at line rate, host clocks 100 ppm fast and the card's oscillator 100 ppm slow, 47.794 M rows/s offered at the PHY pins and taken by the core, every row taken, no PAUSE, four ports draining at once (A 70.7% hits, B 70.4%); DR-12 variant B full-scale hot key raising PAUSE (41.595 M rows/s taken); all merged equal to the reference | `make -C tb VARIANT=A fullrate` and `B`, `runs/fullrate.md`, `runs/release.md` |
@@ -64,7 +64,7 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 | Planted faults of `mutation/table.csv` (RTL and constraints or flow settings) all caught | `make mutate`, in CI |
 | Pin plan: 173 pins with ball, bank, bank voltage and I/O standard checked against the Trellis database, and `doc/pins.rst` checked to be the table the script writes | `scripts/pin_table.py`, `doc/pins.rst`, `make pins` |
 | Clock constraints equal to the clock plan and the plan equal to the specification's targets, the receive clocks at 125.0125 MHz (125 MHz + 100 ppm); the check fails on the receive clocks at their nominal 125 MHz | `make constraints`, `constraints-planted`, in CI |
-| CI on a clean clone with an empty HOME: 153 passed, 0 failed at commit 000cd7c in 207 s, on a machine also routing five full-size images (every CI check, each suite test, each point of the SDRAM board delay sweep and each flash and boundary check counted) | `.ci/run` |
+| CI on a clean clone with an empty HOME: 163 passed, 0 failed at commit 8ab83fa in 256 s, on an otherwise idle machine of 15 cores (every CI check, each suite test, each point of the SDRAM board delay sweep and each flash and boundary check counted) | `.ci/run` |
 
 ### Known issues
 
