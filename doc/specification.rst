@@ -949,7 +949,12 @@ A crossing whose two ends lie in different reset domains restarts from a reset o
 either end. Every small FIFO is the common asynchronous FIFO, whose sides reset
 jointly. Each side asks the other to reset until it has seen it in reset, and
 the request flags are set by a side's own reset even while its clock is stopped.
-The receive frame FIFO follows the same rule with its own handshake. A four-phase
+The receive frame FIFO follows the same rule with its own handshake. Its read
+side clears its Gray pointers only once it sees the write side's acknowledge,
+and the write side clears its own only while it sees the request. The write side
+takes no word and reports every fill as 0 until three rx_clk cycles after it has
+joined. The fills are therefore right whichever of the request and pointer
+synchronizers settles first, and however the bits of a pointer settle. A four-phase
 handshake of the MAC returns to idle from a reset of either end, and a
 destination reset in the middle of a transfer can take the held word once more,
 which is harmless for every word that crosses this way. The event toggles of

@@ -34,6 +34,11 @@ module rx_frame_fifo
   // three cycles before it acknowledges, so the cleared Gray pointers arrive
   // first. a write side whose clock is stopped never acknowledges, and the
   // read side then stays empty.
+  // a Gray pointer jumps to 0 in many bits at the join, so each side clears
+  // its own only while the other ignores it (the read side on the acknowledge,
+  // the write side on the request). the write side holds its fills at 0 and
+  // takes no word until three cycles after the join, because the request and
+  // the pointers settle through separate synchronizers.
   logic join_request, join_acknowledge, write_fresh;
   logic request_seen, acknowledge_seen, fresh_seen;
   logic [2:0] clear_delay;
@@ -57,6 +62,8 @@ module rx_frame_fifo
   logic [6:0]  frame_read_gray;
   logic [6:0]  frame_write_gray;
   logic        joined;
+  logic [2:0]  joined_delay;
+  logic        pointers_settled;
   logic        accept_word;
   logic        accept_commit;
 
@@ -65,7 +72,8 @@ module rx_frame_fifo
     .d({read_gray, frame_read_gray}), .q({read_gray_seen, frame_read_gray_seen})
   );
 
-  assign write_usable = joined && !request_seen;
+  assign pointers_settled = joined_delay[2];
+  assign write_usable = pointers_settled && !request_seen;
   assign accept_word = write_valid && write_usable && frame_intact;
   assign accept_commit = commit && write_usable && frame_intact && !frame_fill[6];
 
@@ -102,6 +110,7 @@ module rx_frame_fifo
     if (write_reset) begin
       clear_delay <= '0;
       joined <= 1'b0;
+      joined_delay <= '0;
       frame_intact <= 1'b0;
       write_pointer <= '0;
       frame_start <= '0;
@@ -109,6 +118,7 @@ module rx_frame_fifo
     end else if (request_seen) begin
       clear_delay <= {clear_delay[1:0], 1'b1};
       joined <= 1'b0;
+      joined_delay <= '0;
       frame_intact <= 1'b0;
       write_pointer <= '0;
       frame_start <= '0;
@@ -116,6 +126,7 @@ module rx_frame_fifo
     end else begin
       clear_delay <= '0;
       if (join_acknowledge) joined <= 1'b1;
+      joined_delay <= {joined_delay[1:0], joined};
 
       if (!write_usable) frame_intact <= 1'b0;
       else if (frame_begin) frame_intact <= 1'b1;
@@ -131,7 +142,7 @@ module rx_frame_fifo
   end
 
   always_ff @(posedge write_clk) begin
-    if (write_reset) begin
+    if (write_reset || !pointers_settled) begin
       fill_words <= '0;
       free_words <= 12'(DEPTH);
       frame_fill <= '0;
@@ -220,9 +231,11 @@ module rx_frame_fifo
   always_ff @(posedge read_clk) begin
     if (read_reset || !running) begin
       frame_read <= '0;
-      frame_read_gray <= '0;
       read_words <= '0;
-      read_gray <= '0;
+      if (acknowledge_seen) begin
+        frame_read_gray <= '0;
+        read_gray <= '0;
+      end
       streaming <= 1'b0;
       words_left <= '0;
       stage_valid <= 1'b0;
