@@ -83,6 +83,13 @@ package tb_pkg;
   bit        cable_pulled [4] = '{0, 0, 0, 0};
   real       tx_sample_delay = 2.0;
 
+  // receive FIFO join skew, applied by tb_top on every port
+  typedef enum int {JOIN_UNSKEWED, JOIN_REQUEST_LATE, JOIN_POINTERS_LATE, JOIN_BITS_APART} join_skew_t;
+  join_skew_t join_skew = JOIN_UNSKEWED;
+  int        join_skew_cycles [4] = '{0, 0, 0, 0};
+  int        join_skew_mismatches [4] = '{0, 0, 0, 0};
+  int        fifo_overfills [4] = '{0, 0, 0, 0};
+
   wire_frame to_card [4][$];
   card_frame from_card [4][$];
 

@@ -140,6 +140,80 @@ module tb_top;
   end
 `endif
 
+  // A device can settle the two synchronizers of the receive FIFO join, or the
+  // bits of one Gray word, an rx_clk cycle apart, and simulation never does.
+  // join_skew delays one of them by exactly one cycle on every port. The copies
+  // are rebuilt from the internal stage register, because Verilator merges the
+  // synchronizer output with the forced net and reading it would make a loop.
+`ifndef NO_INCLUDES
+  localparam logic [18:0] LATE_POINTER_BITS = {12'h555, 7'h55};
+
+  for (genvar p = 0; p < 4; p++) begin : join_skew_port
+    wire write_clk = dut.u_shell.port[p].u_mac_port.u_frame_fifo.write_clk;
+    wire write_reset = dut.u_shell.port[p].u_mac_port.u_frame_fifo.write_reset;
+    logic        request_now, request_late, request_expected;
+    logic [18:0] pointers_now, pointers_late, pointers_skewed, pointers_expected;
+    bit          cleared = 1'b0;
+
+    always @(posedge write_clk) begin
+      if (write_reset) begin
+        request_now <= 1'b0;
+        request_late <= 1'b0;
+        pointers_now <= '0;
+        pointers_late <= '0;
+      end else begin
+        request_now <= dut.u_shell.port[p].u_mac_port.u_frame_fifo.request_sync.stage;
+        request_late <= request_now;
+        pointers_now <= dut.u_shell.port[p].u_mac_port.u_frame_fifo.read_pointer_sync.stage;
+        pointers_late <= pointers_now;
+      end
+    end
+
+    assign pointers_skewed = join_skew == JOIN_BITS_APART
+                           ? (pointers_late & LATE_POINTER_BITS) | (pointers_now & ~LATE_POINTER_BITS)
+                           : pointers_late;
+    assign request_expected = join_skew == JOIN_REQUEST_LATE ? request_late : request_now;
+    assign pointers_expected = join_skew == JOIN_POINTERS_LATE || join_skew == JOIN_BITS_APART
+                             ? pointers_skewed : pointers_now;
+
+    // The force is repeated on every change of the delayed copy, because a
+    // procedural force in Verilator takes its right-hand side only once.
+    initial begin
+      wait (join_skew != JOIN_UNSKEWED);
+      if (join_skew == JOIN_REQUEST_LATE) begin
+        forever begin
+          force dut.u_shell.port[p].u_mac_port.u_frame_fifo.request_seen = request_late;
+          @(request_late);
+        end
+      end else begin
+        forever begin
+          force dut.u_shell.port[p].u_mac_port.u_frame_fifo.read_gray_seen = pointers_skewed[18:7];
+          force dut.u_shell.port[p].u_mac_port.u_frame_fifo.frame_read_gray_seen = pointers_skewed[6:0];
+          @(pointers_skewed);
+        end
+      end
+    end
+
+    // nets against the rebuilt copies, once both have been cleared by a clocked reset
+    always @(posedge write_clk) begin
+      if (write_reset) begin
+        cleared <= 1'b1;
+      end else if (cleared) begin
+        if (dut.u_shell.port[p].u_mac_port.u_frame_fifo.request_seen !== request_expected
+            || {dut.u_shell.port[p].u_mac_port.u_frame_fifo.read_gray_seen,
+                dut.u_shell.port[p].u_mac_port.u_frame_fifo.frame_read_gray_seen} !== pointers_expected)
+          join_skew_mismatches[p]++;
+        if (request_expected != request_now || pointers_expected != pointers_now) join_skew_cycles[p]++;
+      end
+      // counted as well as the $error of rx_frame_fifo, which ends the run only
+      // while +verilator+error+limit is left at 1
+      if (!write_reset && (dut.u_shell.port[p].u_mac_port.u_frame_fifo.fill_words > 12'd2048
+                           || dut.u_shell.port[p].u_mac_port.u_frame_fifo.frame_fill > 7'd64))
+        fifo_overfills[p]++;
+    end
+  end
+`endif
+
   test_runner #(
     .VARIANT(VARIANT),
     .COUNT_LIMIT(COUNT_LIMIT)
