@@ -137,3 +137,116 @@
     host.read_register(port_register(port, RX_FIFO_PEAK), value);
     if (value > RX_FIFO_BYTES) error($sformatf("port %0d RX_FIFO_PEAK reads %0d after the query", port, value));
   endtask
+
+  // The FIFOs join again after a core reset while join_skew holds one
+  // synchronizer of the handshake, or some bits of the Gray pointers, a cycle
+  // late. A wrong fill shows as a PAUSE at the default marks and only in the
+  // peak at the raised ones, so the reset is taken at both.
+  task rx_join_across_core_reset(input join_skew_t skew);
+    // A late request shows in the peak only when more words have passed since
+    // the join than the FIFO held at once, so most ports take several frames.
+    int first_frames [4] = '{1, 3, 4, 0};
+    int second_frames [4] = '{0, 2, 1, 3};
+    join_skew = skew;
+    $display("%0.1f us: receive FIFO join skew %s", $realtime / 1000.0, skew.name());
+
+    join_reset_pass(first_frames, 3, 32'h0800_0000);
+    if (errors != 0) return;
+
+    // raised marks
+    host.register_port = 0;
+    host.write_register(REG_XOFF_BYTES, 32'hFFFF);
+    host.write_register(REG_XOFF_FRAMES, 32'hFF);
+    #2000;
+    if (errors != 0) return;
+    join_reset_pass(second_frames, 0, 32'h0900_0000);
+    if (errors != 0) return;
+
+    for (int p = 0; p < 4; p++) begin
+      if (join_skew_cycles[p] == 0) error($sformatf("port %0d: the join skew never changed a synchronizer output", p));
+      if (join_skew_mismatches[p] != 0)
+        error($sformatf("port %0d: %0d synchronizer outputs differ from their skewed copies", p, join_skew_mismatches[p]));
+    end
+  endtask
+
+  // Frames of 147 rows on every port with a count, then a core reset written
+  // through register_port, which carries no data. The peak is read 30 us after
+  // the reset, well after the FIFOs have joined and any change has crossed into core_clk.
+  task join_reset_pass(input int frames [4], input int register_port, input logic [31:0] base);
+    logic [31:0] peak_before [4];
+    logic [31:0] peak_after, value, epoch_before, epoch_after;
+    realtime reset_time;
+    host_row_t rows[$];
+    host.register_port = register_port;
+
+    for (int p = 0; p < 4; p++) begin
+      if (frames[p] == 0) continue;
+      rows = {};
+      pool_rows(rows, 147 * frames[p], 100, base + 32'h0010_0000 * p);
+      send_rows(p, rows);
+    end
+    host.wait_sequences();
+    if (errors != 0) return;
+    for (int p = 0; p < 4; p++) begin
+      host.read_register(port_register(p, RX_FIFO_PEAK), peak_before[p]);
+      if (frames[p] != 0 && (peak_before[p] == 0 || peak_before[p] > RX_FIFO_BYTES))
+        error($sformatf("port %0d RX_FIFO_PEAK reads %0d after %0d frames", p, peak_before[p], frames[p]));
+    end
+    if (errors != 0) return;
+
+    // core reset
+    host.read_register(REG_EPOCH, epoch_before);
+    reset_time = $realtime;
+    host.write_register(REG_SOFT_RESET, {25'd0, RESET_CORE});
+    if (errors != 0) return;
+    wait_configured();
+    if (errors != 0) return;
+    host.read_register(REG_EPOCH, epoch_after);
+    if (epoch_after[15:0] != epoch_before[15:0] + 16'd1) begin
+      error($sformatf("EPOCH went from %0d to %0d over one core reset", epoch_before, epoch_after));
+      return;
+    end
+    host.new_epoch(epoch_after[15:0]);
+    host.next_query();
+
+    while ($realtime < reset_time + 30000.0) #100;
+    for (int p = 0; p < 4; p++) begin
+      host.read_register(port_register(p, RX_FIFO_PEAK), peak_after);
+      if (peak_after != peak_before[p])
+        error($sformatf("port %0d RX_FIFO_PEAK reads %0d after a core reset, %0d before it", p, peak_after, peak_before[p]));
+      host.read_register(port_register(p, TX_PAUSE_FRAMES), value);
+      if (value != 0 || pause_frames_from_card[p] != 0)
+        error($sformatf("port %0d sent PAUSE across a core reset (TX_PAUSE_FRAMES %0d, %0d seen)", p, value,
+                        pause_frames_from_card[p]));
+      if (fifo_overfills[p] != 0) error($sformatf("port %0d FIFO fill above its size on %0d cycles", p, fifo_overfills[p]));
+    end
+    if (errors != 0) return;
+
+    // a full query on every port after the join
+    for (int p = 0; p < 4; p++) begin
+      rows = {};
+      pool_rows(rows, 147 * 2, 300, base + 32'h0080_0000 + 32'h0010_0000 * p);
+      send_rows(p, rows);
+    end
+    finish_query();
+    if (errors != 0) return;
+    for (int p = 0; p < 4; p++) begin
+      expect_port_counter(p, RX_DROPPED, 0, "RX_DROPPED");
+      expect_port_counter(p, TX_PAUSE_FRAMES, 0, "TX_PAUSE_FRAMES");
+      host.read_register(port_register(p, RX_FIFO_PEAK), value);
+      if (value > RX_FIFO_BYTES) error($sformatf("port %0d RX_FIFO_PEAK reads %0d after the query", p, value));
+      if (fifo_overfills[p] != 0) error($sformatf("port %0d FIFO fill above its size on %0d cycles", p, fifo_overfills[p]));
+    end
+  endtask
+
+  task test_rx_join_request_late();
+    rx_join_across_core_reset(JOIN_REQUEST_LATE);
+  endtask
+
+  task test_rx_join_pointers_late();
+    rx_join_across_core_reset(JOIN_POINTERS_LATE);
+  endtask
+
+  task test_rx_join_bits_apart();
+    rx_join_across_core_reset(JOIN_BITS_APART);
+  endtask
