@@ -347,6 +347,36 @@ request to the core and the end of every SDRAM initialisation. It checks nothing
 itself, and the tests of ``SDRAM_STATUS`` and of ``SOFT_RESET`` pairs judge its
 records.
 
+Receive FIFO join skew
+----------------------
+
+The write side of each receive frame FIFO takes the join request of the read
+side through ``request_sync`` and the two Gray read pointers through the 19-bit
+``read_pointer_sync``. On the device either synchronizer can settle one rx_clk
+cycle after the other, and bits of one Gray word that change together can
+settle a cycle apart. In simulation they always settle on the same edge. The
+``tb_pkg`` variable ``join_skew``, set by a test, delays one of them by exactly
+one rx_clk cycle on every port.
+
+======================  ===============================================================================
+Value                   Delayed by one rx_clk cycle
+======================  ===============================================================================
+``JOIN_UNSKEWED``       nothing (the default)
+``JOIN_REQUEST_LATE``   ``request_seen``
+``JOIN_POINTERS_LATE``  ``read_gray_seen`` and ``frame_read_gray_seen``
+``JOIN_BITS_APART``     bits 0, 2, 4 and so on of ``read_gray_seen`` and of ``frame_read_gray_seen``
+======================  ===============================================================================
+
+``tb_top`` rebuilds the last stage of each synchronizer from its ``stage``
+register in the FIFO's write clock and reset, adds one register and forces the
+synchronizer's output net to the delayed copy. The copy is never taken from the
+forced net, because Verilator merges that net with the synchronizer's output.
+Once a clocked reset has cleared both, every cycle in which a net differs from
+its copy is counted in ``join_skew_mismatches``, every cycle in which the skew
+changes an output in ``join_skew_cycles``, and every cycle with a fill above
+2,048 words or 64 frames in ``fifo_overfills``. The netlist build has none of
+this.
+
 Tests
 =====
 
@@ -395,6 +425,9 @@ test_drain_core_reset             resets, drain             a flush of empty run
 test_ipv4_header                  frames                    three reads of ``ID``, ARP on every port and, in A and B, a flush with drain frames and markers; every IPv4 frame taken from the pins has bytes 18 to 21 at 00 00 40 00 (identification 0, DF) and a correct header checksum
 test_rx_clock_still_at_power_up   resets, clock loss        every RXC held low from power-up until 60, 120, 180 and 250 µs, with the receive-side registers that other clocks read started away from their reset values (``+RX_START_VALUES``); no frame from a port before its RXC runs, ``PORT_STATUS`` 0xF00F, port counters exact and ``RX_FIFO_PEAK`` 0 before any frame, then 100 rows per port merge equal and ARP is answered
 test_rx_reset_clock_stopped       resets, clock loss        port 2 takes a 100-row frame, its RXC stops, ``SOFT_RESET`` bit 2 is written through port 0 3 µs later and RXC restarts 20 µs after that; ``RX_FIFO_PEAK`` at most 8,192 and unchanged, no PAUSE, counters exact, next query equal
+test_rx_join_request_late         resets, receive FIFO      two core resets with ``join_skew`` at ``JOIN_REQUEST_LATE`` (see below)
+test_rx_join_pointers_late        resets, receive FIFO      as above with ``JOIN_POINTERS_LATE``
+test_rx_join_bits_apart           resets, receive FIFO      as above with ``JOIN_BITS_APART``
 ================================  ========================  =================================================================================================
 
 The reset tests run the same sequence. A query is sent (for tx_clk and sdram_clk
@@ -420,6 +453,39 @@ configured, ``FLUSH_COUNT`` must read 0, drain sequence counts restart at 0 and
 no frame of the old epoch may arrive after the reset. The rows that arrived after
 the release are settled as described under Reference, and the query is sent again
 and must merge equal.
+
+Receive FIFO join
+-----------------
+
+The three join tests run one sequence with their own value of ``join_skew``,
+set before the first frame. The sequence takes two passes, each ending in a
+core reset (``SOFT_RESET`` = 0x40) written through a port that carries no data
+in that pass.
+
+====  ============================================  ====================  =============
+Pass  XOFF marks                                    Frames on ports 0..3  Register port
+====  ============================================  ====================  =============
+1     reset values                                  1, 3, 4, 0            3
+2     ``XOFF_BYTES`` 0xFFFF, ``XOFF_FRAMES`` 0xFF   0, 2, 1, 3            0
+====  ============================================  ====================  =============
+
+Each frame carries 147 rows. The core must take every frame before the peaks
+are read. After the reset every port must come back configured with ``EPOCH``
+one higher, and 30 µs after the reset ``RX_FIFO_PEAK`` must read as before on
+every port, ``TX_PAUSE_FRAMES`` must read 0 and no PHY may have seen a PAUSE
+frame. Then 294 rows on every port must merge equal, with ``RX_DROPPED`` and
+``TX_PAUSE_FRAMES`` at 0 and ``RX_FIFO_PEAK`` at most 8,192. No fill may exceed
+the FIFO at any time. At the end every port must have had an output changed by
+the skew, and no net may differ from its copy.
+
+A request that arrives late leaves a fill equal to the words written since the
+last join, which moves the peak only when it exceeds the highest fill so far,
+so most ports take several frames. At the reset marks a wrong fill can raise
+XOFF and send PAUSE, and at the raised marks it shows only in the peak. The fill
+checks of ``rx_frame_fifo`` are ``$error`` statements, which end the run at
+Verilator's default error limit of 1. The suite script reports such a run as
+failed, without a reason of its own, and ``fifo_overfills`` keeps the check if
+the limit is raised.
 
 SDRAM status
 ------------
@@ -745,8 +811,9 @@ SDRAM and host models, the reference and every check of the host are those of
 the RTL run. ``tb/monitor_binds.sv`` is left out because the modules it binds to
 do not exist in a flat netlist, so no stream monitor or reset probe runs. For
 the same reason the netlist build leaves out the ``+RX_START_VALUES`` start
-values and the watch of the transmit MAC's state that times
-``test_drain_core_reset``; that test fails on a netlist with this reason.
+values, the receive FIFO join skew and the watch of the transmit MAC's state
+that times ``test_drain_core_reset``; that test fails on a netlist with this
+reason.
 
 =====================================  ====================================================================
 Cells                                  Model
