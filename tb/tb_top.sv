@@ -127,6 +127,7 @@ module tb_top;
       dut.u_shell.port[p].u_mac_port.u_frame_fifo.write_fresh = 1'b0;
       dut.u_shell.port[p].u_mac_port.u_frame_fifo.join_acknowledge = 1'b1;
       dut.u_shell.port[p].u_mac_port.u_frame_fifo.joined = 1'b1;
+      dut.u_shell.port[p].u_mac_port.u_frame_fifo.joined_delay = '1;
       dut.u_shell.port[p].u_mac_port.u_frame_fifo.frame_intact = 1'b1;
       dut.u_shell.port[p].u_mac_port.u_frame_fifo.write_pointer = '1;
       dut.u_shell.port[p].u_mac_port.u_frame_fifo.frame_start = '1;
