@@ -33,6 +33,8 @@ clock_reset|clock_reset_tb|shell/clock_reset.sv|
 sdram_lockstep|sdram_lockstep_tb|shell/sdram_lockstep.sv|tb/tb_report.sv tb/sdram_model.sv
 sdram_lockstep_skew|sdram_lockstep_tb|shell/sdram_lockstep.sv|-GCHANNEL1_DELAY=11.0 tb/tb_report.sv tb/sdram_model.sv
 register_bus|register_bus_tb|shell/register_block.sv|
+rx_frame_fifo|rx_frame_fifo_tb|shell/rx_frame_fifo.sv||+read_reset_min=16
+rx_frame_fifo_short_resets|rx_frame_fifo_tb|shell/rx_frame_fifo.sv||
 "
 
 run_one() {
