@@ -105,6 +105,9 @@ register_xon_frames_not_copied|register_bus|shell/port_registers.sv|s#5'"'"'h0F:
 register_counter_bit_lost|register_bus|shell/port_registers.sv|s#: counter_word;#: {1'"'"'b0, counter_word[30:0]};#
 register_counter_select_late|register_bus|shell/port_registers.sv|s#.read_address(status_select),#.read_address(select_in),#
 register_counters_not_cleared|register_bus|common/counter_bank.sv|s#sum <= (take_clear ? 32'"'"'d0 : stored)#sum <= stored#
+rx_fifo_gray_cleared_without_acknowledge|rx_frame_fifo|shell/rx_frame_fifo.sv|s#if (acknowledge_seen) begin#if (1'"'"'b1) begin#
+rx_fifo_fills_not_held|rx_frame_fifo|shell/rx_frame_fifo.sv|s#if (write_reset || !pointers_settled) begin#if (write_reset) begin#
+rx_fifo_joined_delay_removed|rx_frame_fifo|shell/rx_frame_fifo.sv|s#assign pointers_settled = joined_delay\[2\];#assign pointers_settled = joined;#
 '
 
 # error messages of the benches and failed RTL assertions, with numbers and
