@@ -56,6 +56,7 @@ fault whose pattern no longer matches the RTL counts as missed.
 | `sdram_lockstep_skew` | as above, channel 1 read one clock later | |
 | `register_bus` | `register_block` with four `port_registers`, requests of random reads and writes on random ports | |
 | `sdram_window` | `sdram_lockstep` with two SDRAM models, over the board delays of `tests/cases/sdram_window.txt` | |
+| `rx_frame_fifo`, `rx_frame_fifo_short_resets` | `rx_frame_fifo` with the bench's own `sync_bits`, read resets of at least 16 cycles and of any length | |
 
 `register_bus` keeps a model of the shell registers written from the register
 map, sets the FIFO peaks and flags and sends counter events between requests,
@@ -521,6 +522,89 @@ per refresh. With seed 1 the bench sees 78 core resets, checks 1,584 reads and
 finds refresh gaps of 799 to 908 clocks. Both benches give the same figures for
 a seed, because the channels stay aligned at the ports.
 
+### rx_frame_fifo
+
+The bench defines its own module `sync_bits`, with the ports and parameter of
+the library one, so Verilator never reads `rtl/common/sync_bits.sv` for it (the
+`-y` path only supplies modules that are not yet defined). When a bit's input
+has changed since the last edge, the first stage takes the old value for one
+cycle with a chance set by `+meta_percent=` (50% by default). Only the bits of
+the latest change of the word are at risk, because a bit that changed earlier
+in the same cycle has long settled, and missing it could give a Gray word a
+value it never held. The request and the read pointers thus settle in either
+order, and the bits of one Gray word can settle a cycle apart. The bench counts
+these three cases and fails if any of them is missing while the chance is above
+0.
+
+The write clock runs at 8.0 ns against read clocks of 8.003, 9.0, 10.667 and
+12.0 ns, and then at 9.0, 10.667 and 12.0 ns against a read clock of 8.0 ns, all
+with 1% jitter. Frames of 1 to 1,472 bytes are written as a receive MAC writes
+them: a frame starts only when `free_words` holds all its words and
+`frame_fill` is below 64, its words come with random gaps, and it ends with a
+commit, a rollback or the start of the next frame. Every word carries its frame
+number, its index and a check field. Each clock pairing first fills the FIFO to
+64 frames and to 2,048 words, and then runs 200 reset events in random traffic
+with random `read_ready`: read resets of one or two cycles and of 3 to 40
+cycles, read resets right after `write_usable` has risen, write resets of 1 to
+12 cycles asserted between edges, and both together. Three read resets and
+three write resets are then given with the write clock stopped. The read side
+must then stay empty until the clock runs again. With seed 1 a run gives about
+1,500 read resets and 300 write resets and takes under a second.
+
+The write side model takes a word or a commit when `write_usable` and
+`frame_intact` are high, and a commit also needs `frame_fill` below 64. It
+counts the words and frames in the FIFO by the write side's own count, which
+drops to 0 at every edge with `write_usable` low. A commit must not be taken
+for a frame that lost a word. The rules checked at every write edge with
+`write_reset` low are:
+
+| Rule | Bound |
+|---|---|
+| size | `fill_words` ≤ 2,048, `frame_fill` ≤ 64, `free_words` = 2,048 − `fill_words` |
+| fill not above the content | the count after edge k − 1 or k − 2, less what was given out by edge k − 6 |
+| fill not below the content | the count after edges k − 1 and k − 2, less what was given out by now, and for frames less two more |
+
+The fill is registered from the pointer register, hence edges k − 1 and k − 2.
+A word given out reaches the fill through a first stage that may miss one
+edge, two stages, the decode and the fill register, and one more edge covers a
+read edge that falls on a write edge. A frame leaves `frame_fill` when its last
+word is read from the RAM, and up to two such frames can wait in the output
+registers. Both bounds restart from 0 at each join, so across a read reset no
+fill can rise above its value before the reset.
+
+A frame read out must be a committed frame with all its words in order, the
+right `read_length` on every word and `read_last` on its last. Frames come out
+in commit order, and a frame may be skipped or cut only by a reset. A frame
+committed before a reset must not come out once the read side has seen it,
+which is at once for a read reset and six read edges after a write reset. The
+write side must also show `write_usable` low by the fourth write edge after a
+read reset edge, or the bench takes the join as still to come. Once both
+resets are low, `write_usable` must rise within 32 write edges (the longest
+seen is 21). Every handshake is watched by `stream_check`.
+
+`rx_frame_fifo` runs with `+read_reset_min=16`, the hold that the reset block
+gives a core reset, and `rx_frame_fifo_short_resets` without it.
+`+write_reset_min=` sets a least length of the write resets in the same way.
+The RTL of commit 4bd2cb0 passes `rx_frame_fifo` with seeds 1 to 10, with the
+model on and off. It fails `rx_frame_fifo_short_resets` on most seeds, with
+and without the model, with `write_usable` low for 32 write edges after the
+resets ended. A read reset that ends while the read side still sees the
+acknowledge of the join it has just finished makes the read side join again on
+that stale acknowledge. The write side sees only a short request, clears
+`joined` and never sends a new acknowledge, so it stays closed until the next
+reset. A write reset right after a join does the same through `fresh_seen`.
+
+The RTL before commit 4bd2cb0 fails `rx_frame_fifo` with seeds 1 to 5 within
+45 µs of simulated time (fill of 4,093 words, more than the FIFO holds, seed
+1). It also fails with the model off, because after a write reset shorter
+than the read side's restart its pointer synchronizer takes the read pointer
+before the read side has cleared it. With both resets at least 16 cycles long
+it passes with the model off and fails with it on, so the skew of the
+synchronizers is what the model adds. The RTL's own fill assertions stop such
+a run before the bench prints its result, so the runner reports an exit status
+without a result line. With `+verilator+error+limit+100000` the bench reports
+its own rule.
+
 ## Faults shown to be caught
 
 Each fault below was planted in a copy of the RTL by `plant_faults.sh`, and the
@@ -610,6 +694,9 @@ give.
 | bit 31 of the counter word dropped in `port_registers` | register_bus | read of a port counter gave a wrong value |
 | counter bank read through the port's registered select, a cycle late | register_bus | read of a port counter gave 0 |
 | clear round of the counter bank keeps the stored counts | register_bus | a port counter read after the second register reset gave its old count |
+| read side clears its Gray pointers without waiting for the acknowledge | rx_frame_fifo | assertion: fill of N words is more than the FIFO holds (the bench: fill of 4,087 words, more than the FIFO holds) |
+| fills computed while the write side has not settled | rx_frame_fifo | assertion: fill of N words is more than the FIFO holds (the bench: fill of 3,423 words) |
+| `pointers_settled` taken from `joined`, without `joined_delay` | rx_frame_fifo | assertion: fill of N frames is more than the FIFO holds (the bench: fill of 68 frames) |
 
 The runner was also shown to fail on two wrong rows in a copy of the table:
 ch1_9.6 predicted as a failure on clock 9 (the calibration and the data of
@@ -631,6 +718,9 @@ them out:
   through the exact sums.
 - A paused port is seen to be avoided only while its frame buffers are free. A
   frame placed in its buffer before the pause is allowed to come out.
+- The synchronizer model of `rx_frame_fifo` delays a bit by at most one edge,
+  so `joined_delay` shortened by one cycle still passes. Its three cycles leave
+  two cycles of margin over a missed first stage.
 - A word written to the async FIFO in the first six write edges after a read
   reset may be lost, since the write side cannot know of the reset earlier.
 - Counts wrap at 2^32, but no simulation gives a counter that many events, so
