@@ -136,6 +136,32 @@ module intake_probe
 
 endmodule
 
+// The frame FIFO's read side can join on a stale acknowledge after a read
+// reset of under about seven cycles, so every read reset must be longer.
+module fifo_read_reset_probe
+  import tb_report::*;
+(
+  input logic read_clk,
+  input logic read_reset
+);
+
+  int minimum = 16;
+  int cycles = 0;
+
+  initial void'($value$plusargs("FIFO_READ_RESET_MIN=%d", minimum));
+
+  always @(posedge read_clk) begin
+    if (read_reset === 1'b1) begin
+      cycles++;
+    end else begin
+      if (cycles > 0 && cycles < minimum)
+        error($sformatf("%m: frame FIFO read reset of %0d core_clk cycles, under %0d", cycles, minimum));
+      cycles = 0;
+    end
+  end
+
+endmodule
+
 // shell and core boundary, both core variants
 bind preagg_core stream_lanes_monitor #(.LANES(4), .WIDTH_A(32), .WIDTH_B(1), .WIDTH_C(11), .NAME("core rx")) monitor_rx (
   .clk(core_clk), .reset(core_reset), .sink_reset(core_reset),
@@ -172,6 +198,7 @@ bind golden_core drain_read_check check_drain_reads (
   .mem_read_address(mem_read_address));
 
 // MAC side of the boundary and the control path
+bind rx_frame_fifo fifo_read_reset_probe probe_read_reset (.read_clk(read_clk), .read_reset(read_reset));
 bind mac_port axis_monitor #(.WIDTH(44), .NAME("mac rx")) monitor_rx (
   .clk(core_clk), .reset(core_reset), .sink_reset(core_reset),
   .valid(rx_valid), .ready(rx_ready), .data({rx_data, rx_last, rx_length}));

@@ -83,6 +83,9 @@ while IFS='|' read -r name top dut parameters plusargs; do
   if [ ${#selected[@]} -gt 0 ] && [[ ! " ${selected[*]} " =~ " $name " ]]; then
     continue
   fi
+  if [ ${#selected[@]} -eq 0 ] && [[ " ${UNIT_SKIP:-} " =~ " $name " ]]; then
+    continue
+  fi
   names+=("$name")
   while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
     wait -n

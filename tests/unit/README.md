@@ -582,28 +582,25 @@ read reset edge, or the bench takes the join as still to come. Once both
 resets are low, `write_usable` must rise within 32 write edges (the longest
 seen is 21). Every handshake is watched by `stream_check`.
 
-`rx_frame_fifo` runs with `+read_reset_min=16`, the hold that the reset block
-gives a core reset, and `rx_frame_fifo_short_resets` without it.
-`+write_reset_min=` sets a least length of the write resets in the same way.
-The RTL of commit 4bd2cb0 passes `rx_frame_fifo` with seeds 1 to 10, with the
-model on and off. It fails `rx_frame_fifo_short_resets` on most seeds, with
-and without the model, with `write_usable` low for 32 write edges after the
-resets ended. A read reset that ends while the read side still sees the
-acknowledge of the join it has just finished makes the read side join again on
-that stale acknowledge. The write side sees only a short request, clears
-`joined` and never sends a new acknowledge, so it stays closed until the next
-reset. A write reset right after a join does the same through `fresh_seen`.
+`rx_frame_fifo` runs with `+read_reset_min=16`, the least read reset that the
+card gives (a core reset lasts about 30 core_clk cycles and a receive reset
+over 100), and `rx_frame_fifo_short_resets` without it. `+write_reset_min=`
+sets a least length of the write resets in the same way. The RTL passes
+`rx_frame_fifo` with the model on and off. It fails
+`rx_frame_fifo_short_resets` on most seeds, with `write_usable` low for 32
+write edges after the resets ended. A read reset that ends while the read side
+still sees the acknowledge of the join it has just finished makes the read side
+join again on that stale acknowledge. The write side sees only a short request,
+clears `joined` and never sends a new acknowledge, so it stays closed until the
+next reset. One seed of this row also showed a write reset right after a join
+closing the FIFO in the same way through `fresh_seen`, while `rx_frame_fifo`,
+whose write resets are of any length, passes. This row runs in CI as the known miss `unit-rx-fifo-short-resets`,
+and the top-level testbench fails any frame FIFO read reset of under 16
+core_clk cycles.
 
-The RTL before commit 4bd2cb0 fails `rx_frame_fifo` with seeds 1 to 5 within
-45 µs of simulated time (fill of 4,093 words, more than the FIFO holds, seed
-1). It also fails with the model off, because after a write reset shorter
-than the read side's restart its pointer synchronizer takes the read pointer
-before the read side has cleared it. With both resets at least 16 cycles long
-it passes with the model off and fails with it on, so the skew of the
-synchronizers is what the model adds. The RTL's own fill assertions stop such
-a run before the bench prints its result, so the runner reports an exit status
-without a result line. With `+verilator+error+limit+100000` the bench reports
-its own rule.
+The RTL's own fill assertions stop a failing run before the bench prints its
+result, so the runner then reports an exit status without a result line. With
+`+verilator+error+limit+100000` the bench reports its own rule.
 
 ## Faults shown to be caught
 
