@@ -1370,3 +1370,52 @@ frame, so no simulation has tested the ``!==``.
      - low
      - Open. The bench can time a core reset to the header of a job.
      - counting copy on seeds 1 to 20
+
+Receive frame FIFO join
+=======================
+
+The join handshake of ``rx_frame_fifo`` was read for every value that the
+write side takes from both the join request and the Gray read pointers, which
+cross through separate synchronizers. The common ``async_fifo`` was read for
+the same pattern. Its write side uses the read pointer only for
+``write_ready`` before it sees the read side's request, and whatever it
+accepts there is discarded by the joint reset in either order. The top-level
+join tests, the ``rx_frame_fifo`` unit bench with its synchronizer model, the
+top-level suites of both variants and the golden image and the fifteenth
+locked series of the release flow were run on the change. The MAC port was
+not placed and routed out of context again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 9 32 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-98
+     - A core reset raised the join request and cleared the read side's Gray
+       pointers in one core_clk edge, and the write side computed its fills
+       in every cycle. With the pointers one rx_clk cycle late the fill was
+       0 less the words read (``RX_FIFO_PEAK`` 14,912), with the request
+       late it was the words written since the last join, and a lone PAUSE
+       with quanta 0 could leave a port. The jump of the Gray pointer also
+       changed many bits at once.
+     - high
+     - The read side clears its Gray pointers once it sees the acknowledge,
+       and the write side holds its fills at 0 and ``write_usable`` low
+       until three cycles after the join.
+     - test_rx_join_request_late, test_rx_join_pointers_late,
+       test_rx_join_bits_apart, unit bench ``rx_frame_fifo``
+   * - DR-99
+     - A read reset that ends while the read side still sees the
+       acknowledge of the join just finished makes it join again on that
+       acknowledge. The write side sees only a short request and never
+       acknowledges, so the FIFO stays closed until the next reset. This
+       needs a read reset of under about seven core_clk cycles, and the card
+       gives at least 30 (core reset) or over 100 (receive reset).
+     - low
+     - Open. The top-level testbench fails any frame FIFO read reset under
+       16 core_clk cycles.
+     - unit bench ``rx_frame_fifo_short_resets`` (known miss)

@@ -22,7 +22,7 @@ The reference manual is in `doc/`:
 | `doc/clocks_resets.rst` | clock sources and constraints, the PLL, every reset with its synchronizer and release order |
 | `doc/interface_budget.rst` | RGMII and SDRAM timing budgets, assumed figures marked |
 | `doc/floorplan.rst` | shell regions, partition layouts, the RAM and multiplier sites around them, placement pictures |
-| `doc/design_review.rst` | review findings DR-01 to DR-97 with their fixes and tests |
+| `doc/design_review.rst` | review findings DR-01 to DR-99 with their fixes and tests |
 | `doc/verification.rst` | testbench, every test and the finding or requirement it covers |
 
 Source: `rtl/common` (package and clock-crossing primitives), `rtl/shell` (MACs, SDRAM, register block, clocks
