@@ -304,7 +304,7 @@ release-sim-planted:
 CI_CHECKS := $(LINT_CHECKS) $(SYNTH_CHECKS) $(PACK_CHECKS) $(TEST_CHECKS) $(FOURSTATE_CHECKS) \
              units unit-rx-fifo-short-resets drain-depth sweep-sdram-window selftest $(FLASH_CHECKS) constraints constraints-planted pins floorplan $(BOUNDARY_CHECKS)
 ci:
-	-$(MAKE) -k lint synth pack test fourstate units drain-depth sdram-window selftest flash-check constraints pins floorplan \
+	-$(MAKE) -k lint synth pack test fourstate units unit-rx-fifo-short-resets drain-depth sdram-window selftest flash-check constraints pins floorplan \
 	    boundary mutate
 	$(PYTHON) scripts/ci_summary.py --results $(BUILD)/results --expect "$(CI_CHECKS)" \
 	    --mutants mutation/table.csv --known tests/known_misses.txt --logs $(BUILD)/logs
