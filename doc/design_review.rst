@@ -1319,7 +1319,10 @@ frame, so no simulation has tested the ``!==``.
        185.80 and 174.34 MHz on 3073d39, 167.67 and 195.20 MHz on 09826a2;
        A at full size on a2f3a0e (release flow, fourteenth locked series):
        seed 1 fails sdram_clk at 117.29 MHz on this route through the
-       forward of DR-94, seeds 2 to 4 meet it (128.19 to 130.53 MHz)
+       forward of DR-94, seeds 2 to 4 meet it (128.19 to 130.53 MHz); on
+       4bd2cb0 (fifteenth locked series) seed 1 fails it at 114.76 MHz on
+       the same route, seed 3 at 121.82 MHz, and seeds 2 and 4 meet it
+       (126.52 and 128.40 MHz)
    * - DR-94
      - The forward and the marking clear are never used. A header write comes
        in the last cycle of a job and the next job starts in the second IDLE

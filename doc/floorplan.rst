@@ -309,9 +309,9 @@ those of the runs below.
 =====================================  =======================================  ============================================================
 Picture                                Record                                   Run
 =====================================  =======================================  ============================================================
-``runs/release/placement_golden.png``  ``runs/release_locked.md``, fourteenth   golden image, RTL of commit a2f3a0e, release flow, seed 1,
+``runs/release/placement_golden.png``  ``runs/release_locked.md``, fifteenth    golden image, RTL of commit 4bd2cb0, release flow, seed 1,
                                        series                                   routed
-``runs/release/placement_a.png``       ``runs/release_locked.md``, fourteenth   variant A, RTL of commit a2f3a0e, release flow with the
+``runs/release/placement_a.png``       ``runs/release_locked.md``, fifteenth    variant A, RTL of commit 4bd2cb0, release flow with the
                                        series                                   shell bound to the golden sites, seed 1, routed
 ``runs/placement_golden.png``          ``runs/flow_golden_regions.md``          golden image, netlist of commit 585e6aa, regions of commit
                                                                                 19ec059, placed and routed with router1 on seed 1

@@ -42,8 +42,8 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 |---|---|
 | Full data path in both variants at full size (4 ports, 16 partitions, 512-line caches of 180 bits, 64-bit accumulators, five multipliers per cache in variant B) | `rtl/`, `make synth` |
 | Both variants and the golden image synthesize and pack for the LFE5U-85F | `make synth pack`, in CI |
-| Golden image on the release flow, with each MAC port's RAMs bound beside its PHY pins and the ports held to the north or south half of the MAC region (RTL and constraints of commit a2f3a0e, fourteenth locked series: seed 1 in the shell regions, seeds 2 to 4 bound to its sites, blocker cells on the closed regions): every clock and hold met on seeds 1 to 4, core_clk 113.47 to 115.57, sdram_clk 140.94 to 143.16 against the 131.41 MHz bar of `make release`, tx_clk 162.76 to 171.73, receive clocks 151.52 to 178.16 MHz against 125.0125 MHz; all 36,334 shell cells of seeds 2 to 4 on their seed-1 sites; on seed 1 the routed I/O register check (284 of 284) and crossing check (2,379 crossings in 31 clock pairs) pass and report every planted fault (`make routed-checks-golden`). `make release` itself was not run | `runs/release_locked.md` (fourteenth series), `runs/golden_mac_ports.md`, `runs/release/placement_golden.png` |
-| Variant A on the release flow with the shell bound to the golden seed-1 sites (RTL and constraints of commit a2f3a0e, fourteenth locked series, seeds 1 to 4): seeds 3 and 4 meet every clock and hold (core_clk 102.82 and 105.61, sdram_clk 128.19 and 128.93, tx_clk 132.35 and 140.43, receive clocks 151.52 to 181.79 MHz against 125.0125 MHz); hold, core_clk and the receive clocks are met on all four seeds; all 36,152 shell cells are on their golden sites on every seed; on seed 1 the routed I/O register check (284 of 284) and crossing check (2,536 crossings in 32 clock pairs) pass and report every planted fault (`make routed-checks-a`), and on seed 3 the two checks pass with the same figures. The committed seed 1 misses sdram_clk and seed 2 tx_clk (known issues) | `runs/release_locked.md` (fourteenth series), `runs/release/placement_a.png` |
+| Golden image on the release flow, with each MAC port's RAMs bound beside its PHY pins and the ports held to the north or south half of the MAC region (RTL and constraints of commit 4bd2cb0, fifteenth locked series: seed 1 in the shell regions, seeds 2 to 4 bound to its sites, blocker cells on the closed regions): every clock and hold met on seeds 1 to 4, core_clk 115.15 to 117.86, sdram_clk 154.97 to 158.13 against the 131.41 MHz bar of `make release`, tx_clk 156.69 to 165.10, receive clocks 155.35 to 178.60 MHz against 125.0125 MHz; all 36,461 shell cells of seeds 2 to 4 on their seed-1 sites; on seed 1 the routed I/O register check (284 of 284) and crossing check (2,379 crossings in 31 clock pairs) pass and report every planted fault (`make routed-checks-golden`). `make release` itself was not run | `runs/release_locked.md` (fifteenth series), `runs/golden_mac_ports.md`, `runs/release/placement_golden.png` |
+| Variant A on the release flow with the shell bound to the golden seed-1 sites (RTL and constraints of commit 4bd2cb0, fifteenth locked series, seeds 1 to 4): seed 4 meets every clock and hold (core_clk 109.10, sdram_clk 128.40, tx_clk 127.88, receive clocks 162.92 to 176.30 MHz against 125.0125 MHz); hold, core_clk and the receive clocks are met on all four seeds; all 36,279 shell cells are on their golden sites on every seed; on seed 1 the routed I/O register check (284 of 284) and crossing check (2,536 crossings in 32 clock pairs) pass and report every planted fault (`make routed-checks-a`). The committed seed 1 and seed 3 miss sdram_clk and seed 2 tx_clk (known issues) | `runs/release_locked.md` (fifteenth series), `runs/release/placement_a.png` |
 | Flash image: A and B name each other as the next image and the golden image is reached by the jump at the end of the flash; the read-back check of addresses, IDCODE, next-image and jump settings passes on three small designs and reports a planted wrong address and a jump aimed at B | `make flash-check`, in CI; `scripts/check_flash.py`; `doc/interface.rst` (Configuration flash) |
 | Both variants placed and routed once at full size with real I/O, hold met, bitstreams pack: A 58,116 LUT cells (69%), 51,988 flip-flops, 168 of 208 block RAMs, router1 88 min; B 59,884 (72%), 55,588, 168, 80 of 156 multipliers, router1 126 min (RTL of commit 88acc27, `make pnr`, seed 1, static placer, A nothing bound, B three-row layout); A again on the RTL of commit 54fbe50: 58,738 LUT cells (70%), 52,584 flip-flops, router1 74 min, hold met, packs | `runs/pnr_a.md`, `runs/pnr_b.md`, `runs/pnr_full_size.md` (ninth and tenth series), `runs/placement_a.png` (tenth series), `runs/placement_b.png` |
 | Combining cache alone at 125 MHz or better (a third above 93.75 MHz), both variants, three seeds | `runs/ooc_combining_cache.md` |
@@ -52,15 +52,15 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 | Eviction arbiter alone above 125 MHz (141.7 and 151.3 MHz, seeds 1 and 2), with each cache's ready taken straight from the grant register | `runs/ooc_evict_arbiter.md` |
 | Spill writer, rings and drain alone a third above their clocks, both variants, seeds 1 and 2: sdram_clk 172.12 to 188.32 MHz, tx_clk 252.72 to 259.47 MHz, core_clk 167.48 to 173.28 MHz (RTL of commit 6c342fb, key restore with a registered ready and a hash pipeline that never stalls) | `runs/ooc_spill_drain.md`, run 32 |
 | Protocol models of the drain messages and of the cache pipeline, each under five minutes, every planted fault caught; guard proof at full width; proof of the eviction arbiter at its ports (grants, held output, no victim lost, duplicated or reordered, wait of at most 32 cycles), both planted faults caught (run at commit 78fda47) | `make model`, `runs/model_make_model.md`, `runs/model_evict_arbiter.md` |
-| Top-level tests of both variants against the reference model, stream monitors on every internal stream and the drain block-read check: 36 tests per variant and 3 of the golden image pass at commit 8ab83fa (clean-clone CI), variant A with its two SDRAM channels one capture clock apart (hot key, distinct keys with PAUSE, overflow, clock loss, bad FCS, each domain reset, mixed 70%, 9,000-byte data and control frames, SDRAM_STATUS with a failed calibration, SOFT_RESET pairs, a flush written into full-rate traffic, every port's counters and configuration registers, one test per review finding, a core reset ending inside a drain frame's header, IPv4 identification and flags of every frame sent, receive clocks still from power-up with the receive-side registers started away from their reset values, a receive reset taken with the clock stopped; the last four fail on the RTL of commit 3073d39) | `make test`, in CI |
-| Line coverage of the RTL over the CI tests of both variants: A 98.4% of 2,972 lines, B 98.4% of 2,975, merged 98.4% of 2,978, against the 90% of a release (`make release-sim` on commit a6ded1d) | `make release-sim`, `runs/release.md`, `runs/coverage.md` |
-| Unit benches written from the specification (19 benches, with the SDRAM pair at equal and at skewed board delays, the register block with the port side of its buses, the counter bank at the sizes of a MAC port and of the core, and the crossbar also started from random register values, the drain port's frame output with stalls at every word boundary, and the count synchronizer at two clock ratios) and their planted faults caught | `tests/unit/`, in CI; 30 planted faults caught on commit 4b0afbc and the 10 of the SDRAM pair on commit 9fc385f; the 14 of the drain port and count synchronizer benches on commit a803a77; the 4 of the register buses on commit 1d84103 and 3 more for the port counters on commit 4a0ab9e; the 11 of the crossbar, 8 of them for its slot of two entries, on commit f60180d; the counter bank bench was written from the block's contract before the block and failed on 8 faults planted in stand-in models; the board delay sweep of the SDRAM pair matches its prediction at 46 points and catches its 5 planted faults, on the RTL of commit 3c4b2ed (`make sdram-window`, in CI) |
-| Full-rate runs (`make release-sim` on commit a6ded1d): DR-02 with four ports offering full frames back to back at line rate, host clocks 100 ppm fast and the card's oscillator 100 ppm slow, 47.794 M rows/s offered at the PHY pins and taken by the core, every row taken, no PAUSE, four ports draining at once (A 70.7% hits, B 70.4%); DR-12 variant B full-scale hot key raising PAUSE (41.595 M rows/s taken); all merged equal to the reference | `make -C tb VARIANT=A fullrate` and `B`, `runs/fullrate.md`, `runs/release.md` |
+| Top-level tests of both variants against the reference model, stream monitors on every internal stream and the drain block-read check: 39 tests per variant and 3 of the golden image pass in the clean-clone CI named above, variant A with its two SDRAM channels one capture clock apart (hot key, distinct keys with PAUSE, overflow, clock loss, bad FCS, each domain reset, mixed 70%, 9,000-byte data and control frames, SDRAM_STATUS with a failed calibration, SOFT_RESET pairs, a flush written into full-rate traffic, every port's counters and configuration registers, one test per review finding, a core reset ending inside a drain frame's header, IPv4 identification and flags of every frame sent, receive clocks still from power-up with the receive-side registers started away from their reset values, a receive reset taken with the clock stopped, core resets with one synchronizer of each receive FIFO's join, or bits of its Gray pointers, held a cycle late; the four before the last three fail on the RTL of commit 3073d39 and the last three on that of commit 2529808, `runs/rx_join.md`) | `make test`, in CI |
+| Line coverage of the RTL over the CI tests of both variants: A 98.4% of 2,976 lines, B 98.4% of 2,979, merged 98.4% of 2,982, against the 90% of a release (`make release-sim` on commit 0428e68) | `make release-sim`, `runs/release.md`, `runs/coverage.md` |
+| Unit benches written from the specification (20 benches in `units`, with the SDRAM pair at equal and at skewed board delays, the register block with the port side of its buses, the counter bank at the sizes of a MAC port and of the core, and the crossbar also started from random register values, the drain port's frame output with stalls at every word boundary, the count synchronizer at two clock ratios, and the receive frame FIFO with a synchronizer model whose bits settle a cycle late at random) and their planted faults caught | `tests/unit/`, in CI; 30 planted faults caught on commit 4b0afbc and the 10 of the SDRAM pair on commit 9fc385f; the 14 of the drain port and count synchronizer benches on commit a803a77; the 4 of the register buses on commit 1d84103 and 3 more for the port counters on commit 4a0ab9e; the 11 of the crossbar, 8 of them for its slot of two entries, on commit f60180d; the counter bank bench was written from the block's contract before the block and failed on 8 faults planted in stand-in models; the board delay sweep of the SDRAM pair matches its prediction at 46 points and catches its 5 planted faults, on the RTL of commit 3c4b2ed (`make sdram-window`, in CI); the 3 of the receive frame FIFO on commit 47a0155 |
+| Full-rate runs (`make release-sim` on commit 0428e68): DR-02 with four ports offering full frames back to back at line rate, host clocks 100 ppm fast and the card's oscillator 100 ppm slow, 47.794 M rows/s offered at the PHY pins and taken by the core, every row taken, no PAUSE, four ports draining at once (A 70.7% hits, B 70.4%); DR-12 variant B full-scale hot key raising PAUSE (41.595 M rows/s taken); all merged equal to the reference | `make -C tb VARIANT=A fullrate` and `B`, `runs/fullrate.md`, `runs/release.md` |
 | SDRAM traffic at 70% hits 688 MB/s, within the 700 MB/s of 70% efficiency: drain frames of at most 56 records (seven whole blocks) read each block once, checked in every test by the drain block-read check | `doc/specification.rst` (Rates), `tb/drain_read_check.sv` |
-| Smoke test on the synthesized netlist: golden (test_golden_smoke), A and B (mixed_70, merge equal to the reference) pass on the netlists of commit a6ded1d (`make release-sim`) | `make netlist-smoke`, `runs/netlist_smoke.md`, `runs/release.md` |
+| Smoke test on the synthesized netlist: golden (test_golden_smoke), A and B (mixed_70, merge equal to the reference) pass on the netlists of commit 0428e68 (`make release-sim`) | `make netlist-smoke`, `runs/netlist_smoke.md`, `runs/release.md` |
 | Every constrained clock on a global network, checked in every routed run | `scripts/check_timing.py` |
-| Simulation side of a release in one target: full-rate runs, coverage, netlist smoke test, four-state run and models, 15 passed, 0 failed on commit a6ded1d from a clean clone, and the summary fails on planted bad logs | `make release-sim`, `make release-sim-planted`, `runs/release.md` |
-| Four-state Icarus run after reset, with the receive clocks running from time 0 and again held still until after the reset: the core leaves reset (`CORE_VARIANT` answers status 0), 48 rows and a flush drain through the transmit pins, every frame is decoded (FCS, sequence, records summed per key), the port status and error counters read back, and no control output is unknown. It passes on A, B and the golden image (`make release-sim` on commit a6ded1d, and CI) and fails on the RTL before the reset and receive-side mends (`runs/fourstate.md`); the check fails on a forced unknown. It drains 8 records, so eviction, soft resets and clock loss are left to the top-level suites | `make fourstate`, in CI, `runs/fourstate.md` |
+| Simulation side of a release in one target: full-rate runs, coverage, netlist smoke test, four-state run and models, 15 passed, 0 failed on commit 0428e68 from a clean clone, and the summary fails on planted bad logs | `make release-sim`, `make release-sim-planted`, `runs/release.md` |
+| Four-state Icarus run after reset, with the receive clocks running from time 0 and again held still until after the reset: the core leaves reset (`CORE_VARIANT` answers status 0), 48 rows and a flush drain through the transmit pins, every frame is decoded (FCS, sequence, records summed per key), the port status and error counters read back, and no control output is unknown. It passes on A, B and the golden image (`make release-sim` on commit 0428e68, and CI) and fails on the RTL before the reset and receive-side mends (`runs/fourstate.md`); the check fails on a forced unknown. It drains 8 records, so eviction, soft resets and clock loss are left to the top-level suites | `make fourstate`, in CI, `runs/fourstate.md` |
 | Planted faults of `mutation/table.csv` (RTL and constraints or flow settings) all caught | `make mutate`, in CI |
 | Pin plan: 173 pins with ball, bank, bank voltage and I/O standard checked against the Trellis database, and `doc/pins.rst` checked to be the table the script writes | `scripts/pin_table.py`, `doc/pins.rst`, `make pins` |
 | Clock constraints equal to the clock plan and the plan equal to the specification's targets, the receive clocks at 125.0125 MHz (125 MHz + 100 ppm); the check fails on the receive clocks at their nominal 125 MHz | `make constraints`, `constraints-planted`, in CI |
@@ -70,15 +70,15 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 
 | Item | State and reason |
 |---|---|
-| Timing closure of the full images | A meets every clock and hold on seeds 3 and 4 of the fourteenth locked series (RTL of commit a2f3a0e), but not on seed 1, the seed that `make release` builds and checks for every image: seed 1 misses sdram_clk at 117.29 MHz (26 endpoints, -0.53 ns) on the route from the drain scheduler's `counted_partition`, placed by the rings at x 111, to the run offset write select by its table at x 42, and on through the forwarded header write into `candidate_offset` (DR-93 and DR-94, both open). Seed 2 misses tx_clk at 122.79 MHz (-0.14 ns) on drain port 3's start LUT, placed 65 rows from the byte counter enable it feeds. The flow names one seed for all images, so a seed that closes A cannot be chosen for A alone. B has no routed figure on the locked flow: on the RTL of commit a2f3a0e, B seeds 1 and 2 were placed with every shell cell on its golden site and were stopped after 116 and 108 minutes of router1 with 131,615 and 108,918 arcs left, a rate at which neither would finish within the release's 330-minute limit, so B's clocks, the receive clocks at 125.0125 MHz among them, are not timed in any run of that RTL. A router2 congestion map of B puts 87% of the overuse in columns 64 to 119, which the crossbar and three partitions of each group fill to 81% of their LUT and flip-flop sites against 59% in columns 37 to 63 (`runs/release_locked.md`, twelfth series); moving load west has not been tried. router2 has not converged on any full-size image. B was last routed with the shell free on the RTL of commit 88acc27 (core_clk 85.67, sdram_clk 89.65, tx_clk 97.30 MHz, `runs/pnr_full_size.md`). |
+| Timing closure of the full images | A meets every clock and hold on seed 4 of the fifteenth locked series (RTL of commit 4bd2cb0), but not on seed 1, the seed that `make release` builds and checks for every image: seed 1 misses sdram_clk at 114.76 MHz (32 endpoints, -0.71 ns) on the route from the drain scheduler's `counted_partition`, placed by the rings at x 104, to the run offset write select by its table at x 41, and on through the forwarded header write into `candidate_offset` (DR-93 and DR-94, both open). Seed 3 misses sdram_clk at 121.82 MHz (-0.21 ns) on the same path. Seed 2 misses tx_clk at 120.39 MHz (-0.31 ns) on drain port 3's start LUT, placed 72 rows from the byte counter enable it feeds. The same paths missed in the fourteenth series on the RTL of commit a2f3a0e, where seeds 3 and 4 met every clock. The flow names one seed for all images, so a seed that closes A cannot be chosen for A alone. B has no routed figure on the locked flow: on the RTL of commit 4bd2cb0, B seeds 1 and 2 were placed with every shell cell on its golden site and were stopped after 140 and 142 minutes of router1 with 117,124 and 100,914 arcs left, a rate at which neither would finish within the release's 330-minute limit, so B's clocks, the receive clocks at 125.0125 MHz among them, are not timed in any run of that RTL. A router2 congestion map of B puts 87% of the overuse in columns 64 to 119, which the crossbar and three partitions of each group fill to 81% of their LUT and flip-flop sites against 59% in columns 37 to 63 (`runs/release_locked.md`, twelfth series); moving load west has not been tried. router2 has not converged on any full-size image. B was last routed with the shell free on the RTL of commit 88acc27 (core_clk 85.67, sdram_clk 89.65, tx_clk 97.30 MHz, `runs/pnr_full_size.md`). |
 | Shell regions at full size | `make pnr` places A and B without the shell regions, because with them the static placer's strict legaliser had not finished after 30 minutes on variant A (`runs/pnr_full_size.md`). The release flow needs them only for the golden image, which places in them in about six minutes, and binds A and B to its sites. A split of the MAC region into one box per port stalled the legaliser for 16 minutes and was dropped (`runs/flow_golden_regions.md`). The drain slices of each port match no region rule and fall into the register region. The static placer's analytic stage does not see the regions, and its legaliser left MAC ports spread over the height of the MAC region, so the golden image met on seeds 1 and 2 of the main-line netlist only and on no seed of the netlist with the registered read valid (`runs/golden_read_valid.md`). The golden image now binds each MAC port's six RAMs next to its PHY pins and holds ports 0 and 1 to the MAC region's rows above RAM row 46 and ports 2 and 3 to those below it. It meets every clock and hold on seeds 1 to 4 of both netlists, in about six minutes a seed (`runs/golden_mac_ports.md`). A on four seeds and B on one placed on its shell with about 6% and 4% less wire than on the previous shell, and none had finished routing when the session ended (`runs/release_locked.md`, tenth series), so A and B have no timing figure on it. |
 | Shell placement lock | The static placer aborted (`index < length`, relptr.h) and HeAP moved about 2,000 bound shell cells, because the carry cells that the packer adds at the ends of shell carry chains were not bound and are the roots of their chains. They are now bound under the name of the shell cell they join, and each shell flip-flop is kept on the data input (DI or M) it had in the golden image, since the packer swapped two pairs in A and B and left a DI fed from another slice that router1 could not route. The static placer places the golden image with all 36,600 shell cells on their seed-1 sites on seeds 2 to 4 (`runs/flow_shell_lock.md`). HeAP also stops in its control set check at full size with the shell bound and is no longer used. The lock rests on the packer giving every image the same chain end cells, which the placement check confirms on each routed image; global clock buffers and shell routing are not compared (DR-45). |
-| Shell boundary | `mem_read_data_valid` leaves a shell register that the next value of `core_sdram_reset` also clears, so it is low in the first cycle of a core reset and runs flip-flop to flip-flop; the long path from the `core_sdram_reset` register now ends inside the shell (DR-48, `model/read_valid.sby`). The golden image and A route with it (fourteenth locked series, `runs/release_locked.md`), and no failing path of those runs ends on it; B has no routed figure with it. 384 further boundary bits run from a flip-flop into skid logic on the other side, listed in `tests/cases/boundary_nets.txt` (`make boundary`, DR-47). |
+| Shell boundary | `mem_read_data_valid` leaves a shell register that the next value of `core_sdram_reset` also clears, so it is low in the first cycle of a core reset and runs flip-flop to flip-flop; the long path from the `core_sdram_reset` register now ends inside the shell (DR-48, `model/read_valid.sby`). The golden image and A route with it (fourteenth and fifteenth locked series, `runs/release_locked.md`), and no failing path of those runs ends on it; B has no routed figure with it. 384 further boundary bits run from a flip-flop into skid logic on the other side, listed in `tests/cases/boundary_nets.txt` (`make boundary`, DR-47). |
 | Core floorplan of the locked runs | Open review findings: the core fills about 81% (A) and 83% (B) of its sites, which is the likeliest limit on B's routing (DR-51); boundary routes into the MAC and SDRAM regions are longer and the golden image does not time their core side, which lengthens the DR-48 path (DR-53); `RELEASE_TIME_LIMIT` is not in the stamp of a release run; the eight drain frame buffers share one set of sdram_clk write registers (DR-62). The held data crossing rule compares the launch clock it finds with none that nextpnr names (DR-60). A box of core sites for each drain port's logic kept the static placer's strict legaliser from finishing, and the cause inside the legaliser was not found, so the ports' logic is left to the placer (`runs/release_locked.md`, fifth series). |
 | Golden floorplan checks | `make floorplan` checks each MAC port's RAM row and PHY pin rows against its half and that the halves split the MAC region, and `flow/floorplan.py` fails when a region or half holds more cells of a type than it has sites or a MAC port cell stays in the whole MAC region (DR-76); the stray cell case has not been planted. In every golden run the `rx_reset_request` flip-flops of ports 2 and 3 sit north of row 46 and the ARP crossings span up to 45 rows inside their halves (DR-80). A drain port's frame buffer row is chosen by the mean row of its transmit MAC, not by the port's half (DR-78). phy0_rxc has the smallest golden margin (127.42 MHz, seed 2), in port 0's receive logic (DR-79). `scripts/port_span.py` is a reading aid with no limit on far cells (DR-75). |
 | Release checks | No release run has completed. The second, on commit cf63461 from a clean clone, met every clock and hold of the golden image on four seeds with the shell placement, I/O register and crossing checks passing, and its A runs on seeds 2 to 4 and all B runs were stopped while routing (`runs/release.md`). The first, on commit 44f9049, also stopped at B. The flash image of the full images, its read-back and the routed checks of B have never run; the flash image and its read-back check have run on small designs only (`make flash-check`). Fallback after a failed load cannot be tried without a board, and the load time (about 6.4 to 8 s at the default configuration clock) is derived, not measured. Release 1.0 is not named. `make release` checks the golden image's sdram_clk against 131.41 MHz, the higher of 125 MHz x 1.05 = 131.25 MHz and the 131.41 MHz stated for the shell's 5% margin, and a planted 1,000 MHz bar must be reported (DR-81). nextpnr names hold violations only when there are some, so `scripts/check_timing.py` counts hold as met only in a log with the router's finish line and a timing report after it (DR-81). `make model` needs rumur, which `.ci/run` does not install because CI does not run the models. |
 | Netlist runs | No stream monitor runs on a netlist (the modules they bind to are flattened away), variant A runs with the product's `COUNT_LIMIT` so count evictions are not reached, and the block RAM and multiplier models were written for this run and not compared with a vendor model. |
-| Resources above the estimates | A uses 58,656 LUT cells (TRELLIS_COMB) of 83,640 in its routed runs (RTL of commit a2f3a0e, fourteenth locked series) and B 59,884 after packing (RTL of commit 88acc27, ninth series), against the 51,300 estimate, 168 of 208 block RAMs against 148, and B 80 of 156 multipliers (five per cache rather than six). The MACs are about 3,400 cells each against 2,600, and use six RAMs each because a control request is held until its FCS is known and a reply is stored whole. |
+| Resources above the estimates | A uses 58,763 LUT cells (TRELLIS_COMB) of 83,640 in its routed runs (RTL of commit 4bd2cb0, fifteenth locked series) and B 59,884 after packing (RTL of commit 88acc27, ninth series), against the 51,300 estimate, 168 of 208 block RAMs against 148, and B 80 of 156 multipliers (five per cache rather than six). The MACs are about 3,400 cells each against 2,600, and use six RAMs each because a control request is held until its FCS is known and a reply is stored whole. |
 | SDRAM clock phase | The forwarded SDRAM clock is now sdram_clk inverted (4.0 ns behind the outputs, 3.83 ns before), which leaves 0.60 ns of setup margin for read data at the FPGA (0.77 ns before) on assumed board and SDRAM figures (`doc/interface_budget.rst`). |
 | Drain confirmation window | Assumes a PHY stops RXC within 1 µs of losing the link (assumed). A PHY that keeps RXC running for more than about 2.3 µs can lose up to a frame's partials, which the host sees as a sequence gap (DR-19). No test covers this. |
 | Resend port | A resend goes to a port other than the last one that actually sent the frame, and a frame given back unsent does not change that port. The specification says "another up port" for a frame whose port lost its clock; the reading for a frame that was never sent is the implementation's. |
@@ -96,7 +96,7 @@ Figures come from the commits and runs named in each row. The clean-clone CI fig
 | Flush hold copies | The parsers see the flush hold one cycle late through their hold copies, and the crossbar through the open flag that each port keeps for each group (merged at commit bf5695c, proved equal at its ports to the crossbar before it at eight partitions, DR-88 to DR-92). That the close wait still covers the extra row is argued and checked by simulation assertions and `test_flush_mid_traffic`, not proved, and whether that test takes a row in the late cycle depends on its seed. The next path of the crossbar, from the parser outputs to every group's slot enables, is not timed out of context. |
 | Spill stage fill state | The change that put the fill state on its flops' enables is argued to keep the stage cycle for cycle and passes the tests; a bounded equivalence check was stopped after 14 cycles and decides nothing (`runs/ooc_spill_drain.md`, run 26). |
 | Port register test | `test_port_registers` compares counters as increases from a snapshot, never moves `TX_PAUSE_FRAMES`, cannot tell `RX_CONTROL_FRAMES` from `TX_CONTROL_FRAMES` (they always rise together), bounds `RX_FIFO_PEAK` only, and does not reach drops for a full FIFO or request store or RX_ER. The top-level suite writes only some configuration fields of port 2, so the check of each port's configuration copy sees most fields at their reset values there; the `register_bus` unit bench writes every field. |
-| Receive FIFO fill after a core reset | In `rx_frame_fifo` the write side's fill is taken from the read pointer and the join request, which cross through separate synchronizers. If a core reset lets them settle one rx_clk cycle apart, the fill can show a wrong value for one cycle, which `RX_FIFO_PEAK` would keep. This follows from reading the RTL; simulation has no synchronizer skew and cannot show it, and it is not mended. |
+| Receive FIFO join after a short read reset | A frame FIFO read reset that ends while the read side still sees the acknowledge of the join just finished makes it join again on that acknowledge, and the FIFO then stays closed until the next reset (DR-99). It needs a read reset of under about seven core_clk cycles. The card's are at least 30 (core reset) or over 100 (receive reset), and the top-level testbench fails any under 16. The unit bench row `rx_frame_fifo_short_resets` fails on it and runs in CI as the known miss `unit-rx-fifo-short-resets`. The handshake is not changed. |
 | Random start values in the top-level testbench | With Verilator's random start values (`+verilator+rand+reset+2`) monitors of the core and drain fire at about 140 ns, before the resets have asserted, on 10 of 12 seeds tried. The suite therefore starts every register at 0, and the receive-side start values are tried through named registers (`+RX_START_VALUES`) instead. The four-state run covers unknown start values. |
 
 

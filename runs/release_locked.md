@@ -711,3 +711,104 @@ placed netlists). Both were stopped while routing, to close the series within th
 (about 25,000 arcs an hour and falling) neither would have finished within the 330-minute limit of
 `RELEASE_TIME_LIMIT`. B therefore has no routed figure on commit a2f3a0e, and its receive clocks are not timed
 at 125.0125 MHz in any run.
+
+## Fifteenth series: the receive frame FIFO join
+
+The RTL of commit 4bd2cb0 changes the shell only: the frame FIFO's read side clears its Gray pointers once it sees
+the acknowledge, and the write side holds its fills at 0 and `write_usable` low for three rx_clk cycles after the
+join (`runs/rx_join.md`). Every image was synthesized again from that commit in a clean clone, and the release
+targets ran as in the fourteenth series: golden seed 1 in the regions, golden seeds 2 to 4, A seeds 1 to 4 and B
+seeds 1 and 2 with the shell bound to the golden seed-1 sites, static placer, router1, two threads per run, on a
+machine of 15 cores. The clean-clone CI and `make release-sim` ran beside the routing for about 45 minutes, so
+the run times are longer than those of the fourteenth series. Figures in MHz are from the routed logs through
+`scripts/check_timing.py --minimum golden:sdram_clk=131.41`.
+
+### Golden image
+
+| Run | core_clk | sdram_clk | tx_clk | rx clocks | Hold | Shell check | Place and route |
+|---|---|---|---|---|---|---|---|
+| golden, 1 (regions) | 117.86 | 156.05 | 156.69 | 162.55 to 178.44 | met | reference, 36,461 cells | 327 s |
+| golden, 2 | 115.63 | 154.97 | 160.90 | 161.58 to 170.47 | met | same, 0 moved | 285 s |
+| golden, 3 | 115.15 | 158.13 | 158.40 | 158.65 to 178.60 | met | same, 0 moved | 296 s |
+| golden, 4 | 115.15 | 156.89 | 165.10 | 155.35 to 172.29 | met | same, 0 moved | 293 s |
+
+The shell has 127 cells more than in the fourteenth series (36,461 against 36,334), the settle stage and the held
+fills of four FIFOs. Seed 1 uses 18,760 LUT cells, 18,247 flip-flops and 28 block RAMs. `make routed-checks-golden`
+on seed 1 passes and reports each planted fault:
+
+```
+golden: 284 of 284 I/O registers found in their I/O cells with the expected settings, 0 problems
+golden: 2379 crossings in 31 clock pairs checked, 0 problems
+```
+
+`runs/release/placement_golden.png` is seed 1.
+
+### Variant A
+
+| Run | Wire after placement | core_clk | sdram_clk | tx_clk | rx clocks | Hold | Place and route |
+|---|---|---|---|---|---|---|---|
+| A, seed 1 | 600,888 | 112.59 | 114.76 (fails) | 129.65 | 159.39 to 181.59 | met | 130 min |
+| A, seed 2 | 602,996 | 107.60 | 126.52 | 120.39 (fails) | 157.21 to 170.47 | met | 125 min |
+| A, seed 3 | 612,518 | 109.76 | 121.82 (fails) | 157.46 | 158.08 to 180.38 | met | 155 min |
+| A, seed 4 | 606,250 | 109.10 | 128.40 | 127.88 | 162.92 to 176.30 | met | 139 min |
+
+A uses 58,763 LUT cells (70%), 52,899 flip-flops, 1,073 LUT RAM cells and 168 of 208 block RAMs.
+`scripts/check_shell_placement.py` finds all 36,279 shell cells of every A seed on their golden sites and inputs
+(182 constant LUTs of the golden image not needed), and on the placed netlists of B seeds 1 and 2 as well.
+`make routed-checks-a` on seed 1 passes and reports every planted fault:
+
+```
+a: 284 of 284 I/O registers found in their I/O cells with the expected settings, 0 problems
+a: 2536 crossings in 32 clock pairs checked, 0 problems
+```
+
+Seed 4 meets every clock and hold. The misses are the paths of the fourteenth series, both in the core's drain
+logic, and neither runs through the shell. Seed 3 fails sdram_clk on 11 endpoints (-0.21 ns) on the same
+`candidate_offset` path as seed 1. Seed 1 fails sdram_clk on 32 endpoints (-0.71 ns), the route from `counted_partition` to the run offset
+write select followed by the forwarded header write (DR-93, DR-94):
+
+```
+A seed 1, RTL 4bd2cb0 (8.71 ns)
+  clk-to-q  0.40  0.40 Source core.u_core.drain.scheduler.counted_partition_TRELLIS_FF_Q.Q
+  routing   2.81  3.21 Net core.u_core.drain.scheduler.counted_partition[3] (104,9) -> (41,11)
+  ... the run offset write select, three LUTs ...
+  routing   1.87  8.42 Net core.u_core.drain.scheduler.run_offset.0.0_DO[3] (50,12) -> (50,41)
+  setup     0.00  8.71 Sink core.u_core.drain.scheduler.candidate_offset_TRELLIS_FF_Q_16.DI
+```
+
+Seed 2 fails tx_clk on one endpoint (-0.31 ns), drain port 3's start LUT placed at 49/3, 72 rows from the byte
+counter enable at 49/75 that it feeds:
+
+```
+A seed 2, RTL 4bd2cb0 (8.31 ns)
+  clk-to-q  0.40  0.40 Source core.u_core.drain.ports[3].port.port_up_TRELLIS_FF_Q.Q
+  routing   2.64  3.03 Net core.u_core.port_up_tx_q[3] (48,47) -> (49,3)
+  logic     0.18  3.21 Source core.u_core.drain.ports[3].port.start_data_LUT4_D.F
+  routing   3.63  6.84 Net core.u_core.drain.ports[3].port.in_header_TRELLIS_FF_Q_DI_LUT4_Z_D[1] (49,3) -> (49,75)
+  ... the byte count and word enables ...
+  setup     0.00  8.31 Sink core.u_core.drain.ports[3].port.word_next_TRELLIS_FF_Q.CE
+```
+
+`runs/release/placement_a.png` is seed 1.
+
+### Variant B
+
+B seeds 1 and 2 placed in 1,093 s and 960 s with all 36,279 shell cells on their golden sites (checked on the
+placed netlists). Both were stopped while routing, once A had finished: seed 1 after 8,382 s of router1 with
+117,124 arcs left, seed 2 after 8,545 s with 100,914 left. Seed 1 routed about 21,500 arcs in its last hour, so
+neither would have finished within the 330-minute limit of `RELEASE_TIME_LIMIT`. B therefore has no routed figure
+on commit 4bd2cb0, as on a2f3a0e, and its receive clocks are not timed at 125.0125 MHz in any run.
+
+### Against the fourteenth series
+
+| Image | Fourteenth (a2f3a0e) | Fifteenth (4bd2cb0) |
+|---|---|---|
+| golden, seeds 1 to 4 | all met, sdram_clk 140.94 to 143.16 | all met, sdram_clk 154.97 to 158.13 |
+| A, seed 1 | sdram_clk 117.29 (fails) | sdram_clk 114.76 (fails) |
+| A, seed 2 | tx_clk 122.79 (fails) | tx_clk 120.39 (fails) |
+| A, seed 3 | all met | sdram_clk 121.82 (fails) |
+| A, seed 4 | all met | all met |
+| B, seeds 1 and 2 | stopped, 131,615 and 108,918 arcs left | stopped, 117,124 and 100,914 arcs left |
+
+The shell change moved every core path only through the new golden placement, whose shell cells all A and B runs
+take. The receive clocks meet 125.0125 MHz with at least 30 MHz to spare on every routed run of both series.
