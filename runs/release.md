@@ -117,3 +117,20 @@ that watch on the RTL alone. `make release-sim` on commit a6ded1d from a second 
 
 The DR-02 figures equal those of commit f932eeb; the DR-12 rates are 0.004 M rows/s higher (41.511 and 41.591 there). Coverage counts 58 more RTL lines and 4 more tests than
 there, and falls from 98.5% to 98.4%.
+
+## Simulation side on the frame FIFO join mend
+
+`make release-sim` on commit 0428e68 from a clean clone gave 15 passed, 0 failed in 40 minutes, beside the
+routing of the fifteenth locked series and, for six minutes, a clean-clone CI run:
+
+| Part | Figures |
+|---|---|
+| Full-rate runs | A (DR-02): 47.794 M rows/s offered and taken, 95,844 of 95,844 rows, 70.7% combined, 0 PAUSE, 4 ports draining at once, merge equal to the reference. B (DR-02): 47.794 M rows/s, 70.4% combined, 0 PAUSE, equal. B (DR-12): 41.515 offered, 41.595 M rows/s taken, 58.5% combined, 8 PAUSE, equal |
+| Line coverage over the CI tests | A 98.4% of 2,976 lines, B 98.4% of 2,979, merged 98.4% of 2,982 (39 tests each) |
+| Netlist smoke test | golden (test_golden_smoke), A (mixed_70, 142 partials merged into 139 keys, 75.9% combined) and B (mixed_70, 189 partials into 139 keys, 67.9%) pass, merge equal to the reference |
+| Four-state run | A, B and golden pass with the receive clocks running and held, the forced unknown is reported |
+| Models | cache pipeline 2,258,240 states and drain protocol 830,862 states without error, 13 of 13 planted faults caught, guard and arbiter proofs and covers pass |
+
+The full-rate and netlist figures equal those of commit a6ded1d. Coverage counts 4 more RTL lines and 3 more
+tests than there (the three join tests). `make release-sim-planted` passes on the same commit. The join tests
+do not run on a netlist, where the testbench has no skew option.
