@@ -196,7 +196,7 @@ units:
 	$(CHECK) units env UNIT_SKIP="$(UNIT_KNOWN_MISSES)" tests/unit/run_units.sh
 
 unit-rx-fifo-short-resets:
-	$(CHECK) unit-rx-fifo-short-resets tests/unit/run_units.sh rx_frame_fifo_short_resets
+	$(CHECK) unit-rx-fifo-short-resets tests/unit/run_units.sh $(UNIT_KNOWN_MISSES)
 
 # LUT levels of the drain port, synthesized alone: its byte at most two from
 # registers, its wide registers one and every other register three. Then the

@@ -29,17 +29,13 @@ module async_fifo_tb;
   int  jitter_permille = 30;
   bit  write_running = 1'b1;
 
-  function automatic real jittered(input real half);
-    return half * (1.0 + real'(random_range(-jitter_permille, jitter_permille)) / 1000.0);
-  endfunction
-
   initial forever begin
-    #(jittered(write_half));
+    #(jittered(write_half, jitter_permille));
     if (write_running) write_clk = ~write_clk;
   end
 
   initial forever begin
-    #(jittered(read_half));
+    #(jittered(read_half, jitter_permille));
     read_clk = ~read_clk;
   end
 

@@ -24,19 +24,15 @@ module drain_count_sync_tb
   // clocks with jitter, so the phases drift
   int jitter_permille = 30;
 
-  function automatic real jittered(input real half);
-    return half * (1.0 + real'(random_range(-jitter_permille, jitter_permille)) / 1000.0);
-  endfunction
-
   initial forever begin
-    #(jittered(SOURCE_PERIOD / 2.0));
+    #(jittered(SOURCE_PERIOD / 2.0, jitter_permille));
     source_clk = ~source_clk;
   end
 
   initial begin
     #1.3;
     forever begin
-      #(jittered(DESTINATION_PERIOD / 2.0));
+      #(jittered(DESTINATION_PERIOD / 2.0, jitter_permille));
       destination_clk = ~destination_clk;
     end
   end

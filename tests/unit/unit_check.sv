@@ -34,4 +34,9 @@ package unit_check;
     return ($urandom % 100) < percent;
   endfunction
 
+  // a half period drawn within permille of its nominal value, so clock phases drift
+  function automatic real jittered(input real half, input int permille);
+    return half * (1.0 + real'(random_range(-permille, permille)) / 1000.0);
+  endfunction
+
 endpackage
