@@ -34,7 +34,7 @@ faults), `runs/` (run records).
 ## Status
 
 Figures come from the commits and runs named in each row. The clean-clone CI figure is from commit
-b095cb9 (169 passed, 1 failed, the failure being the known miss `unit-rx-fifo-short-resets`), and every run that decided something has a record in `runs/`.
+d14f34d (169 passed, 1 failed, the failure being the known miss `unit-rx-fifo-short-resets`), and every run that decided something has a record in `runs/`.
 
 ### Met
 
@@ -64,7 +64,7 @@ b095cb9 (169 passed, 1 failed, the failure being the known miss `unit-rx-fifo-sh
 | Planted faults of `mutation/table.csv` (RTL and constraints or flow settings) all caught | `make mutate`, in CI |
 | Pin plan: 173 pins with ball, bank, bank voltage and I/O standard checked against the Trellis database, and `doc/pins.rst` checked to be the table the script writes | `scripts/pin_table.py`, `doc/pins.rst`, `make pins` |
 | Clock constraints equal to the clock plan and the plan equal to the specification's targets, the receive clocks at 125.0125 MHz (125 MHz + 100 ppm); the check fails on the receive clocks at their nominal 125 MHz | `make constraints`, `constraints-planted`, in CI |
-| CI on a clean clone with an empty HOME: 169 passed, 1 failed at commit b095cb9 in 219 s, on an otherwise idle machine of 15 cores, and exit status 0 because the one failure is the listed known miss `unit-rx-fifo-short-resets` (every CI check, each suite test, each point of the SDRAM board delay sweep and each flash and boundary check counted) | `.ci/run` |
+| CI on a clean clone with an empty HOME: 169 passed, 1 failed at commit d14f34d in 230 s, on an otherwise idle machine of 15 cores, and exit status 0 because the one failure is the listed known miss `unit-rx-fifo-short-resets` (every CI check, each suite test, each point of the SDRAM board delay sweep and each flash and boundary check counted) | `.ci/run` |
 
 ### Known issues
 
